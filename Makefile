@@ -1,0 +1,84 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+NUM_CORES ?= 6
+FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/build/flow NUM_CORES=$(NUM_CORES) $(if $(FIT_MACS),FIT_MACS=$(FIT_MACS))
+RESULTS = build/flow/results/ihp-sg13g2/ifr/base
+LOGS = build/flow/logs/ihp-sg13g2/ifr/base
+STAMPS = build/flow/stamps
+SIGNOFF = signoff run signoff/ifr.toml
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/sdc/func.sdc
+FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
+  flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
+PLACE_INPUTS = flow/check_constraints.tcl flow/check_place.tcl
+
+.PHONY: all bench model synth floorplan place early check-floorplan image ci FORCE
+
+all: place
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/signoff/bench
+
+model:
+	@set -e; for model in model/*.py; do echo "== $$model"; python3 $$model; done
+
+# a stage reruns only when the content of its inputs changes, not their dates
+$(STAMPS)/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@(echo FIT_MACS=$(FIT_MACS); sha256sum $(SYNTH_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOORPLAN_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/place.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a constraint that matches nothing is only a warning when the sdc is read, so the log is searched for it
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(FLOW) clean_synth
+	$(FLOW) synth
+	@if grep -E "not found|no valid objects" $(LOGS)/1_synth.log; then \
+	  echo "the sdc names objects that the netlist lacks"; exit 1; fi
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+	$(FLOW) clean_floorplan
+	$(FLOW) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(FLOW) clean_place
+	$(FLOW) do-place
+
+synth: $(RESULTS)/1_synth.odb
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+place: $(RESULTS)/3_place.odb
+
+early: $(RESULTS)/3_place.odb
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+check-floorplan: $(RESULTS)/3_place.odb
+	IFR_ODB=$(RESULTS)/3_place.odb IFR_CONFIG=flow/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+	tests/cases/floorplan/run.sh $(RESULTS)/3_place.odb
+
+image: $(RESULTS)/3_place.odb
+	echo "read_db $(RESULTS)/3_place.odb; write_def build/flow/3_place.def" > build/flow/write_def.tcl
+	openroad -no_init -exit build/flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=build/flow/3_place.def -rd image_file=build/flow/3_place.png \
+	  -r flow/layout_image.py
+
+ci:
+	signoff lock
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan

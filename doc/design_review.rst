@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it, and again in a second review of the revised
+plan. Every fault that a case showed is listed below with its fix and the test
+or run that covers it. The fixes are part of the Design specification and of
+the chapter Ports and registers.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the datapath held in reset both FIFOs of an axis fill. At release
+       their read pointers cross separately, one FIFO takes a word that the
+       other drops, and I pairs with the next sample's Q from then on
+     - serious
+     - The two FIFOs of an axis are written together, only when neither is
+       full. The receive unit drops its words while the datapath is in reset
+     - ``test=reset_soft`` (set and released at every half ``adc_clk`` cycle
+       of a word under traffic, positions checked), ``test=stall``
+   * - R2
+     - ``spi_cs_n`` raised right after the last write bit cleared the held word
+       and its toggle before the core copied it, and the toggle's return made a
+       second, empty write. ``rst_n`` reset nothing on the SPI side
+     - serious
+     - ``spi_cs_n`` clears only the bit counter and shift register. ``rst_n``
+       resets the held word, both toggles and their synchronizers
+     - ``test=spi`` (``spi_cs_n`` raised at the earliest time, exactly one
+       access each, and a write while ``rst_n`` is low)
+   * - R3
+     - BIST leaves the fit state at 0, a zero covariance that RLS never leaves,
+       and a random start diverges
+     - serious
+     - After every datapath reset, BIST included, the fit engine writes each
+       axis's starting state. Identity parameters until the first accepted
+       set. Entry counts keep readers off unwritten entries
+     - ``test=bist`` (BIST, then traffic on which every axis converges). The
+       gate simulations from all-ones and random starts are not yet covered
+   * - R4
+     - At 5 MHz each strobe arrives while the previous frame is still sent, so
+       one result set is overwritten, and the latency varies with the
+       ``out_clk`` phase
+     - serious
+     - Two position sets. First word at most 16 core cycles after the strobe
+       pin. ``out_frame`` high on the header only, so frames can run back to
+       back
+     - ``test=workload`` (strobes at 5 MHz, ``strobe_latency_cycles``),
+       ``test=strobe`` (minimum interval at every phase of ``clk`` and
+       ``out_clk``, and closer strobes)
+   * - R5
+     - A one-entry write buffer on a position history loses a sample when a
+       strobe's two reads meet a burst of one axis, leaving a 256-sample-old
+       entry
+     - serious
+     - Two entries per axis, and a read that matches a buffered address takes
+       the buffered entry
+     - ``test=stall`` (the core clock stops for five samples, the lane then
+       takes one axis on consecutive cycles while strobes read its history, and
+       the entries are read back through later reports)
+   * - R6
+     - A ``scan_en`` change a few ns after a capture edge switched the later
+       groups' muxes from a high tap to a low one and added a shift edge there
+     - serious
+     - Mux select retimed on the falling edge of the latest shift clock (see
+       also second review case 4)
+     - not yet covered. Planned: netlist simulation of capture to shift and
+       back with ``scan_en`` early, mid and late in its window, checking every
+       chain's unload
+   * - R7
+     - The 2.4 mm die leaves no room for I/O fillers, and cell area at
+       0.8 mm² to 0.9 mm² puts utilization at 53%
+     - serious
+     - 2.5 mm trial die with fillers, die fixed at RTL freeze from the ring and
+       the 52% limit
+     - not yet covered. The first placement reports utilization, and ``drc``
+       on the first GDS checks the ring
+   * - R8
+     - Group 3 holds the core and SPI trees, whose insertions differ by 1.1 ns
+       to 1.9 ns, so its shift skew passes 0.6 ns
+     - serious
+     - Balancing delay on the SPI tree's shift branch, sized from the built
+       trees, and skew measured across every tree of a group
+     - not yet covered. The shift skew script over all groups at every corner,
+       after the first clock tree
+   * - R9
+     - Output data on ``clk`` captured by ``out_clk`` leaves only 0.04 ns of
+       setup without a multicycle
+     - serious
+     - Multicycle 2 (setup, ``-start``) and 1 (hold) from ``clk`` to
+       ``out_clk``, with a bench assertion that the outputs change only on the
+       ``out_clk`` rising edge
+     - The output monitor's assertion in every bench run, and sign-off
+       ``func`` timing of the output ports
+   * - R10
+     - A 200 um fit engine channel holds about 0.13 mm² against 0.2 mm² to
+       0.33 mm² of cells
+     - minor
+     - Channel of 380 um
+     - not yet covered. The first placement's density over the channel
+   * - R11
+     - With the ADC at exactly 20 MS/s one sample lost at a window edge reads
+       19.9, so the throughput could only equal its limit
+     - minor
+     - ADC clock constrained and simulated at 12.4 ns, window at least 10 us
+     - ``test=workload`` (``axis_msps``)
+   * - R12
+     - The first sample after a reset unwraps against a stale or zero phase
+       and can raise a false Doppler flag
+     - minor
+     - First-sample bit per axis that loads the phase without accumulating or
+       flagging, and a sticky ``position_lost`` after a receive reset
+     - ``test=reset_soft``, ``test=reset_hard`` (flags and positions after
+       each release)
+   * - R13
+     - Macro input hold of 1.05 ns and 0.85 ns at the slow corner would need
+       many hold buffers
+     - minor
+     - Macro clock pins balanced 0.5 ns to 0.8 ns ahead of their registers
+     - not yet covered. Hold-buffer share from the first routed database
+   * - R14
+     - ``out_clk`` has no period limit in the test modes
+     - minor
+     - ``out_clk`` is an ordinary output timed against ``clk`` in ``shift``
+       and ``capture``
+     - ``signoff run --early`` in every mode (``make early``)
+   * - R15
+     - The size ceiling of 64,000 cells lets the check pass far above the
+       planned 32,000
+     - minor
+     - None. The ceiling is twice the estimate, which is not yet measured.
+       ``FIT_MACS`` is set at the first synthesis to come nearest 32,000 logic
+       cells, and the 52% utilization holds the size on the frozen die
+     - The first synthesis's cell count, recorded in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Integer core-cycle stamps of samples 6.945 cycles apart differ by 6 one
+       time in 18. At full Doppler that slope puts about 0.25 turn into a
+       position extrapolated over 25 cycles, on different strobes for
+       different axes, and a model written from the same plan agrees
+     - serious
+     - The time base is the sample index. A tracker gives the fractional
+       sample index every core cycle, common to all axes, and the strobe time
+       in samples. The bench checks against the true position
+     - ``test=workload`` and ``test=offsets`` (positions against the true
+       position at full Doppler, interpolated and extrapolated), and the
+       extrapolator model's accuracy run (``make model``)
+   * - 2
+     - The first RLS step from the unit circle on a small fringe gives
+       offsets that move the circle off the origin, so the phase only swings
+       and turns are lost without a flag. A stage at rest keeps the bad set
+     - serious
+     - Step skipped while the phase has moved less than 1/32 turn. Set passed
+       only after all eight phase bins are covered and the conic passes its
+       offset, gain and quadrature checks, else ``fit_rejected``
+     - The fit model's small-fringe case (radius 0.3 at rest on (0.3, 0), then
+       a slow sweep) in ``make model``. On the RTL not yet covered, which the
+       fit engine's unit bench replaying that case will do
+   * - 3
+     - Scan cells and clock gates took the raw ``scan_en``, which the tester
+       may move up to 10 ns after the edge, after groups 2 and 3 have their
+       last shift edge of the cycle. No sign-off mode times that change
+     - serious
+     - One retimed ``scan_shift`` drives every mux select, scan enable and
+       clock gate ``SCE``. Its paths are timed in a run with ``scan_en`` free
+     - not yet covered. Planned: that timing run, and the netlist simulation
+       of R6
+   * - 4
+     - The select flop on the falling edge of tap 6 switches the SPI mux while
+       the delayed SPI branch is still high, giving the SPI tree a short extra
+       pulse on the return from capture to shift
+     - serious
+     - The select flop is clocked from the falling edge of ``tap6_spi``, the
+       latest mux input with its balancing delay
+     - not yet covered. Planned: netlist simulation of shift, capture and
+       shift with extracted delays

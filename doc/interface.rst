@@ -1,0 +1,828 @@
+Ports and registers
+===================
+
+Toile-IFR receives the quadrature fringe signals of four interferometer axes
+from an octal ADC, tracks the phase of each axis and, on every strobe from the
+motion controller, sends the four positions at a common data age as one frame
+on a 16-bit output bus. Axis ``a`` (0 to 3) takes its I signal from ADC channel
+``2a`` and its Q signal from channel ``2a+1``. An SPI slave carries the
+configuration, the data-age offsets, the status flags and the memory BIST.
+
+This chapter gives what is seen at the pins of ``ifr_chip``. The core module
+``ifr_core`` has ports of the same names. Times are at the pins. A core cycle
+is one period of ``clk`` (7.142 ns in function).
+
+Ports
+-----
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Every
+output is driven at all times, with no high-impedance state. The budgets
+below hold for a board load of 5 pF and a driver equal to ``sg13g2_buf_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 6 12 63
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing at the pin
+   * - ``clk``
+     - in
+     - 1
+     - own
+     - 140 MHz (7.142 ns) in function, 40 MHz (25 ns) in the test modes
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Active low, asserted asynchronously, low for at least 100 ns
+   * - ``adc_clk``
+     - in
+     - 1
+     - own
+     - 80 MHz nominal, period 12.4 ns to 12.6 ns, any phase to ``clk``
+   * - ``adc_frame``
+     - in
+     - 1
+     - ``adc_clk``
+     - Valid from 5.0 ns after a rising edge of ``adc_clk`` to the next
+       rising edge
+   * - ``adc_d[31:0]``
+     - in
+     - 32
+     - ``adc_clk``
+     - As ``adc_frame``
+   * - ``strobe``
+     - in
+     - 1
+     - none
+     - Rising edge requests a frame. High and low for at least 15 ns each,
+       rising edges at least 200 ns apart
+   * - ``spi_sclk``
+     - in
+     - 1
+     - own
+     - At most 20 MHz, high and low for at least 25 ns each, low while
+       ``spi_cs_n`` is high
+   * - ``spi_cs_n``
+     - in
+     - 1
+     - ``spi_sclk``
+     - Changes at most 20 ns after a falling edge of ``spi_sclk``, holds
+       until the next falling edge
+   * - ``spi_mosi``
+     - in
+     - 1
+     - ``spi_sclk``
+     - As ``spi_cs_n``
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``spi_sclk``
+     - Changes after a rising edge of ``spi_sclk`` and is valid at least
+       20 ns before the next rising edge
+   * - ``out_clk``
+     - out
+     - 1
+     - ``clk`` / 2
+     - 70 MHz (14.284 ns), 50% duty, forwarded with ``out_d``
+   * - ``out_frame``
+     - out
+     - 1
+     - ``out_clk``
+     - Changes from 0 to 7.18 ns after a rising edge of ``out_clk``, so it
+       is valid 7.1 ns before the next rising edge
+   * - ``out_d[15:0]``
+     - out
+     - 16
+     - ``out_clk``
+     - As ``out_frame``
+   * - ``irq``
+     - out
+     - 1
+     - none
+     - Level, asynchronous to every board clock
+   * - ``test_mode``
+     - in
+     - 1
+     - ``clk``
+     - 0 in function. Changed only while ``rst_n`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Used only with ``test_mode`` at 1. Changes 0 ns to 10 ns after a
+       rising edge of ``clk``
+
+In the test modes the scan inputs ``adc_d[4k]`` and every other input are
+valid from 10 ns after a rising edge of ``clk`` to the next rising edge, and
+the scan outputs ``out_d[2k]`` are valid at least 10 ns before the next rising
+edge of ``clk``, so within 15 ns of the edge that launches them.
+
+ADC input
+---------
+
+Each ADC channel ``c`` (0 to 7) delivers one 16-bit two's complement word
+(full scale of plus and minus 1.0, format Q1.15) every four cycles of
+``adc_clk`` on four lanes, where lane ``l`` is ``adc_d[4c+l]``. A word
+occupies cycles 0 to 3, and ``adc_frame`` is high in cycle 0 and low in cycles
+1 to 3. Cycle ``k`` is the ``adc_clk`` period that begins at the ``k``-th
+rising edge after the one that opens cycle 0. The most significant nibble comes
+first, and lane 0 carries the most significant bit of each nibble. In cycle
+``k`` lane ``l`` carries bit ``15 - 4k - l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``adc_frame``
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0
+     - 1
+     - bit 15
+     - bit 14
+     - bit 13
+     - bit 12
+   * - 1
+     - 0
+     - bit 11
+     - bit 10
+     - bit 9
+     - bit 8
+   * - 2
+     - 0
+     - bit 7
+     - bit 6
+     - bit 5
+     - bit 4
+   * - 3
+     - 0
+     - bit 3
+     - bit 2
+     - bit 1
+     - bit 0
+
+All eight channels share ``adc_frame``, so the I and Q words of every axis
+belong to the same sample. The receive unit starts a new word at every cycle
+in which it samples ``adc_frame`` high. ``adc_frame`` must be high in exactly
+one cycle of every four. Any other pattern leaves the sample index, and with it
+the data age, undefined until the next receive reset.
+
+The sample rate is ``adc_clk`` divided by four, 20 MS/s at 80 MHz and
+20.16 MS/s at the 12.4 ns period at which the design is constrained and
+simulated.
+
+Samples are numbered by a 16-bit sample index. The first word completed after
+the receive unit leaves reset has index 0, and the index increases by one for
+every completed word, kept or dropped. Sample ``n`` is taken to be acquired at
+the rising edge of ``adc_clk`` that opens cycle 0 of word ``n``. The delay
+inside the ADC before that edge is part of the data age that the offsets
+compensate (see `Strobe and data age`_).
+
+A word is dropped, for all four axes alike, while ``rst_n``, ``rx_reset`` or
+``dp_reset`` holds the logic behind it in reset, and for axis ``a`` while
+``axis_enable[a]`` is 0. A word that finds either FIFO of its axis full is
+dropped for that axis and sets ``position_lost[a]``. Both channels of an axis
+are always kept or dropped together, so I and Q never pair across samples.
+
+Output frames
+-------------
+
+A frame is 13 words of 16 bits, one word per ``out_clk`` period, so it takes
+26 core cycles (185.7 ns). The header comes first, then three words for each
+axis in the order axis 0 to axis 3, most significant word first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Word
+     - Content
+     - Fields
+   * - 0
+     - header
+     - [15:12] sync pattern ``1010``, [11:8] ``frame_count``,
+       [7:4] ``extrapolated``, [3:0] ``valid`` (bit ``a`` for axis ``a``)
+   * - 1 + 3a
+     - axis ``a``, ``pos[47:32]``
+     -
+   * - 2 + 3a
+     - axis ``a``, ``pos[31:16]``
+     -
+   * - 3 + 3a
+     - axis ``a``, ``pos[15:0]``
+     -
+
+``frame_count`` is 0 in the first frame after ``rst_n`` or ``dp_reset`` and
+increases by one, modulo 16, with every frame sent. A dropped strobe sends no
+frame and does not advance it. ``valid[a]`` and ``extrapolated[a]`` are
+defined in `Strobe and data age`_.
+
+Every word, the header included, is launched at a rising edge of ``out_clk``
+and is to be sampled by the receiver at the next rising edge. ``out_frame`` is
+high with the header word and low with the 12 position words, so a receiver
+finds the start of a frame by sampling ``out_frame`` high. Frames can follow
+each other with no idle word between them, in which case the next header
+follows the last position word of the previous frame directly. Between frames
+the bus is idle, with ``out_d`` at 0 and ``out_frame`` at 0. ``out_clk`` runs
+whenever ``rst_n`` is high, in datapath reset too, and is held at 0 while
+``rst_n`` is low.
+
+Strobe and data age
+-------------------
+
+The rising edge of ``strobe`` requests a frame. The strobe is synchronized into
+the core, and the time of its pin edge is taken as ``T_strobe`` in sample
+units (fractional sample index, resolution 1/256 sample) with an error of at
+most half a core cycle. For each axis the target time is
+
+``T = T_strobe - OFFSET[a]``
+
+where ``OFFSET[a]`` is the axis's data-age offset in samples (unsigned 8.8,
+0 to 255.996 samples, so the least significant bit is 1/256 sample or 0.19 ns
+at 20 MS/s). The position reported for axis ``a`` is the axis's position at
+``T``. A larger offset reports an older position. With equal offsets the four
+positions belong to the same instant, because every axis uses the same sample
+time base.
+
+The reported position is found from the axis's position history, which holds
+one entry for each of the last 254 samples at most. With ``n`` the integer
+part of ``T`` and ``N`` the newest sample in the history:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 10 10
+
+   * - Case
+     - Reported position
+     - ``valid``
+     - ``extrapolated``
+   * - ``n + 1 <= N`` and sample ``n`` in the history
+     - ``P[n] + (T - n)(P[n+1] - P[n])``
+     - 1
+     - 0
+   * - ``N <= n < N + 16``
+     - ``P[N] + (T - N)(P[N] - P[N-1])``
+     - 1
+     - 1
+   * - ``n >= N + 16``
+     - ``P[N]``
+     - 0
+     - 0
+   * - ``n`` older than the oldest entry
+     - ``P`` of the oldest entry
+     - 0
+     - 0
+   * - one entry in the history
+     - ``P[N]``
+     - 0
+     - 0
+   * - no entry in the history
+     - 0
+     - 0
+     - 0
+   * - an entry needed was dropped, or the two entries differ by half a turn
+       or more
+     - not defined
+     - 0
+     - 0
+
+With ``OFFSET[a]`` at 0 the target lies beyond the newest entry, because a
+sample reaches the history about 240 ns, or five samples, after it is acquired
+(five ``adc_clk`` cycles to the FIFO, about three core cycles of crossing and
+21 of lane pipeline), so the position is extrapolated. Offsets of more than
+about six samples interpolate. A full
+history of 254 entries covers every offset up to the largest, so targets fall
+out of the history only while it fills after a reset or after dropped words.
+Every case that reports ``valid`` 0 also sets ``age_range`` in ``STATUS``.
+
+The header word is launched at most 16 core cycles (114.3 ns) after the
+strobe's rising edge at its pin, measured to the rising edge of ``out_clk``
+that launches it, provided strobes keep to the minimum interval of 200 ns.
+
+The design holds two position sets, so that the positions for one strobe are
+computed while the frame of the previous one is being sent. A strobe is dropped
+if it comes while the positions of the previous one are still being computed
+(12 core cycles) or if it finds both sets in use. It then sends no frame and
+sets ``strobe_overrun``. This cannot happen with strobes 200 ns or more apart. Closer strobes each
+either send their own complete frame, later than the latency above, or are
+dropped, and a frame never mixes the positions of two strobes. A pulse shorter
+than 15 ns high or low can be missed without a flag.
+
+Strobes are ignored, with no frame and no flag, while the datapath is in reset.
+A strobe that is already high when ``rst_n`` rises counts as a rising edge.
+
+Positions
+---------
+
+A position is a 48-bit two's complement number in units of 2^-16 turn of
+fringe phase, so ``pos[47:16]`` is the whole turns and ``pos[15:0]`` the
+fraction. Phase is ``atan2(Q, I)`` of the corrected signal, increasing
+counterclockwise. The first sample of an axis after ``rst_n``, ``rx_reset``
+or ``dp_reset`` sets the axis's position to that sample's phase, between 0
+and 1 turn. From then on the position follows the phase, and its whole-turn
+offset against the true fringe phase stays fixed until the next such reset.
+
+A reported position, less its whole-turn offset, must lie within the accuracy
+bound of the true fringe phase at ``T``. The bound is one core cycle of motion
+plus 1/64 turn, where one core cycle of motion is the axis's fringe rate times
+7.142 ns (0.065 turn at full Doppler). It applies to motion at constant
+velocity over the samples used and ``T``, and to a fringe whose ellipse
+parameters are constant, with strobes that keep to the minimum interval. It
+applies from 40 us after the last release of ``rst_n`` or ``rx_reset``, and
+after any stop of ``clk`` while ``rst_n`` is high, which lets the sample time
+settle, and with ``fixed_params`` set and ``FIXED``
+holding the true parameters, or from 200 us after the axis's
+``coverage_complete`` bit in ``FIT_STATUS`` is first set.
+
+Full Doppler is 0.45 turn per sample, a 9 MHz fringe rate at 20 MS/s. The
+phase step between two samples of an axis is taken as the signed value in the
+range of half a turn either way, so motion faster than 0.5 turn per sample
+aliases and loses whole turns. ``doppler_over[a]`` is set when the magnitude of
+a step exceeds ``DOPPLER_LIMIT``, whose reset value (0x7333) is 0.45 turn. A
+step that aliases can look small, so the flag is reliable only up to half a
+turn per sample.
+
+SPI
+---
+
+The SPI slave works in mode 0 (``spi_sclk`` low when idle, data sampled on the
+rising edge), most significant bit first, with one access per period of
+``spi_cs_n`` low. Rising edges of ``spi_sclk`` are counted from 1 after
+``spi_cs_n`` falls, and the first rising edge must come at least 25 ns after
+``spi_cs_n`` falls. ``spi_cs_n`` stays high for at least 50 ns between
+accesses.
+
+Edges 1 to 8 sample the command byte ``{rw, addr[6:0]}``, with ``rw`` = 1 for a
+read.
+
+A write sends 16 data bits on edges 9 to 24, bit 15 first. The write takes
+place when edge 24 samples bit 0, and the register holds the new value at most
+50 ns after edge 24. ``spi_cs_n`` may rise at the falling edge that follows
+edge 24 or at any time later, and the write is neither lost nor repeated. If
+``spi_cs_n`` rises before edge 24, no write takes place.
+
+A read has a dummy byte on edges 9 to 16, during which the register's value is
+fetched from the core. The register is sampled in the core at most 50 ns after
+edge 8. ``spi_miso`` shifts out bit 15 after edge 16, for the master to sample
+on edge 17, and bit 0 after edge 31, for edge 32. ``spi_miso`` returns to 0
+after edge 32. ``spi_cs_n`` may rise at the falling edge that follows edge 32
+or later. A read has no side effect, so a read cut short by ``spi_cs_n``
+changes nothing.
+
+``spi_mosi`` is ignored after the command byte of a read and after edge 24 of
+a write. Edges beyond 24 in a write or beyond 32 in a read start no second
+access. An access with any rising edge of ``spi_sclk`` while ``rst_n`` is low
+makes no register access, even if ``rst_n`` rises before it ends. A read whose
+value has not come back from the core by edge 16, which cannot happen at
+20 MHz or below, returns 0. ``spi_miso`` is 0 whenever no read data is being shifted out, and
+``spi_cs_n`` high clears the bit count, so the next access starts afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Edges 1 to 8
+     - Edges 9 to 16
+     - Edges 17 to 24
+     - Edges 25 to 32
+   * - write
+     - ``0``, ``addr[6:0]`` on ``spi_mosi``
+     - data [15:8] on ``spi_mosi``
+     - data [7:0] on ``spi_mosi``
+     - none
+   * - read
+     - ``1``, ``addr[6:0]`` on ``spi_mosi``
+     - dummy, data [15] driven after edge 16
+     - data [15:8] sampled on ``spi_miso``
+     - data [7:0] sampled on ``spi_miso``
+
+Registers
+---------
+
+Registers are 16 bits wide. Reads of unmapped addresses and of reserved bits
+return 0. Writes to unmapped addresses, to read-only registers and to reserved
+bits are ignored. ``rst_n`` resets every register. The soft resets change no
+writable register. ``dp_reset`` returns ``SAMPLE_COUNT``, ``FIT_STATUS`` and
+``PARAM`` to their reset values, and ``rx_reset`` sets ``position_lost``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 12 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4946
+     - Design identifier
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x00F0
+     - Resets, enables, BIST start
+   * - 0x02
+     - ``STATUS``
+     - W1C
+     - 0x0000
+     - Sticky flags, BIST state
+   * - 0x03
+     - ``IRQ_MASK``
+     - RW
+     - 0x0000
+     - ``irq`` enable for ``STATUS[13:0]``
+   * - 0x04
+     - ``DOPPLER_LIMIT``
+     - RW
+     - 0x7333
+     - Largest phase step without a flag, unsigned, 2^-16 turn per sample
+   * - 0x08 + a
+     - ``OFFSET[a]``
+     - RW
+     - 0x0000
+     - Data-age offset of axis ``a``, unsigned 8.8 samples
+   * - 0x0C
+     - ``FIT_STATUS``
+     - RO
+     - 0x0000
+     - State of the ellipse fit
+   * - 0x10 + 8a + k
+     - ``FIXED[a][k]``
+     - RW
+     - identity
+     - Fixed correction parameter ``k`` of axis ``a``
+   * - 0x30 + 8a + k
+     - ``PARAM[a][k]``
+     - RO
+     - identity
+     - Correction parameter ``k`` of axis ``a`` in use
+   * - 0x50 + m
+     - ``BIST_RESULT[m]``
+     - RO
+     - 0x0000
+     - BIST result of macro ``m`` (0 to 8)
+   * - 0x60 + a
+     - ``SAMPLE_COUNT[a]``
+     - RO
+     - 0x0000
+     - Samples unwrapped for axis ``a``, modulo 2^16
+
+CONTROL
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - Bits
+     - Field
+     - Reset
+     - Function
+   * - 0
+     - ``rx_reset``
+     - 0
+     - 1 holds the receive unit in reset (see `Resets`_)
+   * - 1
+     - ``dp_reset``
+     - 0
+     - 1 holds the datapath in reset (see `Resets`_)
+   * - 2
+     - ``fixed_params``
+     - 0
+     - 1 makes every axis use its ``FIXED`` set in place of the fit
+   * - 3
+     - reserved
+     - 0
+     -
+   * - 7:4
+     - ``axis_enable``
+     - 0xF
+     - Bit ``a`` = 1 keeps the words of axis ``a``. Writing it from 1 to 0
+       sets ``position_lost[a]``
+   * - 8
+     - ``bist_start``
+     - 0
+     - Writing 1 starts the BIST when ``dp_reset`` is already 1, the same
+       write keeps it 1 and no BIST is running. Otherwise ignored. Reads 0
+   * - 15:9
+     - reserved
+     - 0
+     -
+
+STATUS
+~~~~~~
+
+Every flag but ``bist_busy`` is sticky. It is set by the event named and
+cleared by writing 1 to it. Writing 0 leaves a flag unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Field
+     - Set by
+   * - 3:0
+     - ``position_lost``
+     - Bit ``a``: a word of axis ``a`` dropped at a full FIFO, ``axis_enable[a]``
+       cleared, or any core cycle with ``rx_reset`` at 1 (every axis)
+   * - 7:4
+     - ``doppler_over``
+     - Bit ``4+a``: a phase step of axis ``a`` larger than ``DOPPLER_LIMIT``
+   * - 8
+     - ``strobe_overrun``
+     - A strobe dropped because both position sets were in use
+   * - 9
+     - ``age_range``
+     - A reported position with ``valid`` 0
+   * - 10
+     - ``fit_rejected``
+     - A fit result of any axis that failed the conic checks and was not
+       passed to the lane
+   * - 11
+     - reserved
+     -
+   * - 12
+     - ``bist_done``
+     - End of a BIST run
+   * - 13
+     - ``bist_fail``
+     - End of a BIST run in which any macro failed
+   * - 14
+     - ``bist_busy``
+     - Read only, not sticky: 1 while the BIST runs
+   * - 15
+     - reserved
+     -
+
+``irq`` is high while any bit of ``STATUS[13:0] & IRQ_MASK[13:0]`` is 1. It
+follows a change of ``STATUS`` or ``IRQ_MASK`` within 3 core cycles and is 0
+while ``rst_n`` is low.
+
+FIT_STATUS
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``fitted``
+     - Bit ``a``: axis ``a``'s lane uses a set from the fit engine, rather
+       than the identity set or ``FIXED``
+   * - 7:4
+     - ``coverage_complete``
+     - Bit ``4+a``: since the last datapath reset, the samples fitted for
+       axis ``a`` lie in all eight octants around the fitted ellipse centre
+
+Correction parameters
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane corrects each sample of axis ``a`` as ``x = I - p`` and
+``y = ((Q - q) g - x s) c``, where ``s`` is the sine of the quadrature error
+and ``c`` the inverse of its cosine. ``k`` numbers the five parameters of an
+axis in ``FIXED`` and ``PARAM``. Addresses with ``k`` from 5 to 7 are unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Parameter
+     - Format
+     - Identity value
+   * - 0
+     - ``p``, I offset
+     - signed Q1.15
+     - 0x0000
+   * - 1
+     - ``q``, Q offset
+     - signed Q1.15
+     - 0x0000
+   * - 2
+     - ``g``, gain ratio
+     - unsigned Q2.14
+     - 0x4000
+   * - 3
+     - ``s``, sine of the quadrature error
+     - signed Q1.15
+     - 0x0000
+   * - 4
+     - ``c``, inverse cosine of the quadrature error
+     - unsigned Q2.14
+     - 0x4000
+
+The lane takes a new set for an axis between two samples of that axis, never
+within one. After a datapath reset every axis uses the identity set until the
+fit engine passes it a set, which it does only once the axis's fitted samples
+surround the fitted centre (``coverage_complete``) and the conversion meets all
+of the following checks. Once coverage is complete, a result that fails them
+keeps the previous set and sets ``fit_rejected``.
+
+- the fitted conic is an ellipse
+- ``|p|`` and ``|q|`` at most 0.5
+- ``g`` at least 0.5 and below 2.0
+- ``|s|`` at most 0.5, which bounds ``c`` to 1.155
+
+The fit engine skips a sample, and leaves its state unchanged, when the axis's
+phase has moved less than 1/32 turn since the last sample it used, so a stage
+at rest neither improves nor degrades the fit.
+
+With two multiply-accumulate units each axis gets a new fit result about
+every 3 us.
+
+BIST_RESULT
+~~~~~~~~~~~
+
+Bit 15 is 1 if macro ``m`` failed in the last BIST run, and bits 7:0 give its
+first failing address. Macros 0 to 3 are the sample histories of axes 0 to 3,
+macro 4 the fit state and macros 5 to 8 the position histories of axes 0 to 3.
+Every ``BIST_RESULT`` is cleared when a BIST run starts.
+
+Memory BIST
+-----------
+
+The BIST runs March C- on all nine macros at once, with the all-zero and the
+all-ones word as backgrounds: up(w0), up(r0,w1), up(r1,w0), down(r0,w1),
+down(r1,w0), up(r0). A run takes 2,565 core cycles (18.3 us). ``bist_busy`` is
+1 from the core cycle after the starting write reaches ``CONTROL`` until the run
+ends, when ``bist_done`` is set, and ``bist_fail`` too if any macro
+failed. The datapath stays in reset while ``bist_busy`` is 1, even if
+``dp_reset`` is cleared meanwhile. The macros then hold no valid history, and
+the datapath treats them as empty when it leaves reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Sample history of an axis
+     - Lane write and fit engine read in one cycle
+     - The write takes place, and the read is retried in the next cycle.
+       Seen at the ports only as a slightly later fit result
+   * - Position history of an axis
+     - Extrapolator read and lane write in one cycle
+     - The read takes place, and the write waits in a two-entry buffer. A read
+       of an address held in the buffer returns the buffered entry, so a
+       report never sees an entry older than the one written
+   * - Lane
+     - Samples of several axes waiting
+     - Round robin, starting after the axis served last. The order is not
+       visible at the ports
+   * - Position sets
+     - Strobe while a frame is sent
+     - The strobe uses the free set. With neither free it is dropped and sets
+       ``strobe_overrun``
+   * - ``STATUS`` flag
+     - Hardware set and SPI clear in one cycle
+     - The set wins and the flag stays 1
+   * - ``OFFSET[a]``
+     - SPI write and strobe
+     - A strobe whose pin edge comes 50 ns or more before edge 24 of the write
+       uses the old value, one 100 ns or more after edge 24 the new value, and
+       one in between either of the two
+   * - ``FIXED[a][k]``
+     - SPI write with ``fixed_params`` at 1
+     - Each register reaches the lane at the axis's next sample on its own, so
+       a set written register by register can be in use partly updated. To change a set in one step, clear ``fixed_params``, write
+       the set and set ``fixed_params`` again
+   * - Lane parameters
+     - Fit result with ``fixed_params`` at 1
+     - The fit engine keeps running and updating ``FIT_STATUS``, and the lane
+       ignores its results. When ``fixed_params`` goes to 1 each axis takes its
+       whole ``FIXED`` set at its next sample. When it goes to 0 the axis keeps
+       the ``FIXED`` set until the fit engine's next accepted result
+   * - Macros
+     - BIST and traffic
+     - The BIST runs only with the datapath in reset. ``bist_start`` is
+       ignored otherwise, and while a run is in progress
+   * - SPI
+     - Two accesses
+     - Never meet, since each ``spi_cs_n`` low period carries one access. A
+       read after a write returns the written value
+   * - Multi-register values
+     - Read of ``PARAM`` or ``SAMPLE_COUNT`` while it changes
+     - Each register is read in one core cycle and is never a mix of two
+       values. The five registers of a set are read at different times and
+       can straddle a set change
+
+Resets
+------
+
+There are three resets. ``rst_n`` resets the whole chip. ``rx_reset`` and
+``dp_reset`` are levels in ``CONTROL`` that hold one part in reset for as long
+as they are 1. The two soft resets may be set together, and ``rst_n`` clears
+both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Reset
+     - Resets
+     - Keeps
+     - Ports while in reset
+   * - ``rst_n``
+     - Every register and every clock domain: receive unit, FIFOs, core,
+       SPI slave (its held write word and handshake included)
+     - Macro contents
+     - ADC words ignored, strobes ignored, SPI ignored with ``spi_miso`` at 0,
+       ``out_clk``, ``out_frame``, ``out_d`` and ``irq`` at 0
+   * - ``rx_reset``
+     - The receive unit and both sides of its FIFOs, the sample index and the
+       core's sample time. Every axis restarts its position at its next
+       sample, and its history counts as empty. Sets ``position_lost`` of every
+       axis
+     - Registers, fit state and correction parameters, ``SAMPLE_COUNT``
+     - ADC words dropped. Strobes are taken and report ``valid`` 0. SPI and
+       the output bus work
+   * - ``dp_reset``
+     - Lane, fit engine, extrapolator and framer: positions, histories counted
+       empty, parameters back to identity, ``SAMPLE_COUNT``, ``FIT_STATUS``,
+       both position sets, ``frame_count``
+     - Registers other than ``SAMPLE_COUNT``, ``FIT_STATUS`` and ``PARAM``
+     - ADC words dropped, strobes ignored, output bus idle with ``out_clk``
+       running. A frame in progress is cut at the next rising edge of
+       ``out_clk``. SPI works
+
+``rst_n`` is asserted asynchronously and takes effect without a clock. Every
+flop behind it has an asynchronous reset, except data stores such as the FIFO
+arrays and pipeline data, whose valid bits have one. Its minimum length of 100 ns is set far above the few
+nanoseconds that the pad and the reset tree take at the slow corner, so that it
+also spans at least eight core cycles (57.1 ns) and four ``adc_clk`` cycles
+(49.6 ns) when the clocks run. The release is synchronized separately into the
+core and ``adc_clk`` domains and takes at most three rising edges of each
+clock, 21.4 ns and 37.8 ns. Both clocks must run for the release.
+
+The soft resets are synchronous and act within 50 ns after edge 24 of the
+write that sets them. Each stays set until a second write, so it lasts at least
+one SPI write (24 periods of ``spi_sclk``, 1.2 us at 20 MHz). That is longer
+than everything it has to clear: the crossing of the bit into the ``adc_clk``
+domain (three cycles, 37.8 ns), an SRAM access in flight (one core cycle), the
+lane and fit engine pipelines (cleared on the next core cycle) and the framer
+(next rising edge of ``out_clk``). On release the core side stays in reset for
+16 more core cycles (114.3 ns), longer than the ``adc_clk`` side takes to leave
+it, so the write side of every FIFO always starts before the read side. While
+held, the read side discards whole I/Q pairs.
+
+``spi_cs_n`` high clears only the SPI bit count and shift register. It does
+not reset a completed write on its way into the core.
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Reset
+     - ADC
+     - Strobe
+     - SPI
+   * - ``rst_n``
+     - Words whose cycle 0 begins 50 ns or more after ``rst_n`` rises are kept
+     - Pin edges 50 ns or more after ``rst_n`` rises are taken
+     - The first rising edge of ``spi_sclk`` may come 25 ns after ``rst_n``
+       rises
+   * - ``rx_reset``
+     - Words whose cycle 0 begins 250 ns or more after edge 24 of the clearing
+       write are kept
+     - Taken throughout
+     - Any time
+   * - ``dp_reset``
+     - As ``rx_reset``
+     - Pin edges 250 ns or more after edge 24 of the clearing write are taken
+     - Any time
+
+Words and strobes that arrive closer to the release may be dropped or kept. A
+strobe taken right after a reset reports ``valid`` 0 for every axis until its
+history holds two entries. After every datapath reset the fit engine first
+writes every axis's starting state, so fit results start some microseconds
+after the release.
+
+Test modes
+----------
+
+With ``test_mode`` at 1 every flop is clocked from ``clk``, ``rst_n`` drives
+the asynchronous resets directly and ``scan_en`` at 1 selects shift. Chain
+``k`` (0 to 7) shifts in from ``adc_d[4k]`` and out on ``out_d[2k]``. Shift and
+capture run at 25 ns. The value of ``scan_en`` set after a rising edge of
+``clk`` applies to the next rising edge, as in an ordinary scan design. Inside,
+the four shift groups are clocked 2 ns apart in shift, which is not visible at
+the pins.

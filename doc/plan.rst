@@ -1,0 +1,995 @@
+Design specification
+====================
+
+Toile-IFR is a four-axis homodyne interferometer receiver in IHP SG13G2. It
+deserializes eight ADC channels (an I and a Q channel per axis), removes each
+axis's ellipse errors, computes the fringe phase with a pipelined CORDIC and
+unwraps it into a 48-bit position. A fit engine estimates every axis's ellipse
+by recursive least squares and feeds the correction. On each strobe from the
+motion controller an extrapolator reports all four positions at a common data
+age, and a framer sends them on a 16-bit bus with a forwarded clock. SPI
+carries configuration, the data-age offsets and the start of the memory BIST.
+What is seen at the pins and registers is specified in the chapter Ports and
+registers. This chapter specifies the implementation.
+
+The chip is one flat level named ``ifr``. The top module ``ifr_chip`` holds
+the 88 pads and the core module ``ifr_core``. There is no hardened partition,
+because about 32,000 cells and nine SRAMs fit one flat run, and a flat run
+needs no abstract views, no split of the IR-drop limit and no separate flat
+timing.
+
+No synthesis of the whole design and no layout has run yet. Every size, delay
+and margin below is a derivation from the kit's views, an estimate, or a trial
+synthesis of a single unit, and is marked as such.
+
+Units and data flow
+-------------------
+
+Samples flow from the ADC pads on the west and south edges through the receive
+unit and its FIFOs into one correction lane, which writes every sample to two
+memories of its axis: the raw pair to a sample history, read by the fit engine,
+and the position with its sample index to a position history, read by the
+extrapolator. The fit engine returns correction parameters to the lane. The
+extrapolator's results leave through the framer on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 44 10
+
+   * - Unit
+     - Modules
+     - Function
+     - Shift group
+   * - receive
+     - ``ifr_receive``, ``ifr_async_fifo``
+     - Eight channels of four lanes at 80 Mb/s, first stage on the falling edge
+       of ``adc_clk``, words aligned by ``adc_frame``, one FIFO per channel
+     - 0
+   * - sample time
+     - ``ifr_sample_time``
+     - Tracks the fractional sample index at every core cycle
+     - 1
+   * - lane
+     - ``ifr_lane`` with ``ifr_lane_arbiter``, ``ifr_correction``,
+       ``ifr_cordic``, ``ifr_unwrap``, ``ifr_history_writer``, and
+       ``ifr_pos_hist_port``
+     - Pops one axis's I/Q pair per cycle, corrects it, computes its phase,
+       unwraps it into the position and writes both histories
+     - 1
+   * - fit engine
+     - ``ifr_fit_engine``, ``ifr_fit_mac``, ``ifr_sample_hist_port``
+     - One RLS step per axis in turn on the ellipse conic, then conversion to
+       the lane's five parameters, with ``FIT_MACS`` multiply-accumulate units
+     - 2
+   * - extrapolator
+     - ``ifr_strobe_sync``, ``ifr_extrapolator``
+     - Positions of all axes at the target time of each strobe, into one of two
+       position sets
+     - 3
+   * - framer
+     - ``ifr_framer``
+     - 13-word frames at 70 MHz
+     - 3
+   * - control
+     - ``ifr_spi_slave``, ``ifr_config``, ``ifr_mbist``
+     - SPI slave, register file, status and interrupt, March C- BIST of all
+       nine macros
+     - 3
+   * - clocks and resets
+     - ``ifr_clocking``, ``ifr_resets``, ``ifr_reset_sync``, ``ifr_sync`` and
+       the cell wrappers
+     - Clock muxes, shift stagger, reset synchronizers, soft-reset stretch
+     - 3
+
+Axis ``a`` is I on channel ``2a`` and Q on channel ``2a+1``. The lane has 140 M
+pair slots per second for the 80.6 M pairs per second of four axes at the
+constrained ADC clock, so it is 57.6% loaded and never needs to stall. The
+arbiter pops, each cycle, one axis whose two FIFOs are both non-empty, round
+robin from the axis after the one served last.
+
+The correction computes ``x = I - p`` and ``y = ((Q - q) g - x s) c`` with
+``s`` the sine and ``c`` the inverse cosine of the quadrature error, saturating
+and keeping at least 17 bits into the CORDIC. Each axis's parameter set is
+double-buffered and swapped between two samples of that axis. The CORDIC gives
+the phase as an unsigned 16-bit fraction of a turn, one pair per cycle. The
+unwrap takes the step ``phase - last_phase[a]`` modulo 2^16 as a signed 16-bit
+value, adds it to the 48-bit position and flags a step larger than
+``DOPPLER_LIMIT``. The step, its wrap and the accumulate close in one cycle
+with the axis state in registers, because after a FIFO backlog the same axis
+can come on consecutive cycles. Full Doppler is 0.45 turn per sample (9 MHz
+fringe rate at 20 MS/s).
+
+The fit engine takes the newest sample of each axis in turn, runs one RLS step
+on the axis's ellipse conic and converts the result to ``p``, ``q``, ``g``,
+``s`` and ``c`` (see `Fit engine`_). ``FIT_MACS`` (1 to 4, default 2) sets the
+count of pipelined 32 x 32 into 64 bit multiply-accumulate units. It is set
+after the first synthesis to bring the logic nearest 32,000 cells. The sample
+rate does not depend on it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - ``clk``
+     - pad ``clk``
+     - 7.142 ns in ``func``, 25 ns in ``shift`` and ``capture``
+     - Core, in three group trees ``clk_g1``, ``clk_g2``, ``clk_g3``
+   * - ``adc_clk``
+     - pad ``adc_clk``
+     - 12.5 ns nominal, constrained and simulated at 12.4 ns
+     - Receive unit and FIFO write sides (``clk_adc``)
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 50 ns
+     - SPI shift logic (``clk_spi``)
+   * - ``out_clk``
+     - ``clk`` divided by 2
+     - 14.284 ns
+     - None. Generated on the output of ``u_out_clk_buf`` and forwarded with
+       ``out_d`` and ``out_frame``
+
+``adc_clk`` and ``spi_sclk`` are asynchronous to ``clk``. The ADC clock is
+constrained and simulated at 12.4 ns, 0.8% above the nominal 80 MHz, as margin
+for the ADC's clock tolerance. A lossless design then shows 20.16 MS/s per
+axis, so one sample lost at the edge of a 10 us window still reads above
+20.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - any
+     - Every domain on its own pad clock, no stagger
+   * - ``shift``
+     - 1
+     - 1
+     - Every domain on ``clk``, groups staggered by 2 ns
+   * - ``capture``
+     - 1
+     - 0
+     - Every domain on ``clk``, no stagger
+
+Shift groups
+~~~~~~~~~~~~
+
+The scan flops form four shift groups by unit, each holding 20 to 30% of the
+flops. A unit may move to another group once synthesis gives the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - Group
+     - Units
+     - Clock
+     - Shift tap
+   * - 0
+     - Receive unit, FIFO write sides
+     - ``clk_adc``
+     - 0 ns
+   * - 1
+     - FIFO read sides, sample time, lane, position history write buffers
+     - ``clk_g1``
+     - 2 ns
+   * - 2
+     - Fit engine, sample histories, fit state
+     - ``clk_g2``
+     - 4 ns
+   * - 3
+     - Extrapolator, position histories, framer, configuration, strobe and
+       reset synchronizers, BIST, ``out_clk`` divider, SPI domain
+     - ``clk_g3``, ``clk_spi``
+     - 6 ns
+
+The stagger keeps the bond wires from seeing every flop switch on one edge in
+shift. A delay line (``ifr_delay_line``) of ``sg13g2_dlygate4sd3_1`` cells after
+the ``clk`` pad gives taps at 2, 4 and 6 ns at the slow corner, with tap 0 the
+pad clock itself. The cell's delay at the slow corner with a light load is
+0.54 ns to 0.66 ns, so three cells make a step (``DELAY_STAGES`` = 3), to be
+trimmed from the built tree. At the fast corner the steps shrink to about half,
+which still separates the groups. The target between consecutive groups' mean
+arrivals in ``shift`` is 2.0 ns plus or minus 0.3 ns at the slow corner.
+
+Group muxes (``ifr_clock_mux``, one ``sg13g2_mux2_2``) select the tap in
+``shift`` and the undelayed clock otherwise: ``u_mux_g1``, ``u_mux_g2`` and
+``u_mux_g3`` for the core groups, ``u_adc_test_mux`` for ``adc_clk`` against
+``clk`` (group 0 shifts on tap 0, so it needs no group mux), and
+``u_spi_shift_mux`` with ``u_spi_test_mux`` for the SPI domain.
+
+Group 3 holds two trees, the core tree (about 2.1 ns to 2.6 ns of insertion,
+an estimate) and the SPI tree (about 0.8 ns to 1.0 ns). The SPI tree's shift
+branch therefore passes a balancing delay (``u_spi_balance``,
+``ifr_delay_cells``, ``BALANCE_CELLS`` cells, sized from the built trees) so
+that the group meets its skew target across both trees.
+
+Shift select and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One non-scan flop, ``u_shift_retime`` (an ``sg13g2_dfrbpq_1`` clocked through
+``u_shift_retime_clock`` by the inverted ``tap6_spi``), takes ``test_mode &
+scan_en`` on the falling edge of the latest shift clock, which is tap 6 after
+the SPI balancing delay. Its output ``scan_shift`` is the select of every group
+mux, the scan enable of every scan flop and the ``SCE`` of every clock gate.
+The raw ``scan_en`` reaches nothing else.
+
+Retiming the scan enable keeps ``scan_en`` from reaching the later groups
+before their last shift edge of a cycle, since the tester may move it up to
+10 ns after the ``clk`` pin edge while group 3 shifts at about 9 ns. Taking the
+select from the latest mux input, balancing delay included, makes it change
+only while every mux input is low, so a mode change adds or moves no clock
+edge. The window is derived at the 25 ns period with ``d`` the balancing delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event (from the ``clk`` edge at the delay line)
+     - Time
+   * - Latest input (``tap6_spi``) falls, select flop clocked
+     - 18.5 ns + ``d``
+   * - Earliest input (tap 0) rises again
+     - 25 ns
+   * - Window for the select to settle at every mux
+     - 6.5 ns - ``d`` (about 5 ns for ``d`` of 1.5 ns)
+   * - ``scan_en`` settled at the flop (10 ns at the pin, pad and wire)
+     - about 11 ns, 7.5 ns ahead of the flop
+   * - ``scan_shift`` settled at every scan flop and gate
+     - about 21 ns, ahead of group 0's next edge at 25 ns plus insertion and
+       about 10 ns after group 3's last edge
+
+The sign-off modes hold ``scan_en`` constant, so the paths from
+``u_shift_retime`` are timed in an additional run with ``scan_en`` free. In RTL
+simulation the delay cells carry no delay.
+
+Output clock
+~~~~~~~~~~~~
+
+``out_clk_level`` is a divider flop on ``clk_g3`` that toggles every cycle
+(reset 0). It reaches the pad through ``u_out_clk_buf`` (``ifr_clock_buf``,
+one ``sg13g2_buf_4``), and the generated clock is created on that buffer's
+output. The framer launches a new word on the ``clk_g3`` edge at which
+``out_clk_level`` goes from 0 to 1, which is the edge at which ``out_clk``
+rises. The output paths are timed with a multicycle of 2 (setup, ``-start``)
+and 1 (hold) from ``clk`` to ``out_clk``, and a testbench assertion checks that
+the output registers change only on that edge. In the test modes ``out_clk`` is
+an ordinary output timed against ``clk``.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The macros' clock pins are balanced about 0.5 ns to 0.8 ns ahead of the
+registers around them. That gives the read path more room and lowers the hold
+that the macro inputs need (see `Budgets`_).
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere. It is released through an
+``ifr_reset_sync`` (two flops) in the core domain (``rst_core_n``, clocked by
+``clk_g3``, used by every core group) and in the ``adc_clk`` domain
+(``rst_adc_n``). The SPI domain takes ``rst_n`` directly, since ``spi_sclk`` is
+stopped while ``spi_cs_n`` is high at the release. In both test modes
+``ifr_reset_sync`` passes ``rst_n`` straight through, so the tester controls
+every asynchronous reset.
+
+``spi_cs_n`` high clears one flop, the frame flag ``frame_open``, which
+restarts the bit counter at the next access and masks ``spi_miso``. The held
+write word, the request and acknowledge toggles and their synchronizers are
+reset by ``rst_n`` alone, so raising ``spi_cs_n`` right after the last bit
+neither loses the write nor makes a second one. ``spi_sclk`` is stopped while
+``spi_cs_n`` is high, which is why that clear is asynchronous. It is timed as
+an asynchronous input with a recovery of at least 25 ns before the first edge.
+In the test modes ``rst_n`` resets the frame flag instead.
+
+The soft resets are the ``CONTROL`` bits ``rx_reset`` and ``dp_reset``, levels
+in the core domain. ``ifr_resets`` turns them into:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Signal
+     - Domain
+     - Use
+   * - ``rx_clear``
+     - core
+     - Synchronous clear of the FIFO read sides and the sample-time tracker.
+       The lane restarts every axis's position and history count on it
+   * - ``dp_clear``
+     - core
+     - Synchronous clear of the lane, fit engine, extrapolator, framer and
+       strobe synchronizer output. Also 1 while ``bist_busy``
+   * - ``rx_clear_adc``
+     - ``adc_clk``
+     - ``rx_reset`` through ``ifr_sync``. Synchronous clear of the receive unit
+       and the FIFO write sides, sample counter to 0
+   * - ``dp_hold_adc``
+     - ``adc_clk``
+     - ``dp_reset`` through ``ifr_sync``. The receive unit drops its words
+
+Both core clears stay 1 for 16 core cycles (114.3 ns) after their bit falls.
+That covers the three ``adc_clk`` cycles of the synchronizer plus four more at
+12.4 ns (86.8 ns), so the write side of every FIFO leaves its clear before the
+read side, and the read side never starts against an old write pointer. While
+``dp_clear`` is 1 the read sides discard whole I/Q pairs, so the FIFOs hold no
+stale samples at release. ``rx_reset`` is a synchronous clear in the
+``adc_clk`` domain, so no reset is derived from logic. The minimum lengths and
+what each reset does at the ports are in the chapter Ports and registers.
+
+After every datapath reset, which includes every BIST run, the fit engine first
+writes each axis's starting state (covariance ``delta * I``, the conic of a
+unit circle), because the memory holds BIST patterns or random data and RLS
+cannot leave a zero covariance. A per-axis count of history entries written
+since the clear keeps the fit engine and the extrapolator off entries that were
+never written. The first sample of each axis after either soft reset, and
+after ``rst_n``, loads the last phase and the position without accumulating or
+flagging.
+
+Crossings
+---------
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
+most 7.0 ns with ``set_false_path -hold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - FIFO write pointer, one per channel
+     - ``adc_clk`` to core
+     - Gray code through a two-flop ``ifr_sync``. The FIFO words are qualified
+       by it
+   * - FIFO read pointer, one per channel
+     - core to ``adc_clk``
+     - Gray code through a two-flop ``ifr_sync``
+   * - Sample count (8 bits)
+     - ``adc_clk`` to core
+     - Gray code through ``ifr_sync``, extended to 16 bits and filtered by the
+       tracker
+   * - FIFO overflow events, one per axis
+     - ``adc_clk`` to core
+     - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
+   * - ``rx_reset``, ``dp_reset``
+     - core to ``adc_clk``
+     - Levels through ``ifr_sync``
+   * - ``axis_enable[3:0]``
+     - core to ``adc_clk``
+     - Quasi-static levels through ``ifr_sync``, each bit on its own
+   * - SPI write
+     - SPI to core
+     - The word is held in the SPI domain and announced by a toggle through
+       ``ifr_sync``. The core copies the held word (qualified)
+   * - SPI read
+     - SPI to core and back
+     - Request toggle in, core holding register loaded in one cycle, then the
+       acknowledge toggle back. The SPI domain shifts the word out after the
+       dummy byte (qualified)
+   * - ``strobe``
+     - pin to core
+     - Two-flop ``ifr_sync`` and an edge detector
+   * - ``rst_n``
+     - pin to core and ``adc_clk``
+     - Reset synchronizer (``ifr_reset_sync``)
+   * - ``irq``
+     - core to pin
+     - Flop output, bounded by ``set_max_delay``
+
+Two FIFOs of an axis are written together, on the same ``adc_frame``-aligned
+word, only when neither is full. Their read pointers cross separately, so a
+write to one alone would pair I of one sample with Q of the next from then on.
+The I FIFO of axis ``a`` is 24 bits wide (``{sample_index[7:0], I}``) and the
+Q FIFO 16 bits. No scan chain ends on a synchronizer's first stage.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 8 12 24
+
+   * - Instance
+     - Macro
+     - Count
+     - Clock
+     - Users
+   * - ``u_sample_hist_0`` to ``_3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - ``clk_g2``
+     - Lane writes ``{I, Q}``, fit engine reads
+   * - ``u_fit_state``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 1
+     - ``clk_g2``
+     - Fit engine read-modify-write, 64 words per axis
+   * - ``u_pos_hist_0`` to ``_3``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - ``clk_g3``
+     - Lane writes ``{pos[47:0], index[15:0]}``, extrapolator reads
+
+Every macro sits in a wrapper (``ifr_sram_256x32``, ``_256x48``,
+``_256x64``) with the macro as ``u_macro``, ``A_DLY`` tied to 1 and the byte
+masks to all ones. The macros' clock-to-output is about 5.2 ns to 5.5 ns at the
+slow corner (kit Liberty, 256x64) against the 7.142 ns period, so the read data
+is registered in the first flop after the macro pins with no logic between. A
+read issued in cycle ``t`` is seen at the wrapper output in cycle ``t+2``.
+Entries are written at the address ``index[7:0]`` of their sample.
+
+Port rules:
+
+- Sample history. The lane's write wins, and the fit engine's read retries in
+  the next cycle (``ifr_sample_hist_port``). A retry waits at most as long as
+  one axis's FIFO backlog of eight samples.
+- Position history. The extrapolator's read wins, and the lane's write waits in
+  a buffer of two entries per axis (``ifr_pos_hist_port``). A read whose
+  address is in the buffer takes the buffered entry. The extrapolator reads
+  each macro on exactly two consecutive cycles per accepted strobe, during
+  which the lane can write that axis at most twice, so two entries suffice. The
+  buffer then drains on the next cycles in which the lane does not write that
+  axis, long before the next strobe 28 cycles or more later.
+- Fit state. The read-modify-write is scheduled statically, with forwarding
+  for every read-after-write inside the pipeline depth and an assertion that
+  checks it.
+- BIST. ``ifr_mbist`` owns all nine macros through their BIST ports while
+  ``bist_en`` is 1, only while the datapath is held in reset. The kit allows no
+  access one cycle either side of a change of ``A_BIST_EN``, so ``bist_en``
+  rises one cycle before the first BIST access and falls after the last read
+  data is back.
+
+Sample time base
+----------------
+
+The time base of the datapath is the sample index, not the core cycle.
+Samples are exactly uniform, so slopes in sample units are exact and common to
+all four axes. Stamping each sample with an integer core-cycle count would not
+be: at the 12.4 ns ADC clock samples are 6.945 core cycles apart, integer stamps
+differ by 7 and about once in 18 samples by 6, and at full Doppler the slope
+from a 6-cycle pair overstates the true one by 16%, which puts about 0.25 turn
+of error into a position extrapolated over 25 cycles. Each axis crosses through
+its own synchronizers, so the axes would err on different strobes and a frame
+would have no common data age.
+
+Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
+(the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
+and passes the count as Gray code, which changes three ``adc_clk`` cycles
+(0.75 sample) after the word begins. The tracker (``ifr_sample_time``) extends
+the synchronized count to 16 bits and runs a second-order loop (phase and
+increment) every core cycle. Its output ``sample_time`` is
+``s(t) = n + (t - t_n) / T_sample``, unsigned 16.8, compensated for the 0.75
+sample of word assembly and the 2.5 core cycles of synchronization. It also
+gives ``sample_period_inc``, samples per core cycle as unsigned 0.16, and the
+extended count with which the lane widens the 8-bit FIFO tags to 16-bit sample
+indices. In the tracker's reference model the loop locks within 5.6 us at the
+12.4 ns ADC clock, and after 40 us its error stays within 0.011 sample.
+
+On the synchronized strobe edge the extrapolator takes
+``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
+a core cycle. The positions stored in the history carry the sample index, so
+interpolation and extrapolation use exact sample spacing. The error left at
+full Doppler is the strobe quantization of half a core cycle, 0.072 sample or
+0.032 turn, inside the accuracy bound of one core cycle of motion plus
+1/64 turn.
+
+Fit engine
+----------
+
+The fit engine regresses each sample onto the conic
+
+``a I^2 + 2h IQ + c Q^2 + d I + e Q + f = 0`` with ``c = 1 - a``,
+
+that is ``y = -Q^2`` on ``(I^2 - Q^2, 2IQ, I, Q, 1)`` for ``(a, h, d, e, f)``.
+Normalizing by ``a + c = 1`` rather than by a constant term of 1 keeps every
+coefficient bounded. The constant-term form has no solution for an ellipse
+through the origin (radius 0.3 with offset (0.3, 0) is inside the specified
+range) and huge coefficients near one. The starting state is the unit circle,
+``(0.5, 0, 0, 0, -0.5)``, with covariance ``2^13 I``.
+
+Each step applies a forgetting factor of 256/257 to the covariance and updates
+it in square-root gain form, with a gain scale taken from a reciprocal square
+root that is never above the true value. The correction ``g g'`` then never
+exceeds the exact one, so the covariance stays positive definite. The
+covariance is stored as its upper triangle, so it stays symmetric. A step whose
+denominator is not positive writes nothing back. The conversion computes
+
+- ``D4 = ac - h^2``, ``u = 1/sqrt(ac)``, ``v = 1/sqrt(D4)``
+- ``g = c u``, ``s = -h u``, ``c_corr = ac u v``
+- ``p = (h e - c d) v^2 / 2``, ``q = (h d - a e) v^2 / 2``
+
+which equal the ellipse's offsets, gain ratio and quadrature terms. The
+reciprocal square roots use a 64-entry seed table, computed in the RTL by a
+constant function, and one Newton step on the multiply-accumulate units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Format
+   * - Sample ``I``, ``Q``
+     - Q1.15 from the history
+   * - Regressors ``I^2 - Q^2``, ``2IQ``
+     - Q2.46
+   * - Target, error
+     - Q6.42
+   * - Coefficients ``a``, ``h``, ``d``, ``e``, ``f``
+     - Q8.40, state words 16 to 20
+   * - Covariance
+     - Q16.32, state words 0 to 14
+   * - Reciprocal square roots
+     - Q8.40
+   * - Results ``p``, ``q``, ``g``, ``s``, ``c``
+     - Q4.44, cut to the lane's 16-bit formats
+
+The state memory holds 64 words of 48 bits per axis (address ``{axis,
+word[5:0]}``). Multiplier operands are the top 32 bits of a word, and each
+multiply-accumulate chain sums the exact 64-bit products and rounds and
+saturates once.
+
+A microprogram of 81 rows runs one step. A row holds one state access, one
+special-function operation and up to four multiply-accumulate operations,
+spread over the ``FIT_MACS`` units. A row issues when none of its operands has
+a write pending, or when a result bus delivers that operand in the issue cycle.
+An assertion checks at every issue that no operand is read from the register
+file while its write is pending, and a second that no state read reaches the
+macro while a write to the same address waits in the port register. Only the
+sample read can be delayed, by a lane write to the same history, so the
+schedule is otherwise fixed by the program.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIT_MACS``
+     - Cycles per step
+     - Refresh per axis, four axes
+   * - 1
+     - 125
+     - 3.8 us
+   * - 2
+     - 95
+     - 3.0 us
+   * - 3
+     - 91
+     - 2.9 us
+   * - 4
+     - 85
+     - 2.7 us
+
+The cycles come from the reference model's issue simulation. About six cycles
+of selection, sample read and hand-off are added to each step, and a random
+wait of 0 to 7 cycles keeps constant Doppler from aliasing the chosen samples
+onto a few phases. From two units on, a step is bound by the state port
+(55 accesses) and by the chains of reciprocal square roots.
+
+Start-up guard
+~~~~~~~~~~~~~~
+
+A single RLS step from the starting circle can give parameters far from the
+truth. A fringe of radius 0.3 of full scale with no offset, seen first at
+(0.3, 0), gives ``p`` = -0.758 after one step, and the lane would then see a
+circle that does not enclose the origin, so the phase only swings back and
+forth. With the stage at rest, repeated samples add no information and such a
+set would stay. Per axis the fit engine keeps a primed bit, the phase of the
+last fitted sample, an 8-bit coverage mask and a fitted bit, and:
+
+- skips a step, holding the RLS state, when the lane's phase of the newest
+  sample is within 1/32 turn of the last fitted sample's;
+- sets the coverage bit of the octant in which the sample lies around the
+  centre found by that step, and passes a set to the lane only once all eight
+  bits are set and the conversion passes its limits: every reciprocal square
+  root input positive, ``|p|`` and ``|q|`` at most 0.5, ``g`` from 0.5 to below
+  2.0 and ``|s|`` at most 0.5.
+
+The octant is taken about the fitted centre, not from the lane's phase,
+because until the first set is passed the lane corrects nothing, and an ellipse
+whose offset exceeds its radius keeps its uncorrected phase in one or two
+octants, so coverage would never complete. With coverage complete, a failing
+conversion keeps the lane's previous set and sets ``fit_rejected``. The datapath
+clear and the end of BIST clear every axis's guard state, and the engine writes
+the starting state to all 256 words before its next step. Until an axis's first
+accepted set the lane uses the identity set (``p`` = ``q`` = 0, ``g`` = 1,
+``s`` = 0, ``c`` = 1).
+
+Extrapolator and framer
+-----------------------
+
+The four axes share one arithmetic pipeline, staggered by one cycle each. With
+``E0`` the edge at which the synchronized strobe pulse rises, axis ``a``
+proceeds as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after ``E0``
+     - Step for axis ``a``
+   * - ``a``
+     - ``T``, newest index and entry count sampled
+   * - ``a + 1``
+     - Choice of the two entries and the factor
+   * - ``a + 2``, ``a + 3``
+     - Two reads of the position history
+   * - ``a + 4``, ``a + 5``
+     - Read data
+   * - ``a + 6``
+     - Valid and extrapolated bits into the set, multiply
+   * - ``a + 7``, ``a + 8``
+     - Rounded sum, position into the set
+
+``T_strobe`` is ``sample_time`` of the cycle before ``E0`` less 1.5 cycles in
+samples, which with the register's cycle equals ``s(E0)`` less 2.5 cycles, the
+pin time within half a cycle. The factor is ``T - n`` for interpolation and
+``1 + (T - N)`` applied from the entry before the newest for extrapolation, and
+only the 16-bit step between consecutive entries is multiplied, so the
+multiplier is 16 bits wide. A pair more than half a turn apart, which
+consecutive entries never are, marks the axis invalid. Extrapolation stops at
+16 samples beyond the newest entry.
+
+The results go into one of two position sets, used alternately. A set is busy
+from its strobe until the framer has loaded its last word. A strobe that finds
+the next set busy, or comes within 12 cycles of the previous accepted one, is
+dropped and sets ``strobe_overrun``. The set is ready at ``E10``, and the header
+leaves at the first ``out_clk`` rising edge after that, ``E11`` or ``E12``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - Pin edge to ``E0`` (two-flop synchronizer and edge detector)
+     - 2 to 3
+   * - ``E0`` to the header launch
+     - 11 or 12
+   * - Total, rounded up
+     - 13 to 15, limit 16
+
+A 13-word frame takes 26 core cycles, and strobes 200 ns apart are
+synchronized 27 to 29 cycles apart, so frames can run back to back and a frame
+never waits for the previous one. ``out_frame`` is high on the header word
+only for that reason.
+
+The reference model's accuracy run (3,000 strobes at 20.16 MS/s, two axes at
+plus and minus full Doppler, two swinging up to it, an ideal tracker quantized
+to 1/256 sample) gives a worst error of 0.034 turn both interpolated and
+extrapolated, against the bound of 0.080 turn. Most of it is the half-cycle
+quantization of the asynchronous strobe.
+
+Pad ring
+--------
+
+The ring holds 88 pads, 22 a side: 62 signal pads, five ``VDD``, five ``VSS``
+and 16 I/O supply pads (eight ``IOVDD`` and eight ``IOVSS``). Inputs use
+``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, because the 4 mA pad
+takes about 7 ns to slew into the 5 pF board load. Every pad is 80 um wide and
+180 um deep. The core supply pads sit near the middle of each side. The output
+bus has only one I/O supply pair on its own side, so the north side's I/O
+supply pads sit at its east end, next to the bus. Pads are listed from south to
+north on the west and east sides and from west to east on the south and north
+sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Side
+     - Pads in order
+   * - West
+     - ``adc_d[0]`` to ``adc_d[7]``, IOVDD, VDD, ``adc_clk``, ``adc_frame``,
+       VSS, IOVSS, ``adc_d[8]`` to ``adc_d[15]``
+   * - South
+     - ``adc_d[16]`` to ``adc_d[23]``, IOVDD, VSS, VDD, VSS, IOVSS, IOVDD,
+       ``adc_d[24]`` to ``adc_d[31]``
+   * - East
+     - ``out_d[0]`` to ``out_d[7]``, IOVDD, VDD, ``out_clk``, ``out_frame``,
+       VSS, IOVSS, ``out_d[8]`` to ``out_d[15]``
+   * - North
+     - ``rst_n``, ``strobe``, ``test_mode``, ``scan_en``, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``, VDD, ``clk``, VSS,
+       VDD, IOVDD, IOVSS, IOVDD, IOVSS, IOVDD, IOVSS, IOVDD, IOVSS, IOVSS
+
+Channels 0 to 3 (``adc_d[15:0]``) and ``adc_clk`` are on the west edge,
+channels 4 to 7 on the south edge. Lane ``l`` of channel ``c`` is
+``adc_d[4c+l]``. Supply pads are instances ``u_pad_vdd_<side><n>`` and so on,
+and signal pads ``u_pad_<port>`` or ``u_pad_<port>_<bit>``. Every pad is kept
+through synthesis.
+
+The die size follows from the ring. Each side runs 320 um from the die edge to
+the inner edge of its pads (70 um seal-ring offset, 70 um bond pad, 180 um pad)
+and has a 180 um corner cell at each end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 2.4 mm die
+     - 2.5 mm die
+   * - Length between corner cells (die less 2 x 320 um)
+     - 1,760 um
+     - 1,860 um
+   * - 22 pads of 80 um
+     - 1,760 um
+     - 1,760 um
+   * - Filler per side
+     - 0 um
+     - 100 um
+
+A 2.4 mm die leaves no room for the I/O fillers that some of the kit's supply
+pads need beside them to pass DRC, so the trial die is 2.5 mm square. The pads
+are spread evenly, which parts every pair by about 4 um of filler (100 um over
+23 gaps). The die is fixed at RTL freeze from the ring with its fillers, and
+grown only if utilization would pass 52%.
+
+Floorplan
+---------
+
+The core is the square from (360, 359.1) to (2140.32, 2139.48) um, 1,780.3 um
+a side and 3.170 mm². It lies 40 um inside the pads' inner edge, which leaves
+room for the core ring. The kept corner is a square of a sixth of the core side,
+296.7 um, at the core's north-east corner, with a placement blockage and routing
+obstructions on Metal1 to Metal5. It leaves 3.082 mm² of usable core.
+
+The macros sit at the edges and the centre is left to logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - Macros
+     - Orientation
+     - Lower-left (from core origin)
+     - Reason
+   * - Sample histories 0, 1, 2
+     - R0, pins south
+     - x = 0, 513.5, 1,027.0 um, on the north edge
+     - Between the lane and the fit engine, pins into the fit engine channel
+   * - Sample history 3, fit state
+     - MX, pins north
+     - x = 195.2 and 651.8 um, 380 um below the north strip
+     - Face the north strip across the fit engine channel
+   * - Position histories 0 to 3
+     - MX (lower) and R0 (upper) in each pair
+     - x = 845.8 um, y = 150.0, 348.8, 607.6, 806.3 um
+     - East column, between the lane and the extrapolator, each pair facing an
+       80 um channel
+
+The derivation of those positions:
+
+- North strip. The span from the west core edge to 40 um short of the kept
+  corner is 1,780.3 - 296.7 - 40 = 1,443.6 um. Three 416.64 um macros spread
+  over it at a pitch of 513.5 um leave gaps of 96.8 um, through which the
+  north pads' signals reach the logic below.
+- Fit engine channel. The fit engine is about 0.2 mm² of cells with two
+  multiply-accumulate units and 0.33 mm² with four (estimates). The channel is
+  380 um by about 1,440 um, about 0.49 mm² once 20 um halos are taken, which
+  holds about 0.3 mm² of cells at 60% density. That is enough for the engine
+  with two units and close to four, so the covariance read-modify-write stays
+  between its two macro rows. The second strip (416.64 + 40 + 596.48 =
+  1,053.1 um) is centred under the span.
+- East column. Each pair is 2 x 118.78 + 80 = 317.6 um high, and the pairs are
+  140 um apart, so the column runs from 150 um to 925.1 um above the south core
+  edge, 150 um inside the east core edge (x from 845.8 to 1,630.3 um). The
+  extrapolator and framer sit in the 150 um band between the column and the
+  east pads. Between the column's top and the second strip (1,162.8 um) a band
+  of 237 um carries the lane's writes to the north.
+- Bands. The receive unit sits in bands about 100 um deep along the west and
+  south edges beside its pads, with each FIFO's read side on the inner edge.
+  The lane sits in the south-west and centre, between the FIFO read sides and
+  the two memory groups that it writes. SPI, configuration and strobe logic
+  are expected at the west end of the fit engine channel, below their pads,
+  and the BIST controller in the centre. No unit is fenced, so these are the
+  placer's expected result rather than constraints.
+
+The macros stay in R0 or MX, since their pins are on Metal2 along one long
+edge. Every placement is snapped to the 0.48 um site and 3.78 um row grid so
+that no sliver rows are left. Halos and channel widths are to be confirmed by
+the first global route.
+
+Power grid
+----------
+
+A core ring of TopMetal1 and TopMetal2 (5 um wide, 2 um apart, 4.5 um from the
+core) is connected to the ten core supply pads. TopMetal1 straps run vertically
+and TopMetal2 straps horizontally over the core, 2.2 um wide at a pitch of
+75.6 um, down to Metal1 followpins of 0.44 um. Metal5 straps (2 um wide, 10 um
+pitch) cross each SRAM to reach its Metal4 supply pins and join TopMetal1.
+``VDDARRAY!`` joins ``VDD``. No signal or clock net goes above Metal5.
+
+Scan
+----
+
+The design is full scan with eight chains balanced to one flop. Chain ``k``
+runs from ``adc_d[4k]`` to ``out_d[2k]``, where ``ifr_scan_out_mux`` selects
+the chain on ``scan_shift``. Each chain visits groups 0, 1, 2 and 3 in that
+order, with falling-edge flops first. Every hop to the next group passes a
+lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the earlier group's
+clock, 24 latches in all. The later group shifts 2 ns later, so without the
+latch the hop would race by that amount. The latch is transparent while the
+earlier clock is low and passes the bit at its falling edge, 12.5 ns after the
+launch, which turns the 2 ns race into about 10.5 ns of hold margin and leaves
+about 14 ns of setup. No chain ends on a synchronizer's first stage. Clock
+gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_shift``.
+
+With about 6,000 flops (an estimate) a chain holds about 750 flops, and one
+load takes about 19 us at 40 MHz.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+Figures of the kit's cells are read from its slow Liberty at 1.08 V and 125 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Path
+     - Derivation
+   * - Core stage
+     - 7.142 ns less 0.2 ns uncertainty, 5% derate, about 0.4 ns clock to
+       output and 0.1 ns setup leaves about 6.1 ns, 20 to 25 gate levels
+   * - Macro read
+     - 7.142 ns less 5.3 ns clock to output plus 5% derate (5.57 ns), 0.2 ns
+       uncertainty and 0.1 ns setup leaves about 1.2 ns for the wire to the
+       first flop, plus the 0.5 ns to 0.8 ns by which the macro clock leads
+   * - ADC inputs
+     - Data valid 5.0 ns after the ``adc_clk`` rising edge, sampled on the
+       falling edge at 6.2 ns plus the tree delay. Setup margin about
+       6.2 - 5.0 - 0.4 (pad) - 0.2 (uncertainty) - 0.1 (setup) = 0.5 ns plus
+       the insertion of the ``adc_clk`` tree, hold margin about 6.2 ns less that
+       insertion
+   * - Output bus
+     - Setup 14.284 - 7.1 - 0.2 = 7.0 ns less the skew of the data outputs
+       against ``out_clk``. For hold the data outputs must carry a little more
+       delay than ``out_clk``, whose path has the same pad (about 3.4 ns into
+       5 pF at the slow corner)
+   * - SPI inputs
+     - Driven 20 ns after the ``spi_sclk`` falling edge, sampled on the rising
+       edge 25 ns after it: 25 - 20 - 0.4 (pad) - 0.2 - 0.1 = 4.3 ns plus the
+       SPI tree's insertion
+   * - ``spi_miso``
+     - Launched on the rising edge, sampled a full period later: 50 - 20 - 0.2
+       less about 5 ns of tree, flop and pad, about 25 ns
+   * - Test pins
+     - 25 ns period, inputs and outputs within 10 ns of the ``clk`` edge. The
+       scan output of group 3 launches at about 6 + 2.5 + 0.4 ns and passes the
+       scan-out mux and the pad (about 3.7 ns), arriving near 12.6 ns against
+       15 ns
+   * - Crossings
+     - ``set_max_delay`` 7.0 ns, no hold check
+
+Port registers of every interface must reach their clock within the sign-off
+limit of the mean arrival at that interface, so the ``adc_clk`` tree is
+balanced across both ADC bands.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The macros take 0.642 mm²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm²)
+   * - 256x32
+     - 416.64 x 118.78
+     - 4
+     - 0.198
+   * - 256x48
+     - 596.48 x 118.78
+     - 1
+     - 0.071
+   * - 256x64
+     - 784.48 x 118.78
+     - 4
+     - 0.373
+
+Trial syntheses of single units (Yosys with ``read_slang``, ABC against the
+slow Liberty, no scan, buffering or clock tree) give these counts so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um²)
+   * - Control (SPI slave, registers, BIST)
+     - 3,019
+     - 739
+     - 64,224
+   * - Extrapolator, framer, strobe synchronizer
+     - 5,530
+     - 981
+     - 98,781
+   * - Receive unit with its FIFOs
+     - 2,919
+     - not reported
+     - not reported
+
+The receive count includes 64 ``sg13g2_slgcp_1`` clock gates, one for each
+FIFO entry, in place of a load multiplexer per bit, which saved about 1,200
+cells. The gates take ``scan_shift`` on ``SCE``. The lane and fit engine have
+not been synthesized yet.
+
+The standard cells are estimated at 0.8 mm² to 0.9 mm² once scan, the clock
+trees, repair and hold buffers are in: about 6,000 scan flops of 63.5 um²
+(0.38 mm²) and 26,000 logic cells of about 12 um² (0.31 mm²), plus 15 to 20%
+for the trees and repair and up to 8% for hold buffers. Utilization, cells
+(fill, decap and taps aside) plus macros over the core less the kept corner, is
+then (0.85 + 0.642) / 3.082 = 48%, between 47% and 50% over that range. The
+52% limit allows 0.96 mm² of cells on the 2.5 mm die.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The macro inputs need 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.85 ns on
+``A_ADDR`` at the slow corner. The byte masks are tied, which leaves about 530
+functional and as many BIST inputs. Without the clock lead each would need about
+0.7 ns more than the driving flop's clock to output, one or two
+``sg13g2_dlygate4sd3_1`` (16.3 um²) each, about 0.026 mm² or 3% of the cell
+area. A lead of 0.5 ns to 0.8 ns covers most of it. The scan hops carry their
+2 ns in lockup latches, not buffers. With a few percent for ordinary hold at
+the fast corner the estimate stays under the 8% limit.
+
+IR drop
+~~~~~~~
+
+The limit of 2% per rail at 1.25 times the heavier workload is 1.6% at that
+workload's own power, since static drop is linear in current, or 17.3 mV at the
+slow corner's 1.08 V. The estimate below uses the grid above and rough power
+figures, and is to be replaced by the first power and drop runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Estimate
+   * - Functional power at 140 MHz (all axes at full Doppler, fit engine busy,
+       strobes at 5 MHz)
+     - About 50 mW: clock tree and flops 20 mW, logic 10 mW, macros 15 mW
+       (kit figure of about 58 uW/MHz per access at the slow corner)
+   * - Shift power at 40 MHz (half the scan flops toggling)
+     - About 17 mW, so the functional workload is the heavier
+   * - Current per rail
+     - 46 mA
+   * - Core ring (two 5 um layers, 1.7 mohm/um), fed from mid-side pads
+     - ``i R L^2 / 8`` over 1,780 um between pads: about 4 mV
+   * - Strap mesh (0.72 and 0.50 ohm/sq per net), fed from the ring
+     - ``0.074 I R``: about 2 mV
+   * - Metal1 rails between straps (0.31 ohm/um, 75.6 um)
+     - Under 0.1 mV
+   * - Total
+     - About 6 mV (0.6%) against 17.3 mV, so the grid still passes at
+       2.8 times the estimated power
+
+Sign-off judges the functional workload at the slow corner. The shift workload
+is judged by a project script from the scan-shift netlist simulation.
+
+Status
+------
+
+Nothing in this chapter has been measured yet. The trial floorplan, pad ring
+and power grid exist as flow scripts. Cell count, area, utilization, clock
+insertion and skew, hold-buffer share and IR drop wait for the first synthesis
+and layout runs, which the run table records.

@@ -1,0 +1,78 @@
+export DESIGN_NAME = ifr_chip
+export DESIGN_NICKNAME = ifr
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/sdc/func.sdc
+export IFR_SDC_DIR = $(FLOW_DIR)/sdc
+
+# FIT_MACS is only passed when set, so the RTL default stands otherwise
+ifneq ($(FIT_MACS),)
+export VERILOG_TOP_PARAMS = FIT_MACS $(FIT_MACS)
+endif
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_REF)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# srams, all from the kit's reference views: the platform's copies of the 256x48 and 256x64 Liberty give A_DOUT
+# a maximum capacitance of 6.4e-14 pF, which stops repair_design (RSZ-0169)
+export ADDITIONAL_LEFS = $(SRAM_REF)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                         $(SRAM_REF)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+                         $(SRAM_REF)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_REF)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+                        $(SRAM_REF)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+                        $(SRAM_REF)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+# synthesis
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# the largest inferred memory is a 128 x 141 read-only table, which maps to logic and not to flops
+export SYNTH_MEMORY_MAX_BITS = 20000
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+
+# floorplan
+export DIE_AREA = 0 0 2500 2500
+export CORE_AREA = 360 359.1 2140.32 2139.48
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_clock_cells.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
+export DONT_BUFFER_PORTS = 1
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+
+export NUM_CORES ?= 6

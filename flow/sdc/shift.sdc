@@ -1,0 +1,34 @@
+# clocks
+create_clock -name clk -period 25.0 [get_ports clk]
+
+# shift mode is test_mode and scan_en high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# the timer cannot see through the retime flop that its output follows scan_en, so it is held at the value
+# that scan_en high gives after one falling edge of the latest tap
+set_case_analysis 1 [get_pins u_core.u_clocking.u_shift_retime/Q]
+
+# each group mux passes its own delay-line tap while shifting, so groups 1 to 3 shift 2, 4 and 6 ns after group 0
+create_generated_clock -name clk_g1 -source [get_ports clk] -combinational [get_pins u_core.u_clocking.u_mux_g1.u_mux/X]
+create_generated_clock -name clk_g2 -source [get_ports clk] -combinational [get_pins u_core.u_clocking.u_mux_g2.u_mux/X]
+create_generated_clock -name clk_g3 -source [get_ports clk] -combinational [get_pins u_core.u_clocking.u_mux_g3.u_mux/X]
+
+# the spi registers of group 3 take tap 6 through its balancing delay and two muxes
+create_generated_clock -name clk_g3_spi -source [get_ports clk] -combinational \
+  [get_pins u_core.u_clocking.u_spi_test_mux.u_mux/X]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 5.0 [all_outputs]
+
+# tester, every pin within 10 ns of the clk edge
+set_input_delay -clock clk -max 10.0 [all_inputs -no_clocks]
+set_input_delay -clock clk -min 0.0 [all_inputs -no_clocks]
+set_output_delay -clock clk -max 10.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]

@@ -1,0 +1,974 @@
+`timescale 1ns/1ps
+
+module ifr_tb;
+  import ifr_tb_pkg::*;
+
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] STATUS = 7'h02;
+  localparam logic [6:0] IRQ_MASK = 7'h03;
+  localparam logic [6:0] DOPPLER_LIMIT = 7'h04;
+  localparam logic [6:0] OFFSET = 7'h08;
+  localparam logic [6:0] FIT_STATUS = 7'h0C;
+  localparam logic [6:0] FIXED = 7'h10;
+  localparam logic [6:0] PARAM = 7'h30;
+  localparam logic [6:0] BIST_RESULT = 7'h50;
+  localparam logic [6:0] SAMPLE_COUNT = 7'h60;
+
+  localparam logic [15:0] STATUS_ALL = 16'h37FF;
+  localparam logic [15:0] RUN = 16'h00F0;
+  localparam logic [15:0] RX_RESET = 16'h0001;
+  localparam logic [15:0] DP_RESET = 16'h0002;
+  localparam logic [15:0] FIXED_PARAMS = 16'h0004;
+  localparam logic [15:0] BIST_START = 16'h0100;
+
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic adc_clk;
+  logic adc_frame;
+  logic [31:0] adc_d;
+  logic strobe;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic spi_miso;
+  logic irq;
+  logic out_clk;
+  logic out_frame;
+  logic [15:0] out_d;
+
+  ifr_chip dut (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .adc_clk  (adc_clk),
+    .adc_frame(adc_frame),
+    .adc_d    (adc_d),
+    .strobe   (strobe),
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso),
+    .irq      (irq),
+    .out_clk  (out_clk),
+    .out_frame(out_frame),
+    .out_d    (out_d)
+  );
+
+  ifr_tb_adc adc (
+    .adc_clk  (adc_clk),
+    .adc_frame(adc_frame),
+    .adc_d    (adc_d)
+  );
+
+  ifr_tb_spi spi (
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  ifr_tb_strobe strobes (
+    .strobe(strobe)
+  );
+
+  ifr_tb_frames frames (
+    .out_clk  (out_clk),
+    .out_frame(out_frame),
+    .out_d    (out_d)
+  );
+
+  ifr_tb_out_check out_check (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .out_clk  (out_clk),
+    .out_frame(out_frame),
+    .out_d    (out_d)
+  );
+
+  // core clock, stopped low while clock_running is 0
+  bit clock_running = 1;
+
+  initial begin
+    clk = 0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk)
+        clk = 0;
+      else if (clock_running)
+        clk = 1;
+    end
+  end
+
+  always @(negedge clk)
+    if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0 && irq !== 1'b0)
+      fail("irq not 0 during rst_n");
+
+  // register access
+  task automatic write_register(input logic [6:0] address, input logic [15:0] value);
+    spi.write(address, value);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [15:0] value);
+    spi.read(address, value);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected,
+                                 input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    spi.read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads %h, expected %h under mask %h", what, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic set_control(input logic [15:0] value);
+    spi.write(CONTROL, value);
+  endtask
+
+  task automatic clear_status();
+    spi.write(STATUS, STATUS_ALL);
+  endtask
+
+  // FIXED takes the true set with fixed_params at 0, then fixed_params makes every axis use it
+  task automatic program_true_parameters();
+    if (control_word[2])
+      set_control(control_word & ~FIXED_PARAMS);
+    for (int axis = 0; axis < AXES; axis++)
+      for (int k = 0; k < 5; k++) begin
+        logic [15:0] identity = (k == 2 || k == 4) ? 16'h4000 : 16'h0000;
+        if (true_parameter(axis, k) != identity)
+          write_register(FIXED + 7'(8 * axis + k), true_parameter(axis, k));
+      end
+    set_control(control_word | FIXED_PARAMS);
+    note_true_parameters(spi.last_edge24_ns);
+  endtask
+
+  task automatic set_offsets(input logic [15:0] offset0, input logic [15:0] offset1,
+                             input logic [15:0] offset2, input logic [15:0] offset3);
+    write_register(OFFSET + 7'd0, offset0);
+    write_register(OFFSET + 7'd1, offset1);
+    write_register(OFFSET + 7'd2, offset2);
+    write_register(OFFSET + 7'd3, offset3);
+  endtask
+
+  task automatic pulse_reset(input real low_ns);
+    rst_n = 0;
+    note_rst_fall();
+    #(low_ns);
+    rst_n = 1;
+    note_rst_rise();
+  endtask
+
+  // time of the start of the first ADC word at or after a time
+  function automatic real word_start_after(real at_ns);
+    real count = $ceil((at_ns - first_word_ns) / sample_period_ns);
+    return first_word_ns + count * sample_period_ns;
+  endfunction
+
+  // wait so that the edge 24 of the next write comes at a given time
+  task automatic align_write_edge(input real edge_ns);
+    real start_ns = edge_ns - 23.0 * SPI_PERIOD_NS - SPI_PERIOD_NS / 2.0;
+    if (start_ns < $realtime)
+      fail("write edge placed in the past");
+    else
+      #(start_ns - $realtime);
+  endtask
+
+  // rst_n falls after time 0, so that every asynchronous reset sees an edge
+  task automatic start_run(input real reset_ns);
+    test_mode = 0;
+    scan_en = 0;
+    #(1.0);
+    rst_n = 0;
+    note_rst_fall();
+    #(reset_ns);
+    rst_n = 1;
+    note_rst_rise();
+    #(100.0);
+  endtask
+
+  task automatic finish_run();
+    strobes.running = 0;
+    #(1000.0);
+    frames.check_lost($realtime - 800.0);
+    $display("frames %0d checked %0d, positions judged %0d, worst latency %0.2f core cycles",
+             frames.frames_received, frames_checked, positions_checked, worst_latency_cycles);
+    if (frames_checked == 0)
+      fail("no frame was checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // sample counts over a window of at least 10 us, one pair of reads per axis
+  task automatic measure_sample_rate(output real slowest, output real from_ns, output real to_ns);
+    logic [15:0] first_count[AXES];
+    logic [15:0] last_count[AXES];
+    real first_ns[AXES];
+    real last_ns[AXES];
+    slowest = 1.0e9;
+    for (int axis = 0; axis < AXES; axis++) begin
+      read_register(SAMPLE_COUNT + 7'(axis), first_count[axis]);
+      first_ns[axis] = spi.last_edge8_ns;
+    end
+    from_ns = first_ns[0];
+    #(10500.0 - ($realtime - first_ns[0]));
+    for (int axis = 0; axis < AXES; axis++) begin
+      real rate;
+      int counted;
+      int sent;
+      read_register(SAMPLE_COUNT + 7'(axis), last_count[axis]);
+      last_ns[axis] = spi.last_edge8_ns;
+      counted = int'(16'(last_count[axis] - first_count[axis]));
+      sent = adc.words_between(first_ns[axis], last_ns[axis]);
+      rate = $itor(counted) * 1000.0 / (last_ns[axis] - first_ns[axis]);
+      $display("axis %0d: %0d samples unwrapped in %0.1f ns (%0d words sent), %0.3f MS/s", axis, counted,
+               last_ns[axis] - first_ns[axis], sent, rate);
+      if (counted < sent - 2 || counted > sent + 2)
+        fail($sformatf("axis %0d unwrapped %0d samples while %0d words were sent", axis, counted, sent));
+      if (rate < slowest)
+        slowest = rate;
+    end
+    to_ns = last_ns[AXES - 1];
+  endtask
+
+  // fringe set-ups
+  task automatic circles(input real velocity0, input real velocity1, input real velocity2,
+                         input real velocity3);
+    real velocity[AXES] = '{velocity0, velocity1, velocity2, velocity3};
+    real level[AXES] = '{0.62, 0.55, 0.70, 0.48};
+    for (int axis = 0; axis < AXES; axis++) begin
+      start_motion(axis, random_real(0.0, 1.0), velocity[axis]);
+      set_ellipse(axis, level[axis], 0, 0, 16384, 0);
+    end
+  endtask
+
+  task automatic stop_strobes();
+    strobes.running = 0;
+  endtask
+
+  task automatic expect_status(input logic [15:0] expected, input logic [15:0] mask, input string what);
+    expect_register(STATUS, expected, mask, what);
+  endtask
+
+  task automatic expect_irq(input logic expected, input string what);
+    if (irq !== expected)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+  endtask
+
+  // sustained workload: every axis at full Doppler, fit engine running, strobes at 5 MHz
+  task automatic test_workload();
+    real rate;
+    real from_ns;
+    real to_ns;
+    logic [15:0] value;
+    watchdog_ns = 150000.0;
+    start_motion(0, random_real(0.0, 1.0), 0.45);
+    start_motion(1, random_real(0.0, 1.0), -0.45);
+    start_motion(2, random_real(0.0, 1.0), 0.45);
+    start_motion(3, random_real(0.0, 1.0), -0.45);
+    set_ellipse(0, 0.60, 983, -655, 17039, 1144);
+    set_ellipse(1, 0.55, -819, 983, 15729, -1715);
+    set_ellipse(2, 0.65, 492, 655, 17367, 858);
+    set_ellipse(3, 0.50, -655, -492, 15565, -1430);
+    start_run(150.0);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    set_offsets(16'h0000, 16'h0280, 16'h0A40, 16'h6480);
+
+    // the accuracy bound is judged with FIXED holding the true sets, since the fit needs
+    // longer than this run to reach its own bound; the fit engine keeps running meanwhile
+    program_true_parameters();
+    #(6000.0);
+    clear_status();
+    measure_sample_rate(rate, from_ns, to_ns);
+
+    read_register(STATUS, value);
+    $display("STATUS %h", value);
+    if (value[3:0] != 4'h0 || value[8] || value[9])
+      fail($sformatf("STATUS %h: position_lost, strobe_overrun or age_range set under the workload", value));
+    read_register(FIT_STATUS, value);
+    $display("FIT_STATUS %h", value);
+
+    $display("FIGURE axis_msps %0.3f", rate);
+    $display("FIGURE strobe_latency_cycles %0d", $rtoi($ceil(worst_latency_cycles - 1.0e-6)));
+    $display("FIGURE workload_from_ns %0.0f", from_ns);
+    $display("FIGURE workload_to_ns %0.0f", to_ns);
+  endtask
+
+  // FIFO stall: only axis 0 runs, the core clock stops for five samples, and the lane then
+  // takes axis 0 on consecutive cycles while a strobe reads its position history
+  task automatic stall_clock(input int strobe_cycle);
+    int stopped_cycles = $rtoi($ceil(5.0 * sample_period_ns / clk_period_ns));
+    real restart;
+    @(negedge clk);
+    clock_running = 0;
+    #(clk_period_ns / 2.0 + stopped_cycles * clk_period_ns - clk_period_ns / 4.0);
+    clock_running = 1;
+    #(clk_period_ns / 4.0);
+    restart = $realtime;
+    note_clock_restart();
+    strobes.pulse_at(restart + strobe_cycle * clk_period_ns);
+  endtask
+
+  task automatic test_stall();
+    logic [15:0] value;
+    real release_ns;
+    watchdog_ns = 200000.0;
+    clock_settle_ns = 8000.0;
+    circles(0.31, 0.2, 0.2, 0.2);
+    start_run(150.0);
+    set_control(16'h0010 | DP_RESET | FIXED_PARAMS);
+    note_true_parameters(spi.last_edge24_ns);
+    set_control(16'h0010 | FIXED_PARAMS);
+    release_ns = spi.last_edge24_ns;
+    #(1500.0);
+
+    // the strobe comes later in each round, to meet the burst of history writes
+    for (int round = 0; round < 8; round++) begin
+      real stall_ns = $realtime;
+      stall_clock(5 * round);
+      #(600.0);
+      strobes.pulse_at($realtime);
+
+      // once the sample time has settled, later strobes read the entries written in the burst
+      #(clock_settle_ns);
+      begin
+        real age = ($realtime + 1300.0 - stall_ns + 300.0) / sample_period_ns;
+        if (age > HISTORY_SAFE_DEPTH)
+          age = HISTORY_SAFE_DEPTH;
+        write_register(OFFSET, 16'($rtoi(age * 256.0)));
+      end
+      strobes.start(STROBE_INTERVAL_NS, sample_period_ns);
+      #(1800.0);
+      stop_strobes();
+      write_register(OFFSET, 16'h0000);
+    end
+
+    read_register(STATUS, value);
+    if (value[0] || value[8])
+      fail($sformatf("STATUS %h: position_lost or strobe_overrun after the stalls", value));
+    read_register(SAMPLE_COUNT, value);
+    begin
+      int sent = adc.words_between(release_ns, spi.last_edge8_ns);
+      if (int'(value) < sent - 3 - int'(HISTORY_LATENCY_SAMPLES) || int'(value) > sent + 3)
+        fail($sformatf("axis 0 unwrapped %0d samples while %0d words were sent", value, sent));
+    end
+  endtask
+
+  // rst_n alone, in mid-traffic, in each cycle of a crossing, and over the soft resets
+  task automatic restart_traffic();
+    set_control(RUN | FIXED_PARAMS);
+    note_true_parameters(spi.last_edge24_ns);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+  endtask
+
+  task automatic check_rst_release();
+    logic [15:0] value;
+    real rise_ns = $realtime;
+    fork
+      begin
+        read_register(ID, value);
+        if (value !== 16'h4946)
+          fail($sformatf("first access after rst_n: ID reads %h", value));
+      end
+      strobes.pulse_at(rise_ns + RST_RELEASE_NS);
+    join
+  endtask
+
+  task automatic test_reset_hard();
+    logic [15:0] value;
+    watchdog_ns = 200000.0;
+    circles(0.3, -0.25, 0.2, -0.35);
+    start_run(150.0);
+    restart_traffic();
+    #(3000.0);
+
+    // alone in mid-traffic, at the minimum length
+    for (int pass = 0; pass < 3; pass++) begin
+      real rise_ns;
+      #(random_real(200.0, 1500.0));
+      stop_strobes();
+      #(250.0);
+      pulse_reset(100.0);
+      rise_ns = $realtime;
+      check_rst_release();
+      expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n");
+      read_register(SAMPLE_COUNT + 7'(pass), value);
+      begin
+        int kept = adc.words_between(rise_ns + RST_RELEASE_NS, spi.last_edge8_ns);
+        int possible = adc.words_between(rise_ns, spi.last_edge8_ns);
+        if (int'(value) < kept - int'(HISTORY_LATENCY_SAMPLES) || int'(value) > possible)
+          fail($sformatf("SAMPLE_COUNT %0d after rst_n, expected %0d to %0d", value,
+                         kept - int'(HISTORY_LATENCY_SAMPLES), possible));
+      end
+      restart_traffic();
+      #(2500.0);
+      expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after rst_n");
+    end
+
+    // in each core cycle of a write's crossing, and once before its edge 24
+    for (int cycle = -1; cycle < 6; cycle++) begin
+      real edge_before = spi.last_edge24_ns;
+      stop_strobes();
+      fork
+        write_register(OFFSET + 7'd1, 16'h1230 + 16'(cycle + 1));
+        begin
+          if (cycle < 0) begin
+            #(20.0 * SPI_PERIOD_NS);
+          end
+          else begin
+            wait (spi.last_edge24_ns != edge_before);
+            #(cycle * clk_period_ns + random_real(0.0, clk_period_ns));
+          end
+          pulse_reset(100.0);
+        end
+      join
+      note_offset_lost(1);
+      #(200.0);
+      expect_register(OFFSET + 7'd1, 16'h0000, 16'hFFFF, $sformatf("OFFSET[1] after rst_n in cycle %0d of a write", cycle));
+      expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n during a write");
+      restart_traffic();
+      #(1500.0);
+    end
+
+    // in each core cycle of a strobe's crossing and of its frame's launch
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      real strobe_ns = $realtime + 300.0;
+      stop_strobes();
+      fork
+        strobes.pulse_at(strobe_ns);
+      join_none
+      #(strobe_ns + cycle * 2.0 * clk_period_ns + random_real(0.0, clk_period_ns) - $realtime);
+      pulse_reset(100.0);
+      restart_traffic();
+      #(1500.0);
+    end
+
+    // in each adc_clk cycle of a word
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      real at_ns = word_start_after($realtime + 300.0) + cycle * adc_period_ns
+        + random_real(0.0, adc_period_ns);
+      stop_strobes();
+      #(at_ns - $realtime);
+      pulse_reset(100.0);
+      restart_traffic();
+      #(2000.0);
+    end
+
+    // together with both soft resets
+    set_control(RUN | RX_RESET | DP_RESET);
+    #(random_real(100.0, 600.0));
+    stop_strobes();
+    pulse_reset(100.0);
+    expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n over the soft resets");
+    restart_traffic();
+    #(3000.0);
+    expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after the last rst_n");
+  endtask
+
+  // soft resets alone, together, and released at several adc_clk phases
+  task automatic soft_reset(input logic [15:0] bits);
+    stop_strobes();
+    set_control(RUN | FIXED_PARAMS | bits);
+    set_control(RUN | FIXED_PARAMS);
+    strobes.pulse_at(spi.last_edge24_ns + SOFT_RELEASE_NS);
+  endtask
+
+  task automatic test_reset_soft();
+    logic [15:0] value;
+    watchdog_ns = 250000.0;
+    circles(0.3, -0.25, 0.2, -0.35);
+    start_run(150.0);
+    restart_traffic();
+    set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
+    #(3000.0);
+    clear_status();
+    expect_status(16'h0000, 16'h00FF, "flags before the soft resets");
+
+    // receive reset alone
+    #(random_real(0.0, 500.0));
+    soft_reset(RX_RESET);
+    expect_status(16'h000F, 16'h00FF, "right after rx_reset");
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    #(3000.0);
+    expect_status(16'h000F, 16'h00FF, "after traffic following rx_reset");
+    clear_status();
+
+    // datapath reset alone
+    #(random_real(0.0, 500.0));
+    soft_reset(DP_RESET);
+    expect_register(FIT_STATUS, 16'h0000, 16'hFFFF, "FIT_STATUS right after dp_reset");
+    read_register(SAMPLE_COUNT, value);
+    begin
+      int possible = adc.words_between(spi.last_edge24_ns - sample_period_ns, spi.last_edge8_ns);
+      if (int'(value) > possible)
+        fail($sformatf("SAMPLE_COUNT %0d right after dp_reset, at most %0d possible", value, possible));
+    end
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    #(3000.0);
+    expect_status(16'h0000, 16'h00FF, "after traffic following dp_reset");
+
+    // both together
+    #(random_real(0.0, 500.0));
+    soft_reset(RX_RESET | DP_RESET);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    #(3000.0);
+    expect_status(16'h000F, 16'h00FF, "after rx_reset and dp_reset together");
+    clear_status();
+
+    // set and released at every half adc_clk cycle of a word, under traffic
+    for (int phase = 0; phase < 8; phase++) begin
+      align_write_edge(word_start_after($realtime + 1300.0) + phase * adc_period_ns / 2.0);
+      set_control(RUN | FIXED_PARAMS | DP_RESET);
+      align_write_edge(word_start_after($realtime + 1300.0) + ((3 * phase) % 8) * adc_period_ns / 2.0);
+      set_control(RUN | FIXED_PARAMS);
+      #(1500.0 + random_real(0.0, 500.0));
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      align_write_edge(word_start_after($realtime + 1300.0) + (2 * phase + 1) * adc_period_ns / 2.0);
+      set_control(RUN | FIXED_PARAMS | RX_RESET);
+      align_write_edge(word_start_after($realtime + 1300.0) + phase * adc_period_ns);
+      set_control(RUN | FIXED_PARAMS);
+      #(1500.0 + random_real(0.0, 500.0));
+    end
+    #(1000.0);
+    expect_status(16'h000F, 16'h00FF, "after the phase sweep");
+  endtask
+
+  // register access, SPI edge cases and irq
+  task automatic test_spi();
+    logic [15:0] value;
+    logic [15:0] shadow[128];
+    watchdog_ns = 300000.0;
+    circles(0.17, -0.23, 0.29, -0.11);
+    start_run(150.0);
+
+    // reset values
+    expect_register(ID, 16'h4946, 16'hFFFF, "ID");
+    expect_register(CONTROL, 16'h00F0, 16'hFFFF, "CONTROL reset value");
+    expect_register(STATUS, 16'h0000, 16'hFFFF, "STATUS reset value");
+    expect_register(IRQ_MASK, 16'h0000, 16'hFFFF, "IRQ_MASK reset value");
+    expect_register(DOPPLER_LIMIT, 16'h7333, 16'hFFFF, "DOPPLER_LIMIT reset value");
+    expect_register(FIT_STATUS, 16'h0000, 16'hFFFF, "FIT_STATUS reset value");
+    for (int axis = 0; axis < AXES; axis++)
+      expect_register(OFFSET + 7'(axis), 16'h0000, 16'hFFFF, "OFFSET reset value");
+
+    // the fit may pass a set of its own within tens of microseconds, so PARAM is read with
+    // fixed_params holding the identity set
+    restart_traffic();
+    for (int axis = 0; axis < AXES; axis++) begin
+      for (int k = 0; k < 5; k++) begin
+        logic [15:0] identity = (k == 2 || k == 4) ? 16'h4000 : 16'h0000;
+        expect_register(FIXED + 7'(8 * axis + k), identity, 16'hFFFF, "FIXED reset value");
+        expect_register(PARAM + 7'(8 * axis + k), identity, 16'hFFFF, "PARAM reset value");
+      end
+    end
+    for (int macro = 0; macro < 9; macro++)
+      expect_register(BIST_RESULT + 7'(macro), 16'h0000, 16'hFFFF, "BIST_RESULT reset value");
+    foreach (shadow[address])
+      shadow[address] = 16'h0000;
+    for (int address = 0; address < 128; address += 9)
+      if (!(address < 5 || (address >= 8 && address <= 12) || (address >= 16 && address < 64 && address % 8 < 5)
+            || (address >= 80 && address < 89) || (address >= 96 && address < 100)))
+        expect_register(7'(address), 16'h0000, 16'hFFFF, "unmapped address");
+
+    // read after write
+    for (int axis = 0; axis < AXES; axis++) begin
+      shadow[OFFSET + axis] = 16'($urandom);
+      write_register(OFFSET + 7'(axis), shadow[OFFSET + axis]);
+    end
+    shadow[DOPPLER_LIMIT] = 16'($urandom) | 16'h8000;
+    write_register(DOPPLER_LIMIT, shadow[DOPPLER_LIMIT]);
+    shadow[IRQ_MASK] = 16'h0000;
+    for (int axis = 0; axis < AXES; axis++)
+      expect_register(OFFSET + 7'(axis), shadow[OFFSET + axis], 16'hFFFF, "OFFSET read after write");
+    expect_register(DOPPLER_LIMIT, shadow[DOPPLER_LIMIT], 16'hFFFF, "DOPPLER_LIMIT read after write");
+    write_register(IRQ_MASK, 16'h3000);
+    expect_register(IRQ_MASK, 16'h3000, 16'h37FF, "IRQ_MASK read after write");
+    write_register(IRQ_MASK, 16'h0000);
+
+    // FIXED is written with fixed_params at 0, so the lane keeps the identity set in use
+    set_control(RUN);
+    note_parameters_unknown();
+    for (int k = 0; k < 5; k++) begin
+      logic [15:0] word = 16'($urandom);
+      write_register(FIXED + 7'(8 * 2 + k), word);
+      expect_register(FIXED + 7'(8 * 2 + k), word, 16'hFFFF, "FIXED read after write");
+      write_register(FIXED + 7'(8 * 2 + k), (k == 2 || k == 4) ? 16'h4000 : 16'h0000);
+    end
+    set_control(RUN | FIXED_PARAMS);
+    note_true_parameters(spi.last_edge24_ns);
+
+    // reserved bits, read-only and unmapped addresses
+    set_control(16'hFE08 | RUN | FIXED_PARAMS);
+    expect_register(CONTROL, RUN | FIXED_PARAMS, 16'hFFFF, "CONTROL reserved bits and bist_start");
+    write_register(ID, 16'hFFFF);
+    write_register(PARAM + 7'd1, 16'h1234);
+    write_register(BIST_RESULT + 7'd3, 16'hFFFF);
+    write_register(FIT_STATUS, 16'hFFFF);
+    write_register(7'h05, 16'hFFFF);
+    write_register(7'h15, 16'hFFFF);
+    write_register(7'h7F, 16'hFFFF);
+    expect_register(ID, 16'h4946, 16'hFFFF, "ID after a write");
+    expect_register(PARAM + 7'd1, 16'h0000, 16'hFFFF, "PARAM after a write");
+    expect_register(BIST_RESULT + 7'd3, 16'h0000, 16'hFFFF, "BIST_RESULT after a write");
+    expect_register(7'h05, 16'h0000, 16'hFFFF, "unmapped address after a write");
+    expect_register(7'h15, 16'h0000, 16'hFFFF, "unmapped address after a write");
+    expect_register(7'h7F, 16'h0000, 16'hFFFF, "unmapped address after a write");
+
+    // sticky flags, write 1 to clear, irq
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    write_register(DOPPLER_LIMIT, 16'h7333);
+    clear_status();
+    expect_status(16'h0000, 16'h33FF, "STATUS cleared");
+    write_register(IRQ_MASK, 16'h0001);
+    expect_irq(0, "irq with no flag");
+    set_control(16'h00E0 | FIXED_PARAMS);
+    #(15.0);
+    expect_irq(1, "irq after position_lost[0]");
+    expect_status(16'h0001, 16'h000F, "position_lost[0] after axis 0 disabled");
+    write_register(STATUS, 16'h0000);
+    expect_status(16'h0001, 16'h000F, "STATUS after writing 0");
+    write_register(STATUS, 16'h0001);
+    #(15.0);
+    expect_irq(0, "irq after the flag is cleared");
+    set_control(16'h00C0 | FIXED_PARAMS);
+    #(200.0);
+    expect_irq(0, "irq with the flag masked");
+    write_register(IRQ_MASK, 16'h0002);
+    #(15.0);
+    expect_irq(1, "irq after the mask is set");
+    write_register(IRQ_MASK, 16'h0000);
+    #(15.0);
+    expect_irq(0, "irq after the mask is cleared");
+    set_control(RUN | FIXED_PARAMS | DP_RESET);
+    set_control(RUN | FIXED_PARAMS);
+    clear_status();
+
+    // cut short before edge 24: no write
+    spi.write_cut(OFFSET + 7'd2, ~shadow[OFFSET + 2], 8);
+    spi.write_cut(OFFSET + 7'd2, ~shadow[OFFSET + 2], 16);
+    spi.write_cut(OFFSET + 7'd2, ~shadow[OFFSET + 2], 23);
+    expect_register(OFFSET + 7'd2, shadow[OFFSET + 2], 16'hFFFF, "OFFSET[2] after writes cut short");
+
+    // spi_cs_n at the earliest time: exactly one access each
+    for (int pass = 0; pass < 4; pass++) begin
+      shadow[OFFSET + 3] = 16'($urandom);
+      shadow[OFFSET + 0] = 16'($urandom);
+      spi.write_early(OFFSET + 7'd3, shadow[OFFSET + 3]);
+      spi.write_early(OFFSET + 7'd0, shadow[OFFSET + 0]);
+      spi.read_early(OFFSET + 7'd3, value);
+      if (value !== shadow[OFFSET + 3])
+        fail($sformatf("OFFSET[3] reads %h after a write with spi_cs_n raised early, expected %h", value,
+                       shadow[OFFSET + 3]));
+      spi.read_early(OFFSET + 7'd0, value);
+      if (value !== shadow[OFFSET + 0])
+        fail($sformatf("OFFSET[0] reads %h after a write with spi_cs_n raised early, expected %h", value,
+                       shadow[OFFSET + 0]));
+    end
+
+    // edges past 24 start no second write, a read cut short changes nothing
+    spi.write_long(OFFSET + 7'd1, 16'h2222, OFFSET + 7'd2, 16'h3333);
+    shadow[OFFSET + 1] = 16'h2222;
+    spi.read_cut(OFFSET + 7'd1, 12);
+    spi.read_cut(OFFSET + 7'd1, 24);
+    for (int axis = 0; axis < AXES; axis++)
+      expect_register(OFFSET + 7'(axis), shadow[OFFSET + axis], 16'hFFFF, "OFFSET after long and cut accesses");
+    expect_register(DOPPLER_LIMIT, 16'h7333, 16'hFFFF, "DOPPLER_LIMIT after the SPI cases");
+    expect_register(CONTROL, RUN | FIXED_PARAMS, 16'hFFFF, "CONTROL after the SPI cases");
+
+    // a write while rst_n is low takes no effect
+    stop_strobes();
+    #(250.0);
+    rst_n = 0;
+    note_rst_fall();
+    write_register(OFFSET + 7'd1, 16'h7777);
+    write_register(CONTROL, 16'h0007);
+    rst_n = 1;
+    note_rst_rise();
+    expect_register(OFFSET + 7'd1, 16'h0000, 16'hFFFF, "OFFSET[1] written during rst_n");
+    expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL written during rst_n");
+  endtask
+
+  // strobes at and beyond the minimum interval, at every phase of clk and out_clk
+  task automatic test_strobe();
+    logic [15:0] value;
+    watchdog_ns = 150000.0;
+    circles(0.2, -0.37, 0.33, -0.15);
+    start_run(150.0);
+    restart_traffic();
+    stop_strobes();
+    set_offsets(16'h0000, 16'h0740, 16'h1E80, 16'h0080);
+    #(1500.0);
+    clear_status();
+
+    for (int phase = 0; phase < 8; phase++) begin
+      real start_ns = $realtime + 400.0;
+      start_ns = $ceil(start_ns / (2.0 * clk_period_ns)) * 2.0 * clk_period_ns + phase * clk_period_ns / 4.0;
+      for (int index = 0; index < 8; index++)
+        strobes.pulse_at(start_ns + index * STROBE_INTERVAL_NS, 15.0 + 5.0 * (index % 3));
+    end
+    strobes.start(STROBE_INTERVAL_NS, 300.0);
+    #(8000.0);
+    stop_strobes();
+    #(600.0);
+    read_register(STATUS, value);
+    if (value[8])
+      fail("strobe_overrun set with strobes at or beyond the minimum interval");
+
+    // strobes around edge 24 of an OFFSET write: old value before it, new one from 100 ns after
+    begin
+      real shift_ns[12] = '{-20.0, -8.0, -3.0, -1.0, 0.5, 3.0, 8.0, 20.0, 50.0, 99.0, 101.0, 150.0};
+      for (int index = 0; index < 12; index++) begin
+        int axis = index % AXES;
+        real edge_ns = $realtime + 1500.0;
+        logic [15:0] word = offset_word[axis] ^ 16'h4000;
+        fork
+          begin
+            #(edge_ns + shift_ns[index] - $realtime);
+            strobes.pulse(20.0);
+          end
+        join_none
+        align_write_edge(edge_ns);
+        write_register(OFFSET + 7'(axis), word);
+        #(300.0);
+      end
+    end
+    #(600.0);
+
+    // three strobes 40 ns apart: each sends its own frame or is dropped, and one is dropped
+    clear_status();
+    #(600.0);
+    strobes.pulse(20.0);
+    #(20.0);
+    strobes.pulse(20.0);
+    #(20.0);
+    strobes.pulse(20.0);
+    #(600.0);
+    expect_status(16'h0100, 16'h0100, "strobe_overrun after three close strobes");
+    strobes.start(STROBE_INTERVAL_NS, 50.0);
+    #(2000.0);
+  endtask
+
+  // data-age offsets inside, at the end of, and beyond the history
+  task automatic test_offsets();
+    logic [15:0] value;
+    watchdog_ns = 150000.0;
+    circles(0.21, -0.31, 0.13, -0.4);
+    start_run(150.0);
+    restart_traffic();
+    strobes.start(STROBE_INTERVAL_NS, 30.0);
+    set_offsets(16'h0000, 16'h1480, 16'h80C0, 16'hF000);
+    #(14000.0);
+    clear_status();
+    #(3000.0);
+    expect_status(16'h0000, 16'h0200, "age_range with every offset inside a full history");
+    set_offsets(16'hFA00, 16'hFD80, 16'hFFFF, 16'h0500);
+    #(3000.0);
+
+    // a fresh history: old targets are out of range until the history reaches them
+    set_offsets(16'h0000, 16'h0A00, 16'h3C00, 16'hFFFF);
+    clear_status();
+    set_control(RUN | FIXED_PARAMS | DP_RESET);
+    set_control(RUN | FIXED_PARAMS);
+    #(2000.0);
+    expect_status(16'h0200, 16'h0200, "age_range with targets before the history");
+    #(12000.0);
+    clear_status();
+    #(2000.0);
+    expect_status(16'h0000, 16'h0200, "age_range once the history covers every target");
+  endtask
+
+  // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
+  task automatic test_doppler();
+    logic [15:0] value;
+    real limit;
+    real margin = 48.0 / 65536.0;
+    watchdog_ns = 150000.0;
+    limit = $itor(16'h7333) / 65536.0;
+    circles(limit - margin, -(limit - margin), limit + margin, -(limit + margin));
+    start_run(150.0);
+    restart_traffic();
+    set_offsets(16'h0000, 16'h0300, 16'h1000, 16'h4000);
+    #(1000.0);
+    clear_status();
+    #(3000.0);
+    expect_status(16'h00C0, 16'h00F0, "doppler_over at the reset limit");
+
+    write_register(IRQ_MASK, 16'h0040);
+    #(15.0);
+    expect_irq(1, "irq on doppler_over[2]");
+
+    // axis 2 back under the limit: its flag stays clear, axis 3 sets its own again
+    set_velocity(2, 0.2);
+    #(1000.0);
+    clear_status();
+    #(15.0);
+    expect_irq(0, "irq after doppler_over[2] is cleared below the limit");
+    expect_status(16'h0080, 16'h00F0, "doppler_over with only axis 3 past the limit");
+
+    // full Doppler exactly, positions only
+    for (int axis = 0; axis < AXES; axis++)
+      set_velocity(axis, (axis % 2 == 0) ? 0.45 : -0.45);
+    #(3000.0);
+
+    // just inside and just past a lower limit
+    set_velocity(0, 0.12);
+    set_velocity(1, -0.13);
+    set_velocity(2, 8257.0 / 65536.0);
+    set_velocity(3, -8126.0 / 65536.0);
+    #(1000.0);
+    write_register(DOPPLER_LIMIT, 16'h2000);
+    #(1000.0);
+    clear_status();
+    #(3000.0);
+    expect_status(16'h0060, 16'h00F0, "doppler_over at DOPPLER_LIMIT 0x2000");
+    expect_irq(1, "irq on doppler_over[2] at the lower limit");
+  endtask
+
+  // small steps of velocity every 8 us, so that the fit's own sampling never locks to the fringe
+  task automatic vary_velocities();
+    forever begin
+      #(8000.0);
+      for (int axis = 0; axis < AXES; axis++)
+        set_velocity(axis, velocity_at(axis, $realtime) * random_real(0.95, 1.05));
+    end
+  endtask
+
+  // memory BIST, then traffic on which every axis's fit converges
+  task automatic test_bist();
+    logic [15:0] value;
+    real start_ns;
+    real covered_ns[AXES];
+    bit converged = 0;
+    watchdog_ns = 400000.0;
+    start_motion(0, random_real(0.0, 1.0), 0.11);
+    start_motion(1, random_real(0.0, 1.0), -0.17);
+    start_motion(2, random_real(0.0, 1.0), 0.23);
+    start_motion(3, random_real(0.0, 1.0), -0.07);
+    set_ellipse(0, 0.50, 1966, -1311, 18350, 2855);
+    set_ellipse(1, 0.55, -1638, 2294, 14418, -3425);
+    set_ellipse(2, 0.45, 2621, 1311, 17203, 4277);
+    set_ellipse(3, 0.60, -2294, -1966, 15073, -2283);
+    start_run(150.0);
+
+    // bist_start is ignored unless dp_reset is already 1
+    set_control(RUN | BIST_START);
+    set_control(RUN | DP_RESET | BIST_START);
+    #(100.0);
+    expect_status(16'h0000, 16'h7000, "bist_start without dp_reset already set");
+    set_control(RUN | DP_RESET);
+    set_control(RUN | DP_RESET | BIST_START);
+    start_ns = spi.last_edge24_ns;
+    expect_status(16'h4000, 16'h7000, "bist_busy after bist_start");
+    set_control(RUN);
+    #(start_ns + 3000.0 * clk_period_ns - $realtime);
+    expect_status(16'h1000, 16'h7000, "BIST finished within 3,000 core cycles and passed");
+    for (int macro = 0; macro < 9; macro++)
+      expect_register(BIST_RESULT + 7'(macro), 16'h0000, 16'hFFFF, "BIST_RESULT after a passing run");
+
+    // the datapath left reset when the BIST ended; each axis must converge
+    // the datapath leaves reset when the BIST ends, at an unknown cycle before the limit
+    restart_axes(start_ns, 3000.0 * clk_period_ns + SOFT_RELEASE_NS);
+    count_restart = 1;
+    strobes.start(STROBE_INTERVAL_NS, 50.0);
+    fork
+      vary_velocities();
+    join_none
+    for (int axis = 0; axis < AXES; axis++)
+      covered_ns[axis] = NEVER;
+    while (!converged && $realtime < start_ns + 150000.0) begin
+      #(4000.0);
+      read_register(FIT_STATUS, value);
+      for (int axis = 0; axis < AXES; axis++)
+        if (value[4 + axis] && covered_ns[axis] == NEVER)
+          covered_ns[axis] = spi.last_edge8_ns;
+      converged = value == 16'h00FF;
+    end
+    $display("FIT_STATUS %h at %0.0f ns", value, $realtime);
+    read_register(STATUS, value);
+    $display("STATUS %h", value);
+    clear_status();
+    if (!converged)
+      fail($sformatf("fit of every axis not converged 150 us after BIST: FIT_STATUS %h", value));
+
+    // the interface's bound holds from 200 us after coverage_complete
+    for (int axis = 0; axis < AXES; axis++)
+      accurate_from_ns[axis] = covered_ns[axis] + 200000.0;
+    #(covered_ns[0] + 200000.0 - $realtime);
+    for (int axis = 1; axis < AXES; axis++)
+      if (covered_ns[axis] + 200000.0 > $realtime)
+        #(covered_ns[axis] + 200000.0 - $realtime);
+    #(3000.0);
+    for (int axis = 0; axis < AXES; axis++) begin
+      logic [15:0] set[5];
+      real error;
+      for (int k = 0; k < 5; k++)
+        read_register(PARAM + 7'(8 * axis + k), set[k]);
+      error = correction_error(axis, set[0], set[1], set[2], set[3], set[4]);
+      $display("axis %0d: PARAM %h %h %h %h %h, worst phase error %0.5f turn", axis, set[0], set[1],
+               set[2], set[3], set[4], error);
+      if (error > 1.0 / 64.0)
+        fail($sformatf("axis %0d: fitted set leaves a phase error of %0.5f turn", axis, error));
+    end
+    expect_status(16'h0000, 16'h0400, "fit_rejected on valid ellipses");
+  endtask
+
+  string test;
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    real period;
+    rst_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period_ns = period;
+    for (int axis = 0; axis < AXES; axis++) begin
+      axis_enabled[axis] = 1;
+      accurate_from_ns[axis] = NEVER;
+      restart_ns[axis] = NEVER;
+      kept_from_ns[axis] = NEVER;
+      epoch[axis] = 0;
+      starved[axis] = 0;
+      offset_word[axis] = '0;
+      offset_previous[axis] = '0;
+      offset_written_ns[axis] = -NEVER;
+    end
+    $display("test %s, clk %0.3f ns, adc_clk %0.3f ns", test, clk_period_ns, adc_period_ns);
+
+    case (test)
+      "workload": test_workload();
+      "stall": test_stall();
+      "reset_hard": test_reset_hard();
+      "reset_soft": test_reset_soft();
+      "spi": test_spi();
+      "strobe": test_strobe();
+      "offsets": test_offsets();
+      "doppler": test_doppler();
+      "bist": test_bist();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(1.0);
+    #(watchdog_ns);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
