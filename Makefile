@@ -11,7 +11,7 @@ STAMPS = build/flow/stamps
 SIGNOFF = signoff run signoff/ifr.toml
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/config.mk flow/sdc/func.sdc
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/sdc/func.sdc
 FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/check_constraints.tcl flow/check_place.tcl
@@ -26,20 +26,21 @@ bench:
 model:
 	@set -e; for model in model/*.py; do echo "== $$model"; python3 $$model; done
 
-# a stage reruns only when the content of its inputs changes, not their dates
+# a stage reruns only when the content of its inputs changes, not their dates; each stage also hashes its own
+# section of the flow settings, so a placement setting does not cause a new synthesis
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo FIT_MACS=$(FIT_MACS); sha256sum $(SYNTH_INPUTS)) > $@.new
+	@(echo FIT_MACS=$(FIT_MACS); sed -n '1,/^# floorplan/p' flow/config.mk; sha256sum $(SYNTH_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/floorplan.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FLOORPLAN_INPUTS) > $@.new
+	@(sed -n '/^# floorplan/,/^# placement/p' flow/config.mk; sha256sum $(FLOORPLAN_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/place.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(PLACE_INPUTS) > $@.new
+	@(sed -n '/^# placement/,$$p' flow/config.mk; sha256sum $(PLACE_INPUTS)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # a constraint that matches nothing is only a warning when the sdc is read, so the log is searched for it

@@ -14,6 +14,7 @@
     "rtl/ifr_delay_cells.sv",
     "rtl/ifr_delay_line.sv",
     "rtl/ifr_extrapolator.sv",
+    "rtl/ifr_fit_adder.sv",
     "rtl/ifr_fit_engine.sv",
     "rtl/ifr_fit_mac.sv",
     "rtl/ifr_fit_microcode.sv",
@@ -64,18 +65,33 @@
   "bench": {
     "top": "ifr_tb",
     "files": [
+      "tb/ifr_tb_pkg.sv",
       "tb/ifr_tb_adc.sv",
+      "tb/ifr_tb_spi.sv",
+      "tb/ifr_tb_strobe.sv",
       "tb/ifr_tb_frames.sv",
       "tb/ifr_tb_out_check.sv",
-      "tb/ifr_tb_pkg.sv",
-      "tb/ifr_tb_spi.sv",
-      "tb/ifr_tb_strobe.sv"
+      "tb/ifr_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=reset_hard",
+      "+test=reset_hard +seed=2",
+      "+test=reset_soft",
+      "+test=reset_soft +seed=3",
+      "+test=spi",
+      "+test=strobe",
+      "+test=offsets",
+      "+test=doppler",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps",
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/interface.rst",

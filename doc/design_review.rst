@@ -82,8 +82,10 @@ First review
      - serious
      - 2.5 mm trial die with fillers, die fixed at RTL freeze from the ring and
        the 52% limit
-     - not yet covered. The first placement reports utilization, and ``drc``
-       on the first GDS checks the ring
+     - The flow's first synthesis gives 59.6% on the 2.5 mm die before trees
+       and repair, so the die grows by the same rule (Design specification,
+       Area and utilization). Placement utilization and ``drc`` of the ring are
+       not yet covered
    * - R8
      - Group 3 holds the core and SPI trees, whose insertions differ by 1.1 ns
        to 1.9 ns, so its shift skew passes 0.6 ns
@@ -106,7 +108,9 @@ First review
        0.33 mm² of cells
      - minor
      - Channel of 380 um
-     - not yet covered. The first placement's density over the channel
+     - The first synthesis gives the fit engine 0.36 mm² at one unit, so the
+       channel widens with the die. The first placement's density over the
+       channel is not yet covered
    * - R11
      - With the ADC at exactly 20 MS/s one sample lost at a window edge reads
        19.9, so the throughput could only equal its limit
@@ -140,7 +144,9 @@ First review
      - None. The ceiling is twice the estimate, which is not yet measured.
        ``FIT_MACS`` is set at the first synthesis to come nearest 32,000 logic
        cells, and the 52% utilization holds the size on the frozen die
-     - The first synthesis's cell count, recorded in the run table
+     - The flow's first synthesis: 70,139 logic cells at ``FIT_MACS`` = 1,
+       which is set accordingly, 2.2 times the estimate and under the check's
+       96,000
 
 Second review
 -------------

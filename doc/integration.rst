@@ -2,7 +2,10 @@ Chip integration
 ================
 
 Toile-IFR is delivered as a complete chip, ``ifr_chip``, with its own 88-pad
-ring, seal ring and fill on a 2.5 mm square die. This chapter gives what a
+ring, seal ring and fill on a square die. The trial floorplan uses a 2.5 mm
+die, and the size found at the first synthesis needs about 2.8 mm (Design
+specification, Area and utilization). Coordinates below are those of the trial
+floorplan. This chapter gives what a
 board or package design and production test need beyond the chapter Ports and
 registers.
 
@@ -165,8 +168,8 @@ Scan test uses the pins as follows:
      - Scan output of chain ``k``, valid 10 ns before the next ``clk`` edge
 
 The eight chains are balanced to one flop. Their length is set by the stitched
-netlist, about 750 flops each by estimate. Inside, the four shift groups are
-clocked 2 ns apart in shift, so that the bond wires never see every flop
+netlist, about 1,215 flops each at the first synthesis. Inside, the four shift
+groups are clocked 2 ns apart in shift, so that the bond wires never see every flop
 switch on one edge. This needs nothing from the tester. Memory BIST runs in
 function over SPI, not in the test modes.
 

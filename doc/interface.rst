@@ -296,9 +296,9 @@ With ``OFFSET[a]`` at 0 the target lies beyond the newest entry, because a
 sample reaches the history about 240 ns, or five samples, after it is acquired
 (five ``adc_clk`` cycles to the FIFO, about three core cycles of crossing and
 21 of lane pipeline), so the position is extrapolated. Offsets of more than
-about six samples interpolate. A full
-history of 254 entries covers every offset up to the largest, so targets fall
-out of the history only while it fills after a reset or after dropped words.
+about six samples interpolate. A full history of 254 entries covers every
+offset up to the largest, so targets fall out of the history only while it
+fills after a reset or after dropped words.
 Every case that reports ``valid`` 0 also sets ``age_range`` in ``STATUS``.
 
 The header word is launched at most 16 core cycles (114.3 ns) after the
@@ -309,9 +309,10 @@ The design holds two position sets, so that the positions for one strobe are
 computed while the frame of the previous one is being sent. A strobe is dropped
 if it comes while the positions of the previous one are still being computed
 (12 core cycles) or if it finds both sets in use. It then sends no frame and
-sets ``strobe_overrun``. This cannot happen with strobes 200 ns or more apart. Closer strobes each
-either send their own complete frame, later than the latency above, or are
-dropped, and a frame never mixes the positions of two strobes. A pulse shorter
+sets ``strobe_overrun``. This cannot happen with strobes 200 ns or more apart.
+Closer strobes each either send their own complete frame, later than the
+latency above, or are dropped, and a frame never mixes the positions of two
+strobes. A pulse shorter
 than 15 ns high or low can be missed without a flag.
 
 Strobes are ignored, with no frame and no flag, while the datapath is in reset.
@@ -331,14 +332,18 @@ offset against the true fringe phase stays fixed until the next such reset.
 A reported position, less its whole-turn offset, must lie within the accuracy
 bound of the true fringe phase at ``T``. The bound is one core cycle of motion
 plus 1/64 turn, where one core cycle of motion is the axis's fringe rate times
-7.142 ns (0.065 turn at full Doppler). It applies to motion at constant
-velocity over the samples used and ``T``, and to a fringe whose ellipse
-parameters are constant, with strobes that keep to the minimum interval. It
-applies from 40 us after the last release of ``rst_n`` or ``rx_reset``, and
-after any stop of ``clk`` while ``rst_n`` is high, which lets the sample time
-settle, and with ``fixed_params`` set and ``FIXED``
-holding the true parameters, or from 200 us after the axis's
-``coverage_complete`` bit in ``FIT_STATUS`` is first set.
+7.142 ns (0.065 turn at full Doppler). The bound applies when all of the
+following hold:
+
+- the velocity is constant over the samples used and ``T``, and the fringe's
+  ellipse parameters are constant;
+- strobes keep to the minimum interval;
+- 40 us have passed since the last release of ``rst_n`` or ``rx_reset`` and
+  since ``clk`` last stopped while ``rst_n`` was high, which lets the sample
+  time settle;
+- ``fixed_params`` is set with ``FIXED`` holding the true parameters, or
+  200 us have passed since the axis's ``coverage_complete`` bit in
+  ``FIT_STATUS`` was first set.
 
 Full Doppler is 0.45 turn per sample, a 9 MHz fringe rate at 20 MS/s. The
 phase step between two samples of an axis is taken as the signed value in the
@@ -377,11 +382,14 @@ changes nothing.
 
 ``spi_mosi`` is ignored after the command byte of a read and after edge 24 of
 a write. Edges beyond 24 in a write or beyond 32 in a read start no second
-access. An access with any rising edge of ``spi_sclk`` while ``rst_n`` is low
-makes no register access, even if ``rst_n`` rises before it ends. A read whose
-value has not come back from the core by edge 16, which cannot happen at
-20 MHz or below, returns 0. ``spi_miso`` is 0 whenever no read data is being shifted out, and
-``spi_cs_n`` high clears the bit count, so the next access starts afresh.
+access. ``spi_miso`` is 0 whenever no read data is being shifted out, and at
+once when ``spi_cs_n`` rises. Each access starts afresh at the first rising
+edge after ``spi_cs_n`` falls.
+
+An access with any rising edge of ``spi_sclk`` while ``rst_n`` is low makes no
+register access, even if ``rst_n`` rises before it ends. A read whose value has
+not come back from the core by edge 16, which cannot happen at 20 MHz or below,
+returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +645,11 @@ keeps the previous set and sets ``fit_rejected``.
 
 The fit engine skips a sample, and leaves its state unchanged, when the axis's
 phase has moved less than 1/32 turn since the last sample it used, so a stage
-at rest neither improves nor degrades the fit.
+at rest neither improves nor degrades the fit. No time to coverage is
+specified, because it depends on the motion. At some constant fringe rates the
+fitted samples keep to fewer than eight octants, and coverage then waits for
+the rate to change. Where the ellipse parameters are known, ``FIXED`` avoids
+the wait.
 
 With two multiply-accumulate units each axis gets a new fit result about
 every 3 us.
@@ -700,8 +712,9 @@ Where requests meet
    * - ``FIXED[a][k]``
      - SPI write with ``fixed_params`` at 1
      - Each register reaches the lane at the axis's next sample on its own, so
-       a set written register by register can be in use partly updated. To change a set in one step, clear ``fixed_params``, write
-       the set and set ``fixed_params`` again
+       a set written register by register can be in use partly updated. To
+       change a set in one step, clear ``fixed_params``, write the set and set
+       ``fixed_params`` again
    * - Lane parameters
      - Fit result with ``fixed_params`` at 1
      - The fit engine keeps running and updating ``FIT_STATUS``, and the lane
@@ -763,9 +776,9 @@ both.
 
 ``rst_n`` is asserted asynchronously and takes effect without a clock. Every
 flop behind it has an asynchronous reset, except data stores such as the FIFO
-arrays and pipeline data, whose valid bits have one. Its minimum length of 100 ns is set far above the few
-nanoseconds that the pad and the reset tree take at the slow corner, so that it
-also spans at least eight core cycles (57.1 ns) and four ``adc_clk`` cycles
+arrays and pipeline data, whose valid bits have one. Its minimum length of
+100 ns is set far above the few nanoseconds that the pad and the reset tree
+take at the slow corner, so that it also spans at least eight core cycles (57.1 ns) and four ``adc_clk`` cycles
 (49.6 ns) when the clocks run. The release is synchronized separately into the
 core and ``adc_clk`` domains and takes at most three rising edges of each
 clock, 21.4 ns and 37.8 ns. Both clocks must run for the release.
@@ -781,8 +794,8 @@ lane and fit engine pipelines (cleared on the next core cycle) and the framer
 it, so the write side of every FIFO always starts before the read side. While
 held, the read side discards whole I/Q pairs.
 
-``spi_cs_n`` high clears only the SPI bit count and shift register. It does
-not reset a completed write on its way into the core.
+``spi_cs_n`` high ends the access in progress and resets nothing else. In
+particular it does not reset a completed write on its way into the core.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -99,12 +99,66 @@ with the axis state in registers, because after a FIFO backlog the same axis
 can come on consecutive cycles. Full Doppler is 0.45 turn per sample (9 MHz
 fringe rate at 20 MS/s).
 
+The lane's number formats and pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Format
+   * - ``I``, ``Q``, ``p``, ``q``, ``s``
+     - signed Q1.15
+   * - ``g``, ``c``
+     - unsigned Q2.14 (1.0 = 0x4000)
+   * - ``x = I - p``
+     - signed Q2.15, 17 bits
+   * - ``(Q - q) g``, ``x s``
+     - exact products, 33 bits
+   * - ``u = (Q - q) g - x s``, ``y = u c``
+     - signed Q3.15, 18 bits, rounded and saturated
+   * - CORDIC inside
+     - 22 bits with two guard bits, angle 20 bits in 2^-20 turn
+   * - Phase
+     - unsigned 16 bits, 2^-16 turn
+   * - Position
+     - signed 48 bits, 2^-16 turn, ``pos[15:0]`` always the last phase
+
+The CORDIC pre-rotates by a quarter turn and then runs 15 vectoring iterations,
+with ``x`` frozen from iteration 8, where its change falls below the phase LSB.
+Its worst error against ``atan2`` of the same integers is 2.0 LSB at a radius
+of a quarter of full scale or more. The unwrap adds the signed step to the
+fraction and carries plus or minus one into ``pos[47:16]`` when the step
+wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the pop
+     - Stage
+   * - 0
+     - Arbiter register (axis, tag, I, Q)
+   * - 1
+     - Correction stage 1, parameter set of the axis taken, sample history
+       write registered
+   * - 2 to 6
+     - Correction stages 2 to 6
+   * - 7 to 18
+     - CORDIC stages 0 to 11
+   * - 19
+     - Unwrap, axis state updated
+   * - 20
+     - History writer, position history write and ``newest_index``
+
+A fit result arriving in cycle ``k`` is used by samples popped from cycle
+``k + 1``. With ``fixed_params`` set the ``FIXED`` registers are loaded into
+the sets in use every cycle.
+
 The fit engine takes the newest sample of each axis in turn, runs one RLS step
 on the axis's ellipse conic and converts the result to ``p``, ``q``, ``g``,
-``s`` and ``c`` (see `Fit engine`_). ``FIT_MACS`` (1 to 4, default 2) sets the
-count of pipelined 32 x 32 into 64 bit multiply-accumulate units. It is set
-after the first synthesis to bring the logic nearest 32,000 cells. The sample
-rate does not depend on it.
+``s`` and ``c`` (see `Fit engine`_). ``FIT_MACS`` (1 to 4) sets the count of
+pipelined 32 x 32 into 64 bit multiply-accumulate units. The first synthesis
+sets it to 1, the nearest to the planned size (see `Area and utilization`_).
+The sample rate does not depend on it.
 
 Clocks and modes
 ----------------
@@ -164,8 +218,12 @@ axis, so one sample lost at the edge of a 10 us window still reads above
 Shift groups
 ~~~~~~~~~~~~
 
-The scan flops form four shift groups by unit, each holding 20 to 30% of the
-flops. A unit may move to another group once synthesis gives the counts.
+The scan flops form four shift groups by unit, each planned to hold 20 to 30%
+of the flops. A unit may move to another group once synthesis gives the
+counts. After scan replacement at ``FIT_MACS`` = 1 the groups hold 1,615
+(17%), 2,863 (30%), 2,862 (30%) and 2,055 (22%, 66 of them in the SPI domain)
+flops, so group 0 is below its share and is the first candidate to take a
+unit.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +265,12 @@ Group muxes (``ifr_clock_mux``, one ``sg13g2_mux2_2``) select the tap in
 ``u_mux_g3`` for the core groups, ``u_adc_test_mux`` for ``adc_clk`` against
 ``clk`` (group 0 shifts on tap 0, so it needs no group mux), and
 ``u_spi_shift_mux`` with ``u_spi_test_mux`` for the SPI domain.
+
+The delay line, the muxes, the clock buffer and the clock gates are kept
+through synthesis and buffer removal, which would otherwise strip the delay
+cells. Each mode's constraints disable the unselected input arc of every clock
+mux, because the timer does not drop it for a constant select and would time
+the ADC domain on ``clk`` as well.
 
 Group 3 holds two trees, the core tree (about 2.1 ns to 2.6 ns of insertion,
 an estimate) and the SPI tree (about 0.8 ns to 1.0 ns). The SPI tree's shift
@@ -379,6 +443,10 @@ most 7.0 ns with ``set_false_path -hold``.
      - Request toggle in, core holding register loaded in one cycle, then the
        acknowledge toggle back. The SPI domain shifts the word out after the
        dummy byte (qualified)
+   * - ``spi_cs_n``
+     - pin to SPI
+     - Asynchronous clear of the frame flag only, at least 25 ns before the
+       next ``spi_sclk`` edge
    * - ``strobe``
      - pin to core
      - Two-flop ``ifr_sync`` and an edge detector
@@ -457,8 +525,8 @@ Sample time base
 
 The time base of the datapath is the sample index, not the core cycle.
 Samples are exactly uniform, so slopes in sample units are exact and common to
-all four axes. Stamping each sample with an integer core-cycle count would not
-be: at the 12.4 ns ADC clock samples are 6.945 core cycles apart, integer stamps
+all four axes. Stamps of whole core cycles would not be exact. At the 12.4 ns
+ADC clock samples are 6.945 core cycles apart, integer stamps
 differ by 7 and about once in 18 samples by 6, and at full Doppler the slope
 from a 6-cycle pair overstates the true one by 16%, which puts about 0.25 turn
 of error into a position extrapolated over 25 cycles. Each axis crosses through
@@ -475,8 +543,49 @@ increment) every core cycle. Its output ``sample_time`` is
 sample of word assembly and the 2.5 core cycles of synchronization. It also
 gives ``sample_period_inc``, samples per core cycle as unsigned 0.16, and the
 extended count with which the lane widens the 8-bit FIFO tags to 16-bit sample
-indices. In the tracker's reference model the loop locks within 5.6 us at the
-12.4 ns ADC clock, and after 40 us its error stays within 0.011 sample.
+indices.
+
+The loop keeps ``s`` as unsigned 16.24 and the increment as unsigned 0.24,
+starting at the nominal 7.142 / 50 samples per cycle. Only count steps of
+exactly one are measurements. The first arms the loop and the second makes it
+jump to the measurement, so a catch-up after reset is never taken as a
+measurement. Each error, measured value less ``s``, corrects ``s`` by a
+proportional share and the increment by an integral share. An error of two
+samples or more makes it jump again. The gains shift down in three gears (2^-2
+and 2^-6 for 64 corrections, then 2^-4 and 2^-11 up to 576, then 2^-6 and
+2^-15), so it locks fast and then averages the half-cycle quantization of the
+crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``adc_clk`` period
+     - Lock (error within 0.1 sample)
+     - Worst error after 40 us
+   * - 12.40 ns
+     - 5.5 us
+     - 0.011 sample
+   * - 12.45 ns
+     - 5.2 us
+     - 0.015 sample
+   * - 12.50 ns
+     - 26.6 us
+     - 0.099 sample
+   * - 12.55 ns
+     - 5.4 us
+     - 0.014 sample
+   * - 12.60 ns
+     - 5.5 us
+     - 0.009 sample
+
+The figures come from the tracker's reference model over six phase pairs per
+period. At exactly 12.5 ns a sample is 7.0008 core cycles, so the sampling
+phase of the count step drifts through a cycle only every 62 us, the loop
+cannot average the quantization, and the error follows that slow sawtooth up
+to 0.1 sample (0.045 turn at full Doppler). With the strobe's 0.032 turn that
+is 0.077 turn, just inside the bound of 0.080 turn. The accuracy bound of the
+chapter Ports and registers applies from 40 us after a release, which covers
+the lock at every period, and the testbench runs the ADC clock at 12.4 ns.
 
 On the synchronized strobe edge the extrapolator takes
 ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
@@ -732,13 +841,15 @@ A 2.4 mm die leaves no room for the I/O fillers that some of the kit's supply
 pads need beside them to pass DRC, so the trial die is 2.5 mm square. The pads
 are spread evenly, which parts every pair by about 4 um of filler (100 um over
 23 gaps). The die is fixed at RTL freeze from the ring with its fillers, and
-grown only if utilization would pass 52%.
+grown only if utilization would pass 52%, which the first synthesis shows it
+will (see `Area and utilization`_).
 
 Floorplan
 ---------
 
-The core is the square from (360, 359.1) to (2140.32, 2139.48) um, 1,780.3 um
-a side and 3.170 mm². It lies 40 um inside the pads' inner edge, which leaves
+The figures in this section are those of the 2.5 mm trial floorplan that the
+flow scripts place. The core is the square from (360, 359.1) to
+(2140.32, 2139.48) um, 1,780.3 um a side and 3.170 mm². It lies 40 um inside the pads' inner edge, which leaves
 room for the core ring. The kept corner is a square of a sixth of the core side,
 296.7 um, at the core's north-east corner, with a placement blockage and routing
 obstructions on Metal1 to Metal5. It leaves 3.082 mm² of usable core.
@@ -773,13 +884,14 @@ The derivation of those positions:
   corner is 1,780.3 - 296.7 - 40 = 1,443.6 um. Three 416.64 um macros spread
   over it at a pitch of 513.5 um leave gaps of 96.8 um, through which the
   north pads' signals reach the logic below.
-- Fit engine channel. The fit engine is about 0.2 mm² of cells with two
-  multiply-accumulate units and 0.33 mm² with four (estimates). The channel is
+- Fit engine channel. The plan estimated the fit engine at 0.2 mm² of cells
+  with two multiply-accumulate units and 0.33 mm² with four. The channel is
   380 um by about 1,440 um, about 0.49 mm² once 20 um halos are taken, which
-  holds about 0.3 mm² of cells at 60% density. That is enough for the engine
-  with two units and close to four, so the covariance read-modify-write stays
-  between its two macro rows. The second strip (416.64 + 40 + 596.48 =
-  1,053.1 um) is centred under the span.
+  holds about 0.3 mm² of cells at 60% density, so the covariance
+  read-modify-write stays between its two macro rows. The first synthesis gives
+  the engine 0.36 mm² with one unit before scan, more than the channel holds,
+  so the channel widens with the larger die (see `Area and utilization`_). The
+  second strip (416.64 + 40 + 596.48 = 1,053.1 um) is centred under the span.
 - East column. Each pair is 2 x 118.78 + 80 = 317.6 um high, and the pairs are
   140 um apart, so the column runs from 150 um to 925.1 um above the south core
   edge, 150 um inside the east core edge (x from 845.8 to 1,630.3 um). The
@@ -824,8 +936,8 @@ launch, which turns the 2 ns race into about 10.5 ns of hold margin and leaves
 about 14 ns of setup. No chain ends on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_shift``.
 
-With about 6,000 flops (an estimate) a chain holds about 750 flops, and one
-load takes about 19 us at 40 MHz.
+With the 9,720 flops of the first synthesis a chain holds about 1,215 flops,
+and one load takes about 30 us at 40 MHz.
 
 Budgets
 -------
@@ -903,41 +1015,83 @@ The macros take 0.642 mm²:
      - 4
      - 0.373
 
-Trial syntheses of single units (Yosys with ``read_slang``, ABC against the
-slow Liberty, no scan, buffering or clock tree) give these counts so far:
+Two syntheses of the integrated RTL have run, both before scan, buffering and
+clock trees. The flow's synthesis (ABC in area mode against the slow Liberty)
+is counted without ABC buffers, ties, pads and macros:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Cells
+   * - ``FIT_MACS``
+     - Logic cells
      - Flops
-     - Area (um²)
-   * - Control (SPI slave, registers, BIST)
-     - 3,019
-     - 739
-     - 64,224
-   * - Extrapolator, framer, strobe synchronizer
-     - 5,530
-     - 981
-     - 98,781
-   * - Receive unit with its FIFOs
-     - 2,919
-     - not reported
-     - not reported
+     - Cell area (mm²)
+   * - 1
+     - 70,139
+     - 9,720
+     - 1.036
+   * - 2
+     - 83,525
+     - 10,389
+     - 1.179
+   * - 3
+     - 97,419
+     - 11,202
+     - 1.345
+   * - 4
+     - 110,300
+     - 11,705
+     - 1.476
 
-The receive count includes 64 ``sg13g2_slgcp_1`` clock gates, one for each
-FIFO entry, in place of a load multiplexer per bit, which saved about 1,200
-cells. The gates take ``scan_shift`` on ``SCE``. The lane and fit engine have
-not been synthesized yet.
+A Yosys synthesis with the hierarchy kept (``FIT_MACS`` = 2, 65,337 cells,
+1.11 mm²) shows where the cells are: the fit engine 35,342 (0.50 mm²), the lane
+14,270, the extrapolator 4,771, the receive unit 3,048, the position-history
+port 1,908, the registers 1,790 and the sample-time tracker 1,629. With one
+multiply-accumulate unit the fit engine drops to 24,590 cells. The receive unit
+has one ``sg13g2_slgcp_1`` clock gate for each FIFO entry (64 in all) in place
+of a load multiplexer per bit, which saves about 1,200 cells.
 
-The standard cells are estimated at 0.8 mm² to 0.9 mm² once scan, the clock
-trees, repair and hold buffers are in: about 6,000 scan flops of 63.5 um²
-(0.38 mm²) and 26,000 logic cells of about 12 um² (0.31 mm²), plus 15 to 20%
-for the trees and repair and up to 8% for hold buffers. Utilization, cells
-(fill, decap and taps aside) plus macros over the core less the kept corner, is
-then (0.85 + 0.642) / 3.082 = 48%, between 47% and 50% over that range. The
-52% limit allows 0.96 mm² of cells on the 2.5 mm die.
+Each multiply-accumulate unit costs about 13,400 cells and 0.15 mm². Even with
+one unit the design is 2.2 times the planned 32,000 cells, so ``FIT_MACS`` is
+set to 1, which still meets the sample rate and refreshes each axis about every
+3.8 us. Three and four units would pass the size check's ceiling of 96,000
+logic cells.
+
+Utilization is standard-cell area (fill, decap and taps aside) plus macro area
+over the core less the kept corner. At ``FIT_MACS`` = 1, with scan adding about
+16.3 um² to each of 9,720 flops (0.158 mm²), it is
+
+(1.036 + 0.158 + 0.642) / 3.082 = 59.6%
+
+on the 2.5 mm die before the clock trees and repair, which add another 15 to
+20% of cell area, and hold buffers (up to 8%). That passes the 52% limit, so
+by the rule above the die grows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Placed cells, 1.194 mm² plus 17% for trees and repair and 3% for hold
+     - about 1.45 mm² (1.40 to 1.48)
+   * - Usable core for 52%, (1.45 + 0.642) / 0.52
+     - 4.02 mm²
+   * - Core side, with a sixth of the side kept at the corner
+     - 2.035 mm (usable = 35/36 of the square)
+   * - Die, core plus 2 x 360 um of pad ring and margin
+     - 2.755 mm, so 2.8 mm
+   * - Core and usable core on a 2.8 mm die
+     - 2.080 mm, 4.206 mm²
+   * - Utilization on a 2.8 mm die over the range of cell area
+     - 48.5% to 50.4%
+   * - Cell area that 52% allows on a 2.8 mm die
+     - 1.545 mm²
+
+The larger die is core limited, with 400 um of filler on each side of the pad
+ring. The macro placement follows the same rules, measured from the core
+edges, and the fit engine channel can widen. The flow scripts still place the
+2.5 mm trial die, and the die is fixed at RTL freeze.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -946,8 +1100,8 @@ The macro inputs need 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.85 ns on
 ``A_ADDR`` at the slow corner. The byte masks are tied, which leaves about 530
 functional and as many BIST inputs. Without the clock lead each would need about
 0.7 ns more than the driving flop's clock to output, one or two
-``sg13g2_dlygate4sd3_1`` (16.3 um²) each, about 0.026 mm² or 3% of the cell
-area. A lead of 0.5 ns to 0.8 ns covers most of it. The scan hops carry their
+``sg13g2_dlygate4sd3_1`` (16.3 um²) each, about 0.026 mm² or under 2% of the
+cell area. A lead of 0.5 ns to 0.8 ns covers most of it. The scan hops carry their
 2 ns in lockup latches, not buffers. With a few percent for ordinary hold at
 the fast corner the estimate stays under the 8% limit.
 
@@ -956,8 +1110,9 @@ IR drop
 
 The limit of 2% per rail at 1.25 times the heavier workload is 1.6% at that
 workload's own power, since static drop is linear in current, or 17.3 mV at the
-slow corner's 1.08 V. The estimate below uses the grid above and rough power
-figures, and is to be replaced by the first power and drop runs.
+slow corner's 1.08 V. The estimate below uses the grid above on the 2.5 mm die,
+the first synthesis's cell and flop counts and rough energies from the kit's
+Liberty, and is to be replaced by the first power and drop runs.
 
 .. list-table::
    :header-rows: 1
@@ -967,21 +1122,23 @@ figures, and is to be replaced by the first power and drop runs.
      - Estimate
    * - Functional power at 140 MHz (all axes at full Doppler, fit engine busy,
        strobes at 5 MHz)
-     - About 50 mW: clock tree and flops 20 mW, logic 10 mW, macros 15 mW
-       (kit figure of about 58 uW/MHz per access at the slow corner)
+     - About 70 mW: clock tree and flops 35 mW (9,720 flops at about 20 fJ a
+       cycle with their clock net, and the tree), logic and flop outputs
+       20 mW (activity 0.15), macros 15 mW (the kit's 58 uW/MHz per access at
+       the slow corner)
    * - Shift power at 40 MHz (half the scan flops toggling)
-     - About 17 mW, so the functional workload is the heavier
+     - About 30 mW, so the functional workload is the heavier
    * - Current per rail
-     - 46 mA
+     - 65 mA
    * - Core ring (two 5 um layers, 1.7 mohm/um), fed from mid-side pads
-     - ``i R L^2 / 8`` over 1,780 um between pads: about 4 mV
+     - ``i R L^2 / 8`` over 1,780 um between pads: about 6 mV
    * - Strap mesh (0.72 and 0.50 ohm/sq per net), fed from the ring
-     - ``0.074 I R``: about 2 mV
+     - ``0.074 I R``: about 3 mV
    * - Metal1 rails between straps (0.31 ohm/um, 75.6 um)
      - Under 0.1 mV
    * - Total
-     - About 6 mV (0.6%) against 17.3 mV, so the grid still passes at
-       2.8 times the estimated power
+     - About 9 mV (0.8%) against 17.3 mV, so the grid still passes at
+       1.9 times the estimated power
 
 Sign-off judges the functional workload at the slow corner. The shift workload
 is judged by a project script from the scan-shift netlist simulation.
@@ -989,7 +1146,21 @@ is judged by a project script from the scan-shift netlist simulation.
 Status
 ------
 
-Nothing in this chapter has been measured yet. The trial floorplan, pad ring
-and power grid exist as flow scripts. Cell count, area, utilization, clock
-insertion and skew, hold-buffer share and IR drop wait for the first synthesis
-and layout runs, which the run table records.
+The figures measured so far come from the two syntheses above and from RTL
+simulation of the top-level testbench, whose ``test=workload`` run reports ``axis_msps`` 20.138 and
+``strobe_latency_cycles`` 15 against the limits of 20.0 and 16. No layout run
+has reached placement on the full design. The trial floorplan, pad ring and
+power grid exist as flow scripts for the 2.5 mm die. Clock insertion and skew,
+hold-buffer share, utilization after placement and IR drop wait for the first
+layout runs, which the run table records.
+
+Open items:
+
+- The die size, which the first synthesis puts at about 2.8 mm.
+- Fit coverage at a constant fringe rate. With one axis held near
+  0.11 turn per sample, the fitted phase advances by about 0.6 turn between
+  fits of that axis and visits only five octants, so coverage did not complete
+  within 150 us in ``test=bist``. The bench now varies the rates, and every
+  axis then converges within 93 us to 155 us. A stage that holds one such speed
+  can keep an axis on the identity set.
+- Group 0 below its planned share of scan flops.

@@ -63,7 +63,7 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl

@@ -10,7 +10,7 @@ add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 
-# global_connect passes over dont_touch instances, so the kept clock cells are released for it
+# global_connect passes over dont_touch instances, so the kept delay cells are released for it
 set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [$inst isDoNotTouch] } {

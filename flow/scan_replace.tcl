@@ -8,6 +8,7 @@ set_dont_touch u_core.u_clocking.u_shift_retime
 
 # scan flops go in before the grid, because scan_replace fails once the grid exists
 scan_replace
+unset_dont_touch u_core.u_clocking.u_shift_retime
 
 # every scan enable follows the retime flop; scan data pins are left for the chain stitcher
 set scan_shift [[$retime findITerm Q] getNet]

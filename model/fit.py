@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-accurate model of the fit engine (ifr_fit_engine).
-
-The conic a*I^2 + 2h*I*Q + c*Q^2 + d*I + e*Q + f = 0 is fitted with a + c = 1,
-so every step regresses y = -Q^2 on (I^2 - Q^2, 2*I*Q, I, Q, 1).  The
-arithmetic below is the arithmetic of the RTL: 48-bit state words, 32-bit
-multiplier operands taken from the top of a word, exact accumulation, one
-floor shift per chain, saturation to 48 bits.
-"""
+"""Bit-accurate model of the fit engine and its microprogram."""
 
 import argparse
 import math
@@ -16,14 +9,13 @@ import sys
 import numpy as np
 
 WORD_BITS = 48
-ACC_BITS = 66
 MAC_LATENCY = 4
 READ_LATENCY = 3
 SFU_LATENCY = 1
 SLOTS = 4
 REGISTERS = 16
 FORGET_SHIFT = 8
-DELTA_LOG2 = 13
+DELTA_LOG2 = 14
 SKIP_PHASE = 2048
 PHASE_BINS = 8
 
@@ -45,10 +37,6 @@ def sat(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
-
-
-def to_word(value, integer_bits):
-    return sat(int(math.floor(value * 2.0 ** (WORD_BITS - integer_bits) + 0.5)), WORD_BITS)
 
 
 def from_word(word, integer_bits):
@@ -760,7 +748,9 @@ class Fringe:
 
 CORE_MHZ = 140.0
 ADC_MSPS = 20.16
+# look, select, centre and hand-off cycles, and the mean random wait
 STEP_OVERHEAD = 6
+MEAN_WAIT = 4.5
 
 
 def run_axis(fringe, microcode, steps, macs=2, axes=4, seed=1):
@@ -777,7 +767,7 @@ def run_axis(fringe, microcode, steps, macs=2, axes=4, seed=1):
     first_update = None
     history = []
     for n in range(steps):
-        time += sum(cycles + int(rng.integers(0, 8)) for _ in range(axes))
+        time += sum(cycles + 1 + int(rng.integers(0, 8)) for _ in range(axes))
         index = int(time * ADC_MSPS / CORE_MHZ)
         i, q = fringe.sample(index)
         phase = lane_phase(i, q, fit.params16)
@@ -837,11 +827,11 @@ def main_convergence(macs, steps):
     print("cycles per axis step, program only, and the refresh of each axis with four axes:")
     for m in (1, 2, 3, 4):
         c = issue_cycles(microcode, m)
-        print("  FIT_MACS=%d  %3d cycles  %.2f us" % (m, c, 4 * (c + STEP_OVERHEAD + 3.5) / CORE_MHZ))
+        print("  FIT_MACS=%d  %3d cycles  %.2f us" % (m, c, 4 * (c + STEP_OVERHEAD + MEAN_WAIT) / CORE_MHZ))
     print()
     print("full Doppler, 0.45 turn per sample at %.2f MS/s, %d steps per case" % (ADC_MSPS, steps))
-    header = "%-30s %6s %6s %8s %8s %8s %8s %8s %9s  %s" % (
-        "A_I, p, q, g, alpha", "first", "us", "p err", "q err", "g err", "s err", "c err", "phase err", "result")
+    header = "%-30s %6s %6s %6s %8s %8s %8s %8s %8s %9s  %s" % (
+        "A_I, p, q, g, alpha", "first", "settle", "us", "p err", "q err", "g err", "s err", "c err", "phase err", "result")
     print(header)
     failures = 0
     for number, (amplitude, p, q, gain, alpha) in enumerate(CASES):
@@ -858,10 +848,15 @@ def main_convergence(macs, steps):
         worst = phase_error(fit.params16, fringe)
         good = worst <= PHASE_LIMIT
         failures += 0 if good else 1
-        step_us = 4 * (issue_cycles(microcode, macs) + STEP_OVERHEAD + 3.5) / CORE_MHZ
-        print("%-30s %6d %6.0f %8.5f %8.5f %8.5f %8.5f %8.5f %9.6f  %s" % (
-            name, first, first * step_us, *errors, worst, "converged" if good else "FAILED"))
-    print("phase error: largest over one turn, in turns, after the last step (limit %.6f)" % PHASE_LIMIT)
+        settle = first
+        for n, index, i, q, phase, kind, words16 in history:
+            if kind == "update" and phase_error(words16, fringe) > PHASE_LIMIT:
+                settle = n + 1
+        step_us = 4 * (issue_cycles(microcode, macs) + STEP_OVERHEAD + MEAN_WAIT) / CORE_MHZ
+        print("%-30s %6d %6d %6.0f %8.5f %8.5f %8.5f %8.5f %8.5f %9.6f  %s" % (
+            name, first, settle, settle * step_us, *errors, worst, "converged" if good else "FAILED"))
+    print("first: step of the first set passed; settle: step from which every set passed is within the limit")
+    print("phase error: largest over one turn, in turns, with the last set (limit %.6f)" % PHASE_LIMIT)
     return failures
 
 
@@ -880,7 +875,7 @@ def main_small_fringe(steps):
             updates += kind == "update"
     held = (steps_taken == 1 and updates == 0 and fit.params16 is None)
     print()
-    print("small fringe, radius 0.3, first sample (0.3, 0) held for %d turns: %d step(s), %d update(s), coverage %s"
+    print("small fringe, radius 0.3, at rest on (0.3, 0) for %d steps: %d step taken, %d update(s), coverage %s"
           % (steps // 2, steps_taken, updates, format(fit.coverage, "08b")))
     # now a slow sweep over half a turn: coverage stays incomplete, nothing is passed
     fringe = Fringe(0.3, 0.0, 0.0, 1.0, 0.0, 0.5 / steps)
@@ -1012,7 +1007,7 @@ def write_vectors(folder):
 
 def main():
     parser = argparse.ArgumentParser(description="fit engine model")
-    parser.add_argument("--steps", type=int, default=120, help="axis steps per case")
+    parser.add_argument("--steps", type=int, default=400, help="axis steps per case")
     parser.add_argument("--macs", type=int, default=2)
     parser.add_argument("--vectors", help="write unit test vectors to this folder")
     parser.add_argument("--listing", action="store_true", help="print the microprogram")

@@ -122,7 +122,7 @@ def extend_index(tag, index_next):
 
 
 class LaneModel:
-    """Cycle model of the arbiter and the parameter registers; the datapath keeps pop order."""
+    """Cycle model of the arbiter and the parameter registers, with the datapath in pop order."""
 
     def __init__(self):
         self.queues = [[] for _ in range(AXES)]
@@ -139,6 +139,7 @@ class LaneModel:
         self.pops = []
         self.consecutive = 0
         self.limits = {0: DOPPLER_LIMIT_RESET}
+        self.counts = {0: 0}
 
     def arbitrate(self):
         for offset in range(1, AXES + 1):
@@ -186,11 +187,14 @@ class LaneModel:
             self.pops.append((cycle, axis))
             self.process(cycle, axis, sample_i, sample_q, index, self.active[axis])
 
-    def limit_at(self, cycle):
-        return self.limits[max(c for c in self.limits if c <= cycle)]
+    @staticmethod
+    def level_at(timeline, cycle):
+        return timeline[max(c for c in timeline if c <= cycle)]
 
-    def process(self, cycle, axis, sample_i, sample_q, index, parameters):
-        tag = index & 0xFF
+    def process(self, cycle, axis, sample_i, sample_q, true_index, parameters):
+        tag = true_index & 0xFF
+        index = extend_index(tag, self.level_at(self.counts, cycle + WRITER_LATENCY))
+        assert index == true_index, "tag too far from the tracker's count"
         self.sample_writes.append((axis, tag, sample_word(sample_i, sample_q)))
         x, y = correction(sample_i, sample_q, parameters)
         phase = cordic(x, y)
@@ -198,7 +202,7 @@ class LaneModel:
         self.hist_count[axis] = min(self.hist_count[axis] + 1, 256)
         self.sample_count[axis] = (self.sample_count[axis] + 1) & 0xFFFF
         # the limit is compared when the sample reaches the history writer
-        flag = doppler_over(delta, first, self.limit_at(cycle + WRITER_LATENCY))
+        flag = doppler_over(delta, first, self.level_at(self.limits, cycle + WRITER_LATENCY))
         self.position_writes.append({
             "axis": axis, "tag": tag, "word": position_word(position, index), "doppler": flag,
             "hist_count": self.hist_count[axis], "sample_count": self.sample_count[axis],
@@ -356,13 +360,22 @@ def simulate(seed):
     scenario = Scenario(seed)
     cycle_end = scenario.build()
     model = LaneModel()
-    for cycle, events in scenario.events.items():
-        for kind, value in events:
+
+    # levels that the history writer samples about WRITER_LATENCY cycles after the pop
+    index_next = 0
+    for cycle in sorted(scenario.events):
+        for kind, value in scenario.events[cycle]:
             if kind == "doppler_limit":
                 model.limits[cycle] = value
-    levels = {"dp_clear": 0, "rx_clear": 0, "fixed_params": 0, "doppler_limit": DOPPLER_LIMIT_RESET}
+            elif kind == "rx_clear" and value:
+                index_next = 0
+                model.counts[cycle] = index_next
+            elif kind == "push":
+                index_next = max(index_next, value[3] + 1)
+                model.counts[cycle] = index_next
+
+    levels = {"dp_clear": 0, "rx_clear": 0, "fixed_params": 0}
     fixed = [IDENTITY] * AXES
-    index_next = 0
     stimulus = []
     checks = []
     clear_starts = []
@@ -372,7 +385,6 @@ def simulate(seed):
         for kind, value in scenario.events.get(cycle, []):
             if kind == "push":
                 pushes.append((value[0], value[1:]))
-                index_next = max(index_next, value[3] + 1) if not levels["rx_clear"] else index_next
                 stimulus.append((1, cycle, value[0], value[1], value[2], value[3]))
             elif kind == "update":
                 update = (value[0], value[1])
@@ -381,25 +393,22 @@ def simulate(seed):
                 fixed[value[0]] = value[1]
                 stimulus.append((3, cycle, value[0]) + tuple(value[1]))
             elif kind == "doppler_limit":
-                levels[kind] = value
                 stimulus.append((7, cycle, value))
             elif kind == "check":
                 checks.append(cycle)
             else:
                 if kind in ("dp_clear", "rx_clear") and value:
                     clear_starts.append(cycle)
-                    if kind == "rx_clear":
-                        index_next = 0
                 levels[kind] = value
-                code = {"fixed_params": 4, "dp_clear": 5, "rx_clear": 6, "doppler_limit": 7}[kind]
+                code = {"fixed_params": 4, "dp_clear": 5, "rx_clear": 6}[kind]
                 stimulus.append((code, cycle, value))
-        if pushes:
-            stimulus.append((9, cycle, index_next))
+        if cycle in model.counts:
+            stimulus.append((9, cycle, model.counts[cycle]))
         model.clear_counts(levels["dp_clear"], levels["rx_clear"])
         model.cycle(cycle, {
             "pushes": pushes, "update": update, "fixed": list(fixed),
             "fixed_params": levels["fixed_params"], "dp_clear": levels["dp_clear"],
-            "rx_clear": levels["rx_clear"], "doppler_limit": levels["doppler_limit"]})
+            "rx_clear": levels["rx_clear"]})
         if cycle in checks:
             # registers after this cycle's edge are seen in the next cycle
             for axis in range(AXES):

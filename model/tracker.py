@@ -123,7 +123,7 @@ class Tracker:
 
 
 def run(adc_period_ns, seed, duration_us=100.0, start_count=0, preset=None, clear_at_ns=None, record=None):
-    """Simulate both clocks with random phases; return per-edge (time_ns, error) pairs.
+    """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
 
     With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
     core's rx_clear stays high 16 cycles longer, as after an rx_reset.

@@ -31,10 +31,13 @@ module ifr_fit_engine #(
   output logic [3:0]        fit_fitted
 );
 
-  localparam int REGISTERS = 22;
+  localparam int REGISTERS = 16;
   localparam int ACCUMULATORS = (4 + FIT_MACS - 1) / FIT_MACS;
-  localparam int GROUP_BITS = 2;
+  localparam int BUSES = FIT_MACS + 1;
+  localparam int READ_DEPTH = 4;
+  localparam int TAG_BITS = 11;
 
+  localparam logic [4:0] CODE_SQ8 = 5'd20;
   localparam logic [4:0] CODE_ZERO = 5'd24;
   localparam logic [4:0] CODE_SI = 5'd25;
   localparam logic [4:0] CODE_SQ = 5'd26;
@@ -42,26 +45,27 @@ module ifr_fit_engine #(
   localparam logic [4:0] CODE_ONE8 = 5'd28;
   localparam logic [4:0] CODE_HALF3 = 5'd29;
   localparam logic [4:0] CODE_LAMBDA = 5'd30;
+  localparam logic [4:0] CODE_MEM = 5'd31;
 
   localparam logic [47:0] VALUE_ONE2 = 48'd1 << 46;
   localparam logic [47:0] VALUE_ONE8 = 48'd1 << 40;
   localparam logic [47:0] VALUE_HALF3 = 48'd3 << 45;
   localparam logic [47:0] VALUE_LAMBDA = 48'((64'd1 << 36) / 64'd257);
 
-  // start state: P = 2^13 I in Q16.32, theta = unit circle in Q8.40
-  localparam logic [47:0] START_DELTA = 48'd1 << 45;
+  // start state: P = 2^14 I in Q16.32, theta = unit circle in Q8.40
+  localparam logic [47:0] START_DELTA = 48'd1 << 46;
   localparam logic [47:0] START_HALF = 48'd1 << 39;
   localparam logic [47:0] START_MINUS_HALF = -(48'd1 << 39);
 
-  localparam int SKIP_PHASE = 2048;
-
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     CLEAR,
     INIT,
     WAIT,
+    LOOK,
     SELECT,
     RUN,
     DRAIN,
+    CENTRE,
     FINISH
   } state_t;
 
@@ -84,20 +88,32 @@ module ifr_fit_engine #(
     end
   end
 
-  // axis selection
-  logic [1:0]  select_axis;
-  logic [15:0] phase_moved;
-  logic        eligible;
-  logic [3:0]  primed;
+  // axis selection, one cycle to look at an axis and one to take it
+  logic [1:0]       select_axis;
+  logic [15:0]      phase_moved;
+  logic             eligible;
+  logic             look_eligible;
+  logic [7:0]       look_index;
+  logic [15:0]      look_phase;
+  logic [3:0]       primed;
   logic [3:0][15:0] last_phase;
   logic [3:0][7:0]  coverage;
-  logic [3:0]  fitted;
+  logic [3:0]       fitted;
 
+  ifr_fit_adder #(
+    .WIDTH (16)
+  ) u_phase_moved (
+    .a        (newest_phase[select_axis]),
+    .b        (~last_phase[select_axis]),
+    .carry_in (1'b1),
+    .sum      (phase_moved)
+  );
+
+  // skip while the phase is within 1/32 turn of the last fitted sample
   always_comb begin
-    phase_moved = newest_phase[select_axis] - last_phase[select_axis];
     eligible = (hist_count[select_axis] != '0);
     if (primed[select_axis]) begin
-      if ($signed(phase_moved) < SKIP_PHASE && $signed(phase_moved) > -SKIP_PHASE) begin
+      if (phase_moved[15:11] == 5'b00000 || (phase_moved[15:11] == 5'b11111 && phase_moved[10:0] != '0)) begin
         eligible = 1'b0;
       end
     end
@@ -107,32 +123,32 @@ module ifr_fit_engine #(
   logic [6:0] pc;
   logic [6:0] rom_address;
 
-  logic [1:0]  rom_memory_operation;
-  logic [4:0]  rom_memory_word;
-  logic [4:0]  rom_memory_register;
-  logic [2:0]  rom_special_operation;
-  logic [1:0]  rom_special_tag;
-  logic [4:0]  rom_special_source;
-  logic [4:0]  rom_special_destination;
-  logic        rom_row_end;
-  logic [3:0]  rom_slot_enable;
-  logic [3:0]  rom_slot_first;
-  logic [3:0]  rom_slot_last;
-  logic [3:0]  rom_slot_negate;
-  logic [3:0]  rom_slot_forget;
+  logic            rom_memory_read;
+  logic [4:0]      rom_memory_word;
+  logic [2:0]      rom_special_operation;
+  logic [1:0]      rom_special_tag;
+  logic [4:0]      rom_special_source;
+  logic [4:0]      rom_special_destination;
+  logic            rom_row_end;
+  logic [3:0]      rom_slot_enable;
+  logic [3:0]      rom_slot_first;
+  logic [3:0]      rom_slot_last;
+  logic [3:0]      rom_slot_negate;
+  logic [3:0]      rom_slot_forget;
+  logic [3:0]      rom_slot_store;
   logic [3:0][4:0] rom_slot_a;
   logic [3:0][4:0] rom_slot_b;
   logic [3:0][4:0] rom_slot_c;
   logic [3:0][4:0] rom_slot_shift;
   logic [3:0][4:0] rom_slot_destination;
+  logic [3:0][4:0] rom_slot_word;
 
   assign rom_address = pc + 7'd1;
 
   ifr_fit_microcode u_microcode (
     .address             (rom_address),
-    .memory_operation    (rom_memory_operation),
+    .memory_read         (rom_memory_read),
     .memory_word         (rom_memory_word),
-    .memory_register     (rom_memory_register),
     .special_operation   (rom_special_operation),
     .special_tag         (rom_special_tag),
     .special_source      (rom_special_source),
@@ -143,33 +159,36 @@ module ifr_fit_engine #(
     .slot_last           (rom_slot_last),
     .slot_negate         (rom_slot_negate),
     .slot_forget         (rom_slot_forget),
+    .slot_store          (rom_slot_store),
     .slot_a              (rom_slot_a),
     .slot_b              (rom_slot_b),
     .slot_c              (rom_slot_c),
     .slot_shift          (rom_slot_shift),
-    .slot_destination    (rom_slot_destination)
+    .slot_destination    (rom_slot_destination),
+    .slot_word           (rom_slot_word)
   );
 
   // current row
-  logic [1:0]  memory_operation;
-  logic [4:0]  memory_word;
-  logic [4:0]  memory_register;
-  logic [2:0]  special_operation;
-  logic [1:0]  special_tag;
-  logic [4:0]  special_source;
-  logic [4:0]  special_destination;
-  logic        row_end;
-  logic [3:0]  slot_enable;
-  logic [3:0]  slot_first;
-  logic [3:0]  slot_last;
-  logic [3:0]  slot_negate;
-  logic [3:0]  slot_forget;
+  logic            memory_read;
+  logic [4:0]      memory_word;
+  logic [2:0]      special_operation;
+  logic [1:0]      special_tag;
+  logic [4:0]      special_source;
+  logic [4:0]      special_destination;
+  logic            row_end;
+  logic [3:0]      slot_enable;
+  logic [3:0]      slot_first;
+  logic [3:0]      slot_last;
+  logic [3:0]      slot_negate;
+  logic [3:0]      slot_forget;
+  logic [3:0]      slot_store;
   logic [3:0][4:0] slot_a;
   logic [3:0][4:0] slot_b;
   logic [3:0][4:0] slot_c;
   logic [3:0][4:0] slot_shift;
   logic [3:0][4:0] slot_destination;
-  logic [GROUP_BITS-1:0] group;
+  logic [3:0][4:0] slot_word;
+  logic [1:0]      group;
 
   // register file, busy bits and result buses
   logic [REGISTERS-1:0][47:0] registers;
@@ -178,44 +197,71 @@ module ifr_fit_engine #(
   logic [15:0]                sample_i;
   logic [15:0]                sample_q;
 
-  localparam int BUSES = FIT_MACS + 2;
-
   logic [BUSES-1:0]        bus_valid;
   logic [BUSES-1:0][4:0]   bus_destination;
   logic [BUSES-1:0][47:0]  bus_data;
 
-  function automatic logic forwarded(input logic [4:0] code, input logic [BUSES-1:0] valid, input logic [BUSES-1:0][4:0] destination);
-    logic hit;
-    hit = 1'b0;
-    for (int i = 0; i < BUSES; i++) begin
-      if (valid[i] && destination[i] == code) begin
-        hit = 1'b1;
-      end
-    end
-    return hit;
+  // state reads arrive in order and wait in a small queue for their operation
+  logic [READ_DEPTH-1:0][47:0] read_queue;
+  logic [2:0]                  read_count;
+  logic [2:0]                  read_pending;
+  logic                        read_arriving;
+  logic [47:0]                 read_head;
+  logic                        read_available;
+  logic [2:0]                  read_outstanding;
+
+  assign read_arriving = read_pending[2];
+  assign read_head = (read_count != '0) ? read_queue[0] : state_dout;
+  assign read_available = (read_count != '0) || read_arriving;
+  assign read_outstanding = read_count + 3'(read_pending[0]) + 3'(read_pending[1]) + 3'(read_pending[2]);
+
+  // registers whose result bus is active in this cycle, known one cycle ahead
+  // so that the issue decision does not wait for the bus comparators
+  logic [REGISTERS-1:0] arriving;
+
+  function automatic logic forwarded(input logic [4:0] code);
+    return code < 5'(REGISTERS) && arriving[code[3:0]];
   endfunction
 
-  function automatic logic [47:0] operand_value(input logic [4:0] code);
+  // a register operand whose write is on a result bus in this cycle is taken
+  // from that bus: this is the forwarding that keeps the MAC latency at four
+  function automatic logic [47:0] register_value(input logic [4:0] code);
     logic [47:0] value;
-    value = '0;
-    if (code < 5'(REGISTERS)) begin
-      value = registers[code];
-      for (int i = 0; i < BUSES; i++) begin
-        if (bus_valid[i] && bus_destination[i] == code) begin
-          value = bus_data[i];
-        end
+    value = registers[code[3:0]];
+    for (int i = 0; i < BUSES; i++) begin
+      if (bus_valid[i] && bus_destination[i] == code) begin
+        value = bus_data[i];
       end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] product_operand(input logic [4:0] code);
+    logic [31:0] value;
+    if (code < 5'(REGISTERS)) begin
+      value = register_value(code)[47:16];
     end else begin
       case (code)
-        CODE_SI: value = {sample_i[15], sample_i, 31'b0};
-        CODE_SQ: value = {sample_q[15], sample_q, 31'b0};
-        CODE_ONE2: value = VALUE_ONE2;
-        CODE_ONE8: value = VALUE_ONE8;
-        CODE_HALF3: value = VALUE_HALF3;
-        CODE_LAMBDA: value = VALUE_LAMBDA;
+        CODE_SQ8: value = {{7{sample_q[15]}}, sample_q, 9'b0};
+        CODE_SI: value = {sample_i[15], sample_i, 15'b0};
+        CODE_SQ: value = {sample_q[15], sample_q, 15'b0};
+        CODE_ONE2: value = VALUE_ONE2[47:16];
+        CODE_HALF3: value = VALUE_HALF3[47:16];
+        CODE_MEM: value = read_head[47:16];
         default: value = '0;
       endcase
     end
+    return value;
+  endfunction
+
+  function automatic logic [47:0] addend_operand(input logic [4:0] code);
+    logic [47:0] value;
+    case (code)
+      CODE_ONE8: value = VALUE_ONE8;
+      CODE_LAMBDA: value = VALUE_LAMBDA;
+      CODE_MEM: value = read_head;
+      default: value = '0;
+    endcase
     return value;
   endfunction
 
@@ -223,23 +269,30 @@ module ifr_fit_engine #(
     logic ready;
     ready = 1'b1;
     if (code < 5'(REGISTERS)) begin
-      ready = !busy[code] || forwarded(code, bus_valid, bus_destination);
-    end else if (code == CODE_SI || code == CODE_SQ) begin
+      ready = !busy[code[3:0]] || forwarded(code);
+    end else if (code == CODE_SI || code == CODE_SQ || code == CODE_SQ8) begin
       ready = !sample_busy;
+    end else if (code == CODE_MEM) begin
+      ready = read_available;
     end
     return ready;
   endfunction
+
+  // write queue towards the state memory
+  logic [1:0]       write_count;
+  logic [1:0][7:0]  write_address;
+  logic [1:0][47:0] write_data;
+  logic             write_now;
+
+  assign write_now = (write_count != '0);
 
   // readiness of the whole row, checked before its first group
   logic row_ready;
 
   always_comb begin
     row_ready = 1'b1;
-    if (memory_operation == 2'd1) begin
-      row_ready = row_ready && code_ready(memory_register);
-    end
-    if (memory_operation == 2'd2) begin
-      row_ready = row_ready && code_ready(memory_register);
+    if (memory_read) begin
+      row_ready = !write_now && read_outstanding < 3'(READ_DEPTH);
     end
     if (special_operation != '0) begin
       row_ready = row_ready && code_ready(special_source) && code_ready(special_destination);
@@ -250,21 +303,21 @@ module ifr_fit_engine #(
         if (slot_first[s]) begin
           row_ready = row_ready && code_ready(slot_c[s]);
         end
-        if (slot_last[s]) begin
+        if (slot_last[s] && slot_destination[s] != CODE_MEM) begin
           row_ready = row_ready && code_ready(slot_destination[s]);
         end
       end
     end
   end
 
-  // groups: slot s issues on unit s % FIT_MACS in group s / FIT_MACS
-  logic [GROUP_BITS-1:0] last_group;
+  // groups: slot s issues on unit s % FIT_MACS with accumulator s / FIT_MACS
+  logic [1:0] last_group;
 
   always_comb begin
     last_group = '0;
     for (int s = 0; s < 4; s++) begin
       if (slot_enable[s]) begin
-        last_group = GROUP_BITS'(s / FIT_MACS);
+        last_group = 2'(s / FIT_MACS);
       end
     end
   end
@@ -278,20 +331,23 @@ module ifr_fit_engine #(
   assign advance = issue && (group == last_group);
 
   // operands for the units in this group
-  logic [FIT_MACS-1:0]        unit_issue;
-  logic [FIT_MACS-1:0]        unit_first;
-  logic [FIT_MACS-1:0]        unit_last;
-  logic [FIT_MACS-1:0]        unit_negate;
-  logic [FIT_MACS-1:0]        unit_forget;
-  logic [FIT_MACS-1:0][4:0]   unit_a_code;
-  logic [FIT_MACS-1:0][4:0]   unit_b_code;
-  logic [FIT_MACS-1:0][4:0]   unit_c_code;
-  logic [FIT_MACS-1:0][4:0]   unit_shift;
-  logic [FIT_MACS-1:0][4:0]   unit_destination;
-  logic [FIT_MACS-1:0][47:0]  unit_a;
-  logic [FIT_MACS-1:0][47:0]  unit_b;
-  logic [FIT_MACS-1:0][47:0]  unit_c;
-  logic [FIT_MACS-1:0]        unit_busy;
+  logic [FIT_MACS-1:0]               unit_issue;
+  logic [FIT_MACS-1:0]               unit_first;
+  logic [FIT_MACS-1:0]               unit_last;
+  logic [FIT_MACS-1:0]               unit_negate;
+  logic [FIT_MACS-1:0]               unit_forget;
+  logic [FIT_MACS-1:0][4:0]          unit_a_code;
+  logic [FIT_MACS-1:0][4:0]          unit_b_code;
+  logic [FIT_MACS-1:0][4:0]          unit_c_code;
+  logic [FIT_MACS-1:0][4:0]          unit_shift;
+  logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_tag;
+  logic [FIT_MACS-1:0]               unit_busy;
+  logic [FIT_MACS-1:0]               unit_next_valid;
+  logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_next_tag;
+  logic [FIT_MACS-1:0]               unit_pop;
+  logic [FIT_MACS-1:0]               unit_result_valid;
+  logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_result_tag;
+  logic [FIT_MACS-1:0][47:0]         unit_result;
 
   always_comb begin
     for (int u = 0; u < FIT_MACS; u++) begin
@@ -306,7 +362,7 @@ module ifr_fit_engine #(
       unit_b_code[u] = CODE_ZERO;
       unit_c_code[u] = CODE_ZERO;
       unit_shift[u] = '0;
-      unit_destination[u] = '0;
+      unit_tag[u] = {1'b0, 5'd0, CODE_MEM};
       if (s < 4) begin
         unit_issue[u] = issue && slot_enable[s];
         unit_first[u] = slot_first[s];
@@ -317,11 +373,9 @@ module ifr_fit_engine #(
         unit_b_code[u] = slot_b[s];
         unit_c_code[u] = slot_c[s];
         unit_shift[u] = slot_shift[s];
-        unit_destination[u] = slot_destination[s];
+        unit_tag[u] = {slot_store[s], slot_word[s], slot_destination[s]};
       end
-      unit_a[u] = operand_value(unit_a_code[u]);
-      unit_b[u] = operand_value(unit_b_code[u]);
-      unit_c[u] = operand_value(unit_c_code[u]);
+      unit_pop[u] = unit_issue[u] && (unit_a_code[u] == CODE_MEM || unit_b_code[u] == CODE_MEM || (unit_first[u] && unit_c_code[u] == CODE_MEM));
     end
   end
 
@@ -331,33 +385,40 @@ module ifr_fit_engine #(
 
   for (genvar u = 0; u < FIT_MACS; u++) begin : g_mac
     ifr_fit_mac #(
-      .ACCUMULATORS (ACCUMULATORS)
+      .ACCUMULATORS (ACCUMULATORS),
+      .TAG_BITS     (TAG_BITS)
     ) u_mac (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .clear              (clear_pipes),
-      .issue              (unit_issue[u]),
-      .acc_index          (2'(group)),
-      .first              (unit_first[u]),
-      .last               (unit_last[u]),
-      .negate             (unit_negate[u]),
-      .forget             (unit_forget[u]),
-      .operand_a          (unit_a[u][47:16]),
-      .operand_b          (unit_b[u][47:16]),
-      .addend             (unit_c[u]),
-      .shift              (unit_shift[u]),
-      .destination        (unit_destination[u]),
-      .busy               (unit_busy[u]),
-      .result_valid       (bus_valid[u]),
-      .result_destination (bus_destination[u]),
-      .result             (bus_data[u])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .clear        (clear_pipes),
+      .issue        (unit_issue[u]),
+      .acc_index    (group),
+      .first        (unit_first[u]),
+      .last         (unit_last[u]),
+      .negate       (unit_negate[u]),
+      .forget       (unit_forget[u]),
+      .operand_a    (product_operand(unit_a_code[u])),
+      .operand_b    (product_operand(unit_b_code[u])),
+      .addend       (addend_operand(unit_c_code[u])),
+      .shift        (unit_shift[u]),
+      .tag          (unit_tag[u]),
+      .busy         (unit_busy[u]),
+      .next_valid   (unit_next_valid[u]),
+      .next_tag     (unit_next_tag[u]),
+      .result_valid (unit_result_valid[u]),
+      .result_tag   (unit_result_tag[u]),
+      .result       (unit_result[u])
     );
+
+    assign bus_valid[u] = unit_result_valid[u] && unit_result_tag[u][4:0] != CODE_MEM;
+    assign bus_destination[u] = unit_result_tag[u][4:0];
+    assign bus_data[u] = unit_result[u];
   end
 
   // special functions, issued with the first group
-  logic        special_issue;
-  logic [2:0]  special_bad;
-  logic        step_start;
+  logic       special_issue;
+  logic [2:0] special_bad;
+  logic       step_start;
 
   assign special_issue = issue && group == '0 && special_operation != '0;
 
@@ -369,7 +430,7 @@ module ifr_fit_engine #(
     .issue              (special_issue),
     .operation          (special_operation),
     .tag                (special_tag),
-    .operand            (operand_value(special_source)),
+    .operand            (register_value(special_source)),
     .destination        (special_destination),
     .result_valid       (bus_valid[FIT_MACS]),
     .result_destination (bus_destination[FIT_MACS]),
@@ -377,21 +438,9 @@ module ifr_fit_engine #(
     .bad                (special_bad)
   );
 
-  // state memory reads come back on the last bus
-  logic [2:0]      read_pending;
-  logic [2:0][4:0] read_destination;
+  logic read_issue;
 
-  assign bus_valid[FIT_MACS+1] = read_pending[2];
-  assign bus_destination[FIT_MACS+1] = read_destination[2];
-  assign bus_data[FIT_MACS+1] = state_dout;
-
-  logic memory_issue;
-  logic memory_read;
-  logic memory_write;
-
-  assign memory_issue = issue && group == '0;
-  assign memory_read = memory_issue && memory_operation == 2'd1;
-  assign memory_write = memory_issue && memory_operation == 2'd2;
+  assign read_issue = issue && group == '0 && memory_read;
 
   // busy bits: set by the issue of a producer, cleared when its bus delivers
   logic [REGISTERS-1:0] busy_set;
@@ -400,21 +449,38 @@ module ifr_fit_engine #(
   always_comb begin
     busy_set = '0;
     busy_clear = '0;
-    if (memory_read && memory_register < 5'(REGISTERS)) begin
-      busy_set[memory_register] = 1'b1;
-    end
-    if (special_issue && special_destination < 5'(REGISTERS)) begin
-      busy_set[special_destination] = 1'b1;
+    if (special_issue) begin
+      busy_set[special_destination[3:0]] = 1'b1;
     end
     for (int u = 0; u < FIT_MACS; u++) begin
-      if (unit_issue[u] && unit_last[u] && unit_destination[u] < 5'(REGISTERS)) begin
-        busy_set[unit_destination[u]] = 1'b1;
+      if (unit_issue[u] && unit_last[u] && unit_tag[u][4:0] != CODE_MEM) begin
+        busy_set[unit_tag[u][3:0]] = 1'b1;
       end
     end
-    for (int i = 0; i < BUSES; i++) begin
-      if (bus_valid[i] && bus_destination[i] < 5'(REGISTERS)) begin
-        busy_clear[bus_destination[i]] = 1'b1;
+    busy_clear = arriving;
+  end
+
+  logic [REGISTERS-1:0] arriving_next;
+
+  always_comb begin
+    arriving_next = '0;
+    if (special_issue) begin
+      arriving_next[special_destination[3:0]] = 1'b1;
+    end
+    for (int u = 0; u < FIT_MACS; u++) begin
+      if (unit_next_valid[u] && unit_next_tag[u][4:0] != CODE_MEM) begin
+        arriving_next[unit_next_tag[u][3:0]] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arriving <= '0;
+    end else if (clear_pipes) begin
+      arriving <= '0;
+    end else begin
+      arriving <= arriving_next;
     end
   end
 
@@ -424,8 +490,8 @@ module ifr_fit_engine #(
       registers <= '0;
     end else begin
       for (int i = 0; i < BUSES; i++) begin
-        if (bus_valid[i] && bus_destination[i] < 5'(REGISTERS)) begin
-          registers[bus_destination[i]] <= bus_data[i];
+        if (bus_valid[i]) begin
+          registers[bus_destination[i][3:0]] <= bus_data[i];
         end
       end
       if (clear_pipes) begin
@@ -436,14 +502,50 @@ module ifr_fit_engine #(
     end
   end
 
+  // read queue
+  logic read_pop;
+
+  assign read_pop = (unit_pop != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_queue <= '0;
+      read_count <= '0;
+    end else if (clear_pipes) begin
+      read_count <= '0;
+    end else begin
+      case ({read_arriving, read_pop})
+        2'b10: begin
+          read_queue[read_count[1:0]] <= state_dout;
+          read_count <= read_count + 3'd1;
+        end
+        2'b01: begin
+          for (int i = 0; i < READ_DEPTH - 1; i++) begin
+            read_queue[i] <= read_queue[i+1];
+          end
+          read_count <= read_count - 3'd1;
+        end
+        2'b11: begin
+          if (read_count != '0) begin
+            for (int i = 0; i < READ_DEPTH - 1; i++) begin
+              read_queue[i] <= read_queue[i+1];
+            end
+            read_queue[read_count[1:0] - 2'd1] <= state_dout;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // row register and sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pc <= '1;
       group <= '0;
-      memory_operation <= '0;
+      memory_read <= 1'b0;
       memory_word <= '0;
-      memory_register <= '0;
       special_operation <= '0;
       special_tag <= '0;
       special_source <= '0;
@@ -454,24 +556,25 @@ module ifr_fit_engine #(
       slot_last <= '0;
       slot_negate <= '0;
       slot_forget <= '0;
+      slot_store <= '0;
       slot_a <= '0;
       slot_b <= '0;
       slot_c <= '0;
       slot_shift <= '0;
       slot_destination <= '0;
+      slot_word <= '0;
     end else if (clear_pipes || (state != RUN && !step_start)) begin
       pc <= '1;
       group <= '0;
       row_end <= 1'b0;
       slot_enable <= '0;
-      memory_operation <= '0;
+      memory_read <= 1'b0;
       special_operation <= '0;
     end else if (step_start || advance) begin
       pc <= rom_address;
       group <= '0;
-      memory_operation <= rom_memory_operation;
+      memory_read <= rom_memory_read;
       memory_word <= rom_memory_word;
-      memory_register <= rom_memory_register;
       special_operation <= rom_special_operation;
       special_tag <= rom_special_tag;
       special_source <= rom_special_source;
@@ -482,13 +585,15 @@ module ifr_fit_engine #(
       slot_last <= rom_slot_last;
       slot_negate <= rom_slot_negate;
       slot_forget <= rom_slot_forget;
+      slot_store <= rom_slot_store;
       slot_a <= rom_slot_a;
       slot_b <= rom_slot_b;
       slot_c <= rom_slot_c;
       slot_shift <= rom_slot_shift;
       slot_destination <= rom_slot_destination;
+      slot_word <= rom_slot_word;
     end else if (issue) begin
-      group <= group + 1'b1;
+      group <= group + 2'd1;
     end
   end
 
@@ -503,14 +608,17 @@ module ifr_fit_engine #(
   logic [2:0]  finish_octant;
   logic [7:0]  finish_coverage;
 
-  assign step_start = (state == SELECT) && eligible && !restart;
-  assign drained = (busy == '0) && !sample_busy && (unit_busy == '0) && (read_pending == '0) && !state_men;
+  assign step_start = (state == SELECT) && look_eligible && !restart;
+  assign drained = (busy == '0) && !sample_busy && (unit_busy == '0) && (read_outstanding == '0) && !write_now && !state_men;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLEAR;
       wait_count <= '0;
       select_axis <= '0;
+      look_eligible <= 1'b0;
+      look_index <= '0;
+      look_phase <= '0;
       step_axis <= '0;
       step_phase <= '0;
       init_address <= '0;
@@ -532,21 +640,28 @@ module ifr_fit_engine #(
         INIT: begin
           init_address <= init_address + 8'd1;
           if (init_address == 8'hFF) begin
-            state <= SELECT;
+            state <= LOOK;
           end
         end
         WAIT: begin
           wait_count <= wait_count - 3'd1;
           if (wait_count == '0) begin
-            state <= SELECT;
+            state <= LOOK;
           end
+        end
+        LOOK: begin
+          state <= SELECT;
+          look_eligible <= eligible;
+          look_index <= newest_index[select_axis][7:0];
+          look_phase <= newest_phase[select_axis];
         end
         SELECT: begin
           select_axis <= select_axis + 2'd1;
-          if (eligible) begin
+          state <= LOOK;
+          if (look_eligible) begin
             state <= RUN;
             step_axis <= select_axis;
-            step_phase <= newest_phase[select_axis];
+            step_phase <= look_phase;
           end
         end
         RUN: begin
@@ -556,8 +671,11 @@ module ifr_fit_engine #(
         end
         DRAIN: begin
           if (drained) begin
-            state <= FINISH;
+            state <= CENTRE;
           end
+        end
+        CENTRE: begin
+          state <= FINISH;
         end
         FINISH: begin
           state <= WAIT;
@@ -595,7 +713,7 @@ module ifr_fit_engine #(
       if (step_start) begin
         sample_req <= 1'b1;
         sample_axis <= select_axis;
-        sample_addr <= newest_index[select_axis][7:0];
+        sample_addr <= look_index;
         sample_busy <= 1'b1;
       end else if (sample_grant) begin
         sample_req <= 1'b0;
@@ -608,7 +726,7 @@ module ifr_fit_engine #(
     end
   end
 
-  // state memory port, every pin from a flop
+  // state memory port, every pin from a flop; a queued write goes first
   logic [47:0] init_value;
 
   always_comb begin
@@ -625,6 +743,54 @@ module ifr_fit_engine #(
     endcase
   end
 
+  logic            store_valid;
+  logic [7:0]      store_address;
+  logic [47:0]     store_data;
+
+  always_comb begin
+    store_valid = 1'b0;
+    store_address = '0;
+    store_data = '0;
+    for (int u = 0; u < FIT_MACS; u++) begin
+      if (unit_result_valid[u] && unit_result_tag[u][10]) begin
+        store_valid = 1'b1;
+        store_address = {step_axis, 1'b0, unit_result_tag[u][9:5]};
+        store_data = unit_result[u];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+      write_address <= '0;
+      write_data <= '0;
+    end else if (clear_pipes) begin
+      write_count <= '0;
+    end else begin
+      case ({store_valid, write_now})
+        2'b10: begin
+          write_address[write_count[0]] <= store_address;
+          write_data[write_count[0]] <= store_data;
+          write_count <= write_count + 2'd1;
+        end
+        2'b01: begin
+          write_address[0] <= write_address[1];
+          write_data[0] <= write_data[1];
+          write_count <= write_count - 2'd1;
+        end
+        2'b11: begin
+          write_address[0] <= (write_count == 2'd1) ? store_address : write_address[1];
+          write_data[0] <= (write_count == 2'd1) ? store_data : write_data[1];
+          write_address[1] <= store_address;
+          write_data[1] <= store_data;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_men <= 1'b0;
@@ -633,10 +799,8 @@ module ifr_fit_engine #(
       state_addr <= '0;
       state_din <= '0;
       read_pending <= '0;
-      read_destination <= '0;
     end else begin
-      read_pending <= {read_pending[1:0], memory_read && !clear_pipes};
-      read_destination <= {read_destination[1:0], memory_register};
+      read_pending <= {read_pending[1:0], read_issue && !clear_pipes};
       state_men <= 1'b0;
       state_wen <= 1'b0;
       state_ren <= 1'b0;
@@ -647,16 +811,16 @@ module ifr_fit_engine #(
         state_wen <= 1'b1;
         state_addr <= init_address;
         state_din <= init_value;
-      end else if (memory_read) begin
+      end else if (write_now) begin
+        // a step whose denominator was not positive writes nothing back
+        state_men <= !special_bad[0];
+        state_wen <= !special_bad[0];
+        state_addr <= write_address[0];
+        state_din <= write_data[0];
+      end else if (read_issue) begin
         state_men <= 1'b1;
         state_ren <= 1'b1;
         state_addr <= {step_axis, 1'b0, memory_word};
-      end else if (memory_write && !special_bad[0]) begin
-        // a step whose denominator was not positive writes nothing back
-        state_men <= 1'b1;
-        state_wen <= 1'b1;
-        state_addr <= {step_axis, 1'b0, memory_word};
-        state_din <= operand_value(memory_register);
       end
     end
   end
@@ -667,11 +831,6 @@ module ifr_fit_engine #(
   logic [47:0] result_g;
   logic [47:0] result_s;
   logic [47:0] result_c;
-  logic signed [19:0] centred_x;
-  logic signed [19:0] centred_y;
-  logic [19:0] magnitude_x;
-  logic [19:0] magnitude_y;
-  logic        steep;
 
   assign result_p = registers[0];
   assign result_q = registers[1];
@@ -679,24 +838,88 @@ module ifr_fit_engine #(
   assign result_s = registers[3];
   assign result_c = registers[4];
 
+  // |value| <= 0.5 in Q4.44, from the bit pattern
   function automatic logic within_half(input logic [47:0] value);
-    return $signed(value) <= $signed(48'd1 << 43) && $signed(value) >= -$signed(48'd1 << 43);
+    logic below;
+    logic exact;
+    logic above;
+    below = (value[47:43] == 5'b00000);
+    exact = (value[47:43] == 5'b00001) && (value[42:0] == '0);
+    above = (value[47:43] == 5'b11111);
+    return below || exact || above;
   endfunction
 
+  // sample about the centre found in this step
+  logic [19:0] centred_x;
+  logic [19:0] centred_y;
+  logic [19:0] centre_x;
+  logic [19:0] centre_y;
+  logic        limits_ok;
+
+  ifr_fit_adder #(
+    .WIDTH (20)
+  ) u_centre_x (
+    .a        ({{4{sample_i[15]}}, sample_i}),
+    .b        (~{result_p[47], result_p[47:29]}),
+    .carry_in (1'b1),
+    .sum      (centred_x)
+  );
+
+  ifr_fit_adder #(
+    .WIDTH (20)
+  ) u_centre_y (
+    .a        ({{4{sample_q[15]}}, sample_q}),
+    .b        (~{result_q[47], result_q[47:29]}),
+    .carry_in (1'b1),
+    .sum      (centred_y)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_x <= '0;
+      centre_y <= '0;
+      limits_ok <= 1'b0;
+    end else begin
+      centre_x <= centred_x;
+      centre_y <= centred_y;
+      limits_ok <= within_half(result_p) && within_half(result_q) && within_half(result_s)
+                   && result_g[47:45] == 3'b000 && result_g[44:43] != 2'b00;
+    end
+  end
+
+  // |y| > |x| exactly when y + x and y - x are both non-zero with one sign
+  logic [20:0] centre_sum;
+  logic [20:0] centre_difference;
+  logic        steep;
+
+  ifr_fit_adder #(
+    .WIDTH (21)
+  ) u_centre_sum (
+    .a        ({centre_y[19], centre_y}),
+    .b        ({centre_x[19], centre_x}),
+    .carry_in (1'b0),
+    .sum      (centre_sum)
+  );
+
+  ifr_fit_adder #(
+    .WIDTH (21)
+  ) u_centre_difference (
+    .a        ({centre_y[19], centre_y}),
+    .b        (~{centre_x[19], centre_x}),
+    .carry_in (1'b1),
+    .sum      (centre_difference)
+  );
+
   always_comb begin
-    centred_x = 20'($signed(sample_i)) - 20'($signed(result_p[47:29]));
-    centred_y = 20'($signed(sample_q)) - 20'($signed(result_q[47:29]));
-    magnitude_x = centred_x[19] ? 20'(-centred_x) : 20'(centred_x);
-    magnitude_y = centred_y[19] ? 20'(-centred_y) : 20'(centred_y);
-    steep = magnitude_y > magnitude_x;
-    if (!centred_y[19]) begin
-      if (!centred_x[19]) begin
+    steep = (centre_sum != '0) && (centre_difference != '0) && (centre_sum[20] == centre_difference[20]);
+    if (!centre_y[19]) begin
+      if (!centre_x[19]) begin
         finish_octant = steep ? 3'd1 : 3'd0;
       end else begin
         finish_octant = steep ? 3'd2 : 3'd3;
       end
     end else begin
-      if (centred_x[19]) begin
+      if (centre_x[19]) begin
         finish_octant = steep ? 3'd5 : 3'd4;
       end else begin
         finish_octant = steep ? 3'd6 : 3'd7;
@@ -707,9 +930,7 @@ module ifr_fit_engine #(
     if (finish_rls_ok) begin
       finish_coverage = coverage[step_axis] | (8'd1 << finish_octant);
     end
-    finish_conversion_ok = (special_bad == '0);
-    finish_conversion_ok = finish_conversion_ok && within_half(result_p) && within_half(result_q) && within_half(result_s);
-    finish_conversion_ok = finish_conversion_ok && $signed(result_g) >= $signed(48'd1 << 43) && $signed(result_g) < $signed(48'd1 << 45);
+    finish_conversion_ok = (special_bad == '0) && limits_ok;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -749,20 +970,77 @@ module ifr_fit_engine #(
 
   assign fit_fitted = fitted;
 
-  // Every operand read from the register file while its write is still in a
-  // pipeline must come from the forwarding buses; a stale read is a schedule error.
-  always_ff @(posedge clk) begin
-    if (rst_n && issue) begin
+  // Words with a store still in a MAC pipeline or in the write queue. A read
+  // of such a word would return a stale value, which the static schedule must
+  // never ask for.
+  logic [31:0] store_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_pending <= '0;
+    end else if (clear_pipes) begin
+      store_pending <= '0;
+    end else begin
       for (int u = 0; u < FIT_MACS; u++) begin
-        if (unit_issue[u]) begin
-          assert (unit_a_code[u] >= 5'(REGISTERS) || !busy[unit_a_code[u]] || forwarded(unit_a_code[u], bus_valid, bus_destination));
-          assert (unit_b_code[u] >= 5'(REGISTERS) || !busy[unit_b_code[u]] || forwarded(unit_b_code[u], bus_valid, bus_destination));
-          assert (!unit_first[u] || unit_c_code[u] >= 5'(REGISTERS) || !busy[unit_c_code[u]] || forwarded(unit_c_code[u], bus_valid, bus_destination));
+        if (unit_issue[u] && unit_last[u] && unit_tag[u][10]) begin
+          store_pending[unit_tag[u][9:5]] <= 1'b1;
         end
       end
+      if (write_now) begin
+        store_pending[write_address[0][4:0]] <= 1'b0;
+      end
     end
-    if (rst_n && memory_write) begin
-      assert (!busy[memory_register] || forwarded(memory_register, bus_valid, bus_destination));
+  end
+
+  function automatic logic on_bus(input logic [4:0] code);
+    logic hit;
+    hit = 1'b0;
+    for (int i = 0; i < BUSES; i++) begin
+      if (bus_valid[i] && bus_destination[i] == code) begin
+        hit = 1'b1;
+      end
+    end
+    return hit;
+  endfunction
+
+  logic [REGISTERS-1:0] bus_targets;
+
+  always_comb begin
+    bus_targets = '0;
+    for (int i = 0; i < BUSES; i++) begin
+      if (bus_valid[i]) begin
+        bus_targets[bus_destination[i][3:0]] = 1'b1;
+      end
+    end
+  end
+
+  logic checks_enabled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_enabled <= 1'b0;
+    end else begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_enabled && !clear_pipes) begin
+      if (read_issue) begin
+        assert (!store_pending[memory_word]);
+      end
+      assert (!(store_valid && write_count == 2'd2));
+      assert (!(read_arriving && !read_pop && read_count == 3'(READ_DEPTH)));
+      for (int u = 0; u < FIT_MACS; u++) begin
+        if (unit_issue[u]) begin
+          assert (unit_a_code[u] >= 5'(REGISTERS) || !busy[unit_a_code[u][3:0]] || on_bus(unit_a_code[u]));
+          assert (unit_b_code[u] >= 5'(REGISTERS) || !busy[unit_b_code[u][3:0]] || on_bus(unit_b_code[u]));
+        end
+      end
+      if (special_issue) begin
+        assert (!busy[special_source[3:0]] || on_bus(special_source));
+      end
+      assert (arriving == bus_targets);
     end
   end
 

@@ -17,6 +17,8 @@ module ifr_fit_mac #(
   input  logic [4:0]  shift,
   input  logic [TAG_BITS-1:0] tag,
   output logic        busy,
+  output logic        next_valid,
+  output logic [TAG_BITS-1:0] next_tag,
   output logic        result_valid,
   output logic [TAG_BITS-1:0] result_tag,
   output logic [47:0] result
@@ -159,12 +161,14 @@ module ifr_fit_mac #(
   // the end gives C + floor(sum / 2^shift) exactly
   logic [48:0] addend_forget;
 
-  always_comb begin
-    addend_forget = {p1_c[47], p1_c};
-    if (p1_forget) begin
-      addend_forget = {p1_c[47], p1_c} + {{9{p1_c[47]}}, p1_c[47:8]};
-    end
-  end
+  ifr_fit_adder #(
+    .WIDTH (49)
+  ) u_forget (
+    .a        ({p1_c[47], p1_c}),
+    .b        (p1_forget ? {{9{p1_c[47]}}, p1_c[47:8]} : 49'd0),
+    .carry_in (1'b0),
+    .sum      (addend_forget)
+  );
 
   logic        p2_valid;
   logic        p2_first;
@@ -256,12 +260,22 @@ module ifr_fit_mac #(
   logic [WIDTH-1:0] base;
   logic [WIDTH-1:0] merged_sum;
   logic [WIDTH-1:0] merged_carry;
+  logic [WIDTH-1:0] accumulated;
 
   always_comb begin
     base = p3_first ? p3_addend : accumulator[p3_index[INDEX_BITS-1:0]];
     merged_sum = csa_sum(base, p3_sum, p3_carry);
     merged_carry = csa_carry(base, p3_sum, p3_carry);
   end
+
+  ifr_fit_adder #(
+    .WIDTH (WIDTH)
+  ) u_accumulate (
+    .a        (merged_sum),
+    .b        (merged_carry),
+    .carry_in (1'b0),
+    .sum      (accumulated)
+  );
 
   logic        p4_valid;
   logic [1:0]  p4_index;
@@ -283,7 +297,7 @@ module ifr_fit_mac #(
       p4_shift <= p3_shift;
       p4_tag <= p3_tag;
       if (p3_valid) begin
-        accumulator[p3_index[INDEX_BITS-1:0]] <= merged_sum + merged_carry;
+        accumulator[p3_index[INDEX_BITS-1:0]] <= accumulated;
       end
     end
   end
@@ -302,6 +316,8 @@ module ifr_fit_mac #(
     end
   end
 
+  assign next_valid = p3_valid && p3_last;
+  assign next_tag = p3_tag;
   assign result_valid = p4_valid;
   assign result_tag = p4_tag;
   assign busy = p1_valid || p2_valid || p3_valid || p4_valid;

@@ -29,10 +29,10 @@ module ifr_fit_sfu (
     for (int index = 0; index < 64; index++) begin
       if (low) begin
         numerator = (index < 32) ? (64'd1 << 25) : (64'd1 << 24);
-        denominator = 33 + (index % 32);
+        denominator = 33 + longint'(index) % 32;
       end else begin
         numerator = (index < 32) ? (64'd1 << 28) : (64'd1 << 27);
-        denominator = 65 + 2 * (index % 32);
+        denominator = 65 + 2 * (longint'(index) % 32);
       end
       root = 0;
       for (int bit_index = 10; bit_index >= 0; bit_index--) begin
@@ -126,6 +126,7 @@ module ifr_fit_sfu (
   logic [47:0]       scaled;
 
   always_comb begin
+    widened = '0;
     scale = -7'sd6 - 7'(exponents[p1_tag]);
     if (scale >= 0) begin
       widened = {{8{p1_operand[47]}}, p1_operand} << scale[3:0];

@@ -46,7 +46,8 @@ module ifr_sample_time #(
 
   assign step = binary - count_q[7:0];
 
-  // measured time of a step to count is count - 1 + ADC_LATENCY plus 2.5 cycles of synchronizer and count register
+  // a step to count was measured at count - 1 + ADC_LATENCY, 2.5 cycles of synchronizer and
+  // count register ago
   logic [25:0] latency_next;
   logic [39:0] measured;
   logic [39:0] error;

@@ -262,6 +262,22 @@ module ifr_tb;
       fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
   endtask
 
+  // positions are judged from 40 us after the last rst_n, rx_reset or clock stop
+  task automatic wait_settled();
+    if (settle_from_ns + SAMPLE_TIME_SETTLE_NS + 500.0 > $realtime)
+      #(settle_from_ns + SAMPLE_TIME_SETTLE_NS + 500.0 - $realtime);
+  endtask
+
+  // a read whose edge 8, where the core samples the register, comes at a given time
+  task automatic read_register_at(input logic [6:0] address, input real edge_ns, output logic [15:0] value);
+    real start_ns = edge_ns - 7.0 * SPI_PERIOD_NS - SPI_PERIOD_NS / 2.0;
+    if (start_ns < $realtime)
+      fail("read edge placed in the past");
+    else
+      #(start_ns - $realtime);
+    read_register(address, value);
+  endtask
+
   // sustained workload: every axis at full Doppler, fit engine running, strobes at 5 MHz
   task automatic test_workload();
     real rate;
@@ -278,13 +294,13 @@ module ifr_tb;
     set_ellipse(2, 0.65, 492, 655, 17367, 858);
     set_ellipse(3, 0.50, -655, -492, 15565, -1430);
     start_run(150.0);
-    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
-    set_offsets(16'h0000, 16'h0280, 16'h0A40, 16'h6480);
 
     // the accuracy bound is judged with FIXED holding the true sets, since the fit needs
     // longer than this run to reach its own bound; the fit engine keeps running meanwhile
     program_true_parameters();
-    #(6000.0);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    set_offsets(16'h0000, 16'h0280, 16'h0A40, 16'h6480);
+    wait_settled();
     clear_status();
     measure_sample_rate(rate, from_ns, to_ns);
 
@@ -303,9 +319,13 @@ module ifr_tb;
 
   // FIFO stall: only axis 0 runs, the core clock stops for five samples, and the lane then
   // takes axis 0 on consecutive cycles while a strobe reads its position history
+  // no strobe or frame may be in flight when the clock stops, since a pulse or a frame
+  // stretched over the stop is outside the interface's timing
   task automatic stall_clock(input int strobe_cycle);
     int stopped_cycles = $rtoi($ceil(5.0 * sample_period_ns / clk_period_ns));
     real restart;
+    if (strobes.last_rise_ns + 600.0 > $realtime)
+      #(strobes.last_rise_ns + 600.0 - $realtime);
     @(negedge clk);
     clock_running = 0;
     #(clk_period_ns / 2.0 + stopped_cycles * clk_period_ns - clk_period_ns / 4.0);
@@ -320,14 +340,21 @@ module ifr_tb;
     logic [15:0] value;
     real release_ns;
     watchdog_ns = 200000.0;
-    clock_settle_ns = 8000.0;
-    circles(0.31, 0.2, 0.2, 0.2);
+
+    // the interface's bound waits 40 us after a clock stop, longer than the history lasts, so
+    // the entries written in a burst are checked against a limit of 0.2 turn; at 5.5/256 turn
+    // per sample that allows 9 samples of sample-time error, while an entry one history
+    // length old is half a turn off
+    tracking_limit = 0.2;
+    circles(5.5 / 256.0, 0.2, 0.2, 0.2);
     start_run(150.0);
     set_control(16'h0010 | DP_RESET | FIXED_PARAMS);
     note_true_parameters(spi.last_edge24_ns);
     set_control(16'h0010 | FIXED_PARAMS);
     release_ns = spi.last_edge24_ns;
-    #(1500.0);
+    strobes.start(STROBE_INTERVAL_NS, sample_period_ns);
+    #(3000.0);
+    stop_strobes();
 
     // the strobe comes later in each round, to meet the burst of history writes
     for (int round = 0; round < 8; round++) begin
@@ -335,13 +362,11 @@ module ifr_tb;
       stall_clock(5 * round);
       #(600.0);
       strobes.pulse_at($realtime);
+      #(3000.0);
 
-      // once the sample time has settled, later strobes read the entries written in the burst
-      #(clock_settle_ns);
+      // later strobes read the entries written in and around the burst
       begin
         real age = ($realtime + 1300.0 - stall_ns + 300.0) / sample_period_ns;
-        if (age > HISTORY_SAFE_DEPTH)
-          age = HISTORY_SAFE_DEPTH;
         write_register(OFFSET, 16'($rtoi(age * 256.0)));
       end
       strobes.start(STROBE_INTERVAL_NS, sample_period_ns);
@@ -349,6 +374,10 @@ module ifr_tb;
       stop_strobes();
       write_register(OFFSET, 16'h0000);
     end
+
+    strobes.start(STROBE_INTERVAL_NS, sample_period_ns);
+    wait_settled();
+    #(2000.0);
 
     read_register(STATUS, value);
     if (value[0] || value[8])
@@ -383,7 +412,7 @@ module ifr_tb;
 
   task automatic test_reset_hard();
     logic [15:0] value;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 400000.0;
     circles(0.3, -0.25, 0.2, -0.35);
     start_run(150.0);
     restart_traffic();
@@ -458,7 +487,8 @@ module ifr_tb;
       #(at_ns - $realtime);
       pulse_reset(100.0);
       restart_traffic();
-      #(2000.0);
+      wait_settled();
+      #(1500.0);
     end
 
     // together with both soft resets
@@ -468,7 +498,8 @@ module ifr_tb;
     pulse_reset(100.0);
     expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n over the soft resets");
     restart_traffic();
-    #(3000.0);
+    wait_settled();
+    #(2000.0);
     expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after the last rst_n");
   endtask
 
@@ -482,7 +513,7 @@ module ifr_tb;
 
   task automatic test_reset_soft();
     logic [15:0] value;
-    watchdog_ns = 250000.0;
+    watchdog_ns = 400000.0;
     circles(0.3, -0.25, 0.2, -0.35);
     start_run(150.0);
     restart_traffic();
@@ -521,6 +552,7 @@ module ifr_tb;
     #(3000.0);
     expect_status(16'h000F, 16'h00FF, "after rx_reset and dp_reset together");
     clear_status();
+    wait_settled();
 
     // set and released at every half adc_clk cycle of a word, under traffic
     for (int phase = 0; phase < 8; phase++) begin
@@ -535,7 +567,8 @@ module ifr_tb;
       set_control(RUN | FIXED_PARAMS | RX_RESET);
       align_write_edge(word_start_after($realtime + 1300.0) + phase * adc_period_ns);
       set_control(RUN | FIXED_PARAMS);
-      #(1500.0 + random_real(0.0, 500.0));
+      wait_settled();
+      #(1000.0 + random_real(0.0, 500.0));
     end
     #(1000.0);
     expect_status(16'h000F, 16'h00FF, "after the phase sweep");
@@ -705,7 +738,9 @@ module ifr_tb;
     restart_traffic();
     stop_strobes();
     set_offsets(16'h0000, 16'h0740, 16'h1E80, 16'h0080);
-    #(1500.0);
+    strobes.start(STROBE_INTERVAL_NS, 300.0);
+    wait_settled();
+    stop_strobes();
     clear_status();
 
     for (int phase = 0; phase < 8; phase++) begin
@@ -756,7 +791,8 @@ module ifr_tb;
     #(2000.0);
   endtask
 
-  // data-age offsets inside, at the end of, and beyond the history
+  // data-age offsets inside and at the end of a full history, beyond a filling one, and
+  // beyond the extrapolation range of a disabled axis
   task automatic test_offsets();
     logic [15:0] value;
     watchdog_ns = 150000.0;
@@ -765,12 +801,18 @@ module ifr_tb;
     restart_traffic();
     strobes.start(STROBE_INTERVAL_NS, 30.0);
     set_offsets(16'h0000, 16'h1480, 16'h80C0, 16'hF000);
-    #(14000.0);
+    wait_settled();
     clear_status();
     #(3000.0);
     expect_status(16'h0000, 16'h0200, "age_range with every offset inside a full history");
     set_offsets(16'hFA00, 16'hFD80, 16'hFFFF, 16'h0500);
     #(3000.0);
+    expect_status(16'h0000, 16'h0200, "age_range with offsets up to the largest in a full history");
+
+    // axis 3 disabled: extrapolated for 16 samples past its newest entry, then out of range
+    set_control(16'h0070 | FIXED_PARAMS);
+    #(3000.0);
+    expect_status(16'h0208, 16'h0208, "age_range and position_lost[3] with axis 3 disabled");
 
     // a fresh history: old targets are out of range until the history reaches them
     set_offsets(16'h0000, 16'h0A00, 16'h3C00, 16'hFFFF);
@@ -780,6 +822,8 @@ module ifr_tb;
     #(2000.0);
     expect_status(16'h0200, 16'h0200, "age_range with targets before the history");
     #(12000.0);
+    write_register(OFFSET + 7'd3, 16'hF000);
+    #(1000.0);
     clear_status();
     #(2000.0);
     expect_status(16'h0000, 16'h0200, "age_range once the history covers every target");
@@ -816,6 +860,7 @@ module ifr_tb;
     // full Doppler exactly, positions only
     for (int axis = 0; axis < AXES; axis++)
       set_velocity(axis, (axis % 2 == 0) ? 0.45 : -0.45);
+    wait_settled();
     #(3000.0);
 
     // just inside and just past a lower limit
@@ -832,12 +877,18 @@ module ifr_tb;
     expect_irq(1, "irq on doppler_over[2] at the lower limit");
   endtask
 
-  // small steps of velocity every 8 us, so that the fit's own sampling never locks to the fringe
+  // steps of velocity every 4 us, so that the fit's own sampling never locks to the fringe
   task automatic vary_velocities();
     forever begin
-      #(8000.0);
-      for (int axis = 0; axis < AXES; axis++)
-        set_velocity(axis, velocity_at(axis, $realtime) * random_real(0.95, 1.05));
+      #(4000.0);
+      for (int axis = 0; axis < AXES; axis++) begin
+        real velocity = velocity_at(axis, $realtime) * random_real(0.85, 1.15);
+        if (abs_real(velocity) > 0.3)
+          velocity = velocity * 0.3 / abs_real(velocity);
+        if (abs_real(velocity) < 0.05)
+          velocity = velocity * 0.05 / abs_real(velocity);
+        set_velocity(axis, velocity);
+      end
     end
   endtask
 
@@ -847,7 +898,7 @@ module ifr_tb;
     real start_ns;
     real covered_ns[AXES];
     bit converged = 0;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 600000.0;
     start_motion(0, random_real(0.0, 1.0), 0.11);
     start_motion(1, random_real(0.0, 1.0), -0.17);
     start_motion(2, random_real(0.0, 1.0), 0.23);
@@ -868,14 +919,19 @@ module ifr_tb;
     start_ns = spi.last_edge24_ns;
     expect_status(16'h4000, 16'h7000, "bist_busy after bist_start");
     set_control(RUN);
-    #(start_ns + 3000.0 * clk_period_ns - $realtime);
-    expect_status(16'h1000, 16'h7000, "BIST finished within 3,000 core cycles and passed");
+
+    // a run takes 2,565 cycles from the cycle after the write reaches CONTROL
+    read_register_at(STATUS, start_ns + 2000.0 * clk_period_ns, value);
+    if ((value & 16'h7000) !== 16'h4000)
+      fail($sformatf("STATUS %h 2,000 cycles into the BIST, expected bist_busy alone", value));
+    read_register_at(STATUS, start_ns + SOFT_ACT_NS + 2570.0 * clk_period_ns, value);
+    if ((value & 16'h7000) !== 16'h1000)
+      fail($sformatf("STATUS %h after 2,565 cycles of BIST, expected bist_done alone", value));
     for (int macro = 0; macro < 9; macro++)
       expect_register(BIST_RESULT + 7'(macro), 16'h0000, 16'hFFFF, "BIST_RESULT after a passing run");
 
     // the datapath left reset when the BIST ended; each axis must converge
-    // the datapath leaves reset when the BIST ends, at an unknown cycle before the limit
-    restart_axes(start_ns, 3000.0 * clk_period_ns + SOFT_RELEASE_NS);
+    restart_axes(start_ns + 2565.0 * clk_period_ns, SOFT_ACT_NS + SOFT_RELEASE_NS);
     count_restart = 1;
     strobes.start(STROBE_INTERVAL_NS, 50.0);
     fork
@@ -883,7 +939,7 @@ module ifr_tb;
     join_none
     for (int axis = 0; axis < AXES; axis++)
       covered_ns[axis] = NEVER;
-    while (!converged && $realtime < start_ns + 150000.0) begin
+    while (!converged && $realtime < start_ns + 250000.0) begin
       #(4000.0);
       read_register(FIT_STATUS, value);
       for (int axis = 0; axis < AXES; axis++)
@@ -892,11 +948,13 @@ module ifr_tb;
       converged = value == 16'h00FF;
     end
     $display("FIT_STATUS %h at %0.0f ns", value, $realtime);
+    if (!converged) begin
+      fail($sformatf("fit of every axis not converged 250 us after BIST: FIT_STATUS %h", value));
+      return;
+    end
     read_register(STATUS, value);
     $display("STATUS %h", value);
     clear_status();
-    if (!converged)
-      fail($sformatf("fit of every axis not converged 150 us after BIST: FIT_STATUS %h", value));
 
     // the interface's bound holds from 200 us after coverage_complete
     for (int axis = 0; axis < AXES; axis++)

@@ -10,11 +10,9 @@ module ifr_tb_adc (
   // data leaves the ADC this long after each rising edge, inside the 5.0 ns allowed
   real launch_ns = 3.0;
 
-  // start time of every word, for sample counts over a window
-  int words_sent = 0;
-
   logic [15:0] channel_word[8];
 
+  // words whose cycle 0 starts in a window
   function automatic int words_between(real from_ns, real to_ns);
     int from_index = $rtoi($ceil((from_ns - first_word_ns) / sample_period_ns));
     int to_index = $rtoi($ceil((to_ns - first_word_ns) / sample_period_ns));
@@ -33,7 +31,6 @@ module ifr_tb_adc (
     forever begin
       for (int axis = 0; axis < AXES; axis++)
         adc_sample(axis, $realtime, channel_word[2 * axis], channel_word[2 * axis + 1]);
-      words_sent++;
 
       for (int cycle = 0; cycle < 4; cycle++) begin
         adc_clk = 1;

@@ -14,7 +14,6 @@ module ifr_tb_frames (
   int next_strobe = 0;
   logic [3:0] next_count = 4'h0;
   int frames_received = 0;
-  int frames_invalid = 0;
 
   real turn_offset[AXES];
   bit turn_offset_known[AXES];
@@ -89,7 +88,6 @@ module ifr_tb_frames (
       fail($sformatf("%s: extrapolated %0d, expected %0d (offset %0.3f samples)", where, extrapolated,
                      strobe_extrapolated[index][axis], strobe_offset[index][axis]));
     if (!valid) begin
-      frames_invalid++;
       if (strobe_empty[index][axis] && position != 48'h0)
         fail($sformatf("%s: invalid with an empty history reports %h, expected 0", where, position));
       return;
@@ -109,8 +107,15 @@ module ifr_tb_frames (
                          strobe_target[index][axis], residual, bound));
       end
 
+      if (!judged && tracking_limit > 0.0 && strobe_steady[index][axis] && turn_offset_known[axis]
+          && turn_offset_epoch[axis] == strobe_epoch[index][axis]
+          && abs_real(difference - turn_offset[axis]) > tracking_limit)
+        fail($sformatf("%s: position %0.5f turn, true %0.5f turn at target %0.3f ns, error %0.5f turn beyond the run's limit %0.3f",
+                       where, reported_turns(axis), true_phase(axis, strobe_target[index][axis]) + turn_offset[axis],
+                       strobe_target[index][axis], difference - turn_offset[axis], tracking_limit));
+
       // the whole-turn offset holds from the first sample after a reset to the next reset
-      if (strobe_settled[index] && (judged || abs_real(residual) < 0.25)) begin
+      if (strobe_steady[index][axis] && (judged || abs_real(residual) < 0.25)) begin
         if (turn_offset_known[axis] && turn_offset_epoch[axis] == strobe_epoch[index][axis]) begin
           if (whole != turn_offset[axis])
             fail($sformatf("%s: whole-turn offset changed from %0.0f to %0.0f", where,

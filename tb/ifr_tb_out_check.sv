@@ -11,24 +11,16 @@ module ifr_tb_out_check (
 
   // the output registers may change only at a clk edge on which out_clk rises
   real clk_edge_ns = -NEVER;
-  real out_clk_rise_ns = -NEVER;
   real out_changed_ns = -NEVER;
-  logic out_clk_at_edge = 0;
   logic out_clk_at_fall = 0;
   bit changed = 0;
-  int out_clk_rises = 0;
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     clk_edge_ns = $realtime;
-    out_clk_at_edge = out_clk;
-  end
 
-  always @(posedge out_clk) begin
-    out_clk_rises++;
+  always @(posedge out_clk)
     if (rst_n === 1'b1 && $realtime != clk_edge_ns)
       fail("out_clk rose away from a rising edge of clk");
-    out_clk_rise_ns = $realtime;
-  end
 
   always @(out_d or out_frame) begin
     if (rst_n === 1'b1 && $realtime > rst_rise_ns) begin

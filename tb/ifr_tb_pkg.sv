@@ -15,11 +15,12 @@ package ifr_tb_pkg;
   localparam real SOFT_RELEASE_NS = 150.0;
   localparam real SOFT_ACT_NS = 50.0;
   localparam real OFFSET_SETTLE_NS = 100.0;
+  localparam real SAMPLE_TIME_SETTLE_NS = 40000.0;
+  localparam real EXTRAPOLATION_SAMPLES = 16.0;
 
-  // bench margins, in samples: a generous bound on the acquisition-to-history latency
-  // (the interface estimates four samples) and the usable depth of a full history
+  // bench margin: a generous bound on the acquisition-to-history latency, which the
+  // interface estimates at five samples
   localparam real HISTORY_LATENCY_SAMPLES = 10.0;
-  localparam real HISTORY_SAFE_DEPTH = 240.0;
 
   real clk_period_ns = 7.142;
   real adc_period_ns = 12.4;
@@ -219,12 +220,16 @@ package ifr_tb_pkg;
   real restart_ns[AXES];
   real kept_from_ns[AXES];
   real accurate_from_ns[AXES];
+  real disabled_ns[AXES];
   int epoch[AXES];
   bit starved[AXES];
 
-  // core clock stops: no accuracy claim until the sample time has settled again
-  real clock_restart_ns = -NEVER;
-  real clock_settle_ns = 2000.0;
+  // the sample time settles after rst_n, rx_reset and a stop of clk
+  real settle_from_ns = 0.0;
+
+  // where the interface makes no accuracy claim, a run may still bound the error against the
+  // true phase and the whole-turn offset, in turns (0 leaves such positions unjudged)
+  real tracking_limit = 0.0;
 
   // frame cut window and frame counter restart
   real cut_from_ns = -NEVER;
@@ -275,6 +280,7 @@ package ifr_tb_pkg;
     $display("%0.3f ns: rst_n high", $realtime);
     rst_held = 0;
     rst_rise_ns = $realtime;
+    settle_from_ns = $realtime;
     cut_to_ns = $realtime + RST_RELEASE_NS;
     restart_axes($realtime, RST_RELEASE_NS);
   endfunction
@@ -301,14 +307,17 @@ package ifr_tb_pkg;
       rx_set_ns = edge_ns;
     if (!rx_next && rx_held) begin
       rx_clear_ns = edge_ns;
+      settle_from_ns = edge_ns + SOFT_RELEASE_NS;
       restart_axes(edge_ns, SOFT_RELEASE_NS);
     end
     rx_held = rx_next;
     dp_held = dp_next;
     control_word = value & 16'h00F7;
     for (int axis = 0; axis < AXES; axis++) begin
-      if (!value[4 + axis] && axis_enabled[axis])
+      if (!value[4 + axis] && axis_enabled[axis]) begin
         kept_from_ns[axis] = NEVER;
+        disabled_ns[axis] = edge_ns;
+      end
 
       // an axis enabled with an empty history starts its position at its first word
       if (value[4 + axis] && !axis_enabled[axis] && starved[axis]) begin
@@ -356,7 +365,7 @@ package ifr_tb_pkg;
   endfunction
 
   function automatic void note_clock_restart();
-    clock_restart_ns = $realtime;
+    settle_from_ns = $realtime;
   endfunction
 
   // strobe records: what each strobe's frame must show
@@ -368,6 +377,7 @@ package ifr_tb_pkg;
   int strobe_valid[MAX_STROBES][AXES];
   int strobe_extrapolated[MAX_STROBES][AXES];
   bit strobe_accurate[MAX_STROBES][AXES];
+  bit strobe_steady[MAX_STROBES][AXES];
   bit strobe_empty[MAX_STROBES][AXES];
   bit strobe_close[MAX_STROBES];
   bit strobe_settled[MAX_STROBES];
@@ -397,7 +407,7 @@ package ifr_tb_pkg;
     strobe_time[index] = now;
     strobe_close[index] = close;
     strobe_frame[index] = frame_expected(now);
-    strobe_settled[index] = now > clock_restart_ns + clock_settle_ns;
+    strobe_settled[index] = now > settle_from_ns + SAMPLE_TIME_SETTLE_NS;
     for (int axis = 0; axis < AXES; axis++) begin
       real offset = $itor(offset_word[axis]) / 256.0;
       real offset_other = $itor(offset_previous[axis]) / 256.0;
@@ -414,14 +424,17 @@ package ifr_tb_pkg;
       strobe_epoch[index][axis] = epoch[axis];
       strobe_empty[index][axis] = rx_in_reset || starved[axis];
 
-      // valid
+      // valid: a full history covers every offset, and a disabled axis extrapolates 16 samples
       if (rx_in_reset || (starved[axis] && !rx_held && !rst_held))
+        strobe_valid[index][axis] = 0;
+      else if (!rx_held && !rst_held && !axis_enabled[axis] && kept_from_ns[axis] == NEVER
+               && target > disabled_ns[axis] + SOFT_RELEASE_NS + (EXTRAPOLATION_SAMPLES + 1.0) * sample_period_ns + clk_period_ns
+               && target_other > disabled_ns[axis] + SOFT_RELEASE_NS + (EXTRAPOLATION_SAMPLES + 1.0) * sample_period_ns + clk_period_ns)
         strobe_valid[index][axis] = 0;
       else if (!rx_held && axis_enabled[axis]
                && now > kept_from_ns[axis] + (2.0 + HISTORY_LATENCY_SAMPLES) * sample_period_ns
                && target > kept_from_ns[axis] + sample_period_ns + clk_period_ns
-               && target_other > kept_from_ns[axis] + sample_period_ns + clk_period_ns
-               && offset <= HISTORY_SAFE_DEPTH && offset_other <= HISTORY_SAFE_DEPTH)
+               && target_other > kept_from_ns[axis] + sample_period_ns + clk_period_ns)
         strobe_valid[index][axis] = 1;
       else if (now + 4.0 * clk_period_ns < restart_ns[axis] + sample_period_ns
                || (target < restart_ns[axis] - sample_period_ns - clk_period_ns
@@ -442,8 +455,8 @@ package ifr_tb_pkg;
       used_from = (target < newest_bound ? target : newest_bound) - 2.0 * sample_period_ns;
       if (target_other < used_from + 2.0 * sample_period_ns)
         used_from = target_other - 2.0 * sample_period_ns;
-      strobe_accurate[index][axis] = used_from > accurate_from_ns[axis]
-        && velocity_steady(axis, target) && velocity_steady(axis, target_other)
+      strobe_steady[index][axis] = velocity_steady(axis, target) && velocity_steady(axis, target_other);
+      strobe_accurate[index][axis] = used_from > accurate_from_ns[axis] && strobe_steady[index][axis]
         && strobe_settled[index];
     end
     strobe_total = index + 1;

@@ -1,6 +1,5 @@
 #!/bin/sh
-# Build the top-level testbench with Verilator and run it once with the given plusargs,
-# for example: tb/run.sh +test=workload +seed=1
+# usage: tb/run.sh +test=workload [+seed=N]
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -9,6 +8,8 @@ cd "$root"
 : "${PDK_ROOT:?PDK_ROOT must point at the PDK}"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 build=build/tb
+
+# TB_RTL replaces the RTL, for example with a synthesized netlist
 rtl=${TB_RTL:-rtl/*.sv}
 
 mkdir -p "$build"
@@ -29,4 +30,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   exit 1
 }
 
-"$build/obj/ifr_tb" "$@" +period_ns=7.142
+"$build/obj/ifr_tb" "$@" +period_ns=7.142 | tee "$build/run.log"
+grep -q '^BENCH PASS$' "$build/run.log"

@@ -14,6 +14,10 @@ set_case_analysis 0 [get_ports scan_en]
 # that scan_en low gives after one falling edge of the latest tap
 set_case_analysis 0 [get_pins u_core.u_clocking.u_shift_retime/Q]
 
+# a constant select does not stop the timer from passing a clock through the other mux input, so the delay-line
+# taps of the group muxes and of the spi shift mux are cut by hand
+set_disable_timing -from A1 -to X [get_cells {u_core.u_clocking.u_mux_g1.u_mux u_core.u_clocking.u_mux_g2.u_mux u_core.u_clocking.u_mux_g3.u_mux u_core.u_clocking.u_spi_shift_mux.u_mux}]
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]

@@ -19,6 +19,11 @@ set_case_analysis 0 [get_ports scan_en]
 # would pass the delay-line taps too and every scan flop would stay in shift
 set_case_analysis 0 [get_pins u_core.u_clocking.u_shift_retime/Q]
 
+# a constant select does not stop the timer from passing a clock through the other mux input, so the test inputs
+# of the adc and spi clock muxes and the delay-line taps of the group muxes are cut by hand
+set_disable_timing -from A1 -to X [get_cells {u_core.u_clocking.u_adc_test_mux.u_mux u_core.u_clocking.u_spi_test_mux.u_mux}]
+set_disable_timing -from A1 -to X [get_cells {u_core.u_clocking.u_mux_g1.u_mux u_core.u_clocking.u_mux_g2.u_mux u_core.u_clocking.u_mux_g3.u_mux}]
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]

@@ -9,6 +9,10 @@ set_case_analysis 1 [get_ports scan_en]
 # that scan_en high gives after one falling edge of the latest tap
 set_case_analysis 1 [get_pins u_core.u_clocking.u_shift_retime/Q]
 
+# a constant select does not stop the timer from passing a clock through the other mux input, so the undelayed
+# inputs of the group muxes and of the spi shift mux are cut by hand
+set_disable_timing -from A0 -to X [get_cells {u_core.u_clocking.u_mux_g1.u_mux u_core.u_clocking.u_mux_g2.u_mux u_core.u_clocking.u_mux_g3.u_mux u_core.u_clocking.u_spi_shift_mux.u_mux}]
+
 # each group mux passes its own delay-line tap while shifting, so groups 1 to 3 shift 2, 4 and 6 ns after group 0
 create_generated_clock -name clk_g1 -source [get_ports clk] -combinational [get_pins u_core.u_clocking.u_mux_g1.u_mux/X]
 create_generated_clock -name clk_g2 -source [get_ports clk] -combinational [get_pins u_core.u_clocking.u_mux_g2.u_mux/X]

@@ -285,14 +285,14 @@ module fit_tb #(
   int step_longest;
 
   always @(posedge clk) begin
-    if (u_fit.state == 3'd4 || u_fit.state == 3'd5) begin
+    if (u_fit.state == 4'd5 || u_fit.state == 4'd6 || u_fit.state == 4'd7) begin
       step_length++;
     end
-    if (u_fit.state == 3'd6) begin
-      step_cycles += step_length + 2;
+    if (u_fit.state == 4'd8) begin
+      step_cycles += step_length + 3;
       step_count++;
-      if (step_length + 2 > step_longest) begin
-        step_longest = step_length + 2;
+      if (step_length + 3 > step_longest) begin
+        step_longest = step_length + 3;
       end
       step_length = 0;
     end

@@ -12,7 +12,7 @@ for macs in ${@:-2}; do
   verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     -GFIT_MACS=$macs --top-module fit_tb -Mdir "$out" \
     tests/unit/fit/fit_tb.sv tests/unit/fit/fit_memory.sv \
-    rtl/ifr_fit_engine.sv rtl/ifr_fit_mac.sv rtl/ifr_fit_sfu.sv rtl/ifr_fit_microcode.sv \
+    rtl/ifr_fit_engine.sv rtl/ifr_fit_mac.sv rtl/ifr_fit_sfu.sv rtl/ifr_fit_microcode.sv rtl/ifr_fit_adder.sv \
     rtl/ifr_sample_hist_port.sv > "$out/build.log" 2>&1 || { echo "FIT_MACS=$macs: build failed, see $out/build.log"; status=1; continue; }
   if timeout 60 "$out/Vfit_tb" > "$out/run.log" 2>&1 && grep -q "^FIT UNIT PASS" "$out/run.log"; then
     echo "FIT_MACS=$macs: $(grep "^checked" "$out/run.log"); $(grep "^step cycles" "$out/run.log"); PASS"

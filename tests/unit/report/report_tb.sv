@@ -196,8 +196,9 @@ module report_tb;
 
   always @(posedge clk) begin
     edge_count++;
+    // strobe_pulse is read before this edge updates it, so it rose one edge earlier
     if (rst_n && strobe_pulse && !dp_clear) begin
-      pulse_edges.push_back(edge_count);
+      pulse_edges.push_back(edge_count - 1);
       if (u_extrap.busy == 2'b11) begin
         both_busy_overruns++;
       end
@@ -537,7 +538,10 @@ module report_tb;
     endcase
 
     $display("FIGURE strobe_latency_cycles %0d", worst_latency);
-    $display("synchronized edge to header: %p cycles", sync_to_header);
+    sync_to_header.sort();
+    foreach (sync_to_header[i]) begin
+      $display("synchronized edge to header: %0d cycles", sync_to_header[i]);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

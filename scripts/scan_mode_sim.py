@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+import scan_shift_sim as common
+
+ROOT = common.ROOT
+PLATFORM_RC = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "setRC.tcl"
+
+
+def delay_line_delay(odb, work):
+    # slow-corner delay of every delay cell in the clocking block, with placement parasitics
+    script = work / "delay.tcl"
+    script.write_text(f"""read_db {odb}
+read_liberty {common.STDCELL_LIB}
+source {PLATFORM_RC}
+estimate_parasitics -placement
+create_clock -name clk -period 25 [get_ports clk]
+set_input_transition 0.2 [get_ports clk]
+foreach cell [get_cells -hierarchical u_core.u_clocking.*] {{
+  if {{[get_property $cell ref_name] == "sg13g2_dlygate4sd3_1"}} {{
+    set name [get_full_name $cell]
+    puts "CELL $name"
+    report_dcalc -from [get_pins $name/A] -to [get_pins $name/X] -max -digits 4
+  }}
+}}
+""")
+    common.run(["openroad", "-exit", "-no_init", "-threads", common.THREADS, str(script)], work / "delay.log")
+    delays = {}
+    cell = None
+    for line in (work / "delay.log").read_text().splitlines():
+        if line.startswith("CELL "):
+            cell = line.split()[1]
+            delays[cell] = 0.0
+        elif line.startswith("Delay = ") and cell:
+            delays[cell] = max(delays[cell], float(line.split()[2]))
+    if not delays or min(delays.values()) <= 0:
+        sys.exit(f"FAIL: no delay cell timed, see {work / 'delay.log'}")
+    return delays
+
+
+def unload(text, cycles):
+    bits = {k: [] for k in range(common.CHAINS)}
+    for match in re.finditer(r"^UNLOAD (\d+) ([0-9a-f]+)$", text, re.MULTILINE):
+        word = int(match.group(2), 16)
+        for k in range(common.CHAINS):
+            bits[k].append((word >> k) & 1)
+    if len(bits[0]) != cycles:
+        return None
+    return bits
+
+
+def main():
+    parser = argparse.ArgumentParser(description="capture between loads and unloads with scan_en moving in its window")
+    parser.add_argument("--odb", default=str(ROOT / "build" / "scan" / "stitched.odb"))
+    parser.add_argument("--netlist", help="simulate this netlist instead of writing one from --odb")
+    parser.add_argument("--chains", default=str(ROOT / "build" / "scan" / "chains.txt"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "scan" / "mode"))
+    parser.add_argument("--times", default="0.5,5.0,9.5", help="scan_en change times after the clk edge, in ns")
+    parser.add_argument("--reference", type=float, default=5.0, help="scan_en change time of the reference run, in ns")
+    options = parser.parse_args()
+
+    work = Path(options.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    for needed in [options.odb, options.chains, PLATFORM_RC]:
+        if not Path(needed).exists():
+            sys.exit(f"FAIL: {needed} is missing")
+    chains = common.read_chains(options.chains)
+    odb = Path(options.odb).resolve()
+
+    if options.netlist:
+        netlist = Path(options.netlist).resolve()
+    else:
+        netlist = work / "netlist.v"
+        common.write_netlist(odb, netlist, work)
+
+    delays = delay_line_delay(odb, work)
+    line = sorted(name for name in delays if "u_delay_line" in name)
+    cell_delay = sum(delays.values()) / len(delays)
+    taps = len(line) // 3
+    print(f"delay cells at the slow corner: {min(delays.values()):.3f} to {max(delays.values()):.3f} ns, "
+          f"simulated at {cell_delay:.3f} ns each")
+    print("taps at " + ", ".join(f"{cell_delay * taps * step:.2f}" for step in (1, 2, 3)) + " ns")
+
+    bench = ROOT / "scripts" / "scan_mode_sim.sv"
+    cycles = max(chain["flops"] for chain in chains.values()) + 40
+
+    # reference: no delay in the line, scan_en in the middle of its window
+    reference_work = work / "zero_delay"
+    reference_work.mkdir(exist_ok=True)
+    reference_binary, reference_build = common.build("scan_mode_sim", bench, netlist, reference_work)
+    arguments = [f"+cycles={cycles}", f"+fall_ns={options.reference}", f"+rise_ns={options.reference}"]
+    text, _ = common.simulate(reference_binary, arguments, reference_work / "run.log")
+    reference = unload(text, cycles)
+    text, _ = common.simulate(reference_binary, arguments + ["+no_capture"], reference_work / "no_capture.log")
+    shifted = unload(text, cycles)
+    if reference is None or shifted is None:
+        sys.exit(f"FAIL: a reference run printed no full unload, see {reference_work}")
+
+    # a capture that changes nothing would let every comparison pass
+    captured = {k: sum(a != b for a, b in zip(reference[k], shifted[k])) for k in range(common.CHAINS)}
+    print("bits changed by the capture, by chain: " + " ".join(str(captured[k]) for k in range(common.CHAINS)))
+    if min(captured.values()) == 0:
+        sys.exit("FAIL: the capture changed no bit of some chain")
+
+    delayed_work = work / "slow_delay"
+    delayed_work.mkdir(exist_ok=True)
+    delayed_binary, delayed_build = common.build("scan_mode_sim", bench, netlist, delayed_work,
+                                                 [f"SCAN_CELL_DELAY={cell_delay:.4f}"])
+
+    times = [float(value) for value in options.times.split(",")]
+    failures = 0
+    total_seconds = 0.0
+    print(f"{'fall ns':>8} {'rise ns':>8} {'bits':>6} {'mismatches':>11}  chains")
+    for fall, rise in itertools.product(times, times):
+        log = delayed_work / f"run_fall{fall}_rise{rise}.log"
+        arguments = [f"+cycles={cycles}", f"+fall_ns={fall}", f"+rise_ns={rise}"]
+        text, seconds = common.simulate(delayed_binary, arguments, log)
+        total_seconds += seconds
+        bits = unload(text, cycles)
+        if bits is None:
+            print(f"{fall:>8} {rise:>8} no full unload, see {log}")
+            failures += 1
+            continue
+        wrong = {k: sum(a != b for a, b in zip(bits[k], reference[k])) for k in range(common.CHAINS)}
+        mismatches = sum(wrong.values())
+        failures += mismatches > 0
+        listed = " ".join(f"{k}:{count}" for k, count in wrong.items() if count) or "-"
+        print(f"{fall:>8} {rise:>8} {cycles * common.CHAINS:>6} {mismatches:>11}  {listed}")
+
+    print(f"builds {reference_build:.0f} s and {delayed_build:.0f} s, {len(times) ** 2} runs {total_seconds:.0f} s")
+    if failures:
+        print(f"SCAN MODE FAIL: {failures} of {len(times) ** 2} runs differ from the reference")
+        sys.exit(1)
+    print("SCAN MODE PASS")
+
+
+if __name__ == "__main__":
+    main()
