@@ -119,8 +119,8 @@ module ifr_fit_engine #(
     end
   end
 
-  // microprogram
-  logic [6:0] pc;
+  // microprogram; the address of the next row is kept in a flop so that the
+  // ROM is the only logic between it and the row register
   logic [6:0] rom_address;
 
   logic            rom_memory_read;
@@ -142,8 +142,6 @@ module ifr_fit_engine #(
   logic [3:0][4:0] rom_slot_shift;
   logic [3:0][4:0] rom_slot_destination;
   logic [3:0][4:0] rom_slot_word;
-
-  assign rom_address = pc + 7'd1;
 
   ifr_fit_microcode u_microcode (
     .address             (rom_address),
@@ -213,7 +211,6 @@ module ifr_fit_engine #(
   assign read_arriving = read_pending[2];
   assign read_head = (read_count != '0) ? read_queue[0] : state_dout;
   assign read_available = (read_count != '0) || read_arriving;
-  assign read_outstanding = read_count + 3'(read_pending[0]) + 3'(read_pending[1]) + 3'(read_pending[2]);
 
   // registers whose result bus is active in this cycle, known one cycle ahead
   // so that the issue decision does not wait for the bus comparators
@@ -502,10 +499,21 @@ module ifr_fit_engine #(
     end
   end
 
-  // read queue
+  // read queue; the count of reads issued and not yet taken is kept in a
+  // flop, because the row-ready decision cannot wait for a sum
   logic read_pop;
 
   assign read_pop = (unit_pop != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_outstanding <= '0;
+    end else if (clear_pipes) begin
+      read_outstanding <= '0;
+    end else begin
+      read_outstanding <= read_outstanding + 3'(read_issue) - 3'(read_pop);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -542,7 +550,7 @@ module ifr_fit_engine #(
   // row register and sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pc <= '1;
+      rom_address <= '0;
       group <= '0;
       memory_read <= 1'b0;
       memory_word <= '0;
@@ -564,14 +572,14 @@ module ifr_fit_engine #(
       slot_destination <= '0;
       slot_word <= '0;
     end else if (clear_pipes || (state != RUN && !step_start)) begin
-      pc <= '1;
+      rom_address <= '0;
       group <= '0;
       row_end <= 1'b0;
       slot_enable <= '0;
       memory_read <= 1'b0;
       special_operation <= '0;
     end else if (step_start || advance) begin
-      pc <= rom_address;
+      rom_address <= rom_address + 7'd1;
       group <= '0;
       memory_read <= rom_memory_read;
       memory_word <= rom_memory_word;
@@ -1031,6 +1039,7 @@ module ifr_fit_engine #(
       end
       assert (!(store_valid && write_count == 2'd2));
       assert (!(read_arriving && !read_pop && read_count == 3'(READ_DEPTH)));
+      assert (read_outstanding == read_count + 3'(read_pending[0]) + 3'(read_pending[1]) + 3'(read_pending[2]));
       for (int u = 0; u < FIT_MACS; u++) begin
         if (unit_issue[u]) begin
           assert (unit_a_code[u] >= 5'(REGISTERS) || !busy[unit_a_code[u][3:0]] || on_bus(unit_a_code[u]));

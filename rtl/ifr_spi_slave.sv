@@ -82,7 +82,6 @@ module ifr_spi_slave (
     if (!rst_n) begin
       shift <= '0;
       command <= '0;
-      miso_q <= 1'b0;
     end else begin
       if (load_edge) begin
         shift <= {read_word[14:0], 1'b0};
@@ -94,20 +93,30 @@ module ifr_spi_slave (
         command <= {shift[6:0], spi_mosi};
       end
 
-      if (load_edge) begin
-        miso_q <= read_word[15];
-      end else if (unload_edges) begin
-        miso_q <= shift[15];
-      end else begin
-        miso_q <= 1'b0;
-      end
     end
   end
 
-  // a read cut short leaves miso_q set until the next frame's first edge, so
-  // frame_open masks the pin. spi_cs_n masks it as well, because frame_open
-  // follows rst_n in the test modes.
-  assign spi_miso = miso_q && frame_open && !spi_cs_n;
+  // miso output flop
+  // spi_miso comes straight from this flop, so no path runs from the spi_cs_n pin
+  // to the spi_miso pin. spi_cs_n high clears it asynchronously, which ends a read
+  // cut short at once. in the test modes rst_n alone resets it.
+  logic miso_rst_n;
+
+  assign miso_rst_n = rst_n && open_rst_n;
+
+  always_ff @(posedge clk_spi or negedge miso_rst_n) begin
+    if (!miso_rst_n) begin
+      miso_q <= 1'b0;
+    end else if (load_edge) begin
+      miso_q <= read_word[15];
+    end else if (unload_edges) begin
+      miso_q <= shift[15];
+    end else begin
+      miso_q <= 1'b0;
+    end
+  end
+
+  assign spi_miso = miso_q;
 
   // held words and request toggles
   logic [22:0] write_word;
