@@ -1,5 +1,5 @@
 module ifr_chip #(
-  parameter int FIT_MACS = 2
+  parameter int FIT_MACS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
