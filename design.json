@@ -66,12 +66,12 @@
     "top": "ifr_tb",
     "files": [
       "tb/ifr_tb_pkg.sv",
+      "tb/ifr_tb.sv",
       "tb/ifr_tb_adc.sv",
-      "tb/ifr_tb_spi.sv",
-      "tb/ifr_tb_strobe.sv",
       "tb/ifr_tb_frames.sv",
       "tb/ifr_tb_out_check.sv",
-      "tb/ifr_tb.sv"
+      "tb/ifr_tb_spi.sv",
+      "tb/ifr_tb_strobe.sv"
     ],
     "inc": [],
     "data": [],

@@ -319,8 +319,8 @@ module ifr_tb;
 
   // FIFO stall: only axis 0 runs, the core clock stops for five samples, and the lane then
   // takes axis 0 on consecutive cycles while a strobe reads its position history
-  // no strobe or frame may be in flight when the clock stops, since a pulse or a frame
-  // stretched over the stop is outside the interface's timing
+  // no strobe or frame may be in flight when the clock stops, because a pulse or a frame
+  // stretched over the stop has no defined timing
   task automatic stall_clock(input int strobe_cycle);
     int stopped_cycles = $rtoi($ceil(5.0 * sample_period_ns / clk_period_ns));
     real restart;
@@ -341,10 +341,10 @@ module ifr_tb;
     real release_ns;
     watchdog_ns = 200000.0;
 
-    // the interface's bound waits 40 us after a clock stop, longer than the history lasts, so
-    // the entries written in a burst are checked against a limit of 0.2 turn; at 5.5/256 turn
-    // per sample that allows 9 samples of sample-time error, while an entry one history
-    // length old is half a turn off
+    // accuracy is owed only 40 us after a clock stop, longer than the history lasts, so the
+    // entries written in a burst are held to 0.2 turn instead; at 5.5/256 turn per sample
+    // that allows 9 samples of sample-time error, while an entry one history length old is
+    // half a turn off
     tracking_limit = 0.2;
     circles(5.5 / 256.0, 0.2, 0.2, 0.2);
     start_run(150.0);
@@ -478,6 +478,24 @@ module ifr_tb;
       restart_traffic();
       #(1500.0);
     end
+
+    // a strobe already high when rst_n rises counts as a rising edge, so it sends a frame
+    stop_strobes();
+    #(300.0);
+    rst_n = 0;
+    note_rst_fall();
+    #(50.0);
+    strobes.raise();
+    #(50.0);
+    rst_n = 1;
+    note_rst_rise();
+    record_strobe(1);
+    strobe_frame[strobe_total - 1] = 1;
+    #(RST_RELEASE_NS + 100.0);
+    strobes.lower();
+    #(300.0);
+    restart_traffic();
+    #(1500.0);
 
     // in each adc_clk cycle of a word
     for (int cycle = 0; cycle < 4; cycle++) begin
@@ -956,7 +974,7 @@ module ifr_tb;
     $display("STATUS %h", value);
     clear_status();
 
-    // the interface's bound holds from 200 us after coverage_complete
+    // the accuracy bound holds from 200 us after coverage_complete
     for (int axis = 0; axis < AXES; axis++)
       accurate_from_ns[axis] = covered_ns[axis] + 200000.0;
     #(covered_ns[0] + 200000.0 - $realtime);

@@ -64,11 +64,28 @@ module ifr_tb_frames (
     real first_ns = restart_ns[axis] - sample_period_ns;
     real last_ns = kept_from_ns[axis] + sample_period_ns;
     real word_ns = first_word_ns + $ceil((first_ns - first_word_ns) / sample_period_ns) * sample_period_ns;
-    if (last_ns > restart_ns[axis] + 1000.0)
+    if (last_ns - first_ns > 2000.0)
       return 1;
     for (; word_ns <= last_ns; word_ns += sample_period_ns) begin
       real start = true_phase(axis, word_ns) + whole;
       if (start > -0.05 && start < 1.05)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // an invalid report that names an entry: the position of a sample acquired in a window,
+  // with the epoch's whole-turn offset, or between 0 and 1 turn for the first sample
+  function automatic bit entry_fits(int axis, real seen, real whole, bit first, real from_ns, real to_ns);
+    real word_ns = first_word_ns + $ceil((from_ns - first_word_ns) / sample_period_ns) * sample_period_ns;
+    if (to_ns - from_ns > 2000.0)
+      return 1;
+    for (; word_ns <= to_ns; word_ns += sample_period_ns) begin
+      real phase = true_phase(axis, word_ns);
+      real error = first ? seen - (phase - $floor(phase)) : seen - (phase + whole);
+      if (first)
+        error = error - nearest_integer(error);
+      if (abs_real(error) < 1.0 / 64.0 + 0.002 && (!first || (seen >= 0.0 && seen < 1.0)))
         return 1;
     end
     return 0;
@@ -88,8 +105,19 @@ module ifr_tb_frames (
       fail($sformatf("%s: extrapolated %0d, expected %0d (offset %0.3f samples)", where, extrapolated,
                      strobe_extrapolated[index][axis], strobe_offset[index][axis]));
     if (!valid) begin
+      bit known = turn_offset_known[axis] && turn_offset_epoch[axis] == strobe_epoch[index][axis];
       if (strobe_empty[index][axis] && position != 48'h0)
         fail($sformatf("%s: invalid with an empty history reports %h, expected 0", where, position));
+      if (strobe_oldest[index][axis]
+          && !entry_fits(axis, reported_turns(axis), 0.0, 1, strobe_entry_from[index][axis],
+                         strobe_entry_to[index][axis]))
+        fail($sformatf("%s: target before the history reports %0.5f turn, not the first sample's phase",
+                       where, reported_turns(axis)));
+      if (strobe_newest[index][axis] && known
+          && !entry_fits(axis, reported_turns(axis), turn_offset[axis], 0, strobe_entry_from[index][axis],
+                         strobe_entry_to[index][axis]))
+        fail($sformatf("%s: target past the extrapolation range reports %0.5f turn, not a sample near the last one kept",
+                       where, reported_turns(axis)));
       return;
     end
 

@@ -7,7 +7,7 @@ package ifr_tb_pkg;
   localparam int MAX_SEGMENTS = 256;
   localparam real NEVER = 1.0e15;
 
-  // interface figures
+  // port timing and reset windows
   localparam real SPI_PERIOD_NS = 50.0;
   localparam real LATENCY_LIMIT_CYCLES = 16.0;
   localparam real STROBE_INTERVAL_NS = 200.0;
@@ -18,8 +18,7 @@ package ifr_tb_pkg;
   localparam real SAMPLE_TIME_SETTLE_NS = 40000.0;
   localparam real EXTRAPOLATION_SAMPLES = 16.0;
 
-  // bench margin: a generous bound on the acquisition-to-history latency, which the
-  // interface estimates at five samples
+  // a generous bound on the acquisition-to-history latency, which is about five samples
   localparam real HISTORY_LATENCY_SAMPLES = 10.0;
 
   real clk_period_ns = 7.142;
@@ -227,8 +226,8 @@ package ifr_tb_pkg;
   // the sample time settles after rst_n, rx_reset and a stop of clk
   real settle_from_ns = 0.0;
 
-  // where the interface makes no accuracy claim, a run may still bound the error against the
-  // true phase and the whole-turn offset, in turns (0 leaves such positions unjudged)
+  // where no accuracy is owed, a run may still bound the error against the true phase and
+  // the whole-turn offset, in turns (0 leaves such positions unjudged)
   real tracking_limit = 0.0;
 
   // frame cut window and frame counter restart
@@ -379,6 +378,10 @@ package ifr_tb_pkg;
   bit strobe_accurate[MAX_STROBES][AXES];
   bit strobe_steady[MAX_STROBES][AXES];
   bit strobe_empty[MAX_STROBES][AXES];
+  bit strobe_oldest[MAX_STROBES][AXES];
+  bit strobe_newest[MAX_STROBES][AXES];
+  real strobe_entry_from[MAX_STROBES][AXES];
+  real strobe_entry_to[MAX_STROBES][AXES];
   bit strobe_close[MAX_STROBES];
   bit strobe_settled[MAX_STROBES];
   int strobe_epoch[MAX_STROBES][AXES];
@@ -423,23 +426,41 @@ package ifr_tb_pkg;
       strobe_target_other[index][axis] = target_other;
       strobe_epoch[index][axis] = epoch[axis];
       strobe_empty[index][axis] = rx_in_reset || starved[axis];
+      strobe_oldest[index][axis] = 0;
+      strobe_newest[index][axis] = 0;
+      strobe_entry_from[index][axis] = 0.0;
+      strobe_entry_to[index][axis] = 0.0;
 
       // valid: a full history covers every offset, and a disabled axis extrapolates 16 samples
       if (rx_in_reset || (starved[axis] && !rx_held && !rst_held))
         strobe_valid[index][axis] = 0;
       else if (!rx_held && !rst_held && !axis_enabled[axis] && kept_from_ns[axis] == NEVER
                && target > disabled_ns[axis] + SOFT_RELEASE_NS + (EXTRAPOLATION_SAMPLES + 1.0) * sample_period_ns + clk_period_ns
-               && target_other > disabled_ns[axis] + SOFT_RELEASE_NS + (EXTRAPOLATION_SAMPLES + 1.0) * sample_period_ns + clk_period_ns)
+               && target_other > disabled_ns[axis] + SOFT_RELEASE_NS + (EXTRAPOLATION_SAMPLES + 1.0) * sample_period_ns + clk_period_ns) begin
         strobe_valid[index][axis] = 0;
+        strobe_newest[index][axis] = accurate_from_ns[axis] < disabled_ns[axis] - HISTORY_LATENCY_SAMPLES * sample_period_ns;
+        strobe_entry_from[index][axis] = disabled_ns[axis] - HISTORY_LATENCY_SAMPLES * sample_period_ns;
+        strobe_entry_to[index][axis] = disabled_ns[axis] + SOFT_RELEASE_NS + sample_period_ns;
+      end
       else if (!rx_held && axis_enabled[axis]
                && now > kept_from_ns[axis] + (2.0 + HISTORY_LATENCY_SAMPLES) * sample_period_ns
                && target > kept_from_ns[axis] + sample_period_ns + clk_period_ns
                && target_other > kept_from_ns[axis] + sample_period_ns + clk_period_ns)
         strobe_valid[index][axis] = 1;
-      else if (now + 4.0 * clk_period_ns < restart_ns[axis] + sample_period_ns
-               || (target < restart_ns[axis] - sample_period_ns - clk_period_ns
-                   && target_other < restart_ns[axis] - sample_period_ns - clk_period_ns))
+      else if (now + 4.0 * clk_period_ns < restart_ns[axis] + sample_period_ns)
         strobe_valid[index][axis] = 0;
+      else if (target < restart_ns[axis] - sample_period_ns - clk_period_ns
+               && target_other < restart_ns[axis] - sample_period_ns - clk_period_ns) begin
+        strobe_valid[index][axis] = 0;
+
+        // with two entries or more and none overwritten yet, the oldest is the first sample
+        strobe_oldest[index][axis] = axis_enabled[axis] && !rx_held
+          && now > kept_from_ns[axis] + (2.0 + HISTORY_LATENCY_SAMPLES) * sample_period_ns
+          && now < restart_ns[axis] + 240.0 * sample_period_ns
+          && accurate_from_ns[axis] < restart_ns[axis] - sample_period_ns;
+        strobe_entry_from[index][axis] = restart_ns[axis] - sample_period_ns;
+        strobe_entry_to[index][axis] = kept_from_ns[axis] + sample_period_ns;
+      end
       else
         strobe_valid[index][axis] = -1;
 

@@ -29,7 +29,7 @@ module ifr_tb_spi (
   end
 
   // edges is the count of rising edges given before spi_cs_n rises, early raises it at the
-  // falling edge after the last one, the earliest time that the interface allows
+  // falling edge after the last one, the earliest time allowed
   task automatic serve(input logic [47:0] bits, input int edges, input bit early,
                        input bit is_read, output logic [15:0] data);
     real half = SPI_PERIOD_NS / 2.0;

@@ -57,6 +57,16 @@ module ifr_tb_strobe (
     running = 1;
   endtask
 
+  // a level held across rst_n, recorded by the caller
+  task automatic raise();
+    last_rise_ns = $realtime;
+    strobe = 1;
+  endtask
+
+  task automatic lower();
+    strobe = 0;
+  endtask
+
   // a single strobe at a given time, kept at least the minimum interval after the last one
   task automatic pulse_at(input real at_ns, input real high_ns = 30.0);
     if (at_ns < last_rise_ns + STROBE_INTERVAL_NS)
