@@ -30,12 +30,15 @@ proc output_net { inst pin } {
 }
 
 # group clock muxes
+# group 3 holds two trees, and its spi flops are kept apart from the core ones behind a lockup latch
+# of their own, because the two trees meet only within the group's skew
 set ::scan_group_of_mux [dict create \
   u_core.u_clocking.u_adc_test_mux.u_mux 0 \
   u_core.u_clocking.u_mux_g1.u_mux 1 \
   u_core.u_clocking.u_mux_g2.u_mux 2 \
-  u_core.u_clocking.u_mux_g3.u_mux 3 \
-  u_core.u_clocking.u_spi_test_mux.u_mux 3]
+  u_core.u_clocking.u_spi_test_mux.u_mux spi \
+  u_core.u_clocking.u_mux_g3.u_mux 3]
+set segment_keys {0f 0 1 2 spi 3}
 dict for {name group} $::scan_group_of_mux {
   if { [$block findInst $name] == "NULL" } {
     utl::error FLW 960 "group clock mux $name not found"
@@ -83,8 +86,7 @@ if { $retime == "NULL" } {
 set scan_shift [[$retime findITerm Q] getNet]
 
 # sort flops by group and edge
-set lists(0f) {}
-foreach key {0 1 2 3} {
+foreach key $segment_keys {
   set lists($key) {}
 }
 set falling_elsewhere {}
@@ -119,7 +121,6 @@ if { [llength $falling_elsewhere] > 0 } {
 
 # chain lengths
 # every group's remainder goes to the shortest chains so far, which keeps all chains within one flop
-set segment_keys {0f 0 1 2 3}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set total($chain) 0
 }
@@ -204,6 +205,41 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set exit_point($chain) [instance_center $mux]
 }
 
+# 2-opt with both ends fixed, which removes the doubling back that a curve order leaves between clusters
+proc shorten { part points } {
+  set count [llength $part]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set improved 1
+  while { $improved } {
+    set improved 0
+    for { set i 0 } { $i < $count - 3 } { incr i } {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs [expr { $i + 1 }]]
+      set by [lindex $ys [expr { $i + 1 }]]
+      for { set j [expr { $i + 2 }] } { $j < $count - 1 } { incr j } {
+        set cx [lindex $xs $j]
+        set cy [lindex $ys $j]
+        set dx [lindex $xs [expr { $j + 1 }]]
+        set dy [lindex $ys [expr { $j + 1 }]]
+        set gain [expr { abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)
+                         - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy) }]
+        if { $gain > 0 } {
+          set first [expr { $i + 1 }]
+          set part [lreplace $part $first $j {*}[lreverse [lrange $part $first $j]]]
+          set xs [lreplace $xs $first $j {*}[lreverse [lrange $xs $first $j]]]
+          set ys [lreplace $ys $first $j {*}[lreverse [lrange $ys $first $j]]]
+          set bx $cx
+          set by $cy
+          set improved 1
+        }
+      }
+    }
+  }
+  return $part
+}
+
 # the last group's segment also has to reach its scan output
 proc path_cost { start head end finish } {
   set cost [distance $start $head]
@@ -214,8 +250,8 @@ proc path_cost { start head end finish } {
 }
 
 # regions
-# each segment is cut from the flops in curve order, so a region is compact and its order short;
-# segments go to chains nearest first, then are cut again to the exact lengths
+# each segment is cut from the flops in curve order, which keeps a region compact. Segments go to
+# chains nearest first and are then cut again to the exact lengths.
 foreach key $segment_keys {
   set sorted {}
   foreach inst $lists($key) {
@@ -286,6 +322,7 @@ foreach key $segment_keys {
     if { $backward < $forward } {
       set part [lreverse $part]
     }
+    set part [shorten $part [lmap inst $part { set location($inst) }]]
 
     # the flop before a lockup latch or the scan output must not be a synchronizer's first stage
     if { $key != "0f" } {
@@ -308,23 +345,28 @@ foreach key $segment_keys {
 # stitch
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-set chain_file [open $::env(SCAN_CHAIN_FILE) w]
+if { [info exists ::env(SCAN_CHAIN_FILE)] } {
+  set chain_path $::env(SCAN_CHAIN_FILE)
+} else {
+  set chain_path $::env(REPORTS_DIR)/scan_chains.txt
+}
+set chain_file [open $chain_path w]
 
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set mux $scan_out($chain)
   set source $scan_in($chain)
   set previous "NULL"
-  set previous_group ""
+  set previous_key ""
   puts $chain_file "chain $chain in [$source getName] out [$mux getName]/A1"
   foreach key $segment_keys {
     if { ![info exists segment_of($key,$chain)] } {
       continue
     }
-    set group [string index $key 0]
 
-    # lockup latch on the earlier group's clock, because the later group shifts 2 ns after it
-    if { $previous != "NULL" && $group != $previous_group } {
-      set name "u_core.scan_lockup_chain${chain}_group${group}"
+    # lockup latch on the earlier tree's clock, because the next group shifts 2 ns later and the
+    # two trees of group 3 are only matched to within the group's skew
+    if { $previous != "NULL" && !($previous_key == "0f" && $key == "0") } {
+      set name "u_core.scan_lockup_chain${chain}_[expr { $key == "spi" ? "spi" : "group$key" }]"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
       set high [odb::dbNet_create $block "${name}_reset_b"]
@@ -348,7 +390,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set previous $inst
       puts $chain_file "  $key [$inst getName]"
     }
-    set previous_group $group
+    set previous_key $key
   }
 
   # scan output replaces the tie on the mux
@@ -369,14 +411,14 @@ close $chain_file
 global_connect
 
 # summary
-set summary [open $::env(SCAN_CHAIN_FILE).summary w]
-puts $summary [format "%-6s %7s %9s %8s %8s %8s %8s" chain flops "g0 fall" "g0 rise" g1 g2 g3]
+set summary [open $chain_path.summary w]
+puts $summary [format "%-6s %7s %9s %8s %8s %8s %8s %8s" chain flops "g0 fall" "g0 rise" g1 g2 "g3 spi" "g3 core"]
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set row [list $chain $total($chain)]
   foreach key $segment_keys {
     lappend row $count($key,$chain)
   }
-  puts $summary [format "%-6s %7s %9s %8s %8s %8s %8s" {*}$row]
+  puts $summary [format "%-6s %7s %9s %8s %8s %8s %8s %8s" {*}$row]
 }
 close $summary
 set lengths {}

@@ -79,13 +79,21 @@ def main():
         netlist = work / "netlist.v"
         common.write_netlist(odb, netlist, work)
 
+    # every delay cell of the clocking block gets its own delay in a copy of the netlist
     delays = delay_line_delay(odb, work)
-    line = sorted(name for name in delays if "u_delay_line" in name)
-    cell_delay = sum(delays.values()) / len(delays)
+    text = netlist.read_text()
+    for name, delay in delays.items():
+        instance = f" sg13g2_dlygate4sd3_1 \\{name} "
+        if instance not in text:
+            sys.exit(f"FAIL: {name} is not in {netlist}")
+        text = text.replace(instance, f" sg13g2_dlygate4sd3_1 #(.DELAY({delay:.4f})) \\{name} ")
+    delayed_netlist = work / "netlist_delayed.v"
+    delayed_netlist.write_text(text)
+    line = [delays[name] for name in sorted(delays, key=lambda name: [int(n) for n in re.findall(r"\d+", name)])
+            if "u_delay_line" in name]
     taps = len(line) // 3
-    print(f"delay cells at the slow corner: {min(delays.values()):.3f} to {max(delays.values()):.3f} ns, "
-          f"simulated at {cell_delay:.3f} ns each")
-    print("taps at " + ", ".join(f"{cell_delay * taps * step:.2f}" for step in (1, 2, 3)) + " ns")
+    print(f"delay cells at the slow corner: {min(delays.values()):.3f} to {max(delays.values()):.3f} ns")
+    print("taps at " + ", ".join(f"{sum(line[:taps * step]):.2f}" for step in (1, 2, 3)) + " ns")
 
     bench = ROOT / "scripts" / "scan_mode_sim.sv"
     cycles = max(chain["flops"] for chain in chains.values()) + 40
@@ -110,8 +118,7 @@ def main():
 
     delayed_work = work / "slow_delay"
     delayed_work.mkdir(exist_ok=True)
-    delayed_binary, delayed_build = common.build("scan_mode_sim", bench, netlist, delayed_work,
-                                                 [f"SCAN_CELL_DELAY={cell_delay:.4f}"])
+    delayed_binary, delayed_build = common.build("scan_mode_sim", bench, delayed_netlist, delayed_work)
 
     times = [float(value) for value in options.times.split(",")]
     failures = 0

@@ -20,11 +20,11 @@ CHAINS = 8
 THREADS = "3"
 
 
-def run(command, log, cwd=None, timeout=3600):
+def run(command, log, timeout=3600):
     started = time.time()
     with open(log, "w") as output:
         try:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=timeout)
         except FileNotFoundError:
             sys.exit(f"FAIL: {command[0]} is not installed")
         except subprocess.TimeoutExpired:
@@ -81,7 +81,7 @@ def write_cell_models(work):
     return models
 
 
-def build(top, bench, netlist, work, defines=()):
+def build(top, bench, netlist, work):
     for needed in [STDCELL_LIB, IO_LIB, HAND_MODELS, netlist, bench] + [SRAM_DIR / f"{name}.v" for name in SRAMS]:
         if not Path(needed).exists():
             sys.exit(f"FAIL: {needed} is missing")
@@ -96,7 +96,6 @@ def build(top, bench, netlist, work, defines=()):
                "-j", THREADS, "--build-jobs", THREADS, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-COMBDLY", "--timescale", "1ns/1ps", "+define+FUNCTIONAL",
                "-CFLAGS", "-O1"]
-    command += [f"+define+{define}" for define in defines]
     seconds = run(command + sources, work / "build.log")
     return objects / top, seconds
 

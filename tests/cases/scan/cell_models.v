@@ -37,16 +37,18 @@ module sg13g2_dllrq_1 (
 
 endmodule
 
-// the shift stagger needs the delay line's own delay, given in ns by SCAN_CELL_DELAY
-module sg13g2_dlygate4sd3_1 (
+// the scan mode simulation gives each delay-line cell its own slow-corner delay in ns
+module sg13g2_dlygate4sd3_1 #(
+  parameter real DELAY = 0.0
+) (
   input  A,
   output X
 );
 
-`ifdef SCAN_CELL_DELAY
-  assign #(`SCAN_CELL_DELAY) X = A;
-`else
-  assign X = A;
-`endif
+  if (DELAY > 0.0) begin : g_delayed
+    assign #(DELAY) X = A;
+  end else begin : g_direct
+    assign X = A;
+  end
 
 endmodule
