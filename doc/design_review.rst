@@ -33,8 +33,9 @@ First review
        and its toggle before the core copied it, and the toggle's return made a
        second, empty write. ``rst_n`` reset nothing on the SPI side
      - serious
-     - ``spi_cs_n`` clears only the bit counter and shift register. ``rst_n``
-       resets the held word, both toggles and their synchronizers
+     - ``spi_cs_n`` ends only the access in progress (frame flag and output
+       flop). ``rst_n`` resets the held word, both toggles and their
+       synchronizers
      - ``test=spi`` (``spi_cs_n`` raised at the earliest time, exactly one
        access each, and a write while ``rst_n`` is low)
    * - R3
@@ -62,8 +63,8 @@ First review
        strobe's two reads meet a burst of one axis, leaving a 256-sample-old
        entry
      - serious
-     - Two entries per axis, and a read that matches a buffered address takes
-       the buffered entry
+     - A write buffer of two entries, common to the four position histories,
+       and a read that matches a waiting address takes the newest waiting word
      - ``test=stall`` (the core clock stops for five samples, the lane then
        takes one axis on consecutive cycles while strobes read its history, and
        the entries are read back through later reports)
@@ -73,19 +74,20 @@ First review
      - serious
      - Mux select retimed on the falling edge of the latest shift clock (see
        also second review case 4)
-     - not yet covered. Planned: netlist simulation of capture to shift and
-       back with ``scan_en`` early, mid and late in its window, checking every
-       chain's unload
+     - ``scripts/scan_mode_sim.py``: netlist simulation of load, capture and
+       unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns after the edge in
+       both directions, every chain's unload compared with a zero-delay run.
+       Delay cells at their placed delays, no clock tree yet
    * - R7
      - The 2.4 mm die leaves no room for I/O fillers, and cell area at
        0.8 mm² to 0.9 mm² puts utilization at 53%
      - serious
      - 2.5 mm trial die with fillers, die fixed at RTL freeze from the ring and
        the 52% limit
-     - The flow's first synthesis gives 59.6% on the 2.5 mm die before trees
-       and repair, so the die grows by the same rule (Design specification,
-       Area and utilization). Placement utilization and ``drc`` of the ring are
-       not yet covered
+     - The first placement (``make place``) gives 57.8% on the 2.5 mm die
+       before trees and repair, so the die grows by the same rule (Design
+       specification, Area and utilization). ``drc`` of the ring is not yet
+       covered
    * - R8
      - Group 3 holds the core and SPI trees, whose insertions differ by 1.1 ns
        to 1.9 ns, so its shift skew passes 0.6 ns
@@ -190,8 +192,8 @@ Second review
      - serious
      - One retimed ``scan_shift`` drives every mux select, scan enable and
        clock gate ``SCE``. Its paths are timed in a run with ``scan_en`` free
-     - not yet covered. Planned: that timing run, and the netlist simulation
-       of R6
+     - ``scripts/scan_mode_sim.py`` (see R6). The timing run with ``scan_en``
+       free is not yet covered
    * - 4
      - The select flop on the falling edge of tap 6 switches the SPI mux while
        the delayed SPI branch is still high, giving the SPI tree a short extra
@@ -199,5 +201,5 @@ Second review
      - serious
      - The select flop is clocked from the falling edge of ``tap6_spi``, the
        latest mux input with its balancing delay
-     - not yet covered. Planned: netlist simulation of shift, capture and
-       shift with extracted delays
+     - ``scripts/scan_mode_sim.py`` (see R6), with the SPI balancing delay in
+       the netlist. With the extracted clock tree not yet covered

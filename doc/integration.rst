@@ -167,10 +167,16 @@ Scan test uses the pins as follows:
    * - ``out_d[2k]``, k = 0 to 7
      - Scan output of chain ``k``, valid 10 ns before the next ``clk`` edge
 
-The eight chains are balanced to one flop. Their length is set by the stitched
-netlist, about 1,215 flops each at the first synthesis. Inside, the four shift
-groups are clocked 2 ns apart in shift, so that the bond wires never see every flop
-switch on one edge. This needs nothing from the tester. Memory BIST runs in
+The eight chains are balanced to one flop. Their length ``L`` is set by the
+stitched netlist, 1,159 or 1,160 flops at the first placement, so a load takes
+29.0 us. The first flop of each chain takes its bit on the falling edge of
+``clk``, so a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
+``out_d[2k]`` at the end of cycle ``n + L - 1``. Inside, the four shift groups
+are clocked 2 ns apart in shift, so that the bond wires never see every flop
+switch on one edge. This needs nothing from the tester. The value captured by
+the last flop of each chain is not observed at the pin (chapter Ports and
+registers, section Test modes), which the pattern generation must take into
+account. Memory BIST runs in
 function over SPI, not in the test modes.
 
 Hand-off views
@@ -204,8 +210,12 @@ the flow.
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL, the testbench and the flow are being
-written, and no run has reached synthesis. Setup and hold in every mode,
-IR drop in function and in shift, DRC and LVS of the GDS, the scan shift and
-memory BIST netlist simulations, and the targets of the specification are all
-still open. The run table records each run as it is made.
+Nothing is signed off yet. The eleven runs of the top-level testbench pass in
+RTL simulation. The design has been synthesized and placed on the 2.5 mm trial
+die, and the scan chains have been stitched on the placed netlist and simulated
+through shift and through both mode changes, without a clock tree. The die
+size, the clock tree, routing, setup and hold in every mode, IR drop in
+function and in shift, DRC and LVS of the GDS, the memory BIST netlist
+simulation and the hand-off views are all still open, and the targets of the
+specification are not yet met at placement. The run table records each run as
+it is made.

@@ -335,12 +335,12 @@ plus 1/64 turn, where one core cycle of motion is the axis's fringe rate times
 7.142 ns (0.065 turn at full Doppler). The bound applies when all of the
 following hold:
 
-- the velocity is constant over the samples used and ``T``, and the fringe's
-  ellipse parameters are constant;
-- strobes keep to the minimum interval;
+- The velocity is constant over the samples used and ``T``, and the fringe's
+  ellipse parameters are constant.
+- Strobes keep to the minimum interval.
 - 40 us have passed since the last release of ``rst_n`` or ``rx_reset`` and
   since ``clk`` last stopped while ``rst_n`` was high, which lets the sample
-  time settle;
+  time settle.
 - ``fixed_params`` is set with ``FIXED`` holding the true parameters, or
   200 us have passed since the axis's ``coverage_complete`` bit in
   ``FIT_STATUS`` was first set.
@@ -651,8 +651,8 @@ fitted samples keep to fewer than eight octants, and coverage then waits for
 the rate to change. Where the ellipse parameters are known, ``FIXED`` avoids
 the wait.
 
-With two multiply-accumulate units each axis gets a new fit result about
-every 3 us.
+Each axis gets a new fit result about every 4.8 us with the fit engine's one
+multiply-accumulate unit (4.0 us with two).
 
 BIST_RESULT
 ~~~~~~~~~~~
@@ -833,9 +833,24 @@ Test modes
 ----------
 
 With ``test_mode`` at 1 every flop is clocked from ``clk``, ``rst_n`` drives
-the asynchronous resets directly and ``scan_en`` at 1 selects shift. Chain
-``k`` (0 to 7) shifts in from ``adc_d[4k]`` and out on ``out_d[2k]``. Shift and
-capture run at 25 ns. The value of ``scan_en`` set after a rising edge of
-``clk`` applies to the next rising edge, as in an ordinary scan design. Inside,
-the four shift groups are clocked 2 ns apart in shift, which is not visible at
-the pins.
+the asynchronous resets directly and ``scan_en`` at 1 selects shift. While
+``test_mode`` is 0, ``scan_en`` is ignored, and a 1 on it changes nothing at
+any pin. Chain ``k`` (0 to 7) shifts in from ``adc_d[4k]`` and out on
+``out_d[2k]``. Shift and capture run at 25 ns. No chain is longer than 1,250
+flops. Inside, the four shift groups are clocked 2 ns apart in shift, which is
+not visible at the pins.
+
+The value of ``scan_en`` set after a rising edge of ``clk`` applies to the next
+rising edge, as in an ordinary scan design. ``out_d[2k]`` carries the end of
+chain ``k`` from the cycle after the one in which ``scan_en`` rises to the
+cycle in which it falls, and the functional ``out_d[2k]`` otherwise. The first
+flop of each chain takes its bit on the falling edge of ``clk``, so for a chain
+of ``L`` flops a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
+``out_d[2k]`` at the end of cycle ``n + L - 1``. The switch of ``out_d[2k]`` to
+the chain comes too late in the cycle in which ``scan_en`` rises to be
+strobed, so the value captured by the last flop of each chain is not observed
+at the pin.
+
+In the test modes no SPI access is defined, ``spi_miso`` is not defined, and
+the functional results at the other pins (positions, flags, frame timing, ADC
+latency) are not specified.

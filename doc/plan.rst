@@ -157,8 +157,8 @@ The fit engine takes the newest sample of each axis in turn, runs one RLS step
 on the axis's ellipse conic and converts the result to ``p``, ``q``, ``g``,
 ``s`` and ``c`` (see `Fit engine`_). ``FIT_MACS`` (1 to 4) sets the count of
 pipelined 32 x 32 into 64 bit multiply-accumulate units. The first synthesis
-sets it to 1, the nearest to the planned size (see `Area and utilization`_).
-The sample rate does not depend on it.
+sets it to 1, the nearest to the planned size, and 1 is the RTL default (see
+`Area and utilization`_). The sample rate does not depend on it.
 
 Clocks and modes
 ----------------
@@ -254,11 +254,15 @@ unit.
 The stagger keeps the bond wires from seeing every flop switch on one edge in
 shift. A delay line (``ifr_delay_line``) of ``sg13g2_dlygate4sd3_1`` cells after
 the ``clk`` pad gives taps at 2, 4 and 6 ns at the slow corner, with tap 0 the
-pad clock itself. The cell's delay at the slow corner with a light load is
-0.54 ns to 0.66 ns, so three cells make a step (``DELAY_STAGES`` = 3), to be
-trimmed from the built tree. At the fast corner the steps shrink to about half,
-which still separates the groups. The target between consecutive groups' mean
-arrivals in ``shift`` is 2.0 ns plus or minus 0.3 ns at the slow corner.
+pad clock itself. The cell's delay at the slow corner is 0.54 ns to 0.66 ns
+with a light load in the kit's Liberty, so three cells make a step
+(``DELAY_STAGES`` = 3). Timed with the parasitics of the first placement the
+cells take 0.59 ns to 0.87 ns, which puts the taps at 2.07, 3.87 and 5.72 ns,
+steps of 1.80 ns to 2.07 ns, inside the target of 2.0 ns plus or minus 0.3 ns
+between consecutive groups' mean arrivals in ``shift`` at the slow corner. The
+target applies at the registers, so the taps are checked again with the built
+trees. At the fast corner the steps shrink to about half, which still separates
+the groups.
 
 Group muxes (``ifr_clock_mux``, one ``sg13g2_mux2_2``) select the tap in
 ``shift`` and the undelayed clock otherwise: ``u_mux_g1``, ``u_mux_g2`` and
@@ -348,8 +352,10 @@ stopped while ``spi_cs_n`` is high at the release. In both test modes
 ``ifr_reset_sync`` passes ``rst_n`` straight through, so the tester controls
 every asynchronous reset.
 
-``spi_cs_n`` high clears one flop, the frame flag ``frame_open``, which
-restarts the bit counter at the next access and masks ``spi_miso``. The held
+``spi_cs_n`` high clears two flops asynchronously, the frame flag
+``frame_open``, which restarts the bit counter at the next access, and the
+``spi_miso`` output flop, so no combinational path runs from the ``spi_cs_n``
+pin to the ``spi_miso`` pin. The held
 write word, the request and acknowledge toggles and their synchronizers are
 reset by ``rst_n`` alone, so raising ``spi_cs_n`` right after the last bit
 neither loses the write nor makes a second one. ``spi_sclk`` is stopped while
@@ -383,7 +389,10 @@ in the core domain. ``ifr_resets`` turns them into:
      - ``adc_clk``
      - ``dp_reset`` through ``ifr_sync``. The receive unit drops its words
 
-Both core clears stay 1 for 16 core cycles (114.3 ns) after their bit falls.
+Each unit takes the two core clears through its own register copy in
+``ifr_core``, one cycle after ``ifr_resets``, so every unit sees them in the
+same cycle and no clear net spans the die. Both core clears stay 1 for 16 core
+cycles (114.3 ns) after their bit falls.
 That covers the three ``adc_clk`` cycles of the synchronizer plus four more at
 12.4 ns (86.8 ns), so the write side of every FIFO leaves its clear before the
 read side, and the read side never starts against an old write pointer. While
@@ -445,8 +454,8 @@ most 7.0 ns with ``set_false_path -hold``.
        dummy byte (qualified)
    * - ``spi_cs_n``
      - pin to SPI
-     - Asynchronous clear of the frame flag only, at least 25 ns before the
-       next ``spi_sclk`` edge
+     - Asynchronous clear of the frame flag and the ``spi_miso`` flop, at least
+       25 ns before the next ``spi_sclk`` edge
    * - ``strobe``
      - pin to core
      - Two-flop ``ifr_sync`` and an edge detector
@@ -505,12 +514,15 @@ Port rules:
   the next cycle (``ifr_sample_hist_port``). A retry waits at most as long as
   one axis's FIFO backlog of eight samples.
 - Position history. The extrapolator's read wins, and the lane's write waits in
-  a buffer of two entries per axis (``ifr_pos_hist_port``). A read whose
-  address is in the buffer takes the buffered entry. The extrapolator reads
-  each macro on exactly two consecutive cycles per accepted strobe, during
-  which the lane can write that axis at most twice, so two entries suffice. The
-  buffer then drains on the next cycles in which the lane does not write that
-  axis, long before the next strobe 28 cycles or more later.
+  a buffer of two entries common to the four macros (``ifr_pos_hist_port``).
+  A read whose address is waiting takes the newest waiting word. The
+  extrapolator reads each macro on exactly two consecutive cycles per accepted
+  strobe, the lane writes at most one macro per cycle, and one waiting entry,
+  the older first, goes to its macro in every cycle in which that macro is
+  free. A write is held back only by a read or by an older waiting write of its
+  own axis, so no more than two writes wait at once, and an assertion checks
+  that a third never does. The buffer is empty again a few cycles after the
+  reads, long before the next strobe 28 cycles or more later.
 - Fit state. The read-modify-write is scheduled statically, with forwarding
   for every read-after-write inside the pipeline depth and an assertion that
   checks it.
@@ -607,7 +619,7 @@ Normalizing by ``a + c = 1`` rather than by a constant term of 1 keeps every
 coefficient bounded. The constant-term form has no solution for an ellipse
 through the origin (radius 0.3 with offset (0.3, 0) is inside the specified
 range) and huge coefficients near one. The starting state is the unit circle,
-``(0.5, 0, 0, 0, -0.5)``, with covariance ``2^13 I``.
+``(0.5, 0, 0, 0, -0.5)``, with covariance ``2^14 I``.
 
 Each step applies a forgetting factor of 256/257 to the covariance and updates
 it in square-root gain form, with a gain scale taken from a reciprocal square
@@ -644,45 +656,69 @@ constant function, and one Newton step on the multiply-accumulate units.
    * - Results ``p``, ``q``, ``g``, ``s``, ``c``
      - Q4.44, cut to the lane's 16-bit formats
 
-The state memory holds 64 words of 48 bits per axis (address ``{axis,
-word[5:0]}``). Multiplier operands are the top 32 bits of a word, and each
-multiply-accumulate chain sums the exact 64-bit products and rounds and
-saturates once.
+The state memory holds 64 words of 48 bits per axis (address ``{axis, 0,
+word[4:0]}``, covariance in words 0 to 14, coefficients in 16 to 20), and all
+256 words are written after a clear or BIST. Multiplier operands are the top
+32 bits of a word, and each multiply-accumulate chain sums the exact 64-bit
+products in a 70-bit accumulator and floors and saturates once.
 
-A microprogram of 81 rows runs one step. A row holds one state access, one
-special-function operation and up to four multiply-accumulate operations,
-spread over the ``FIT_MACS`` units. A row issues when none of its operands has
-a write pending, or when a result bus delivers that operand in the issue cycle.
-An assertion checks at every issue that no operand is read from the register
-file while its write is pending, and a second that no state read reaches the
-macro while a write to the same address waits in the port register. Only the
-sample read can be delayed, by a lane write to the same history, so the
-schedule is otherwise fixed by the program.
+A microprogram of 116 rows runs one step. A row holds at most one state read,
+one special-function operation and four multiply-accumulate operations. The
+ROM holds one word per issue cycle, expanded at elaboration from those rows for
+the given ``FIT_MACS`` (slot ``s`` runs on unit ``s mod FIT_MACS``), so no
+slot-to-unit selection is left in the logic. Operands come from a register file
+of 14 words of 48 bits with a busy bit each, and results are forwarded from the
+result buses. Readiness of the next word is computed a cycle ahead, and operand
+codes are decoded at issue into one-hot selects, so the operand stage is a
+plain AND-OR multiplexer. State reads pass through a 5-entry queue in order,
+and results for the memory through a 2-entry write queue, whose writes take the
+port before a row's read. Assertions check that readiness computed ahead equals
+the direct form, that an operand read while its write is pending is on a
+result bus, that no state read is issued for a word whose store is still in a
+pipeline or the write queue, and that neither queue overflows. Only the sample
+read can be delayed, by a lane write to the same history, so the schedule is
+otherwise fixed by the program.
+
+The multiply-accumulate unit encodes Booth digits ahead of its tree, keeps its
+accumulator in carry-save form, so no carry chain closes the accumulate loop,
+and adds the result in 18-bit blocks before it rounds and saturates. From
+issue to a dependent issue it takes 6 cycles, the special-function unit 3 and a
+state read 3.
 
 .. list-table::
    :header-rows: 1
 
    * - ``FIT_MACS``
-     - Cycles per step
+     - Cycles per step (program)
      - Refresh per axis, four axes
    * - 1
-     - 125
-     - 3.8 us
+     - 152
+     - 4.8 us
    * - 2
-     - 95
-     - 3.0 us
+     - 128
+     - 4.0 us
    * - 3
-     - 91
-     - 2.9 us
+     - 127
+     - not computed
    * - 4
-     - 85
-     - 2.7 us
+     - 123
+     - not computed
 
-The cycles come from the reference model's issue simulation. About six cycles
-of selection, sample read and hand-off are added to each step, and a random
-wait of 0 to 7 cycles keeps constant Doppler from aliasing the chosen samples
-onto a few phases. From two units on, a step is bound by the state port
-(55 accesses) and by the chains of reciprocal square roots.
+The cycles come from the reference model's issue simulation, and the RTL's
+mean from selection to hand-off is 160 cycles at one unit and 136 at two. A
+pseudo-random wait of 0 to 15 cycles (an LFSR) comes before each step. With a
+fixed step period, constant Doppler would make the chosen samples repeat a few
+phases, and coverage would never complete. A wait of up to 7 cycles was not
+enough for the smallest fringe of the model at 0.45 turn per sample. With one
+unit the refresh of 4.8 us stays inside the 6 us expected of one unit.
+
+The convergence figures below were taken with the previous program (101 cycles
+a step at two units). In the reference model at full Doppler, the first set is
+passed 12 to 54 steps after the start and is within 1/512 turn from 16 to 94
+steps, depending on the fringe. After 400 steps the largest phase error over a
+turn is 0.0002 turn for the smallest fringes (amplitude 0.1) and 0.00002 turn
+for the others. At 4.8 us a step, the smallest fringes settle in about
+0.45 ms.
 
 Start-up guard
 ~~~~~~~~~~~~~~
@@ -692,16 +728,16 @@ truth. A fringe of radius 0.3 of full scale with no offset, seen first at
 (0.3, 0), gives ``p`` = -0.758 after one step, and the lane would then see a
 circle that does not enclose the origin, so the phase only swings back and
 forth. With the stage at rest, repeated samples add no information and such a
-set would stay. Per axis the fit engine keeps a primed bit, the phase of the
-last fitted sample, an 8-bit coverage mask and a fitted bit, and:
+set would stay. Per axis the fit engine therefore keeps a primed bit, the
+phase of the last fitted sample, an 8-bit coverage mask and a fitted bit.
 
-- skips a step, holding the RLS state, when the lane's phase of the newest
-  sample is within 1/32 turn of the last fitted sample's;
-- sets the coverage bit of the octant in which the sample lies around the
-  centre found by that step, and passes a set to the lane only once all eight
-  bits are set and the conversion passes its limits: every reciprocal square
-  root input positive, ``|p|`` and ``|q|`` at most 0.5, ``g`` from 0.5 to below
-  2.0 and ``|s|`` at most 0.5.
+A step is skipped, holding the RLS state, when the lane's phase of the newest
+sample is within 1/32 turn of the last fitted sample's. Each fitted sample sets
+the coverage bit of the octant in which it lies around the centre found by that
+step. A set is passed to the lane only once all eight bits are set and the
+conversion passes its limits, which are every reciprocal square root input
+positive, ``|p|`` and ``|q|`` at most 0.5, ``g`` from 0.5 to below 2.0 and
+``|s|`` at most 0.5.
 
 The octant is taken about the fitted centre, not from the lane's phase,
 because until the first set is passed the lane corrects nothing, and an ellipse
@@ -884,7 +920,7 @@ The derivation of those positions:
   corner is 1,780.3 - 296.7 - 40 = 1,443.6 um. Three 416.64 um macros spread
   over it at a pitch of 513.5 um leave gaps of 96.8 um, through which the
   north pads' signals reach the logic below.
-- Fit engine channel. The plan estimated the fit engine at 0.2 mm² of cells
+- Fit engine channel. The first estimate put the fit engine at 0.2 mm² of cells
   with two multiply-accumulate units and 0.33 mm² with four. The channel is
   380 um by about 1,440 um, about 0.49 mm² once 20 um halos are taken, which
   holds about 0.3 mm² of cells at 60% density, so the covariance
@@ -927,17 +963,55 @@ Scan
 The design is full scan with eight chains balanced to one flop. Chain ``k``
 runs from ``adc_d[4k]`` to ``out_d[2k]``, where ``ifr_scan_out_mux`` selects
 the chain on ``scan_shift``. Each chain visits groups 0, 1, 2 and 3 in that
-order, with falling-edge flops first. Every hop to the next group passes a
-lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` tied high) on the earlier group's
-clock, 24 latches in all. The later group shifts 2 ns later, so without the
-latch the hop would race by that amount. The latch is transparent while the
+order, with falling-edge flops first, and within group 3 the SPI flops before
+the core flops. Every hop to the next group, and the hop from the SPI tree to
+the core tree of group 3, passes a lockup latch (``sg13g2_dllrq_1``,
+``RESET_B`` on its own tie cell) clocked by the clock of the flop before it,
+32 latches in all. The later group shifts 2 ns later, so without the latch the
+hop would race by that amount. The latch inside group 3 is there because the
+two trees may differ by the balancing delay, and a netlist simulation with a
+balancing delay of about 0.8 ns lost a bit at that hop without it. The latch is transparent while the
 earlier clock is low and passes the bit at its falling edge, 12.5 ns after the
 launch, which turns the 2 ns race into about 10.5 ns of hold margin and leaves
 about 14 ns of setup. No chain ends on a synchronizer's first stage. Clock
 gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_shift``.
 
-With the 9,720 flops of the first synthesis a chain holds about 1,215 flops,
-and one load takes about 30 us at 40 MHz.
+The chains are stitched by group and location on the globally placed
+database, before timing repair, which then buffers the long scan nets. The
+stitch of the first placement gives these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Group 0 falling
+     - Group 0 rising
+     - Group 1
+     - Group 2
+     - Group 3 SPI
+     - Group 3 core
+   * - 0 to 4
+     - 1,160
+     - 4 or 5
+     - 197 or 198
+     - 357 or 358
+     - 343 or 344
+     - 8 or 9
+     - 248 or 249
+   * - 5 to 7
+     - 1,159
+     - 4 or 5
+     - 197 or 198
+     - 357 or 358
+     - 343 or 344
+     - 8 or 9
+     - 248 or 249
+
+That is 9,277 scan flops and 32 lockup latches. The first flop of a chain
+takes its bit on the falling edge, so a bit driven on ``adc_d[4k]`` in cycle
+``n`` appears on ``out_d[2k]`` at the end of cycle ``n + L - 1`` for a chain of
+``L`` flops. One load of 1,160 bits takes 29.0 us at 40 MHz.
 
 Budgets
 -------
@@ -1054,18 +1128,19 @@ of a load multiplexer per bit, which saves about 1,200 cells.
 Each multiply-accumulate unit costs about 13,400 cells and 0.15 mm². Even with
 one unit the design is 2.2 times the planned 32,000 cells, so ``FIT_MACS`` is
 set to 1, which still meets the sample rate and refreshes each axis about every
-3.8 us. Three and four units would pass the size check's ceiling of 96,000
+4.8 us. Three and four units would pass the size check's ceiling of 96,000
 logic cells.
 
 Utilization is standard-cell area (fill, decap and taps aside) plus macro area
-over the core less the kept corner. At ``FIT_MACS`` = 1, with scan adding about
-16.3 um² to each of 9,720 flops (0.158 mm²), it is
+over the core less the kept corner. The first placement on the 2.5 mm die
+(``make place`` at ``FIT_MACS`` = 1, counted on its database) holds 70,374
+standard cells of 1.140 mm², 9,277 of them scan flops, so utilization is
 
-(1.036 + 0.158 + 0.642) / 3.082 = 59.6%
+(1.140 + 0.642) / 3.082 = 57.8%
 
-on the 2.5 mm die before the clock trees and repair, which add another 15 to
-20% of cell area, and hold buffers (up to 8%). That passes the 52% limit, so
-by the rule above the die grows:
+before the clock trees and timing repair, which add another 15 to 20% of cell
+area, and hold buffers (up to 8%). That passes the 52% limit, so by the rule
+above the die grows:
 
 .. list-table::
    :header-rows: 1
@@ -1073,18 +1148,22 @@ by the rule above the die grows:
 
    * - Item
      - Value
-   * - Placed cells, 1.194 mm² plus 17% for trees and repair and 3% for hold
-     - about 1.45 mm² (1.40 to 1.48)
-   * - Usable core for 52%, (1.45 + 0.642) / 0.52
-     - 4.02 mm²
-   * - Core side, with a sixth of the side kept at the corner
-     - 2.035 mm (usable = 35/36 of the square)
+   * - Placed cells, 1.140 mm² plus 15 to 20% for trees and repair and 2% for
+       hold (estimate)
+     - 1.33 mm² to 1.39 mm²
+   * - Usable core for 52% at the upper figure, (1.39 + 0.642) / 0.52
+     - 3.91 mm²
+   * - Core side, with a sixth of the side kept at the corner (usable = 35/36
+       of the square)
+     - 2.005 mm
    * - Die, core plus 2 x 360 um of pad ring and margin
-     - 2.755 mm, so 2.8 mm
+     - 2.725 mm, so 2.8 mm in steps of 0.1 mm
    * - Core and usable core on a 2.8 mm die
      - 2.080 mm, 4.206 mm²
-   * - Utilization on a 2.8 mm die over the range of cell area
-     - 48.5% to 50.4%
+   * - Utilization on a 2.8 mm die over that range
+     - 46.9% to 48.3%
+   * - Utilization on a 2.7 mm die over that range
+     - 51.7% to 53.3%
    * - Cell area that 52% allows on a 2.8 mm die
      - 1.545 mm²
 
@@ -1148,11 +1227,10 @@ Status
 
 The figures measured so far come from the two syntheses above and from RTL
 simulation of the top-level testbench, whose ``test=workload`` run reports ``axis_msps`` 20.138 and
-``strobe_latency_cycles`` 15 against the limits of 20.0 and 16. No layout run
-has reached placement on the full design. The trial floorplan, pad ring and
-power grid exist as flow scripts for the 2.5 mm die. Clock insertion and skew,
-hold-buffer share, utilization after placement and IR drop wait for the first
-layout runs, which the run table records.
+``strobe_latency_cycles`` 15 against the limits of 20.0 and 16, and from the
+first placement and scan stitch on the 2.5 mm trial die. Clock insertion and
+skew, timing, hold-buffer share and IR drop wait for the clock tree and
+routing, which the run table records.
 
 Open items:
 
@@ -1163,4 +1241,21 @@ Open items:
   within 150 us in ``test=bist``. The bench now varies the rates, and every
   axis then converges within 93 us to 155 us. A stage that holds one such speed
   can keep an axis on the identity set.
+- Covariance windup. With forgetting, the covariance grows in directions that
+  the samples do not excite, such as a small vibration arc held for a long
+  time, and saturates at 2^15 after about 180 such steps. Steps are then held
+  by the denominator rule or sets rejected. The covariance has no bound yet.
 - Group 0 below its planned share of scan flops.
+- The first unload bit. The scan-out muxes switch on ``scan_shift``, which
+  changes about 19 ns to 21 ns after the ``clk`` edge, so in the cycle in which
+  ``scan_en`` rises ``out_d[2k]`` reaches the chain end too late to be strobed,
+  and the value captured by the last flop of each chain is lost. Selecting
+  those muxes with ``test_mode`` instead would show the chain end in both test
+  modes and make that value observable.
+- Timing at the first placement, with ideal clocks. Before setup repair it
+  missed on the combinational path from ``spi_cs_n`` to ``spi_miso``
+  (22.7 ns, since removed by driving ``spi_miso`` from a flop), on the fit
+  engine's issue and operand selection (up to 11.7 ns) and on the fanout of
+  ``dp_clear`` across the die (up to 9.0 ns, since split into a register copy
+  per unit). A trial setup repair reaches a worst slack of -2.44 ns, with paths
+  of 30 to 60 cells in every unit, each of which needs a change of the RTL.
