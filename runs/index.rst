@@ -1,0 +1,39 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Figures are
+at the slow corner (1.08 V, 125 C) in ``func`` unless a record says otherwise.
+Placement figures use estimated wire parasitics and ideal clocks, so they are
+estimates until the clock tree and extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 9 10 8 9 8 16
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - ``synth1``
+     - RTL of the first integration
+     - synthesis, ``FIT_MACS`` 1 to 4
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1.036 mm2 at ``FIT_MACS`` 1
+   * - ``place1``
+     - commit d751c17
+     - detailed placement with scan chains
+     - -2.42
+     - -3,916
+     - not run
+     - not run
+     - not run
+     - 1.136 mm2, utilization 57.7%
