@@ -9,13 +9,14 @@ import sys
 import numpy as np
 
 WORD_BITS = 48
-MAC_LATENCY = 4
+MAC_LATENCY = 6
 READ_LATENCY = 3
-SFU_LATENCY = 1
+SFU_LATENCY = 3
 SLOTS = 4
 REGISTERS = 16
 FORGET_SHIFT = 8
 DELTA_LOG2 = 14
+FORGET_LIMIT = 1 << (DELTA_LOG2 + 32)
 SKIP_PHASE = 2048
 PHASE_BINS = 8
 
@@ -476,6 +477,10 @@ def execute_step(microcode, words, sample):
     bad = [False, False, False]
     writes = {}
     queue = []
+    # No forgetting while a diagonal of P is at or above its start value: the
+    # covariance of a direction the samples do not excite would otherwise grow
+    # until it saturates and the step goes bad.
+    forget = all(words[p_word(i, i)] < FORGET_LIMIT for i in range(5))
     for row in microcode.rows:
         updates = []
         if row["mem"] is not None:
@@ -502,7 +507,7 @@ def execute_step(microcode, words, sample):
                 product = -product
             if op["first"]:
                 c = read_source(op["c"], registers, sample, queue)
-                if op["forget"]:
+                if op["forget"] and forget:
                     c = c + (c >> FORGET_SHIFT)
                 acc[slot] = (c << op["shift"]) + product
             else:
@@ -539,7 +544,7 @@ def convert_params(params, bad):
     return ok, words16
 
 
-READ_QUEUE_DEPTH = 4
+READ_QUEUE_DEPTH = 5
 WRITE_QUEUE_DEPTH = 2
 
 
@@ -749,14 +754,14 @@ class Fringe:
 CORE_MHZ = 140.0
 ADC_MSPS = 20.16
 # look, select, centre and hand-off cycles, and the mean random wait
-STEP_OVERHEAD = 6
-MEAN_WAIT = 4.5
+STEP_OVERHEAD = 7
+MEAN_WAIT = 7.5
 
 
 def run_axis(fringe, microcode, steps, macs=2, axes=4, seed=1):
     """Steps of one axis, each on the sample that is newest when its turn comes.
 
-    Every step starts after a pseudo-random wait of 0 to 7 cycles, as in the
+    Every step starts after a pseudo-random wait of 0 to 15 cycles, as in the
     RTL, so that a constant Doppler shift cannot alias the chosen samples onto
     a few fixed phases.
     """
@@ -767,7 +772,7 @@ def run_axis(fringe, microcode, steps, macs=2, axes=4, seed=1):
     first_update = None
     history = []
     for n in range(steps):
-        time += sum(cycles + 1 + int(rng.integers(0, 8)) for _ in range(axes))
+        time += sum(cycles + 1 + int(rng.integers(0, 16)) for _ in range(axes))
         index = int(time * ADC_MSPS / CORE_MHZ)
         i, q = fringe.sample(index)
         phase = lane_phase(i, q, fit.params16)
@@ -905,6 +910,31 @@ def main_small_fringe(steps):
 
 
 
+def main_windup(steps):
+    """A stage vibrating over a small arc for a long time after a full turn."""
+    microcode = Microcode()
+    fit = AxisFit(microcode)
+    fringe = Fringe(0.5, 0.1, -0.1, 1.1, 10.0, 0.371)
+    ends = [Fringe(0.5, 0.1, -0.1, 1.1, 10.0, 0.0, start_phase=0.25 + 0.04 * k) for k in range(2)]
+    bad_steps = 0
+    largest = 0
+    for n in range(steps):
+        if n < 300:
+            i, q = fringe.sample(n)
+        else:
+            i, q = ends[n % 2].sample(0)
+        phase = lane_phase(i, q, fit.params16)
+        if fit.wants_step(phase):
+            fit.step((i, q), phase)
+            bad_steps += fit.last_bad[0]
+            largest = max(largest, max(fit.words[p_word(k, k)] for k in range(5)))
+    bound = FORGET_LIMIT + (FORGET_LIMIT >> FORGET_SHIFT)
+    print()
+    print("vibration over 0.04 turn for %d steps after a full turn: largest covariance diagonal %.1f (bound %.1f), "
+          "%d bad step(s)" % (steps - 300, largest / 2.0 ** 32, bound / 2.0 ** 32, bad_steps))
+    return 0 if (largest <= bound and bad_steps == 0) else 1
+
+
 # ---------------------------------------------------------------------------
 # unit test vectors
 # ---------------------------------------------------------------------------
@@ -1008,7 +1038,7 @@ def write_vectors(folder):
 def main():
     parser = argparse.ArgumentParser(description="fit engine model")
     parser.add_argument("--steps", type=int, default=400, help="axis steps per case")
-    parser.add_argument("--macs", type=int, default=2)
+    parser.add_argument("--macs", type=int, default=1)
     parser.add_argument("--vectors", help="write unit test vectors to this folder")
     parser.add_argument("--listing", action="store_true", help="print the microprogram")
     args = parser.parse_args()
@@ -1019,6 +1049,7 @@ def main():
         return write_vectors(args.vectors)
     failures = main_convergence(args.macs, args.steps)
     failures += main_small_fringe(args.steps)
+    failures += main_windup(4000)
     print()
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0

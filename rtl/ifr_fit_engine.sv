@@ -34,11 +34,10 @@ module ifr_fit_engine #(
   localparam int REGISTERS = 16;
   localparam int ACCUMULATORS = (4 + FIT_MACS - 1) / FIT_MACS;
   localparam int BUSES = FIT_MACS + 1;
-  localparam int READ_DEPTH = 4;
+  localparam int READ_DEPTH = 5;
   localparam int TAG_BITS = 11;
 
   localparam logic [4:0] CODE_SQ8 = 5'd20;
-  localparam logic [4:0] CODE_ZERO = 5'd24;
   localparam logic [4:0] CODE_SI = 5'd25;
   localparam logic [4:0] CODE_SQ = 5'd26;
   localparam logic [4:0] CODE_ONE2 = 5'd27;
@@ -66,19 +65,29 @@ module ifr_fit_engine #(
     RUN,
     DRAIN,
     CENTRE,
-    FINISH
+    FINISH,
+    OCTANT
   } state_t;
 
   state_t state;
 
+  // The clear is taken through a flop of its own, because it fans out to most
+  // of the engine; the hand-off below also looks at the inputs themselves so
+  // that no set leaves in the first cycle of a clear.
   logic restart;
 
-  assign restart = dp_clear || bist_done;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b1;
+    end else begin
+      restart <= dp_clear || bist_done;
+    end
+  end
 
   // pseudo-random wait before each step, so that a constant Doppler shift
   // cannot alias the chosen samples onto a few fixed phases
   logic [7:0] lfsr;
-  logic [2:0] wait_count;
+  logic [3:0] wait_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,93 +109,141 @@ module ifr_fit_engine #(
   logic [3:0][7:0]  coverage;
   logic [3:0]       fitted;
 
+  // next axis, sampled a cycle ahead
+  logic [1:0]  candidate_axis;
+  logic [15:0] candidate_phase;
+  logic [15:0] candidate_last_phase;
+  logic [7:0]  candidate_index;
+  logic        candidate_filled;
+  logic        candidate_primed;
+
+  assign candidate_axis = (state == SELECT) ? select_axis + 2'd1 : select_axis;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_phase <= '0;
+      candidate_last_phase <= '0;
+      candidate_index <= '0;
+      candidate_filled <= 1'b0;
+      candidate_primed <= 1'b0;
+    end else begin
+      candidate_phase <= newest_phase[candidate_axis];
+      candidate_last_phase <= last_phase[candidate_axis];
+      candidate_index <= newest_index[candidate_axis][7:0];
+      candidate_filled <= hist_count[candidate_axis] != '0;
+      candidate_primed <= primed[candidate_axis];
+    end
+  end
+
   ifr_fit_adder #(
     .WIDTH (16)
   ) u_phase_moved (
-    .a        (newest_phase[select_axis]),
-    .b        (~last_phase[select_axis]),
+    .a        (candidate_phase),
+    .b        (~candidate_last_phase),
     .carry_in (1'b1),
     .sum      (phase_moved)
   );
 
   // skip while the phase is within 1/32 turn of the last fitted sample
   always_comb begin
-    eligible = (hist_count[select_axis] != '0);
-    if (primed[select_axis]) begin
+    eligible = candidate_filled;
+    if (candidate_primed) begin
       if (phase_moved[15:11] == 5'b00000 || (phase_moved[15:11] == 5'b11111 && phase_moved[10:0] != '0)) begin
         eligible = 1'b0;
       end
     end
   end
 
-  // microprogram; the address of the next row is kept in a flop so that the
-  // ROM is the only logic between it and the row register
-  logic [6:0] rom_address;
+  // microprogram, one word per issue cycle; the address of the next word is
+  // kept in a flop so that the ROM is the only logic in front of the word register
+  logic [7:0] rom_address;
 
-  logic            rom_memory_read;
-  logic [4:0]      rom_memory_word;
-  logic [2:0]      rom_special_operation;
-  logic [1:0]      rom_special_tag;
-  logic [4:0]      rom_special_source;
-  logic [4:0]      rom_special_destination;
-  logic            rom_row_end;
-  logic [3:0]      rom_slot_enable;
-  logic [3:0]      rom_slot_first;
-  logic [3:0]      rom_slot_last;
-  logic [3:0]      rom_slot_negate;
-  logic [3:0]      rom_slot_forget;
-  logic [3:0]      rom_slot_store;
-  logic [3:0][4:0] rom_slot_a;
-  logic [3:0][4:0] rom_slot_b;
-  logic [3:0][4:0] rom_slot_c;
-  logic [3:0][4:0] rom_slot_shift;
-  logic [3:0][4:0] rom_slot_destination;
-  logic [3:0][4:0] rom_slot_word;
+  logic                       rom_row_first;
+  logic                       rom_row_end;
+  logic                       rom_memory_read;
+  logic [4:0]                 rom_memory_word;
+  logic [2:0]                 rom_special_operation;
+  logic [1:0]                 rom_special_tag;
+  logic [4:0]                 rom_special_source;
+  logic [4:0]                 rom_special_destination;
+  logic [REGISTERS-1:0]       rom_need_registers;
+  logic                       rom_need_sample;
+  logic                       rom_need_read;
+  logic [REGISTERS-1:0]       rom_set_registers;
+  logic [1:0]                 rom_acc_index;
+  logic [FIT_MACS-1:0]        rom_unit_enable;
+  logic [FIT_MACS-1:0]        rom_unit_first;
+  logic [FIT_MACS-1:0]        rom_unit_last;
+  logic [FIT_MACS-1:0]        rom_unit_negate;
+  logic [FIT_MACS-1:0]        rom_unit_forget;
+  logic [FIT_MACS-1:0]        rom_unit_store;
+  logic [FIT_MACS-1:0]        rom_unit_pop;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_a;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_b;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_c;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_shift;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_destination;
+  logic [FIT_MACS-1:0][4:0]   rom_unit_word;
 
-  ifr_fit_microcode u_microcode (
+  ifr_fit_microcode #(
+    .FIT_MACS (FIT_MACS)
+  ) u_microcode (
     .address             (rom_address),
+    .row_first           (rom_row_first),
+    .row_end             (rom_row_end),
     .memory_read         (rom_memory_read),
     .memory_word         (rom_memory_word),
     .special_operation   (rom_special_operation),
     .special_tag         (rom_special_tag),
     .special_source      (rom_special_source),
     .special_destination (rom_special_destination),
-    .row_end             (rom_row_end),
-    .slot_enable         (rom_slot_enable),
-    .slot_first          (rom_slot_first),
-    .slot_last           (rom_slot_last),
-    .slot_negate         (rom_slot_negate),
-    .slot_forget         (rom_slot_forget),
-    .slot_store          (rom_slot_store),
-    .slot_a              (rom_slot_a),
-    .slot_b              (rom_slot_b),
-    .slot_c              (rom_slot_c),
-    .slot_shift          (rom_slot_shift),
-    .slot_destination    (rom_slot_destination),
-    .slot_word           (rom_slot_word)
+    .need_registers      (rom_need_registers),
+    .need_sample         (rom_need_sample),
+    .need_read           (rom_need_read),
+    .set_registers       (rom_set_registers),
+    .acc_index           (rom_acc_index),
+    .unit_enable         (rom_unit_enable),
+    .unit_first          (rom_unit_first),
+    .unit_last           (rom_unit_last),
+    .unit_negate         (rom_unit_negate),
+    .unit_forget         (rom_unit_forget),
+    .unit_store          (rom_unit_store),
+    .unit_pop            (rom_unit_pop),
+    .unit_a              (rom_unit_a),
+    .unit_b              (rom_unit_b),
+    .unit_c              (rom_unit_c),
+    .unit_shift          (rom_unit_shift),
+    .unit_destination    (rom_unit_destination),
+    .unit_word           (rom_unit_word)
   );
 
-  // current row
-  logic            memory_read;
-  logic [4:0]      memory_word;
-  logic [2:0]      special_operation;
-  logic [1:0]      special_tag;
-  logic [4:0]      special_source;
-  logic [4:0]      special_destination;
-  logic            row_end;
-  logic [3:0]      slot_enable;
-  logic [3:0]      slot_first;
-  logic [3:0]      slot_last;
-  logic [3:0]      slot_negate;
-  logic [3:0]      slot_forget;
-  logic [3:0]      slot_store;
-  logic [3:0][4:0] slot_a;
-  logic [3:0][4:0] slot_b;
-  logic [3:0][4:0] slot_c;
-  logic [3:0][4:0] slot_shift;
-  logic [3:0][4:0] slot_destination;
-  logic [3:0][4:0] slot_word;
-  logic [1:0]      group;
+  // current word
+  logic                       row_first;
+  logic                       row_end;
+  logic                       memory_read;
+  logic [4:0]                 memory_word;
+  logic [2:0]                 special_operation;
+  logic [1:0]                 special_tag;
+  logic [4:0]                 special_source;
+  logic [4:0]                 special_destination;
+  logic [REGISTERS-1:0]       need_registers;
+  logic                       need_sample;
+  logic                       need_read;
+  logic [REGISTERS-1:0]       set_registers;
+  logic [1:0]                 acc_index;
+  logic [FIT_MACS-1:0]        unit_enable;
+  logic [FIT_MACS-1:0]        unit_first;
+  logic [FIT_MACS-1:0]        unit_last;
+  logic [FIT_MACS-1:0]        unit_negate;
+  logic [FIT_MACS-1:0]        unit_forget;
+  logic [FIT_MACS-1:0]        unit_store;
+  logic [FIT_MACS-1:0]        unit_pop;
+  logic [FIT_MACS-1:0][4:0]   unit_a;
+  logic [FIT_MACS-1:0][4:0]   unit_b;
+  logic [FIT_MACS-1:0][4:0]   unit_c;
+  logic [FIT_MACS-1:0][4:0]   unit_shift;
+  logic [FIT_MACS-1:0][4:0]   unit_destination;
+  logic [FIT_MACS-1:0][4:0]   unit_word;
 
   // register file, busy bits and result buses
   logic [REGISTERS-1:0][47:0] registers;
@@ -199,81 +256,36 @@ module ifr_fit_engine #(
   logic [BUSES-1:0][4:0]   bus_destination;
   logic [BUSES-1:0][47:0]  bus_data;
 
-  // state reads arrive in order and wait in a small queue for their operation
+  // Registers that each result bus carries in the next cycle. A busy bit is
+  // cleared two cycles before its result reaches the bus, so that a consumer
+  // issued then finds the value on the bus in its operand stage.
+  logic [BUSES-1:0][REGISTERS-1:0] arriving;
+  logic [REGISTERS-1:0]            arriving_any;
+  logic [BUSES-1:0][REGISTERS-1:0] leaving;
+  logic [BUSES-1:0][REGISTERS-1:0] writing;
+  logic [BUSES-1:0][REGISTERS-1:0] unwriting;
+
+  // state reads arrive in order into a small ring; a read is claimed at issue
+  // and taken from the ring in the operand stage of the next cycle
   logic [READ_DEPTH-1:0][47:0] read_queue;
-  logic [2:0]                  read_count;
+  logic [READ_DEPTH-1:0]       read_write_pointer;
+  logic [READ_DEPTH-1:0]       read_read_pointer;
   logic [2:0]                  read_pending;
   logic                        read_arriving;
   logic [47:0]                 read_head;
-  logic                        read_available;
   logic [2:0]                  read_outstanding;
+  logic [2:0]                  read_arrived;
+  logic                        read_available;
+
+  // No forgetting in a step whose covariance has a diagonal at or above its
+  // start value (2^14), seen as the diagonals arrive in pass A; the
+  // covariance of a direction that the samples do not excite would otherwise
+  // grow until it saturates and the steps go bad.
+  logic [2:0] read_diagonal;
+  logic       forget_blocked;
 
   assign read_arriving = read_pending[2];
-  assign read_head = (read_count != '0) ? read_queue[0] : state_dout;
-  assign read_available = (read_count != '0) || read_arriving;
-
-  // registers whose result bus is active in this cycle, known one cycle ahead
-  // so that the issue decision does not wait for the bus comparators
-  logic [REGISTERS-1:0] arriving;
-
-  function automatic logic forwarded(input logic [4:0] code);
-    return code < 5'(REGISTERS) && arriving[code[3:0]];
-  endfunction
-
-  // a register operand whose write is on a result bus in this cycle is taken
-  // from that bus: this is the forwarding that keeps the MAC latency at four
-  function automatic logic [47:0] register_value(input logic [4:0] code);
-    logic [47:0] value;
-    value = registers[code[3:0]];
-    for (int i = 0; i < BUSES; i++) begin
-      if (bus_valid[i] && bus_destination[i] == code) begin
-        value = bus_data[i];
-      end
-    end
-    return value;
-  endfunction
-
-  function automatic logic [31:0] product_operand(input logic [4:0] code);
-    logic [31:0] value;
-    if (code < 5'(REGISTERS)) begin
-      value = register_value(code)[47:16];
-    end else begin
-      case (code)
-        CODE_SQ8: value = {{7{sample_q[15]}}, sample_q, 9'b0};
-        CODE_SI: value = {sample_i[15], sample_i, 15'b0};
-        CODE_SQ: value = {sample_q[15], sample_q, 15'b0};
-        CODE_ONE2: value = VALUE_ONE2[47:16];
-        CODE_HALF3: value = VALUE_HALF3[47:16];
-        CODE_MEM: value = read_head[47:16];
-        default: value = '0;
-      endcase
-    end
-    return value;
-  endfunction
-
-  function automatic logic [47:0] addend_operand(input logic [4:0] code);
-    logic [47:0] value;
-    case (code)
-      CODE_ONE8: value = VALUE_ONE8;
-      CODE_LAMBDA: value = VALUE_LAMBDA;
-      CODE_MEM: value = read_head;
-      default: value = '0;
-    endcase
-    return value;
-  endfunction
-
-  function automatic logic code_ready(input logic [4:0] code);
-    logic ready;
-    ready = 1'b1;
-    if (code < 5'(REGISTERS)) begin
-      ready = !busy[code[3:0]] || forwarded(code);
-    end else if (code == CODE_SI || code == CODE_SQ || code == CODE_SQ8) begin
-      ready = !sample_busy;
-    end else if (code == CODE_MEM) begin
-      ready = read_available;
-    end
-    return ready;
-  endfunction
+  assign read_available = (read_arrived != '0);
 
   // write queue towards the state memory
   logic [1:0]       write_count;
@@ -283,104 +295,223 @@ module ifr_fit_engine #(
 
   assign write_now = (write_count != '0);
 
-  // readiness of the whole row, checked before its first group
+  // Readiness of the whole row, checked before its first word. It is found a
+  // cycle ahead into ready (below), so that issue starts from flops; the
+  // direct form is kept for the assertion that the two agree.
   logic row_ready;
-
-  always_comb begin
-    row_ready = 1'b1;
-    if (memory_read) begin
-      row_ready = !write_now && read_outstanding < 3'(READ_DEPTH);
-    end
-    if (special_operation != '0) begin
-      row_ready = row_ready && code_ready(special_source) && code_ready(special_destination);
-    end
-    for (int s = 0; s < 4; s++) begin
-      if (slot_enable[s]) begin
-        row_ready = row_ready && code_ready(slot_a[s]) && code_ready(slot_b[s]);
-        if (slot_first[s]) begin
-          row_ready = row_ready && code_ready(slot_c[s]);
-        end
-        if (slot_last[s] && slot_destination[s] != CODE_MEM) begin
-          row_ready = row_ready && code_ready(slot_destination[s]);
-        end
-      end
-    end
-  end
-
-  // groups: slot s issues on unit s % FIT_MACS with accumulator s / FIT_MACS
-  logic [1:0] last_group;
-
-  always_comb begin
-    last_group = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (slot_enable[s]) begin
-        last_group = 2'(s / FIT_MACS);
-      end
-    end
-  end
-
+  logic ready;
   logic running;
   logic issue;
-  logic advance;
+
+  always_comb begin
+    row_ready = (need_registers & busy) == '0;
+    if (need_sample && sample_busy) begin
+      row_ready = 1'b0;
+    end
+    if (need_read && !read_available) begin
+      row_ready = 1'b0;
+    end
+    if (memory_read && (write_now || read_outstanding == 3'(READ_DEPTH))) begin
+      row_ready = 1'b0;
+    end
+  end
 
   assign running = (state == RUN) && !row_end;
-  assign issue = running && (group != '0 || row_ready);
-  assign advance = issue && (group == last_group);
+  assign issue = running && (!row_first || ready);
 
-  // operands for the units in this group
-  logic [FIT_MACS-1:0]               unit_issue;
-  logic [FIT_MACS-1:0]               unit_first;
-  logic [FIT_MACS-1:0]               unit_last;
-  logic [FIT_MACS-1:0]               unit_negate;
-  logic [FIT_MACS-1:0]               unit_forget;
-  logic [FIT_MACS-1:0][4:0]          unit_a_code;
-  logic [FIT_MACS-1:0][4:0]          unit_b_code;
-  logic [FIT_MACS-1:0][4:0]          unit_c_code;
-  logic [FIT_MACS-1:0][4:0]          unit_shift;
-  logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_tag;
+  logic special_issue;
+  logic read_issue;
+  logic read_claim;
+
+  assign special_issue = issue && special_operation != '0;
+  assign read_issue = issue && memory_read;
+  assign read_claim = issue && (unit_pop != '0);
+
+  // operand select, decoded in the issue cycle against the registers that the
+  // buses will carry, so that the operand stage is a plain AND-OR multiplexer
+  localparam int SOURCE_SQ8 = REGISTERS + BUSES;
+  localparam int SOURCE_SI = SOURCE_SQ8 + 1;
+  localparam int SOURCE_SQ = SOURCE_SQ8 + 2;
+  localparam int SOURCE_ONE2 = SOURCE_SQ8 + 3;
+  localparam int SOURCE_HALF3 = SOURCE_SQ8 + 4;
+  localparam int SOURCE_MEM = SOURCE_SQ8 + 5;
+  localparam int SOURCES = SOURCE_SQ8 + 6;
+
+  function automatic logic [SOURCES-1:0] source_select(input logic [4:0] code);
+    logic [SOURCES-1:0] select;
+    select = '0;
+    if (code < 5'(REGISTERS)) begin
+      for (int i = 0; i < BUSES; i++) begin
+        select[REGISTERS + i] = arriving[i][code[3:0]];
+      end
+      select[int'(code[3:0])] = !arriving_any[code[3:0]];
+    end else begin
+      case (code)
+        CODE_SQ8: select[SOURCE_SQ8] = 1'b1;
+        CODE_SI: select[SOURCE_SI] = 1'b1;
+        CODE_SQ: select[SOURCE_SQ] = 1'b1;
+        CODE_ONE2: select[SOURCE_ONE2] = 1'b1;
+        CODE_HALF3: select[SOURCE_HALF3] = 1'b1;
+        CODE_MEM: select[SOURCE_MEM] = 1'b1;
+        default: select = '0;
+      endcase
+    end
+    return select;
+  endfunction
+
+  function automatic logic [47:0] source_value(input logic [SOURCES-1:0] select);
+    logic [47:0] value;
+    value = '0;
+    for (int r = 0; r < REGISTERS; r++) begin
+      if (select[r]) begin
+        value = value | registers[r];
+      end
+    end
+    for (int i = 0; i < BUSES; i++) begin
+      if (select[REGISTERS + i]) begin
+        value = value | bus_data[i];
+      end
+    end
+    if (select[SOURCE_SQ8]) begin
+      value = value | {{7{sample_q[15]}}, sample_q, 25'b0};
+    end
+    if (select[SOURCE_SI]) begin
+      value = value | {sample_i[15], sample_i, 31'b0};
+    end
+    if (select[SOURCE_SQ]) begin
+      value = value | {sample_q[15], sample_q, 31'b0};
+    end
+    if (select[SOURCE_ONE2]) begin
+      value = value | VALUE_ONE2;
+    end
+    if (select[SOURCE_HALF3]) begin
+      value = value | VALUE_HALF3;
+    end
+    if (select[SOURCE_MEM]) begin
+      value = value | read_head;
+    end
+    return value;
+  endfunction
+
+  // Operand stage. Every select is held twice, for the upper and the lower
+  // half of the operand, to halve its load; the second copy is stored
+  // inverted so that synthesis does not merge the two flops.
+  logic [FIT_MACS-1:0]               operand_valid;
+  logic [FIT_MACS-1:0]               operand_pop;
+  logic [FIT_MACS-1:0]               operand_first;
+  logic [FIT_MACS-1:0]               operand_last;
+  logic [FIT_MACS-1:0]               operand_negate;
+  logic [FIT_MACS-1:0]               operand_forget;
+  logic [FIT_MACS-1:0][1:0]          operand_index;
+  logic [FIT_MACS-1:0][4:0]          operand_shift;
+  logic [FIT_MACS-1:0][TAG_BITS-1:0] operand_tag;
+  logic [FIT_MACS-1:0][SOURCES-1:0]  operand_a_select;
+  logic [FIT_MACS-1:0][SOURCES-1:0]  operand_b_select;
+  logic [FIT_MACS-1:0][SOURCES-1:0]  operand_a_unselect;
+  logic [FIT_MACS-1:0][SOURCES-1:0]  operand_b_unselect;
+  logic [FIT_MACS-1:0][2:0]          operand_c_select;
+  logic [FIT_MACS-1:0][4:0]          operand_a_code;
+  logic [FIT_MACS-1:0][4:0]          operand_b_code;
+  logic                              special_valid;
+  logic [2:0]                        special_stage_operation;
+  logic [1:0]                        special_stage_tag;
+  logic [4:0]                        special_stage_destination;
+  logic [4:0]                        special_stage_source;
+  logic [SOURCES-1:0]                special_select;
+  logic [SOURCES-1:0]                special_unselect;
+  logic                              clear_pipes;
+
+  // restart and the CLEAR cycle after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pipes <= 1'b1;
+    end else begin
+      clear_pipes <= dp_clear || bist_done || restart;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= '0;
+      operand_pop <= '0;
+      operand_first <= '0;
+      operand_last <= '0;
+      operand_negate <= '0;
+      operand_forget <= '0;
+      operand_index <= '0;
+      operand_shift <= '0;
+      operand_tag <= '0;
+      operand_a_select <= '0;
+      operand_b_select <= '0;
+      operand_a_unselect <= '1;
+      operand_b_unselect <= '1;
+      operand_c_select <= '0;
+      operand_a_code <= '0;
+      operand_b_code <= '0;
+      special_valid <= 1'b0;
+      special_stage_operation <= '0;
+      special_stage_tag <= '0;
+      special_stage_destination <= '0;
+      special_stage_source <= '0;
+      special_select <= '0;
+      special_unselect <= '1;
+    end else begin
+      for (int u = 0; u < FIT_MACS; u++) begin
+        operand_valid[u] <= issue && unit_enable[u] && !clear_pipes;
+        operand_pop[u] <= issue && unit_pop[u] && !clear_pipes;
+        operand_first[u] <= unit_first[u];
+        operand_last[u] <= unit_last[u];
+        operand_negate[u] <= unit_negate[u];
+        operand_forget[u] <= unit_forget[u] && !forget_blocked;
+        operand_index[u] <= acc_index;
+        operand_shift[u] <= unit_shift[u];
+        operand_tag[u] <= {unit_store[u] && unit_last[u], unit_word[u], unit_last[u] ? unit_destination[u] : CODE_MEM};
+        operand_a_select[u] <= source_select(unit_a[u]);
+        operand_b_select[u] <= source_select(unit_b[u]);
+        operand_a_unselect[u] <= ~source_select(unit_a[u]);
+        operand_b_unselect[u] <= ~source_select(unit_b[u]);
+        operand_c_select[u] <= {unit_c[u] == CODE_MEM, unit_c[u] == CODE_LAMBDA, unit_c[u] == CODE_ONE8};
+        operand_a_code[u] <= unit_a[u];
+        operand_b_code[u] <= unit_b[u];
+      end
+      special_valid <= special_issue && !clear_pipes;
+      special_stage_operation <= special_operation;
+      special_stage_tag <= special_tag;
+      special_stage_destination <= special_destination;
+      special_stage_source <= special_source;
+      special_select <= source_select(special_source);
+      special_unselect <= ~source_select(special_source);
+    end
+  end
+
   logic [FIT_MACS-1:0]               unit_busy;
   logic [FIT_MACS-1:0]               unit_next_valid;
   logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_next_tag;
-  logic [FIT_MACS-1:0]               unit_pop;
   logic [FIT_MACS-1:0]               unit_result_valid;
   logic [FIT_MACS-1:0][TAG_BITS-1:0] unit_result_tag;
   logic [FIT_MACS-1:0][47:0]         unit_result;
 
-  always_comb begin
-    for (int u = 0; u < FIT_MACS; u++) begin
-      int s;
-      s = int'(group) * FIT_MACS + u;
-      unit_issue[u] = 1'b0;
-      unit_first[u] = 1'b0;
-      unit_last[u] = 1'b0;
-      unit_negate[u] = 1'b0;
-      unit_forget[u] = 1'b0;
-      unit_a_code[u] = CODE_ZERO;
-      unit_b_code[u] = CODE_ZERO;
-      unit_c_code[u] = CODE_ZERO;
-      unit_shift[u] = '0;
-      unit_tag[u] = {1'b0, 5'd0, CODE_MEM};
-      if (s < 4) begin
-        unit_issue[u] = issue && slot_enable[s];
-        unit_first[u] = slot_first[s];
-        unit_last[u] = slot_last[s];
-        unit_negate[u] = slot_negate[s];
-        unit_forget[u] = slot_forget[s];
-        unit_a_code[u] = slot_a[s];
-        unit_b_code[u] = slot_b[s];
-        unit_c_code[u] = slot_c[s];
-        unit_shift[u] = slot_shift[s];
-        unit_tag[u] = {slot_store[s], slot_word[s], slot_destination[s]};
-      end
-      unit_pop[u] = unit_issue[u] && (unit_a_code[u] == CODE_MEM || unit_b_code[u] == CODE_MEM || (unit_first[u] && unit_c_code[u] == CODE_MEM));
-    end
-  end
-
-  logic clear_pipes;
-
-  assign clear_pipes = restart || state == CLEAR;
-
   for (genvar u = 0; u < FIT_MACS; u++) begin : g_mac
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic [47:0] value_c;
+
+    assign value_a = {source_value(operand_a_select[u])[47:32], source_value(~operand_a_unselect[u])[31:16]};
+    assign value_b = {source_value(operand_b_select[u])[47:32], source_value(~operand_b_unselect[u])[31:16]};
+
+    always_comb begin
+      value_c = '0;
+      if (operand_c_select[u][0]) begin
+        value_c = value_c | VALUE_ONE8;
+      end
+      if (operand_c_select[u][1]) begin
+        value_c = value_c | VALUE_LAMBDA;
+      end
+      if (operand_c_select[u][2]) begin
+        value_c = value_c | read_head;
+      end
+    end
+
     ifr_fit_mac #(
       .ACCUMULATORS (ACCUMULATORS),
       .TAG_BITS     (TAG_BITS)
@@ -388,17 +519,17 @@ module ifr_fit_engine #(
       .clk          (clk),
       .rst_n        (rst_n),
       .clear        (clear_pipes),
-      .issue        (unit_issue[u]),
-      .acc_index    (group),
-      .first        (unit_first[u]),
-      .last         (unit_last[u]),
-      .negate       (unit_negate[u]),
-      .forget       (unit_forget[u]),
-      .operand_a    (product_operand(unit_a_code[u])),
-      .operand_b    (product_operand(unit_b_code[u])),
-      .addend       (addend_operand(unit_c_code[u])),
-      .shift        (unit_shift[u]),
-      .tag          (unit_tag[u]),
+      .issue        (operand_valid[u]),
+      .acc_index    (operand_index[u]),
+      .first        (operand_first[u]),
+      .last         (operand_last[u]),
+      .negate       (operand_negate[u]),
+      .forget       (operand_forget[u]),
+      .operand_a    (value_a),
+      .operand_b    (value_b),
+      .addend       (value_c),
+      .shift        (operand_shift[u]),
+      .tag          (operand_tag[u]),
       .busy         (unit_busy[u]),
       .next_valid   (unit_next_valid[u]),
       .next_tag     (unit_next_tag[u]),
@@ -412,196 +543,217 @@ module ifr_fit_engine #(
     assign bus_data[u] = unit_result[u];
   end
 
-  // special functions, issued with the first group
-  logic       special_issue;
+  // special functions, issued with the first word of a row
   logic [2:0] special_bad;
+  logic       special_busy;
+  logic       special_next_valid;
+  logic [4:0] special_next_destination;
   logic       step_start;
-
-  assign special_issue = issue && group == '0 && special_operation != '0;
 
   ifr_fit_sfu u_sfu (
     .clk                (clk),
     .rst_n              (rst_n),
     .clear              (clear_pipes),
     .step_start         (step_start),
-    .issue              (special_issue),
-    .operation          (special_operation),
-    .tag                (special_tag),
-    .operand            (register_value(special_source)),
-    .destination        (special_destination),
+    .issue              (special_valid),
+    .operation          (special_stage_operation),
+    .tag                (special_stage_tag),
+    .operand            ({source_value(special_select)[47:24], source_value(~special_unselect)[23:0]}),
+    .destination        (special_stage_destination),
+    .next_valid         (special_next_valid),
+    .next_destination   (special_next_destination),
     .result_valid       (bus_valid[FIT_MACS]),
     .result_destination (bus_destination[FIT_MACS]),
     .result             (bus_data[FIT_MACS]),
-    .bad                (special_bad)
+    .bad                (special_bad),
+    .busy               (special_busy)
   );
 
-  logic read_issue;
-
-  assign read_issue = issue && group == '0 && memory_read;
-
-  // busy bits: set by the issue of a producer, cleared when its bus delivers
-  logic [REGISTERS-1:0] busy_set;
-  logic [REGISTERS-1:0] busy_clear;
-
+  // busy bits: set at the issue of a producer, cleared two cycles before its
+  // result is on a bus
   always_comb begin
-    busy_set = '0;
-    busy_clear = '0;
-    if (special_issue) begin
-      busy_set[special_destination[3:0]] = 1'b1;
-    end
-    for (int u = 0; u < FIT_MACS; u++) begin
-      if (unit_issue[u] && unit_last[u] && unit_tag[u][4:0] != CODE_MEM) begin
-        busy_set[unit_tag[u][3:0]] = 1'b1;
-      end
-    end
-    busy_clear = arriving;
-  end
-
-  logic [REGISTERS-1:0] arriving_next;
-
-  always_comb begin
-    arriving_next = '0;
-    if (special_issue) begin
-      arriving_next[special_destination[3:0]] = 1'b1;
-    end
+    leaving = '0;
     for (int u = 0; u < FIT_MACS; u++) begin
       if (unit_next_valid[u] && unit_next_tag[u][4:0] != CODE_MEM) begin
-        arriving_next[unit_next_tag[u][3:0]] = 1'b1;
+        leaving[u][unit_next_tag[u][3:0]] = 1'b1;
       end
     end
+    if (special_next_valid && special_next_destination != CODE_MEM) begin
+      leaving[FIT_MACS][special_next_destination[3:0]] = 1'b1;
+    end
   end
 
+  logic [REGISTERS-1:0] leaving_any;
+
+  always_comb begin
+    leaving_any = '0;
+    for (int i = 0; i < BUSES; i++) begin
+      leaving_any = leaving_any | leaving[i];
+    end
+  end
+
+  // The write enables of the register file are the arrival vector of the
+  // cycle before, already decoded. They are held twice, one copy per half
+  // word, the second inverted so that synthesis keeps both flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arriving <= '0;
+      arriving_any <= '0;
+      writing <= '0;
+      unwriting <= '1;
+      busy <= '0;
     end else if (clear_pipes) begin
       arriving <= '0;
+      arriving_any <= '0;
+      writing <= '0;
+      unwriting <= '1;
+      busy <= '0;
     end else begin
-      arriving <= arriving_next;
+      arriving <= leaving;
+      arriving_any <= leaving_any;
+      writing <= arriving;
+      unwriting <= ~arriving;
+      busy <= (busy & ~leaving_any) | (issue ? set_registers : '0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= '0;
       registers <= '0;
     end else begin
       for (int i = 0; i < BUSES; i++) begin
-        if (bus_valid[i]) begin
-          registers[bus_destination[i][3:0]] <= bus_data[i];
+        for (int r = 0; r < REGISTERS; r++) begin
+          if (writing[i][r]) begin
+            registers[r][47:24] <= bus_data[i][47:24];
+          end
+          if (!unwriting[i][r]) begin
+            registers[r][23:0] <= bus_data[i][23:0];
+          end
         end
-      end
-      if (clear_pipes) begin
-        busy <= '0;
-      end else begin
-        busy <= (busy & ~busy_clear) | busy_set;
       end
     end
   end
 
-  // read queue; the count of reads issued and not yet taken is kept in a
-  // flop, because the row-ready decision cannot wait for a sum
+  // read ring
   logic read_pop;
 
-  assign read_pop = (unit_pop != '0);
+  assign read_pop = (operand_pop != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_outstanding <= '0;
+      read_arrived <= '0;
+      read_write_pointer <= READ_DEPTH'(1);
+      read_read_pointer <= READ_DEPTH'(1);
     end else if (clear_pipes) begin
       read_outstanding <= '0;
+      read_arrived <= '0;
+      read_write_pointer <= READ_DEPTH'(1);
+      read_read_pointer <= READ_DEPTH'(1);
     end else begin
-      read_outstanding <= read_outstanding + 3'(read_issue) - 3'(read_pop);
+      read_outstanding <= read_outstanding + 3'(read_issue) - 3'(read_claim);
+      read_arrived <= read_arrived + 3'(read_pending[1]) - 3'(read_claim);
+      if (read_arriving) begin
+        read_write_pointer <= {read_write_pointer[READ_DEPTH-2:0], read_write_pointer[READ_DEPTH-1]};
+      end
+      if (read_pop) begin
+        read_read_pointer <= {read_read_pointer[READ_DEPTH-2:0], read_read_pointer[READ_DEPTH-1]};
+      end
+    end
+  end
+
+  // oldest read word, kept in a flop
+  logic [READ_DEPTH-1:0] read_next_pointer;
+
+  always_comb begin
+    read_next_pointer = read_read_pointer;
+    if (clear_pipes) begin
+      read_next_pointer = READ_DEPTH'(1);
+    end else if (read_pop) begin
+      read_next_pointer = {read_read_pointer[READ_DEPTH-2:0], read_read_pointer[READ_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_head <= '0;
+    end else begin
+      read_head <= '0;
+      for (int i = 0; i < READ_DEPTH; i++) begin
+        if (read_next_pointer[i]) begin
+          read_head <= (read_arriving && read_write_pointer[i]) ? state_dout : read_queue[i];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_queue <= '0;
-      read_count <= '0;
-    end else if (clear_pipes) begin
-      read_count <= '0;
-    end else begin
-      case ({read_arriving, read_pop})
-        2'b10: begin
-          read_queue[read_count[1:0]] <= state_dout;
-          read_count <= read_count + 3'd1;
+    end else if (read_arriving) begin
+      for (int i = 0; i < READ_DEPTH; i++) begin
+        if (read_write_pointer[i]) begin
+          read_queue[i] <= state_dout;
         end
-        2'b01: begin
-          for (int i = 0; i < READ_DEPTH - 1; i++) begin
-            read_queue[i] <= read_queue[i+1];
-          end
-          read_count <= read_count - 3'd1;
-        end
-        2'b11: begin
-          if (read_count != '0) begin
-            for (int i = 0; i < READ_DEPTH - 1; i++) begin
-              read_queue[i] <= read_queue[i+1];
-            end
-            read_queue[read_count[1:0] - 2'd1] <= state_dout;
-          end
-        end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
-  // row register and sequencing
+  // word register and sequencing; only the address and the row flags see the
+  // clear, because every other field acts through issue alone
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rom_address <= '0;
-      group <= '0;
-      memory_read <= 1'b0;
-      memory_word <= '0;
-      special_operation <= '0;
-      special_tag <= '0;
-      special_source <= '0;
-      special_destination <= '0;
+      row_first <= 1'b0;
       row_end <= 1'b0;
-      slot_enable <= '0;
-      slot_first <= '0;
-      slot_last <= '0;
-      slot_negate <= '0;
-      slot_forget <= '0;
-      slot_store <= '0;
-      slot_a <= '0;
-      slot_b <= '0;
-      slot_c <= '0;
-      slot_shift <= '0;
-      slot_destination <= '0;
-      slot_word <= '0;
     end else if (clear_pipes || (state != RUN && !step_start)) begin
       rom_address <= '0;
-      group <= '0;
+      row_first <= 1'b0;
       row_end <= 1'b0;
-      slot_enable <= '0;
-      memory_read <= 1'b0;
-      special_operation <= '0;
-    end else if (step_start || advance) begin
-      rom_address <= rom_address + 7'd1;
-      group <= '0;
-      memory_read <= rom_memory_read;
-      memory_word <= rom_memory_word;
-      special_operation <= rom_special_operation;
-      special_tag <= rom_special_tag;
-      special_source <= rom_special_source;
-      special_destination <= rom_special_destination;
+    end else if (step_start || issue) begin
+      rom_address <= rom_address + 8'd1;
+      row_first <= rom_row_first;
       row_end <= rom_row_end;
-      slot_enable <= rom_slot_enable;
-      slot_first <= rom_slot_first;
-      slot_last <= rom_slot_last;
-      slot_negate <= rom_slot_negate;
-      slot_forget <= rom_slot_forget;
-      slot_store <= rom_slot_store;
-      slot_a <= rom_slot_a;
-      slot_b <= rom_slot_b;
-      slot_c <= rom_slot_c;
-      slot_shift <= rom_slot_shift;
-      slot_destination <= rom_slot_destination;
-      slot_word <= rom_slot_word;
-    end else if (issue) begin
-      group <= group + 2'd1;
+    end
+  end
+
+  // The other fields are taken without an enable: the ROM word goes into a
+  // flop every cycle and the current word is picked from it or from the held
+  // copy by a flop, so that issue drives no wide load enable.
+  localparam int FIELD_BITS = 57 + 37 * FIT_MACS;
+
+  logic [FIELD_BITS-1:0] rom_fields;
+  logic [FIELD_BITS-1:0] fresh_fields;
+  logic [FIELD_BITS-1:0] held_fields;
+  logic [FIELD_BITS-1:0] word_fields;
+  logic                  loaded;
+
+  assign rom_fields = {
+    rom_memory_read, rom_memory_word, rom_special_operation, rom_special_tag, rom_special_source,
+    rom_special_destination, rom_need_registers, rom_need_sample, rom_need_read, rom_set_registers,
+    rom_acc_index, rom_unit_enable, rom_unit_first, rom_unit_last, rom_unit_negate, rom_unit_forget,
+    rom_unit_store, rom_unit_pop, rom_unit_a, rom_unit_b, rom_unit_c, rom_unit_shift, rom_unit_destination,
+    rom_unit_word
+  };
+
+  assign word_fields = loaded ? fresh_fields : held_fields;
+
+  assign {
+    memory_read, memory_word, special_operation, special_tag, special_source, special_destination,
+    need_registers, need_sample, need_read, set_registers, acc_index, unit_enable, unit_first, unit_last,
+    unit_negate, unit_forget, unit_store, unit_pop, unit_a, unit_b, unit_c, unit_shift, unit_destination,
+    unit_word
+  } = word_fields;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_fields <= '0;
+      held_fields <= '0;
+      loaded <= 1'b0;
+    end else begin
+      fresh_fields <= rom_fields;
+      held_fields <= word_fields;
+      loaded <= step_start || issue;
     end
   end
 
@@ -617,7 +769,8 @@ module ifr_fit_engine #(
   logic [7:0]  finish_coverage;
 
   assign step_start = (state == SELECT) && look_eligible && !restart;
-  assign drained = (busy == '0) && !sample_busy && (unit_busy == '0) && (read_outstanding == '0) && !write_now && !state_men;
+  assign drained = (busy == '0) && !sample_busy && (operand_valid == '0) && (unit_busy == '0) && !special_valid && !special_busy
+                   && (read_outstanding == '0) && !write_now && !state_men;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -652,7 +805,7 @@ module ifr_fit_engine #(
           end
         end
         WAIT: begin
-          wait_count <= wait_count - 3'd1;
+          wait_count <= wait_count - 4'd1;
           if (wait_count == '0) begin
             state <= LOOK;
           end
@@ -660,8 +813,8 @@ module ifr_fit_engine #(
         LOOK: begin
           state <= SELECT;
           look_eligible <= eligible;
-          look_index <= newest_index[select_axis][7:0];
-          look_phase <= newest_phase[select_axis];
+          look_index <= candidate_index;
+          look_phase <= candidate_phase;
         end
         SELECT: begin
           select_axis <= select_axis + 2'd1;
@@ -683,11 +836,14 @@ module ifr_fit_engine #(
           end
         end
         CENTRE: begin
+          state <= OCTANT;
+        end
+        OCTANT: begin
           state <= FINISH;
         end
         FINISH: begin
           state <= WAIT;
-          wait_count <= lfsr[2:0];
+          wait_count <= lfsr[3:0];
           if (finish_rls_ok) begin
             primed[step_axis] <= 1'b1;
             last_phase[step_axis] <= step_phase;
@@ -703,6 +859,21 @@ module ifr_fit_engine #(
   end
 
   // sample fetch: request until granted, data in the third cycle after
+  logic sample_busy_next;
+
+  always_comb begin
+    sample_busy_next = sample_busy;
+    if (step_start) begin
+      sample_busy_next = 1'b1;
+    end
+    if (grant_pipe[2]) begin
+      sample_busy_next = 1'b0;
+    end
+    if (restart) begin
+      sample_busy_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_req <= 1'b0;
@@ -768,24 +939,20 @@ module ifr_fit_engine #(
     end
   end
 
+  // write queue words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_count <= '0;
       write_address <= '0;
       write_data <= '0;
-    end else if (clear_pipes) begin
-      write_count <= '0;
     end else begin
       case ({store_valid, write_now})
         2'b10: begin
           write_address[write_count[0]] <= store_address;
           write_data[write_count[0]] <= store_data;
-          write_count <= write_count + 2'd1;
         end
         2'b01: begin
           write_address[0] <= write_address[1];
           write_data[0] <= write_data[1];
-          write_count <= write_count - 2'd1;
         end
         2'b11: begin
           write_address[0] <= (write_count == 2'd1) ? store_address : write_address[1];
@@ -801,11 +968,19 @@ module ifr_fit_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_count <= '0;
+    end else if (clear_pipes) begin
+      write_count <= '0;
+    end else begin
+      write_count <= write_count + 2'(store_valid) - 2'(write_now);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       state_men <= 1'b0;
       state_wen <= 1'b0;
       state_ren <= 1'b0;
-      state_addr <= '0;
-      state_din <= '0;
       read_pending <= '0;
     end else begin
       read_pending <= {read_pending[1:0], read_issue && !clear_pipes};
@@ -817,19 +992,105 @@ module ifr_fit_engine #(
       end else if (state == INIT) begin
         state_men <= 1'b1;
         state_wen <= 1'b1;
-        state_addr <= init_address;
-        state_din <= init_value;
       end else if (write_now) begin
         // a step whose denominator was not positive writes nothing back
         state_men <= !special_bad[0];
         state_wen <= !special_bad[0];
-        state_addr <= write_address[0];
-        state_din <= write_data[0];
       end else if (read_issue) begin
         state_men <= 1'b1;
         state_ren <= 1'b1;
+      end
+    end
+  end
+
+  logic word_diagonal;
+
+  assign word_diagonal = memory_word == 5'd0 || memory_word == 5'd5 || memory_word == 5'd9 || memory_word == 5'd12
+                         || memory_word == 5'd14;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_diagonal <= '0;
+      forget_blocked <= 1'b0;
+    end else begin
+      read_diagonal <= {read_diagonal[1:0], word_diagonal};
+      if (step_start) begin
+        forget_blocked <= 1'b0;
+      end else if (read_arriving && read_diagonal[2] && !state_dout[47] && state_dout[46]) begin
+        forget_blocked <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_addr <= '0;
+      state_din <= '0;
+    end else begin
+      if (state == INIT) begin
+        state_addr <= init_address;
+        state_din <= init_value;
+      end else if (write_now) begin
+        state_addr <= write_address[0];
+        state_din <= write_data[0];
+      end else if (read_issue) begin
         state_addr <= {step_axis, 1'b0, memory_word};
       end
+    end
+  end
+
+  // readiness for the next cycle
+  function automatic logic word_ready(input logic [REGISTERS-1:0] need, input logic need_samples, input logic need_memory,
+                                      input logic reads, input logic [REGISTERS-1:0] busy_after,
+                                      input logic available_after, input logic full_after, input logic writing_after);
+    logic result;
+    result = (need & busy_after) == '0;
+    if (need_samples && sample_busy_next) begin
+      result = 1'b0;
+    end
+    if (need_memory && !available_after) begin
+      result = 1'b0;
+    end
+    if (reads && (writing_after || full_after)) begin
+      result = 1'b0;
+    end
+    return result;
+  endfunction
+
+  logic [REGISTERS-1:0] busy_held;
+  logic [REGISTERS-1:0] busy_issued;
+  logic [2:0]           arrived_held;
+  logic [2:0]           arrived_issued;
+  logic [2:0]           outstanding_issued;
+  logic                 write_after;
+  logic                 ready_rom_issued;
+  logic                 ready_rom_held;
+  logic                 ready_current_held;
+
+  always_comb begin
+    busy_held = busy & ~leaving_any;
+    busy_issued = busy_held | set_registers;
+    arrived_held = read_arrived + 3'(read_pending[1]);
+    arrived_issued = arrived_held - 3'(unit_pop != '0);
+    outstanding_issued = read_outstanding + 3'(memory_read) - 3'(unit_pop != '0);
+    write_after = (write_count + 2'(store_valid) - 2'(write_now)) != '0;
+    ready_rom_issued = word_ready(rom_need_registers, rom_need_sample, rom_need_read, rom_memory_read, busy_issued,
+                                  arrived_issued != '0, outstanding_issued == 3'(READ_DEPTH), write_after);
+    ready_rom_held = word_ready(rom_need_registers, rom_need_sample, rom_need_read, rom_memory_read, busy_held,
+                                arrived_held != '0, read_outstanding == 3'(READ_DEPTH), write_after);
+    ready_current_held = word_ready(need_registers, need_sample, need_read, memory_read, busy_held,
+                                    arrived_held != '0, read_outstanding == 3'(READ_DEPTH), write_after);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (issue) begin
+      ready <= ready_rom_issued;
+    end else if (step_start) begin
+      ready <= ready_rom_held;
+    end else begin
+      ready <= ready_current_held;
     end
   end
 
@@ -918,28 +1179,66 @@ module ifr_fit_engine #(
     .sum      (centre_difference)
   );
 
+  logic [2:0] octant;
+
   always_comb begin
     steep = (centre_sum != '0) && (centre_difference != '0) && (centre_sum[20] == centre_difference[20]);
     if (!centre_y[19]) begin
       if (!centre_x[19]) begin
-        finish_octant = steep ? 3'd1 : 3'd0;
+        octant = steep ? 3'd1 : 3'd0;
       end else begin
-        finish_octant = steep ? 3'd2 : 3'd3;
+        octant = steep ? 3'd2 : 3'd3;
       end
     end else begin
       if (centre_x[19]) begin
-        finish_octant = steep ? 3'd5 : 3'd4;
+        octant = steep ? 3'd5 : 3'd4;
       end else begin
-        finish_octant = steep ? 3'd6 : 3'd7;
+        octant = steep ? 3'd6 : 3'd7;
       end
     end
-    finish_rls_ok = !special_bad[0];
-    finish_coverage = coverage[step_axis];
-    if (finish_rls_ok) begin
-      finish_coverage = coverage[step_axis] | (8'd1 << finish_octant);
-    end
-    finish_conversion_ok = (special_bad == '0) && limits_ok;
   end
+
+  // octant stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_octant <= '0;
+    end else begin
+      finish_octant <= octant;
+    end
+  end
+
+  // coverage of the stepping axis
+  logic [7:0] step_coverage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_coverage <= '0;
+    end else begin
+      step_coverage <= coverage[step_axis];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_rls_ok <= 1'b0;
+      finish_conversion_ok <= 1'b0;
+    end else begin
+      finish_rls_ok <= !special_bad[0];
+      finish_conversion_ok <= (special_bad == '0) && limits_ok;
+    end
+  end
+
+  always_comb begin
+    finish_coverage = step_coverage;
+    if (finish_rls_ok) begin
+      finish_coverage = step_coverage | (8'd1 << finish_octant);
+    end
+  end
+
+  // the set is loaded without regard to a clear; only the pulses see it
+  logic handing_off;
+
+  assign handing_off = state == FINISH && finish_coverage == 8'hFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -954,18 +1253,17 @@ module ifr_fit_engine #(
     end else begin
       param_update <= 1'b0;
       fit_rejected_set <= 1'b0;
-      if (!restart && state == FINISH && finish_coverage == 8'hFF) begin
-        if (finish_conversion_ok) begin
-          param_update <= 1'b1;
-          param_axis <= step_axis;
-          param_p <= result_p[44:29];
-          param_q <= result_q[44:29];
-          param_g <= result_g[45:30];
-          param_s <= result_s[44:29];
-          param_c <= result_c[45:30];
-        end else begin
-          fit_rejected_set <= 1'b1;
-        end
+      if (handing_off && !restart && !dp_clear && !bist_done) begin
+        param_update <= finish_conversion_ok;
+        fit_rejected_set <= !finish_conversion_ok;
+      end
+      if (handing_off && finish_conversion_ok) begin
+        param_axis <= step_axis;
+        param_p <= result_p[44:29];
+        param_q <= result_q[44:29];
+        param_g <= result_g[45:30];
+        param_s <= result_s[44:29];
+        param_c <= result_c[45:30];
       end
     end
   end
@@ -990,8 +1288,8 @@ module ifr_fit_engine #(
       store_pending <= '0;
     end else begin
       for (int u = 0; u < FIT_MACS; u++) begin
-        if (unit_issue[u] && unit_last[u] && unit_tag[u][10]) begin
-          store_pending[unit_tag[u][9:5]] <= 1'b1;
+        if (issue && unit_enable[u] && unit_last[u] && unit_store[u]) begin
+          store_pending[unit_word[u]] <= 1'b1;
         end
       end
       if (write_now) begin
@@ -1000,37 +1298,46 @@ module ifr_fit_engine #(
     end
   end
 
-  function automatic logic on_bus(input logic [4:0] code);
-    logic hit;
-    hit = 1'b0;
-    for (int i = 0; i < BUSES; i++) begin
-      if (bus_valid[i] && bus_destination[i] == code) begin
-        hit = 1'b1;
-      end
-    end
-    return hit;
-  endfunction
-
-  logic [REGISTERS-1:0] bus_targets;
+  logic [BUSES-1:0][REGISTERS-1:0] bus_targets;
+  logic [REGISTERS-1:0]            bus_targets_any;
 
   always_comb begin
     bus_targets = '0;
+    bus_targets_any = '0;
     for (int i = 0; i < BUSES; i++) begin
       if (bus_valid[i]) begin
-        bus_targets[bus_destination[i][3:0]] = 1'b1;
+        bus_targets[i][bus_destination[i][3:0]] = 1'b1;
+        bus_targets_any[bus_destination[i][3:0]] = 1'b1;
       end
     end
   end
 
-  logic checks_enabled;
+  logic       checks_enabled;
+  logic [2:0] read_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       checks_enabled <= 1'b0;
+      read_count <= '0;
     end else begin
       checks_enabled <= 1'b1;
+      read_count <= clear_pipes ? '0 : read_count + 3'(read_arriving) - 3'(read_pop);
     end
   end
+
+  function automatic logic operand_fresh(input logic [SOURCES-1:0] select, input logic [4:0] code);
+    logic fresh;
+    fresh = 1'b1;
+    if (code < 5'(REGISTERS)) begin
+      fresh = select[int'(code[3:0])] ? !bus_targets_any[code[3:0]] : 1'b0;
+      for (int i = 0; i < BUSES; i++) begin
+        if (select[REGISTERS + i]) begin
+          fresh = bus_targets[i][code[3:0]];
+        end
+      end
+    end
+    return fresh;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (checks_enabled && !clear_pipes) begin
@@ -1039,17 +1346,33 @@ module ifr_fit_engine #(
       end
       assert (!(store_valid && write_count == 2'd2));
       assert (!(read_arriving && !read_pop && read_count == 3'(READ_DEPTH)));
-      assert (read_outstanding == read_count + 3'(read_pending[0]) + 3'(read_pending[1]) + 3'(read_pending[2]));
+      assert (!(read_pop && read_count == '0));
+      assert (read_outstanding == read_arrived + 3'(read_pending[0]) + 3'(read_pending[1]));
       for (int u = 0; u < FIT_MACS; u++) begin
-        if (unit_issue[u]) begin
-          assert (unit_a_code[u] >= 5'(REGISTERS) || !busy[unit_a_code[u][3:0]] || on_bus(unit_a_code[u]));
-          assert (unit_b_code[u] >= 5'(REGISTERS) || !busy[unit_b_code[u][3:0]] || on_bus(unit_b_code[u]));
+        if (issue && unit_enable[u]) begin
+          assert (unit_a[u] >= 5'(REGISTERS) || !busy[unit_a[u][3:0]]);
+          assert (unit_b[u] >= 5'(REGISTERS) || !busy[unit_b[u][3:0]]);
+        end
+        if (operand_valid[u]) begin
+          assert (operand_fresh(operand_a_select[u], operand_a_code[u]));
+          assert (operand_fresh(operand_b_select[u], operand_b_code[u]));
         end
       end
       if (special_issue) begin
-        assert (!busy[special_source[3:0]] || on_bus(special_source));
+        assert (!busy[special_source[3:0]]);
       end
-      assert (arriving == bus_targets);
+      if (special_valid) begin
+        assert (operand_fresh(special_select, special_stage_source));
+      end
+      assert (writing == bus_targets);
+      for (int i = 0; i < READ_DEPTH; i++) begin
+        if (read_read_pointer[i] && read_count != '0) begin
+          assert (read_head == read_queue[i]);
+        end
+      end
+      if (running && row_first && !restart) begin
+        assert (ready == row_ready);
+      end
     end
   end
 

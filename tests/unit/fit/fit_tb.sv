@@ -285,7 +285,7 @@ module fit_tb #(
   int step_longest;
 
   always @(posedge clk) begin
-    if (u_fit.state == 4'd5 || u_fit.state == 4'd6 || u_fit.state == 4'd7) begin
+    if (u_fit.state == 4'd5 || u_fit.state == 4'd6 || u_fit.state == 4'd7 || u_fit.state == 4'd9) begin
       step_length++;
     end
     if (u_fit.state == 4'd8) begin
