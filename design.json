@@ -25,6 +25,7 @@
     "rtl/ifr_lane_arbiter.sv",
     "rtl/ifr_mbist.sv",
     "rtl/ifr_pos_hist_port.sv",
+    "rtl/ifr_prefix_adder.sv",
     "rtl/ifr_receive.sv",
     "rtl/ifr_reset_sync.sv",
     "rtl/ifr_resets.sv",
@@ -82,12 +83,13 @@
       "+test=reset_hard",
       "+test=reset_hard +seed=2",
       "+test=reset_soft",
-      "+test=reset_soft +seed=3",
+      "+test=reset_soft +seed=3 +adc_period_ns=12.6",
       "+test=spi",
       "+test=strobe",
       "+test=offsets",
       "+test=doppler",
-      "+test=bist"
+      "+test=bist",
+      "+test=modes"
     ],
     "timescale": "1ns/1ps",
     "defines": [

@@ -239,39 +239,79 @@ module ifr_config (
     endcase
   end
 
+  // read pipeline
+  // Every register is sampled in the cycle after reg_read, as a FIXED word, a PARAM word and
+  // one word of the remaining blocks, and the block picks among them a cycle later.
+  logic [15:0] other_word;
+  logic [15:0] fixed_word_q;
+  logic [15:0] param_word_q;
+  logic [15:0] other_word_q;
+  logic [1:0]  read_source_q;
+  logic        read_pending;
+
   always_comb begin
-    read_value = '0;
+    other_word = '0;
     case (read_block)
       4'h0: begin
         case (read_index)
-          3'd0: read_value = CHIP_ID;
-          3'd1: read_value = {8'h00, axis_enable, 1'b0, fixed_params, control_dp_reset, rx_reset};
-          3'd2: read_value = {1'b0, bist_busy, status};
-          3'd3: read_value = {2'b00, irq_mask};
-          3'd4: read_value = doppler_limit;
-          default: read_value = '0;
+          3'd0: other_word = CHIP_ID;
+          3'd1: other_word = {8'h00, axis_enable, 1'b0, fixed_params, control_dp_reset, rx_reset};
+          3'd2: other_word = {1'b0, bist_busy, status};
+          3'd3: other_word = {2'b00, irq_mask};
+          3'd4: other_word = doppler_limit;
+          default: other_word = '0;
         endcase
       end
       4'h1: begin
         if (read_index < 3'd4) begin
-          read_value = offset[read_word];
+          other_word = offset[read_word];
         end else if (read_index == 3'd4) begin
-          read_value = {8'h00, fit_coverage, fit_in_use};
+          other_word = {8'h00, fit_coverage, fit_in_use};
         end
       end
-      4'h2, 4'h3, 4'h4, 4'h5: read_value = fixed_word;
-      4'h6, 4'h7, 4'h8, 4'h9: read_value = param_word;
       4'hA, 4'hB: begin
         if (read_macro < 4'd9) begin
-          read_value = {bist_fail_flag[read_macro], 7'h00, bist_fail_address[read_macro]};
+          other_word = {bist_fail_flag[read_macro], 7'h00, bist_fail_address[read_macro]};
         end
       end
       4'hC: begin
         if (read_index < 3'd4) begin
-          read_value = sample_count[read_word];
+          other_word = sample_count[read_word];
         end
       end
-      default: read_value = '0;
+      default: other_word = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_pending <= 1'b0;
+      read_source_q <= '0;
+      fixed_word_q <= '0;
+      param_word_q <= '0;
+      other_word_q <= '0;
+    end else begin
+      read_pending <= reg_read;
+      if (reg_read) begin
+        if (read_block >= 4'h2 && read_block <= 4'h5) begin
+          read_source_q <= 2'd1;
+        end else if (read_block >= 4'h6 && read_block <= 4'h9) begin
+          read_source_q <= 2'd2;
+        end else begin
+          read_source_q <= 2'd0;
+        end
+        fixed_word_q <= fixed_word;
+        param_word_q <= param_word;
+        other_word_q <= other_word;
+      end
+    end
+  end
+
+  always_comb begin
+    case (read_source_q)
+      2'd1: read_value = fixed_word_q;
+      2'd2: read_value = param_word_q;
+      default: read_value = other_word_q;
     endcase
   end
 
@@ -280,8 +320,8 @@ module ifr_config (
       reg_read_valid <= 1'b0;
       reg_read_data <= '0;
     end else begin
-      reg_read_valid <= reg_read;
-      if (reg_read) begin
+      reg_read_valid <= read_pending;
+      if (read_pending) begin
         reg_read_data <= read_value;
       end
     end

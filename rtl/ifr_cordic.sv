@@ -11,6 +11,7 @@ module ifr_cordic (
 
   output logic               out_valid,
   output logic [1:0]         out_axis,
+  output logic [1:0]         out_next_axis,
   output logic [7:0]         out_tag,
   output logic [15:0]        out_phase
 );
@@ -80,20 +81,50 @@ module ifr_cordic (
     end
   end
 
+  // The sign of every stage's y steers the next stage across all its bits, so each
+  // stage also keeps three copies of it (y, x and angle) to split that fanout.
+  logic [2:0] sign_q [STAGES];
+
   // after the pre-rotation y is negative exactly when the input y is
+  logic signed [WIDTH-1:0] y_first;
+  logic signed [WIDTH-1:0] x_first;
+
+  // add or subtract by the input sign, through carry trees
+  ifr_prefix_adder #(
+    .WIDTH (WIDTH)
+  ) u_y_first (
+    .a        (y_rotated),
+    .b        (in_y[17] ? x_rotated : ~x_rotated),
+    .carry_in (!in_y[17]),
+    .sum      (y_first)
+  );
+
+  ifr_prefix_adder #(
+    .WIDTH (WIDTH)
+  ) u_x_first (
+    .a        (x_rotated),
+    .b        (in_y[17] ? ~y_rotated : y_rotated),
+    .carry_in (in_y[17]),
+    .sum      (x_first)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_q[0] <= '0;
       y_q[0] <= '0;
       z_q[0] <= '0;
-    end else if (!in_y[17]) begin
-      x_q[0] <= x_rotated + y_rotated;
-      y_q[0] <= y_rotated - x_rotated;
-      z_q[0] <= z_rotated + ANGLE[0];
     end else begin
-      x_q[0] <= x_rotated - y_rotated;
-      y_q[0] <= y_rotated + x_rotated;
-      z_q[0] <= z_rotated - ANGLE[0];
+      x_q[0] <= x_first;
+      y_q[0] <= y_first;
+      z_q[0] <= in_y[17] ? z_rotated - ANGLE[0] : z_rotated + ANGLE[0];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sign_q[0] <= '0;
+    end else begin
+      sign_q[0] <= {3{y_first[WIDTH-1]}};
     end
   end
 
@@ -105,24 +136,39 @@ module ifr_cordic (
     logic signed [Y_WIDTH-1:0] y_narrow;
     logic signed [Y_WIDTH-1:0] x_step;
     logic signed [Y_WIDTH-1:0] y_next;
+    logic signed [WIDTH-1:0]   x_next;
 
     assign y_narrow = y_q[stage-1][Y_WIDTH-1:0];
     assign x_step = Y_WIDTH'(x_q[stage-1] >>> SHIFT);
-    assign y_next = y_q[stage-1][WIDTH-1] ? y_narrow + x_step : y_narrow - x_step;
+    assign y_next = sign_q[stage-1][0] ? y_narrow + x_step : y_narrow - x_step;
+
+    // x grows to full width, so it gets a carry tree
+    ifr_prefix_adder #(
+      .WIDTH (WIDTH)
+    ) u_x_step (
+      .a        (x_q[stage-1]),
+      .b        (sign_q[stage-1][1] ? ~(y_q[stage-1] >>> SHIFT) : (y_q[stage-1] >>> SHIFT)),
+      .carry_in (sign_q[stage-1][1]),
+      .sum      (x_next)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         x_q[stage] <= '0;
         y_q[stage] <= '0;
         z_q[stage] <= '0;
-      end else if (!y_q[stage-1][WIDTH-1]) begin
-        x_q[stage] <= x_q[stage-1] + (y_q[stage-1] >>> SHIFT);
-        y_q[stage] <= WIDTH'(y_next);
-        z_q[stage] <= z_q[stage-1] + ANGLE[SHIFT];
       end else begin
-        x_q[stage] <= x_q[stage-1] - (y_q[stage-1] >>> SHIFT);
+        x_q[stage] <= x_next;
         y_q[stage] <= WIDTH'(y_next);
-        z_q[stage] <= z_q[stage-1] - ANGLE[SHIFT];
+        z_q[stage] <= sign_q[stage-1][2] ? z_q[stage-1] - ANGLE[SHIFT] : z_q[stage-1] + ANGLE[SHIFT];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sign_q[stage] <= '0;
+      end else begin
+        sign_q[stage] <= {3{y_next[Y_WIDTH-1]}};
       end
     end
   end
@@ -141,24 +187,43 @@ module ifr_cordic (
     logic signed [Y_WIDTH-1:0]   y_next;
     logic                        up_first;
     logic                        up_second;
-    logic [19:0]                 angle_step;
 
-    assign up_first = !y_q[stage-1][WIDTH-1];
+    assign up_first = !sign_q[stage-1][0];
     assign y_in_narrow = y_q[stage-1][MID_WIDTH-1:0];
     assign y_mid = up_first ? y_in_narrow - MID_WIDTH'(x_q[stage-1] >>> FIRST)
                             : y_in_narrow + MID_WIDTH'(x_q[stage-1] >>> FIRST);
-    assign up_second = !y_mid[MID_WIDTH-1];
-    assign y_next = up_second ? y_mid[Y_WIDTH-1:0] - Y_WIDTH'(x_q[stage-1] >>> SECOND)
-                              : y_mid[Y_WIDTH-1:0] + Y_WIDTH'(x_q[stage-1] >>> SECOND);
+    // Both outcomes of the second iteration are formed beside the first, and the sign of
+    // the first picks one, so the two additions do not chain. Each outcome is a carry-save
+    // sum of y and both steps, and its rows are kept as nets so that the area mapping cannot
+    // rebuild it from y_mid.
+    logic [Y_WIDTH-1:0] first_term;
+    logic [Y_WIDTH-1:0] second_step;
+    logic [Y_WIDTH-1:0] y_low;
+    (* keep *) logic [Y_WIDTH-1:0] down_partial;
+    (* keep *) logic [Y_WIDTH-1:0] down_carries;
+    (* keep *) logic [Y_WIDTH-1:0] up_partial;
+    (* keep *) logic [Y_WIDTH-1:0] up_carries;
+    logic signed [Y_WIDTH-1:0] y_down;
+    logic signed [Y_WIDTH-1:0] y_up;
 
-    always_comb begin
-      case ({up_first, up_second})
-        2'b11: angle_step = BOTH_UP;
-        2'b10: angle_step = UP_DOWN;
-        2'b01: angle_step = -UP_DOWN;
-        default: angle_step = -BOTH_UP;
-      endcase
-    end
+    assign y_low = y_in_narrow[Y_WIDTH-1:0];
+    assign first_term = up_first ? ~Y_WIDTH'(x_q[stage-1] >>> FIRST) : Y_WIDTH'(x_q[stage-1] >>> FIRST);
+    assign second_step = Y_WIDTH'(x_q[stage-1] >>> SECOND);
+    assign down_partial = y_low ^ first_term ^ ~second_step;
+    assign down_carries = {(y_low[Y_WIDTH-2:0] & first_term[Y_WIDTH-2:0]) | (y_low[Y_WIDTH-2:0] & ~second_step[Y_WIDTH-2:0]) | (first_term[Y_WIDTH-2:0] & ~second_step[Y_WIDTH-2:0]), up_first};
+    assign up_partial = y_low ^ first_term ^ second_step;
+    assign up_carries = {(y_low[Y_WIDTH-2:0] & first_term[Y_WIDTH-2:0]) | (y_low[Y_WIDTH-2:0] & second_step[Y_WIDTH-2:0]) | (first_term[Y_WIDTH-2:0] & second_step[Y_WIDTH-2:0]), up_first};
+    assign y_down = signed'(down_partial + down_carries + Y_WIDTH'(1));
+    assign y_up = signed'(up_partial + up_carries);
+    assign up_second = !y_mid[MID_WIDTH-1];
+    assign y_next = up_second ? y_down : y_up;
+
+    // the angle for either second turn is ready before the sign of y_mid, which then picks
+    (* keep *) logic [19:0] z_if_up;
+    (* keep *) logic [19:0] z_if_down;
+
+    assign z_if_up = z_q[stage-1] + (sign_q[stage-1][2] ? -UP_DOWN : BOTH_UP);
+    assign z_if_down = z_q[stage-1] + (sign_q[stage-1][2] ? -BOTH_UP : UP_DOWN);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -168,7 +233,15 @@ module ifr_cordic (
       end else begin
         x_q[stage] <= x_q[stage-1];
         y_q[stage] <= WIDTH'(y_next);
-        z_q[stage] <= z_q[stage-1] + angle_step;
+        z_q[stage] <= up_second ? z_if_up : z_if_down;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sign_q[stage] <= '0;
+      end else begin
+        sign_q[stage] <= {3{y_next[Y_WIDTH-1]}};
       end
     end
   end
@@ -182,12 +255,13 @@ module ifr_cordic (
     end else begin
       x_q[11] <= '0;
       y_q[11] <= '0;
-      z_q[11] <= y_q[10][WIDTH-1] ? z_q[10] - ANGLE[14] : z_q[10] + ANGLE[14];
+      z_q[11] <= sign_q[10][2] ? z_q[10] - ANGLE[14] : z_q[10] + ANGLE[14];
     end
   end
 
   assign out_valid = valid_q[STAGES-1];
   assign out_axis = axis_q[STAGES-1];
+  assign out_next_axis = axis_q[STAGES-2];
   assign out_tag = tag_q[STAGES-1];
   assign out_phase = z_q[STAGES-1][19:4];
 

@@ -37,6 +37,16 @@ module ifr_core #(
   logic dp_clear;
   logic rx_clear_adc;
   logic dp_hold_adc;
+  logic dp_clear_receive;
+  logic dp_clear_lane;
+  logic dp_clear_pos_hist;
+  logic dp_clear_fit;
+  logic dp_clear_strobe;
+  logic dp_clear_extrap;
+  logic dp_clear_framer;
+  logic rx_clear_receive;
+  logic rx_clear_sample_time;
+  logic rx_clear_lane;
 
   // receive to lane
   logic [3:0]       fifo_i_empty;
@@ -143,12 +153,12 @@ module ifr_core #(
   logic             bist_fail;
   logic [8:0]       bist_fail_flag;
   logic [8:0][7:0]  bist_fail_address;
-  logic             bist_en;
-  logic             bist_men;
-  logic             bist_wen;
-  logic             bist_ren;
-  logic [7:0]       bist_addr;
-  logic [63:0]      bist_din;
+  logic [8:0]       bist_en;
+  logic [8:0]       bist_men;
+  logic [8:0]       bist_wen;
+  logic [8:0]       bist_ren;
+  logic [8:0][7:0]  bist_addr;
+  logic [8:0]       bist_data;
 
   // report
   logic                  strobe_pulse;
@@ -194,6 +204,47 @@ module ifr_core #(
     .dp_hold_adc  (dp_hold_adc)
   );
 
+  // clear copies
+  // Every unit takes its clears from its own flop, one cycle after u_resets, so the
+  // wide clear fanout stays local. The copies are kept because synthesis would merge them.
+  (* keep *) always_ff @(posedge clk_g1 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dp_clear_receive     <= 1'b0;
+      dp_clear_lane        <= 1'b0;
+      dp_clear_pos_hist    <= 1'b0;
+      rx_clear_receive     <= 1'b0;
+      rx_clear_sample_time <= 1'b0;
+      rx_clear_lane        <= 1'b0;
+    end else begin
+      dp_clear_receive     <= dp_clear;
+      dp_clear_lane        <= dp_clear;
+      dp_clear_pos_hist    <= dp_clear;
+      rx_clear_receive     <= rx_clear;
+      rx_clear_sample_time <= rx_clear;
+      rx_clear_lane        <= rx_clear;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk_g2 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dp_clear_fit <= 1'b0;
+    end else begin
+      dp_clear_fit <= dp_clear;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk_g3 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dp_clear_strobe <= 1'b0;
+      dp_clear_extrap <= 1'b0;
+      dp_clear_framer <= 1'b0;
+    end else begin
+      dp_clear_strobe <= dp_clear;
+      dp_clear_extrap <= dp_clear;
+      dp_clear_framer <= dp_clear;
+    end
+  end
+
   // group 0
   ifr_receive u_receive (
     .clk_adc             (clk_adc),
@@ -206,8 +257,8 @@ module ifr_core #(
     .scan_shift          (scan_shift),
     .clk_core            (clk_g1),
     .rst_core_n          (rst_core_n),
-    .rx_clear            (rx_clear),
-    .dp_clear            (dp_clear),
+    .rx_clear            (rx_clear_receive),
+    .dp_clear            (dp_clear_receive),
     .fifo_pop            (fifo_pop),
     .fifo_i_empty        (fifo_i_empty),
     .fifo_q_empty        (fifo_q_empty),
@@ -221,7 +272,7 @@ module ifr_core #(
   ifr_sample_time u_sample_time (
     .clk               (clk_g1),
     .rst_n             (rst_core_n),
-    .rx_clear          (rx_clear),
+    .rx_clear          (rx_clear_sample_time),
     .sample_gray_adc   (sample_gray_adc),
     .sample_time       (sample_time),
     .sample_period_inc (sample_period_inc),
@@ -231,8 +282,8 @@ module ifr_core #(
   ifr_lane u_lane (
     .clk               (clk_g1),
     .rst_n             (rst_core_n),
-    .dp_clear          (dp_clear),
-    .rx_clear          (rx_clear),
+    .dp_clear          (dp_clear_lane),
+    .rx_clear          (rx_clear_lane),
     .fifo_i_empty      (fifo_i_empty),
     .fifo_q_empty      (fifo_q_empty),
     .fifo_i_data       (fifo_i_data),
@@ -276,7 +327,7 @@ module ifr_core #(
   ifr_pos_hist_port u_pos_hist_port (
     .clk      (clk_g1),
     .rst_n    (rst_core_n),
-    .dp_clear (dp_clear),
+    .dp_clear (dp_clear_pos_hist),
     .wr_en    (ph_we),
     .wr_addr  (ph_waddr),
     .wr_data  (ph_wdata),
@@ -322,7 +373,7 @@ module ifr_core #(
   ) u_fit (
     .clk              (clk_g2),
     .rst_n            (rst_core_n),
-    .dp_clear         (dp_clear),
+    .dp_clear         (dp_clear_fit),
     .bist_done        (bist_done),
     .newest_index     (newest_index),
     .hist_count       (hist_count),
@@ -359,12 +410,12 @@ module ifr_core #(
     .addr      (sh_mem_addr[0]),
     .din       (sh_din[0]),
     .dout      (sh_dout[0]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[31:0])
+    .bist_en   (bist_en[0]),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
+    .bist_addr (bist_addr[0]),
+    .bist_din  ({32{bist_data[0]}})
   );
 
   ifr_sram_256x32 u_sample_hist_1 (
@@ -376,12 +427,12 @@ module ifr_core #(
     .addr      (sh_mem_addr[1]),
     .din       (sh_din[1]),
     .dout      (sh_dout[1]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[31:0])
+    .bist_en   (bist_en[1]),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
+    .bist_addr (bist_addr[1]),
+    .bist_din  ({32{bist_data[1]}})
   );
 
   ifr_sram_256x32 u_sample_hist_2 (
@@ -393,12 +444,12 @@ module ifr_core #(
     .addr      (sh_mem_addr[2]),
     .din       (sh_din[2]),
     .dout      (sh_dout[2]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[31:0])
+    .bist_en   (bist_en[2]),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
+    .bist_addr (bist_addr[2]),
+    .bist_din  ({32{bist_data[2]}})
   );
 
   ifr_sram_256x32 u_sample_hist_3 (
@@ -410,12 +461,12 @@ module ifr_core #(
     .addr      (sh_mem_addr[3]),
     .din       (sh_din[3]),
     .dout      (sh_dout[3]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[31:0])
+    .bist_en   (bist_en[3]),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
+    .bist_addr (bist_addr[3]),
+    .bist_din  ({32{bist_data[3]}})
   );
 
   ifr_sram_256x48 u_fit_state (
@@ -427,12 +478,12 @@ module ifr_core #(
     .addr      (fs_addr),
     .din       (fs_din),
     .dout      (fs_dout),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[47:0])
+    .bist_en   (bist_en[4]),
+    .bist_men  (bist_men[4]),
+    .bist_wen  (bist_wen[4]),
+    .bist_ren  (bist_ren[4]),
+    .bist_addr (bist_addr[4]),
+    .bist_din  ({48{bist_data[4]}})
   );
 
   // group 3
@@ -445,12 +496,12 @@ module ifr_core #(
     .addr      (ph_addr[0]),
     .din       (ph_din[0]),
     .dout      (ph_dout[0]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_en   (bist_en[5]),
+    .bist_men  (bist_men[5]),
+    .bist_wen  (bist_wen[5]),
+    .bist_ren  (bist_ren[5]),
+    .bist_addr (bist_addr[5]),
+    .bist_din  ({64{bist_data[5]}})
   );
 
   ifr_sram_256x64 u_pos_hist_1 (
@@ -462,12 +513,12 @@ module ifr_core #(
     .addr      (ph_addr[1]),
     .din       (ph_din[1]),
     .dout      (ph_dout[1]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_en   (bist_en[6]),
+    .bist_men  (bist_men[6]),
+    .bist_wen  (bist_wen[6]),
+    .bist_ren  (bist_ren[6]),
+    .bist_addr (bist_addr[6]),
+    .bist_din  ({64{bist_data[6]}})
   );
 
   ifr_sram_256x64 u_pos_hist_2 (
@@ -479,12 +530,12 @@ module ifr_core #(
     .addr      (ph_addr[2]),
     .din       (ph_din[2]),
     .dout      (ph_dout[2]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_en   (bist_en[7]),
+    .bist_men  (bist_men[7]),
+    .bist_wen  (bist_wen[7]),
+    .bist_ren  (bist_ren[7]),
+    .bist_addr (bist_addr[7]),
+    .bist_din  ({64{bist_data[7]}})
   );
 
   ifr_sram_256x64 u_pos_hist_3 (
@@ -496,18 +547,18 @@ module ifr_core #(
     .addr      (ph_addr[3]),
     .din       (ph_din[3]),
     .dout      (ph_dout[3]),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din)
+    .bist_en   (bist_en[8]),
+    .bist_men  (bist_men[8]),
+    .bist_wen  (bist_wen[8]),
+    .bist_ren  (bist_ren[8]),
+    .bist_addr (bist_addr[8]),
+    .bist_din  ({64{bist_data[8]}})
   );
 
   ifr_strobe_sync u_strobe_sync (
     .clk          (clk_g3),
     .rst_n        (rst_core_n),
-    .dp_clear     (dp_clear),
+    .dp_clear     (dp_clear_strobe),
     .strobe       (strobe),
     .strobe_pulse (strobe_pulse)
   );
@@ -515,7 +566,7 @@ module ifr_core #(
   ifr_extrapolator u_extrap (
     .clk                (clk_g3),
     .rst_n              (rst_core_n),
-    .dp_clear           (dp_clear),
+    .dp_clear           (dp_clear_extrap),
     .strobe_pulse       (strobe_pulse),
     .sample_time        (sample_time),
     .sample_period_inc  (sample_period_inc),
@@ -537,7 +588,7 @@ module ifr_core #(
   ifr_framer u_framer (
     .clk              (clk_g3),
     .rst_n            (rst_core_n),
-    .dp_clear         (dp_clear),
+    .dp_clear         (dp_clear_framer),
     .out_clk_level    (out_clk_level),
     .set_ready        (set_ready),
     .set_valid        (set_valid),
@@ -626,7 +677,7 @@ module ifr_core #(
     .bist_wen         (bist_wen),
     .bist_ren         (bist_ren),
     .bist_addr        (bist_addr),
-    .bist_din         (bist_din),
+    .bist_data        (bist_data),
     .sample_hist_dout (sh_dout),
     .fit_state_dout   (fs_dout),
     .pos_hist_dout    (ph_dout)

@@ -40,6 +40,24 @@ module ifr_correction (
 
   localparam logic [15:0] UNITY = 16'h4000;
 
+  // partial products of a times one nibble, reduced to two rows by full adders
+  // A signed nibble takes its top row negated, and the caller adds the missing one as the
+  // carry into the final adder.
+  function automatic logic [43:0] nibble_rows(input logic signed [17:0] a, input logic [3:0] b, input logic b_signed);
+    logic [3:0][21:0] rows;
+    logic [2:0][21:0] level_1;
+    for (int j = 0; j < 4; j++) begin
+      rows[j] = b[j] ? (22'(a) << j) : 22'd0;
+    end
+    if (b_signed && b[3]) begin
+      rows[3] = ~(22'(a) << 3);
+    end
+    level_1[0] = rows[0] ^ rows[1] ^ rows[2];
+    level_1[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    level_1[2] = rows[3];
+    return {level_1[0] ^ level_1[1] ^ level_1[2], 22'(((level_1[0] & level_1[1]) | (level_1[0] & level_1[2]) | (level_1[1] & level_1[2])) << 1)};
+  endfunction
+
   // incoming set, swapped in on the next edge
   logic        shadow_valid;
   logic [1:0]  shadow_axis;
@@ -136,25 +154,43 @@ module ifr_correction (
     end
   end
 
-  // partial products split by multiplier byte, since a 17x16 product does not fit the cycle
+  // partial products split by multiplier nibble, since a 17x16 product does not fit the cycle
   logic               valid_2;
   logic [1:0]         axis_2;
   logic [7:0]         tag_2;
   logic signed [16:0] x_2;
   logic [15:0]        c_2;
-  logic signed [24:0] gain_high_2;
-  logic signed [24:0] gain_low_2;
-  logic signed [24:0] skew_high_2;
-  logic signed [24:0] skew_low_2;
-  logic signed [8:0]  g_high;
-  logic signed [8:0]  g_low;
-  logic signed [7:0]  s_high;
-  logic signed [8:0]  s_low;
+  logic [3:0][21:0]   gain_2;
+  logic [3:0][21:0]   skew_2;
 
-  assign g_high = signed'({1'b0, g_1[15:8]});
-  assign g_low = signed'({1'b0, g_1[7:0]});
-  assign s_high = signed'(s_1[15:8]);
-  assign s_low = signed'({1'b0, s_1[7:0]});
+  // each product as two carry-save rows and one carry tree
+  logic [3:0][43:0] gain_rows;
+  logic [3:0][43:0] skew_rows;
+  logic [3:0][21:0] gain_product;
+  logic [3:0][21:0] skew_product;
+
+  for (genvar k = 0; k < 4; k++) begin : g_product_2
+    assign gain_rows[k] = nibble_rows(18'(dq_1), g_1[4*k +: 4], 1'b0);
+    assign skew_rows[k] = nibble_rows(18'(x_1), s_1[4*k +: 4], k == 3);
+
+    ifr_prefix_adder #(
+      .WIDTH (22)
+    ) u_gain_adder (
+      .a        (gain_rows[k][43:22]),
+      .b        (gain_rows[k][21:0]),
+      .carry_in (1'b0),
+      .sum      (gain_product[k])
+    );
+
+    ifr_prefix_adder #(
+      .WIDTH (22)
+    ) u_skew_adder (
+      .a        (skew_rows[k][43:22]),
+      .b        (skew_rows[k][21:0]),
+      .carry_in (k == 3 && s_1[15]),
+      .sum      (skew_product[k])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,20 +199,16 @@ module ifr_correction (
       tag_2 <= '0;
       x_2 <= '0;
       c_2 <= '0;
-      gain_high_2 <= '0;
-      gain_low_2 <= '0;
-      skew_high_2 <= '0;
-      skew_low_2 <= '0;
+      gain_2 <= '0;
+      skew_2 <= '0;
     end else begin
       valid_2 <= valid_1 && !flush;
       axis_2 <= axis_1;
       tag_2 <= tag_1;
       x_2 <= x_1;
       c_2 <= c_1;
-      gain_high_2 <= dq_1 * g_high;
-      gain_low_2 <= dq_1 * g_low;
-      skew_high_2 <= x_1 * s_high;
-      skew_low_2 <= x_1 * s_low;
+      gain_2 <= gain_product;
+      skew_2 <= skew_product;
     end
   end
 
@@ -188,6 +220,45 @@ module ifr_correction (
   logic [15:0]        c_3;
   logic signed [32:0] gain_3;
   logic signed [32:0] skew_3;
+  logic [32:0]        gain_sum;
+  logic [32:0]        skew_sum;
+
+  // the four nibble products in carry-save form, then one carry tree
+  function automatic logic [65:0] sum_rows(input logic [3:0][21:0] product);
+    logic [3:0][32:0] terms;
+    logic [32:0]      partial;
+    logic [32:0]      carries;
+    for (int k = 0; k < 4; k++) begin
+      terms[k] = 33'({{11{product[k][21]}}, product[k]} << (4 * k));
+    end
+    partial = terms[0] ^ terms[1] ^ terms[2];
+    carries = ((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1;
+    return {partial ^ carries ^ terms[3], 33'(((partial & carries) | (partial & terms[3]) | (carries & terms[3])) << 1)};
+  endfunction
+
+  logic [65:0] gain_sum_rows;
+  logic [65:0] skew_sum_rows;
+
+  assign gain_sum_rows = sum_rows(gain_2);
+  assign skew_sum_rows = sum_rows(skew_2);
+
+  ifr_prefix_adder #(
+    .WIDTH (33)
+  ) u_gain_adder (
+    .a        (gain_sum_rows[65:33]),
+    .b        (gain_sum_rows[32:0]),
+    .carry_in (1'b0),
+    .sum      (gain_sum)
+  );
+
+  ifr_prefix_adder #(
+    .WIDTH (33)
+  ) u_skew_adder (
+    .a        (skew_sum_rows[65:33]),
+    .b        (skew_sum_rows[32:0]),
+    .carry_in (1'b0),
+    .sum      (skew_sum)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,8 +275,8 @@ module ifr_correction (
       tag_3 <= tag_2;
       x_3 <= x_2;
       c_3 <= c_2;
-      gain_3 <= (33'(gain_high_2) <<< 8) + 33'(gain_low_2);
-      skew_3 <= (33'(skew_high_2) <<< 8) + 33'(skew_low_2);
+      gain_3 <= signed'(gain_sum);
+      skew_3 <= signed'(skew_sum);
     end
   end
 
@@ -220,7 +291,27 @@ module ifr_correction (
   logic signed [19:0] combined_rounded;
   logic signed [17:0] combined_saturated;
 
-  assign combined = (35'(gain_3) <<< 1) - 35'(skew_3) + 35'sd16384;
+  logic [34:0] combined_gain;
+  logic [34:0] combined_skew;
+  logic [34:0] combined_partial;
+  logic [34:0] combined_carries;
+  logic [34:0] combined_sum;
+
+  assign combined_gain = 35'(gain_3) << 1;
+  assign combined_skew = ~35'(skew_3);
+  assign combined_partial = combined_gain ^ combined_skew ^ 35'd16384;
+  assign combined_carries = ((combined_gain & combined_skew) | ((combined_gain | combined_skew) & 35'd16384)) << 1;
+
+  ifr_prefix_adder #(
+    .WIDTH (35)
+  ) u_combined_adder (
+    .a        (combined_partial),
+    .b        (combined_carries),
+    .carry_in (1'b1),
+    .sum      (combined_sum)
+  );
+
+  assign combined = signed'(combined_sum);
   assign combined_rounded = 20'(combined >>> 15);
 
   always_comb begin
@@ -256,13 +347,22 @@ module ifr_correction (
   logic [1:0]         axis_5;
   logic [7:0]         tag_5;
   logic signed [16:0] x_5;
-  logic signed [26:0] scaled_high_5;
-  logic signed [26:0] scaled_low_5;
-  logic signed [8:0]  c_high;
-  logic signed [8:0]  c_low;
+  logic [3:0][21:0]   scaled_5;
+  logic [3:0][43:0]   scaled_rows;
+  logic [3:0][21:0]   scaled_product;
 
-  assign c_high = signed'({1'b0, c_4[15:8]});
-  assign c_low = signed'({1'b0, c_4[7:0]});
+  for (genvar k = 0; k < 4; k++) begin : g_product_5
+    assign scaled_rows[k] = nibble_rows(u_4, c_4[4*k +: 4], 1'b0);
+
+    ifr_prefix_adder #(
+      .WIDTH (22)
+    ) u_adder (
+      .a        (scaled_rows[k][43:22]),
+      .b        (scaled_rows[k][21:0]),
+      .carry_in (1'b0),
+      .sum      (scaled_product[k])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,15 +370,13 @@ module ifr_correction (
       axis_5 <= '0;
       tag_5 <= '0;
       x_5 <= '0;
-      scaled_high_5 <= '0;
-      scaled_low_5 <= '0;
+      scaled_5 <= '0;
     end else begin
       valid_5 <= valid_4 && !flush;
       axis_5 <= axis_4;
       tag_5 <= tag_4;
       x_5 <= x_4;
-      scaled_high_5 <= u_4 * c_high;
-      scaled_low_5 <= u_4 * c_low;
+      scaled_5 <= scaled_product;
     end
   end
 
@@ -287,7 +385,39 @@ module ifr_correction (
   logic signed [20:0] scaled_rounded;
   logic signed [17:0] scaled_saturated;
 
-  assign scaled = (35'(scaled_high_5) <<< 8) + 35'(scaled_low_5) + 35'sd8192;
+  // the four nibble products and the rounding constant in carry-save form
+  logic [3:0][34:0] scaled_terms;
+  logic [34:0]      scaled_partial_1;
+  logic [34:0]      scaled_carries_1;
+  logic [34:0]      scaled_partial_2;
+  logic [34:0]      scaled_carries_2;
+  logic [34:0]      scaled_partial;
+  logic [34:0]      scaled_carries;
+  logic [34:0]      scaled_sum;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      scaled_terms[k] = 35'({{13{scaled_5[k][21]}}, scaled_5[k]} << (4 * k));
+    end
+  end
+
+  assign scaled_partial_1 = scaled_terms[0] ^ scaled_terms[1] ^ scaled_terms[2];
+  assign scaled_carries_1 = ((scaled_terms[0] & scaled_terms[1]) | (scaled_terms[0] & scaled_terms[2]) | (scaled_terms[1] & scaled_terms[2])) << 1;
+  assign scaled_partial_2 = scaled_terms[3] ^ scaled_partial_1 ^ 35'd8192;
+  assign scaled_carries_2 = ((scaled_terms[3] & scaled_partial_1) | ((scaled_terms[3] | scaled_partial_1) & 35'd8192)) << 1;
+  assign scaled_partial = scaled_partial_2 ^ scaled_carries_2 ^ scaled_carries_1;
+  assign scaled_carries = ((scaled_partial_2 & scaled_carries_2) | (scaled_partial_2 & scaled_carries_1) | (scaled_carries_2 & scaled_carries_1)) << 1;
+
+  ifr_prefix_adder #(
+    .WIDTH (35)
+  ) u_scaled_adder (
+    .a        (scaled_partial),
+    .b        (scaled_carries),
+    .carry_in (1'b0),
+    .sum      (scaled_sum)
+  );
+
+  assign scaled = signed'(scaled_sum);
   assign scaled_rounded = 21'(scaled >>> 14);
 
   always_comb begin

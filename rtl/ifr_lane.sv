@@ -120,22 +120,24 @@ module ifr_lane (
 
   logic        phase_valid;
   logic [1:0]  phase_axis;
+  logic [1:0]  phase_next_axis;
   logic [7:0]  phase_tag;
   logic [15:0] phase;
 
   ifr_cordic u_cordic (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (flush),
-    .in_valid  (corrected_valid),
-    .in_axis   (corrected_axis),
-    .in_tag    (corrected_tag),
-    .in_x      (corrected_x),
-    .in_y      (corrected_y),
-    .out_valid (phase_valid),
-    .out_axis  (phase_axis),
-    .out_tag   (phase_tag),
-    .out_phase (phase)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .flush         (flush),
+    .in_valid      (corrected_valid),
+    .in_axis       (corrected_axis),
+    .in_tag        (corrected_tag),
+    .in_x          (corrected_x),
+    .in_y          (corrected_y),
+    .out_valid     (phase_valid),
+    .out_axis      (phase_axis),
+    .out_next_axis (phase_next_axis),
+    .out_tag       (phase_tag),
+    .out_phase     (phase)
   );
 
   logic        unwrapped_valid;
@@ -152,6 +154,7 @@ module ifr_lane (
     .clear        (flush),
     .in_valid     (phase_valid),
     .in_axis      (phase_axis),
+    .next_axis    (phase_next_axis),
     .in_tag       (phase_tag),
     .in_phase     (phase),
     .out_valid    (unwrapped_valid),

@@ -16,25 +16,29 @@ module ifr_lane_arbiter (
 
   logic [1:0] last_axis;
   logic [3:0] ready;
+  logic [3:0] choice;
   logic [3:0] grant;
   logic [1:0] grant_axis;
   logic [1:0] candidate;
 
-  assign ready = ~fifo_i_empty & ~fifo_q_empty & {4{~flush}};
+  assign ready = ~fifo_i_empty & ~fifo_q_empty;
 
   // round robin, starting after the axis served last
+  // the flush gates the choice last, so it stays off the round-robin chain
   always_comb begin
-    grant = '0;
+    choice = '0;
     grant_axis = last_axis;
     candidate = last_axis;
     for (int offset = 1; offset <= 4; offset++) begin
       candidate = last_axis + 2'(offset);
-      if (ready[candidate] && grant == '0) begin
-        grant[candidate] = 1'b1;
+      if (ready[candidate] && choice == '0) begin
+        choice[candidate] = 1'b1;
         grant_axis = candidate;
       end
     end
   end
+
+  assign grant = choice & {4{~flush}};
 
   assign fifo_pop = grant;
 

@@ -9,12 +9,12 @@ module ifr_mbist (
   output logic [8:0]            fail_flag,
   output logic [8:0][7:0]       fail_address,
 
-  output logic                  bist_en,
-  output logic                  bist_men,
-  output logic                  bist_wen,
-  output logic                  bist_ren,
-  output logic [7:0]            bist_addr,
-  output logic [63:0]           bist_din,
+  output logic [8:0]            bist_en,
+  output logic [8:0]            bist_men,
+  output logic [8:0]            bist_wen,
+  output logic [8:0]            bist_ren,
+  output logic [8:0][7:0]       bist_addr,
+  output logic [8:0]            bist_data,
 
   input  logic [3:0][31:0]      sample_hist_dout,
   input  logic [47:0]           fit_state_dout,
@@ -97,32 +97,54 @@ module ifr_mbist (
   // memory port
   // bist_en leads the first access and trails the last by at least one cycle,
   // as the macro needs its enables low around a change of A_BIST_EN
-  logic write_bit;
-  logic check_expect;
+  logic       next_en;
+  logic       next_men;
+  logic       next_wen;
+  logic       next_ren;
+  logic       check_expect;
+  logic       check_read;
+  logic [7:0] check_address;
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
+  assign next_en = busy || start;
+  assign next_men = busy && issuing;
+  assign next_wen = busy && issuing && op_write;
+  assign next_ren = busy && issuing && !op_write;
+
+  // Every macro gets its own copy of the port registers, so each macro input is driven
+  // by a flop placed beside it. The copies are kept because synthesis would merge them.
+  (* keep *) always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      bist_en <= 1'b0;
-      bist_men <= 1'b0;
-      bist_wen <= 1'b0;
-      bist_ren <= 1'b0;
+      bist_en <= '0;
+      bist_men <= '0;
+      bist_wen <= '0;
+      bist_ren <= '0;
       bist_addr <= '0;
-      write_bit <= 1'b0;
-      check_expect <= 1'b0;
+      bist_data <= '0;
     end else begin
-      bist_en <= busy || start;
-      bist_men <= busy && issuing;
-      bist_wen <= busy && issuing && op_write;
-      bist_ren <= busy && issuing && !op_write;
+      bist_en <= {9{next_en}};
+      bist_men <= {9{next_men}};
+      bist_wen <= {9{next_wen}};
+      bist_ren <= {9{next_ren}};
       if (busy && issuing) begin
-        bist_addr <= address;
-        write_bit <= element[0];
-        check_expect <= !element[0];
+        bist_addr <= {9{address}};
+        bist_data <= {9{element[0]}};
       end
     end
   end
 
-  assign bist_din = {64{write_bit}};
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      check_expect <= 1'b0;
+      check_read <= 1'b0;
+      check_address <= '0;
+    end else begin
+      check_read <= next_ren;
+      if (busy && issuing) begin
+        check_expect <= !element[0];
+        check_address <= address;
+      end
+    end
+  end
 
   // read check pipeline
   // a read visible in cycle t is back in the wrappers' dout in cycle t+2
@@ -146,26 +168,36 @@ module ifr_mbist (
       check_address_2 <= '0;
       check_address_3 <= '0;
     end else begin
-      check_valid_1 <= bist_ren;
+      check_valid_1 <= check_read;
       check_valid_2 <= check_valid_1;
       check_expect_1 <= check_expect;
       check_expect_2 <= check_expect_1;
-      check_address_1 <= bist_addr;
+      check_address_1 <= check_address;
       check_address_2 <= check_address_1;
       check_address_3 <= check_address_2;
     end
   end
 
   // compare
+  // The expected word is all zeros or all ones, so each macro reduces its word both ways
+  // and the expectation only picks one result.
+  logic [8:0] all_zero;
+  logic [8:0] all_one;
+
   for (genvar m = 0; m < 4; m++) begin : g_sample_compare
-    assign compare_error[m] = |(sample_hist_dout[m] ^ {32{check_expect_2}});
+    assign all_zero[m] = sample_hist_dout[m] == '0;
+    assign all_one[m] = &sample_hist_dout[m];
   end
 
-  assign compare_error[4] = |(fit_state_dout ^ {48{check_expect_2}});
+  assign all_zero[4] = fit_state_dout == '0;
+  assign all_one[4] = &fit_state_dout;
 
   for (genvar m = 0; m < 4; m++) begin : g_position_compare
-    assign compare_error[5 + m] = |(pos_hist_dout[m] ^ {64{check_expect_2}});
+    assign all_zero[5 + m] = pos_hist_dout[m] == '0;
+    assign all_one[5 + m] = &pos_hist_dout[m];
   end
+
+  assign compare_error = check_expect_2 ? ~all_one : ~all_zero;
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin

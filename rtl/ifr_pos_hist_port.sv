@@ -47,17 +47,9 @@ module ifr_pos_hist_port (
   // entry 1 cannot pass an older entry of its own axis, since a read that holds back entry 0 holds back entry 1 too
   logic drain_0;
   logic drain_1;
-  logic drain;
-  logic [1:0]  drain_axis;
-  logic [7:0]  drain_addr;
-  logic [63:0] drain_data;
 
   assign drain_0 = entry_valid[0] && !read[entry_axis[0]];
   assign drain_1 = !drain_0 && entry_valid[1] && !read[entry_axis[1]];
-  assign drain = drain_0 || drain_1;
-  assign drain_axis = drain_0 ? entry_axis[0] : entry_axis[1];
-  assign drain_addr = drain_0 ? entry_addr[0] : entry_addr[1];
-  assign drain_data = drain_0 ? entry_data[0] : entry_data[1];
 
   // an incoming write goes straight to its macro unless a read or an older write of its axis is in the way
   logic waiting;
@@ -70,20 +62,33 @@ module ifr_pos_hist_port (
   assign push = incoming && !direct;
 
   // the extrapolator's read wins the macro
+  // Write address and data are chosen from the entries alone: the oldest waiting entry of the
+  // macro's axis if there is one, else the incoming word. That is the word written whenever
+  // the macro writes, and it keeps the arbitration out of the wide macro inputs. The write
+  // enable is the same drain and direct-write rule, written per macro.
+  logic [3:0] pick_0;
+  logic [3:0] pick_1;
+
   always_comb begin
     for (int axis = 0; axis < 4; axis++) begin
+      pick_0[axis] = entry_valid[0] && entry_axis[0] == 2'(axis);
+      pick_1[axis] = entry_valid[1] && entry_axis[1] == 2'(axis);
       mem_ren[axis] = read[axis];
-      mem_wen[axis] = !read[axis] && ((drain && drain_axis == 2'(axis)) || (direct && incoming_axis == 2'(axis)));
+      mem_wen[axis] = !read[axis] && (pick_0[axis] || (pick_1[axis] && !drain_0) || (!pick_1[axis] && wr_en[axis] && !dp_clear));
       mem_men[axis] = mem_ren[axis] || mem_wen[axis];
       if (read[axis]) begin
         mem_addr[axis] = ph_raddr[axis];
-      end else if (drain && drain_axis == 2'(axis)) begin
-        mem_addr[axis] = drain_addr;
+      end else if (pick_0[axis]) begin
+        mem_addr[axis] = entry_addr[0];
+      end else if (pick_1[axis]) begin
+        mem_addr[axis] = entry_addr[1];
       end else begin
         mem_addr[axis] = wr_addr;
       end
-      if (drain && drain_axis == 2'(axis)) begin
-        mem_din[axis] = drain_data;
+      if (pick_0[axis]) begin
+        mem_din[axis] = entry_data[0];
+      end else if (pick_1[axis]) begin
+        mem_din[axis] = entry_data[1];
       end else begin
         mem_din[axis] = wr_data;
       end
@@ -100,14 +105,21 @@ module ifr_pos_hist_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_axis <= '0;
-      entry_addr <= '0;
-      entry_data <= '0;
     end else if (dp_clear) begin
       entry_valid <= '0;
     end else begin
       entry_valid[0] <= keep_0 || keep_1 || push;
       entry_valid[1] <= (keep_0 && keep_1) || ((keep_0 || keep_1) && push);
+    end
+  end
+
+  // the clear only empties the buffer, so the entry words load without it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_axis <= '0;
+      entry_addr <= '0;
+      entry_data <= '0;
+    end else begin
       if (!keep_0 && keep_1) begin
         entry_axis[0] <= entry_axis[1];
         entry_addr[0] <= entry_addr[1];
@@ -136,8 +148,8 @@ module ifr_pos_hist_port (
   logic [3:0] hit_slot;
   logic [3:0] hit_1;
   logic [3:0] slot_1;
-  logic [3:0] hit_2;
-  logic [3:0] slot_2;
+  logic [3:0][3:0] hit_2;
+  logic [3:0][3:0] slot_2;
   logic [1:0][63:0] bypass_data;
 
   always_comb begin
@@ -163,23 +175,33 @@ module ifr_pos_hist_port (
     if (!rst_n) begin
       hit_1 <= '0;
       slot_1 <= '0;
-      hit_2 <= '0;
-      slot_2 <= '0;
       bypass_data <= '0;
     end else begin
       hit_1 <= read & hit;
       slot_1 <= hit_slot;
-      hit_2 <= hit_1 & {4{~dp_clear}};
-      slot_2 <= slot_1;
       if (hit_1 != '0) begin
         bypass_data <= entry_data;
       end
     end
   end
 
+  // The bypass selects are registered once per 16-bit slice of the read word, so none
+  // of them fans out to all 64 multiplexers. The copies are kept from being merged.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_2 <= '0;
+      slot_2 <= '0;
+    end else begin
+      hit_2 <= {4{hit_1 & {4{~dp_clear}}}};
+      slot_2 <= {4{slot_1}};
+    end
+  end
+
   always_comb begin
     for (int axis = 0; axis < 4; axis++) begin
-      ph_rdata[axis] = hit_2[axis] ? bypass_data[slot_2[axis]] : mem_dout[axis];
+      for (int slice = 0; slice < 4; slice++) begin
+        ph_rdata[axis][16*slice +: 16] = hit_2[slice][axis] ? bypass_data[slot_2[slice][axis]][16*slice +: 16] : mem_dout[axis][16*slice +: 16];
+      end
     end
   end
 

@@ -54,40 +54,128 @@ module ifr_sample_time #(
   logic        far;
 
   assign latency_next = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + {1'b0, inc_q, 1'b0} + {3'b000, inc_q[23:1]};
-  assign measured = {count_q, 24'h000000} + {{14{latency_q[25]}}, latency_q};
-  assign error = measured - time_q;
+
+  // error = measured - time_q, with the three terms reduced to two ahead of one carry tree
+  logic [39:0] latency_extended;
+  logic [39:0] time_inverted;
+  logic [39:0] error_partial;
+  logic [39:0] error_carries;
+
+  assign measured = {count_q, 24'h000000};
+  assign latency_extended = {{14{latency_q[25]}}, latency_q};
+  assign time_inverted = ~time_q;
+  assign error_partial = measured ^ latency_extended ^ time_inverted;
+  assign error_carries = {(measured[38:0] & latency_extended[38:0]) | (measured[38:0] & time_inverted[38:0]) | (latency_extended[38:0] & time_inverted[38:0]), 1'b0};
+
+  ifr_prefix_adder #(
+    .WIDTH (40)
+  ) u_error_adder (
+    .a         (error_partial),
+    .b         (error_carries),
+    .carry_in  (1'b1),
+    .sum       (error)
+  );
+
   assign far = !(error[39:25] == '0 || error[39:25] == '1);
 
   // loop filter, gear shifted from fast acquisition to slow tracking
-  logic [39:0] phase_correction;
   logic [23:0] frequency_correction;
   logic [9:0]  gear_limit;
   logic [9:0]  corrections_next;
+  logic [1:0]  gear_next;
 
   always_comb begin
     case (gear_q)
       2'd0: begin
-        phase_correction = {{2{error_q[39]}}, error_q[39:2]};
         frequency_correction = error_q[29:6];
         gear_limit = 10'd64;
       end
       2'd1: begin
-        phase_correction = {{4{error_q[39]}}, error_q[39:4]};
         frequency_correction = error_q[34:11];
         gear_limit = 10'd576;
       end
       default: begin
-        phase_correction = {{6{error_q[39]}}, error_q[39:6]};
         frequency_correction = error_q[38:15];
         gear_limit = 10'd0;
       end
     endcase
-    if (jump_q) begin
-      phase_correction = error_q;
-    end
   end
 
   assign corrections_next = corrections_q + 10'd1;
+
+  always_comb begin
+    gear_next = gear_q;
+    if (error_valid_q && jump_q) begin
+      gear_next = '0;
+    end else if (error_valid_q && gear_q != 2'd2 && corrections_next == gear_limit) begin
+      gear_next = gear_q + 2'd1;
+    end
+  end
+
+  // phase correction
+  // The geared correction is registered a cycle ahead from the next error and gear, so the
+  // time step below starts from flops and one multiplexer.
+  logic [39:0] error_next;
+  logic        jump_next;
+  logic [39:0] geared_correction;
+  logic [39:0] time_addend;
+
+  assign error_next = step_one_q ? error : error_q;
+  assign jump_next = step_one_q && (!acquired_q || far);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      geared_correction <= '0;
+    end else begin
+      case (gear_next)
+        2'd0: geared_correction <= {{2{error_next[39]}}, error_next[39:2]};
+        2'd1: geared_correction <= {{4{error_next[39]}}, error_next[39:4]};
+        default: geared_correction <= {{6{error_next[39]}}, error_next[39:6]};
+      endcase
+    end
+  end
+
+  // The choice between the whole error and the geared one is registered too, once per
+  // 10-bit slice to keep its fanout low. The copies are kept from being merged.
+  logic [3:0] take_error;
+  logic [3:0] take_geared;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_error <= '0;
+      take_geared <= '0;
+    end else if (rx_clear) begin
+      take_error <= '0;
+      take_geared <= '0;
+    end else begin
+      take_error <= {4{step_one_q && armed_q && jump_next}};
+      take_geared <= {4{step_one_q && armed_q && !jump_next}};
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      time_addend[10*slice +: 10] = (error_q[10*slice +: 10] & {10{take_error[slice]}}) | (geared_correction[10*slice +: 10] & {10{take_geared[slice]}});
+    end
+  end
+
+  // time step
+  // The three terms are reduced to two first, so only one carry tree lies in the loop.
+  logic [39:0] time_partial;
+  logic [39:0] time_carries;
+  logic [39:0] time_next;
+
+  assign time_partial = time_q ^ {16'h0000, inc_q} ^ time_addend;
+  assign time_carries = {(time_q[38:0] & {16'h0000, inc_q[22:0]}) | (time_q[38:0] & time_addend[38:0]) | ({16'h0000, inc_q[22:0]} & time_addend[38:0]), 1'b0};
+
+  ifr_prefix_adder #(
+    .WIDTH (40)
+  ) u_time_adder (
+    .a         (time_partial),
+    .b         (time_carries),
+    .carry_in  (1'b0),
+    .sum       (time_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,26 +214,23 @@ module ifr_sample_time #(
       count_q <= count_q + {8'h00, step};
       step_one_q <= step == 8'd1;
       error_valid_q <= step_one_q && armed_q;
-      jump_q <= step_one_q && (!acquired_q || far);
+      jump_q <= jump_next;
+      error_q <= error_next;
+      gear_q <= gear_next;
       if (step_one_q) begin
-        error_q <= error;
         armed_q <= 1'b1;
       end
       if (error_valid_q) begin
         acquired_q <= 1'b1;
       end
 
-      time_q <= time_q + {16'h0000, inc_q} + (error_valid_q ? phase_correction : 40'h0);
+      time_q <= time_next;
       if (error_valid_q && jump_q) begin
-        gear_q <= '0;
         corrections_q <= '0;
       end else if (error_valid_q) begin
         inc_q <= inc_q + frequency_correction;
         if (gear_q != 2'd2) begin
           corrections_q <= corrections_next;
-          if (corrections_next == gear_limit) begin
-            gear_q <= gear_q + 2'd1;
-          end
         end
       end
     end

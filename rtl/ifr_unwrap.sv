@@ -5,6 +5,7 @@ module ifr_unwrap (
 
   input  logic        in_valid,
   input  logic [1:0]  in_axis,
+  input  logic [1:0]  next_axis,
   input  logic [7:0]  in_tag,
   input  logic [15:0] in_phase,
 
@@ -32,17 +33,65 @@ module ifr_unwrap (
   logic [15:0] delta;
   logic [31:0] turns_next;
 
-  assign last_selected = last_phase[in_axis];
-  assign turns_selected = turns[in_axis];
-  assign turns_up = turns_selected + 32'd1;
-  assign turns_down = turns_selected - 32'd1;
-  assign difference = {1'b0, in_phase} - {1'b0, last_selected};
+  // The axis arrives a cycle early as well and is decoded into one-hot selects, one copy
+  // each for the phase, the turns and the first flag, so that no axis bit fans out to all
+  // the state multiplexers. The copies are kept from being merged.
+  logic [2:0][3:0] select_q;
+  logic            first_selected;
+
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_q <= '0;
+    end else begin
+      select_q <= {3{4'b0001 << next_axis}};
+    end
+  end
+
+  always_comb begin
+    last_selected = '0;
+    turns_selected = '0;
+    first_selected = 1'b0;
+    for (int axis = 0; axis < 4; axis++) begin
+      last_selected = last_selected | (last_phase[axis] & {16{select_q[0][axis]}});
+      turns_selected = turns_selected | (turns[axis] & {32{select_q[1][axis]}});
+      first_selected = first_selected | (first[axis] && select_q[2][axis]);
+    end
+  end
+
+  // carry trees rather than ripple chains, since the loop has to close in one cycle
+  ifr_prefix_adder #(
+    .WIDTH (32)
+  ) u_turns_up (
+    .a        (turns_selected),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (turns_up)
+  );
+
+  ifr_prefix_adder #(
+    .WIDTH (32)
+  ) u_turns_down (
+    .a        (turns_selected),
+    .b        ('1),
+    .carry_in (1'b0),
+    .sum      (turns_down)
+  );
+
+  ifr_prefix_adder #(
+    .WIDTH (17)
+  ) u_difference (
+    .a        ({1'b0, in_phase}),
+    .b        ({1'b1, ~last_selected}),
+    .carry_in (1'b1),
+    .sum      (difference)
+  );
+
   assign below = difference[16];
   assign delta = difference[15:0];
 
   // the step wraps past zero when its sign disagrees with the unsigned order
   always_comb begin
-    if (first[in_axis]) begin
+    if (first_selected) begin
       turns_next = '0;
     end else if (!delta[15] && below) begin
       turns_next = turns_up;
@@ -85,7 +134,7 @@ module ifr_unwrap (
       out_phase <= in_phase;
       out_position <= {turns_next, in_phase};
       out_delta <= delta;
-      out_first <= first[in_axis];
+      out_first <= first_selected;
     end
   end
 

@@ -13,12 +13,30 @@ module mbist_kit_tb;
   logic            fail;
   logic [8:0]      fail_flag;
   logic [8:0][7:0] fail_address;
+  logic [8:0]      port_en;
+  logic [8:0]      port_men;
+  logic [8:0]      port_wen;
+  logic [8:0]      port_ren;
+  logic [8:0][7:0] port_addr;
+  logic [8:0]      port_data;
   logic            bist_en;
   logic            bist_men;
   logic            bist_wen;
   logic            bist_ren;
   logic [7:0]      bist_addr;
   logic [63:0]     bist_din;
+  logic            copies_differ;
+
+  // every macro has its own port registers, and all copies must agree
+  assign bist_en = port_en[0];
+  assign bist_men = port_men[0];
+  assign bist_wen = port_wen[0];
+  assign bist_ren = port_ren[0];
+  assign bist_addr = port_addr[0];
+  assign bist_din = {64{port_data[0]}};
+  assign copies_differ = port_en != {9{port_en[0]}} || port_men != {9{port_men[0]}} ||
+                         port_wen != {9{port_wen[0]}} || port_ren != {9{port_ren[0]}} ||
+                         port_addr != {9{port_addr[0]}} || port_data != {9{port_data[0]}};
 
   logic [3:0][31:0] sample_hist_dout;
   logic [47:0]      fit_state_dout;
@@ -35,12 +53,12 @@ module mbist_kit_tb;
     .fail             (fail),
     .fail_flag        (fail_flag),
     .fail_address     (fail_address),
-    .bist_en          (bist_en),
-    .bist_men         (bist_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_din         (bist_din),
+    .bist_en          (port_en),
+    .bist_men         (port_men),
+    .bist_wen         (port_wen),
+    .bist_ren         (port_ren),
+    .bist_addr        (port_addr),
+    .bist_data        (port_data),
     .sample_hist_dout (sample_hist_dout),
     .fit_state_dout   (fit_state_dout),
     .pos_hist_dout    (pos_hist_dout)
@@ -57,12 +75,12 @@ module mbist_kit_tb;
       .addr      (8'h00),
       .din       (32'h0),
       .dout      (sample_hist_dout[m]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din[31:0])
+      .bist_en   (port_en[m]),
+      .bist_men  (port_men[m]),
+      .bist_wen  (port_wen[m]),
+      .bist_ren  (port_ren[m]),
+      .bist_addr (port_addr[m]),
+      .bist_din  ({32{port_data[m]}})
     );
   end
 
@@ -75,12 +93,12 @@ module mbist_kit_tb;
     .addr      (8'h00),
     .din       (48'h0),
     .dout      (fit_state_dout),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr),
-    .bist_din  (bist_din[47:0])
+    .bist_en   (port_en[4]),
+    .bist_men  (port_men[4]),
+    .bist_wen  (port_wen[4]),
+    .bist_ren  (port_ren[4]),
+    .bist_addr (port_addr[4]),
+    .bist_din  ({48{port_data[4]}})
   );
 
   for (genvar m = 0; m < 4; m++) begin : g_position
@@ -93,12 +111,12 @@ module mbist_kit_tb;
       .addr      (8'h00),
       .din       (64'h0),
       .dout      (pos_hist_dout[m]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din)
+      .bist_en   (port_en[5 + m]),
+      .bist_men  (port_men[5 + m]),
+      .bist_wen  (port_wen[5 + m]),
+      .bist_ren  (port_ren[5 + m]),
+      .bist_addr (port_addr[5 + m]),
+      .bist_din  ({64{port_data[5 + m]}})
     );
   end
 
@@ -116,6 +134,10 @@ module mbist_kit_tb;
     end
     if (bist_men && bist_ren) begin
       read_count++;
+    end
+    if (copies_differ) begin
+      $display("FAIL port register copies differ");
+      errors++;
     end
   end
 

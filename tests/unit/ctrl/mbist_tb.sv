@@ -14,12 +14,30 @@ module mbist_tb;
   logic            fail;
   logic [8:0]      fail_flag;
   logic [8:0][7:0] fail_address;
+  logic [8:0]      port_en;
+  logic [8:0]      port_men;
+  logic [8:0]      port_wen;
+  logic [8:0]      port_ren;
+  logic [8:0][7:0] port_addr;
+  logic [8:0]      port_data;
   logic            bist_en;
   logic            bist_men;
   logic            bist_wen;
   logic            bist_ren;
   logic [7:0]      bist_addr;
   logic [63:0]     bist_din;
+  logic            copies_differ;
+
+  // every macro has its own port registers, and all copies must agree
+  assign bist_en = port_en[0];
+  assign bist_men = port_men[0];
+  assign bist_wen = port_wen[0];
+  assign bist_ren = port_ren[0];
+  assign bist_addr = port_addr[0];
+  assign bist_din = {64{port_data[0]}};
+  assign copies_differ = port_en != {9{port_en[0]}} || port_men != {9{port_men[0]}} ||
+                         port_wen != {9{port_wen[0]}} || port_ren != {9{port_ren[0]}} ||
+                         port_addr != {9{port_addr[0]}} || port_data != {9{port_data[0]}};
 
   logic [3:0][31:0] sample_hist_dout;
   logic [47:0]      fit_state_dout;
@@ -44,12 +62,12 @@ module mbist_tb;
     .fail             (fail),
     .fail_flag        (fail_flag),
     .fail_address     (fail_address),
-    .bist_en          (bist_en),
-    .bist_men         (bist_men),
-    .bist_wen         (bist_wen),
-    .bist_ren         (bist_ren),
-    .bist_addr        (bist_addr),
-    .bist_din         (bist_din),
+    .bist_en          (port_en),
+    .bist_men         (port_men),
+    .bist_wen         (port_wen),
+    .bist_ren         (port_ren),
+    .bist_addr        (port_addr),
+    .bist_data        (port_data),
     .sample_hist_dout (sample_hist_dout),
     .fit_state_dout   (fit_state_dout),
     .pos_hist_dout    (pos_hist_dout)
@@ -59,12 +77,12 @@ module mbist_tb;
   for (genvar m = 0; m < 4; m++) begin : g_sample
     bist_memory #(.WIDTH(32)) u_memory (
       .clk             (clk),
-      .bist_en         (bist_en),
-      .bist_men        (bist_men),
-      .bist_wen        (bist_wen),
-      .bist_ren        (bist_ren),
-      .bist_addr       (bist_addr),
-      .bist_din        (bist_din[31:0]),
+      .bist_en         (port_en[m]),
+      .bist_men        (port_men[m]),
+      .bist_wen        (port_wen[m]),
+      .bist_ren        (port_ren[m]),
+      .bist_addr       (port_addr[m]),
+      .bist_din        ({32{port_data[m]}}),
       .dout            (sample_hist_dout[m]),
       .fault_enable    (fault_on[m]),
       .fault_address   (fault_address[m]),
@@ -76,12 +94,12 @@ module mbist_tb;
 
   bist_memory #(.WIDTH(48)) u_fit_state (
     .clk             (clk),
-    .bist_en         (bist_en),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
-    .bist_addr       (bist_addr),
-    .bist_din        (bist_din[47:0]),
+    .bist_en         (port_en[4]),
+    .bist_men        (port_men[4]),
+    .bist_wen        (port_wen[4]),
+    .bist_ren        (port_ren[4]),
+    .bist_addr       (port_addr[4]),
+    .bist_din        ({48{port_data[4]}}),
     .dout            (fit_state_dout),
     .fault_enable    (fault_on[4]),
     .fault_address   (fault_address[4]),
@@ -93,12 +111,12 @@ module mbist_tb;
   for (genvar m = 0; m < 4; m++) begin : g_position
     bist_memory #(.WIDTH(64)) u_memory (
       .clk             (clk),
-      .bist_en         (bist_en),
-      .bist_men        (bist_men),
-      .bist_wen        (bist_wen),
-      .bist_ren        (bist_ren),
-      .bist_addr       (bist_addr),
-      .bist_din        (bist_din),
+      .bist_en         (port_en[5 + m]),
+      .bist_men        (port_men[5 + m]),
+      .bist_wen        (port_wen[5 + m]),
+      .bist_ren        (port_ren[5 + m]),
+      .bist_addr       (port_addr[5 + m]),
+      .bist_din        ({64{port_data[5 + m]}}),
       .dout            (pos_hist_dout[m]),
       .fault_enable    (fault_on[5 + m]),
       .fault_address   (fault_address[5 + m]),
@@ -190,6 +208,10 @@ module mbist_tb;
   always @(negedge clk) begin
     if (busy) begin
       busy_cycles++;
+    end
+    if (copies_differ) begin
+      $display("FAIL port register copies differ");
+      errors++;
     end
     if (done) begin
       done_count++;

@@ -107,7 +107,7 @@ module pos_hist_port_tb;
 
   // reads answered from a write buffer
   always @(posedge clk) begin
-    bypassed += $countones(dut.hit_2);
+    bypassed += $countones(dut.hit_2[0]);
   end
 
   task automatic idle(int cycles);

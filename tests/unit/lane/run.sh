@@ -22,11 +22,11 @@ for name in stimulus.txt sample_writes.txt position_writes.txt tracker_vectors.t
   fi
 done
 
-lane_rtl="rtl/ifr_lane.sv rtl/ifr_lane_arbiter.sv rtl/ifr_correction.sv rtl/ifr_cordic.sv rtl/ifr_unwrap.sv rtl/ifr_history_writer.sv"
+lane_rtl="rtl/ifr_lane.sv rtl/ifr_lane_arbiter.sv rtl/ifr_correction.sv rtl/ifr_cordic.sv rtl/ifr_unwrap.sv rtl/ifr_history_writer.sv rtl/ifr_prefix_adder.sv"
 
 # lint
 verilator --lint-only -Wall --top-module ifr_lane $lane_rtl > "$out/lint.log" 2>&1 || fail lint_lane
-verilator --lint-only -Wall --top-module ifr_sample_time rtl/ifr_sample_time.sv rtl/ifr_sync.sv >> "$out/lint.log" 2>&1 || fail lint_sample_time
+verilator --lint-only -Wall --top-module ifr_sample_time rtl/ifr_sample_time.sv rtl/ifr_prefix_adder.sv rtl/ifr_sync.sv >> "$out/lint.log" 2>&1 || fail lint_sample_time
 verilator --lint-only -Wall --top-module ifr_pos_hist_port rtl/ifr_pos_hist_port.sv >> "$out/lint.log" 2>&1 || fail lint_pos_hist_port
 
 build() {
@@ -67,7 +67,7 @@ if build pos_hist_port_tb tests/unit/lane/pos_hist_port_tb.sv rtl/ifr_pos_hist_p
   run pos_hist_port_tb pos_hist_port
 fi
 
-if build sample_time_tb tests/unit/lane/sample_time_tb.sv rtl/ifr_sample_time.sv rtl/ifr_sync.sv; then
+if build sample_time_tb tests/unit/lane/sample_time_tb.sv rtl/ifr_sample_time.sv rtl/ifr_prefix_adder.sv rtl/ifr_sync.sv; then
   run sample_time_tb sample_time_vectors +vectors
   run sample_time_tb sample_time_12400_seed1 +seed=1 +adc_period_ps=12400
   run sample_time_tb sample_time_12400_seed2 +seed=2 +adc_period_ps=12400

@@ -21,7 +21,7 @@ fi
 verilator --binary --timing --assert -j 2 -Wno-fatal --top-module report_tb \
   -Mdir "$out/obj" \
   tests/unit/report/report_tb.sv \
-  rtl/ifr_sync.sv rtl/ifr_strobe_sync.sv rtl/ifr_extrapolator.sv rtl/ifr_framer.sv \
+  rtl/ifr_sync.sv rtl/ifr_strobe_sync.sv rtl/ifr_extrapolator.sv rtl/ifr_prefix_adder.sv rtl/ifr_framer.sv \
   > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   echo "build failed, see $out/build.log"
