@@ -88,8 +88,7 @@
       "+test=strobe",
       "+test=offsets",
       "+test=doppler",
-      "+test=bist",
-      "+test=modes"
+      "+test=bist"
     ],
     "timescale": "1ns/1ps",
     "defines": [

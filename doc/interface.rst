@@ -841,15 +841,14 @@ flops. Inside, the four shift groups are clocked 2 ns apart in shift, which is
 not visible at the pins.
 
 The value of ``scan_en`` set after a rising edge of ``clk`` applies to the next
-rising edge, as in an ordinary scan design. ``out_d[2k]`` carries the end of
-chain ``k`` from the cycle after the one in which ``scan_en`` rises to the
-cycle in which it falls, and the functional ``out_d[2k]`` otherwise. The first
-flop of each chain takes its bit on the falling edge of ``clk``, so for a chain
-of ``L`` flops a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
-``out_d[2k]`` at the end of cycle ``n + L - 1``. The switch of ``out_d[2k]`` to
-the chain comes too late in the cycle in which ``scan_en`` rises to be
-strobed, so the value captured by the last flop of each chain is not observed
-at the pin.
+rising edge, as in an ordinary scan design. While ``test_mode`` is 1,
+``out_d[2k]`` carries the end of chain ``k`` in shift and in capture, so the
+value captured by the last flop of each chain is on its pin within the output
+window of the cycle in which ``scan_en`` rises. The odd bits of ``out_d`` keep
+their functional source. The first flop of each chain takes its bit on the
+falling edge of ``clk``, so for a chain of ``L`` flops a bit driven on
+``adc_d[4k]`` in cycle ``n`` appears on ``out_d[2k]`` at the end of cycle
+``n + L - 1``.
 
 In the test modes no SPI access is defined, ``spi_miso`` is not defined, and
 the functional results at the other pins (positions, flags, frame timing, ADC

@@ -962,7 +962,7 @@ Scan
 
 The design is full scan with eight chains balanced to one flop. Chain ``k``
 runs from ``adc_d[4k]`` to ``out_d[2k]``, where ``ifr_scan_out_mux`` selects
-the chain on ``scan_shift``. Each chain visits groups 0, 1, 2 and 3 in that
+the chain whenever ``test_mode`` is 1. Each chain visits groups 0, 1, 2 and 3 in that
 order, with falling-edge flops first, and within group 3 the SPI flops before
 the core flops. Every hop to the next group, and the hop from the SPI tree to
 the core tree of group 3, passes a lockup latch (``sg13g2_dllrq_1``,
@@ -1246,12 +1246,6 @@ Open items:
   time, and saturates at 2^15 after about 180 such steps. Steps are then held
   by the denominator rule or sets rejected. The covariance has no bound yet.
 - Group 0 below its planned share of scan flops.
-- The first unload bit. The scan-out muxes switch on ``scan_shift``, which
-  changes about 19 ns to 21 ns after the ``clk`` edge, so in the cycle in which
-  ``scan_en`` rises ``out_d[2k]`` reaches the chain end too late to be strobed,
-  and the value captured by the last flop of each chain is lost. Selecting
-  those muxes with ``test_mode`` instead would show the chain end in both test
-  modes and make that value observable.
 - Timing at the first placement, with ideal clocks. Before setup repair it
   missed on the combinational path from ``spi_cs_n`` to ``spi_miso``
   (22.7 ns, since removed by driving ``spi_miso`` from a flop), on the fit

@@ -182,6 +182,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set tail($chain) [instance_center $pad]
 
   set mux "NULL"
+  set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
   set out_pad [$block findInst u_pad_out_d_[expr { 2 * $chain }]]
   set net [[$out_pad findITerm c2p] getNet]
   while { $mux == "NULL" } {
@@ -198,8 +199,15 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       utl::error FLW 969 "u_pad_out_d_[expr { 2 * $chain }] is driven by [$inst getName], not a scan output mux"
     }
   }
-  if { [[$mux findITerm S] getNet] != $scan_shift } {
-    utl::error FLW 970 "[$mux getName] is not selected by the shift retime flop"
+  # the scan outputs follow test_mode, so that the capture of a chain's last flop is on its pin
+  # within the tester's output window in the cycle in which scan_en rises
+  set select [[$mux findITerm S] getNet]
+  while { $select != $test_mode_net } {
+    set driver [driver_of $select]
+    if { $driver == "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      utl::error FLW 970 "[$mux getName] is not selected by test_mode"
+    }
+    set select [[[$driver getInst] findITerm A] getNet]
   }
   set scan_out($chain) $mux
   set exit_point($chain) [instance_center $mux]

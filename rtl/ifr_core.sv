@@ -684,12 +684,15 @@ module ifr_core #(
   );
 
   // scan outputs
-  // chain k leaves on out_d[2k], and the stitcher connects scan_in of each mux
+  // chain k leaves on out_d[2k], and the stitcher connects scan_in of each mux. the
+  // select is test_mode and not scan_shift, because scan_shift rises about 19 ns after
+  // the edge at which scan_en rises, too late for the last flop's capture to meet the
+  // tester's output window.
   for (genvar k = 0; k < 8; k++) begin : g_scan_out
     ifr_scan_out_mux u_scan_out_mux (
       .data_in  (frame_d[2*k]),
       .scan_in  (1'b0),
-      .sel      (scan_shift),
+      .sel      (test_mode),
       .data_out (out_d[2*k])
     );
 
