@@ -446,6 +446,28 @@ module ifr_extrapolator (
     end
   end
 
+  logic [31:0] base_high_plus_next;
+  logic [31:0] base_high_minus_next;
+
+  // neighbours of the high word
+  ifr_prefix_adder #(
+    .WIDTH (32)
+  ) u_base_high_plus (
+    .a        (first_position[47:16]),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (base_high_plus_next)
+  );
+
+  ifr_prefix_adder #(
+    .WIDTH (32)
+  ) u_base_high_minus (
+    .a        (first_position[47:16]),
+    .b        ({32{1'b1}}),
+    .carry_in (1'b0),
+    .sum      (base_high_minus_next)
+  );
+
   logic [16:0] low_difference_next;
 
   ifr_prefix_adder #(
@@ -483,8 +505,8 @@ module ifr_extrapolator (
       first_index_ok  <= first_entry[15:0] == first_expected;
       low_difference  <= low_difference_next;
       second_high     <= second_entry[63:32];
-      base_high_plus  <= first_position[47:16] + 32'd1;
-      base_high_minus <= first_position[47:16] - 32'd1;
+      base_high_plus  <= base_high_plus_next;
+      base_high_minus <= base_high_minus_next;
       indices_ok      <= first_index_ok && second_entry[15:0] == second_expected;
       check_base      <= first_position;
     end
