@@ -37,3 +37,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 1.136 mm2, utilization 57.7%
+   * - ``place2``
+     - commit de46459
+     - detailed placement with scan chains
+     - -0.66 (core clock -0.57)
+     - -20.9
+     - not run
+     - not run
+     - not run
+     - 68,581 logic cells, 1.066 mm2 synthesized
