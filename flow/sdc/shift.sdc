@@ -5,9 +5,11 @@ create_clock -name clk -period 25.0 [get_ports clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# the timer cannot see through the retime flop that its output follows scan_en, so it is held at the value
-# that scan_en high gives after one falling edge of the latest tap
-set_case_analysis 1 [get_pins u_core.u_clocking.u_shift_retime/Q]
+# the retime flop's output is left free here, so that its paths to every scan enable and clock gate are
+# timed from the falling edge of the latest tap; the group muxes' select arcs are cut instead, since a
+# select that changes only while every mux input is low passes no edge to the trees (scripts/scan_mode_sim.py
+# shows it with scan_en changing early, mid and late in its window)
+set_disable_timing -from S -to X [get_cells {u_core.u_clocking.u_mux_g1.u_mux u_core.u_clocking.u_mux_g2.u_mux u_core.u_clocking.u_mux_g3.u_mux u_core.u_clocking.u_spi_shift_mux.u_mux}]
 
 # a constant select does not stop the timer from passing a clock through the other mux input, so the undelayed
 # inputs of the group muxes and of the spi shift mux are cut by hand
