@@ -88,7 +88,8 @@
       "+test=strobe",
       "+test=offsets",
       "+test=doppler",
-      "+test=bist"
+      "+test=bist",
+      "+test=modes"
     ],
     "timescale": "1ns/1ps",
     "defines": [

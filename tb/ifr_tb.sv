@@ -39,14 +39,24 @@ module ifr_tb;
   logic out_frame;
   logic [15:0] out_d;
 
+  // in the test modes the bench drives the ADC pins against clk
+  bit test_drive = 0;
+  logic test_frame = 0;
+  logic [31:0] test_d = '0;
+  logic pin_adc_frame;
+  logic [31:0] pin_adc_d;
+
+  assign pin_adc_frame = test_drive ? test_frame : adc_frame;
+  assign pin_adc_d = test_drive ? test_d : adc_d;
+
   ifr_chip dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .scan_en  (scan_en),
     .adc_clk  (adc_clk),
-    .adc_frame(adc_frame),
-    .adc_d    (adc_d),
+    .adc_frame(pin_adc_frame),
+    .adc_d    (pin_adc_d),
     .strobe   (strobe),
     .spi_sclk (spi_sclk),
     .spi_cs_n (spi_cs_n),
@@ -397,14 +407,15 @@ module ifr_tb;
     strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
   endtask
 
-  task automatic check_rst_release();
+  task automatic check_rst_release(input logic [6:0] address, input logic [15:0] expected);
     logic [15:0] value;
     real rise_ns = $realtime;
     fork
       begin
-        read_register(ID, value);
-        if (value !== 16'h4946)
-          fail($sformatf("first access after rst_n: ID reads %h", value));
+        read_register(address, value);
+        if (value !== expected)
+          fail($sformatf("first access after rst_n: register 0x%02h reads %h, expected %h", address, value,
+                         expected));
       end
       strobes.pulse_at(rise_ns + RST_RELEASE_NS);
     join
@@ -412,21 +423,26 @@ module ifr_tb;
 
   task automatic test_reset_hard();
     logic [15:0] value;
-    watchdog_ns = 400000.0;
+    watchdog_ns = 600000.0;
     circles(0.3, -0.25, 0.2, -0.35);
     start_run(150.0);
     restart_traffic();
     #(3000.0);
 
-    // alone in mid-traffic, at the minimum length
+    // alone in mid-traffic, at the minimum length; the reads before it leave the SPI
+    // handshake in either state, and the first read after it is not of ID
     for (int pass = 0; pass < 3; pass++) begin
       real rise_ns;
+      logic [6:0] first_address[3] = '{DOPPLER_LIMIT, CONTROL, ID};
+      logic [15:0] first_value[3] = '{16'h7333, RUN, 16'h4946};
       #(random_real(200.0, 1500.0));
+      for (int count = 0; count <= pass; count++)
+        read_register(OFFSET + 7'(count), value);
       stop_strobes();
       #(250.0);
       pulse_reset(100.0);
       rise_ns = $realtime;
-      check_rst_release();
+      check_rst_release(first_address[pass], first_value[pass]);
       expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n");
       read_register(SAMPLE_COUNT + 7'(pass), value);
       begin
@@ -462,6 +478,24 @@ module ifr_tb;
       #(200.0);
       expect_register(OFFSET + 7'd1, 16'h0000, 16'hFFFF, $sformatf("OFFSET[1] after rst_n in cycle %0d of a write", cycle));
       expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n during a write");
+      restart_traffic();
+      #(1500.0);
+    end
+
+    // in each core cycle of a read's crossing, with reads right after the release
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      real edge_before = spi.last_edge8_ns;
+      stop_strobes();
+      fork
+        read_register(OFFSET + 7'd2, value);
+        begin
+          wait (spi.last_edge8_ns != edge_before);
+          #(cycle * clk_period_ns + random_real(0.0, clk_period_ns));
+          pulse_reset(100.0);
+        end
+      join
+      expect_register(CONTROL, RUN, 16'hFFFF, $sformatf("CONTROL after rst_n in cycle %0d of a read", cycle));
+      expect_register(DOPPLER_LIMIT, 16'h7333, 16'hFFFF, "DOPPLER_LIMIT after rst_n during a read");
       restart_traffic();
       #(1500.0);
     end
@@ -596,7 +630,7 @@ module ifr_tb;
   task automatic test_spi();
     logic [15:0] value;
     logic [15:0] shadow[128];
-    watchdog_ns = 300000.0;
+    watchdog_ns = 500000.0;
     circles(0.17, -0.23, 0.29, -0.11);
     start_run(150.0);
 
@@ -628,6 +662,11 @@ module ifr_tb;
       if (!(address < 5 || (address >= 8 && address <= 12) || (address >= 16 && address < 64 && address % 8 < 5)
             || (address >= 80 && address < 89) || (address >= 96 && address < 100)))
         expect_register(7'(address), 16'h0000, 16'hFFFF, "unmapped address");
+    begin
+      logic [6:0] beside[10] = '{7'h05, 7'h07, 7'h0D, 7'h0F, 7'h15, 7'h3F, 7'h59, 7'h64, 7'h67, 7'h68};
+      foreach (beside[index])
+        expect_register(beside[index], 16'h0000, 16'hFFFF, "unmapped address beside a register block");
+    end
 
     // read after write
     for (int axis = 0; axis < AXES; axis++) begin
@@ -644,17 +683,38 @@ module ifr_tb;
     expect_register(IRQ_MASK, 16'h3000, 16'h37FF, "IRQ_MASK read after write");
     write_register(IRQ_MASK, 16'h0000);
 
-    // FIXED is written with fixed_params at 0, so the lane keeps the identity set in use
+    // every FIXED register of every axis holds its own word, and with fixed_params the
+    // lane's PARAM set follows it; no strobe runs while these sets are in use
+    stop_strobes();
     set_control(RUN);
     note_parameters_unknown();
-    for (int k = 0; k < 5; k++) begin
-      logic [15:0] word = 16'($urandom);
-      write_register(FIXED + 7'(8 * 2 + k), word);
-      expect_register(FIXED + 7'(8 * 2 + k), word, 16'hFFFF, "FIXED read after write");
-      write_register(FIXED + 7'(8 * 2 + k), (k == 2 || k == 4) ? 16'h4000 : 16'h0000);
-    end
+    for (int axis = 0; axis < AXES; axis++)
+      for (int k = 0; k < 5; k++) begin
+        shadow[FIXED + 8 * axis + k] = 16'($urandom);
+        write_register(FIXED + 7'(8 * axis + k), shadow[FIXED + 8 * axis + k]);
+      end
+    for (int axis = 0; axis < AXES; axis++)
+      for (int k = 0; k < 5; k++)
+        expect_register(FIXED + 7'(8 * axis + k), shadow[FIXED + 8 * axis + k], 16'hFFFF,
+                        $sformatf("FIXED[%0d][%0d] read after write", axis, k));
+    set_control(RUN | FIXED_PARAMS);
+    #(2.0 * sample_period_ns + SOFT_ACT_NS);
+    for (int axis = 0; axis < AXES; axis++)
+      for (int k = 0; k < 5; k++)
+        expect_register(PARAM + 7'(8 * axis + k), shadow[FIXED + 8 * axis + k], 16'hFFFF,
+                        $sformatf("PARAM[%0d][%0d] with fixed_params", axis, k));
+
+    // identity sets back, and a datapath reset restarts the positions
+    set_control(RUN);
+    for (int axis = 0; axis < AXES; axis++)
+      for (int k = 0; k < 5; k++) begin
+        shadow[FIXED + 8 * axis + k] = (k == 2 || k == 4) ? 16'h4000 : 16'h0000;
+        write_register(FIXED + 7'(8 * axis + k), shadow[FIXED + 8 * axis + k]);
+      end
+    set_control(RUN | FIXED_PARAMS | DP_RESET);
     set_control(RUN | FIXED_PARAMS);
     note_true_parameters(spi.last_edge24_ns);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
 
     // reserved bits, read-only and unmapped addresses
     set_control(16'hFE08 | RUN | FIXED_PARAMS);
@@ -828,9 +888,11 @@ module ifr_tb;
     expect_status(16'h0000, 16'h0200, "age_range with offsets up to the largest in a full history");
 
     // axis 3 disabled: extrapolated for 16 samples past its newest entry, then out of range
+    // with that entry reported, also once the other axes have written every address again
     set_control(16'h0070 | FIXED_PARAMS);
     #(3000.0);
     expect_status(16'h0208, 16'h0208, "age_range and position_lost[3] with axis 3 disabled");
+    #(300.0 * sample_period_ns);
 
     // a fresh history: old targets are out of range until the history reaches them
     set_offsets(16'h0000, 16'h0A00, 16'h3C00, 16'hFFFF);
@@ -852,7 +914,7 @@ module ifr_tb;
     logic [15:0] value;
     real limit;
     real margin = 48.0 / 65536.0;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 250000.0;
     limit = $itor(16'h7333) / 65536.0;
     circles(limit - margin, -(limit - margin), limit + margin, -(limit + margin));
     start_run(150.0);
@@ -893,6 +955,33 @@ module ifr_tb;
     #(3000.0);
     expect_status(16'h0060, 16'h00F0, "doppler_over at DOPPLER_LIMIT 0x2000");
     expect_irq(1, "irq on doppler_over[2] at the lower limit");
+
+    // sets that drive the corrected signal past the lane's range: (Q - q) g below and above
+    // it on axes 1 and 2, and the product with c both ways on axis 3
+    stop_strobes();
+    write_register(DOPPLER_LIMIT, 16'h7333);
+    set_velocity(0, 0.004);
+    set_velocity(1, -0.006);
+    set_velocity(2, 0.005);
+    set_velocity(3, -0.007);
+    for (int axis = 1; axis < AXES; axis++)
+      amplitude[axis] = 0.9;
+    set_control(RUN);
+    write_register(FIXED + 7'(8 * 1 + 1), 16'h7000);
+    write_register(FIXED + 7'(8 * 1 + 2), 16'hC000);
+    write_register(FIXED + 7'(8 * 2 + 1), 16'h9000);
+    write_register(FIXED + 7'(8 * 2 + 2), 16'hC000);
+    write_register(FIXED + 7'(8 * 3 + 2), 16'h8000);
+    write_register(FIXED + 7'(8 * 3 + 4), 16'hC000);
+    set_control(RUN | FIXED_PARAMS | DP_RESET);
+    set_control(RUN | FIXED_PARAMS);
+    note_true_parameters(spi.last_edge24_ns);
+    note_other_set(1, 16'h0000, 16'h7000, 16'hC000, 16'h0000, 16'h4000, spi.last_edge24_ns);
+    note_other_set(2, 16'h0000, 16'h9000, 16'hC000, 16'h0000, 16'h4000, spi.last_edge24_ns);
+    note_other_set(3, 16'h0000, 16'h0000, 16'h8000, 16'h0000, 16'hC000, spi.last_edge24_ns);
+    set_offsets(16'h1400, 16'h1400, 16'h1400, 16'h1400);
+    strobes.start(STROBE_INTERVAL_NS, clk_period_ns);
+    #(12000.0);
   endtask
 
   // steps of velocity every 4 us, so that the fit's own sampling never locks to the fringe
@@ -915,8 +1004,9 @@ module ifr_tb;
     logic [15:0] value;
     real start_ns;
     real covered_ns[AXES];
+    logic [3:0] covered;
     bit converged = 0;
-    watchdog_ns = 600000.0;
+    watchdog_ns = 1000000.0;
     start_motion(0, random_real(0.0, 1.0), 0.11);
     start_motion(1, random_real(0.0, 1.0), -0.17);
     start_motion(2, random_real(0.0, 1.0), 0.23);
@@ -994,6 +1084,196 @@ module ifr_tb;
         fail($sformatf("axis %0d: fitted set leaves a phase error of %0.5f turn", axis, error));
     end
     expect_status(16'h0000, 16'h0400, "fit_rejected on valid ellipses");
+
+    // ellipses whose conversion fails the checks: p of 0.6 on axis 0, g of 2.5 on axis 1 and
+    // s of 0.6 on axis 2 keep the identity set and set fit_rejected, while axis 3 is fitted
+    set_control(RUN | DP_RESET);
+    set_ellipse(0, 0.35, 19661, 0, 16384, 0);
+    set_ellipse(1, 0.80, 0, 0, 40960, 0);
+    set_ellipse(2, 0.50, 0, 0, 16384, 19661);
+    set_ellipse(3, 0.60, 0, -1956, 16384, 0);
+    note_parameters_unknown();
+    for (int axis = 0; axis < 3; axis++)
+      unjudged[axis] = 1;
+    set_control(RUN);
+    start_ns = spi.last_edge24_ns;
+
+    // no time to coverage is specified, so the rules below are judged for whichever axes
+    // reach it within 250 us
+    value = 16'h0000;
+    while (value[7:4] != 4'hF && $realtime < start_ns + 250000.0) begin
+      #(4000.0);
+      read_register(FIT_STATUS, value);
+    end
+    $display("FIT_STATUS %h at %0.0f ns", value, $realtime);
+    covered = value[7:4];
+    clear_status();
+    for (int pass = 0; pass < 4; pass++) begin
+      #(8000.0);
+      read_register(FIT_STATUS, value);
+      if (value[2:0] != 3'b000 || (covered[3] && !value[3]))
+        fail($sformatf("FIT_STATUS %h with axes 0 to 2 outside the checks and coverage %h before", value,
+                       covered));
+      for (int axis = 0; axis < 3; axis++)
+        for (int k = 0; k < 5; k++)
+          expect_register(PARAM + 7'(8 * axis + k), (k == 2 || k == 4) ? 16'h4000 : 16'h0000, 16'hFFFF,
+                          $sformatf("PARAM[%0d][%0d] after rejected fits", axis, k));
+    end
+    if (covered[2:0] != 3'b000)
+      expect_status(16'h0400, 16'h0400, "fit_rejected after results outside the checks");
+    if (covered[3]) begin
+      logic [15:0] set[5];
+      real error;
+      for (int k = 0; k < 5; k++)
+        read_register(PARAM + 7'(24 + k), set[k]);
+      error = correction_error(3, set[0], set[1], set[2], set[3], set[4]);
+      $display("axis 3: PARAM %h %h %h %h %h, worst phase error %0.5f turn", set[0], set[1], set[2], set[3],
+               set[4], error);
+      if (error > 1.0 / 64.0)
+        fail($sformatf("axis 3: fitted set leaves a phase error of %0.5f turn", error));
+    end
+  endtask
+
+  // test modes at the pins: out_d[2k] carries the end of chain k while test_mode is 1, and
+  // scan_en is ignored while test_mode is 0
+  localparam real TEST_PERIOD_NS = 25.0;
+  localparam real TEST_INPUT_NS = 12.0;
+  localparam int CHAIN_LIMIT = 1250;
+
+  // one ADC word every four cycles of clk, lane 0 of every channel (the scan inputs) at 0
+  task automatic drive_test_words(input int cycles);
+    logic [15:0] word[8];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #(TEST_INPUT_NS);
+      if (cycle % 4 == 0)
+        for (int axis = 0; axis < AXES; axis++)
+          adc_sample(axis, $realtime, word[2 * axis], word[2 * axis + 1]);
+      test_frame = cycle % 4 == 0;
+      for (int channel = 0; channel < 8; channel++)
+        for (int lane = 0; lane < 4; lane++)
+          test_d[4 * channel + lane] = lane == 0 ? 1'b0 : word[channel][15 - 4 * (cycle % 4) - lane];
+    end
+  endtask
+
+  // a strobe pulse inside the input window of the test modes, two clk cycles wide
+  task automatic test_strobe_pulse();
+    @(posedge clk);
+    #(TEST_INPUT_NS);
+    strobes.pulse(2.0 * TEST_PERIOD_NS);
+  endtask
+
+  task automatic enter_capture_mode();
+    stop_strobes();
+    #(1000.0);
+    rst_n = 0;
+    note_rst_fall();
+    #(50.0);
+    test_mode = 1;
+    scan_en = 0;
+    test_drive = 1;
+    test_frame = 0;
+    test_d = '0;
+    clk_period_ns = TEST_PERIOD_NS;
+    test_active = 1;
+    #(200.0);
+    @(posedge clk);
+    #(TEST_INPUT_NS);
+    rst_n = 1;
+    note_rst_rise();
+  endtask
+
+  // back to function with scan_en left at 1
+  task automatic leave_test_mode(input real period);
+    #(100.0);
+    rst_n = 0;
+    note_rst_fall();
+    #(50.0);
+    test_mode = 0;
+    test_drive = 0;
+    test_active = 0;
+    clk_period_ns = period;
+    #(100.0);
+    rst_n = 1;
+    note_rst_rise();
+  endtask
+
+  bit check_scan_out = 0;
+
+  // out_d[2k] is judged late in the cycle, where a scan output must be valid
+  always @(posedge clk) begin
+    #(TEST_PERIOD_NS - 10.0);
+    if (check_scan_out && rst_n === 1'b1 && (out_d & 16'h5555) !== 16'h0000)
+      fail($sformatf("shift mode: out_d %h after the chains were loaded with zeros, expected 0 on out_d[2k]",
+                     out_d));
+  end
+
+  task automatic test_modes();
+    real period = clk_period_ns;
+    real rate;
+    real from_ns;
+    real to_ns;
+    logic [15:0] value;
+    watchdog_ns = 400000.0;
+    start_motion(0, random_real(0.0, 1.0), 0.02);
+    start_motion(1, random_real(0.0, 1.0), -0.004);
+    start_motion(2, random_real(0.0, 1.0), 0.05);
+    start_motion(3, random_real(0.0, 1.0), -0.04);
+    set_ellipse(0, 0.60, 1311, -983, 17531, 1966);
+    set_ellipse(1, 0.55, -1638, 655, 15401, -2621);
+    set_ellipse(2, 0.65, 819, 1475, 16875, 3277);
+    set_ellipse(3, 0.50, -1147, -1802, 14746, -1311);
+    start_run(150.0);
+    restart_traffic();
+    #(3000.0);
+
+    // capture, then shift: zeros on the scan inputs empty every chain, and out_d[2k] then
+    // stays 0 while strobes and ADC words come, which in the RTL still run the datapath
+    enter_capture_mode();
+    fork
+      drive_test_words(200);
+      begin
+        #(1000.0);
+        test_strobe_pulse();
+      end
+    join
+    @(posedge clk);
+    #(5.0);
+    scan_en = 1;
+    fork
+      drive_test_words(CHAIN_LIMIT + 600);
+      begin
+        repeat (CHAIN_LIMIT + 1)
+          @(posedge clk);
+        check_scan_out = 1;
+      end
+      begin
+        for (int index = 0; index < (CHAIN_LIMIT + 600) / 48; index++) begin
+          test_strobe_pulse();
+          #(1000.0);
+        end
+      end
+    join
+    check_scan_out = 0;
+
+    // function with scan_en still 1: registers at reset, true sets of distinct ellipses and
+    // slow fringes, so that the bound comes close to 1/64 turn over every phase; the first
+    // sample of axis 3 comes at about 0.75 turn, where a position that continued from 0 would
+    // be a turn off, and that of axis 1 half a turn from 0, which is no phase step and sets
+    // no doppler_over
+    set_phase(1, 0.5 - velocity_at(1, $realtime) * 250.0 / sample_period_ns);
+    set_phase(3, 0.75 - velocity_at(3, $realtime) * 250.0 / sample_period_ns);
+    leave_test_mode(period);
+    read_register(ID, value);
+    if (value !== 16'h4946)
+      fail($sformatf("ID reads %h after the test modes", value));
+    expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after the test modes");
+    program_true_parameters();
+    restart_traffic();
+    wait_settled();
+    #(12000.0);
+    expect_status(16'h0000, 16'h00FF, "flags with scan_en at 1 in function");
+    measure_sample_rate(rate, from_ns, to_ns);
   endtask
 
   string test;
@@ -1014,6 +1294,8 @@ module ifr_tb;
     for (int axis = 0; axis < AXES; axis++) begin
       axis_enabled[axis] = 1;
       accurate_from_ns[axis] = NEVER;
+      other_set_from_ns[axis] = NEVER;
+      unjudged[axis] = 0;
       restart_ns[axis] = NEVER;
       kept_from_ns[axis] = NEVER;
       epoch[axis] = 0;
@@ -1034,6 +1316,7 @@ module ifr_tb;
       "offsets": test_offsets();
       "doppler": test_doppler();
       "bist": test_bist();
+      "modes": test_modes();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -20,6 +20,11 @@ module ifr_tb_adc (
   endfunction
 
   initial begin
+    real period;
+    if ($value$plusargs("adc_period_ns=%f", period)) begin
+      adc_period_ns = period;
+      sample_period_ns = 4.0 * period;
+    end
     adc_clk = 0;
     adc_frame = 0;
     adc_d = '0;

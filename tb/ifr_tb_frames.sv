@@ -97,6 +97,9 @@ module ifr_tb_frames (
     logic [47:0] position = {words[1 + 3 * axis], words[2 + 3 * axis], words[3 + 3 * axis]};
     string where = $sformatf("frame of strobe %0d at %0.3f ns, axis %0d", index, strobe_time[index], axis);
 
+    if (strobe_unjudged[index][axis])
+      return;
+
     if (strobe_valid[index][axis] >= 0 && valid != strobe_valid[index][axis])
       fail($sformatf("%s: valid %0d, expected %0d", where, valid, strobe_valid[index][axis]));
     if (!valid && extrapolated)
@@ -104,6 +107,14 @@ module ifr_tb_frames (
     if (valid && strobe_extrapolated[index][axis] >= 0 && extrapolated != strobe_extrapolated[index][axis])
       fail($sformatf("%s: extrapolated %0d, expected %0d (offset %0.3f samples)", where, extrapolated,
                      strobe_extrapolated[index][axis], strobe_offset[index][axis]));
+    if (valid && strobe_other_set[index][axis]) begin
+      real difference = reported_turns(axis) - corrected_phase(axis, strobe_target[index][axis]);
+      positions_checked++;
+      if (abs_real(difference - nearest_integer(difference)) > OTHER_SET_LIMIT)
+        fail($sformatf("%s: position %0.5f turn with a set other than the true one, expected %0.5f turn mod 1",
+                       where, reported_turns(axis), corrected_phase(axis, strobe_target[index][axis])));
+      return;
+    end
     if (!valid) begin
       bit known = turn_offset_known[axis] && turn_offset_epoch[axis] == strobe_epoch[index][axis];
       if (strobe_empty[index][axis] && position != 48'h0)
@@ -221,7 +232,7 @@ module ifr_tb_frames (
 
   // sampled mid-word, where a zero-delay model leaves no race with the launch edge
   always @(negedge out_clk) begin
-    if ($realtime >= cut_from_ns && $realtime <= cut_to_ns)
+    if (($realtime >= cut_from_ns && $realtime <= cut_to_ns) || test_active)
       word_count = 0;
     else if (out_frame === 1'b1) begin
       if (word_count != 0)

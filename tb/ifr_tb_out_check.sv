@@ -19,11 +19,11 @@ module ifr_tb_out_check (
     clk_edge_ns = $realtime;
 
   always @(posedge out_clk)
-    if (rst_n === 1'b1 && $realtime != clk_edge_ns)
+    if (rst_n === 1'b1 && !test_active && $realtime != clk_edge_ns)
       fail("out_clk rose away from a rising edge of clk");
 
   always @(out_d or out_frame) begin
-    if (rst_n === 1'b1 && $realtime > rst_rise_ns) begin
+    if (rst_n === 1'b1 && !test_active && $realtime > rst_rise_ns) begin
       if ($realtime != clk_edge_ns)
         fail($sformatf("out_d or out_frame changed away from a clk edge (out_d %h out_frame %b)",
                        out_d, out_frame));
@@ -34,7 +34,7 @@ module ifr_tb_out_check (
 
   // judged half a cycle later, when out_clk has settled after the edge
   always @(negedge clk) begin
-    if (changed && !(out_clk === 1'b1 && out_clk_at_fall === 1'b0))
+    if (changed && !test_active && !(out_clk === 1'b1 && out_clk_at_fall === 1'b0))
       fail($sformatf("out_d or out_frame changed at %0.3f ns, on a clk edge on which out_clk did not rise",
                      out_changed_ns));
     changed = 0;
@@ -44,9 +44,9 @@ module ifr_tb_out_check (
   always @(negedge rst_n)
     changed = 0;
 
-  // reset levels
+  // reset levels, where out_d[2k] is not handed to the scan chains
   always @(negedge clk)
-    if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0
+    if (rst_n === 1'b0 && !test_active && $realtime > rst_fall_ns + 1.0
         && (out_clk !== 1'b0 || out_frame !== 1'b0 || out_d !== 16'h0000))
       fail($sformatf("outputs not at 0 during rst_n (out_clk %b out_frame %b out_d %h)",
                      out_clk, out_frame, out_d));

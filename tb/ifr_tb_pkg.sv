@@ -98,6 +98,19 @@ package ifr_tb_pkg;
     segment_count[axis] = index + 1;
   endfunction
 
+  // a jump of the fringe phase, for a time when no sample is taken
+  function automatic void set_phase(int axis, real phase);
+    int index = segment_count[axis];
+    if (index >= MAX_SEGMENTS) begin
+      fail("motion segment table full");
+      return;
+    end
+    segment_phase[axis][index] = phase;
+    segment_start_ns[axis][index] = $realtime;
+    segment_velocity[axis][index] = velocity_at(axis, $realtime);
+    segment_count[axis] = index + 1;
+  endfunction
+
   // linear interpolation and extrapolation are exact only away from a velocity step
   function automatic bit velocity_steady(int axis, real at_ns);
     real margin = 10.0 * sample_period_ns;
@@ -226,9 +239,23 @@ package ifr_tb_pkg;
   // the sample time settles after rst_n, rx_reset and a stop of clk
   real settle_from_ns = 0.0;
 
+  // in the test modes the bus carries the scan chains and no frame is specified
+  bit test_active = 0;
+
   // where no accuracy is owed, a run may still bound the error against the true phase and
   // the whole-turn offset, in turns (0 leaves such positions unjudged)
   real tracking_limit = 0.0;
+
+  // correction set in use where it is not the true one
+  real other_set_from_ns[AXES];
+  real other_p[AXES];
+  real other_q[AXES];
+  real other_g[AXES];
+  real other_s[AXES];
+  real other_c[AXES];
+
+  // an ellipse whose correction is left open: its frames are not judged at all
+  bit unjudged[AXES];
 
   // frame cut window and frame counter restart
   real cut_from_ns = -NEVER;
@@ -271,6 +298,8 @@ package ifr_tb_pkg;
       offset_written_ns[axis] = -NEVER;
       axis_enabled[axis] = 1;
       accurate_from_ns[axis] = NEVER;
+      other_set_from_ns[axis] = NEVER;
+      unjudged[axis] = 0;
       epoch[axis]++;
     end
   endfunction
@@ -354,13 +383,44 @@ package ifr_tb_pkg;
 
   // fixed_params set with FIXED holding the true set: every later sample is corrected exactly
   function automatic void note_true_parameters(real edge_ns);
-    for (int axis = 0; axis < AXES; axis++)
+    for (int axis = 0; axis < AXES; axis++) begin
       accurate_from_ns[axis] = edge_ns + SOFT_ACT_NS + sample_period_ns;
+      other_set_from_ns[axis] = NEVER;
+    end
   endfunction
 
   function automatic void note_parameters_unknown();
-    for (int axis = 0; axis < AXES; axis++)
+    for (int axis = 0; axis < AXES; axis++) begin
       accurate_from_ns[axis] = NEVER;
+      other_set_from_ns[axis] = NEVER;
+    end
+  endfunction
+
+  // a set other than the true one: the position follows the phase of the signal that the
+  // correction formula gives, judged to a limit of the bench's own because the lane
+  // saturates where that signal leaves its range
+  localparam real OTHER_SET_LIMIT = 1.0 / 32.0;
+
+  function automatic void note_other_set(int axis, logic [15:0] p, logic [15:0] q, logic [15:0] g,
+                                         logic [15:0] s, logic [15:0] c, real edge_ns);
+    other_p[axis] = $itor($signed(p)) / 32768.0;
+    other_q[axis] = $itor($signed(q)) / 32768.0;
+    other_g[axis] = $itor(g) / 16384.0;
+    other_s[axis] = $itor($signed(s)) / 32768.0;
+    other_c[axis] = $itor(c) / 16384.0;
+    other_set_from_ns[axis] = edge_ns + SOFT_ACT_NS + sample_period_ns;
+    accurate_from_ns[axis] = NEVER;
+  endfunction
+
+  function automatic real corrected_phase(int axis, real at_ns);
+    real angle = 2.0 * 3.14159265358979 * true_phase(axis, at_ns);
+    real alpha = $asin(quadrature_sine(axis));
+    real i_value = $itor(ellipse_p[axis]) / 32768.0 + amplitude[axis] * $cos(angle);
+    real q_value = $itor(ellipse_q[axis]) / 32768.0
+      + amplitude[axis] / gain_ratio(axis) * $sin(angle + alpha);
+    real x = i_value - other_p[axis];
+    real y = ((q_value - other_q[axis]) * other_g[axis] - x * other_s[axis]) * other_c[axis];
+    return $atan2(y, x) / (2.0 * 3.14159265358979);
   endfunction
 
   function automatic void note_clock_restart();
@@ -376,6 +436,8 @@ package ifr_tb_pkg;
   int strobe_valid[MAX_STROBES][AXES];
   int strobe_extrapolated[MAX_STROBES][AXES];
   bit strobe_accurate[MAX_STROBES][AXES];
+  bit strobe_other_set[MAX_STROBES][AXES];
+  bit strobe_unjudged[MAX_STROBES][AXES];
   bit strobe_steady[MAX_STROBES][AXES];
   bit strobe_empty[MAX_STROBES][AXES];
   bit strobe_oldest[MAX_STROBES][AXES];
@@ -479,7 +541,23 @@ package ifr_tb_pkg;
       strobe_steady[index][axis] = velocity_steady(axis, target) && velocity_steady(axis, target_other);
       strobe_accurate[index][axis] = used_from > accurate_from_ns[axis] && strobe_steady[index][axis]
         && strobe_settled[index];
+      strobe_other_set[index][axis] = used_from > other_set_from_ns[axis] && strobe_steady[index][axis]
+        && strobe_settled[index];
+      strobe_unjudged[index][axis] = unjudged[axis];
     end
+    if (test_active)
+      for (int axis = 0; axis < AXES; axis++) begin
+        strobe_valid[index][axis] = -1;
+        strobe_extrapolated[index][axis] = -1;
+        strobe_accurate[index][axis] = 0;
+        strobe_other_set[index][axis] = 0;
+        strobe_steady[index][axis] = 0;
+        strobe_empty[index][axis] = 0;
+        strobe_oldest[index][axis] = 0;
+        strobe_newest[index][axis] = 0;
+      end
+    if (test_active)
+      strobe_frame[index] = -1;
     strobe_total = index + 1;
   endfunction
 
