@@ -836,7 +836,7 @@ With ``test_mode`` at 1 every flop is clocked from ``clk``, ``rst_n`` drives
 the asynchronous resets directly and ``scan_en`` at 1 selects shift. While
 ``test_mode`` is 0, ``scan_en`` is ignored, and a 1 on it changes nothing at
 any pin. Chain ``k`` (0 to 7) shifts in from ``adc_d[4k]`` and out on
-``out_d[2k]``. Shift and capture run at 25 ns. No chain is longer than 1,250
+``out_d[2k]``. Shift and capture run at 25 ns. No chain is longer than 1,500
 flops. Inside, the four shift groups are clocked 2 ns apart in shift, which is
 not visible at the pins.
 
