@@ -46,3 +46,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 68,581 logic cells, 1.066 mm2 synthesized
+   * - ``place3``
+     - commit dfd0e7a
+     - detailed placement with scan chains
+     - -0.67 (core clock -0.07)
+     - -18.4
+     - not run
+     - not run
+     - not run
+     - 69,037 logic cells, 1.300 mm2 placed, utilization 63.0%
