@@ -1,0 +1,31 @@
+# project checks that signoff does not make, on the final database unless CHECK_ODB names another
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECK_SPEF ?=
+CHECKS_DIR = build/checks
+
+.PHONY: checks check-xstate check-mbist check-utilization check-hold-share check-shift-ir check-cases
+
+checks: check-xstate check-mbist check-utilization check-hold-share check-shift-ir
+
+check-xstate:
+	python3 scripts/xstate_sim.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/xstate
+
+check-mbist:
+	python3 scripts/mbist_sim.py --odb $(CHECK_ODB) --work $(CHECKS_DIR)/mbist
+
+check-utilization:
+	IFR_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/utilization.tcl
+
+check-hold-share:
+	IFR_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/hold_share.tcl
+
+check-shift-ir:
+	python3 scripts/shift_ir.py --odb $(CHECK_ODB) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECKS_DIR)/shift_ir
+
+# each check must fail on its own broken input
+check-cases:
+	python3 tests/cases/xstate/no_reset.py --odb $(CHECK_ODB)
+	python3 tests/cases/mbist/stuck_bit.py --odb $(CHECK_ODB)
+	tests/cases/utilization/run.sh
+	tests/cases/hold_share/run.sh
+	tests/cases/shift_ir/run.sh $(CHECK_ODB)
