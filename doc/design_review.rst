@@ -72,22 +72,25 @@ First review
      - A ``scan_en`` change a few ns after a capture edge switched the later
        groups' muxes from a high tap to a low one and added a shift edge there
      - serious
-     - Mux select retimed on the falling edge of the latest shift clock (see
-       also second review case 4)
-     - ``scripts/scan_mode_sim.py``: netlist simulation of load, capture and
-       unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns after the edge in
-       both directions, every chain's unload compared with a zero-delay run.
-       Delay cells at their placed delays, no clock tree yet
+     - Mux select retimed on the falling edge of the latest shift clock,
+       ``tap6_spi`` (see also second review case 4)
+     - The mode-change netlist simulation (``scripts/scan_mode_sim.py``): load,
+       capture and unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns after
+       the edge in both directions, every chain's unload compared with a
+       zero-delay run, delay cells at their placed delays. Passes on the run
+       place1 database. The place3 database and the clock tree are not yet
+       covered
    * - R7
      - The 2.4 mm die leaves no room for I/O fillers, and cell area at
        0.8 mm² to 0.9 mm² puts utilization at 53%
      - serious
      - 2.5 mm trial die with fillers, die fixed at RTL freeze from the ring and
        the 52% limit
-     - The first placement (``make place``) gives 57.8% on the 2.5 mm die
-       before trees and repair, so the die grows by the same rule (Design
-       specification, Area and utilization). ``drc`` of the ring is not yet
-       covered
+     - Runs place1 (57.7%) and place3 (63.0%) on the 2.5 mm die, and the
+       floorplan check, which measures utilization on every placement and
+       reports it open against 52%. The die grows to 2.8 mm by the same rule
+       (Design specification, Area and utilization). DRC of the ring is not
+       yet covered
    * - R8
      - Group 3 holds the core and SPI trees, whose insertions differ by 1.1 ns
        to 1.9 ns, so its shift skew passes 0.6 ns
@@ -95,7 +98,8 @@ First review
      - Balancing delay on the SPI tree's shift branch, sized from the built
        trees, and skew measured across every tree of a group
      - not yet covered. The shift skew script over all groups at every corner,
-       after the first clock tree
+       once the clock tree is in the flow. A trial clock-tree run, not yet in
+       the flow, measures 0.80 ns for group 3 with one balancing cell
    * - R9
      - Output data on ``clk`` captured by ``out_clk`` leaves only 0.04 ns of
        setup without a multicycle
@@ -103,16 +107,18 @@ First review
      - Multicycle 2 (setup, ``-start``) and 1 (hold) from ``clk`` to
        ``out_clk``, with a bench assertion that the outputs change only on the
        ``out_clk`` rising edge
-     - The output monitor's assertion in every bench run, and sign-off
-       ``func`` timing of the output ports
+     - The output-register assertion of the bench's output monitor in every
+       bench run, and the framer's own assertion that its output registers
+       change only where ``out_clk`` rises. Sign-off ``func`` timing of the
+       output ports is not yet covered
    * - R10
      - A 200 um fit engine channel holds about 0.13 mm² against 0.2 mm² to
        0.33 mm² of cells
      - minor
      - Channel of 380 um
-     - The first synthesis gives the fit engine 0.36 mm² at one unit, so the
-       channel widens with the die. The first placement's density over the
-       channel is not yet covered
+     - Run synth1 gives the fit engine 0.36 mm² at one unit, and the retimed
+       engine synthesized alone about 0.42 mm², so the channel widens with the
+       die. Density over the channel in a routed design is not yet covered
    * - R11
      - With the ADC at exactly 20 MS/s one sample lost at a window edge reads
        19.9, so the throughput could only equal its limit
@@ -132,23 +138,26 @@ First review
        many hold buffers
      - minor
      - Macro clock pins balanced 0.5 ns to 0.8 ns ahead of their registers
-     - not yet covered. Hold-buffer share from the first routed database
+     - not yet covered. The hold-buffer share script on the first routed
+       database of the flow. A trial clock-tree run, not yet in the flow,
+       inserts hold buffers of 0.32% of the cell area
    * - R14
      - ``out_clk`` has no period limit in the test modes
      - minor
      - ``out_clk`` is an ordinary output timed against ``clk`` in ``shift``
        and ``capture``
-     - ``signoff run --early`` in every mode (``make early``)
+     - ``signoff run --early`` in every mode (``make early``), which passes
+       its constrained, sdc and exceptions checks on the run place3
+       database
    * - R15
      - The size ceiling of 64,000 cells lets the check pass far above the
        planned 32,000
      - minor
-     - None. The ceiling is twice the estimate, which is not yet measured.
-       ``FIT_MACS`` is set at the first synthesis to come nearest 32,000 logic
-       cells, and the 52% utilization holds the size on the frozen die
-     - The flow's first synthesis: 70,139 logic cells at ``FIT_MACS`` = 1,
-       which is set accordingly, 2.2 times the estimate and under the check's
-       96,000
+     - None. ``FIT_MACS`` is set at the first synthesis to come nearest
+       32,000 logic cells, and the 52% utilization holds the size on the
+       frozen die
+     - Run synth1 set ``FIT_MACS`` to 1. Run place3 has 69,037 logic cells,
+       2.2 times the estimate and under the check's 96,000
 
 Second review
 -------------
@@ -180,8 +189,10 @@ Second review
        and turns are lost without a flag. A stage at rest keeps the bad set
      - serious
      - Step skipped while the phase has moved less than 1/32 turn. Set passed
-       only after all eight phase bins are covered and the conic passes its
-       offset, gain and quadrature checks, else ``fit_rejected``
+       only after all eight octants around the fitted centre are covered and
+       the conic passes its offset, gain and quadrature checks, else
+       ``fit_rejected``. A random wait of 0 to 15 cycles before each step
+       keeps a constant fringe rate from aliasing the chosen samples
      - The fit model's small-fringe case (radius 0.3 at rest on (0.3, 0), then
        a slow sweep) in ``make model``. On the RTL not yet covered, which the
        fit engine's unit bench replaying that case will do
@@ -190,10 +201,16 @@ Second review
        may move up to 10 ns after the edge, after groups 2 and 3 have their
        last shift edge of the cycle. No sign-off mode times that change
      - serious
-     - One retimed ``scan_shift`` drives every mux select, scan enable and
-       clock gate ``SCE``. Its paths are timed in a run with ``scan_en`` free
-     - ``scripts/scan_mode_sim.py`` (see R6). The timing run with ``scan_en``
-       free is not yet covered
+     - One retimed ``scan_shift`` drives every group mux select, scan enable
+       and clock gate ``SCE``. The scan-out muxes take ``test_mode``, so the
+       last capture of each chain reaches its pin. The ``shift`` constraints
+       lift the case analysis on ``scan_shift`` and cut the group muxes'
+       select arcs, so shift mode times its paths from the falling edge of
+       ``tap6_spi``
+     - The mode-change netlist simulation (see R6), and the shift-mode timing
+       of the retimed enable, whose paths the early check (``make early``)
+       finds constrained. Their slack with built clock trees is not yet
+       covered
    * - 4
      - The select flop on the falling edge of tap 6 switches the SPI mux while
        the delayed SPI branch is still high, giving the SPI tree a short extra
@@ -201,5 +218,6 @@ Second review
      - serious
      - The select flop is clocked from the falling edge of ``tap6_spi``, the
        latest mux input with its balancing delay
-     - ``scripts/scan_mode_sim.py`` (see R6), with the SPI balancing delay in
-       the netlist. With the extracted clock tree not yet covered
+     - The mode-change netlist simulation (see R6), with the SPI balancing
+       delay in the netlist, on the run place1 database. With the extracted
+       clock tree not yet covered

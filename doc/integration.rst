@@ -2,12 +2,14 @@ Chip integration
 ================
 
 Toile-IFR is delivered as a complete chip, ``ifr_chip``, with its own 88-pad
-ring, seal ring and fill on a square die. The trial floorplan uses a 2.5 mm
-die, and the size found at the first synthesis needs about 2.8 mm (Design
-specification, Area and utilization). Coordinates below are those of the trial
-floorplan. This chapter gives what a
-board or package design and production test need beyond the chapter Ports and
+ring, seal ring and fill on a square die. This chapter gives what a board or
+package design and production test need beyond the chapter Ports and
 registers.
+
+The flow still places the 2.5 mm trial die, and the coordinates below are
+those of the trial floorplan. The cell area of run place3 needs a 2.8 mm die
+for the utilization limit (Design specification, Area and utilization), so the
+die, the pad pitch and every coordinate will change at RTL freeze.
 
 Supplies and pads
 -----------------
@@ -165,28 +167,28 @@ Scan test uses the pins as follows:
    * - ``adc_d[4k]``, k = 0 to 7
      - Scan input of chain ``k``, valid from 10 ns after the ``clk`` edge
    * - ``out_d[2k]``, k = 0 to 7
-     - Scan output of chain ``k``, valid 10 ns before the next ``clk`` edge
+     - End of chain ``k`` whenever ``test_mode`` is 1, in shift and capture,
+       valid 10 ns before the next ``clk`` edge
 
 The eight chains are balanced to one flop. Their length ``L`` is set by the
-stitched netlist, 1,159 or 1,160 flops at the first placement, so a load takes
-29.0 us. The first flop of each chain takes its bit on the falling edge of
-``clk``, so a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
-``out_d[2k]`` at the end of cycle ``n + L - 1``. Inside, the four shift groups
-are clocked 2 ns apart in shift, so that the bond wires never see every flop
-switch on one edge. This needs nothing from the tester. The value captured by
-the last flop of each chain is not observed at the pin (chapter Ports and
-registers, section Test modes), which the pattern generation must take into
-account. Memory BIST runs in
-function over SPI, not in the test modes.
+stitched netlist, 1,418 or 1,419 flops in run place3, so a load takes 35.5 us.
+The first flop of each chain takes its bit on the falling edge of ``clk``, so a
+bit driven on ``adc_d[4k]`` in cycle ``n`` appears on ``out_d[2k]`` at the end
+of cycle ``n + L - 1``. Because ``out_d[2k]`` carries chain ``k`` whenever
+``test_mode`` is 1, the value captured by the last flop of each chain is on its
+pin in the cycle in which ``scan_en`` rises. Inside, the four shift groups are
+clocked 2 ns apart in shift, so that the bond wires never see every flop switch
+on one edge. This needs nothing from the tester. Memory BIST runs in function
+over SPI, not in the test modes.
 
 Hand-off views
 --------------
 
-The views below are built from a clean checkout and are not kept in the
-repository. At present the Makefile runs the flow through placement (``make
-synth``, ``make floorplan``, ``make place``) and the early sign-off checks
-(``make early``). The targets that write these views follow once routing is in
-the flow.
+The views below will be built from a clean checkout and are not kept in the
+repository. The Makefile targets that write them do not exist yet, because the
+flow runs only to placement (``make synth``, ``make floorplan``, ``make
+place``) with the early sign-off checks (``make early``). They follow once the
+clock tree and routing are in the flow.
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +212,15 @@ the flow.
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The eleven runs of the top-level testbench pass in
-RTL simulation. The design has been synthesized and placed on the 2.5 mm trial
-die, and the scan chains have been stitched on the placed netlist and simulated
-through shift and through both mode changes, without a clock tree. The die
-size, the clock tree, routing, setup and hold in every mode, IR drop in
-function and in shift, DRC and LVS of the GDS, the memory BIST netlist
-simulation and the hand-off views are all still open, and the targets of the
-specification are not yet met at placement. The run table records each run as
-it is made.
+Nothing is signed off yet. The twelve runs of the top-level testbench pass in
+RTL simulation, and sign-off's mutants check is still open (18 of 30 mutants
+caught over all modules, 18 of 20 in the control logic). The design has been
+synthesized and placed three times on the 2.5 mm trial die, last in run
+place3, with the scan chains stitched on the placed netlist. The scan shift
+and mode-change netlist simulations pass on the run place1 database, without a
+clock tree, and are not yet run on place3 or on a final netlist. At placement
+with ideal clocks the core clock is 0.07 ns short and the ``adc_clk`` first
+stage 0.67 ns short, an estimate. The die size, the clock trees, routing, setup
+and hold in every mode, IR drop in function and in shift, DRC and LVS of the
+GDS, the memory BIST netlist simulation and the hand-off views are all still
+open. The run table records each run as it is made.

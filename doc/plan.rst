@@ -13,14 +13,17 @@ What is seen at the pins and registers is specified in the chapter Ports and
 registers. This chapter specifies the implementation.
 
 The chip is one flat level named ``ifr``. The top module ``ifr_chip`` holds
-the 88 pads and the core module ``ifr_core``. There is no hardened partition,
-because about 32,000 cells and nine SRAMs fit one flat run, and a flat run
+the 88 pads and the core module ``ifr_core``. There is no hardened partition.
+The design has 69,037 logic cells at ``FIT_MACS`` = 1 (run place3), 2.2 times
+the planned 32,000, and with its nine SRAMs it still fits one flat run, which
 needs no abstract views, no split of the IR-drop limit and no separate flat
 timing.
 
-No synthesis of the whole design and no layout has run yet. Every size, delay
-and margin below is a derivation from the kit's views, an estimate, or a trial
-synthesis of a single unit, and is marked as such.
+The whole design has been synthesized (run synth1) and placed three times
+(runs place1, place2 and place3) on the 2.5 mm trial die. Figures from those
+runs name the run. Placement figures rest on estimated wire parasitics and
+ideal clocks, so they are estimates, as is every size, delay and margin below
+that is derived from the kit's views.
 
 Units and data flow
 -------------------
@@ -156,8 +159,8 @@ the sets in use every cycle.
 The fit engine takes the newest sample of each axis in turn, runs one RLS step
 on the axis's ellipse conic and converts the result to ``p``, ``q``, ``g``,
 ``s`` and ``c`` (see `Fit engine`_). ``FIT_MACS`` (1 to 4) sets the count of
-pipelined 32 x 32 into 64 bit multiply-accumulate units. The first synthesis
-sets it to 1, the nearest to the planned size, and 1 is the RTL default (see
+pipelined 32 x 32 into 64 bit multiply-accumulate units. Run synth1 set it to
+1, the nearest to the planned size, and 1 is the RTL default (see
 `Area and utilization`_). The sample rate does not depend on it.
 
 Clocks and modes
@@ -219,11 +222,11 @@ Shift groups
 ~~~~~~~~~~~~
 
 The scan flops form four shift groups by unit, each planned to hold 20 to 30%
-of the flops. A unit may move to another group once synthesis gives the
-counts. After scan replacement at ``FIT_MACS`` = 1 the groups hold 1,615
-(17%), 2,863 (30%), 2,862 (30%) and 2,055 (22%, 66 of them in the SPI domain)
-flops, so group 0 is below its share and is the first candidate to take a
-unit.
+of the flops. A unit may move to another group once the counts are known. In
+the chains of run place3 the groups hold 1,614 (14%), 3,058 (27%), 4,214 (37%)
+and 2,465 (22%, 66 of them in the SPI domain) of the 11,351 scan flops. The
+retiming of the fit engine put group 2 above its share, and group 0 stays
+below it, so a unit of group 2 is the first candidate to move.
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +259,19 @@ shift. A delay line (``ifr_delay_line``) of ``sg13g2_dlygate4sd3_1`` cells after
 the ``clk`` pad gives taps at 2, 4 and 6 ns at the slow corner, with tap 0 the
 pad clock itself. The cell's delay at the slow corner is 0.54 ns to 0.66 ns
 with a light load in the kit's Liberty, so three cells make a step
-(``DELAY_STAGES`` = 3). Timed with the parasitics of the first placement the
-cells take 0.59 ns to 0.87 ns, which puts the taps at 2.07, 3.87 and 5.72 ns,
+(``DELAY_STAGES`` = 3). Timed with the parasitics of run place1 the cells
+take 0.59 ns to 0.87 ns, which puts the taps at 2.07, 3.87 and 5.72 ns,
 steps of 1.80 ns to 2.07 ns, inside the target of 2.0 ns plus or minus 0.3 ns
 between consecutive groups' mean arrivals in ``shift`` at the slow corner. The
 target applies at the registers, so the taps are checked again with the built
 trees. At the fast corner the steps shrink to about half, which still separates
 the groups.
+
+A trial clock-tree run on the place1 database, which is not yet part of the
+flow, gives each delay cell about 0.76 ns with the built trees and steps of
+2.41 ns to 2.53 ns, outside the target. About 1.8 ns of cells a step would
+centre it (for example two ``sg13g2_dlygate4sd3_1`` and a shorter cell), so
+``DELAY_STAGES`` is set again once the clock tree is in the flow.
 
 Group muxes (``ifr_clock_mux``, one ``sg13g2_mux2_2``) select the tap in
 ``shift`` and the undelayed clock otherwise: ``u_mux_g1``, ``u_mux_g2`` and
@@ -280,7 +289,10 @@ Group 3 holds two trees, the core tree (about 2.1 ns to 2.6 ns of insertion,
 an estimate) and the SPI tree (about 0.8 ns to 1.0 ns). The SPI tree's shift
 branch therefore passes a balancing delay (``u_spi_balance``,
 ``ifr_delay_cells``, ``BALANCE_CELLS`` cells, sized from the built trees) so
-that the group meets its skew target across both trees.
+that the group meets its skew target across both trees. In the trial
+clock-tree run the SPI tree arrives 0.6 ns after the core tree with one cell,
+a group skew of 0.80 ns, and the clock report finds the two trees centred
+with no cell.
 
 Shift select and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,9 +329,13 @@ edge. The window is derived at the 25 ns period with ``d`` the balancing delay:
      - about 21 ns, ahead of group 0's next edge at 25 ns plus insertion and
        about 10 ns after group 3's last edge
 
-The sign-off modes hold ``scan_en`` constant, so the paths from
-``u_shift_retime`` are timed in an additional run with ``scan_en`` free. In RTL
-simulation the delay cells carry no delay.
+The ``func`` and ``capture`` constraints hold the output of
+``u_shift_retime`` at 0. The ``shift`` constraints leave it free and cut the
+select arcs of the group muxes instead, so shift mode times every path from the
+flop to the scan enables and clock-gate ``SCE`` pins from the falling edge of
+``tap6_spi``. The cut is safe because the select changes only while every mux
+input is low, which the mode-change netlist simulation shows (see `Scan`_). In
+RTL simulation the delay cells carry no delay.
 
 Output clock
 ~~~~~~~~~~~~
@@ -530,7 +546,8 @@ Port rules:
   ``bist_en`` is 1, only while the datapath is held in reset. The kit allows no
   access one cycle either side of a change of ``A_BIST_EN``, so ``bist_en``
   rises one cycle before the first BIST access and falls after the last read
-  data is back.
+  data is back. Every macro has its own copy of the BIST port registers and
+  compares its own read data, so no BIST net spans the die.
 
 Sample time base
 ----------------
@@ -626,7 +643,19 @@ it in square-root gain form, with a gain scale taken from a reciprocal square
 root that is never above the true value. The correction ``g g'`` then never
 exceeds the exact one, so the covariance stays positive definite. The
 covariance is stored as its upper triangle, so it stays symmetric. A step whose
-denominator is not positive writes nothing back. The conversion computes
+denominator is not positive writes nothing back.
+
+A step in which any covariance diagonal read is at or above its start value of
+2^14 runs without forgetting, and so does the first step of every axis.
+Forgetting alone lets the covariance grow in directions that the samples do not
+excite, such as a small vibration arc held for a long time, until it saturates
+at 2^15 and no step writes back. The fit model's check of 3,700 steps on a
+0.04-turn arc after a full turn (``make model``) keeps the largest diagonal at
+16,404 with the bound, against 32,768 and 250 steps that write nothing back
+without it. The forgetting applies to a whole step or not at all, which keeps
+the covariance positive definite.
+
+The conversion computes
 
 - ``D4 = ac - h^2``, ``u = 1/sqrt(ac)``, ``v = 1/sqrt(D4)``
 - ``g = c u``, ``s = -h u``, ``c_corr = ac u v``
@@ -667,7 +696,7 @@ one special-function operation and four multiply-accumulate operations. The
 ROM holds one word per issue cycle, expanded at elaboration from those rows for
 the given ``FIT_MACS`` (slot ``s`` runs on unit ``s mod FIT_MACS``), so no
 slot-to-unit selection is left in the logic. Operands come from a register file
-of 14 words of 48 bits with a busy bit each, and results are forwarded from the
+of 16 words of 48 bits with a busy bit each, and results are forwarded from the
 result buses. Readiness of the next word is computed a cycle ahead, and operand
 codes are decoded at issue into one-hot selects, so the operand stage is a
 plain AND-OR multiplexer. State reads pass through a 5-entry queue in order,
@@ -681,9 +710,10 @@ otherwise fixed by the program.
 
 The multiply-accumulate unit encodes Booth digits ahead of its tree, keeps its
 accumulator in carry-save form, so no carry chain closes the accumulate loop,
-and adds the result in 18-bit blocks before it rounds and saturates. From
-issue to a dependent issue it takes 6 cycles, the special-function unit 3 and a
-state read 3.
+and adds the result in 18-bit blocks before it rounds and saturates. The
+special-function unit runs in two stages and a result register. From issue to a
+dependent issue a multiply-accumulate takes 6 cycles, a special function 3 and
+a state read 3.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +764,10 @@ phase of the last fitted sample, an 8-bit coverage mask and a fitted bit.
 A step is skipped, holding the RLS state, when the lane's phase of the newest
 sample is within 1/32 turn of the last fitted sample's. Each fitted sample sets
 the coverage bit of the octant in which it lies around the centre found by that
-step. A set is passed to the lane only once all eight bits are set and the
+step. The hand-off after the last result of a step takes three registered
+states: ``CENTRE`` places the sample relative to the new centre, ``OCTANT``
+finds its octant, and ``FINISH`` updates the coverage mask and passes the set.
+A set is passed to the lane only once all eight bits are set and the
 conversion passes its limits, which are every reciprocal square root input
 positive, ``|p|`` and ``|q|`` at most 0.5, ``g`` from 0.5 to below 2.0 and
 ``|s|`` at most 0.5.
@@ -877,7 +910,7 @@ A 2.4 mm die leaves no room for the I/O fillers that some of the kit's supply
 pads need beside them to pass DRC, so the trial die is 2.5 mm square. The pads
 are spread evenly, which parts every pair by about 4 um of filler (100 um over
 23 gaps). The die is fixed at RTL freeze from the ring with its fillers, and
-grown only if utilization would pass 52%, which the first synthesis shows it
+grown only if utilization would pass 52%, which runs place1 and place3 show it
 will (see `Area and utilization`_).
 
 Floorplan
@@ -924,9 +957,10 @@ The derivation of those positions:
   with two multiply-accumulate units and 0.33 mm² with four. The channel is
   380 um by about 1,440 um, about 0.49 mm² once 20 um halos are taken, which
   holds about 0.3 mm² of cells at 60% density, so the covariance
-  read-modify-write stays between its two macro rows. The first synthesis gives
-  the engine 0.36 mm² with one unit before scan, more than the channel holds,
-  so the channel widens with the larger die (see `Area and utilization`_). The
+  read-modify-write stays between its two macro rows. The first synthesis gave
+  the engine 0.36 mm² with one unit before scan, and the retimed engine
+  synthesized alone has about 0.42 mm², more than the channel holds, so the
+  channel widens with the larger die (see `Area and utilization`_). The
   second strip (416.64 + 40 + 596.48 = 1,053.1 um) is centred under the span.
 - East column. Each pair is 2 x 118.78 + 80 = 317.6 um high, and the pairs are
   140 um apart, so the column runs from 150 um to 925.1 um above the south core
@@ -945,7 +979,11 @@ The derivation of those positions:
 The macros stay in R0 or MX, since their pins are on Metal2 along one long
 edge. Every placement is snapped to the 0.48 um site and 3.78 um row grid so
 that no sliver rows are left. Halos and channel widths are to be confirmed by
-the first global route.
+the first global route of the flow. A global route after the trial clock-tree
+run, neither yet in the flow, overflowed in ten gcells at the mouths of the
+80 um channel between ``u_pos_hist_2`` and ``u_pos_hist_3`` with the stock
+layer adjustments, and in none with Metal3 at 0.4 and Metal4 and Metal5 at
+0.1.
 
 Power grid
 ----------
@@ -962,23 +1000,28 @@ Scan
 
 The design is full scan with eight chains balanced to one flop. Chain ``k``
 runs from ``adc_d[4k]`` to ``out_d[2k]``, where ``ifr_scan_out_mux`` selects
-the chain whenever ``test_mode`` is 1. Each chain visits groups 0, 1, 2 and 3 in that
-order, with falling-edge flops first, and within group 3 the SPI flops before
-the core flops. Every hop to the next group, and the hop from the SPI tree to
-the core tree of group 3, passes a lockup latch (``sg13g2_dllrq_1``,
-``RESET_B`` on its own tie cell) clocked by the clock of the flop before it,
-32 latches in all. The later group shifts 2 ns later, so without the latch the
-hop would race by that amount. The latch inside group 3 is there because the
-two trees may differ by the balancing delay, and a netlist simulation with a
-balancing delay of about 0.8 ns lost a bit at that hop without it. The latch is transparent while the
-earlier clock is low and passes the bit at its falling edge, 12.5 ns after the
-launch, which turns the 2 ns race into about 10.5 ns of hold margin and leaves
-about 14 ns of setup. No chain ends on a synchronizer's first stage. Clock
-gates are ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_shift``.
+the chain whenever ``test_mode`` is 1. The select is ``test_mode`` rather than
+``scan_shift``, because ``scan_shift`` settles about 21 ns after the edge at
+which ``scan_en`` rises, too late for the last flop's capture to reach the pin
+within the tester's output window.
+
+Each chain visits groups 0, 1, 2 and 3 in that order, with falling-edge flops
+first, and within group 3 the SPI flops before the core flops. Every hop to the
+next group, and the hop from the SPI tree to the core tree of group 3, passes a
+lockup latch (``sg13g2_dllrq_1``, ``RESET_B`` on its own tie cell) clocked by
+the clock of the flop before it, 32 latches in all. The later group shifts
+2 ns later, so without the latch the hop would race by that amount. The latch
+inside group 3 is there because the two trees may differ by the balancing
+delay, and a netlist simulation with a balancing delay of about 0.8 ns lost a
+bit at that hop without it. The latch is transparent while the earlier clock is
+low and passes the bit at its falling edge, 12.5 ns after the launch, which
+turns the 2 ns race into about 10.5 ns of hold margin and leaves about 14 ns of
+setup. No chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` with ``SCE`` on ``scan_shift``.
 
 The chains are stitched by group and location on the globally placed
-database, before timing repair, which then buffers the long scan nets. The
-stitch of the first placement gives these chains:
+database, before timing repair, which then buffers the long scan nets. Run
+place3 gives these chains:
 
 .. list-table::
    :header-rows: 1
@@ -991,27 +1034,35 @@ stitch of the first placement gives these chains:
      - Group 2
      - Group 3 SPI
      - Group 3 core
-   * - 0 to 4
-     - 1,160
+   * - 0 to 6
+     - 1,419
      - 4 or 5
      - 197 or 198
-     - 357 or 358
-     - 343 or 344
+     - 382 or 383
+     - 526 or 527
      - 8 or 9
-     - 248 or 249
-   * - 5 to 7
-     - 1,159
-     - 4 or 5
-     - 197 or 198
-     - 357 or 358
-     - 343 or 344
-     - 8 or 9
-     - 248 or 249
+     - 300
+   * - 7
+     - 1,418
+     - 4
+     - 197
+     - 383
+     - 526
+     - 9
+     - 299
 
-That is 9,277 scan flops and 32 lockup latches. The first flop of a chain
+That is 11,351 scan flops and 32 lockup latches. The first flop of a chain
 takes its bit on the falling edge, so a bit driven on ``adc_d[4k]`` in cycle
 ``n`` appears on ``out_d[2k]`` at the end of cycle ``n + L - 1`` for a chain of
-``L`` flops. One load of 1,160 bits takes 29.0 us at 40 MHz.
+``L`` flops. One load of 1,419 bits takes 35.5 us at 40 MHz.
+
+Two netlist simulations check the chains. ``scripts/scan_shift_sim.py``
+shifts through every chain and checks each chain's lag. ``scripts/scan_mode_sim.py``
+runs load, capture and unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns
+after the ``clk`` edge in both directions, with every delay cell at its own
+placed delay, and compares every chain's unload with a zero-delay run. Both
+pass on the database of run place1 (chains of 1,159 and 1,160 flops) and have
+not yet been run on the place3 database or with a clock tree.
 
 Budgets
 -------
@@ -1089,9 +1140,10 @@ The macros take 0.642 mm²:
      - 4
      - 0.373
 
-Two syntheses of the integrated RTL have run, both before scan, buffering and
-clock trees. The flow's synthesis (ABC in area mode against the slow Liberty)
-is counted without ABC buffers, ties, pads and macros:
+The first synthesis of the integrated RTL (run synth1) was made for every
+value of ``FIT_MACS``, before scan, buffering and clock trees. The flow's
+synthesis (ABC in area mode against the slow Liberty) is counted without ABC
+buffers, ties, pads and macros:
 
 .. list-table::
    :header-rows: 1
@@ -1117,30 +1169,48 @@ is counted without ABC buffers, ties, pads and macros:
      - 11,705
      - 1.476
 
-A Yosys synthesis with the hierarchy kept (``FIT_MACS`` = 2, 65,337 cells,
-1.11 mm²) shows where the cells are: the fit engine 35,342 (0.50 mm²), the lane
-14,270, the extrapolator 4,771, the receive unit 3,048, the position-history
-port 1,908, the registers 1,790 and the sample-time tracker 1,629. With one
-multiply-accumulate unit the fit engine drops to 24,590 cells. The receive unit
-has one ``sg13g2_slgcp_1`` clock gate for each FIFO entry (64 in all) in place
-of a load multiplexer per bit, which saves about 1,200 cells.
-
 Each multiply-accumulate unit costs about 13,400 cells and 0.15 mm². Even with
 one unit the design is 2.2 times the planned 32,000 cells, so ``FIT_MACS`` is
 set to 1, which still meets the sample rate and refreshes each axis about every
 4.8 us. Three and four units would pass the size check's ceiling of 96,000
-logic cells.
+logic cells. At that synthesis the largest units were the fit engine (about
+24,600 cells at one unit), the lane (about 14,300) and the extrapolator (about
+4,800). The receive unit has one ``sg13g2_slgcp_1`` clock gate for each FIFO
+entry (64 in all) in place of a load multiplexer per bit, which saves about
+1,200 cells.
 
 Utilization is standard-cell area (fill, decap and taps aside) plus macro area
-over the core less the kept corner. The first placement on the 2.5 mm die
-(``make place`` at ``FIT_MACS`` = 1, counted on its database) holds 70,374
-standard cells of 1.140 mm², 9,277 of them scan flops, so utilization is
+over the core less the kept corner. The three placements at ``FIT_MACS`` = 1 on
+the 2.5 mm trial die, counted on their databases after scan, buffering and
+setup repair but before clock trees and hold buffers, give:
 
-(1.140 + 0.642) / 3.082 = 57.8%
+.. list-table::
+   :header-rows: 1
 
-before the clock trees and timing repair, which add another 15 to 20% of cell
-area, and hold buffers (up to 8%). That passes the 52% limit, so by the rule
-above the die grows:
+   * - Run
+     - Logic cells after synthesis
+     - Placed cell area (mm²)
+     - Utilization
+   * - place1
+     - 61,633
+     - 1.136
+     - 57.7%
+   * - place2
+     - 68,581
+     - not read
+     - not read
+   * - place3
+     - 69,037
+     - 1.300
+     - 63.0%
+
+The retiming between place1 and place2 added about 11% of cells (register
+stages, carry-save accumulators, kept prefix adders and register copies). In
+run place3 utilization is
+
+(1.300 + 0.642) / 3.082 = 63.0%
+
+which passes the 52% limit, so by the rule above the die grows:
 
 .. list-table::
    :header-rows: 1
@@ -1148,29 +1218,32 @@ above the die grows:
 
    * - Item
      - Value
-   * - Placed cells, 1.140 mm² plus 15 to 20% for trees and repair and 2% for
-       hold (estimate)
-     - 1.33 mm² to 1.39 mm²
-   * - Usable core for 52% at the upper figure, (1.39 + 0.642) / 0.52
-     - 3.91 mm²
+   * - Placed cells of run place3, 1.300 mm², plus 5 to 10% for clock trees,
+       scan-enable buffers and hold buffers (estimate)
+     - 1.365 mm² to 1.430 mm²
+   * - Usable core for 52% at the upper figure, (1.430 + 0.642) / 0.52
+     - 3.985 mm²
    * - Core side, with a sixth of the side kept at the corner (usable = 35/36
        of the square)
-     - 2.005 mm
+     - 2.024 mm
    * - Die, core plus 2 x 360 um of pad ring and margin
-     - 2.725 mm, so 2.8 mm in steps of 0.1 mm
+     - 2.744 mm, so 2.8 mm in steps of 0.1 mm
    * - Core and usable core on a 2.8 mm die
      - 2.080 mm, 4.206 mm²
    * - Utilization on a 2.8 mm die over that range
-     - 46.9% to 48.3%
+     - 47.7% to 49.3%
    * - Utilization on a 2.7 mm die over that range
-     - 51.7% to 53.3%
+     - 52.7% to 54.4%
    * - Cell area that 52% allows on a 2.8 mm die
      - 1.545 mm²
 
-The larger die is core limited, with 400 um of filler on each side of the pad
-ring. The macro placement follows the same rules, measured from the core
-edges, and the fit engine channel can widen. The flow scripts still place the
-2.5 mm trial die, and the die is fixed at RTL freeze.
+A trial clock-tree run on the place1 database, which is not yet part of the
+flow, added about 6% of cell area with its trees, scan-enable buffers and hold
+buffers, inside the range above. The larger die is core limited, with 400 um
+of filler on each side of the pad ring. The macro placement follows the same
+rules, measured from the core edges, and the fit engine channel can widen. The
+flow scripts still place the 2.5 mm trial die, and the die is fixed at RTL
+freeze.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1182,7 +1255,9 @@ functional and as many BIST inputs. Without the clock lead each would need about
 ``sg13g2_dlygate4sd3_1`` (16.3 um²) each, about 0.026 mm² or under 2% of the
 cell area. A lead of 0.5 ns to 0.8 ns covers most of it. The scan hops carry their
 2 ns in lockup latches, not buffers. With a few percent for ordinary hold at
-the fast corner the estimate stays under the 8% limit.
+the fast corner the estimate stays under the 8% limit. The trial clock-tree
+run, not yet part of the flow, inserted 235 hold buffers by global routing,
+0.32% of the cell area.
 
 IR drop
 ~~~~~~~
@@ -1190,8 +1265,10 @@ IR drop
 The limit of 2% per rail at 1.25 times the heavier workload is 1.6% at that
 workload's own power, since static drop is linear in current, or 17.3 mV at the
 slow corner's 1.08 V. The estimate below uses the grid above on the 2.5 mm die,
-the first synthesis's cell and flop counts and rough energies from the kit's
-Liberty, and is to be replaced by the first power and drop runs.
+the cell and flop counts of run synth1 and rough energies from the kit's
+Liberty, and is to be replaced by the first power and drop runs. Run place3
+has 11,351 scan flops, about 17% more than that count, which the margin below
+covers.
 
 .. list-table::
    :header-rows: 1
@@ -1220,36 +1297,82 @@ Liberty, and is to be replaced by the first power and drop runs.
        1.9 times the estimated power
 
 Sign-off judges the functional workload at the slow corner. The shift workload
-is judged by a project script from the scan-shift netlist simulation.
+is judged by a project script (``scripts/shift_ir.py``) with the ``shift``
+constraints, every scan flop and lockup latch output and every scan input
+toggling in half the 25 ns cycles, and other inputs held.
 
 Status
 ------
 
-The figures measured so far come from the two syntheses above and from RTL
-simulation of the top-level testbench, whose ``test=workload`` run reports ``axis_msps`` 20.138 and
-``strobe_latency_cycles`` 15 against the limits of 20.0 and 16, and from the
-first placement and scan stitch on the 2.5 mm trial die. Clock insertion and
-skew, timing, hold-buffer share and IR drop wait for the clock tree and
-routing, which the run table records.
+The twelve runs of the top-level testbench pass in RTL simulation. The
+``test=workload`` run reports ``axis_msps`` 20.138 and
+``strobe_latency_cycles`` 15 against the limits of 20.0 and 16, and the runs
+together cover 99.1% of the RTL's lines and 97.9% of its branches.
+
+Timing has been read after placement only, in ``func`` at the slow corner with
+estimated parasitics and ideal clocks, so every figure below is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst ``clk`` slack
+     - Worst ``adc_clk`` slack
+     - TNS
+   * - place1
+     - -2.42 ns
+     - -1.11 ns
+     - -3,916 ns
+   * - place2
+     - -0.57 ns
+     - -0.66 ns
+     - -20.9 ns
+   * - place3
+     - -0.07 ns
+     - -0.67 ns
+     - -18.4 ns
+
+In run place1 the setup repair stopped against paths of 30 to 60 cells in every
+unit. The fit engine was then retimed with readiness computed a cycle ahead, a
+registered operand stage, carry-save accumulators and a two-stage
+special-function unit. Placed alone with the flow's repair settings and an
+ideal clock, it reaches a worst slack of +0.14 ns, an estimate. Each axis step now takes 160 cycles, and the refresh per axis with
+four axes at one unit is 4.8 us. The other units were retimed with a
+registered clear copy per unit, kept prefix adders, registered bypass slices,
+per-macro BIST registers and two-stage configuration reads. Run place3 leaves
+the core clock 0.07 ns short, inside the 0.36 ns (5% of the period) taken as
+the target at placement. Every endpoint below -0.36 ns is a falling-edge first
+stage of the receive unit, whose capture edge still lacks the pad and tree
+delay of ``adc_clk`` (about 1 ns to 2 ns), so these are expected to close once
+the ``adc_clk`` tree is built.
 
 Open items:
 
-- The die size, which the first synthesis puts at about 2.8 mm.
+- The die size. Run place3 gives 63.0% on the 2.5 mm trial die, and the
+  derivation above needs 2.8 mm. The die is set at RTL freeze.
+- The ``adc_clk`` first stage, -0.67 ns at placement, to be checked with the
+  built tree.
+- Clock trees, routing, hold, IR drop in both workloads, DRC and LVS, which
+  are not yet in the flow. A trial clock-tree run on the place1 database, not
+  yet in the flow, gives a functional insertion of 3.11 ns to 3.23 ns per
+  group, under 3.5 ns, but shift offsets of 2.41 ns to 2.53 ns and a group 3
+  skew of 0.80 ns, so ``DELAY_STAGES`` and ``BALANCE_CELLS`` are to be set
+  again (see `Shift groups`_).
+- Sign-off's mutants check catches 18 of 30 mutants over all modules, where 26
+  are needed, and 18 of 20 in the control logic, where 14 are needed. Most
+  survivors change results by less than any stated accuracy, are equivalent,
+  or only move the shift clocks, which no pin shows in RTL simulation.
+- The scan shift and mode-change simulations, which passed on the place1
+  database, are to be run again on the place3 database and on the final
+  netlist.
+- Group 2 holds 37% and group 0 14% of the scan flops, outside the planned 20
+  to 30%.
 - Fit coverage at a constant fringe rate. With one axis held near
   0.11 turn per sample, the fitted phase advances by about 0.6 turn between
   fits of that axis and visits only five octants, so coverage did not complete
   within 150 us in ``test=bist``. The bench now varies the rates, and every
   axis then converges within 93 us to 155 us. A stage that holds one such speed
   can keep an axis on the identity set.
-- Covariance windup. With forgetting, the covariance grows in directions that
-  the samples do not excite, such as a small vibration arc held for a long
-  time, and saturates at 2^15 after about 180 such steps. Steps are then held
-  by the denominator rule or sets rejected. The covariance has no bound yet.
-- Group 0 below its planned share of scan flops.
-- Timing at the first placement, with ideal clocks. Before setup repair it
-  missed on the combinational path from ``spi_cs_n`` to ``spi_miso``
-  (22.7 ns, since removed by driving ``spi_miso`` from a flop), on the fit
-  engine's issue and operand selection (up to 11.7 ns) and on the fanout of
-  ``dp_clear`` across the die (up to 9.0 ns, since split into a register copy
-  per unit). A trial setup repair reaches a worst slack of -2.44 ns, with paths
-  of 30 to 60 cells in every unit, each of which needs a change of the RTL.
+- The covariance bound is checked in the fit model. The RTL matches the model
+  on the fit engine's vector sets, which exercise the bound in the first step
+  of every axis, but the long windup case has not run on the RTL.
