@@ -14,7 +14,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/sdc/func.sdc
 FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
-PLACE_INPUTS = flow/check_constraints.tcl flow/check_place.tcl
+PLACE_INPUTS = flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
 .PHONY: all bench model synth floorplan place early check-floorplan image ci FORCE
 
@@ -45,6 +45,7 @@ $(STAMPS)/place.sha: FORCE
 
 # a constraint that matches nothing is only a warning when the sdc is read, so the log is searched for it
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	@for file in rtl/*.sv; do grep -q "\"$$file\"" design.json || { echo "$$file is not in design.json"; exit 1; }; done
 	$(FLOW) clean_synth
 	$(FLOW) synth
 	@if grep -E "not found|no valid objects" $(LOGS)/1_synth.log; then \
@@ -79,7 +80,7 @@ image: $(RESULTS)/3_place.odb
 
 ci:
 	signoff lock
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

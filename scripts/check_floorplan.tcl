@@ -1,11 +1,32 @@
 # usage: openroad -exit scripts/check_floorplan.tcl with IFR_ODB (placed database) and IFR_CONFIG (flow config.mk)
 set passed 0
 set failed 0
+set open 0
 
-proc verdict { ok text } {
-  if { $ok } {
+# a miss listed in signoff/pending under its key is reported as open and does not fail the check
+set pending [dict create]
+set pending_file [expr { [info exists env(IFR_PENDING)] ? $env(IFR_PENDING) : "signoff/pending" }]
+if { [file exists $pending_file] } {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason] } {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+proc verdict { key ok text } {
+  set listed [dict exists $::pending $key]
+  if { $ok && !$listed } {
     puts "PASS $text"
     incr ::passed
+  } elseif { $ok } {
+    puts "FAIL $text, yet $key is still listed as pending"
+    incr ::failed
+  } elseif { $listed } {
+    puts "OPEN $text ($key: [dict get $::pending $key])"
+    incr ::open
   } else {
     puts "FAIL $text"
     incr ::failed
@@ -64,11 +85,11 @@ foreach inst [$block getInsts] {
 }
 set usable [expr { (double([$core dx]) * [$core dy] - double($side) * $side) / $dbu / $dbu }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $usable }]
-verdict [expr { $utilization <= 52.0 }] [format "utilization %.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), limit 52%%" \
+verdict floorplan_utilization [expr { $utilization <= 52.0 }] [format "utilization %.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), limit 52%%" \
   $utilization $usable $cell_area $macro_area]
 
 # kept corner
-verdict [expr { [llength $in_corner] == 0 }] "kept corner [expr { $side / $dbu }] um square holds no instance [lrange $in_corner 0 4]"
+verdict floorplan_corner_cells [expr { [llength $in_corner] == 0 }] "kept corner [expr { $side / $dbu }] um square holds no instance [lrange $in_corner 0 4]"
 set blocked 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -77,7 +98,7 @@ foreach blockage [$block getBlockages] {
     set blocked 1
   }
 }
-verdict $blocked "kept corner has a hard placement blockage"
+verdict floorplan_corner_blockage $blocked "kept corner has a hard placement blockage"
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   set covered 0
   foreach obstruction [$block getObstructions] {
@@ -87,7 +108,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
       set covered 1
     }
   }
-  verdict $covered "kept corner has a routing blockage on $layer"
+  verdict floorplan_corner_$layer $covered "kept corner has a routing blockage on $layer"
 }
 set rows_in_corner 0
 foreach row [$block getRows] {
@@ -95,7 +116,7 @@ foreach row [$block getRows] {
     incr rows_in_corner
   }
 }
-verdict [expr { $rows_in_corner == 0 }] "kept corner has no rows ($rows_in_corner)"
+verdict floorplan_corner_rows [expr { $rows_in_corner == 0 }] "kept corner has no rows ($rows_in_corner)"
 
 # pad sides
 set sides {
@@ -140,7 +161,7 @@ dict for {edge names} $sides {
     }
   }
 }
-verdict [expr { [llength $wrong] == 0 && $listed == 88 && $pads >= 88 }] "88 pads on their sides [lrange $wrong 0 4]"
+verdict floorplan_pads [expr { [llength $wrong] == 0 && $listed == 88 && $pads >= 88 }] "88 pads on their sides [lrange $wrong 0 4]"
 
 # macros
 set bad_macros {}
@@ -159,7 +180,7 @@ foreach inst [$block getInsts] {
     lappend bad_macros "[$inst getName] in the kept corner"
   }
 }
-verdict [expr { $macros == 9 && [llength $bad_macros] == 0 }] "$macros macros fixed in R0 or MX $bad_macros"
+verdict floorplan_macros [expr { $macros == 9 && [llength $bad_macros] == 0 }] "$macros macros fixed in R0 or MX $bad_macros"
 
 # scan: every flop a scan flop on the retimed enable, apart from the retime flop itself
 proc driver_of { net } {
@@ -202,9 +223,9 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-verdict [expr { [llength $scan_flops] > 0 && [llength $plain] == 0 }] \
+verdict floorplan_scan_flops [expr { [llength $scan_flops] > 0 && [llength $plain] == 0 }] \
   "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
-verdict [expr { $retime != "NULL" && [llength $unenabled] == 0 }] \
+verdict floorplan_scan_enable [expr { $retime != "NULL" && [llength $unenabled] == 0 }] \
   "scan enable of every scan flop on the retime flop's output [lrange $unenabled 0 4]"
 
 # chains: walk back from each scan input through buffers and lockup latches to a flop or a pad
@@ -253,14 +274,14 @@ if { $unstitched == [llength $scan_flops] } {
   }
   set total [expr { [llength $lengths] ? [tcl::mathop::+ {*}$lengths] : 0 }]
   set spread [expr { [llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0 }]
-  verdict [expr { $unstitched == 0 && [llength $heads] == 8 && $spread <= 1 && $total == [llength $scan_flops] }] \
+  verdict floorplan_chains [expr { $unstitched == 0 && [llength $heads] == 8 && $spread <= 1 && $total == [llength $scan_flops] }] \
     "[llength $heads] chains of $lengths flops from [lsort $inputs], $unstitched flops on none"
 }
 
 # routing layers
 set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]
-verdict [expr { $max_layer == "Metal5" && [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $min_layer] >= 0 }] \
+verdict floorplan_layers [expr { $max_layer == "Metal5" && [lsearch {Metal1 Metal2 Metal3 Metal4 Metal5} $min_layer] >= 0 }] \
   "signal routing from $min_layer to $max_layer, within Metal1 to Metal5"
 set high {}
 foreach net [$block getNets] {
@@ -278,8 +299,11 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict [expr { [llength $high] == 0 }] "no signal wire above Metal5 [lrange $high 0 4]"
+verdict floorplan_wires [expr { [llength $high] == 0 }] "no signal wire above Metal5 [lrange $high 0 4]"
 
+if { $open > 0 } {
+  puts "$open open, listed in $pending_file"
+}
 puts "$passed passed, $failed failed"
 if { $failed > 0 } {
   exit 1

@@ -36,6 +36,10 @@ set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_d[*] adc_frame}]
 set_output_delay -clock out_clk -max 7.1 [get_ports {out_d[*] out_frame}]
 set_output_delay -clock out_clk -min 0.0 [get_ports {out_d[*] out_frame}]
 
+# the forwarded clock itself must leave within one clk period of the clk pin, which the board's timing of the bus
+# against out_clk assumes
+set_output_delay -clock clk 0.0 [get_ports out_clk]
+
 # the output registers are launched only on the clk edge on which out_clk rises and hold their word for two clk
 # periods, so setup is taken one clk period later; the monitor ifr_tb_out_check in the testbench fails any run in
 # which out_d or out_frame changes on another edge
@@ -48,7 +52,9 @@ set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# asynchronous pins: rst_n and strobe go through synchronizers, irq is a level that the host polls
+# asynchronous pins: rst_n and strobe go through synchronizers, irq is a level that the host polls. The inputs get
+# an arrival at clk so that the bound is timed at all; the bound then replaces the clk relation
+set_input_delay -clock clk 0.0 [get_ports {rst_n strobe}]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n strobe}]
 set_false_path -hold -from [get_ports {rst_n strobe}]
 set_max_delay 7.0 -ignore_clock_latency -to [get_ports irq]

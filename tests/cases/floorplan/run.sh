@@ -1,9 +1,8 @@
 #!/bin/bash
-# runs the floorplan check on a broken copy of the placed database and passes only if the check fails on each fault
 set -u
 cd "$(dirname "$0")/../../.."
 odb=${1:-build/flow/results/ihp-sg13g2/ifr/base/3_place.odb}
-out=build/tests/floorplan
+out=build/flow/tests/floorplan
 mkdir -p $out
 if [ ! -f "$odb" ]; then
   echo "no placed database at $odb"
@@ -12,10 +11,10 @@ if [ ! -f "$odb" ]; then
 fi
 
 IFR_ODB=$odb IFR_BAD_ODB=$out/bad.odb openroad -no_init -exit tests/cases/floorplan/break_floorplan.tcl > $out/break.log 2>&1
-IFR_ODB=$out/bad.odb IFR_CONFIG=tests/cases/floorplan/bad_config.mk \
+IFR_ODB=$out/bad.odb IFR_CONFIG=tests/cases/floorplan/bad_config.mk IFR_PENDING=/dev/null \
   openroad -no_init -exit scripts/check_floorplan.tcl > $out/check.log 2>&1
 status=$?
-grep -E "^(PASS|FAIL|NOTE)" $out/check.log
+grep -E "^(PASS|FAIL|OPEN|NOTE)" $out/check.log
 
 passed=0
 failed=0

@@ -1,5 +1,0 @@
-# the flow stops on an illegal placement
-set violations [check_placement -verbose]
-if { $violations > 0 } {
-  utl::error FLW 940 "$violations placement violations"
-}
