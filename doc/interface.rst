@@ -353,6 +353,18 @@ a step exceeds ``DOPPLER_LIMIT``, whose reset value (0x7333) is 0.45 turn. A
 step that aliases can look small, so the flag is reliable only up to half a
 turn per sample.
 
+Phase accuracy at rest
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the stage at rest, ``fixed_params`` set and ``FIXED`` holding the true
+parameters, every entry used for a report holds the same sample. The reported
+position, less its whole-turn offset, then equals the phase of that sample's
+corrected signal within 4 LSB (2^-16 turn) wherever the corrected radius is a
+quarter of full scale or more. At that radius the CORDIC contributes up to
+2.0 LSB and the two roundings of the correction up to 1.4 LSB. The phase is
+taken from the sample's own ADC words, so the ADC's quantization is not part
+of the bound. No settling time applies, because the sample time plays no part.
+
 SPI
 ---
 

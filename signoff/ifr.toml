@@ -40,6 +40,20 @@ odb = "build/flow/results/ihp-sg13g2/ifr/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ifr/base/6_final.gds"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "the pin reset holds the whole spi domain asynchronously, and spi_sclk is stopped while it is released (first edge at least 25 ns after rst_n rises)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_clocking.u_shift_retime"]
+modes = ["func"]
+reason = "the shift retime flop's input is held low in functional use, so the release of its reset changes nothing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -54,6 +68,7 @@ reason = "in the test modes the pin drives every asynchronous reset directly, ti
 [[crossing]]
 scheme = "synchroniser"
 from = ["strobe"]
+modes = ["func"]
 reason = "outside pin from the motion controller, taken through a two-flop synchronizer and an edge detector"
 
 [[crossing]]
@@ -62,7 +77,50 @@ from = ["test_mode", "scan_en"]
 modes = ["func"]
 reason = "held low by the board in functional use, and changed only while rst_n is low"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receive.g_axis[*].u_fifo_i.wr_gray_q", "u_core.u_receive.g_axis[*].u_fifo_q.wr_gray_q",
+  "u_core.u_receive.g_axis[*].u_fifo_i.rd_gray_q", "u_core.u_receive.g_axis[*].u_fifo_q.rd_gray_q",
+  "u_core.u_receive.g_axis[*].u_fifo_i.wr_bin_q", "u_core.u_receive.g_axis[*].u_fifo_q.wr_bin_q",
+  "u_core.u_receive.g_axis[*].u_fifo_i.rd_bin_q", "u_core.u_receive.g_axis[*].u_fifo_q.rd_bin_q",
+  "u_core.u_receive.sample_gray_adc"]
+reason = "fifo pointers and the sample index cross in Gray code through two-flop synchronizers, and synthesis merges a pointer's top Gray bit with the equal top bit of its binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config.axis_enable", "u_core.u_config.dp_reset", "u_core.u_config.rx_reset"]
+reason = "configuration levels that the adc domain takes through two-flop synchronizers and that change only between transfers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_receive.overflow_toggle_adc", "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle",
+  "u_core.u_spi.ack_toggle"]
+reason = "toggles that announce a dropped word, an spi write, an spi read and its acknowledge, each through a two-flop synchronizer and an edge detector"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_receive.g_axis[*].u_fifo_i.g_entry[*].entry_q", "u_core.u_receive.g_axis[*].u_fifo_q.g_entry[*].entry_q"]
+reason = "fifo entries are read only after the synchronized write pointer shows them written, and are not rewritten before the synchronized read pointer frees them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_word", "u_core.u_spi.read_address"]
+reason = "the spi write word and read address are held from before their toggle until the core has copied them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.holding"]
+reason = "the core holding register is loaded before the acknowledge toggle and read by the spi shift register only after it"
+
 [[inserted]]
 hold = { scan_en = 0, "sg13g2_sdfrbp_1/SCE" = 0, "sg13g2_sdfrbpq_1/SCE" = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and their enable comes from the shift retime flop"
+
+[[mutants.keep]]
+module = "ifr_delay_line"
+reason = "a chain of delay cells whose only function is its delay, which a zero-delay simulation cannot see"
+
+[[mutants.keep]]
+module = "ifr_delay_cells"
+reason = "balancing delay cells whose only function is their delay, which a zero-delay simulation cannot see"

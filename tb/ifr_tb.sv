@@ -207,6 +207,11 @@ module ifr_tb;
     frames.check_lost($realtime - 800.0);
     $display("frames %0d checked %0d, positions judged %0d, worst latency %0.2f core cycles",
              frames.frames_received, frames_checked, positions_checked, worst_latency_cycles);
+    if (rest_checked > 0)
+      $display("positions at rest %0d, worst error %0.2f LSB", rest_checked, worst_rest_error * 65536.0);
+    if (ages_checked > 0)
+      $display("data ages %0d, worst error %0.4f sample against %0.4f", ages_checked, worst_age_samples,
+               age_limit_samples());
     if (frames_checked == 0)
       fail("no frame was checked");
     if (error_count == 0)
@@ -810,7 +815,7 @@ module ifr_tb;
   // strobes at and beyond the minimum interval, at every phase of clk and out_clk
   task automatic test_strobe();
     logic [15:0] value;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 300000.0;
     circles(0.2, -0.37, 0.33, -0.15);
     start_run(150.0);
     restart_traffic();
@@ -867,13 +872,15 @@ module ifr_tb;
     expect_status(16'h0100, 16'h0100, "strobe_overrun after three close strobes");
     strobes.start(STROBE_INTERVAL_NS, 50.0);
     #(2000.0);
+
+    test_coverage();
   endtask
 
   // data-age offsets inside and at the end of a full history, beyond a filling one, and
   // beyond the extrapolation range of a disabled axis
   task automatic test_offsets();
     logic [15:0] value;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 500000.0;
     circles(0.21, -0.31, 0.13, -0.4);
     start_run(150.0);
     restart_traffic();
@@ -907,6 +914,98 @@ module ifr_tb;
     clear_status();
     #(2000.0);
     expect_status(16'h0000, 16'h0200, "age_range once the history covers every target");
+
+    test_rest();
+  endtask
+
+  // coverage from a stage at rest: each phase is fitted once, so coverage_complete must rise
+  // with the first sample in the last octant; circles near full scale keep the fitted centre
+  // close to the true one from the starting state on
+  localparam real FIT_REFRESH_NS = 12000.0;
+
+  task automatic test_coverage();
+    logic [15:0] value;
+    real base[AXES];
+    stop_strobes();
+    for (int axis = 0; axis < AXES; axis++) begin
+      real phase = true_phase(axis, $realtime);
+      base[axis] = $floor(phase) + (2.0 * $itor(axis) + 1.0) / 16.0;
+      set_velocity(axis, 0.0);
+      set_ellipse(axis, 0.85, -1311, 983, 16384, 0);
+      if (base[axis] > phase + 0.5)
+        base[axis] -= 1.0;
+      set_rest_phase(axis, base[axis]);
+    end
+    program_true_parameters();
+    set_control(RUN | FIXED_PARAMS | DP_RESET);
+    set_control(RUN | FIXED_PARAMS);
+    strobes.start(STROBE_INTERVAL_NS, 300.0);
+    for (int octant = 0; octant < 8; octant++) begin
+      if (octant > 0)
+        for (int axis = 0; axis < AXES; axis++)
+          set_rest_phase(axis, base[axis] + $itor(octant) / 8.0);
+      #(FIT_REFRESH_NS);
+      read_register(FIT_STATUS, value);
+      $display("FIT_STATUS %h after %0d octants", value, octant + 1);
+      if (value[7:4] !== (octant == 7 ? 4'hF : 4'h0))
+        fail($sformatf("FIT_STATUS %h with samples fitted in %0d octants of every axis", value, octant + 1));
+    end
+    stop_strobes();
+  endtask
+
+  // stage at rest at one phase after another, about 0.38 turn apart so that the steps stay
+  // under DOPPLER_LIMIT and reach every octant; the amplitude changes with every phase
+  task automatic rest_sweep(input int steps);
+    real phase[AXES];
+    for (int axis = 0; axis < AXES; axis++)
+      phase[axis] = true_phase(axis, $realtime);
+    for (int step = 0; step < steps; step++) begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        real offset_i = abs_real($itor(ellipse_p[axis]) / 32768.0);
+        real offset_q = abs_real($itor(ellipse_q[axis]) / 32768.0);
+        real largest = 0.98 - offset_i;
+        if ((0.98 - offset_q) * gain_ratio(axis) < largest)
+          largest = (0.98 - offset_q) * gain_ratio(axis);
+        phase[axis] += 0.382 + random_real(-0.02, 0.02);
+        amplitude[axis] = random_real(0.26, largest);
+        set_rest_phase(axis, phase[axis]);
+      end
+      #(30.0 * sample_period_ns);
+    end
+  endtask
+
+  // exact true sets of strong ellipse errors, a datapath reset to restart the positions, and
+  // offsets that interpolate and extrapolate
+  task automatic test_rest();
+    int sets[3][AXES][4] = '{
+      '{'{983, -655, 17039, 1144}, '{-819, 983, 15729, -1715}, '{492, 655, 17367, 858}, '{-655, -492, 15565, -1430}},
+      '{'{6554, -3277, 21299, 9830}, '{-4915, 5734, 12288, -12000}, '{2458, 8192, 24576, 14000}, '{-8192, -1638, 11469, -6554}},
+      '{'{0, 0, 16384, 0}, '{12000, -9000, 29000, 16000}, '{-13000, 11000, 9000, -16000}, '{300, -200, 16500, 100}}};
+    for (int round = 0; round < 3; round++) begin
+      stop_strobes();
+      for (int axis = 0; axis < AXES; axis++) begin
+        set_velocity(axis, 0.0);
+        set_ellipse(axis, 0.5, sets[round][axis][0], sets[round][axis][1], sets[round][axis][2],
+                    sets[round][axis][3]);
+      end
+      set_control(RUN);
+      for (int axis = 0; axis < AXES; axis++)
+        for (int k = 0; k < 5; k++)
+          write_register(FIXED + 7'(8 * axis + k), true_parameter(axis, k));
+      set_control(RUN | FIXED_PARAMS);
+      note_true_parameters(spi.last_edge24_ns);
+      set_control(RUN | FIXED_PARAMS | DP_RESET);
+      set_control(RUN | FIXED_PARAMS);
+      set_offsets(16'h0000, 16'h0380, 16'h0800, 16'h0C40);
+      clear_status();
+      strobes.start(STROBE_INTERVAL_NS, 300.0);
+      rest_sweep(60);
+    end
+    stop_strobes();
+    #(1000.0);
+    if (rest_checked < 3 * 60 * 2)
+      fail($sformatf("only %0d positions judged at rest", rest_checked));
+    expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
   endtask
 
   // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
@@ -1295,6 +1394,7 @@ module ifr_tb;
       axis_enabled[axis] = 1;
       accurate_from_ns[axis] = NEVER;
       other_set_from_ns[axis] = NEVER;
+      rest_from_ns[axis] = NEVER;
       unjudged[axis] = 0;
       restart_ns[axis] = NEVER;
       kept_from_ns[axis] = NEVER;

@@ -132,6 +132,18 @@ module ifr_tb_frames (
       return;
     end
 
+    if (strobe_rest[index][axis]) begin
+      real error = reported_turns(axis) - strobe_rest_phase[index][axis];
+      error = abs_real(error - nearest_integer(error));
+      rest_checked++;
+      if (error > worst_rest_error)
+        worst_rest_error = error;
+      if (error > REST_LIMIT)
+        fail($sformatf("%s: at rest, position %0.6f turn against the corrected words' phase %0.6f turn mod 1, error %0.2f beyond %0.0f LSB",
+                       where, reported_turns(axis), strobe_rest_phase[index][axis], error * 65536.0,
+                       REST_LIMIT * 65536.0));
+    end
+
     begin
       real difference = phase_difference(axis, index);
       real whole = nearest_integer(difference);
@@ -144,6 +156,23 @@ module ifr_tb_frames (
           fail($sformatf("%s: position %0.5f turn, true %0.5f turn at target %0.3f ns, error %0.5f turn beyond %0.5f",
                          where, reported_turns(axis), true_phase(axis, strobe_target[index][axis]) + whole,
                          strobe_target[index][axis], residual, bound));
+      end
+
+      // with the true set the error left is the data age: half a core cycle of strobe timing
+      // and the sample time's own error, at the fringe rate
+      if (judged && strobe_target[index][axis] == strobe_target_other[index][axis]) begin
+        real velocity = abs_real(velocity_at(axis, strobe_target[index][axis]));
+        real from_ns = strobe_target[index][axis] - 12.0 * sample_period_ns;
+        if (velocity >= AGE_VELOCITY_FROM && fastest_velocity(axis, from_ns, strobe_time[index]) == velocity) begin
+          real age = (abs_real(residual) - AGE_PHASE_MARGIN) / velocity;
+          ages_checked++;
+          if (age > worst_age_samples)
+            worst_age_samples = age;
+          if (age > age_limit_samples())
+            fail($sformatf("%s: position %0.5f turn, error %0.5f turn at %0.3f turn per sample, a data age error of %0.4f sample beyond %0.4f",
+                           where, reported_turns(axis), residual, velocity_at(axis, strobe_target[index][axis]),
+                           age, age_limit_samples()));
+        end
       end
 
       if (!judged && tracking_limit > 0.0 && strobe_steady[index][axis] && turn_offset_known[axis]

@@ -21,6 +21,16 @@ package ifr_tb_pkg;
   // a generous bound on the acquisition-to-history latency, which is about five samples
   localparam real HISTORY_LATENCY_SAMPLES = 10.0;
 
+  // phase accuracy at rest, 2^-16 turn, for a corrected radius of 0.25 full scale or more
+  localparam real REST_LIMIT = 4.0 / 65536.0;
+  localparam real REST_RADIUS = 0.25;
+
+  // data age: the strobe's half core cycle, the sample time's worst error after settling
+  // and the 1/256 sample of T, plus a phase allowance for the ADC's own rounding
+  localparam real TIME_RESOLUTION_SAMPLES = 1.0 / 256.0;
+  localparam real AGE_PHASE_MARGIN = 8.0 / 65536.0;
+  localparam real AGE_VELOCITY_FROM = 0.1;
+
   real clk_period_ns = 7.142;
   real adc_period_ns = 12.4;
   real sample_period_ns = 49.6;
@@ -58,6 +68,10 @@ package ifr_tb_pkg;
     return $floor(value + 0.5);
   endfunction
 
+  // stage at rest: the phase of the corrected ADC words, from the time the phase was set
+  real rest_phase[AXES];
+  real rest_from_ns[AXES];
+
   // fringe motion: piecewise constant velocity, phase in turns
   real segment_start_ns[AXES][MAX_SEGMENTS];
   real segment_phase[AXES][MAX_SEGMENTS];
@@ -69,6 +83,7 @@ package ifr_tb_pkg;
     segment_phase[axis][0] = phase;
     segment_velocity[axis][0] = velocity;
     segment_count[axis] = 1;
+    rest_from_ns[axis] = NEVER;
   endfunction
 
   function automatic real true_phase(int axis, real at_ns);
@@ -96,6 +111,7 @@ package ifr_tb_pkg;
     segment_start_ns[axis][index] = $realtime;
     segment_velocity[axis][index] = velocity;
     segment_count[axis] = index + 1;
+    rest_from_ns[axis] = NEVER;
   endfunction
 
   // a jump of the fringe phase, for a time when no sample is taken
@@ -109,6 +125,7 @@ package ifr_tb_pkg;
     segment_start_ns[axis][index] = $realtime;
     segment_velocity[axis][index] = velocity_at(axis, $realtime);
     segment_count[axis] = index + 1;
+    rest_from_ns[axis] = NEVER;
   endfunction
 
   // linear interpolation and extrapolation are exact only away from a velocity step
@@ -142,6 +159,7 @@ package ifr_tb_pkg;
     ellipse_q[axis] = 16'(q);
     ellipse_g[axis] = 16'(g);
     ellipse_s[axis] = 16'(s);
+    rest_from_ns[axis] = NEVER;
   endfunction
 
   function automatic real gain_ratio(int axis);
@@ -186,6 +204,30 @@ package ifr_tb_pkg;
     if (scaled < -32768.0)
       scaled = -32768.0;
     return 16'($rtoi(scaled));
+  endfunction
+
+  function automatic real word_phase(int axis, output real radius);
+    logic [15:0] i_word;
+    logic [15:0] q_word;
+    real x;
+    real y;
+    real phase;
+    adc_sample(axis, $realtime, i_word, q_word);
+    x = ($itor($signed(i_word)) - $itor(ellipse_p[axis])) / 32768.0;
+    y = (($itor($signed(q_word)) - $itor(ellipse_q[axis])) / 32768.0 * $itor(ellipse_g[axis]) / 16384.0
+         - x * $itor(ellipse_s[axis]) / 32768.0) * $itor(inverse_cosine_word(axis)) / 16384.0;
+    radius = $sqrt(x * x + y * y);
+    phase = $atan2(y, x) / (2.0 * 3.14159265358979);
+    return phase - $floor(phase);
+  endfunction
+
+  // a jump of a stage at rest; only a radius of 0.25 full scale or more is held to the
+  // accuracy at rest
+  function automatic void set_rest_phase(int axis, real phase);
+    real radius;
+    set_phase(axis, phase);
+    rest_phase[axis] = word_phase(axis, radius);
+    rest_from_ns[axis] = radius >= REST_RADIUS ? $realtime : NEVER;
   endfunction
 
   // worst phase error, in turns, of a correction set against the true ellipse of an axis
@@ -299,6 +341,7 @@ package ifr_tb_pkg;
       axis_enabled[axis] = 1;
       accurate_from_ns[axis] = NEVER;
       other_set_from_ns[axis] = NEVER;
+      rest_from_ns[axis] = NEVER;
       unjudged[axis] = 0;
       epoch[axis]++;
     end
@@ -447,6 +490,8 @@ package ifr_tb_pkg;
   bit strobe_close[MAX_STROBES];
   bit strobe_settled[MAX_STROBES];
   int strobe_epoch[MAX_STROBES][AXES];
+  bit strobe_rest[MAX_STROBES][AXES];
+  real strobe_rest_phase[MAX_STROBES][AXES];
   int strobe_total = 0;
 
   // 1 sure, 0 sure not, -1 either
@@ -544,6 +589,11 @@ package ifr_tb_pkg;
       strobe_other_set[index][axis] = used_from > other_set_from_ns[axis] && strobe_steady[index][axis]
         && strobe_settled[index];
       strobe_unjudged[index][axis] = unjudged[axis];
+
+      // every entry used holds the same word, corrected with the true set
+      strobe_rest[index][axis] = used_from > rest_from_ns[axis] + sample_period_ns
+        && used_from > accurate_from_ns[axis];
+      strobe_rest_phase[index][axis] = rest_phase[axis];
     end
     if (test_active)
       for (int axis = 0; axis < AXES; axis++) begin
@@ -555,6 +605,7 @@ package ifr_tb_pkg;
         strobe_empty[index][axis] = 0;
         strobe_oldest[index][axis] = 0;
         strobe_newest[index][axis] = 0;
+        strobe_rest[index][axis] = 0;
       end
     if (test_active)
       strobe_frame[index] = -1;
@@ -567,8 +618,22 @@ package ifr_tb_pkg;
     return velocity * clk_period_ns / sample_period_ns + 1.0 / 64.0;
   endfunction
 
+  // the sample time settles to 0.015 sample at every ADC clock period but 12.5 ns, where the
+  // crossing's quantization cannot be averaged and 0.1 sample is left
+  function automatic real tracker_error_samples();
+    return abs_real(adc_period_ns - 12.5) < 0.03 ? 0.1 : 0.015;
+  endfunction
+
+  function automatic real age_limit_samples();
+    return 0.5 * clk_period_ns / sample_period_ns + tracker_error_samples() + TIME_RESOLUTION_SAMPLES;
+  endfunction
+
   // figures
   real worst_latency_cycles = 0.0;
+  int rest_checked = 0;
+  real worst_rest_error = 0.0;
+  int ages_checked = 0;
+  real worst_age_samples = 0.0;
   int frames_checked = 0;
   int positions_checked = 0;
 
