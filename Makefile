@@ -16,7 +16,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model synth floorplan place early check-floorplan image ci FORCE
+.PHONY: all bench model synth floorplan place early check-floorplan image ci cts route finish clocks signoff FORCE
 
 all: place
 
@@ -77,6 +77,65 @@ image: $(RESULTS)/3_place.odb
 	openroad -no_init -exit build/flow/write_def.tcl
 	QT_QPA_PLATFORM=offscreen klayout -z -rd def_file=build/flow/3_place.def -rd image_file=build/flow/3_place.png \
 	  -r flow/layout_image.py
+
+# clock tree, routing and finishing
+CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sdc/func.sdc
+ROUTE_INPUTS = flow/backend.mk flow/route_global_setup.tcl
+FINISH_INPUTS = flow/backend.mk flow/finish_gds.py
+DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+
+$(STAMPS)/cts.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(CTS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/route.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ROUTE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/finish.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FINISH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(FLOW) clean_cts
+	$(FLOW) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(FLOW) clean_route
+	$(FLOW) do-route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sha
+	$(FLOW) clean_finish
+	$(FLOW) do-finish
+
+# seal ring and metal fill are drawn into the streamed layout by the kit's klayout scripts
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(FLOW) do-gds
+	mv $(RESULTS)/6_final.gds $(RESULTS)/6_1_streamed.gds
+	DIE_AREA="$(DIE_AREA)" python3 flow/finish_gds.py $(RESULTS)/6_1_streamed.gds $(RESULTS)/6_final.gds
+
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+finish: $(RESULTS)/6_final.gds
+
+clocks: $(RESULTS)/6_final.odb
+	IFR_ODB=$(RESULTS)/6_final.odb IFR_SPEF=$(RESULTS)/6_final.spef IFR_CLOCK_WORK=build/clock_report openroad -no_init -exit scripts/clock_report.tcl
+	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb
+
+include flow/checks.mk
+
+# the whole sign-off run, then the project's own checks; a failure of either is the next work
+signoff: finish
+	$(SIGNOFF) --out build/signoff/ifr
+	$(MAKE) clocks
+	$(MAKE) checks
+	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains build/flow/reports/ihp-sg13g2/ifr/base/scan_chains.txt --work build/scan/shift
+	python3 scripts/scan_mode_sim.py --odb $(RESULTS)/6_final.odb --chains build/flow/reports/ihp-sg13g2/ifr/base/scan_chains.txt --work build/scan/mode
 
 ci:
 	signoff lock

@@ -87,3 +87,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 
 export NUM_CORES ?= 6
+
+# clock tree, routing and finishing
+include $(FLOW_DIR)/backend.mk

@@ -1,0 +1,146 @@
+set block [ord::get_db_block]
+foreach name [[odb::dbStringProperty_find $block ifr_kept_cells] getValue] {
+  [$block findInst $name] setDoNotTouch 1
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_tree_nets { root } {
+  set nets [list $root]
+  set sinks {}
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        if { [[$inst findITerm X] getNet] != "NULL" } {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+proc pin_arrival { iterm } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# macro clocks
+set macro_pins [[odb::dbStringProperty_find $block ifr_macro_clock_pins] getValue]
+set lead $::env(IFR_MACRO_CLOCK_LEAD)
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach root_name [lsort -unique [lmap pin $macro_pins { lindex $pin 2 }]] {
+  lassign [clock_tree_nets [$block findNet $root_name]] nets sinks
+  set sum 0.0
+  set count 0
+  foreach iterm $sinks {
+    if { [[$iterm getInst] isCore] && [[[$iterm getInst] getMaster] isSequential] } {
+      set sum [expr { $sum + [pin_arrival $iterm] }]
+      incr count
+    }
+  }
+  set mean [expr { $sum / $count }]
+  set target [expr { $mean - $lead }]
+  utl::info FLW 982 [format "%s: %d registers, mean arrival %.3f ns, macro target %.3f ns" $root_name $count $mean $target]
+
+  set macros {}
+  foreach pin $macro_pins {
+    if { [lindex $pin 2] == $root_name } {
+      lappend macros [lindex $pin 0]
+    }
+  }
+  foreach macro_name [lsort -unique $macros] {
+    set macro [$block findInst $macro_name]
+    set box [[$macro findITerm A_CLK] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+    # a tree net near the macro and ahead of the target by a buffer and its wire, with room for one more sink
+    # under the fanout limit of 8. The trunk is left alone, since a long wire from it slows the whole tree.
+    set best NULL
+    set best_cost 1e9
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || [llength [$net getITerms]] > 8 || ![string match clkbuf_* [[$driver getInst] getName]] } {
+        continue
+      }
+      set arrival [pin_arrival $driver]
+      set driver_box [[$driver getInst] getBBox]
+      set driver_x [expr { ([$driver_box xMin] + [$driver_box xMax]) / 2 }]
+      set driver_y [expr { ([$driver_box yMin] + [$driver_box yMax]) / 2 }]
+      set distance [expr { (abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0 }]
+      # a buffer of about 0.2 ns and 0.6 ps per um of wire at the slow corner, and distance costs again for the
+      # load that it adds to the tree
+      set cost [expr { abs($arrival + 0.2 + $distance * 0.0006 - $target) + $distance * 0.001 }]
+      if { $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+      }
+    }
+
+    set buffer [odb::dbInst_create $block $buffer_master ${macro_name}_clock_buf]
+    set net [odb::dbNet_create $block ${macro_name}_clock]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    foreach pin $macro_pins {
+      if { [lindex $pin 0] == $macro_name } {
+        [$macro findITerm [lindex $pin 1]] connect $net
+      }
+    }
+    set macro_box [$macro getBBox]
+    $buffer setLocation $x [expr { 2 * $y < [$macro_box yMin] + [$macro_box yMax] ? $y - 4000 : $y + 4000 }]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+foreach pin $macro_pins {
+  set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+  utl::info FLW 983 [format "%s/%s arrival %.3f ns" [lindex $pin 0] [lindex $pin 1] [pin_arrival $iterm]]
+}
+
+# constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(IFR_SDC_DIR)/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup, then hold with margin
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# hold buffer share
+set hold_area 0.0
+set cell_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$inst isCore] || [$master isFiller] } {
+    continue
+  }
+  set area [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+  set cell_area [expr { $cell_area + $area }]
+  if { [string match hold* [$inst getName]] } {
+    set hold_area [expr { $hold_area + $area }]
+    incr hold_count
+  }
+}
+utl::info FLW 984 [format "%d hold buffers, %.0f um2 of %.0f um2 cell area (%.2f%%)" \
+  $hold_count $hold_area $cell_area [expr { 100.0 * $hold_area / $cell_area }]]
+if { $hold_area > 0.08 * $cell_area } {
+  utl::warn FLW 990 "hold buffers exceed 8% of the cell area"
+}
