@@ -55,3 +55,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 69,037 logic cells, 1.300 mm2 placed, utilization 63.0%
+   * - ``route0``
+     - commit d751c17 (``place1``)
+     - trial: clock tree, routing, sealed and filled GDS
+     - not comparable (RTL before retiming)
+     - not comparable
+     - 0.32% hold buffers
+     - 0
+     - 0 router markers
+     - 1.214 mm2 after the tree
