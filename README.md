@@ -12,9 +12,10 @@ configuration and starts the memory BIST of the nine SRAMs. The core runs at
 
 ![Placed layout of run place3](runs/place3_layout.png)
 
-The design is not signed off. It has been synthesized, scan-stitched and
-placed on the 2.5 mm trial die. The clock trees, routing, the GDS and a whole
-sign-off run are still to come. The cell count, the utilization, the shift
+The design is not signed off. The current RTL has been synthesized,
+scan-stitched and placed on the 2.5 mm trial die. The clock tree, routing and
+GDS stages have run once as a trial on the RTL before its retiming, and a
+whole sign-off run is still to come. The cell count, the utilization, the shift
 workload's IR drop and the mutants check miss their targets, and the misses
 are listed in `signoff/pending`.
 
@@ -32,11 +33,11 @@ estimated wire parasitics and ideal clocks, so they are estimates.
 | Strobe to first word | at most 16 core cycles | 15 | bench `test=workload` |
 | Scan | eight chains balanced to one flop | 8 chains of 1,418 and 1,419 flops | `place3` |
 | Mode change | `scan_en` anywhere in its 0 to 10 ns window moves no shift edge | passes at 0.5, 5.0 and 9.5 ns | `scripts/scan_mode_sim.py` on `place1` |
-| Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | not measured (no clock tree yet) | |
-| Hold buffers | under 8% of cell area | not measured | |
+| Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | trial on the RTL before retiming: 3.43 ns; skew up to 0.78 ns; offsets 2.31 to 3.02 ns | `route0` |
+| Hold buffers | under 8% of cell area | trial on the RTL before retiming: 0.32% | `route0` |
 | Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 2.11% on VDD, 1.11% on VSS (functional workload not measured) | `scripts/shift_ir.py` on `place1` |
-| Routing | signals on Metal1 to Metal5 | set in the flow and checked at placement, not routed | `place3` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 18 of 30, 18 of 20 | `signoff --only mutants` at commit 9e16dd6 |
+| Routing | signals on Metal1 to Metal5 | checked at placement (`place3`); the trial routed on Metal2 to Metal5 with no router or antenna violations | `route0` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `signoff --only mutants` at commit f721dd2 |
 | Coverage | 90% of lines and branches | 99.1% and 97.9% | `signoff --only coverage` at commit 9e16dd6 |
 
 ## Building
