@@ -38,7 +38,7 @@ estimated wire parasitics and ideal clocks, so they are estimates.
 | Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 2.11% on VDD, 1.11% on VSS (functional workload not measured) | `scripts/shift_ir.py` on `place1` |
 | Routing | signals on Metal1 to Metal5 | checked at placement (`place3`); the trial routed on Metal2 to Metal5 with no router or antenna violations | `route0` |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `signoff --only mutants` at commit f721dd2 |
-| Coverage | 90% of lines and branches | 99.1% and 97.9% | `signoff --only coverage` at commit 9e16dd6 |
+| Coverage | 90% of lines and branches | 99.1% and 98.0% | `signoff --only coverage` at commit 6f99540 |
 
 ## Building
 
