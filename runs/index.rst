@@ -64,3 +64,12 @@ estimates until the clock tree and extraction.
      - 0
      - 0 router markers
      - 1.214 mm2 after the tree
+   * - ``cts1``
+     - commit dfd0e7a (``place3``)
+     - clock tree and repair
+     - -0.23 (``adc_clk`` +1.87)
+     - -2.77
+     - -1.47 (``out_d`` only), 0.26% hold buffers
+     - not run
+     - not run
+     - 1.388 mm2

@@ -26,7 +26,7 @@ estimated wire parasitics and ideal clocks, so they are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty, 5% derate, placed WNS no worse than about -0.36 ns | core clock -0.07 ns; all clocks -0.67 ns and TNS -18.4 ns, every path under -0.36 ns an `adc_clk` first stage timed against an ideal clock | `place3` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty, 5% derate, placed WNS no worse than about -0.36 ns | placed: core clock -0.07 ns, all clocks -0.67 ns (the `adc_clk` first stage against an ideal clock); with the first clock tree: -0.23 ns, TNS -2.77 ns, `adc_clk` +1.87 ns | `place3`, `cts1` |
 | Planned size | about 32,000 cells (size check at most 96,000) | 69,037 logic cells at `FIT_MACS` = 1 | `place3` |
 | Utilization | at most 52% | 63.0% on the 2.5 mm trial die (the die is set at RTL freeze; about 2.8 mm is needed) | `place3` |
 | Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload` |
@@ -34,7 +34,7 @@ estimated wire parasitics and ideal clocks, so they are estimates.
 | Scan | eight chains balanced to one flop | 8 chains of 1,418 and 1,419 flops | `place3` |
 | Mode change | `scan_en` anywhere in its 0 to 10 ns window moves no shift edge | passes at 0.5, 5.0 and 9.5 ns | `scripts/scan_mode_sim.py` on `place1` |
 | Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | trial on the RTL before retiming: 3.43 ns; skew up to 0.78 ns; offsets 2.31 to 3.02 ns | `route0` |
-| Hold buffers | under 8% of cell area | trial on the RTL before retiming: 0.32% | `route0` |
+| Hold buffers | under 8% of cell area | 0.26% after the clock tree; output bus hold misses by 1.47 ns | `cts1` |
 | Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 2.11% on VDD, 1.11% on VSS (functional workload not measured) | `scripts/shift_ir.py` on `place1` |
 | Routing | signals on Metal1 to Metal5 | checked at placement (`place3`); the trial routed on Metal2 to Metal5 with no router or antenna violations | `route0` |
 | Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `signoff --only mutants` at commit f721dd2 |
