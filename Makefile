@@ -14,7 +14,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/sdc/func.sdc
 FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/rows.tcl flow/power_grid.tcl \
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
-PLACE_INPUTS = flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
+PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
 .PHONY: all bench model synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 

@@ -15,8 +15,11 @@ export IFR_MACRO_CLOCK_LEAD ?= 0.65
 # the tree step's own repair would run on the ideal port budgets, so repair waits for cts_repair.tcl, which reads
 # the constraints again with the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN ?= 0.1
-export SETUP_SLACK_MARGIN ?= 0
+# margins cover what the fitted wire parasitics still miss on single nets (0.08 ns of hold at sign-off in run final4)
+export HOLD_SLACK_MARGIN ?= 0.15
+export SETUP_SLACK_MARGIN ?= 0.1
+export SLEW_MARGIN ?= 20
+export CAP_MARGIN ?= 20
 export TNS_END_PERCENT ?= 100
 # while setup misses by more than a nanosecond, the last-gasp pass walks every failing endpoint (about 40 a minute
 # here) for little gain

@@ -22,6 +22,10 @@ export VERILOG_TOP_PARAMS = FIT_MACS $(FIT_MACS)
 
 # corners
 export CORNERS = slow fast
+
+# wire parasitics fitted to the sign-off extraction of a routed build. The platform's values put Metal5 at 0.086 fF/um
+# where extraction gives 0.198, so the repair after global routing read long upper-layer nets as half their load.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                         $(SRAM_REF)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \

@@ -1,3 +1,6 @@
+# the detailed placement step loads the platform's wire parasitics again
+source $::env(LAYER_PARASITICS_FILE)
+
 # a second setup repair once the placement is legal and the wire loads are known, then the cells that it changed
 # are legalized again
 estimate_parasitics -placement

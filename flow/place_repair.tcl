@@ -66,7 +66,76 @@ foreach inst $reset_buffers {
 }
 utl::info FLW 993 "reset trees: [llength $reset_buffers] buffers, $resized made buf_4"
 
+# scan outputs
+# the last flop of each chain sits with its own logic, up to 2 mm from the scan output mux at its pad, and only the
+# shift constraints time that wire. A buf_8 beside the flop drives it, which the shift budget of 10 ns at the pin needs.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set scan_out_buffers {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^u_core\.g_scan_out\\?\[(\d+)\\?\]\.u_scan_out_mux\.u_mux$} [$inst getName] -> chain] } {
+    continue
+  }
+  set load [$inst findITerm A1]
+  set net [$load getNet]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$chain]
+  set buffered [odb::dbNet_create $block scan_out_$chain]
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $load connect $buffered
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend scan_out_buffers $buffer
+}
+utl::info FLW 994 "[llength $scan_out_buffers] scan output wires buffered at their last flops"
+
+# tester inputs in capture mode
+# the tester may change strobe and rst_n at the clk edge, and both reach registers about 3 ns down the clock tree
+# (slow corner, 1.3 ns fast). Five delay cells after each pad hold them; the functional bound of 7 ns keeps 3 ns.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set input_delays {}
+foreach pad_name {u_pad_strobe u_pad_rst_n} {
+  set net [[[$block findInst $pad_name] findITerm p2c] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set x [expr { $sum_x / [llength $loads] }]
+  set y [expr { $sum_y / [llength $loads] }]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  for { set index 0 } { $index < 5 } { incr index } {
+    set cell [odb::dbInst_create $block $delay_master ${pad_name}_delay_$index]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block ${pad_name}_delayed_$index]
+    [$cell findITerm X] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend input_delays $cell
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+utl::info FLW 995 "[llength $input_delays] delay cells after the strobe and rst_n pads"
+
+# global_connect passes over dont_touch cells, so they are kept only once their supplies are on
+global_connect
+foreach cell [concat $scan_out_buffers $input_delays] {
+  $cell setDoNotTouch 1
+}
+
 # setup repair ahead of legalization, so the worst paths read after placement are the logic's own and not those of
 # the buf_1 fanout trees that repair_design leaves on every wide select
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns 100
+
