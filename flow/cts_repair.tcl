@@ -143,9 +143,165 @@ foreach inst [$block getInsts] {
   utl::info FLW 991 "[$inst getName] drove [llength $loads] loads, [llength $moved] moved to [$copy getName]"
 }
 
+# adc port registers
+# the port registers of adc_clk take the falling edge at the pads, up to two millimetres from the middle of their
+# domain. They are moved, up to seven to a new buffer, onto the tree net whose arrival brings them nearest the mean.
+proc cluster_sinks { sinks } {
+  if { [llength $sinks] <= 7 } {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] $index] $iterm }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set first [lmap item [lrange $sorted 0 [expr { $half - 1 }]] { lindex $item 1 }]
+  set second [lmap item [lrange $sorted $half end] { lindex $item 1 }]
+  return [concat [cluster_sinks $first] [cluster_sinks $second]]
+}
+
+proc best_tree_net { nets x y target } {
+  set best NULL
+  set best_cost 1e9
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [llength [$net getITerms]] > 8 || ![string match clkbuf_* [[$driver getInst] getName]] } {
+      continue
+    }
+    set arrival [pin_arrival $driver]
+    if { ![string is double -strict $arrival] || [regexp -nocase {nan|inf} $arrival] } {
+      continue
+    }
+    # a buf_8 and its wire at the slow corner with the fitted wire parasitics: about 0.15 ns, 0.25 ns a millimetre
+    # and 0.04 ns a square millimetre
+    set box [[$driver getInst] getBBox]
+    set millimetres [expr { (abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1e6 }]
+    set cost [expr { abs($arrival + 0.15 + 0.25 * $millimetres + 0.04 * $millimetres * $millimetres - $target) }]
+    if { $cost < $best_cost } {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc input_loads { net } {
+  return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+}
+
+set adc_root [[[$block findInst u_core.u_clocking.u_adc_test_mux.u_mux] findITerm X] getNet]
+estimate_parasitics -placement
+lassign [clock_tree_nets $adc_root] nets sinks
+set registers [lmap iterm $sinks { expr { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] isCore] ? $iterm : [continue] } }]
+set mean [expr { [tcl::mathfunc::double [tcl::mathop::+ {*}[lmap iterm $registers { pin_arrival $iterm }]]] / [llength $registers] }]
+
+# each takes the falling edge through an inverter of its own, left beside the tree. The inverter is moved next to its
+# register, so that the new buffer and not the inverter drives the wire.
+set port_sinks {}
+foreach inst [$block getInsts] {
+  if { ![regexp {u_receive\.fall_(d_q|frame_q)} [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if { [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]] && [llength [input_loads [$clock_pin getNet]]] == 1 } {
+    [$driver getInst] setLocation {*}[$inst getLocation]
+    replace_cell [[$driver getInst] getName] sg13g2_inv_2
+    lappend port_sinks [[$driver getInst] findITerm A]
+  } else {
+    lappend port_sinks $clock_pin
+  }
+}
+
+# the pad passes the falling edge about 0.7 ns later than the rising one at the slow corner, so the inverters are fed
+# that much ahead of the rising-edge registers' mean
+set root_pin [get_pins u_adc_test_mux_root_buf/X]
+set half_period [expr { [get_property [get_clocks adc_clk] period] / 2.0 }]
+set edge_lag [expr { [get_property $root_pin arrival_max_fall] - $half_period - [get_property $root_pin arrival_max_rise] }]
+set target [expr { $mean - $edge_lag }]
+set before [lmap iterm $port_sinks { pin_arrival $iterm }]
+utl::info FLW 997 [format "adc_clk: %d registers at a mean of %.3f ns; %d port register clock inputs at %.3f to %.3f ns, aimed at %.3f ns" \
+  [llength $registers] $mean [llength $port_sinks] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set port_buffers {}
+foreach cluster [cluster_sinks $port_sinks] {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $cluster {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr { $sum_x / [llength $cluster] }]
+  set y [expr { $sum_y / [llength $cluster] }]
+  set best [best_tree_net $nets $x $y $target]
+  if { $best == "NULL" } {
+    utl::error FLW 996 "no adc_clk tree net left with room for a port register buffer"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master adc_port_clock_[llength $port_buffers]]
+  set net [odb::dbNet_create $block adc_port_clock_[llength $port_buffers]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  foreach iterm $cluster {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+}
+
+# two more rounds, each moving a buffer to the tree net that corrects the arrival it read
+for { set round 0 } { $round < 2 } { incr round } {
+  estimate_parasitics -placement
+  lassign [clock_tree_nets $adc_root] nets sinks
+  foreach buffer $port_buffers {
+    set loads [input_loads [[$buffer findITerm X] getNet]]
+    set error [expr { [tcl::mathop::+ {*}[lmap iterm $loads { pin_arrival $iterm }]] / [llength $loads] - $target }]
+    if { abs($error) < 0.1 } {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    lassign [$buffer getLocation] x y
+    $input disconnect
+    set best [best_tree_net $nets $x $y [expr { $target - $error }]]
+    $input connect [expr { $best == "NULL" ? $old : $best }]
+  }
+}
+
+# tree buffers left without loads go
+set removed 0
+set found 1
+while { $found } {
+  set found 0
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf_* [$inst getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if { $net != "NULL" && [llength [input_loads $net]] > 0 } {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if { $net != "NULL" } {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+estimate_parasitics -placement
+set after [lmap iterm $port_sinks { pin_arrival $iterm }]
+utl::info FLW 998 [format "%d buffers for the adc port registers, whose clock inputs are now at %.3f to %.3f ns; %d tree buffers left without loads removed" \
+  [llength $port_buffers] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $removed]
+
 # global_connect passes over dont_touch cells, so the macro clock buffers are kept only once their supplies are on
 global_connect
-foreach buffer $macro_buffers {
+foreach buffer [concat $macro_buffers $port_buffers] {
   $buffer setDoNotTouch 1
 }
 detailed_placement
