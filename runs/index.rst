@@ -118,3 +118,12 @@ estimates until the clock tree and extraction.
      - 0
      - router 0; deck 5,198 fill markers of four rules
      - 1.450 mm2 of cells, utilization 49.7%
+   * - ``fill3``
+     - commit e1b4105 fill on ``final4``
+     - deck only, on the refilled GDS
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - deck 0 outside the kit's pad cells
+     - as ``final4``
