@@ -76,10 +76,13 @@ First review
        ``tap6_spi`` (see also second review case 4)
      - The mode-change netlist simulation (``scripts/scan_mode_sim.py``): load,
        capture and unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns after
-       the edge in both directions, every chain's unload compared with a
-       zero-delay run, delay cells at their placed delays. Passes on the run
-       place1 database. The place3 database and the clock tree are not yet
-       covered
+       the edge in both directions, delay cells at their placed delays. Every
+       chain's unload is compared with a zero-delay run, except the 432
+       flops that capture SRAM read data, because the SRAM inputs are
+       untimed in shift.
+       The nine runs must agree with each other on every bit. Passes on the
+       final4 database, and fails with the group muxes on the raw
+       ``scan_en``. Other cells and wires carry no delay
    * - R7
      - The 2.4 mm die leaves no room for I/O fillers, and cell area at
        0.8 mm² to 0.9 mm² puts utilization at 53%
@@ -219,5 +222,5 @@ Second review
      - The select flop is clocked from the falling edge of ``tap6_spi``, the
        latest mux input with its balancing delay
      - The mode-change netlist simulation (see R6), with the SPI balancing
-       delay in the netlist, on the run place1 database. With the extracted
-       clock tree not yet covered
+       delay in the netlist, on the final4 database. The clock tree's own
+       delays are not simulated

@@ -1059,9 +1059,27 @@ Two netlist simulations check the chains. ``scripts/scan_shift_sim.py``
 shifts through every chain and checks each chain's lag. ``scripts/scan_mode_sim.py``
 runs load, capture and unload with ``scan_en`` changing 0.5, 5.0 and 9.5 ns
 after the ``clk`` edge in both directions, with every delay cell at its own
-placed delay, and compares every chain's unload with a zero-delay run. Both
-pass on the database of run place1 (chains of 1,159 and 1,160 flops) and have
-not yet been run on the place3 database or with a clock tree.
+placed delay, and compares every chain's unload with a zero-delay run.
+
+The SRAMs stay enabled while shifting. Each is clocked by its own group while
+some of its inputs come from other groups (the position histories shift on
+group 3 and take most of their address and enable inputs from group 1), and
+the ``shift`` constraints leave those inputs untimed. What an SRAM reads at the
+last load edge is therefore not defined, and the zero-delay run, which has no
+stagger, sees other enables and another address there. The comparison with the
+zero-delay run masks every flop whose data input reaches an SRAM's ``A_DOUT``
+through logic alone, as a tester's pattern would. These flops are found in the
+netlist. The nine runs with the delay line must still agree with each other on
+every bit, the masked ones included.
+
+On the final4 database both simulations pass. The mode-change simulation masks
+432 bits (the read-data registers of the nine SRAMs), of which the 64 of
+``u_pos_hist_3`` differ from the zero-delay run, and finds no other
+difference. It fails on the netlist of ``tests/cases/scan/raw_select.py``
+(three runs differ from the zero-delay run outside the mask, five differ among
+themselves) and on a copy of the netlist with the ``A_MEN`` and ``A_REN`` pins
+of ``u_pos_hist_3`` on the unretimed scan enable, where only masked bits
+change and three runs differ from the others in 32 of them.
 
 Budgets
 -------
@@ -1112,7 +1130,48 @@ Figures of the kit's cells are read from its slow Liberty at 1.08 V and 125 C.
 
 Port registers of every interface must reach their clock within the sign-off
 limit of the mean arrival at that interface, so the ``adc_clk`` tree is
-balanced across both ADC bands.
+balanced across both ADC bands. The ``adc_clk`` port registers take the
+falling edge, which the input pad passes about 0.7 ns later than the rising
+edge at the slow corner, so their branch of the tree must arrive that much
+ahead of the rising-edge registers (``flow/cts_repair.tcl``).
+
+The flow's wire parasitics (``flow/wire_rc.tcl``) are fitted by
+``scripts/calibrate_rc.py`` to sign-off's extraction of a routed build, net by
+net, by least squares over the routed length on each layer and the via count.
+From run final4 (25,096 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance, slow (fF/um)
+     - Resistance (ohm/um)
+     - Platform default (fF/um, ohm/um)
+   * - Metal2
+     - 0.110
+     - 0.437
+     - 0.169, 2.54
+   * - Metal3
+     - 0.200
+     - 0.441
+     - 0.183, 1.54
+   * - Metal4
+     - 0.166
+     - 0.434
+     - 0.166, 0.63
+   * - Metal5
+     - 0.198
+     - 0.441
+     - 0.086, 0.68
+
+The fit explains 96% of the nets' capacitance and all of their resistance
+(20 ohm a via). The placement estimate, from the two and three pin nets whose
+Steiner tree is their bounding box, is 0.227 fF and 1.35 ohm per micron of
+bounding box, since their routes run 1.21 times its length. The fast corner
+takes 0.88/1.12 of the slow capacitance, as sign-off's extraction does. With
+the platform's values, Metal5 carried less than half its load, and the repair
+after global routing passed nets that extraction then failed by 2.3 ns (run
+final4).
 
 Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
@@ -1359,9 +1418,11 @@ another run. Each stands in ``signoff/pending`` with its figure.
   corner cells, and fill corners off the 5 nm grid on Metal1 to Metal3). The
   fill's keep-outs have been made Manhattan and on-grid since, which the deck
   has not judged yet.
-- The scan mode-change simulation: the runs agree with each other wherever
-  ``scan_en`` moves in its window, but differ from the zero-delay reference in
-  the 64 read-data registers of ``u_pos_hist_3``, not traced further.
+- The scan mode-change simulation failed in run final4 on the 64 read-data
+  registers of ``u_pos_hist_3``, which capture an SRAM read whose inputs shift
+  mode leaves untimed. The simulation now masks the SRAM read-data registers
+  (see `Scan`_) and passes on the final4 database. No whole ``make signoff``
+  run has used the changed simulation yet.
 - The test modes at the tester's pins. In ``capture`` the strobe, SPI and
   ``rst_n`` inputs miss hold or removal by up to 2.33 ns, because the tester
   may change them at the clock edge while the registers clock about 3 ns

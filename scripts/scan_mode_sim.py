@@ -11,6 +11,7 @@ import scan_shift_sim as common
 
 ROOT = common.ROOT
 PLATFORM_RC = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2" / "setRC.tcl"
+SRAM_PREFIX = "RM_IHPSG13_1P_"
 
 
 def delay_line_delay(odb, work):
@@ -65,8 +66,71 @@ def chain_flops(path):
             chain = int(fields[1])
             flops[chain] = []
         elif fields and fields[0] != "lockup":
-            flops[chain].append(fields[1])
+            flops[chain].append(fields[1].replace("\\", ""))
     return flops
+
+
+def liberty_cells():
+    # output pins of every cell, and whether it holds state
+    cells = {}
+    for path in [common.STDCELL_LIB, common.IO_LIB]:
+        text = Path(path).read_text()
+        starts = list(re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.MULTILINE))
+        for index, start in enumerate(starts):
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[start.end():end]
+            outputs = set(re.findall(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*\"?output", body))
+            state = re.search(r"^\s*(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", body, re.MULTILINE)
+            cells[start.group(1)] = (outputs, state is not None)
+    return cells
+
+
+def sram_read_flops(netlist):
+    # every flop whose data input cone reaches an sram A_DOUT pin without crossing another flop
+    cells = liberty_cells()
+    text = Path(netlist).read_text()
+    instances = []
+    for match in re.finditer(r"^ (\w+) (\\\S+|\w+) +\((.*?)\);$", text, re.MULTILINE | re.DOTALL):
+        pins = {pin: re.findall(r"\\?([^\s,{}]+)", nets)
+                for pin, nets in re.findall(r"\.(\w+)\(((?:\{[^}]*\})|[^()]*)\)", match.group(3))}
+        instances.append((match.group(1), match.group(2).lstrip("\\"), pins))
+    for target, source in re.findall(r"^\s*assign\s+\\?(\S+)\s*=\s*\\?(\S+)\s*;", text, re.MULTILINE):
+        instances.append(("assign", f"assign {target}", {"A": [source], "X": [target]}))
+    cells["assign"] = ({"X"}, False)
+
+    sinks = {}
+    srams = []
+    outputs = {}
+    for cell, name, pins in instances:
+        if cell.startswith(SRAM_PREFIX):
+            srams.append(name)
+            outputs[name] = pins.get("A_DOUT", [])
+            continue
+        if cell not in cells:
+            sys.exit(f"FAIL: {cell} ({name}) is in no Liberty, so the sram read cones cannot be traced")
+        driven, state = cells[cell]
+        outputs[name] = [net for pin in driven for net in pins.get(pin, [])]
+        for pin, nets in pins.items():
+            if pin not in driven:
+                for net in nets:
+                    sinks.setdefault(net, []).append((name, state))
+    if srams and not all(outputs[name] for name in srams):
+        sys.exit(f"FAIL: an sram of {netlist} has no A_DOUT connection")
+
+    flops = set()
+    seen = set()
+    pending = [net for name in srams for net in outputs[name]]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, state in sinks.get(net, []):
+            if state:
+                flops.add(name)
+            else:
+                pending.extend(outputs[name])
+    return flops, srams
 
 
 def main():
@@ -92,6 +156,23 @@ def main():
     else:
         netlist = work / "netlist.v"
         common.write_netlist(odb, netlist, work)
+
+    # The srams stay enabled while shifting. Each is clocked by its own group's tap while some of its inputs come
+    # from flops of other groups, and shift.sdc leaves those inputs untimed, so what an sram reads at the last
+    # load edge is not defined. The flops that capture that read are left out of the comparison with the zero-delay
+    # reference, as a tester's pattern masks them, but the runs with the delay line must agree on them too.
+    read_flops, srams = sram_read_flops(netlist)
+    names = chain_flops(options.chains)
+    masked = {k: {len(names[k]) - 1 - index for index, name in enumerate(names[k]) if name in read_flops}
+              for k in range(common.CHAINS)}
+    masked_bits = sum(len(positions) for positions in masked.values())
+    outside = len(read_flops - {name for k in names for name in names[k]})
+    print(f"masked in the comparison with the zero-delay reference: {masked_bits} bits, from the "
+          f"{len(read_flops)} flops that capture the read data (A_DOUT) of the {len(srams)} srams, by chain "
+          + " ".join(f"{k}:{len(masked[k])}" for k in range(common.CHAINS))
+          + (f" ({outside} of them in no chain)" if outside else ""))
+    print("reason: the srams stay enabled while shifting, with inputs that shift mode leaves untimed, so their read at "
+          "the last load edge follows the group stagger, which the zero-delay reference lacks")
 
     # every delay cell of the clocking block gets its own delay in a copy of the netlist
     delays = delay_line_delay(odb, work)
@@ -136,11 +217,10 @@ def main():
     delayed_binary, delayed_build = common.build("scan_mode_sim", bench, delayed_netlist, delayed_work)
 
     times = [float(value) for value in options.times.split(",")]
-    names = chain_flops(options.chains)
     runs = {}
     failures = 0
     total_seconds = 0.0
-    print(f"{'fall ns':>8} {'rise ns':>8} {'bits':>6} {'mismatches':>11}  chains")
+    print(f"{'fall ns':>8} {'rise ns':>8} {'bits':>6} {'mismatches':>11} {'masked':>7}  chains")
     for fall, rise in itertools.product(times, times):
         log = delayed_work / f"run_fall{fall}_rise{rise}.log"
         arguments = [f"+cycles={cycles}", f"+fall_ns={fall}", f"+rise_ns={rise}"]
@@ -152,34 +232,49 @@ def main():
             failures += 1
             continue
         runs[(fall, rise)] = bits
-        wrong = {k: sum(a != b for a, b in zip(bits[k], reference[k])) for k in range(common.CHAINS)}
-        mismatches = sum(wrong.values())
+        wrong = {k: [cycle for cycle, (a, b) in enumerate(zip(bits[k], reference[k])) if a != b]
+                 for k in range(common.CHAINS)}
+        hidden = sum(cycle in masked[k] for k in range(common.CHAINS) for cycle in wrong[k])
+        counts = {k: sum(cycle not in masked[k] for cycle in wrong[k]) for k in range(common.CHAINS)}
+        mismatches = sum(counts.values())
         failures += mismatches > 0
-        listed = " ".join(f"{k}:{count}" for k, count in wrong.items() if count) or "-"
-        print(f"{fall:>8} {rise:>8} {cycles * common.CHAINS:>6} {mismatches:>11}  {listed}")
+        listed = " ".join(f"{k}:{count}" for k, count in counts.items() if count) or "-"
+        print(f"{fall:>8} {rise:>8} {cycles * common.CHAINS:>6} {mismatches:>11} {hidden:>7}  {listed}")
 
     print(f"builds {reference_build:.0f} s and {delayed_build:.0f} s, {len(times) ** 2} runs {total_seconds:.0f} s")
 
-    # The flops behind the differences, and whether moving scan_en in its window changes anything among the runs
-    # with the delay line (which compares them with the run at the reference time, where there is one). Neither
-    # changes the verdict, which stays on the zero-delay reference.
+    # flops behind the unmasked differences
+    differing = set()
+    for bits in runs.values():
+        for k in range(common.CHAINS):
+            length = len(names[k])
+            differing.update(names[k][length - 1 - cycle] for cycle, (a, b) in enumerate(zip(bits[k], reference[k]))
+                             if a != b and cycle not in masked[k] and 0 <= length - 1 - cycle < length)
+    for name in sorted(differing)[:80]:
+        print(f"  differs from the zero-delay reference: {name}")
+    if len(differing) > 80:
+        print(f"  and {len(differing) - 80} more")
+
+    # every bit, masked ones included, must be the same wherever scan_en moves in its window
+    moved = 0
     if runs:
-        first = runs.get((options.reference, options.reference), next(iter(runs.values())))
-        differing = set()
-        for bits in runs.values():
-            for k in range(common.CHAINS):
-                length = len(names[k])
-                differing.update(names[k][length - 1 - cycle] for cycle, (a, b) in enumerate(zip(bits[k], reference[k]))
-                                 if a != b and 0 <= length - 1 - cycle < length)
-        for name in sorted(differing)[:80]:
-            print(f"  differs from the zero-delay reference: {name}")
-        if len(differing) > 80:
-            print(f"  and {len(differing) - 80} more")
-        moved = sum(any(bits[k] != first[k] for k in range(common.CHAINS)) for bits in runs.values())
-        print(f"runs with the delay line that differ from its run at scan_en {options.reference} ns: "
-              f"{moved} of {len(runs)}")
+        first = (options.reference, options.reference)
+        first = first if first in runs else next(iter(runs))
+        for key, bits in runs.items():
+            differ = sum(a != b for k in range(common.CHAINS) for a, b in zip(bits[k], runs[first][k]))
+            moved += differ > 0
+            if differ:
+                print(f"  fall {key[0]} ns, rise {key[1]} ns differs from fall {first[0]} ns, rise {first[1]} ns "
+                      f"in {differ} bits")
+        print(f"runs with the delay line that differ from the run at fall {first[0]} ns, rise {first[1]} ns, "
+              f"on every bit: {moved} of {len(runs)}")
+
     if failures:
-        print(f"SCAN MODE FAIL: {failures} of {len(times) ** 2} runs differ from the reference")
+        print(f"SCAN MODE FAIL: {failures} of {len(times) ** 2} runs differ from the reference outside the "
+              f"{masked_bits} masked bits")
+    if moved:
+        print(f"SCAN MODE FAIL: {moved} of {len(runs)} runs with the delay line differ among themselves")
+    if failures or moved:
         sys.exit(1)
     print("SCAN MODE PASS")
 

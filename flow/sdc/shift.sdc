@@ -23,8 +23,8 @@ set_disable_timing -from A0 -to X [get_cells {u_core.u_clocking.u_mux_g1.u_mux u
 # capture. Chain hops from SCD to SCD stay timed.
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq_*"] -filter "name == D"]
 
-# the srams are not in the chains, and nothing that they take in while shifting is read before the next load, so
-# their inputs are not timed in this mode
+# the srams are not in the chains and their inputs are not timed in this mode. What an sram reads at the last load
+# edge reaches its read-data flops at capture, so a test program masks those flops, as scripts/scan_mode_sim.py does
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "direction == input && name !~ *CLK"]
 
 # each group mux passes its own delay-line tap while shifting, so groups 1 to 3 shift 2, 4 and 6 ns after group 0
