@@ -143,6 +143,31 @@ foreach inst [$block getInsts] {
   utl::info FLW 991 "[$inst getName] drove [llength $loads] loads, [llength $moved] moved to [$copy getName]"
 }
 
+# delay line taps
+# the tree builder puts each tap's root buffer at the middle of that tap's sinks, up to half a millimetre from the
+# delay line, and a dlygate4sd1_1 driving that wire gave group 3 1.2 ns of delay and 1.5 ns of slew (run final5).
+# Each root buffer is moved beside the cell that drives it.
+set moved_roots 0
+foreach inst [$block getInsts] {
+  if { ![string match u_core.u_clocking.u_delay_line.* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![string match clkbuf_* [$load getName]] } {
+      continue
+    }
+    lassign [$load getLocation] load_x load_y
+    if { abs($load_x - $x) + abs($load_y - $y) > 100000 } {
+      $load setLocation $x [expr { $y + 3780 }]
+      incr moved_roots
+    }
+  }
+}
+utl::info FLW 979 "$moved_roots delay line tap root buffers moved beside their cells"
+
 # adc port registers
 # the port registers of adc_clk take the falling edge at the pads, up to two millimetres from the middle of their
 # domain. They are moved, up to seven to a new buffer, onto the tree net whose arrival brings them nearest the mean.
@@ -241,7 +266,7 @@ foreach cluster [cluster_sinks $port_sinks] {
     utl::error FLW 996 "no adc_clk tree net left with room for a port register buffer"
   }
   set buffer [odb::dbInst_create $block $buffer_master adc_port_clock_[llength $port_buffers]]
-  set net [odb::dbNet_create $block adc_port_clock_[llength $port_buffers]]
+  set net [odb::dbNet_create $block adc_port_clock_net_[llength $port_buffers]]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $net

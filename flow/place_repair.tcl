@@ -77,10 +77,23 @@ foreach inst [$block getInsts] {
   }
   set load [$inst findITerm A1]
   set net [$load getNet]
+  $load disconnect
+
+  # back through the buffers that repair_design put on the wire, to the flop
   set driver [$net getFirstOutput]
+  while { [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    if { [llength [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]] == 0 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set net $input_net
+    set driver [$net getFirstOutput]
+  }
+
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$chain]
   set buffered [odb::dbNet_create $block scan_out_$chain]
-  $load disconnect
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
   $load connect $buffered
@@ -91,11 +104,12 @@ foreach inst [$block getInsts] {
 utl::info FLW 994 "[llength $scan_out_buffers] scan output wires buffered at their last flops"
 
 # tester inputs in capture mode
-# the tester may change strobe and rst_n at the clk edge, and both reach registers about 3 ns down the clock tree
-# (slow corner, 1.3 ns fast). Five delay cells after each pad hold them; the functional bound of 7 ns keeps 3 ns.
+# the tester may change its inputs at the clk edge, and strobe, rst_n and the spi inputs reach registers about 3 ns
+# down the clock tree (slow corner, 1.3 ns fast). Five delay cells after the strobe and rst_n pads hold them, which
+# leaves 3 ns of the functional bound of 7 ns, and three after the spi pads, which leaves about 2 ns of the spi setup.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set input_delays {}
-foreach pad_name {u_pad_strobe u_pad_rst_n} {
+foreach {pad_name cells} {u_pad_strobe 5 u_pad_rst_n 5 u_pad_spi_mosi 3 u_pad_spi_cs_n 3} {
   set net [[[$block findInst $pad_name] findITerm p2c] getNet]
   set loads {}
   set sum_x 0
@@ -113,7 +127,7 @@ foreach pad_name {u_pad_strobe u_pad_rst_n} {
   foreach iterm $loads {
     $iterm disconnect
   }
-  for { set index 0 } { $index < 5 } { incr index } {
+  for { set index 0 } { $index < $cells } { incr index } {
     set cell [odb::dbInst_create $block $delay_master ${pad_name}_delay_$index]
     [$cell findITerm A] connect $net
     set net [odb::dbNet_create $block ${pad_name}_delayed_$index]
@@ -126,7 +140,7 @@ foreach pad_name {u_pad_strobe u_pad_rst_n} {
     $iterm connect $net
   }
 }
-utl::info FLW 995 "[llength $input_delays] delay cells after the strobe and rst_n pads"
+utl::info FLW 995 "[llength $input_delays] delay cells after the strobe, rst_n and spi input pads"
 
 # global_connect passes over dont_touch cells, so they are kept only once their supplies are on
 global_connect
