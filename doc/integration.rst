@@ -211,16 +211,17 @@ clock tree and routing are in the flow.
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen. Run final4, a whole build and
+Nothing is signed off yet. The RTL is frozen. Run final5, a whole build and
 sign-off run of a clean checkout, reached the sealed and filled GDS and ran
 sign-off in ``func``, ``shift`` and ``capture`` at the slow, typical and fast
-corners with extracted parasitics. LVS, IR drop, power, equivalence, the
-bench on the RTL and on both netlists, and 16 other checks pass. Setup misses
-by 2.31 ns at the slow corner, hold by up to 0.08 ns in ``func`` and by up to
-2.33 ns at the tester's inputs in ``capture``; clock port skew, slew and
-capacitance miss on the same paths; the deck's DRC reports 5,198 markers, all
-in the project's fill; and the clock report misses on group 3's insertion and
-skew and on the offset from group 2 to group 3. ``signoff/pending`` lists each
-miss with its figure, and the run's record in ``runs`` gives the tool's lines.
-The hand-off views of that run (GDS, netlist, Liberty, SPEF at three corners
-and SDC for each mode) come from ``make handoff`` and carry those misses.
+corners with extracted parasitics. The deck's DRC, LVS, the bench, coverage
+and the placement and grid checks pass. Eight clock nets of that build shared
+their buffers' names, which stopped the checks that read the netlist; with
+those nets renamed, parasitics, gate-level simulation, equivalence, power and
+IR drop pass too. Run final6, rebuilt from placement with the fixes, was
+judged on timing, clocks and electrical rules only. Setup misses by 0.55 ns
+on 28 paths at the slow corner, ``capture`` misses hold by up to 0.28 ns and
+``rst_n`` recovery by 4.5 ns, and clock skew and slew and two electrical pins
+miss. ``signoff/pending`` lists each miss with its figure, and the runs'
+records in ``runs`` give the tool's lines. The hand-off views come from
+``make handoff``; they were last written for run final4 and carry its misses.

@@ -1403,38 +1403,29 @@ stage of the receive unit, whose capture edge still lacks the pad and tree
 delay of ``adc_clk`` (about 1 ns to 2 ns), so these are expected to close once
 the ``adc_clk`` tree is built.
 
-Open items, from run final4 (the whole sign-off run of a clean checkout at the
-frozen RTL, whose timing figures repeat those of run final1) unless they name
-another run. Each stands in ``signoff/pending`` with its figure.
+Open items, from run final6 (placement to GDS at commit 75a2c0b, judged on
+timing, clocks and electrical rules only) and run final5 (the last whole
+sign-off run). Each stands in ``signoff/pending`` with its figure.
 
-- Setup in ``func`` at the slow corner, -2.31 ns over 664 endpoints, worst at
-  the position histories' enables behind ``buf_1`` fanout trees whose routed
-  wires reach 2.5 ns of slew, and hold up to -0.08 ns in the extrapolator.
-  On those nets sign-off's extraction gives 1.4 to 2.3 times the wire
-  capacitance that the flow's placement estimate gives, so the flow's wire
-  model and repair margins are the first thing to set again. ``make eco``,
-  a repair of the routed database, does not yet route (run eco1).
-- DRC: 5,198 markers in the deck, all in the project's fill (M3Fil.c at the
-  corner cells, and fill corners off the 5 nm grid on Metal1 to Metal3). The
-  fill's keep-outs have been made Manhattan and on-grid since, which the deck
-  has not judged yet.
-- The scan mode-change simulation failed in run final4 on the 64 read-data
-  registers of ``u_pos_hist_3``, which capture an SRAM read whose inputs shift
-  mode leaves untimed. The simulation now masks the SRAM read-data registers
-  (see `Scan`_) and passes on the final4 database. No whole ``make signoff``
-  run has used the changed simulation yet.
-- The test modes at the tester's pins. In ``capture`` the strobe, SPI and
-  ``rst_n`` inputs miss hold or removal by up to 2.33 ns, because the tester
-  may change them at the clock edge while the registers clock about 3 ns
-  later. In ``shift`` the scan outputs of chains that end in group 3 leave
-  about 6 ns after the edge and need most of the 10 ns output window.
-- Clocks. Group 3's functional insertion reaches 4.14 ns at the flops beside
-  the position histories, its shift skew is 1.39 ns, group 0's is 0.65 ns and
-  the offset from group 2 to group 3 is 2.43 ns. The ``adc_clk`` port
-  registers spread by 1.2 ns against sign-off's 0.5 ns, and seven register
-  clock pins exceed 150 ps of slew at the typical corner.
-- Slew and capacitance: 190 pins over at the slow corner, on the same
-  ``buf_1`` trees.
+- Setup in ``func`` at the slow corner, -0.55 ns over 28 endpoints, from the
+  position histories' read-data flops, whose clock arrives up to 1 ns after
+  that of the registers they feed. With the flow's wire parasitics fitted to
+  sign-off's extraction, the misses fell from 664 endpoints (final4) to these.
+  ``make eco``, a repair of the routed database, does not yet route (run eco1).
+- The test modes at the tester's pins. In ``capture`` the receive FIFOs'
+  Gray-code pointers miss hold by up to 0.28 ns, because both of their domains
+  run on ``clk`` there, and the falling-edge ADC port registers miss ``rst_n``
+  recovery by 4.5 ns. Their recovery edge comes half a cycle after the
+  tester's 10 ns input window, and the delay that removal at the rising-edge
+  registers needs leaves no room for it on the shared reset tree.
+- Clocks. Groups 2 and 3 reach 3.56 ns and 4.14 ns of functional insertion
+  beside the position histories, shift skew is over 0.6 ns in groups 0, 2 and
+  3, the ``adc_clk`` port registers spread 0.69 ns from their mean where one
+  cluster found no tree net of the right arrival, and six register clock pins
+  exceed 150 ps of slew at the typical corner. The group offsets meet
+  2.0 +- 0.3 ns.
+- Slew and capacitance: one SRAM data pin and one read-data flop output, each
+  within 5% of its limit.
 - Sign-off's mutants check catches 23 of 30 mutants over all modules, where 26
   are needed, and 18 of 20 in the control logic. Every survivor was traced at
   the pins over the twelve runs, and only one (the ADC sample index not reset)

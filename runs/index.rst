@@ -127,3 +127,21 @@ estimates until the clock tree and extraction.
      - not run
      - deck 0 outside the kit's pad cells
      - as ``final4``
+   * - ``final5``
+     - commits 7972f58 to 4c63c9b (clean clone)
+     - whole build, GDS and sign-off in every mode
+     - -0.76
+     - -2.0
+     - +0.08 (fast), 1.88% hold cells
+     - 0
+     - router 0; deck 0 outside the kit's pad cells
+     - 1.482 mm2 of cells, utilization 50.5%
+   * - ``final6``
+     - commit 75a2c0b on ``final5``'s floorplan
+     - placement to GDS; timing, clocks and electrical checks only
+     - -0.55
+     - -2.25
+     - -0.28 (``capture``), 1.92% hold cells
+     - 0
+     - router 0; deck not run
+     - 1.482 mm2 of cells, utilization 50.5%

@@ -3,17 +3,16 @@ ifr,bench_axis_msps,20.138
 ifr,bench_strobe_latency_cycles,15
 ifr,bench_workload_from_ns,42286
 ifr,bench_workload_to_ns,58141
-ifr,cell_area_um2,1.44993e+06
+ifr,cell_area_um2,1.48198e+06
 ifr,core_area_um2,4.32499e+06
 ifr,die_area_um2,7.84e+06
-ifr,excepted_endpoints,13136
+ifr,excepted_endpoints,13130
 ifr,exceptions,33
-ifr,hold_slack_ns,-2.33194
+ifr,hold_slack_ns,-1.44499
 ifr,max_delays_ns,7
 ifr,multicycles,3
 ifr,period_ns,7.142
-ifr,power_mw,127.44
-ifr,setup_slack_ns,-2.31391
+ifr,setup_slack_ns,-4.67378
 ifr,synth_cells,154716
-ifr,timed_endpoints,93330
-ifr,wire_length_um,5.11658e+06
+ifr,timed_endpoints,93327
+ifr,wire_length_um,5.17461e+06

@@ -10,7 +10,7 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-![Routed layout of run final1, whose placement and routing figures run final4 repeats](runs/final1_layout.png)
+![Routed layout of run final5](runs/final5_layout.png)
 
 **RTL freeze.** The RTL is frozen at commit d347af6. Since then only the
 testbench, the constraints, the flow and the project's scripts have changed.
@@ -19,11 +19,15 @@ The design is not signed off. `make signoff` builds the chip from a clean
 checkout through synthesis, scan, clock trees, routing, seal ring and fill to
 the GDS, and runs `signoff run signoff/ifr.toml` in `func`, `shift` and
 `capture` at the slow, typical and fast corners with extracted parasitics,
-then the project's own checks. In the last such run (run final4, commit
-9bbee16) LVS, IR drop, power, the bench on the RTL and on both netlists,
-equivalence, coverage and 15 other checks pass (22 in all). Setup and hold, clock skew,
-slew and capacitance, the deck's DRC, the routing layer count and the mutants
-check miss, and each miss is listed with its figure in `signoff/pending`.
+then the project's own checks. The last such run (run final5) reached the
+GDS with the deck's DRC, LVS, the bench, coverage, placement and grid checks
+passing; its gate-level, equivalence, power and IR checks stopped on a net
+named like its buffer, and passed once the eight nets were renamed. Run
+final6 rebuilt placement to GDS with the fixes that final5 called for and ran
+the timing, clock and electrical checks only. Setup, some test-mode hold and
+recovery paths, clock skew and slew, two electrical pins, the routing layer
+count and the mutants check still miss, and each miss is listed with its
+figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,24 +36,24 @@ otherwise. Each names the run that made it; `runs/` holds the records.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -2.314 ns, TNS -236.4 ns over 664 of 23,862 endpoints (position history enables behind `buf_1` fanout trees) | `final4` |
-| Hold | met at every corner and mode | `func` -0.060 ns (slow) and -0.082 ns (typical, fast) in the extrapolator; `capture` strobe input -2.33 ns and `rst_n` removal -1.87 ns at slow | `final4` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.547 ns, TNS -2.25 ns over 28 of 23,860 endpoints (position history read-data flops) | `final6` (`final5`: -0.756 ns, 23 endpoints) |
+| Hold | met at every corner and mode | `func` met at every corner (+0.076 ns at fast); `capture` -0.282 ns at the receive FIFOs' Gray-code synchronizers and `rst_n` recovery -4.534 ns at the falling-edge ADC port registers (slow) | `final6` |
 | Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | design specification, Area and utilization |
-| Utilization | at most 52% | 49.74% | `final4`, `scripts/utilization.tcl` |
-| Planned size | about 32,000 cells (size check at most 96,000) | 69,037 logic cells at `FIT_MACS` = 1 | `place3`; size check passes in `final4` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final4` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final4` |
-| Scan | eight chains balanced to one flop | 8 chains, seven of 1,419 flops and one of 1,418 | `final4` |
-| Scan shift | every chain flushes on the final netlist | passes | `scripts/scan_shift_sim.py`, `final4` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes with the 432 SRAM read-data bits masked against the zero-delay reference, 64 of which differ from it. The nine runs agree on every bit. Run `final4` itself failed on those 64 bits, before the mask | `scripts/scan_mode_sim.py` on the `final4` database |
-| Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | insertion up to 4.14 ns (group 3); skew 0.65 ns (group 0) and 1.39 ns (group 3); offsets 2.01, 1.98, 2.43 ns | `final4`, `scripts/clock_report.tcl` |
-| Hold buffers | under 8% of cell area | 0.48% (424 `dlygate4sd3_1`, 6,924 um2) | `final4`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 1.32% on VDD and 1.15% on VSS; the functional workload passes sign-off's ir check | `final4` (`scripts/shift_ir.py` and sign-off) |
-| LVS | clean | 25 of 25 items | `final4` |
-| DRC | clean in the kit's deck | 5,198 markers of four rules, all in the project's fill (M3Fil.c and fill off the 5 nm grid), after 1,089 kit markers inside the pad cells that sign-off does not count; the fill's keep-outs were changed since and are not yet judged | `final4` |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5 ; sign-off counts the 62 bond pads as nets on TopMetal2 | `final4`, `scripts/routing_layers.py` and sign-off |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final4` |
-| Coverage | 90% of lines and branches | passes (99.1% and 98.0% at commit 6f99540) | `final4` |
+| Utilization | at most 52% | 50.51% | `final6`, `scripts/utilization.tcl` (`final5` 50.50%) |
+| Planned size | about 32,000 cells (size check at most 96,000) | 69,037 logic cells at `FIT_MACS` = 1 | `place3`; size check passes in `final5` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final5` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final5` |
+| Scan | eight chains balanced to one flop | 8 chains, seven of 1,419 flops and one of 1,418 | `final5` |
+| Scan shift | every chain flushes on the final netlist | passes | `scripts/scan_shift_sim.py`, `final5` with its eight port clock nets renamed |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes with the 432 SRAM read-data bits masked against the zero-delay reference; the nine runs agree on every bit | `scripts/scan_mode_sim.py`, `final5` with its eight port clock nets renamed (and on the `final4` database) |
+| Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | insertion up to 3.56 ns (group 2) and 4.14 ns (group 3); skew 1.46, 0.56, 0.64 and 1.32 ns (groups 0 to 3); offsets 1.77, 1.84 and 2.04 ns met | `final6`, `scripts/clock_report.tcl` |
+| Hold buffers | under 8% of cell area | 1.92% (1,741 `dlygate4sd3_1`, 28,430 um2) | `final6`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 1.39% on VDD and 1.44% on VSS; functional workload 1.19% and 1.15% at its own power of 128.47 mW (1.6% allowed) | `final5` (`scripts/shift_ir.py`; sign-off on the renamed nets) |
+| LVS | clean | 25 of 25 items | `final5` |
+| DRC | clean in the kit's deck | passes, after 1,089 kit markers inside the pad cells that sign-off does not count | `final5` (and `fill3`) |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final5`, `scripts/routing_layers.py` and sign-off |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final5` |
+| Coverage | 90% of lines and branches | passes (99.1% and 98.0% at commit 6f99540) | `final5` |
 
 ## Building
 
@@ -63,8 +67,8 @@ bench, coverage and mutants checks of `signoff`, the flow through placement
 (which stops on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply), `signoff run --early` on the
 placed database, and the floorplan check with its deliberate failure. A dry
-run of `.ci/run` on a clean clone took 19 minutes (1,143 s) at commit
-5026606.
+run of `.ci/run` on a clean clone took 22 minutes (1,324 s) at commit
+75a2c0b.
 
 | Command | What it does |
 |---|---|
@@ -80,6 +84,7 @@ run of `.ci/run` on a clean clone took 19 minutes (1,143 s) at commit
 | `make handoff` | GDS, netlist, Liberty, SPEF and SDC views for chip integration |
 | `make image` | the layout picture (`IMAGE_STAGE=6_final` for the routed one) |
 | `make eco` | timing repair on the routed database; it does not work yet (run `eco1`) |
+| `python3 scripts/calibrate_rc.py` | fits `flow/wire_rc.tcl`, the flow's wire parasitics, to a routed build's DEF and sign-off SPEFs |
 
 ### What sign-off does not judge here
 
