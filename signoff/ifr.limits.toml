@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 32,000 cells; this ceiling is twice that, since synthesis
-# settings alone move the count by half
+# the first estimate was 32,000 cells; trial synthesis at FIT_MACS = 1, the
+# smallest setting, gave 69,037 logic cells, which is now the planned size.
+# This setting is kept from the first estimate's ceiling (twice it), so the
+# size check holds the synthesized count to 1.5 times 64,000 = 96,000
 cells = 64000
 
 [[corner]]
@@ -121,3 +123,9 @@ min = 20.0
 [[goal]]
 figure = "bench_strobe_latency_cycles"
 max = 16
+
+# die set at RTL freeze: 2,800 um square from 52% utilization inside the
+# 88-pad ring (design specification, Area and utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 7840000
