@@ -55,9 +55,11 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(FLOW) clean_floorplan
 	$(FLOW) do-floorplan
 
+# placement sees the slow corner alone, which binds setup, slew and capacitance, so that global placement can be
+# timing driven; hold is first repaired after the tree
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(FLOW) clean_place
-	$(FLOW) do-place
+	$(FLOW) CORNERS=slow do-place
 
 synth: $(RESULTS)/1_synth.odb
 
@@ -83,7 +85,8 @@ image: $(RESULTS)/$(IMAGE_STAGE).odb
 	  -rd image_file=build/flow/$(IMAGE_STAGE).png -rd image_size=$(IMAGE_SIZE) -r flow/layout_image.py
 
 # clock tree, routing and finishing
-CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/sdc/func.sdc
+CTS_INPUTS = flow/backend.mk flow/cts_prepare.tcl flow/cts_repair.tcl flow/mode_repair.tcl flow/wire_rc.tcl \
+  flow/sdc/func.sdc flow/sdc/capture.sdc flow/sdc/shift.sdc
 ROUTE_INPUTS = flow/backend.mk flow/route_global_setup.tcl
 FINISH_INPUTS = flow/backend.mk flow/finish_gds.py flow/fill_layout.py
 DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
@@ -103,9 +106,15 @@ $(STAMPS)/finish.sha: FORCE
 	@sha256sum $(FINISH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# the flow's tree stage repairs func alone, so hold is then repaired in all three modes at once
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(FLOW) clean_cts
 	$(FLOW) do-cts
+	rm $@
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 IFR_MODE_IN=$(RESULTS)/4_1_cts.odb IFR_MODE_OUT=$@ \
+	  IFR_MODE_WORK=build/flow/mode_repair IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow \
+	  HOLD_SLACK_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN ?= //p' flow/backend.mk) \
+	  openroad -no_init -exit -threads $(NUM_CORES) -log $(LOGS)/4_2_mode_repair.log flow/mode_repair.tcl
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(FLOW) clean_route
@@ -133,8 +142,8 @@ $(STAMPS)/eco.sha: FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) build/eco
-	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow \
-	  openroad -no_init -exit -threads 6 flow/eco_repair.tcl
+	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF=$(RESULTS)/6_final.spef IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco \
+	  IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow openroad -no_init -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/finish.sha
@@ -162,6 +171,9 @@ HANDOFF = build/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture
 
+# RUN=name names the run in the manifest
+RUN ?= unnamed
+
 handoff: $(RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
@@ -173,7 +185,9 @@ handoff: $(RESULTS)/6_final.gds
 	  IFR_ODB=$(RESULTS)/6_final.odb IFR_HANDOFF=$(HANDOFF) IFR_CORNER=$$corner IFR_SPEF=$(HANDOFF)/ifr_chip_$$corner.spef \
 	    openroad -no_init -exit flow/handoff_liberty.tcl || exit 1; \
 	done
-	for mode in $(HANDOFF_MODES); do cp flow/sdc/$$mode.sdc $(HANDOFF)/ifr_chip_$$mode.sdc; done
+	for mode in $(HANDOFF_MODES); do cp flow/sdc/$$mode.sdc $(HANDOFF)/ifr_chip_$$mode.sdc || exit 1; done
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(RESULTS)/6_final.odb \
+	  --gds $(RESULTS)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
 
 # the feed points under [power] in signoff/ifr.toml must be the ones that the final layout gives
 power-sources: $(RESULTS)/6_final.odb

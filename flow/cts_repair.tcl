@@ -14,7 +14,7 @@ proc clock_tree_nets { root } {
         continue
       }
       set inst [$iterm getInst]
-      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      if { [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] } {
         if { [[$inst findITerm X] getNet] != "NULL" } {
           lappend nets [[$inst findITerm X] getNet]
         }
@@ -29,6 +29,74 @@ proc clock_tree_nets { root } {
 proc pin_arrival { iterm } {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
+}
+
+# gated and ungated registers of one root
+# the tree builder gives the receive fifos' 64 clock gates a subtree of their own and balances their clock pins, not
+# the registers behind them, against the ungated registers (run final6: gated registers about 1 ns early, most of
+# group 0's shift skew). Cells go in ahead of the earlier subtree, one at a time, until the two means meet.
+proc registers_below { net } {
+  set nets [list $net]
+  set registers {}
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|dlygate)} $cell] } {
+        set output [[$inst findITerm X] getNet]
+      } elseif { [string match sg13g2_*lgcp_* $cell] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        if { [[$inst getMaster] isSequential] && [$inst isCore] } {
+          lappend registers $iterm
+        }
+        continue
+      }
+      if { $output != "NULL" } {
+        lappend nets $output
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival { iterms } {
+  return [expr { [tcl::mathfunc::double [tcl::mathop::+ {*}[lmap iterm $iterms { pin_arrival $iterm }]]] / [llength $iterms] }]
+}
+
+set root_net [$block findNet u_adc_test_mux_root]
+set subtrees [lmap iterm [$root_net getITerms] { expr { [$iterm isInputSignal] ? [$iterm getInst] : [continue] } }]
+set means [lmap subtree $subtrees { mean_arrival [registers_below [[$subtree findITerm X] getNet]] }]
+set latest [tcl::mathfunc::max {*}$means]
+lassign [[[$root_net getFirstOutput] getInst] getLocation] root_x root_y
+set inserted 0
+set balance_cells {}
+foreach subtree $subtrees mean $means {
+  set before $mean
+  set registers [registers_below [[$subtree findITerm X] getNet]]
+  while { $latest - $mean > 0.1 && $inserted < 16 } {
+    set master [[ord::get_db] findMaster [expr { $latest - $mean > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2" }]]
+    set cell [odb::dbInst_create $block $master adc_gate_balance_$inserted]
+    set net [odb::dbNet_create $block adc_gate_balance_net_$inserted]
+    $net setSigType CLOCK
+    set input [$subtree findITerm A]
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $net
+    $cell setLocation [expr { $root_x + 8000 + $inserted % 4 * 6000 }] [expr { $root_y + ($inserted / 4 + 1) * 3780 }]
+    $cell setPlacementStatus PLACED
+    lappend balance_cells $cell
+    incr inserted
+    estimate_parasitics -placement
+    set mean [mean_arrival $registers]
+  }
+  utl::info FLW 957 [format "%s: %d registers at a mean of %.3f ns, now %.3f ns, against %.3f ns" \
+    [$subtree getName] [llength $registers] $before $mean $latest]
 }
 
 # macro clocks
@@ -146,7 +214,7 @@ foreach inst [$block getInsts] {
 # delay line taps
 # the tree builder puts each tap's root buffer at the middle of that tap's sinks, up to half a millimetre from the
 # delay line, and a dlygate4sd1_1 driving that wire gave group 3 1.2 ns of delay and 1.5 ns of slew (run final5).
-# Each root buffer is moved beside the cell that drives it.
+# Each root buffer, or the long-wire buffer that repair put in its place, is moved beside the cell that drives it.
 set moved_roots 0
 foreach inst [$block getInsts] {
   if { ![string match u_core.u_clocking.u_delay_line.* [$inst getName]] } {
@@ -156,7 +224,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if { ![$iterm isInputSignal] || ![string match clkbuf_* [$load getName]] } {
+    if { ![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]] } {
       continue
     }
     lassign [$load getLocation] load_x load_y
@@ -168,9 +236,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 979 "$moved_roots delay line tap root buffers moved beside their cells"
 
-# adc port registers
-# the port registers of adc_clk take the falling edge at the pads, up to two millimetres from the middle of their
-# domain. They are moved, up to seven to a new buffer, onto the tree net whose arrival brings them nearest the mean.
 proc cluster_sinks { sinks } {
   if { [llength $sinks] <= 7 } {
     return [list $sinks]
@@ -186,7 +251,10 @@ proc cluster_sinks { sinks } {
   return [concat [cluster_sinks $first] [cluster_sinks $second]]
 }
 
-proc best_tree_net { nets x y target } {
+# the tree net within a radius whose driver's arrival is nearest the one asked for, with room for one more load.
+# Branch buffers are placed where their loads are and then hung by measured arrival, since the delay of a long input
+# wire into a channel is hard to guess from placement.
+proc nearby_tree_net { nets x y arrival radius } {
   set best NULL
   set best_cost 1e9
   foreach net $nets {
@@ -194,15 +262,16 @@ proc best_tree_net { nets x y target } {
     if { $driver == "NULL" || [llength [$net getITerms]] > 8 || ![string match clkbuf_* [[$driver getInst] getName]] } {
       continue
     }
-    set arrival [pin_arrival $driver]
-    if { ![string is double -strict $arrival] || [regexp -nocase {nan|inf} $arrival] } {
+    set box [[$driver getInst] getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+    if { $distance > $radius } {
       continue
     }
-    # a buf_8 and its wire at the slow corner with the fitted wire parasitics: about 0.15 ns, 0.25 ns a millimetre
-    # and 0.04 ns a square millimetre
-    set box [[$driver getInst] getBBox]
-    set millimetres [expr { (abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / 1e6 }]
-    set cost [expr { abs($arrival + 0.15 + 0.25 * $millimetres + 0.04 * $millimetres * $millimetres - $target) }]
+    set driver_arrival [pin_arrival $driver]
+    if { ![string is double -strict $driver_arrival] || [regexp -nocase {nan|inf} $driver_arrival] } {
+      continue
+    }
+    set cost [expr { abs($driver_arrival - $arrival) + $distance / 1e7 }]
     if { $cost < $best_cost } {
       set best $net
       set best_cost $cost
@@ -211,10 +280,159 @@ proc best_tree_net { nets x y target } {
   return $best
 }
 
+# moves a branch buffer's input, up to four times, to the tree net nearby that corrects the mean arrival at the
+# clock pins below it
+proc balance_branches { branches target_of root_of } {
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -placement
+    set moved 0
+    foreach branch $branches {
+      set sinks {}
+      foreach leaf_input [input_loads [[$branch findITerm X] getNet]] {
+        lappend sinks {*}[input_loads [[[$leaf_input getInst] findITerm X] getNet]]
+      }
+      set error [expr { [tcl::mathop::+ {*}[lmap iterm $sinks { pin_arrival $iterm }]] / [llength $sinks] - [dict get $target_of $branch] }]
+      if { abs($error) < 0.05 } {
+        continue
+      }
+      set input [$branch findITerm A]
+      set old [$input getNet]
+      set arrival [expr { [pin_arrival [$old getFirstOutput]] - $error }]
+      lassign [$branch getLocation] x y
+      $input disconnect
+      lassign [clock_tree_nets [dict get $root_of $branch]] nets tree_sinks
+      set best NULL
+      foreach radius {300000 600000 1200000} {
+        set best [nearby_tree_net $nets $x $y $arrival $radius]
+        if { $best != "NULL" } {
+          break
+        }
+      }
+      $input connect [expr { $best == "NULL" ? $old : $best }]
+      incr moved [expr { $best != "NULL" && $best != $old }]
+    }
+    utl::info FLW 956 "branch balancing round $round: $moved of [llength $branches] branch buffers moved"
+  }
+}
+
 proc input_loads { net } {
   return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 }
 
+# registers between facing srams
+# the tree builder's estimates pass over the macros, so a leaf could hold registers in two of the 80 um channels
+# between facing srams, which the router then reached around the macros (run final6: up to 1 ns late, 0.48 ns of
+# slew). Each channel's registers leave the tree's leaves, tree by tree, for leaf buffers of their own in the
+# channel, fed by branch buffers at its mouth on the tree net whose arrival brings them to their tree's mean.
+set channels {}
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] getType] == "BLOCK" ? $inst : [continue] } }]
+foreach lower $macros {
+  foreach upper $macros {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    set gap [expr { [$upper_box yMin] - [$lower_box yMax] }]
+    set x_min [expr { max([$lower_box xMin], [$upper_box xMin]) }]
+    set x_max [expr { min([$lower_box xMax], [$upper_box xMax]) }]
+    if { $gap > 0 && $gap < 100000 && $x_max - $x_min > 100000 } {
+      lappend channels [list $x_min [$lower_box yMax] $x_max [$upper_box yMin]]
+    }
+  }
+}
+utl::info FLW 951 "[llength $channels] channels between facing macros"
+
+set roots {}
+foreach mux {u_adc_test_mux u_mux_g1 u_mux_g2 u_mux_g3 u_spi_test_mux} {
+  lappend roots [$block findNet ${mux}_root]
+}
+set core [$block getCoreArea]
+set core_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set channel_branches {}
+set channel_buffers {}
+set branch_target [dict create]
+set branch_root [dict create]
+set channel_index 0
+foreach channel $channels {
+  lassign $channel x_min y_min x_max y_max
+  set mouth_x [expr { abs($x_min - $core_x) < abs($x_max - $core_x) ? $x_min + 10000 : $x_max - 20000 }]
+  set mouth_y [expr { ($y_min + $y_max) / 2 }]
+  foreach root $roots {
+    lassign [clock_tree_nets $root] nets sinks
+    set registers [lmap iterm $sinks { expr { [[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] isCore] ? $iterm : [continue] } }]
+    if { [llength $registers] == 0 } {
+      continue
+    }
+    set mean [expr { [tcl::mathfunc::double [tcl::mathop::+ {*}[lmap iterm $registers { pin_arrival $iterm }]]] / [llength $registers] }]
+    set inside {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if { $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max } {
+        lappend inside $iterm
+      }
+    }
+    if { [llength $inside] == 0 } {
+      continue
+    }
+
+    # leaf buffers at their clusters, at most eight to a branch buffer
+    set leaves {}
+    foreach cluster [cluster_sinks $inside] {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $cluster {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name channel_${channel_index}_leaf_[llength $channel_buffers]
+      set leaf [odb::dbInst_create $block $leaf_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$leaf findITerm X] connect $net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $leaf setLocation [expr { $sum_x / [llength $cluster] }] [expr { $sum_y / [llength $cluster] }]
+      $leaf setPlacementStatus PLACED
+      lappend channel_buffers $leaf
+      lappend leaves [list [expr { $sum_x / [llength $cluster] }] $leaf]
+    }
+    set leaves [lsort -integer -index 0 $leaves]
+    for { set first 0 } { $first < [llength $leaves] } { incr first 8 } {
+      set name channel_${channel_index}_branch_[llength $channel_branches]
+      set branch [odb::dbInst_create $block $branch_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$branch findITerm X] connect $net
+      foreach leaf [lrange $leaves $first [expr { $first + 7 }]] {
+        [[lindex $leaf 1] findITerm A] connect $net
+      }
+      # the branch buffer, its input wire and the leaf took about 0.6 ns at the slow corner in a first trial
+      set best [nearby_tree_net $nets $mouth_x $mouth_y [expr { $mean - 0.6 }] 600000]
+      if { $best == "NULL" } {
+        utl::error FLW 952 "no tree net of [$root getName] left with room for a channel branch buffer"
+      }
+      [$branch findITerm A] connect $best
+      $branch setLocation $mouth_x [expr { $mouth_y + [llength $channel_branches] % 4 * 3780 }]
+      $branch setPlacementStatus PLACED
+      lappend channel_branches $branch
+      dict set branch_target $branch $mean
+      dict set branch_root $branch $root
+      lappend channel_buffers $branch
+    }
+    utl::info FLW 953 [format "channel %d: %d registers of %s on %d leaf buffers, tree mean %.3f ns" \
+      $channel_index [llength $inside] [$root getName] [llength $leaves] $mean]
+  }
+  incr channel_index
+}
+
+balance_branches $channel_branches $branch_target $branch_root
+
+# adc port registers
+# the port registers of adc_clk take the falling edge at the pads, up to two millimetres from the middle of their
+# domain. They are moved, up to seven to a new buffer, onto the tree net whose arrival brings them nearest the mean.
 set adc_root [[[$block findInst u_core.u_clocking.u_adc_test_mux.u_mux] findITerm X] getNet]
 estimate_parasitics -placement
 lassign [clock_tree_nets $adc_root] nets sinks
@@ -249,8 +467,11 @@ set before [lmap iterm $port_sinks { pin_arrival $iterm }]
 utl::info FLW 997 [format "adc_clk: %d registers at a mean of %.3f ns; %d port register clock inputs at %.3f to %.3f ns, aimed at %.3f ns" \
   [llength $registers] $mean [llength $port_sinks] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+# a leaf buffer for each cluster of at most seven, and a branch buffer for the leaves along each side of the core, so
+# that each side's registers take one tree net's arrival
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set port_buffers {}
+set bands [dict create]
 foreach cluster [cluster_sinks $port_sinks] {
   set sum_x 0
   set sum_y 0
@@ -261,14 +482,9 @@ foreach cluster [cluster_sinks $port_sinks] {
   }
   set x [expr { $sum_x / [llength $cluster] }]
   set y [expr { $sum_y / [llength $cluster] }]
-  set best [best_tree_net $nets $x $y $target]
-  if { $best == "NULL" } {
-    utl::error FLW 996 "no adc_clk tree net left with room for a port register buffer"
-  }
-  set buffer [odb::dbInst_create $block $buffer_master adc_port_clock_[llength $port_buffers]]
+  set buffer [odb::dbInst_create $block $leaf_master adc_port_clock_[llength $port_buffers]]
   set net [odb::dbNet_create $block adc_port_clock_net_[llength $port_buffers]]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $net
   foreach iterm $cluster {
     $iterm disconnect
@@ -277,26 +493,43 @@ foreach cluster [cluster_sinks $port_sinks] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend port_buffers $buffer
+  set distances [dict create west [expr { $x - [$core xMin] }] east [expr { [$core xMax] - $x }] \
+    south [expr { $y - [$core yMin] }] north [expr { [$core yMax] - $y }]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+  dict lappend bands $side $buffer
 }
 
-# two more rounds, each moving a buffer to the tree net that corrects the arrival it read
-for { set round 0 } { $round < 2 } { incr round } {
-  estimate_parasitics -placement
-  lassign [clock_tree_nets $adc_root] nets sinks
-  foreach buffer $port_buffers {
-    set loads [input_loads [[$buffer findITerm X] getNet]]
-    set error [expr { [tcl::mathop::+ {*}[lmap iterm $loads { pin_arrival $iterm }]] / [llength $loads] - $target }]
-    if { abs($error) < 0.1 } {
-      continue
-    }
-    set input [$buffer findITerm A]
-    set old [$input getNet]
-    lassign [$buffer getLocation] x y
-    $input disconnect
-    set best [best_tree_net $nets $x $y [expr { $target - $error }]]
-    $input connect [expr { $best == "NULL" ? $old : $best }]
+set port_branches {}
+dict for {side leaves} $bands {
+  if { [llength $leaves] > 8 } {
+    utl::error FLW 954 "[llength $leaves] adc port leaf buffers on the $side side, more than one branch buffer drives"
   }
+  set xs [lmap leaf $leaves { lindex [$leaf getLocation] 0 }]
+  set ys [lmap leaf $leaves { lindex [$leaf getLocation] 1 }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  set branch [odb::dbInst_create $block $branch_master adc_port_branch_$side]
+  set net [odb::dbNet_create $block adc_port_branch_${side}_net]
+  $net setSigType CLOCK
+  [$branch findITerm X] connect $net
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect $net
+  }
+  set best [nearby_tree_net $nets $x $y [expr { $target - 0.6 }] 1200000]
+  if { $best == "NULL" } {
+    utl::error FLW 996 "no adc_clk tree net left with room for a port register branch buffer"
+  }
+  [$branch findITerm A] connect $best
+  $branch setLocation $x $y
+  $branch setPlacementStatus PLACED
+  lappend port_branches $branch
+  dict set branch_target $branch $target
+  dict set branch_root $branch $adc_root
+  lappend port_buffers $branch
+  utl::info FLW 955 "adc port registers on the $side side: [llength $leaves] leaf buffers on [$branch getName]"
 }
+
+balance_branches $port_branches $branch_target $branch_root
 
 # tree buffers left without loads go
 set removed 0
@@ -326,7 +559,7 @@ utl::info FLW 998 [format "%d buffers for the adc port registers, whose clock in
 
 # global_connect passes over dont_touch cells, so the macro clock buffers are kept only once their supplies are on
 global_connect
-foreach buffer [concat $macro_buffers $port_buffers] {
+foreach buffer [concat $macro_buffers $port_buffers $channel_buffers $balance_cells] {
   $buffer setDoNotTouch 1
 }
 detailed_placement

@@ -5,26 +5,39 @@
 # the platform's values stand for Metal1 and the top metals, which carry no signal wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# each corner's values go to every scene of that corner, whatever its mode, and to none where the
+# session has no such corner (placement loads the slow one alone)
+
 # slow: 25096 nets, r2 0.956 for capacitance and 1.000 for resistance
-set_layer_rc -corner slow -layer Metal2 -capacitance 1.10476e-04 -resistance 4.37338e-04
-set_layer_rc -corner slow -layer Metal3 -capacitance 2.00105e-04 -resistance 4.41225e-04
-set_layer_rc -corner slow -layer Metal4 -capacitance 1.66490e-04 -resistance 4.34048e-04
-set_layer_rc -corner slow -layer Metal5 -capacitance 1.97766e-04 -resistance 4.41115e-04
-set_layer_rc -corner slow -via Via1 -resistance 2.00822e-02
-set_layer_rc -corner slow -via Via2 -resistance 2.00822e-02
-set_layer_rc -corner slow -via Via3 -resistance 2.00822e-02
-set_layer_rc -corner slow -via Via4 -resistance 2.00822e-02
-set_wire_rc -corner slow -signal -capacitance 2.27284e-04 -resistance 1.34795e-03
-set_wire_rc -corner slow -clock -capacitance 1.66490e-04 -resistance 4.34048e-04
+foreach scene [get_scenes *] {
+  if { ![string match *slow $scene] } {
+    continue
+  }
+  set_layer_rc -corner $scene -layer Metal2 -capacitance 1.10476e-04 -resistance 4.37338e-04
+  set_layer_rc -corner $scene -layer Metal3 -capacitance 2.00105e-04 -resistance 4.41225e-04
+  set_layer_rc -corner $scene -layer Metal4 -capacitance 1.66490e-04 -resistance 4.34048e-04
+  set_layer_rc -corner $scene -layer Metal5 -capacitance 1.97766e-04 -resistance 4.41115e-04
+  set_layer_rc -corner $scene -via Via1 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via2 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via3 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via4 -resistance 2.00822e-02
+  set_wire_rc -corner $scene -signal -capacitance 2.27284e-04 -resistance 1.34795e-03
+  set_wire_rc -corner $scene -clock -capacitance 1.66490e-04 -resistance 4.34048e-04
+}
 
 # fast: 25096 nets, r2 0.956 for capacitance and 1.000 for resistance
-set_layer_rc -corner fast -layer Metal2 -capacitance 8.68026e-05 -resistance 4.37338e-04
-set_layer_rc -corner fast -layer Metal3 -capacitance 1.57225e-04 -resistance 4.41225e-04
-set_layer_rc -corner fast -layer Metal4 -capacitance 1.30814e-04 -resistance 4.34048e-04
-set_layer_rc -corner fast -layer Metal5 -capacitance 1.55387e-04 -resistance 4.41115e-04
-set_layer_rc -corner fast -via Via1 -resistance 2.00822e-02
-set_layer_rc -corner fast -via Via2 -resistance 2.00822e-02
-set_layer_rc -corner fast -via Via3 -resistance 2.00822e-02
-set_layer_rc -corner fast -via Via4 -resistance 2.00822e-02
-set_wire_rc -corner fast -signal -capacitance 1.78580e-04 -resistance 1.34795e-03
-set_wire_rc -corner fast -clock -capacitance 1.30814e-04 -resistance 4.34048e-04
+foreach scene [get_scenes *] {
+  if { ![string match *fast $scene] } {
+    continue
+  }
+  set_layer_rc -corner $scene -layer Metal2 -capacitance 8.68026e-05 -resistance 4.37338e-04
+  set_layer_rc -corner $scene -layer Metal3 -capacitance 1.57225e-04 -resistance 4.41225e-04
+  set_layer_rc -corner $scene -layer Metal4 -capacitance 1.30814e-04 -resistance 4.34048e-04
+  set_layer_rc -corner $scene -layer Metal5 -capacitance 1.55387e-04 -resistance 4.41115e-04
+  set_layer_rc -corner $scene -via Via1 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via2 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via3 -resistance 2.00822e-02
+  set_layer_rc -corner $scene -via Via4 -resistance 2.00822e-02
+  set_wire_rc -corner $scene -signal -capacitance 1.78580e-04 -resistance 1.34795e-03
+  set_wire_rc -corner $scene -clock -capacitance 1.30814e-04 -resistance 4.34048e-04
+}

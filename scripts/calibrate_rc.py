@@ -168,6 +168,9 @@ def main():
              "",
              "# the platform's values stand for Metal1 and the top metals, which carry no signal wires",
              "source $::env(PLATFORM_DIR)/setRC.tcl",
+             "",
+             "# each corner's values go to every scene of that corner, whatever its mode, and to none where the",
+             "# session has no such corner (placement loads the slow one alone)",
              ""]
     for corner, spef in options.spef:
         result = fit(options.def_path, spef)
@@ -177,25 +180,30 @@ def main():
               f"res {result['quality']['res']:.3f}; {result['short_nets']} two and three pin nets")
         lines.append(f"# {corner}: {result['nets']} nets, r2 {result['quality']['cap']:.3f} for capacitance and "
                      f"{result['quality']['res']:.3f} for resistance")
+        lines.append("foreach scene [get_scenes *] {")
+        lines.append(f"  if {{ ![string match *{corner} $scene] }} {{")
+        lines.append("    continue")
+        lines.append("  }")
         for layer in FITTED:
             cap = result["cap"][layer]
             res = result["res"][layer]
             if cap <= 0 or res <= 0:
                 sys.exit(f"FAIL: {corner} {layer} fitted to {cap:.4f} fF/um and {res:.4f} ohm/um")
             print(f"  {layer}: {cap:.4f} fF/um, {res:.4f} ohm/um")
-            lines.append(f"set_layer_rc -corner {corner} -layer {layer} -capacitance {cap / 1000:.5e} "
+            lines.append(f"  set_layer_rc -corner $scene -layer {layer} -capacitance {cap / 1000:.5e} "
                          f"-resistance {res / 1000:.5e}")
         # via capacitance has no place in set_layer_rc, so it stays in the fitted residual of the layers
         via = result["res"]["via"]
         print(f"  via: {via:.2f} ohm, {result['cap']['via']:.4f} fF")
         for name in ["Via1", "Via2", "Via3", "Via4"]:
-            lines.append(f"set_layer_rc -corner {corner} -via {name} -resistance {via / 1000:.5e}")
+            lines.append(f"  set_layer_rc -corner $scene -via {name} -resistance {via / 1000:.5e}")
         print(f"  placement estimate: {result['wire_cap']:.4f} fF/um, {result['wire_res']:.4f} ohm/um, "
               f"routed length {result['detour']:.2f} times the bounding box")
-        lines.append(f"set_wire_rc -corner {corner} -signal -capacitance {result['wire_cap'] / 1000:.5e} "
+        lines.append(f"  set_wire_rc -corner $scene -signal -capacitance {result['wire_cap'] / 1000:.5e} "
                      f"-resistance {result['wire_res'] / 1000:.5e}")
-        lines.append(f"set_wire_rc -corner {corner} -clock -capacitance {result['cap']['Metal4'] / 1000:.5e} "
+        lines.append(f"  set_wire_rc -corner $scene -clock -capacitance {result['cap']['Metal4'] / 1000:.5e} "
                      f"-resistance {result['res']['Metal4'] / 1000:.5e}")
+        lines.append("}")
         lines.append("")
     Path(options.out).write_text("\n".join(lines))
 
