@@ -44,22 +44,22 @@ module ifr_receive (
   logic [3:0]       axis_pop;
 
   // pin capture
-  always_ff @(negedge clk_adc or negedge rst_adc_n) begin
-    if (!rst_adc_n) begin
-      fall_d_q     <= '0;
-      fall_frame_q <= 1'b0;
-    end else begin
-      fall_d_q     <= adc_d;
-      fall_frame_q <= adc_frame;
-    end
+  // the pin and retiming registers have no reset, since in capture the release of rst_n
+  // cannot meet recovery at the falling edge. They sample the pins while in reset, and
+  // rise_frame_q keeps its reset, so no word starts before a frame bit has been taken.
+  always_ff @(negedge clk_adc) begin
+    fall_d_q     <= adc_d;
+    fall_frame_q <= adc_frame;
+  end
+
+  always_ff @(posedge clk_adc) begin
+    rise_d_q <= fall_d_q;
   end
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
-      rise_d_q     <= '0;
       rise_frame_q <= 1'b0;
     end else begin
-      rise_d_q     <= fall_d_q;
       rise_frame_q <= fall_frame_q;
     end
   end
