@@ -42,17 +42,103 @@ Supplies and pads
 The core is timed from 1.08 V at 125 C (slow) to 1.32 V at -40 C (fast), and
 the pads from 3.0 V to 3.6 V. Each side carries at least one pair of each
 supply, with the core pairs near the middle of the side. The output bus on the
-east side has one I/O pair of its own, so the north side's eight I/O supply pads
-are placed at its east end, next to the bus, to carry the return current of
-the 16 outputs. The pad order of every side is given in the Design
-specification, section Pad ring. Every pad is 80 um wide on a pitch of 97 um,
-with a 70 um by 70 um bond pad.
+east side has one I/O pair of its own, so the north side's nine I/O supply
+pads are placed at its east end, next to the bus, to carry the return current
+of the 16 outputs. Every pad is 80 um wide on a pitch of 97 um, with a 70 um
+by 70 um bond pad.
 
-The north-east corner of the core, a square of 346.7 um from (2,093.6,
-2,091.4) um to the core corner at (2,440.3, 2,438.1) um, is kept free of cells
-and of wiring on Metal1 to Metal5 for the process monitor that production test
-reads. The core power straps on TopMetal1 and TopMetal2 run over it and can
-supply the monitor.
+Supply current
+~~~~~~~~~~~~~~
+
+Sign-off's power check of run final5 gives 128.47 mW for the functional
+workload (testbench run ``test=workload``, all axes at full Doppler, the fit
+engine busy and strobes at 5 MHz) in ``func`` at the slow corner (1.08 V,
+125 C). The activity comes from a simulation without cell delays, so glitch
+power is left out. The figure includes 19.4 mW that the check assigns to the
+pad cells, whose split between ``VDD`` and ``IOVDD`` it does not give. The
+current per pad below is that power over 1.08 V, shared evenly over the pads of
+the rail. It is an estimate, because the real share depends on the grid and on
+where each pad sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 16 16 18
+
+   * - Rail
+     - Pads
+     - Rail current
+     - Per pad
+     - Source
+   * - ``VDD``
+     - ``vdd_w0``, ``vdd_s0``, ``vdd_e0``, ``vdd_n0``, ``vdd_n1``
+     - 119 mA
+     - 23.8 mA
+     - estimate, run final5
+   * - ``VSS``
+     - ``vss_w0``, ``vss_s0``, ``vss_s1``, ``vss_e0``, ``vss_n0``
+     - 119 mA
+     - 23.8 mA
+     - estimate, run final5
+
+The I/O supply pads are ``iovdd_w0``, ``iovdd_s0``, ``iovdd_s1``,
+``iovdd_e0`` and ``iovdd_n0`` to ``iovdd_n3`` on ``IOVDD``, and ``iovss_w0``,
+``iovss_s0``, ``iovss_e0`` and ``iovss_n0`` to ``iovss_n4`` on ``IOVSS``.
+Their current was not analysed, since sign-off's drop check covers ``VDD`` and
+``VSS`` only. The outputs' average current into the 5 pF board load is at
+most about 11 mA at 3.3 V, from ``out_clk`` at 70 MHz (1.2 mA) and the 16 data
+outputs and ``out_frame`` changing at most once a word (0.58 mA each). The
+peak when the whole bus switches on one edge depends on the pads' edge rate
+and was not computed.
+
+Bond plan
+~~~~~~~~~
+
+The tables give every pad by side, numbered from the corner named in each
+title, with the centre of its bond pad. The bond pads lie between 70 um and
+140 um from the die edge, so their centres are 105 um from it. The pad cell
+is centred on the same line along the side and reaches from 140 um to 320 um
+inside the die edge. Supply pads are named by rail, side and number
+(``u_pad_vdd_w0``), and signal pads by port (``u_pad_rst_n``) or port and bit
+(``u_pad_adc_d_0``).
+
+``scripts/pad_table.py`` writes the tables to ``doc/pads.rst`` from the pad
+ring (``flow/pad_ring.tcl``), the die size in ``flow/config.mk``, the pad
+instances in ``rtl/ifr_chip.sv`` and the cell sizes in the platform's LEF, and
+must be run again after any of them changes. It stops on any statement of the
+pad ring that it does not know. The 88 bond pad centres and pad cells agree
+with the routed database of run final6.
+
+.. include:: pads.rst
+
+Kept corner
+~~~~~~~~~~~
+
+The north-east corner of the core is kept for the process monitor that
+production test reads. It is a square of a sixth of the core width
+(2,080.32 um / 6 = 346.72 um) at the core's corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Point
+     - x (um)
+     - y (um)
+   * - Lower-left
+     - 2,093.60
+     - 2,091.38
+   * - Upper-right (core corner)
+     - 2,440.32
+     - 2,438.10
+
+The floorplan (``flow/macro_place.tcl``) places a placement blockage and
+routing obstructions on Metal1 to Metal5 over it. In the GDS of run final5 it
+holds no cell and no drawn shape on Metal1 to Metal5. The core power straps on
+TopMetal1 and TopMetal2 run over it and can supply the monitor. The fill step
+does not leave it out, so the corner carries Activ, GatPoly and Metal1 to
+TopMetal2 fill, which must be removed where the monitor is placed and the
+density checks run again. The nearest pads are ``iovss_n4`` on the north side
+and ``out_d[15]`` on the east side.
 
 Clocks
 ------
@@ -81,6 +167,95 @@ Clocks
 ``clk`` must run whenever ``rst_n`` is high. ``adc_clk`` must run for the
 receive unit to leave reset and while samples are expected. The three input
 clocks are unrelated, and nothing on the board needs to align them.
+
+Board timing
+------------
+
+The constraints (``flow/sdc/func.sdc``) time every input as driven by an
+``sg13g2_buf_4`` and every output into 5 pF. The 5 pF is above the output
+pad's own Liberty limit of 2.1 pF at the slow corner, which the pad's delay
+tables still cover up to 15 pF. Clocks carry 0.2 ns of setup and 50 ps of hold
+uncertainty, which must cover the jitter of the board clocks, and delays are
+derated by 5% either way. Times are at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Pins
+     - Reference
+     - Constraint
+     - The board must
+   * - ``adc_d[31:0]``, ``adc_frame``
+     - ``adc_clk`` rising
+     - Input delay 5.0 ns max, 0.0 ns min, ``adc_clk`` at 12.4 ns
+     - Make the lanes valid from 5.0 ns after each rising edge of
+       ``adc_clk`` until the next rising edge, trace skew included
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk`` falling
+     - Input delay 20.0 ns max, 0.0 ns min, ``spi_sclk`` at 50 ns
+     - Drive them within 20 ns after a falling edge of ``spi_sclk`` and
+       hold them until the next falling edge
+   * - ``spi_miso``
+     - ``spi_sclk`` rising
+     - Output delay 20.0 ns max, 0.0 ns min
+     - Sample on the rising edge, with at most 20 ns for the master's setup
+       and the board delays of ``spi_sclk`` and ``spi_miso``, and no hold
+       requirement
+   * - ``out_d[15:0]``, ``out_frame``
+     - ``out_clk`` rising
+     - Output delay 7.1 ns max, 0.0 ns min, multicycle 2 (setup) and 1
+       (hold) from ``clk``
+     - Sample on the rising edge of ``out_clk`` with at most 7.1 ns for the
+       receiver's setup and the skew between ``out_clk`` and the bus, and no
+       hold requirement beyond 0 ns
+   * - ``out_clk``
+     - ``clk``
+     - Output delay 0.0 ns
+     - Nothing. The constraint keeps ``out_clk`` within one ``clk`` period of
+       the ``clk`` pin
+   * - ``strobe``
+     - none
+     - 7.0 ns max delay to its synchronizer, no hold check
+     - Keep the pulse high and low for at least 15 ns each, rising edges at
+       least 200 ns apart
+   * - ``rst_n``
+     - none
+     - 7.0 ns max delay to its synchronizers, no hold check
+     - Hold it low for at least 100 ns (see `Reset sequence`_)
+   * - ``irq``
+     - none
+     - 7.0 ns max delay from its flop, no hold check
+     - Treat it as a level, asynchronous to every board clock
+   * - ``test_mode``, ``scan_en``
+     - none
+     - Held at 0 by case analysis
+     - Tie both low in functional use
+
+In the test modes (``flow/sdc/shift.sdc`` and ``flow/sdc/capture.sdc``) every
+pin is timed against ``clk`` at 25 ns, with the same driving cell and load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Pins
+     - Reference
+     - Constraint
+     - The tester must
+   * - Every input but ``clk``
+     - ``clk`` rising
+     - Input delay 10.0 ns max, 0.0 ns min
+     - Drive the inputs within 10 ns after a rising edge of ``clk`` and hold
+       them until the next rising edge
+   * - Every output
+     - ``clk`` rising
+     - Output delay 10.0 ns max, 0.0 ns min
+     - Strobe the outputs in the last 10 ns before the next rising edge
+   * - ``rst_n``
+     - none in ``shift``
+     - Held at 1 by case analysis in ``shift``
+     - Keep ``rst_n`` high through every shift phase
 
 Reset sequence
 --------------
@@ -143,6 +318,53 @@ Where the ellipse parameters are known, ``FIXED`` can be written and
 ``fixed_params`` set in step 6 (``CONTROL`` = 0x00F4), which makes the
 positions accurate without waiting for the fit.
 
+Memory BIST
+-----------
+
+The BIST tests all nine macros at once in function, over SPI, and only while
+the datapath is held in reset. A run destroys the macros' contents, and the
+datapath starts from empty histories and the fit engine's starting state when
+it is released. A production or board test runs it as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Step
+     - Access
+     - Result
+   * - 1
+     - write ``CONTROL`` = 0x00F2
+     - Sets ``dp_reset``, which must already be 1 when the start is written
+   * - 2
+     - write ``CONTROL`` = 0x01F2
+     - The run starts, ``bist_busy`` rises and every ``BIST_RESULT`` is
+       cleared. The run takes 2,565 core cycles (18.3 us)
+   * - 3
+     - read ``STATUS`` until bit 14 (``bist_busy``) is 0
+     - At 20 MHz one read takes 1.6 us, so about a dozen reads. With
+       ``IRQ_MASK`` bit 12 set, ``irq`` rises at the end of the run instead
+   * - 4
+     - check ``STATUS`` bits 12 and 13
+     - ``bist_done`` must be 1. ``bist_fail`` 0 means every macro passed
+   * - 5
+     - on a failure, read ``BIST_RESULT[0]`` to ``BIST_RESULT[8]`` (0x50 to
+       0x58)
+     - Bit 15 marks a failed macro and bits 7:0 give its first failing
+       address. Macros 0 to 3 are the sample histories, 4 the fit state and
+       5 to 8 the position histories
+   * - 6
+     - write ``STATUS`` = 0x3000
+     - Clear ``bist_done`` and ``bist_fail``
+   * - 7
+     - write ``CONTROL`` = 0x00F0
+     - Release the datapath
+
+A start written while a run is in progress is ignored, and clearing
+``dp_reset`` during a run releases the datapath only when the run ends. The
+gate-level BIST simulation (``scripts/mbist_sim.py``) runs steps 1 to 5 on the
+final netlist.
+
 Test modes
 ----------
 
@@ -162,51 +384,248 @@ Scan test uses the pins as follows:
    * - ``clk``
      - Shift and capture clock, 25 ns (40 MHz) for every register
    * - ``rst_n``
-     - Drives every asynchronous reset directly
+     - Drives every asynchronous reset directly. High through every shift
+       phase
    * - ``adc_d[4k]``, k = 0 to 7
-     - Scan input of chain ``k``, valid from 10 ns after the ``clk`` edge
+     - Scan input of chain ``k``, driven 0 ns to 10 ns after the ``clk`` edge
    * - ``out_d[2k]``, k = 0 to 7
      - End of chain ``k`` whenever ``test_mode`` is 1, in shift and capture,
        valid 10 ns before the next ``clk`` edge
 
-The eight chains are balanced to one flop. Their length ``L`` is set by the
-stitched netlist, 1,418 or 1,419 flops in run place3, so a load takes 35.5 us.
-The first flop of each chain takes its bit on the falling edge of ``clk``, so a
-bit driven on ``adc_d[4k]`` in cycle ``n`` appears on ``out_d[2k]`` at the end
-of cycle ``n + L - 1``. Because ``out_d[2k]`` carries chain ``k`` whenever
-``test_mode`` is 1, the value captured by the last flop of each chain is on its
-pin in the cycle in which ``scan_en`` rises. Inside, the four shift groups are
-clocked 2 ns apart in shift, so that the bond wires never see every flop switch
-on one edge. This needs nothing from the tester. Memory BIST runs in function
-over SPI, not in the test modes.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - any
+     - Every domain on its own pad clock
+   * - ``shift``
+     - 1
+     - 1
+     - Every domain on ``clk``, the four shift groups 2 ns apart
+   * - ``capture``
+     - 1
+     - 0
+     - Every domain on ``clk``, no stagger
+
+All eight chains shift at once, and there is no chain select. Chain ``k``
+runs from ``adc_d[4k]`` to ``out_d[2k]``. The stitched netlist of run final5
+has these lengths, as run place3 had:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Flops
+   * - ``k`` = 0 to 6
+     - ``adc_d[4k]``
+     - ``out_d[2k]``
+     - 1,419
+   * - 7
+     - ``adc_d[28]``
+     - ``out_d[14]``
+     - 1,418
+
+Each chain holds, in order, the falling-edge flops of group 0, the rest of
+group 0 and groups 1, 2 and 3, with a lockup latch at every hop between
+groups and between the two clock trees of group 3. The lengths count flops
+only. A load of 1,419 bits takes 35.5 us. The first flop of each chain takes
+its bit on the falling edge of ``clk``, so a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
+``out_d[2k]`` at the end of cycle ``n + L - 1`` for a chain of ``L`` flops.
+Because ``out_d[2k]`` carries chain ``k`` whenever ``test_mode`` is 1, the
+value captured by the last flop of each chain is on its pin in the cycle in
+which ``scan_en`` rises.
+
+A pattern is applied as follows, with ``clk`` running at 25 ns throughout:
+
+1. With ``rst_n`` low, set ``test_mode`` to 1 and ``scan_en`` to 1, then raise
+   ``rst_n``.
+2. Load for ``L`` cycles (1,419), driving the eight scan inputs.
+3. Lower ``scan_en`` after the last load edge for one capture cycle.
+4. Raise ``scan_en`` after the capture edge and unload for ``L`` cycles, which
+   loads the next pattern at the same time.
+
+In shift the four shift groups are clocked 0, 2, 4 and 6 ns after ``clk``
+(Design specification, Shift groups), so that the bond wires never see every
+flop switch on one edge. Run final6 measured offsets of 1.774, 1.835 and
+2.038 ns between consecutive groups. This needs nothing from the tester, and
+``scan_en`` is retimed inside, so it may change anywhere in its 10 ns window.
+
+The SRAMs are not in the chains and stay enabled while shifting, with inputs
+that the ``shift`` constraints leave untimed. What an SRAM reads at the last
+load edge is therefore not defined, and the capture edge takes it into the
+SRAM's read-data flops. The unload must mask those 432 flops (4 x 32, 48 and
+4 x 64 bits), which are found in the netlist as every flop whose data input
+reaches an SRAM's ``A_DOUT`` through logic alone, as
+``scripts/scan_mode_sim.py`` does. On the netlists of runs final4 and final5
+that simulation found no difference outside these flops.
+
+Memory BIST runs in function over SPI (see `Memory BIST`_), not in the test
+modes, and no SPI access is defined in them.
+
+Timing exceptions
+-----------------
+
+Every exception of the three constraint files is listed here with its reason.
+Instance paths below ``u_core.u_clocking`` are shortened to the last name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 24 34
+
+   * - Mode
+     - Exception
+     - Objects
+     - Reason
+   * - ``func``
+     - ``set_case_analysis 0``
+     - ``test_mode``, ``scan_en``
+     - Tied low on the board in functional use
+   * - ``func``, ``capture``
+     - ``set_case_analysis 0``
+     - ``u_shift_retime/Q``
+     - The timer cannot see through the retime flop that its output is 0 in
+       these modes, and would otherwise pass the delay-line taps and keep
+       every scan flop in shift
+   * - ``func``
+     - ``set_disable_timing`` A1 to X
+     - ``u_adc_test_mux``, ``u_spi_test_mux``, ``u_mux_g1`` to ``u_mux_g3``
+     - A constant select does not stop the timer from passing a clock through
+       the other input, so the test inputs and the delay-line taps are cut
+   * - ``func``
+     - ``set_multicycle_path`` 2 setup (``-start``), 1 hold
+     - ``clk`` to ``out_clk``
+     - The output registers load only on the ``clk`` edge on which
+       ``out_clk`` rises and hold for two ``clk`` periods. A testbench monitor
+       fails any run in which the bus changes on another edge
+   * - ``func``
+     - ``set_max_delay`` 7.0 ns, ``set_false_path -hold``
+     - From ``rst_n`` and ``strobe``, to ``irq``
+     - Asynchronous pins through synchronizers, and a level that the host
+       polls. The bound keeps their wires short in place of a clock relation
+   * - ``func``
+     - ``set_max_delay`` 7.0 ns, ``set_false_path -hold``
+     - Between ``adc_clk`` and ``clk``, and between ``spi_sclk`` and ``clk``,
+       both ways
+     - Pointers and control bits cross through two-flop synchronizers, and
+       FIFO and SPI words are held until a synchronized flag announces them
+       (Design specification, Crossings)
+   * - ``capture``
+     - ``set_case_analysis``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - Defines the mode
+   * - ``capture``
+     - ``set_disable_timing`` A1 to X
+     - ``u_mux_g1`` to ``u_mux_g3``, ``u_spi_shift_mux``
+     - The delay-line taps are cut, since a constant select does not stop the
+       timer from passing them
+   * - ``shift``, ``capture``
+     - ``set_disable_timing`` A0 to X
+     - The eight scan output muxes
+     - ``test_mode`` selects the chain, so the bus input is cut
+   * - ``shift``
+     - ``set_case_analysis``
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1
+     - Defines the mode. The tester holds ``rst_n`` high through every shift
+       phase
+   * - ``shift``
+     - ``set_disable_timing`` S to X
+     - ``u_mux_g1`` to ``u_mux_g3``, ``u_spi_shift_mux``
+     - The select changes only while every mux input is low, so it passes no
+       edge. The retime flop's paths to every scan enable and clock gate stay
+       timed. The mode-change simulation shows it with ``scan_en`` early, mid
+       and late in its window
+   * - ``shift``
+     - ``set_disable_timing`` A0 to X
+     - ``u_mux_g1`` to ``u_mux_g3``, ``u_spi_shift_mux``
+     - The undelayed inputs are cut, since a constant select does not stop
+       the timer from passing them
+   * - ``shift``
+     - ``set_false_path -to``
+     - ``D`` of every scan flop (``sg13g2_sdfrbpq_*``)
+     - While shifting every scan flop takes ``SCD``. ``D`` is timed in
+       ``func`` and ``capture``, and the chain hops from ``SCD`` to ``SCD``
+       stay timed
+   * - ``shift``
+     - ``set_false_path -to``
+     - Every SRAM input but the clock
+     - The SRAMs are not in the chains. The unload masks their read-data
+       flops (see `Test modes`_)
+   * - ``shift``
+     - ``set_false_path -to``
+     - ``out_d`` odd bits, ``out_frame``, ``out_clk``, ``irq``, ``spi_miso``
+     - The tester compares only the eight scan outputs while shifting
 
 Hand-off views
 --------------
 
-The views below will be built from a clean checkout and are not kept in the
-repository. The Makefile targets that write them do not exist yet, because the
-flow runs only to placement (``make synth``, ``make floorplan``, ``make
-place``) with the early sign-off checks (``make early``). They follow once the
-clock tree and routing are in the flow.
+``make handoff`` writes the views to ``build/handoff`` from the final
+database of the build (``6_final.odb`` and ``6_final.gds``). They are not kept
+in the repository. ``make signoff`` runs it as its last step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 14 26 30 30
 
    * - View
-     - Content
+     - Files
+     - Use
+     - Rests on
    * - GDS
-     - ``ifr_chip`` with pads, seal ring and fill
+     - ``ifr_chip.gds``
+     - Mask data, bond and package design
+     - The streamed final database with seal ring and fill
+       (``flow/finish_gds.py``)
    * - LEF
-     - Abstract of ``ifr_chip``
+     - ``ifr_chip.lef``
+     - Outline, pins and blockages for a package or system floorplan
+     - Abstract of the final database with its occupied layers blocked
+       (``flow/handoff.tcl``)
    * - Liberty
-     - Timing views of ``ifr_chip`` at the slow, typical and fast corners
+     - ``ifr_chip_slow_1p08V_125C.lib``, ``ifr_chip_typ_1p20V_25C.lib``,
+       ``ifr_chip_fast_1p32V_m40C.lib``
+     - Pin-to-pin timing of the chip in ``func`` for a system timing run
+     - Timing model of the final database with the SPEF of the same corner
+       and the ``func`` constraints less the board's driving cell, which
+       would otherwise be counted into every arc (``flow/handoff_liberty.tcl``).
+       The kit has no SRAM model at -40 C, so the fast corner takes its
+       -55 C one
    * - Netlist
-     - Final Verilog netlist with scan and clock trees
+     - ``ifr_chip.v``, ``ifr_chip.pg.v``
+     - Gate-level simulation, equivalence and LVS
+     - The final database with scan and clock trees, less every cell without
+       a signal pin (fill, decap, pad fillers and corners) and the bond pads.
+       The second carries the supply connections
    * - SPEF
-     - Extracted parasitics at each corner
+     - ``ifr_chip_<corner>.spef`` at the three corners
+     - Parasitics for gate-level timing with the netlist
+     - Sign-off's own extraction of the final database
+       (``signoff run --only parasitics``)
    * - SDC
-     - Constraints by mode: ``func``, ``shift`` and ``capture``
+     - ``ifr_chip_func.sdc``, ``ifr_chip_shift.sdc``, ``ifr_chip_capture.sdc``
+     - Constraints by mode for the netlist and SPEF
+     - Copies of ``flow/sdc``
+   * - Manifest
+     - ``MANIFEST.txt``
+     - Identifies the views
+     - Written last by ``scripts/handoff_manifest.py``
+
+The manifest lists every file with its size and SHA-256, the commit of the
+checkout (``git rev-parse HEAD``) and whether the checkout had changes, the run
+name and the size and SHA-256 of the final database. ``make handoff RUN=name``
+sets the run name, which is ``unnamed`` otherwise. The rule fails, and writes
+no manifest, when any view is missing or empty. The manifest script was run
+on a folder of placeholder files, where it failed once a Liberty file was
+removed, and on the views of run final4. No ``make handoff`` has run with it
+yet.
 
 Sign-off status
 ---------------
@@ -225,3 +644,70 @@ on 28 paths at the slow corner, ``capture`` misses hold by up to 0.28 ns and
 miss. ``signoff/pending`` lists each miss with its figure, and the runs'
 records in ``runs`` give the tool's lines. The hand-off views come from
 ``make handoff``; they were last written for run final4 and carry its misses.
+
+Open items
+----------
+
+Each miss below stands in ``signoff/pending`` under the key shown, with the
+figure of the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 28 26
+
+   * - Key
+     - Item
+     - Figure
+     - Cause
+   * - ``ifr:slack``
+     - ``func`` setup at the slow corner
+     - -0.547 ns, TNS -2.25 ns over 28 of 23,860 endpoints (final6)
+     - Read-data flops of the position histories, whose clock arrives up to
+       1 ns after that of the registers they feed
+   * - ``ifr:slack``
+     - ``capture`` hold
+     - -0.282, -0.192 and -0.143 ns at slow, typical and fast (final6)
+     - The receive FIFOs' Gray-code synchronizers, whose two domains both run
+       on ``clk`` in capture, while the flow repaired hold in ``func`` only
+   * - ``ifr:slack``
+     - ``capture`` recovery of ``rst_n``
+     - -4.534, -1.695 and -0.130 ns at slow, typical and fast, 33 registers
+       (final6)
+     - The falling-edge ADC port registers take the release half a cycle
+       after the tester's 10 ns input window, with no common delay left
+       beside the removal of the rising-edge registers. These registers no
+       longer have a reset (Design specification, Resets), which no
+       sign-off run has timed yet
+   * - ``ifr:clocks``
+     - Port register skew and clock slew
+     - ``adc_clk`` port registers up to 0.689 ns from their mean (0.5 ns
+       allowed, 8 of 33), ``clk`` port skew in ``capture`` 1.042 ns (0.75 ns
+       allowed), six register clock pins up to 362 ps of slew at typical
+       (150 ps allowed) (final6)
+     - One cluster of ``adc_clk`` port registers found no tree net of the
+       right arrival. The slow clock pins sit beside the position histories
+   * - ``clock_report``
+     - Functional insertion and shift skew
+     - Insertion up to 3.557 ns in group 2 and 4.143 ns in group 3 (3.5 ns
+       allowed), shift skew 1.461, 0.642 and 1.318 ns in groups 0, 2 and 3
+       (0.6 ns allowed). The group offsets are met (final6)
+     - Group 2 and 3 flops beside the position histories hang on long tree
+       wires
+   * - ``ifr:electrical``
+     - Slew and capacitance
+     - ``u_pos_hist_2`` ``A_DIN[16]`` 0.621 ns against 0.595 ns, and
+       ``u_pos_hist_2.dout[63]`` 303.7 fF against 300 fF (final6)
+     - Each within 5% of its limit
+   * - ``ifr:routing:top_layer``
+     - Signal routing above Metal5
+     - 62 signal nets counted on TopMetal2 (final4, final5)
+     - A fault of the check, which counts the signal pads' bond pads.
+       ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
+       routed layout
+   * - ``ifr:mutants``
+     - Mutants caught
+     - 23 of 30 over all modules (26 needed) and 18 of 20 in the control
+       logic (final5)
+     - Every survivor was traced at the pins over the twelve testbench runs.
+       Only one (the ADC sample index not reset) changes a pin, by about
+       0.004 sample of data age against the stated 0.09
