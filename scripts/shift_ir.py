@@ -13,6 +13,8 @@ SCALE = 1.25
 LIMIT_PCT = 2.0
 SHIFT_PERIOD_NS = 25.0
 RAILS = ["VDD", "VSS"]
+GROUPS = ["0", "1", "2", "3", "3spi"]
+EDGE_WINDOW_NS = 1.0
 
 
 def fail(message):
@@ -66,9 +68,25 @@ def main():
     if abs(period - SHIFT_PERIOD_NS) > 0.01:
         fail(f"the shift constraints give clk {period} ns, not {SHIFT_PERIOD_NS} ns")
 
+    groups = re.findall(r"^GROUP (\S+) REGISTERS (\d+) CELLS (\d+) POWER (\S+)$", text, re.MULTILINE)
+    if len(groups) != len(GROUPS) or any(int(registers) == 0 for _, registers, _, _ in groups):
+        fail(f"no power for every shift group in {log}")
+
     limit_mv = LIMIT_PCT / 100 * SUPPLY * 1000
     print(f"shift workload: {flops} scan flops and {lockups} lockup latches at half a transition per {period:.0f} ns cycle, "
           f"{float(power.group(1)) * 1000:.1f} mW at the slow corner")
+    # the charge that each group's edge draws: its registers and tree, and the logic's share in proportion to the
+    # group's registers, since every register's output toggles alike. The current is that charge within
+    # EDGE_WINDOW_NS of the edge, an estimate.
+    total_watts = float(power.group(1))
+    logic_watts = total_watts - sum(float(watts) for _, _, _, watts in groups)
+    all_registers = sum(int(registers) for _, registers, _, _ in groups)
+    print(f"{'group':<6} {'registers':>9} {'own mW':>8} {'logic mW':>9} {'pC/edge':>8} {'mA peak est':>12}")
+    for group, registers, cells, watts in groups:
+        logic_share = logic_watts * int(registers) / all_registers
+        charge_pc = (float(watts) + logic_share) * period * 1e-9 / SUPPLY * 1e12
+        print(f"{group:<6} {int(registers):>9} {float(watts) * 1000:>8.2f} {logic_share * 1000:>9.2f} {charge_pc:>8.0f} "
+              f"{charge_pc / EDGE_WINDOW_NS:>12.0f}")
     print(f"{'rail':<5} {'feeds':>5} {'drop mV':>8} {'x1.25 mV':>9} {'x1.25 %':>8} {'limit %':>8}  result")
     failures = 0
     for rail in RAILS:

@@ -55,6 +55,55 @@ set_power_activity -pins $scan_outputs -density $density -duty 0.5
 puts "SCAN FLOPS [llength $scan_cells] LOCKUPS [llength $lockups] OUTPUTS [llength $scan_outputs] PERIOD $period"
 report_power
 
+# each group's share, for the current at its edge: the registers below its clock mux and the tree that clocks them
+set group_muxes {u_core.u_clocking.u_adc_test_mux.u_mux 0 u_core.u_clocking.u_mux_g1.u_mux 1
+  u_core.u_clocking.u_mux_g2.u_mux 2 u_core.u_clocking.u_mux_g3.u_mux 3 u_core.u_clocking.u_spi_test_mux.u_mux 3spi}
+foreach {mux group} $group_muxes {
+  set inst [$block findInst $mux]
+  if { $inst == "NULL" } {
+    puts "SHIFT IR FAIL: group mux $mux not found"
+    exit 1
+  }
+  set nets [list [[$inst findITerm X] getNet]]
+  set cells {}
+  set registers 0
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      set cell [[$load getMaster] getName]
+      set output ""
+      if { [regexp {^sg13g2_(buf|dlygate)} $cell] } {
+        set output X
+      } elseif { [string match sg13g2_inv_* $cell] } {
+        set output Y
+      } elseif { [string match sg13g2_*lgcp_* $cell] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output GCLK
+      } elseif { ![[$load getMaster] isSequential] || [[$load getMaster] getType] == "BLOCK" } {
+        continue
+      } else {
+        incr registers
+      }
+      lappend cells [$load getName]
+      if { $output != "" && [[$load findITerm $output] getNet] != "NULL" } {
+        lappend nets [[$load findITerm $output] getNet]
+      }
+    }
+  }
+  sta::redirect_string_begin
+  report_power -instances [get_cells $cells]
+  set table [sta::redirect_string_end]
+  set total 0.0
+  foreach line [split $table "\n"] {
+    if { [regexp {^\s*\S+\s+\S+\s+\S+\s+(\S+)\s+\S+$} $line -> power] && [string is double -strict $power] } {
+      set total [expr { $total + $power }]
+    }
+  }
+  puts "GROUP $group REGISTERS $registers CELLS [llength $cells] POWER $total"
+}
+
 # feed points on the grid's stubs into the pads
 proc overlap { box rect } {
   expr { [$box xMin] < [lindex $rect 2] && [$box xMax] > [lindex $rect 0]
