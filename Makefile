@@ -16,15 +16,37 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model fit-rate synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
 bench:
 	$(SIGNOFF) --only design,bench --out build/signoff/bench
 
+# every model runs, and the target fails at the end if any failed
 model:
-	@set -e; for model in model/*.py; do echo "== $$model"; python3 $$model; done
+	@failed=""; for model in model/*.py; do echo "== $$model"; python3 $$model || failed="$$failed $$model"; done; \
+	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
+# here, and all but the last also as an extra bench for coverage and mutants (signoff/ifr.toml). The last is a
+# listed miss (README): a fitted axis moved to 1/4 turn per sample raises sparse later than the stated 400 us.
+FIT_RATE_RUNS = "+rates=0.11,-0.2,0.4,-0.45" "+rates=0.304,-0.1156,0.4012,-0.2027" "+rates=0.14,-0.195,0.135,-0.19" \
+  "+rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667" "+rates=0.0416667,-0.0105,0.001,-0.002"
+FIT_RATE_MISSES = "+rates=0.25,-0.333333333333,0.14,0.45 +switch=2,-0.25"
+
+fit-rate:
+	@mkdir -p build/fit_rate; failed=""; \
+	for run in $(FIT_RATE_RUNS); do \
+	  if TB_BUILD=build/fit_rate tb/run.sh +test=fit_rate $$run > build/fit_rate/run.log 2>&1; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run"; tail -5 build/fit_rate/run.log; failed=1; fi; \
+	done; \
+	for run in $(FIT_RATE_MISSES); do \
+	  if TB_BUILD=build/fit_rate tb/run.sh +test=fit_rate $$run > build/fit_rate/miss.log 2>&1; then \
+	  echo "PASS  $$run, a listed miss that now passes"; failed=1; \
+	  else echo "miss  $$run (listed)"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FIT RATE FAIL"; exit 1; fi; echo "FIT RATE PASS"
 
 # a stage reruns only when the content of its inputs changes, not their dates; each stage also hashes its own
 # section of the flow settings, so a placement setting does not cause a new synthesis
@@ -219,6 +241,7 @@ signoff: finish
 ci:
 	signoff lock
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) fit-rate
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

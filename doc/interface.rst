@@ -604,8 +604,16 @@ FIT_STATUS
        than the identity set or ``FIXED``
    * - 7:4
      - ``coverage_complete``
-     - Bit ``4+a``: since the last datapath reset, the samples fitted for
-       axis ``a`` lie in all eight octants around the fitted ellipse centre
+     - Bit ``4+a``: the samples fitted for axis ``a`` in its current and
+       previous windows meet the coverage rule (see `Correction parameters`_)
+   * - 11:8
+     - ``sparse``
+     - Bit ``8+a``: the last window of axis ``a`` that has ended, its first
+       window after a datapath reset aside, failed the coverage rule together
+       with the window before it, or ended while the fit was not settled
+   * - 15:12
+     - reserved
+     -
 
 Correction parameters
 ~~~~~~~~~~~~~~~~~~~~~
@@ -645,26 +653,83 @@ axis in ``FIXED`` and ``PARAM``. Addresses with ``k`` from 5 to 7 are unmapped.
 
 The lane takes a new set for an axis between two samples of that axis, never
 within one. After a datapath reset every axis uses the identity set until the
-fit engine passes it a set, which it does only once the axis's fitted samples
-surround the fitted centre (``coverage_complete``) and the conversion meets all
-of the following checks. Once coverage is complete, a result that fails them
-keeps the previous set and sets ``fit_rejected``.
+fit engine passes it a set. A step passes its set only when the axis's fitted
+samples surround the fitted centre (``coverage_complete``), the fit is settled,
+and the conversion meets all of the following checks. The fit is settled when
+every diagonal of the axis's covariance, as read at the start of the step, is
+below 1/8 of its starting value of 2^14. When coverage is complete and the fit
+is settled, a result that fails the checks keeps the previous set and sets
+``fit_rejected``.
 
 - the fitted conic is an ellipse
 - ``|p|`` and ``|q|`` at most 0.5
 - ``g`` at least 0.5 and below 2.0
 - ``|s|`` at most 0.5, which bounds ``c`` to 1.155
 
-The fit engine skips a sample, and leaves its state unchanged, when the axis's
-phase has moved less than 1/32 turn since the last sample it used, so a stage
-at rest neither improves nor degrades the fit. No time to coverage is
-specified, because it depends on the motion. At some constant fringe rates the
-fitted samples keep to fewer than eight octants, and coverage then waits for
-the rate to change. Where the ellipse parameters are known, ``FIXED`` avoids
-the wait.
+The fit engine counts the samples that it fits for each axis in windows of
+24. Each fitted sample marks the octant in which it lies around the centre
+fitted in the same step. The coverage rule is met when the samples of the
+current and the previous window leave no three neighbouring octants unmarked.
+The first window after a datapath reset is dropped, so ``coverage_complete``
+stays 0 for at least 24 counted samples. At the end of every later window
+``sparse`` is set if the rule is not met or the fit is not settled, and
+cleared otherwise. A datapath reset clears both bits.
 
-Each axis gets a new fit result about every 4.8 us with the fit engine's one
-multiply-accumulate unit (4.0 us with two).
+The fit engine skips a look at the axis, and leaves its state unchanged,
+while the newest phase is within 1/32 turn of the newest phase at its last
+counted step and has not moved 1/32 turn since the engine last looked at the
+axis. A fitted stage at rest therefore neither improves nor degrades the fit.
+Until the axis's first set is passed, every fourth look in a row that would be
+skipped steps anyway. Such a step marks its octant but is not counted in the
+window and does not move the reference phase. Every step fits one of the
+samples that arrived since the previous look, or since the phase first moved
+1/32 turn after it, chosen pseudo-randomly, so that the fitted phases follow
+neither the step timing nor the lane's uncorrected phase.
+
+For a constant fringe rate in either direction on an ellipse that meets the
+checks, measured from the release of ``rst_n`` or the end of a datapath reset
+with all four axes moving and one multiply-accumulate unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Rate (turn per sample)
+     - Ellipse
+     - Result
+   * - 0.0005 to 0.45, outside the bands below
+     - Offset from the origin at most the smaller semi-axis
+     - ``fitted`` within 300 us, every set passed within 1/64 turn, the set
+       after 1.8 ms within 1/512 turn
+   * - 0.0005 to 0.005
+     - Offset beyond the smaller semi-axis
+     - ``fitted`` within 1.5 ms, otherwise as the first row
+   * - Within 10^-4 of 1/4 or 1/3
+     - Any
+     - Sets may be held from window to window, and every set passed is within
+       1/16 turn. At 10^-4 from 1/4 or 1/3 the first row holds.
+   * - Exactly 1/4, 1/3 or 1/2
+     - Any
+     - The last set is kept, the identity set if there was none, and
+       ``sparse`` is set within 400 us
+
+At exactly 1/4, 1/3 and 1/2 turn per sample the fringe shows only four, three
+or two phases, too few for a conic. An axis that moves to such a rate after a
+set has been passed stays settled until forgetting has grown the unseen
+direction's diagonal to 1/8 of its starting value. Until then it goes on
+passing sets, which the few phases leave as they were, and ``sparse`` stays
+clear. In the reference model this lasted 2.3 ms and 2.8 ms for the ellipse of
+amplitude 0.1 and more than 9 ms for that of amplitude 0.5. The stated range ends at 0.45 turn per
+sample even where ``DOPPLER_LIMIT`` is set higher. Below 0.0005 turn per sample
+no time is stated. The second row is known to miss near 0.003 turn per sample
+on an ellipse of I amplitude 0.14, offset (-0.3, 0.3), gain ratio 1.4 and
+quadrature error -20 degrees. In the reference model one such run passed a
+set with 0.018 turn of phase error, and with another draw of the sample
+offsets no set was passed within 1.8 ms. Where the ellipse parameters are
+known, ``FIXED`` avoids the wait.
+
+With all four axes moving, each axis gets a new fit result about every 4.6 us
+with the fit engine's one multiply-accumulate unit (3.9 us with two).
 
 BIST_RESULT
 ~~~~~~~~~~~
@@ -715,7 +780,9 @@ Where requests meet
        ``strobe_overrun``
    * - ``STATUS`` flag
      - Hardware set and SPI clear in one cycle
-     - The set wins and the flag stays 1
+     - The set wins and the flag stays 1. A flag whose cause lasts
+       (``position_lost`` while ``rx_reset`` is 1) is 1 again after every
+       clear
    * - ``OFFSET[a]``
      - SPI write and strobe
      - A strobe whose pin edge comes 50 ns or more before edge 24 of the write
@@ -726,17 +793,49 @@ Where requests meet
      - Each register reaches the lane at the axis's next sample on its own, so
        a set written register by register can be in use partly updated. To
        change a set in one step, clear ``fixed_params``, write the set and set
-       ``fixed_params`` again
+       ``fixed_params`` again. With ``fixed_params`` at 0 a write is only
+       stored, and the fit engine's results go on reaching the lane.
+       ``PARAM`` is read-only, so no SPI write reaches the set in use directly
    * - Lane parameters
      - Fit result with ``fixed_params`` at 1
      - The fit engine keeps running and updating ``FIT_STATUS``, and the lane
        ignores its results. When ``fixed_params`` goes to 1 each axis takes its
        whole ``FIXED`` set at its next sample. When it goes to 0 the axis keeps
-       the ``FIXED`` set until the fit engine's next accepted result
+       the ``FIXED`` set until the fit engine's next accepted result. A result
+       that comes within 50 ns after edge 24 of the write that changes
+       ``fixed_params`` may be taken or dropped
+   * - Lane parameters
+     - Fit result and a sample of the same axis
+     - A sample is corrected with one whole set, the one before the result or
+       the one after it, never a mix of the two
+   * - Fit engine
+     - ``dp_reset`` during a step
+     - The step is abandoned. It passes no set, sets no ``fit_rejected`` and
+       writes nothing back. After the clear every axis restarts from the fit
+       engine's starting state with the identity set
+   * - ``DOPPLER_LIMIT``
+     - SPI write and samples
+     - A step unwrapped within 50 ns after edge 24 of the write is compared
+       with either value, every later step with the new one
+   * - ``axis_enable[a]``
+     - SPI write and ADC words
+     - The bit crosses into the ``adc_clk`` domain, so a word that the ADC
+       starts within 150 ns after edge 24 of the write may be kept or
+       dropped. Later words follow the new value. Both channels of the axis
+       are always kept or dropped together
    * - Macros
      - BIST and traffic
      - The BIST runs only with the datapath in reset. ``bist_start`` is
        ignored otherwise, and while a run is in progress
+   * - ``CONTROL``
+     - SPI write during a BIST run
+     - A repeated ``bist_start`` is ignored, and the other bits of the write
+       take effect. ``CONTROL`` reads back the written ``dp_reset``, while the
+       datapath stays in reset until the run ends (see `Memory BIST`_)
+   * - ``BIST_RESULT[m]``
+     - SPI read during a BIST run
+     - Returns the failures found so far. The values are final once
+       ``bist_done`` is set
    * - SPI
      - Two accesses
      - Never meet, since each ``spi_cs_n`` low period carries one access. A
@@ -788,7 +887,7 @@ both.
 
 ``rst_n`` is asserted asynchronously and takes effect without a clock. Every
 flop behind it has an asynchronous reset, except data stores such as the FIFO
-arrays and pipeline data, whose valid bits have one. Its minimum length of
+arrays, the ADC pin registers and pipeline data, whose valid bits have one. Its minimum length of
 100 ns is set far above the few nanoseconds that the pad and the reset tree
 take at the slow corner, so that it also spans at least eight core cycles (57.1 ns) and four ``adc_clk`` cycles
 (49.6 ns) when the clocks run. The release is synchronized separately into the

@@ -365,6 +365,16 @@ stopped while ``spi_cs_n`` is high at the release. In both test modes
 ``ifr_reset_sync`` passes ``rst_n`` straight through, so the tester controls
 every asynchronous reset.
 
+The ADC pin registers (``fall_d_q``, ``fall_frame_q``) and the data half of
+the retiming stage behind them (``rise_d_q``) have no reset. In ``capture`` the
+release of ``rst_n`` comes after the tester's 10 ns input window, and with the
+delay that removal at the rising-edge registers needs, it reached the
+falling-edge registers 4.5 ns too late for recovery (run final6). Without a
+reset they take the pins at every falling edge, also while ``rst_n`` is low.
+``rise_frame_q``, which starts a word, and the frame alignment behind it keep
+their reset, so the first word after a release is built only from pins sampled
+at or after the falling edge that took its frame bit.
+
 ``spi_cs_n`` high clears two flops asynchronously, the frame flag
 ``frame_open``, which restarts the bit counter at the next access, and the
 ``spi_miso`` output flop, so no combinational path runs from the ``spi_cs_n``
@@ -649,8 +659,11 @@ excite, such as a small vibration arc held for a long time, until it saturates
 at 2^15 and no step writes back. The fit model's check of 3,700 steps on a
 0.04-turn arc after a full turn (``make model``) keeps the largest diagonal at
 16,404 with the bound, against 32,768 and 250 steps that write nothing back
-without it. The forgetting applies to a whole step or not at all, which keeps
-the covariance positive definite.
+without it. The RTL runs the same 4,000 samples in the windup unit bench
+(``tests/unit/fit/windup_tb.sv``) and matches the model bit for bit: every
+one of the 308 sets, the largest diagonal of 16,403.7 and the final diagonals.
+The forgetting applies to a whole step or not at all, which keeps the
+covariance positive definite.
 
 The conversion computes
 
@@ -720,10 +733,10 @@ a state read 3.
      - Refresh per axis, four axes
    * - 1
      - 152
-     - 4.8 us
+     - 4.6 us
    * - 2
      - 128
-     - 4.0 us
+     - 3.9 us
    * - 3
      - 127
      - not computed
@@ -732,20 +745,19 @@ a state read 3.
      - not computed
 
 The cycles come from the reference model's issue simulation, and the RTL's
-mean from selection to hand-off is 160 cycles at one unit and 136 at two. A
-pseudo-random wait of 0 to 15 cycles (an LFSR) comes before each step. With a
-fixed step period, constant Doppler would make the chosen samples repeat a few
-phases, and coverage would never complete. A wait of up to 7 cycles was not
-enough for the smallest fringe of the model at 0.45 turn per sample. With one
-unit the refresh of 4.8 us stays inside the 6 us expected of one unit.
+mean from selection to hand-off is 160 cycles at one unit and 136 at two. The
+refresh adds the look, selection and hand-off cycles, and the figure at one
+unit is the top-level bench's (4,577 ns between steps of an axis, all four
+axes at a constant rate). It stays inside the 6 us expected of one unit.
 
 The convergence figures below were taken with the previous program (101 cycles
-a step at two units). In the reference model at full Doppler, the first set is
-passed 12 to 54 steps after the start and is within 1/512 turn from 16 to 94
-steps, depending on the fringe. After 400 steps the largest phase error over a
-turn is 0.0002 turn for the smallest fringes (amplitude 0.1) and 0.00002 turn
-for the others. At 4.8 us a step, the smallest fringes settle in about
-0.45 ms.
+a step at two units) and the previous coverage rule. In the reference model at
+full Doppler, the first set is passed 12 to 54 steps after the start and is
+within 1/512 turn from 16 to 94 steps, depending on the fringe. After 400
+steps the largest phase error over a turn is 0.0002 turn for the smallest
+fringes (amplitude 0.1) and 0.00002 turn for the others. With the present
+program and rules the model passes the first set 26 to 29 steps after the
+start, within 1/512 turn from 27 to 85 steps.
 
 Start-up guard
 ~~~~~~~~~~~~~~
@@ -754,30 +766,152 @@ A single RLS step from the starting circle can give parameters far from the
 truth. A fringe of radius 0.3 of full scale with no offset, seen first at
 (0.3, 0), gives ``p`` = -0.758 after one step, and the lane would then see a
 circle that does not enclose the origin, so the phase only swings back and
-forth. With the stage at rest, repeated samples add no information and such a
-set would stay. Per axis the fit engine therefore keeps a primed bit, the
-phase of the last fitted sample, an 8-bit coverage mask and a fitted bit.
+forth. The fit engine therefore passes a set only while the recent fitted
+samples surround the fitted centre and the fit is settled. Per axis it keeps a
+primed bit, the phase at the last counted step, an 8-bit coverage mask for the
+current window and one for the previous window, a count of counted samples in
+the window, a settled bit, a sparse bit, a fitted bit and a 2-bit count of
+skipped looks.
 
-A step is skipped, holding the RLS state, when the lane's phase of the newest
-sample is within 1/32 turn of the last fitted sample's. Each fitted sample sets
-the coverage bit of the octant in which it lies around the centre found by that
-step. The hand-off after the last result of a step takes three registered
-states: ``CENTRE`` places the sample relative to the new centre, ``OCTANT``
-finds its octant, and ``FINISH`` updates the coverage mask and passes the set.
-A set is passed to the lane only once all eight bits are set and the
-conversion passes its limits, which are every reciprocal square root input
-positive, ``|p|`` and ``|q|`` at most 0.5, ``g`` from 0.5 to below 2.0 and
-``|s|`` at most 0.5.
+Each fitted sample sets the bit of the octant in which it lies around the
+centre found by that step. The hand-off after the last result of a step takes
+three registered states: ``CENTRE`` places the sample relative to the new
+centre, ``OCTANT`` finds its octant, and ``FINISH`` updates the masks and
+passes the set. A set is passed when the OR of the two masks leaves no three
+neighbouring octants empty, no covariance diagonal read at the start of the
+step is at or above 2^11 (1/8 of its starting value), and the conversion passes
+its limits, which are every reciprocal square root input positive, ``|p|`` and
+``|q|`` at most 0.5, ``g`` from 0.5 to below 2.0 and ``|s|`` at most 0.5. A
+window is 24 counted samples. At its end the current mask becomes the previous
+one and ``sparse`` takes the failure of the pass condition. The first window
+after a clear is dropped, because the centre then still moves by much of the
+radius from one step to the next.
 
-The octant is taken about the fitted centre, not from the lane's phase,
-because until the first set is passed the lane corrects nothing, and an ellipse
-whose offset exceeds its radius keeps its uncorrected phase in one or two
-octants, so coverage would never complete. With coverage complete, a failing
-conversion keeps the lane's previous set and sets ``fit_rejected``. The datapath
-clear and the end of BIST clear every axis's guard state, and the engine writes
-the starting state to all 256 words before its next step. Until an axis's first
-accepted set the lane uses the identity set (``p`` = ``q`` = 0, ``g`` = 1,
-``s`` = 0, ``c`` = 1).
+The masks alone cannot tell four fringe phases from five. Octants are angles
+about the fitted centre, not fringe phases, and a phase that sits on an octant
+edge marks the octants on both sides as the centre moves by a few LSB. In the
+previous revision, which asked for five octants with no two empty neighbours,
+the model at exactly 1/4 turn per sample (I amplitude 0.1, gain ratio 1.4,
+20 degrees, start phase 0) put two of the four phases on the edge at x = 0,
+marked five octants and passed 41 sets with up to 0.036 turn of phase error.
+On an eccentric ellipse the same rule failed five and six evenly spread
+phases, so a gain ratio of 1.4 at 20 degrees held the identity set for 1.8 ms.
+
+The settled condition separates the two. Four or fewer distinct phases leave
+one direction of the conic unseen, and the covariance of that direction grows
+by the forgetting until a diagonal reaches its starting value, where
+forgetting stops. In the model runs traced at 1/4 and 1/3 turn per sample the
+largest diagonal stayed between 0.94 and 1.004 of the starting value, with and
+without noise of 3 x 10^-4 of full scale. In the runs traced with five or more
+phases the largest diagonal at the first set was 0.12 of the starting value
+for the fringe of amplitude 0.14 whose offset exceeds its radius and below 0.1 for the others.
+The limit of 1/8 lies between, and the comparison uses the diagonal reads that
+already block the forgetting, so it costs one flop. A lower limit would tighten
+the sets near 1/4 and 1/3 turn per sample. At 1/16 the worst set passed within
+3 x 10^-4 of them (amplitudes 0.1 and 0.14) fell from 0.038 to 0.019 turn, but
+the fringes of amplitude 0.1 then waited 240 us instead of 135 us for their
+first set.
+
+The mask rule only has to keep short arcs out. On the worst ellipse that the
+limits allow (gain ratio 2, quadrature error 30 degrees), five evenly spread
+phases mark as few as four octants with two neighbours empty, so the rule
+leaves no three neighbours empty. An arc must then mark six neighbouring
+octants and span more than half a turn about the centre, which holds the set
+while the stage vibrates (the model's vibration over 0.04 turn ends with
+``sparse`` set and the covariance bounded).
+
+The datapath clear and the end of BIST clear every axis's guard state, and the
+engine writes the starting state to all 256 words before its next step. Until
+an axis's first accepted set the lane uses the identity set (``p`` = ``q`` = 0,
+``g`` = 1, ``s`` = 0, ``c`` = 1).
+
+Sample choice
+~~~~~~~~~~~~~
+
+The engine turns to the axes in order. When an axis's turn comes it fitted,
+in the first design, the newest sample after a pseudo-random wait of 0 to 15
+cycles. With a nearly fixed step period a constant rate then advances the
+fitted phase by a nearly fixed amount per step, at 0.11 turn per sample about
+0.6 turn and five octants in ``test=bist``. The first design's step period
+with all four axes moving was 100.3 samples between steps of an axis (bench),
+so 0.304, -0.1156, 0.4012 and -0.2027 turn per sample advance the newest phase
+by 1/2, 3/5, 1/4 and 1/3 turn a step.
+
+A step now fits a sample drawn from the history, not the newest. A scan
+compares one axis a cycle with the newest phase at that axis's previous look
+and notes the first sample that has moved 1/32 turn from it. Each look also
+sets the start of the next span to the sample after its newest. The step fits
+a sample between the span start and the newest, at an offset from the newest
+taken from a 16-bit LFSR that advances eight places at every step of any axis.
+A draw at or above the span loses its top bit, so no offset is more than twice
+as likely as another, and the span is cut at 127 samples. Consecutive spans of
+an axis tile the samples it passed, so the fitted phase follows the fringe and
+not the step timing. At the first step after a clear the offset is 0.
+
+A look is skipped while the newest phase is within 1/32 turn of the newest
+phase at the last counted step and has not moved 1/32 turn since the previous
+look. An axis that advances a whole number of turns between looks shows the
+same newest phase at every look, and the second condition keeps it stepping.
+Before the first set is passed the lane phase is uncorrected, and when the
+origin lies outside the ellipse it swings over a narrow range. The rule then
+steps only where that phase crosses a few fixed levels, which are a few fixed
+fringe phases. In the previous revision the ellipse of amplitude 0.14 with
+offset (-0.3, 0.3) had no set in 1.37 ms at most rates from 0.001 to 0.0035
+turn per sample. Two changes address it. Steps started by the rest rule draw
+their sample too, and until the first set every fourth look in a row that the
+rule would skip steps anyway. A forced step is not counted in the window and
+does not move the reference phase, so a stage at rest, or a very slow one,
+still ends a window only after its phase has moved 24 times 1/32 turn. After
+the first set the lane phase is corrected and the rule alone is used.
+
+The LFSR, the scan registers, the second mask and the window counts added
+about 213 flops. The skipped-look counts, the settled flag and the forced-step
+flags add 14 more. Both figures are counted in the RTL, since no synthesis has
+been run with them.
+
+The reference model checks constant rates at a step period held exactly
+constant (``make model``), 400 steps a run, with these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Runs
+     - Requirement
+   * - 0.0005 to 0.45 turn per sample, both signs, exact fifths to eighths,
+       the rates that alias with the step period, on the eight ellipses of the
+       convergence check and two of gain ratio 1.95 and 0.52 at 29 degrees
+     - First set within 250 us, every set within 1/64 turn, the last within
+       1/512 turn, ``sparse`` clear at the end
+   * - Fifths, sixths and sevenths on all ten ellipses, start phases 0 and
+       1/16, noise 3 x 10^-4 of full scale
+     - As above
+   * - 0.0005 to 0.005 turn per sample on the three ellipses whose offset
+       exceeds their smaller semi-axis, start phases 0 and 0.3
+     - First set within 1.5 ms, then as above
+   * - 1/4, 1/3 and 1/2 turn per sample, both signs, on the eight ellipses,
+       start phases 0, 1/32 and 1/16 (1/2 at 0 only), which put phases on
+       octant edges, with and without noise
+     - No set passed, ``sparse`` set within 400 us
+   * - 10^-4 and 2.5 x 10^-5 turn per sample from 1/4 and 1/3, both sides, on
+       the eight ellipses
+     - At 10^-4 as the first row; at 2.5 x 10^-5 every set within 1/16 turn
+
+One run misses, so ``make model`` ends with FAIL. At 0.003 turn per sample on
+the ellipse of amplitude 0.14 with offset (-0.3, 0.3), the rest rule still
+steps near a few fringe phases, and a set with 0.018 turn of error is passed
+at 325 us. The same ellipse gives the latest first set of the slow runs,
+1,449 us at 0.0005 turn per sample.
+
+The unit testbench compares the engine with the model bit for bit, including
+a run of one axis after a reset in which several samples arrive between looks,
+so that the engine reads below the newest sample and the LFSR order is fixed.
+The top-level bench runs check the rates of the specification, among them 0.11,
+the four aliasing rates above, 1/7, 2/7, 3/7, 1/6, 1/24 turn per sample and a
+fitted axis moved to 1/4 and back. These checks are simulations. The sample
+choice, the windows and the settled condition have not been synthesized or
+timed, and the scan puts a 16-bit adder behind a four-way multiplexer of the
+newest phases.
 
 Extrapolator and framer
 -----------------------
@@ -1417,7 +1551,9 @@ sign-off run). Each stands in ``signoff/pending`` with its figure.
   run on ``clk`` there, and the falling-edge ADC port registers miss ``rst_n``
   recovery by 4.5 ns. Their recovery edge comes half a cycle after the
   tester's 10 ns input window, and the delay that removal at the rising-edge
-  registers needs leaves no room for it on the shared reset tree.
+  registers needs leaves no room for it on the shared reset tree. These
+  registers now have no reset (see `Resets`_), which no sign-off run has
+  timed yet.
 - Clocks. Groups 2 and 3 reach 3.56 ns and 4.14 ns of functional insertion
   beside the position histories, shift skew is over 0.6 ns in groups 0, 2 and
   3, the ``adc_clk`` port registers spread 0.69 ns from their mean where one
@@ -1432,12 +1568,3 @@ sign-off run). Each stands in ``signoff/pending`` with its figure.
   changes anything there, by less than the stated data-age accuracy.
 - Group 2 holds 37% and group 0 14% of the scan flops, outside the planned 20
   to 30%.
-- Fit coverage at a constant fringe rate. With one axis held near
-  0.11 turn per sample, the fitted phase advances by about 0.6 turn between
-  fits of that axis and visits only five octants, so coverage did not complete
-  within 150 us in ``test=bist``. The bench now varies the rates, and every
-  axis then converges within 93 us to 155 us. A stage that holds one such speed
-  can keep an axis on the identity set.
-- The covariance bound is checked in the fit model. The RTL matches the model
-  on the fit engine's vector sets, which exercise the bound in the first step
-  of every axis, but the long windup case has not run on the RTL.

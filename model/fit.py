@@ -19,6 +19,10 @@ DELTA_LOG2 = 14
 FORGET_LIMIT = 1 << (DELTA_LOG2 + 32)
 SKIP_PHASE = 2048
 PHASE_BINS = 8
+COVERAGE_WINDOW = 24
+FORCED_LOOK = 4
+OFFSET_SPAN = 127
+EXCITED_LIMIT = FORGET_LIMIT >> 3
 
 # word layout of one axis (64 words, 21 used)
 P_WORDS = {}
@@ -651,33 +655,138 @@ class AxisFit:
         self.primed = False
         self.last_phase = 0
         self.coverage = 0
+        self.previous = 0
+        self.window_steps = 0
+        self.settled = False
+        self.sparse = False
         self.fitted = False
         self.params16 = None
+        self.sparse_look = None
+        self.skipped = 0
 
-    def wants_step(self, phase):
-        if not self.primed:
-            return True
-        moved = ((phase - self.last_phase + 0x8000) & 0xFFFF) - 0x8000
-        return abs(moved) >= SKIP_PHASE
+    @property
+    def covered(self):
+        return self.settled and coverage_met(self.coverage | self.previous)
 
-    def step(self, sample, phase):
+    def excited(self):
+        """Every covariance diagonal below an eighth of its start value.
+
+        Four or fewer fringe phases leave one direction of the conic unseen,
+        and forgetting then holds a diagonal of that direction near its start
+        value, whatever the octants show.
+        """
+        return all(self.words[p_word(k, k)] < EXCITED_LIMIT for k in range(5))
+
+    def wants_step(self, phase, changed=False, held=False):
+        """"step", "forced" or None (skipped) for a look at the axis.
+
+        A look is skipped while the newest phase is within 1/32 turn of the
+        newest phase at the axis's last step and has not moved that far from
+        the newest phase at its previous look. Until a set is passed, every
+        fourth look in a row that would be skipped steps anyway, and such a
+        step does not count in the window. Before the first set the lane
+        corrects nothing, and the uncorrected phase of an ellipse whose offset
+        is near its radius swings over a narrow range, so the rule alone
+        steps near a few fringe phases only. held: the newest sample stays
+        until the axis steps, as in the unit testbench.
+        """
+        if not self.primed or changed or moved_far(phase, self.last_phase):
+            self.skipped = 0
+            return "step"
+        if not self.fitted and (held or self.skipped == FORCED_LOOK - 1):
+            self.skipped = 0
+            return "forced"
+        self.skipped = (self.skipped + 1) % FORCED_LOOK
+        return None
+
+    def step(self, sample, phase, forced=False):
         """Returns ("update", words16), ("reject", None) or ("none", None)."""
+        excited = self.excited()
         new_words, params, bad = execute_step(self.microcode, self.words, sample)
         self.words = new_words
         if not bad[0]:
             self.primed = True
-            self.last_phase = phase
+            if not forced:
+                self.last_phase = phase
             self.coverage |= 1 << octant(sample, params)
+        covered = self.covered and excited
+        if not bad[0] and not forced:
+            self.window_steps += 1
+            if self.window_steps == COVERAGE_WINDOW:
+                # the first window after a clear is dropped, since the centre
+                # still moves by much of the radius from one step to the next
+                if self.settled:
+                    self.sparse = not covered
+                    self.previous = self.coverage
+                self.settled = True
+                self.coverage = 0
+                self.window_steps = 0
         ok, words16 = convert_params(params, bad)
         self.last_params = params
         self.last_bad = bad
-        if self.coverage == (1 << PHASE_BINS) - 1:
+        if covered:
             if ok:
                 self.fitted = True
                 self.params16 = words16
                 return "update", words16
             return "reject", None
         return "none", None
+
+
+def moved_far(phase, reference):
+    moved = ((phase - reference + 0x8000) & 0xFFFF) - 0x8000
+    return abs(moved) >= SKIP_PHASE
+
+
+def coverage_met(mask):
+    """No three neighbouring octants empty.
+
+    Five or more evenly spread fringe phases meet it on every ellipse that
+    passes the limits, and an arc must span more than half a turn about the
+    centre to meet it.
+    """
+    empty = ~mask & 0xFF
+    rotated1 = ((empty >> 1) | (empty << 7)) & 0xFF
+    rotated2 = ((empty >> 2) | (empty << 6)) & 0xFF
+    return (empty & rotated1 & rotated2) == 0
+
+
+class OffsetRandom:
+    """16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1), eight shifts a step."""
+
+    def __init__(self):
+        self.state = 1
+
+    def take(self):
+        value = self.state & 0xFF
+        for _ in range(8):
+            bit = ((self.state >> 15) ^ (self.state >> 13) ^ (self.state >> 12) ^ (self.state >> 10)) & 1
+            self.state = ((self.state << 1) | bit) & 0xFFFF
+        return value
+
+
+def look_offset(random, primed, newest, start):
+    """Every step takes a draw; the first step after a clear fits the newest."""
+    value = random.take()
+    return sample_offset(value, (newest - start) & 0xFF) if primed else 0
+
+
+def sample_offset(random8, span):
+    """Offset from the newest sample, over the span since the axis's previous look.
+
+    The span starts after the newest sample at the previous look, or at the
+    first sample since then whose phase moved 1/32 turn from it, and ends at
+    the newest. Every offset below it can be drawn, none more than twice as
+    often as another.
+    """
+    span = min(span, OFFSET_SPAN)
+    if span <= 1:
+        return 0
+    top = span.bit_length() - 1
+    value = random8 & ((2 << top) - 1)
+    if value >= span:
+        value -= 1 << top
+    return value
 
 
 def octant(sample, params):
@@ -753,32 +862,53 @@ class Fringe:
 
 CORE_MHZ = 140.0
 ADC_MSPS = 20.16
-# look, select, centre and hand-off cycles, and the mean random wait
-STEP_OVERHEAD = 7
-MEAN_WAIT = 7.5
+# look, select, drain, centre, octant and hand-off cycles, from the top-level bench at one unit
+STEP_OVERHEAD = 8
+
+
+def step_period(microcode, macs, axes=4):
+    return axes * (issue_cycles(microcode, macs) + STEP_OVERHEAD)
 
 
 def run_axis(fringe, microcode, steps, macs=2, axes=4, seed=1):
-    """Steps of one axis, each on the sample that is newest when its turn comes.
+    """Looks of one axis while the other axes step, each step exactly as long.
 
-    Every step starts after a pseudo-random wait of 0 to 15 cycles, as in the
-    RTL, so that a constant Doppler shift cannot alias the chosen samples onto
-    a few fixed phases.
+    The fixed step length is the worst case for a constant fringe rate. A
+    skipped look takes two cycles in place of a step.
     """
     rng = np.random.default_rng(seed)
+    random = OffsetRandom()
     fit = AxisFit(microcode)
     cycles = issue_cycles(microcode, macs) + STEP_OVERHEAD
     time = float(rng.integers(0, 1000))
+    newest = int(time * ADC_MSPS / CORE_MHZ)
+    reference = lane_phase(*fringe.sample(newest), fit.params16)
     first_update = None
     history = []
     for n in range(steps):
-        time += sum(cycles + 1 + int(rng.integers(0, 16)) for _ in range(axes))
-        index = int(time * ADC_MSPS / CORE_MHZ)
-        i, q = fringe.sample(index)
-        phase = lane_phase(i, q, fit.params16)
-        if not fit.wants_step(phase):
+        time += (axes - 1) * cycles
+        for _ in range(axes - 1):
+            random.take()
+        previous = newest
+        newest = int(time * ADC_MSPS / CORE_MHZ)
+        first = None
+        for index in range(previous + 1, newest + 1):
+            if moved_far(lane_phase(*fringe.sample(index), fit.params16), reference):
+                first = index
+                break
+        phase = lane_phase(*fringe.sample(newest), fit.params16)
+        reference = phase
+        wanted = fit.wants_step(phase, first is not None)
+        if not wanted:
+            time += 2
             continue
-        kind, words16 = fit.step((i, q), phase)
+        offset = look_offset(random, fit.primed, newest, previous if first is None else first - 1)
+        index = newest - offset
+        i, q = fringe.sample(index)
+        kind, words16 = fit.step((i, q), phase, wanted == "forced")
+        time += cycles
+        if fit.sparse and fit.sparse_look is None:
+            fit.sparse_look = n
         if kind == "update" and first_update is None:
             first_update = n
         history.append((n, index, i, q, phase, kind, words16))
@@ -832,7 +962,7 @@ def main_convergence(macs, steps):
     print("cycles per axis step, program only, and the refresh of each axis with four axes:")
     for m in (1, 2, 3, 4):
         c = issue_cycles(microcode, m)
-        print("  FIT_MACS=%d  %3d cycles  %.2f us" % (m, c, 4 * (c + STEP_OVERHEAD + MEAN_WAIT) / CORE_MHZ))
+        print("  FIT_MACS=%d  %3d cycles  %.2f us" % (m, c, step_period(microcode, m) / CORE_MHZ))
     print()
     print("full Doppler, 0.45 turn per sample at %.2f MS/s, %d steps per case" % (ADC_MSPS, steps))
     header = "%-30s %6s %6s %6s %8s %8s %8s %8s %8s %9s  %s" % (
@@ -857,7 +987,7 @@ def main_convergence(macs, steps):
         for n, index, i, q, phase, kind, words16 in history:
             if kind == "update" and phase_error(words16, fringe) > PHASE_LIMIT:
                 settle = n + 1
-        step_us = 4 * (issue_cycles(microcode, macs) + STEP_OVERHEAD + MEAN_WAIT) / CORE_MHZ
+        step_us = step_period(microcode, macs) / CORE_MHZ
         print("%-30s %6d %6d %6.0f %8.5f %8.5f %8.5f %8.5f %8.5f %9.6f  %s" % (
             name, first, settle, settle * step_us, *errors, worst, "converged" if good else "FAILED"))
     print("first: step of the first set passed; settle: step from which every set passed is within the limit")
@@ -874,21 +1004,24 @@ def main_small_fringe(steps):
     steps_taken = 0
     for n in range(steps // 2):
         phase = lane_phase(i, q, fit.params16)
-        if fit.wants_step(phase):
-            kind, words16 = fit.step((i, q), phase)
+        wanted = fit.wants_step(phase)
+        if wanted:
+            kind, words16 = fit.step((i, q), phase, wanted == "forced")
             steps_taken += 1
             updates += kind == "update"
-    held = (steps_taken == 1 and updates == 0 and fit.params16 is None)
+    held = (steps_taken == 1 + (steps // 2 - 1) // FORCED_LOOK and updates == 0 and fit.params16 is None
+            and fit.window_steps == 1 and not fit.sparse)
     print()
-    print("small fringe, radius 0.3, at rest on (0.3, 0) for %d steps: %d step taken, %d update(s), coverage %s"
-          % (steps // 2, steps_taken, updates, format(fit.coverage, "08b")))
+    print("small fringe, radius 0.3, at rest on (0.3, 0) for %d looks: %d steps taken, %d counted, %d update(s), coverage %s"
+          % (steps // 2, steps_taken, fit.window_steps, updates, format(fit.coverage, "08b")))
     # now a slow sweep over half a turn: coverage stays incomplete, nothing is passed
     fringe = Fringe(0.3, 0.0, 0.0, 1.0, 0.0, 0.5 / steps)
     for n in range(steps):
         i, q = fringe.sample(n)
         phase = lane_phase(i, q, fit.params16)
-        if fit.wants_step(phase):
-            kind, words16 = fit.step((i, q), phase)
+        wanted = fit.wants_step(phase)
+        if wanted:
+            kind, words16 = fit.step((i, q), phase, wanted == "forced")
             updates += kind == "update"
     half_turn_held = fit.params16 is None
     print("after a half-turn sweep: coverage %s, %d update(s)" % (format(fit.coverage, "08b"), updates))
@@ -897,8 +1030,9 @@ def main_small_fringe(steps):
     for n in range(steps):
         i, q = fringe.sample(n)
         phase = lane_phase(i, q, fit.params16)
-        if fit.wants_step(phase):
-            kind, words16 = fit.step((i, q), phase)
+        wanted = fit.wants_step(phase)
+        if wanted:
+            kind, words16 = fit.step((i, q), phase, wanted == "forced")
             updates += kind == "update"
     passed = fit.params16 is not None
     if passed:
@@ -910,29 +1044,179 @@ def main_small_fringe(steps):
 
 
 
-def main_windup(steps):
-    """A stage vibrating over a small arc for a long time after a full turn."""
+def aliasing_rates(microcode, macs):
+    """Rates at which the newest sample advances by a half, a third, two fifths
+    or three fifths of a turn from one step of an axis to its next."""
+    samples = step_period(microcode, macs) * ADC_MSPS / CORE_MHZ
+    rates = []
+    for turns in (0.5, 1.0 / 3.0, 0.4, 0.6):
+        whole = int(0.45 * samples - turns)
+        for count in (whole // 4, whole // 2, whole):
+            rates.append((count + turns) / samples)
+    return samples, rates
+
+
+def rate_run(case, rate, start, noise, microcode, macs, steps, seed):
+    """First set, last error, worst error of any set passed, and sparse, with
+    the first set and the first sparse in microseconds."""
+    fringe = Fringe(*case, rate, start_phase=start, noise=noise, seed=seed)
+    fit, first, history = run_axis(fringe, microcode, steps, macs, seed=seed)
+    step_us = step_period(microcode, macs) / CORE_MHZ
+    passed = [phase_error(words16, fringe) for n, index, i, q, phase, kind, words16 in history if kind == "update"]
+    return {
+        "first": None if first is None else (first + 1) * step_us,
+        "last": phase_error(fit.params16, fringe) if fit.params16 else None,
+        "worst": max(passed, default=0.0),
+        "sparse": fit.sparse,
+        "sparse_at": None if fit.sparse_look is None else (fit.sparse_look + 1) * step_us,
+    }
+
+
+def main_constant_rates(macs, steps):
+    """Every axis stepping at a fixed period, one axis at a constant rate.
+
+    A rate with five or more phases must be passed a set within FIT_LIMIT_US,
+    every set within EARLY_LIMIT and the last within PHASE_LIMIT. 1/2, 1/3 and
+    1/4 turn per sample must keep the identity set and set sparse within
+    SPARSE_LIMIT_US, with noise and with phases on octant edges too. Slow rates
+    and the edges of the bands around 1/4 and 1/3 have their own limits.
+    """
     microcode = Microcode()
-    fit = AxisFit(microcode)
+    samples, aliased = aliasing_rates(microcode, macs)
+    even = [k * 0.01 for k in range(1, 46)]
+    fractions = [1 / 5, 2 / 5, 1 / 6, 1 / 7, 2 / 7, 3 / 7, 1 / 8, 3 / 8]
+    few = [0.25, 1 / 3, 0.5]
+    rates = sorted(set(round(sign * r, 9) for r in even + fractions + aliased for sign in (1, -1))
+                   - set(round(sign * r, 9) for r in few for sign in (1, -1)))
+    cases = CASES + ECCENTRIC_CASES
+    runs = []
+    for number, rate in enumerate(rates):
+        runs.append(("rate", cases[number % len(cases)], rate, (number * 0.618) % 1.0, 0.0, FIT_LIMIT_US))
+    for number, case in enumerate(cases):
+        for rate in fractions[:6]:
+            for start in (0.0, 1 / 16):
+                runs.append(("phases", case, rate * (1 - 2 * (number % 2)), start, NOISE, FIT_LIMIT_US))
+    for number, case in enumerate(CASES):
+        for rate in few:
+            for sign in (1, -1):
+                for start in ((0.0, 1 / 32, 1 / 16) if rate < 0.5 else (0.0,)):
+                    for noise in (0.0, NOISE):
+                        runs.append(("hold", case, sign * rate, start, noise, SPARSE_LIMIT_US))
+    for number, case in enumerate(cases):
+        amplitude, p, q, gain, alpha = case
+        outside = math.hypot(p, q) > amplitude * min(1.0, 1.0 / gain)
+        for k, rate in enumerate(SLOW_RATES):
+            for start in ((0.0, 0.3) if outside else (0.3,)):
+                runs.append(("slow" if outside else "rate", case, rate * (1 - 2 * ((k + number) % 2)), start, 0.0,
+                             SLOW_LIMIT_US if outside else FIT_LIMIT_US))
+    for number, case in enumerate(CASES):
+        for base, band in ((0.25, QUARTER_BAND), (1 / 3, THIRD_BAND)):
+            for sign in (1, -1):
+                for start in (0.0, 1 / 16):
+                    runs.append(("band", case, base + sign * band, start, 0.0, FIT_LIMIT_US))
+                    runs.append(("inside", case, base + sign * band / 4, start, 0.0, None))
+    print()
+    print("constant rates: %.2f samples from one step of an axis to its next, %d steps each, %d runs"
+          % (samples, steps, len(runs)))
+    failures = 0
+    summary = {}
+    for number, (group, case, rate, start, noise, limit) in enumerate(runs):
+        result = rate_run(case, rate, start, noise, microcode, macs, steps, number + 3)
+        if group == "hold":
+            good = result["first"] is None and result["sparse_at"] is not None and result["sparse_at"] <= limit
+            key = result["sparse_at"]
+        elif group == "inside":
+            good = result["worst"] <= BAND_SET_LIMIT
+            key = result["first"]
+        else:
+            good = (result["first"] is not None and result["first"] <= limit and result["worst"] <= EARLY_LIMIT
+                    and result["last"] <= PHASE_LIMIT and not result["sparse"])
+            key = result["first"]
+        entry = summary.setdefault(group, {"key": 0.0, "rate": rate, "case": case, "worst": 0.0})
+        value = float("inf") if key is None else key
+        if value >= entry["key"]:
+            entry.update(key=value, rate=rate, case=case)
+        entry["worst"] = max(entry["worst"], result["worst"])
+        if not good:
+            failures += 1
+            print("  %-6s case %s rate %+.7f start %.4f noise %g: first %s, worst %.5f, last %s, sparse %d at %s  FAILED"
+                  % (group, case, rate, start, noise, result["first"], result["worst"], result["last"],
+                     result["sparse"], result["sparse_at"]))
+    names = {
+        "rate": "rates of five or more phases, first set",
+        "phases": "5 to 7 phases on every ellipse, first set",
+        "hold": "1/4, 1/3 and 1/2, sparse set",
+        "slow": "slow rates, offset beyond the radius, first set",
+        "band": "band edges near 1/4 and 1/3, first set",
+        "inside": "inside the bands, first set",
+    }
+    for group, name in names.items():
+        entry = summary[group]
+        case = entry["case"]
+        print("  %-48s latest %8s us at %+.7f (A %.2f, g %.2f, %+.0f deg), worst set error %.5f turn"
+              % (name, "never" if entry["key"] == float("inf") else "%.0f" % entry["key"], entry["rate"], case[0],
+                 case[3], case[4], entry["worst"]))
+    return failures
+
+
+ECCENTRIC_CASES = [
+    (0.4, 0.1, -0.1, 1.95, 29.0),
+    (0.4, -0.1, 0.1, 0.52, -29.0),
+]
+NOISE = 3e-4
+SLOW_RATES = [0.0005, 0.001, 0.002, 0.003, 0.005]
+QUARTER_BAND = 1e-4
+THIRD_BAND = 1e-4
+EARLY_LIMIT = 1.0 / 64
+BAND_SET_LIMIT = 1.0 / 16
+SPARSE_LIMIT_US = 400.0
+SLOW_LIMIT_US = 1500.0
+FIT_LIMIT_US = 250.0
+
+
+WINDUP_STEPS = 4000
+
+
+def windup_sequence(fit, steps):
+    """A stage vibrating over a small arc for a long time after a full turn.
+
+    Returns the entries as the lane would present them, the largest covariance
+    diagonal written and the count of steps that wrote nothing back.
+    """
     fringe = Fringe(0.5, 0.1, -0.1, 1.1, 10.0, 0.371)
     ends = [Fringe(0.5, 0.1, -0.1, 1.1, 10.0, 0.0, start_phase=0.25 + 0.04 * k) for k in range(2)]
+    entries = []
     bad_steps = 0
     largest = 0
+    reference = None
     for n in range(steps):
         if n < 300:
             i, q = fringe.sample(n)
         else:
             i, q = ends[n % 2].sample(0)
         phase = lane_phase(i, q, fit.params16)
-        if fit.wants_step(phase):
-            fit.step((i, q), phase)
-            bad_steps += fit.last_bad[0]
-            largest = max(largest, max(fit.words[p_word(k, k)] for k in range(5)))
+        changed = reference is not None and moved_far(phase, reference)
+        reference = phase
+        wanted = fit.wants_step(phase, changed, held=True)
+        if not wanted:
+            entries.append((KIND_SKIP, i, q, phase, [0] * 5))
+            continue
+        kind, words16 = fit.step((i, q), phase, wanted == "forced")
+        bad_steps += fit.last_bad[0]
+        largest = max(largest, max(fit.words[p_word(k, k)] for k in range(5)))
+        code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
+        entries.append((code, i, q, phase, words16 if words16 else [0] * 5))
+    return entries, largest, bad_steps
+
+
+def main_windup(steps):
+    fit = AxisFit(Microcode())
+    entries, largest, bad_steps = windup_sequence(fit, steps)
     bound = FORGET_LIMIT + (FORGET_LIMIT >> FORGET_SHIFT)
     print()
     print("vibration over 0.04 turn for %d steps after a full turn: largest covariance diagonal %.1f (bound %.1f), "
-          "%d bad step(s)" % (steps - 300, largest / 2.0 ** 32, bound / 2.0 ** 32, bad_steps))
-    return 0 if (largest <= bound and bad_steps == 0) else 1
+          "%d bad step(s), sparse %d" % (steps - 300, largest / 2.0 ** 32, bound / 2.0 ** 32, bad_steps, fit.sparse))
+    return 0 if (largest <= bound and bad_steps == 0 and fit.sparse) else 1
 
 
 # ---------------------------------------------------------------------------
@@ -945,6 +1229,7 @@ KIND_NONE = 0
 KIND_UPDATE = 1
 KIND_REJECT = 2
 KIND_SKIP = 3
+KIND_PASS = 4
 
 
 def axis_sequence(fit, fringe, count, rng, skip_every=17):
@@ -952,6 +1237,7 @@ def axis_sequence(fit, fringe, count, rng, skip_every=17):
     entries = []
     index = int(rng.integers(0, 1000))
     previous = None
+    reference = None
     for n in range(count):
         if previous is not None and n % skip_every == skip_every - 1:
             i, q, phase = previous
@@ -960,10 +1246,13 @@ def axis_sequence(fit, fringe, count, rng, skip_every=17):
             index += int(rng.integers(60, 80))
             i, q = fringe.sample(index)
             phase = lane_phase(i, q, fit.params16)
-        if not fit.wants_step(phase):
+        changed = reference is not None and moved_far(phase, reference)
+        reference = phase
+        wanted = fit.wants_step(phase, changed, held=True)
+        if not wanted:
             entries.append((KIND_SKIP, i, q, phase, [0] * 5))
             continue
-        kind, words16 = fit.step((i, q), phase)
+        kind, words16 = fit.step((i, q), phase, wanted == "forced")
         code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
         entries.append((code, i, q, phase, words16 if words16 else [0] * 5))
         previous = (i, q, phase)
@@ -971,23 +1260,90 @@ def axis_sequence(fit, fringe, count, rng, skip_every=17):
 
 
 def small_fringe_sequence(fit, count, rng):
-    """Radius 0.3 at rest on (0.3, 0), then a slow sweep over two turns."""
+    """Radius 0.3 at rest on (0.3, 0), a slow sweep over two turns, then a
+    vibration over 0.05 turn that ends with sparse set."""
     entries = []
+    reference = None
     for n in range(count):
         if n < 12:
-            i, q = 9830, 0
+            turn = 0.0
+        elif n < 132:
+            turn = (n - 12) * 2.0 / 120
         else:
-            turn = (n - 12) * 2.0 / (count - 12)
-            i = int(round(0.3 * 32768 * math.cos(2 * math.pi * turn)))
-            q = int(round(0.3 * 32768 * math.sin(2 * math.pi * turn)))
+            turn = 0.3 + 0.05 * (n % 2)
+        i = int(round(0.3 * 32768 * math.cos(2 * math.pi * turn)))
+        q = int(round(0.3 * 32768 * math.sin(2 * math.pi * turn)))
         phase = lane_phase(i, q, fit.params16)
-        if not fit.wants_step(phase):
+        changed = reference is not None and moved_far(phase, reference)
+        reference = phase
+        wanted = fit.wants_step(phase, changed, held=True)
+        if not wanted:
             entries.append((KIND_SKIP, i, q, phase, [0] * 5))
             continue
-        kind, words16 = fit.step((i, q), phase)
+        kind, words16 = fit.step((i, q), phase, wanted == "forced")
         code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
         entries.append((code, i, q, phase, words16 if words16 else [0] * 5))
     return entries
+
+
+def offset_sequence(fit, rng, count):
+    """One axis alone, from a reset, with several new samples at most looks.
+
+    Samples that arrive between two looks are entries of kind pass; the look
+    entry carries the offset of the sample that its step fits. A skip is
+    followed by one new sample, or by several none of which moved 1/32 turn,
+    since the engine looks again while the testbench moves on and the order
+    of its scan and its next look is then not fixed.
+    """
+    amplitude, p, q, gain, alpha = CASES[1]
+    random = OffsetRandom()
+    segments = [(0.45, 1, 1), (0.011, 4, 12), (0.0015, 8, 16), (0.2, 1, 3), (0.45, 1, 1)]
+    turn = 0.1
+    samples = []
+    entries = []
+    previous = None
+    reference = None
+
+    def new_samples(jump):
+        result = []
+        for k in range(1, jump + 1):
+            angle = 2 * math.pi * (turn + k * rate)
+            i = int(round((p + amplitude * math.cos(angle)) * 32768))
+            q_value = int(round((q + amplitude / gain * math.sin(angle + math.radians(alpha))) * 32768))
+            result.append((i, q_value, lane_phase(i, q_value, fit.params16)))
+        return result
+
+    while len(samples) < count:
+        rate, shortest, longest = segments[len(samples) * len(segments) // count]
+        jump = 1 if previous is None else int(rng.integers(shortest, longest + 1))
+        jump = min(jump, count - len(samples))
+        arrived = new_samples(jump)
+        if previous is not None and entries[-1][0] == KIND_SKIP and any(moved_far(x[2], reference) for x in arrived):
+            jump = 1
+            arrived = arrived[:1]
+        turn += jump * rate
+        first = None
+        for i, q_value, phase in arrived:
+            samples.append((i, q_value, phase))
+            entries.append([KIND_PASS, i, q_value, phase, [0] * 5, 0])
+            if first is None and reference is not None and moved_far(phase, reference):
+                first = len(samples) - 1
+        newest = len(samples) - 1
+        i, q_value, phase = samples[newest]
+        reference = phase
+        wanted = fit.wants_step(phase, first is not None, held=True)
+        if not wanted:
+            entries[-1][0] = KIND_SKIP
+            previous = newest
+            continue
+        # a forced step comes at a later look at the same newest sample
+        start = newest if wanted == "forced" else previous if first is None else first - 1
+        offset = look_offset(random, fit.primed, newest, -1 if start is None else start)
+        kind, words16 = fit.step(samples[newest - offset][:2], phase, wanted == "forced")
+        code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
+        entries[-1] = [code, i, q_value, phase, words16 if words16 else [0] * 5, offset]
+        previous = newest
+    return [tuple(entry) for entry in entries]
 
 
 def write_vectors(folder):
@@ -997,41 +1353,64 @@ def write_vectors(folder):
         [CASES[0], CASES[2], CASES[4], CASES[6]],
         [CASES[1], CASES[3], CASES[5], CASES[7]],
         [None, CASES[2], CASES[5], (0.5, 0.0, 0.0, 2.5, 0.0)],
+        ["offsets"],
     ]
     lines = []
     counts = []
     summary = []
     for phase_number, cases in enumerate(plan):
-        for axis, case in enumerate(cases):
+        for axis in range(4):
             fit = AxisFit(microcode)
-            if case is None:
-                entries = small_fringe_sequence(fit, 160, rng)
+            case = cases[axis] if len(cases) == 4 else None
+            if len(cases) == 1:
+                entries = offset_sequence(fit, rng, VECTOR_ENTRIES) if axis == 2 else []
+            elif case is None:
+                entries = small_fringe_sequence(fit, 240, rng)
             else:
                 amplitude, p, q, gain, alpha = case
                 fringe = Fringe(amplitude, p, q, gain, alpha, 0.45, start_phase=0.1 * axis, seed=phase_number * 4 + axis + 1)
                 entries = axis_sequence(fit, fringe, 120, rng)
             counts.append(len(entries))
             kinds = [e[0] for e in entries]
+            offsets = sum(1 for entry in entries if len(entry) > 5 and entry[5])
             summary.append((phase_number, axis, len(entries), kinds.count(KIND_UPDATE), kinds.count(KIND_REJECT),
-                            kinds.count(KIND_SKIP), fit.coverage == 0xFF, fit.fitted))
-            for kind, i, q, phase, words16 in entries:
-                value = kind
+                            kinds.count(KIND_SKIP), offsets, fit.covered, fit.fitted, fit.sparse))
+            for entry in entries:
+                kind, i, q, phase, words16 = entry[:5]
+                value = ((entry[5] if len(entry) > 5 else 0) << 4) | kind
                 for field in (i & 0xFFFF, q & 0xFFFF, phase):
                     value = (value << 16) | field
                 for word in words16:
                     value = (value << 16) | word
-                lines.append("%033x" % value)
+                lines.append("%035x" % value)
             for _ in range(VECTOR_ENTRIES - len(entries)):
-                lines.append("0" * 33)
+                lines.append("0" * 35)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "entries.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "counts.hex"), "w") as handle:
-        for (phase_number, axis, count, updates, rejects, skips, covered, fitted) in summary:
-            handle.write("%04x\n" % ((count << 2) | (int(covered) << 1) | int(fitted)))
-    print("phase axis entries updates rejects skips covered fitted")
+        for (phase_number, axis, count, updates, rejects, skips, offsets, covered, fitted, sparse) in summary:
+            handle.write("%04x\n" % ((int(sparse) << 13) | (count << 2) | (int(covered) << 1) | int(fitted)))
+    fit = AxisFit(microcode)
+    entries, largest, bad_steps = windup_sequence(fit, WINDUP_STEPS)
+    with open(os.path.join(folder, "windup.hex"), "w") as handle:
+        for kind, i, q, phase, words16 in entries:
+            value = kind
+            for field in (i & 0xFFFF, q & 0xFFFF, phase):
+                value = (value << 16) | field
+            for word in words16:
+                value = (value << 16) | word
+            handle.write("%033x\n" % value)
+    # count, largest diagonal, bad steps, then the final diagonals
+    with open(os.path.join(folder, "windup_result.hex"), "w") as handle:
+        handle.write("%012x\n%012x\n%012x\n" % (len(entries), largest, bad_steps))
+        for k in range(5):
+            handle.write("%012x\n" % (fit.words[p_word(k, k)] & ((1 << WORD_BITS) - 1)))
+    print("windup: %d entries, largest diagonal %.1f, %d bad step(s), sparse %d"
+          % (len(entries), largest / 2.0 ** 32, bad_steps, fit.sparse))
+    print("phase axis entries updates rejects skips offsets covered fitted sparse")
     for row in summary:
-        print("%5d %4d %7d %7d %7d %5d %7d %6d" % row)
+        print("%5d %4d %7d %7d %7d %5d %7d %7d %6d %6d" % row)
     return 0
 
 
@@ -1049,7 +1428,8 @@ def main():
         return write_vectors(args.vectors)
     failures = main_convergence(args.macs, args.steps)
     failures += main_small_fringe(args.steps)
-    failures += main_windup(4000)
+    failures += main_windup(WINDUP_STEPS)
+    failures += main_constant_rates(args.macs, 400)
     print()
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0

@@ -31,6 +31,7 @@ module ifr_config (
   input  logic [3:0][15:0]      param_c,
   input  logic [3:0]            fit_in_use,
   input  logic [3:0]            fit_coverage,
+  input  logic [3:0]            fit_sparse,
   input  logic [3:0][15:0]      sample_count,
 
   input  logic [3:0]            position_lost_set,
@@ -266,7 +267,7 @@ module ifr_config (
         if (read_index < 3'd4) begin
           other_word = offset[read_word];
         end else if (read_index == 3'd4) begin
-          other_word = {8'h00, fit_coverage, fit_in_use};
+          other_word = {4'h0, fit_sparse, fit_coverage, fit_in_use};
         end
       end
       4'hA, 4'hB: begin

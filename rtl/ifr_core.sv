@@ -84,6 +84,7 @@ module ifr_core #(
   logic [15:0] param_update_s;
   logic [15:0] param_update_c;
   logic [3:0]  fit_coverage;
+  logic [3:0]  fit_sparse;
   logic        fit_rejected_set;
 
   // configuration
@@ -400,6 +401,7 @@ module ifr_core #(
     .param_c          (param_update_c),
     .fit_rejected_set (fit_rejected_set),
     .fit_coverage     (fit_coverage),
+    .fit_sparse       (fit_sparse),
     .fit_fitted       ()
   );
 
@@ -651,6 +653,7 @@ module ifr_core #(
     .param_c             (param_c),
     .fit_in_use          (fit_in_use),
     .fit_coverage        (fit_coverage),
+    .fit_sparse          (fit_sparse),
     .sample_count        (sample_count),
     .position_lost_set   (4'b0000),
     .doppler_over_set    (doppler_over_set),

@@ -28,6 +28,7 @@ module ifr_fit_engine #(
   output logic [15:0]       param_c,
   output logic              fit_rejected_set,
   output logic [3:0]        fit_coverage,
+  output logic [3:0]        fit_sparse,
   output logic [3:0]        fit_fitted
 );
 
@@ -36,6 +37,7 @@ module ifr_fit_engine #(
   localparam int BUSES = FIT_MACS + 1;
   localparam int READ_DEPTH = 5;
   localparam int TAG_BITS = 11;
+  localparam int COVERAGE_WINDOW = 24;
 
   localparam logic [4:0] CODE_SQ8 = 5'd20;
   localparam logic [4:0] CODE_SI = 5'd25;
@@ -59,7 +61,6 @@ module ifr_fit_engine #(
   typedef enum logic [3:0] {
     CLEAR,
     INIT,
-    WAIT,
     LOOK,
     SELECT,
     RUN,
@@ -84,38 +85,59 @@ module ifr_fit_engine #(
     end
   end
 
-  // pseudo-random wait before each step, so that a constant Doppler shift
-  // cannot alias the chosen samples onto a few fixed phases
-  logic [7:0] lfsr;
-  logic [3:0] wait_count;
+  // 1/32 turn or more either way
+  function automatic logic moved_far(input logic [15:0] moved);
+    return !(moved[15:11] == 5'b00000 || (moved[15:11] == 5'b11111 && moved[10:0] != '0));
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lfsr <= 8'h01;
-    end else begin
-      lfsr <= {lfsr[6:0], lfsr[7] ^ lfsr[5] ^ lfsr[4] ^ lfsr[3]};
-    end
-  end
+  // no three neighbouring octants empty
+  function automatic logic coverage_met(input logic [7:0] mask);
+    return (~mask & ~{mask[6:0], mask[7]} & ~{mask[5:0], mask[7:6]}) == '0;
+  endfunction
 
   // axis selection, one cycle to look at an axis and one to take it
   logic [1:0]       select_axis;
   logic [15:0]      phase_moved;
+  logic [15:0]      look_moved;
   logic             eligible;
   logic             look_eligible;
   logic [7:0]       look_index;
+  logic [7:0]       look_offset;
   logic [15:0]      look_phase;
   logic [3:0]       primed;
   logic [3:0][15:0] last_phase;
   logic [3:0][7:0]  coverage;
+  logic [3:0][7:0]  previous_coverage;
+  logic [3:0][4:0]  window_count;
+  logic [3:0]       settled;
+  logic [3:0]       sparse;
   logic [3:0]       fitted;
+  logic [3:0][1:0]  skipped_looks;
+  logic             look_forced;
+  logic             step_forced;
+  logic             step_start;
+
+  // Motion since each axis's previous look, scanned one axis a cycle. A stage
+  // that moves a whole number of turns between looks shows the same newest
+  // phase at every look, so the rest rule alone would skip it for ever.
+  logic [1:0]       scan_axis;
+  logic [15:0]      scan_moved;
+  logic [3:0][15:0] look_reference;
+  logic [3:0]       changed;
+  logic [3:0][7:0]  first_changed;
 
   // next axis, sampled a cycle ahead
   logic [1:0]  candidate_axis;
   logic [15:0] candidate_phase;
   logic [15:0] candidate_last_phase;
+  logic [15:0] candidate_reference;
   logic [7:0]  candidate_index;
+  logic [7:0]  candidate_first;
   logic        candidate_filled;
   logic        candidate_primed;
+  logic        candidate_fitted;
+  logic [1:0]  candidate_skipped;
+  logic        candidate_changed;
 
   assign candidate_axis = (state == SELECT) ? select_axis + 2'd1 : select_axis;
 
@@ -123,15 +145,25 @@ module ifr_fit_engine #(
     if (!rst_n) begin
       candidate_phase <= '0;
       candidate_last_phase <= '0;
+      candidate_reference <= '0;
       candidate_index <= '0;
+      candidate_first <= '0;
       candidate_filled <= 1'b0;
       candidate_primed <= 1'b0;
+      candidate_fitted <= 1'b0;
+      candidate_skipped <= '0;
+      candidate_changed <= 1'b0;
     end else begin
       candidate_phase <= newest_phase[candidate_axis];
       candidate_last_phase <= last_phase[candidate_axis];
+      candidate_reference <= look_reference[candidate_axis];
       candidate_index <= newest_index[candidate_axis][7:0];
+      candidate_first <= first_changed[candidate_axis];
       candidate_filled <= hist_count[candidate_axis] != '0;
       candidate_primed <= primed[candidate_axis];
+      candidate_fitted <= fitted[candidate_axis];
+      candidate_skipped <= skipped_looks[candidate_axis];
+      candidate_changed <= changed[candidate_axis];
     end
   end
 
@@ -144,12 +176,97 @@ module ifr_fit_engine #(
     .sum      (phase_moved)
   );
 
-  // skip while the phase is within 1/32 turn of the last fitted sample
+  ifr_fit_adder #(
+    .WIDTH (16)
+  ) u_look_moved (
+    .a        (candidate_phase),
+    .b        (~candidate_reference),
+    .carry_in (1'b1),
+    .sum      (look_moved)
+  );
+
+  ifr_fit_adder #(
+    .WIDTH (16)
+  ) u_scan_moved (
+    .a        (newest_phase[scan_axis]),
+    .b        (~look_reference[scan_axis]),
+    .carry_in (1'b1),
+    .sum      (scan_moved)
+  );
+
+  // Skip while the phase is within 1/32 turn of the newest at the last counted
+  // step and has not moved that far since the previous look. Until a set is passed
+  // the fourth such look in a row steps anyway, because the uncorrected phase
+  // of an ellipse whose offset is near its radius swings over a narrow range
+  // and the rule alone then steps near a few fringe phases. A forced step is
+  // not counted in the window and leaves last_phase alone.
+  logic moved_since_look;
+  logic resting;
+  logic forced;
+
+  assign moved_since_look = candidate_changed || moved_far(look_moved);
+  assign resting = candidate_primed && !moved_far(phase_moved) && !moved_since_look;
+  assign forced = resting && !candidate_fitted && candidate_skipped == 2'd3;
+  assign eligible = candidate_filled && (!resting || forced);
+
+  // The step fits a sample drawn from the span that runs from the first moved
+  // sample, or else the first sample after the previous look, to the newest,
+  // so that its phase follows neither the step timing nor the lane's phase.
+  // A draw at or above the span loses its top bit; no offset is then more than
+  // twice as likely as another. The span is cut at 127 samples.
+  logic [15:0] offset_random;
+  logic [7:0]  span;
+  logic [6:0]  span_cut;
+  logic [6:0]  span_mask;
+  logic [6:0]  draw;
+  logic [6:0]  offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_random <= 16'h0001;
+    end else if (step_start) begin
+      for (int i = 0; i < 8; i++) begin
+        offset_random[8 + i] <= offset_random[i];
+        offset_random[i] <= offset_random[8 + i] ^ offset_random[6 + i] ^ offset_random[5 + i] ^ offset_random[3 + i];
+      end
+    end
+  end
+
+  assign span = candidate_index - candidate_first + 8'd1;
+  assign span_cut = span[7] ? 7'h7F : span[6:0];
+
   always_comb begin
-    eligible = candidate_filled;
-    if (candidate_primed) begin
-      if (phase_moved[15:11] == 5'b00000 || (phase_moved[15:11] == 5'b11111 && phase_moved[10:0] != '0)) begin
-        eligible = 1'b0;
+    span_mask = span_cut;
+    for (int i = 1; i < 7; i++) begin
+      span_mask = span_mask | (span_cut >> i);
+    end
+    draw = offset_random[6:0] & span_mask;
+    offset = (draw >= span_cut) ? (draw & (span_mask >> 1)) : draw;
+    if (!candidate_primed) begin
+      offset = '0;
+    end
+  end
+
+  // the look of an axis takes its newest phase as the reference, clears its
+  // flag and starts the next span after its newest sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_axis <= '0;
+      look_reference <= '0;
+      changed <= '0;
+      first_changed <= '0;
+    end else if (restart) begin
+      changed <= '0;
+    end else begin
+      scan_axis <= scan_axis + 2'd1;
+      if (moved_far(scan_moved) && !changed[scan_axis]) begin
+        changed[scan_axis] <= 1'b1;
+        first_changed[scan_axis] <= newest_index[scan_axis][7:0];
+      end
+      if (state == LOOK) begin
+        look_reference[select_axis] <= candidate_phase;
+        changed[select_axis] <= 1'b0;
+        first_changed[select_axis] <= candidate_index + 8'd1;
       end
     end
   end
@@ -283,6 +400,11 @@ module ifr_fit_engine #(
   // grow until it saturates and the steps go bad.
   logic [2:0] read_diagonal;
   logic       forget_blocked;
+
+  // A set is passed only from a step whose diagonals are all below an eighth
+  // of the start value. Four or fewer fringe phases leave a direction of the
+  // conic unseen, and its diagonal then stays near the start value.
+  logic       unexcited;
 
   assign read_arriving = read_pending[2];
   assign read_available = (read_arrived != '0);
@@ -548,7 +670,6 @@ module ifr_fit_engine #(
   logic       special_busy;
   logic       special_next_valid;
   logic [4:0] special_next_destination;
-  logic       step_start;
 
   ifr_fit_sfu u_sfu (
     .clk                (clk),
@@ -767,6 +888,7 @@ module ifr_fit_engine #(
   logic        finish_conversion_ok;
   logic [2:0]  finish_octant;
   logic [7:0]  finish_coverage;
+  logic        finish_covered;
 
   assign step_start = (state == SELECT) && look_eligible && !restart;
   assign drained = (busy == '0) && !sample_busy && (operand_valid == '0) && (unit_busy == '0) && !special_valid && !special_busy
@@ -775,10 +897,10 @@ module ifr_fit_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLEAR;
-      wait_count <= '0;
       select_axis <= '0;
       look_eligible <= 1'b0;
       look_index <= '0;
+      look_offset <= '0;
       look_phase <= '0;
       step_axis <= '0;
       step_phase <= '0;
@@ -786,12 +908,24 @@ module ifr_fit_engine #(
       primed <= '0;
       last_phase <= '0;
       coverage <= '0;
+      previous_coverage <= '0;
+      window_count <= '0;
+      settled <= '0;
+      sparse <= '0;
       fitted <= '0;
+      skipped_looks <= '0;
+      look_forced <= 1'b0;
+      step_forced <= 1'b0;
     end else if (restart) begin
       state <= CLEAR;
       primed <= '0;
       coverage <= '0;
+      previous_coverage <= '0;
+      window_count <= '0;
+      settled <= '0;
+      sparse <= '0;
       fitted <= '0;
+      skipped_looks <= '0;
     end else begin
       case (state)
         CLEAR: begin
@@ -804,17 +938,14 @@ module ifr_fit_engine #(
             state <= LOOK;
           end
         end
-        WAIT: begin
-          wait_count <= wait_count - 4'd1;
-          if (wait_count == '0) begin
-            state <= LOOK;
-          end
-        end
         LOOK: begin
           state <= SELECT;
           look_eligible <= eligible;
+          look_forced <= forced;
           look_index <= candidate_index;
+          look_offset <= {1'b0, offset};
           look_phase <= candidate_phase;
+          skipped_looks[select_axis] <= eligible ? 2'd0 : candidate_skipped + 2'd1;
         end
         SELECT: begin
           select_axis <= select_axis + 2'd1;
@@ -823,6 +954,7 @@ module ifr_fit_engine #(
             state <= RUN;
             step_axis <= select_axis;
             step_phase <= look_phase;
+            step_forced <= look_forced;
           end
         end
         RUN: begin
@@ -842,14 +974,28 @@ module ifr_fit_engine #(
           state <= FINISH;
         end
         FINISH: begin
-          state <= WAIT;
-          wait_count <= lfsr[3:0];
+          state <= LOOK;
           if (finish_rls_ok) begin
             primed[step_axis] <= 1'b1;
-            last_phase[step_axis] <= step_phase;
             coverage[step_axis] <= finish_coverage;
           end
-          if (finish_coverage == 8'hFF && finish_conversion_ok) begin
+          if (finish_rls_ok && !step_forced) begin
+            last_phase[step_axis] <= step_phase;
+            window_count[step_axis] <= step_window + 5'd1;
+
+            // the first window after a clear is dropped, because the centre
+            // still moves by much of the radius from one step to the next
+            if (step_window == 5'(COVERAGE_WINDOW - 1)) begin
+              coverage[step_axis] <= '0;
+              window_count[step_axis] <= '0;
+              settled[step_axis] <= 1'b1;
+              if (step_settled) begin
+                previous_coverage[step_axis] <= finish_coverage;
+                sparse[step_axis] <= !finish_covered;
+              end
+            end
+          end
+          if (finish_covered && finish_conversion_ok) begin
             fitted[step_axis] <= 1'b1;
           end
         end
@@ -892,7 +1038,7 @@ module ifr_fit_engine #(
       if (step_start) begin
         sample_req <= 1'b1;
         sample_axis <= select_axis;
-        sample_addr <= look_index;
+        sample_addr <= look_index - look_offset;
         sample_busy <= 1'b1;
       end else if (sample_grant) begin
         sample_req <= 1'b0;
@@ -1012,12 +1158,18 @@ module ifr_fit_engine #(
     if (!rst_n) begin
       read_diagonal <= '0;
       forget_blocked <= 1'b0;
+      unexcited <= 1'b0;
     end else begin
       read_diagonal <= {read_diagonal[1:0], word_diagonal};
       if (step_start) begin
         forget_blocked <= 1'b0;
       end else if (read_arriving && read_diagonal[2] && !state_dout[47] && state_dout[46]) begin
         forget_blocked <= 1'b1;
+      end
+      if (step_start) begin
+        unexcited <= 1'b0;
+      end else if (read_arriving && read_diagonal[2] && !state_dout[47] && state_dout[46:43] != '0) begin
+        unexcited <= 1'b1;
       end
     end
   end
@@ -1209,12 +1361,21 @@ module ifr_fit_engine #(
 
   // coverage of the stepping axis
   logic [7:0] step_coverage;
+  logic [7:0] step_previous;
+  logic [4:0] step_window;
+  logic       step_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_coverage <= '0;
+      step_previous <= '0;
+      step_window <= '0;
+      step_settled <= 1'b0;
     end else begin
       step_coverage <= coverage[step_axis];
+      step_previous <= previous_coverage[step_axis];
+      step_window <= window_count[step_axis];
+      step_settled <= settled[step_axis];
     end
   end
 
@@ -1238,7 +1399,8 @@ module ifr_fit_engine #(
   // the set is loaded without regard to a clear; only the pulses see it
   logic handing_off;
 
-  assign handing_off = state == FINISH && finish_coverage == 8'hFF;
+  assign finish_covered = step_settled && !unexcited && coverage_met(finish_coverage | step_previous);
+  assign handing_off = state == FINISH && finish_covered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1270,10 +1432,11 @@ module ifr_fit_engine #(
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      fit_coverage[a] = coverage[a] == 8'hFF;
+      fit_coverage[a] = settled[a] && coverage_met(coverage[a] | previous_coverage[a]);
     end
   end
 
+  assign fit_sparse = sparse;
   assign fit_fitted = fitted;
 
   // Words with a store still in a MAC pipeline or in the write queue. A read

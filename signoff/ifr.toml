@@ -190,3 +190,19 @@ reason = "balancing delay cells whose only function is their delay, which a zero
 [[mutants.keep]]
 module = "ifr_hold_delay"
 reason = "delay cells that hold the output bus after out_clk at the board, whose only function is their delay, which a zero-delay simulation cannot see"
+
+# constant fringe rates, which would take the bench past its twelve runs; they count for coverage and mutants, and
+# make fit-rate runs them with the listed miss as well
+[[extra_bench]]
+top = "ifr_tb"
+files = ["tb/ifr_tb_pkg.sv", "tb/ifr_tb.sv", "tb/ifr_tb_adc.sv", "tb/ifr_tb_frames.sv", "tb/ifr_tb_out_check.sv",
+  "tb/ifr_tb_spi.sv", "tb/ifr_tb_strobe.sv"]
+timescale = "1ns/1ps"
+defines = ["FUNCTIONAL"]
+plusargs = [
+  "+test=fit_rate +rates=0.11,-0.2,0.4,-0.45",
+  "+test=fit_rate +rates=0.304,-0.1156,0.4012,-0.2027",
+  "+test=fit_rate +rates=0.14,-0.195,0.135,-0.19",
+  "+test=fit_rate +rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667",
+  "+test=fit_rate +rates=0.0416667,-0.0105,0.001,-0.002"
+]

@@ -815,7 +815,7 @@ module ifr_tb;
   // strobes at and beyond the minimum interval, at every phase of clk and out_clk
   task automatic test_strobe();
     logic [15:0] value;
-    watchdog_ns = 300000.0;
+    watchdog_ns = 650000.0;
     circles(0.2, -0.37, 0.33, -0.15);
     start_run(150.0);
     restart_traffic();
@@ -918,10 +918,13 @@ module ifr_tb;
     test_rest();
   endtask
 
-  // coverage from a stage at rest: each phase is fitted once, so coverage_complete must rise
-  // with the first sample in the last octant; circles near full scale keep the fitted centre
-  // close to the true one from the starting state on
+  // coverage from a stage at rest, 1/8 turn further at each position, so that each position is
+  // counted once in the window: the first 24 are dropped, and coverage_complete must rise with
+  // the fifth octant after them, since the uncounted steps at the 24th position mark its octant
+  // in the next window and no three neighbours are then left empty; circles near full scale
+  // keep the fitted centre close to the true one from the starting state on
   localparam real FIT_REFRESH_NS = 12000.0;
+  localparam int FIT_WINDOW = 24;
 
   task automatic test_coverage();
     logic [15:0] value;
@@ -940,15 +943,16 @@ module ifr_tb;
     set_control(RUN | FIXED_PARAMS | DP_RESET);
     set_control(RUN | FIXED_PARAMS);
     strobes.start(STROBE_INTERVAL_NS, 300.0);
-    for (int octant = 0; octant < 8; octant++) begin
-      if (octant > 0)
+    for (int position = 0; position < FIT_WINDOW + 8; position++) begin
+      if (position > 0)
         for (int axis = 0; axis < AXES; axis++)
-          set_rest_phase(axis, base[axis] + $itor(octant) / 8.0);
+          set_rest_phase(axis, base[axis] + $itor(position) / 8.0);
       #(FIT_REFRESH_NS);
       read_register(FIT_STATUS, value);
-      $display("FIT_STATUS %h after %0d octants", value, octant + 1);
-      if (value[7:4] !== (octant == 7 ? 4'hF : 4'h0))
-        fail($sformatf("FIT_STATUS %h with samples fitted in %0d octants of every axis", value, octant + 1));
+      if (position >= FIT_WINDOW - 1)
+        $display("FIT_STATUS %h after %0d positions", value, position + 1);
+      if (value[7:4] !== (position >= FIT_WINDOW + 4 ? 4'hF : 4'h0) || value[11:8] !== 4'h0)
+        fail($sformatf("FIT_STATUS %h after %0d positions 1/8 turn apart", value, position + 1));
     end
     stop_strobes();
   endtask
@@ -1233,6 +1237,148 @@ module ifr_tb;
     end
   endtask
 
+  // fit at constant fringe rates
+  localparam real FIT_WITHIN_NS = 300000.0;
+  localparam real SPARSE_WITHIN_NS = 400000.0;
+  localparam real FIT_POLL_NS = 2000.0;
+
+  // a rate of 0, 1/4, 1/3 or 1/2 turn per sample, either sign, shows fewer than five phases
+  function automatic bit few_phases(real rate);
+    for (int n = 1; n <= 4; n++)
+      if (abs_real($itor(n) * rate - nearest_integer($itor(n) * rate)) < 1.0e-9)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic read_set(input int axis, output logic [15:0] set[5]);
+    for (int k = 0; k < 5; k++)
+      read_register(PARAM + 7'(8 * axis + k), set[k]);
+  endtask
+
+  // +rates=r0,r1,r2,r3 in turn per sample; +switch=a,r moves axis a to rate r once the others
+  // are settled and back to its own rate once sparse is seen
+  task automatic test_fit_rate();
+    string text;
+    real rate[AXES];
+    bit few[AXES];
+    real fitted_ns[AXES];
+    real sparse_ns[AXES];
+    logic [15:0] value;
+    logic [15:0] held[5];
+    logic [15:0] later[5];
+    real release_ns;
+    real switch_ns;
+    bit done;
+    int switch_axis = -1;
+    real switch_rate = 0.0;
+    watchdog_ns = 1200000.0;
+    if (!$value$plusargs("rates=%s", text)
+        || $sscanf(text, "%f,%f,%f,%f", rate[0], rate[1], rate[2], rate[3]) != 4) begin
+      fail("+rates= needs four rates");
+      return;
+    end
+    if ($value$plusargs("switch=%s", text) && $sscanf(text, "%d,%f", switch_axis, switch_rate) != 2) begin
+      fail("+switch= needs an axis and a rate");
+      return;
+    end
+    set_ellipse(0, 0.50, 1966, -1311, 18350, 2855);
+    set_ellipse(1, 0.55, -1638, 2294, 14418, -3425);
+    set_ellipse(2, 0.45, 2621, 1311, 17203, 4277);
+    set_ellipse(3, 0.60, -2294, -1966, 15073, -2283);
+
+    // few-phase axes start in mid-octant, so that no phase sits on an octant edge
+    for (int axis = 0; axis < AXES; axis++) begin
+      few[axis] = few_phases(rate[axis]);
+      start_motion(axis, few[axis] ? 1.0 / 16.0 : random_real(0.0, 1.0), rate[axis]);
+      fitted_ns[axis] = NEVER;
+      sparse_ns[axis] = NEVER;
+      $display("axis %0d: %0.6f turn per sample%s", axis, rate[axis], few[axis] ? ", fewer than five phases" : "");
+    end
+    start_run(150.0);
+    release_ns = rst_rise_ns;
+    strobes.start(2000.0, 300.0);
+
+    done = 0;
+    while (!done && $realtime < release_ns + SPARSE_WITHIN_NS) begin
+      #(FIT_POLL_NS);
+      read_register(FIT_STATUS, value);
+      done = 1;
+      for (int axis = 0; axis < AXES; axis++) begin
+        if (value[axis] && fitted_ns[axis] == NEVER)
+          fitted_ns[axis] = spi.last_edge8_ns;
+        if (value[8 + axis] && sparse_ns[axis] == NEVER)
+          sparse_ns[axis] = spi.last_edge8_ns;
+        if (few[axis] ? sparse_ns[axis] == NEVER : fitted_ns[axis] == NEVER)
+          done = 0;
+      end
+    end
+    $display("FIT_STATUS %h at %0.0f ns", value, $realtime);
+    for (int axis = 0; axis < AXES; axis++) begin
+      logic [15:0] set[5];
+      real error;
+      read_set(axis, set);
+      error = correction_error(axis, set[0], set[1], set[2], set[3], set[4]);
+      $display("axis %0d: rate %0.6f, fitted after %0.1f us, sparse after %0.1f us, PARAM %h %h %h %h %h, phase error %0.5f turn",
+               axis, rate[axis], fitted_ns[axis] == NEVER ? -1.0 : (fitted_ns[axis] - release_ns) / 1000.0,
+               sparse_ns[axis] == NEVER ? -1.0 : (sparse_ns[axis] - release_ns) / 1000.0,
+               set[0], set[1], set[2], set[3], set[4], error);
+      if (few[axis]) begin
+        if (fitted_ns[axis] != NEVER)
+          fail($sformatf("axis %0d at %0.6f turn per sample left the identity set", axis, rate[axis]));
+        if (sparse_ns[axis] == NEVER)
+          fail($sformatf("axis %0d at %0.6f turn per sample: sparse not set within %0.0f us", axis, rate[axis],
+                         SPARSE_WITHIN_NS / 1000.0));
+        for (int k = 0; k < 5; k++)
+          if (set[k] !== ((k == 2 || k == 4) ? 16'h4000 : 16'h0000))
+            fail($sformatf("axis %0d at %0.6f turn per sample: PARAM[%0d] %h", axis, rate[axis], k, set[k]));
+      end else if (fitted_ns[axis] > release_ns + FIT_WITHIN_NS) begin
+        fail($sformatf("axis %0d at %0.6f turn per sample not fitted within %0.0f us", axis, rate[axis],
+                       FIT_WITHIN_NS / 1000.0));
+      end
+    end
+    expect_status(16'h0000, 16'h0400, "fit_rejected on valid ellipses");
+    if (switch_axis < 0 || fitted_ns[switch_axis] == NEVER)
+      return;
+
+    // a fitted axis that moves to a rate of fewer than five phases keeps its last set
+    set_velocity(switch_axis, switch_rate);
+    switch_ns = $realtime;
+    value = '0;
+    while (!value[8 + switch_axis] && $realtime < switch_ns + SPARSE_WITHIN_NS) begin
+      #(FIT_POLL_NS);
+      read_register(FIT_STATUS, value);
+    end
+    $display("axis %0d at %0.6f turn per sample: FIT_STATUS %h after %0.1f us", switch_axis, switch_rate, value,
+             (spi.last_edge8_ns - switch_ns) / 1000.0);
+    if (!value[8 + switch_axis]) begin
+      fail($sformatf("axis %0d: sparse not set within %0.0f us at %0.6f turn per sample", switch_axis,
+                     SPARSE_WITHIN_NS / 1000.0, switch_rate));
+      return;
+    end
+    read_set(switch_axis, held);
+    #(50000.0);
+    read_set(switch_axis, later);
+    read_register(FIT_STATUS, value);
+    if (!value[switch_axis] || !value[8 + switch_axis])
+      fail($sformatf("axis %0d: FIT_STATUS %h 50 us into sparse", switch_axis, value));
+    for (int k = 0; k < 5; k++)
+      if (later[k] !== held[k])
+        fail($sformatf("axis %0d: PARAM[%0d] moved from %h to %h while sparse", switch_axis, k, held[k], later[k]));
+
+    // back to its own rate: sparse clears and sets are passed again
+    set_velocity(switch_axis, rate[switch_axis]);
+    switch_ns = $realtime;
+    while (value[8 + switch_axis] && $realtime < switch_ns + SPARSE_WITHIN_NS) begin
+      #(FIT_POLL_NS);
+      read_register(FIT_STATUS, value);
+    end
+    $display("axis %0d back at %0.6f turn per sample: FIT_STATUS %h after %0.1f us", switch_axis, rate[switch_axis],
+             value, (spi.last_edge8_ns - switch_ns) / 1000.0);
+    if (value[8 + switch_axis] || !value[4 + switch_axis])
+      fail($sformatf("axis %0d: FIT_STATUS %h %0.0f us after its rate returned", switch_axis, value,
+                     SPARSE_WITHIN_NS / 1000.0));
+  endtask
+
   // test modes at the pins: out_d[2k] carries the end of chain k while test_mode is 1, and
   // scan_en is ignored while test_mode is 0
   localparam real TEST_PERIOD_NS = 25.0;
@@ -1418,6 +1564,7 @@ module ifr_tb;
       "offsets": test_offsets();
       "doppler": test_doppler();
       "bist": test_bist();
+      "fit_rate": test_fit_rate();
       "modes": test_modes();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -4,15 +4,16 @@ module fit_tb #(
   parameter int FIT_MACS = 2
 );
 
-  localparam int PHASES = 3;
+  localparam int PHASES = 4;
   localparam int ENTRIES = 256;
   localparam int SKIP_WAIT = 3000;
-  localparam int STEP_TIMEOUT = 4000;
+  localparam int STEP_TIMEOUT = 6000;
 
   localparam int KIND_NONE = 0;
   localparam int KIND_UPDATE = 1;
   localparam int KIND_REJECT = 2;
   localparam int KIND_SKIP = 3;
+  localparam int KIND_PASS = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -59,6 +60,7 @@ module fit_tb #(
   logic [15:0] param_c;
   logic        fit_rejected_set;
   logic [3:0]  fit_coverage;
+  logic [3:0]  fit_sparse;
   logic [3:0]  fit_fitted;
 
   ifr_sample_hist_port u_port (
@@ -131,11 +133,12 @@ module fit_tb #(
     .param_c          (param_c),
     .fit_rejected_set (fit_rejected_set),
     .fit_coverage     (fit_coverage),
+    .fit_sparse       (fit_sparse),
     .fit_fitted       (fit_fitted)
   );
 
-  // vectors from model/fit.py: {kind, I, Q, phase, p, q, g, s, c}
-  logic [131:0] entries [PHASES * 4 * ENTRIES];
+  // vectors from model/fit.py: {offset, kind, I, Q, phase, p, q, g, s, c}
+  logic [139:0] entries [PHASES * 4 * ENTRIES];
   logic [13:0]  counts [PHASES * 4];
 
   int phase_now;
@@ -143,6 +146,7 @@ module fit_tb #(
   int checked_updates;
   int checked_rejects;
   int checked_skips;
+  int checked_offsets;
   int pointer [4];
   int waited [4];
   int current_axis;
@@ -151,8 +155,10 @@ module fit_tb #(
   bit event_seen;
   bit checking;
   int reads_this_phase;
+  bit passing [4];
+  bit scanned [4];
 
-  function automatic logic [131:0] entry_of(input int phase, input int axis, input int number);
+  function automatic logic [139:0] entry_of(input int phase, input int axis, input int number);
     return entries[(phase * 4 + axis) * ENTRIES + number];
   endfunction
 
@@ -161,13 +167,13 @@ module fit_tb #(
   endfunction
 
   function automatic int count_of(input int phase, input int axis);
-    return int'(counts[phase * 4 + axis][13:2]);
+    return int'(counts[phase * 4 + axis][12:2]);
   endfunction
 
   // lane side: newest entry of each axis
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      logic [131:0] entry;
+      logic [139:0] entry;
       entry = entry_of(phase_now, a, pointer[a] < ENTRIES ? pointer[a] : ENTRIES - 1);
       newest_index[a] = 16'(pointer[a]);
       newest_phase[a] = entry[95:80];
@@ -203,7 +209,7 @@ module fit_tb #(
       end
     end
     if (lane_we) begin
-      logic [131:0] entry;
+      logic [139:0] entry;
       entry = entry_of(phase_now, int'(lane_axis), int'(lane_addr));
       lane_data = entry[127:96];
     end
@@ -219,9 +225,12 @@ module fit_tb #(
       end
       current_axis = int'(sample_axis);
       current_entry = pointer[current_axis];
-      if (int'(sample_addr) != current_entry) begin
-        $display("ERROR phase %0d axis %0d: read entry %0d, newest is %0d", phase_now, current_axis, sample_addr, current_entry);
+      if (sample_addr != 8'(current_entry - int'(entry_of(phase_now, current_axis, current_entry)[139:132]))) begin
+        $display("ERROR phase %0d axis %0d: read entry %0d, newest is %0d, model offset %0d", phase_now, current_axis,
+                 sample_addr, current_entry, entry_of(phase_now, current_axis, current_entry)[139:132]);
         errors++;
+      end else if (entry_of(phase_now, current_axis, current_entry)[139:132] != '0) begin
+        checked_offsets++;
       end
       if (kind_of(phase_now, current_axis, current_entry) == KIND_SKIP) begin
         $display("ERROR phase %0d axis %0d entry %0d: stepped on a sample the model skips", phase_now, current_axis, current_entry);
@@ -231,10 +240,12 @@ module fit_tb #(
       event_seen = 1'b0;
       pointer[current_axis] = pointer[current_axis] + 1;
       waited[current_axis] = 0;
+      passing[current_axis] = 1'b1;
+      scanned[current_axis] = 1'b0;
       reads_this_phase++;
     end
     if (checking && param_update) begin
-      logic [131:0] entry;
+      logic [139:0] entry;
       entry = entry_of(phase_now, current_axis, current_entry);
       event_seen = 1'b1;
       if (int'(param_axis) != current_axis || entry[131:128] != 4'(KIND_UPDATE)
@@ -265,6 +276,9 @@ module fit_tb #(
           waited[a] = waited[a] + 1;
           if (kind_of(phase_now, a, pointer[a]) == KIND_SKIP && waited[a] >= SKIP_WAIT) begin
             pointer[a] = pointer[a] + 1;
+            while (pointer[a] < count_of(phase_now, a) && kind_of(phase_now, a, pointer[a]) == KIND_PASS) begin
+              pointer[a] = pointer[a] + 1;
+            end
             waited[a] = 0;
             checked_skips++;
           end else if (kind_of(phase_now, a, pointer[a]) != KIND_SKIP && waited[a] >= STEP_TIMEOUT) begin
@@ -278,6 +292,23 @@ module fit_tb #(
     end
   end
 
+  // Samples that arrive during a step: one more after every scan of the axis,
+  // so that the engine scans each of them. The first scan after the read may
+  // still have seen the older sample.
+  always @(negedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      if (checking && passing[a] && u_fit.scan_axis == 2'(a + 1)) begin
+        if (!scanned[a]) begin
+          scanned[a] = 1'b1;
+        end else if (pointer[a] < count_of(phase_now, a) && kind_of(phase_now, a, pointer[a]) == KIND_PASS) begin
+          pointer[a] = pointer[a] + 1;
+        end else begin
+          passing[a] = 1'b0;
+        end
+      end
+    end
+  end
+
   // step length: cycles from the selection of an axis to its hand-off
   int step_cycles;
   int step_count;
@@ -285,10 +316,10 @@ module fit_tb #(
   int step_longest;
 
   always @(posedge clk) begin
-    if (u_fit.state == 4'd5 || u_fit.state == 4'd6 || u_fit.state == 4'd7 || u_fit.state == 4'd9) begin
+    if (u_fit.state == 4'd4 || u_fit.state == 4'd5 || u_fit.state == 4'd6 || u_fit.state == 4'd8) begin
       step_length++;
     end
-    if (u_fit.state == 4'd8) begin
+    if (u_fit.state == 4'd7) begin
       step_cycles += step_length + 3;
       step_count++;
       if (step_length + 3 > step_longest) begin
@@ -313,6 +344,8 @@ module fit_tb #(
     for (int a = 0; a < 4; a++) begin
       pointer[a] = 0;
       waited[a] = 0;
+      passing[a] = 1'b0;
+      scanned[a] = 1'b0;
     end
     step_open = 1'b0;
     event_seen = 1'b0;
@@ -334,9 +367,11 @@ module fit_tb #(
       errors++;
     end
     for (int a = 0; a < 4; a++) begin
-      if (fit_coverage[a] != counts[phase_now * 4 + a][1] || fit_fitted[a] != counts[phase_now * 4 + a][0]) begin
-        $display("ERROR phase %0d axis %0d: coverage %b fitted %b, model %b %b", phase_now, a, fit_coverage[a], fit_fitted[a],
-                 counts[phase_now * 4 + a][1], counts[phase_now * 4 + a][0]);
+      if (fit_coverage[a] != counts[phase_now * 4 + a][1] || fit_fitted[a] != counts[phase_now * 4 + a][0]
+          || fit_sparse[a] != counts[phase_now * 4 + a][13]) begin
+        $display("ERROR phase %0d axis %0d: coverage %b fitted %b sparse %b, model %b %b %b", phase_now, a, fit_coverage[a],
+                 fit_fitted[a], fit_sparse[a], counts[phase_now * 4 + a][1], counts[phase_now * 4 + a][0],
+                 counts[phase_now * 4 + a][13]);
         errors++;
       end
     end
@@ -354,6 +389,7 @@ module fit_tb #(
     checked_updates = 0;
     checked_rejects = 0;
     checked_skips = 0;
+    checked_offsets = 0;
     checking = 1'b0;
     preload = 1'b0;
     preload_count = 0;
@@ -409,9 +445,25 @@ module fit_tb #(
     wait (phase_done());
     finish_phase();
 
+    // phase 3: one axis after a reset, several new samples at most looks
+    checking = 1'b0;
+    dp_clear = 1'b1;
+    rst_n = 1'b0;
+    phase_now = 3;
+    reset_pointers();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    load_histories();
+    @(negedge clk);
+    dp_clear = 1'b0;
+    checking = 1'b1;
+    wait (phase_done());
+    finish_phase();
+
     $display("step cycles, selection to hand-off: mean %0d, longest %0d, over %0d steps", step_cycles / step_count, step_longest, step_count);
-    $display("checked %0d updates, %0d rejections, %0d skips", checked_updates, checked_rejects, checked_skips);
-    if (errors == 0 && checked_updates > 0 && checked_rejects > 0) begin
+    $display("checked %0d updates, %0d rejections, %0d skips, %0d reads below the newest", checked_updates, checked_rejects,
+             checked_skips, checked_offsets);
+    if (errors == 0 && checked_updates > 0 && checked_rejects > 0 && checked_offsets > 0) begin
       $display("FIT UNIT PASS");
     end else begin
       $display("FIT UNIT FAIL: %0d errors", errors);
