@@ -24,11 +24,10 @@ source $platform/setRC.tcl
 # corner at a time
 set_false_path -to [get_ports {out_d[*] out_frame}]
 
-# parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(IFR_ECO_WORK)/routed.spef
-write_spef $spef
-read_spef $spef
+# parasitics of the routed wires from the final stage's own extraction. Extracting here would first order every
+# net's wire into one chained path, which the detailed router reads back wrongly (run eco2): a turn onto a
+# truncated pin end becomes a diagonal (DRT-1010) and a path that steps back down a layer keeps the upper one.
+read_spef $::env(IFR_ECO_SPEF)
 report_worst_slack -max
 report_worst_slack -min
 
@@ -63,24 +62,11 @@ repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
-# nets with a new, resized or moved pin lose their wires and are routed again. So do the nets of macro and pad
-# pins, whose wiring from the first route the router cannot read back (DRT-1010, a jog that is not orthogonal
-# onto an off-grid pin).
+# nets with a new, resized or moved pin lose their wires and are routed again
 set after [net_pins]
-set offgrid {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] == "BLOCK" || [string match PAD* [[$inst getMaster] getType]] } {
-    foreach iterm [$inst getITerms] {
-      if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
-        dict set offgrid [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
 set rerouted 0
 foreach name [dict keys $after] {
-  if { [dict exists $before $name] && [dict get $before $name] == [dict get $after $name]
-       && ![dict exists $offgrid $name] } {
+  if { [dict exists $before $name] && [dict get $before $name] == [dict get $after $name] } {
     continue
   }
   set wire [[$block findNet $name] getWire]
@@ -92,9 +78,10 @@ foreach name [dict keys $after] {
 utl::info FLW 995 "$rerouted nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(IFR_ECO_WORK)/eco_drc.rpt -verbose 1
+set drc $::env(IFR_ECO_WORK)/eco_drc.rpt
+detailed_route -output_drc $drc -verbose 1
 if { [repair_antennas] } {
-  detailed_route -output_drc $::env(IFR_ECO_WORK)/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $drc -verbose 1
 }
 check_antennas
 
@@ -102,10 +89,13 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# the database is written ahead of the extraction below, which would leave its wires ordered
+write_db $::env(IFR_ECO_OUT)
+
 # timing with the new wiring
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(IFR_ECO_WORK)/eco.spef
 write_spef $spef
 read_spef $spef
 report_worst_slack -max
 report_worst_slack -min
-write_db $::env(IFR_ECO_OUT)
