@@ -74,11 +74,10 @@ export DONT_BUFFER_PORTS = 1
 
 # placement
 export PLACE_DENSITY = 0.60
-# placement times the slow corner alone (see the Makefile), and timing-driven global placement reweights nets once,
-# at 64% overflow: its second pass stops in OpenSTA (assertion in RequiredCmp::requiredsSave, from the rebuffering of
-# its repair_design) with one corner loaded as with two
-export GPL_TIMING_DRIVEN = 1
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow 64
+# timing-driven global placement is off: its repair_design rebuffering stops OpenSTA (assertion in
+# RequiredCmp::requiredsSave) with one corner loaded as with two. With one reweight at 64% overflow it passed on run
+# final6's netlist (run trial7) and stopped in that same first pass on the next synthesis (run final7)
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/adc_first_stage.tcl
