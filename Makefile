@@ -77,8 +77,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(FLOW) clean_floorplan
 	$(FLOW) do-floorplan
 
-# placement sees the slow corner alone, which binds setup, slew and capacitance, so that global placement can be
-# timing driven; hold is first repaired after the tree
+# placement sees the slow corner alone, which binds setup, slew and capacitance; hold is first repaired after the tree
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(FLOW) clean_place
 	$(FLOW) CORNERS=slow do-place

@@ -224,3 +224,173 @@ Second review
      - The mode-change netlist simulation (see R6), with the SPI balancing
        delay in the netlist, on the final4 database. The clock tree's own
        delays are not simulated
+
+Review of the first full pass
+-----------------------------
+
+The landed records of runs final5 and final6, the Status chapter of the
+Design specification and the constraints were reviewed after the first whole
+sign-off run. No run was made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - One axis held near 0.11 turn per sample advanced about 0.6 turn between
+       fits and visited five octants, so coverage never completed and the axis
+       kept its identity set. A stage at constant velocity is the commonest
+       move
+     - serious
+     - Each step fits a sample drawn by a 16-bit LFSR among those that moved
+       1/32 turn since the axis's last look, so the fitted phase follows the
+       fringe and not the step timing. A set passes once two windows of 24
+       fitted samples leave no three neighbouring octants empty and the
+       covariance has settled. Rates of too few phases keep their set and
+       raise ``sparse`` (``FIT_STATUS[11:8]``). The change had its own review
+       (C1 to C7 below)
+     - ``make fit-rate`` (six constant-rate runs, one a listed miss), the
+       same runs as an extra bench for coverage and mutants, the constant-rate
+       check in ``make model`` (one listed miss), the fit unit bench
+   * - F2
+     - ``rst_n`` recovery in ``capture`` missed by 4.5 ns at the 33
+       falling-edge ADC pin registers, since the tester's 10 ns window plus
+       the removal delay at the rising-edge registers puts the release after
+       the falling edge
+     - serious
+     - The pin capture registers and the rising-edge retiming data registers
+       have no reset. ``rise_frame_q`` and the frame logic keep theirs
+     - Sign-off recovery and removal in every mode (run final7), four-state
+       simulation of the synthesized netlist
+   * - F3
+     - Group 3 reached 4.14 ns of functional insertion and group 2 3.56 ns,
+       with the position-history read-data registers clocked up to 1 ns late
+       (setup -0.547 ns, 362 ps of clock slew, ``capture`` port skew 1.04 ns).
+       The tree reached the 80 um channels between facing SRAMs around the
+       macros
+     - serious
+     - Each channel's registers leave the tree's leaves for leaf buffers of
+       their own in the channel, fed by branch buffers at its mouth that are
+       hung by measured arrival
+     - Clock report and sign-off timing (run final7)
+   * - F4
+     - Shift skew 1.46 ns in group 0 and 1.32 ns in group 3, ``adc_clk`` port
+       skew 0.689 ns
+     - serious
+     - Group 0's skew came from the receive FIFOs' 64 clock gates, whose
+       subtree the tree builder balanced at the gates' pins, about 1 ns ahead
+       of the ungated registers. Cells ahead of that subtree now bring its
+       registers to the ungated mean. The ADC pin registers hang on one branch
+       buffer for each side of the core. Group 3 follows F3. The shift IR
+       check reports each group's charge per edge; the groups were not
+       regrouped
+     - Clock report by group, sign-off port skew (run final7)
+   * - F5
+     - ``capture`` hold missed by 0.28 ns at the receive FIFOs' Gray-code
+       synchronizers, since the flow repaired hold in ``func`` only
+     - serious
+     - After the tree, hold is repaired in one session that holds the three
+       modes at the slow and fast corners as six scenes, and every repair is
+       checked against each mode's setup (``flow/mode_repair.tcl``)
+     - Sign-off hold in every mode and corner (run final7)
+   * - F6
+     - ``make eco`` could not read back the routed database (DRT-1010)
+     - moderate
+     - The wires were not off grid. ``extract_parasitics`` rechains each
+       net's wire, which the router then misreads, so the stage now reads the
+       final stage's SPEF. Its detailed route still ends with 983 Metal1
+       spacing violations on clock nets, not yet understood
+     - Run eco2. Open
+   * - F7
+     - The mutants check caught 23 of 30 (26 needed)
+     - moderate
+     - The three suggested tests do not fit the bench's rules: it holds twelve
+       runs and may not reach inside the design, the ADC clock mux mutant
+       leaves every pin of the test modes unchanged, and the sample index
+       after reset is not visible at the pins
+     - Mutants check. Open, each survivor in ``signoff/pending``
+   * - F8
+     - Timing-driven global placement was off, because OpenSTA stopped with
+       two corners loaded
+     - moderate
+     - Placement now times the slow corner alone, but timing-driven placement
+       stops OpenSTA with one corner too (RequiredCmp::requiredsSave, from its
+       repair_design's rebuffering). Two passes stopped in the second; one
+       pass at 64% overflow ran on final6's netlist and stopped in its first
+       pass on the next synthesis. It stays off, a miss after three attempts
+     - Runs trial7 (placement slack +0.69 ns against +0.29 with the one pass
+       that ran) and final7
+
+Review of the constant-rate change
+----------------------------------
+
+The first form of the F1 change (windows of five octants with no two empty
+neighbours, no settled condition) was reviewed with only the requirements, the
+specification and the change. The faults below were shown in the fit model,
+the first also on the RTL. The landed form (commit 02b49ee) answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - At exactly 1/4 turn per sample with samples on an octant edge, centre
+       errors of a few LSB put them on alternate sides, four phases marked five
+       octants and sets 0.036 turn off were passed
+     - serious
+     - A set passes only once every covariance diagonal is below 1/8 of its
+       start. With four or fewer phases one direction of the conic is never
+       seen and its diagonal stays near its start
+     - Model check: 224 runs at 1/4, 1/3 and 1/2 with phases on octant edges,
+       with and without noise, none passed a set
+   * - C2
+     - On an eccentric ellipse that meets the checks, five or six evenly
+       spread phases left two neighbouring octants empty (up to 63% of start
+       phases at a gain of 1.99), and case 4 never fitted
+     - serious
+     - The rule is no three neighbouring octants empty, which 5 to 16 evenly
+       spread phases meet on every ellipse the checks allow
+     - Model check on all eight ellipse cases and the extreme gains
+   * - C3
+     - Slow rates on an ellipse whose offset is near or above its radius
+       never fitted or fitted late, since rest-rule steps took the newest
+       sample
+     - serious
+     - Rest-rule steps draw their sample too, and until the first set every
+       fourth skipped look steps anyway. A slow rate on one offset ellipse
+       still passes a set 0.018 turn off at 325 us
+     - Model check, one listed miss
+   * - C4
+     - The bands of rates around 1/4 and 1/3 were unstated or wider than
+       stated
+     - moderate
+     - Bands of 1e-4 are stated. Inside them sets up to about 1/16 turn off
+       can be passed, which the specification states
+     - Model check at the band edges and inside
+   * - C5
+     - ``DOPPLER_LIMIT`` can be written up to 0.5 turn per sample, which shows
+       two phases
+     - minor
+     - The stated range ends at 0.45, and 1/2 is listed among the sparse rates
+     - Model check
+   * - C6
+     - The plan claimed that an arc shorter than seven octants fails
+     - minor
+     - Text replaced
+     - None needed
+   * - C7
+     - No bench compared a sample offset other than 0 with the model
+     - moderate
+     - The model draws the LFSR on every step as the RTL does, and the unit
+       bench compares offsets bit for bit
+     - Fit unit bench (19 offsets compared, fails on a mutant of the span)
