@@ -29,11 +29,13 @@ model:
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
-# here, and all but the last also as an extra bench for coverage and mutants (signoff/ifr.toml). The last is a
-# listed miss (README): a fitted axis moved to 1/4 turn per sample raises sparse later than the stated 400 us.
+# here, and all but the misses also as an extra bench for coverage and mutants (signoff/ifr.toml). A miss is
+# "run|error": a fitted axis moved to 1/4 turn per sample raises sparse later than 400 us (chapter Ports and
+# registers, Correction parameters). It counts as the listed miss only when its log holds that error and no other.
 FIT_RATE_RUNS = "+rates=0.11,-0.2,0.4,-0.45" "+rates=0.304,-0.1156,0.4012,-0.2027" "+rates=0.14,-0.195,0.135,-0.19" \
-  "+rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667" "+rates=0.0416667,-0.0105,0.001,-0.002"
-FIT_RATE_MISSES = "+rates=0.25,-0.333333333333,0.14,0.45 +switch=2,-0.25"
+  "+rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667" "+rates=0.0416667,-0.0105,0.001,-0.002" \
+  "+rates=0.25,-0.333333333333,0.14,0.45"
+FIT_RATE_MISSES = "+rates=0.25,-0.333333333333,0.14,0.45 +switch=2,-0.25|axis 2: sparse not set within 500 us at -0.250000"
 
 fit-rate:
 	@mkdir -p build/fit_rate; failed=""; \
@@ -41,10 +43,13 @@ fit-rate:
 	  if TB_BUILD=build/fit_rate tb/run.sh +test=fit_rate $$run > build/fit_rate/run.log 2>&1; then echo "pass  $$run"; \
 	  else echo "FAIL  $$run"; tail -5 build/fit_rate/run.log; failed=1; fi; \
 	done; \
-	for run in $(FIT_RATE_MISSES); do \
-	  if TB_BUILD=build/fit_rate tb/run.sh +test=fit_rate $$run > build/fit_rate/miss.log 2>&1; then \
-	  echo "PASS  $$run, a listed miss that now passes"; failed=1; \
-	  else echo "miss  $$run (listed)"; fi; \
+	for miss in $(FIT_RATE_MISSES); do \
+	  run=$${miss%%|*}; error=$${miss#*|}; log=build/fit_rate/miss.log; \
+	  if TB_BUILD=build/fit_rate tb/run.sh +test=fit_rate $$run > $$log 2>&1; then \
+	    echo "PASS  $$run, a listed miss that now passes"; failed=1; \
+	  elif grep -q "^ERROR.*$$error" $$log && ! grep "^ERROR" $$log | grep -v -q "$$error"; then \
+	    echo "miss  $$run (listed: $$error)"; \
+	  else echo "FAIL  $$run, not the listed error"; grep "^ERROR" $$log; tail -3 $$log; failed=1; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FIT RATE FAIL"; exit 1; fi; echo "FIT RATE PASS"
 

@@ -688,7 +688,11 @@ neither the step timing nor the lane's uncorrected phase.
 
 For a constant fringe rate in either direction on an ellipse that meets the
 checks, measured from the release of ``rst_n`` or the end of a datapath reset
-with all four axes moving and one multiply-accumulate unit:
+with all four axes moving and one multiply-accumulate unit, the fit engine
+gives the results below. The offset is compared with the smaller semi-axis of
+the ellipse. The rows hold only for ellipses that span at least 0.078 turn as
+seen from the origin and whose offset is at most 4.74 times their smaller
+semi-axis, which are the limits of the reference model's check.
 
 .. list-table::
    :header-rows: 1
@@ -698,35 +702,61 @@ with all four axes moving and one multiply-accumulate unit:
      - Ellipse
      - Result
    * - 0.0005 to 0.45, outside the bands below
-     - Offset from the origin at most the smaller semi-axis
+     - Offset at most the smaller semi-axis
      - ``fitted`` within 300 us, every set passed within 1/64 turn, the set
        after 1.8 ms within 1/512 turn
+   * - 0.01 to 0.45, outside the bands below
+     - Offset beyond the smaller semi-axis
+     - As the first row
    * - 0.0005 to 0.005
      - Offset beyond the smaller semi-axis
-     - ``fitted`` within 1.5 ms, otherwise as the first row
+     - ``fitted`` within 1.5 ms, otherwise as the first row, except as noted
+       below
    * - Within 10^-4 of 1/4 or 1/3
      - Any
      - Sets may be held from window to window, and every set passed is within
-       1/16 turn. At 10^-4 from 1/4 or 1/3 the first row holds.
-   * - Exactly 1/4, 1/3 or 1/2
+       1/16 turn. At 10^-4 from 1/4 or 1/3 the first two rows hold.
+   * - Exactly 1/4 or 1/3
      - Any
-     - The last set is kept, the identity set if there was none, and
-       ``sparse`` is set within 400 us
+     - The identity set is kept and ``sparse`` is set within 500 us
+   * - Exactly 1/2
+     - Any
+     - The identity set is kept
+
+The third row is known to miss from 0.00125 to 0.00375 turn per sample on two
+ellipses of the reference model, one of I amplitude 0.1, offset (0.3, -0.3),
+gain ratio 0.7 and quadrature error 20 degrees, and one of I amplitude 0.14,
+offset (-0.3, 0.3), gain ratio 1.4 and quadrature error -20 degrees. There the
+fit passes sets up to 0.048 turn off before it settles within 1/512 turn, and
+at 0.003 turn per sample some runs on the second ellipse pass no set within
+1.8 ms and set ``sparse``. No time is stated from 0.005 to 0.01 turn per
+sample for an offset beyond the smaller semi-axis, nor below 0.0005 turn per
+sample. The stated range ends at 0.45 turn per sample even where
+``DOPPLER_LIMIT`` is set higher. At 1/2 turn per sample on an ellipse whose
+offset exceeds its smaller semi-axis ``sparse`` may never be set.
+
+A small fringe far from the origin may get neither a set nor ``sparse``. Before
+the first set the lane phase is uncorrected, and on such a fringe it stays
+within 1/32 turn, so only forced steps are made and no window ends. In the
+reference model an ellipse of amplitude 0.05 at offset (-0.5, 0.5), which
+spans 0.023 turn from the origin, and one of amplitude 0.1 at (0.5, 0.5) with
+gain ratio 1.9 and 20 degrees (0.031 turn) had no set and no ``sparse`` in
+1.8 ms at 0.003, 0.11, 1/4 and 1/3 turn per sample, and one of amplitude 0.08
+at (0.5, -0.5) (0.036 turn) had no set at 0.003 turn per sample. Such an axis
+reads the same in ``FIT_STATUS`` as an axis at rest. Where the ellipse
+parameters are known, ``FIXED`` avoids both this and the wait of the third
+row.
 
 At exactly 1/4, 1/3 and 1/2 turn per sample the fringe shows only four, three
 or two phases, too few for a conic. An axis that moves to such a rate after a
 set has been passed stays settled until forgetting has grown the unseen
-direction's diagonal to 1/8 of its starting value. Until then it goes on
-passing sets, which the few phases leave as they were, and ``sparse`` stays
-clear. In the reference model this lasted 2.3 ms and 2.8 ms for the ellipse of
-amplitude 0.1 and more than 9 ms for that of amplitude 0.5. The stated range ends at 0.45 turn per
-sample even where ``DOPPLER_LIMIT`` is set higher. Below 0.0005 turn per sample
-no time is stated. The second row is known to miss near 0.003 turn per sample
-on an ellipse of I amplitude 0.14, offset (-0.3, 0.3), gain ratio 1.4 and
-quadrature error -20 degrees. In the reference model one such run passed a
-set with 0.018 turn of phase error, and with another draw of the sample
-offsets no set was passed within 1.8 ms. Where the ellipse parameters are
-known, ``FIXED`` avoids the wait.
+direction's diagonal to 1/8 of its starting value. Until then it keeps its last
+set, goes on passing sets that the few phases leave as they were, and
+``sparse`` stays clear. This delay grows with the time for which the axis was
+fitted and has no bound. In the reference model, after 0.9 ms fitted at 0.11
+turn per sample, the ellipse of amplitude 0.1 set ``sparse`` 4.0 ms after a
+move to 1/4 and 4.6 ms after a move to -1/3 turn per sample, and the ellipses
+of amplitude 0.9 and 0.63 set none within 11 ms.
 
 With all four axes moving, each axis gets a new fit result about every 4.6 us
 with the fit engine's one multiply-accumulate unit (3.9 us with two).

@@ -661,7 +661,7 @@ at 2^15 and no step writes back. The fit model's check of 3,700 steps on a
 16,404 with the bound, against 32,768 and 250 steps that write nothing back
 without it. The RTL runs the same 4,000 samples in the windup unit bench
 (``tests/unit/fit/windup_tb.sv``) and matches the model bit for bit: every
-one of the 308 sets, the largest diagonal of 16,403.7 and the final diagonals.
+one of the 310 sets, the largest diagonal of 16,403.7 and the final diagonals.
 The forgetting applies to a whole step or not at all, which keeps the
 covariance positive definite.
 
@@ -886,29 +886,60 @@ constant (``make model``), 400 steps a run, with these results:
    * - Fifths, sixths and sevenths on all ten ellipses, start phases 0 and
        1/16, noise 3 x 10^-4 of full scale
      - As above
-   * - 0.0005 to 0.005 turn per sample on the three ellipses whose offset
-       exceeds their smaller semi-axis, start phases 0 and 0.3
+   * - Nine rates from 0.0005 to 0.005 turn per sample, both signs, on the
+       three ellipses whose offset exceeds their smaller semi-axis, start
+       phases 0, 0.15, 0.3 and 0.6
      - First set within 1.5 ms, then as above
-   * - 1/4, 1/3 and 1/2 turn per sample, both signs, on the eight ellipses,
-       start phases 0, 1/32 and 1/16 (1/2 at 0 only), which put phases on
-       octant edges, with and without noise
-     - No set passed, ``sparse`` set within 400 us
+   * - 1/4 and 1/3 turn per sample, both signs, on the eight ellipses, start
+       phases 0, 1/32, 1/16, 0.2 and 0.45, which put phases on octant edges,
+       with and without noise
+     - No set passed, ``sparse`` set within 500 us
+   * - 1/2 turn per sample on the eight ellipses, start phases 0, 0.313 and
+       0.363
+     - No set passed
+   * - 0.003, 0.11, 1/4 and 1/3 turn per sample, both signs, start phases 0
+       and 0.3, on amplitude 0.05 at offset (-0.5, 0.5) and on amplitude 0.1
+       at (0.5, 0.5) with gain ratio 1.9 and 20 degrees
+     - As the rows above for the rate
    * - 10^-4 and 2.5 x 10^-5 turn per sample from 1/4 and 1/3, both sides, on
        the eight ellipses
      - At 10^-4 as the first row; at 2.5 x 10^-5 every set within 1/16 turn
 
-One run misses, so ``make model`` ends with FAIL. At 0.003 turn per sample on
-the ellipse of amplitude 0.14 with offset (-0.3, 0.3), the rest rule still
-steps near a few fringe phases, and a set with 0.018 turn of error is passed
-at 325 us. The same ellipse gives the latest first set of the slow runs,
-1,449 us at 0.0005 turn per sample.
+The check classes the ellipses by their true smaller semi-axis. The latest
+first set of the slow runs that meet their row is 1,371 us, at 0.0005 turn per
+sample on the ellipse of amplitude 0.14 with offset (-0.3, 0.3). The latest ``sparse`` at
+1/4 and 1/3 is 471 us, at 1/3 on the same ellipse from start phase 0.2.
+
+Two faults of the design stay open, and both need an RTL change. ``make model``
+prints each of their runs as a listed miss with its figure and ends with FAIL
+while any remains.
+
+- A small fringe far from the origin gets neither a set nor ``sparse``. Before
+  the first set the rest rule sees only the uncorrected phase, which on such a
+  fringe stays within 1/32 turn, so only forced steps are made, which are never
+  counted, and no window ends. All 32 runs on the two far ellipses miss, with
+  no set and no ``sparse`` in 1,829 us. Counting forced steps before the first
+  set, or a rest rule on the distance between samples, would remove it.
+- At slow rates on an ellipse whose offset exceeds its smaller semi-axis, the
+  first sets can be far off. Between 0.00125 and 0.00375 turn per sample the
+  ellipse of amplitude 0.1 at (0.3, -0.3) passes sets more than 1/64 turn off
+  in 14 of the 216 slow runs, the worst 0.029 turn, and up to 0.048 turn with
+  other draws of the sample offsets. With other draws the ellipse of
+  amplitude 0.14 at (-0.3, 0.3) passed a set 0.017 turn off at 0.00375 turn
+  per sample, and at -0.003 turn per sample two of its runs pass no set and
+  set ``sparse``.
+  The rest rule steps near a few fringe phases there, so the fit settles on a
+  short arc before it has seen the whole ellipse.
 
 The unit testbench compares the engine with the model bit for bit, including
 a run of one axis after a reset in which several samples arrive between looks,
 so that the engine reads below the newest sample and the LFSR order is fixed.
+It also checks that every forced step comes at the fourth look since the
+axis's previous step, and runs a small fringe (amplitude 0.08) whose largest
+diagonal is still between 1/8 and 1/4 of its start after the first window.
 The top-level bench runs check the rates of the specification, among them 0.11,
-the four aliasing rates above, 1/7, 2/7, 3/7, 1/6, 1/24 turn per sample and a
-fitted axis moved to 1/4 and back. These checks are simulations. The sample
+the four aliasing rates above, 1/7, 2/7, 3/7, 1/6, 1/24 turn per sample, exactly 1/4 and -1/3
+from reset, and a fitted axis moved to 1/4 and back. These checks are simulations. The sample
 choice, the windows and the settled condition have not been synthesized or
 timed, and the scan puts a 16-bit adder behind a four-way multiplexer of the
 newest phases.

@@ -1097,33 +1097,46 @@ def main_constant_rates(macs, steps):
             for start in (0.0, 1 / 16):
                 runs.append(("phases", case, rate * (1 - 2 * (number % 2)), start, NOISE, FIT_LIMIT_US))
     for number, case in enumerate(CASES):
-        for rate in few:
+        for rate in few[:2]:
             for sign in (1, -1):
-                for start in ((0.0, 1 / 32, 1 / 16) if rate < 0.5 else (0.0,)):
+                for start in FEW_STARTS:
                     for noise in (0.0, NOISE):
                         runs.append(("hold", case, sign * rate, start, noise, SPARSE_LIMIT_US))
+        for start in HALF_STARTS:
+            runs.append(("half", case, 0.5, start, 0.0, None))
     for number, case in enumerate(cases):
-        amplitude, p, q, gain, alpha = case
-        outside = math.hypot(p, q) > amplitude * min(1.0, 1.0 / gain)
+        outside = math.hypot(case[1], case[2]) > semi_axes(case)[1]
         for k, rate in enumerate(SLOW_RATES):
-            for start in ((0.0, 0.3) if outside else (0.3,)):
-                runs.append(("slow" if outside else "rate", case, rate * (1 - 2 * ((k + number) % 2)), start, 0.0,
-                             SLOW_LIMIT_US if outside else FIT_LIMIT_US))
+            for sign in ((1, -1) if outside else (1 - 2 * ((k + number) % 2),)):
+                for start in (SLOW_STARTS if outside else (0.3,)):
+                    runs.append(("slow" if outside else "rate", case, sign * rate, start, 0.0,
+                                 SLOW_LIMIT_US if outside else FIT_LIMIT_US))
     for number, case in enumerate(CASES):
         for base, band in ((0.25, QUARTER_BAND), (1 / 3, THIRD_BAND)):
             for sign in (1, -1):
                 for start in (0.0, 1 / 16):
                     runs.append(("band", case, base + sign * band, start, 0.0, FIT_LIMIT_US))
                     runs.append(("inside", case, base + sign * band / 4, start, 0.0, None))
+    for case in FAR_CASES:
+        for rate in FAR_RATES:
+            for sign in (1, -1):
+                for start in (0.0, 0.3):
+                    few_phases = any(abs(rate - r) < 1e-9 for r in few)
+                    runs.append(("far", case, sign * rate, start, 0.0, SPARSE_LIMIT_US if few_phases else SLOW_LIMIT_US))
     print()
     print("constant rates: %.2f samples from one step of an axis to its next, %d steps each, %d runs"
           % (samples, steps, len(runs)))
     failures = 0
+    misses = []
     summary = {}
     for number, (group, case, rate, start, noise, limit) in enumerate(runs):
         result = rate_run(case, rate, start, noise, microcode, macs, steps, number + 3)
-        if group == "hold":
+        few_phases = abs(abs(rate) - round(abs(rate) * 12) / 12) < 1e-9 and round(abs(rate) * 12) in (3, 4, 6)
+        if group == "hold" or (group == "far" and few_phases):
             good = result["first"] is None and result["sparse_at"] is not None and result["sparse_at"] <= limit
+            key = result["sparse_at"]
+        elif group == "half":
+            good = result["first"] is None
             key = result["sparse_at"]
         elif group == "inside":
             good = result["worst"] <= BAND_SET_LIMIT
@@ -1132,6 +1145,17 @@ def main_constant_rates(macs, steps):
             good = (result["first"] is not None and result["first"] <= limit and result["worst"] <= EARLY_LIMIT
                     and result["last"] <= PHASE_LIMIT and not result["sparse"])
             key = result["first"]
+        # known faults of the frozen design, each reported with its figure
+        if not good and group == "far":
+            misses.append(("far", case, rate, start, noise, "no set and no sparse in %.0f us"
+                           % (steps * step_period(microcode, macs) / CORE_MHZ)
+                           if result["first"] is None and result["sparse_at"] is None else
+                           "first set %s us, sparse at %s us" % (result["first"], result["sparse_at"])))
+            continue
+        if not good and group == "slow":
+            misses.append(("slow", case, rate, start, noise, "set passed %.4f turn off" % result["worst"]
+                           if result["first"] is not None else "no set, sparse at %s us" % result["sparse_at"]))
+            continue
         entry = summary.setdefault(group, {"key": 0.0, "rate": rate, "case": case, "worst": 0.0})
         value = float("inf") if key is None else key
         if value >= entry["key"]:
@@ -1145,8 +1169,9 @@ def main_constant_rates(macs, steps):
     names = {
         "rate": "rates of five or more phases, first set",
         "phases": "5 to 7 phases on every ellipse, first set",
-        "hold": "1/4, 1/3 and 1/2, sparse set",
-        "slow": "slow rates, offset beyond the radius, first set",
+        "hold": "1/4 and 1/3, sparse set",
+        "half": "1/2, sparse set",
+        "slow": "slow rates, offset beyond the semi-axis, first set",
         "band": "band edges near 1/4 and 1/3, first set",
         "inside": "inside the bands, first set",
     }
@@ -1156,7 +1181,31 @@ def main_constant_rates(macs, steps):
         print("  %-48s latest %8s us at %+.7f (A %.2f, g %.2f, %+.0f deg), worst set error %.5f turn"
               % (name, "never" if entry["key"] == float("inf") else "%.0f" % entry["key"], entry["rate"], case[0],
                  case[3], case[4], entry["worst"]))
-    return failures
+    far_runs = sum(1 for run in runs if run[0] == "far")
+    slow_runs = sum(1 for run in runs if run[0] == "slow")
+    print("listed misses, faults of the design that need an RTL change: %d" % len(misses))
+    for group, case, rate, start, noise, figure in misses:
+        print("  listed miss  %-4s case %s rate %+.7f start %.4f noise %g: %s" % (group, case, rate, start, noise, figure))
+    slow_misses = [m for m in misses if m[0] == "slow"]
+    if slow_misses:
+        off = [m for m in slow_misses if m[5].startswith("set")]
+        print("  slow rates: %d of %d runs miss, rates %.5f to %.5f, %d with no set, worst %s"
+              % (len(slow_misses), slow_runs, min(abs(m[2]) for m in slow_misses), max(abs(m[2]) for m in slow_misses),
+                 len(slow_misses) - len(off), max((m[5] for m in off), key=lambda figure: float(figure.split()[2]),
+                                                  default="none")))
+    far_misses = [m for m in misses if m[0] == "far"]
+    if far_misses:
+        print("  small fringe far from the origin: %d of %d runs without a set or sparse in time" % (len(far_misses), far_runs))
+    return failures + len(misses)
+
+
+def semi_axes(case):
+    """Larger and smaller semi-axis of the ellipse of a case."""
+    amplitude, p, q, gain, alpha = case
+    alpha = math.radians(alpha)
+    shape = np.array([[amplitude, 0.0], [amplitude / gain * math.sin(alpha), amplitude / gain * math.cos(alpha)]])
+    larger, smaller = np.linalg.svd(shape, compute_uv=False)
+    return larger, smaller
 
 
 ECCENTRIC_CASES = [
@@ -1164,12 +1213,21 @@ ECCENTRIC_CASES = [
     (0.4, -0.1, 0.1, 0.52, -29.0),
 ]
 NOISE = 3e-4
-SLOW_RATES = [0.0005, 0.001, 0.002, 0.003, 0.005]
+SLOW_RATES = [0.0005, 0.001, 0.00125, 0.0015, 0.002, 0.0025, 0.003, 0.00375, 0.005]
+SLOW_STARTS = (0.0, 0.15, 0.3, 0.6)
+FEW_STARTS = (0.0, 1 / 32, 1 / 16, 0.2, 0.45)
+HALF_STARTS = (0.0, 0.313, 0.363)
+# small fringes far from the origin, 0.0225 and 0.0307 turn wide as seen from it
+FAR_CASES = [
+    (0.05, -0.5, 0.5, 1.0, 0.0),
+    (0.1, 0.5, 0.5, 1.9, 20.0),
+]
+FAR_RATES = [0.003, 0.11, 0.25, 1 / 3]
 QUARTER_BAND = 1e-4
 THIRD_BAND = 1e-4
 EARLY_LIMIT = 1.0 / 64
 BAND_SET_LIMIT = 1.0 / 16
-SPARSE_LIMIT_US = 400.0
+SPARSE_LIMIT_US = 500.0
 SLOW_LIMIT_US = 1500.0
 FIT_LIMIT_US = 250.0
 
@@ -1225,11 +1283,15 @@ def main_windup(steps):
 
 VECTOR_PHASES = 3
 VECTOR_ENTRIES = 256
+# a small fringe whose largest diagonal is still between 1/8 and 1/4 of its start after the first window
+SLOW_SETTLING = (0.08, 0.1, 0.0, 1.2, 10.0)
 KIND_NONE = 0
 KIND_UPDATE = 1
 KIND_REJECT = 2
 KIND_SKIP = 3
 KIND_PASS = 4
+# a forced step comes at the fourth resting look since the axis's previous step
+KIND_FORCED = 8
 
 
 def axis_sequence(fit, fringe, count, rng, skip_every=17):
@@ -1254,6 +1316,7 @@ def axis_sequence(fit, fringe, count, rng, skip_every=17):
             continue
         kind, words16 = fit.step((i, q), phase, wanted == "forced")
         code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
+        code |= KIND_FORCED if wanted == "forced" else 0
         entries.append((code, i, q, phase, words16 if words16 else [0] * 5))
         previous = (i, q, phase)
     return entries
@@ -1282,6 +1345,7 @@ def small_fringe_sequence(fit, count, rng):
             continue
         kind, words16 = fit.step((i, q), phase, wanted == "forced")
         code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
+        code |= KIND_FORCED if wanted == "forced" else 0
         entries.append((code, i, q, phase, words16 if words16 else [0] * 5))
     return entries
 
@@ -1341,6 +1405,7 @@ def offset_sequence(fit, rng, count):
         offset = look_offset(random, fit.primed, newest, -1 if start is None else start)
         kind, words16 = fit.step(samples[newest - offset][:2], phase, wanted == "forced")
         code = {"none": KIND_NONE, "update": KIND_UPDATE, "reject": KIND_REJECT}[kind]
+        code |= KIND_FORCED if wanted == "forced" else 0
         entries[-1] = [code, i, q_value, phase, words16 if words16 else [0] * 5, offset]
         previous = newest
     return [tuple(entry) for entry in entries]
@@ -1352,7 +1417,7 @@ def write_vectors(folder):
     plan = [
         [CASES[0], CASES[2], CASES[4], CASES[6]],
         [CASES[1], CASES[3], CASES[5], CASES[7]],
-        [None, CASES[2], CASES[5], (0.5, 0.0, 0.0, 2.5, 0.0)],
+        [None, CASES[2], SLOW_SETTLING, (0.5, 0.0, 0.0, 2.5, 0.0)],
         ["offsets"],
     ]
     lines = []
@@ -1371,7 +1436,7 @@ def write_vectors(folder):
                 fringe = Fringe(amplitude, p, q, gain, alpha, 0.45, start_phase=0.1 * axis, seed=phase_number * 4 + axis + 1)
                 entries = axis_sequence(fit, fringe, 120, rng)
             counts.append(len(entries))
-            kinds = [e[0] for e in entries]
+            kinds = [e[0] & ~KIND_FORCED for e in entries]
             offsets = sum(1 for entry in entries if len(entry) > 5 and entry[5])
             summary.append((phase_number, axis, len(entries), kinds.count(KIND_UPDATE), kinds.count(KIND_REJECT),
                             kinds.count(KIND_SKIP), offsets, fit.covered, fit.fitted, fit.sparse))

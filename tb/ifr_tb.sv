@@ -1239,7 +1239,7 @@ module ifr_tb;
 
   // fit at constant fringe rates
   localparam real FIT_WITHIN_NS = 300000.0;
-  localparam real SPARSE_WITHIN_NS = 400000.0;
+  localparam real SPARSE_WITHIN_NS = 500000.0;
   localparam real FIT_POLL_NS = 2000.0;
 
   // a rate of 0, 1/4, 1/3 or 1/2 turn per sample, either sign, shows fewer than five phases

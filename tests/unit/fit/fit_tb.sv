@@ -14,6 +14,7 @@ module fit_tb #(
   localparam int KIND_REJECT = 2;
   localparam int KIND_SKIP = 3;
   localparam int KIND_PASS = 4;
+  localparam int FORCED_LOOK = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -147,6 +148,8 @@ module fit_tb #(
   int checked_rejects;
   int checked_skips;
   int checked_offsets;
+  int checked_forced;
+  int looks [4];
   int pointer [4];
   int waited [4];
   int current_axis;
@@ -163,7 +166,11 @@ module fit_tb #(
   endfunction
 
   function automatic int kind_of(input int phase, input int axis, input int number);
-    return int'(entry_of(phase, axis, number)[131:128]);
+    return int'(entry_of(phase, axis, number)[130:128]);
+  endfunction
+
+  function automatic bit forced_of(input int phase, input int axis, input int number);
+    return entry_of(phase, axis, number)[131];
   endfunction
 
   function automatic int count_of(input int phase, input int axis);
@@ -236,6 +243,16 @@ module fit_tb #(
         $display("ERROR phase %0d axis %0d entry %0d: stepped on a sample the model skips", phase_now, current_axis, current_entry);
         errors++;
       end
+      if (forced_of(phase_now, current_axis, current_entry)) begin
+        if (looks[current_axis] != FORCED_LOOK) begin
+          $display("ERROR phase %0d axis %0d entry %0d: forced step at look %0d since the previous step, model %0d", phase_now,
+                   current_axis, current_entry, looks[current_axis], FORCED_LOOK);
+          errors++;
+        end else begin
+          checked_forced++;
+        end
+      end
+      looks[current_axis] = 0;
       step_open = 1'b1;
       event_seen = 1'b0;
       pointer[current_axis] = pointer[current_axis] + 1;
@@ -248,7 +265,7 @@ module fit_tb #(
       logic [139:0] entry;
       entry = entry_of(phase_now, current_axis, current_entry);
       event_seen = 1'b1;
-      if (int'(param_axis) != current_axis || entry[131:128] != 4'(KIND_UPDATE)
+      if (int'(param_axis) != current_axis || entry[130:128] != 3'(KIND_UPDATE)
           || {param_p, param_q, param_g, param_s, param_c} != entry[79:0]) begin
         $display("ERROR phase %0d axis %0d entry %0d: update %h %h %h %h %h, model kind %0d %h", phase_now, param_axis,
                  current_entry, param_p, param_q, param_g, param_s, param_c, entry[131:128], entry[79:0]);
@@ -265,6 +282,13 @@ module fit_tb #(
       end else begin
         checked_rejects++;
       end
+    end
+  end
+
+  // looks at each axis since its previous step
+  always @(posedge clk) begin
+    if (checking && u_fit.state == 4'd2) begin
+      looks[int'(u_fit.select_axis)] = looks[int'(u_fit.select_axis)] + 1;
     end
   end
 
@@ -346,6 +370,7 @@ module fit_tb #(
       waited[a] = 0;
       passing[a] = 1'b0;
       scanned[a] = 1'b0;
+      looks[a] = 0;
     end
     step_open = 1'b0;
     event_seen = 1'b0;
@@ -390,6 +415,7 @@ module fit_tb #(
     checked_rejects = 0;
     checked_skips = 0;
     checked_offsets = 0;
+    checked_forced = 0;
     checking = 1'b0;
     preload = 1'b0;
     preload_count = 0;
@@ -461,9 +487,9 @@ module fit_tb #(
     finish_phase();
 
     $display("step cycles, selection to hand-off: mean %0d, longest %0d, over %0d steps", step_cycles / step_count, step_longest, step_count);
-    $display("checked %0d updates, %0d rejections, %0d skips, %0d reads below the newest", checked_updates, checked_rejects,
-             checked_skips, checked_offsets);
-    if (errors == 0 && checked_updates > 0 && checked_rejects > 0 && checked_offsets > 0) begin
+    $display("checked %0d updates, %0d rejections, %0d skips, %0d reads below the newest, %0d forced steps", checked_updates,
+             checked_rejects, checked_skips, checked_offsets, checked_forced);
+    if (errors == 0 && checked_updates > 0 && checked_rejects > 0 && checked_offsets > 0 && checked_forced > 0) begin
       $display("FIT UNIT PASS");
     end else begin
       $display("FIT UNIT FAIL: %0d errors", errors);
