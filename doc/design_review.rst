@@ -394,3 +394,61 @@ the first also on the RTL. The landed form (commit 02b49ee) answers them.
      - The model draws the LFSR on every step as the RTL does, and the unit
        bench compares offsets bit for bit
      - Fit unit bench (19 offsets compared, fails on a mutant of the span)
+
+The landed form was reviewed again in the same way. Its faults D1 and D2 need
+a change to the RTL, which is frozen at commit 02b49ee, so they stand as
+listed misses of the fit model's check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - A small fringe far from the origin (amplitude 0.05 at offset
+       (-0.5, 0.5)) gets neither a set nor ``sparse`` at any rate, because
+       before the first set the rest rule sees the uncorrected phase, which
+       stays within 1/32 turn, and forced steps do not end a window
+     - serious
+     - None yet. Counting forced steps, or a rest rule on the I and Q
+       distance, before the first set would answer it. The specification
+       states the ellipses that its times hold for
+     - Model check, 32 runs listed as misses
+   * - D2
+     - Slow rates (0.00125 to 0.00375 turn per sample) on the model's offset
+       ellipses pass sets up to 0.048 turn off, against 1/64
+     - serious
+     - None yet. Stated in the specification with its extent
+     - Model check, 14 runs listed as misses (up to 0.029 turn)
+   * - D3
+     - No RTL run had to pass at exactly 1/4 or 1/3, the listed-miss run
+       counted any failure, and two mutants of the fit engine (settled limit,
+       forced-step count) passed the unit bench
+     - moderate
+     - A run at 1/4 and -1/3 from reset must pass in ``make fit-rate`` and the
+       extra bench. A listed miss counts only on its own error line. The unit
+       bench checks the look count of every forced step
+     - Both mutants fail the unit bench, 81 and 191 errors
+   * - D4
+     - At exactly 1/2 turn per sample on an offset ellipse ``sparse`` may
+       never be set
+     - minor
+     - At 1/2 the specification promises only that the identity set is kept
+     - Model check
+   * - D5
+     - At -1/3 ``sparse`` came at 406.9 us, past the stated 400 us
+     - minor
+     - 500 us is stated and checked (latest 471 us over five start phases)
+     - Model check, ``make fit-rate``
+   * - D6
+     - Text: 308 windup sets for 310, single-run figures for the delay of
+       ``sparse`` after a switch, ellipses classed by amplitude rather than
+       semi-axis
+     - minor
+     - Corrected. The delay after a switch grows with the time fitted and has
+       no bound
+     - None needed
