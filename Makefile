@@ -16,7 +16,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model fit-rate synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model fit-rate ir-maps synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -215,6 +215,17 @@ handoff: $(RESULTS)/6_final.gds
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(RESULTS)/6_final.odb \
 	  --gds $(RESULTS)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
 
+# drop maps and worst nodes of both rails, for the functional workload from sign-off's ir check and for the shift
+# workload from the project's check
+IR_MAPS = build/ir_maps
+
+ir-maps:
+	@mkdir -p $(IR_MAPS)
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py build/signoff/ifr/ir/$$rail.voltage.csv --rail $$rail --out $(IR_MAPS)/func_$$rail.png || exit 1; \
+	  python3 scripts/ir_map.py $(CHECKS_DIR)/shift_ir/$$rail.voltage.csv --rail $$rail --out $(IR_MAPS)/shift_$$rail.png || exit 1; \
+	done
+
 # the feed points under [power] in signoff/ifr.toml must be the ones that the final layout gives
 power-sources: $(RESULTS)/6_final.odb
 	IFR_ODB=$(RESULTS)/6_final.odb IFR_SOURCES=build/signoff/power_sources.toml openroad -no_init -exit flow/power_sources.tcl
@@ -238,6 +249,7 @@ signoff: finish
 	  || echo "scan shift simulation" >> $(SIGNOFF_FAILS)
 	python3 scripts/scan_mode_sim.py --odb $(RESULTS)/6_final.odb --chains $(CHAINS) --work build/scan/mode \
 	  || echo "scan mode-change simulation" >> $(SIGNOFF_FAILS)
+	$(MAKE) ir-maps || echo "drop maps" >> $(SIGNOFF_FAILS)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILS)
 	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILS); exit 1; fi
 	@echo "every step passed"

@@ -145,3 +145,21 @@ estimates until the clock tree and extraction.
      - 0
      - router 0; deck not run
      - 1.482 mm2 of cells, utilization 50.5%
+   * - ``trial7``
+     - commit b815768 flow on ``final6``'s netlist and floorplan
+     - placement to detailed route; clock report only
+     - -0.01 at global route (flow's estimate, 0.1 ns margin)
+     - 0.0
+     - every mode +0.15 or more at the tree (flow's estimate)
+     - 0
+     - router 0; deck not run
+     - 1.374 mm2 of cells at placement
+   * - ``eco2``
+     - ``flow/eco_repair.tcl`` on ``final6``'s routed database
+     - repair and incremental routing; stopped in detailed route
+     - +0.03 estimated
+     - not timed
+     - +0.09
+     - not run
+     - router 983 Metal1 spacing on clock nets, not cleared
+     - no database
