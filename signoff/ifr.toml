@@ -205,5 +205,6 @@ plusargs = [
   "+test=fit_rate +rates=0.14,-0.195,0.135,-0.19",
   "+test=fit_rate +rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667",
   "+test=fit_rate +rates=0.0416667,-0.0105,0.001,-0.002",
-  "+test=fit_rate +rates=0.25,-0.333333333333,0.14,0.45"
+  "+test=fit_rate +rates=0.25,-0.333333333333,0.14,0.45",
+  "+test=fit_rate +far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007"
 ]

@@ -1239,6 +1239,7 @@ module ifr_tb;
 
   // fit at constant fringe rates
   localparam real FIT_WITHIN_NS = 300000.0;
+  localparam real FAR_FIT_WITHIN_NS = 1500000.0;
   localparam real SPARSE_WITHIN_NS = 500000.0;
   localparam real FIT_POLL_NS = 2000.0;
 
@@ -1256,13 +1257,17 @@ module ifr_tb;
   endtask
 
   // +rates=r0,r1,r2,r3 in turn per sample; +switch=a,r moves axis a to rate r once the others
-  // are settled and back to its own rate once sparse is seen
+  // are settled and back to its own rate once sparse is seen; +far_offsets puts axes 0 to 2 on
+  // ellipses whose offset exceeds their smaller semi-axis
   task automatic test_fit_rate();
     string text;
     real rate[AXES];
     bit few[AXES];
     real fitted_ns[AXES];
     real sparse_ns[AXES];
+    bit far[AXES];
+    real fit_within_ns[AXES];
+    real wait_ns = SPARSE_WITHIN_NS;
     logic [15:0] value;
     logic [15:0] held[5];
     logic [15:0] later[5];
@@ -1285,6 +1290,15 @@ module ifr_tb;
     set_ellipse(1, 0.55, -1638, 2294, 14418, -3425);
     set_ellipse(2, 0.45, 2621, 1311, 17203, 4277);
     set_ellipse(3, 0.60, -2294, -1966, 15073, -2283);
+    if ($test$plusargs("far_offsets")) begin
+      set_ellipse(0, 0.10, 9830, -9830, 11469, 11207);
+      set_ellipse(1, 0.14, -9830, 9830, 22938, -11207);
+      set_ellipse(2, 0.30, 9830, 9830, 22938, 11207);
+      set_ellipse(3, 0.50, 3277, -6554, 19661, 5690);
+      for (int axis = 0; axis < 3; axis++)
+        far[axis] = 1;
+      watchdog_ns = 2000000.0;
+    end
 
     // few-phase axes start in mid-octant, so that no phase sits on an octant edge
     for (int axis = 0; axis < AXES; axis++) begin
@@ -1292,14 +1306,23 @@ module ifr_tb;
       start_motion(axis, few[axis] ? 1.0 / 16.0 : random_real(0.0, 1.0), rate[axis]);
       fitted_ns[axis] = NEVER;
       sparse_ns[axis] = NEVER;
+      fit_within_ns[axis] = far[axis] && abs_real(rate[axis]) >= 0.0005 && abs_real(rate[axis]) <= 0.005
+                            ? FAR_FIT_WITHIN_NS : FIT_WITHIN_NS;
+      if (fit_within_ns[axis] > wait_ns)
+        wait_ns = fit_within_ns[axis];
       $display("axis %0d: %0.6f turn per sample%s", axis, rate[axis], few[axis] ? ", fewer than five phases" : "");
     end
     start_run(150.0);
     release_ns = rst_rise_ns;
+
+    // the uncorrected phase of a far offset does not go round, so positions are left open
+    for (int axis = 0; axis < AXES; axis++)
+      if (far[axis])
+        unjudged[axis] = 1;
     strobes.start(2000.0, 300.0);
 
     done = 0;
-    while (!done && $realtime < release_ns + SPARSE_WITHIN_NS) begin
+    while (!done && $realtime < release_ns + wait_ns) begin
       #(FIT_POLL_NS);
       read_register(FIT_STATUS, value);
       done = 1;
@@ -1331,9 +1354,9 @@ module ifr_tb;
         for (int k = 0; k < 5; k++)
           if (set[k] !== ((k == 2 || k == 4) ? 16'h4000 : 16'h0000))
             fail($sformatf("axis %0d at %0.6f turn per sample: PARAM[%0d] %h", axis, rate[axis], k, set[k]));
-      end else if (fitted_ns[axis] > release_ns + FIT_WITHIN_NS) begin
+      end else if (fitted_ns[axis] > release_ns + fit_within_ns[axis]) begin
         fail($sformatf("axis %0d at %0.6f turn per sample not fitted within %0.0f us", axis, rate[axis],
-                       FIT_WITHIN_NS / 1000.0));
+                       fit_within_ns[axis] / 1000.0));
       end
     end
     expect_status(16'h0000, 16'h0400, "fit_rejected on valid ellipses");
