@@ -630,20 +630,56 @@ yet.
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen. Run final5, a whole build and
-sign-off run of a clean checkout, reached the sealed and filled GDS and ran
-sign-off in ``func``, ``shift`` and ``capture`` at the slow, typical and fast
-corners with extracted parasitics. The deck's DRC, LVS, the bench, coverage
-and the placement and grid checks pass. Eight clock nets of that build shared
-their buffers' names, which stopped the checks that read the netlist; with
-those nets renamed, parasitics, gate-level simulation, equivalence, power and
-IR drop pass too. Run final6, rebuilt from placement with the fixes, was
-judged on timing, clocks and electrical rules only. Setup misses by 0.55 ns
-on 28 paths at the slow corner, ``capture`` misses hold by up to 0.28 ns and
-``rst_n`` recovery by 4.5 ns, and clock skew and slew and two electrical pins
-miss. ``signoff/pending`` lists each miss with its figure, and the runs'
-records in ``runs`` give the tool's lines. The hand-off views come from
-``make handoff``; they were last written for run final4 and carry its misses.
+Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final7, a
+whole build and sign-off of commit 0bd865e from a clean checkout, reached the
+sealed and filled GDS and ran sign-off in ``func``, ``shift`` and ``capture``
+at the slow, typical and fast corners with extracted parasitics. The bench,
+coverage, gate-level simulation, equivalence, power, crossings, constraints
+and grid checks pass, as do the project's four-state, BIST, utilization,
+hold-share, shift IR and routing-layer checks. No recovery or removal check
+fails in any mode. Setup misses by 0.565 ns on 42 paths at the slow corner,
+``capture`` hold by 0.091 ns at four ``spi_mosi`` paths, and the clock port
+skew, insertion and shift skew of the groups whose registers sit between
+facing SRAMs miss too. ``signoff/pending`` lists each miss with its figure,
+``runs/final7.rst`` gives the tool's lines, and the README gives the table of
+targets and results. The hand-off views come from ``make handoff``, which
+``make signoff`` ran for run final7, and carry its misses.
+
+Netlist simulations
+~~~~~~~~~~~~~~~~~~~
+
+Three simulations run on the final netlist in ``make signoff``. Each builds
+the netlist with Verilator, with the kit's behavioural SRAM models and
+zero-delay cell models that Yosys writes from the slow Liberty, so the clock
+trees add no delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Simulation
+     - What it does
+     - Deliberate failure
+   * - Scan shift (``scripts/scan_shift_sim.py``)
+     - Flushes every chain in ``shift`` and shifts a random pattern through
+       it, and checks each chain's lag against its length. The delay cells
+       have no delay here, so the groups shift on one edge
+     - A chain broken in a copy of the netlist
+       (``tests/cases/scan/broken_chain.py``)
+   * - Mode change (``scripts/scan_mode_sim.py``)
+     - Full load, capture and unload of every chain with ``scan_en``
+       changing 0.5, 5.0 and 9.5 ns after the ``clk`` edge. Each delay cell of
+       the clocking block has its placed slow-corner delay, so the stagger is
+       in place, and the unloads are compared with a zero-delay run
+     - The raw scan enable on the group muxes
+       (``tests/cases/scan/raw_select.py``)
+   * - Memory BIST (``scripts/mbist_sim.py``)
+     - Starts March C- over all nine macros by SPI writes, polls
+       ``STATUS`` and reads every ``BIST_RESULT``
+     - A stuck bit planted in one macro's model
+       (``tests/cases/mbist/stuck_bit.py``)
+
+@@NETSIM@@
 
 Open items
 ----------

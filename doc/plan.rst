@@ -1531,8 +1531,10 @@ The twelve runs of the top-level testbench pass in RTL simulation. The
 ``strobe_latency_cycles`` 15 against the limits of 20.0 and 16, and the runs
 together cover 99.1% of the RTL's lines and 97.9% of its branches.
 
-Timing has been read after placement only, in ``func`` at the slow corner with
-estimated parasitics and ideal clocks, so every figure below is an estimate:
+The routed builds and their sign-off figures are in the run table of
+``runs`` and the README. The first placements were read in ``func`` at the
+slow corner with estimated parasitics and ideal clocks, so every figure below
+is an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -1568,34 +1570,32 @@ stage of the receive unit, whose capture edge still lacks the pad and tree
 delay of ``adc_clk`` (about 1 ns to 2 ns), so these are expected to close once
 the ``adc_clk`` tree is built.
 
-Open items, from run final6 (placement to GDS at commit 75a2c0b, judged on
-timing, clocks and electrical rules only) and run final5 (the last whole
-sign-off run). Each stands in ``signoff/pending`` with its figure.
+Open items, from run final7 (a whole build and sign-off of commit 0bd865e).
+Each stands in ``signoff/pending`` or the README with its figure.
 
-- Setup in ``func`` at the slow corner, -0.55 ns over 28 endpoints, from the
-  position histories' read-data flops, whose clock arrives up to 1 ns after
-  that of the registers they feed. With the flow's wire parasitics fitted to
-  sign-off's extraction, the misses fell from 664 endpoints (final4) to these.
-  ``make eco``, a repair of the routed database, does not yet route (run eco1).
-- The test modes at the tester's pins. In ``capture`` the receive FIFOs'
-  Gray-code pointers miss hold by up to 0.28 ns, because both of their domains
-  run on ``clk`` there, and the falling-edge ADC port registers miss ``rst_n``
-  recovery by 4.5 ns. Their recovery edge comes half a cycle after the
-  tester's 10 ns input window, and the delay that removal at the rising-edge
-  registers needs leaves no room for it on the shared reset tree. These
-  registers now have no reset (see `Resets`_), which no sign-off run has
-  timed yet.
-- Clocks. Groups 2 and 3 reach 3.56 ns and 4.14 ns of functional insertion
-  beside the position histories, shift skew is over 0.6 ns in groups 0, 2 and
-  3, the ``adc_clk`` port registers spread 0.69 ns from their mean where one
-  cluster found no tree net of the right arrival, and six register clock pins
-  exceed 150 ps of slew at the typical corner. The group offsets meet
-  2.0 +- 0.3 ns.
-- Slew and capacitance: one SRAM data pin and one read-data flop output, each
-  within 5% of its limit.
+- Setup in ``func`` at the slow corner, -0.565 ns over 42 endpoints, around
+  the position histories. The registers in the channels between facing SRAMs
+  now have leaf buffers of their own, but their branch buffers hang on
+  fourth-level tree nets near the channels' mouths, which routed 0.3 to
+  0.5 ns later than the placement estimate that chose them. They arrive up to
+  0.9 ns after their tree's mean, which also sets group 3's insertion
+  (4.20 ns), the shift skew of groups 2 and 3 (0.81 and 1.36 ns) and the
+  ``clk`` port skew in the test modes. A trunk buffer from each group's second
+  level to each channel's mouth is the next step.
+- Group 0's shift skew is met (0.44 ns) since its gated registers meet its
+  ungated ones, which takes the offset from group 0 to group 1 to 1.52 ns,
+  under its range.
+- The ``adc_clk`` port registers spread 0.915 ns from their domain's mean,
+  since their two branch buffers found no tree net within reach that was
+  early enough.
+- ``capture`` hold misses by 0.091 ns at four ``spi_mosi`` paths, met at the
+  tree with placement parasitics. ``make eco`` now reads the routed database
+  back, but its detailed route leaves 983 Metal1 spacing violations on clock
+  nets (run eco2).
+- One clock pin is 1 ps over 150 ps of slew at the typical corner, and eight
+  pins are 2% over their slew limit at the slow corner.
+- The fit engine's findings D1 and D2 of the design review need an RTL change.
 - Sign-off's mutants check catches 23 of 30 mutants over all modules, where 26
-  are needed, and 18 of 20 in the control logic. Every survivor was traced at
-  the pins over the twelve runs, and only one (the ADC sample index not reset)
-  changes anything there, by less than the stated data-age accuracy.
-- Group 2 holds 37% and group 0 14% of the scan flops, outside the planned 20
-  to 30%.
+  are needed. No test within the specification reaches the seven survivors.
+- Timing-driven global placement stays off, since OpenSTA stops in the
+  placer's repair with one corner loaded as with two.
