@@ -679,7 +679,28 @@ trees add no delay.
      - A stuck bit planted in one macro's model
        (``tests/cases/mbist/stuck_bit.py``)
 
-@@NETSIM@@
+On run final7's netlist all three pass, and each fails on its deliberate
+fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Final netlist
+     - Deliberate failure
+   * - Scan shift
+     - every chain's lag equals its length less one (1,447 or 1,446)
+     - one flop of chain 3 bypassed: chain 3 alone fails
+   * - Mode change
+     - the nine runs with the delay line (taps at 1.52, 2.96 and 4.50 ns)
+       match the zero-delay run on every unmasked bit and each other on all
+       11,904 bits; 432 SRAM read-data bits masked
+     - group clock muxes selected by the raw scan request: three runs
+       differ from the zero-delay run
+   * - Memory BIST
+     - all nine ``BIST_RESULT`` read 0x0000, ``STATUS`` 0x1000 at the end
+     - bit 40 of the fit state stuck at 1 at address 0xA5: macro 4 alone
+       fails, ``BIST_RESULT`` 0x80A5
 
 Open items
 ----------

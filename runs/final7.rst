@@ -30,7 +30,8 @@ The tool's lines
 ::
 
     PASS  design, placement, structure, antenna, size, grid, equiv, bench, parasitics, corners,
-          crossings, coverage, constrained, exceptions, sdc, macros, gatesim, power, rtl
+          crossings, coverage, constrained, exceptions, sdc, macros, gatesim, power, rtl, ir, lvs
+    OPEN  mutants: fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 1 set aside)
     fail setup/func/slow_1p08V_125C: -0.56458 ns (at least 0), u_core.u_pos_hist_port.entry_axis[2]$_DFFE_PN0P_/Q
          to u_core.u_pos_hist_3.u_macro/A_DIN[48]; 42 of 24316 endpoints miss, by 6.399 ns in all
     fail hold/capture/slow_1p08V_125C: -0.090634 ns (at least 0), spi_mosi to u_core.u_spi.shift[0]$_DFF_PN0_/D;
@@ -45,10 +46,19 @@ The tool's lines
     fail top_layer: 62 nets above Metal5: adc_clk on TopMetal2 at 105.000 1347.000 um, ...
 
 No recovery or removal check fails in any mode: the ``rst_n`` recovery miss
-of 4.5 ns at the ADC pin registers is gone with their reset.
+of 4.5 ns at the ADC pin registers is gone with their reset. The mutants check
+missed the fit engine's rest-rule mutant (96), which the far-offset run of
+commit 052c3df now catches. Sign-off's IR analysis spread 113 mW over the grid
+and found 13.65 mV on VDD and 12.47 mV on VSS (``doc/power.rst``).
 
 Project checks
 --------------
+
+These ran on the final database in the same clone while sign-off ran, with
+the same commands that ``make signoff`` runs after it, and the deliberate
+failures of the netlist simulations ran beside them
+(``tests/cases/scan/broken_chain.py``, ``raw_select.py``,
+``tests/cases/mbist/stuck_bit.py``).
 
 .. list-table::
    :header-rows: 1
@@ -58,13 +68,22 @@ Project checks
    * - Four-state reset simulation
      - pass, 1,386 core cycles, no control output unknown
    * - Memory BIST on the netlist
-     - pass
+     - pass; a stuck bit at address 0xA5 of the fit state fails macro 4 alone
    * - Utilization, hold share
      - 51.29% (52%), 1.69% (8%)
    * - Shift IR drop at 1.25 times its 96.4 mW
      - 1.28% on VDD, 1.26% on VSS (2%)
    * - Routing layers
      - pass, no signal wire above Metal5
+   * - Pad ring DRC
+     - pass, 0 violations
+   * - Scan shift simulation
+     - pass, every chain's lag its length less one; a chain with one flop
+       bypassed fails alone
+   * - Scan mode-change simulation
+     - pass, nine runs with the delay line equal on all 11,904 bits and to the
+       zero-delay run outside the 432 masked bits; the raw scan request on the
+       group muxes makes three runs differ
    * - Clock report
      - fails, see below
 
