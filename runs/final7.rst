@@ -29,8 +29,10 @@ The tool's lines
 
 ::
 
+    SIGNOFF OPEN ifr (not signed off): 23 passed; open: mutants, routing, slack, clocks, electrical
     PASS  design, placement, structure, antenna, size, grid, equiv, bench, parasitics, corners,
-          crossings, coverage, constrained, exceptions, sdc, macros, gatesim, power, rtl, ir, lvs
+          crossings, coverage, constrained, exceptions, sdc, macros, gatesim, power, rtl, ir, lvs, goals
+    PASS  drc          3 of 3 items passed, 5101 s (1089 markers inside the pad cells not counted)
     OPEN  mutants: fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 1 set aside)
     fail setup/func/slow_1p08V_125C: -0.56458 ns (at least 0), u_core.u_pos_hist_port.entry_axis[2]$_DFFE_PN0P_/Q
          to u_core.u_pos_hist_3.u_macro/A_DIN[48]; 42 of 24316 endpoints miss, by 6.399 ns in all
@@ -134,3 +136,16 @@ with a wider search.
 The ``capture`` hold misses are four ``spi_mosi`` paths that the tester's
 0 ns minimum input delay reaches through the three delay cells after the pad;
 the mode repair saw them met with placement parasitics.
+
+Release bars
+------------
+
+``signoff run signoff/ifr.toml --release -j 4`` ran on the same database
+beside the main run::
+
+    SIGNOFF FAIL ifr (not signed off): 23 passed; failed: mutants, routing, slack, clocks, electrical, record
+
+The first five fail on the items above, which a release does not admit as
+open. ``record`` failed because that run compared with run final5's figures
+(setup -4.674 ns recorded for -0.565, cell area 1.482 mm2 for 1.515, and
+``power_mw`` not yet recorded); the main run's ``--record`` wrote final7's.

@@ -163,3 +163,12 @@ estimates until the clock tree and extraction.
      - not run
      - router 983 Metal1 spacing on clock nets, not cleared
      - no database
+   * - ``final7``
+     - commit 0bd865e (clean clone; RTL of 02b49ee)
+     - whole build, GDS and sign-off in every mode
+     - -0.56
+     - -6.4
+     - -0.09 (``capture``), 1.69% hold cells
+     - 0
+     - router 0; deck 0 outside the kit's pad cells
+     - 1.515 mm2 of cells, utilization 51.3%

@@ -3,16 +3,17 @@ ifr,bench_axis_msps,20.138
 ifr,bench_strobe_latency_cycles,15
 ifr,bench_workload_from_ns,42286
 ifr,bench_workload_to_ns,58141
-ifr,cell_area_um2,1.48198e+06
+ifr,cell_area_um2,1.51524e+06
 ifr,core_area_um2,4.32499e+06
 ifr,die_area_um2,7.84e+06
-ifr,excepted_endpoints,13130
+ifr,excepted_endpoints,13357
 ifr,exceptions,33
-ifr,hold_slack_ns,-1.44499
+ifr,hold_slack_ns,-0.090634
 ifr,max_delays_ns,7
 ifr,multicycles,3
 ifr,period_ns,7.142
-ifr,setup_slack_ns,-4.67378
-ifr,synth_cells,154716
-ifr,timed_endpoints,93327
-ifr,wire_length_um,5.17461e+06
+ifr,power_mw,132.211
+ifr,setup_slack_ns,-0.564583
+ifr,synth_cells,158609
+ifr,timed_endpoints,95028
+ifr,wire_length_um,5.28653e+06

@@ -10,50 +10,97 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-![Routed layout of run final5](runs/final5_layout.png)
+<img src="runs/final7_layout.png" alt="Routed layout of run final7" width="450">
 
-**RTL freeze.** The RTL is frozen at commit d347af6. Since then only the
-testbench, the constraints, the flow and the project's scripts have changed.
+**Status.** The design is not signed off. Release 1.0 is the commit tagged `v1.0`. Its
+figures come from run final7, one `make signoff` of commit 0bd865e from a clean
+checkout (the commits after it change documents, records, tests and the
+project's scripts, not the build). The
+run reached the sealed and filled GDS and ran `signoff run signoff/ifr.toml` in
+`func`, `shift` and `capture` at the slow, typical and fast corners with
+extracted parasitics. Its verdict is SIGNOFF OPEN: 23 checks pass, and mutants, routing,
+slack, clocks and electrical fail only on items of `signoff/pending`. Every miss is listed below and in
+`signoff/pending` with its figure.
 
-The design is not signed off. `make signoff` builds the chip from a clean
-checkout through synthesis, scan, clock trees, routing, seal ring and fill to
-the GDS, and runs `signoff run signoff/ifr.toml` in `func`, `shift` and
-`capture` at the slow, typical and fast corners with extracted parasitics,
-then the project's own checks. The last such run (run final5) reached the
-GDS with the deck's DRC, LVS, the bench, coverage, placement and grid checks
-passing; its gate-level, equivalence, power and IR checks stopped on a net
-named like its buffer, and passed once the eight nets were renamed. Run
-final6 rebuilt placement to GDS with the fixes that final5 called for and ran
-the timing, clock and electrical checks only. Setup, some test-mode hold and
-recovery paths, clock skew and slew, two electrical pins, the routing layer
-count and the mutants check still miss, and each miss is listed with its
-figure in `signoff/pending`.
+**RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
+engine's sample choice and coverage rule for constant fringe rates and took the
+reset off the ADC pin registers, each for a finding of the design review
+(`doc/design_review.rst`). Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Each names the run that made it; `runs/` holds the records.
+otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.547 ns, TNS -2.25 ns over 28 of 23,860 endpoints (position history read-data flops) | `final6` (`final5`: -0.756 ns, 23 endpoints) |
-| Hold | met at every corner and mode | `func` met at every corner (+0.076 ns at fast); `capture` -0.282 ns at the receive FIFOs' Gray-code synchronizers and `rst_n` recovery -4.534 ns at the falling-edge ADC port registers (slow) | `final6` |
-| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | design specification, Area and utilization |
-| Utilization | at most 52% | 50.51% | `final6`, `scripts/utilization.tcl` (`final5` 50.50%) |
-| Planned size | about 32,000 cells (size check at most 96,000) | 69,037 logic cells at `FIT_MACS` = 1 | `place3`; size check passes in `final5` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final5` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final5` |
-| Scan | eight chains balanced to one flop | 8 chains, seven of 1,419 flops and one of 1,418 | `final5` |
-| Scan shift | every chain flushes on the final netlist | passes | `scripts/scan_shift_sim.py`, `final5` with its eight port clock nets renamed |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes with the 432 SRAM read-data bits masked against the zero-delay reference; the nine runs agree on every bit | `scripts/scan_mode_sim.py`, `final5` with its eight port clock nets renamed (and on the `final4` database) |
-| Clock insertion, group skew and offset | at most 3.5 ns, 0.6 ns, 2.0 +- 0.3 ns | insertion up to 3.56 ns (group 2) and 4.14 ns (group 3); skew 1.46, 0.56, 0.64 and 1.32 ns (groups 0 to 3); offsets 1.77, 1.84 and 2.04 ns met | `final6`, `scripts/clock_report.tcl` |
-| Hold buffers | under 8% of cell area | 1.92% (1,741 `dlygate4sd3_1`, 28,430 um2) | `final6`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | shift workload 1.39% on VDD and 1.44% on VSS; functional workload 1.19% and 1.15% at its own power of 128.47 mW (1.6% allowed) | `final5` (`scripts/shift_ir.py`; sign-off on the renamed nets) |
-| LVS | clean | 25 of 25 items | `final5` |
-| DRC | clean in the kit's deck | passes, after 1,089 kit markers inside the pad cells that sign-off does not count | `final5` (and `fill3`) |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final5`, `scripts/routing_layers.py` and sign-off |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final5` |
-| Coverage | 90% of lines and branches | passes (99.1% and 98.0% at commit 6f99540) | `final5` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.565 ns, TNS -6.40 ns over 42 of 24,316 endpoints, around the position histories | `final7` |
+| Hold, recovery, removal | met at every corner and mode | met in `func` and `shift`; `capture` hold -0.091 ns at four `spi_mosi` paths; no recovery or removal miss | `final7` |
+| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final7` (goal `die_area_um2`) |
+| Utilization | at most 52% | 51.29% | `final7`, `scripts/utilization.tcl` |
+| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes | `final7` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final7` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final7` |
+| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `make fit-rate`, `make model` at `v1.0` |
+| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final7` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed | `scripts/scan_shift_sim.py`, `final7` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits | `scripts/scan_mode_sim.py`, `final7` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist | `scripts/mbist_sim.py`, `final7` |
+| Clock insertion | at most 3.5 ns in every group | 3.33, 3.74 and 4.20 ns in groups 1 to 3 | `final7`, `scripts/clock_report.tcl` |
+| Shift skew | at most 0.6 ns in every group | 0.44, 0.54, 0.81 and 1.36 ns in groups 0 to 3 | `final7` |
+| Group offsets | 2.0 +- 0.3 ns | 1.52, 2.01 and 1.91 ns | `final7` |
+| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | `adc_clk` 0.915 ns (33 of 33 registers); `clk` in `capture` 1.028 ns, in `shift` 0.901 ns | `final7` |
+| Clock slew | at most 150 ps at typical | 151 ps at one pin | `final7` |
+| Hold buffers | under 8% of cell area | 1.69% (1,566 `dlygate4sd3_1`) | `final7`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (113 mW in the grid analysis): 1.58% on VDD and 1.44% on VSS; shift workload (96.4 mW): 1.28% and 1.26% | `final7`, `doc/power.rst` |
+| LVS | clean | 25 of 25 items | `final7` |
+| DRC | clean in the kit's deck | passes (3 of 3 items); 1,089 kit markers inside the pad cells, where a bond pad meets its I/O cell, are not counted | `final7` |
+| Electrical | the Liberty and SDC limits | 8 pins over the slew limit at slow (2.554 ns against 2.507 ns) | `final7` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final7`, `scripts/routing_layers.py` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 17 of 20; 18 of 20 with the far-offset run of commit 052c3df, which catches the rest-rule mutant | `final7`; mutants check at 052c3df |
+| Coverage | 90% of lines and branches | 99.1% and 98.1% | `final7` |
+
+## Open items
+
+| Item | Figure | Reason |
+|---|---|---|
+| Setup in `func` | -0.565 ns, 42 endpoints (`final7`) | The channels' registers between facing SRAMs are clocked up to 0.9 ns after their tree's mean: their branch buffers hang on fourth-level tree nets that route later than estimated. A trunk from each group's second level to each channel is the next step (`runs/final7.rst`) |
+| Clock insertion, group 2 and 3 shift skew, `clk` port skew in the test modes | 3.74 and 4.20 ns; 0.81 and 1.36 ns; 1.028 and 0.901 ns | Same cause |
+| Offset of group 0 to 1 | 1.52 ns against 1.7 | Group 0's gated registers now meet its ungated ones, later than before; the first tap needs more delay in `shift` |
+| `adc_clk` port skew | 0.915 ns against 0.5 | One branch buffer a side found no early enough tree net within reach; final6's per-cluster hanging (0.689 ns) was better |
+| `capture` hold at `spi_mosi` | -0.091 ns, 4 paths | Met at the tree with placement parasitics; the routed database needs an ECO |
+| Clock slew, electrical slew | 151 ps at one pin; 8 pins at 2.554 ns against 2.507 ns | Found in `final7`, not yet traced |
+| ECO stage | 983 Metal1 spacing violations on clock nets | `make eco` now reads the routed database back (run `eco2`) but its detailed route does not clear them |
+| Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
+| Fit engine, small fringe far from the origin | no set and no `sparse` (32 model runs) | Design review finding D1; needs an RTL change |
+| Fit engine, slow rates on offset ellipses | sets up to 0.048 turn off against 1/64 | Design review finding D2; needs an RTL change |
+| Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
+| Timing-driven placement | off | OpenSTA stops in the placer's repair with one corner as with two (runs trial7 and final7) |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
+| Hand-off corner | fill in the kept north-east corner | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, which adds this section. Its figures are those of run final7, a
+`make signoff` of commit 0bd865e from a clean checkout; `runs/final7.rst` gives
+the tool's lines and `runs/signoff.csv` the figures that sign-off recorded. The
+commits after 0bd865e change documents, records, the project's scripts and the
+constant-rate tests, and no file that the build reads, so `make signoff` from a
+clean checkout of the release commit builds the same layout. Its mutants check
+then also runs the far-offset constant-rate run and catches 18 of 20 mutants in
+the control logic, where final7 caught 17.
+
+`signoff run signoff/ifr.toml --release` on final7's database (commit
+0bd865e) ends SIGNOFF FAIL. Its 23 other checks pass, among them DRC, LVS, the
+gate-level simulation, equivalence, power, IR drop, the bench and coverage.
+These bars fail:
+
+| Check | Why |
+|---|---|
+| slack, clocks, electrical, mutants | the misses listed under Open items; a release admits no open item |
+| routing | the `tool:` row: sign-off counts the 62 bond pads on TopMetal2 as signal nets |
+| record | that run compared final7's figures with run final5's in `runs/signoff.csv`; final7's own run (`--record`) wrote its figures there, which this commit holds |
 
 ## Building
 
@@ -63,27 +110,29 @@ kit (`PDK_ROOT`), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 KLayout, and Python 3 with NumPy and the `klayout` module.
 
 The test command is `make ci`. It runs `signoff lock`, the lock, design,
-bench, coverage and mutants checks of `signoff`, the flow through placement
-(which stops on an unconstrained endpoint, a constraint that matches nothing,
-an illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, and the floorplan check with its deliberate failure. A dry
-run of `.ci/run` on a clean clone took 22 minutes (1,324 s) at commit
-75a2c0b.
+bench, coverage and mutants checks of `signoff`, the constant-rate runs of
+`make fit-rate`, the flow through placement (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), `signoff run --early` on the placed database, and the
+floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
+clone took 30 minutes (1,782 s) at commit fadfa9d.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command |
 | `make bench` | the top-level testbench under `signoff` |
-| `make model` | the Python reference models |
+| `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2) |
+| `make fit-rate` | the constant-rate runs of the top-level testbench, which the bench's twelve runs leave out, with their listed miss |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each rerun only when the content of its inputs changes; `finish` adds the seal ring and fill to the GDS |
-| `make signoff` | the whole build, `signoff run`, the clock report, the project's checks, the scan shift and mode-change simulations and the hand-off views; fails at the end with the list of failed steps |
+| `make signoff` | the whole build, `signoff run`, the clock report, the project's checks, the scan shift and mode-change simulations, the drop maps and the hand-off views with their manifest; fails at the end with the list of failed steps |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check |
 | `make checks`, `make check-cases` | the project's checks on the final database, and each check on its own broken input |
 | `make clocks` | the clock report (insertion, group skew, offsets, clock slew) |
 | `make handoff` | GDS, netlist, Liberty, SPEF and SDC views for chip integration |
 | `make image` | the layout picture (`IMAGE_STAGE=6_final` for the routed one) |
-| `make eco` | timing repair on the routed database; it does not work yet (run `eco1`) |
+| `make eco` | timing repair on the routed database; it reads the database back but does not route clean yet (run `eco2`) |
+| `make ir-maps` | drop maps and worst nodes of both rails for both workloads (`scripts/ir_map.py`) |
 | `python3 scripts/calibrate_rc.py` | fits `flow/wire_rc.tcl`, the flow's wire parasitics, to a routed build's DEF and sign-off SPEFs |
 
 ### What sign-off does not judge here
@@ -99,7 +148,8 @@ Icarus simulation of reset, utilization, the hold-buffer share, DRC of the pad
 ring with its fillers, static IR drop of the shift workload, the memory BIST
 on the final netlist, the clock report, and the scan shift and mode-change
 simulations. Each is seen to fail on a broken input (`make check-cases`,
-`tests/cases`).
+`tests/cases`). `scripts/ir_map.py` reports a voltage file it cannot read as
+a failure.
 
 The specification is in `doc/`: the design specification, ports and
 registers, integration notes and the design review. `runs/` holds the table
