@@ -642,8 +642,10 @@ fails in any mode. Setup misses by 0.565 ns on 42 paths at the slow corner,
 skew, insertion and shift skew of the groups whose registers sit between
 facing SRAMs miss too. ``signoff/pending`` lists each miss with its figure,
 ``runs/final7.rst`` gives the tool's lines, and the README gives the table of
-targets and results. The hand-off views come from ``make handoff``, which
-``make signoff`` ran for run final7, and carry its misses.
+targets and results. The hand-off views come from ``make handoff`` on run
+final7's database, and carry its misses. Their manifest lists 13 files from
+commit 0bd865e, with the checkout marked not clean for the one file that the
+run's own ``--record`` rewrote (``runs/signoff.csv``).
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~

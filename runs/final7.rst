@@ -137,6 +137,14 @@ The ``capture`` hold misses are four ``spi_mosi`` paths that the tester's
 0 ns minimum input delay reaches through the three delay cells after the pad;
 the mode repair saw them met with placement parasitics.
 
+Hand-off views
+--------------
+
+``make handoff RUN=final7`` wrote the GDS, LEF, both netlists, Liberty and
+SPEF at the three corners and the three modes' SDC under ``build/handoff``,
+with ``MANIFEST.txt``: 13 files, commit 0bd865e, the checkout not clean for
+``runs/signoff.csv``, which the run's ``--record`` had rewritten.
+
 Release bars
 ------------
 
