@@ -82,11 +82,11 @@ otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. Its figures are those of run final7, a
+Release 1.0 is the commit tagged `v1.0`. Its figures are those of run final7, a
 `make signoff` of commit 0bd865e from a clean checkout; `runs/final7.rst` gives
 the tool's lines and `runs/signoff.csv` the figures that sign-off recorded. The
 commits after 0bd865e change documents, records, the project's scripts and the
-constant-rate tests, and no file that the build reads, so `make signoff` from a
+constant-rate tests, and none of the flow's inputs, so `make signoff` from a
 clean checkout of the release commit builds the same layout. Its mutants check
 then also runs the far-offset constant-rate run and catches 18 of 20 mutants in
 the control logic, where final7 caught 17.
@@ -115,7 +115,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone took 30 minutes (1,782 s) at commit fadfa9d.
+clone took 26 minutes (1,567 s) at commit 1a62e53.
 
 | Command | What it does |
 |---|---|
