@@ -10,6 +10,10 @@ Synthesis and the floorplan were kept, since their inputs had not changed.
 The RTL is that of commit 02b49ee: the fit engine's constant-rate change and
 the ADC pin registers without reset.
 
+``make signoff`` ended after 201 minutes (from placement) with one failed
+step, the clock report, whose misses are listed below; every other step
+passed, the hand-off views included.
+
 Flow (eight threads): synthesis 1.3 min, placement 9 min, clock tree 5 min,
 mode repair 1 min, global route 8 min (overflow 0), detailed route 43 min
 (0 violations after antenna repair), final report 4 min, seal ring and fill
