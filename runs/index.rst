@@ -172,3 +172,12 @@ estimates until the clock tree and extraction.
      - 0
      - router 0; deck 0 outside the kit's pad cells
      - 1.515 mm2 of cells, utilization 51.3%
+   * - ``func8``
+     - commits 1a62e53 (CI dry run) and 3c2242f (models)
+     - function checks, placement, fit model; no layout
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured

@@ -42,7 +42,7 @@ otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
 | Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes | `final7` |
 | Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final7` |
 | Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final7` |
-| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `make fit-rate`, `make model` at `v1.0` |
+| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
 | Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final7` |
 | Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed | `scripts/scan_shift_sim.py`, `final7` |
 | Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits | `scripts/scan_mode_sim.py`, `final7` |
@@ -58,10 +58,12 @@ otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
 | DRC | clean in the kit's deck | passes (3 of 3 items); 1,089 kit markers inside the pad cells, where a bond pad meets its I/O cell, are not counted | `final7` |
 | Electrical | the Liberty and SDC limits | 8 pins over the slew limit at slow (2.554 ns against 2.507 ns) | `final7` |
 | Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final7`, `scripts/routing_layers.py` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 17 of 20; 18 of 20 with the far-offset run of commit 052c3df, which catches the rest-rule mutant | `final7`; mutants check at 052c3df |
-| Coverage | 90% of lines and branches | 99.1% and 98.1% | `final7` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 17 of 20; 18 of 20 with the far-offset run of commit 052c3df, which catches the rest-rule mutant | `final7`; `func8` (commit 1a62e53) |
+| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final7` |
 
 ## Open items
+
+Figures are run final7's (commit 0bd865e) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
@@ -71,12 +73,12 @@ otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
 | `adc_clk` port skew | 0.915 ns against 0.5 | One branch buffer a side found no early enough tree net within reach; final6's per-cluster hanging (0.689 ns) was better |
 | `capture` hold at `spi_mosi` | -0.091 ns, 4 paths | Met at the tree with placement parasitics; the routed database needs an ECO |
 | Clock slew, electrical slew | 151 ps at one pin; 8 pins at 2.554 ns against 2.507 ns | Found in `final7`, not yet traced |
-| ECO stage | 983 Metal1 spacing violations on clock nets | `make eco` now reads the routed database back (run `eco2`) but its detailed route does not clear them |
-| Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
-| Fit engine, small fringe far from the origin | no set and no `sparse` (32 model runs) | Design review finding D1; needs an RTL change |
-| Fit engine, slow rates on offset ellipses | sets up to 0.048 turn off against 1/64 | Design review finding D2; needs an RTL change |
-| Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
-| Timing-driven placement | off | OpenSTA stops in the placer's repair with one corner as with two (runs trial7 and final7) |
+| ECO stage | 983 Metal1 spacing violations on clock nets (run `eco2`, commit 75a2c0b's database) | `make eco` now reads the routed database back (run `eco2`) but its detailed route does not clear them |
+| Mutants | 23 of 30 (26 needed; run `func8`, commit 1a62e53) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
+| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change |
+| Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
+| Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
+| Timing-driven placement | off (runs `trial7` and `final7`) | OpenSTA stops in the placer's repair with one corner as with two (runs trial7 and final7) |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
 | Hand-off corner | fill in the kept north-east corner | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
 
