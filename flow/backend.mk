@@ -15,9 +15,10 @@ export IFR_MACRO_CLOCK_LEAD ?= 0.65
 # the tree step's own repair would run on the ideal port budgets, so repair waits for cts_repair.tcl, which reads
 # the constraints again with the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# margins cover what the fitted wire parasitics still miss on single nets (0.08 ns of hold at sign-off in run final4)
+# margins cover what the fitted wire parasitics still miss on single nets (0.08 ns of hold at sign-off in run
+# final4, 0.57 ns of setup on a path with 2.4 ns edges in run final7)
 export HOLD_SLACK_MARGIN ?= 0.15
-export SETUP_SLACK_MARGIN ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.2
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 20
 export TNS_END_PERCENT ?= 100

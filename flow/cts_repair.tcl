@@ -236,6 +236,38 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 979 "$moved_roots delay line tap root buffers moved beside their cells"
 
+# group 1's shift clock
+# group 0's gated registers now meet its ungated mean, which left group 1 only 1.52 ns after group 0 in shift
+# (run final7, 2.0 +- 0.3 ns wanted) and group 2 2.0 ns after group 1. Buffers ahead of group 1's shift input of its
+# mux move it by about 0.2 ns, which brings both offsets inside their range and leaves func and capture alone.
+# Three buffers (0.31 ns) took offset 1 to 2 under its range at the tree.
+set g1_input [[$block findInst u_core.u_clocking.u_mux_g1.u_mux] findITerm A1]
+estimate_parasitics -placement
+set g1_before [pin_arrival $g1_input]
+if { ![string is double -strict $g1_before] || abs($g1_before) > 1e6 } {
+  utl::error FLW 961 "no arrival at group 1's shift input of its mux"
+}
+set g1_cells 0
+set g1_after $g1_before
+while { $g1_after - $g1_before < 0.18 && $g1_cells < 4 } {
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] g1_shift_delay_$g1_cells]
+  set net [odb::dbNet_create $block g1_shift_delay_net_$g1_cells]
+  $net setSigType CLOCK
+  set upstream [$g1_input getNet]
+  $g1_input disconnect
+  $g1_input connect $net
+  [$cell findITerm A] connect $upstream
+  [$cell findITerm X] connect $net
+  lassign [[$g1_input getInst] getLocation] x y
+  $cell setLocation [expr { $x - 6000 - $g1_cells * 4000 }] [expr { $y + 3780 }]
+  $cell setPlacementStatus PLACED
+  lappend balance_cells $cell
+  incr g1_cells
+  estimate_parasitics -placement
+  set g1_after [pin_arrival $g1_input]
+}
+utl::info FLW 960 [format "group 1's shift input: %d buffers, %.3f ns to %.3f ns" $g1_cells $g1_before $g1_after]
+
 proc cluster_sinks { sinks } {
   if { [llength $sinks] <= 7 } {
     return [list $sinks]
@@ -320,9 +352,9 @@ proc input_loads { net } {
 }
 
 # registers between facing srams
-# the tree builder's estimates pass over the macros, so a leaf could hold registers in two of the 80 um channels
-# between facing srams, which the router then reached around the macros (run final6: up to 1 ns late, 0.48 ns of
-# slew). Each channel's registers leave the tree's leaves, tree by tree, for leaf buffers of their own in the
+# the tree builder's estimates pass over the macros, so a leaf could hold registers in two of the 80 to 140 um
+# channels between facing srams, which the router then reached around the macros (run final6: up to 1 ns late, 0.48 ns
+# of slew). Each channel's registers leave the tree's leaves, tree by tree, for leaf buffers of their own in the
 # channel, fed by branch buffers at its mouth on the tree net whose arrival brings them to their tree's mean.
 set channels {}
 set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] getType] == "BLOCK" ? $inst : [continue] } }]
@@ -333,7 +365,7 @@ foreach lower $macros {
     set gap [expr { [$upper_box yMin] - [$lower_box yMax] }]
     set x_min [expr { max([$lower_box xMin], [$upper_box xMin]) }]
     set x_max [expr { min([$lower_box xMax], [$upper_box xMax]) }]
-    if { $gap > 0 && $gap < 100000 && $x_max - $x_min > 100000 } {
+    if { $gap > 0 && $gap < 150000 && $x_max - $x_min > 100000 } {
       lappend channels [list $x_min [$lower_box yMax] $x_max [$upper_box yMin]]
     }
   }
@@ -428,6 +460,43 @@ foreach channel $channels {
   incr channel_index
 }
 
+# tree buffers left with no loads but the tree builder's dummy loads go, with those dummies. Once the channel
+# registers have left them, such leaves sat in the channels at the end of wires that detoured round the macros and
+# slowed the nets above them (run final7: 38 of them, a 0.51 pF level-6 net in group 3).
+proc remove_dead_tree_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while { $found } {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf_* [$inst getName]] } {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if { $net != "NULL" } {
+        set loads [input_loads $net]
+        if { [llength [lmap iterm $loads { expr { [string match clkload* [[$iterm getInst] getName]] ? [continue] : $iterm } }]] > 0 } {
+          continue
+        }
+        foreach iterm $loads {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" } {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+set dead [remove_dead_tree_buffers]
+utl::info FLW 958 "$dead tree buffers left with only dummy loads removed"
+
 balance_branches $channel_branches $branch_target $branch_root
 
 # adc port registers
@@ -467,8 +536,7 @@ set before [lmap iterm $port_sinks { pin_arrival $iterm }]
 utl::info FLW 997 [format "adc_clk: %d registers at a mean of %.3f ns; %d port register clock inputs at %.3f to %.3f ns, aimed at %.3f ns" \
   [llength $registers] $mean [llength $port_sinks] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] $target]
 
-# a leaf buffer for each cluster of at most seven, and a branch buffer for the leaves along each side of the core, so
-# that each side's registers take one tree net's arrival
+# a leaf buffer for each cluster of at most seven, and a branch buffer for the leaves along each side of the core
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set port_buffers {}
 set bands [dict create]
@@ -499,7 +567,14 @@ foreach cluster [cluster_sinks $port_sinks] {
   dict lappend bands $side $buffer
 }
 
-set port_branches {}
+# each side's branch is fed by a trunk buffer beside the domain's root buffer, and delay cells at the branch bring
+# its registers to the aim. Tree nets near the sides arrive too late for that (run final7: 2.8 to 3.2 ns against an
+# aim of 2.07 ns).
+set adc_source [$block findNet u_adc_test_mux_root]
+lassign [[[$adc_source getFirstOutput] getInst] getLocation] source_x source_y
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set trim_master [[ord::get_db] findMaster sg13g2_buf_2]
+set delay_count 0
 dict for {side leaves} $bands {
   if { [llength $leaves] > 8 } {
     utl::error FLW 954 "[llength $leaves] adc port leaf buffers on the $side side, more than one branch buffer drives"
@@ -515,43 +590,54 @@ dict for {side leaves} $bands {
   foreach leaf $leaves {
     [$leaf findITerm A] connect $net
   }
-  set best [nearby_tree_net $nets $x $y [expr { $target - 0.6 }] 1200000]
-  if { $best == "NULL" } {
-    utl::error FLW 996 "no adc_clk tree net left with room for a port register branch buffer"
-  }
-  [$branch findITerm A] connect $best
   $branch setLocation $x $y
   $branch setPlacementStatus PLACED
-  lappend port_branches $branch
-  dict set branch_target $branch $target
-  dict set branch_root $branch $adc_root
   lappend port_buffers $branch
-  utl::info FLW 955 "adc port registers on the $side side: [llength $leaves] leaf buffers on [$branch getName]"
-}
 
-balance_branches $port_branches $branch_target $branch_root
+  set trunk [odb::dbInst_create $block $branch_master adc_port_trunk_$side]
+  set trunk_net [odb::dbNet_create $block adc_port_trunk_${side}_net]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm A] connect $adc_source
+  [$trunk findITerm X] connect $trunk_net
+  [$branch findITerm A] connect $trunk_net
+  $trunk setLocation [expr { $source_x + 10000 }] [expr { $source_y + ([llength $port_buffers] % 4 - 2) * 3780 }]
+  $trunk setPlacementStatus PLACED
+  lappend port_buffers $trunk
 
-# tree buffers left without loads go
-set removed 0
-set found 1
-while { $found } {
-  set found 0
-  foreach inst [$block getInsts] {
-    if { ![string match clkbuf_* [$inst getName]] } {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if { $net != "NULL" && [llength [input_loads $net]] > 0 } {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    if { $net != "NULL" } {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set found 1
+  set sinks {}
+  foreach leaf $leaves {
+    lappend sinks {*}[input_loads [[$leaf findITerm X] getNet]]
+  }
+  estimate_parasitics -placement
+  set start [mean_arrival $sinks]
+  set error [expr { $start - $target }]
+  while { $error < -0.05 && $delay_count < 24 } {
+    set master [expr { $error < -0.3 ? $delay_master : $trim_master }]
+    set cell [odb::dbInst_create $block $master adc_port_delay_$delay_count]
+    set cell_net [odb::dbNet_create $block adc_port_delay_net_$delay_count]
+    $cell_net setSigType CLOCK
+    set input [$branch findITerm A]
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $cell_net
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $cell_net
+    $cell setLocation [expr { $x + 8000 + $delay_count % 4 * 6000 }] [expr { $y + ($delay_count / 4 % 3 + 1) * 3780 }]
+    $cell setPlacementStatus PLACED
+    lappend port_buffers $cell
+    incr delay_count
+    estimate_parasitics -placement
+    set error [expr { [mean_arrival $sinks] - $target }]
+  }
+  utl::info FLW 955 [format "adc port registers on the %s side: %d leaf buffers, mean %.3f ns without delay cells, %.3f ns with them, aim %.3f ns" \
+    $side [llength $leaves] $start [expr { $target + $error }] $target]
+  if { $error > 0.3 } {
+    utl::warn FLW 959 "adc port registers on the $side side arrive [format %.3f $error] ns after the aim without any delay cell"
   }
 }
+
+# tree buffers left without loads go
+set removed [remove_dead_tree_buffers]
 estimate_parasitics -placement
 set after [lmap iterm $port_sinks { pin_arrival $iterm }]
 utl::info FLW 998 [format "%d buffers for the adc port registers, whose clock inputs are now at %.3f to %.3f ns; %d tree buffers left without loads removed" \
@@ -579,6 +665,12 @@ set_propagated_clock [all_clocks]
 # since with both corners loaded the timer mixes their out_clk latencies
 set_false_path -to [get_ports {out_d[*] out_frame}]
 estimate_parasitics -placement
+
+# flow only: a slew limit well under the library's 2.5 ns at the slow corner, which later stages read from this
+# session's constraints. Slower edges on long nets made sign-off's extraction read the worst setup paths up to
+# 0.57 ns worse than the flow's own, and eight pins broke the library's limit (run final7).
+set_max_transition 1.2 [current_design]
+repair_design_helper
 
 # setup, then hold with margin
 repair_timing_helper -setup

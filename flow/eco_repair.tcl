@@ -78,6 +78,17 @@ foreach name [dict keys $after] {
 utl::info FLW 995 "$rerouted nets to route again"
 global_route -end_incremental
 
+# the tree's non-default rules come off before the router reads the nets back. With them, the router counted 983
+# Metal1 spacing violations on clock nets that the first route had left clean, and repaired none (run eco2).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 994 "non-default rules taken off $ndr_nets nets"
+
 set drc $::env(IFR_ECO_WORK)/eco_drc.rpt
 detailed_route -output_drc $drc -verbose 1
 if { [repair_antennas] } {

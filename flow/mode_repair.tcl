@@ -31,6 +31,12 @@ foreach mode $modes {
   if { $mode == "func" } {
     puts $file "set_false_path -to \[get_ports {out_d\[*\] out_frame}\]"
   }
+  # flow only: the tester's inputs reach the spi registers through the pads and three delay cells against a clock
+  # of about 3.2 ns, and the placement estimate read those paths 0.24 ns better than sign-off (run final7: -0.09 ns
+  # at sign-off where this repair saw +0.15 ns). They get that much more hold margin here.
+  if { $mode == "capture" } {
+    puts $file "set_input_delay -clock clk -min -0.25 \[all_inputs -no_clocks\]"
+  }
   close $file
   read_sdc -mode $mode $copy
 }
@@ -64,6 +70,27 @@ proc report_scenes { label } {
     set ::worst($label,$scene) [list $setup $hold]
   }
 }
+
+# the resizer stops (RSZ-3009) when it picks a net from a pad or a kept cell whose only loads are kept cells, such
+# as the delay cells behind the spi pads, so those nets are held and hold is repaired past the kept cells
+set block [ord::get_db_block]
+set held_nets 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net isSpecial] || $driver == "NULL" } {
+    continue
+  }
+  set source [$driver getInst]
+  if { ![string match PAD* [[$source getMaster] getType]] && ![$source isDoNotTouch] } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] > 0 && [llength [lmap iterm $loads { expr { [[$iterm getInst] isDoNotTouch] ? [continue] : $iterm } }]] == 0 } {
+    set_dont_touch [get_nets [$net getName]]
+    incr held_nets
+  }
+}
+utl::info FLW 973 "$held_nets nets from pads or kept cells to kept cells only held from the repair"
 
 report_scenes before
 set hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -172,14 +172,26 @@ proc sta_pin { iterm } {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# arrival of the source's rising edge at each clock pin, late, with the constraints' derates
+# arrival of the active edge at each clock pin, late, with the constraints' derates. A register behind an odd number
+# of inverters takes the source's falling edge, so its rising input is judged half a period after that edge, as
+# sign-off's port skew judges it; the pad passes a falling edge about 0.5 ns later than a rising one at slow.
 set arrivals [dict create]
 set outside {}
 set unclocked 0
 foreach sink $sinks {
   lassign $sink iterm group parity kind
-  set property [expr { $parity ? "arrival_max_fall" : "arrival_max_rise" }]
-  set arrival [get_property [sta_pin $iterm] $property]
+  set pin [sta_pin $iterm]
+  if { $parity && $kind == "register" } {
+    set clocks [get_property $pin clocks]
+    if { [llength $clocks] != 1 } {
+      puts "$tag [llength $clocks] clocks at [get_full_name $pin], one expected"
+      exit 1
+    }
+    set arrival [expr { [get_property $pin arrival_max_rise] - [get_property [lindex $clocks 0] period] / 2.0 }]
+  } else {
+    set property [expr { $parity ? "arrival_max_fall" : "arrival_max_rise" }]
+    set arrival [get_property $pin $property]
+  }
   if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
     incr unclocked
     continue
