@@ -181,3 +181,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - not measured
+   * - ``eco3``
+     - ``flow/eco_repair.tcl`` of 766ae9a on ``final7``'s routed database
+     - repair, incremental global and detailed routing, antenna repair, fill
+     - -0.02 (flow's extraction)
+     - not timed
+     - +0.05
+     - not run
+     - router 0, antenna 0
+     - ECO database; GDS and sign-off not run
