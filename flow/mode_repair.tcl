@@ -74,7 +74,7 @@ proc report_scenes { label } {
 # the resizer stops (RSZ-3009) when it picks a net from a pad or a kept cell whose only loads are kept cells, such
 # as the delay cells behind the spi pads, so those nets are held and hold is repaired past the kept cells
 set block [ord::get_db_block]
-set held_nets 0
+set held {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { [$net isSpecial] || $driver == "NULL" } {
@@ -85,12 +85,13 @@ foreach net [$block getNets] {
     continue
   }
   set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-  if { [llength $loads] > 0 && [llength [lmap iterm $loads { expr { [[$iterm getInst] isDoNotTouch] ? [continue] : $iterm } }]] == 0 } {
+  if { ![$net isDoNotTouch] && [llength $loads] > 0 &&
+       [llength [lmap iterm $loads { expr { [[$iterm getInst] isDoNotTouch] ? [continue] : $iterm } }]] == 0 } {
     set_dont_touch [get_nets [$net getName]]
-    incr held_nets
+    lappend held $net
   }
 }
-utl::info FLW 973 "$held_nets nets from pads or kept cells to kept cells only held from the repair"
+utl::info FLW 973 "[llength $held] nets from pads or kept cells to kept cells only held from the repair"
 
 report_scenes before
 set hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -113,4 +114,8 @@ foreach scene [get_scenes *] {
   }
 }
 
+# the hold on those nets is lifted again, since antenna repair after global routing must reach them (ODB-0373)
+foreach net $held {
+  $net setDoNotTouch 0
+}
 write_db $::env(IFR_MODE_OUT)
