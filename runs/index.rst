@@ -190,3 +190,12 @@ estimates until the clock tree and extraction.
      - not run
      - router 0, antenna 0
      - ECO database; GDS and sign-off not run
+   * - ``trial8``
+     - commit 766ae9a
+     - placement, tree, global routing; stopped in antenna repair (``ODB-0373``)
+     - +0.20 at global route (flow)
+     - 0
+     - +0.15 at the tree, 1.01% hold cells
+     - 0
+     - not run
+     - 1.508 mm2 at the tree
