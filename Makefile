@@ -156,8 +156,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/finish.sha
 	mv $(RESULTS)/6_final.gds $(RESULTS)/6_1_streamed.gds
 	DIE_AREA="$(DIE_AREA)" python3 flow/finish_gds.py $(RESULTS)/6_1_streamed.gds $(RESULTS)/6_final.gds
 
-# one more round of timing repair on the routed database with extracted wires, then the final report, streaming,
-# seal ring and fill of the repaired database as the flow variant eco
+# one more round of timing repair on the routed database with sign-off's extraction of its wires, then the final
+# report, streaming, seal ring and fill of the repaired database as the flow variant eco
 ECO_RESULTS = build/flow/results/ihp-sg13g2/ifr/eco
 ECO_INPUTS = flow/eco_repair.tcl flow/route_layers.tcl flow/route_global_setup.tcl flow/sdc/func.sdc
 
@@ -168,7 +168,8 @@ $(STAMPS)/eco.sha: FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) build/eco
-	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF=$(RESULTS)/6_final.spef IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco \
+	$(SIGNOFF) --only parasitics --out build/eco/signoff
+	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF_DIR=build/eco/signoff/parasitics IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco \
 	  IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow openroad -no_init -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
@@ -186,8 +187,11 @@ route: $(RESULTS)/5_route.odb
 
 finish: $(RESULTS)/6_final.gds
 
+# CLOCK_SPEF_DIR names sign-off's parasitics of each corner, which make signoff passes; the flow's own extraction
+# stands in otherwise
 clocks: $(RESULTS)/6_final.odb
-	IFR_ODB=$(RESULTS)/6_final.odb IFR_SPEF=$(RESULTS)/6_final.spef IFR_CLOCK_WORK=build/clock_report openroad -no_init -exit scripts/clock_report.tcl
+	$(if $(CLOCK_SPEF_DIR),IFR_SPEF_DIR=$(CLOCK_SPEF_DIR),IFR_SPEF=$(RESULTS)/6_final.spef) IFR_ODB=$(RESULTS)/6_final.odb \
+	  IFR_CLOCK_WORK=build/clock_report openroad -no_init -exit scripts/clock_report.tcl
 	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb
 
 include flow/checks.mk
@@ -243,7 +247,7 @@ signoff: finish
 	@mkdir -p $(dir $(SIGNOFF_FAILS)) && rm -f $(SIGNOFF_FAILS)
 	$(MAKE) power-sources || echo "power feed points of signoff/ifr.toml" >> $(SIGNOFF_FAILS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/ifr || echo "signoff run" >> $(SIGNOFF_FAILS)
-	$(MAKE) clocks || echo "clock report" >> $(SIGNOFF_FAILS)
+	$(MAKE) clocks CLOCK_SPEF_DIR=build/signoff/ifr/parasitics || echo "clock report" >> $(SIGNOFF_FAILS)
 	for check in $(CHECKS); do $(MAKE) $$check CHECK_SPEF=$(RESULTS)/6_final.spef || echo "$$check" >> $(SIGNOFF_FAILS); done
 	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(CHAINS) --work build/scan/shift \
 	  || echo "scan shift simulation" >> $(SIGNOFF_FAILS)

@@ -24,10 +24,17 @@ source $platform/setRC.tcl
 # corner at a time
 set_false_path -to [get_ports {out_d[*] out_frame}]
 
-# parasitics of the routed wires from the final stage's own extraction. Extracting here would first order every
-# net's wire into one chained path, which the detailed router reads back wrongly (run eco2): a turn onto a
-# truncated pin end becomes a diagonal (DRT-1010) and a path that steps back down a layer keeps the upper one.
-read_spef $::env(IFR_ECO_SPEF)
+# parasitics of the routed wires from sign-off's extraction at each corner where given, else from the final stage's.
+# The final stage's extraction read the worst setup paths of run final7 up to 0.57 ns better than sign-off's.
+# Extracting here would first order every net's wire into one chained path, which the detailed router reads back
+# wrongly (run eco2): a turn onto a truncated pin end becomes a diagonal (DRT-1010) and a path that steps back down
+# a layer keeps the upper one.
+if { [info exists ::env(IFR_ECO_SPEF_DIR)] } {
+  read_spef -corner slow $::env(IFR_ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(IFR_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+  read_spef $::env(IFR_ECO_SPEF)
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -103,8 +110,11 @@ check_placement -verbose
 # the database is written ahead of the extraction below, which would leave its wires ordered
 write_db $::env(IFR_ECO_OUT)
 
-# timing with the new wiring
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# timing with the new wiring, extracted with the kit's rules and the via resistances of sign-off's extraction
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef $::env(IFR_ECO_WORK)/eco.spef
 write_spef $spef
 read_spef $spef

@@ -78,7 +78,8 @@ foreach sdc $sdc_files {
 }
 set_propagated_clock [all_clocks]
 
-# parasitics: the flow's spef where given, extracted on a routed database, estimated from placement otherwise
+# parasitics: sign-off's spef of each corner or the flow's spef where given, extracted on a routed database,
+# estimated from placement otherwise
 set routed 0
 foreach net [$block getNets] {
   if { [$net getWire] != "NULL" } {
@@ -86,7 +87,9 @@ foreach net [$block getNets] {
     break
   }
 }
-if { [info exists env(IFR_SPEF)] } {
+if { [info exists env(IFR_SPEF_DIR)] } {
+  read_spef $env(IFR_SPEF_DIR)/$corner.spef
+} elseif { [info exists env(IFR_SPEF)] } {
   read_spef $env(IFR_SPEF)
 } elseif { $routed } {
   define_process_corner -ext_model_index 0 X
