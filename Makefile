@@ -174,7 +174,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/finish.sha
-	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=eco do-6_report
 	$(FLOW) FLOW_VARIANT=eco do-gds
 	mv $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_streamed.gds
 	DIE_AREA="$(DIE_AREA)" python3 flow/finish_gds.py $(ECO_RESULTS)/6_1_streamed.gds $@

@@ -62,8 +62,40 @@ source $::env(IFR_FLOW_DIR)/route_layers.tcl
 source $::env(IFR_FLOW_DIR)/route_global_setup.tcl
 global_route -start_incremental
 
-# slew and capacitance, then setup, then hold
-repair_design
+# macro input pins near their limit, then setup, then hold. repair_design is left out: in the incremental session
+# it sizes new buffers on wire-load models (EST-0027), and its 13 fanout buffers of run eco8, buf_1 cells on nets of
+# up to 0.26 pF once routed, took sign-off's setup from -0.20 to -2.36 ns.
+
+# the srams limit their inputs to 0.595 ns at the slow corner, and the flow's repair left five data inputs at 0.62
+# to 0.63 ns of sign-off's extraction (run final8). Every macro input above 0.5 ns gets a buffer of its own beside
+# its pin, outside the macro's edge.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] != "BLOCK" } {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if { $slew <= 0.5 } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+    set y [expr { [$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ?
+                  [$macro_box yMin] / 1000.0 - 6.0 : [$macro_box yMax] / 1000.0 + 6.0 }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+    utl::info FLW 992 [format "%s at %.3f ns takes eco_pin_buffer_%d" [get_full_name $pin] $slew $pin_buffers]
+    incr pin_buffers
+  }
+}
+utl::info FLW 993 "$pin_buffers macro input pins over 0.5 ns given a buffer of their own"
+
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -114,9 +146,11 @@ write_db $::env(IFR_ECO_OUT)
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set spef $::env(IFR_ECO_WORK)/eco.spef
 write_spef $spef
-read_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_worst_slack -max
 report_worst_slack -min
