@@ -276,8 +276,17 @@ sign-off run. No run was made for the review itself.
      - serious
      - Each channel's registers leave the tree's leaves for leaf buffers of
        their own in the channel, fed by branch buffers at its mouth that are
-       hung by measured arrival
-     - Clock report and sign-off timing (run final7)
+       hung by measured arrival. The 138 um gap between the second and third
+       position histories counts as a channel too. Tree buffers left with only
+       the tree builder's dummy loads are removed with them: in run final7, 38
+       such leaves sat in the channels at the end of wires that detoured round
+       the macros, one on a 0.51 pF net of group 3. Run final8 passes every
+       clock check of sign-off (port skew and clock slew). Its six setup misses
+       still start at channel registers of the second position history,
+       clocked at 4.05 ns by a branch hung on a fourth-level net, so a trunk
+       from a group's root with delay cells, as for the ADC pins (F4), is the
+       next step
+     - Clock report and sign-off timing (runs final7 and final8)
    * - F4
      - Shift skew 1.46 ns in group 0 and 1.32 ns in group 3, ``adc_clk`` port
        skew 0.689 ns
@@ -286,26 +295,43 @@ sign-off run. No run was made for the review itself.
        subtree the tree builder balanced at the gates' pins, about 1 ns ahead
        of the ungated registers. Cells ahead of that subtree now bring its
        registers to the ungated mean. The ADC pin registers hang on one branch
-       buffer for each side of the core. Group 3 follows F3. The shift IR
-       check reports each group's charge per edge; the groups were not
-       regrouped
-     - Clock report by group, sign-off port skew (run final7)
+       buffer for each side of the core, fed by a trunk buffer beside the
+       domain's root with delay cells tuned to the domain's mean (run final7's
+       branches on tree nets near the sides arrived 0.7 to 1.2 ns late). The
+       clock report now judges registers behind an inverter at their active
+       edge, as sign-off's port skew does, which put run final7's group 0 shift
+       skew at 1.21 ns and not 0.44. Group 1's shift input takes two buffers,
+       since group 0's later gated registers had left offset 0 to 1 at 1.52 ns.
+       The shift IR check reports each group's charge per edge; the groups
+       were not regrouped
+     - Clock report by group, sign-off port skew (runs final7 and final8)
    * - F5
      - ``capture`` hold missed by 0.28 ns at the receive FIFOs' Gray-code
        synchronizers, since the flow repaired hold in ``func`` only
      - serious
      - After the tree, hold is repaired in one session that holds the three
        modes at the slow and fast corners as six scenes, and every repair is
-       checked against each mode's setup (``flow/mode_repair.tcl``)
-     - Sign-off hold in every mode and corner (run final7)
+       checked against each mode's setup (``flow/mode_repair.tcl``). The
+       tester's inputs get 0.25 ns more hold margin in ``capture``, since the
+       placement estimate read the ``spi_mosi`` paths 0.24 ns better than
+       sign-off (run final7: -0.09 ns), and nets from pads or kept cells into
+       kept cells only are held from the resizer during the repair
+     - Sign-off hold in every mode and corner: met in run final8
    * - F6
      - ``make eco`` could not read back the routed database (DRT-1010)
      - moderate
      - The wires were not off grid. ``extract_parasitics`` rechains each
-       net's wire, which the router then misreads, so the stage now reads the
-       final stage's SPEF. Its detailed route still ends with 983 Metal1
-       spacing violations on clock nets, not yet understood
-     - Run eco2. Open
+       net's wire, which the router then misreads, so the stage reads a SPEF
+       instead, now sign-off's own extraction of each corner. The router's
+       983 Metal1 spacing violations on clock nets went once the tree's
+       non-default rules were taken off before routing (run eco3).
+       ``repair_design`` is left out of the stage, since in the incremental
+       session it sized buffers on wire-load models, and macro inputs near
+       their slew limit get a buffer of their own. On run final8's database
+       the ``eco`` variant passes sign-off's electrical check and misses setup
+       by 0.068 ns at one endpoint, against 0.202 ns at six. ``make signoff``
+       does not yet sign off the ``eco`` variant
+     - Runs eco2, eco3 and eco8
    * - F7
      - The mutants check caught 23 of 30 (26 needed)
      - moderate

@@ -199,3 +199,30 @@ estimates until the clock tree and extraction.
      - 0
      - not run
      - 1.508 mm2 at the tree
+   * - ``final8``
+     - commit a9102f9 (clean clone; placement of 766ae9a, same inputs)
+     - whole build, GDS and sign-off in every mode
+     - -0.20
+     - -0.28
+     - met in every mode, 1.93% hold cells
+     - 0
+     - router 0; deck 0 outside the kit's pad cells
+     - 1.534 mm2 of cells, utilization 51.7%
+   * - ``eco8``
+     - ``make eco`` of e3a0679 on ``final8``'s routed database
+     - ECO on sign-off's extraction, routed; sign-off timing and electrical
+     - -0.068 (sign-off)
+     - -0.07
+     - not judged in the ECO's sign-off run
+     - not run
+     - router 0, antenna 0
+     - 16 pin buffers; electrical clean
+   * - ``trial9``
+     - a9102f9 with ``buf_16`` on heavy tree nets
+     - tree, routing; sign-off timing, electrical and clocks
+     - -0.15 (sign-off)
+     - -0.62
+     - not judged
+     - 0
+     - router 0
+     - latest registers 0.23 to 0.47 ns earlier
