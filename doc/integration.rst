@@ -455,8 +455,8 @@ A pattern is applied as follows, with ``clk`` running at 25 ns throughout:
 
 In shift the four shift groups are clocked 0, 2, 4 and 6 ns after ``clk``
 (Design specification, Shift groups), so that the bond wires never see every
-flop switch on one edge. Run final6 measured offsets of 1.774, 1.835 and
-2.038 ns between consecutive groups. This needs nothing from the tester, and
+flop switch on one edge. Run final8 measured offsets of 1.741, 1.819 and
+1.951 ns between consecutive groups at the slow corner. This needs nothing from the tester, and
 ``scan_en`` is retimed inside, so it may change anywhere in its 10 ns window.
 
 The SRAMs are not in the chains and stay enabled while shifting, with inputs
@@ -624,28 +624,26 @@ name and the size and SHA-256 of the final database. ``make handoff RUN=name``
 sets the run name, which is ``unnamed`` otherwise. The rule fails, and writes
 no manifest, when any view is missing or empty. The manifest script was run
 on a folder of placeholder files, where it failed once a Liberty file was
-removed, and on the views of run final4. No ``make handoff`` has run with it
-yet.
+removed, and on the views of run final4. ``make handoff RUN=final8`` in run
+final8 wrote the views of this chapter from that run's database.
 
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final7, a
-whole build and sign-off of commit 0bd865e from a clean checkout, reached the
+Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final8, a
+whole build and sign-off of commit a9102f9 from a clean checkout, reached the
 sealed and filled GDS and ran sign-off in ``func``, ``shift`` and ``capture``
-at the slow, typical and fast corners with extracted parasitics. The bench,
-coverage, gate-level simulation, equivalence, power, crossings, constraints
-and grid checks pass, as do the project's four-state, BIST, utilization,
-hold-share, shift IR and routing-layer checks. No recovery or removal check
-fails in any mode. Setup misses by 0.565 ns on 42 paths at the slow corner,
-``capture`` hold by 0.091 ns at four ``spi_mosi`` paths, and the clock port
-skew, insertion and shift skew of the groups whose registers sit between
-facing SRAMs miss too. ``signoff/pending`` lists each miss with its figure,
-``runs/final7.rst`` gives the tool's lines, and the README gives the table of
-targets and results. The hand-off views come from ``make handoff`` on run
-final7's database, and carry its misses. Their manifest lists 13 files from
-commit 0bd865e, with the checkout marked not clean for the one file that the
-run's own ``--record`` rewrote (``runs/signoff.csv``).
+at the slow, typical and fast corners with extracted parasitics. DRC, LVS, the
+bench, coverage, gate-level simulation, equivalence, power, IR drop,
+crossings, constraints, clocks and grid checks pass, as do the project's
+four-state, BIST, utilization, hold-share, shift IR, pad-ring and
+routing-layer checks. Hold, recovery and removal are met in every mode and
+corner, and so are the clock port skews and the clock slew. Setup misses by
+0.202 ns on six paths at the slow corner, and five SRAM data inputs exceed
+their slew limit by up to 0.035 ns. ``signoff/pending`` lists each miss with
+its figure, ``runs/final8.rst`` gives the tool's lines, and the README gives
+the table of targets and results. The hand-off views come from ``make
+handoff`` on run final8's database, and carry its misses.
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -681,7 +679,7 @@ trees add no delay.
      - A stuck bit planted in one macro's model
        (``tests/cases/mbist/stuck_bit.py``)
 
-On run final7's netlist all three pass, and each fails on its deliberate
+On run final8's netlist all three pass, and each fails on its deliberate
 fault:
 
 .. list-table::
@@ -720,53 +718,31 @@ figure of the run named.
      - Cause
    * - ``ifr:slack``
      - ``func`` setup at the slow corner
-     - -0.547 ns, TNS -2.25 ns over 28 of 23,860 endpoints (final6)
-     - Read-data flops of the position histories, whose clock arrives up to
-       1 ns after that of the registers they feed
-   * - ``ifr:slack``
-     - ``capture`` hold
-     - -0.282, -0.192 and -0.143 ns at slow, typical and fast (final6)
-     - The receive FIFOs' Gray-code synchronizers, whose two domains both run
-       on ``clk`` in capture, while the flow repaired hold in ``func`` only
-   * - ``ifr:slack``
-     - ``capture`` recovery of ``rst_n``
-     - -4.534, -1.695 and -0.130 ns at slow, typical and fast, 33 registers
-       (final6)
-     - The falling-edge ADC port registers take the release half a cycle
-       after the tester's 10 ns input window, with no common delay left
-       beside the removal of the rising-edge registers. These registers no
-       longer have a reset (Design specification, Resets), which no
-       sign-off run has timed yet
-   * - ``ifr:clocks``
-     - Port register skew and clock slew
-     - ``adc_clk`` port registers up to 0.689 ns from their mean (0.5 ns
-       allowed, 8 of 33), ``clk`` port skew in ``capture`` 1.042 ns (0.75 ns
-       allowed), six register clock pins up to 362 ps of slew at typical
-       (150 ps allowed) (final6)
-     - One cluster of ``adc_clk`` port registers found no tree net of the
-       right arrival. The slow clock pins sit beside the position histories
+     - -0.202 ns, TNS -0.28 ns over 6 of 24,316 endpoints (final8)
+     - Read-data flops of the second position history, whose clock arrives
+       1.5 ns after that of the BIST compare registers they feed
    * - ``clock_report``
      - Functional insertion and shift skew
-     - Insertion up to 3.557 ns in group 2 and 4.143 ns in group 3 (3.5 ns
-       allowed), shift skew 1.461, 0.642 and 1.318 ns in groups 0, 2 and 3
-       (0.6 ns allowed). The group offsets are met (final6)
-     - Group 2 and 3 flops beside the position histories hang on long tree
-       wires
+     - Insertion up to 4.00 ns in group 2 and 4.15 ns in group 3 (3.5 ns
+       allowed), shift skew 0.601, 0.897 and 1.212 ns in groups 1, 2 and 3
+       (0.6 ns allowed). The group offsets are met (final8)
+     - Upper tree levels on long nets, and group 3's flops between the
+       position histories on branches that arrive late
    * - ``ifr:electrical``
-     - Slew and capacitance
-     - ``u_pos_hist_2`` ``A_DIN[16]`` 0.621 ns against 0.595 ns, and
-       ``u_pos_hist_2.dout[63]`` 303.7 fF against 300 fF (final6)
-     - Each within 5% of its limit
+     - Slew at SRAM inputs
+     - ``u_pos_hist_1`` ``A_DIN[11]`` 0.630 ns against 0.595 ns, five pins
+       (final8)
+     - Long nets from the position history port
    * - ``ifr:routing:top_layer``
      - Signal routing above Metal5
-     - 62 signal nets counted on TopMetal2 (final4, final5)
+     - 62 signal nets counted on TopMetal2 (final4, final5, final7, final8)
      - A fault of the check, which counts the signal pads' bond pads.
        ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
        routed layout
    * - ``ifr:mutants``
      - Mutants caught
      - 23 of 30 over all modules (26 needed) and 18 of 20 in the control
-       logic (final5)
+       logic (final8)
      - Every survivor was traced at the pins over the twelve testbench runs.
        Only one (the ADC sample index not reset) changes a pin, by about
        0.004 sample of data age against the stated 0.09

@@ -30,7 +30,7 @@ Workloads
        the clock trees with their stagger
      - ``scripts/shift_ir.py`` (``make check-shift-ir``)
 
-Results of run final7
+Results of run final8
 ---------------------
 
 .. list-table::
@@ -44,28 +44,29 @@ Results of run final7
      - VSS at 1.25 times
    * - Functional
      - 113 mW in the grid analysis
-     - 13.65 mV
-     - 12.47 mV
-     - 1.58%
+     - 14.16 mV
+     - 12.40 mV
+     - 1.64%
      - 1.44%
    * - Shift
-     - 96.4 mW
+     - 97.0 mW
      - 11.10 mV
-     - 10.90 mV
+     - 12.70 mV
      - 1.28%
-     - 1.26%
+     - 1.47%
 
 The functional workload is the heavier, and at 1.25 times its power both rails
 stay under 2%. Sign-off's ``ir`` check judges the same drop at the workload's
 own power against 1.6%, which is the same bar.
 
 The worst nodes of the functional workload lie in the middle of the core,
-where the paths to the pads are longest: on VDD at (975, 1791) um, among group
-2's clock buffers beside the fit engine (13.65 mV), and on VSS at (1634, 941)
-um, between group 1's clock buffers above the position histories (12.47 mV).
+where the paths to the pads are longest: on VDD at (982, 1792) um, among group
+2's clock buffers beside the fit engine (14.16 mV), and on VSS at (1477, 1296)
+um, in the lane's unwrap registers above the position histories (12.40 mV).
 Under the shift workload the worst VDD node is in the fit engine's
-multiply-accumulate unit at (1346, 1467) um (11.10 mV) and the worst VSS node
-at (1482, 782) um beside the position histories' channel (10.88 mV).
+multiply-accumulate unit at (1346, 1467) um (11.14 mV in the map's bins) and
+the worst VSS node at (1484, 843) um in the middle channel of the position
+histories (12.69 mV).
 
 .. list-table::
    :widths: 50 50
@@ -106,21 +107,21 @@ that charge drawn within 1 ns of the edge, an estimate.
      - Current, estimate
    * - 0
      - 1,622
-     - 286 pC
-     - 286 mA
+     - 288 pC
+     - 288 mA
    * - 1
      - 3,066
-     - 598 pC
-     - 598 mA
+     - 602 pC
+     - 602 mA
    * - 2
      - 4,451
-     - 858 pC
-     - 858 mA
+     - 865 pC
+     - 865 mA
    * - 3 (with the SPI registers)
      - 2,473
      - 490 pC
      - 490 mA
 
 Group 2 holds 38% of the scan flops and draws three times group 0's charge.
-The static drop leaves 0.7 points of margin, so the groups were not
-rebalanced; dynamic drop is not analysed.
+The shift workload's static drop leaves 0.5 points of margin, so the groups
+were not rebalanced. Dynamic drop is not analysed.

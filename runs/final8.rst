@@ -9,9 +9,14 @@ a9102f9, ran ``make signoff`` again from the tree. Synthesis, the floorplan and
 placement were kept, since their inputs had not changed. The RTL is that of
 commit 02b49ee.
 
-Flow (eight threads): synthesis 1.3 min, placement 8 min, clock tree 6 min,
-mode repair 1 min, global route 10 min (overflow 0), detailed route 43 min
-(0 violations after antenna repair), final report 5 min.
+``make signoff`` ended 201 minutes after its restart with two failed steps,
+the sign-off run and the clock report, whose misses are listed below; every
+other step passed, the hand-off views included. Flow (eight threads):
+synthesis 1.3 min, placement 8 min, clock tree 6 min, mode repair 1 min,
+global route 10 min (overflow 0), detailed route 43 min (0 violations after
+antenna repair), final report 5 min, sign-off 89 min (DRC alone 5,348 s).
+Eight chains of 1,447 and 1,448 flops. Utilization 51.74% against 52%, 1,810
+hold cells (1.93% of cell area).
 
 What changed against run final7
 -------------------------------
@@ -60,7 +65,10 @@ Clock report with sign-off's parasitics
 
 ``scripts/clock_report.tcl`` of commit 8714c78 on this run's database, with
 sign-off's extraction of each corner (``IFR_SPEF_DIR``). Run final7's figures
-are from the same script on final7's database.
+are from the same script on final7's database. The run's own clock step, at
+commit a9102f9, read the flow's extraction and gave figures up to 0.18 ns
+kinder (latest registers 3.827 and 3.966 ns in groups 2 and 3, shift skew
+0.357, 0.553, 0.830 and 1.116 ns, offsets 1.728, 1.785 and 1.924 ns).
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +128,22 @@ to 3.86 ns. Run trial9 tries that in the flow.
 The five electrical misses are SRAM data inputs at the end of long nets from
 the position history port. ``make eco`` now gives such pins a buffer of their
 own (run eco8).
+
+Project checks and netlist simulations
+--------------------------------------
+
+The four-state, BIST, utilization, hold-share, shift IR, pad-ring and
+routing-layer checks pass. The shift workload draws 97.0 mW, and its drop at
+1.25 times is 1.28% on VDD and 1.47% on VSS. The scan shift simulation finds
+every chain's lag equal to its length less one, and the mode-change
+simulation matches the zero-delay run on every unmasked bit in all nine runs
+(taps at 1.52, 2.96 and 4.50 ns). Each deliberate failure was run on this
+run's database afterwards: with one flop of chain 3 bypassed, chain 3 alone
+fails; with a stuck bit at address 0xA5 of the fit state's model, macro 4
+alone fails (``BIST_RESULT`` 0x80A5, ``STATUS`` 0x3000); with the raw scan
+request on the group clock muxes, three runs differ from the zero-delay run
+and five of the nine differ among themselves.
+
+``make handoff RUN=final8`` wrote the 13 views with ``MANIFEST.txt``, commit
+a9102f9, the checkout marked not clean for ``runs/signoff.csv``, which the
+run's ``--record`` had rewritten.
