@@ -69,6 +69,8 @@ in the session gets a ``buf_4`` of its own just outside the macro's edge
 
 The remaining miss is the channel register path of run final8, which the
 resizer could not rebuffer (``RSZ-0075``). The ``eco`` variant is not what
-``make signoff`` signs off, and its DRC, LVS and the other checks are in a
-separate full sign-off run of the same database, reported below when it
-finished.
+``make signoff`` signs off. A full sign-off run of it (``-D variant=eco``)
+passed design, structure, size, placement, equivalence, antenna, grid, bench,
+parasitics, corners and crossings, and was then stopped by the kernel for
+want of memory, while two other sign-off runs and a CI dry run shared the
+machine. Its DRC, LVS, gate-level simulation and mutants were not reached.

@@ -147,3 +147,16 @@ and five of the nine differ among themselves.
 ``make handoff RUN=final8`` wrote the 13 views with ``MANIFEST.txt``, commit
 a9102f9, the checkout marked not clean for ``runs/signoff.csv``, which the
 run's ``--record`` had rewritten.
+
+Release bars
+------------
+
+``signoff run signoff/ifr.toml --release -j 5`` on a copy of this run's
+database, with the ``signoff/pending`` and ``runs/signoff.csv`` of the release
+commit::
+
+    SIGNOFF FAIL ifr (not signed off): 25 passed; failed: mutants, routing, slack, electrical
+
+The four fail on the items above, which a release does not admit as open.
+The clock check passes once the stale row is gone, and the record check
+passes against this run's own recorded figures.

@@ -10,17 +10,19 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final7_layout.png" alt="Routed layout of run final7" width="450">
+<img src="runs/final8_layout.png" alt="Routed layout of run final8" width="450">
 
-**Status.** The design is not signed off. Release 1.0 is the commit tagged `v1.0`. Its
-figures come from run final7, one `make signoff` of commit 0bd865e from a clean
-checkout (the commits after it change documents, records, tests and the
-project's scripts, not the build). The
-run reached the sealed and filled GDS and ran `signoff run signoff/ifr.toml` in
-`func`, `shift` and `capture` at the slow, typical and fast corners with
-extracted parasitics. Its verdict is SIGNOFF OPEN: 23 checks pass, and mutants, routing,
-slack, clocks and electrical fail only on items of `signoff/pending`. Every miss is listed below and in
-`signoff/pending` with its figure.
+**Status.** The design is not signed off. Release 1.1 is the commit tagged `v1.1`. Its
+figures come from run final8, one `make signoff` of commit a9102f9 from a clean
+checkout (synthesis, floorplan and placement of the same clone at commit
+766ae9a, whose inputs to those stages are the same). The run reached the sealed
+and filled GDS and ran `signoff run signoff/ifr.toml` in `func`, `shift` and
+`capture` at the slow, typical and fast corners with extracted parasitics. Its
+verdict is SIGNOFF FAIL: 23 checks pass, mutants, routing, slack and electrical
+fail only on items of `signoff/pending`, and clocks fails only because that
+commit's `signoff/pending` still held a row for clock items that all pass (the
+row is gone since). Every miss is listed below and in `signoff/pending` with its
+figure.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
@@ -31,78 +33,75 @@ review or a failing test.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Run final7 is commit 0bd865e; `runs/` holds each run's record.
+otherwise. Run final8 is commit a9102f9; `runs/` holds each run's record. Clock
+figures of the project's clock report use sign-off's extraction.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.565 ns, TNS -6.40 ns over 42 of 24,316 endpoints, around the position histories | `final7` |
-| Hold, recovery, removal | met at every corner and mode | met in `func` and `shift`; `capture` hold -0.091 ns at four `spi_mosi` paths; no recovery or removal miss | `final7` |
-| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final7` (goal `die_area_um2`) |
-| Utilization | at most 52% | 51.29% | `final7`, `scripts/utilization.tcl` |
-| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes | `final7` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final7` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final7` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.202 ns, TNS -0.28 ns over 6 of 24,316 endpoints, from channel registers of the second position history to the BIST compare registers | `final8` |
+| Hold, recovery, removal | met at every corner and mode | met | `final8` |
+| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final8` (goal `die_area_um2`) |
+| Utilization | at most 52% | 51.74% | `final8`, `scripts/utilization.tcl` |
+| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes | `final8` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final8` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final8` |
 | Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
-| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final7` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed | `scripts/scan_shift_sim.py`, `final7` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits | `scripts/scan_mode_sim.py`, `final7` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist | `scripts/mbist_sim.py`, `final7` |
-| Clock insertion | at most 3.5 ns in every group | 3.33, 3.74 and 4.20 ns in groups 1 to 3 | `final7`, `scripts/clock_report.tcl` |
-| Shift skew | at most 0.6 ns in every group | 0.44, 0.54, 0.81 and 1.36 ns in groups 0 to 3 | `final7` |
-| Group offsets | 2.0 +- 0.3 ns | 1.52, 2.01 and 1.91 ns | `final7` |
-| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | `adc_clk` 0.915 ns (33 of 33 registers); `clk` in `capture` 1.028 ns, in `shift` 0.901 ns | `final7` |
-| Clock slew | at most 150 ps at typical | 151 ps at one pin | `final7` |
-| Hold buffers | under 8% of cell area | 1.69% (1,566 `dlygate4sd3_1`) | `final7`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (113 mW in the grid analysis): 1.58% on VDD and 1.44% on VSS; shift workload (96.4 mW): 1.28% and 1.26% | `final7`, `doc/power.rst` |
-| LVS | clean | 25 of 25 items | `final7` |
-| DRC | clean in the kit's deck | passes (3 of 3 items); 1,089 kit markers inside the pad cells, where a bond pad meets its I/O cell, are not counted | `final7` |
-| Electrical | the Liberty and SDC limits | 8 pins over the slew limit at slow (2.554 ns against 2.507 ns) | `final7` |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final7`, `scripts/routing_layers.py` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 17 of 20; 18 of 20 with the far-offset run of commit 052c3df, which catches the rest-rule mutant | `final7`; `func8` (commit 1a62e53) |
-| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final7` |
+| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final8` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed | `scripts/scan_shift_sim.py`, `final8` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes | `scripts/scan_mode_sim.py`, `final8` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model | `scripts/mbist_sim.py`, `final8` |
+| Clock insertion | at most 3.5 ns in every group | latest register 3.50, 4.00 and 4.15 ns in groups 1 to 3 | `final8`, `scripts/clock_report.tcl` |
+| Shift skew | at most 0.6 ns in every group | 0.37, 0.60, 0.90 and 1.21 ns in groups 0 to 3 | `final8` |
+| Group offsets | 2.0 +- 0.3 ns | 1.74, 1.82 and 1.95 ns | `final8` |
+| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode | `final8` |
+| Clock slew | at most 150 ps at typical | met | `final8` |
+| Hold buffers | under 8% of cell area | 1.93% (1,810 `dlygate4sd3_1`) | `final8`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (113 mW in the grid analysis): 1.64% on VDD and 1.44% on VSS; shift workload (97.0 mW): 1.28% and 1.47% | `final8`, `doc/power.rst` |
+| LVS | clean | 25 of 25 items | `final8` |
+| DRC | clean in the kit's deck | passes (3 of 3 items); 1,089 kit markers inside the pad cells, where a bond pad meets its I/O cell, are not counted | `final8` |
+| Electrical | the Liberty and SDC limits | five SRAM data inputs at up to 0.630 ns against their 0.595 ns slew limit | `final8` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final8`, `scripts/routing_layers.py` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final8` |
+| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final8` |
 
 ## Open items
 
-Figures are run final7's (commit 0bd865e) unless the row names another run.
+Figures are run final8's (commit a9102f9) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Setup in `func` | -0.565 ns, 42 endpoints (`final7`) | The channels' registers between facing SRAMs are clocked up to 0.9 ns after their tree's mean: their branch buffers hang on fourth-level tree nets that route later than estimated. A trunk from each group's second level to each channel is the next step (`runs/final7.rst`) |
-| Clock insertion, group 2 and 3 shift skew, `clk` port skew in the test modes | 3.74 and 4.20 ns; 0.81 and 1.36 ns; 1.028 and 0.901 ns | Same cause |
-| Offset of group 0 to 1 | 1.52 ns against 1.7 | Group 0's gated registers now meet its ungated ones, later than before; the first tap needs more delay in `shift` |
-| `adc_clk` port skew | 0.915 ns against 0.5 | One branch buffer a side found no early enough tree net within reach; final6's per-cluster hanging (0.689 ns) was better |
-| `capture` hold at `spi_mosi` | -0.091 ns, 4 paths | Met at the tree with placement parasitics; the routed database needs an ECO |
-| Clock slew, electrical slew | 151 ps at one pin; 8 pins at 2.554 ns against 2.507 ns | Found in `final7`, not yet traced |
-| ECO stage | 983 Metal1 spacing violations on clock nets (run `eco2`, commit 75a2c0b's database) | `make eco` now reads the routed database back (run `eco2`) but its detailed route does not clear them |
-| Mutants | 23 of 30 (26 needed; run `func8`, commit 1a62e53) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
+| Setup in `func` | -0.202 ns, 6 endpoints | The channel registers between the second and third position histories are clocked at 4.05 ns by a branch hung on a fourth-level tree net, against 2.59 ns at the BIST compare registers. A trunk from the group's root with delay cells, as the `adc_clk` port registers have, is the next step (`runs/final8.rst`). The ECO stage takes the same database to -0.068 ns at one endpoint (run `eco8`) |
+| Clock insertion of groups 2 and 3, shift skew of groups 1 to 3 | 4.00 and 4.15 ns; 0.601, 0.897 and 1.212 ns | The upper tree levels are `buf_8` cells on nets of up to 0.5 pF once routed, and group 3's latest registers are the channel registers. Larger tree buffers took the latest registers 0.23 to 0.47 ns earlier in run `trial9`, which a later commit takes into the flow |
+| Electrical slew at SRAM inputs | five pins at up to 0.630 ns against 0.595 ns | Long nets from the position history port; the ECO stage's pin buffers clear them (run `eco8`) |
+| ECO stage | the `eco` variant of final8: setup -0.068 ns at one endpoint, electrical clean | `make signoff` signs off the base variant, so the stage's gain is not yet in the signed-off database (`runs/eco8.rst`) |
+| Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
-| Timing-driven placement | off (runs `trial7` and `final7`) | OpenSTA stops in the placer's repair with one corner as with two (runs trial7 and final7) |
+| Timing-driven placement | off (runs `trial7` and `final7`) | OpenSTA stops in the placer's repair with one corner as with two |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
 | Hand-off corner | fill in the kept north-east corner | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its figures are those of run final7, a
-`make signoff` of commit 0bd865e from a clean checkout; `runs/final7.rst` gives
+Release 1.1 is the commit tagged `v1.1`. Its figures are those of run final8, a
+`make signoff` of commit a9102f9 from a clean checkout; `runs/final8.rst` gives
 the tool's lines and `runs/signoff.csv` the figures that sign-off recorded. The
-commits after 0bd865e change documents, records, the project's scripts and the
-constant-rate tests, and none of the flow's inputs, so `make signoff` from a
-clean checkout of the release commit builds the same layout. Its mutants check
-then also runs the far-offset constant-rate run and catches 18 of 20 mutants in
-the control logic, where final7 caught 17.
+commits after a9102f9 up to the tag change documents, records,
+`signoff/pending`, the ECO stage and the clock report, which now reads
+sign-off's extraction of each corner, and none of the flow's inputs up to the
+final GDS, so `make signoff` from a clean checkout of the release commit builds
+the same layout. Release 1.0 (tag `v1.0`, run final7) stays as it was.
 
-`signoff run signoff/ifr.toml --release` on final7's database (commit
-0bd865e) ends SIGNOFF FAIL. Its 23 other checks pass, among them DRC, LVS, the
-gate-level simulation, equivalence, power, IR drop, the bench and coverage.
-These bars fail:
+`signoff run signoff/ifr.toml --release` on final8's database with this
+commit's `signoff/pending` ends SIGNOFF FAIL. Its 25 other checks pass, among
+them DRC, LVS, clocks, the gate-level simulation, equivalence, power, IR drop,
+the bench, coverage and the record of `runs/signoff.csv`. These bars fail:
 
 | Check | Why |
 |---|---|
-| slack, clocks, electrical, mutants | the misses listed under Open items; a release admits no open item |
+| slack, electrical, mutants | the misses listed under Open items; a release admits no open item |
 | routing | the `tool:` row: sign-off counts the 62 bond pads on TopMetal2 as signal nets |
-| record | that run compared final7's figures with run final5's in `runs/signoff.csv`; final7's own run (`--record`) wrote its figures there, which this commit holds |
 
 ## Building
 
@@ -117,7 +116,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone took 26 minutes (1,567 s) at commit 1a62e53.
+clone with an empty `HOME` took 30 minutes (`make ci` 1,804 s) at commit 0cb7899.
 
 | Command | What it does |
 |---|---|
@@ -133,7 +132,7 @@ clone took 26 minutes (1,567 s) at commit 1a62e53.
 | `make clocks` | the clock report (insertion, group skew, offsets, clock slew) |
 | `make handoff` | GDS, netlist, Liberty, SPEF and SDC views for chip integration |
 | `make image` | the layout picture (`IMAGE_STAGE=6_final` for the routed one) |
-| `make eco` | timing repair on the routed database; it reads the database back but does not route clean yet (run `eco2`) |
+| `make eco` | timing repair of the routed database on sign-off's extraction, with incremental routing, as the flow variant `eco` (run `eco8`); `signoff run signoff/ifr.toml -D variant=eco` judges it |
 | `make ir-maps` | drop maps and worst nodes of both rails for both workloads (`scripts/ir_map.py`) |
 | `python3 scripts/calibrate_rc.py` | fits `flow/wire_rc.tcl`, the flow's wire parasitics, to a routed build's DEF and sign-off SPEFs |
 
