@@ -5,6 +5,23 @@ foreach name [[odb::dbStringProperty_find $block ifr_kept_cells] getValue] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# tree buffers on heavy nets
+# the tree builder sizes its buffers for its own wire estimate, and the routed nets of the upper levels came out
+# slower (up to 0.5 pF on a buf_8). A buf_16 in place of every tree buf_8 whose edge is slower than 70 ps at the
+# placement estimate took the latest registers 0.23 to 0.47 ns earlier at sign-off's extraction (run trial9).
+set upsized 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] != "sg13g2_buf_8" } {
+    continue
+  }
+  if { [get_property [get_pins [$inst getName]/X] slew_max] > 0.07 } {
+    replace_cell [$inst getName] sg13g2_buf_16
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 962 "$upsized tree buffers on heavy nets resized to buf_16"
+
 proc clock_tree_nets { root } {
   set nets [list $root]
   set sinks {}

@@ -22,7 +22,8 @@ verdict is SIGNOFF FAIL: 23 checks pass, mutants, routing, slack and electrical
 fail only on items of `signoff/pending`, and clocks fails only because that
 commit's `signoff/pending` still held a row for clock items that all pass (the
 row is gone since). Every miss is listed below and in `signoff/pending` with its
-figure.
+figure. Commits after the tag take the tree-buffer sizing of run trial9 into
+the flow, which no `make signoff` has run yet.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
