@@ -18,6 +18,9 @@ antenna repair), final report 5 min, sign-off 89 min (DRC alone 5,348 s).
 Eight chains of 1,447 and 1,448 flops. Utilization 51.74% against 52%, 1,810
 hold cells (1.93% of cell area).
 
+.. image:: final8_layout.png
+   :width: 450
+
 What changed against run final7
 -------------------------------
 

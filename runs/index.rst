@@ -226,3 +226,21 @@ estimates until the clock tree and extraction.
      - 0
      - router 0
      - latest registers 0.23 to 0.47 ns earlier
+   * - ``final8`` release bars
+     - ``signoff run --release`` on ``final8``'s database, pending rows of 3ee4d8c
+     - release sign-off
+     - -0.20
+     - -0.28
+     - met
+     - not run
+     - deck 0 outside the pad cells
+     - SIGNOFF FAIL: slack, electrical, mutants, routing (record ``final8.rst``)
+   * - ``func9``
+     - commit 0cb7899 (CI dry run); branch ``fit-move-rule`` (not taken)
+     - function checks, placement; fit model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - mutants 23 of 30 (21 of 30 with the fit change)

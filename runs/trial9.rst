@@ -72,3 +72,9 @@ group 1 moved earlier than group 0. The setup misses moved from the channel
 registers to the lane's history writer (``dp_clear_lane`` to ``ph_wdata``),
 whose capture registers are now clocked earlier. Hold, DRC, LVS and the rest
 of sign-off were not run on this layout.
+
+.. image:: trial9_layout.png
+   :width: 450
+
+The routed layout of run trial9 (``runs/trial9_layout.png``, drawn by
+``flow/layout_image.py``). Run final8's is ``runs/final8_layout.png``.

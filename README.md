@@ -71,17 +71,17 @@ Figures are run final8's (commit a9102f9) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Setup in `func` | -0.202 ns, 6 endpoints | The channel registers between the second and third position histories are clocked at 4.05 ns by a branch hung on a fourth-level tree net, against 2.59 ns at the BIST compare registers. A trunk from the group's root with delay cells, as the `adc_clk` port registers have, is the next step (`runs/final8.rst`). The ECO stage takes the same database to -0.068 ns at one endpoint (run `eco8`) |
-| Clock insertion of groups 2 and 3, shift skew of groups 1 to 3 | 4.00 and 4.15 ns; 0.601, 0.897 and 1.212 ns | The upper tree levels are `buf_8` cells on nets of up to 0.5 pF once routed, and group 3's latest registers are the channel registers. Larger tree buffers took the latest registers 0.23 to 0.47 ns earlier in run `trial9`, which a later commit takes into the flow |
-| Electrical slew at SRAM inputs | five pins at up to 0.630 ns against 0.595 ns | Long nets from the position history port; the ECO stage's pin buffers clear them (run `eco8`) |
-| ECO stage | the `eco` variant of final8: setup -0.068 ns at one endpoint, electrical clean | `make signoff` signs off the base variant, so the stage's gain is not yet in the signed-off database (`runs/eco8.rst`) |
+| Setup in `func` | -0.202 ns, 6 endpoints | The channel registers between the second and third position histories are clocked at 4.05 ns by a branch hung on a fourth-level tree net, against 2.59 ns at the BIST compare registers. A trunk from the group's root with delay cells, as the `adc_clk` port registers have, is the next step (`runs/final8.rst`). The ECO stage takes the same database to -0.068 ns at one endpoint (run `eco8`, commit e3a0679) |
+| Clock insertion of groups 2 and 3, shift skew of groups 1 to 3 | 4.00 and 4.15 ns; 0.601, 0.897 and 1.212 ns | The upper tree levels are `buf_8` cells on nets of up to 0.5 pF once routed, and group 3's latest registers are the channel registers. Larger tree buffers took the latest registers 0.23 to 0.47 ns earlier in run `trial9` (commit a9102f9 with the change that commit 01986b6 takes into the flow) |
+| Electrical slew at SRAM inputs | five pins at up to 0.630 ns against 0.595 ns | Long nets from the position history port; the ECO stage's pin buffers clear them (run `eco8`, commit e3a0679) |
+| ECO stage | the `eco` variant of final8: setup -0.068 ns at one endpoint, electrical clean (run `eco8`, commit e3a0679) | `make signoff` signs off the base variant, so the stage's gain is not yet in the signed-off database (`runs/eco8.rst`) |
 | Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
-| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change |
+| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
-| Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
-| Timing-driven placement | off (runs `trial7` and `final7`) | OpenSTA stops in the placer's repair with one corner as with two |
+| Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
+| Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
-| Hand-off corner | fill in the kept north-east corner | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
+| Hand-off corner | fill in the kept north-east corner (every run, `final8` at commit a9102f9 included) | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
 
 ## Release 1.1
 
@@ -133,7 +133,7 @@ clone with an empty `HOME` took 30 minutes (`make ci` 1,804 s) at commit 0cb7899
 | `make clocks` | the clock report (insertion, group skew, offsets, clock slew) |
 | `make handoff` | GDS, netlist, Liberty, SPEF and SDC views for chip integration |
 | `make image` | the layout picture (`IMAGE_STAGE=6_final` for the routed one) |
-| `make eco` | timing repair of the routed database on sign-off's extraction, with incremental routing, as the flow variant `eco` (run `eco8`); `signoff run signoff/ifr.toml -D variant=eco` judges it |
+| `make eco` | timing repair of the routed database on sign-off's extraction, with incremental routing, as the flow variant `eco` (run `eco8`, commit e3a0679); `signoff run signoff/ifr.toml -D variant=eco` judges it |
 | `make ir-maps` | drop maps and worst nodes of both rails for both workloads (`scripts/ir_map.py`) |
 | `python3 scripts/calibrate_rc.py` | fits `flow/wire_rc.tcl`, the flow's wire parasitics, to a routed build's DEF and sign-off SPEFs |
 
