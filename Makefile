@@ -8,7 +8,11 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RESULTS = build/flow/results/ihp-sg13g2/ifr/base
 LOGS = build/flow/logs/ihp-sg13g2/ifr/base
 STAMPS = build/flow/stamps
-SIGNOFF = signoff run signoff/ifr.toml
+# the signed-off layout is the flow's variant eco, its timing repair on the routed wires (make eco); VARIANT=base
+# names the flow's own routed database instead
+VARIANT ?= eco
+FINAL = build/flow/results/ihp-sg13g2/ifr/$(VARIANT)
+SIGNOFF = signoff run signoff/ifr.toml -D variant=$(VARIANT)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/sdc/func.sdc
@@ -168,7 +172,7 @@ $(STAMPS)/eco.sha: FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) build/eco
-	$(SIGNOFF) --only parasitics --out build/eco/signoff
+	signoff run signoff/ifr.toml -D variant=base --only parasitics --out build/eco/signoff
 	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF_DIR=build/eco/signoff/parasitics IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco \
 	  IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow openroad -no_init -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -190,8 +194,8 @@ finish: $(RESULTS)/6_final.gds
 
 # CLOCK_SPEF_DIR names sign-off's parasitics of each corner, which make signoff passes; the flow's own extraction
 # stands in otherwise
-clocks: $(RESULTS)/6_final.odb
-	$(if $(CLOCK_SPEF_DIR),IFR_SPEF_DIR=$(CLOCK_SPEF_DIR),IFR_SPEF=$(RESULTS)/6_final.spef) IFR_ODB=$(RESULTS)/6_final.odb \
+clocks: $(FINAL)/6_final.gds
+	$(if $(CLOCK_SPEF_DIR),IFR_SPEF_DIR=$(CLOCK_SPEF_DIR),IFR_SPEF=$(FINAL)/6_final.spef) IFR_ODB=$(FINAL)/6_final.odb \
 	  IFR_CLOCK_WORK=build/clock_report openroad -no_init -exit scripts/clock_report.tcl
 	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb
 
@@ -205,20 +209,20 @@ HANDOFF_MODES = func shift capture
 # RUN=name names the run in the manifest
 RUN ?= unnamed
 
-handoff: $(RESULTS)/6_final.gds
+handoff: $(FINAL)/6_final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/ifr_chip.gds
-	IFR_ODB=$(RESULTS)/6_final.odb IFR_HANDOFF=$(HANDOFF) openroad -no_init -exit flow/handoff.tcl
+	cp $(FINAL)/6_final.gds $(HANDOFF)/ifr_chip.gds
+	IFR_ODB=$(FINAL)/6_final.odb IFR_HANDOFF=$(HANDOFF) openroad -no_init -exit flow/handoff.tcl
 	$(SIGNOFF) --only parasitics --out $(HANDOFF)/work/signoff
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF)/work/signoff/parasitics/$$corner.spef $(HANDOFF)/ifr_chip_$$corner.spef || exit 1; \
-	  IFR_ODB=$(RESULTS)/6_final.odb IFR_HANDOFF=$(HANDOFF) IFR_CORNER=$$corner IFR_SPEF=$(HANDOFF)/ifr_chip_$$corner.spef \
+	  IFR_ODB=$(FINAL)/6_final.odb IFR_HANDOFF=$(HANDOFF) IFR_CORNER=$$corner IFR_SPEF=$(HANDOFF)/ifr_chip_$$corner.spef \
 	    openroad -no_init -exit flow/handoff_liberty.tcl || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do cp flow/sdc/$$mode.sdc $(HANDOFF)/ifr_chip_$$mode.sdc || exit 1; done
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(RESULTS)/6_final.odb \
-	  --gds $(RESULTS)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(FINAL)/6_final.odb \
+	  --gds $(FINAL)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
 
 # drop maps and worst nodes of both rails, for the functional workload from sign-off's ir check and for the shift
 # workload from the project's check
@@ -232,8 +236,8 @@ ir-maps:
 	done
 
 # the feed points under [power] in signoff/ifr.toml must be the ones that the final layout gives
-power-sources: $(RESULTS)/6_final.odb
-	IFR_ODB=$(RESULTS)/6_final.odb IFR_SOURCES=build/signoff/power_sources.toml openroad -no_init -exit flow/power_sources.tcl
+power-sources: $(FINAL)/6_final.gds
+	IFR_ODB=$(FINAL)/6_final.odb IFR_SOURCES=build/signoff/power_sources.toml openroad -no_init -exit flow/power_sources.tcl
 	sed -n '/^sources\./,/^]/p' signoff/ifr.toml | diff - build/signoff/power_sources.toml
 
 # the whole sign-off run, then the project's own checks. Every step runs even when an earlier one fails, so that
@@ -244,15 +248,15 @@ CHAINS = build/flow/reports/ihp-sg13g2/ifr/base/scan_chains.txt
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check compares later runs with
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: $(FINAL)/6_final.gds
 	@mkdir -p $(dir $(SIGNOFF_FAILS)) && rm -f $(SIGNOFF_FAILS)
 	$(MAKE) power-sources || echo "power feed points of signoff/ifr.toml" >> $(SIGNOFF_FAILS)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/ifr || echo "signoff run" >> $(SIGNOFF_FAILS)
 	$(MAKE) clocks CLOCK_SPEF_DIR=build/signoff/ifr/parasitics || echo "clock report" >> $(SIGNOFF_FAILS)
-	for check in $(CHECKS); do $(MAKE) $$check CHECK_SPEF=$(RESULTS)/6_final.spef || echo "$$check" >> $(SIGNOFF_FAILS); done
-	python3 scripts/scan_shift_sim.py --odb $(RESULTS)/6_final.odb --chains $(CHAINS) --work build/scan/shift \
+	for check in $(CHECKS); do $(MAKE) $$check CHECK_SPEF=$(FINAL)/6_final.spef || echo "$$check" >> $(SIGNOFF_FAILS); done
+	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/shift \
 	  || echo "scan shift simulation" >> $(SIGNOFF_FAILS)
-	python3 scripts/scan_mode_sim.py --odb $(RESULTS)/6_final.odb --chains $(CHAINS) --work build/scan/mode \
+	python3 scripts/scan_mode_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/mode \
 	  || echo "scan mode-change simulation" >> $(SIGNOFF_FAILS)
 	$(MAKE) ir-maps || echo "drop maps" >> $(SIGNOFF_FAILS)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILS)

@@ -1,5 +1,5 @@
-# project checks that signoff does not make, on the final database unless CHECK_ODB names another
-CHECK_ODB ?= $(RESULTS)/6_final.odb
+# project checks that signoff does not make, on the signed-off database (VARIANT) unless CHECK_ODB names another
+CHECK_ODB ?= $(FINAL)/6_final.odb
 CHECK_SPEF ?=
 CHECKS_DIR = build/checks
 
@@ -26,11 +26,11 @@ check-shift-ir:
 
 # the pad ring with its fillers, cut from the final layout, against the kit's deck
 check-pad-ring:
-	python3 scripts/pad_ring_drc.py $(RESULTS)/6_final.gds --work $(CHECKS_DIR)/pad_ring_drc
+	python3 scripts/pad_ring_drc.py $(FINAL)/6_final.gds --work $(CHECKS_DIR)/pad_ring_drc
 
 # signal wiring on Metal1 to Metal5 only, read from the routed DEF, where the pads' bond pads are no wiring
 check-routing-layers:
-	python3 scripts/routing_layers.py $(RESULTS)/6_final.def
+	python3 scripts/routing_layers.py $(FINAL)/6_final.def
 
 # each check must fail on its own broken input
 check-cases:

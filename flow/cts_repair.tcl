@@ -253,37 +253,48 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 979 "$moved_roots delay line tap root buffers moved beside their cells"
 
-# group 1's shift clock
+# shift clocks of groups 1 and 2
 # group 0's gated registers now meet its ungated mean, which left group 1 only 1.52 ns after group 0 in shift
-# (run final7, 2.0 +- 0.3 ns wanted) and group 2 2.0 ns after group 1. Buffers ahead of group 1's shift input of its
-# mux move it by about 0.2 ns, which brings both offsets inside their range and leaves func and capture alone.
-# Three buffers (0.31 ns) took offset 1 to 2 under its range at the tree.
-set g1_input [[$block findInst u_core.u_clocking.u_mux_g1.u_mux] findITerm A1]
-estimate_parasitics -placement
-set g1_before [pin_arrival $g1_input]
-if { ![string is double -strict $g1_before] || abs($g1_before) > 1e6 } {
-  utl::error FLW 961 "no arrival at group 1's shift input of its mux"
-}
-set g1_cells 0
-set g1_after $g1_before
-while { $g1_after - $g1_before < 0.18 && $g1_cells < 4 } {
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] g1_shift_delay_$g1_cells]
-  set net [odb::dbNet_create $block g1_shift_delay_net_$g1_cells]
-  $net setSigType CLOCK
-  set upstream [$g1_input getNet]
-  $g1_input disconnect
-  $g1_input connect $net
-  [$cell findITerm A] connect $upstream
-  [$cell findITerm X] connect $net
-  lassign [[$g1_input getInst] getLocation] x y
-  $cell setLocation [expr { $x - 6000 - $g1_cells * 4000 }] [expr { $y + 3780 }]
-  $cell setPlacementStatus PLACED
-  lappend balance_cells $cell
-  incr g1_cells
+# (run final7, 2.0 +- 0.3 ns wanted) and group 2 2.0 ns after group 1. Buffers ahead of a group's shift input of its
+# mux move that group by about 0.1 ns each and leave func and capture alone. With 0.2 ns on group 1 the offsets were
+# 1.741, 1.819 and 1.951 ns at sign-off (run final8); the larger tree buffers then took groups 1 and 2 earlier
+# against groups 0 and 3, to 1.691, 1.719 and 1.977 ns (run trial9). The channel registers of group 3, which came
+# 0.37 ns after its mean on average, take the group's mean about 0.045 ns earlier once they meet it. Group 1 now gets
+# 0.1 ns more and group 2 0.165 ns, which should bring the three offsets to about 1.78 ns each, the middle that their
+# sum of 5.34 ns allows.
+proc delay_shift_input { group least } {
+  set block [ord::get_db_block]
+  set input [[$block findInst u_core.u_clocking.u_mux_g$group.u_mux] findITerm A1]
   estimate_parasitics -placement
-  set g1_after [pin_arrival $g1_input]
+  set before [pin_arrival $input]
+  if { ![string is double -strict $before] || abs($before) > 1e6 } {
+    utl::error FLW 961 "no arrival at group $group's shift input of its mux"
+  }
+  set cells {}
+  set after $before
+  while { $after - $before < $least - 0.02 && [llength $cells] < 6 } {
+    set index [llength $cells]
+    # buf_2 for about 0.1 ns, buf_1 for a remainder under 0.09 ns
+    set master [expr { $least - ($after - $before) > 0.09 ? "sg13g2_buf_2" : "sg13g2_buf_1" }]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] g${group}_shift_delay_$index]
+    set net [odb::dbNet_create $block g${group}_shift_delay_net_$index]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$cell findITerm A] connect $upstream
+    [$cell findITerm X] connect $net
+    lassign [[$input getInst] getLocation] x y
+    $cell setLocation [expr { $x - 6000 - $index * 4000 }] [expr { $y + 3780 }]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    estimate_parasitics -placement
+    set after [pin_arrival $input]
+  }
+  utl::info FLW 960 [format "group %d's shift input: %d buffers, %.3f ns to %.3f ns" $group [llength $cells] $before $after]
+  return $cells
 }
-utl::info FLW 960 [format "group 1's shift input: %d buffers, %.3f ns to %.3f ns" $g1_cells $g1_before $g1_after]
+lappend balance_cells {*}[delay_shift_input 1 0.31] {*}[delay_shift_input 2 0.165]
 
 proc cluster_sinks { sinks } {
   if { [llength $sinks] <= 7 } {
@@ -300,70 +311,6 @@ proc cluster_sinks { sinks } {
   return [concat [cluster_sinks $first] [cluster_sinks $second]]
 }
 
-# the tree net within a radius whose driver's arrival is nearest the one asked for, with room for one more load.
-# Branch buffers are placed where their loads are and then hung by measured arrival, since the delay of a long input
-# wire into a channel is hard to guess from placement.
-proc nearby_tree_net { nets x y arrival radius } {
-  set best NULL
-  set best_cost 1e9
-  foreach net $nets {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || [llength [$net getITerms]] > 8 || ![string match clkbuf_* [[$driver getInst] getName]] } {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
-    if { $distance > $radius } {
-      continue
-    }
-    set driver_arrival [pin_arrival $driver]
-    if { ![string is double -strict $driver_arrival] || [regexp -nocase {nan|inf} $driver_arrival] } {
-      continue
-    }
-    set cost [expr { abs($driver_arrival - $arrival) + $distance / 1e7 }]
-    if { $cost < $best_cost } {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
-# moves a branch buffer's input, up to four times, to the tree net nearby that corrects the mean arrival at the
-# clock pins below it
-proc balance_branches { branches target_of root_of } {
-  for { set round 0 } { $round < 4 } { incr round } {
-    estimate_parasitics -placement
-    set moved 0
-    foreach branch $branches {
-      set sinks {}
-      foreach leaf_input [input_loads [[$branch findITerm X] getNet]] {
-        lappend sinks {*}[input_loads [[[$leaf_input getInst] findITerm X] getNet]]
-      }
-      set error [expr { [tcl::mathop::+ {*}[lmap iterm $sinks { pin_arrival $iterm }]] / [llength $sinks] - [dict get $target_of $branch] }]
-      if { abs($error) < 0.05 } {
-        continue
-      }
-      set input [$branch findITerm A]
-      set old [$input getNet]
-      set arrival [expr { [pin_arrival [$old getFirstOutput]] - $error }]
-      lassign [$branch getLocation] x y
-      $input disconnect
-      lassign [clock_tree_nets [dict get $root_of $branch]] nets tree_sinks
-      set best NULL
-      foreach radius {300000 600000 1200000} {
-        set best [nearby_tree_net $nets $x $y $arrival $radius]
-        if { $best != "NULL" } {
-          break
-        }
-      }
-      $input connect [expr { $best == "NULL" ? $old : $best }]
-      incr moved [expr { $best != "NULL" && $best != $old }]
-    }
-    utl::info FLW 956 "branch balancing round $round: $moved of [llength $branches] branch buffers moved"
-  }
-}
-
 proc input_loads { net } {
   return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 }
@@ -372,7 +319,12 @@ proc input_loads { net } {
 # the tree builder's estimates pass over the macros, so a leaf could hold registers in two of the 80 to 140 um
 # channels between facing srams, which the router then reached around the macros (run final6: up to 1 ns late, 0.48 ns
 # of slew). Each channel's registers leave the tree's leaves, tree by tree, for leaf buffers of their own in the
-# channel, fed by branch buffers at its mouth on the tree net whose arrival brings them to their tree's mean.
+# channel. Branch buffers hung on tree nets near the channel's mouth came out 0.3 to 0.7 ns after their tree's mean
+# at sign-off's extraction (runs final8 and trial9: up to 4.05 and 3.85 ns, the latest registers of group 3 and the
+# launch of the worst setup paths), since those nets' routed arrival was later than estimated. Each group's
+# registers in a channel are now fed as the adc port registers are: a trunk buffer beside the group's root, delay
+# cells and a driver at the channel's mouth, and a branch buffer in the middle of each run of eight leaves, with
+# delay cells added until the registers' mean reaches the tree's mean.
 set channels {}
 set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] getType] == "BLOCK" ? $inst : [continue] } }]
 foreach lower $macros {
@@ -397,10 +349,10 @@ set core [$block getCoreArea]
 set core_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set branch_master [[ord::get_db] findMaster sg13g2_buf_16]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+set trim_master [[ord::get_db] findMaster sg13g2_buf_2]
 set channel_branches {}
 set channel_buffers {}
-set branch_target [dict create]
-set branch_root [dict create]
 set channel_index 0
 foreach channel $channels {
   lassign $channel x_min y_min x_max y_max
@@ -449,27 +401,71 @@ foreach channel $channels {
       lappend leaves [list [expr { $sum_x / [llength $cluster] }] $leaf]
     }
     set leaves [lsort -integer -index 0 $leaves]
+    set name channel_${channel_index}_[string map {u_ "" _root ""} [$root getName]]
+    set trunk [odb::dbInst_create $block $branch_master ${name}_trunk]
+    set trunk_net [odb::dbNet_create $block ${name}_trunk_net]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $root
+    [$trunk findITerm X] connect $trunk_net
+    lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
+    $trunk setLocation [expr { $root_x + 10000 }] [expr { $root_y + ([llength $channel_buffers] % 4 - 2) * 3780 }]
+    $trunk setPlacementStatus PLACED
+    lappend channel_buffers $trunk
+    set driver [odb::dbInst_create $block $branch_master ${name}_driver]
+    set driver_net [odb::dbNet_create $block ${name}_driver_net]
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect $trunk_net
+    [$driver findITerm X] connect $driver_net
+    $driver setLocation $mouth_x $mouth_y
+    $driver setPlacementStatus PLACED
+    lappend channel_buffers $driver
+    if { [llength $leaves] > 64 } {
+      utl::error FLW 952 "[llength $leaves] leaf buffers of [$root getName] in channel $channel_index, more than one driver feeds"
+    }
     for { set first 0 } { $first < [llength $leaves] } { incr first 8 } {
-      set name channel_${channel_index}_branch_[llength $channel_branches]
-      set branch [odb::dbInst_create $block $branch_master $name]
-      set net [odb::dbNet_create $block ${name}_net]
+      set group [lrange $leaves $first [expr { $first + 7 }]]
+      set branch [odb::dbInst_create $block $branch_master ${name}_branch_[llength $channel_branches]]
+      set net [odb::dbNet_create $block ${name}_branch_[llength $channel_branches]_net]
       $net setSigType CLOCK
+      [$branch findITerm A] connect $driver_net
       [$branch findITerm X] connect $net
-      foreach leaf [lrange $leaves $first [expr { $first + 7 }]] {
+      foreach leaf $group {
         [[lindex $leaf 1] findITerm A] connect $net
       }
-      # the branch buffer, its input wire and the leaf took about 0.6 ns at the slow corner in a first trial
-      set best [nearby_tree_net $nets $mouth_x $mouth_y [expr { $mean - 0.6 }] 600000]
-      if { $best == "NULL" } {
-        utl::error FLW 952 "no tree net of [$root getName] left with room for a channel branch buffer"
-      }
-      [$branch findITerm A] connect $best
-      $branch setLocation $mouth_x [expr { $mouth_y + [llength $channel_branches] % 4 * 3780 }]
+      set x [expr { ([lindex $group 0 0] + [lindex $group end 0]) / 2 }]
+      $branch setLocation $x [expr { $mouth_y + [llength $channel_branches] % 2 * 3780 }]
       $branch setPlacementStatus PLACED
       lappend channel_branches $branch
-      dict set branch_target $branch $mean
-      dict set branch_root $branch $root
       lappend channel_buffers $branch
+    }
+
+    # delay cells at the mouth, ahead of the driver, until the registers' mean meets the tree's
+    estimate_parasitics -placement
+    set start [mean_arrival $inside]
+    set error [expr { $start - $mean }]
+    set cells 0
+    while { $error < -0.05 && $cells < 16 } {
+      set master [expr { $error < -0.3 ? $delay_master : $trim_master }]
+      set cell [odb::dbInst_create $block $master ${name}_delay_$cells]
+      set cell_net [odb::dbNet_create $block ${name}_delay_net_$cells]
+      $cell_net setSigType CLOCK
+      set input [$driver findITerm A]
+      set upstream [$input getNet]
+      $input disconnect
+      $input connect $cell_net
+      [$cell findITerm A] connect $upstream
+      [$cell findITerm X] connect $cell_net
+      $cell setLocation [expr { $mouth_x + ($cells % 4 - 2) * 6000 }] [expr { $mouth_y + ($cells / 4 % 2 * 2 - 1) * 3780 }]
+      $cell setPlacementStatus PLACED
+      lappend channel_buffers $cell
+      incr cells
+      estimate_parasitics -placement
+      set error [expr { [mean_arrival $inside] - $mean }]
+    }
+    utl::info FLW 950 [format "channel %d, %s: mean %.3f ns without delay cells, %.3f ns with %d, tree mean %.3f ns" \
+      $channel_index [$root getName] $start [expr { $mean + $error }] $cells $mean]
+    if { $error > 0.3 } {
+      utl::warn FLW 949 "channel $channel_index registers of [$root getName] arrive [format %.3f $error] ns after the tree's mean without any delay cell"
     }
     utl::info FLW 953 [format "channel %d: %d registers of %s on %d leaf buffers, tree mean %.3f ns" \
       $channel_index [llength $inside] [$root getName] [llength $leaves] $mean]
@@ -514,7 +510,6 @@ proc remove_dead_tree_buffers { } {
 set dead [remove_dead_tree_buffers]
 utl::info FLW 958 "$dead tree buffers left with only dummy loads removed"
 
-balance_branches $channel_branches $branch_target $branch_root
 
 # adc port registers
 # the port registers of adc_clk take the falling edge at the pads, up to two millimetres from the middle of their
@@ -589,8 +584,6 @@ foreach cluster [cluster_sinks $port_sinks] {
 # aim of 2.07 ns).
 set adc_source [$block findNet u_adc_test_mux_root]
 lassign [[[$adc_source getFirstOutput] getInst] getLocation] source_x source_y
-set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-set trim_master [[ord::get_db] findMaster sg13g2_buf_2]
 set delay_count 0
 dict for {side leaves} $bands {
   if { [llength $leaves] > 8 } {

@@ -5,9 +5,10 @@ design = "design.json"
 # gets four times its usual time-out
 patience = 4
 
-# the routed database of the flow (base), or of its timing repair on the routed wires (eco)
+# the routed database of the flow (base), or of its timing repair on the routed wires (eco), which is the one
+# signed off
 [vars]
-variant = "base"
+variant = "eco"
 
 [[corner]]
 name = "slow_1p08V_125C"
