@@ -97,6 +97,45 @@ foreach inst [$block getInsts] {
 utl::info FLW 993 "$pin_buffers macro input pins over 0.5 ns given a buffer of their own"
 
 repair_timing -setup -skip_last_gasp -repair_tns 100
+
+# capture clocks of the last setup misses
+# sizing left run final10's last miss at -0.003 ns in this view and -0.023 ns at sign-off: a path of group 2 whose
+# capture register is clocked 0.65 ns before its launch register, from another branch of the group's tree. A
+# register that misses by less than 0.3 ns, or meets by less than 0.05 ns, gets a buf_2 of its own (about 0.1 ns at
+# the slow corner) on its clock pin, when its own outgoing paths keep 0.5 ns of setup and its inputs 0.15 ns of hold.
+# The hold repair below then runs on the result.
+set skew_buffers 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 20 -endpoint_path_count 1] {
+  set slack [get_property $path_end slack]
+  set db_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+  if { $slack < -0.3 || ![[$db_inst getMaster] isSequential] || [$db_inst findITerm CLK] == "NULL" ||
+       [$db_inst findITerm Q] == "NULL" } {
+    continue
+  }
+  set name [$db_inst getName]
+  set q_slack [get_property [get_pins $name/Q] slack_max]
+  set hold 1e9
+  foreach iterm [$db_inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] != "CLK" } {
+      set hold [expr { min($hold, [get_property [get_pins $name/[[$iterm getMTerm] getName]] slack_min]) }]
+    }
+  }
+  if { $q_slack < 0.5 || $hold < 0.15 } {
+    utl::info FLW 946 [format "%s at %.3f ns of setup slack keeps only %.3f ns after it and %.3f ns of hold" \
+      $name $slack $q_slack $hold]
+    continue
+  }
+  lassign [$db_inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 3.78 }]] \
+    -buffer_name eco_skew_buffer_$skew_buffers -net_name eco_skew_net_$skew_buffers
+  utl::info FLW 945 [format "%s at %.3f ns of setup slack takes eco_skew_buffer_%d on its clock pin" \
+    $name $slack $skew_buffers]
+  incr skew_buffers
+}
+utl::info FLW 947 "$skew_buffers capture clocks delayed"
+report_worst_slack -max
+
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
