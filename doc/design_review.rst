@@ -280,13 +280,21 @@ sign-off run. No run was made for the review itself.
        position histories counts as a channel too. Tree buffers left with only
        the tree builder's dummy loads are removed with them: in run final7, 38
        such leaves sat in the channels at the end of wires that detoured round
-       the macros, one on a 0.51 pF net of group 3. Run final8 passes every
-       clock check of sign-off (port skew and clock slew). Its six setup misses
-       still start at channel registers of the second position history,
-       clocked at 4.05 ns by a branch hung on a fourth-level net, so a trunk
-       from a group's root with delay cells, as for the ADC pins (F4), is the
-       next step
-     - Clock report and sign-off timing (runs final7 and final8)
+       the macros, one on a 0.51 pF net of group 3. Run final8 passed every
+       clock check of sign-off, but its six setup misses started at channel
+       registers clocked at 4.05 ns by a branch hung on a fourth-level net. The
+       channel registers now hang on a trunk from their group's root, with
+       delay cells and a driver at the channel's mouth aimed at the tree's
+       mean, and the upper tree buffers on heavy nets are ``buf_16`` cells.
+       Run final10 meets setup and every clock check of sign-off. Its clock
+       report still misses the insertion and shift-skew targets of groups 2
+       and 3 (``signoff/pending``, ``clock_report``): the tree builder puts a
+       repeater every 200 um, which doubles the tree's depth. With one every
+       500 um (run trial11, branch ``tree-distance``) every target of the
+       clock report is met, and one register's clock edge at the typical
+       corner and a 0.021 ns hold miss after the ECO stage remain
+     - Clock report and sign-off timing (runs final7, final8, final10,
+       trial11)
    * - F4
      - Shift skew 1.46 ns in group 0 and 1.32 ns in group 3, ``adc_clk`` port
        skew 0.689 ns
@@ -330,8 +338,10 @@ sign-off run. No run was made for the review itself.
        their slew limit get a buffer of their own. On run final8's database
        the ``eco`` variant passes sign-off's electrical check and misses setup
        by 0.068 ns at one endpoint, against 0.202 ns at six. ``make signoff``
-       does not yet sign off the ``eco`` variant
-     - Runs eco2, eco3 and eco8
+       now signs off the ``eco`` variant, and the stage gives a clock buffer to
+       a capture register that sizing leaves short: run final10 meets setup
+       and the electrical limits
+     - Runs eco2, eco3, eco8 and final10
    * - F7
      - The mutants check caught 23 of 30 (26 needed)
      - moderate

@@ -455,8 +455,9 @@ A pattern is applied as follows, with ``clk`` running at 25 ns throughout:
 
 In shift the four shift groups are clocked 0, 2, 4 and 6 ns after ``clk``
 (Design specification, Shift groups), so that the bond wires never see every
-flop switch on one edge. Run final8 measured offsets of 1.741, 1.819 and
-1.951 ns between consecutive groups at the slow corner. This needs nothing from the tester, and
+flop switch on one edge. Run final10 measured offsets of 1.826, 1.900 and
+1.662 ns between consecutive groups at the slow corner (the last 38 ps under
+the 2.0 +- 0.3 ns of the clock report). This needs nothing from the tester, and
 ``scan_en`` is retimed inside, so it may change anywhere in its 10 ns window.
 
 The SRAMs are not in the chains and stay enabled while shifting, with inputs
@@ -624,26 +625,28 @@ name and the size and SHA-256 of the final database. ``make handoff RUN=name``
 sets the run name, which is ``unnamed`` otherwise. The rule fails, and writes
 no manifest, when any view is missing or empty. The manifest script was run
 on a folder of placeholder files, where it failed once a Liberty file was
-removed, and on the views of run final4. ``make handoff RUN=final8`` in run
-final8 wrote the views of this chapter from that run's database.
+removed, and on the views of run final4. ``make handoff RUN=final10`` in run
+final10 (inside its ``make signoff``) wrote the views of this chapter from the
+``eco`` variant of that run's database.
 
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final8, a
-whole build and sign-off of commit a9102f9 from a clean checkout, reached the
-sealed and filled GDS and ran sign-off in ``func``, ``shift`` and ``capture``
-at the slow, typical and fast corners with extracted parasitics. DRC, LVS, the
-bench, coverage, gate-level simulation, equivalence, power, IR drop,
-crossings, constraints, clocks and grid checks pass, as do the project's
-four-state, BIST, utilization, hold-share, shift IR, pad-ring and
-routing-layer checks. Hold, recovery and removal are met in every mode and
-corner, and so are the clock port skews and the clock slew. Setup misses by
-0.202 ns on six paths at the slow corner, and five SRAM data inputs exceed
-their slew limit by up to 0.035 ns. ``signoff/pending`` lists each miss with
-its figure, ``runs/final8.rst`` gives the tool's lines, and the README gives
-the table of targets and results. The hand-off views come from ``make
-handoff`` on run final8's database, and carry its misses.
+Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final10, a
+whole build and sign-off of commit 885f53b, reached the sealed and filled GDS
+of the ``eco`` variant (the flow's database after its ECO stage) and ran
+sign-off in ``func``, ``shift`` and ``capture`` at the slow, typical and fast
+corners with extracted parasitics. Its verdict is SIGNOFF OPEN: setup, hold,
+recovery and removal in every mode and corner, the electrical limits, DRC,
+LVS, the bench, coverage, gate-level simulation, equivalence, power, IR drop,
+crossings, constraints, clocks and grid checks pass, and mutants and routing
+are open on their rows of ``signoff/pending`` (routing's is a fault of the
+check). The project's four-state, BIST, utilization, hold-share, shift IR,
+pad-ring and routing-layer checks and both scan simulations pass; its clock
+report misses the insertion and shift-skew targets of groups 2 and 3 and one
+group offset by 38 ps. ``runs/final10.rst`` gives the tool's lines, and the
+README gives the table of targets and results. The hand-off views come from
+``make handoff`` on run final10's ``eco`` database.
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -679,8 +682,9 @@ trees add no delay.
      - A stuck bit planted in one macro's model
        (``tests/cases/mbist/stuck_bit.py``)
 
-On run final8's netlist all three pass, and each fails on its deliberate
-fault:
+On run final10's netlist all three pass. Each failed on its deliberate
+fault on run final8's netlist; the deliberate faults were not run again on
+final10's:
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +696,7 @@ fault:
      - every chain's lag equals its length less one (1,447 or 1,446)
      - one flop of chain 3 bypassed: chain 3 alone fails
    * - Mode change
-     - the nine runs with the delay line (taps at 1.52, 2.96 and 4.50 ns)
+     - the nine runs with the delay line (taps at 1.49, 2.93 and 4.51 ns)
        match the zero-delay run on every unmasked bit and each other on all
        11,904 bits; 432 SRAM read-data bits masked
      - group clock muxes selected by the raw scan request: three runs
@@ -716,33 +720,24 @@ figure of the run named.
      - Item
      - Figure
      - Cause
-   * - ``ifr:slack``
-     - ``func`` setup at the slow corner
-     - -0.202 ns, TNS -0.28 ns over 6 of 24,316 endpoints (final8)
-     - Read-data flops of the second position history, whose clock arrives
-       1.5 ns after that of the BIST compare registers they feed
    * - ``clock_report``
-     - Functional insertion and shift skew
-     - Insertion up to 4.00 ns in group 2 and 4.15 ns in group 3 (3.5 ns
-       allowed), shift skew 0.601, 0.897 and 1.212 ns in groups 1, 2 and 3
-       (0.6 ns allowed). The group offsets are met (final8)
-     - Upper tree levels on long nets, and group 3's flops between the
-       position histories on branches that arrive late
-   * - ``ifr:electrical``
-     - Slew at SRAM inputs
-     - ``u_pos_hist_1`` ``A_DIN[11]`` 0.630 ns against 0.595 ns, five pins
-       (final8)
-     - Long nets from the position history port
+     - Functional insertion, shift skew, one group offset
+     - Insertion up to 3.61 ns in group 2 and 3.77 ns in group 3 (3.5 ns
+       allowed), shift skew 0.688 and 1.134 ns in groups 2 and 3 (0.6 ns
+       allowed), offset 2 to 3 1.662 ns (1.7 ns at least) (final10)
+     - The tree builder's repeater every 200 um doubles each tree's depth; a
+       repeater every 500 um meets every target (trial11, not yet signed off)
    * - ``ifr:routing:top_layer``
      - Signal routing above Metal5
-     - 62 signal nets counted on TopMetal2 (final4, final5, final7, final8)
+     - 62 signal nets counted on TopMetal2 (final4, final5, final7, final8,
+       final10)
      - A fault of the check, which counts the signal pads' bond pads.
        ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
        routed layout
    * - ``ifr:mutants``
      - Mutants caught
      - 23 of 30 over all modules (26 needed) and 18 of 20 in the control
-       logic (final8)
+       logic (final10)
      - Every survivor was traced at the pins over the twelve testbench runs.
        Only one (the ADC sample index not reset) changes a pin, by about
        0.004 sample of data age against the stated 0.09

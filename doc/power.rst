@@ -30,8 +30,8 @@ Workloads
        the clock trees with their stagger
      - ``scripts/shift_ir.py`` (``make check-shift-ir``)
 
-Results of run final8
----------------------
+Results of run final10
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -43,30 +43,28 @@ Results of run final8
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - Functional
-     - 113 mW in the grid analysis
-     - 14.16 mV
-     - 12.40 mV
+     - 116 mW in the grid analysis
+     - 14.20 mV
+     - 12.96 mV
      - 1.64%
-     - 1.44%
+     - 1.50%
    * - Shift
-     - 97.0 mW
-     - 11.10 mV
-     - 12.70 mV
-     - 1.28%
-     - 1.47%
+     - 97.8 mW
+     - 11.20 mV
+     - 11.70 mV
+     - 1.30%
+     - 1.35%
 
 The functional workload is the heavier, and at 1.25 times its power both rails
 stay under 2%. Sign-off's ``ir`` check judges the same drop at the workload's
 own power against 1.6%, which is the same bar.
 
 The worst nodes of the functional workload lie in the middle of the core,
-where the paths to the pads are longest: on VDD at (982, 1792) um, among group
-2's clock buffers beside the fit engine (14.16 mV), and on VSS at (1477, 1296)
-um, in the lane's unwrap registers above the position histories (12.40 mV).
-Under the shift workload the worst VDD node is in the fit engine's
-multiply-accumulate unit at (1346, 1467) um (11.14 mV in the map's bins) and
-the worst VSS node at (1484, 843) um in the middle channel of the position
-histories (12.69 mV).
+where the paths to the pads are longest: on VDD at (984, 1792) um, among group
+2's clock buffers beside the fit engine (14.20 mV), and on VSS at (1469, 1206)
+um, among group 1's leaf buffers above the position histories (12.96 mV).
+The worst nodes of the shift workload are listed in the voltage files of its
+analysis (``build/checks/shift_ir``), which ``make ir-maps`` reads.
 
 .. list-table::
    :widths: 50 50
@@ -107,20 +105,20 @@ that charge drawn within 1 ns of the edge, an estimate.
      - Current, estimate
    * - 0
      - 1,622
-     - 288 pC
-     - 288 mA
+     - 289 pC
+     - 289 mA
    * - 1
      - 3,066
-     - 602 pC
-     - 602 mA
+     - 606 pC
+     - 606 mA
    * - 2
      - 4,451
-     - 865 pC
-     - 865 mA
+     - 873 pC
+     - 873 mA
    * - 3 (with the SPI registers)
      - 2,473
-     - 490 pC
-     - 490 mA
+     - 495 pC
+     - 495 mA
 
 Group 2 holds 38% of the scan flops and draws three times group 0's charge.
 The shift workload's static drop leaves 0.5 points of margin, so the groups

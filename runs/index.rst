@@ -244,3 +244,30 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - mutants 23 of 30 (21 of 30 with the fit change)
+   * - ``trial10``
+     - 01986b6 with the channel trunks of ae0282b, on ``final8``'s placement
+     - tree, global routing
+     - -0.03 (tree estimate)
+     - not timed
+     - met (estimate)
+     - 0
+     - not run
+     - global routing stopped on ``RSZ-3006`` until the pad drivers of 46a9feb
+   * - ``final10``
+     - ``make signoff`` of 885f53b (tree at ae0282b, routing at 46a9feb)
+     - GDS, ECO stage, full sign-off of the ``eco`` variant
+     - +0.073 (sign-off)
+     - 0
+     - met
+     - 0
+     - deck 0
+     - SIGNOFF OPEN: mutants, routing (``tool:``); first sign-off without the ECO clock buffer -0.023
+   * - ``trial11``
+     - 46a9feb with a tree repeater every 500 um (branch ``tree-distance``)
+     - placement to routing; sign-off timing, electrical and clocks; ECO stage
+     - -0.099 (sign-off, base)
+     - -0.45
+     - met (base)
+     - 0
+     - router 0
+     - clock report passes; one clock edge of 205 ps at typical

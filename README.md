@@ -10,20 +10,22 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final8_layout.png" alt="Routed layout of run final8" width="450">
+<img src="runs/final10_layout.png" alt="Routed layout of run final10" width="450">
 
-**Status.** The design is not signed off. Release 1.1 is the commit tagged `v1.1`. Its
-figures come from run final8, one `make signoff` of commit a9102f9 from a clean
-checkout (synthesis, floorplan and placement of the same clone at commit
-766ae9a, whose inputs to those stages are the same). The run reached the sealed
-and filled GDS and ran `signoff run signoff/ifr.toml` in `func`, `shift` and
-`capture` at the slow, typical and fast corners with extracted parasitics. Its
-verdict is SIGNOFF FAIL: 23 checks pass, mutants, routing, slack and electrical
-fail only on items of `signoff/pending`, and clocks fails only because that
-commit's `signoff/pending` still held a row for clock items that all pass (the
-row is gone since). Every miss is listed below and in `signoff/pending` with its
-figure. Commits after the tag take the tree-buffer sizing of run trial9 into
-the flow, which no `make signoff` has run yet.
+**Status.** The design is not signed off. Release 1.2 is the commit tagged `v1.2`. Its
+figures come from run final10, one `make signoff` of commit 885f53b in a clean
+clone: synthesis, placement and the tree ran at commit ae0282b and routing at
+46a9feb, whose inputs to those stages are the same as 885f53b's, and the ECO
+stage, sign-off and the project's steps at 885f53b (`runs/final10.rst`). The
+run reached the sealed and filled GDS of the `eco` variant and ran `signoff run
+signoff/ifr.toml` in `func`, `shift` and `capture` at the slow, typical and
+fast corners with extracted parasitics. Its verdict is SIGNOFF OPEN: 26 checks
+pass, setup, hold, electrical, clocks, DRC and LVS among them, and only mutants
+and routing are open, each on its row of `signoff/pending` (routing's is a
+`tool:` row). The project's clock report still misses the insertion and
+shift-skew targets of groups 2 and 3 and one offset; a tree setting that meets
+them all (run trial11) is on branch `tree-distance` and has not been through
+`make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
@@ -34,75 +36,67 @@ review or a failing test.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Run final8 is commit a9102f9; `runs/` holds each run's record. Clock
-figures of the project's clock report use sign-off's extraction.
+otherwise. Run final10 is commit 885f53b, signed off on its `eco` variant;
+`runs/` holds each run's record. Clock figures of the project's clock report use
+sign-off's extraction.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | setup WNS -0.202 ns, TNS -0.28 ns over 6 of 24,316 endpoints, from channel registers of the second position history to the BIST compare registers | `final8` |
-| Hold, recovery, removal | met at every corner and mode | met | `final8` |
-| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final8` (goal `die_area_um2`) |
-| Utilization | at most 52% | 51.74% | `final8`, `scripts/utilization.tcl` |
-| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes | `final8` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final8` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final8` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | met: setup slack 0.073 ns in `func` at slow (0.467 ns in `shift`, 3.07 ns in `capture`) | `final10` |
+| Hold, recovery, removal | met at every corner and mode | met: hold slack 0.083 ns at fast (`func` and `capture`), 0.091 ns in `shift` | `final10` |
+| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final10` (goal `die_area_um2`) |
+| Utilization | at most 52% | 51.88% | `final10`, `scripts/utilization.tcl` |
+| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final10` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final10` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final10` |
 | Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
-| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final8` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed | `scripts/scan_shift_sim.py`, `final8` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes | `scripts/scan_mode_sim.py`, `final8` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model | `scripts/mbist_sim.py`, `final8` |
-| Clock insertion | at most 3.5 ns in every group | latest register 3.50, 4.00 and 4.15 ns in groups 1 to 3 | `final8`, `scripts/clock_report.tcl` |
-| Shift skew | at most 0.6 ns in every group | 0.37, 0.60, 0.90 and 1.21 ns in groups 0 to 3 | `final8` |
-| Group offsets | 2.0 +- 0.3 ns | 1.74, 1.82 and 1.95 ns | `final8` |
-| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode | `final8` |
-| Clock slew | at most 150 ps at typical | met | `final8` |
-| Hold buffers | under 8% of cell area | 1.93% (1,810 `dlygate4sd3_1`) | `final8`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (113 mW in the grid analysis): 1.64% on VDD and 1.44% on VSS; shift workload (97.0 mW): 1.28% and 1.47% | `final8`, `doc/power.rst` |
-| LVS | clean | 25 of 25 items | `final8` |
-| DRC | clean in the kit's deck | passes (3 of 3 items); 1,089 kit markers inside the pad cells, where a bond pad meets its I/O cell, are not counted | `final8` |
-| Electrical | the Liberty and SDC limits | five SRAM data inputs at up to 0.630 ns against their 0.595 ns slew limit | `final8` |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final8`, `scripts/routing_layers.py` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final8` |
-| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final8` |
+| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final10` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final8`) | `scripts/scan_shift_sim.py`, `final10` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final8`) | `scripts/scan_mode_sim.py`, `final10` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final8`) | `scripts/mbist_sim.py`, `final10` |
+| Clock insertion | at most 3.5 ns in every group | latest register 3.19, 3.61 and 3.77 ns in groups 1 to 3 | `final10`, `scripts/clock_report.tcl` |
+| Shift skew | at most 0.6 ns in every group | 0.32, 0.42, 0.69 and 1.13 ns in groups 0 to 3 | `final10` |
+| Group offsets | 2.0 +- 0.3 ns | 1.83, 1.90 and 1.66 ns | `final10` |
+| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode | `final10` |
+| Clock slew | at most 150 ps at typical | met (110 ps) | `final10` |
+| Hold buffers | under 8% of cell area | 1.75% (1,651 `dlygate4sd3_1` and one `buf_16`) | `final10`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (116 mW in the grid analysis): 1.64% on VDD and 1.50% on VSS; shift workload (97.8 mW): 1.30% and 1.35% | `final10`, `doc/power.rst` |
+| LVS | clean | 25 of 25 items | `final10` |
+| DRC | clean in the kit's deck | passes (3 of 3 items, 0 violations) | `final10` |
+| Electrical | the Liberty and SDC limits | met (28 of 28 items) | `final10` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final10`, `scripts/routing_layers.py` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final10` |
+| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final10` |
 
 ## Open items
 
-Figures are run final8's (commit a9102f9) unless the row names another run.
+Figures are run final10's (commit 885f53b) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Setup in `func` | -0.202 ns, 6 endpoints | The channel registers between the second and third position histories are clocked at 4.05 ns by a branch hung on a fourth-level tree net, against 2.59 ns at the BIST compare registers. A trunk from the group's root with delay cells, as the `adc_clk` port registers have, is the next step (`runs/final8.rst`). The ECO stage takes the same database to -0.068 ns at one endpoint (run `eco8`, commit e3a0679) |
-| Clock insertion of groups 2 and 3, shift skew of groups 1 to 3 | 4.00 and 4.15 ns; 0.601, 0.897 and 1.212 ns | The upper tree levels are `buf_8` cells on nets of up to 0.5 pF once routed, and group 3's latest registers are the channel registers. Larger tree buffers took the latest registers 0.23 to 0.47 ns earlier in run `trial9` (commit a9102f9 with the change that commit 01986b6 takes into the flow) |
-| Electrical slew at SRAM inputs | five pins at up to 0.630 ns against 0.595 ns | Long nets from the position history port; the ECO stage's pin buffers clear them (run `eco8`, commit e3a0679) |
-| ECO stage | the `eco` variant of final8: setup -0.068 ns at one endpoint, electrical clean (run `eco8`, commit e3a0679) | `make signoff` signs off the base variant, so the stage's gain is not yet in the signed-off database (`runs/eco8.rst`) |
+| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance`) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
 | Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
-| Hand-off corner | fill in the kept north-east corner (every run, `final8` at commit a9102f9 included) | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
+| Hand-off corner | fill in the kept north-east corner (every run, `final10` at commit 885f53b included) | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `v1.1`. Its figures are those of run final8, a
-`make signoff` of commit a9102f9 from a clean checkout; `runs/final8.rst` gives
-the tool's lines and `runs/signoff.csv` the figures that sign-off recorded. The
-commits after a9102f9 up to the tag change documents, records,
-`signoff/pending`, the ECO stage and the clock report, which now reads
-sign-off's extraction of each corner, and none of the flow's inputs up to the
-final GDS, so `make signoff` from a clean checkout of the release commit builds
-the same layout. Release 1.0 (tag `v1.0`, run final7) stays as it was.
+Release 1.2 is the commit tagged `v1.2`. Its figures are those of run final10,
+a `make signoff` of commit 885f53b (`runs/final10.rst` gives the tool's lines,
+and `runs/signoff.csv` the figures that sign-off recorded). The commits after
+885f53b up to the tag change documents, records and `signoff/pending`, and
+none of the flow's inputs, so `make signoff` of the release commit builds the
+same layout. The hand-off views of `make handoff` come from the same run.
+Releases 1.0 (tag `v1.0`, run final7) and 1.1 (tag `v1.1`, run final8) stay as
+they were.
 
-`signoff run signoff/ifr.toml --release` on final8's database with this
-commit's `signoff/pending` ends SIGNOFF FAIL. Its 25 other checks pass, among
-them DRC, LVS, clocks, the gate-level simulation, equivalence, power, IR drop,
-the bench, coverage and the record of `runs/signoff.csv`. These bars fail:
-
-| Check | Why |
-|---|---|
-| slack, electrical, mutants | the misses listed under Open items; a release admits no open item |
-| routing | the `tool:` row: sign-off counts the 62 bond pads on TopMetal2 as signal nets |
+`signoff run signoff/ifr.toml --release` was not run on final10's database.
+Its verdict holds two open checks, mutants and routing (a `tool:` row), and a
+release admits no open item, so the release bars are not met.
 
 ## Building
 
@@ -126,14 +120,14 @@ clone with an empty `HOME` took 30 minutes (`make ci` 1,804 s) at commit 0cb7899
 | `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2) |
 | `make fit-rate` | the constant-rate runs of the top-level testbench, which the bench's twelve runs leave out, with their listed miss |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each rerun only when the content of its inputs changes; `finish` adds the seal ring and fill to the GDS |
-| `make signoff` | the whole build, `signoff run`, the clock report, the project's checks, the scan shift and mode-change simulations, the drop maps and the hand-off views with their manifest; fails at the end with the list of failed steps |
+| `make signoff` | the whole build with the ECO stage, `signoff run` on the `eco` variant, the clock report, the project's checks, the scan shift and mode-change simulations, the drop maps and the hand-off views with their manifest, all on the `eco` variant (`VARIANT=base` names the flow's own routed database); fails at the end with the list of failed steps |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check |
 | `make checks`, `make check-cases` | the project's checks on the final database, and each check on its own broken input |
 | `make clocks` | the clock report (insertion, group skew, offsets, clock slew) |
 | `make handoff` | GDS, netlist, Liberty, SPEF and SDC views for chip integration |
 | `make image` | the layout picture (`IMAGE_STAGE=6_final` for the routed one) |
-| `make eco` | timing repair of the routed database on sign-off's extraction, with incremental routing, as the flow variant `eco` (run `eco8`, commit e3a0679); `signoff run signoff/ifr.toml -D variant=eco` judges it |
+| `make eco` | timing repair of the routed database on sign-off's extraction of it, with incremental routing, as the flow variant `eco`, which `signoff/ifr.toml` names by default and `make signoff` signs off |
 | `make ir-maps` | drop maps and worst nodes of both rails for both workloads (`scripts/ir_map.py`) |
 | `python3 scripts/calibrate_rc.py` | fits `flow/wire_rc.tcl`, the flow's wire parasitics, to a routed build's DEF and sign-off SPEFs |
 
