@@ -271,3 +271,12 @@ estimates until the clock tree and extraction.
      - 0
      - router 0
      - clock report passes; one clock edge of 205 ps at typical
+   * - ``ci10``
+     - ``.ci/run`` on a clean clone of 885f53b with an empty ``HOME``
+     - function checks, placement, early sign-off, floorplan check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1,553 s; mutants 23 of 30

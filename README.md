@@ -111,7 +111,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone with an empty `HOME` took 30 minutes (`make ci` 1,804 s) at commit 0cb7899.
+clone with an empty `HOME` passed at commit 885f53b (`make ci` 1,553 s).
 
 | Command | What it does |
 |---|---|
