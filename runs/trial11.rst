@@ -90,10 +90,12 @@ fast corner: the stage's own hold repair, before its nets were routed again,
 found nothing under its 0.05 ns margin, so between the stage's view and
 sign-off's extraction of the rerouted database those paths lost at least 0.07
 ns; which of the stage's changes took it was not traced. The stage needs a
-larger hold margin, or a check after its routing. The tree settings of this trial are on branch ``tree-distance``
-(commit 9a91df5), with a rule that moves a register hung on an upper tree net
-more than 100 um from its driver to a leaf net within 100 um. A further clone
-ran that rule at the tree stage: it moved six registers, but not
-``u_fit.registers[741]``, since no leaf net within 100 um had room under the
-fanout limit; its routing and sign-off had not ended when this record was
-written. Neither change has been through ``make signoff``.
+larger hold margin, or a check after its routing. A further clone of the same settings added a rule that moves a register hung
+on an upper tree net more than 100 um from its driver to a leaf net within
+100 um. It moved six registers, but not ``u_fit.registers[741]``, since no
+leaf net within 100 um had room under the fanout limit. On its routed base
+variant sign-off found that register's edge at 200 ps, setup -0.117 ns at 12
+endpoints, and the clock report group 3's shift skew at 0.689 ns (0.597 ns
+here); its ECO stage was stopped unfinished. The rule was not kept. Branch
+``tree-distance`` (commit 1e3a7ec) holds this trial's settings alone, which
+have not been through ``make signoff``.

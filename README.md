@@ -74,7 +74,7 @@ Figures are run final10's (commit 885f53b) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance`) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
+| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance` at 1e3a7ec) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
 | Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
