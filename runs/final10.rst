@@ -74,6 +74,18 @@ clock buffer) the path missed by 0.023 ns::
 The register keeps 5.7 ns after it and 0.21 ns of hold at its inputs, so a
 ``buf_2`` on its clock pin (about 0.1 ns) takes the miss without a new one.
 
+Run eco10 tried that rule before commit 885f53b took it: the ECO stage's
+script, cut after its hold repair, on the base variant of the second start
+with that start's extraction of each corner, at three threads::
+
+    [INFO FLW-0945] u_core.u_fit.state_addr\[1\]$_DFFE_PN0P_ at -0.003 ns of setup slack takes eco_skew_buffer_0 on its clock pin
+    [INFO FLW-0947] 1 capture clocks delayed
+    worst slack max 0.07
+    worst slack min 0.09
+
+Sizing alone with a 0.1 ns setup margin, and without buffering, had stopped
+at the same -0.003 ns in an earlier try on the same database.
+
 The tool's lines
 ----------------
 

@@ -270,7 +270,7 @@ estimates until the clock tree and extraction.
      - met (base)
      - 0
      - router 0
-     - clock report passes; one clock edge of 205 ps at typical
+     - clock report passes; one clock edge of 205 ps at typical (layout ``trial11_layout.png``)
    * - ``ci10``
      - ``.ci/run`` on a clean clone of 885f53b with an empty ``HOME``
      - function checks, placement, early sign-off, floorplan check
@@ -280,3 +280,21 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 1,553 s; mutants 23 of 30
+   * - ``eco10``
+     - ECO stage with the capture-clock rule of 885f53b, on the base variant of ``final10``'s second start
+     - ECO repair in the stage's own view, no routing
+     - +0.07 (stage's view)
+     - 0
+     - +0.09 (stage's view)
+     - not run
+     - not run
+     - record ``final10.rst``; the rule then went into 885f53b
+   * - ``trial12``
+     - trial11's settings with register moves off upper tree nets (9a91df5)
+     - tree, routing; sign-off timing and clocks on the base variant
+     - -0.117 (sign-off, base)
+     - -0.62
+     - met (base)
+     - 0
+     - router 0
+     - group 3 shift skew 0.689 ns; rule not kept (record ``trial11.rst``)

@@ -90,12 +90,37 @@ fast corner: the stage's own hold repair, before its nets were routed again,
 found nothing under its 0.05 ns margin, so between the stage's view and
 sign-off's extraction of the rerouted database those paths lost at least 0.07
 ns; which of the stage's changes took it was not traced. The stage needs a
-larger hold margin, or a check after its routing. A further clone of the same settings added a rule that moves a register hung
-on an upper tree net more than 100 um from its driver to a leaf net within
-100 um. It moved six registers, but not ``u_fit.registers[741]``, since no
-leaf net within 100 um had room under the fanout limit. On its routed base
-variant sign-off found that register's edge at 200 ps, setup -0.117 ns at 12
-endpoints, and the clock report group 3's shift skew at 0.689 ns (0.597 ns
-here); its ECO stage was stopped unfinished. The rule was not kept. Branch
-``tree-distance`` (commit 1e3a7ec) holds this trial's settings alone, which
-have not been through ``make signoff``.
+larger hold margin, or a check after its routing. trial12: registers off upper tree nets
+--------------------------------------
+
+Run trial12 is a further clone of this trial's settings (commit 9a91df5 on
+branch ``tree-distance``) with a rule that moves a register hung on an upper
+tree net more than 100 um from its driver to a leaf net within 100 um. It
+started from this trial's placement and ran the tree and routing at four
+threads; sign-off then ran its parasitics, slack and clock checks on the base
+variant, and the clock report read that extraction::
+
+    [INFO FLW-0942] 6 registers moved from upper tree nets to leaf nets
+    FAIL  slack        56 of 57 items passed, 154 s
+            fail setup/func/slow_1p08V_125C: -0.11658 ns (at least 0), u_core.u_pos_hist_port.entry_valid[1]$_DFF_PN0_/Q
+            to u_core.u_pos_hist_port.entry_data[103]$_DFFE_PN0P_/D; 12 of 24316 endpoints miss, by 0.6219 ns in all
+    FAIL  clocks       21 of 24 items passed, 263 s
+            fail slew/func/typ_1p20V_25C: 200.17 ps (at most 150), u_core.u_fit.registers[741]$_DFFE_PN0P_/CLK; 1 of 11613 pins over
+    clock shift slow_1p08V_125C skew group 3 0.689 ns over 2473 registers
+    clock shift slow_1p08V_125C offset group 0 to 1 1.750 ns
+    clock shift slow_1p08V_125C offset group 1 to 2 1.701 ns
+    clock shift slow_1p08V_125C offset group 2 to 3 1.820 ns
+    CLOCK REPORT FAIL
+
+The rule did not move ``u_fit.registers[741]``, since no leaf net within 100
+um had room under the fanout limit, and group 3's shift skew rose from 0.597
+to 0.689 ns. Its ECO stage was stopped unfinished. The rule was not kept:
+branch ``tree-distance`` (commit 1e3a7ec) holds trial11's settings alone,
+which have not been through ``make signoff``.
+
+.. image:: trial12_layout.png
+   :width: 450
+
+The routed base variant of run trial12 (``runs/trial12_layout.png``); run
+trial11's ``eco`` variant is ``runs/trial11_layout.png``. Both are drawn by
+``flow/layout_image.py``.

@@ -24,7 +24,7 @@ pass, setup, hold, electrical, clocks, DRC and LVS among them, and only mutants
 and routing are open, each on its row of `signoff/pending` (routing's is a
 `tool:` row). The project's clock report still misses the insertion and
 shift-skew targets of groups 2 and 3 and one offset; a tree setting that meets
-them all (run trial11) is on branch `tree-distance` and has not been through
+them all (run trial11, commit 1e3a7ec on branch `tree-distance`) has not been through
 `make signoff`.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
@@ -51,9 +51,9 @@ sign-off's extraction.
 | Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final10` |
 | Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
 | Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final10` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final8`) | `scripts/scan_shift_sim.py`, `final10` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final8`) | `scripts/scan_mode_sim.py`, `final10` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final8`) | `scripts/mbist_sim.py`, `final10` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final8`, commit a9102f9) | `scripts/scan_shift_sim.py`, `final10` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final8`, commit a9102f9) | `scripts/scan_mode_sim.py`, `final10` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final8`, commit a9102f9) | `scripts/mbist_sim.py`, `final10` |
 | Clock insertion | at most 3.5 ns in every group | latest register 3.19, 3.61 and 3.77 ns in groups 1 to 3 | `final10`, `scripts/clock_report.tcl` |
 | Shift skew | at most 0.6 ns in every group | 0.32, 0.42, 0.69 and 1.13 ns in groups 0 to 3 | `final10` |
 | Group offsets | 2.0 +- 0.3 ns | 1.83, 1.90 and 1.66 ns | `final10` |
@@ -74,13 +74,13 @@ Figures are run final10's (commit 885f53b) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance` at 1e3a7ec) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
-| Mutants | 23 of 30 (26 needed) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
-| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
+| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns (run `final10`, commit 885f53b) | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance` at 1e3a7ec) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
+| Mutants | 23 of 30 (26 needed; run `final10`, commit 885f53b) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
+| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `final10`, commit 885f53b) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Hand-off corner | fill in the kept north-east corner (every run, `final10` at commit 885f53b included) | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
 
 ## Release 1.2
@@ -91,7 +91,8 @@ and `runs/signoff.csv` the figures that sign-off recorded). The commits after
 885f53b up to the tag change documents, records and `signoff/pending`, and
 none of the flow's inputs, so `make signoff` of the release commit builds the
 same layout. The hand-off views of `make handoff` come from the same run.
-Releases 1.0 (tag `v1.0`, run final7) and 1.1 (tag `v1.1`, run final8) stay as
+Releases 1.0 (tag `v1.0`, run final7 of commit 0bd865e) and 1.1 (tag `v1.1`, run final8 of
+commit a9102f9) stay as
 they were.
 
 `signoff run signoff/ifr.toml --release` was not run on final10's database.
@@ -111,7 +112,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone with an empty `HOME` passed at commit 885f53b (`make ci` 1,553 s).
+clone with an empty `HOME` passed at commit 885f53b (run ci10, `make ci` 1,553 s).
 
 | Command | What it does |
 |---|---|
