@@ -163,7 +163,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/finish.sha
 # one more round of timing repair on the routed database with sign-off's extraction of its wires, then the final
 # report, streaming, seal ring and fill of the repaired database as the flow variant eco
 ECO_RESULTS = build/flow/results/ihp-sg13g2/ifr/eco
-ECO_INPUTS = flow/eco_repair.tcl flow/route_layers.tcl flow/route_global_setup.tcl flow/sdc/func.sdc
+ECO_INPUTS = flow/eco_repair.tcl flow/eco_clock_slew.tcl flow/route_layers.tcl flow/route_global_setup.tcl flow/sdc/func.sdc
 
 $(STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D)
@@ -173,6 +173,8 @@ $(STAMPS)/eco.sha: FORCE
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) build/eco
 	signoff run signoff/ifr.toml -D variant=base --only parasitics --out build/eco/signoff
+	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF_DIR=build/eco/signoff/parasitics IFR_ECO_WORK=build/eco \
+	  IFR_SDC_DIR=flow/sdc openroad -no_init -exit -threads $(NUM_CORES) flow/eco_clock_slew.tcl
 	IFR_ECO_IN=$(RESULTS)/6_final.odb IFR_ECO_SPEF_DIR=build/eco/signoff/parasitics IFR_ECO_OUT=$@ IFR_ECO_WORK=build/eco \
 	  IFR_SDC_DIR=flow/sdc IFR_FLOW_DIR=flow openroad -no_init -exit -threads $(NUM_CORES) flow/eco_repair.tcl
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

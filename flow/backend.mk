@@ -2,7 +2,9 @@
 # the kit's fanout limit of 8 holds on clock nets too, so a leaf buffer drives one cluster of at most 8 sinks
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 200
+# a repeater every 200 um doubled the tree's depth on Metal4 and Metal5, where a buf_16 drives 500 um with short
+# edges: with 500 the latest registers came 0.55 to 0.86 ns earlier at sign-off's extraction (run trial11)
+export CTS_BUF_DISTANCE = 500
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

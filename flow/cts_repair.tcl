@@ -260,8 +260,8 @@ utl::info FLW 979 "$moved_roots delay line tap root buffers moved beside their c
 # 1.741, 1.819 and 1.951 ns at sign-off (run final8); the larger tree buffers then took groups 1 and 2 earlier
 # against groups 0 and 3, to 1.691, 1.719 and 1.977 ns (run trial9). The channel registers of group 3, which came
 # 0.37 ns after its mean on average, take the group's mean about 0.045 ns earlier once they meet it. Group 1 now gets
-# 0.1 ns more and group 2 0.165 ns, which should bring the three offsets to about 1.78 ns each, the middle that their
-# sum of 5.34 ns allows.
+# 0.1 ns more. With a repeater every 500 um on the tree's wires, group 2 needs 0.32 ns: offsets 1.749, 1.705 and
+# 1.806 ns at sign-off's extraction (run trial11).
 proc delay_shift_input { group least } {
   set block [ord::get_db_block]
   set input [[$block findInst u_core.u_clocking.u_mux_g$group.u_mux] findITerm A1]
@@ -294,7 +294,7 @@ proc delay_shift_input { group least } {
   utl::info FLW 960 [format "group %d's shift input: %d buffers, %.3f ns to %.3f ns" $group [llength $cells] $before $after]
   return $cells
 }
-lappend balance_cells {*}[delay_shift_input 1 0.31] {*}[delay_shift_input 2 0.165]
+lappend balance_cells {*}[delay_shift_input 1 0.31] {*}[delay_shift_input 2 0.32]
 
 proc cluster_sinks { sinks } {
   if { [llength $sinks] <= 7 } {

@@ -58,6 +58,10 @@ proc net_pins {} {
 
 remove_fillers
 set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 source $::env(IFR_FLOW_DIR)/route_layers.tcl
 source $::env(IFR_FLOW_DIR)/route_global_setup.tcl
 global_route -start_incremental
@@ -95,6 +99,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 993 "$pin_buffers macro input pins over 0.5 ns given a buffer of their own"
+
+# registers whose clock edge at the typical corner came over 140 ps on sign-off's extraction (flow/eco_clock_slew.tcl)
+# get a buf_4 of their own beside them, ahead of the setup repair, which then times the later edge
+set clock_buffers 0
+set source [open $::env(IFR_ECO_WORK)/clock_pins.txt]
+foreach line [split [string trim [read $source]] \n] {
+  if { $line == "" } {
+    continue
+  }
+  lassign $line name slew
+  set pin [get_pins $name]
+  if { [llength $pin] != 1 } {
+    utl::error FLW 921 "clock pin $name not found"
+  }
+  set db_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$db_inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 3.78 }]] \
+    -buffer_name eco_clock_buffer_$clock_buffers -net_name eco_clock_net_$clock_buffers
+  utl::info FLW 922 [format "%s at %.1f ps at typical takes eco_clock_buffer_%d" $name [expr { $slew * 1000 }] \
+    $clock_buffers]
+  incr clock_buffers
+}
+close $source
+utl::info FLW 923 "$clock_buffers register clock pins given a buffer of their own"
 
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
@@ -137,7 +166,23 @@ utl::info FLW 947 "$skew_buffers capture clocks delayed"
 report_worst_slack -max
 
 repair_timing -hold -hold_margin 0.05
+
+# only new and resized cells move. In run trial11 the legalizer shifted 64 cells by up to 44 um, among them a macro's
+# clock buffer on the group 2 tree's first net; that net was then routed again without its first route's rule, took
+# 0.088 pF more and came 0.118 ns later at the fast corner, which left three hold paths 0.021 ns short at sign-off
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters [$inst getName]] &&
+       [dict get $masters [$inst getName]] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 924 "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets with a new, resized or moved pin lose their wires and are routed again
