@@ -2,6 +2,8 @@
 import argparse
 import multiprocessing
 import os
+import pathlib
+import re
 import time
 from concurrent.futures import ProcessPoolExecutor
 
@@ -19,6 +21,7 @@ ACTIV, GATPOLY, CONT, NSD, PSD, TRANS, SALBLOCK, NWELL, PWELL = 1, 5, 6, 7, 14, 
 EDGESEAL, NOMETFILLER = 39, 160
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 FILL, NOFILL, SLIT = 22, 23, 24
+TOPMETAL1, TOPMETAL2 = 126, 134
 
 layout = db.Layout()
 layout.read(args.input)
@@ -47,6 +50,22 @@ GRID = 5
 if round(GRID * dbu, 6) != 0.005:
     raise SystemExit(f"database unit {dbu} um: the 5 nm drawing grid is not {GRID} units")
 print(f"die {top.dbbox()}, inside the seal ring {inside.bbox().to_dtype(dbu)}")
+
+# The core's north-east corner, a square of a sixth of the core's width, stays clear for the process monitor
+# (design specification, Floorplan), so no fill goes there either. The core is the flow's CORE_AREA, and
+# the corner is drawn as flow/macro_place.tcl blocks it.
+config = pathlib.Path(__file__).with_name("config.mk").read_text()
+core_areas = re.findall(r"^export CORE_AREA = (.*)$", config, re.MULTILINE)
+if len(core_areas) != 1 or len(core_areas[0].split()) != 4:
+    raise SystemExit("no CORE_AREA in flow/config.mk")
+core_lx, core_ly, core_ux, core_uy = (float(value) for value in core_areas[0].split())
+corner_side = (core_ux - core_lx) / 6.0
+kept_corner = db.Box(um(core_ux - corner_side), um(core_uy - corner_side), um(core_ux), um(core_uy))
+inside -= db.Region(kept_corner)
+# the kit's top-metal fill (filler.py, after this script) leaves out the areas drawn on the nofill datatype
+for top_metal in (TOPMETAL1, TOPMETAL2):
+    top.shapes(layout.layer(top_metal, NOFILL)).insert(kept_corner)
+print(f"kept corner {kept_corner.to_dtype(dbu)} left without fill")
 
 # The fill goes in the top cell and never over a cell, so every instance outline is a keep-out. Metal1 fill also
 # goes over the filler cells, whose only Metal1 is the two rails: the logic cells' own Metal1 leaves the die under
