@@ -125,6 +125,83 @@ foreach line [split [string trim [read $source]] \n] {
 close $source
 utl::info FLW 923 "$clock_buffers register clock pins given a buffer of their own"
 
+# early registers of each core group. The specification allows 0.6 ns of skew within a shift group; trial11's tree
+# left group 3 at 0.597 ns on sign-off's extraction and 0.611 ns after this stage's rerouting. Its earliest
+# registers hang on upper tree nets beside buf_16 repeaters (u_mbist.check_address_3[4] 274 um from its driver),
+# so they miss the leaf buffer's level and come 0.55 to 0.6 ns before the group's latest. A register of groups 1 to 3
+# that comes more than 0.54 ns before its group's latest gets a buf_2 on its clock pin (about 0.08 ns at slow), when
+# its outgoing paths keep 0.3 ns of setup.
+proc group_registers { group } {
+  set block [ord::get_db_block]
+  set queue [list [[[$block findInst u_core.u_clocking.u_mux_g$group.u_mux] findITerm X] getNet]]
+  set visited [dict create]
+  set registers {}
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    if { $net == "NULL" || [dict exists $visited [$net getName]] } {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_(buf|dlygate)} $cell] } {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif { [string match sg13g2_*lgcp_* $cell] } {
+        if { [[$iterm getMTerm] getName] == "CLK" } {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      } elseif { [[$inst getMaster] getType] == "CORE" && [[$inst getMaster] isSequential] &&
+                 [[$iterm getMTerm] getName] == "CLK" } {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+set early_buffers 0
+foreach group {1 2 3} {
+  set arrivals {}
+  foreach inst [group_registers $group] {
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e6 } {
+      lappend arrivals [list $inst $arrival]
+    }
+  }
+  if { [llength $arrivals] < 1000 } {
+    utl::error FLW 925 "group $group: only [llength $arrivals] registers traced from its clock mux"
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  set earliest [lindex $arrivals 0 1]
+  set latest [lindex $arrivals end 1]
+  utl::info FLW 926 [format "group %d: %d registers from %.3f to %.3f ns at slow, spread %.3f ns" $group \
+    [llength $arrivals] $earliest $latest [expr { $latest - $earliest }]]
+  foreach entry $arrivals {
+    lassign $entry inst arrival
+    if { $arrival >= $latest - 0.54 } {
+      break
+    }
+    set name [$inst getName]
+    set q_slack [get_property [get_pins $name/Q] slack_max]
+    if { $q_slack < 0.3 } {
+      utl::warn FLW 927 [format "%s at %.3f ns keeps only %.3f ns of setup after it and is left early" $name \
+        $arrival $q_slack]
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name/CLK] \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 + 3.78 }]] \
+      -buffer_name eco_early_buffer_$early_buffers -net_name eco_early_net_$early_buffers
+    utl::info FLW 928 [format "%s of group %d at %.3f ns takes eco_early_buffer_%d" $name $group $arrival \
+      $early_buffers]
+    incr early_buffers
+  }
+}
+utl::info FLW 929 "$early_buffers early registers given a clock buffer"
+
 repair_timing -setup -skip_last_gasp -repair_tns 100
 
 # capture clocks of the last setup misses
