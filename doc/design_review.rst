@@ -286,15 +286,18 @@ sign-off run. No run was made for the review itself.
        channel registers now hang on a trunk from their group's root, with
        delay cells and a driver at the channel's mouth aimed at the tree's
        mean, and the upper tree buffers on heavy nets are ``buf_16`` cells.
-       Run final10 meets setup and every clock check of sign-off. Its clock
-       report still misses the insertion and shift-skew targets of groups 2
-       and 3 (``signoff/pending``, ``clock_report``): the tree builder puts a
-       repeater every 200 um, which doubles the tree's depth. With one every
-       500 um (run trial11, branch ``tree-distance``) every target of the
-       clock report is met, and one register's clock edge at the typical
-       corner and a 0.021 ns hold miss after the ECO stage remain
+       Run final10 met setup and every clock check of sign-off, but its clock
+       report missed the insertion and shift-skew targets of groups 2 and 3:
+       the tree builder put a repeater every 200 um, which doubled the tree's
+       depth. The tree now takes one every 500 um. The ECO stage gives a
+       ``buf_4`` to a register whose clock edge at typical comes over 140 ps
+       on sign-off's extraction (one register, hung 260 um from a ``buf_16``
+       on an upper tree net) and a ``buf_2`` to a register that comes over
+       0.54 ns before its group's latest (15 registers of group 3). Run final11
+       meets every target of the clock report (latest registers 2.71, 2.87 and
+       3.03 ns; shift skew at most 0.56 ns) and every clock check of sign-off
      - Clock report and sign-off timing (runs final7, final8, final10,
-       trial11)
+       trial11, eco11a, eco11b, final11)
    * - F4
      - Shift skew 1.46 ns in group 0 and 1.32 ns in group 3, ``adc_clk`` port
        skew 0.689 ns
@@ -340,8 +343,12 @@ sign-off run. No run was made for the review itself.
        by 0.068 ns at one endpoint, against 0.202 ns at six. ``make signoff``
        now signs off the ``eco`` variant, and the stage gives a clock buffer to
        a capture register that sizing leaves short: run final10 meets setup
-       and the electrical limits
-     - Runs eco2, eco3, eco8 and final10
+       and the electrical limits. The stage moved a macro's clock buffer on
+       group 2's first tree net while it legalized (run trial11), and the net's
+       new route took three hold paths 0.021 ns short; it now locks every
+       cell that it neither added nor resized, and run final11 meets setup,
+       hold and the electrical limits
+     - Runs eco2, eco3, eco8, final10, eco11a and final11
    * - F7
      - The mutants check caught 23 of 30 (26 needed)
      - moderate

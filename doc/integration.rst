@@ -135,10 +135,15 @@ The floorplan (``flow/macro_place.tcl``) places a placement blockage and
 routing obstructions on Metal1 to Metal5 over it. In the GDS of run final5 it
 holds no cell and no drawn shape on Metal1 to Metal5. The core power straps on
 TopMetal1 and TopMetal2 run over it and can supply the monitor. The fill step
-does not leave it out, so the corner carries Activ, GatPoly and Metal1 to
-TopMetal2 fill, which must be removed where the monitor is placed and the
-density checks run again. The nearest pads are ``iovss_n4`` on the north side
-and ``out_d[15]`` on the east side.
+leaves it out (``flow/fill_layout.py``): it draws no Activ, GatPoly or Metal1
+to Metal5 fill there, and marks the corner on the nofill datatype of TopMetal1
+and TopMetal2 (126/23 and 134/23), which the kit's top-metal fill keeps out
+of. Read back from the refilled GDS of run fill11, the corner holds only the
+boundary layers, the TopMetal1 and TopMetal2 straps, 33 um2 of TopVia2 and the
+two nofill markers (``runs/eco11.rst``); the kit's density deck passed on that
+GDS, and sign-off's DRC on run final11's. The monitor's own fill, if any, is
+integration's. The nearest pads are ``iovss_n4`` on the north side and
+``out_d[15]`` on the east side.
 
 Clocks
 ------
@@ -455,9 +460,9 @@ A pattern is applied as follows, with ``clk`` running at 25 ns throughout:
 
 In shift the four shift groups are clocked 0, 2, 4 and 6 ns after ``clk``
 (Design specification, Shift groups), so that the bond wires never see every
-flop switch on one edge. Run final10 measured offsets of 1.826, 1.900 and
-1.662 ns between consecutive groups at the slow corner (the last 38 ps under
-the 2.0 +- 0.3 ns of the clock report). This needs nothing from the tester, and
+flop switch on one edge. Run final11 measured offsets of 1.750, 1.720 and
+1.794 ns between consecutive groups at the slow corner, within the 2.0 +- 0.3
+ns of the clock report. This needs nothing from the tester, and
 ``scan_en`` is retimed inside, so it may change anywhere in its 10 ns window.
 
 The SRAMs are not in the chains and stay enabled while shifting, with inputs
@@ -625,15 +630,15 @@ name and the size and SHA-256 of the final database. ``make handoff RUN=name``
 sets the run name, which is ``unnamed`` otherwise. The rule fails, and writes
 no manifest, when any view is missing or empty. The manifest script was run
 on a folder of placeholder files, where it failed once a Liberty file was
-removed, and on the views of run final4. ``make handoff RUN=final10`` in run
-final10 (inside its ``make signoff``) wrote the views of this chapter from the
+removed, and on the views of run final4. ``make handoff RUN=final11`` in run
+final11 (inside its ``make signoff``) wrote the views of this chapter from the
 ``eco`` variant of that run's database.
 
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final10, a
-whole build and sign-off of commit 885f53b, reached the sealed and filled GDS
+Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final11, a
+whole build and sign-off of commit c975e96, reached the sealed and filled GDS
 of the ``eco`` variant (the flow's database after its ECO stage) and ran
 sign-off in ``func``, ``shift`` and ``capture`` at the slow, typical and fast
 corners with extracted parasitics. Its verdict is SIGNOFF OPEN: setup, hold,
@@ -642,11 +647,10 @@ LVS, the bench, coverage, gate-level simulation, equivalence, power, IR drop,
 crossings, constraints, clocks and grid checks pass, and mutants and routing
 are open on their rows of ``signoff/pending`` (routing's is a fault of the
 check). The project's four-state, BIST, utilization, hold-share, shift IR,
-pad-ring and routing-layer checks and both scan simulations pass; its clock
-report misses the insertion and shift-skew targets of groups 2 and 3 and one
-group offset by 38 ps. ``runs/final10.rst`` gives the tool's lines, and the
-README gives the table of targets and results. The hand-off views come from
-``make handoff`` on run final10's ``eco`` database.
+pad-ring and routing-layer checks, the clock report and both scan simulations
+pass. ``runs/final11.rst`` gives the tool's lines, and the README gives the
+table of targets and results. The hand-off views come from ``make handoff`` on
+run final11's ``eco`` database.
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
@@ -682,9 +686,8 @@ trees add no delay.
      - A stuck bit planted in one macro's model
        (``tests/cases/mbist/stuck_bit.py``)
 
-On run final10's netlist all three pass. Each failed on its deliberate
-fault on run final8's netlist; the deliberate faults were not run again on
-final10's:
+On run final11's netlist all three pass, and each fails on its deliberate
+fault there:
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +699,7 @@ final10's:
      - every chain's lag equals its length less one (1,447 or 1,446)
      - one flop of chain 3 bypassed: chain 3 alone fails
    * - Mode change
-     - the nine runs with the delay line (taps at 1.49, 2.93 and 4.51 ns)
+     - the nine runs with the delay line (taps at 1.51, 2.95 and 4.52 ns)
        match the zero-delay run on every unmasked bit and each other on all
        11,904 bits; 432 SRAM read-data bits masked
      - group clock muxes selected by the raw scan request: three runs
@@ -720,24 +723,17 @@ figure of the run named.
      - Item
      - Figure
      - Cause
-   * - ``clock_report``
-     - Functional insertion, shift skew, one group offset
-     - Insertion up to 3.61 ns in group 2 and 3.77 ns in group 3 (3.5 ns
-       allowed), shift skew 0.688 and 1.134 ns in groups 2 and 3 (0.6 ns
-       allowed), offset 2 to 3 1.662 ns (1.7 ns at least) (final10)
-     - The tree builder's repeater every 200 um doubles each tree's depth; a
-       repeater every 500 um meets every target (trial11, not yet signed off)
    * - ``ifr:routing:top_layer``
      - Signal routing above Metal5
      - 62 signal nets counted on TopMetal2 (final4, final5, final7, final8,
-       final10)
+       final10, final11)
      - A fault of the check, which counts the signal pads' bond pads.
        ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
        routed layout
    * - ``ifr:mutants``
      - Mutants caught
      - 23 of 30 over all modules (26 needed) and 18 of 20 in the control
-       logic (final10)
+       logic (final11)
      - Every survivor was traced at the pins over the twelve testbench runs.
        Only one (the ADC sample index not reset) changes a pin, by about
        0.004 sample of data age against the stated 0.09

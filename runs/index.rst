@@ -298,3 +298,39 @@ estimates until the clock tree and extraction.
      - 0
      - router 0
      - group 3 shift skew 0.689 ns; rule not kept (record ``trial11.rst``)
+   * - ``eco11a``
+     - ECO stage of 89563a0 (locked legalization, clock-edge buffers) on ``trial11``'s base variant
+     - ECO stage with routing and GDS; sign-off timing, electrical and clocks
+     - +0.064 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - router 0
+     - clock report: group 3 shift skew 0.611 ns; record ``eco11.rst``
+   * - ``eco11b``
+     - ECO stage of c975e96 (plus early-register clock buffers) on ``trial11``'s base variant
+     - ECO stage with routing and GDS; sign-off timing, electrical and clocks
+     - +0.066 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - router 0
+     - clock report passes (group 3 shift skew 0.560 ns); record ``eco11.rst``
+   * - ``fill11``
+     - seal ring and fill of 780d2fc on ``final10``'s streamed ``eco`` layout
+     - GDS; the kit's density deck alone
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - density 0
+     - no fill in the kept corner, Activ 35.4%; record ``eco11.rst``
+   * - ``final11``
+     - ``make signoff`` of c975e96 (fill of 780d2fc and ECO stage of c975e96 pulled in before their stages)
+     - GDS, ECO stage, full sign-off of the ``eco`` variant, every project step
+     - +0.066 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - SIGNOFF OPEN: mutants, routing (``tool:``); clock report passes; 1,538,179 um2 (layout ``final11_layout.png``)

@@ -3,17 +3,17 @@ ifr,bench_axis_msps,20.138
 ifr,bench_strobe_latency_cycles,15
 ifr,bench_workload_from_ns,42286
 ifr,bench_workload_to_ns,58141
-ifr,cell_area_um2,1.53988e+06
+ifr,cell_area_um2,1.53818e+06
 ifr,core_area_um2,4.32499e+06
 ifr,die_area_um2,7.84e+06
 ifr,excepted_endpoints,13357
 ifr,exceptions,33
-ifr,hold_slack_ns,0.083059
+ifr,hold_slack_ns,0.079645
 ifr,max_delays_ns,7
 ifr,multicycles,3
 ifr,period_ns,7.142
-ifr,power_mw,135.182
-ifr,setup_slack_ns,0.072955
+ifr,power_mw,133.9
+ifr,setup_slack_ns,0.066239
 ifr,synth_cells,158609
 ifr,timed_endpoints,95028
-ifr,wire_length_um,5.30178e+06
+ifr,wire_length_um,5.30755e+06

@@ -10,22 +10,17 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final10_layout.png" alt="Routed layout of run final10" width="450">
+<img src="runs/final11_layout.png" alt="Routed layout of run final11" width="450">
 
-**Status.** The design is not signed off. Release 1.2 is the commit tagged `v1.2`. Its
-figures come from run final10, one `make signoff` of commit 885f53b in a clean
-clone: synthesis, placement and the tree ran at commit ae0282b and routing at
-46a9feb, whose inputs to those stages are the same as 885f53b's, and the ECO
-stage, sign-off and the project's steps at 885f53b (`runs/final10.rst`). The
-run reached the sealed and filled GDS of the `eco` variant and ran `signoff run
-signoff/ifr.toml` in `func`, `shift` and `capture` at the slow, typical and
-fast corners with extracted parasitics. Its verdict is SIGNOFF OPEN: 26 checks
-pass, setup, hold, electrical, clocks, DRC and LVS among them, and only mutants
-and routing are open, each on its row of `signoff/pending` (routing's is a
-`tool:` row). The project's clock report still misses the insertion and
-shift-skew targets of groups 2 and 3 and one offset; a tree setting that meets
-them all (run trial11, commit 1e3a7ec on branch `tree-distance`) has not been through
-`make signoff`.
+**Status.** The design is not signed off. Release 1.3 is the commit tagged `v1.3`. Its
+figures come from run final11, one `make signoff` of commit c975e96 in a clean
+clone (`runs/final11.rst`). The run reached the sealed and filled GDS of the
+`eco` variant and ran `signoff run signoff/ifr.toml` in `func`, `shift` and
+`capture` at the slow, typical and fast corners with extracted parasitics. Its
+verdict is SIGNOFF OPEN: 26 checks pass, setup, hold, electrical, clocks, DRC
+and LVS among them, and only mutants and routing are open, each on its row of
+`signoff/pending` (routing's is a `tool:` row). Every step of the project's own
+passes, the clock report included.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
@@ -36,68 +31,71 @@ review or a failing test.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Run final10 is commit 885f53b, signed off on its `eco` variant;
+otherwise. Run final11 is commit c975e96, signed off on its `eco` variant;
 `runs/` holds each run's record. Clock figures of the project's clock report use
 sign-off's extraction.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | met: setup slack 0.073 ns in `func` at slow (0.467 ns in `shift`, 3.07 ns in `capture`) | `final10` |
-| Hold, recovery, removal | met at every corner and mode | met: hold slack 0.083 ns at fast (`func` and `capture`), 0.091 ns in `shift` | `final10` |
-| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final10` (goal `die_area_um2`) |
-| Utilization | at most 52% | 51.88% | `final10`, `scripts/utilization.tcl` |
-| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final10` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final10` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final10` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | met: setup slack 0.066 ns in `func` at slow (1.242 ns in `shift`, 3.331 ns in `capture`) | `final11` |
+| Hold, recovery, removal | met at every corner and mode | met: hold slack 0.080 ns at fast in every mode | `final11` |
+| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final11` (goal `die_area_um2`) |
+| Utilization | at most 52% | 51.84% | `final11`, `scripts/utilization.tcl` |
+| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final11` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final11` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final11` |
 | Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
-| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final10` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final8`, commit a9102f9) | `scripts/scan_shift_sim.py`, `final10` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final8`, commit a9102f9) | `scripts/scan_mode_sim.py`, `final10` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final8`, commit a9102f9) | `scripts/mbist_sim.py`, `final10` |
-| Clock insertion | at most 3.5 ns in every group | latest register 3.19, 3.61 and 3.77 ns in groups 1 to 3 | `final10`, `scripts/clock_report.tcl` |
-| Shift skew | at most 0.6 ns in every group | 0.32, 0.42, 0.69 and 1.13 ns in groups 0 to 3 | `final10` |
-| Group offsets | 2.0 +- 0.3 ns | 1.83, 1.90 and 1.66 ns | `final10` |
-| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode | `final10` |
-| Clock slew | at most 150 ps at typical | met (110 ps) | `final10` |
-| Hold buffers | under 8% of cell area | 1.75% (1,651 `dlygate4sd3_1` and one `buf_16`) | `final10`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (116 mW in the grid analysis): 1.64% on VDD and 1.50% on VSS; shift workload (97.8 mW): 1.30% and 1.35% | `final10`, `doc/power.rst` |
-| LVS | clean | 25 of 25 items | `final10` |
-| DRC | clean in the kit's deck | passes (3 of 3 items, 0 violations) | `final10` |
-| Electrical | the Liberty and SDC limits | met (28 of 28 items) | `final10` |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final10`, `scripts/routing_layers.py` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final10` |
-| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final10` |
+| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final11` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final11`) | `scripts/scan_shift_sim.py`, `final11` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`) | `scripts/scan_mode_sim.py`, `final11` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`) | `scripts/mbist_sim.py`, `final11` |
+| Clock insertion | at most 3.5 ns in every group | latest register 2.71, 2.87 and 3.03 ns in groups 1 to 3 | `final11`, `scripts/clock_report.tcl` |
+| Shift skew | at most 0.6 ns in every group | 0.51, 0.39, 0.52 and 0.56 ns in groups 0 to 3 | `final11` |
+| Group offsets | 2.0 +- 0.3 ns | 1.75, 1.72 and 1.79 ns | `final11` |
+| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode (worst 0.488 ns) | `final11` |
+| Clock slew | at most 150 ps at typical | met (83 ps) | `final11` |
+| Hold buffers | under 8% of cell area | 1.92% (1,785 `dlygate4sd3_1`, 34 `buf_2` and one `buf_16`) | `final11`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (114 mW in the grid analysis): 1.61% on VDD and 1.52% on VSS; shift workload (97.4 mW): 1.30% and 1.17% | `final11`, `doc/power.rst` |
+| LVS | clean | 25 of 25 items | `final11` |
+| DRC | clean in the kit's deck | passes (3 of 3 items, 0 violations), with the kept corner free of fill | `final11` |
+| Electrical | the Liberty and SDC limits | met (28 of 28 items) | `final11` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final11`, `scripts/routing_layers.py` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final11` |
+| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final11` |
 
 ## Open items
 
-Figures are run final10's (commit 885f53b) unless the row names another run.
+Figures are run final11's (commit c975e96) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Clock insertion of groups 2 and 3, shift skew of groups 2 and 3, offset 2 to 3 | 3.61 and 3.77 ns; 0.69 and 1.13 ns; 1.66 ns (run `final10`, commit 885f53b) | The tree builder puts a repeater every 200 um, which doubles every tree's depth. With one every 500 um (run `trial11`, branch `tree-distance` at 1e3a7ec) every target of the clock report is met; sign-off then still finds one register's clock edge over 150 ps at typical and, after the ECO stage, hold 0.021 ns short at three endpoints (`runs/trial11.rst`) |
-| Mutants | 23 of 30 (26 needed; run `final10`, commit 885f53b) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
+| Mutants | 23 of 30 (26 needed; run `final11`, commit c975e96) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `final10`, commit 885f53b) | `tool:` row; `scripts/routing_layers.py` stands in |
-| Hand-off corner | fill in the kept north-east corner (every run, `final10` at commit 885f53b included) | `flow/fill_layout.py` has no keep-out there; integration must clear it where the process monitor goes (`doc/integration.rst`) |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `final11`, commit c975e96) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Group 3's shift skew margin | 0.560 ns against 0.6 (run `final11`) | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `v1.2`. Its figures are those of run final10,
-a `make signoff` of commit 885f53b (`runs/final10.rst` gives the tool's lines,
+Release 1.3 is the commit tagged `v1.3`. Its figures are those of run final11,
+a `make signoff` of commit c975e96 (`runs/final11.rst` gives the tool's lines,
 and `runs/signoff.csv` the figures that sign-off recorded). The commits after
-885f53b up to the tag change documents, records and `signoff/pending`, and
+c975e96 up to the tag change documents, records and `signoff/pending`, and
 none of the flow's inputs, so `make signoff` of the release commit builds the
 same layout. The hand-off views of `make handoff` come from the same run.
-Releases 1.0 (tag `v1.0`, run final7 of commit 0bd865e) and 1.1 (tag `v1.1`, run final8 of
-commit a9102f9) stay as
-they were.
+Releases 1.0 (tag `v1.0`, run final7 of commit 0bd865e), 1.1 (tag `v1.1`, run
+final8 of commit a9102f9) and 1.2 (tag `v1.2`, run final10 of commit 885f53b)
+stay as they were.
 
-`signoff run signoff/ifr.toml --release` was not run on final10's database.
-Its verdict holds two open checks, mutants and routing (a `tool:` row), and a
-release admits no open item, so the release bars are not met.
+Against release 1.2, the project's clock report now passes (insertion, shift
+skew and group offsets), the fill leaves the kept north-east corner clear, and
+the deliberate failures of the scan and BIST simulations were run again on the
+released netlist. `signoff run signoff/ifr.toml --release` was not run on
+final11's database. Its verdict holds two open checks, mutants and routing (a
+`tool:` row), and a release admits no open item, so the release bars are not
+met.
 
 ## Building
 
