@@ -163,3 +163,32 @@ What is left
 - Group 3's shift skew of 0.560 ns keeps 40 ps to its limit. Its earliest
   registers now include ``u_config.fixed_word_q[0]``; registers hung on upper
   tree nets remain, and a tree that leaves none there was not tried.
+
+release11: the release bars on this database
+--------------------------------------------
+
+``signoff run signoff/ifr.toml -D variant=eco --release --out
+build/signoff/release`` in this run's clone, pulled to commit ac8fe4e (its
+changes after c975e96 are documents, records and ``signoff/pending``)::
+
+    PASS  slack        57 of 57 items passed, 347 s
+    PASS  clocks       24 of 24 items passed, 535 s
+    FAIL  routing      5 of 6 items passed, 629 s
+            fail top_layer: 62 nets above Metal5: adc_clk on TopMetal2 at 105.000 1347.000 um, ...
+    FAIL  mutants      4 of 5 items passed, 971 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 1398 s
+    PASS  lvs          25 of 25 items passed, 1804 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL ifr (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars the two open items fail; every other check passes, and
+the record check finds sign-off's figures equal to those that this run
+recorded.
+
+ci11: the test command
+----------------------
+
+``.ci/run`` on a clean clone of commit ac8fe4e with an empty ``HOME``:
+``make ci exited 0 after 1455 s``. Mutants is open there as in this run (23
+of 30); the floorplan check and its deliberate failures pass.

@@ -334,3 +334,21 @@ estimates until the clock tree and extraction.
      - 0
      - deck 0
      - SIGNOFF OPEN: mutants, routing (``tool:``); clock report passes; 1,538,179 um2 (layout ``final11_layout.png``)
+   * - ``release11``
+     - ``signoff run --release`` on ``final11``'s database, at ac8fe4e
+     - full sign-off under the release bars
+     - +0.066 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - SIGNOFF FAIL: mutants, routing (``tool:``); record 20 of 20 (record ``final11.rst``)
+   * - ``ci11``
+     - ``.ci/run`` on a clean clone of ac8fe4e, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1,455 s; mutants 23 of 30

@@ -92,10 +92,15 @@ stay as they were.
 Against release 1.2, the project's clock report now passes (insertion, shift
 skew and group offsets), the fill leaves the kept north-east corner clear, and
 the deliberate failures of the scan and BIST simulations were run again on the
-released netlist. `signoff run signoff/ifr.toml --release` was not run on
-final11's database. Its verdict holds two open checks, mutants and routing (a
-`tool:` row), and a release admits no open item, so the release bars are not
-met.
+released netlist.
+
+`signoff run signoff/ifr.toml -D variant=eco --release` on final11's database
+(run release11, at commit ac8fe4e, whose flow inputs are c975e96's) ends
+SIGNOFF FAIL: 27 checks pass, the record among them (its 20 figures are
+final11's), and two fail, mutants (23 of 30, 26 needed) and routing (its
+`tool:` row, 62 bond pads counted on TopMetal2), since a release admits no
+open item. The release bars are therefore not met, on those two checks alone
+(`runs/final11.rst`).
 
 ## Building
 
@@ -110,7 +115,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone with an empty `HOME` passed at commit 885f53b (run ci10, `make ci` 1,553 s).
+clone with an empty `HOME` passed at commit ac8fe4e (run ci11, `make ci` 1,455 s).
 
 | Command | What it does |
 |---|---|
