@@ -333,7 +333,7 @@ estimates until the clock tree and extraction.
      - +0.080
      - 0
      - deck 0
-     - SIGNOFF OPEN: mutants, routing (``tool:``); clock report passes; 1,538,179 um2 (layout ``final11_layout.png``)
+     - SIGNOFF OPEN: mutants, routing (``tool:``); clock report passes; 1,538,179 um2 (record ``final11.rst``, layout ``final11_layout.png``)
    * - ``release11``
      - ``signoff run --release`` on ``final11``'s database, at ac8fe4e
      - full sign-off under the release bars
@@ -351,4 +351,4 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - not run
-     - passed, ``make ci`` 1,455 s; mutants 23 of 30
+     - passed, ``make ci`` 1,455 s; mutants 23 of 30 (record ``final11.rst``)

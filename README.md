@@ -75,7 +75,7 @@ Figures are run final11's (commit c975e96) unless the row names another run.
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `final11`, commit c975e96) | `tool:` row; `scripts/routing_layers.py` stands in |
-| Group 3's shift skew margin | 0.560 ns against 0.6 (run `final11`) | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
+| Group 3's shift skew margin | 0.560 ns against 0.6 (run `final11`, commit c975e96) | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
 
 ## Release 1.3
 
@@ -121,7 +121,7 @@ clone with an empty `HOME` passed at commit ac8fe4e (run ci11, `make ci` 1,455 s
 |---|---|
 | `make ci` | the test command |
 | `make bench` | the top-level testbench under `signoff` |
-| `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2) |
+| `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2; run `func8`, commit 3c2242f) |
 | `make fit-rate` | the constant-rate runs of the top-level testbench, which the bench's twelve runs leave out, with their listed miss |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each rerun only when the content of its inputs changes; `finish` adds the seal ring and fill to the GDS |
 | `make signoff` | the whole build with the ECO stage, `signoff run` on the `eco` variant, the clock report, the project's checks, the scan shift and mode-change simulations, the drop maps and the hand-off views with their manifest, all on the `eco` variant (`VARIANT=base` names the flow's own routed database); fails at the end with the list of failed steps |
