@@ -38,7 +38,8 @@ model:
 # registers, Correction parameters). It counts as the listed miss only when its log holds that error and no other.
 FIT_RATE_RUNS = "+rates=0.11,-0.2,0.4,-0.45" "+rates=0.304,-0.1156,0.4012,-0.2027" "+rates=0.14,-0.195,0.135,-0.19" \
   "+rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667" "+rates=0.0416667,-0.0105,0.001,-0.002" \
-  "+rates=0.25,-0.333333333333,0.14,0.45" "+far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007"
+  "+rates=0.25,-0.333333333333,0.14,0.45" "+far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007" \
+  "+rates=0.1875,-0.3125,0.4375,0.0625"
 FIT_RATE_MISSES = "+rates=0.25,-0.333333333333,0.14,0.45 +switch=2,-0.25|axis 2: sparse not set within 500 us at -0.250000"
 
 fit-rate:

@@ -355,8 +355,15 @@ sign-off run. No run was made for the review itself.
      - The three suggested tests do not fit the bench's rules: it holds twelve
        runs and may not reach inside the design, the ADC clock mux mutant
        leaves every pin of the test modes unchanged, and the sample index
-       after reset is not visible at the pins
-     - Mutants check. Open, each survivor in ``signoff/pending``
+       after reset is not visible at the pins. Three further studies (run
+       mutants12) added an extra-bench run at 1/16 turn per sample, which
+       catches the sample-history address mutant, and a check of the first
+       rise of ``out_clk`` after a release of ``rst_n`` in a stated phase
+       window, which catches the reset synchronizer mutant. They showed that
+       the sample index mutant behaves as a release one word later, and that
+       the two fit engine survivors act only on conics that the checks reject
+     - Mutants check. Open after three attempts, each survivor in
+       ``signoff/pending``
    * - F8
      - Timing-driven global placement was off, because OpenSTA stopped with
        two corners loaded
@@ -457,15 +464,19 @@ listed misses of the fit model's check.
        before the first set the rest rule sees the uncorrected phase, which
        stays within 1/32 turn, and forced steps do not end a window
      - serious
-     - None yet. Counting forced steps, or a rest rule on the I and Q
-       distance, before the first set would answer it. The specification
-       states the ellipses that its times hold for
+     - None in the RTL yet. Counting forced steps, or a rest rule on the I
+       and Q distance, before the first set would answer it. The
+       specification states the ellipses that its times hold for. A model
+       change (run fit12, branch ``fit-sector-rule``) passes 31 of the 32
+       runs and awaits its RTL port
      - Model check, 32 runs listed as misses
    * - D2
      - Slow rates (0.00125 to 0.00375 turn per sample) on the model's offset
        ellipses pass sets up to 0.048 turn off, against 1/64
      - serious
-     - None yet. Stated in the specification with its extent
+     - None in the RTL yet. Stated in the specification with its extent.
+       The model change of run fit12 passes every slow run (worst set
+       0.0050 turn) and awaits its RTL port
      - Model check, 14 runs listed as misses (up to 0.029 turn)
    * - D3
      - No RTL run had to pass at exactly 1/4 or 1/3, the listed-miss run

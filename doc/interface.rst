@@ -238,8 +238,13 @@ Strobe and data age
 
 The rising edge of ``strobe`` requests a frame. The strobe is synchronized into
 the core, and the time of its pin edge is taken as ``T_strobe`` in sample
-units (fractional sample index, resolution 1/256 sample) with an error of at
-most half a core cycle. For each axis the target time is
+units (fractional sample index, resolution 1/256 sample). Its error is at
+most half a core cycle for the synchronization plus the error of the core's
+sample time. From 40 us after the last release of ``rst_n`` or ``rx_reset``
+the sample time is within 0.015 sample at every ``adc_clk`` period except
+within 0.03 ns of 12.5 ns, where within 0.11 sample. Near 12.5 ns a sample
+lasts 7.0008 core cycles, so the crossing's quantization drifts too slowly to
+be averaged. For each axis the target time is
 
 ``T = T_strobe - OFFSET[a]``
 
@@ -921,8 +926,45 @@ arrays, the ADC pin registers and pipeline data, whose valid bits have one. Its 
 100 ns is set far above the few nanoseconds that the pad and the reset tree
 take at the slow corner, so that it also spans at least eight core cycles (57.1 ns) and four ``adc_clk`` cycles
 (49.6 ns) when the clocks run. The release is synchronized separately into the
-core and ``adc_clk`` domains and takes at most three rising edges of each
-clock, 21.4 ns and 37.8 ns. Both clocks must run for the release.
+core and ``adc_clk`` domains through two flops, so it takes at least two and at
+most three rising edges of each clock (at most 21.4 ns and 37.8 ns). Both clocks
+must run for the release.
+
+The core leaves reset on a known edge when ``rst_n`` rises 0.2 ns to 4.7 ns
+after a rising edge of ``clk`` at the pins, with ``test_mode`` at 0 and ``clk``
+at 7.142 ns. The first flop of the core synchronizer then takes the first
+rising edge of ``clk`` after ``rst_n`` at every corner, the core leaves reset
+on the second, and ``out_clk`` first rises on the third, less than one ``clk``
+period after it. A release outside the window can come one edge later.
+
+The window is derived from the routed layout of run final11 with extracted
+parasitics and 5% OCV (table below). Its earliest phase is the latest clock
+arrival plus the removal time, less the earliest reset arrival. Its latest
+phase is one period plus the earliest clock arrival, less the recovery time and
+the latest reset arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - From the pins, run final11
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - ``rst_n`` to the reset of the first flop
+     - 3.574 ns to 3.968 ns
+     - 1.511 ns to 1.681 ns
+   * - ``clk`` to the clock of the first flop
+     - 2.047 ns to 2.323 ns
+     - 0.898 ns to 1.030 ns
+   * - Removal and recovery time of the first flop
+     - 0.237 ns and 0.275 ns
+     - 0.089 ns and 0.106 ns
+   * - Phases of ``rst_n`` that the first flop takes on the next edge
+     - -1.014 ns to 4.946 ns
+     - -0.392 ns to 6.253 ns
+   * - ``clk`` to the rise of ``out_clk``
+     - 6.077 ns to 6.810 ns
+     - 2.573 ns to 2.899 ns
 
 The soft resets are synchronous and act within 50 ns after edge 24 of the
 write that sets them. Each stays set until a second write, so it lasts at least

@@ -623,6 +623,17 @@ is 0.077 turn, just inside the bound of 0.080 turn. The accuracy bound of the
 chapter Ports and registers applies from 40 us after a release, which covers
 the lock at every period, and the testbench runs the ADC clock at 12.4 ns.
 
+A sweep of the RTL over 1,792 releases per period (run tracker12, periods
+12.40 to 12.60 ns, axes at up to 0.45 turn per sample) found more near
+12.5 ns than the model. At 12.50 ns the last miss of the accuracy bound came
+38.4 us after a release, so the 40 us keeps only 1.6 us. At 12.498 ns the
+sample time's error reached 0.105 sample with no lock within 120 us, and the
+worst position error from 40 us on was 0.0785 turn against a bound of
+0.0799 turn. The interface states 0.11 sample for this band, and the extra
+testbench runs the strobe test at 12.5 ns. Narrowing the band needs an RTL
+change of the tracker, such as a dither of its phase, which has not been
+tried.
+
 On the synchronized strobe edge the extrapolator takes
 ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
 a core cycle. The positions stored in the history carry the sample index, so

@@ -352,3 +352,30 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 1,455 s; mutants 23 of 30 (record ``final11.rst``)
+   * - ``routing12``
+     - final11's database, ``signoff run --only routing`` under signoff 1.6d
+     - sign-off's routing check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``tool:`` row still open, 62 bond pads counted on TopMetal2 (record ``final12.rst``)
+   * - ``mutants12``
+     - studies tracker12, fitmut12 and reset12 of the survivors of final11
+     - bench and sign-off's mutants check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - mutants 25 of 30 (10 and 27 caught; 12, 13, 15, 25, 28 left), sample-time error 0.105 sample near 12.5 ns (record ``mutants12.rst``)
+   * - ``fit12``
+     - fit model change on branch ``fit-sector-rule`` (b491987)
+     - ``make model`` on the model alone
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 2 failures of 1,027 constant-rate runs against 48 listed misses; not ported to RTL (record ``fit12.rst``)

@@ -192,8 +192,8 @@ reason = "balancing delay cells whose only function is their delay, which a zero
 module = "ifr_hold_delay"
 reason = "delay cells that hold the output bus after out_clk at the board, whose only function is their delay, which a zero-delay simulation cannot see"
 
-# constant fringe rates, which would take the bench past its twelve runs; they count for coverage and mutants, and
-# make fit-rate runs them with the listed miss as well
+# constant fringe rates, and the strobe run at the nominal adc_clk of 12.5 ns, which would take the bench past its
+# twelve runs; they count for coverage and mutants, and make fit-rate runs the fit_rate ones with the listed miss as well
 [[extra_bench]]
 top = "ifr_tb"
 files = ["tb/ifr_tb_pkg.sv", "tb/ifr_tb.sv", "tb/ifr_tb_adc.sv", "tb/ifr_tb_frames.sv", "tb/ifr_tb_out_check.sv",
@@ -207,5 +207,7 @@ plusargs = [
   "+test=fit_rate +rates=0.142857142857,-0.285714285714,0.428571428571,-0.166666666667",
   "+test=fit_rate +rates=0.0416667,-0.0105,0.001,-0.002",
   "+test=fit_rate +rates=0.25,-0.333333333333,0.14,0.45",
-  "+test=fit_rate +far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007"
+  "+test=fit_rate +far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007",
+  "+test=fit_rate +rates=0.1875,-0.3125,0.4375,0.0625",
+  "+test=strobe +adc_period_ns=12.5"
 ]

@@ -94,6 +94,7 @@ module ifr_tb;
   ifr_tb_out_check out_check (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_mode(test_mode),
     .out_clk  (out_clk),
     .out_frame(out_frame),
     .out_d    (out_d)
@@ -173,6 +174,14 @@ module ifr_tb;
     note_rst_rise();
   endtask
 
+  // a pulse of the given length whose release comes a given time after a rising edge of clk
+  task automatic pulse_reset_at_phase(input real low_ns, input real phase_ns);
+    real edges = $ceil(low_ns / clk_period_ns);
+    @(posedge clk);
+    #(edges * clk_period_ns + phase_ns - low_ns);
+    pulse_reset(low_ns);
+  endtask
+
   // time of the start of the first ADC word at or after a time
   function automatic real word_start_after(real at_ns);
     real count = $ceil((at_ns - first_word_ns) / sample_period_ns);
@@ -207,6 +216,7 @@ module ifr_tb;
     frames.check_lost($realtime - 800.0);
     $display("frames %0d checked %0d, positions judged %0d, worst latency %0.2f core cycles",
              frames.frames_received, frames_checked, positions_checked, worst_latency_cycles);
+    $display("rst_n releases judged for the first rise of out_clk %0d", releases_judged);
     if (rest_checked > 0)
       $display("positions at rest %0d, worst error %0.2f LSB", rest_checked, worst_rest_error * 65536.0);
     if (ages_checked > 0)
@@ -214,6 +224,8 @@ module ifr_tb;
                age_limit_samples());
     if (frames_checked == 0)
       fail("no frame was checked");
+    if (releases_judged == 0)
+      fail("no release of rst_n came inside the phase window, so the first rise of out_clk was not judged");
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -445,7 +457,7 @@ module ifr_tb;
         read_register(OFFSET + 7'(count), value);
       stop_strobes();
       #(250.0);
-      pulse_reset(100.0);
+      pulse_reset_at_phase(100.0, random_real(RELEASE_PHASE_FROM_NS, RELEASE_PHASE_TO_NS));
       rise_ns = $realtime;
       check_rst_release(first_address[pass], first_value[pass]);
       expect_register(CONTROL, RUN, 16'hFFFF, "CONTROL after rst_n");

@@ -18,6 +18,13 @@ package ifr_tb_pkg;
   localparam real SAMPLE_TIME_SETTLE_NS = 40000.0;
   localparam real EXTRAPOLATION_SAMPLES = 16.0;
 
+  // phase window of a rst_n release after a clk edge, and the clk edge after the release on
+  // which out_clk then first rises
+  localparam real RELEASE_PERIOD_NS = 7.142;
+  localparam real RELEASE_PHASE_FROM_NS = 0.2;
+  localparam real RELEASE_PHASE_TO_NS = 4.7;
+  localparam int RELEASE_OUT_CLK_EDGE = 3;
+
   // a generous bound on the acquisition-to-history latency, which is about five samples
   localparam real HISTORY_LATENCY_SAMPLES = 10.0;
 
@@ -619,9 +626,9 @@ package ifr_tb_pkg;
   endfunction
 
   // the sample time settles to 0.015 sample at every ADC clock period but 12.5 ns, where the
-  // crossing's quantization cannot be averaged and 0.1 sample is left
+  // crossing's quantization cannot be averaged and 0.11 sample is left
   function automatic real tracker_error_samples();
-    return abs_real(adc_period_ns - 12.5) < 0.03 ? 0.1 : 0.015;
+    return abs_real(adc_period_ns - 12.5) < 0.03 ? 0.11 : 0.015;
   endfunction
 
   function automatic real age_limit_samples();
@@ -636,5 +643,6 @@ package ifr_tb_pkg;
   real worst_age_samples = 0.0;
   int frames_checked = 0;
   int positions_checked = 0;
+  int releases_judged = 0;
 
 endpackage

@@ -1,0 +1,107 @@
+fit12: a model change for design review findings D1 and D2 and the fit_rate miss
+================================================================================
+
+The fit model's constant-rate check ends FAIL on 48 listed misses (D1 and D2),
+and ``make fit-rate`` lists a miss: an axis fitted at one rate and moved to
+1/4 turn per sample raises no ``sparse`` within 500 us. The first attempt at
+D1 and D2 (branch ``fit-move-rule``, run func9) was not taken. This run is the
+second, made in the model alone (``model/fit.py``), with the RTL frozen. It is
+kept on the branch ``fit-sector-rule`` (commit b491987) and is not in main,
+because the fit unit bench draws its vectors from the model and would fail
+against the frozen RTL until the change is ported.
+
+Causes
+------
+
+- D1: before the first set the rest rule looks at the uncorrected phase, which
+  on a small fringe far from the origin never moves 1/32 turn. Only forced
+  steps are made, they never count, and no window ends.
+- D2: a set is passed once every covariance diagonal is below 1/8 of its
+  start value, when the start state (a unit circle) still pulls the fit by up
+  to 1/8 of the difference. The set error follows the diagonal (0.0288 turn
+  at 1,630, 0.0011 at 100). A lower threshold alone raised the misses to 47 to
+  125, since small ellipses never reach it with forgetting. Steps and draws
+  also start only where the uncorrected phase crosses a 1/32-turn level, so
+  the fitted phases bunch together, which gave the two slow runs with no set.
+- fit_rate: after a set the only guard against too few phases is the
+  covariance test. The unseen direction grows only by forgetting, a factor of
+  1.0039 per step, which takes milliseconds.
+
+Change
+------
+
+Before the first set every look steps, the sample is drawn from the whole
+span since the previous look, and a step counts and marks its octant only if
+its sample moved from the last counted one by at least 1/8 of its distance
+from the fitted centre, and at least 512 LSB (128 LSB let noise at rest
+count). The first window is 16 counted steps, is still dropped, and resets the
+covariance at its end while keeping the parameters. After the first set,
+counted samples also mark 32 sectors around the fitted centre, and the
+coverage rule fails, with ``sparse``, when the present and previous windows
+together mark at most 8 sectors in at most 4 runs of neighbours.
+
+Two checks were added to the model: noise at rest before the first set, then a
+move (80 runs at noise 3e-4, and 80 at 3e-3 where no set may come within
+73 us of the move and every set must be within 1/32 turn), and a switch of a
+fitted axis to another rate (66 runs on 11 ellipses). With the movement floor
+at 128 LSB the first failed 26 of 80, and with the sector rule off the second
+failed 51 of 66.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case group (model)
+     - Frozen model: latest set / worst set
+     - Change: latest set / worst set
+   * - 5 or more phases
+     - 233 us / 0.0138 turn
+     - 274 us / 0.0053 turn
+   * - 1/4 and 1/3, ``sparse``
+     - 471 us
+     - 274 us
+   * - 1/2
+     - never
+     - ``sparse`` at 434 us
+   * - Slow rates on offset ellipses
+     - 1,371 us / 0.0156 turn, 16 misses (worst 0.0293 turn, 2 with no set)
+     - 192 us / 0.0050 turn, none
+   * - Inside the bands
+     - 283 us / 0.0393 turn
+     - 370 us / 0.0317 turn
+   * - Far fringes
+     - 32 misses, neither a set nor ``sparse`` in 1,829 us
+     - 31 of 32 pass (23 by a set, latest 773 us, worst 0.0142 turn; 8 by
+       ``sparse`` at about 220 us)
+   * - Rest, then move
+     - 3 of 160 fail
+     - none fail (worst 0.0176 turn)
+   * - Rate switch
+     - 51 of 66 fail
+     - none fail (latest ``sparse`` 297 us after the switch)
+
+The ``fit-move-rule`` form failed 5 of the 80 rest-then-move runs at noise
+3e-3 (first sets 18 to 41 us after the move, worst 0.0184 turn), which
+reproduces the fault found in run func9 in kind but not its 0.041 to
+0.116 turn.
+
+Two runs still fail. The smallest centred ellipse (amplitude 0.1, gain 1.4,
+20 degrees) at +0.35 turn per sample gets its first set at 274 us, over the
+model's own limit of 250 us though under the 300 us that the specification
+states, because the covariance reset costs about 30 steps. The far ellipse
+centred on (0.5, 0.5) at +0.11 turn per sample has every result rejected,
+since its fitted centre settles at 0.5002, just outside the check of 0.5, and
+it ends with ``fit_rejected`` but neither a set nor ``sparse``.
+
+Cost and what is left
+---------------------
+
+The RTL cost is estimated at about 356 more flops and 1,500 to 1,800 cells
+(no synthesis was run), with no multiplier, no change of the microcode and
+possibly one more cycle per step. The unit bench, the top-level bench, the
+mutants check and the interface text were not run or changed with it. The
+frozen design keeps D1, D2 and the fit_rate miss, listed in
+``signoff/pending``, until the change is ported, reviewed and run through the
+flow.
