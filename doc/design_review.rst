@@ -467,16 +467,18 @@ listed misses of the fit model's check.
      - None in the RTL yet. Counting forced steps, or a rest rule on the I
        and Q distance, before the first set would answer it. The
        specification states the ellipses that its times hold for. A model
-       change (run fit12, branch ``fit-sector-rule``) passes 31 of the 32
-       runs and awaits its RTL port
+       change (run fit12, branch ``fit-sector-rule``) passed 31 of the 32
+       runs but failed its review (move, rest, move: sets up to 0.135 turn
+       off), and its revision (branch ``fit-sector-rule2``) still fails 7
+       model runs, so neither was taken
      - Model check, 32 runs listed as misses
    * - D2
      - Slow rates (0.00125 to 0.00375 turn per sample) on the model's offset
        ellipses pass sets up to 0.048 turn off, against 1/64
      - serious
      - None in the RTL yet. Stated in the specification with its extent.
-       The model change of run fit12 passes every slow run (worst set
-       0.0050 turn) and awaits its RTL port
+       The model change of run fit12 passed every slow run (worst set
+       0.0050 turn) but failed its review
      - Model check, 14 runs listed as misses (up to 0.029 turn)
    * - D3
      - No RTL run had to pass at exactly 1/4 or 1/3, the listed-miss run

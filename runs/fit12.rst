@@ -1,5 +1,5 @@
-fit12: a model change for design review findings D1 and D2 and the fit_rate miss
-================================================================================
+fit12: model changes for design review findings D1 and D2 and the fit_rate miss
+===============================================================================
 
 The fit model's constant-rate check ends FAIL on 48 listed misses (D1 and D2),
 and ``make fit-rate`` lists a miss: an axis fitted at one rate and moved to
@@ -102,6 +102,102 @@ The RTL cost is estimated at about 356 more flops and 1,500 to 1,800 cells
 (no synthesis was run), with no multiplier, no change of the microcode and
 possibly one more cycle per step. The unit bench, the top-level bench, the
 mutants check and the interface text were not run or changed with it. The
-frozen design keeps D1, D2 and the fit_rate miss, listed in
-``signoff/pending``, until the change is ported, reviewed and run through the
-flow.
+change was then reviewed, as below.
+
+Review
+------
+
+The change was reviewed against the interface specification alone, with the
+reviewer's own cases run on the changed and the frozen model. It clears D2
+(slow rates with six start phases and noise: 0 of 144 fail, worst 0.0053 turn,
+against 40 of 144 and 0.0337 turn on the frozen model), D1 (``sparse`` within
+229 us and no set) and the rate switch (660 switches, latest ``sparse`` at
+306 us), and it raised no false ``sparse`` in 432 runs at exact fractions and
+beside them. It also has these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - Case
+     - Failing case
+     - Severity
+     - Figure
+   * - R1
+     - Move, rest, move: the ellipse (0.9, 0, 0, 1.0, 0 degrees) at
+       -0.11 turn per sample for 100 us, at rest for 500 us, then at +0.3,
+       noise 3e-3
+     - serious
+     - Sets 0.0563 and 0.0908 turn off 4.6 and 9.1 us after the second move
+       (frozen model 0.0008), up to 0.1348 turn over 240 runs, 16 of them
+       over 1/64; at noise 1e-3, 0.0265 turn. Every look steps before the
+       first set, so the rest fits one noisy point about 109 times while the
+       first move's octants already complete the coverage
+   * - R2
+     - Small centred ellipse (0.07, 0, 0, 1.0, 0 degrees) at constant rates
+     - moderate
+     - First set at 302 to 352 us against 300 us (frozen model 206 to
+       274 us), since the covariance reset can come before the fit settles
+   * - R3
+     - Well-covered rates on the model's case 8
+     - minor
+     - A transient ``sparse`` at 183 to 233 us in 33 of 36 runs
+   * - R4
+     - Standard cases
+     - minor
+     - ``coverage_complete`` after 19 counted samples, against at least 24
+   * - R5
+     - (0.9, 0, 0.1, 1.4, 20 degrees) at +0.02 turn per sample, noise 3e-3
+     - minor
+     - First set 0.0166 turn off (frozen model 0.0005)
+
+The change was therefore not taken.
+
+Revision
+--------
+
+A revision (branch ``fit-sector-rule2``, commit 149b312, model only) took the
+review's cases into the model's checks and changed three rules at their
+causes. Before the first set a look steps only when its sample moved 384 LSB
+from the last counted one, so a rest adds nothing (R1). The covariance reset
+at the end of the first window is made only when the fitted centre lies
+outside the ellipse, as on the offset and far ellipses of D1 and D2, so
+centred ellipses keep their covariance (R2, R3). Until a window after the
+first has ended, coverage also needs more than 8 counted samples in the
+present window, so ``coverage_complete`` needs at least 25 (R4, R5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model check
+     - b491987
+     - Revision
+   * - R1, 40 move-rest-move runs at noise 1e-3 and 3e-3
+     - 37 fail, worst 0.1350 turn
+     - none fail, worst 0.0141 turn
+   * - R2, 72 small centred runs
+     - 67 fail, latest first set 389 us
+     - 4 fail, latest 338 us
+   * - R3, 36 runs on the smallest model ellipse
+     - ``sparse`` in 33
+     - none
+   * - R5, 180 runs at noise 3e-3
+     - 1 fails (0.0166 turn)
+     - 1 fails (0.0160 turn, another run)
+   * - Rest then move (160) and rate switch (66)
+     - none fail
+     - none fail
+
+D2 (0 of 144) and the rate switch (660 runs, latest ``sparse`` 297 us after
+the switch) still pass on the review's drivers. The model check still ends
+FAIL on seven runs: two on the far ellipse (0.1, 0.5, 0.5, 1.9, 20 degrees),
+whose centre sits on the 0.5 check (a first set at 1,659 us against 1.5 ms,
+and a last set 0.0076 turn off against 1/512), four on (0.08, 0, 0, 1.4,
+20 degrees) with first sets at 311 to 338 us against 300 us, and the R5 run.
+On the review's drivers a back-and-forth sweep of 0.6 turn on (0.1, 0.3, -0.3,
+0.7, 20 degrees) passed sets 0.031 turn off, outside the constant velocity
+that the accuracy bound needs. The RTL cost is estimated at about 360 to 400
+flops and 1,700 to 2,150 cells. The revision was neither ported nor reviewed
+again, so the frozen RTL keeps D1, D2 and the fit_rate miss, after three
+changes tried (``fit-move-rule``, ``fit-sector-rule`` and
+``fit-sector-rule2``).

@@ -378,4 +378,22 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - not run
-     - 2 failures of 1,027 constant-rate runs against 48 listed misses; not ported to RTL (record ``fit12.rst``)
+     - 2 failures of 1,027 constant-rate runs against 48 listed misses; failed its review on move, rest, move (sets up to 0.135 turn off), not taken (record ``fit12.rst``)
+   * - ``ci12``
+     - ``.ci/run`` on a clean clone of 0dc2d58, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1,546 s; mutants 25 of 30, ``make fit-rate`` eight runs and its listed miss (record ``final12.rst``)
+   * - ``final12``
+     - ``make signoff`` of 0dc2d58 in a clean clone
+     - sign-off and the project's steps
+     - +0.066 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - SIGNOFF OPEN: mutants (25 of 30), routing (``tool:``); layout identical to final11's; every project step passes (record ``final12.rst``)

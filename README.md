@@ -10,17 +10,20 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final11_layout.png" alt="Routed layout of run final11" width="450">
+<img src="runs/final11_layout.png" alt="Routed layout of runs final11 and final12" width="450">
 
-**Status.** The design is not signed off. Release 1.3 is the commit tagged `v1.3`. Its
-figures come from run final11, one `make signoff` of commit c975e96 in a clean
-clone (`runs/final11.rst`). The run reached the sealed and filled GDS of the
-`eco` variant and ran `signoff run signoff/ifr.toml` in `func`, `shift` and
+**Status.** The design is not signed off. The figures below come from run
+final12, one `make signoff` of commit 0dc2d58 in a clean clone
+(`runs/final12.rst`), which built the same layout as run final11 and judged it
+with the testbench of that commit. The run reached the sealed and filled GDS of
+the `eco` variant and ran `signoff run signoff/ifr.toml` in `func`, `shift` and
 `capture` at the slow, typical and fast corners with extracted parasitics. Its
 verdict is SIGNOFF OPEN: 26 checks pass, setup, hold, electrical, clocks, DRC
 and LVS among them, and only mutants and routing are open, each on its row of
-`signoff/pending` (routing's is a `tool:` row). Every step of the project's own
-passes, the clock report included.
+`signoff/pending`. Routing's is a `tool:` row, and mutants (25 of 30, 26
+needed) is a target that three studies of its survivors have missed
+(`runs/mutants12.rst`). Every step of the project's own passes, the clock
+report included. Release 1.3 (tag `v1.3`) is described below.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
@@ -31,51 +34,52 @@ review or a failing test.
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Run final11 is commit c975e96, signed off on its `eco` variant;
+otherwise. Run final12 is commit 0dc2d58, signed off on its `eco` variant;
 `runs/` holds each run's record. Clock figures of the project's clock report use
 sign-off's extraction.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | met: setup slack 0.066 ns in `func` at slow (1.242 ns in `shift`, 3.331 ns in `capture`) | `final11` |
-| Hold, recovery, removal | met at every corner and mode | met: hold slack 0.080 ns at fast in every mode | `final11` |
-| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final11` (goal `die_area_um2`) |
-| Utilization | at most 52% | 51.84% | `final11`, `scripts/utilization.tcl` |
-| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final11` |
-| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final11` |
-| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final11` |
-| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | seven runs pass, one listed miss; the model's check lists 48 misses | `func8` (commits 1a62e53 and 3c2242f) |
-| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final11` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final11`) | `scripts/scan_shift_sim.py`, `final11` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`) | `scripts/scan_mode_sim.py`, `final11` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`) | `scripts/mbist_sim.py`, `final11` |
-| Clock insertion | at most 3.5 ns in every group | latest register 2.71, 2.87 and 3.03 ns in groups 1 to 3 | `final11`, `scripts/clock_report.tcl` |
-| Shift skew | at most 0.6 ns in every group | 0.51, 0.39, 0.52 and 0.56 ns in groups 0 to 3 | `final11` |
-| Group offsets | 2.0 +- 0.3 ns | 1.75, 1.72 and 1.79 ns | `final11` |
-| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode (worst 0.488 ns) | `final11` |
-| Clock slew | at most 150 ps at typical | met (83 ps) | `final11` |
-| Hold buffers | under 8% of cell area | 1.92% (1,785 `dlygate4sd3_1`, 34 `buf_2` and one `buf_16`) | `final11`, `scripts/hold_share.tcl` |
-| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (114 mW in the grid analysis): 1.61% on VDD and 1.52% on VSS; shift workload (97.4 mW): 1.30% and 1.17% | `final11`, `doc/power.rst` |
-| LVS | clean | 25 of 25 items | `final11` |
-| DRC | clean in the kit's deck | passes (3 of 3 items, 0 violations), with the kept corner free of fill | `final11` |
-| Electrical | the Liberty and SDC limits | met (28 of 28 items) | `final11` |
-| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final11`, `scripts/routing_layers.py` |
-| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 23 of 30, 18 of 20 | `final11` |
-| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final11` |
+| Core clock | 140 MHz (7.142 ns), 0.2 ns setup uncertainty | met: setup slack 0.066 ns in `func` at slow (1.242 ns in `shift`, 3.331 ns in `capture`) | `final12` |
+| Hold, recovery, removal | met at every corner and mode | met: hold slack 0.080 ns at fast in every mode | `final12` |
+| Die | 52% utilization with the 88-pad ring | 2,800 um by 2,800 um, 7,840,000 um2 | `final12` (goal `die_area_um2`) |
+| Utilization | at most 52% | 51.84% | `final12`, `scripts/utilization.tcl` |
+| Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final12` |
+| Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final12` |
+| Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final12` |
+| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | eight runs of `make fit-rate` pass, one listed miss (run `ci12`); the model's check lists 48 misses (run `func8`, commit 3c2242f) | `ci12`, `func8` |
+| Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final12` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final11`, same netlist) | `scripts/scan_shift_sim.py`, `final12` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`, same netlist) | `scripts/scan_mode_sim.py`, `final12` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`, same netlist) | `scripts/mbist_sim.py`, `final12` |
+| Clock insertion | at most 3.5 ns in every group | latest register 2.71, 2.87 and 3.03 ns in groups 1 to 3 | `final12`, `scripts/clock_report.tcl` |
+| Shift skew | at most 0.6 ns in every group | 0.51, 0.39, 0.52 and 0.56 ns in groups 0 to 3 | `final12` |
+| Group offsets | 2.0 +- 0.3 ns | 1.75, 1.72 and 1.79 ns | `final12` |
+| Port skew | `adc_clk` 0.5 ns, `clk` 0.75 ns | met in every mode (worst 0.488 ns) | `final12` |
+| Clock slew | at most 150 ps at typical | met (83 ps) | `final12` |
+| Hold buffers | under 8% of cell area | 1.92% (1,785 `dlygate4sd3_1`, 34 `buf_2` and one `buf_16`) | `final12`, `scripts/hold_share.tcl` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | functional workload, the heavier (114 mW in the grid analysis): 1.61% on VDD and 1.52% on VSS; shift workload (97.4 mW): 1.30% and 1.17% | `final12`, `doc/power.rst` |
+| LVS | clean | 25 of 25 items | `final12` |
+| DRC | clean in the kit's deck | passes (3 of 3 items, 0 violations), with the kept corner free of fill | `final12` |
+| Electrical | the Liberty and SDC limits | met (28 of 28 items) | `final12` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads as nets on TopMetal2 | `final12`, `scripts/routing_layers.py` |
+| Mutants | 85% of 30 over all modules, 70% of 20 in control logic | 25 of 30, 18 of 20 | `final12` |
+| Coverage | 90% of lines and branches | passes (99.1% of lines and 98.1% of branches by the bench alone) | `final12` |
 
 ## Open items
 
-Figures are run final11's (commit c975e96) unless the row names another run.
+Figures are run final12's (commit 0dc2d58) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Mutants | 23 of 30 (26 needed; run `final11`, commit c975e96) | No test within the specification reaches the seven survivors; each is described in `signoff/pending` |
-| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A tried change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review, so it was not taken |
-| Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change |
+| Mutants | 25 of 30 (26 needed) | Three studies of the survivors (run `mutants12`) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
+| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987 on branch `fit-sector-rule`), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (commit 149b312 on branch `fit-sector-rule2`) clears the review's cases but still fails 7 model runs. None was taken |
+| Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `final11`, commit c975e96) | `tool:` row; `scripts/routing_layers.py` stands in |
-| Group 3's shift skew margin | 0.560 ns against 0.6 (run `final11`, commit c975e96) | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (runs `routing12` and `final12`) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
+| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the bound, and stated in `doc/interface.rst`; narrowing the band needs an RTL change of the tracker, not tried |
 
 ## Release 1.3
 
@@ -115,7 +119,7 @@ bench, coverage and mutants checks of `signoff`, the constant-rate runs of
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. A dry run of `.ci/run` on a clean
-clone with an empty `HOME` passed at commit ac8fe4e (run ci11, `make ci` 1,455 s).
+clone with an empty `HOME` passed at commit 0dc2d58 (run ci12, `make ci` 1,546 s).
 
 | Command | What it does |
 |---|---|
