@@ -201,3 +201,20 @@ flops and 1,700 to 2,150 cells. The revision was neither ported nor reviewed
 again, so the frozen RTL keeps D1, D2 and the fit_rate miss, after three
 changes tried (``fit-move-rule``, ``fit-sector-rule`` and
 ``fit-sector-rule2``).
+
+RTL port of the first change
+----------------------------
+
+The change of b491987 was also ported to ``rtl/ifr_fit_engine.sv`` on the
+branch ``fit-sector-port`` (commit a9abab3), before its review was known. The
+unit bench matches the model bit for bit for one and two MAC units and the
+windup case, and caught 17 of 18 faults planted in a copy of the RTL. The step
+keeps its length (136 cycles at two MAC units). On the top-level bench 19 of
+20 runs pass, the switch run that ``make fit-rate`` lists as a miss among
+them (``sparse`` 222 us after the switch), and ``test=strobe`` fails, since
+the bench expects the first window of 24 counted steps. The fit engine alone,
+synthesized with plain Yosys at the slow corner, grows by 573 flops and 3,986
+cells (15.9% of its area, 63,132 um2), far over the estimate and more than the
+0.16% of utilization that run final12 leaves under the 52% limit. The port
+carries the faults that the review found, and neither the revision's rules,
+the flow, gate-level simulation nor the mutants check was run on it.
