@@ -12,9 +12,15 @@ threads.
 
 The flow built the same design as run final11: the placed, clock-tree and
 routed databases of the base variant and the ``eco`` variant's netlist and
-SDC are byte for byte those of final11, so the layout picture is
-``runs/final11_layout.png``. Every figure of the layout is therefore final11's,
-and the run judged it again with the testbench of commit 0dc2d58.
+SDC are byte for byte those of final11. Every figure of the layout is
+therefore final11's, and the run judged it again with the testbench of commit
+0dc2d58.
+
+.. image:: final12_layout.png
+   :width: 450
+
+The routed layout of the ``eco`` variant (``runs/final12_layout.png``, drawn
+by ``flow/layout_image.py`` from the database's DEF).
 
 The tool's lines
 ----------------

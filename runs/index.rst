@@ -396,4 +396,4 @@ estimates until the clock tree and extraction.
      - +0.080
      - 0
      - deck 0
-     - SIGNOFF OPEN: mutants (25 of 30), routing (``tool:``); layout identical to final11's; every project step passes (record ``final12.rst``)
+     - SIGNOFF OPEN: mutants (25 of 30), routing (``tool:``); layout identical to final11's (``final12_layout.png``); every project step passes (record ``final12.rst``)

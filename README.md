@@ -10,7 +10,7 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final11_layout.png" alt="Routed layout of runs final11 and final12" width="450">
+<img src="runs/final12_layout.png" alt="Routed layout of run final12" width="450">
 
 **Status.** The design is not signed off. The figures below come from run
 final12, one `make signoff` of commit 0dc2d58 in a clean clone
@@ -47,11 +47,11 @@ sign-off's extraction.
 | Planned size | 69,037 logic cells at `FIT_MACS` = 1 (size check at most 96,000) | size check passes (70,560 logic cells) | `final12` |
 | Sample rate | at least 20.0 MS/s on the slowest axis | 20.138 | bench `test=workload`, `final12` |
 | Strobe to first word | at most 16 core cycles | 15 | bench `test=workload`, `final12` |
-| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | eight runs of `make fit-rate` pass, one listed miss (run `ci12`); the model's check lists 48 misses (run `func8`, commit 3c2242f) | `ci12`, `func8` |
+| Fit at constant fringe rates | a set within the times of `doc/interface.rst` | eight runs of `make fit-rate` pass, one listed miss (run `ci12`, commit 0dc2d58); the model's check lists 48 misses (run `func8`, commit 3c2242f) | `ci12`, `func8` |
 | Scan | eight chains balanced to one flop | 8 chains of 1,447 and 1,448 flops | `final12` |
-| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final11`, same netlist) | `scripts/scan_shift_sim.py`, `final12` |
-| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`, same netlist) | `scripts/scan_mode_sim.py`, `final12` |
-| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`, same netlist) | `scripts/mbist_sim.py`, `final12` |
+| Scan shift | every chain flushes on the final netlist | passes: every chain's lag is its length less one; fails with one flop of chain 3 bypassed (run `final11`, commit c975e96, same netlist) | `scripts/scan_shift_sim.py`, `final12` |
+| Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`, commit c975e96, same netlist) | `scripts/scan_mode_sim.py`, `final12` |
+| Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`, commit c975e96, same netlist) | `scripts/mbist_sim.py`, `final12` |
 | Clock insertion | at most 3.5 ns in every group | latest register 2.71, 2.87 and 3.03 ns in groups 1 to 3 | `final12`, `scripts/clock_report.tcl` |
 | Shift skew | at most 0.6 ns in every group | 0.51, 0.39, 0.52 and 0.56 ns in groups 0 to 3 | `final12` |
 | Group offsets | 2.0 +- 0.3 ns | 1.75, 1.72 and 1.79 ns | `final12` |
@@ -72,14 +72,14 @@ Figures are run final12's (commit 0dc2d58) unless the row names another run.
 
 | Item | Figure | Reason |
 |---|---|---|
-| Mutants | 25 of 30 (26 needed) | Three studies of the survivors (run `mutants12`) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
-| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987 on branch `fit-sector-rule`), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (commit 149b312 on branch `fit-sector-rule2`) clears the review's cases but still fails 7 model runs. None was taken |
+| Mutants | 25 of 30 (26 needed) | Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
+| Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354 on branch `fit-move-rule`) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987 on branch `fit-sector-rule`), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (run `fit12`, commit 149b312 on branch `fit-sector-rule2`) clears the review's cases but still fails 7 model runs. None was taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (runs `routing12` and `final12`) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing12` on final11's database of commit c975e96, and run `final12`) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
-| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the bound, and stated in `doc/interface.rst`; narrowing the band needs an RTL change of the tracker, not tried |
+| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the bound, and stated in `doc/interface.rst`; narrowing the band needs an RTL change of the tracker, not tried |
 
 ## Release 1.3
 
