@@ -266,10 +266,16 @@ signoff: $(FINAL)/6_final.gds
 	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILS); exit 1; fi
 	@echo "every step passed"
 
+# the function checks and the flow run side by side, each into its own log, which is printed when both have ended
+CI_LOGS = build/ci
+
 ci:
 	signoff lock
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) fit-rate
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@mkdir -p $(CI_LOGS)
+	@($(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function) > $(CI_LOGS)/function.log 2>&1 & \
+	  function=$$!; \
+	  ($(MAKE) fit-rate && $(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan) > $(CI_LOGS)/flow.log 2>&1; \
+	  flow_status=$$?; wait $$function; function_status=$$?; \
+	  cat $(CI_LOGS)/function.log $(CI_LOGS)/flow.log; \
+	  echo "function checks exited $$function_status, fit-rate and flow exited $$flow_status"; \
+	  [ $$function_status -eq 0 ] && [ $$flow_status -eq 0 ]
