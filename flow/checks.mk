@@ -3,7 +3,8 @@ CHECK_ODB ?= $(FINAL)/6_final.odb
 CHECK_SPEF ?=
 CHECKS_DIR = build/checks
 
-.PHONY: checks check-xstate check-mbist check-utilization check-hold-share check-shift-ir check-pad-ring check-routing-layers check-cases
+.PHONY: checks check-xstate check-mbist check-utilization check-hold-share check-shift-ir check-pad-ring check-routing-layers check-supply-current \
+  check-cases
 
 CHECKS = check-xstate check-mbist check-utilization check-hold-share check-shift-ir check-pad-ring check-routing-layers
 
@@ -32,6 +33,11 @@ check-pad-ring:
 check-routing-layers:
 	python3 scripts/routing_layers.py $(FINAL)/6_final.def
 
+# current of each core supply pad from sign-off's drop analysis and the shift one, and the output bus estimate
+check-supply-current:
+	python3 scripts/supply_current.py --odb $(CHECK_ODB) --signoff build/signoff/ifr --shift $(CHECKS_DIR)/shift_ir \
+	  --out $(CHECKS_DIR)/supply_current/supply_current.txt
+
 # each check must fail on its own broken input
 check-cases:
 	python3 tests/cases/xstate/no_reset.py --odb $(CHECK_ODB)
@@ -41,3 +47,5 @@ check-cases:
 	tests/cases/shift_ir/run.sh $(CHECK_ODB)
 	tests/cases/pad_ring_drc/run.sh
 	tests/cases/routing_layers/run.sh
+	tests/cases/supply_current/run.sh $(CHECK_ODB)
+	tests/cases/scan_timed/run.sh $(CHECK_ODB) build/signoff/ifr/parasitics $(CHAINS)

@@ -33,7 +33,7 @@ def main():
 
     work = Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    for stale in list(work.glob("*.vsrc")) + list(work.glob("*.voltage.csv")):
+    for stale in list(work.glob("*.vsrc")) + list(work.glob("*.voltage.csv")) + list(work.glob("*.current.csv")):
         stale.unlink()
     environment = dict(os.environ, IFR_ODB=str(Path(options.odb).resolve()), IFR_SDC=str(Path(options.sdc).resolve()),
                        IFR_WORK=str(work))

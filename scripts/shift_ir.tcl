@@ -216,6 +216,6 @@ foreach {rail pin pad_master} {VDD vdd sg13g2_IOPadVdd VSS vss sg13g2_IOPadVss} 
 
   set_pdnsim_net_voltage -net $rail -voltage [expr { $rail == "VDD" ? $supply : 0.0 }]
   analyze_power_grid -net $rail -vsrc $vsrc -voltage_file $env(IFR_WORK)/$rail.voltage.csv \
-    -error_file $env(IFR_WORK)/$rail.error.txt
+    -error_file $env(IFR_WORK)/$rail.error.txt -enable_em -em_outfile $env(IFR_WORK)/$rail.current.csv
   puts "ANALYZED $rail"
 }

@@ -14,4 +14,5 @@ vectors in place before it runs, so a change shows in `git diff`.
 
 The other folders hold deliberately broken inputs, or the scripts that make
 them, for the project's own checks: `floorplan`, `scan`, `clocks`, `xstate`,
-`mbist`, `utilization`, `hold_share`, `shift_ir`, `pad_ring_drc` and `routing_layers`.
+`mbist`, `utilization`, `hold_share`, `shift_ir`, `supply_current`, `pad_ring_drc` and
+`routing_layers`.
