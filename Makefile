@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model fit-rate ir-maps synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model fit-rate ir-maps scan-timed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -227,6 +227,22 @@ handoff: $(FINAL)/6_final.gds
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(FINAL)/6_final.odb \
 	  --gds $(FINAL)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
 
+# the shift with the stagger and sign-off's extraction at slow and fast, and the copy with a hop's lockup latch
+# bypassed, which must fail at fast; the three simulations run side by side, one thread each
+SCAN_TIMED = build/scan/timed
+
+scan-timed: $(FINAL)/6_final.gds
+	@mkdir -p $(SCAN_TIMED)
+	@jobs=""; for corner in slow fast; do \
+	  python3 scripts/scan_timed_sim.py --corner $$corner --odb $(FINAL)/6_final.odb --spef-dir build/signoff/ifr/parasitics \
+	    --chains $(CHAINS) --work $(SCAN_TIMED) > $(SCAN_TIMED)/$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	tests/cases/scan_timed/run.sh $(FINAL)/6_final.odb build/signoff/ifr/parasitics $(CHAINS) $(SCAN_TIMED)/bypassed \
+	  > $(SCAN_TIMED)/bypassed.log 2>&1; bypassed=$$?; \
+	failed=""; for job in $$jobs; do wait $$job || failed=1; done; \
+	cat $(SCAN_TIMED)/slow.log $(SCAN_TIMED)/fast.log $(SCAN_TIMED)/bypassed.log; \
+	[ -z "$$failed" ] && [ $$bypassed -eq 0 ]
+
 # drop maps and worst nodes of both rails, for the functional workload from sign-off's ir check and for the shift
 # workload from the project's check
 IR_MAPS = build/ir_maps
@@ -257,10 +273,12 @@ signoff: $(FINAL)/6_final.gds
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/ifr || echo "signoff run" >> $(SIGNOFF_FAILS)
 	$(MAKE) clocks CLOCK_SPEF_DIR=build/signoff/ifr/parasitics || echo "clock report" >> $(SIGNOFF_FAILS)
 	for check in $(CHECKS); do $(MAKE) $$check CHECK_SPEF=$(FINAL)/6_final.spef || echo "$$check" >> $(SIGNOFF_FAILS); done
+	$(MAKE) check-supply-current || echo "supply currents" >> $(SIGNOFF_FAILS)
 	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/shift \
 	  || echo "scan shift simulation" >> $(SIGNOFF_FAILS)
 	python3 scripts/scan_mode_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/mode \
 	  || echo "scan mode-change simulation" >> $(SIGNOFF_FAILS)
+	$(MAKE) scan-timed || echo "timed scan shift simulation" >> $(SIGNOFF_FAILS)
 	$(MAKE) ir-maps || echo "drop maps" >> $(SIGNOFF_FAILS)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILS)
 	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILS); exit 1; fi
