@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model fit-rate ir-maps scan-timed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -242,6 +242,21 @@ scan-timed: $(FINAL)/6_final.gds
 	failed=""; for job in $$jobs; do wait $$job || failed=1; done; \
 	cat $(SCAN_TIMED)/slow.log $(SCAN_TIMED)/fast.log $(SCAN_TIMED)/bypassed.log; \
 	[ -z "$$failed" ] && [ $$bypassed -eq 0 ]
+
+# memory BIST at 7.142 ns with the slow corner's delays, beside its stuck-bit copy, one thread each. Icarus takes
+# about 85 minutes to annotate the flat netlist, so this runs outside make signoff
+MBIST_SPEED = build/checks/mbist_speed
+
+mbist-speed: $(FINAL)/6_final.gds
+	@mkdir -p $(MBIST_SPEED)
+	IFR_ODB=$(FINAL)/6_final.odb IFR_CORNER=slow_1p08V_125C IFR_SPEF=build/signoff/ifr/parasitics/slow_1p08V_125C.spef \
+	  IFR_SDF=$(MBIST_SPEED)/slow_1p08V_125C.sdf openroad -no_init -exit scripts/write_sdf.tcl
+	@python3 tests/cases/mbist/stuck_bit.py --odb $(FINAL)/6_final.odb --sdf $(MBIST_SPEED)/slow_1p08V_125C.sdf \
+	  --work $(MBIST_SPEED)/stuck_bit > $(MBIST_SPEED)/stuck_bit.log 2>&1 & stuck=$$!; \
+	  python3 scripts/mbist_sim.py --odb $(FINAL)/6_final.odb --sdf $(MBIST_SPEED)/slow_1p08V_125C.sdf --period 7.142 \
+	    --work $(MBIST_SPEED)/run > $(MBIST_SPEED)/run.log 2>&1; run=$$?; \
+	  wait $$stuck; caught=$$?; cat $(MBIST_SPEED)/run.log $(MBIST_SPEED)/stuck_bit.log; \
+	  [ $$run -eq 0 ] && [ $$caught -eq 0 ]
 
 # drop maps and worst nodes of both rails, for the functional workload from sign-off's ir check and for the shift
 # workload from the project's check

@@ -17,6 +17,9 @@ module mbist_sim;
   reg  [15:0] data;
   integer     polls;
   integer     macro;
+  real        half_period;
+  string      sdf;
+  realtime    clk_rise;
 
   ifr_chip dut (
     .adc_clk   (1'b0),
@@ -37,14 +40,37 @@ module mbist_sim;
     .out_d     (out_d)
   );
 
+  // the at-speed run names its delay file and clock as plusargs. Without specify blocks icarus warns on the
+  // annotation call, so the zero-delay build leaves it out
   initial begin
+`ifdef AT_SPEED
+    if ($value$plusargs("sdf=%s", sdf)) begin
+      $sdf_annotate(sdf, dut);
+    end
+`endif
+    if (!$value$plusargs("half_period=%f", half_period)) begin
+      half_period = 3.571;
+    end
     #1;
     clk = 1'b0;
     rst_n = 1'b0;
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    forever #3.571 clk = !clk;
+    forever #(half_period) clk = !clk;
+  end
+
+  // pad-to-pad delay of the first out_clk rise, so the log shows that the delays took effect
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+  end
+
+  initial begin
+    if ($test$plusargs("sdf=")) begin
+      wait (rst_n === 1'b1);
+      @(posedge out_clk);
+      $display("OUT_CLK_DELAY %0.3f ns after clk", $realtime - clk_rise);
+    end
   end
 
   task spi_access(input read, input [6:0] address, input [15:0] write_data, output [15:0] read_data);

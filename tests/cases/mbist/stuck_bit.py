@@ -19,6 +19,8 @@ def main():
     parser.add_argument("--address", type=lambda text: int(text, 0), default=0xa5)
     parser.add_argument("--bit", type=int, default=40)
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "tests" / "mbist"))
+    parser.add_argument("--sdf", help="make the at-speed run with these delays")
+    parser.add_argument("--period", default="7.142")
     options = parser.parse_args()
 
     # only the 48-bit macro, the fit state (macro 4), gets the fault; every write leaves the cell at 1
@@ -34,6 +36,8 @@ def main():
     print(f"{model}: fit state bit {options.bit} at address 0x{options.address:02x} stuck at 1")
 
     source = ["--netlist", options.netlist] if options.netlist else ["--odb", options.odb]
+    if options.sdf:
+        source += ["--sdf", options.sdf, "--period", options.period]
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "mbist_sim.py"), *source, "--sram-core", str(model),
                              "--work", str(work / "sim")], capture_output=True, text=True)
     print(result.stdout + result.stderr)
