@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model eco-model fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -31,6 +31,17 @@ bench:
 model:
 	@failed=""; for model in model/*.py; do echo "== $$model"; python3 $$model || failed="$$failed $$model"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the sample time ECO's model, patched into a copy: the changed tracker must pass the ratio check and release 1.4's
+# tracker must fail it
+ECO_SAMPLE = build/eco_sample
+
+eco-model:
+	eco/apply.sh $(ECO_SAMPLE)
+	python3 $(ECO_SAMPLE)/model/tracker.py --observe toggle
+	python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --observe toggle --jobs 2
+	@if python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --jobs 2 > $(ECO_SAMPLE)/release_ratios.txt; then \
+	  echo "the ratio check passed release 1.4's tracker"; exit 1; fi; tail -3 $(ECO_SAMPLE)/release_ratios.txt
 
 # constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
 # here, and all but the misses also as an extra bench for coverage and mutants (signoff/ifr.toml). A miss is
