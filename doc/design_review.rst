@@ -479,7 +479,9 @@ listed misses of the fit model's check.
      - None in the RTL yet. Stated in the specification with its extent.
        The model change of run fit12 passed every slow run (worst set
        0.0050 turn) but failed its review
-     - Model check, 14 runs listed as misses (up to 0.029 turn)
+     - Model check, 16 of 216 slow runs listed as misses in run func8
+       (commit 3c2242f): 14 with sets more than 1/64 off (up to 0.029 turn)
+       and 2 with no set
    * - D3
      - No RTL run had to pass at exactly 1/4 or 1/3, the listed-miss run
        counted any failure, and two mutants of the fit engine (settled limit,
@@ -507,4 +509,164 @@ listed misses of the fit model's check.
      - minor
      - Corrected. The delay after a switch grows with the time fitted and has
        no bound
+     - None needed
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read as chip integration would take it: the README, the
+records of runs final11, final12 and mutants12, the integration, power and
+plan documents, the constraints, the macro placement script, the pending list
+and the layout picture of final12. The constraints, the floorplan and the
+sign-off figures were accepted. One plain ``make signoff`` of commit ebb84d4
+at the default thread count was repeated on a clean clone for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The scan shift simulation had no delays, so every group shifted on
+       one edge, and a hop whose lockup latch or hold delay was lost would
+       still pass it. Only STA covered the hops' hold
+     - serious
+     - A timed shift simulation with the SDF of sign-off's extraction at
+       slow and fast (``scripts/scan_timed_sim.py``), which reports the group
+       arrivals and measures the margin at every hop
+     - ``make scan-timed`` in run final13 at both corners, and its copy
+       with chain 3's group 1 to 2 lockup latch bypassed, which fails at fast
+   * - G2
+     - The memory BIST simulation had no delays, so it showed the March
+       sequence but not the BIST's 140 MHz paths
+     - moderate
+     - An at-speed run with the slow SDF and ``clk`` at 7.142 ns, beside the
+       zero-delay one
+     - ``make mbist-speed`` on the database that run final13 rebuilt, and
+       its stuck bit
+   * - G3
+     - The supply currents handed over were run final5's, shared evenly over
+       the pads, and the I/O supplies and the output bus's simultaneous
+       switching were not analysed
+     - moderate
+     - Currents per core pad from the grid analysis of each workload, and
+       an estimate of the east I/O pair's average and peak current with its
+       method (``scripts/supply_current.py``)
+     - ``make signoff`` of run final13, and its case with a cut current file
+       and a power figure 10% high
+   * - G4
+     - The figures of releases 1.2 and 1.3 came from clones pulled to later
+       commits between stages, at 12 threads against the default of 6. The
+       review's plain run at the default reproduced final12 exactly
+       (setup +0.066239 ns, hold +0.079645 ns, 133.9 mW, 4 h 18 min)
+     - moderate
+     - Each release's figures come from one uninterrupted ``make signoff``
+       of the tagged commit, and the README gives its thread count
+     - Run final13
+   * - G5
+     - The integration notes kept run final11's open items and status, the
+       plan run final7's open items, and the D2 row of this table counted
+       14 runs against 16 of 216 in the pending list
+     - minor
+     - Every figure names its run and agrees with the release run
+     - Run final13's documents
+   * - G6
+     - A sample is exactly 7 core cycles at the nominal clocks, so every
+       word's count step is sampled at one phase of ``clk`` and the sample
+       time errs by up to 0.11 sample there, the band that every board with
+       crystal clocks sits in
+     - serious
+     - A functional ECO of the sample time base on release 1.4, with its own
+       review, sign-off configuration and release
+     - Open. The ECO's model and derivation are in ``eco/`` and failed
+       their review (T1 to T6 below)
+   * - G7
+     - The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+       typical, at the SPI test mux input ``A1``, and the constraints carry
+       no clock-path slew limit
+     - lesser
+     - The README gives the figure with its pin. A limit and a driver for
+       that net wait for a change of the layout
+     - Clock report of run final13
+
+Review of the sample time ECO
+-----------------------------
+
+The ECO's first step (``eco/``: the specification's derivation and the
+tracker model, commit dd198c3) was reviewed against the requirements, the
+specification and the change, with the frozen RTL of the receive unit and the
+tracker, by working cases through the patched model and a model of its own
+with clock stops, resets and per-bit crossing delays. It found that the
+change must not go on to RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - About 1 to 15 ppm off R = 7 the error exceeds 0.025 sample with the
+       model's own crossing delays: 0.0256 at +1 ppm, 0.0261 at -2 ppm,
+       0.0266 at +2 ppm. Off 7, each time one of the four phases crosses a
+       ``clk`` edge the bias steps by 0.25 cycle and the loop overshoots,
+       which the derivation leaves out
+     - serious
+     - Open. The bias itself must shrink, for example by taking the toggle
+       on both edges of ``clk`` (eight phases) or by a dither, and the
+       derivation must add the loop's transient
+     - Not yet; the ratio check must then cover it
+   * - T2
+     - After acquisition the count only corrects errors of two samples, and
+       the toggle error is taken modulo half a sample, so a stop of
+       ``adc_clk`` for 1 to 7 cycles (21 of 28 runs) or of ``clk`` for 20 to
+       80 ns (16 of 16) leaves the sample time 0.5 to 1.5 sample off for
+       good. Release 1.4 recovers in every one
+     - serious
+     - Open. Let the count settle the half-sample ambiguity, for example a
+       jump in the second gear when the count error leaves -1/4 to +13/32
+       sample (all 64 stop runs then end within 0.005 sample), with its own
+       derivation; state what a clock stop does and test it
+     - Not yet
+   * - T3
+     - The +-0.20 ns toggle window cannot be signed off: the frozen
+       ``set_false_path -hold`` from ``adc_clk`` to ``clk`` hides a
+       ``set_min_delay``, and with 0.2 ns of uncertainty, the first stage's
+       setup and 5% derate on the two trees the window is empty by about
+       0.5 ns at slow and 0.12 ns at fast
+     - serious
+     - Open. Derive the window from what sign-off can judge (about
+       +-0.46 ns at slow), which needs T1's smaller bias, and narrow the
+       hold exception in the ECO's constraints with its reason
+     - Not yet
+   * - T4
+     - The ratio check skips the band of T1, its 20 start phases are not the
+       worst (0.0246 at -30 ppm), and its runs start aligned, so its lock
+       column cannot fail
+     - moderate
+     - Sweep +-50 ppm around 7 in steps of 2 ppm, at least 50 start phases
+       and toggle delays at the window's edges, and time the lock from a
+       release of ``rx_reset``
+     - Not yet
+   * - T5
+     - The specification's claims that the error is largest at exactly
+       R = 7, that the bias averages to 0.004 sample beyond 45 ppm, and its
+       acquisition margin, are contradicted by its own table and by the
+       sum of the delays (14.34 ns against a quarter sample of 12.4 ns)
+     - minor
+     - Correct both paragraphs
+     - None needed
+   * - T6
+     - Numbers: a scan flop is 68.95 um2, the toggle's value under reset and
+       clear is not stated, the scan figures would change, and one delay set
+       has 18 start phases, not 20
+     - minor
+     - Correct them, and put one new flop in each chain's group segment
      - None needed

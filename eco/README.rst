@@ -94,13 +94,25 @@ toggle's rising and falling edges sit at +0.20 ns and +0.05 ns at slow and at
 -0.15 ns and -0.20 ns at fast, the ends of the specification's window, with
 the rise and fall skew of the kit's scan flop.
 
+Review
+------
+
+The change failed its review (Design review, Review of the sample time ECO,
+T1 to T6), and must not go on to RTL before its three serious findings are
+fixed. About 1 to 15 ppm off R = 7, where the ratio check has no point, the
+error reaches 0.0266 sample with the check's own crossing delays. A stop of
+either clock leaves the sample time off by a multiple of half a sample for
+good, since after acquisition only the toggle measures and it cannot tell
+half-sample steps apart. The window of -0.20 ns to +0.20 ns cannot be judged
+by sign-off, and under the 5% derate on the two clock trees no layout meets
+it. The fixes named there are a smaller bias (eight phases, or a dither), a
+count check of the half-sample ambiguity in the second gear, a window
+derived from what sign-off judges, and a denser ratio check that times the
+lock from a release.
+
 Open
 ----
 
 The RTL and testbench patches, the constraints of the toggle's window, the
 layout script on the release 1.4 database, the scan stitching of the five new
-flops and the ECO's sign-off configuration are not part of this step. The
-window of -0.20 ns to +0.20 ns, clock insertion included, has not been shown
-on a layout. With 5% OCV on about 2.5 ns of each clock tree at slow, a timing
-check of the window carries about 0.25 ns of pessimism, so the offsets are to
-be measured in the timed netlist simulations at slow and fast.
+flops and the ECO's sign-off configuration are not part of this step.
