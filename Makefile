@@ -32,16 +32,19 @@ model:
 	@failed=""; for model in model/*.py; do echo "== $$model"; python3 $$model || failed="$$failed $$model"; done; \
 	  if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# the sample time ECO's model, patched into a copy: the changed tracker must pass the ratio check and release 1.4's
-# tracker must fail it
 ECO_SAMPLE = build/eco_sample
 
+# the sample time ECO's model, patched into a copy: the changed tracker must pass the ratio and clock-stop checks,
+# and release 1.4's tracker (count) and the reviewed first form of the change (toggle4) must fail both
 eco-model:
 	eco/apply.sh $(ECO_SAMPLE)
 	python3 $(ECO_SAMPLE)/model/tracker.py --observe toggle
 	python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --observe toggle --jobs 2
-	@if python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --jobs 2 > $(ECO_SAMPLE)/release_ratios.txt; then \
-	  echo "the ratio check passed release 1.4's tracker"; exit 1; fi; tail -3 $(ECO_SAMPLE)/release_ratios.txt
+	python3 $(ECO_SAMPLE)/model/tracker.py --check-stops --observe toggle --jobs 2
+	@for observe in count toggle4; do for check in ratios stops; do \
+	  if python3 $(ECO_SAMPLE)/model/tracker.py --check-$$check --observe $$observe --jobs 2 \
+	    > $(ECO_SAMPLE)/$${observe}_$${check}.txt; then echo "the $$check check passed $$observe"; exit 1; fi; \
+	  tail -2 $(ECO_SAMPLE)/$${observe}_$${check}.txt; done; done
 
 # constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
 # here, and all but the misses also as an extra bench for coverage and mutants (signoff/ifr.toml). A miss is

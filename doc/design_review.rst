@@ -670,3 +670,16 @@ change must not go on to RTL as it stands.
      - minor
      - Correct them, and put one new flop in each chain's group segment
      - None needed
+
+A revision of the change answers T1 to T6 in the specification and the model
+(run ecomodel13b). A second toggle, copied on the falling edge of ``adc_clk``,
+gives eight phases at R = 7. From the first gear a count error of a quarter
+sample, or a toggle error of 3/16 sample, makes the loop jump, so a clock stop
+leaves no half-sample error. The window becomes +-0.46 ns, which the ECO's own
+constraints are to bound at both ends with the hold exception narrowed. The
+falling edge of ``adc_clk`` must then lie within 0.10 ns of half the period
+at the pin. The bound is 0.0240 sample term by term, and the denser checks
+pass (0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock
+stops) where release 1.4's tracker and the first form fail both. The
+revision has not been reviewed again, and no RTL exists.
+

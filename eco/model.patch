@@ -1,20 +1,35 @@
 --- a/model/tracker.py
 +++ b/model/tracker.py
-@@ -19,6 +19,13 @@
+@@ -2,6 +2,7 @@
+ """Bit-accurate model of the sample-time tracker (ifr_sample_time)."""
+ 
+ import argparse
++import bisect
+ import math
+ import os
+ import random
+@@ -19,6 +20,20 @@
  
  # (corrections before the next gear, phase gain shift, frequency gain shift)
  GEARS = [(64, 2, 6), (576, 4, 11), (None, 6, 15)]
 +TOGGLE_GEARS = [(64, 2, 7), (1023, 5, 13), (None, 7, 18)]
++EDGE_GEARS = [(128, 3, 8), (2047, 6, 14), (None, 8, 19)]
 +
 +# the toggle's error is taken modulo half a sample, and half an output LSB is added so that
 +# the 16.8 port rounds instead of truncating
 +HALF_SAMPLE_MASK = (1 << (FRACTION_BITS - 1)) - 1
 +QUARTER = 1 << (FRACTION_BITS - 2)
++EIGHTH = 1 << (FRACTION_BITS - 3)
++SUSPECT = 3 << (FRACTION_BITS - 4)
 +ROUNDING = 1 << 15
++
++# the count's time is taken 3.5 ns later, the middle of its crossing's 0 to 7.0 ns, so that a
++# jump leaves s within 0.143 sample of the true time and no toggle edge is taken for its neighbour
++COUNT_CENTER = round(3.5 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
  
  TIME_MASK = (1 << TIME_BITS) - 1
  INC_MASK = (1 << INC_BITS) - 1
-@@ -42,11 +49,20 @@
+@@ -42,11 +57,24 @@
  
  
  class Tracker:
@@ -22,43 +37,59 @@
 +    """Register-level mirror of the RTL, stepped once per core clock edge.
 +
 +    With observe="count" the loop measures the word count's steps (release 1.4). With
-+    observe="toggle" it measures every edge of the receive unit's adc_clk toggle and uses
-+    the count steps only to acquire.
++    observe="toggle" it measures every edge of the receive unit's two adc_clk toggles, one
++    taken on the rising and one on the falling edge of adc_clk, and uses the count steps to
++    acquire and to check the toggles' half-sample ambiguity. observe="toggle4" is the first
++    revision of the change, with the rising toggle alone and no count check after acquisition.
 +    """
  
 -    def __init__(self):
 +    def __init__(self, observe="count"):
 +        self.observe = observe
-+        self.gears = TOGGLE_GEARS if observe == "toggle" else GEARS
++        self.gears = {"count": GEARS, "toggle4": TOGGLE_GEARS, "toggle": EDGE_GEARS}[observe]
          self.stage1 = 0
          self.stage2 = 0
 +        self.toggle1 = 0
 +        self.toggle2 = 0
++        self.fall1 = 0
++        self.fall2 = 0
          self.latency = 0
          self.clear()
  
-@@ -62,6 +78,8 @@
+@@ -62,6 +90,11 @@
          self.corrections = 0
          self.time = 0
          self.inc = INC_RESET
 +        self.toggle_last = self.toggle2
 +        self.quarter = 0
++        self.fall_last = self.fall2
++        self.eighth = 0
++        self.suspect = 0
  
      @property
      def sample_time(self):
-@@ -71,7 +89,7 @@
+@@ -71,7 +104,7 @@
      def sample_period_inc(self):
          return self.inc >> 8
  
 -    def edge(self, gray_adc, rx_clear=False):
-+    def edge(self, gray_adc, rx_clear=False, toggle_adc=0):
++    def edge(self, gray_adc, rx_clear=False, toggle_adc=0, toggle_fall_adc=0):
          binary = gray_to_binary(self.stage2)
          step = (binary - self.count) & 0xFF
  
-@@ -80,8 +98,16 @@
+@@ -79,9 +112,31 @@
+         measured = (self.count << FRACTION_BITS) + self.latency
          error = signed(measured - self.time, TIME_BITS)
          far = not (-JUMP_LIMIT <= error < JUMP_LIMIT)
- 
++        count_error = error
++        if self.observe == "toggle":
++            count_error = signed(error + COUNT_CENTER, TIME_BITS)
++            far = not (-JUMP_LIMIT <= count_error < JUMP_LIMIT)
++            if self.gear > 0:
++                # from the second gear the count must agree with s to a quarter sample, or it jumps,
++                # because a clock stop can leave s a multiple of half a sample off
++                far = not (-QUARTER <= count_error < QUARTER)
++
 +        # error against the measured toggle edge, modulo half a sample. The latency holds a
 +        # quarter sample in its low 23 bits, the time of a falling edge, so a rising edge flips
 +        # that bit.
@@ -67,32 +98,40 @@
 +            quarter_error ^= QUARTER
 +        quarter_error = signed(quarter_error, FRACTION_BITS - 1)
 +
++        # the falling toggle copies the rising one half an adc_clk period later
++        eighth_error = (error + EIGHTH) & HALF_SAMPLE_MASK
++        if self.fall_last:
++            eighth_error ^= QUARTER
++        eighth_error = signed(eighth_error, FRACTION_BITS - 1)
+ 
          # loop update
 -        limit, phase_shift, frequency_shift = GEARS[self.gear]
 +        limit, phase_shift, frequency_shift = self.gears[self.gear]
          correction = 0
          inc_next = self.inc
          gear_next = self.gear
-@@ -94,6 +120,9 @@
+@@ -94,6 +149,9 @@
              else:
                  correction = self.error >> phase_shift
                  inc_next = (self.inc + (self.error >> frequency_shift)) & INC_MASK
-+                if self.observe == "toggle":
-+                    # rounded, because a truncating shift by 18 would hold the phase 2^-7 sample late
++                if self.observe != "count":
++                    # rounded, because a truncating shift would hold the phase late by half its LSB
 +                    inc_next = (self.inc + ((self.error + (1 << (frequency_shift - 1))) >> frequency_shift)) & INC_MASK
                  if limit is not None:
                      corrections_next = self.corrections + 1
                      if corrections_next == limit:
-@@ -101,17 +130,36 @@
+@@ -101,17 +159,63 @@
          time_next = (self.time + self.inc + correction) & TIME_MASK
          latency_next = signed((ADC_LATENCY << 16) - (1 << FRACTION_BITS) + 2 * self.inc + (self.inc >> 1),
                                LATENCY_BITS)
-+        if self.observe == "toggle":
++        if self.observe != "count":
 +            latency_next = signed(latency_next + ROUNDING, LATENCY_BITS)
  
          self.stage1, self.stage2 = gray_adc, self.stage1
 +        toggle = self.toggle2
++        fall = self.fall2
 +        self.toggle1, self.toggle2 = toggle_adc, self.toggle1
++        self.fall1, self.fall2 = toggle_fall_adc, self.fall1
          self.latency = latency_next
          if rx_clear:
              self.clear(count=binary)
@@ -103,7 +142,7 @@
 -            self.error = error
 -            self.armed = 1
 +
-+        if self.observe == "toggle":
++        if self.observe == "toggle4":
 +            # count steps arm and jump, toggle edges correct once acquired
 +            jump = self.step_one and self.armed and (not self.acquired or far)
 +            self.error_valid = jump or (self.quarter and self.acquired)
@@ -116,6 +155,31 @@
 +                self.armed = 1
 +            self.quarter = int(toggle != self.toggle_last)
 +            self.toggle_last = toggle
++        elif self.observe == "toggle":
++            # edges of both toggles in one cycle correct by the sum of their errors
++            jump = self.step_one and self.armed and (not self.acquired or far or self.suspect)
++            measures = (self.quarter or self.eighth) and self.acquired
++            self.error_valid = jump or measures
++            self.jump = jump
++            if jump:
++                self.error = count_error
++                self.suspect = 0
++            elif measures:
++                self.error = quarter_error * self.quarter + eighth_error * self.eighth
++
++                # a settled loop never sees a toggle error of 3/16 sample, but one held a quarter
++                # sample off, where half the edges wrap, sees little else, so the next count step
++                # makes it jump
++                wide = not (-SUSPECT < quarter_error < SUSPECT) if self.quarter else False
++                wide = wide or (not (-SUSPECT < eighth_error < SUSPECT) if self.eighth else False)
++                if wide and self.gear > 0:
++                    self.suspect = 1
++            if self.step_one:
++                self.armed = 1
++            self.quarter = int(toggle != self.toggle_last)
++            self.toggle_last = toggle
++            self.eighth = int(fall != self.fall_last)
++            self.fall_last = fall
 +        else:
 +            self.error_valid = self.step_one and self.armed
 +            self.jump = self.step_one and (not self.acquired or far)
@@ -125,7 +189,7 @@
          if self.error_valid:
              self.acquired = 1
          self.count = (self.count + step) & 0xFFFF
-@@ -122,7 +170,8 @@
+@@ -122,7 +226,8 @@
          self.corrections = corrections_next
  
  
@@ -135,7 +199,7 @@
      """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
  
      With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
-@@ -138,7 +187,7 @@
+@@ -138,7 +243,7 @@
      if clear_at_ns is not None:
          release_ns = clear_at_ns + 100.0
          clear_end_ns = release_ns + 16 * CORE_PERIOD_NS
@@ -144,7 +208,7 @@
      if preset is not None:
          preset(tracker)
      trace = []
-@@ -163,13 +212,17 @@
+@@ -163,14 +268,20 @@
              words_stepped -= 1
          count = 0 if held else max(words_stepped, 0) + start_count
          gray_adc = gray(count & 0xFF)
@@ -153,18 +217,22 @@
 +        # the toggle flips at every adc_clk edge and is 0 after the one that steps the count
 +        edges = math.floor((now - adc_phase) / adc_period_ns)
 +        toggle = (edges - round((first_word - adc_phase) / adc_period_ns) - 3) & 1 if edges >= 0 else 0
-+        tracker.edge(gray_adc, rx_clear=rx_clear, toggle_adc=toggle)
++        falls = math.floor((now - adc_phase) / adc_period_ns - 0.5)
++        toggle_fall = (falls - round((first_word - adc_phase) / adc_period_ns) - 3) & 1 if falls >= 0 else 0
++        tracker.edge(gray_adc, rx_clear=rx_clear, toggle_adc=toggle, toggle_fall_adc=toggle_fall)
          true_time = (now - first_word) / sample_ns + start_count
          estimate = tracker.sample_time / 256.0
          error = (estimate - true_time + 32768.0) % 65536.0 - 32768.0
          trace.append((now, error))
          if record is not None:
 -            record.append((gray_adc, int(rx_clear), tracker.sample_time, tracker.sample_period_inc,
-+            record.append((gray_adc, toggle, int(rx_clear), tracker.sample_time, tracker.sample_period_inc,
-                            tracker.count))
+-                           tracker.count))
++            record.append((gray_adc, toggle, toggle_fall, int(rx_clear), tracker.sample_time,
++                           tracker.sample_period_inc, tracker.count))
          edge += 1
      return trace
-@@ -184,25 +237,158 @@
+ 
+@@ -184,25 +295,337 @@
      return last_bad
  
  
@@ -179,8 +247,11 @@
      with open(os.path.join(directory, "tracker_vectors.txt"), "w") as handle:
 -        for gray_adc, rx_clear, sample_time, inc, count in record:
 -            handle.write(f"{gray_adc:02x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
-+        for gray_adc, toggle, rx_clear, sample_time, inc, count in record:
++        for gray_adc, toggle, toggle_fall, rx_clear, sample_time, inc, count in record:
 +            if observe == "toggle":
++                handle.write(f"{gray_adc:02x} {toggle:x} {toggle_fall:x} {rx_clear:x} {sample_time:06x} {inc:04x} "
++                             f"{count:04x}\n")
++            elif observe == "toggle4":
 +                handle.write(f"{gray_adc:02x} {toggle:x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
 +            else:
 +                handle.write(f"{gray_adc:02x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
@@ -188,82 +259,214 @@
            f"{relock / 1000.0:.2f} us")
  
  
-+# crossing delays in ns, from the adc_clk pin to the first synchronizer stage less the clk pin
-+# to its clock pin. The count's bit 1 lags the others by a quarter of a core cycle at slow, well
-+# inside the crossing's 7.0 ns set_max_delay, and by 0.45 of that at fast, the ratio of the clk
-+# insertion at the two corners in run final12. The toggle's path is bounded to +-0.20 ns, with
-+# slow at the top and fast at the bottom, and its rising edge later than its falling edge by
-+# the scan flop's clock-to-output skew in the kit's Liberty.
++# crossing offsets in ns, from the adc_clk pin to a first synchronizer stage less the clk pin to
++# its clock pin, as (rising, falling) for each toggle. The toggles sit at the ends of their
++# window, and the falling adc_clk edge is DUTY_NS off half the period. The count's bits run from
++# 0 to the crossing's full 7.0 ns bound, bit 1 a quarter core cycle late as in run final12.
++WINDOW_NS = 0.46
++DUTY_NS = 0.10
 +CROSSING_CORNERS = {
-+    "none": {"gray": [0.0] * 8, "toggle": (0.0, 0.0)},
-+    "slow": {"gray": [0.0, 1.79, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "toggle": (0.20, 0.05)},
-+    "fast": {"gray": [0.0, 0.80, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "toggle": (-0.15, -0.20)},
++    "late": {"gray": [0.0, 1.79, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "rise": (WINDOW_NS, WINDOW_NS),
++             "fall": (WINDOW_NS, WINDOW_NS), "duty": DUTY_NS},
++    "early": {"gray": [0.0, 0.80, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "rise": (-WINDOW_NS, -WINDOW_NS),
++              "fall": (-WINDOW_NS, -WINDOW_NS), "duty": -DUTY_NS},
++    "split": {"gray": [7.0] * 8, "rise": (WINDOW_NS, -WINDOW_NS), "fall": (-WINDOW_NS, WINDOW_NS),
++              "duty": DUTY_NS},
++    "crossed": {"gray": [0.0] * 8, "rise": (-WINDOW_NS, WINDOW_NS), "fall": (WINDOW_NS, -WINDOW_NS),
++                "duty": -DUTY_NS},
 +}
 +
-+RATIO_PPM = [-300, -100, -30, 0, 30, 100, 300]
++RATIO_PPM = [-300, -100] + list(range(-50, 51, 2)) + [100, 300]
 +RATIO_PERIODS_NS = [12.40 + 0.02 * step for step in range(11)]
 +ERROR_LIMIT = 0.025
++LOCK_LIMIT = 0.1
 +LOCK_LIMIT_NS = 10000.0
 +SETTLE_NS = 40000.0
-+SWEEP_NS = 140000.0
-+REFERENCE_NS = 70000.0
++RESET_NS = 300.0
++RELEASE_NS = 20000.0
++REFERENCE_NS = 45000.0
++SWEEP_NS = 65000.0
++SPREAD_STARTS = 40
 +EDGE_MARGIN_NS = 0.001
++ADC_STOPS = [1, 2, 3, 4, 5, 6, 7]
++CLK_STOPS_NS = [20.0, 40.0, 60.0, 80.0]
++STOP_AFTER_NS = [2000.0, 20000.0]
++STOP_PERIODS = [("12.40 ns", 4.0 * 12.40 / CORE_PERIOD_NS), ("7", 7.0), ("7 +2 ppm", 7.0 * (1.0 + 2e-6)),
++                ("12.60 ns", 4.0 * 12.60 / CORE_PERIOD_NS)]
++STOP_STARTS = [0.3, 2.1, 3.9, 5.7]
 +
 +
-+def timed_run(ratio, start_ns, delays, observe, duration_ns=SWEEP_NS):
-+    """Release at 0 with adc_clk edges at start_ns + k T, every Gray bit and toggle edge delayed.
++def timed_run(ratio, start_ns, delays, observe, duration_ns, release_ns=None, adc_stop=None, clk_stop=None):
++    """adc_clk rises at start_ns + k T and clk at whole periods, with optional rx_reset released at
++    release_ns, adc_clk stopped for whole cycles (at_ns, cycles) or clk stopped (at_ns, gap_ns).
 +
-+    A bit is taken by the synchronizer at the first clk edge after it arrives, so the run is
-+    deterministic. Word 0 opens at edge 0 and the toggle rises on even edges.
++    Frames open at every fourth adc_clk edge throughout, and after an rx_reset the first word is
++    the first frame that opens two edges after rx_clear_adc ends, which follows the reset by two
++    edges. A bit is taken by the synchronizer at the first clk edge after it arrives, so the run
++    is deterministic. Returns (time_ns, error) at every clk edge.
 +    """
 +    adc_ns = ratio * CORE_PERIOD_NS / 4.0
-+    sample_ns = 4.0 * adc_ns
++    edges = []
++    k = 0
++    while True:
++        time = start_ns + k * adc_ns
++        if adc_stop is not None and time >= adc_stop[0]:
++            time += adc_stop[1] * adc_ns
++        if time > duration_ns + 2 * adc_ns:
++            break
++        edges.append(time)
++        k += 1
++
++    # receive unit, edge by edge
++    clear_from = clear_to = None
++    if release_ns is not None:
++        clear_from = bisect.bisect_left(edges, release_ns - RESET_NS) + 2
++        clear_to = bisect.bisect_left(edges, release_ns) + 2
++    count = 0
++    index = 0
++    toggle = 0
++    counts = []
++    toggles = []
++    word_starts = []
++    word_indices = []
++    for k, time in enumerate(edges):
++        step = False
++        if clear_from is not None and clear_from <= k < clear_to:
++            count = 0
++            index = 0
++            toggle = 0
++        else:
++            opened = k - 3
++            valid = opened >= 0 if clear_to is None or k < clear_to else opened >= clear_to + 1
++            if valid and opened % 4 == 0:
++                count = (count + 1) & 0xFF
++                step = True
++                word_starts.append(edges[opened])
++                word_indices.append(index)
++                index = (index + 1) & 0xFFFF
++            toggle = 0 if step else toggle ^ 1
++        counts.append(count)
++        toggles.append(toggle)
++
++    # arrivals at the first synchronizer stages
 +    masks = {}
 +    for bit, delay in enumerate(delays["gray"]):
 +        masks[delay] = masks.get(delay, 0) | (1 << bit)
-+    rise, fall = delays["toggle"]
-+    early = min(rise, fall)
++    groups = [([time + delay for time in edges], mask) for delay, mask in masks.items()]
++    rise_up, rise_down = delays["rise"]
++    fall_up, fall_down = delays["fall"]
++    rise_arrivals = [time + (rise_up if value else rise_down) for time, value in zip(edges, toggles)]
++    half = adc_ns / 2.0 + delays["duty"]
++    fall_arrivals = [time + half + (fall_up if value else fall_down) for time, value in zip(edges, toggles)]
++
++    clear_core = None
++    if release_ns is not None:
++        clear_core = (release_ns - RESET_NS + CORE_PERIOD_NS, release_ns + 17 * CORE_PERIOD_NS)
 +    tracker = Tracker(observe)
++    pointers = [-1] * len(groups)
++    rise_pointer = fall_pointer = word_pointer = -1
++    last = len(edges) - 1
 +    trace = []
-+    for edge in range(int(duration_ns / CORE_PERIOD_NS) + 1):
-+        now = edge * CORE_PERIOD_NS
++    for cycle in range(int(duration_ns / CORE_PERIOD_NS) + 1):
++        now = cycle * CORE_PERIOD_NS
++        if clk_stop is not None and now >= clk_stop[0]:
++            now += clk_stop[1]
 +        gray_adc = 0
-+        for delay, mask in masks.items():
-+            count = max(0, math.ceil((now - delay - start_ns - 3.0 * adc_ns) / sample_ns))
-+            gray_adc |= gray(count & 0xFF) & mask
++        for number, (arrivals, mask) in enumerate(groups):
++            pointer = pointers[number]
++            while pointer < last and arrivals[pointer + 1] < now:
++                pointer += 1
++            pointers[number] = pointer
++            if pointer >= 0:
++                gray_adc |= gray(counts[pointer]) & mask
++        while rise_pointer < last and rise_arrivals[rise_pointer + 1] < now:
++            rise_pointer += 1
++        while fall_pointer < last and fall_arrivals[fall_pointer + 1] < now:
++            fall_pointer += 1
++        rx_clear = clear_core is not None and clear_core[0] <= now < clear_core[1]
++        tracker.edge(gray_adc, rx_clear=rx_clear, toggle_adc=toggles[rise_pointer] if rise_pointer >= 0 else 0,
++                     toggle_fall_adc=toggles[fall_pointer] if fall_pointer >= 0 else 0)
 +
-+        # latest toggle edge at the synchronizer
-+        k = math.ceil((now - early - start_ns) / adc_ns) - 1
-+        if k >= 0 and start_ns + k * adc_ns + (rise if k % 2 == 0 else fall) >= now:
-+            k -= 1
-+        toggle = (k - 3) & 1 if k >= 0 else 0
-+
-+        tracker.edge(gray_adc, toggle_adc=toggle)
-+        error = (tracker.sample_time / 256.0 - (now - start_ns) / sample_ns + 32768.0) % 65536.0 - 32768.0
++        while word_pointer + 1 < len(word_starts) and word_starts[word_pointer + 1] <= now:
++            word_pointer += 1
++        if word_pointer < 0:
++            trace.append((now, math.inf))
++            continue
++        true_time = word_indices[word_pointer] + (now - word_starts[word_pointer]) / (4.0 * adc_ns)
++        error = (tracker.sample_time / 256.0 - true_time + 32768.0) % 65536.0 - 32768.0
 +        trace.append((now, error))
 +    return trace
 +
 +
-+def worst_starts(ratio, delays):
-+    """Start phases that put a count step or a toggle edge just either side of a clk edge near
-+    the reference time, plus eight spread over one clk period."""
++def settled(trace, since_ns):
++    """Worst error from since_ns, and the time from since_ns after which it stays within LOCK_LIMIT."""
++    worst = 0.0
++    last_bad = since_ns
++    for now, error in trace:
++        if now < since_ns:
++            continue
++        if abs(error) > LOCK_LIMIT:
++            last_bad = now
++        worst = max(worst, abs(error))
++    return worst, last_bad - since_ns
++
++
++def release_for(ratio, start_ns):
++    """Release times step through the frame and a core cycle with the start phase."""
 +    adc_ns = ratio * CORE_PERIOD_NS / 4.0
-+    reference = round(REFERENCE_NS / adc_ns / 4.0) * 4
-+    arrivals = [(reference + 3, delay) for delay in sorted(set(delays["gray"]))]
-+    rise, fall = delays["toggle"]
-+    arrivals += [(reference + k, rise if k % 2 == 0 else fall) for k in range(4)]
-+    starts = [CORE_PERIOD_NS * step / 8.0 for step in range(8)]
-+    for k, delay in arrivals:
-+        for side in (-EDGE_MARGIN_NS, EDGE_MARGIN_NS):
-+            starts.append((side - delay - k * adc_ns) % CORE_PERIOD_NS)
++    step = int(round(start_ns * 1000.0)) % 16
++    return RELEASE_NS + step * adc_ns / 4.0 + start_ns
++
++
++def worst_starts(ratio, delays):
++    """Start phases spread over a clk period, plus those that put each toggle edge of a frame
++    1 ps either side of a clk edge at the reference time after the release."""
++    adc_ns = ratio * CORE_PERIOD_NS / 4.0
++    reference = round((RELEASE_NS + REFERENCE_NS) / adc_ns / 4.0) * 4
++    starts = [CORE_PERIOD_NS * (step + 0.5) / SPREAD_STARTS for step in range(SPREAD_STARTS)]
++    for k in range(4):
++        rise = delays["rise"][0 if k % 2 == 0 else 1]
++        fall = delays["fall"][0 if k % 2 == 0 else 1] + adc_ns / 2.0 + delays["duty"]
++        for offset in (rise, fall):
++            for side in (-EDGE_MARGIN_NS, EDGE_MARGIN_NS):
++                starts.append((side - offset - (reference + k) * adc_ns) % CORE_PERIOD_NS)
 +    return starts
 +
 +
 +def ratio_case(arguments):
 +    ratio, corner, start_ns, observe = arguments
-+    trace = timed_run(ratio, start_ns, CROSSING_CORNERS[corner], observe)
-+    worst = max(abs(error) for now, error in trace if now >= SETTLE_NS)
-+    return ratio, corner, worst, lock_time_ns(trace, 0.1)
++    release_ns = release_for(ratio, start_ns)
++    trace = timed_run(ratio, start_ns, CROSSING_CORNERS[corner], observe, release_ns + SWEEP_NS,
++                      release_ns=release_ns)
++    error, _ = settled(trace, release_ns + SETTLE_NS)
++    _, lock = settled(trace, release_ns)
++    return ratio, corner, error, lock
++
++
++def stop_case(arguments):
++    ratio, corner, start_ns, after_ns, kind, amount, observe = arguments
++    release_ns = release_for(ratio, start_ns)
++    at_ns = release_ns + after_ns
++    adc_ns = ratio * CORE_PERIOD_NS / 4.0
++    if kind == "adc_clk":
++        restart_ns = at_ns + amount * adc_ns
++        trace = timed_run(ratio, start_ns, CROSSING_CORNERS[corner], observe, restart_ns + SWEEP_NS - 10000.0,
++                          release_ns=release_ns, adc_stop=(at_ns, amount))
++    else:
++        restart_ns = at_ns + amount
++        trace = timed_run(ratio, start_ns, CROSSING_CORNERS[corner], observe, restart_ns + SWEEP_NS - 10000.0,
++                          release_ns=release_ns, clk_stop=(at_ns, amount))
++    error, _ = settled(trace, restart_ns + SETTLE_NS)
++    _, lock = settled(trace, restart_ns)
++    return ratio, corner, kind, amount, error, lock
++
++
++def pool_map(function, cases, jobs):
++    if jobs > 1:
++        import multiprocessing
++        with multiprocessing.Pool(jobs) as pool:
++            return pool.map(function, cases, chunksize=8)
++    return [function(case) for case in cases]
 +
 +
 +def check_ratios(observe, jobs):
@@ -274,12 +477,7 @@
 +    for ratio, label in ratios:
 +        for corner, delays in CROSSING_CORNERS.items():
 +            cases += [(ratio, corner, start, observe) for start in worst_starts(ratio, delays)]
-+    if jobs > 1:
-+        import multiprocessing
-+        with multiprocessing.Pool(jobs) as pool:
-+            results = pool.map(ratio_case, cases, chunksize=4)
-+    else:
-+        results = [ratio_case(case) for case in cases]
++    results = pool_map(ratio_case, cases, jobs)
 +
 +    worst = {}
 +    for ratio, corner, error, lock in results:
@@ -287,25 +485,69 @@
 +        worst[(ratio, corner)] = (max(error_before, error), max(lock_before, lock))
 +
 +    corners = list(CROSSING_CORNERS)
-+    print(f"observe {observe}, {len(cases)} runs of {SWEEP_NS / 1000.0:.0f} us, error from {SETTLE_NS / 1000.0:.0f} us "
-+          f"(sample) and lock within 0.1 sample (us) per crossing corner")
-+    print("R          adc_clk        " + "".join(f"{corner:>17}" for corner in corners))
++    print(f"observe {observe}, {len(cases)} runs, each released from rx_reset mid-run and followed for "
++          f"{SWEEP_NS / 1000.0:.0f} us: error from {SETTLE_NS / 1000.0:.0f} us (sample) and lock within "
++          f"{LOCK_LIMIT} sample (us) per crossing set")
++    print("R          adc_clk        " + "".join(f"{corner:>16}" for corner in corners))
 +    failures = []
 +    for ratio, label in ratios:
 +        cells = ""
 +        for corner in corners:
 +            error, lock = worst[(ratio, corner)]
 +            locked = f"{lock / 1000.0:6.2f}" if lock < SWEEP_NS - 2 * CORE_PERIOD_NS else " never"
-+            cells += f"   {error:.4f} {locked}"
++            cells += f"  {error:.4f} {locked}"
 +            if error > ERROR_LIMIT or lock > LOCK_LIMIT_NS:
 +                failures.append(f"{label}/{corner}")
 +        print(f"{ratio:.6f}   {ratio * CORE_PERIOD_NS / 4.0:.5f} ns {label:>12}{cells}")
 +    error = max(value[0] for value in worst.values())
 +    lock = max(value[1] for value in worst.values())
-+    locked = f"{lock / 1000.0:.2f} us" if lock < SWEEP_NS - 2 * CORE_PERIOD_NS else f"none within {SWEEP_NS / 1000.0:.0f} us"
-+    print(f"worst error {error:.4f} sample (limit {ERROR_LIMIT}), worst lock {locked} (limit {LOCK_LIMIT_NS / 1000.0:.0f} us)")
++    print(f"worst error {error:.4f} sample (limit {ERROR_LIMIT}), worst lock {lock / 1000.0:.2f} us "
++          f"(limit {LOCK_LIMIT_NS / 1000.0:.0f} us)")
 +    if failures:
-+        print(f"FAIL: {len(failures)} of {len(worst)} ratio and corner pairs, " + ", ".join(failures))
++        listed = ", ".join(failures[:12]) + (f" and {len(failures) - 12} more" if len(failures) > 12 else "")
++        print(f"FAIL: {len(failures)} of {len(worst)} ratio and crossing set pairs, {listed}")
++        return 1
++    print("PASS")
++    return 0
++
++
++def check_stops(observe, jobs):
++    cases = []
++    for label, ratio in STOP_PERIODS:
++        for corner in ("late", "split"):
++            for start in STOP_STARTS:
++                for after_ns in STOP_AFTER_NS:
++                    cases += [(ratio, corner, start, after_ns, "adc_clk", cycles, observe) for cycles in ADC_STOPS]
++                    cases += [(ratio, corner, start, after_ns, "clk", gap, observe) for gap in CLK_STOPS_NS]
++    results = pool_map(stop_case, cases, jobs)
++
++    worst = {}
++    for ratio, corner, kind, amount, error, lock in results:
++        error_before, lock_before = worst.get((ratio, kind, amount), (0.0, 0.0))
++        worst[(ratio, kind, amount)] = (max(error_before, error), max(lock_before, lock))
++
++    print(f"observe {observe}, {len(cases)} runs, a clock stopped 2 us or 20 us after a release: "
++          f"error from {SETTLE_NS / 1000.0:.0f} us and lock within {LOCK_LIMIT} sample after the restart")
++    print("stop                " + "".join(f"{label:>18}" for label, ratio in STOP_PERIODS))
++    failures = []
++    stops = [("adc_clk", cycles, f"adc_clk {cycles} cycles") for cycles in ADC_STOPS]
++    stops += [("clk", gap, f"clk {gap:.0f} ns") for gap in CLK_STOPS_NS]
++    for kind, amount, name in stops:
++        cells = ""
++        for label, ratio in STOP_PERIODS:
++            error, lock = worst[(ratio, kind, amount)]
++            locked = f"{lock / 1000.0:6.2f}" if lock < SWEEP_NS - 12000.0 else " never"
++            cells += f"   {error:.4f} {locked}"
++            if error > ERROR_LIMIT or lock > LOCK_LIMIT_NS:
++                failures.append(f"{name}/{label}")
++        print(f"{name:18}{cells}")
++    error = max(value[0] for value in worst.values())
++    lock = max(value[1] for value in worst.values())
++    print(f"worst error {error:.4f} sample (limit {ERROR_LIMIT}), worst lock {lock / 1000.0:.2f} us "
++          f"(limit {LOCK_LIMIT_NS / 1000.0:.0f} us)")
++    if failures:
++        listed = ", ".join(failures[:12]) + (f" and {len(failures) - 12} more" if len(failures) > 12 else "")
++        print(f"FAIL: {len(failures)} of {len(worst)} stop and ratio pairs, {listed}")
 +        return 1
 +    print("PASS")
 +    return 0
@@ -314,21 +556,26 @@
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("--vectors", help="write bench vectors to this directory")
-+    parser.add_argument("--observe", choices=["count", "toggle"], default="count",
-+                        help="count steps (release 1.4) or adc_clk toggle edges (sample time ECO)")
++    parser.add_argument("--observe", choices=["count", "toggle", "toggle4"], default="count",
++                        help="count steps (release 1.4), the edges of both adc_clk toggles (sample time "
++                             "ECO) or of the rising one alone (its first revision)")
 +    parser.add_argument("--check-ratios", action="store_true",
-+                        help="sweep the ratios around 7 at the worst start phases and crossing corners")
++                        help="sweep the ratios around 7 at the worst start phases and crossing offsets")
++    parser.add_argument("--check-stops", action="store_true",
++                        help="stop adc_clk or clk after a release and check the recovery")
 +    parser.add_argument("--jobs", type=int, default=1)
      arguments = parser.parse_args()
 +    if arguments.check_ratios:
 +        return check_ratios(arguments.observe, arguments.jobs)
++    if arguments.check_stops:
++        return check_stops(arguments.observe, arguments.jobs)
      if arguments.vectors:
 -        write_vectors(arguments.vectors)
 +        write_vectors(arguments.vectors, arguments.observe)
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +399,7 @@
+@@ -213,7 +636,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -337,7 +584,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +412,13 @@
+@@ -226,13 +649,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  
@@ -349,7 +596,7 @@
          failures.append("wrap")
  
 -    print(f"gears {GEARS}, INC_RESET {INC_RESET}")
-+    print(f"gears {GEARS if arguments.observe == 'count' else TOGGLE_GEARS}, INC_RESET {INC_RESET}")
++    print(f"gears {Tracker(arguments.observe).gears}, INC_RESET {INC_RESET}")
      if failures:
          print(f"FAIL: {failures}")
          return 1

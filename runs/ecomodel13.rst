@@ -59,3 +59,34 @@ half-sample errors that the changed loop never corrects, so a pass of this
 check alone does not hold. Its RTL, the bench run that absorbs one of the
 twelve, the ECO stage on release 1.4's database and its sign-off were not
 started.
+
+ecomodel13b: the revision
+-------------------------
+
+``make eco-model`` on the revised patches (eight phases from a second toggle
+on the falling edge of ``adc_clk``, the count and toggle checks that end a
+half-sample error, a window of +-0.46 ns) runs a denser ratio check (66
+ratios: the period grid, +-100 and +-300 ppm and every 2 ppm within +-50 ppm
+of R = 7; 56 start phases, 16 of them with a toggle edge 1 ps from a ``clk``
+edge; four sets of toggle delays at the window's edges and Gray bits from 0 to
+7.0 ns; lock timed from an ``rx_reset`` released 20 us into each run) and a
+clock-stop check (``adc_clk`` stopped 1 to 7 cycles, ``clk`` stopped 20 to
+80 ns). It must pass on the revised tracker and fail on release 1.4's and on
+the first form of the change:
+
+::
+
+    toggle   ratios  worst error 0.0239 sample (limit 0.025), worst lock 0.26 us (limit 10 us)  PASS
+    toggle   stops   worst error 0.0221 sample (limit 0.025), worst lock 1.01 us (limit 10 us)  PASS
+    count    ratios  worst error 0.2555 sample, worst lock 65.00 us   FAIL: 241 of 264 pairs
+    count    stops   worst error 0.2558 sample, worst lock 55.08 us   FAIL: 44 of 44 pairs
+    toggle4  ratios  worst error 0.0318 sample, worst lock 0.28 us    FAIL: 213 of 264 pairs
+    toggle4  stops   worst error 1.7456 sample                        FAIL: 44 of 44 pairs
+
+Release 1.4's worst figure here comes from Gray bits up to 7.0 ns apart, the
+crossing's ``set_max_delay``, which the frozen layout does not reach. The
+revision's bound, 0.0240 sample, leaves 0.001 sample, and its window leaves
+about 0.01 ns for placement after the 5% derates; the falling ``adc_clk`` edge
+within 0.10 ns of half the period is a new condition on the board and the
+ADC. The revision has not had its own review.
+
