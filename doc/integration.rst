@@ -50,45 +50,161 @@ by 70 um bond pad.
 Supply current
 ~~~~~~~~~~~~~~
 
-Sign-off's power check of run final5 gives 128.47 mW for the functional
-workload (testbench run ``test=workload``, all axes at full Doppler, the fit
-engine busy and strobes at 5 MHz) in ``func`` at the slow corner (1.08 V,
-125 C). The activity comes from a simulation without cell delays, so glitch
-power is left out. The figure includes 19.4 mW that the check assigns to the
-pad cells, whose split between ``VDD`` and ``IOVDD`` it does not give. The
-current per pad below is that power over 1.08 V, shared evenly over the pads of
-the rail. It is an estimate, because the real share depends on the grid and on
-where each pad sits.
+The core grid is fed only where its stubs land on the five ``VDD`` and five
+``VSS`` pads (Power and IR drop). The current of each core pad below comes from
+the grid analyses of run final13 at the slow corner (1.08 V, 125 C): sign-off's
+drop check for the functional workload, and ``scripts/shift_ir.py`` for the
+shift workload. ``scripts/supply_current.py`` adds up, for every pad, the
+current that the analysis draws at the pad's feed points, and fails when the
+pads of a rail differ from the rail's current by more than 3%. ``make signoff``
+runs it after both analyses and writes the table to
+``build/checks/supply_current/supply_current.txt``.
 
-.. list-table::
+Sign-off's power check gives 133.90 mW for the functional workload (bench run
+``test=workload``, all axes at full Doppler, the fit engine busy and strobes at
+5 MHz), of which 19.44 mW is in the pad cells. The activity comes from a
+simulation without cell delays, so glitch power is left out. The drop analysis
+leaves the pad cells out, so each rail carries 114.46 mW / 1.08 V = 105.98 mA.
+The shift analysis gives 97.4 mW, or 90.19 mA a rail. It counts 11.1 mW of the
+pad cells as drawn from ``VDD`` at 1.08 V, most of which is drawn from
+``IOVDD`` in the chip, so its pad currents are on the high side.
+
+.. list-table:: Core supply pads, run final13
    :header-rows: 1
-   :widths: 12 38 16 16 18
+   :widths: 22 12 14 26 26
 
-   * - Rail
-     - Pads
-     - Rail current
-     - Per pad
-     - Source
-   * - ``VDD``
-     - ``vdd_w0``, ``vdd_s0``, ``vdd_e0``, ``vdd_n0``, ``vdd_n1``
-     - 119 mA
-     - 23.8 mA
-     - estimate, run final5
-   * - ``VSS``
-     - ``vss_w0``, ``vss_s0``, ``vss_s1``, ``vss_e0``, ``vss_n0``
-     - 119 mA
-     - 23.8 mA
-     - estimate, run final5
+   * - Pad
+     - Side
+     - Feed points
+     - Functional
+     - Shift
+   * - ``vdd_w0``
+     - west
+     - 2
+     - 25.2 mA
+     - 16.7 mA
+   * - ``vdd_s0``
+     - south
+     - 3
+     - 21.0 mA
+     - 16.2 mA
+   * - ``vdd_e0``
+     - east
+     - 2
+     - 27.3 mA
+     - 24.7 mA
+   * - ``vdd_n0``
+     - north
+     - 3
+     - 16.9 mA
+     - 15.7 mA
+   * - ``vdd_n1``
+     - north
+     - 3
+     - 15.8 mA
+     - 15.4 mA
+   * - ``VDD`` pads (rail)
+     -
+     - 13
+     - 106.2 mA (106.0 mA)
+     - 88.6 mA (90.2 mA)
+   * - ``vss_w0``
+     - west
+     - 3
+     - 27.0 mA
+     - 18.6 mA
+   * - ``vss_s0``
+     - south
+     - 3
+     - 14.3 mA
+     - 11.1 mA
+   * - ``vss_s1``
+     - south
+     - 2
+     - 14.5 mA
+     - 13.4 mA
+   * - ``vss_e0``
+     - east
+     - 3
+     - 27.9 mA
+     - 26.0 mA
+   * - ``vss_n0``
+     - north
+     - 2
+     - 22.5 mA
+     - 21.1 mA
+   * - ``VSS`` pads (rail)
+     -
+     - 13
+     - 106.2 mA (106.0 mA)
+     - 90.2 mA (90.2 mA)
 
-The I/O supply pads are ``iovdd_w0``, ``iovdd_s0``, ``iovdd_s1``,
-``iovdd_e0`` and ``iovdd_n0`` to ``iovdd_n3`` on ``IOVDD``, and ``iovss_w0``,
-``iovss_s0``, ``iovss_e0`` and ``iovss_n0`` to ``iovss_n4`` on ``IOVSS``.
-Their current was not analysed, since sign-off's drop check covers ``VDD`` and
-``VSS`` only. The outputs' average current into the 5 pF board load is at
-most about 11 mA at 3.3 V, from ``out_clk`` at 70 MHz (1.2 mA) and the 16 data
-outputs and ``out_frame`` changing at most once a word (0.58 mA each). The
-peak when the whole bus switches on one edge depends on the pads' edge rate
-and was not computed.
+The east pads carry the most, 27.3 mA on ``vdd_e0`` and 27.9 mA on ``vss_e0``
+in the functional workload, about 1.3 times an even share. The I/O library's
+notes, Liberty and LEF in the PDK give no current rating for the supply pad
+cells, so the pad currents are not compared with a rating. The PDK's PDF
+documents were not read, since no PDF reader is installed here. The
+technology LEF allows 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2 (DC
+average), far above these currents even if one stub carried a whole pad. The shift current at each group's edge, which the
+stagger spreads over four edges 2 ns apart, is given in Power and IR drop,
+Shift current by group.
+
+The output bus on the east side (``out_d[15:0]``, ``out_frame`` and
+``out_clk``) has 18 ``sg13g2_IOPadOut16mA`` outputs into the 5 pF board load.
+The east side's own I/O pair is ``iovdd_e0`` and ``iovss_e0``. The I/O rails
+run unbroken round the ring, so the nine I/O supply pads at the east end of the
+north side share the bus current. The split was not analysed, and the figures
+below are those of the whole bus, the most that the east pair can carry.
+
+The figures are estimates from the output cell's Liberty tables at each
+corner. The peak is taken for all 18 outputs switching on one edge, as
+n (C x 0.8 VIO / t + E / (VIO x t)), where t is the output's 10% to 90%
+transition at 5 pF and E is the cell's internal energy per edge on ``iovdd``.
+A rising edge draws it from ``IOVDD`` and a falling edge returns it through
+``IOVSS``. The transition does not depend on the input slew, and is
+interpolated between the 3 pF and 7 pF points of the table. The average
+assumes ``out_clk`` at 70 MHz and every other output changing at every word,
+which gives 665 rising edges per microsecond, each drawing
+C x VIO + (E rise + E fall) / VIO from ``IOVDD``. The same average returns
+through ``IOVSS``. The load's share of it at 3.3 V is 11.0 mA (1.16 mA for
+``out_clk`` and 0.58 mA for each other output). The output cells' own current
+from ``VDD`` is left out.
+
+.. list-table:: Output bus I/O supply current, estimate
+   :header-rows: 1
+   :widths: 16 10 14 14 16 16 14
+
+   * - Corner
+     - VIO
+     - Rise at 5 pF
+     - Fall at 5 pF
+     - Peak ``IOVDD``
+     - Peak ``IOVSS``
+     - Average
+   * - slow, 125 C
+     - 3.0 V
+     - 2.08 ns
+     - 2.02 ns
+     - 118 mA
+     - 131 mA
+     - 12.9 mA
+   * - typical, 25 C
+     - 3.3 V
+     - 1.37 ns
+     - 1.31 ns
+     - 198 mA
+     - 228 mA
+     - 14.4 mA
+   * - fast, -40 C
+     - 3.6 V
+     - 0.98 ns
+     - 0.94 ns
+     - 303 mA
+     - 352 mA
+     - 16.0 mA
+
+The same documents give no current rating for ``sg13g2_IOPadIOVdd`` or
+``sg13g2_IOPadIOVss`` either.
 
 Bond plan
 ~~~~~~~~~
@@ -419,8 +535,8 @@ Scan test uses the pins as follows:
      - Every domain on ``clk``, no stagger
 
 All eight chains shift at once, and there is no chain select. Chain ``k``
-runs from ``adc_d[4k]`` to ``out_d[2k]``. The stitched netlist of run final5
-has these lengths, as run place3 had:
+runs from ``adc_d[4k]`` to ``out_d[2k]``. The stitched netlist of run final13
+has these lengths:
 
 .. list-table::
    :header-rows: 1
@@ -430,19 +546,19 @@ has these lengths, as run place3 had:
      - Scan input
      - Scan output
      - Flops
-   * - ``k`` = 0 to 6
+   * - ``k`` = 0 to 3
      - ``adc_d[4k]``
      - ``out_d[2k]``
-     - 1,419
-   * - 7
-     - ``adc_d[28]``
-     - ``out_d[14]``
-     - 1,418
+     - 1,448
+   * - ``k`` = 4 to 7
+     - ``adc_d[4k]``
+     - ``out_d[2k]``
+     - 1,447
 
 Each chain holds, in order, the falling-edge flops of group 0, the rest of
 group 0 and groups 1, 2 and 3, with a lockup latch at every hop between
 groups and between the two clock trees of group 3. The lengths count flops
-only. A load of 1,419 bits takes 35.5 us. The first flop of each chain takes
+only. A load of 1,448 bits takes 36.2 us. The first flop of each chain takes
 its bit on the falling edge of ``clk``, so a bit driven on ``adc_d[4k]`` in cycle ``n`` appears on
 ``out_d[2k]`` at the end of cycle ``n + L - 1`` for a chain of ``L`` flops.
 Because ``out_d[2k]`` carries chain ``k`` whenever ``test_mode`` is 1, the
@@ -453,16 +569,16 @@ A pattern is applied as follows, with ``clk`` running at 25 ns throughout:
 
 1. With ``rst_n`` low, set ``test_mode`` to 1 and ``scan_en`` to 1, then raise
    ``rst_n``.
-2. Load for ``L`` cycles (1,419), driving the eight scan inputs.
+2. Load for ``L`` cycles (1,448), driving the eight scan inputs.
 3. Lower ``scan_en`` after the last load edge for one capture cycle.
 4. Raise ``scan_en`` after the capture edge and unload for ``L`` cycles, which
    loads the next pattern at the same time.
 
 In shift the four shift groups are clocked 0, 2, 4 and 6 ns after ``clk``
 (Design specification, Shift groups), so that the bond wires never see every
-flop switch on one edge. Run final11 measured offsets of 1.750, 1.720 and
+flop switch on one edge. Run final13 measured offsets of 1.750, 1.720 and
 1.794 ns between consecutive groups at the slow corner, within the 2.0 +- 0.3
-ns of the clock report. This needs nothing from the tester, and
+ns of the clock report, and 0.76 to 0.78 ns at the fast corner. This needs nothing from the tester, and
 ``scan_en`` is retimed inside, so it may change anywhere in its 10 ns window.
 
 The SRAMs are not in the chains and stay enabled while shifting, with inputs
@@ -630,35 +746,38 @@ name and the size and SHA-256 of the final database. ``make handoff RUN=name``
 sets the run name, which is ``unnamed`` otherwise. The rule fails, and writes
 no manifest, when any view is missing or empty. The manifest script was run
 on a folder of placeholder files, where it failed once a Liberty file was
-removed, and on the views of run final4. ``make handoff RUN=final11`` in run
-final11 (inside its ``make signoff``) wrote the views of this chapter from the
-``eco`` variant of that run's database.
+removed, and on the views of run final4. ``make signoff RUN=final13`` passes
+the run name on, and its ``make handoff`` wrote the views of release 1.4 from
+the ``eco`` variant of that run's database, with a manifest that names run
+final13 and commit b18a161.
 
 Sign-off status
 ---------------
 
-Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Run final11, a
-whole build and sign-off of commit c975e96, reached the sealed and filled GDS
-of the ``eco`` variant (the flow's database after its ECO stage) and ran
-sign-off in ``func``, ``shift`` and ``capture`` at the slow, typical and fast
-corners with extracted parasitics. Its verdict is SIGNOFF OPEN: setup, hold,
-recovery and removal in every mode and corner, the electrical limits, DRC,
-LVS, the bench, coverage, gate-level simulation, equivalence, power, IR drop,
-crossings, constraints, clocks and grid checks pass, and mutants and routing
-are open on their rows of ``signoff/pending`` (routing's is a fault of the
-check). The project's four-state, BIST, utilization, hold-share, shift IR,
-pad-ring and routing-layer checks, the clock report and both scan simulations
-pass. ``runs/final11.rst`` gives the tool's lines, and the README gives the
-table of targets and results. The hand-off views come from ``make handoff`` on
-run final11's ``eco`` database.
+Nothing is signed off yet. The RTL is frozen at commit 02b49ee. Release 1.4
+is commit b18a161, and run final13 is one uninterrupted ``make signoff`` of it
+on a clean clone at 12 threads. It reached the sealed and filled GDS of the
+``eco`` variant (the flow's database after its ECO stage) and ran sign-off in
+``func``, ``shift`` and ``capture`` at the slow, typical and fast corners with
+extracted parasitics. Its verdict is SIGNOFF OPEN: setup, hold, recovery and
+removal in every mode and corner, the electrical limits, DRC, LVS, the bench,
+coverage, gate-level simulation, equivalence, power, IR drop, crossings,
+constraints, clocks and grid checks pass, and mutants and routing are open on
+their rows of ``signoff/pending`` (routing's is a fault of the check). The
+project's four-state, BIST, utilization, hold-share, shift IR, supply
+current, pad-ring and routing-layer checks, the clock report and the three
+scan simulations pass. ``runs/final13.rst`` gives the tool's lines, and the
+README gives the table of targets and results. The hand-off views come from
+``make handoff`` in run final13.
 
 Netlist simulations
 ~~~~~~~~~~~~~~~~~~~
 
-Three simulations run on the final netlist in ``make signoff``. Each builds
-the netlist with Verilator, with the kit's behavioural SRAM models and
-zero-delay cell models that Yosys writes from the slow Liberty, so the clock
-trees add no delay.
+Four simulations run on the final netlist in ``make signoff``, and a fifth,
+the memory BIST at speed, runs beside it as ``make mbist-speed``. The
+zero-delay ones build the netlist with Verilator or Icarus, with the kit's
+behavioural SRAM models and cell models that Yosys writes from the slow
+Liberty, so the clock trees add no delay.
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +792,14 @@ trees add no delay.
        have no delay here, so the groups shift on one edge
      - A chain broken in a copy of the netlist
        (``tests/cases/scan/broken_chain.py``)
+   * - Timed scan shift (``scripts/scan_timed_sim.py``, ``make scan-timed``)
+     - The same flush with the tester timing of `Test modes`_ and the delays
+       of the slow or the fast corner, in Icarus with the kit's own cell
+       models. Checks each chain's lag, that no scan output is unknown, the
+       clock arrival at the first flop of each group, and the hold and setup
+       margin at every lockup latch and the flop after it
+     - The lockup latch of chain 3 between groups 1 and 2 bypassed in a copy
+       of the netlist (``tests/cases/scan_timed/run.sh``), at fast
    * - Mode change (``scripts/scan_mode_sim.py``)
      - Full load, capture and unload of every chain with ``scan_en``
        changing 0.5, 5.0 and 9.5 ns after the ``clk`` edge. Each delay cell of
@@ -685,35 +812,91 @@ trees add no delay.
        ``STATUS`` and reads every ``BIST_RESULT``
      - A stuck bit planted in one macro's model
        (``tests/cases/mbist/stuck_bit.py``)
+   * - Memory BIST at speed (``scripts/mbist_sim.py --sdf``,
+       ``make mbist-speed``)
+     - The same sequence with ``clk`` at 7.142 ns and the slow corner's
+       delays, in Icarus with the kit's own cell models
+     - The same stuck bit, at speed
 
-On run final11's netlist all three pass, and each fails on its deliberate
-fault there:
+The timed simulations take their delays from ``scripts/write_sdf.tcl``, which
+writes an SDF in one OpenSTA session for each corner from the final database,
+sign-off's own extraction of that corner and the kit's Liberty of that corner
+alone, since with several corners loaded the fast view takes the slow delays.
+The SRAM models are untimed in both. Icarus does not run the timing checks of
+the cell models (``$setuphold``, ``$recrem`` and ``$width`` compile as no-ops),
+so a setup or hold miss shows only as a wrong value captured under the
+delays. The timed scan shift therefore measures the hops' margins itself,
+against the limits that the SDF gives for each receiving latch and flop.
+
+The timed scan shift takes the late delay of each pair at slow and the early
+one at fast. Cell delays go onto the arcs of the cell models. Icarus looks up
+interconnect entries too slowly for a flat netlist of this size, so each wire
+delay (the larger of rise and fall) is added to the arcs of the cell that it
+feeds, and the wire into a flop's scan input to the hop margins; the wires
+into the SRAM pins are left out. The at-speed BIST annotates every cell and
+interconnect of the flat netlist instead, with the late delays, and Icarus
+takes about 85 minutes over it, so it stays outside ``make signoff``.
+
+Neither shows dynamic IR drop or supply noise from the staggered edges,
+on-chip variation, or the SRAMs' own access time, setup and hold. The timed
+scan shift drives the scan inputs at the late end of their window only.
+
+On run final13's database the simulations give:
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 42 36
 
    * - Simulation
      - Final netlist
      - Deliberate failure
    * - Scan shift
      - every chain's lag equals its length less one (1,447 or 1,446)
-     - one flop of chain 3 bypassed: chain 3 alone fails
+     - one flop of chain 3 bypassed: chain 3 alone fails (run final11, same
+       netlist)
+   * - Timed scan shift, slow
+     - every chain's lag as above, no unknown output; the first flops of
+       groups 0 to 3 clocked 2.342, 4.083, 5.652 and 7.411 ns after the
+       ``clk`` pad, steps of 1.742, 1.568 and 1.759 ns; least hop hold margin
+       0.379 ns against a limit of -0.130 ns
+     -
+   * - Timed scan shift, fast
+     - lags as above; arrivals 1.062, 1.763, 2.472 and 3.161 ns, steps of
+       0.702, 0.708 and 0.689 ns; least hop hold margin 0.149 ns against
+       -0.050 ns
+     - chain 3 shifts with a lag of 1,446, one hold miss at the flop after
+       the bypassed latch
    * - Mode change
      - the nine runs with the delay line (taps at 1.51, 2.95 and 4.52 ns)
        match the zero-delay run on every unmasked bit and each other on all
        11,904 bits; 432 SRAM read-data bits masked
      - group clock muxes selected by the raw scan request: three runs
-       differ from the zero-delay run
+       differ from the zero-delay run (run final11, same netlist)
    * - Memory BIST
      - all nine ``BIST_RESULT`` read 0x0000, ``STATUS`` 0x1000 at the end
      - bit 40 of the fit state stuck at 1 at address 0xA5: macro 4 alone
-       fails, ``BIST_RESULT`` 0x80A5
+       fails, ``BIST_RESULT`` 0x80A5 (run final11, same netlist)
+   * - Memory BIST at speed
+     - all 87,630 timed instances annotated; every ``BIST_RESULT`` 0x0000,
+       ``STATUS`` 0x1000 at the end, the first ``out_clk`` rise 5.462 ns
+       after ``clk``; 75 minutes (run mbist13 on final12's database, which
+       final13 rebuilt byte for byte)
+     - the same stuck bit: macro 4 alone fails, ``BIST_RESULT`` 0x80A5
+
+The arrivals in the timed run are counted from an ideal edge at the ``clk``
+pad, and lie 0.1 to 0.3 ns ahead of the clock report's earliest registers,
+which is thought to be the input driving cell of the shift constraints that
+the clock report adds. The step from group 1 to 2 at slow (1.568 ns) is the
+first flops' and not the groups' mean, which the clock report's offsets
+compare (1.720 ns). The netlist of run final13 is byte for byte final11's,
+on which the deliberate failures of the zero-delay simulations were run.
 
 Open items
 ----------
 
 Each miss below stands in ``signoff/pending`` under the key shown, with the
-figure of the run named.
+figure of the run named. The fit engine's listed misses, which integration
+does not see at the pins in normal use, are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -725,15 +908,24 @@ figure of the run named.
      - Cause
    * - ``ifr:routing:top_layer``
      - Signal routing above Metal5
-     - 62 signal nets counted on TopMetal2 (final4, final5, final7, final8,
-       final10, final11)
+     - 62 signal nets counted on TopMetal2 (runs final4 to final12, routing13
+       and final13)
      - A fault of the check, which counts the signal pads' bond pads.
        ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
        routed layout
    * - ``ifr:mutants``
      - Mutants caught
-     - 23 of 30 over all modules (26 needed) and 18 of 20 in the control
-       logic (final11)
-     - Every survivor was traced at the pins over the twelve testbench runs.
-       Only one (the ADC sample index not reset) changes a pin, by about
-       0.004 sample of data age against the stated 0.09
+     - 25 of 30 over all modules (26 needed) and 18 of 20 in the control
+       logic (final13)
+     - Three studies of the survivors (run mutants12) found no test within
+       this specification that reaches the five left. Under the inputs that
+       the specification allows, four keep every pin within its stated
+       behaviour, and one (the ADC clock mux) acts only in the test modes
+
+Two limits of the release are not sign-off items. Near the nominal
+``adc_clk`` of 12.5 ns the sample time errs by up to 0.11 sample
+(chapter Ports and registers), which a functional ECO of the tracker is to
+narrow. The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+typical, at ``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the
+constraints set no limit, against 83 ps at the register clock pins (clock
+report of run final13).

@@ -1196,7 +1196,7 @@ setup. No chain ends on a synchronizer's first stage. Clock gates are
 
 The chains are stitched by group and location on the globally placed
 database, before timing repair, which then buffers the long scan nets. Run
-place3 gives these chains:
+final13 gives these chains:
 
 .. list-table::
    :header-rows: 1
@@ -1209,27 +1209,27 @@ place3 gives these chains:
      - Group 2
      - Group 3 SPI
      - Group 3 core
-   * - 0 to 6
-     - 1,419
+   * - 0 to 3
+     - 1,448
      - 4 or 5
      - 197 or 198
-     - 382 or 383
-     - 526 or 527
+     - 382
+     - 555 or 556
      - 8 or 9
      - 300
-   * - 7
-     - 1,418
+   * - 4 to 7
+     - 1,447
      - 4
-     - 197
-     - 383
-     - 526
-     - 9
-     - 299
+     - 197 or 198
+     - 382 or 383
+     - 555
+     - 8 or 9
+     - 299 or 300
 
-That is 11,351 scan flops and 32 lockup latches. The first flop of a chain
+That is 11,580 scan flops and 32 lockup latches. The first flop of a chain
 takes its bit on the falling edge, so a bit driven on ``adc_d[4k]`` in cycle
 ``n`` appears on ``out_d[2k]`` at the end of cycle ``n + L - 1`` for a chain of
-``L`` flops. One load of 1,419 bits takes 35.5 us at 40 MHz.
+``L`` flops. One load of 1,448 bits takes 36.2 us at 40 MHz.
 
 Two netlist simulations check the chains. ``scripts/scan_shift_sim.py``
 shifts through every chain and checks each chain's lag. ``scripts/scan_mode_sim.py``
@@ -1581,32 +1581,26 @@ stage of the receive unit, whose capture edge still lacks the pad and tree
 delay of ``adc_clk`` (about 1 ns to 2 ns), so these are expected to close once
 the ``adc_clk`` tree is built.
 
-Open items, from run final7 (a whole build and sign-off of commit 0bd865e).
-Each stands in ``signoff/pending`` or the README with its figure.
+Open items, from run final13 (one uninterrupted ``make signoff`` of commit
+b18a161, release 1.4). Each stands in ``signoff/pending`` or the README with
+its figure.
 
-- Setup in ``func`` at the slow corner, -0.565 ns over 42 endpoints, around
-  the position histories. The registers in the channels between facing SRAMs
-  now have leaf buffers of their own, but their branch buffers hang on
-  fourth-level tree nets near the channels' mouths, which routed 0.3 to
-  0.5 ns later than the placement estimate that chose them. They arrive up to
-  0.9 ns after their tree's mean, which also sets group 3's insertion
-  (4.20 ns), the shift skew of groups 2 and 3 (0.81 and 1.36 ns) and the
-  ``clk`` port skew in the test modes. A trunk buffer from each group's second
-  level to each channel's mouth is the next step.
-- Group 0's shift skew is met (0.44 ns) since its gated registers meet its
-  ungated ones, which takes the offset from group 0 to group 1 to 1.52 ns,
-  under its range.
-- The ``adc_clk`` port registers spread 0.915 ns from their domain's mean,
-  since their two branch buffers found no tree net within reach that was
-  early enough.
-- ``capture`` hold misses by 0.091 ns at four ``spi_mosi`` paths, met at the
-  tree with placement parasitics. ``make eco`` now reads the routed database
-  back, but its detailed route leaves 983 Metal1 spacing violations on clock
-  nets (run eco2).
-- One clock pin is 1 ps over 150 ps of slew at the typical corner, and eight
-  pins are 2% over their slew limit at the slow corner.
-- The fit engine's findings D1 and D2 of the design review need an RTL change.
-- Sign-off's mutants check catches 23 of 30 mutants over all modules, where 26
-  are needed. No test within the specification reaches the seven survivors.
+- Sign-off's mutants check catches 25 of 30 mutants over all modules, where 26
+  are needed, after three studies of the survivors (run mutants12). No test
+  within the specification reaches the five left.
+- Sign-off's routing check counts the 62 signal pads' bond pads on TopMetal2
+  as signal wiring, a fault of the check (``tool:`` row).
+- The fit engine's findings D1 and D2 of the design review and the delay of
+  ``sparse`` after a switch from a fitted rate need an RTL change. Three
+  changes were tried and none was taken (runs func9 and fit12).
+- Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
+  hangs some registers on upper tree nets.
+- Near the nominal ``adc_clk`` of 12.5 ns the sample time errs by up to
+  0.11 sample (section Sample time base). Outside that band the tracker
+  model's denser ratio check (run ecomodel13) gives up to 0.019 sample at
+  12.46 ns with no crossing delay, against the 0.015 stated. A functional ECO
+  of the tracker on release 1.4 is in ``eco/``.
+- The worst clock-path pin slew is 0.625 ns at slow, at the SPI test mux
+  input ``A1``, and the constraints set no clock-path slew limit.
 - Timing-driven global placement stays off, since OpenSTA stops in the
   placer's repair with one corner loaded as with two.

@@ -30,7 +30,7 @@ Workloads
        the clock trees with their stagger
      - ``scripts/shift_ir.py`` (``make check-shift-ir``)
 
-Results of run final11
+Results of run final13
 ----------------------
 
 .. list-table::
@@ -94,7 +94,7 @@ Shift current by group
 The stagger spreads the shift edge over four groups. ``scripts/shift_ir.py``
 reports each group's charge per edge: its registers and tree from the power
 report, and the logic's share in proportion to its registers. The current is
-that charge drawn within 1 ns of the edge, an estimate (run final11).
+that charge drawn within 1 ns of the edge, an estimate (run final13).
 
 .. list-table::
    :header-rows: 1

@@ -397,3 +397,66 @@ estimates until the clock tree and extraction.
      - 0
      - deck 0
      - SIGNOFF OPEN: mutants (25 of 30), routing (``tool:``); layout identical to final11's (``final12_layout.png``); every project step passes (record ``final12.rst``)
+   * - ``routing13``
+     - ``signoff run --only routing`` on final12's database, signoff 1.6d
+     - routing check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 62 bond pads still counted as nets on TopMetal2 (record ``final13.rst``)
+   * - ``ci13``
+     - ``.ci/run`` on a clean clone of 4718c1a, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 865 s with the function checks beside the flow (was 1,546 s); mutants 25 of 30 (record ``final13.rst``)
+   * - ``ecomodel13``
+     - ``make eco-model`` at dd198c3
+     - tracker model's ratio check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - sample time ECO 0.0241 sample, release 1.4 0.1116 sample; the ECO then failed its review (record ``ecomodel13.rst``)
+   * - ``mbist13``
+     - ``make mbist-speed`` on final12's database (final13's byte for byte) at 271677b
+     - memory BIST at speed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 87,630 of 87,630 instances annotated, 4,475 s; stuck bit caught on macro 4 (record ``final13.rst``)
+   * - ``final13``
+     - ``make signoff`` of b18a161 in a clean clone, uninterrupted, 12 threads
+     - sign-off and the project's steps
+     - +0.066 (sign-off)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - SIGNOFF OPEN: mutants (25 of 30), routing (``tool:``); databases byte for byte final12's; every project step passes, the timed scan shift at slow and fast included (``final13_layout.png``) (record ``final13.rst``)
+   * - ``release13``
+     - ``signoff run --release`` on final13's database
+     - release bars
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - SIGNOFF FAIL on mutants (24 of 30 without the extra bench) and routing (``tool:``) only; 28 checks pass, record 20 of 20 (record ``final13.rst``)
+   * - ``ecomodel13b``
+     - ``make eco-model`` on the revised ECO patches
+     - tracker model's ratio and clock-stop checks
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); not yet reviewed (record ``ecomodel13.rst``)
