@@ -680,6 +680,71 @@ constraints are to bound at both ends with the hold exception narrowed. The
 falling edge of ``adc_clk`` must then lie within 0.10 ns of half the period
 at the pin. The bound is 0.0240 sample term by term, and the denser checks
 pass (0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock
-stops) where release 1.4's tracker and the first form fail both. The
-revision has not been reviewed again, and no RTL exists.
+stops) where release 1.4's tracker and the first form fail both. No RTL
+exists.
 
+
+The revision was reviewed again by a reviewer new to it, with the same
+material less this table. It fails on the falling edge that it added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U1
+     - The input pad's fall delay grows with the board's edge (0.660 ns at
+       0.1 ns and 1.059 ns at 1.0 ns of input slew, slow), while its rise
+       delay does not, so a 1.0 ns falling edge moves the falling toggle
+       0.29 ns (slow) or 0.45 ns (fast) beyond the window that STA judges.
+       The model then gives 0.0296 and 0.0328 sample at R = 7 + 2 ppm
+     - serious
+     - Open. Bound the fall time and duty cycle at the pin in the budget, or
+       stop relying on the pin's falling edge (calibrate the falling toggle
+       against the rising one, or dither the loop's phase)
+     - Not yet
+   * - U2
+     - The 0.10 ns condition on the falling edge is 50 +- 0.8% duty, below
+       what a forwarded ADC clock is usually specified to (0.0258 sample at
+       0.20 ns, 0.0343 at 0.625 ns), and it is stated only in Strobe and
+       data age, not in the pin table or the board timing
+     - serious
+     - Open. State duty and fall-time limits once where a board designer
+       reads them, at figures that a board can meet
+     - Not yet
+   * - U3
+     - The plan derives the toggle errors from the count error with its
+       3.5 ns centre, the model without it; the text's variant gives 0.062
+       sample
+     - moderate
+     - State the error before the centre is added, and give the constant
+     - The ratio check fails on the text's variant
+   * - U4
+     - A falling toggle reset by ``rst_adc_n`` misses ``capture`` recovery
+       by about 2.3 ns, as the falling pin registers did (finding F2)
+     - moderate
+     - No asynchronous reset on the falling toggle; it copies the rising one
+     - Not yet
+   * - U5
+     - The window uses ``dfrbp_1``'s setup and hold where the first stages
+       are scan flops (``sdfrbpq_1``: 0.32 and -0.23 ns at slow), and gives
+       no way to place the offset on the frozen trees; the pad makes the two
+       toggles differ by 0.64 ns at slow
+     - moderate
+     - Restate the window with the scan cell, a target offset per toggle and
+       corner, and how it is reached
+     - Not yet
+   * - U6 to U11
+     - A ``clk`` stop limit of 255 samples given as 12.7 us (12.65 us at
+       12.40 ns, where 12.68 us leaves 256 samples), an area sum that counts
+       170 gates at 1 um2 each (about 4,500 to 4,800 um2 in all, not 3,400),
+       stale 0.11 sample statements outside the patch, the toggles' start
+       after a reset differing between text and model, the bound stated at
+       7.142 ns rather than over R, and clock-stop runs that run long
+     - minor
+     - Correct each in the next revision
+     - None needed

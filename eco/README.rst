@@ -168,6 +168,18 @@ ECO, T1 to T6). This revision answers it as follows.
        during ``rx_clear_adc``, the scan figures are restated, and every
        figure names its own count of start phases
 
+Second review
+-------------
+
+The revision failed its second review (Design review, Review of the sample
+time ECO, U1 to U11). The falling toggle depends on the shape of the
+``adc_clk`` falling edge at the pin: the input pad's fall delay grows with the
+board's edge while its rise delay does not, so a 1.0 ns falling edge gives
+0.0296 sample at slow and 0.0328 at fast, and the 0.10 ns duty condition is
+tighter than a forwarded ADC clock usually offers. The next revision must
+bound or remove that dependence, for example by calibrating the falling
+toggle's mean offset against the rising one, before any RTL.
+
 Open
 ----
 

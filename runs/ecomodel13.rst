@@ -88,5 +88,7 @@ crossing's ``set_max_delay``, which the frozen layout does not reach. The
 revision's bound, 0.0240 sample, leaves 0.001 sample, and its window leaves
 about 0.01 ns for placement after the 5% derates; the falling ``adc_clk`` edge
 within 0.10 ns of half the period is a new condition on the board and the
-ADC. The revision has not had its own review.
+ADC. The revision then failed its second review (Design review, U1 to U11),
+since the input pad's fall delay follows the board's falling edge, which the
+checks never varied.
 

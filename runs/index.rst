@@ -459,4 +459,4 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - not run
-     - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); not yet reviewed (record ``ecomodel13.rst``)
+     - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); failed its second review (record ``ecomodel13.rst``)
