@@ -168,3 +168,7 @@ runs used about seven threads. Lock, design, bench (300 s) and coverage
 (403 s) pass, mutants is open at 25 of 30 (744 s), ``make fit-rate`` passes
 its eight runs with its listed miss, and the flow through placement, the
 early check and the floorplan check with its deliberate failures pass.
+
+A second dry run, ci13b, on a clean clone of commit 026d2c0 (the release's
+documents and the ECO's targets added, ``make ci`` unchanged) passed in 798 s
+beside the ECO's second review.

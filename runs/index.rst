@@ -460,3 +460,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); failed its second review (record ``ecomodel13.rst``)
+   * - ``ci13b``
+     - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 798 s; mutants 25 of 30 (record ``final13.rst``)

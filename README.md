@@ -142,8 +142,8 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan check with its deliberate failure. Sign-off's function checks run
 beside `make fit-rate` and the flow, and CI places at 8 threads. A dry run of
-`.ci/run` on a clean clone with an empty `HOME` passed at commit 4718c1a (run
-ci13, `make ci` 865 s, beside other runs).
+`.ci/run` on a clean clone with an empty `HOME` passed at commit 026d2c0 (run
+ci13b, `make ci` 798 s, beside other runs; 865 s in run ci13 at 4718c1a).
 
 | Command | What it does |
 |---|---|
