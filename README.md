@@ -57,7 +57,7 @@ sign-off's extraction.
 | Timed scan shift | every chain flushes with the stagger and the hops keep hold, at slow and fast | passes at both: groups 0 to 3 clocked 2.342, 4.083, 5.652 and 7.411 ns after the `clk` pad at slow, 1.062 to 3.161 ns at fast; least hop hold margin 0.149 ns at fast; fails with chain 3's group 1 to 2 lockup latch bypassed | `make scan-timed`, `final13` |
 | Mode change | `scan_en` anywhere in its 0 to 10 ns window changes no unload | passes: the nine runs match the zero-delay run outside the 432 masked SRAM read-data bits, and each other on all 11,904 bits; fails with the raw scan request on the group muxes (run `final11`, commit c975e96, same netlist) | `scripts/scan_mode_sim.py`, `final13` |
 | Memory BIST | March C- over the nine macros, started over SPI | passes on the final netlist; fails with a stuck bit planted in one macro's model (run `final11`, commit c975e96, same netlist) | `scripts/mbist_sim.py`, `final13` |
-| Memory BIST at speed | the same at 7.142 ns with the slow delays | passes: all 87,630 timed instances annotated, every `BIST_RESULT` 0x0000; fails with the stuck bit (0x80A5 on macro 4); 75 minutes in Icarus, whose timing checks do not run | `make mbist-speed`, `mbist13` on final12's database (final13's byte for byte) |
+| Memory BIST at speed | the same at 7.142 ns with the slow delays | passes: all 87,630 timed instances annotated, every `BIST_RESULT` 0x0000; fails with the stuck bit (0x80A5 on macro 4); 75 minutes in Icarus, whose timing checks do not run | `make mbist-speed`, `mbist13` (commit 271677b) on final12's database (final13's byte for byte) |
 | Clock insertion | at most 3.5 ns in every group | latest register 2.71, 2.87 and 3.03 ns in groups 1 to 3 | `final13`, `scripts/clock_report.tcl` |
 | Shift skew | at most 0.6 ns in every group | 0.51, 0.39, 0.52 and 0.56 ns in groups 0 to 3 | `final13` |
 | Group offsets | 2.0 +- 0.3 ns | 1.75, 1.72 and 1.79 ns | `final13` |
@@ -84,9 +84,9 @@ Figures are run final13's (commit b18a161) unless the row names another run.
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database, and run `final13`) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 4718c1a, and run `final13`) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
-| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge), so no RTL, layout or sign-off of the ECO exists |
+| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge), so no RTL, layout or sign-off of the ECO exists |
 | Sample time away from 12.5 ns | with no crossing delay, 0.0154, 0.0190 and 0.0175 sample at 12.44, 12.46 and 12.54 ns in the tracker model's ratio check, against the 0.015 that `doc/interface.rst` states outside the band; with the check's assumed spread between the Gray bits (1.79 ns at slow), up to 0.0259 sample, and 0.0195 at the bench's 12.40 ns (run `ecomodel13`, commit dd198c3) | Found by the ECO's ratio check, which runs 20 start phases a ratio and the crossing's bit delays, where the stated figure came from six phase pairs and none. The bench runs at 12.40 ns with no crossing delay, where the check gives 0.0116 sample, within the 0.015 that the bench allows. The ECO states its own figures |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
@@ -110,7 +110,7 @@ Against release 1.3, the release adds the timed scan shift simulation at slow
 and fast with its deliberate failure, the supply current of each core pad
 from both workloads' grid analyses with an estimate of the output bus's I/O
 current, and the memory BIST at speed (`make mbist-speed`, outside
-`make signoff`, run `mbist13` on final12's database, which final13 rebuilt
+`make signoff`, run `mbist13` at commit 271677b on final12's database, which final13 rebuilt
 byte for byte). The layout, the RTL and the testbench are release 1.3's.
 Commits after b18a161 change documents, records, `eco/` and the targets
 `mbist-speed` and `eco-model`, none of them an input of the flow.
