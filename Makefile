@@ -35,16 +35,20 @@ model:
 ECO_SAMPLE = build/eco_sample
 
 # the sample time ECO's model, patched into a copy: the changed tracker must pass the ratio and clock-stop checks,
-# and release 1.4's tracker (count) and the reviewed first form of the change (toggle4) must fail both
+# and release 1.4's tracker (count), the first revision (toggle4) and the second (toggle8, its falling adc_clk edge
+# 0.625 ns off) must fail both by the check's own verdict, since a crash is no failure of the design
+ECO_MODEL_JOBS ?= 4
 eco-model:
 	eco/apply.sh $(ECO_SAMPLE)
 	python3 $(ECO_SAMPLE)/model/tracker.py --observe toggle
-	python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --observe toggle --jobs 2
-	python3 $(ECO_SAMPLE)/model/tracker.py --check-stops --observe toggle --jobs 2
-	@for observe in count toggle4; do for check in ratios stops; do \
-	  if python3 $(ECO_SAMPLE)/model/tracker.py --check-$$check --observe $$observe --jobs 2 \
-	    > $(ECO_SAMPLE)/$${observe}_$${check}.txt; then echo "the $$check check passed $$observe"; exit 1; fi; \
-	  tail -2 $(ECO_SAMPLE)/$${observe}_$${check}.txt; done; done
+	python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --observe toggle --jobs $(ECO_MODEL_JOBS)
+	python3 $(ECO_SAMPLE)/model/tracker.py --check-stops --observe toggle --jobs $(ECO_MODEL_JOBS)
+	@for observe in count toggle4 toggle8; do for check in ratios stops; do \
+	  log=$(ECO_SAMPLE)/$${observe}_$${check}.txt; \
+	  if python3 $(ECO_SAMPLE)/model/tracker.py --check-$$check --observe $$observe --jobs $(ECO_MODEL_JOBS) > $$log 2>&1; then \
+	    echo "the $$check check passed $$observe"; exit 1; fi; \
+	  if ! grep -q '^FAIL: ' $$log; then echo "the $$check check of $$observe gave no verdict"; tail -5 $$log; exit 1; fi; \
+	  tail -2 $$log; done; done
 
 # constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
 # here, and all but the misses also as an extra bench for coverage and mutants (signoff/ifr.toml). A miss is

@@ -7,24 +7,25 @@ steps of the Gray-coded word count, one per sample. A sample at the nominal
 clocks lasts almost exactly seven core cycles, so every step meets ``clk`` at
 the same phase, the loop cannot average the crossing's quantization, and the
 sample time errs by up to 0.11 sample there, the band that every board with
-crystal clocks sits in. The ECO adds two toggles of ``adc_clk`` in the receive
-unit, one changing at the rising and one at the falling edges, each
-synchronized into ``clk`` as one bit, and takes every edge of them as a
-measurement at an eighth of a sample. At ``R = 4 T_adc / T_clk = 7`` the edges
-fall at eight phases of ``clk``, which leaves 1/16 cycle (0.0089 sample). The
-count acquires the loop, and from the second gear a count step a quarter
-sample or more from the sample time, or a toggle error of 3/16 sample or more,
-makes it jump, which ends the errors of a half or a quarter sample that a
-clock stop can leave and the toggles cannot see. The specification bounds the error at
-0.025 sample from 40 us after a release or a clock stop and 0.1 sample from
-10 us.
+crystal clocks sits in. The ECO adds one toggle in the receive unit, which
+changes at every rising edge of ``adc_clk`` and crosses as one bit through its
+own synchronizer. Every edge of it is a measurement at a quarter sample. At
+``R = 4 T_adc / T_clk = 7`` the edges fall at four phases of ``clk``, which
+leaves 1/8 cycle (0.0179 sample) whatever the duty cycle or the falling edge of
+``adc_clk``. The tracker sums the errors of four edges and corrects once for
+the four, so the loop has no ripple from edge to edge, and its last gear is
+damped at 4.3 so that a step of the quantization bias barely overshoots. The
+count acquires the loop, and from the second gear a count error of a quarter
+sample, or an edge error of 3/16 sample, makes it jump, which ends the errors
+of a half or a quarter sample that a clock stop can leave.
 
 ``sample_time`` (16.8), ``sample_period_inc`` and the extended count keep
 their formats and meaning, and the count alone gives the extended count for
 the lane's FIFO tags. The specification's section Sample time base derives the
 error bound, the lock, what a clock stop does and the area estimate, and its
-section Crossings derives the toggles' window of -0.46 ns to +0.46 ns from
-sign-off's timing and gives the change's constraints.
+section Crossings gives the toggle's constraint, the leaves of the frozen
+trees that place its crossing offset, and the offset at the slow and fast
+corners of release 1.4's layout.
 
 Files
 -----
@@ -36,17 +37,18 @@ Files
      - Applies to
      - Content
    * - ``doc.patch``
-     - ``doc/plan.rst``, ``doc/interface.rst``
-     - The toggles, the loop, its gears and count check, the error
-       derivation and the model's figures (Sample time base), the toggles'
-       window and constraints (Crossings), and the sample time's error, lock
-       and clock stops (Strobe and data age)
+     - ``doc/plan.rst``, ``doc/interface.rst``, ``doc/integration.rst``
+     - The toggle, the loop, its gears and checks, the error derivation, the
+       area and the model's figures (Sample time base), the toggle's
+       constraint, leaves and offsets (Crossings), the sample time's error,
+       lock and clock stops (Strobe and data age), and the open items
    * - ``model.patch``
      - ``model/tracker.py``
-     - ``--observe toggle`` for the changed tracker, ``--observe toggle4`` for
-       its first revision and release 1.4 as ``--observe count``, the
-       default. ``--check-ratios`` sweeps the ratios around 7 from a release
-       of ``rx_reset``, and ``--check-stops`` stops either clock after one
+     - ``--observe toggle`` for the changed tracker, ``--observe toggle4`` and
+       ``--observe toggle8`` for its first and second revisions, and release
+       1.4 as ``--observe count``, the default. ``--check-ratios`` sweeps the
+       ratios around 7 from a release of ``rx_reset``, and ``--check-stops``
+       stops either clock after one
    * - ``apply.sh``
      - a folder under ``build/``
      - Copies ``model/`` and ``doc/`` there and applies both patches without
@@ -59,13 +61,15 @@ The frozen ``model/``, ``doc/`` and ``rtl/`` stay as they are, so that release
 
    eco/apply.sh build/eco_sample
    python3 build/eco_sample/model/tracker.py --observe toggle
-   python3 build/eco_sample/model/tracker.py --check-ratios --observe toggle --jobs 2
-   python3 build/eco_sample/model/tracker.py --check-stops --observe toggle --jobs 2
+   python3 build/eco_sample/model/tracker.py --check-ratios --observe toggle --jobs 4
+   python3 build/eco_sample/model/tracker.py --check-stops --observe toggle --jobs 4
 
 With ``--observe count`` the patched model is bit for bit the release 1.4
-model, and its bench vectors are unchanged. Both checks fail on release 1.4
-and on the first revision (``--observe toggle4``), which are the checks' cases
-of a bad design.
+model, and its bench vectors are unchanged. The checks fail on release 1.4, on
+the first revision and on the second revision with its falling ``adc_clk``
+edge moved, which are the checks' cases of a bad design. ``make eco-model``
+runs all of them and fails if a bad design passes or a check ends without its
+verdict.
 
 Checks
 ------
@@ -74,20 +78,22 @@ The ratio check runs every ``adc_clk`` period from 12.40 ns to 12.60 ns in
 steps of 0.02 ns, ``R`` of 7 and 100 and 300 ppm either side, and every 2 ppm
 within 50 ppm of 7, 66 ratios with ``clk`` at 7.142 ns. Each ratio is
 released from ``rx_reset`` 20 us into the run and followed for 65 us, at 56
-start phases and four sets of crossing offsets, 14,784 runs per design. The
-sets put both toggles' offsets at either end of the window of 0.46 ns, or the
-two directions of each toggle at opposite ends, move the falling ``adc_clk``
-edge 0.10 ns either way and run the count's Gray bits from 0 to 7.0 ns. A bit
-is taken at the first ``clk`` edge after it arrives, so every run is
+start phases and three sets of crossing offsets, 11,088 runs per design. Two
+sets are the slow and fast corners' offsets of release 1.4's layout on the
+chosen leaves (toggle 0.19 ns and 0.06 ns, Gray bits 0.34 ns to 0.42 ns and
+0.13 ns to 0.16 ns), and the third holds every Gray bit at the count
+crossing's 7.0 ns bound. The falling ``adc_clk`` edge is 0.625 ns late in the
+slow sets and early in the fast one, which only the second revision sees. A
+bit is taken at the first ``clk`` edge after it arrives, so every run is
 deterministic. The check passes when the worst error from 40 us after the
 release is within 0.025 sample and the error stays within 0.1 sample from
 10 us after it, at every ratio and offset set.
 
 The stop check stops ``adc_clk`` for 1 to 7 cycles, with frames still one in
 four cycles, or ``clk`` for 20 ns to 80 ns, 2 us or 20 us after a release, at
-12.40 ns, ``R`` of 7 and 7 + 2 ppm and 12.60 ns, four start phases and two
-offset sets, 704 runs per design. It passes on the same bounds counted from
-the restart.
+12.40 ns, ``R`` of 7 and 7 + 2 ppm and 12.60 ns, four start phases and the
+slow and fast offsets, 704 runs per design, each followed for 55 us after the
+restart. It passes on the same bounds counted from the restart.
 
 .. list-table::
    :header-rows: 1
@@ -98,36 +104,50 @@ the restart.
      - Stop check, worst error from 40 us
      - Result
    * - Release 1.4 (``--observe count``)
-     - 0.2555 sample with every Gray bit at 7.0 ns, 0.1155 sample at ``R``
-       = 7 + 4 ppm with every bit at 0 ns
+     - 0.2555 sample with every Gray bit at 7.0 ns, 0.1203 sample with the
+       layout's offsets
      - none within 65 us near ``R`` = 7
-     - 0.2558 sample
-     - FAIL, 241 of 264 ratio and offset set pairs, 44 of 44 stop and
-       ratio pairs
+     - 0.0819 sample
+     - FAIL, 184 of 198 ratio and offset set pairs, 22 of 44 stop and ratio
+       pairs
    * - First revision (``--observe toggle4``)
-     - 0.0318 sample at ``R`` = 7 + 2 ppm
+     - 0.0264 sample at ``R`` = 7 + 2 ppm
      - 0.28 us
      - 1.7456 sample, never within 0.1 sample
-     - FAIL, 213 of 264 ratio and offset set pairs, 44 of 44 stop and
-       ratio pairs
+     - FAIL, 14 of 198 ratio and offset set pairs, 44 of 44 stop and ratio
+       pairs
+   * - Second revision (``--observe toggle8``), falling edge 0.625 ns off
+     - 0.0289 sample at ``R`` = 7 + 2 ppm
+     - 0.27 us
+     - 0.0289 sample
+     - FAIL, 104 of 198 ratio and offset set pairs, 1 of 44 stop and ratio
+       pairs
    * - ECO (``--observe toggle``)
-     - 0.0239 sample at ``R`` = 7 + 4 ppm
-     - 0.26 us
-     - 0.0221 sample, lock 1.01 us after the restart
+     - 0.0227 sample at ``R`` = 7 + 34 ppm, 0.0211 at ``R`` = 7
+     - 0.31 us
+     - 0.0193 sample, lock 1.76 us after the restart
      - PASS
 
-The ratio check takes about 7 minutes and the stop check about 20 seconds
-with two processes. The first revision fails the ratio check over the whole
-band within 50 ppm of 7, where its four phases and the wider window leave it
-above 0.025 sample, and it ends every clock stop 0.49 to 1.75 sample off.
-Release 1.4 fails both, on the quantization of its count near 7 and on the
-count crossing's offsets.
+With four processes the ratio check takes 150 s to 190 s per design and the
+stop check 10 s to 14 s, about 12 minutes for ``make eco-model``. The first
+revision fails from 2 ppm to 14 ppm above 7, where a bias step makes its loop
+overshoot, and ends every clock stop 0.24 to 1.75 sample off. The second fails
+from 100 ppm below 7 to 50 ppm above it with the slow offsets once its falling
+edge is late. Release 1.4 fails both on the quantization of its count near 7.
+
+The bound of 0.025 sample holds for crossing offsets of the toggle from
+-0.05 ns to +0.30 ns. Over the whole window that sign-off can judge (-0.11 ns
+to +0.57 ns at slow, -0.07 ns to +0.69 ns at fast, with the 5% derates and the
+1.0 ns bound of the toggle's path) the derivation gives 0.0304 sample at slow
+and 0.0329 sample at fast, above the target, and the model with the offset at
+the window's ends gives 0.0302 and 0.0328 sample.
 
 Review
 ------
 
 The first revision failed its review (Design review, Review of the sample time
-ECO, T1 to T6). This revision answers it as follows.
+ECO, T1 to T6) and the second its second review (U1 to U11). This revision
+answers them as follows.
 
 .. list-table::
    :header-rows: 1
@@ -136,60 +156,78 @@ ECO, T1 to T6). This revision answers it as follows.
    * - Case
      - Change
    * - T1
-     - The bias is halved by the falling toggle, which puts the edges on eight
-       phases at ``R = 7``. Taking the one toggle on both edges of ``clk``
-       would not do it, since its edges, 7/4 cycle apart, meet the falling
-       edges of ``clk`` at the same four phases as the rising ones. The
-       falling ``adc_clk`` edge's distance from half the period enters fully,
-       and the interface bounds it at 0.10 ns at the pin. The derivation adds
-       the last gear's overshoot after a bias step and its ripple
+     - Four edges make one correction, so the ripple from edge to edge is gone,
+       and gear 1 is damped at 2.1 and the last gear at 4.3. A bias step of
+       1/4 cycle adds 0.0016 sample at most, and the ratio check gives
+       0.0215 sample at ``R`` = 7 + 2 ppm, where the first revision gives
+       0.0264
    * - T2
-     - The count's measured time is centred on the crossing's 7.0 ns bound,
-       and from gear 1 a count step outside a quarter sample makes the loop
-       jump. A toggle error of 3/16 sample or more does too, at the next count
-       step, since near ``R = 7`` the loop can otherwise rest a quarter sample
-       off after a stop of one ``adc_clk`` cycle, where the count cannot see
-       it. The specification derives both windows and states what a stop of
-       either clock does
+     - The second revision's count check and edge check stay, derived again
+       for four phases: a correct ``s`` gives count errors within 0.143 sample
+       against 0.307 for one half a sample off, and a settled loop's edge
+       errors stay within 0.124 sample against the 3/16 that marks it. The
+       stop check passes at 0.0193 sample
    * - T3
-     - The window is 0.46 ns either way, what sign-off's timing at slow can
-       close with its uncertainty, the first stage's setup and hold and the
-       5% derates. The change's constraints bound each toggle with
-       ``set_max_delay`` and ``set_min_delay`` with the clocks' insertion
-       counted, and narrow the frozen hold false path to exclude them
+     - The toggle's path is bounded by ``set_max_delay 1.0
+       -ignore_clock_latency`` with the frozen ``set_false_path -hold``, the
+       form that sign-off accepts, and the trees' share of the offset is
+       fixed by the leaves. The bound over the whole window is stated
+       (0.0304 and 0.0329 sample) and exceeds 0.025 sample
    * - T4
-     - The ratio check is the one above, timed from a release of
-       ``rx_reset``, and the stop check is new
+     - The ratio check keeps 66 ratios, 56 start phases and the lock from a
+       release of ``rx_reset``, with the layout's offsets
    * - T5
-     - The drift band follows from the loop's bandwidth, and the alias margin
-       adds both quantizations, the count's offset and the window
+     - The drift band follows from the last gear's time constant of 16 samples
+       (about 2,200 ppm), and the alias margin adds the jump's 7.07 ns, half a
+       cycle and the offset's 0.07 ns, 10.7 ns against 12.4 ns
    * - T6
-     - The flop is 68.95 um2, the toggles are 0 under ``rst_adc_n`` and
-       during ``rx_clear_adc``, the scan figures are restated, and every
-       figure names its own count of start phases
-
-Second review
--------------
-
-The revision failed its second review (Design review, Review of the sample
-time ECO, U1 to U11). The falling toggle depends on the shape of the
-``adc_clk`` falling edge at the pin: the input pad's fall delay grows with the
-board's edge while its rise delay does not, so a 1.0 ns falling edge gives
-0.0296 sample at slow and 0.0328 at fast, and the 0.10 ns duty condition is
-tighter than a forwarded ADC clock usually offers. The next revision must
-bound or remove that dependence, for example by calibrating the falling
-toggle's mean offset against the rising one, before any RTL.
+     - Flop area is the kit's Liberty figure for ``sg13g2_sdfrbpq_1``
+       (63.50 um2), the toggle is 0 under ``rst_adc_n`` and during
+       ``rx_clear_adc``, and the scan figures are restated for eight flops
+   * - U1, U2
+     - No falling toggle remains. The toggle changes on the rising edge of
+       ``adc_clk`` only, so neither the duty cycle nor the fall time at the
+       pin enters, and no condition on them is needed. The second revision
+       fails the ratio check with the falling edge 0.625 ns off
+   * - U3
+     - The edge error is stated as the error before the count's 3.5 ns is
+       added, and the constant (1,174,405 in units of 2^-24 sample) is given
+   * - U4
+     - Gone with the falling toggle. The toggle resets with ``rst_adc_n`` like
+       the count register on the same edge
+   * - U5
+     - The offset uses the first stage's own ``sg13g2_sdfrbpq_1`` setup and
+       hold on the layout, each part is given at slow and fast, and the leaves
+       that place it are named (``clkbuf_leaf_68_u_adc_test_mux_root_regs``
+       and ``clkbuf_leaf_29_u_mux_g3_root``, 0.19 ns and 0.06 ns). The loop
+       takes the offset as 0.125 ns, the middle of the two
+   * - U6
+     - A stop of ``clk`` must last less than 255 samples, 12.64 us at
+       12.40 ns
+   * - U7
+     - The area comes from the kit's cell areas: 4,420 um2 before repair and
+       about 5,500 um2 after it
+   * - U8
+     - The open items of the plan and the integration notes give 0.11 sample
+       as release 1.4's figure and name what the ECO still lacks
+   * - U9
+     - Text and model agree: the toggle changes from the first rising edge
+       after a reset or clear, and each count step sets it to 0
+   * - U10
+     - The interface states the bound over ``R`` from 6.944 to 7.057
+   * - U11
+     - The stop check's run length is stated, 55 us after the restart, and the
+       check takes 10 s to 14 s
 
 Open
 ----
 
 The RTL and testbench patches, the constraints file, the layout script on the
-release 1.4 database, the scan stitching of the twelve new flops (one of them
-on the falling edge) and the ECO's sign-off configuration are not part of this
-step. The window leaves only 0.01 ns for placing the toggles and their first
-stages at slow. Sign-off's rule for crossings names ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``, and whether it accepts
-the toggles' two-sided bound with the clocks' insertion counted must be
-settled with the ECO's sign-off configuration. The 0.10 ns bound on the
-falling ``adc_clk`` edge at the pin is a new condition on the board and the
-ADC.
+release 1.4 database, the scan stitching of the eight new flops and the ECO's
+sign-off configuration are not part of this step. The error bound of
+0.025 sample rests on the offsets of the layout at the slow and fast corners
+and is not met over the whole window that sign-off can judge. The offsets
+were measured on release 1.4's layout with the count's flops standing in for
+the toggle flop and its first stage, and the ECO's timing report must measure
+them again on its own placement. The area and the timing of the edge sum at
+140 MHz are estimates until synthesis of the patched RTL.

@@ -1,52 +1,107 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -437,7 +437,29 @@
+@@ -437,7 +437,84 @@
  ---------
  
  Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
 -most 7.0 ns with ``set_false_path -hold``.
-+most 7.0 ns with ``set_false_path -hold``, except the two sample toggles. Each
-+edge of a toggle is a measurement of the sample time, so the offset of its path
-+from the ``adc_clk`` pin to the first synchronizer stage, less the delay from
-+the ``clk`` pin to that stage's clock pin, takes a share of the sample time's
-+error (section Sample time base). The change's own constraints bound it from
-+-0.46 ns to +0.46 ns with the insertion of both clocks counted. For each toggle
-+they set ``set_max_delay 0.46`` and ``set_min_delay -0.46`` from the toggle
-+flop to the first stage's ``D`` pin, without ``-ignore_clock_latency``, and
-+the frozen ``set_false_path -hold`` from ``adc_clk`` to ``clk`` is narrowed to
-+exclude those two pins, with the reason written beside it. The falling toggle
-+is timed from the falling edge of ``adc_clk``.
++most 7.0 ns with ``set_false_path -hold``. The sample toggle is bounded
++tighter, because each of its edges is a measurement of the sample time. Its
++crossing offset, the delay from the ``adc_clk`` pin through the frozen
++``adc_clk`` tree, the toggle flop and the wire to the first synchronizer
++stage's decision, less the delay from the ``clk`` pin through the frozen
++``clk`` tree to that stage's clock pin, adds to the sample time's error as its
++distance from 0.125 ns (section Sample time base). Only the flop and the wire
++are the change's own. The trees are fixed, so the offset is set by the leaves
++on which the toggle and its first stage hang.
 +
-+The window is what sign-off's timing at slow can close. The setup check takes
-+off the 0.2 ns setup uncertainty and the first stage's setup (0.19 ns for
-+``sg13g2_dfrbp_1``), and the hold check adds the 0.05 ns hold uncertainty and
-+the stage's hold (-0.05 ns), so the checked offset must lie from -0.46 ns to
-++0.07 ns. The 5% derates move the late offset up and the early one down by
-+5% of the two unshared paths, about 2.6 ns of ``adc_clk`` tree, flop and wire
-+and 2.5 ns of ``clk`` tree in run final12, 0.26 ns each way. That leaves
-+0.01 ns for the placement of the toggles and their first stages. Because the
-+setup and hold margins stand for jitter and the stage's aperture, the
-+offset at which the stage decides lies within the window. At fast the same sum
-+needs 0.27 ns either way, so slow sets the window.
++.. list-table::
++   :header-rows: 1
++
++   * - Part of the offset (release 1.4's layout, run final13)
++     - Slow
++     - Fast
++   * - ``adc_clk`` pin to leaf ``clkbuf_leaf_68_u_adc_test_mux_root_regs``
++     - 2.035 ns
++     - 0.894 ns
++   * - Toggle flop, clock to ``Q``
++     - 0.35 ns
++     - 0.15 ns
++   * - First stage's decision before its clock edge, midway between its setup
++       (0.33 to 0.35 ns at slow, 0.13 ns at fast) and hold (-0.24 to -0.25 ns,
++       -0.10 ns)
++     - 0.29 ns
++     - 0.12 ns
++   * - ``clk`` pin to leaf ``clkbuf_leaf_29_u_mux_g3_root`` (group 3)
++     - -2.491 ns
++     - -1.100 ns
++   * - Crossing offset
++     - 0.19 ns
++     - 0.06 ns
++
++The insertions are the late arrivals at the registers of each leaf from an
++OpenSTA session for each corner on the final database of release 1.4, with
++sign-off's extraction and the derates set to 1. The flop's delay and the
++stage's setup and hold are those of the Gray count's own ``sg13g2_sdfrbpq_1``
++flops and synchronizer stages on the same layout. The two leaves are 22 um
++apart, near the receive unit's count register, and already clock the overflow
++toggle of axis 1 and the first stage of its synchronizer. The wire between
++them is left out of the table. Its load is estimated to add about 0.02 ns at
++slow and 0.01 ns at fast. Among the leaves of registers within
++60 um of each other, this pair gives the least change of the offset between
++slow and fast, 0.13 ns. The leaves of the count register and the tracker's
++synchronizer give offsets that differ by 0.23 ns between the corners. Leaves
++that drive the FIFO clock gates would differ by less, but they clock 0.46 ns
++ahead of the other ``adc_clk`` registers.
++
++The change's constraints set ``set_max_delay 1.0 -ignore_clock_latency`` from
++the toggle flop to the first stage's ``D`` pin, the form that sign-off accepts
++for a crossing, and the frozen ``set_false_path -hold`` from ``adc_clk`` to
++``clk`` covers its hold side. The bound leaves the flop and the wire 0.45 ns
++at slow after the 0.2 ns setup uncertainty and the stage's setup, against about
++0.37 ns with the late derate. The window that sign-off can judge takes the
++trees' insertions with the 5% derates in either direction, the flop and the
++wire from 5% below their delay up to the bound, and the stage's decision
++anywhere between its setup and hold.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Corner
++     - Offset at the extracted delays
++     - Window that sign-off can judge
++   * - Slow
++     - 0.19 ns
++     - -0.11 ns to +0.57 ns
++   * - Fast
++     - 0.06 ns
++     - -0.07 ns to +0.69 ns
++
++The window is wider than the 0.175 ns either side of 0.125 ns that the error
++bound allows, mostly because of the derates on about 2.4 ns of ``adc_clk``
++path and 2.5 ns of ``clk`` tree at slow, and at fast because the 1.0 ns bound
++is far above the path's own delay. The error bound therefore rests on the
++extracted delays of the layout, and the ECO's timing report must give the
++offset at both corners from the same leaves.
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +477,12 @@
+@@ -455,8 +532,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
 -     - Gray code through ``ifr_sync``, extended to 16 bits and filtered by the
 -       tracker
 +     - Gray code through ``ifr_sync``, extended to 16 bits. The tracker
-+       acquires on it and checks the toggles against it
-+   * - Sample toggles (2 bits)
++       acquires on it and checks the toggle against it
++   * - Sample toggle
 +     - ``adc_clk`` to core
-+     - Each bit through its own two-flop ``ifr_sync``, edge-detected in the
-+       tracker, which measures the sample time at every edge
++     - Through its own two-flop ``ifr_sync``, edge-detected in the tracker,
++       which measures the sample time at every edge
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +598,320 @@
+@@ -572,67 +653,409 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -56,25 +111,25 @@
 -``s(t) = n + (t - t_n) / T_sample``, unsigned 16.8, compensated for the 0.75
 -sample of word assembly and the 2.5 core cycles of synchronization. It also
 -gives ``sample_period_inc``, samples per core cycle as unsigned 0.16, and the
--extended count with which the lane widens the 8-bit FIFO tags to 16-bit sample
++(0.75 sample) after the word begins. Beside the count it keeps one toggle
++(``sample_toggle_adc``), which changes at every rising edge of ``adc_clk``.
++The edge that steps the count sets it to 0, so it falls at that edge and at
++the second edge after it and rises at the two others, and the direction of an
++edge gives its place in the sample. The toggle is 0 while ``rst_adc_n`` is
++asserted and while ``rx_clear_adc`` is high. It changes from the first rising
++edge after that, and the first count step brings it into step with the words.
++It crosses as one bit through its own two-flop ``ifr_sync``, so neither the
++duty cycle nor the falling edge of ``adc_clk`` enters the sample time. The
++tracker (``ifr_sample_time``) extends the synchronized count to 16 bits and
++runs a second-order loop (phase and increment) every core cycle. Its output
++``sample_time`` is ``s(t) = n + (t - t_n) / T_sample``, unsigned 16.8,
++compensated for the 0.75 sample of word assembly and the 2.5 core cycles of
++synchronization, and rounded to the nearest 1/256 sample. It also gives
++``sample_period_inc``, samples per core cycle as unsigned 0.16, and the
+ extended count with which the lane widens the 8-bit FIFO tags to 16-bit sample
 -indices.
-+(0.75 sample) after the word begins. Beside the count it keeps two toggles.
-+The rising toggle (``sample_toggle_adc``) changes at every rising edge of
-+``adc_clk`` and is forced to 0 at the edge that steps the count, so it rises at
-+the first and third edge of a word and falls at the second and fourth. The
-+falling toggle (``sample_toggle_fall_adc``) takes the value of the rising one
-+at every falling edge of ``adc_clk``, so it repeats that pattern half an
-+``adc_clk`` period (1/8 sample) later. Both are 0 while ``rst_adc_n`` is
-+asserted and while ``rx_clear_adc`` is high, and both leave 0 with the first
-+word after that. The tracker (``ifr_sample_time``) extends the synchronized
-+count to 16 bits and runs a second-order loop (phase and increment) every core
-+cycle. Its output ``sample_time`` is ``s(t) = n + (t - t_n) / T_sample``,
-+unsigned 16.8, compensated for the 0.75 sample of word assembly and the 2.5
-+core cycles of synchronization, and rounded to the nearest 1/256 sample. It
-+also gives ``sample_period_inc``, samples per core cycle as unsigned 0.16, and
-+the extended count with which the lane widens the 8-bit FIFO tags to 16-bit
-+sample indices. The extended count comes from the Gray count alone, so the
-+tags keep their meaning.
++indices. The extended count comes from the Gray count alone, so the tags keep
++their meaning.
  
  The loop keeps ``s`` as unsigned 16.24 and the increment as unsigned 0.24,
 -starting at the nominal 7.142 / 50 samples per cycle. Only count steps of
@@ -89,168 +144,352 @@
 +starting at the nominal 7.142 / 50 samples per cycle. The count serves to
 +acquire and to check, and only its steps of exactly one are measurements. The
 +first arms the loop and the second makes it jump to the measurement, so a
-+catch-up after reset is never taken as a measurement. The count's measured
-+time is taken 3.5 ns later than the nominal 2.5 cycles of synchronization,
-+half the crossing's 7.0 ns bound, so the jump leaves ``s`` within half a cycle
-+plus 3.5 ns (7.07 ns, 0.143 sample at 12.40 ns) of the true time at any Gray
-+delay inside the bound.
++catch-up after reset is never taken as a measurement. The count's error is
++taken 3.5 ns later than the nominal 2.5 cycles of synchronization, half the
++crossing's 7.0 ns bound, by adding 1,174,405 (3.5 ns at 50 ns a sample, in
++units of 2^-24 sample) to the error. A jump then leaves ``s`` within half a
++cycle plus 3.5 ns (7.07 ns, 0.143 sample at 12.40 ns) of the true time at any
++Gray delay inside the bound.
 +
-+After the jump every edge of either toggle is a measurement. The direction of
-+an edge gives its time modulo half a sample (for the rising toggle a rising
-+edge at a whole or half sample and a falling edge a quarter later, for the
-+falling toggle the same times plus 1/8 sample), so its error, measured time
-+less ``s``, is taken modulo half a sample, between -1/4 and +1/4 sample. A
-+single edge adds its own quantization of up to half a cycle and the toggle
-+window of 0.46 ns (section Crossings) to the error of ``s``. That is 7.07 ns
-+plus 3.57 ns plus 0.46 ns, 11.1 ns against a quarter sample of 12.4 ns, so an
-+edge is never taken for its neighbour, even in the first correction after a
-+jump. The toggles' errors need no adder of their own. Each is the low 23 bits
-+of the count's error with bit 22 inverted for a rising edge, and the falling
-+toggle's also has 1/8 sample added, which changes only bits 21 and 22. When
-+edges of both toggles are taken in one cycle, the loop corrects by the sum of
-+their errors. Each error corrects ``s`` by a proportional share and the
-+increment by an integral share. The integral share is rounded to the nearest
-+LSB, because a truncating shift would hold the phase late by the share's
-+half LSB. The gains shift down in three gears, so the loop locks within a few
-+samples and then averages the quantization of the crossing.
++After the jump every toggle edge is a measurement. Its error is the error of
++the same cycle before the count's 3.5 ns is added, taken modulo half a sample,
++between -1/4 and +1/4 sample. In bits it is the low 23 bits of that error with
++bit 22 inverted after a rising edge, read as a signed number. The measured time
++includes the toggle's crossing offset of 0.125 ns (41,943 in the same units)
++and half an output LSB, so that the port rounds. An edge is never taken for
++its neighbour, because 7.07 ns from the jump, half a cycle of quantization
++(3.57 ns) and the offset's 0.07 ns either way add to 10.7 ns, less than a
++quarter sample of 12.4 ns.
++
++The error register sums the errors of four successive edges, and the fourth
++makes one correction of ``s`` and of the increment. Any four successive edges
++meet ``clk`` at the four phases of ``R = 7``, so at that ratio every
++correction sees the same sum and the loop has no ripple from edge to edge. Off
++7, the sum changes only when a phase crosses a ``clk`` edge. The phase gain
++and the increment gain are shifts of the sum, and the increment's share is
++rounded to the nearest LSB, because a truncating shift would hold the phase
++late by the share's half LSB. The gains shift down in three gears.
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - Gear
-+     - Corrections
++     - Corrections (samples)
 +     - Phase gain
 +     - Increment gain
++     - Damping factor
++     - Natural frequency (per sample)
 +   * - 0
-+     - first 128
++     - first 32
 +     - 2^-3
-+     - 2^-8
++     - 2^-9
++     - 1.07
++     - 0.23
 +   * - 1
-+     - up to 2,047
-+     - 2^-6
-+     - 2^-14
++     - up to 224
++     - 2^-4
++     - 2^-13
++     - 2.1
++     - 0.058
 +   * - 2
 +     - after that
-+     - 2^-8
++     - 2^-6
 +     - 2^-19
++     - 4.3
++     - 0.0073
 +
-+With eight edges per sample, the last gear has a damping factor of 1.5 and a
-+natural frequency of 0.0103 per sample, and it averages over about 32 samples.
++A sample holds seven core cycles, so an increment share ``d`` moves the phase
++by ``7 d`` per sample, and as the sum holds four errors the last gear corrects
++``s`` by 1/16 of the mean error per sample. Its damping of 4.3 makes it follow a
++step of the quantization bias almost as a first-order loop with a time
++constant of 16 samples, with an overshoot of 1.2%. Its integral path settles
++over about 1,170 samples (58 us), so a frequency error that it inherits stays
++long. Gear 1 is damped at 2.1 to keep that error small, and it still
++overshoots a bias step by 4.5%. The last gear begins 224 corrections (about
++11.2 us) after a jump.
 +
 +A count step that disagrees with ``s`` by two samples or more makes the loop
-+jump again. From gear 1 on, which begins 128 corrections (about 0.8 us) after
-+a jump, two more cases make it jump at the next count step. The toggles cannot
-+tell ``s`` from ``s`` plus a multiple of half a sample. With the 3.5 ns offset
-+a correct ``s`` gives count errors within 0.143 sample, and the loop's own
-+error is within 0.05 sample by then, while an ``s`` off by half a sample gives
-+at least 0.5 less both, 0.307 sample. So a count error of a quarter sample or
-+more makes the loop jump. An ``s`` held about a quarter sample off is the other
-+case. There about half the edges wrap to the other side of the modulo, and at
-+the few phases near ``R = 7`` the loop can rest there, where the count cannot
-+tell it from a correct ``s``. A settled loop never sees a toggle error of
-+3/16 sample, because half a cycle, the window, the falling edge's error and the
-+loop's own 0.05 sample add to 0.13 sample at most, whereas a loop held a
-+quarter sample off sees almost nothing else. So a toggle error of 3/16 sample or more marks the
-+loop, and the next count step makes it jump. Gear 0 is left out of both checks
-+because the loop's error after a jump is still up to 0.143 sample there.
++jump again. From gear 1 on, which begins 32 corrections (1.6 us) after a jump,
++two more cases make it jump at the next count step. The toggle cannot tell
++``s`` from ``s`` plus a multiple of half a sample. A correct ``s`` gives count
++errors within 0.143 sample and the loop's own error is within 0.05 sample by
++then, while an ``s`` off by half a sample gives at least 0.5 less both,
++0.307 sample. A count error of a quarter sample or more therefore makes the
++loop jump. An ``s`` held about a quarter sample off is the other case. About
++half the edges then wrap to the other side of the modulo, their sum can be
++near zero, and the count cannot tell it from a correct ``s``. A settled loop
++never sees an edge error of 3/16 sample, because half a cycle, the offset's
++0.07 ns and the loop's own 0.05 sample add to 0.124 sample at most, whereas a
++loop held a quarter sample off sees little else. An edge error of 3/16 sample
++or more therefore marks the loop, and the next count step makes it jump. Gear
++0 is left out of both checks because the loop's error after a jump is still up
++to 0.143 sample there. A jump clears the sum, and the edge taken in its cycle
++is dropped.
 +
 +A stop of either clock is what leaves such errors. During a stop of ``clk``
-+the loop loses the stopped time, and during a stop of ``adc_clk`` the toggles'
-+edges stop while ``s`` runs on, so ``s`` can be any amount off at the restart.
-+The toggles then pull it to the nearest multiple of half a sample or hold it
-+near a quarter sample off, the next count step makes it jump, and the error
-+follows the same course as after a release. A stop of ``clk`` must stay below
-+255 samples (12.7 us), or the 8-bit count's step is taken modulo 256 and the
-+extended count loses whole multiples of 256.
++the loop loses the stopped time, and during a stop of ``adc_clk`` the
++toggle's edges stop while ``s`` runs on, so ``s`` can be any amount off at the
++restart. The toggle then pulls it to the nearest multiple of half a sample or
++holds it near a quarter sample off, the next count step makes it jump, and the
++error follows the same course as after a release. A stop of ``clk`` must last
++less than 255 samples (12.64 us at 12.40 ns), or the 8-bit count's step is
++taken modulo 256 and the extended count loses whole multiples of 256.
 +
-+The change from release 1.4 adds twelve flops: the two toggles in the receive
-+unit (the falling one clocked by the inverted ``adc_clk``), two synchronizer
-+stages, the last synchronized level and the edge flag for each toggle, one
-+more bit of the gear's correction counter and the mark of a wide toggle error.
-+Its logic is the adder of the two toggles' errors (24 bits), the 3.5 ns offset
-+of the count's measured time (a 26-bit constant add), the checks of the count
-+error against a quarter sample and of the toggles' errors against 3/16 sample,
-+the select of the error, the rounding carry of the increment and a few gates
-+of control. In the kit's Liberty ``sg13g2_sdfrbp_1`` is 68.95 um2, so the
-+flops take 827 um2. The logic is estimated at 2,600 um2 from about 64 adder
-+bits of two XOR gates and one AND-OR gate each (38 um2 a bit) and about 170
-+simple gates, an estimate of 3,400 um2 before repair, inside the 6,700 um2
++At ``rx_clear`` the tracker returns to its reset state, except that the count
++takes the synchronized value, the synchronizer stages keep running and the
++last toggle level takes the synchronized toggle. No edge is then seen for the
++level that the clear leaves.
++
++The change adds eight flops: the toggle in the receive unit and, in the
++tracker, two synchronizer stages, the last synchronized level, the edge flag,
++the two-bit count of summed edges and the mark of a wide edge error. The gear
++counter keeps its ten bits. The layout's scan flop ``sg13g2_sdfrbpq_1`` is
++63.50 um2 in the kit's Liberty, so the flops take 508 um2. The logic is an
++estimate from the kit's cell areas, with 60 um2 for each bit of a fast adder.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Part
++     - Area (um2)
++   * - Eight scan flops
++     - 508
++   * - Adder of the edge sum (26 bits) and its clear
++     - 1,800
++   * - Second source of the error register (40 bits of ``sg13g2_mux2_1``)
++     - 730
++   * - The count's 3.5 ns added to its error (40 bits, constant)
++     - 1,000
++   * - Window checks of the count error and the edge error
++     - 200
++   * - Edge count, flags, jump condition, rounding carry and the toggle's gate
++     - 180
++   * - Sum before repair
++     - 4,420
++
++With a quarter more for repair that is about 5,500 um2, inside the 6,700 um2
 +that the 52% utilization leaves to the change. The new flops are spread over
-+the chains within their groups' segments, two in each of the four chains of
-+1,447 flops and one in each of the others, so every chain has 1,449 flops
-+(11,592 in all) and one load still takes 36.2 us. No chain ends on a first
-+synchronizer stage.
++the chains within their groups' segments, one in each chain, so four chains
++have 1,449 flops and four 1,448 (11,588 in all) and one load still takes
++36.2 us. No chain ends on a first synchronizer stage.
 +
 +Error of the sample time
 +~~~~~~~~~~~~~~~~~~~~~~~~
 +
 +The error is set by the ratio ``R = 4 T_adc / T_clk`` of a sample to a core
-+cycle. Half an ``adc_clk`` period is ``R / 8`` cycles. Where that is a fraction
-+``a / b`` in lowest terms, the edges of the two toggles meet ``clk`` at only
-+``b`` phases, and as every measurement is quantized to a whole cycle, their
-+average can be off by up to ``1 / (2b)`` cycle. At ``R = 7`` (``adc_clk``
-+12.4985 ns with ``clk`` at 7.142 ns) half a period is 7/8 cycle, so the edges
-+fall at eight phases an eighth of a cycle apart, and the average is off by up
-+to 1/16 cycle (0.446 ns, 0.0089 sample) at the worst start phase. Taking the
-+rising toggle alone on both edges of ``clk`` would not help there, because a
-+whole ``adc_clk`` period of 7/4 cycles puts its edges on the same four phases
-+of either edge of ``clk``. Between 12.40 ns and 12.60 ns no other fraction has
-+``b`` below 23, so elsewhere the bias is at most 1/46 cycle (0.003 sample) when
-+it is averaged.
++cycle. An ``adc_clk`` period is ``R / 4`` cycles. Where that is a fraction
++``a / b`` in lowest terms, the toggle's edges meet ``clk`` at only ``b``
++phases, and as every measurement is quantized to a whole cycle, their average
++can be off by up to ``1 / (2b)`` cycle. At ``R = 7`` (``adc_clk`` 12.4985 ns
++with ``clk`` at 7.142 ns) the period is 7/4 cycles, so the edges fall at four
++phases a quarter cycle apart, and the average is off by up to 1/8 cycle
++(0.893 ns, 0.0179 sample) at the worst start phase. The falling edge of
++``adc_clk`` plays no part. Between 12.40 ns and 12.60 ns the next fraction is
++33/19 (12.4045 ns), so elsewhere the bias is at most 1/38 cycle
++(0.004 sample) when it is averaged.
 +
 +Off 7 the phases drift by ``7 |R / 7 - 1|`` cycle per sample, and the bias
-+steps by 1/8 cycle (0.0179 sample) whenever one of them crosses a ``clk`` edge.
-+The last gear follows steps that come more than about 32 samples apart, which
-+is every ratio within about 560 ppm of 7. There the error is the bias of the
-+moment plus the loop's response to its last step, which overshoots by 7.5% at
-+a damping factor of 1.5, 0.0013 sample. Beyond that band the loop averages the
-+steps down towards the 0.003 sample of the ratio's own fraction. No ratio in
-+the range has fewer phases or larger steps than those near 7, so the sum below
-+bounds the error between the ratio check's points as well as at them.
++steps by 1/4 cycle (0.0357 sample) whenever one of them crosses a ``clk``
++edge. The last gear follows steps that come more than about 16 samples apart,
++which is every ratio within about 2,200 ppm of 7 (12.47 ns to 12.53 ns).
++There the error is the bias of the moment plus the loop's response to its last
++step. Farther out the loop averages the steps down towards the bias of the
++ratio's own fraction. No ratio in the range has fewer phases or larger steps
++than those near 7, so the sum below bounds the error between the ratio
++check's points as well as at them.
 +
-+The toggles' edges reach their first synchronizer stages after an offset, the
-+delay from the ``adc_clk`` pin through its tree, the toggle flop and the wire,
-+less the delay from the ``clk`` pin to that stage's clock pin. The loop takes
-+the offset as 0, its value in RTL simulation. Since a later edge is never
-+measured earlier, the average with every offset inside the window of
-+``+-w`` lies between the averages with all offsets at ``-w`` and at ``+w``, so
-+the window adds ``w`` to the bias whatever the offsets of the two toggles and
-+their two directions. The falling toggle also carries the error of the falling
-+``adc_clk`` edge at the pin, its distance from half the period, and it adds
-+fully, half by moving four of the eight phases and half by their mean. The
-+tree's own rise and fall delays are in the window, because sign-off times the
-+falling toggle from the falling edge.
++The toggle's edges reach their first synchronizer stage after the crossing
++offset (section Crossings), which is 0.19 ns at slow and 0.06 ns at fast on
++the leaves chosen for it. The loop takes the offset as 0.125 ns. Since a later
++edge is never measured earlier, the average with the offset anywhere in a
++window lies between the averages with it at the window's two ends, so the
++offset's distance from 0.125 ns adds to the bias whatever the directions of
++the edges.
 +
 +.. list-table::
 +   :header-rows: 1
 +
-+   * - Term
++   * - Term, at the slow and fast corners' delays
 +     - Error (sample)
-+   * - Phase bias at ``R = 7``, eight phases, 1/16 cycle
-+     - 0.0089
-+   * - Toggle window, 0.46 ns either way
-+     - 0.0092
-+   * - Falling ``adc_clk`` edge within 0.10 ns of half the period at the pin
-+     - 0.0020
++   * - Phase bias at ``R = 7``, four phases, 1/8 cycle
++     - 0.0179
++   * - Crossing offset less 0.125 ns, 0.065 ns at either corner
++     - 0.0013
 +   * - Rounding of ``sample_time`` to 1/256 sample
 +     - 0.0020
-+   * - Overshoot of the last gear after a bias step, 7.5% of 1/8 cycle
-+     - 0.0013
-+   * - Ripple of the last gear over eight edges, 2^-8 of one cycle
-+     - 0.0006
++   * - Response to a bias step, 4.5% of 1/4 cycle, where the step falls in
++       gear 1 and the last gear carries its frequency error past 40 us
++     - 0.0016
++   * - Ripple from edge to edge
++     - 0
 +   * - Sum, against the specification's 0.025 sample
-+     - 0.0240
++     - 0.0228
++
++Over the whole window that sign-off can judge, the offset lies from -0.11 ns
++to +0.57 ns at slow and from -0.07 ns to +0.69 ns at fast (section Crossings).
++Its distance from 0.125 ns then reaches 0.45 ns (0.0089 sample) at slow and
++0.57 ns (0.0114 sample) at fast, and the sum becomes 0.0304 sample at slow and
++0.0329 sample at fast. That exceeds 0.025 sample. The model's ratio check with
++the offset at the window's ends gives 0.0302 sample at slow and 0.0328 sample
++at fast. The bound of 0.025 sample holds for offsets from -0.05 ns to
+++0.30 ns, which contains the layout's offsets at both corners but not the
++window.
 +
 +At full Doppler 0.025 sample is 0.011 turn, which with the strobe's 0.032 turn
-+leaves 0.043 turn against the accuracy bound's 0.080 turn. Each further
-+0.05 ns of window or of the falling edge's error costs 0.001 sample, so the
-+budget leaves no room to widen the window.
++makes 0.043 turn against the accuracy bound's 0.080 turn.
 +
 +The jump comes at the second count step after a release, within about three
-+samples, and leaves ``s`` within 0.143 sample. Gear 0 removes an eighth of the
-+remaining error at each toggle edge, eight per sample, so about two samples
-+bring it within 0.1 sample, about 0.3 us after a release against the 10 us of
-+the specification.
++samples, and leaves ``s`` within 0.143 sample. Gear 0 removes half the
++remaining mean error every sample, so about two samples bring it within
++0.1 sample, about 0.3 us after a release against the 10 us of the
++specification.
++
++.. list-table::
++   :header-rows: 1
++
++   * - ``R``
++     - ``adc_clk`` period
++     - Release 1.4
++     - First revision
++     - Second revision, 45% or 55% duty
++     - This change
++     - Lock
++   * - 6.9448
++     - 12.40000 ns
++     - 0.1523 sample
++     - 0.0071 sample
++     - 0.0131 sample
++     - 0.0064 sample
++     - 0.31 us
++   * - 6.9896
++     - 12.48000 ns
++     - 0.1760 sample
++     - 0.0087 sample
++     - 0.0144 sample
++     - 0.0104 sample
++     - 0.28 us
++   * - 7, -300 ppm
++     - 12.49475 ns
++     - 0.2223 sample
++     - 0.0164 sample
++     - 0.0199 sample
++     - 0.0176 sample
++     - 0.28 us
++   * - 7, -100 ppm
++     - 12.49725 ns
++     - 0.2154 sample
++     - 0.0228 sample
++     - 0.0254 sample
++     - 0.0202 sample
++     - 0.27 us
++   * - 7, -30 ppm
++     - 12.49813 ns
++     - 0.2154 sample
++     - 0.0239 sample
++     - 0.0275 sample
++     - 0.0211 sample
++     - 0.28 us
++   * - 7, -2 ppm
++     - 12.49848 ns
++     - 0.2154 sample
++     - 0.0239 sample
++     - 0.0275 sample
++     - 0.0211 sample
++     - 0.28 us
++   * - 7
++     - 12.49850 ns
++     - 0.2128 sample
++     - 0.0239 sample
++     - 0.0274 sample
++     - 0.0211 sample
++     - 0.28 us
++   * - 7, +2 ppm
++     - 12.49852 ns
++     - 0.2140 sample
++     - 0.0264 sample
++     - 0.0289 sample
++     - 0.0215 sample
++     - 0.28 us
++   * - 7, +30 ppm
++     - 12.49887 ns
++     - 0.2516 sample
++     - 0.0232 sample
++     - 0.0266 sample
++     - 0.0206 sample
++     - 0.28 us
++   * - 7, +34 ppm
++     - 12.49892 ns
++     - 0.2510 sample
++     - 0.0227 sample
++     - 0.0263 sample
++     - 0.0227 sample
++     - 0.28 us
++   * - 7, +100 ppm
++     - 12.49975 ns
++     - 0.2411 sample
++     - 0.0179 sample
++     - 0.0232 sample
++     - 0.0202 sample
++     - 0.28 us
++   * - 7.0008
++     - 12.50000 ns
++     - 0.2381 sample
++     - 0.0180 sample
++     - 0.0228 sample
++     - 0.0202 sample
++     - 0.28 us
++   * - 7, +300 ppm
++     - 12.50225 ns
++     - 0.2157 sample
++     - 0.0129 sample
++     - 0.0181 sample
++     - 0.0177 sample
++     - 0.28 us
++   * - 7.0120
++     - 12.52000 ns
++     - 0.1651 sample
++     - 0.0083 sample
++     - 0.0138 sample
++     - 0.0093 sample
++     - 0.28 us
++   * - 7.0568
++     - 12.60000 ns
++     - 0.1494 sample
++     - 0.0071 sample
++     - 0.0127 sample
++     - 0.0068 sample
++     - 0.28 us
++
++Each error is the worst from 40 us after a release of ``rx_reset``. The
++figures come from the reference model's ratio check. It runs every period from
++12.40 ns to 12.60 ns in steps of 0.02 ns, ``R`` of 7 and 7 with 100 and
++300 ppm either side, and every 2 ppm from 50 ppm below 7 to 50 ppm above it,
++66 ratios with ``adc_clk`` rising at ``t0 + k T``. Each ratio runs from a
++release of ``rx_reset`` 20 us into the run, after a reset of 300 ns, for 65 us,
++at 56 start phases and three sets of crossing offsets, 11,088 runs for each
++design. The start phases are 40 spread over a cycle and 16 that put an edge
++1 ps either side of a ``clk`` edge 45 us after the release, and the release
++moves through the frame with them. The sets are the slow and fast corners'
++offsets of the layout (section Crossings), the toggle at 0.19 ns and 0.06 ns
++and the count's bits at 0.34 ns to 0.42 ns and 0.13 ns to 0.16 ns, and a third
++set with the slow toggle and every Gray bit at the count's 7.0 ns bound. A bit
++is taken at the first ``clk`` edge after it arrives, so every run is
++deterministic. Each figure is the worst over the phases and the sets. Lock is
++the time after the release from which the error stays within 0.1 sample.
++
++The first revision of this change corrected at every edge of the same toggle
++and had no count check after acquisition. The second added a toggle on the
++falling edge of ``adc_clk`` and also corrected at every edge. Its column has
++the falling edge 0.625 ns off half the period, late with the slow offsets and
++early with the fast ones, which also covers the 0.40 ns that a falling edge of
++1.0 ns adds to the input pad's delay at slow. This change passes the check,
++and the three others fail it.
++
++The model's stop check releases ``rx_reset`` and stops ``adc_clk`` for 1 to 7
++cycles or ``clk`` for 20 ns to 80 ns, 2 us or 20 us later, at 12.40 ns, ``R``
++of 7 and 7 + 2 ppm and 12.60 ns, with four start phases and the slow and fast
++offsets, 704 runs for each design. Each run is followed for 55 us after the
++restart.
  
  .. list-table::
     :header-rows: 1
@@ -293,121 +532,26 @@
 -testbench runs the strobe test at 12.5 ns. Narrowing the band needs an RTL
 -change of the tracker, such as a dither of its phase, which has not been
 -tried.
-+   * - ``R``
-+     - ``adc_clk`` period
-+     - Worst error from 40 us, first revision
-+     - Worst error from 40 us
-+     - Lock
-+   * - 6.9448
-+     - 12.4000 ns
-+     - 0.0123 sample
-+     - 0.0130 sample
-+     - 0.26 us
-+   * - 6.9896
-+     - 12.4800 ns
-+     - 0.0141 sample
-+     - 0.0131 sample
-+     - 0.26 us
-+   * - 7, -300 ppm
-+     - 12.4947 ns
-+     - 0.0219 sample
-+     - 0.0155 sample
-+     - 0.26 us
-+   * - 7, -100 ppm
-+     - 12.4972 ns
-+     - 0.0282 sample
-+     - 0.0197 sample
-+     - 0.26 us
-+   * - 7, -50 ppm
-+     - 12.4979 ns
-+     - 0.0293 sample
-+     - 0.0207 sample
-+     - 0.26 us
-+   * - 7, -10 ppm
-+     - 12.4984 ns
-+     - 0.0304 sample
-+     - 0.0224 sample
-+     - 0.26 us
-+   * - 7, -2 ppm
-+     - 12.4985 ns
-+     - 0.0313 sample
-+     - 0.0232 sample
-+     - 0.26 us
-+   * - 7
-+     - 12.4985 ns
-+     - 0.0293 sample
-+     - 0.0223 sample
-+     - 0.26 us
-+   * - 7, +2 ppm
-+     - 12.4985 ns
-+     - 0.0318 sample
-+     - 0.0238 sample
-+     - 0.26 us
-+   * - 7, +4 ppm
-+     - 12.4985 ns
-+     - 0.0316 sample
-+     - 0.0239 sample
-+     - 0.26 us
-+   * - 7, +10 ppm
-+     - 12.4986 ns
-+     - 0.0309 sample
-+     - 0.0229 sample
-+     - 0.26 us
-+   * - 7, +50 ppm
-+     - 12.4991 ns
-+     - 0.0293 sample
-+     - 0.0218 sample
-+     - 0.26 us
-+   * - 7, +100 ppm
-+     - 12.4998 ns
-+     - 0.0283 sample
-+     - 0.0203 sample
-+     - 0.26 us
-+   * - 7.0008
-+     - 12.5000 ns
-+     - 0.0283 sample
-+     - 0.0198 sample
-+     - 0.26 us
-+   * - 7, +300 ppm
-+     - 12.5023 ns
-+     - 0.0217 sample
-+     - 0.0156 sample
-+     - 0.26 us
-+   * - 7.0120
-+     - 12.5200 ns
-+     - 0.0138 sample
-+     - 0.0130 sample
-+     - 0.26 us
-+   * - 7.0568
-+     - 12.6000 ns
-+     - 0.0123 sample
-+     - 0.0129 sample
-+     - 0.26 us
-+
-+The figures come from the reference model's ratio check. It runs every period
-+from 12.40 ns to 12.60 ns in steps of 0.02 ns, ``R`` of 7 and 7 with 100 and
-+300 ppm either side, and every 2 ppm from 50 ppm below 7 to 50 ppm above it,
-+with ``adc_clk`` rising at ``t0 + k T`` and falling half a period later. Each
-+ratio runs from a release of ``rx_reset`` 20 us into the run, after a reset of
-+300 ns, for 65 us, at 56 start phases and four sets of crossing offsets. The
-+start phases are 40 spread over a cycle and 16 that put an edge of either
-+toggle 1 ps either side of a ``clk`` edge 45 us after the release, and the
-+release moves through the frame with them. The sets put every offset of both
-+toggles at +0.46 ns, every one at -0.46 ns, and the two directions of each
-+toggle at opposite ends of the window in both ways. The falling ``adc_clk``
-+edge is 0.10 ns late in two sets and early in the other two, and the count's
-+Gray bits run from 0 to the full 7.0 ns. Each figure is the worst over the
-+phases and the sets. Lock is the time after the release from which the error
-+stays within 0.1 sample. The first revision of this change measured the rising
-+toggle alone on four phases and had no count check after acquisition.
-+
-+The model's stop check releases ``rx_reset`` and stops ``adc_clk`` for 1 to 7
-+cycles or ``clk`` for 20 ns to 80 ns, 2 us or 20 us later, at 12.40 ns, ``R``
-+of 7 and 7 + 2 ppm and 12.60 ns, with four start phases and two offset sets.
-+The changed tracker stays within 0.0221 sample from 40 us after the restart and
-+within 0.1 sample from 1.01 us after it in all 704 runs. The first revision
-+ends 0.49 to 1.75 sample off in every case. Release 1.4 fails it for the same
-+reasons as the ratio check.
++   * - Design
++     - Worst error from 40 us after the restart
++     - Worst lock after the restart
++     - Runs that fail
++   * - Release 1.4
++     - 0.0819 sample
++     - 6.09 us
++     - 22 of 44 stop and ratio pairs
++   * - First revision
++     - 1.7456 sample
++     - none within 0.1 sample
++     - 44 of 44
++   * - Second revision, 45% or 55% duty
++     - 0.0289 sample
++     - 1.02 us
++     - 1 of 44
++   * - This change
++     - 0.0193 sample
++     - 1.76 us
++     - none
 +
 +Release 1.4 measures the count steps alone, with gains of 2^-6 and 2^-15 in
 +its last gear and truncated corrections. Its specification gives 0.015 sample
@@ -415,16 +559,33 @@
 +1,792 releases per period (run tracker12) found 0.105 sample with no lock
 +within 120 us at 12.498 ns, and a worst position error of 0.0785 turn from
 +40 us on against a bound of 0.0799 turn. The ratio check finds release 1.4 at
-+up to 0.2555 sample, because it measures the count, whose Gray bits may take
-+up to 7.0 ns, and at 0.1155 sample with no lock within 65 us at ``R`` of
-+7 + 4 ppm with every bit at 0 ns. Release 1.4 stays buildable, and these are
-+its figures.
++up to 0.1203 sample with the layout's offsets, with no lock within 65 us at
++``R`` of 7 + 30 ppm, and at 0.2555 sample with the Gray bits at their 7.0 ns
++bound. Release 1.4 stays buildable, and these are its figures.
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
+@@ -1595,11 +2018,12 @@
+   changes were tried and none was taken (runs func9 and fit12).
+ - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
+   hangs some registers on upper tree nets.
+-- Near the nominal ``adc_clk`` of 12.5 ns the sample time errs by up to
+-  0.11 sample (section Sample time base). Outside that band the tracker
+-  model's denser ratio check (run ecomodel13) gives up to 0.019 sample at
+-  12.46 ns with no crossing delay, against the 0.015 stated. A functional ECO
+-  of the tracker on release 1.4 is in ``eco/``.
++- The sample time ECO exists as its specification and reference model. Its
++  RTL, its layout stage on release 1.4's database and its sign-off are not
++  done, so the layout still holds release 1.4's tracker, which errs by up to
++  0.11 sample near the nominal ``adc_clk`` of 12.5 ns. The change's bound of
++  0.025 sample rests on the crossing offsets of the layout and does not hold
++  over the whole window that sign-off can judge (section Crossings).
+ - The worst clock-path pin slew is 0.625 ns at slow, at the SPI test mux
+   input ``A1``, and the constraints set no clock-path slew limit.
+ - Timing-driven global placement stays off, since OpenSTA stops in the
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -240,11 +240,16 @@
+@@ -240,11 +240,17 @@
  the core, and the time of its pin edge is taken as ``T_strobe`` in sample
  units (fractional sample index, resolution 1/256 sample). Its error is at
  most half a core cycle for the synchronization plus the error of the core's
@@ -433,20 +594,21 @@
 -within 0.03 ns of 12.5 ns, where within 0.11 sample. Near 12.5 ns a sample
 -lasts 7.0008 core cycles, so the crossing's quantization drifts too slowly to
 -be averaged. For each axis the target time is
-+sample time. At every ``adc_clk`` period from 12.40 ns to 12.60 ns, with
-+``clk`` at 7.142 ns and the falling edge of ``adc_clk`` within 0.10 ns of half
-+its period at the pin, the sample time is within 0.1 sample from 10 us after
-+the last release of ``rst_n`` or ``rx_reset`` and within 0.025 sample from
-+40 us after it. A stop of ``adc_clk``, or of ``clk`` while ``rst_n`` is high,
-+can leave the sample time any amount off. The core corrects it at a count step
-+after the restart, and the same bounds then apply from the restart, for a stop
-+of ``clk`` shorter than 255 samples (12.7 us) and a stop of ``adc_clk`` of any
-+length during which ``adc_frame`` keeps to one word in four cycles. For each
-+axis the target time is
++sample time. At every ratio ``R = 4 T_adc / T_clk`` of a sample to a core
++cycle from 6.944 to 7.057, which is an ``adc_clk`` period from 12.40 ns to
++12.60 ns with ``clk`` at 7.142 ns, the sample time is within 0.1 sample from
++10 us after the last release of ``rst_n`` or ``rx_reset`` and within
++0.025 sample from 40 us after it. The duty cycle and the falling edge of
++``adc_clk`` do not enter. A stop of ``adc_clk``, or of ``clk`` while ``rst_n``
++is high, can leave the sample time any amount off. The core corrects it at a
++count step after the restart, and the same bounds then apply from the restart,
++for a stop of ``clk`` shorter than 255 samples (12.64 us at 12.40 ns) and a
++stop of ``adc_clk`` of any length during which ``adc_frame`` keeps to one word
++in four cycles. For each axis the target time is
  
  ``T = T_strobe - OFFSET[a]``
  
-@@ -343,9 +348,9 @@
+@@ -343,9 +349,9 @@
  - The velocity is constant over the samples used and ``T``, and the fringe's
    ellipse parameters are constant.
  - Strobes keep to the minimum interval.
@@ -459,3 +621,21 @@
  - ``fixed_params`` is set with ``FIXED`` holding the true parameters, or
    200 us have passed since the axis's ``coverage_complete`` bit in
    ``FIT_STATUS`` was first set.
+--- a/doc/integration.rst
++++ b/doc/integration.rst
+@@ -923,9 +923,9 @@
+        behaviour, and one (the ADC clock mux) acts only in the test modes
+ 
+ Two limits of the release are not sign-off items. Near the nominal
+-``adc_clk`` of 12.5 ns the sample time errs by up to 0.11 sample
+-(chapter Ports and registers), which a functional ECO of the tracker is to
+-narrow. The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+-typical, at ``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the
+-constraints set no limit, against 83 ps at the register clock pins (clock
+-report of run final13).
++``adc_clk`` of 12.5 ns release 1.4's sample time errs by up to 0.11 sample.
++The sample time ECO states 0.025 sample (chapter Ports and registers), which
++its RTL and layout stage have yet to realize. The worst clock-path pin slew is
++0.625 ns at slow and 0.380 ns at typical, at
++``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the constraints set no
++limit, against 83 ps at the register clock pins (clock report of run final13).

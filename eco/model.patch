@@ -8,12 +8,13 @@
  import math
  import os
  import random
-@@ -19,6 +20,20 @@
+@@ -19,6 +20,25 @@
  
  # (corrections before the next gear, phase gain shift, frequency gain shift)
  GEARS = [(64, 2, 6), (576, 4, 11), (None, 6, 15)]
 +TOGGLE_GEARS = [(64, 2, 7), (1023, 5, 13), (None, 7, 18)]
 +EDGE_GEARS = [(128, 3, 8), (2047, 6, 14), (None, 8, 19)]
++WORD_GEARS = [(32, 3, 9), (224, 4, 13), (None, 6, 19)]
 +
 +# the toggle's error is taken modulo half a sample, and half an output LSB is added so that
 +# the 16.8 port rounds instead of truncating
@@ -23,30 +24,35 @@
 +SUSPECT = 3 << (FRACTION_BITS - 4)
 +ROUNDING = 1 << 15
 +
++# the toggle reaches its first synchronizer stage 0.19 ns late at slow and 0.06 ns at fast on the leaves
++# chosen for it, so its measured time is taken 0.125 ns later, the middle of the two
++TOGGLE_OFFSET = round(0.125 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
++
 +# the count's time is taken 3.5 ns later, the middle of its crossing's 0 to 7.0 ns, so that a
 +# jump leaves s within 0.143 sample of the true time and no toggle edge is taken for its neighbour
 +COUNT_CENTER = round(3.5 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
  
  TIME_MASK = (1 << TIME_BITS) - 1
  INC_MASK = (1 << INC_BITS) - 1
-@@ -42,11 +57,24 @@
+@@ -42,11 +62,25 @@
  
  
  class Tracker:
 -    """Register-level mirror of the RTL, stepped once per core clock edge."""
 +    """Register-level mirror of the RTL, stepped once per core clock edge.
-+
-+    With observe="count" the loop measures the word count's steps (release 1.4). With
-+    observe="toggle" it measures every edge of the receive unit's two adc_clk toggles, one
-+    taken on the rising and one on the falling edge of adc_clk, and uses the count steps to
-+    acquire and to check the toggles' half-sample ambiguity. observe="toggle4" is the first
-+    revision of the change, with the rising toggle alone and no count check after acquisition.
-+    """
  
 -    def __init__(self):
++    With observe="count" the loop measures the word count's steps (release 1.4). With
++    observe="toggle" it measures every edge of the receive unit's adc_clk toggle, sums the
++    errors of four edges and corrects once for the four, and uses the count steps to acquire and
++    to check the toggle's half-sample ambiguity. observe="toggle4" is the first revision of the
++    change (every edge corrects, no count check after acquisition) and observe="toggle8" the
++    second (a second toggle on the falling edge of adc_clk, every edge corrects).
++    """
++
 +    def __init__(self, observe="count"):
 +        self.observe = observe
-+        self.gears = {"count": GEARS, "toggle4": TOGGLE_GEARS, "toggle": EDGE_GEARS}[observe]
++        self.gears = {"count": GEARS, "toggle4": TOGGLE_GEARS, "toggle8": EDGE_GEARS, "toggle": WORD_GEARS}[observe]
          self.stage1 = 0
          self.stage2 = 0
 +        self.toggle1 = 0
@@ -56,7 +62,7 @@
          self.latency = 0
          self.clear()
  
-@@ -62,6 +90,11 @@
+@@ -62,6 +96,12 @@
          self.corrections = 0
          self.time = 0
          self.inc = INC_RESET
@@ -65,10 +71,11 @@
 +        self.fall_last = self.fall2
 +        self.eighth = 0
 +        self.suspect = 0
++        self.edges = 0
  
      @property
      def sample_time(self):
-@@ -71,7 +104,7 @@
+@@ -71,7 +111,7 @@
      def sample_period_inc(self):
          return self.inc >> 8
  
@@ -77,12 +84,12 @@
          binary = gray_to_binary(self.stage2)
          step = (binary - self.count) & 0xFF
  
-@@ -79,9 +112,31 @@
+@@ -79,9 +119,31 @@
          measured = (self.count << FRACTION_BITS) + self.latency
          error = signed(measured - self.time, TIME_BITS)
          far = not (-JUMP_LIMIT <= error < JUMP_LIMIT)
 +        count_error = error
-+        if self.observe == "toggle":
++        if self.observe in ("toggle", "toggle8"):
 +            count_error = signed(error + COUNT_CENTER, TIME_BITS)
 +            far = not (-JUMP_LIMIT <= count_error < JUMP_LIMIT)
 +            if self.gear > 0:
@@ -110,7 +117,7 @@
          correction = 0
          inc_next = self.inc
          gear_next = self.gear
-@@ -94,6 +149,9 @@
+@@ -94,6 +156,9 @@
              else:
                  correction = self.error >> phase_shift
                  inc_next = (self.inc + (self.error >> frequency_shift)) & INC_MASK
@@ -120,11 +127,13 @@
                  if limit is not None:
                      corrections_next = self.corrections + 1
                      if corrections_next == limit:
-@@ -101,17 +159,63 @@
+@@ -101,17 +166,90 @@
          time_next = (self.time + self.inc + correction) & TIME_MASK
          latency_next = signed((ADC_LATENCY << 16) - (1 << FRACTION_BITS) + 2 * self.inc + (self.inc >> 1),
                                LATENCY_BITS)
-+        if self.observe != "count":
++        if self.observe == "toggle":
++            latency_next = signed(latency_next + ROUNDING + TOGGLE_OFFSET, LATENCY_BITS)
++        elif self.observe != "count":
 +            latency_next = signed(latency_next + ROUNDING, LATENCY_BITS)
  
          self.stage1, self.stage2 = gray_adc, self.stage1
@@ -156,6 +165,31 @@
 +            self.quarter = int(toggle != self.toggle_last)
 +            self.toggle_last = toggle
 +        elif self.observe == "toggle":
++            # the error register sums the errors of four edges, and only the fourth makes it valid
++            jump = self.step_one and self.armed and (not self.acquired or far or self.suspect)
++            measures = self.quarter and self.acquired
++            self.jump = jump
++            if jump:
++                self.error = count_error
++                self.error_valid = 1
++                self.edges = 0
++                self.suspect = 0
++            elif measures:
++                self.error = (self.error if self.edges else 0) + quarter_error
++                self.error_valid = int(self.edges == 3)
++                self.edges = (self.edges + 1) & 3
++
++                # a settled loop never sees an edge error of 3/16 sample, a loop held a quarter
++                # sample off sees little else
++                if self.gear > 0 and not (-SUSPECT < quarter_error < SUSPECT):
++                    self.suspect = 1
++            else:
++                self.error_valid = 0
++            if self.step_one:
++                self.armed = 1
++            self.quarter = int(toggle != self.toggle_last)
++            self.toggle_last = toggle
++        elif self.observe == "toggle8":
 +            # edges of both toggles in one cycle correct by the sum of their errors
 +            jump = self.step_one and self.armed and (not self.acquired or far or self.suspect)
 +            measures = (self.quarter or self.eighth) and self.acquired
@@ -189,7 +223,7 @@
          if self.error_valid:
              self.acquired = 1
          self.count = (self.count + step) & 0xFFFF
-@@ -122,7 +226,8 @@
+@@ -122,7 +260,8 @@
          self.corrections = corrections_next
  
  
@@ -199,7 +233,7 @@
      """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
  
      With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
-@@ -138,7 +243,7 @@
+@@ -138,7 +277,7 @@
      if clear_at_ns is not None:
          release_ns = clear_at_ns + 100.0
          clear_end_ns = release_ns + 16 * CORE_PERIOD_NS
@@ -208,7 +242,7 @@
      if preset is not None:
          preset(tracker)
      trace = []
-@@ -163,14 +268,20 @@
+@@ -163,14 +302,20 @@
              words_stepped -= 1
          count = 0 if held else max(words_stepped, 0) + start_count
          gray_adc = gray(count & 0xFF)
@@ -232,7 +266,7 @@
          edge += 1
      return trace
  
-@@ -184,25 +295,337 @@
+@@ -184,25 +329,335 @@
      return last_bad
  
  
@@ -248,10 +282,10 @@
 -        for gray_adc, rx_clear, sample_time, inc, count in record:
 -            handle.write(f"{gray_adc:02x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
 +        for gray_adc, toggle, toggle_fall, rx_clear, sample_time, inc, count in record:
-+            if observe == "toggle":
++            if observe == "toggle8":
 +                handle.write(f"{gray_adc:02x} {toggle:x} {toggle_fall:x} {rx_clear:x} {sample_time:06x} {inc:04x} "
 +                             f"{count:04x}\n")
-+            elif observe == "toggle4":
++            elif observe in ("toggle", "toggle4"):
 +                handle.write(f"{gray_adc:02x} {toggle:x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
 +            else:
 +                handle.write(f"{gray_adc:02x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
@@ -259,21 +293,18 @@
            f"{relock / 1000.0:.2f} us")
  
  
-+# crossing offsets in ns, from the adc_clk pin to a first synchronizer stage less the clk pin to
-+# its clock pin, as (rising, falling) for each toggle. The toggles sit at the ends of their
-+# window, and the falling adc_clk edge is DUTY_NS off half the period. The count's bits run from
-+# 0 to the crossing's full 7.0 ns bound, bit 1 a quarter core cycle late as in run final12.
-+WINDOW_NS = 0.46
-+DUTY_NS = 0.10
++# crossing offsets in ns at the first synchronizer stages' decision, from the adc_clk pin less the
++# clk pin, at the slow and fast corners of release 1.4's layout: the count's bits where they sit, the
++# toggle as (rising, falling) on the leaves chosen for it. The falling toggle of the second revision
++# copies the rising one, and the falling adc_clk edge is DUTY_NS off half the period, a duty cycle of 45%
++# or 55%. The third set holds the count's bits at their 7.0 ns bound.
++DUTY_NS = 0.625
 +CROSSING_CORNERS = {
-+    "late": {"gray": [0.0, 1.79, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "rise": (WINDOW_NS, WINDOW_NS),
-+             "fall": (WINDOW_NS, WINDOW_NS), "duty": DUTY_NS},
-+    "early": {"gray": [0.0, 0.80, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0], "rise": (-WINDOW_NS, -WINDOW_NS),
-+              "fall": (-WINDOW_NS, -WINDOW_NS), "duty": -DUTY_NS},
-+    "split": {"gray": [7.0] * 8, "rise": (WINDOW_NS, -WINDOW_NS), "fall": (-WINDOW_NS, WINDOW_NS),
-+              "duty": DUTY_NS},
-+    "crossed": {"gray": [0.0] * 8, "rise": (-WINDOW_NS, WINDOW_NS), "fall": (WINDOW_NS, -WINDOW_NS),
-+                "duty": -DUTY_NS},
++    "slow": {"gray": [0.38, 0.38, 0.35, 0.34, 0.34, 0.38, 0.39, 0.42], "rise": (0.19, 0.19),
++             "fall": (0.19, 0.19), "duty": DUTY_NS},
++    "fast": {"gray": [0.15, 0.15, 0.13, 0.13, 0.13, 0.15, 0.15, 0.16], "rise": (0.06, 0.06),
++             "fall": (0.06, 0.06), "duty": -DUTY_NS},
++    "bound": {"gray": [7.0] * 8, "rise": (0.19, 0.19), "fall": (0.19, 0.19), "duty": DUTY_NS},
 +}
 +
 +RATIO_PPM = [-300, -100] + list(range(-50, 51, 2)) + [100, 300]
@@ -514,7 +545,7 @@
 +def check_stops(observe, jobs):
 +    cases = []
 +    for label, ratio in STOP_PERIODS:
-+        for corner in ("late", "split"):
++        for corner in ("slow", "fast"):
 +            for start in STOP_STARTS:
 +                for after_ns in STOP_AFTER_NS:
 +                    cases += [(ratio, corner, start, after_ns, "adc_clk", cycles, observe) for cycles in ADC_STOPS]
@@ -556,9 +587,10 @@
  def main():
      parser = argparse.ArgumentParser(description=__doc__)
      parser.add_argument("--vectors", help="write bench vectors to this directory")
-+    parser.add_argument("--observe", choices=["count", "toggle", "toggle4"], default="count",
-+                        help="count steps (release 1.4), the edges of both adc_clk toggles (sample time "
-+                             "ECO) or of the rising one alone (its first revision)")
++    parser.add_argument("--observe", choices=["count", "toggle", "toggle4", "toggle8"], default="count",
++                        help="count steps (release 1.4), the adc_clk toggle's edges four to a correction "
++                             "(sample time ECO), every edge of it (first revision) or of it and a falling "
++                             "toggle (second revision)")
 +    parser.add_argument("--check-ratios", action="store_true",
 +                        help="sweep the ratios around 7 at the worst start phases and crossing offsets")
 +    parser.add_argument("--check-stops", action="store_true",
@@ -575,7 +607,7 @@
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +636,7 @@
+@@ -213,7 +668,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -584,7 +616,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +649,13 @@
+@@ -226,13 +681,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  
