@@ -908,8 +908,8 @@ does not see at the pins in normal use, are in the README.
      - Cause
    * - ``ifr:routing:top_layer``
      - Signal routing above Metal5
-     - 62 signal nets counted on TopMetal2 (runs final4 to final12, routing13
-       and final13)
+     - 62 signal nets counted on TopMetal2 (runs final4 to final12, routing13,
+       final13 and routing18)
      - A fault of the check, which counts the signal pads' bond pads.
        ``scripts/routing_layers.py`` finds no signal wire above Metal5 on the
        routed layout

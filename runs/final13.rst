@@ -52,7 +52,9 @@ port skew 0.488 ns, clock slew 83 ps, coverage 99.1% of lines and 98.1% of
 branches, all as in final12. The lock now passes, since the specification's
 lock stood beside the clone. Routing keeps its ``tool:`` row: the check still
 counts the 62 bond pads on TopMetal2, here and in run routing13
-(``signoff run --only routing`` on final12's database, signoff 1.6d).
+(``signoff run --only routing`` on final12's database, signoff 1.6d), and
+again in run routing18 on final13's own database with the same signoff 1.6d
+(812 s at one thread).
 
 The project's steps
 -------------------

@@ -406,6 +406,15 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 62 bond pads still counted as nets on TopMetal2 (record ``final13.rst``)
+   * - ``routing18``
+     - ``signoff run --only routing`` on final13's database (b18a161), signoff 1.6d
+     - routing check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 62 bond pads still counted as nets on TopMetal2, 812 s at one thread (record ``final13.rst``)
    * - ``ci13``
      - ``.ci/run`` on a clean clone of 4718c1a, empty ``HOME``
      - ``make ci``

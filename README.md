@@ -84,7 +84,7 @@ Figures are run final13's (commit b18a161) unless the row names another run.
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, and run `final13`) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, and run `routing18` on final13's database at commit b18a161) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
 | Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge), so no RTL, layout or sign-off of the ECO exists |
 | Sample time away from 12.5 ns | with no crossing delay, 0.0154, 0.0190 and 0.0175 sample at 12.44, 12.46 and 12.54 ns in the tracker model's ratio check, against the 0.015 that `doc/interface.rst` states outside the band; with the check's assumed spread between the Gray bits (1.79 ns at slow), up to 0.0259 sample, and 0.0195 at the bench's 12.40 ns (run `ecomodel13`, commit dd198c3) | Found by the ECO's ratio check, which runs 20 start phases a ratio and the crossing's bit delays, where the stated figure came from six phase pairs and none. The bench runs at 12.40 ns with no crossing delay, where the check gives 0.0116 sample, within the 0.015 that the bench allows. The ECO states its own figures |
