@@ -49,6 +49,12 @@ Files
        1.4 as ``--observe count``, the default. ``--check-ratios`` sweeps the
        ratios around 7 from a release of ``rx_reset``, and ``--check-stops``
        stops either clock after one
+   * - ``tb.patch``
+     - ``tb/``, ``design.json``
+     - The run ``test=sample_time``, ``adc_clk`` edges scheduled from an
+       absolute edge index, changes of the ``adc_clk`` period under
+       ``rx_reset``, and a second pass of ``test=reset_soft`` at 12.6 ns in
+       place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``
    * - ``apply.sh``
      - a folder under ``build/``
      - Copies ``model/`` and ``doc/`` there and applies both patches without
@@ -141,6 +147,40 @@ to +0.57 ns at slow, -0.07 ns to +0.69 ns at fast, with the 5% derates and the
 1.0 ns bound of the toggle's path) the derivation gives 0.0304 sample at slow
 and 0.0329 sample at fast, above the target, and the model with the offset at
 the window's ends gives 0.0302 and 0.0328 sample.
+
+Testbench
+---------
+
+``test=sample_time`` releases ``rx_reset`` once at each of ten settings of
+``adc_clk``, with ``clk`` at 7.142 ns: 12.40 ns, ``R`` of 7 with 300, 100 and
+30 ppm either side, ``R = 7`` (12.4985 ns) twice, and 12.60 ns. Each rising
+edge is scheduled at ``t0 + k T`` from its own index, so the mean period is
+exact. At ``R = 7`` an ``adc_clk`` edge lies 1 ps before a rising edge of
+``clk`` in one release and 1 ps after it in the other, where the toggle's four
+phases are biased most. At the other settings the edge nearest 43 us after the
+release lies 1 ps after a ``clk`` edge, so a crossing falls inside the
+measured window.
+
+Strobes rise midway between rising edges of ``clk``, where their own
+synchronization adds no error. Axes 0 to 2 move at 0.45, -0.45 and 0.3 turn
+per sample with ``OFFSET`` of 8 samples, and axis 3 at -0.1 turn per sample
+resolves their whole turns. A frame's error is the position error divided by
+the velocity, which is ``T_strobe`` less the true sample time of the strobe's
+pin edge. The run fails when that error exceeds 0.025 sample from 40 us to
+50 us after a release, or when the error is not within 0.1 sample from 10 us
+after it. It prints ``FIGURE sample_time_error`` and
+``FIGURE sample_time_lock_us``, the worst over the settings. The lock figure
+cannot be less than the first valid frame, about 0.5 us after a release.
+
+The run takes the place of ``test=reset_soft +seed=3 +adc_period_ns=12.6``,
+the bench's only run away from 12.4 ns, whose soft resets at 12.6 ns now run
+as a second pass of ``test=reset_soft`` after ``adc_clk`` is switched to
+12.6 ns under ``rx_reset``. The data-age check of every run uses the ECO's
+0.025 sample. With the patched bench on release 1.4's RTL (run tbeco18), the
+other eleven runs pass and ``test=sample_time`` fails at 0.0722 sample
+(``R`` of 7 + 300 ppm), 0.0402 sample at ``R = 7``, and with no lock within
+10 us at 7 + 100 ppm (27.89 us) and 7 + 300 ppm (21.90 us). The whole bench
+took 8.2 s of simulation there, against 7.2 s before.
 
 Review
 ------

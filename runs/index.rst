@@ -469,6 +469,15 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); failed its second review (record ``ecomodel13.rst``)
+   * - ``tbeco18``
+     - ``signoff run --only design,bench`` on a copy with ``eco/tb.patch`` applied to release 1.4's RTL
+     - patched testbench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - eleven runs pass; ``test=sample_time`` fails as expected on the frozen tracker, 0.0722 sample and no lock within 10 us at 7 + 100 and 300 ppm (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``

@@ -1,0 +1,418 @@
+--- a/design.json
++++ b/design.json
+@@ -84,7 +84,7 @@
+       "+test=reset_hard",
+       "+test=reset_hard +seed=2",
+       "+test=reset_soft",
+-      "+test=reset_soft +seed=3 +adc_period_ns=12.6",
++      "+test=sample_time",
+       "+test=spi",
+       "+test=strobe",
+       "+test=offsets",
+--- a/tb/ifr_tb.sv
++++ b/tb/ifr_tb.sv
+@@ -114,6 +114,11 @@
+     end
+   end
+ 
++  real clk_rise_ns = 0.0;
++
++  always @(posedge clk)
++    clk_rise_ns = $realtime;
++
+   always @(negedge clk)
+     if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0 && irq !== 1'b0)
+       fail("irq not 0 during rst_n");
+@@ -581,10 +586,21 @@
+   endtask
+ 
+   task automatic test_reset_soft();
+-    logic [15:0] value;
+-    watchdog_ns = 400000.0;
++    watchdog_ns = 800000.0;
+     circles(0.3, -0.25, 0.2, -0.35);
+     start_run(150.0);
++    soft_reset_cases();
++
++    // again at the long end of the adc_clk range, switched under rx_reset
++    stop_strobes();
++    set_control(RUN | FIXED_PARAMS | RX_RESET);
++    adc.restart(12.6, $realtime + 200.0);
++    #(1000.0);
++    soft_reset_cases();
++  endtask
++
++  task automatic soft_reset_cases();
++    logic [15:0] value;
+     restart_traffic();
+     set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
+     #(3000.0);
+@@ -643,6 +659,123 @@
+     expect_status(16'h000F, 16'h00FF, "after the phase sweep");
+   endtask
+ 
++  // sample time at the ratios R = 4 T_adc / T_clk around 7, one rx_reset release each. An adc_clk
++  // edge lies 1 ps from a rising edge of clk about 43 us after the release, where the bias of the
++  // crossing's phases peaks. Strobes rise midway between rising edges of clk, where their own
++  // synchronization adds no error, so the frames show the sample time's.
++  localparam real SAMPLE_RELEASE_NS = 2000.0;
++  localparam real SAMPLE_CROSSING_NS = 43000.0;
++  localparam real SAMPLE_MEASURED_NS = 50000.0;
++  localparam real SAMPLE_LOCK_SPAN_NS = 12000.0;
++  localparam int DENSE_STROBE_CYCLES = 29;
++  localparam int SPARSE_STROBE_CYCLES = 140;
++
++  task automatic strobe_midway(input real until_ns, input int cycles);
++    real spacing_ns = cycles * clk_period_ns;
++    real at_ns = strobes.last_rise_ns + spacing_ns;
++    if (at_ns < $realtime) begin
++      @(negedge clk);
++      at_ns = $realtime;
++    end
++    for (; at_ns < until_ns; at_ns += spacing_ns) begin
++      #(at_ns - $realtime);
++      strobes.pulse(30.0);
++    end
++  endtask
++
++  task automatic sample_time_step(input string label, input real period, input real side_ns,
++                                  output real worst, output real lock_ns);
++    real crossing_ns;
++    real start_ns;
++    real release_ns;
++    int first;
++    int judged = 0;
++    #(500.0);
++    set_control(RUN | FIXED_PARAMS | RX_RESET);
++
++    // new schedule, its edge nearest the crossing time side_ns from a clk edge
++    begin
++      real edges = nearest_integer((SAMPLE_RELEASE_NS + SAMPLE_CROSSING_NS) / period);
++      real earliest = $realtime + 200.0 + edges * period - side_ns;
++      crossing_ns = clk_rise_ns + $ceil((earliest - clk_rise_ns) / clk_period_ns) * clk_period_ns + side_ns;
++      start_ns = crossing_ns - edges * period;
++    end
++    adc.restart(period, start_ns);
++    align_write_edge(word_start_after(start_ns + SAMPLE_RELEASE_NS) + period / 2.0);
++    set_control(RUN | FIXED_PARAMS);
++    release_ns = spi.last_edge24_ns;
++
++    first = strobe_total;
++    strobe_midway(release_ns + SAMPLE_LOCK_SPAN_NS, DENSE_STROBE_CYCLES);
++    strobe_midway(release_ns + SAMPLE_TIME_SETTLE_NS - 1000.0, SPARSE_STROBE_CYCLES);
++    strobe_midway(release_ns + SAMPLE_MEASURED_NS, DENSE_STROBE_CYCLES);
++    #(600.0);
++
++    // lock at the first frame of the last stretch within the limit
++    worst = 0.0;
++    lock_ns = NEVER;
++    for (int index = first; index < strobe_total; index++) begin
++      real error = abs_real(sample_time_error[index]);
++      if (!sample_time_seen[index])
++        continue;
++      if (error > SAMPLE_TIME_LOCK_LIMIT)
++        lock_ns = NEVER;
++      else if (lock_ns == NEVER)
++        lock_ns = strobe_time[index] - release_ns;
++      if (strobe_time[index] >= release_ns + SAMPLE_TIME_SETTLE_NS) begin
++        judged++;
++        if (error > worst)
++          worst = error;
++      end
++    end
++    $display("%s: adc_clk %0.6f ns, R %0.7f, edge %0.3f ns from clk %0.1f us after the release: error %0.4f sample from 40 us (%0d frames), lock %0.2f us",
++             label, period, 4.0 * period / clk_period_ns, side_ns, (crossing_ns - release_ns) / 1000.0, worst,
++             judged, lock_ns == NEVER ? -1.0 : lock_ns / 1000.0);
++    if (judged == 0)
++      fail($sformatf("%s: no frame showed the sample time from 40 us after the release", label));
++    if (worst > SAMPLE_TIME_LIMIT)
++      fail($sformatf("%s: sample time error %0.4f sample from 40 us after rx_reset, limit %0.3f", label, worst,
++                     SAMPLE_TIME_LIMIT));
++    if (lock_ns > SAMPLE_TIME_LOCK_NS)
++      fail($sformatf("%s: sample time not within %0.1f sample from %0.0f us after rx_reset (%s)", label,
++                     SAMPLE_TIME_LOCK_LIMIT, SAMPLE_TIME_LOCK_NS / 1000.0,
++                     lock_ns == NEVER ? "never" : $sformatf("from %0.2f us", lock_ns / 1000.0)));
++  endtask
++
++  task automatic test_sample_time();
++    real ratio[10] = '{4.0 * 12.40 / clk_period_ns, 7.0 * (1.0 - 300.0e-6), 7.0 * (1.0 - 100.0e-6),
++                       7.0 * (1.0 - 30.0e-6), 7.0, 7.0, 7.0 * (1.0 + 30.0e-6), 7.0 * (1.0 + 100.0e-6),
++                       7.0 * (1.0 + 300.0e-6), 4.0 * 12.60 / clk_period_ns};
++    real side[10] = '{0.001, 0.001, 0.001, 0.001, -0.001, 0.001, 0.001, 0.001, 0.001, 0.001};
++    string label[10] = '{"12.40 ns", "7 -300 ppm", "7 -100 ppm", "7 -30 ppm", "7", "7", "7 +30 ppm",
++                         "7 +100 ppm", "7 +300 ppm", "12.60 ns"};
++    real worst = 0.0;
++    real slowest = 0.0;
++    watchdog_ns = 700000.0;
++    start_motion(0, random_real(0.0, 1.0), 0.45);
++    start_motion(1, random_real(0.0, 1.0), -0.45);
++    start_motion(2, random_real(0.0, 1.0), 0.3);
++    start_motion(3, random_real(0.0, 1.0), -0.1);
++    for (int axis = 0; axis < AXES; axis++)
++      set_ellipse(axis, 0.6, 0, 0, 16384, 0);
++    start_run(150.0);
++    program_true_parameters();
++    set_offsets(16'h0800, 16'h0800, 16'h0800, 16'h0000);
++    sample_time_probe = 1;
++
++    for (int step = 0; step < 10; step++) begin
++      real error;
++      real lock_ns;
++      sample_time_step(label[step], ratio[step] * clk_period_ns / 4.0, side[step], error, lock_ns);
++      if (error > worst)
++        worst = error;
++      if (lock_ns > slowest)
++        slowest = lock_ns;
++    end
++    $display("FIGURE sample_time_error %0.4f", worst);
++    $display("FIGURE sample_time_lock_us %0.2f", slowest == NEVER ? SAMPLE_MEASURED_NS / 1000.0 : slowest / 1000.0);
++  endtask
++
+   // register access, SPI edge cases and irq
+   task automatic test_spi();
+     logic [15:0] value;
+@@ -1573,6 +1706,10 @@
+     void'($urandom(seed));
+     if ($value$plusargs("period_ns=%f", period))
+       clk_period_ns = period;
++    if ($value$plusargs("adc_period_ns=%f", period)) begin
++      adc_period_ns = period;
++      sample_period_ns = 4.0 * period;
++    end
+     for (int axis = 0; axis < AXES; axis++) begin
+       axis_enabled[axis] = 1;
+       accurate_from_ns[axis] = NEVER;
+@@ -1595,6 +1732,7 @@
+       "reset_hard": test_reset_hard();
+       "reset_soft": test_reset_soft();
+       "spi": test_spi();
++      "sample_time": test_sample_time();
+       "strobe": test_strobe();
+       "offsets": test_offsets();
+       "doppler": test_doppler();
+--- a/tb/ifr_tb_adc.sv
++++ b/tb/ifr_tb_adc.sv
+@@ -12,6 +12,11 @@
+ 
+   logic [15:0] channel_word[8];
+ 
++  // a new schedule, taken at the end of a word
++  bit restart_pending = 0;
++  real restart_period_ns;
++  real restart_at_ns;
++
+   // words whose cycle 0 starts in a window
+   function automatic int words_between(real from_ns, real to_ns);
+     int from_index = $rtoi($ceil((from_ns - first_word_ns) / sample_period_ns));
+@@ -19,12 +24,24 @@
+     return to_index - from_index;
+   endfunction
+ 
++  task automatic wait_until(input real at_ns);
++    if (at_ns > $realtime)
++      #(at_ns - $realtime);
++  endtask
++
++  // the next word starts at a given time with a new period; returns once the old word has ended
++  task automatic restart(input real period, input real at_ns);
++    restart_period_ns = period;
++    restart_at_ns = at_ns;
++    restart_pending = 1;
++    wait (!restart_pending);
++  endtask
++
++  // rising edge k of a schedule comes at first_word_ns + k adc_period_ns, so that each edge is
++  // rounded to the picosecond on its own and the mean period stays exact
+   initial begin
+-    real period;
+-    if ($value$plusargs("adc_period_ns=%f", period)) begin
+-      adc_period_ns = period;
+-      sample_period_ns = 4.0 * period;
+-    end
++    real rising = 0.0;
++    real rise_ns;
+     adc_clk = 0;
+     adc_frame = 0;
+     adc_d = '0;
+@@ -34,20 +51,34 @@
+     first_word_ns = $realtime;
+ 
+     forever begin
++      if (restart_pending) begin
++        if (restart_at_ns < $realtime)
++          fail("adc_clk restart placed in the past");
++        $display("%0.3f ns: adc_clk period %0.6f ns from %0.3f ns", $realtime, restart_period_ns, restart_at_ns);
++        change_adc_period(restart_period_ns);
++        first_word_ns = restart_at_ns;
++        rising = 0.0;
++        restart_pending = 0;
++        wait_until(first_word_ns);
++      end
++
+       for (int axis = 0; axis < AXES; axis++)
+         adc_sample(axis, $realtime, channel_word[2 * axis], channel_word[2 * axis + 1]);
+ 
+       for (int cycle = 0; cycle < 4; cycle++) begin
++        rise_ns = first_word_ns + rising * adc_period_ns;
++        wait_until(rise_ns);
+         adc_clk = 1;
+-        #(launch_ns);
++        wait_until(rise_ns + launch_ns);
+         adc_frame = cycle == 0;
+         for (int channel = 0; channel < 8; channel++)
+           for (int lane = 0; lane < 4; lane++)
+             adc_d[4 * channel + lane] = channel_word[channel][15 - 4 * cycle - lane];
+-        #(adc_period_ns / 2.0 - launch_ns);
++        wait_until(rise_ns + adc_period_ns / 2.0);
+         adc_clk = 0;
+-        #(adc_period_ns / 2.0);
++        rising += 1.0;
+       end
++      wait_until(first_word_ns + rising * adc_period_ns);
+     end
+   end
+ 
+--- a/tb/ifr_tb_frames.sv
++++ b/tb/ifr_tb_frames.sv
+@@ -218,6 +218,37 @@
+     frames_checked++;
+   endfunction
+ 
++  // the sample time error at the strobe's pin edge, from how far the reported position has moved
++  // from the true phase at the target. Axis 3 moves slowly enough to resolve the whole turns of
++  // the fast axes, which give the figure.
++  localparam int COARSE_AXIS = 3;
++
++  function automatic void measure_sample_time(int index);
++    real difference;
++    real velocity;
++    real coarse;
++    real error;
++    bit fine = 0;
++    if (!words[0][COARSE_AXIS])
++      return;
++    difference = reported_turns(COARSE_AXIS) - true_phase(COARSE_AXIS, strobe_target[index][COARSE_AXIS]);
++    coarse = (difference - nearest_integer(difference)) / velocity_at(COARSE_AXIS, strobe_target[index][COARSE_AXIS]);
++    error = coarse;
++    for (int axis = 0; axis < COARSE_AXIS; axis++) begin
++      real seen;
++      if (!words[0][axis])
++        continue;
++      velocity = velocity_at(axis, strobe_target[index][axis]);
++      difference = reported_turns(axis) - true_phase(axis, strobe_target[index][axis]);
++      seen = (difference - nearest_integer(difference - velocity * coarse)) / velocity;
++      if (!fine || abs_real(seen) > abs_real(error))
++        error = seen;
++      fine = 1;
++    end
++    sample_time_seen[index] = 1;
++    sample_time_error[index] = error;
++  endfunction
++
+   // frames come in strobe order; a strobe passed over by a later one sent no frame
+   function automatic void match_frame();
+     int last = next_strobe;
+@@ -240,6 +271,8 @@
+         fail($sformatf("no frame for the strobe at %0.3f ns", strobe_time[index]));
+     end
+     check_frame(index);
++    if (sample_time_probe)
++      measure_sample_time(index);
+     next_strobe = index + 1;
+   endfunction
+ 
+--- a/tb/ifr_tb_pkg.sv
++++ b/tb/ifr_tb_pkg.sv
+@@ -16,6 +16,7 @@
+   localparam real SOFT_ACT_NS = 50.0;
+   localparam real OFFSET_SETTLE_NS = 100.0;
+   localparam real SAMPLE_TIME_SETTLE_NS = 40000.0;
++  localparam real SAMPLE_TIME_LOCK_NS = 10000.0;
+   localparam real EXTRAPOLATION_SAMPLES = 16.0;
+ 
+   // phase window of a rst_n release after a clk edge, and the clk edge after the release on
+@@ -79,16 +80,19 @@
+   real rest_phase[AXES];
+   real rest_from_ns[AXES];
+ 
+-  // fringe motion: piecewise constant velocity, phase in turns
++  // fringe motion: piecewise constant velocity, phase in turns. Each segment keeps the sample
++  // period of its own time, so that a change of adc_clk leaves earlier phases where they were
+   real segment_start_ns[AXES][MAX_SEGMENTS];
+   real segment_phase[AXES][MAX_SEGMENTS];
+   real segment_velocity[AXES][MAX_SEGMENTS];
++  real segment_sample_ns[AXES][MAX_SEGMENTS];
+   int segment_count[AXES];
+ 
+   function automatic void start_motion(int axis, real phase, real velocity);
+     segment_start_ns[axis][0] = 0.0;
+     segment_phase[axis][0] = phase;
+     segment_velocity[axis][0] = velocity;
++    segment_sample_ns[axis][0] = sample_period_ns;
+     segment_count[axis] = 1;
+     rest_from_ns[axis] = NEVER;
+   endfunction
+@@ -98,7 +102,7 @@
+     while (index > 0 && segment_start_ns[axis][index] > at_ns)
+       index--;
+     return segment_phase[axis][index]
+-      + segment_velocity[axis][index] * (at_ns - segment_start_ns[axis][index]) / sample_period_ns;
++      + segment_velocity[axis][index] * (at_ns - segment_start_ns[axis][index]) / segment_sample_ns[axis][index];
+   endfunction
+ 
+   function automatic real velocity_at(int axis, real at_ns);
+@@ -117,6 +121,7 @@
+     segment_phase[axis][index] = true_phase(axis, $realtime);
+     segment_start_ns[axis][index] = $realtime;
+     segment_velocity[axis][index] = velocity;
++    segment_sample_ns[axis][index] = sample_period_ns;
+     segment_count[axis] = index + 1;
+     rest_from_ns[axis] = NEVER;
+   endfunction
+@@ -131,10 +136,19 @@
+     segment_phase[axis][index] = phase;
+     segment_start_ns[axis][index] = $realtime;
+     segment_velocity[axis][index] = velocity_at(axis, $realtime);
++    segment_sample_ns[axis][index] = sample_period_ns;
+     segment_count[axis] = index + 1;
+     rest_from_ns[axis] = NEVER;
+   endfunction
+ 
++  // a new adc_clk period: every axis keeps its velocity in turns per sample from now on
++  function automatic void change_adc_period(real period_ns);
++    adc_period_ns = period_ns;
++    sample_period_ns = 4.0 * period_ns;
++    for (int axis = 0; axis < AXES; axis++)
++      set_velocity(axis, velocity_at(axis, $realtime));
++  endfunction
++
+   // linear interpolation and extrapolation are exact only away from a velocity step
+   function automatic bit velocity_steady(int axis, real at_ns);
+     real margin = 10.0 * sample_period_ns;
+@@ -625,16 +639,20 @@
+     return velocity * clk_period_ns / sample_period_ns + 1.0 / 64.0;
+   endfunction
+ 
+-  // the sample time settles to 0.015 sample at every ADC clock period but 12.5 ns, where the
+-  // crossing's quantization cannot be averaged and 0.11 sample is left
+-  function automatic real tracker_error_samples();
+-    return abs_real(adc_period_ns - 12.5) < 0.03 ? 0.11 : 0.015;
+-  endfunction
++  // sample time error from 40 us after a release, at every adc_clk period from 12.40 to 12.60 ns,
++  // and the error within which it counts as locked from 10 us after it
++  localparam real SAMPLE_TIME_LIMIT = 0.025;
++  localparam real SAMPLE_TIME_LOCK_LIMIT = 0.1;
+ 
+   function automatic real age_limit_samples();
+-    return 0.5 * clk_period_ns / sample_period_ns + tracker_error_samples() + TIME_RESOLUTION_SAMPLES;
++    return 0.5 * clk_period_ns / sample_period_ns + SAMPLE_TIME_LIMIT + TIME_RESOLUTION_SAMPLES;
+   endfunction
+ 
++  // sample time error seen in the frame of each strobe, in samples
++  bit sample_time_probe = 0;
++  bit sample_time_seen[MAX_STROBES];
++  real sample_time_error[MAX_STROBES];
++
+   // figures
+   real worst_latency_cycles = 0.0;
+   int rest_checked = 0;
