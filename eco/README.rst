@@ -157,9 +157,14 @@ Testbench
 edge is scheduled at ``t0 + k T`` from its own index, so the mean period is
 exact. At ``R = 7`` an ``adc_clk`` edge lies 1 ps before a rising edge of
 ``clk`` in one release and 1 ps after it in the other, where the toggle's four
-phases are biased most. At the other settings the edge nearest 43 us after the
-release lies 1 ps after a ``clk`` edge, so a crossing falls inside the
-measured window.
+phases are biased most. At the other settings an edge lies 1 ps after a
+``clk`` edge at the time after the release where the changed model's error
+from 40 us to 50 us peaks (run sweep18): 46.5 us at 7 - 300 ppm, 45.5 us at
+7 - 100 ppm, 43.5 us at 7 - 30 ppm, 47.5 us at 7 + 100 and 300 ppm, and 43 us
+elsewhere. In the model these placements come within 0.0010 sample of the
+worst of 40 start phases at every setting (the edge 1 ps before a ``clk`` edge
+at 12.60 ns), and at ``R = 7`` the placement
+before the edge gives 0.0217 sample against 0.0200 for the worst of the 40.
 
 Strobes rise midway between rising edges of ``clk``, where their own
 synchronization adds no error. Axes 0 to 2 move at 0.45, -0.45 and 0.3 turn

@@ -52,11 +52,10 @@
    endtask
  
 +  // sample time at the ratios R = 4 T_adc / T_clk around 7, one rx_reset release each. An adc_clk
-+  // edge lies 1 ps from a rising edge of clk about 43 us after the release, where the bias of the
-+  // crossing's phases peaks. Strobes rise midway between rising edges of clk, where their own
-+  // synchronization adds no error, so the frames show the sample time's.
++  // edge lies 1 ps from a rising edge of clk at a set time after the release, the time of each ratio
++  // at which the tracker model's error from 40 us to 50 us peaks. Strobes rise midway between rising
++  // edges of clk, where their own synchronization adds no error, so the frames show the sample time's.
 +  localparam real SAMPLE_RELEASE_NS = 2000.0;
-+  localparam real SAMPLE_CROSSING_NS = 43000.0;
 +  localparam real SAMPLE_MEASURED_NS = 50000.0;
 +  localparam real SAMPLE_LOCK_SPAN_NS = 12000.0;
 +  localparam int DENSE_STROBE_CYCLES = 29;
@@ -76,7 +75,7 @@
 +  endtask
 +
 +  task automatic sample_time_step(input string label, input real period, input real side_ns,
-+                                  output real worst, output real lock_ns);
++                                  input real after_release_ns, output real worst, output real lock_ns);
 +    real crossing_ns;
 +    real start_ns;
 +    real release_ns;
@@ -87,7 +86,7 @@
 +
 +    // new schedule, its edge nearest the crossing time side_ns from a clk edge
 +    begin
-+      real edges = nearest_integer((SAMPLE_RELEASE_NS + SAMPLE_CROSSING_NS) / period);
++      real edges = nearest_integer((SAMPLE_RELEASE_NS + after_release_ns) / period);
 +      real earliest = $realtime + 200.0 + edges * period - side_ns;
 +      crossing_ns = clk_rise_ns + $ceil((earliest - clk_rise_ns) / clk_period_ns) * clk_period_ns + side_ns;
 +      start_ns = crossing_ns - edges * period;
@@ -138,7 +137,8 @@
 +    real ratio[10] = '{4.0 * 12.40 / clk_period_ns, 7.0 * (1.0 - 300.0e-6), 7.0 * (1.0 - 100.0e-6),
 +                       7.0 * (1.0 - 30.0e-6), 7.0, 7.0, 7.0 * (1.0 + 30.0e-6), 7.0 * (1.0 + 100.0e-6),
 +                       7.0 * (1.0 + 300.0e-6), 4.0 * 12.60 / clk_period_ns};
-+    real side[10] = '{0.001, 0.001, 0.001, 0.001, -0.001, 0.001, 0.001, 0.001, 0.001, 0.001};
++    real side[10] = '{0.001, 0.001, 0.001, 0.001, -0.001, 0.001, 0.001, 0.001, 0.001, -0.001};
++    real crossing[10] = '{43000.0, 46500.0, 45500.0, 43500.0, 43000.0, 43000.0, 43000.0, 47500.0, 47500.0, 43000.0};
 +    string label[10] = '{"12.40 ns", "7 -300 ppm", "7 -100 ppm", "7 -30 ppm", "7", "7", "7 +30 ppm",
 +                         "7 +100 ppm", "7 +300 ppm", "12.60 ns"};
 +    real worst = 0.0;
@@ -158,7 +158,7 @@
 +    for (int step = 0; step < 10; step++) begin
 +      real error;
 +      real lock_ns;
-+      sample_time_step(label[step], ratio[step] * clk_period_ns / 4.0, side[step], error, lock_ns);
++      sample_time_step(label[step], ratio[step] * clk_period_ns / 4.0, side[step], crossing[step], error, lock_ns);
 +      if (error > worst)
 +        worst = error;
 +      if (lock_ns > slowest)
