@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model eco-model fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model eco-model eco-units eco-bench fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -49,6 +49,17 @@ eco-model:
 	    echo "the $$check check passed $$observe"; exit 1; fi; \
 	  if ! grep -q '^FAIL: ' $$log; then echo "the $$check check of $$observe gave no verdict"; tail -5 $$log; exit 1; fi; \
 	  tail -2 $$log; done; done
+
+# the sample time ECO's RTL on the unit benches and lint, and its testbench through sign-off's bench check, in the
+# patched copy
+eco-units:
+	eco/apply.sh $(ECO_SAMPLE)
+	cd $(ECO_SAMPLE) && sh tests/unit/lane/run.sh
+	cd $(ECO_SAMPLE) && sh tests/unit/top/run.sh
+
+eco-bench:
+	eco/apply.sh $(ECO_SAMPLE)
+	signoff run signoff/ifr_sample.toml --only design,bench --out build/signoff/eco_bench
 
 # constant fringe rates on the top-level bench. These runs would take the bench past its twelve runs, so they run
 # here, and all but the misses also as an extra bench for coverage and mutants (signoff/ifr.toml). A miss is

@@ -748,3 +748,79 @@ material less this table. It fails on the falling edge that it added.
      - minor
      - Correct each in the next revision
      - None needed
+
+A third revision (commit 7569894) drops the falling toggle. One toggle changes
+at every rising edge of ``adc_clk``, the tracker sums the errors of four edges
+into one correction, the last gear is damped at 4.3, and the offset is placed
+by named leaves of the frozen trees. A third reviewer, new to the change and
+without this table, worked it through the same material. The loop held in
+every case tried: 234 further ratios (0.0215 sample at worst), bias steps just
+after 40 us (0.0227), clock stops of fractional and long lengths (0.0205), the
+index wrap, and a mutant without the offset's compensation, which the ratio
+check fails. It found the crossing offset unproven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The offset of 0.19 ns (slow) and 0.06 ns (fast) was measured with the
+       count's flop as a stand-in. The same cell on the same two leaves (axis
+       1's overflow toggle and its first stage) carries 40.3 fF, mostly the
+       wire to its scan successor 210 um away, and gives 0.37 ns at slow and
+       0.11 ns at fast, where the model gives 0.0261 sample at R = 7 + 34 ppm.
+       The 1.0 ns bound without clock latency then fails at slow by 0.10 ns
+     - serious
+     - Open. The layout stage places the toggle flop beside its first stage
+       and its scan successor, the offset is measured on the ECO's own
+       database, and the compensation (``TOGGLE_OFFSET``) is set to the
+       middle of the measured slow and fast offsets. The bound is set from
+       that measurement
+     - Not yet
+   * - V2
+     - Nothing checks the leaves or the offset. A new register hung on its
+       own group's nearest leaf puts the first stage on group 1's leaf
+       ``clkbuf_leaf_7_u_mux_g1_root``, which passes sign-off with an offset
+       of 0.345 ns at slow and 0.138 ns at fast, where the model gives
+       0.0256 sample
+     - moderate
+     - Open. A project script in the ECO's ``make signoff`` fails unless the
+       toggle and its first stage sit on the named leaves and the offset of
+       both edge directions lies from -0.05 ns to +0.30 ns at slow and fast
+     - Not yet
+   * - V3
+     - Over the whole window that sign-off can judge with its 5% derates the
+       bound is 0.0304 sample at slow and 0.0329 at fast
+     - moderate
+     - Open, and stated in the specification. The interface document must
+       state that the figure holds at the extracted delays
+     - The ratio check's ``bound`` offset set
+   * - V4
+     - The budget leaves out a difference between the toggle's rising and
+       falling offsets (0.25 and 0.19 ns give 0.0238 sample against 0.0227)
+     - minor
+     - Add the term, and measure both directions on the ECO's database
+     - Not yet
+   * - V5
+     - The chosen leaves lie about 190 um from the count register, not near
+       it, and the unit table puts the sample time in group 1 while its
+       first stage is on a group 3 leaf
+     - minor
+     - Correct the wording and note the group in the table
+     - None needed
+   * - V6
+     - At ``rx_clear`` the model takes the last toggle level from the first
+       synchronizer stage, and the text and the RTL from the synchronized
+       one. No output differs, since edges count only after acquisition
+     - minor
+     - Make the model follow the RTL
+     - The tracker vectors (no output differs)
+
+The RTL patch followed with these open. It matches the model bit for bit over
+11,219 vector edges, and the testbench's run ``test=sample_time`` passes on it
+(run bench18).

@@ -55,13 +55,34 @@ Files
        absolute edge index, changes of the ``adc_clk`` period under
        ``rx_reset``, and a second pass of ``test=reset_soft`` at 12.6 ns in
        place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``
+   * - ``rtl.patch``
+     - ``rtl/ifr_receive.sv``, ``rtl/ifr_core.sv``, ``rtl/ifr_sample_time.sv``
+     - The toggle flop, its wiring, and the tracker's toggle synchronizer,
+       edge flag, four-edge sum, gears and checks
+   * - ``tests.patch``
+     - ``tests/unit/lane/``, ``tests/unit/top/receive_tb.sv``,
+       ``tests/cases/lane/``, ``tests/cases/README.md``
+     - The tracker's unit bench on the toggle design's vectors, which the
+       patched model writes, and the toggle's check in the receive unit's
+       bench
    * - ``apply.sh``
      - a folder under ``build/``
-     - Copies ``model/`` and ``doc/`` there and applies both patches without
-       fuzz, stopping at the first that fails
+     - Copies ``model/``, ``doc/``, ``rtl/``, ``tests/``, ``tb/`` and
+       ``design.json`` there, applies the five patches without fuzz, stopping
+       at the first that fails, and writes ``design_eco.json``, which names
+       the copy's sources from the project's root for sign-off
+   * - ``signoff/ifr_sample.toml``
+     - the copy and the ECO's layout
+     - The ECO's sign-off configuration with the locked limits, its goals on
+       ``bench_sample_time_error`` and ``bench_sample_time_lock_us``, the
+       toggle's crossing and the ``[frozen]`` table against release 1.4's
+       database
 
-The frozen ``model/``, ``doc/`` and ``rtl/`` stay as they are, so that release
-1.4 rebuilds unchanged. The patches apply to a copy:
+The frozen ``model/``, ``doc/``, ``rtl/``, ``tests/``, ``tb/`` and
+``design.json`` stay as they are, so that release 1.4 rebuilds unchanged. The
+patches apply to a copy, and ``make eco-model``, ``make eco-units`` and
+``make eco-bench`` run the model's checks, the unit benches and sign-off's
+bench check on it:
 
 .. code-block:: sh
 
@@ -177,6 +198,15 @@ after it. It prints ``FIGURE sample_time_error`` and
 ``FIGURE sample_time_lock_us``, the worst over the settings. The lock figure
 cannot be less than the first valid frame, about 0.5 us after a release.
 
+The ``adc_clk`` model skips any wait shorter than half a picosecond. Such a
+wait rounds to ``#0``, and Verilator, as sign-off builds the bench, then
+raises the edge after the design's evaluation of that time step, so the
+core's ``adc_clk`` mux output rose only at the next ``clk`` edge for the first
+edge of every word (3,748 of 44,080 edges in the run). That moved the toggle's
+edges by up to 3.5 ns and gave 0.0498 sample at 7 - 300 ppm. With the waits
+skipped no edge is late, and the error read inside the tracker agrees with
+the pins within 0.0024 sample at every setting.
+
 The run takes the place of ``test=reset_soft +seed=3 +adc_period_ns=12.6``,
 the bench's only run away from 12.4 ns, whose soft resets at 12.6 ns now run
 as a second pass of ``test=reset_soft`` after ``adc_clk`` is switched to
@@ -186,6 +216,42 @@ other eleven runs pass and ``test=sample_time`` fails at 0.0722 sample
 (``R`` of 7 + 300 ppm), 0.0402 sample at ``R = 7``, and with no lock within
 10 us at 7 + 100 ppm (27.89 us) and 7 + 300 ppm (21.90 us). The whole bench
 took 8.2 s of simulation there, against 7.2 s before.
+
+RTL
+---
+
+The receive unit gains ``sample_toggle_adc``, a flop on the rising edge of
+``adc_clk`` that is 0 under ``rst_adc_n`` and while ``rx_clear_adc`` is high,
+is cleared on the edge that steps the count and toggles on every other edge.
+The tracker takes it through ``u_toggle_sync`` (``ifr_sync``, one bit) and adds
+``toggle_last_q``, ``quarter_q``, ``edges_q`` (two bits) and ``suspect_q``, so
+the change adds eight flops, and synthesis of the whole chip merges two
+(``jump_q`` into ``take_error``, and one sign copy of ``geared_correction``).
+Every existing register keeps its width. The latency register stays as in
+release 1.4, and the 0.125 ns compensation of the toggle and the rounding are
+added in the two error terms instead, which the model matches bit for bit.
+
+The patched model writes a second vector file for the toggle design: the
+12.40 ns run with an ``rx_clear`` at 15 us, then four releases of ``rx_reset``
+near ``R = 7`` on the same tracker, each followed by a clock stop, so that the
+edge check and the count check make the loop jump in the second and last
+gears. The patched RTL matches it on all 11,219 edges, and the unit bench
+fails on an RTL with the last gear's phase shift one off (286 mismatches),
+without the wide-edge mark (561), and on release 1.4's tracker (10,812). The
+receive unit's bench checks the toggle on 3,873 edges and fails on a toggle
+that the count step does not clear. Both unit benches and the Verilator lint
+pass (run units18, ``make eco-units``, 64 s).
+
+Synthesis of ``ifr_sample_time`` alone with the flow's ABC script and the slow
+Liberty gives 38,066 um2 against release 1.4's 32,969 um2, 5,097 um2 more
+before scan flops and repair, most of it the 23-bit edge adder (2,324 um2)
+and the 26-bit edge sum (2,691 um2). Its worst path at slow, with ideal
+clocks and no wires, keeps 0.146 ns on ``latency_q``, whose logic is release
+1.4's, and the new path through the two adders keeps 1.42 ns. These are
+estimates until the ECO's layout is timed. The four-state simulation
+(``scripts/xstate_sim.py``) passes on a synthesized netlist of the patched
+RTL, 1,386 cycles with no unknown control output, and fails with the output
+clock divider's reset tied off.
 
 Review
 ------

@@ -266,21 +266,40 @@
          edge += 1
      return trace
  
-@@ -184,25 +329,335 @@
+@@ -184,25 +329,366 @@
      return last_bad
  
  
 -def write_vectors(directory):
+-    """Per-edge input and expected outputs for the RTL bench, with an rx_clear in the middle."""
 +def write_vectors(directory, observe="count"):
-     """Per-edge input and expected outputs for the RTL bench, with an rx_clear in the middle."""
++    """Per-edge input and expected outputs for the RTL bench, with an rx_clear in the middle. The changed
++    tracker's vectors go on with releases of rx_reset near R = 7 and a clock stop after each, on the same
++    tracker, so that the count check and the edge check make it jump in the second and last gears."""
      record = []
 -    trace = run(12.4, 3, duration_us=30.0, clear_at_ns=15000.0, record=record)
-+    trace = run(12.4, 3, duration_us=30.0, clear_at_ns=15000.0, record=record, observe=observe)
++    trackers = []
++    trace = run(12.4, 3, duration_us=30.0, clear_at_ns=15000.0, record=record, observe=observe,
++                preset=trackers.append)
      relock = lock_time_ns([(now, error) for now, error in trace if now > 15000.0], 0.1) - 15000.0
++    if observe == "toggle":
++        release_ns = 1000.0
++        for ratio, kind, amount, after_ns in VECTOR_STOPS:
++            at_ns = release_ns + after_ns
++            if kind == "adc_clk":
++                restart_ns = at_ns + amount * ratio * CORE_PERIOD_NS / 4.0
++                stop = {"adc_stop": (at_ns, amount)}
++            else:
++                restart_ns = at_ns + amount
++                stop = {"clk_stop": (at_ns, amount)}
++            timed_run(ratio, 2.1, CROSSING_CORNERS["slow"], observe, restart_ns + 4000.0, release_ns=release_ns,
++                      tracker=trackers[0], record=record, **stop)
++    name = "tracker_vectors.txt" if observe == "count" else f"tracker_{observe}_vectors.txt"
      os.makedirs(directory, exist_ok=True)
-     with open(os.path.join(directory, "tracker_vectors.txt"), "w") as handle:
+-    with open(os.path.join(directory, "tracker_vectors.txt"), "w") as handle:
 -        for gray_adc, rx_clear, sample_time, inc, count in record:
 -            handle.write(f"{gray_adc:02x} {rx_clear:x} {sample_time:06x} {inc:04x} {count:04x}\n")
++    with open(os.path.join(directory, name), "w") as handle:
 +        for gray_adc, toggle, toggle_fall, rx_clear, sample_time, inc, count in record:
 +            if observe == "toggle8":
 +                handle.write(f"{gray_adc:02x} {toggle:x} {toggle_fall:x} {rx_clear:x} {sample_time:06x} {inc:04x} "
@@ -293,6 +312,13 @@
            f"{relock / 1000.0:.2f} us")
  
  
++# the bench vectors' clock stops after a release (R, clock, cycles or ns, time after the release in ns): a quarter
++# sample in the last gear and half a sample in the second, which the edge check and the count check catch, clk
++# for 40 ns in the second gear and three quarters of a sample in the last
++VECTOR_STOPS = [(7.0, "adc_clk", 1, 13000.0), (7.0, "adc_clk", 2, 2000.0), (7.0 * (1.0 + 2e-6), "clk", 40.0, 2000.0),
++                (4.0 * 12.60 / CORE_PERIOD_NS, "adc_clk", 3, 13000.0)]
++
++
 +# crossing offsets in ns at the first synchronizer stages' decision, from the adc_clk pin less the
 +# clk pin, at the slow and fast corners of release 1.4's layout: the count's bits where they sit, the
 +# toggle as (rising, falling) on the leaves chosen for it. The falling toggle of the second revision
@@ -327,14 +353,16 @@
 +STOP_STARTS = [0.3, 2.1, 3.9, 5.7]
 +
 +
-+def timed_run(ratio, start_ns, delays, observe, duration_ns, release_ns=None, adc_stop=None, clk_stop=None):
++def timed_run(ratio, start_ns, delays, observe, duration_ns, release_ns=None, adc_stop=None, clk_stop=None,
++              tracker=None, record=None):
 +    """adc_clk rises at start_ns + k T and clk at whole periods, with optional rx_reset released at
 +    release_ns, adc_clk stopped for whole cycles (at_ns, cycles) or clk stopped (at_ns, gap_ns).
 +
 +    Frames open at every fourth adc_clk edge throughout, and after an rx_reset the first word is
 +    the first frame that opens two edges after rx_clear_adc ends, which follows the reset by two
 +    edges. A bit is taken by the synchronizer at the first clk edge after it arrives, so the run
-+    is deterministic. Returns (time_ns, error) at every clk edge.
++    is deterministic. Returns (time_ns, error) at every clk edge. A tracker passed in goes on from its
++    own state, and record collects the bench vectors.
 +    """
 +    adc_ns = ratio * CORE_PERIOD_NS / 4.0
 +    edges = []
@@ -393,7 +421,8 @@
 +    clear_core = None
 +    if release_ns is not None:
 +        clear_core = (release_ns - RESET_NS + CORE_PERIOD_NS, release_ns + 17 * CORE_PERIOD_NS)
-+    tracker = Tracker(observe)
++    if tracker is None:
++        tracker = Tracker(observe)
 +    pointers = [-1] * len(groups)
 +    rise_pointer = fall_pointer = word_pointer = -1
 +    last = len(edges) - 1
@@ -415,8 +444,12 @@
 +        while fall_pointer < last and fall_arrivals[fall_pointer + 1] < now:
 +            fall_pointer += 1
 +        rx_clear = clear_core is not None and clear_core[0] <= now < clear_core[1]
-+        tracker.edge(gray_adc, rx_clear=rx_clear, toggle_adc=toggles[rise_pointer] if rise_pointer >= 0 else 0,
-+                     toggle_fall_adc=toggles[fall_pointer] if fall_pointer >= 0 else 0)
++        toggle = toggles[rise_pointer] if rise_pointer >= 0 else 0
++        toggle_fall = toggles[fall_pointer] if fall_pointer >= 0 else 0
++        tracker.edge(gray_adc, rx_clear=rx_clear, toggle_adc=toggle, toggle_fall_adc=toggle_fall)
++        if record is not None:
++            record.append((gray_adc, toggle, toggle_fall, int(rx_clear), tracker.sample_time,
++                           tracker.sample_period_inc, tracker.count))
 +
 +        while word_pointer + 1 < len(word_starts) and word_starts[word_pointer + 1] <= now:
 +            word_pointer += 1
@@ -607,7 +640,7 @@
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +668,7 @@
+@@ -213,7 +699,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -616,7 +649,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +681,13 @@
+@@ -226,13 +712,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  

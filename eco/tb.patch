@@ -204,12 +204,15 @@
    // words whose cycle 0 starts in a window
    function automatic int words_between(real from_ns, real to_ns);
      int from_index = $rtoi($ceil((from_ns - first_word_ns) / sample_period_ns));
-@@ -19,12 +24,24 @@
+@@ -19,12 +24,27 @@
      return to_index - from_index;
    endfunction
  
++  // A wait under half a picosecond rounds to #0, which leaves the edge after the design's
++  // evaluation of its time step in Verilator, so the core's adc_clk mux output rises only at the
++  // next clk edge. Such waits are skipped.
 +  task automatic wait_until(input real at_ns);
-+    if (at_ns > $realtime)
++    if (at_ns > $realtime + 0.0005)
 +      #(at_ns - $realtime);
 +  endtask
 +
@@ -234,7 +237,7 @@
      adc_clk = 0;
      adc_frame = 0;
      adc_d = '0;
-@@ -34,20 +51,34 @@
+@@ -34,20 +54,34 @@
      first_word_ns = $realtime;
  
      forever begin

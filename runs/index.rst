@@ -478,6 +478,42 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - eleven runs pass; ``test=sample_time`` fails as expected on the frozen tracker, 0.0722 sample and no lock within 10 us at 7 + 100 and 300 ppm (record ``eco18.rst``)
+   * - ``ecomodel18``
+     - ``make eco-model`` on a clean clone of 3cccdf8, four processes
+     - tracker model's ratio and clock-stop checks
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - third revision 0.0227 and 0.0193 sample (pass, 794 s); release 1.4, first and second revisions fail both (record ``eco18.rst``)
+   * - ``benchrtl18``
+     - ``signoff run --only design,bench`` on a copy with ``eco/rtl.patch`` and the first ``eco/tb.patch``
+     - patched RTL and testbench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``test=sample_time`` fails at 0.0498 sample on late ``adc_clk`` edges of the bench's own making (record ``eco18.rst``)
+   * - ``units18``
+     - ``make eco-units``
+     - ECO unit benches and lint
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 64 s; 11,219 vector edges with no mismatch (record ``eco18.rst``)
+   * - ``bench18``
+     - ``signoff run signoff/ifr_sample.toml --only design,bench`` on ``eco/apply.sh``'s copy, as ``make eco-bench``
+     - patched RTL and testbench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 362 s; ``bench_sample_time_error`` 0.0212, ``bench_sample_time_lock_us`` 0.51 (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``

@@ -1,0 +1,121 @@
+eco18: the sample time ECO from its third model to a passing testbench
+======================================================================
+
+The third revision of the change (commit 7569894) takes one toggle of
+``adc_clk`` in place of the rising and falling pair, so its error no longer
+depends on the board's falling edge. ``make eco-model`` on a clean clone of
+3cccdf8 (run ecomodel18, four processes, 794 s) passed, and every bad design
+failed both checks by the check's own verdict::
+
+    toggle:  worst error 0.0227 sample (limit 0.025), worst lock 0.31 us    PASS
+    toggle:  stops, worst error 0.0193 sample, worst lock 1.76 us           PASS
+    count:   worst error 0.2555 sample, FAIL: 184 of 198 ratio and crossing set pairs
+    count:   stops, worst error 0.0819 sample, FAIL: 22 of 44
+    toggle4: worst error 0.0264 sample, FAIL: 14 of 198
+    toggle4: stops, worst error 1.7456 sample, FAIL: 44 of 44
+    toggle8: worst error 0.0289 sample, FAIL: 104 of 198
+    toggle8: stops, worst error 0.0289 sample, FAIL: 1 of 44
+
+The revision went to a third fresh review (Design review, cases V1 to V6). The
+loop held in every case tried, and the review found the crossing offset
+unproven: measured with the toggle flop's real load on the chosen leaves it
+is 0.37 ns at slow, where the model gives 0.0261 sample, and no check holds
+the leaves. Those cases stay open for the layout stage.
+
+Testbench
+---------
+
+The patched bench's run ``test=sample_time`` first failed on release 1.4's
+RTL, as it must (run tbeco18: 0.0722 sample, no lock within 10 us at 7 + 100
+and 300 ppm), and then on the patched RTL too (run benchrtl18)::
+
+    7 -300 ppm: ... error 0.0498 sample from 40 us (48 frames), lock 0.50 us
+    ERROR at 115566.206 ns: 7 -300 ppm: sample time error 0.0498 sample from 40 us after rx_reset, limit 0.025
+    7 +100 ppm: ... error 0.0326 sample from 40 us (48 frames), lock 0.50 us
+    7 +300 ppm: ... error 0.0436 sample from 40 us (48 frames), lock 0.51 us
+
+The model, fed the tracker's own inputs from that simulation, matched its
+outputs bit for bit over 7,289 cycles, so the tracker was right and its inputs
+were late. The core's ``adc_clk`` (the test mux's output) rose at the next
+``clk`` edge, up to 3.5 ns after the pin, on the first edge of every word:
+3,748 of 44,080 edges. There the bench's ``adc_clk`` model had waited less
+than half a picosecond, which rounds to ``#0``, and under Verilator the edge
+then came after the design's evaluation of the time step. With such waits
+skipped no edge was late, the error read inside the tracker agreed with the
+pins within 0.0024 sample, and sign-off's bench check passed with the ECO's
+configuration (run bench18, 362 s)::
+
+    PASS  bench        17 of 17 items passed, 362 s
+    figures: ... bench_sample_time_error=0.0212 bench_sample_time_lock_us=0.51
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.4 RTL (tbeco18)
+     - Patched RTL, late edges (benchrtl18)
+     - Patched RTL (bench18)
+   * - 12.40 ns
+     - 0.0076
+     - 0.0042
+     - 0.0042
+   * - 7 - 300 ppm
+     - 0.0659
+     - 0.0498
+     - 0.0135
+   * - 7 - 100 ppm
+     - 0.0177
+     - 0.0189
+     - 0.0189
+   * - 7 - 30 ppm
+     - 0.0081
+     - 0.0189
+     - 0.0189
+   * - 7, edge before ``clk``
+     - 0.0402
+     - 0.0212
+     - 0.0212
+   * - 7, edge after ``clk``
+     - 0.0402
+     - 0.0179
+     - 0.0179
+   * - 7 + 30 ppm
+     - 0.0417
+     - 0.0148
+     - 0.0211
+   * - 7 + 100 ppm
+     - 0.0429, no lock
+     - 0.0326
+     - 0.0189
+   * - 7 + 300 ppm
+     - 0.0722, no lock
+     - 0.0436
+     - 0.0165
+   * - 12.60 ns
+     - 0.0044
+     - 0.0069
+     - 0.0069
+
+The settings' phases were chosen on the changed model (run sweep18, 40 start
+phases at each setting with ``tracker.timed_run``, by a script kept outside
+the repository), and the bench's placements come within 0.0010 sample of the
+worst of them. The tbeco18 column used the earlier placements, one crossing
+time for all settings, and the bench's late edges, so it shows only that
+release 1.4 fails. The patched bench with both corrections on release 1.4's RTL
+is run tbfrozen18.
+
+Unit benches and RTL
+--------------------
+
+``make eco-units`` (run units18, 64 s) passed: lint, the tracker's vectors
+(11,219 edges, no mismatch), the free-running tracker runs and the receive
+unit's toggle check. The synthesis and four-state figures in the ECO's
+README come from runs of the patched RTL outside ``make`` (module synthesis
+alone, and ``make synth`` on a copy followed by ``scripts/xstate_sim.py``).
+
+Not run
+-------
+
+No layout, timing, gate-level or timed simulation of the change exists yet,
+nor coverage or mutants with the patched bench. The offset measurement and
+check that V1 and V2 ask for wait for the layout stage.
