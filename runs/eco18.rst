@@ -102,7 +102,9 @@ the repository), and the bench's placements come within 0.0010 sample of the
 worst of them. The tbeco18 column used the earlier placements, one crossing
 time for all settings, and the bench's late edges, so it shows only that
 release 1.4 fails. The patched bench with both corrections on release 1.4's RTL
-is run tbfrozen18.
+is run tbfrozen18: the other eleven runs pass and ``test=sample_time`` fails
+at 0.0855 sample (7 + 100 ppm, lock 38.89 us), 0.0402 at ``R = 7`` and 0.0737
+at 7 - 300 ppm.
 
 Unit benches and RTL
 --------------------
@@ -112,6 +114,27 @@ Unit benches and RTL
 unit's toggle check. The synthesis and four-state figures in the ECO's
 README come from runs of the patched RTL outside ``make`` (module synthesis
 alone, and ``make synth`` on a copy followed by ``scripts/xstate_sim.py``).
+
+Crossing offset check
+---------------------
+
+``eco/sample_offset.py`` answers case V2. It times the toggle flop and its
+first stage on the ECO's database with sign-off's extraction, one corner a
+session, without uncertainty, derates or exceptions, and fails unless both
+hang on the leaves that the specification names and the offset of both edge
+directions lies from -0.05 ns to +0.30 ns at slow and fast. The offset is the
+data's arrival at the stage, less the stage's clock arrival, plus the middle
+of its setup and hold times. Run offset18 pointed it at axis 1's overflow
+toggle and its first stage on release 1.4's database, the pair on the same
+two leaves that the review measured, and it failed as it must::
+
+    slow_1p08V_125C rise: offset 0.3862 ns (outside, window -0.05 to 0.30 ns)
+    slow_1p08V_125C fall: offset 0.3590 ns (outside, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C rise: offset 0.1171 ns (ok, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C fall: offset 0.1067 ns (ok, window -0.05 to 0.30 ns)
+    SAMPLE OFFSET FAIL: slow_1p08V_125C rise: offset 0.3862 ns; slow_1p08V_125C fall: offset 0.3590 ns
+
+On release 1.4's database itself it fails for want of the toggle flop.
 
 Not run
 -------

@@ -514,6 +514,24 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, 362 s; ``bench_sample_time_error`` 0.0212, ``bench_sample_time_lock_us`` 0.51 (record ``eco18.rst``)
+   * - ``tbfrozen18``
+     - ``signoff run --only design,bench`` on a copy with the final ``eco/tb.patch`` on release 1.4's RTL
+     - patched testbench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - eleven runs pass; ``test=sample_time`` fails on the frozen tracker, 0.0855 sample and lock 38.89 us at 7 + 100 ppm (record ``eco18.rst``)
+   * - ``offset18``
+     - ``eco/sample_offset.py`` on release 1.4's database with axis 1's overflow toggle and its first stage standing in
+     - crossing offset check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - fails as it must: 0.386 and 0.359 ns at slow against the window's 0.30 ns, 0.117 and 0.107 ns at fast (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``
