@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model eco-model eco-units eco-bench fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model eco-model eco-units eco-bench eco-sample eco-offset eco-signoff fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
 
 all: place
 
@@ -217,6 +217,97 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(STAMPS)/finish.sha
 	DIE_AREA="$(DIE_AREA)" python3 flow/finish_gds.py $(ECO_RESULTS)/6_1_streamed.gds $@
 
 eco: $(ECO_RESULTS)/6_final.gds
+
+
+# the sample time ECO as a scripted stage on release 1.4's routed database (the flow variant eco), written as the
+# flow variant sample. eco/apply.sh leaves the patched rtl in $(ECO_SAMPLE)/rtl.
+SAMPLE_RESULTS = build/flow/results/ihp-sg13g2/ifr/sample
+
+# the sample toggle and its first stage hang on the leaves that place their crossing offset (specification,
+# Crossings)
+SAMPLE_LEAVES = u_core.u_receive.sample_toggle_adc* clkbuf_leaf_68_u_adc_test_mux_root_regs \
+  u_core.u_sample_time.u_toggle_sync.stage1_q* clkbuf_leaf_31_u_mux_g3_root
+SAMPLE_REPORTS = build/flow/reports/ihp-sg13g2/ifr/sample
+SAMPLE_WORK = $(ECO_SAMPLE)/layout
+SAMPLE_NETLIST = $(ECO_SAMPLE)/synth/results/ihp-sg13g2/ifr/base/1_2_yosys.v
+SAMPLE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach size,256x32 256x48 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+SAMPLE_STEP = IFR_SAMPLE_WORK=$(SAMPLE_WORK) IFR_FLOW_DIR=flow IFR_SDC_DIR=flow/sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit -threads $(NUM_CORES)
+
+# the patched rtl through the frozen flow's own synthesis, so that its register names are the database's
+$(SAMPLE_NETLIST): $(RESULTS)/1_synth.odb eco/apply.sh $(wildcard eco/*.patch)
+	eco/apply.sh $(ECO_SAMPLE)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SAMPLE)/synth \
+	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SAMPLE)/,$(RTL_FILES))" clean_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SAMPLE)/synth \
+	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SAMPLE)/,$(RTL_FILES))" synth
+
+# registers are matched by name, every other register and macro input is proved unchanged, and the cones of the
+# changed ones are copied
+$(SAMPLE_WORK)/patch.tcl: $(SAMPLE_NETLIST) $(ECO_RESULTS)/6_final.gds eco/layout/cone_patch.py
+	@mkdir -p $(SAMPLE_WORK)
+	python3 eco/layout/cone_patch.py --frozen $(RESULTS)/1_2_yosys.v --patched $(SAMPLE_NETLIST) \
+	  --database $(ECO_RESULTS)/6_final.v --liberty $(SAMPLE_LIBERTY) --work $(SAMPLE_WORK) --out $@ \
+	  --report $(SAMPLE_WORK)/patch_report.txt
+
+$(SAMPLE_WORK)/1_edit.odb: $(SAMPLE_WORK)/patch.tcl eco/layout/netlist_edit.tcl
+	IFR_SAMPLE_IN=$(ECO_RESULTS)/6_final.odb IFR_SAMPLE_PATCH=$< IFR_SAMPLE_OUT=$@ \
+	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/1_edit.log eco/layout/netlist_edit.tcl
+
+$(SAMPLE_WORK)/2_place.odb: $(SAMPLE_WORK)/1_edit.odb eco/layout/place.tcl
+	@mkdir -p $(SAMPLE_REPORTS)
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_CHAINS_IN=$(CHAINS) IFR_SAMPLE_CHAINS_OUT=$(SAMPLE_REPORTS)/scan_chains.txt \
+	  IFR_SAMPLE_LEAVES="$(SAMPLE_LEAVES)" \
+	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/2_place.log eco/layout/place.tcl
+
+# repair on sign-off's own extraction of release 1.4's layout
+$(SAMPLE_WORK)/signoff/parasitics/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/ifr.toml -D variant=eco -j $(NUM_CORES) --only parasitics --out $(SAMPLE_WORK)/signoff
+
+$(SAMPLE_WORK)/3_repair.odb: $(SAMPLE_WORK)/2_place.odb $(SAMPLE_WORK)/signoff/parasitics/slow_1p08V_125C.spef eco/layout/repair.tcl
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_SPEF_DIR=$(SAMPLE_WORK)/signoff/parasitics IFR_SAMPLE_HOLD_MARGIN=0.05 \
+	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/3_repair.log eco/layout/repair.tcl
+
+$(SAMPLE_WORK)/4_route.odb: $(SAMPLE_WORK)/3_repair.odb eco/layout/route.tcl
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/4_route.log eco/layout/route.tcl
+
+$(SAMPLE_WORK)/5_antenna.odb: $(SAMPLE_WORK)/4_route.odb eco/layout/antenna.tcl
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/5_antenna.log eco/layout/antenna.tcl
+
+$(SAMPLE_RESULTS)/6_1_fill.odb: $(SAMPLE_WORK)/5_antenna.odb eco/layout/fill.tcl
+	@mkdir -p $(SAMPLE_RESULTS)
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/6_fill.log eco/layout/fill.tcl
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SAMPLE_RESULTS)/6_1_fill.sdc
+
+$(SAMPLE_RESULTS)/6_final.gds: $(SAMPLE_RESULTS)/6_1_fill.odb $(STAMPS)/finish.sha
+	cp $(SAMPLE_RESULTS)/6_1_fill.sdc $(SAMPLE_RESULTS)/6_final.sdc
+	$(FLOW) FLOW_VARIANT=sample do-6_report
+	$(FLOW) FLOW_VARIANT=sample do-gds
+	mv $(SAMPLE_RESULTS)/6_final.gds $(SAMPLE_RESULTS)/6_1_streamed.gds
+	DIE_AREA="$(DIE_AREA)" python3 flow/finish_gds.py $(SAMPLE_RESULTS)/6_1_streamed.gds $@
+
+# cells added, removed and moved, route and antenna counts, timing on the flow's extraction, utilization before and after
+eco-sample: $(SAMPLE_RESULTS)/6_final.gds
+	IFR_SAMPLE_IN=$(SAMPLE_RESULTS)/6_final.odb $(SAMPLE_STEP) -log $(SAMPLE_WORK)/report.log eco/layout/report.tcl
+	IFR_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -exit scripts/utilization.tcl
+	IFR_ODB=$(SAMPLE_RESULTS)/6_final.odb openroad -no_init -exit scripts/utilization.tcl
+
+# the sample toggle's crossing offset on the ECO's database, with sign-off's extraction of it
+SAMPLE_SIGNOFF = build/signoff/ifr_sample
+
+eco-offset:
+	python3 eco/sample_offset.py --odb $(SAMPLE_RESULTS)/6_final.odb --spef-dir $(SAMPLE_SIGNOFF)/parasitics \
+	  --toggle-leaf $(word 2,$(SAMPLE_LEAVES)) --stage-leaf $(word 4,$(SAMPLE_LEAVES)) --work build/eco_offset
+
+# sign-off of the ECO's layout with its own configuration, then the offset check
+eco-signoff: $(SAMPLE_RESULTS)/6_final.gds
+	@mkdir -p build/signoff && rm -f build/signoff/eco_failed_steps.txt
+	signoff run signoff/ifr_sample.toml --out $(SAMPLE_SIGNOFF) || echo "signoff run" >> build/signoff/eco_failed_steps.txt
+	$(MAKE) eco-offset || echo "sample offset" >> build/signoff/eco_failed_steps.txt
+	@if [ -s build/signoff/eco_failed_steps.txt ]; then echo "failed steps:"; cat build/signoff/eco_failed_steps.txt; exit 1; fi
+	@echo "every step passed"
 
 cts: $(RESULTS)/4_cts.odb
 

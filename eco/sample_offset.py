@@ -56,7 +56,7 @@ def main():
     parser.add_argument("--spef-dir", required=True, help="folder with CORNER.spef for each corner")
     parser.add_argument("--work", required=True)
     parser.add_argument("--toggle-leaf", default="clkbuf_leaf_68_u_adc_test_mux_root_regs")
-    parser.add_argument("--stage-leaf", default="clkbuf_leaf_29_u_mux_g3_root")
+    parser.add_argument("--stage-leaf", default="clkbuf_leaf_31_u_mux_g3_root")
     parser.add_argument("--low", type=float, default=-0.05, help="least offset, ns")
     parser.add_argument("--high", type=float, default=0.30, help="largest offset, ns")
     parser.add_argument("--compensation", type=float, default=0.125, help="offset that the tracker takes off, ns")
