@@ -253,6 +253,72 @@ estimates until the ECO's layout is timed. The four-state simulation
 RTL, 1,386 cycles with no unknown control output, and fails with the output
 clock divider's reset tied off.
 
+Layout stage
+------------
+
+The ECO is laid out on release 1.4's routed database (the flow variant
+``eco``) and written as the flow variant ``sample`` by ``make eco-sample``
+(scripts in ``eco/layout/``). Every cell that the change does not touch keeps
+its master, location and wiring, and each step starts from the database that
+the step before it saved.
+
+The patched RTL goes through the frozen flow's own synthesis, so its
+registers carry the database's names. ``cone_patch.py`` matches registers by
+name without the flop-type suffix that Yosys appends, compares every input
+pin under 4,096 random register states, and proves each pin that it takes as
+unchanged, and each frozen gate that the copy reuses, with ABC ``cec``. A
+claim that fails its proof is copied instead, and the comparison is repeated
+until every claim is proved. The cones of new and changed registers are copied
+with the prefix ``eco_``, and dead gates are swept. New registers take the
+scan twin of their cell and hang on the nearest leaf of their own clock tree
+with fewer than eight loads, except the toggle and its first stage, which hang
+on the leaves that place the crossing offset (``SAMPLE_LEAVES`` in the
+Makefile). Leaf 29 of group 3, which the specification names, already drives
+eight loads, so the first stage hangs on leaf 31 of group 3, 28 um from the
+toggle's leaf 68 of ``adc_clk``. Each new register is stitched into its
+group's segment ahead of a register of that segment, so a segment's last
+register stays last and the chains end within one register of each other.
+Placement locks every other cell. Repair covers setup and then hold (0.05 ns)
+in ``func``, ``capture`` and ``shift`` at slow and fast on sign-off's
+extraction of release 1.4. Routing redoes only the nets whose pins changed,
+followed by antenna repair, fill and the frozen finishing steps. The new chain
+list is ``build/flow/reports/ihp-sg13g2/ifr/sample/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ecolayout18)
+     - Release 1.4
+     - ECO
+   * - Registers
+     - 11,880
+     - 8 new, 2 removed, 126 with a changed input
+   * - Cells
+     - 88,860 on signal nets
+     - 1,414 added (1,406 copied gates and the 8 registers), 905 removed,
+       0 moved, 0 resized
+   * - Nets routed again
+     - none
+     - 1,826
+   * - Utilization (limit 52%)
+     - 51.84%
+     - 51.96%, 5,019 um2 more
+   * - Route DRC, antenna violations
+     - 0, 0
+     - 0, 0
+   * - ``func`` setup at slow, flow's extraction
+     - 0.260 ns
+     - 0.035 ns, on a path into a new register
+   * - ``func`` hold at fast, flow's extraction
+     - 0.073 ns
+     - 0.073 ns, and 0.149 ns into new registers
+
+The repair found nothing to do on sign-off's extraction of release 1.4, on
+which the new nets carry no parasitics yet. The timing figures come from the
+flow's own extraction, which read release 1.4's ``func`` setup slack 0.19 ns
+better than sign-off did, so the new paths' 0.035 ns is a warning, not a
+margin.
+
 Review
 ------
 
@@ -333,12 +399,14 @@ answers them as follows.
 Open
 ----
 
-The RTL and testbench patches, the constraints file, the layout script on the
-release 1.4 database, the scan stitching of the eight new flops and the ECO's
-sign-off configuration are not part of this step. The error bound of
-0.025 sample rests on the offsets of the layout at the slow and fast corners
-and is not met over the whole window that sign-off can judge. The offsets
-were measured on release 1.4's layout with the count's flops standing in for
-the toggle flop and its first stage, and the ECO's timing report must measure
-them again on its own placement. The area and the timing of the edge sum at
-140 MHz are estimates until synthesis of the patched RTL.
+The ECO's sign-off with its own configuration, its ``[frozen]`` exceptions,
+the crossing offset on its own database (``make eco-offset``), the project's
+scripts on its layout (clock report, hold share, shift drop, scan and timed
+simulations, four-state simulation, MBIST, hand-off views) and one
+uninterrupted ``make signoff`` of the ECO's commit are still to come. The
+error bound of 0.025 sample rests on the offsets of the layout at the slow and
+fast corners and is not met over the whole window that sign-off can judge.
+The specification still names leaf 29 of group 3 for the first stage, which
+has no free load, and its figures for the offset rest on release 1.4's layout
+with the count's flops standing in. The patched RTL adds 5,019 um2 after
+layout, against the specification's estimate of 4,420 um2 before repair.

@@ -136,9 +136,37 @@ two leaves that the review measured, and it failed as it must::
 
 On release 1.4's database itself it fails for want of the toggle flop.
 
+Layout stage
+------------
+
+Run ecolayout18 was ``make eco-sample NUM_CORES=6`` on a clone of c9fa149
+with the layout scripts of commit 033877b, in a build folder copied from run
+final13's, so the frozen stages were up to date and only the ECO's ran
+(1,722 s). Its first two attempts stopped in the comparison: a frozen gate
+that matched a patched net under random states failed its proof
+(``not proved equal: reuse:_253980_``), and so did three inputs of
+``take_error``, whose next value the change alters only in states that random
+simulation did not reach. The comparison now copies what fails its proof and
+proves the rest again. A third attempt stopped at placement because leaf 29
+of group 3 already drives eight loads (``[ERROR FLW-1041]``), so the first
+stage went to leaf 31 of group 3, the nearest with a free load::
+
+    [INFO FLW-1042] u_core.u_receive.sample_toggle_adc$_DFF_PN0_ on the named leaf clknet_leaf_68_u_adc_test_mux_root_regs (5 loads)
+    [INFO FLW-1042] u_core.u_sample_time.u_toggle_sync.stage1_q$_DFF_PN0_ on the named leaf clknet_leaf_31_u_mux_g3_root (6 loads)
+    [INFO FLW-1031] 8 registers stitched, chain lengths 1448 1448 1448 1449 1448 1448 1448 1449
+    [INFO FLW-1071] cells added 1414, removed 905, resized 0, moved 0, unchanged 87955
+    [INFO FLW-1074] func_slow     worst setup 0.035 ns, worst hold 0.278 ns; into new registers setup 0.035 ns, hold 0.419 ns
+    [INFO FLW-1074] func_fast     worst setup 1.050 ns, worst hold 0.073 ns; into new registers setup 4.140 ns, hold 0.149 ns
+    utilization 51.96%, limit 52%
+
+Routing took 1,826 nets again with no violation left and no antenna
+violation. The toggle's scan successor is axis 1's overflow toggle on the
+same leaf, 7.7 um away. The timing lines come from the flow's own extraction
+and are no sign-off figure. The layout picture is ``eco18_layout.png``.
+
 Not run
 -------
 
-No layout, timing, gate-level or timed simulation of the change exists yet,
-nor coverage or mutants with the patched bench. The offset measurement and
-check that V1 and V2 ask for wait for the layout stage.
+The project's scripts on the ECO's layout, gate-level and timed
+simulations, coverage and mutants with the patched bench, and one
+uninterrupted ``make signoff`` of the ECO were not run.

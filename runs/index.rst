@@ -532,6 +532,15 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - fails as it must: 0.386 and 0.359 ns at slow against the window's 0.30 ns, 0.117 and 0.107 ns at fast (record ``eco18.rst``)
+   * - ``ecolayout18``
+     - ``make eco-sample NUM_CORES=6`` on a clone of c9fa149 with the layout scripts of 033877b, frozen stages from final13
+     - ECO layout, variant ``sample``
+     - +0.035 (flow's extraction)
+     - 0
+     - +0.073 (flow's extraction)
+     - 0
+     - 0
+     - 1,414 cells added, 905 removed, 0 moved, 1,826 nets rerouted; utilization 51.96% (``eco18_layout.png``, record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``

@@ -33,7 +33,10 @@ reset off the ADC pin registers, each for a finding of the design review
 lock, which `signoff lock` compares, so a change of function is now an ECO:
 its RTL, model, testbench and specification changes are patches in `eco/`
 that apply to a copy, and release 1.4 rebuilds unchanged. The first, of the
-sample time base, has its model and derivation there (`eco/README.rst`).
+sample time base (`eco/README.rst`), has its model, RTL, testbench and a
+layout stage on release 1.4's database. Its testbench passes on the patched
+RTL (run `bench18`), and its sign-off is not finished, so there is no release
+1.5 yet.
 
 ## Targets and results
 
@@ -112,8 +115,9 @@ from both workloads' grid analyses with an estimate of the output bus's I/O
 current, and the memory BIST at speed (`make mbist-speed`, outside
 `make signoff`, run `mbist13` at commit 271677b on final12's database, which final13 rebuilt
 byte for byte). The layout, the RTL and the testbench are release 1.3's.
-Commits after b18a161 change documents, records, `eco/` and the targets
-`mbist-speed` and `eco-model`, none of them an input of the flow.
+Commits after b18a161 change documents, records, `eco/`, the ECO's
+sign-off configuration `signoff/ifr_sample.toml` and the targets `mbist-speed`
+and `eco-*`, none of them an input of the frozen flow.
 
 `signoff run signoff/ifr.toml -D variant=eco --release` on final13's database
 (run release13) ends SIGNOFF FAIL: 28 checks pass, the lock and the record
@@ -155,7 +159,10 @@ ci13b, `make ci` 798 s, beside other runs; 865 s in run ci13 at 4718c1a).
 | `make signoff` | the whole build with the ECO stage, `signoff run` on the `eco` variant, the clock report, the project's checks, the supply currents, the scan shift and mode-change simulations, the timed scan shift, the drop maps and the hand-off views with their manifest, all on the `eco` variant (`VARIANT=base` names the flow's own routed database); `RUN=name` names the run in the manifest; fails at the end with the list of failed steps |
 | `make scan-timed` | the scan shift with sign-off's extraction at slow and fast in Icarus, and its copy with a lockup latch bypassed, which must fail |
 | `make mbist-speed` | the memory BIST at 7.142 ns with the slow delays, and its stuck-bit copy, which must fail; about 90 minutes, outside `make signoff` |
-| `make eco-model` | the sample time ECO's model patched into a copy under `build/`, and its ratio check on the changed and the released tracker |
+| `make eco-model` | the sample time ECO's model patched into a copy under `build/`, and its ratio and clock-stop checks on the changed tracker and on three designs that must fail |
+| `make eco-units`, `make eco-bench` | the ECO's unit benches and lint, and sign-off's bench check with `signoff/ifr_sample.toml`, on the patched copy |
+| `make eco-sample` | the ECO's layout stage on release 1.4's `eco` database, written as the flow variant `sample` (`eco/layout/`) |
+| `make eco-offset`, `make eco-signoff` | the sample toggle's crossing offset on the ECO's database, and sign-off of the ECO's layout followed by that check |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan-target check |
 | `make checks`, `make check-cases` | the project's checks on the final database, and each check on its own broken input |
