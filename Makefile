@@ -301,9 +301,12 @@ eco-offset:
 	python3 eco/sample_offset.py --odb $(SAMPLE_RESULTS)/6_final.odb --spef-dir $(SAMPLE_SIGNOFF)/parasitics \
 	  --toggle-leaf $(word 2,$(SAMPLE_LEAVES)) --stage-leaf $(word 4,$(SAMPLE_LEAVES)) --work build/eco_offset
 
-# sign-off of the ECO's layout with its own configuration, then the offset check
+# sign-off of the ECO's layout with its own configuration, whose [frozen] exceptions must be the layout stage's
+# own lists (eco/frozen_except.py writes them), then the offset check
 eco-signoff: $(SAMPLE_RESULTS)/6_final.gds
 	@mkdir -p build/signoff && rm -f build/signoff/eco_failed_steps.txt
+	python3 eco/frozen_except.py --work $(SAMPLE_WORK) --config signoff/ifr_sample.toml --check \
+	  || echo "frozen exceptions" >> build/signoff/eco_failed_steps.txt
 	signoff run signoff/ifr_sample.toml --out $(SAMPLE_SIGNOFF) || echo "signoff run" >> build/signoff/eco_failed_steps.txt
 	$(MAKE) eco-offset || echo "sample offset" >> build/signoff/eco_failed_steps.txt
 	@if [ -s build/signoff/eco_failed_steps.txt ]; then echo "failed steps:"; cat build/signoff/eco_failed_steps.txt; exit 1; fi

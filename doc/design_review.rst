@@ -781,7 +781,8 @@ check fails. It found the crossing offset unproven.
        database, and the compensation (``TOGGLE_OFFSET``) is set to the
        middle of the measured slow and fast offsets. The bound is set from
        that measurement
-     - Not yet
+     - ``make eco-offset`` on the ECO's routed layout: 0.451 ns at slow
+       (run offset18b), still open
    * - V2
      - Nothing checks the leaves or the offset. A new register hung on its
        own group's nearest leaf puts the first stage on group 1's leaf
@@ -792,7 +793,9 @@ check fails. It found the crossing offset unproven.
      - Open. A project script in the ECO's ``make signoff`` fails unless the
        toggle and its first stage sit on the named leaves and the offset of
        both edge directions lies from -0.05 ns to +0.30 ns at slow and fast
-     - Not yet
+     - ``eco/sample_offset.py`` (``make eco-offset``), which fails on the
+       review's own pair (run offset18) and on the ECO's first routed layout
+       (run offset18b)
    * - V3
      - Over the whole window that sign-off can judge with its 5% derates the
        bound is 0.0304 sample at slow and 0.0329 at fast
@@ -823,4 +826,5 @@ check fails. It found the crossing offset unproven.
 
 The RTL patch followed with these open. It matches the model bit for bit over
 11,219 vector edges, and the testbench's run ``test=sample_time`` passes on it
-(run bench18).
+(run bench18). The layout stage then showed both V1 and V2 at work: with the
+toggle's feedback gate placed 223 um away the offset is 0.451 ns at slow.

@@ -71,6 +71,18 @@ Files
        ``design.json`` there, applies the five patches without fuzz, stopping
        at the first that fails, and writes ``design_eco.json``, which names
        the copy's sources from the project's root for sign-off
+   * - ``layout/``
+     - release 1.4's ``eco`` database
+     - The layout stage (``make eco-sample``): comparison and cone copy,
+       netlist edit, placement and scan stitching, repair, incremental
+       routing, antenna repair, fill and the report
+   * - ``sample_offset.py``, ``sample_offset.tcl``
+     - the ECO's database
+     - The crossing offset check (``make eco-offset``)
+   * - ``frozen_except.py``
+     - ``signoff/ifr_sample.toml``
+     - Writes and checks the ``[frozen]`` exceptions from the layout stage's
+       lists
    * - ``signoff/ifr_sample.toml``
      - the copy and the ECO's layout
      - The ECO's sign-off configuration with the locked limits, its goals on
@@ -284,40 +296,54 @@ extraction of release 1.4. Routing redoes only the nets whose pins changed,
 followed by antenna repair, fill and the frozen finishing steps. The new chain
 list is ``build/flow/reports/ihp-sg13g2/ifr/sample/scan_chains.txt``.
 
+The first run (ecolayout18) left the 1,414 new nets without wires. The
+incremental global router knows only the nets that it loaded or that change
+inside its session, and these were made in an earlier one, so they got no
+route guides, the detailed router skipped them and its report, which counts
+no opens, read clean. Sign-off's extraction found them (1,414 nets without
+parasitics). The route step now makes each new net again inside the
+incremental session and stops on any touched net left without wires. With
+every net routed (run ecolayout18b) the copied cones miss timing by far.
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ecolayout18)
+   * - Figure
      - Release 1.4
-     - ECO
+     - ECO, run ecolayout18b
    * - Registers
      - 11,880
      - 8 new, 2 removed, 126 with a changed input
    * - Cells
      - 88,860 on signal nets
-     - 1,414 added (1,406 copied gates and the 8 registers), 905 removed,
-       0 moved, 0 resized
+     - 1,451 added, 905 removed, 0 moved, 0 resized
    * - Nets routed again
      - none
-     - 1,826
+     - 1,826, no route or antenna violation
    * - Utilization (limit 52%)
      - 51.84%
-     - 51.96%, 5,019 um2 more
-   * - Route DRC, antenna violations
-     - 0, 0
-     - 0, 0
+     - 51.96%
    * - ``func`` setup at slow, flow's extraction
      - 0.260 ns
-     - 0.035 ns, on a path into a new register
+     - -9.125 ns, on paths into the tracker's registers
    * - ``func`` hold at fast, flow's extraction
      - 0.073 ns
-     - 0.073 ns, and 0.149 ns into new registers
+     - 0.073 ns, and 0.156 ns into new registers
+   * - Crossing offset, slow and fast (``make eco-offset``)
+     - none
+     - 0.451 and 0.419 ns, 0.138 and 0.127 ns: fails the window of
+       -0.05 to +0.30 ns at slow
 
-The repair found nothing to do on sign-off's extraction of release 1.4, on
-which the new nets carry no parasitics yet. The timing figures come from the
-flow's own extraction, which read release 1.4's ``func`` setup slack 0.19 ns
-better than sign-off did, so the new paths' 0.035 ns is a warning, not a
-margin.
+The worst path runs from ``time_q`` through about thirty copied gates, most
+at the smallest size, to ``error_q``, and loses 7.4 ns on two unbuffered
+nets: a ``nor2_1`` that drives 22 loads over 0.317 pF (3.44 ns) and the
+inverter after it. The repair step had timed the new nets without wires and
+found nothing to do. It now repairs slew, load, fanout and timing on
+placement estimates before the hold repair. On the first such run the
+estimate still read -7.72 ns after 79 buffers. The toggle's output drove its
+own feedback gate 223 um away, which the placer had put beside the receive
+unit's frame register, so the offset grew by 0.24 ns at slow. The placement
+step now puts the new gates that a pinned register drives beside it.
 
 Review
 ------
@@ -399,14 +425,22 @@ answers them as follows.
 Open
 ----
 
-The ECO's sign-off with its own configuration, its ``[frozen]`` exceptions,
-the crossing offset on its own database (``make eco-offset``), the project's
-scripts on its layout (clock report, hold share, shift drop, scan and timed
-simulations, four-state simulation, MBIST, hand-off views) and one
-uninterrupted ``make signoff`` of the ECO's commit are still to come. The
-error bound of 0.025 sample rests on the offsets of the layout at the slow and
-fast corners and is not met over the whole window that sign-off can judge.
-The specification still names leaf 29 of group 3 for the first stage, which
-has no free load, and its figures for the offset rest on release 1.4's layout
-with the count's flops standing in. The patched RTL adds 5,019 um2 after
-layout, against the specification's estimate of 4,420 um2 before repair.
+The copied cones must meet timing: the repair on placement estimates, with
+the toggle's feedback gate beside it, had not been run through by the end of
+this step. The crossing offset must come back inside its window on the
+routed layout, and the compensation (``TOGGLE_OFFSET``, 0.125 ns) may then
+follow the middle of the measured offsets, which changes the RTL patch. The
+specification still names leaf 29 of group 3 for the first stage, which has
+no free load, and its offset figures rest on release 1.4's layout with the
+count's flops standing in. The ECO's full sign-off, the project's scripts on
+its layout (clock report, hold share, shift drop, scan and timed simulations,
+four-state simulation, MBIST, hand-off views) and one uninterrupted
+``make signoff`` of its commit are still to come. The error bound of 0.025
+sample rests on the offsets at the slow and fast corners and is not met over
+the whole window that sign-off can judge.
+
+The ``[frozen]`` exceptions of ``signoff/ifr_sample.toml`` are written by
+``eco/frozen_except.py`` from the layout stage's patch and edit log (the 8 new
+registers, the 2 removed ones and the 903 swept gates), and
+``make eco-signoff`` fails when they differ from the stage's lists. With them
+the frozen check passes on run ecolayout18's layout (run frozen18).

@@ -156,17 +156,71 @@ stage went to leaf 31 of group 3, the nearest with a free load::
     [INFO FLW-1031] 8 registers stitched, chain lengths 1448 1448 1448 1449 1448 1448 1448 1449
     [INFO FLW-1071] cells added 1414, removed 905, resized 0, moved 0, unchanged 87955
     [INFO FLW-1074] func_slow     worst setup 0.035 ns, worst hold 0.278 ns; into new registers setup 0.035 ns, hold 0.419 ns
-    [INFO FLW-1074] func_fast     worst setup 1.050 ns, worst hold 0.073 ns; into new registers setup 4.140 ns, hold 0.149 ns
     utilization 51.96%, limit 52%
 
-Routing took 1,826 nets again with no violation left and no antenna
-violation. The toggle's scan successor is axis 1's overflow toggle on the
-same leaf, 7.7 um away. The timing lines come from the flow's own extraction
-and are no sign-off figure. The layout picture is ``eco18_layout.png``.
+Those timing lines were wrong, because the new nets had no wires. Sign-off
+with the ECO's configuration (run ecosign18, stopped after 11 minutes once
+this was clear) passed design, size, structure, equivalence, placement,
+antenna, bench and grid, and failed on them::
+
+    FAIL  parasitics   0 of 3 items passed, 642 s
+            fail slow_1p08V_125C: 1414 of 88608 loaded nets have no or partial parasitics (unrouted or open?): eco_net_061771_, ...
+    FAIL  slack        56 of 57 items passed, 682 s
+            fail setup/func/slow_1p08V_125C: -0.12624 ns (at least 0), u_core.u_sample_time.latency_q[25]$_DFF_PN0_/Q to u_core.u_sample_time.error_q[31]$_DFF_PN0_/D
+    FAIL  frozen       3 of 5 items passed, 269 s
+            fail placement: 905 changes: _132078_ (removed), ...
+            fail clock_tree: 10 changes: u_core.u_receive.sample_toggle_adc$_DFF_PN0_ (added), ...
+
+The incremental global router had not routed nets made in an earlier
+session, and the route report counts no opens. The route step now makes
+each new net again inside its session and stops on a touched net without
+wires. The frozen exceptions written by ``eco/frozen_except.py`` (913 names)
+made the frozen check pass on the same layout (run frozen18, 6 of 6 items).
+The crossing offset measured on that layout (0.213 and 0.220 ns at slow,
+0.071 ns at fast, inside the window) is void for the same reason, since the
+toggle's output had no wire either.
+
+Run ecolayout18b (``NUM_CORES=12``, 2,261 s, from the route step) routed every
+net: detailed routing went from 5,862 violations to 0, one antenna round left
+none, and sign-off's extraction covered every net (run par18b, 3 of 3). The
+timing is far off::
+
+    [INFO FLW-1071] cells added 1451, removed 905, resized 0, moved 0, unchanged 87955
+    [INFO FLW-1074] func_slow     worst setup -9.125 ns, worst hold 0.278 ns; into new registers setup -9.125 ns, hold 0.453 ns
+        3    0.070    0.900    0.787    3.867 ^ eco_132881_/Y (sg13g2_nor2_1)
+       22    0.317    4.018    3.442   14.265 ^ eco_135740_/Y (sg13g2_nor2_1)
+       23    0.234    1.544    2.291   16.556 v eco_135744_/Y (sg13g2_inv_2)
+                                        -9.529   slack (VIOLATED)
+
+The second set of lines is the worst path from ``time_q[6]`` to
+``error_q[10]`` with the flow's extraction and the layout's own constraints.
+The copied cones come from synthesis, which leaves high-fanout nets
+unbuffered and gates at the smallest size, and the repair step had seen no
+wire on them. The crossing offset on this layout fails (run offset18b)::
+
+    slow_1p08V_125C rise: offset 0.4510 ns (outside, window -0.05 to 0.30 ns)
+    slow_1p08V_125C fall: offset 0.4192 ns (outside, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C rise: offset 0.1382 ns (ok, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C fall: offset 0.1270 ns (ok, window -0.05 to 0.30 ns)
+    SAMPLE OFFSET FAIL: slow_1p08V_125C rise: offset 0.4510 ns; slow_1p08V_125C fall: offset 0.4192 ns
+
+The toggle's clock-to-output is 0.500 ns at slow because its output runs
+223 um to its own feedback gate, which the placer had put by the receive
+unit's frame register, as review case V1 feared. The model's ratio check
+with the void offsets of ecolayout18 gave 0.0230 sample (run
+modeloffset18); it has not been run with these.
+
+Two changes followed: the placement step puts the new gates that a pinned
+register drives beside it, and the repair step repairs slew, load, fanout
+and timing of the new logic on placement estimates. A first repair on
+estimates (run ecolayout18c) inserted 79 buffers in 34 nets and still read
+-7.72 ns at slow, and was stopped during setup repair to take the placement
+change as well.
 
 Not run
 -------
 
-The project's scripts on the ECO's layout, gate-level and timed
-simulations, coverage and mutants with the patched bench, and one
-uninterrupted ``make signoff`` of the ECO were not run.
+A layout that meets timing, the ECO's full sign-off, the project's scripts
+on its layout, gate-level and timed simulations, coverage and mutants with
+the patched bench, and one uninterrupted ``make signoff`` of the ECO were not
+run.

@@ -535,12 +535,57 @@ estimates until the clock tree and extraction.
    * - ``ecolayout18``
      - ``make eco-sample NUM_CORES=6`` on a clone of c9fa149 with the layout scripts of 033877b, frozen stages from final13
      - ECO layout, variant ``sample``
-     - +0.035 (flow's extraction)
+     - void
+     - void
+     - void
      - 0
+     - 0
+     - 1,414 new nets left without wires, which the route report did not count; utilization 51.96% (record ``eco18.rst``)
+   * - ``ecosign18``
+     - ``signoff run signoff/ifr_sample.toml -j 12`` on ecolayout18, stopped after 11 minutes
+     - ECO sign-off, partial
+     - -0.126 (no wires on new nets)
+     - not read
+     - not read
+     - not read
+     - not run
+     - parasitics fail on 1,414 nets, frozen fails without its exceptions; design, size, structure, equiv, placement, antenna, bench and grid pass (record ``eco18.rst``)
+   * - ``frozen18``
+     - ``signoff run --only frozen`` on ecolayout18 with the 913 written exceptions
+     - frozen check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 6 of 6 items pass (record ``eco18.rst``)
+   * - ``modeloffset18``
+     - tracker model's ratio check with ecolayout18's offsets (0.213/0.220 ns slow, 0.071 ns fast)
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.0230 sample, lock 0.28 us; void, since those offsets had no wire on the toggle (record ``eco18.rst``)
+   * - ``ecolayout18b``
+     - ``make eco-sample NUM_CORES=12`` from the route step, new nets made again in the router's session
+     - ECO layout, variant ``sample``
+     - -9.125 (flow's extraction)
+     - not read
      - +0.073 (flow's extraction)
      - 0
      - 0
-     - 1,414 cells added, 905 removed, 0 moved, 1,826 nets rerouted; utilization 51.96% (``eco18_layout.png``, record ``eco18.rst``)
+     - 1,451 cells added, 905 removed, every net routed (run par18b: sign-off's extraction 3 of 3); offset 0.451 ns at slow fails (run offset18b) (record ``eco18.rst``)
+   * - ``ecolayout18c``
+     - ``make eco-sample NUM_CORES=12`` from the repair step with repair on placement estimates, stopped during setup repair
+     - ECO repair
+     - -7.72 (estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - 79 buffers in 34 nets (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``

@@ -200,6 +200,21 @@ foreach inst $added {
     $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] [expr { $y - [[$inst getMaster] getHeight] / 2 }]
     set location($inst) [list $x $y]
     utl::info FLW 1042 [format "%s on the named leaf %s (%d loads)" [$inst getName] [$named getName] [load_count $named]]
+
+    # new gates that its output drives go beside it, so that the output's load, and with it the crossing
+    # offset, does not depend on where their other inputs lie
+    set output [$inst findITerm Q]
+    if { $output != "NULL" && [$output getNet] != "NULL" } {
+      foreach load [[$output getNet] getITerms] {
+        set gate [$load getInst]
+        if { $gate == $inst || ![info exists new([$gate getName])] || [[$gate getMaster] isSequential] } {
+          continue
+        }
+        $gate setLocation [expr { $x - [[$gate getMaster] getWidth] / 2 }] [expr { $y - [[$gate getMaster] getHeight] / 2 }]
+        set location($gate) [list $x $y]
+        utl::info FLW 1046 "[$gate getName] placed beside [$inst getName]"
+      }
+    }
     incr leaves_hung
     continue
   }

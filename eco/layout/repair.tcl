@@ -84,6 +84,13 @@ foreach net [$block getNets] {
 report_scenes before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# the new nets have no extraction yet, so slew, load, fanout and timing are repaired on placement estimates, which
+# the copied cones need because synthesis leaves their high-fanout nets unbuffered and their gates at the
+# smallest size. The frozen layout meets every mode, so the repair reaches the new logic first.
+estimate_parasitics -placement
+repair_design
+report_scenes estimated
+
 # only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the repair
 # reaches the new logic first
 repair_timing -setup -skip_last_gasp -repair_tns 100

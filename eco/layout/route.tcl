@@ -28,9 +28,11 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1050 "[llength $touched] nets to route again"
+set touched_names {}
 set sink [open $::env(IFR_SAMPLE_WORK)/rerouted.txt w]
 foreach net $touched {
   puts $sink [$net getName]
+  lappend touched_names [$net getName]
 }
 close $sink
 
@@ -39,11 +41,29 @@ source $::env(IFR_FLOW_DIR)/route_global_setup.tcl
 global_route -start_incremental
 
 # the incremental router learns of a net through its pins, so each touched net has a pin taken off and put back,
-# as the change was made in earlier sessions
+# as the change was made in earlier sessions. A net made in an earlier session is unknown to the router even so,
+# and stayed unrouted, so each new net is made again here with the same name and pins.
+set remade 0
 foreach net $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+  }
+  set name [$net getName]
+  if { ![info exists before($name)] } {
+    set iterms [$net getITerms]
+    set type [$net getSigType]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    incr remade
+    continue
   }
   set iterm [lindex [$net getITerms] 0]
   if { $iterm != "" } {
@@ -51,6 +71,7 @@ foreach net $touched {
     $iterm connect $net
   }
 }
+utl::info FLW 1053 "$remade new nets made again for the router"
 global_route -end_incremental
 
 # the tree's non-default rules come off before the router reads the nets back, as in the frozen ECO stage
@@ -72,5 +93,21 @@ close $report
 if { $drc > 0 } {
   write_db [file rootname $::env(IFR_SAMPLE_OUT)]_failed.odb
   utl::error FLW 1052 "$drc route violations left"
+}
+
+# a touched net with two or more pins and no wire is an open that the route report does not count
+set open {}
+foreach name $touched_names {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  if { [$net getWire] == "NULL" } {
+    lappend open $name
+  }
+}
+if { [llength $open] > 0 } {
+  write_db [file rootname $::env(IFR_SAMPLE_OUT)]_failed.odb
+  utl::error FLW 1054 "[llength $open] nets left without wires: [lrange $open 0 4]"
 }
 write_db $::env(IFR_SAMPLE_OUT)
