@@ -782,7 +782,9 @@ check fails. It found the crossing offset unproven.
        middle of the measured slow and fast offsets. The bound is set from
        that measurement
      - ``make eco-offset`` on the ECO's routed layout: 0.451 ns at slow
-       (run offset18b), still open
+       with the toggle's feedback gate 223 um away (run offset18b), 0.269 ns
+       with it beside the toggle (run offset18d); the compensation is not
+       yet moved to the measured middle
    * - V2
      - Nothing checks the leaves or the offset. A new register hung on its
        own group's nearest leaf puts the first stage on group 1's leaf
@@ -827,4 +829,5 @@ check fails. It found the crossing offset unproven.
 The RTL patch followed with these open. It matches the model bit for bit over
 11,219 vector edges, and the testbench's run ``test=sample_time`` passes on it
 (run bench18). The layout stage then showed both V1 and V2 at work: with the
-toggle's feedback gate placed 223 um away the offset is 0.451 ns at slow.
+toggle's feedback gate placed 223 um away the offset is 0.451 ns at slow, and
+0.269 ns once the gate stands beside the toggle.

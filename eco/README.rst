@@ -339,11 +339,18 @@ at the smallest size, to ``error_q``, and loses 7.4 ns on two unbuffered
 nets: a ``nor2_1`` that drives 22 loads over 0.317 pF (3.44 ns) and the
 inverter after it. The repair step had timed the new nets without wires and
 found nothing to do. It now repairs slew, load, fanout and timing on
-placement estimates before the hold repair. On the first such run the
-estimate still read -7.72 ns after 79 buffers. The toggle's output drove its
+placement estimates before the hold repair. The toggle's output drove its
 own feedback gate 223 um away, which the placer had put beside the receive
 unit's frame register, so the offset grew by 0.24 ns at slow. The placement
 step now puts the new gates that a pinned register drives beside it.
+
+With both changes (run ecolayout18d) the offset is inside its window, 0.269
+and 0.266 ns at slow and 0.084 and 0.080 ns at fast, but the repair's 366
+buffers and 494 larger gates leave setup at -4.07 ns at slow on the flow's
+extraction, take the utilization to 52.12% against 52%, and resized 51 and
+moved 19 of release 1.4's cells. The copied cones are about thirty gates
+deep after synthesis for area, so they need their own synthesis for delay,
+or a pipeline stage in the RTL and model, before layout.
 
 Review
 ------
@@ -425,11 +432,11 @@ answers them as follows.
 Open
 ----
 
-The copied cones must meet timing: the repair on placement estimates, with
-the toggle's feedback gate beside it, had not been run through by the end of
-this step. The crossing offset must come back inside its window on the
-routed layout, and the compensation (``TOGGLE_OFFSET``, 0.125 ns) may then
-follow the middle of the measured offsets, which changes the RTL patch. The
+The copied cones must meet timing within the 52% utilization and without
+touching release 1.4's cells, which repair alone did not reach (run
+ecolayout18d: -4.07 ns, 52.12%). The compensation (``TOGGLE_OFFSET``,
+0.125 ns) may follow the middle of the offsets measured on the final layout
+(0.174 ns on ecolayout18d), which changes the RTL patch. The
 specification still names leaf 29 of group 3 for the first stage, which has
 no free load, and its offset figures rest on release 1.4's layout with the
 count's flops standing in. The ECO's full sign-off, the project's scripts on

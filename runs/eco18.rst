@@ -217,6 +217,36 @@ estimates (run ecolayout18c) inserted 79 buffers in 34 nets and still read
 -7.72 ns at slow, and was stopped during setup repair to take the placement
 change as well.
 
+Run ecolayout18d (``NUM_CORES=12``, 3,206 s from the placement step) took
+both. The estimate went from -7.72 ns to -2.90 ns with 494 cells resized and
+366 buffers inserted, and after routing (0 violations, 0 antenna) the flow's
+extraction reads -4.07 ns at slow. The offset is now inside its window (run
+offset18d), but the repair resized 51 and moved 19 of release 1.4's cells,
+and the utilization check fails::
+
+    [INFO FLW-1071] cells added 1893, removed 906, resized 51, moved 19, unchanged 87884
+    [INFO FLW-1074] func_slow     worst setup -4.070 ns, worst hold 0.278 ns; into new registers setup -4.070 ns, hold 0.454 ns
+    utilization 52.12%, limit 52%
+    slow_1p08V_125C rise: offset 0.2686 ns (ok, window -0.05 to 0.30 ns)
+    slow_1p08V_125C fall: offset 0.2655 ns (ok, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C rise: offset 0.0838 ns (ok, window -0.05 to 0.30 ns)
+    fast_1p32V_m40C fall: offset 0.0803 ns (ok, window -0.05 to 0.30 ns)
+    SAMPLE OFFSET PASS
+
+So the copied cones cannot meet 7.142 ns by repair alone within the area
+that is left. Their logic is about thirty gates deep from ``time_q`` to
+``error_q`` after synthesis for area, where the module synthesized alone for
+the RTL estimate kept 1.42 ns on ideal wires. The next step is the cones'
+own synthesis (a delay-driven script for the changed module, or a pipeline
+stage in the RTL and model between the edge sum and the correction), and a
+repair that leaves release 1.4's cells alone.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 86e0daf with an empty ``HOME`` (run ci18)
+passed, ``make ci`` in 877 s. CI runs none of the ECO's targets.
+
 Not run
 -------
 

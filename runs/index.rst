@@ -586,6 +586,15 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 79 buffers in 34 nets (record ``eco18.rst``)
+   * - ``ecolayout18d``
+     - ``make eco-sample NUM_CORES=12`` from placement, with the toggle's load gate beside it and repair on placement estimates
+     - ECO layout, variant ``sample``
+     - -4.070 (flow's extraction)
+     - not read
+     - +0.073 (flow's extraction)
+     - 0
+     - 0
+     - utilization 52.12% fails the 52% limit; 51 of release 1.4's cells resized and 19 moved; offset 0.269 ns slow, 0.084 ns fast passes (run offset18d) (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``
@@ -595,3 +604,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 798 s; mutants 25 of 30 (record ``final13.rst``)
+   * - ``ci18``
+     - ``.ci/run`` on a clean clone of 86e0daf, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 877 s (record ``eco18.rst``)
