@@ -345,7 +345,8 @@ unit's frame register, so the offset grew by 0.24 ns at slow. The placement
 step now puts the new gates that a pinned register drives beside it.
 
 With both changes (run ecolayout18d) the offset is inside its window, 0.269
-and 0.266 ns at slow and 0.084 and 0.080 ns at fast, but the repair's 366
+and 0.266 ns at slow and 0.084 and 0.080 ns at fast, where the model's ratio
+check gives 0.0239 sample (run modeloffset18d), but the repair's 366
 buffers and 494 larger gates leave setup at -4.07 ns at slow on the flow's
 extraction, take the utilization to 52.12% against 52%, and resized 51 and
 moved 19 of release 1.4's cells. The copied cones are about thirty gates

@@ -233,6 +233,11 @@ and the utilization check fails::
     fast_1p32V_m40C fall: offset 0.0803 ns (ok, window -0.05 to 0.30 ns)
     SAMPLE OFFSET PASS
 
+With these offsets in place of the model's slow and fast sets, the tracker
+model's ratio check gives 0.0239 sample and a lock of 0.28 us, within the
+target (run modeloffset18d, the check called from a short script kept
+outside the repository that replaces the two sets).
+
 So the copied cones cannot meet 7.142 ns by repair alone within the area
 that is left. Their logic is about thirty gates deep from ``time_q`` to
 ``error_q`` after synthesis for area, where the module synthesized alone for
