@@ -238,6 +238,8 @@ model's ratio check gives 0.0239 sample and a lock of 0.28 us, within the
 target (run modeloffset18d, the check called from a short script kept
 outside the repository that replaces the two sets).
 
+The layout picture of run ecolayout18d is ``eco18_layout.png``.
+
 So the copied cones cannot meet 7.142 ns by repair alone within the area
 that is left. Their logic is about thirty gates deep from ``time_q`` to
 ``error_q`` after synthesis for area, where the module synthesized alone for

@@ -594,7 +594,7 @@ estimates until the clock tree and extraction.
      - +0.073 (flow's extraction)
      - 0
      - 0
-     - utilization 52.12% fails the 52% limit; 51 of release 1.4's cells resized and 19 moved; offset 0.269 ns slow, 0.084 ns fast passes (run offset18d) (record ``eco18.rst``)
+     - utilization 52.12% fails the 52% limit; 51 of release 1.4's cells resized and 19 moved; offset 0.269 ns slow, 0.084 ns fast passes (run offset18d) (``eco18_layout.png``, record ``eco18.rst``)
    * - ``modeloffset18d``
      - tracker model's ratio check with ecolayout18d's offsets (0.2686/0.2655 ns slow, 0.0838/0.0803 ns fast)
      - model
