@@ -215,7 +215,14 @@ register drives beside it, and the repair step repairs slew, load, fanout
 and timing of the new logic on placement estimates. A first repair on
 estimates (run ecolayout18c) inserted 79 buffers in 34 nets and still read
 -7.72 ns at slow, and was stopped during setup repair to take the placement
-change as well.
+change as well. Two shorter attempts before it held every cell of release
+1.4 with ``dont_touch`` during the repair, and stopped at once: the resizer
+cannot buffer a net with a held load (``[ERROR RSZ-3006] Failed to insert
+buffer before loads for net u_core.u_sample_time.inc_q\[6\]``), and with
+those nets held too it cannot reconnect a new gate on one
+(``[ERROR ODB-0372] Attempt to disconnect iterm eco_132837_/B of dont_touch
+net _063515_``), so the repair holds nothing and relies on the frozen layout
+meeting timing.
 
 Run ecolayout18d (``NUM_CORES=12``, 3,206 s from the placement step) took
 both. The estimate went from -7.72 ns to -2.90 ns with 494 cells resized and

@@ -470,7 +470,7 @@ estimates until the clock tree and extraction.
      - not run
      - revision 0.0239 and 0.0221 sample (pass); release 1.4 0.2555, first form 0.0318 and 1.7456 (fail); failed its second review (record ``ecomodel13.rst``)
    * - ``tbeco18``
-     - ``signoff run --only design,bench`` on a copy with ``eco/tb.patch`` applied to release 1.4's RTL
+     - ``signoff run --only design,bench`` on a copy of 7569894 with the first ``eco/tb.patch`` applied to release 1.4's RTL
      - patched testbench
      - not timed
      - not timed
@@ -488,7 +488,7 @@ estimates until the clock tree and extraction.
      - not run
      - third revision 0.0227 and 0.0193 sample (pass, 794 s); release 1.4, first and second revisions fail both (record ``eco18.rst``)
    * - ``benchrtl18``
-     - ``signoff run --only design,bench`` on a copy with ``eco/rtl.patch`` and the first ``eco/tb.patch``
+     - ``signoff run --only design,bench`` on a copy with ``eco/rtl.patch`` of c9fa149 and the ``eco/tb.patch`` of 3cccdf8
      - patched RTL and testbench
      - not timed
      - not timed
@@ -497,7 +497,7 @@ estimates until the clock tree and extraction.
      - not run
      - ``test=sample_time`` fails at 0.0498 sample on late ``adc_clk`` edges of the bench's own making (record ``eco18.rst``)
    * - ``units18``
-     - ``make eco-units``
+     - ``make eco-units`` with the patches of c9fa149
      - ECO unit benches and lint
      - not timed
      - not timed
@@ -506,7 +506,7 @@ estimates until the clock tree and extraction.
      - not run
      - passed, 64 s; 11,219 vector edges with no mismatch (record ``eco18.rst``)
    * - ``bench18``
-     - ``signoff run signoff/ifr_sample.toml --only design,bench`` on ``eco/apply.sh``'s copy, as ``make eco-bench``
+     - ``signoff run signoff/ifr_sample.toml --only design,bench`` on ``eco/apply.sh``'s copy of c9fa149, as ``make eco-bench``
      - patched RTL and testbench
      - not timed
      - not timed
@@ -515,7 +515,7 @@ estimates until the clock tree and extraction.
      - not run
      - passed, 362 s; ``bench_sample_time_error`` 0.0212, ``bench_sample_time_lock_us`` 0.51 (record ``eco18.rst``)
    * - ``tbfrozen18``
-     - ``signoff run --only design,bench`` on a copy with the final ``eco/tb.patch`` on release 1.4's RTL
+     - ``signoff run --only design,bench`` on a copy with the ``eco/tb.patch`` of c9fa149 on release 1.4's RTL
      - patched testbench
      - not timed
      - not timed
@@ -524,7 +524,7 @@ estimates until the clock tree and extraction.
      - not run
      - eleven runs pass; ``test=sample_time`` fails on the frozen tracker, 0.0855 sample and lock 38.89 us at 7 + 100 ppm (record ``eco18.rst``)
    * - ``offset18``
-     - ``eco/sample_offset.py`` on release 1.4's database with axis 1's overflow toggle and its first stage standing in
+     - ``eco/sample_offset.py`` of 6f8c420 on release 1.4's database with axis 1's overflow toggle and its first stage standing in
      - crossing offset check
      - not timed
      - not timed
@@ -542,7 +542,7 @@ estimates until the clock tree and extraction.
      - 0
      - 1,414 new nets left without wires, which the route report did not count; utilization 51.96% (record ``eco18.rst``)
    * - ``ecosign18``
-     - ``signoff run signoff/ifr_sample.toml -j 12`` on ecolayout18, stopped after 11 minutes
+     - ``signoff run signoff/ifr_sample.toml -j 12`` (configuration of c9fa149) on ecolayout18, stopped after 11 minutes
      - ECO sign-off, partial
      - -0.126 (no wires on new nets)
      - not read
@@ -551,7 +551,7 @@ estimates until the clock tree and extraction.
      - not run
      - parasitics fail on 1,414 nets, frozen fails without its exceptions; design, size, structure, equiv, placement, antenna, bench and grid pass (record ``eco18.rst``)
    * - ``frozen18``
-     - ``signoff run --only frozen`` on ecolayout18 with the 913 written exceptions
+     - ``signoff run --only frozen`` on ecolayout18 with the 913 exceptions of 86e0daf
      - frozen check
      - not timed
      - not timed
@@ -560,7 +560,7 @@ estimates until the clock tree and extraction.
      - not run
      - 6 of 6 items pass (record ``eco18.rst``)
    * - ``modeloffset18``
-     - tracker model's ratio check with ecolayout18's offsets (0.213/0.220 ns slow, 0.071 ns fast)
+     - tracker model of 3cccdf8, its ratio check with ecolayout18's offsets (0.213/0.220 ns slow, 0.071 ns fast)
      - model
      - not timed
      - not timed
@@ -569,7 +569,7 @@ estimates until the clock tree and extraction.
      - not run
      - 0.0230 sample, lock 0.28 us; void, since those offsets had no wire on the toggle (record ``eco18.rst``)
    * - ``ecolayout18b``
-     - ``make eco-sample NUM_CORES=12`` from the route step, new nets made again in the router's session
+     - ``make eco-sample NUM_CORES=12`` on the clone of c9fa149 from the route step, with ``route.tcl`` of 86e0daf (new nets made again in the router's session) and the other scripts of 033877b
      - ECO layout, variant ``sample``
      - -9.125 (flow's extraction)
      - not read
@@ -578,7 +578,7 @@ estimates until the clock tree and extraction.
      - 0
      - 1,451 cells added, 905 removed, every net routed (run par18b: sign-off's extraction 3 of 3); offset 0.451 ns at slow fails (run offset18b) (record ``eco18.rst``)
    * - ``ecolayout18c``
-     - ``make eco-sample NUM_CORES=12`` from the repair step with repair on placement estimates, stopped during setup repair
+     - ``make eco-sample NUM_CORES=12`` on the clone of c9fa149 from the repair step, with the ``repair.tcl`` of 86e0daf (repair on placement estimates) and the placement before the load-gate change, stopped during setup repair
      - ECO repair
      - -7.72 (estimate)
      - not read
@@ -587,7 +587,7 @@ estimates until the clock tree and extraction.
      - not run
      - 79 buffers in 34 nets (record ``eco18.rst``)
    * - ``ecolayout18d``
-     - ``make eco-sample NUM_CORES=12`` from placement, with the toggle's load gate beside it and repair on placement estimates
+     - ``make eco-sample NUM_CORES=12`` on the clone of c9fa149 with the layout scripts of 86e0daf, from placement (the toggle's load gate beside it, repair on placement estimates)
      - ECO layout, variant ``sample``
      - -4.070 (flow's extraction)
      - not read
@@ -596,7 +596,7 @@ estimates until the clock tree and extraction.
      - 0
      - utilization 52.12% fails the 52% limit; 51 of release 1.4's cells resized and 19 moved; offset 0.269 ns slow, 0.084 ns fast passes (run offset18d) (``eco18_layout.png``, record ``eco18.rst``)
    * - ``modeloffset18d``
-     - tracker model's ratio check with ecolayout18d's offsets (0.2686/0.2655 ns slow, 0.0838/0.0803 ns fast)
+     - tracker model of 3cccdf8, its ratio check with ecolayout18d's offsets (0.2686/0.2655 ns slow, 0.0838/0.0803 ns fast)
      - model
      - not timed
      - not timed
@@ -604,6 +604,15 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 0.0239 sample, lock 0.28 us, within 0.025 sample and 10 us (record ``eco18.rst``)
+   * - ``sweep18``
+     - ``tracker.timed_run`` of the model of 7569894 from a short script outside the repository, 40 start phases and the bench's placements at each of the bench's ten settings
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - the bench's placements within 0.0010 sample of the worst of 40 phases, which set the crossing times of ``test=sample_time`` (record ``eco18.rst``)
    * - ``ci13b``
      - ``.ci/run`` on a clean clone of 026d2c0, empty ``HOME``
      - ``make ci``
