@@ -430,7 +430,7 @@ ci:
 	@mkdir -p $(CI_LOGS)
 	@($(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function) > $(CI_LOGS)/function.log 2>&1 & \
 	  function=$$!; \
-	  ($(MAKE) fit-rate && $(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan) > $(CI_LOGS)/flow.log 2>&1; \
+	  ($(MAKE) eco-units && $(MAKE) fit-rate && $(MAKE) place && $(MAKE) early && $(MAKE) check-floorplan) > $(CI_LOGS)/flow.log 2>&1; \
 	  flow_status=$$?; wait $$function; function_status=$$?; \
 	  cat $(CI_LOGS)/function.log $(CI_LOGS)/flow.log; \
 	  echo "function checks exited $$function_status, fit-rate and flow exited $$flow_status"; \
