@@ -266,7 +266,7 @@ $(SAMPLE_WORK)/2_place.odb: $(SAMPLE_WORK)/1_edit.odb eco/layout/place.tcl
 $(SAMPLE_WORK)/signoff/parasitics/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/ifr.toml -D variant=eco -j $(NUM_CORES) --only parasitics --out $(SAMPLE_WORK)/signoff
 
-$(SAMPLE_WORK)/3_repair.odb: $(SAMPLE_WORK)/2_place.odb $(SAMPLE_WORK)/signoff/parasitics/slow_1p08V_125C.spef eco/layout/repair.tcl
+$(SAMPLE_WORK)/3_repair.odb: $(SAMPLE_WORK)/2_place.odb $(SAMPLE_WORK)/signoff/parasitics/slow_1p08V_125C.spef eco/layout/repair.tcl eco/sdc/sample_func.sdc
 	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_SPEF_DIR=$(SAMPLE_WORK)/signoff/parasitics IFR_SAMPLE_HOLD_MARGIN=0.05 \
 	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/3_repair.log eco/layout/repair.tcl
 
@@ -298,8 +298,12 @@ eco-sample: $(SAMPLE_RESULTS)/6_final.gds
 SAMPLE_SIGNOFF = build/signoff/ifr_sample
 
 eco-offset:
+	rm -f build/eco_offset/offsets.txt
 	python3 eco/sample_offset.py --odb $(SAMPLE_RESULTS)/6_final.odb --spef-dir $(SAMPLE_SIGNOFF)/parasitics \
-	  --toggle-leaf $(word 2,$(SAMPLE_LEAVES)) --stage-leaf $(word 4,$(SAMPLE_LEAVES)) --work build/eco_offset
+	  --toggle-leaf $(word 2,$(SAMPLE_LEAVES)) --stage-leaf $(word 4,$(SAMPLE_LEAVES)) --work build/eco_offset \
+	  --write build/eco_offset/offsets.txt
+	python3 $(ECO_SAMPLE)/model/tracker.py --check-ratios --observe toggle --jobs $(ECO_MODEL_JOBS) \
+	  --toggle-offsets $$(cat build/eco_offset/offsets.txt)
 
 # sign-off of the ECO's layout with its own configuration, whose [frozen] exceptions must be the layout stage's
 # own lists (eco/frozen_except.py writes them), then the offset check

@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -437,7 +437,84 @@
+@@ -437,7 +437,88 @@
  ---------
  
  Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
@@ -54,10 +54,14 @@
 +that drive the FIFO clock gates would differ by less, but they clock 0.46 ns
 +ahead of the other ``adc_clk`` registers.
 +
-+The change's constraints set ``set_max_delay 1.0 -ignore_clock_latency`` from
++The change's constraints (``eco/sdc/sample_func.sdc``, read after the frozen
++functional constraints) set ``set_max_delay 1.0 -ignore_clock_latency`` from
 +the toggle flop to the first stage's ``D`` pin, the form that sign-off accepts
 +for a crossing, and the frozen ``set_false_path -hold`` from ``adc_clk`` to
-+``clk`` covers its hold side. The bound leaves the flop and the wire 0.45 ns
++``clk`` covers its hold side. They also bound the Gray count's bits into their
++first stages at 3.5 ns, on which the tracker's jump rests (section Sample time
++base). The tracker model's checks keep those bits at the frozen 7.0 ns in
++their third set of crossing delays, and pass there too. The bound leaves the flop and the wire 0.45 ns
 +at slow after the 0.2 ns setup uncertainty and the stage's setup, against about
 +0.37 ns with the late derate. The window that sign-off can judge takes the
 +trees' insertions with the 5% derates in either direction, the flop and the
@@ -86,7 +90,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +532,12 @@
+@@ -455,8 +536,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -101,7 +105,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +653,409 @@
+@@ -572,67 +657,413 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -145,21 +149,25 @@
 +acquire and to check, and only its steps of exactly one are measurements. The
 +first arms the loop and the second makes it jump to the measurement, so a
 +catch-up after reset is never taken as a measurement. The count's error is
-+taken 3.5 ns later than the nominal 2.5 cycles of synchronization, half the
-+crossing's 7.0 ns bound, by adding 1,174,405 (3.5 ns at 50 ns a sample, in
-+units of 2^-24 sample) to the error. A jump then leaves ``s`` within half a
-+cycle plus 3.5 ns (7.07 ns, 0.143 sample at 12.40 ns) of the true time at any
-+Gray delay inside the bound.
++the measured time less ``s``, from release 1.4's adder. The latency in it holds
++the toggle's crossing offset of 0.125 ns (41,943 in units of 2^-24 sample) and
++half an output LSB, so that the port rounds, and the same adder gives the
++toggle's error below. The change's constraints bound the Gray count's crossing
++at 3.5 ns, half the frozen 7.0 ns (section Crossings). A jump then leaves ``s``
++within half a cycle (3.57 ns) on one side and half a cycle plus 3.5 ns
++(7.07 ns, 0.143 sample at 12.40 ns) on the other of the true time at any Gray
++delay inside that bound. On release 1.4's layout the Gray bits take 0.34 to
++0.42 ns at slow.
 +
-+After the jump every toggle edge is a measurement. Its error is the error of
-+the same cycle before the count's 3.5 ns is added, taken modulo half a sample,
-+between -1/4 and +1/4 sample. In bits it is the low 23 bits of that error with
-+bit 22 inverted after a rising edge, read as a signed number. The measured time
-+includes the toggle's crossing offset of 0.125 ns (41,943 in the same units)
-+and half an output LSB, so that the port rounds. An edge is never taken for
-+its neighbour, because 7.07 ns from the jump, half a cycle of quantization
-+(3.57 ns) and the offset's 0.07 ns either way add to 10.7 ns, less than a
-+quarter sample of 12.4 ns.
++After the jump every toggle edge is a measurement. Its error is the same error
++taken modulo half a sample, between -1/4 and +1/4 sample: in bits, the low 23
++bits with bit 22 inverted after a rising edge, read as a signed number. An edge
++is never taken for its neighbour, because 7.07 ns from the jump, half a cycle
++of quantization (3.57 ns) and the offset's 0.07 ns either way add to 10.7 ns,
++less than a quarter sample of 12.4 ns. The edge's error and its mark are
++registered, and the sum takes them in the next cycle, so that the sum's adder
++starts from flops. Every correction therefore comes one cycle later than the
++edge, one of the seven cycles of a sample.
 +
 +The error register sums the errors of four successive edges, and the fourth
 +makes one correction of ``s`` and of the increment. Any four successive edges
@@ -223,8 +231,8 @@
 +loop held a quarter sample off sees little else. An edge error of 3/16 sample
 +or more therefore marks the loop, and the next count step makes it jump. Gear
 +0 is left out of both checks because the loop's error after a jump is still up
-+to 0.143 sample there. A jump clears the sum, and the edge taken in its cycle
-+is dropped.
++to 0.143 sample there. A jump clears the sum, and a registered edge that the
++sum would take in the jump's cycle is dropped.
 +
 +A stop of either clock is what leaves such errors. During a stop of ``clk``
 +the loop loses the stopped time, and during a stop of ``adc_clk`` the
@@ -565,7 +573,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2018,12 @@
+@@ -1595,11 +2026,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

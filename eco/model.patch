@@ -8,7 +8,7 @@
  import math
  import os
  import random
-@@ -19,6 +20,25 @@
+@@ -19,6 +20,27 @@
  
  # (corrections before the next gear, phase gain shift, frequency gain shift)
  GEARS = [(64, 2, 6), (576, 4, 11), (None, 6, 15)]
@@ -28,13 +28,15 @@
 +# chosen for it, so its measured time is taken 0.125 ns later, the middle of the two
 +TOGGLE_OFFSET = round(0.125 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
 +
-+# the count's time is taken 3.5 ns later, the middle of its crossing's 0 to 7.0 ns, so that a
-+# jump leaves s within 0.143 sample of the true time and no toggle edge is taken for its neighbour
++# the second revision (toggle8) takes the count's time 3.5 ns later, the middle of its crossing's 0
++# to 7.0 ns. The changed tracker (toggle) does not: its count error is the toggle's own error
++# above half a sample, which the release's adder gives, so a jump leaves s up to 0.143 sample
++# early, within the toggle's quarter sample
 +COUNT_CENTER = round(3.5 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
  
  TIME_MASK = (1 << TIME_BITS) - 1
  INC_MASK = (1 << INC_BITS) - 1
-@@ -42,11 +62,25 @@
+@@ -42,11 +64,25 @@
  
  
  class Tracker:
@@ -62,7 +64,7 @@
          self.latency = 0
          self.clear()
  
-@@ -62,6 +96,12 @@
+@@ -62,6 +98,14 @@
          self.corrections = 0
          self.time = 0
          self.inc = INC_RESET
@@ -72,10 +74,12 @@
 +        self.eighth = 0
 +        self.suspect = 0
 +        self.edges = 0
++        self.measured = 0
++        self.edge_error = 0
  
      @property
      def sample_time(self):
-@@ -71,7 +111,7 @@
+@@ -71,7 +115,7 @@
      def sample_period_inc(self):
          return self.inc >> 8
  
@@ -84,13 +88,14 @@
          binary = gray_to_binary(self.stage2)
          step = (binary - self.count) & 0xFF
  
-@@ -79,9 +119,31 @@
+@@ -79,9 +123,32 @@
          measured = (self.count << FRACTION_BITS) + self.latency
          error = signed(measured - self.time, TIME_BITS)
          far = not (-JUMP_LIMIT <= error < JUMP_LIMIT)
 +        count_error = error
 +        if self.observe in ("toggle", "toggle8"):
-+            count_error = signed(error + COUNT_CENTER, TIME_BITS)
++            if self.observe == "toggle8":
++                count_error = signed(error + COUNT_CENTER, TIME_BITS)
 +            far = not (-JUMP_LIMIT <= count_error < JUMP_LIMIT)
 +            if self.gear > 0:
 +                # from the second gear the count must agree with s to a quarter sample, or it jumps,
@@ -117,7 +122,7 @@
          correction = 0
          inc_next = self.inc
          gear_next = self.gear
-@@ -94,6 +156,9 @@
+@@ -94,6 +161,9 @@
              else:
                  correction = self.error >> phase_shift
                  inc_next = (self.inc + (self.error >> frequency_shift)) & INC_MASK
@@ -127,7 +132,7 @@
                  if limit is not None:
                      corrections_next = self.corrections + 1
                      if corrections_next == limit:
-@@ -101,17 +166,90 @@
+@@ -101,17 +171,94 @@
          time_next = (self.time + self.inc + correction) & TIME_MASK
          latency_next = signed((ADC_LATENCY << 16) - (1 << FRACTION_BITS) + 2 * self.inc + (self.inc >> 1),
                                LATENCY_BITS)
@@ -165,9 +170,13 @@
 +            self.quarter = int(toggle != self.toggle_last)
 +            self.toggle_last = toggle
 +        elif self.observe == "toggle":
-+            # the error register sums the errors of four edges, and only the fourth makes it valid
++            # the error register sums the errors of four edges, and only the fourth makes it valid.
++            # An edge's error is registered first (edge_error, measured) and summed a cycle later.
 +            jump = self.step_one and self.armed and (not self.acquired or far or self.suspect)
-+            measures = self.quarter and self.acquired
++            measures = self.measured
++            edge_error = self.edge_error
++            self.measured = int(self.quarter and self.acquired)
++            self.edge_error = quarter_error
 +            self.jump = jump
 +            if jump:
 +                self.error = count_error
@@ -175,13 +184,13 @@
 +                self.edges = 0
 +                self.suspect = 0
 +            elif measures:
-+                self.error = (self.error if self.edges else 0) + quarter_error
++                self.error = (self.error if self.edges else 0) + edge_error
 +                self.error_valid = int(self.edges == 3)
 +                self.edges = (self.edges + 1) & 3
 +
 +                # a settled loop never sees an edge error of 3/16 sample, a loop held a quarter
 +                # sample off sees little else
-+                if self.gear > 0 and not (-SUSPECT < quarter_error < SUSPECT):
++                if self.gear > 0 and not (-SUSPECT < edge_error < SUSPECT):
 +                    self.suspect = 1
 +            else:
 +                self.error_valid = 0
@@ -223,7 +232,7 @@
          if self.error_valid:
              self.acquired = 1
          self.count = (self.count + step) & 0xFFFF
-@@ -122,7 +260,8 @@
+@@ -122,7 +269,8 @@
          self.corrections = corrections_next
  
  
@@ -233,7 +242,7 @@
      """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
  
      With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
-@@ -138,7 +277,7 @@
+@@ -138,7 +286,7 @@
      if clear_at_ns is not None:
          release_ns = clear_at_ns + 100.0
          clear_end_ns = release_ns + 16 * CORE_PERIOD_NS
@@ -242,7 +251,7 @@
      if preset is not None:
          preset(tracker)
      trace = []
-@@ -163,14 +302,20 @@
+@@ -163,14 +311,20 @@
              words_stepped -= 1
          count = 0 if held else max(words_stepped, 0) + start_count
          gray_adc = gray(count & 0xFF)
@@ -266,7 +275,7 @@
          edge += 1
      return trace
  
-@@ -184,25 +329,366 @@
+@@ -184,25 +338,377 @@
      return last_bad
  
  
@@ -628,8 +637,19 @@
 +                        help="sweep the ratios around 7 at the worst start phases and crossing offsets")
 +    parser.add_argument("--check-stops", action="store_true",
 +                        help="stop adc_clk or clk after a release and check the recovery")
++    parser.add_argument("--toggle-offsets", type=float, nargs=4,
++                        metavar=("SLOW_RISE", "SLOW_FALL", "FAST_RISE", "FAST_FALL"),
++                        help="the ratio check at a layout's toggle offsets in ns (the toggle's rising and falling "
++                             "output at slow and fast), in place of the slow and fast sets, without the bound set")
 +    parser.add_argument("--jobs", type=int, default=1)
      arguments = parser.parse_args()
++    if arguments.toggle_offsets:
++        slow = tuple(arguments.toggle_offsets[:2])
++        fast = tuple(arguments.toggle_offsets[2:])
++        CROSSING_CORNERS["slow"] = dict(CROSSING_CORNERS["slow"], rise=slow, fall=slow)
++        CROSSING_CORNERS["fast"] = dict(CROSSING_CORNERS["fast"], rise=fast, fall=fast)
++        del CROSSING_CORNERS["bound"]
++        print(f"toggle offsets {slow[0]:.4f}/{slow[1]:.4f} ns at slow and {fast[0]:.4f}/{fast[1]:.4f} ns at fast")
 +    if arguments.check_ratios:
 +        return check_ratios(arguments.observe, arguments.jobs)
 +    if arguments.check_stops:
@@ -640,7 +660,7 @@
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +699,7 @@
+@@ -213,7 +719,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -649,7 +669,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +712,13 @@
+@@ -226,13 +732,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  

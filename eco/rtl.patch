@@ -64,12 +64,14 @@
    output logic [23:0] sample_time,
    output logic [15:0] sample_period_inc,
    output logic [15:0] sample_index_next
-@@ -24,8 +25,13 @@
+@@ -24,8 +25,15 @@
    logic [1:0]  gear_q;
    logic [9:0]  corrections_q;
    logic [25:0] latency_q;
 +  logic        toggle_last_q;
 +  logic        quarter_q;
++  logic        measured_q;
++  logic [22:0] quarter_error_q;
 +  logic [1:0]  edges_q;
 +  logic        suspect_q;
  
@@ -78,7 +80,7 @@
  
    ifr_sync #(.WIDTH(8)) u_sync (
      .clk   (clk),
-@@ -34,6 +40,13 @@
+@@ -34,6 +42,13 @@
      .q     (gray_sync)
    );
  
@@ -92,85 +94,77 @@
    // synchronized count, extended to 16 bits
    logic [7:0] binary;
    logic [7:0] step;
-@@ -50,18 +63,29 @@
+@@ -48,12 +63,37 @@
+ 
+   // a step to count was measured at count - 1 + ADC_LATENCY, 2.5 cycles of synchronizer and
    // count register ago
++  // The toggle is measured 0.125 ns late, the middle of its crossing offset at the slow and fast
++  // corners, and half an output LSB makes the 16.8 port round. Both go into the latency, so that
++  // the release's error adder below gives the count error and, in its low bits, the toggle's.
++  localparam logic [25:0] TOGGLE_OFFSET = 26'd41943;
++  localparam logic [25:0] ROUNDING = 26'h0008000;
++
    logic [25:0] latency_next;
    logic [39:0] measured;
--  logic [39:0] error;
--  logic        far;
+   logic [39:0] error;
+   logic        far;
  
-   assign latency_next = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + {1'b0, inc_q, 1'b0} + {3'b000, inc_q[23:1]};
- 
--  // error = measured - time_q, with the three terms reduced to two ahead of one carry tree
-+  // The toggle is measured 0.125 ns late, the middle of its crossing offset at the slow and fast
-+  // corners, and half an output LSB makes the 16.8 port round. Both go into the two errors below
-+  // and not into the latency, whose low bits would then need a third operand.
-+  localparam logic [22:0] TOGGLE_OFFSET = 23'd41943;
-+  localparam logic [22:0] ROUNDING = 23'h008000;
-+  localparam logic [22:0] EDGE_TRIM = TOGGLE_OFFSET + ROUNDING;
+-  assign latency_next = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + {1'b0, inc_q, 1'b0} + {3'b000, inc_q[23:1]};
++  localparam logic [25:0] LATENCY_BASE = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + ROUNDING + TOGGLE_OFFSET;
 +
-+  // count error, taken 3.5 ns into the count crossing's 7.0 ns window
-+  // The center and the trim lie below the count's bits and take the place of their zeros, which
-+  // saves an adder.
-+  localparam logic [23:0] COUNT_CENTER = 24'd1174405;
++  logic [25:0] latency_twice;
++  logic [25:0] latency_half;
++  logic [25:0] latency_partial;
++  logic [25:0] latency_carries;
 +
-   logic [39:0] latency_extended;
-   logic [39:0] time_inverted;
-   logic [39:0] error_partial;
-   logic [39:0] error_carries;
-+  logic [39:0] count_error;
-+  logic        far;
- 
--  assign measured = {count_q, 24'h000000};
-+  assign measured = {count_q, COUNT_CENTER + {1'b0, EDGE_TRIM}};
-   assign latency_extended = {{14{latency_q[25]}}, latency_q};
-   assign time_inverted = ~time_q;
-   assign error_partial = measured ^ latency_extended ^ time_inverted;
-@@ -73,13 +97,64 @@
-     .a         (error_partial),
-     .b         (error_carries),
-     .carry_in  (1'b1),
--    .sum       (error)
-+    .sum       (count_error)
++  assign latency_twice = {1'b0, inc_q, 1'b0};
++  assign latency_half = {3'b000, inc_q[23:1]};
++  assign latency_partial = latency_twice ^ latency_half ^ LATENCY_BASE;
++  assign latency_carries = {(latency_twice[24:0] & latency_half[24:0]) | (latency_twice[24:0] & LATENCY_BASE[24:0]) | (latency_half[24:0] & LATENCY_BASE[24:0]), 1'b0};
++
++  ifr_prefix_adder #(
++    .WIDTH (26)
++  ) u_latency_adder (
++    .a         (latency_partial),
++    .b         (latency_carries),
++    .carry_in  (1'b0),
++    .sum       (latency_next)
 +  );
-+
+ 
+   // error = measured - time_q, with the three terms reduced to two ahead of one carry tree
+   logic [39:0] latency_extended;
+@@ -76,10 +116,52 @@
+     .sum       (error)
+   );
+ 
+-  assign far = !(error[39:25] == '0 || error[39:25] == '1);
 +  // from the second gear a clock stop can leave s a multiple of half a sample off, so the count
 +  // must then agree to a quarter sample
 +  always_comb begin
 +    if (gear_q == 2'd0) begin
-+      far = !(count_error[39:25] == '0 || count_error[39:25] == '1);
++      far = !(error[39:25] == '0 || error[39:25] == '1);
 +    end else begin
-+      far = !(count_error[39:22] == '0 || count_error[39:22] == '1);
++      far = !(error[39:22] == '0 || error[39:22] == '1);
 +    end
 +  end
 +
 +  // toggle edge error, modulo half a sample
-+  // The count lies above bit 23, so the low bits of latency + trim - time alone give the error.
-+  // Bit 22 is a quarter sample, and toggle_last_q flips it so that both toggle values are
-+  // measured against one point of the sample.
++  // The count lies above bit 23, so the error's low bits give the toggle's error. Bit 22 is a
++  // quarter sample, and toggle_last_q flips it so that both toggle values are measured against
++  // one point of the sample. It is registered with its edge mark, and summed a cycle later.
 +  localparam logic signed [22:0] SUSPECT = 23'sd3145728;
 +
-+  logic [22:0]        edge_partial;
-+  logic [22:0]        edge_carries;
-+  logic [22:0]        edge_difference;
-+  logic signed [22:0] quarter_error;
-+  logic               wide;
++  logic wide;
 +
-+  assign edge_partial = latency_q[22:0] ^ time_inverted[22:0] ^ EDGE_TRIM;
-+  assign edge_carries = {(latency_q[21:0] & time_inverted[21:0]) | (latency_q[21:0] & EDGE_TRIM[21:0]) | (time_inverted[21:0] & EDGE_TRIM[21:0]), 1'b0};
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      quarter_error_q <= '0;
++    end else begin
++      quarter_error_q <= {error[22] ^ toggle_last_q, error[21:0]};
++    end
++  end
 +
-+  ifr_prefix_adder #(
-+    .WIDTH (23)
-+  ) u_edge_adder (
-+    .a         (edge_partial),
-+    .b         (edge_carries),
-+    .carry_in  (1'b1),
-+    .sum       (edge_difference)
-   );
- 
--  assign far = !(error[39:25] == '0 || error[39:25] == '1);
-+  assign quarter_error = {edge_difference[22] ^ toggle_last_q, edge_difference[21:0]};
-+  assign wide = quarter_error >= SUSPECT || quarter_error <= -SUSPECT;
++  assign wide = $signed(quarter_error_q) >= SUSPECT || $signed(quarter_error_q) <= -SUSPECT;
 +
 +  // four edge errors summed into one correction
 +  logic [25:0] sum_previous;
@@ -182,7 +176,7 @@
 +    .WIDTH (26)
 +  ) u_edge_sum_adder (
 +    .a         (sum_previous),
-+    .b         ({{3{quarter_error[22]}}, quarter_error}),
++    .b         ({{3{quarter_error_q[22]}}, quarter_error_q}),
 +    .carry_in  (1'b0),
 +    .sum       (edge_sum)
 +  );
@@ -193,7 +187,7 @@
    logic [9:0]  gear_limit;
    logic [9:0]  corrections_next;
    logic [1:0]  gear_next;
-@@ -87,15 +162,18 @@
+@@ -87,50 +169,73 @@
    always_comb begin
      case (gear_q)
        2'd0: begin
@@ -217,7 +211,31 @@
          gear_limit = 10'd0;
        end
      endcase
-@@ -114,23 +192,31 @@
+   end
+ 
++  // the bit below the shift rounds, as the carry in
++  logic [23:0] inc_next;
++
++  ifr_prefix_adder #(
++    .WIDTH (24)
++  ) u_inc_adder (
++    .a         (inc_q),
++    .b         (frequency_correction),
++    .carry_in  (frequency_round),
++    .sum       (inc_next)
++  );
++
+   assign corrections_next = corrections_q + 10'd1;
+ 
+   always_comb begin
+     gear_next = gear_q;
+     if (error_valid_q && jump_q) begin
+       gear_next = '0;
+-    end else if (error_valid_q && gear_q != 2'd2 && corrections_next == gear_limit) begin
++    end else if (error_valid_q && gear_q != 2'd2 && corrections_q == gear_limit - 10'd1) begin
+       gear_next = gear_q + 2'd1;
+     end
+   end
  
    // phase correction
    // The geared correction is registered a cycle ahead from the next error and gear, so the
@@ -235,12 +253,12 @@
  
 -  assign error_next = step_one_q ? error : error_q;
 -  assign jump_next = step_one_q && (!acquired_q || far);
-+  assign measures = quarter_q && acquired_q;
++  assign measures = measured_q;
 +  assign jump_next = step_one_q && armed_q && (!acquired_q || far || suspect_q);
 +  assign error_valid_next = jump_next || (measures && edges_q == 2'd3);
 +
 +  assign error_summed = measures ? {{14{edge_sum[25]}}, edge_sum} : error_q;
-+  assign error_next = jump_next ? count_error : error_summed;
++  assign error_next = jump_next ? error : error_summed;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -256,7 +274,7 @@
        endcase
      end
    end
-@@ -148,8 +234,8 @@
+@@ -148,8 +253,8 @@
        take_error <= '0;
        take_geared <= '0;
      end else begin
@@ -267,7 +285,7 @@
      end
    end
  
-@@ -185,6 +271,17 @@
+@@ -185,6 +290,17 @@
      end
    end
  
@@ -285,21 +303,23 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        time_q <= '0;
-@@ -198,6 +295,9 @@
+@@ -198,6 +314,10 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
 +      quarter_q <= 1'b0;
++      measured_q <= 1'b0;
 +      edges_q <= '0;
 +      suspect_q <= 1'b0;
      end else if (rx_clear) begin
        time_q <= '0;
        inc_q <= INC_RESET;
-@@ -210,25 +310,41 @@
+@@ -210,25 +330,42 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
 +      quarter_q <= 1'b0;
++      measured_q <= 1'b0;
 +      edges_q <= '0;
 +      suspect_q <= 1'b0;
      end else begin
@@ -311,6 +331,7 @@
        error_q <= error_next;
        gear_q <= gear_next;
 +      quarter_q <= toggle_sync != toggle_last_q;
++      measured_q <= quarter_q && acquired_q;
        if (step_one_q) begin
          armed_q <= 1'b1;
        end
@@ -335,8 +356,7 @@
          corrections_q <= '0;
        end else if (error_valid_q) begin
 -        inc_q <= inc_q + frequency_correction;
-+        // the bit below the shift rounds, through the carry out of a spare bit 0
-+        inc_q <= 24'(({inc_q, 1'b1} + {frequency_correction, frequency_round}) >> 1);
++        inc_q <= inc_next;
          if (gear_q != 2'd2) begin
            corrections_q <= corrections_next;
          end

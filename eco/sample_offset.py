@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--compensation", type=float, default=0.125, help="offset that the tracker takes off, ns")
     parser.add_argument("--toggle", help="another register pattern for the toggle flop")
     parser.add_argument("--stage", help="another register pattern for the first stage")
+    parser.add_argument("--write", help="file for the four offsets in ns (slow rise and fall, fast rise and fall), "
+                                        "which the tracker model's ratio check takes")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -88,6 +90,9 @@ def main():
         middle = (min(measured) + max(measured)) / 2.0
         print(f"offsets {min(measured):.4f} to {max(measured):.4f} ns, middle {middle:.4f} ns, "
               f"compensation {arguments.compensation:.4f} ns")
+    if arguments.write and len(measured) == 4:
+        with open(arguments.write, "w") as handle:
+            handle.write(" ".join(f"{offset:.4f}" for offset in measured) + "\n")
     if failures:
         print("SAMPLE OFFSET FAIL: " + "; ".join(failures))
         return 1

@@ -26,7 +26,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[mode]]
 name = "func"
-sdc = ["flow/sdc/func.sdc"]
+sdc = ["flow/sdc/func.sdc", "eco/sdc/sample_func.sdc"]
 
 [[mode]]
 name = "shift"

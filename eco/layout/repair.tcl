@@ -23,6 +23,8 @@ foreach mode $modes {
   # flow only: the output bus is balanced by its delay cells and judged at sign-off one corner at a time
   if { $mode == "func" } {
     puts $file "set_false_path -to \[get_ports {out_d\[*\] out_frame}\]"
+    # the change's own crossing bounds, as sign-off reads them
+    puts $file [read [open eco/sdc/sample_func.sdc]]
   }
   close $file
   read_sdc -mode $mode $copy
@@ -92,12 +94,76 @@ repair_design
 report_scenes estimated
 
 # only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the repair
-# reaches the new logic first
-repair_timing -setup -skip_last_gasp -repair_tns 100
+# reaches the new logic first. It sizes, swaps pins and clones gates only: its buffering moves built chains of
+# single-load buffers on the copied cones, about 4 ns of a path once routed, and removing buffers would remove cells
+# of the frozen layout.
+repair_timing -setup -sequence "sizeup,swap,clone" -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(IFR_SAMPLE_HOLD_MARGIN)
+report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
 
 foreach net $held {
   $net setDoNotTouch 0
+}
+
+# A resized cell of the frozen layout keeps its place: where its new size overlaps another kept cell or leaves the
+# core, it gets its old size back. Every kept cell is then locked, so legalization moves new cells only.
+set core [$block getCoreArea]
+set rows [dict create]
+set tall {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] || [$inst getPlacementStatus] == "NONE" || [$inst getPlacementStatus] == "UNPLACED" } {
+    continue
+  }
+  if { [dict get $masters $name] != [[$inst getMaster] getName] } {
+    lappend resized $inst
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box yMax] - [$box yMin] > [[$inst getMaster] getHeight] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
+    lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc fits { inst } {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax] || [$box yMin] < [$::core yMin] || [$box yMax] > [$::core yMax] } {
+    return 0
+  }
+  if { [dict exists $::rows [$box yMin]] } {
+    foreach span [dict get $::rows [$box yMin]] {
+      if { [$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax] } {
+        return 0
+      }
+    }
+  }
+  foreach rect $::tall {
+    lassign $rect x0 y0 x1 y1
+    if { [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set kept_sizes 0
+set restored 0
+foreach inst $resized {
+  set name [$inst getName]
+  if { [fits $inst] } {
+    utl::info FLW 1042 "$name resized to [[$inst getMaster] getName] in place"
+    incr kept_sizes
+  } else {
+    set old [[ord::get_db] findMaster [dict get $masters $name]]
+    utl::info FLW 1044 "$name back to [$old getName]: [[$inst getMaster] getName] does not fit in place"
+    $inst swapMaster $old
+    incr restored
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
 set locked {}
@@ -107,17 +173,12 @@ foreach inst [$block getInsts] {
     incr changed
     continue
   }
-  if { [dict get $masters [$inst getName]] != [[$inst getMaster] getName] } {
-    incr changed
-    utl::info FLW 1042 "[$inst getName] resized to [[$inst getMaster] getName]"
-    continue
-  }
   if { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-utl::info FLW 1043 "$changed cells added or resized by the repair, [llength $locked] locked"
+utl::info FLW 1043 "$changed cells added by the repair, $kept_sizes kept cells resized in place, $restored given their old size back, [llength $locked] locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

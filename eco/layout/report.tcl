@@ -85,6 +85,8 @@ foreach mode $modes {
   puts $file "set_propagated_clock \[all_clocks\]"
   if { $mode == "func" } {
     puts $file "set_false_path -to \[get_ports {out_d\[*\] out_frame}\]"
+    # the change's own crossing bounds, as sign-off reads them
+    puts $file [read [open eco/sdc/sample_func.sdc]]
   }
   close $file
   read_sdc -mode $mode $copy
