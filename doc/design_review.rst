@@ -831,3 +831,100 @@ The RTL patch followed with these open. It matches the model bit for bit over
 (run bench18). The layout stage then showed both V1 and V2 at work: with the
 toggle's feedback gate placed 223 um away the offset is 0.451 ns at slow, and
 0.269 ns once the gate stands beside the toggle.
+
+Revision 3b (commit ea56760) was made for the layout's timing and area. It
+drops the count's 3.5 ns centre and takes the count error from release 1.4's
+adder, bounds the Gray count's crossing at 3.5 ns, and registers each edge's
+error and mark before the edge sum. A fourth reviewer, new to the change,
+worked it through the same material. The RTL matched the model bit for bit on
+the tracker vectors and on 31,158 further edges of stops at other start phases,
+ten mutants of the new logic were tried, and a per-sample model of the loop put
+the effect of the one-cycle delay of every correction within 0.2% of the gears'
+overshoot (an estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 9 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - With the Gray bits at the frozen 7.0 ns a jump leaves ``s`` up to
+       0.21 sample early and edges are taken for their neighbours. At
+       12.40 ns the loop settled half a sample off until the gear 1 count
+       check jumped at 1.85 us (lock 1.95 us), and with the bits at 8.0 ns
+       the ratio check fails. The check's 7.0 ns set passed only because its
+       start phases miss the jump's worst quantization
+     - moderate
+     - The specification states that the 3.5 ns bound is required and what
+       7.0 ns would do. The model's third set of crossing delays holds the
+       Gray bits at 3.5 ns
+     - Ratio check with the third set at 3.5 ns (0.0226 sample, lock
+       0.32 us, run ecomodel19)
+   * - W2
+     - No tracker vector had a jump on a cycle with a registered edge, so an
+       RTL that counts or marks the dropped edge passed the unit bench
+     - moderate
+     - Four stop cases at start phases of 5.7 ns and 3.9 ns added to the
+       vectors, now 18,238 edges
+     - Tracker vectors, which the review found to fail both mutants
+   * - W3
+     - The ratio and stop tables gave revision 3's figures
+     - moderate
+     - Replaced with the changed tracker's figures
+     - Ratio and stop checks (run ecomodel19)
+   * - W4
+     - The text put the correction one cycle after the edge (it reaches
+       ``s`` three cycles after the fourth edge's error is formed) and left
+       out which side of the jump window is early and the increment's error
+       at a release
+     - moderate
+     - Wording corrected
+     - None needed
+   * - W5
+     - The 3.5 ns bound limits the data path, not the crossing offset that
+       the jump window uses, and the quoted Gray offsets (0.34 to 0.42 ns)
+       differ from the layout's (0.358 and 0.452 ns at slow for bits 3 and 7)
+     - minor
+     - The specification states that the offset stays under 3.0 ns within
+       the bound and quotes the measured offsets
+     - ``eco/sample_offset.tcl`` pointed at Gray bits 3 and 7 on release
+       1.4's layout
+   * - W6
+     - An edge measured before a jump lands is summed under the old gear and
+       can mark the loop again, which causes a second jump (264 of 490 mark
+       jumps in the stop check)
+     - minor
+     - Described. Leaving that edge out gives the same stop check figures
+     - Tracker vectors
+   * - W7
+     - A correction registered in the cycle before a jump's decision is added
+       to the jump (up to 0.041 sample in the stop check)
+     - minor
+     - The term is stated with the jump window. Cancelling it would put the
+       jump back on the time adder's path
+     - Stop check
+   * - W8
+     - The clear and reset of ``measured_q`` are equivalent mutants, and the
+       free-running tracker runs pass an RTL that sums unregistered errors
+     - minor
+     - Listed here as equivalent. The model vectors catch the rest
+     - Tracker vectors
+   * - W9
+     - ``TOGGLE_OFFSET`` is still 0.125 ns (V1). At run offset18d's offsets
+       revision 3b gives 0.0240 sample, and 0.0231 sample at 0.1745 ns
+     - minor
+     - Open. ``make eco-offset`` now runs the ratio check at the offsets
+       measured on the ECO's layout
+     - ``make eco-offset``
+
+The review's W1 to W9 were answered in revision 3c, which also adds the
+toggle's offset and the rounding to the edge error in its register stage
+instead of the latency, so that release 1.4's latency logic is kept. The edge
+errors are unchanged by that, and the count error loses those 0.22 ns. The
+ratio check gives 0.0226 sample and a lock of 0.32 us, and the stop check
+0.0193 sample and 1.71 us, on revision 3c. Revision 3c itself was not
+reviewed again.

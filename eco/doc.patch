@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -437,7 +437,88 @@
+@@ -437,7 +437,98 @@
  ---------
  
  Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
@@ -58,10 +58,7 @@
 +functional constraints) set ``set_max_delay 1.0 -ignore_clock_latency`` from
 +the toggle flop to the first stage's ``D`` pin, the form that sign-off accepts
 +for a crossing, and the frozen ``set_false_path -hold`` from ``adc_clk`` to
-+``clk`` covers its hold side. They also bound the Gray count's bits into their
-+first stages at 3.5 ns, on which the tracker's jump rests (section Sample time
-+base). The tracker model's checks keep those bits at the frozen 7.0 ns in
-+their third set of crossing delays, and pass there too. The bound leaves the flop and the wire 0.45 ns
++``clk`` covers its hold side. The bound leaves the flop and the wire 0.45 ns
 +at slow after the 0.2 ns setup uncertainty and the stage's setup, against about
 +0.37 ns with the late derate. The window that sign-off can judge takes the
 +trees' insertions with the 5% derates in either direction, the flop and the
@@ -87,10 +84,23 @@
 +is far above the path's own delay. The error bound therefore rests on the
 +extracted delays of the layout, and the ECO's timing report must give the
 +offset at both corners from the same leaves.
++
++The change's constraints also bound the Gray count's bits into their first
++stages at 3.5 ns, on which the tracker's jump rests (section Sample time
++base). The bound excludes clock latency and leaves at most 2.94 ns for the
++flop and the wire at slow. On the layout's leaves the offset exceeds that delay
++by at most 0.06 ns, so it stays under 3.0 ns. The offsets of bits 3 and 7 are
++0.358 ns and 0.452 ns at slow on release 1.4's layout. At the frozen 7.0 ns
++bound a jump could leave ``s`` 0.21 sample early, edges would then be taken for
++their neighbours, and the loop could settle half a sample off until the count
++check of gear 1 makes it jump. In the model that happened at 12.40 ns with a
++lock at 1.95 us, and with every Gray bit at 8.0 ns the ratio check fails
++(design review W1). The model's checks therefore hold the Gray bits at 3.5 ns
++in their third set of crossing delays.
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +536,12 @@
+@@ -455,8 +546,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -105,7 +115,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +657,413 @@
+@@ -572,67 +667,427 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -149,25 +159,34 @@
 +acquire and to check, and only its steps of exactly one are measurements. The
 +first arms the loop and the second makes it jump to the measurement, so a
 +catch-up after reset is never taken as a measurement. The count's error is
-+the measured time less ``s``, from release 1.4's adder. The latency in it holds
-+the toggle's crossing offset of 0.125 ns (41,943 in units of 2^-24 sample) and
-+half an output LSB, so that the port rounds, and the same adder gives the
-+toggle's error below. The change's constraints bound the Gray count's crossing
-+at 3.5 ns, half the frozen 7.0 ns (section Crossings). A jump then leaves ``s``
-+within half a cycle (3.57 ns) on one side and half a cycle plus 3.5 ns
-+(7.07 ns, 0.143 sample at 12.40 ns) on the other of the true time at any Gray
-+delay inside that bound. On release 1.4's layout the Gray bits take 0.34 to
-+0.42 ns at slow.
++the measured time less ``s``, from release 1.4's adder and latency, and the
++same adder gives the toggle's error below. The change's constraints bound the
++Gray count's bits into their first stages at 3.5 ns (section Crossings). A
++jump lands two cycles after the count step that makes it and leaves ``s`` at
++most 7.07 ns (half a cycle plus 3.5 ns) early and 3.57 ns late. At a release
++the reset increment adds up to 0.11 ns at 12.40 ns. A correction that was
++registered in the
++cycle before the jump's decision is not seen by the jump's error and adds to
++it, up to 1/16 of a sum in gear 1 and 1/64 in gear 2. In the stop check it
++reached 0.041 sample, at the first jump after a stop, and at most 0.013 sample
++at jumps 500 ns or more after a restart (design review W7).
 +
 +After the jump every toggle edge is a measurement. Its error is the same error
 +taken modulo half a sample, between -1/4 and +1/4 sample: in bits, the low 23
-+bits with bit 22 inverted after a rising edge, read as a signed number. An edge
-+is never taken for its neighbour, because 7.07 ns from the jump, half a cycle
-+of quantization (3.57 ns) and the offset's 0.07 ns either way add to 10.7 ns,
-+less than a quarter sample of 12.4 ns. The edge's error and its mark are
-+registered, and the sum takes them in the next cycle, so that the sum's adder
-+starts from flops. Every correction therefore comes one cycle later than the
-+edge, one of the seven cycles of a sample.
++bits with bit 22 inverted after a rising edge, read as a signed number. The
++toggle's crossing offset of 0.125 ns (41,943 in units of 2^-24 sample) and half
++an output LSB, so that the port rounds, are added to it modulo half a sample,
++and to no other error. An edge
++measured after the jump has landed is never taken for its neighbour, because
++7.07 ns from the jump, half a cycle of quantization (3.57 ns) and the offset's
++0.07 ns either way add to 10.7 ns, less than a quarter sample of 12.4 ns. The
++edge's error and its mark are registered, and the sum takes them in the next
++cycle, so that the sum's adder starts from flops. A correction therefore
++reaches ``s`` three cycles after the cycle in which the fourth edge's error is
++formed, one cycle later than without the register. In a per-sample model of
++the loop this moves gear 0's pole radius from 0.872 to at most 0.892 and
++leaves the overshoot of gears 1 and 2 within 0.2% of the values below, an
++estimate (design review W4).
 +
 +The error register sums the errors of four successive edges, and the fourth
 +makes one correction of ``s`` and of the increment. Any four successive edges
@@ -232,7 +251,12 @@
 +or more therefore marks the loop, and the next count step makes it jump. Gear
 +0 is left out of both checks because the loop's error after a jump is still up
 +to 0.143 sample there. A jump clears the sum, and a registered edge that the
-+sum would take in the jump's cycle is dropped.
++sum would take in the jump's cycle is dropped. The edges whose errors are
++formed in the jump's cycle and the next are measured against ``s`` before the
++jump lands and enter the first sum. The first of them is summed under the old
++gear, so after a jump from gear 1 or 2 it can mark the loop again, and the
++next count step makes a second jump. Leaving that edge out gives the same
++stop check figures in the model (design review W6).
 +
 +A stop of either clock is what leaves such errors. During a stop of ``clk``
 +the loop loses the stopped time, and during a stop of ``adc_clk`` the
@@ -364,105 +388,105 @@
 +     - Lock
 +   * - 6.9448
 +     - 12.40000 ns
-+     - 0.1523 sample
++     - 0.0822 sample
 +     - 0.0071 sample
 +     - 0.0131 sample
 +     - 0.0064 sample
-+     - 0.31 us
++     - 0.32 us
 +   * - 6.9896
 +     - 12.48000 ns
-+     - 0.1760 sample
++     - 0.1057 sample
 +     - 0.0087 sample
 +     - 0.0144 sample
 +     - 0.0104 sample
-+     - 0.28 us
++     - 0.32 us
 +   * - 7, -300 ppm
 +     - 12.49475 ns
-+     - 0.2223 sample
++     - 0.1521 sample
 +     - 0.0164 sample
 +     - 0.0199 sample
 +     - 0.0176 sample
-+     - 0.28 us
++     - 0.30 us
 +   * - 7, -100 ppm
 +     - 12.49725 ns
-+     - 0.2154 sample
++     - 0.1454 sample
 +     - 0.0228 sample
 +     - 0.0254 sample
 +     - 0.0202 sample
-+     - 0.27 us
++     - 0.30 us
 +   * - 7, -30 ppm
 +     - 12.49813 ns
-+     - 0.2154 sample
++     - 0.1454 sample
 +     - 0.0239 sample
 +     - 0.0275 sample
-+     - 0.0211 sample
-+     - 0.28 us
++     - 0.0212 sample
++     - 0.32 us
 +   * - 7, -2 ppm
 +     - 12.49848 ns
-+     - 0.2154 sample
++     - 0.1453 sample
 +     - 0.0239 sample
 +     - 0.0275 sample
-+     - 0.0211 sample
-+     - 0.28 us
++     - 0.0215 sample
++     - 0.30 us
 +   * - 7
 +     - 12.49850 ns
-+     - 0.2128 sample
++     - 0.1452 sample
 +     - 0.0239 sample
 +     - 0.0274 sample
 +     - 0.0211 sample
-+     - 0.28 us
++     - 0.30 us
 +   * - 7, +2 ppm
 +     - 12.49852 ns
-+     - 0.2140 sample
++     - 0.1858 sample
 +     - 0.0264 sample
 +     - 0.0289 sample
 +     - 0.0215 sample
 +     - 0.28 us
 +   * - 7, +30 ppm
 +     - 12.49887 ns
-+     - 0.2516 sample
++     - 0.1816 sample
 +     - 0.0232 sample
 +     - 0.0266 sample
-+     - 0.0206 sample
-+     - 0.28 us
++     - 0.0212 sample
++     - 0.30 us
 +   * - 7, +34 ppm
 +     - 12.49892 ns
-+     - 0.2510 sample
++     - 0.1810 sample
 +     - 0.0227 sample
 +     - 0.0263 sample
-+     - 0.0227 sample
-+     - 0.28 us
++     - 0.0226 sample
++     - 0.32 us
 +   * - 7, +100 ppm
 +     - 12.49975 ns
-+     - 0.2411 sample
++     - 0.1711 sample
 +     - 0.0179 sample
 +     - 0.0232 sample
 +     - 0.0202 sample
-+     - 0.28 us
++     - 0.30 us
 +   * - 7.0008
 +     - 12.50000 ns
-+     - 0.2381 sample
++     - 0.1681 sample
 +     - 0.0180 sample
 +     - 0.0228 sample
 +     - 0.0202 sample
-+     - 0.28 us
++     - 0.30 us
 +   * - 7, +300 ppm
 +     - 12.50225 ns
-+     - 0.2157 sample
++     - 0.1458 sample
 +     - 0.0129 sample
 +     - 0.0181 sample
 +     - 0.0177 sample
-+     - 0.28 us
++     - 0.32 us
 +   * - 7.0120
 +     - 12.52000 ns
-+     - 0.1651 sample
++     - 0.0951 sample
 +     - 0.0083 sample
 +     - 0.0138 sample
-+     - 0.0093 sample
-+     - 0.28 us
++     - 0.0095 sample
++     - 0.30 us
 +   * - 7.0568
 +     - 12.60000 ns
-+     - 0.1494 sample
++     - 0.0799 sample
 +     - 0.0071 sample
 +     - 0.0127 sample
 +     - 0.0068 sample
@@ -480,7 +504,7 @@
 +moves through the frame with them. The sets are the slow and fast corners'
 +offsets of the layout (section Crossings), the toggle at 0.19 ns and 0.06 ns
 +and the count's bits at 0.34 ns to 0.42 ns and 0.13 ns to 0.16 ns, and a third
-+set with the slow toggle and every Gray bit at the count's 7.0 ns bound. A bit
++set with the slow toggle and every Gray bit at the change's 3.5 ns bound. A bit
 +is taken at the first ``clk`` edge after it arrives, so every run is
 +deterministic. Each figure is the worst over the phases and the sets. Lock is
 +the time after the release from which the error stays within 0.1 sample.
@@ -558,7 +582,7 @@
 +     - 1 of 44
 +   * - This change
 +     - 0.0193 sample
-+     - 1.76 us
++     - 1.71 us
 +     - none
 +
 +Release 1.4 measures the count steps alone, with gains of 2^-6 and 2^-15 in
@@ -568,12 +592,12 @@
 +within 120 us at 12.498 ns, and a worst position error of 0.0785 turn from
 +40 us on against a bound of 0.0799 turn. The ratio check finds release 1.4 at
 +up to 0.1203 sample with the layout's offsets, with no lock within 65 us at
-+``R`` of 7 + 30 ppm, and at 0.2555 sample with the Gray bits at their 7.0 ns
-+bound. Release 1.4 stays buildable, and these are its figures.
++``R`` of 7 + 30 ppm, and at 0.1858 sample with the Gray bits at 3.5 ns.
++Release 1.4 stays buildable, and these are its figures.
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2026,12 @@
+@@ -1595,11 +2050,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

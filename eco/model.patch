@@ -88,7 +88,7 @@
          binary = gray_to_binary(self.stage2)
          step = (binary - self.count) & 0xFF
  
-@@ -79,9 +123,32 @@
+@@ -79,9 +123,35 @@
          measured = (self.count << FRACTION_BITS) + self.latency
          error = signed(measured - self.time, TIME_BITS)
          far = not (-JUMP_LIMIT <= error < JUMP_LIMIT)
@@ -108,6 +108,9 @@
 +        quarter_error = error & HALF_SAMPLE_MASK
 +        if self.toggle_last:
 +            quarter_error ^= QUARTER
++        if self.observe == "toggle":
++            # the changed tracker adds the toggle's offset and the rounding to the edge error alone
++            quarter_error = (quarter_error + ROUNDING + TOGGLE_OFFSET) & HALF_SAMPLE_MASK
 +        quarter_error = signed(quarter_error, FRACTION_BITS - 1)
 +
 +        # the falling toggle copies the rising one half an adc_clk period later
@@ -122,7 +125,7 @@
          correction = 0
          inc_next = self.inc
          gear_next = self.gear
-@@ -94,6 +161,9 @@
+@@ -94,6 +164,9 @@
              else:
                  correction = self.error >> phase_shift
                  inc_next = (self.inc + (self.error >> frequency_shift)) & INC_MASK
@@ -132,13 +135,11 @@
                  if limit is not None:
                      corrections_next = self.corrections + 1
                      if corrections_next == limit:
-@@ -101,17 +171,94 @@
+@@ -101,17 +174,92 @@
          time_next = (self.time + self.inc + correction) & TIME_MASK
          latency_next = signed((ADC_LATENCY << 16) - (1 << FRACTION_BITS) + 2 * self.inc + (self.inc >> 1),
                                LATENCY_BITS)
-+        if self.observe == "toggle":
-+            latency_next = signed(latency_next + ROUNDING + TOGGLE_OFFSET, LATENCY_BITS)
-+        elif self.observe != "count":
++        if self.observe not in ("count", "toggle"):
 +            latency_next = signed(latency_next + ROUNDING, LATENCY_BITS)
  
          self.stage1, self.stage2 = gray_adc, self.stage1
@@ -232,7 +233,7 @@
          if self.error_valid:
              self.acquired = 1
          self.count = (self.count + step) & 0xFFFF
-@@ -122,7 +269,8 @@
+@@ -122,7 +270,8 @@
          self.corrections = corrections_next
  
  
@@ -242,7 +243,7 @@
      """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
  
      With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
-@@ -138,7 +286,7 @@
+@@ -138,7 +287,7 @@
      if clear_at_ns is not None:
          release_ns = clear_at_ns + 100.0
          clear_end_ns = release_ns + 16 * CORE_PERIOD_NS
@@ -251,7 +252,7 @@
      if preset is not None:
          preset(tracker)
      trace = []
-@@ -163,14 +311,20 @@
+@@ -163,14 +312,20 @@
              words_stepped -= 1
          count = 0 if held else max(words_stepped, 0) + start_count
          gray_adc = gray(count & 0xFF)
@@ -275,7 +276,7 @@
          edge += 1
      return trace
  
-@@ -184,25 +338,377 @@
+@@ -184,25 +339,380 @@
      return last_bad
  
  
@@ -293,7 +294,7 @@
      relock = lock_time_ns([(now, error) for now, error in trace if now > 15000.0], 0.1) - 15000.0
 +    if observe == "toggle":
 +        release_ns = 1000.0
-+        for ratio, kind, amount, after_ns in VECTOR_STOPS:
++        for ratio, kind, amount, after_ns, start_ns in VECTOR_STOPS:
 +            at_ns = release_ns + after_ns
 +            if kind == "adc_clk":
 +                restart_ns = at_ns + amount * ratio * CORE_PERIOD_NS / 4.0
@@ -301,7 +302,7 @@
 +            else:
 +                restart_ns = at_ns + amount
 +                stop = {"clk_stop": (at_ns, amount)}
-+            timed_run(ratio, 2.1, CROSSING_CORNERS["slow"], observe, restart_ns + 4000.0, release_ns=release_ns,
++            timed_run(ratio, start_ns, CROSSING_CORNERS["slow"], observe, restart_ns + 4000.0, release_ns=release_ns,
 +                      tracker=trackers[0], record=record, **stop)
 +    name = "tracker_vectors.txt" if observe == "count" else f"tracker_{observe}_vectors.txt"
      os.makedirs(directory, exist_ok=True)
@@ -323,23 +324,26 @@
  
 +# the bench vectors' clock stops after a release (R, clock, cycles or ns, time after the release in ns): a quarter
 +# sample in the last gear and half a sample in the second, which the edge check and the count check catch, clk
-+# for 40 ns in the second gear and three quarters of a sample in the last
-+VECTOR_STOPS = [(7.0, "adc_clk", 1, 13000.0), (7.0, "adc_clk", 2, 2000.0), (7.0 * (1.0 + 2e-6), "clk", 40.0, 2000.0),
-+                (4.0 * 12.60 / CORE_PERIOD_NS, "adc_clk", 3, 13000.0)]
++# for 40 ns in the second gear and three quarters of a sample in the last. The last four repeat them at other start
++# phases, where a jump falls on a cycle with a registered edge.
++VECTOR_STOPS = [(7.0, "adc_clk", 1, 13000.0, 2.1), (7.0, "adc_clk", 2, 2000.0, 2.1),
++                (7.0 * (1.0 + 2e-6), "clk", 40.0, 2000.0, 2.1), (4.0 * 12.60 / CORE_PERIOD_NS, "adc_clk", 3, 13000.0, 2.1),
++                (7.0, "adc_clk", 1, 13000.0, 5.7), (7.0, "adc_clk", 2, 2000.0, 3.9),
++                (7.0 * (1.0 + 2e-6), "clk", 40.0, 2000.0, 3.9), (4.0 * 12.60 / CORE_PERIOD_NS, "adc_clk", 3, 13000.0, 3.9)]
 +
 +
 +# crossing offsets in ns at the first synchronizer stages' decision, from the adc_clk pin less the
 +# clk pin, at the slow and fast corners of release 1.4's layout: the count's bits where they sit, the
 +# toggle as (rising, falling) on the leaves chosen for it. The falling toggle of the second revision
 +# copies the rising one, and the falling adc_clk edge is DUTY_NS off half the period, a duty cycle of 45%
-+# or 55%. The third set holds the count's bits at their 7.0 ns bound.
++# or 55%. The third set holds the count's bits at the change's 3.5 ns bound, on which its jump rests.
 +DUTY_NS = 0.625
 +CROSSING_CORNERS = {
 +    "slow": {"gray": [0.38, 0.38, 0.35, 0.34, 0.34, 0.38, 0.39, 0.42], "rise": (0.19, 0.19),
 +             "fall": (0.19, 0.19), "duty": DUTY_NS},
 +    "fast": {"gray": [0.15, 0.15, 0.13, 0.13, 0.13, 0.15, 0.15, 0.16], "rise": (0.06, 0.06),
 +             "fall": (0.06, 0.06), "duty": -DUTY_NS},
-+    "bound": {"gray": [7.0] * 8, "rise": (0.19, 0.19), "fall": (0.19, 0.19), "duty": DUTY_NS},
++    "bound": {"gray": [3.5] * 8, "rise": (0.19, 0.19), "fall": (0.19, 0.19), "duty": DUTY_NS},
 +}
 +
 +RATIO_PPM = [-300, -100] + list(range(-50, 51, 2)) + [100, 300]
@@ -660,7 +664,7 @@
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +719,7 @@
+@@ -213,7 +723,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -669,7 +673,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +732,13 @@
+@@ -226,13 +736,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  

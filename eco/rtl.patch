@@ -94,46 +94,7 @@
    // synchronized count, extended to 16 bits
    logic [7:0] binary;
    logic [7:0] step;
-@@ -48,12 +63,37 @@
- 
-   // a step to count was measured at count - 1 + ADC_LATENCY, 2.5 cycles of synchronizer and
-   // count register ago
-+  // The toggle is measured 0.125 ns late, the middle of its crossing offset at the slow and fast
-+  // corners, and half an output LSB makes the 16.8 port round. Both go into the latency, so that
-+  // the release's error adder below gives the count error and, in its low bits, the toggle's.
-+  localparam logic [25:0] TOGGLE_OFFSET = 26'd41943;
-+  localparam logic [25:0] ROUNDING = 26'h0008000;
-+
-   logic [25:0] latency_next;
-   logic [39:0] measured;
-   logic [39:0] error;
-   logic        far;
- 
--  assign latency_next = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + {1'b0, inc_q, 1'b0} + {3'b000, inc_q[23:1]};
-+  localparam logic [25:0] LATENCY_BASE = {2'b00, ADC_LATENCY, 16'h0000} - 26'h1000000 + ROUNDING + TOGGLE_OFFSET;
-+
-+  logic [25:0] latency_twice;
-+  logic [25:0] latency_half;
-+  logic [25:0] latency_partial;
-+  logic [25:0] latency_carries;
-+
-+  assign latency_twice = {1'b0, inc_q, 1'b0};
-+  assign latency_half = {3'b000, inc_q[23:1]};
-+  assign latency_partial = latency_twice ^ latency_half ^ LATENCY_BASE;
-+  assign latency_carries = {(latency_twice[24:0] & latency_half[24:0]) | (latency_twice[24:0] & LATENCY_BASE[24:0]) | (latency_half[24:0] & LATENCY_BASE[24:0]), 1'b0};
-+
-+  ifr_prefix_adder #(
-+    .WIDTH (26)
-+  ) u_latency_adder (
-+    .a         (latency_partial),
-+    .b         (latency_carries),
-+    .carry_in  (1'b0),
-+    .sum       (latency_next)
-+  );
- 
-   // error = measured - time_q, with the three terms reduced to two ahead of one carry tree
-   logic [39:0] latency_extended;
-@@ -76,10 +116,52 @@
+@@ -76,10 +91,70 @@
      .sum       (error)
    );
  
@@ -156,11 +117,29 @@
 +
 +  logic wide;
 +
++  // The toggle is measured 0.125 ns late, the middle of its crossing offset at the slow and fast
++  // corners, and half an output LSB makes the 16.8 port round. Both are added to the edge error
++  // alone, modulo half a sample like it, which leaves the count error and the latency as in
++  // release 1.4.
++  localparam logic [22:0] TOGGLE_OFFSET = 23'd41943;
++  localparam logic [22:0] ROUNDING = 23'h008000;
++
++  logic [22:0] quarter_error;
++
++  ifr_prefix_adder #(
++    .WIDTH (23)
++  ) u_trim_adder (
++    .a         ({error[22] ^ toggle_last_q, error[21:0]}),
++    .b         (TOGGLE_OFFSET + ROUNDING),
++    .carry_in  (1'b0),
++    .sum       (quarter_error)
++  );
++
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      quarter_error_q <= '0;
 +    end else begin
-+      quarter_error_q <= {error[22] ^ toggle_last_q, error[21:0]};
++      quarter_error_q <= quarter_error;
 +    end
 +  end
 +
@@ -187,7 +166,7 @@
    logic [9:0]  gear_limit;
    logic [9:0]  corrections_next;
    logic [1:0]  gear_next;
-@@ -87,50 +169,73 @@
+@@ -87,50 +162,73 @@
    always_comb begin
      case (gear_q)
        2'd0: begin
@@ -274,7 +253,7 @@
        endcase
      end
    end
-@@ -148,8 +253,8 @@
+@@ -148,8 +246,8 @@
        take_error <= '0;
        take_geared <= '0;
      end else begin
@@ -285,7 +264,7 @@
      end
    end
  
-@@ -185,6 +290,17 @@
+@@ -185,6 +283,17 @@
      end
    end
  
@@ -303,7 +282,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        time_q <= '0;
-@@ -198,6 +314,10 @@
+@@ -198,6 +307,10 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
@@ -314,7 +293,7 @@
      end else if (rx_clear) begin
        time_q <= '0;
        inc_q <= INC_RESET;
-@@ -210,25 +330,42 @@
+@@ -210,25 +323,42 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;

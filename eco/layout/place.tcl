@@ -26,47 +26,74 @@ proc is_clock_pin { iterm } {
 }
 
 # first locations
-# each new cell starts at the mean of the cells that share its data nets, and new neighbours count from the
-# second round on. Clock, reset and scan nets are left out, since they reach across the die before the cell is
-# hung on a nearby branch of them.
-set core [$block getCoreArea]
-foreach inst $added {
-  set location($inst) [list [expr { ([$core xMin] + [$core xMax]) / 2 }] [expr { ([$core yMin] + [$core yMax]) / 2 }]]
+# each new cell moves to the mean of the cells that share its data nets, new ones at their latest place, until the
+# places settle. All start at the mean of the kept cells that the new ones connect to, since from the core's
+# centre the cells deep in a cone would stay pulled towards it. Clock, reset and scan nets are left out, since they
+# reach across the die before the cell is hung on a nearby branch of them.
+proc data_neighbours { inst } {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [is_clock_pin $iterm] ||
+         [lsearch {RESET_B SET_B SCE SCD} [[$iterm getMTerm] getName]] >= 0 || [llength [$net getITerms]] > 20 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] != $inst } {
+        lappend neighbours [$other getInst]
+      }
+    }
+  }
+  return $neighbours
 }
-for { set round 0 } { $round < 8 } { incr round } {
+
+set home_x 0
+set home_y 0
+set home_count 0
+foreach inst $added {
+  set neighbours($inst) [data_neighbours $inst]
+  foreach neighbour $neighbours($inst) {
+    if { ![info exists new([$neighbour getName])] } {
+      lassign [center $neighbour] x y
+      incr home_x $x
+      incr home_y $y
+      incr home_count
+    }
+  }
+}
+if { $home_count == 0 } {
+  utl::error FLW 1047 "no new cell connects to a kept cell"
+}
+foreach inst $added {
+  set location($inst) [list [expr { $home_x / $home_count }] [expr { $home_y / $home_count }]]
+}
+for { set round 0 } { $round < 60 } { incr round } {
+  set shift 0
   foreach inst $added {
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net isSpecial] || [is_clock_pin $iterm] ||
-           [lsearch {RESET_B SET_B SCE SCD} [[$iterm getMTerm] getName]] >= 0 || [llength [$net getITerms]] > 20 } {
-        continue
+    foreach neighbour $neighbours($inst) {
+      if { [info exists new([$neighbour getName])] } {
+        lassign $location($neighbour) x y
+      } else {
+        lassign [center $neighbour] x y
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if { $neighbour == $inst } {
-          continue
-        }
-        if { [info exists new([$neighbour getName])] } {
-          if { $round == 0 } {
-            continue
-          }
-          lassign $location($neighbour) x y
-        } else {
-          lassign [center $neighbour] x y
-        }
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
     }
     if { $count > 0 } {
-      set location($inst) [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+      set point [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+      set shift [expr { max($shift, [distance $point $location($inst)]) }]
+      set location($inst) $point
     }
   }
+  if { $shift < 1000 } {
+    break
+  }
 }
+utl::info FLW 1048 [format "first locations settled in %d rounds, last shift %.1f um" [expr { $round + 1 }] [expr { $shift / 1000.0 }]]
 foreach inst $added {
   lassign $location($inst) x y
   $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] [expr { $y - [[$inst getMaster] getHeight] / 2 }]

@@ -94,10 +94,10 @@ repair_design
 report_scenes estimated
 
 # only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the repair
-# reaches the new logic first. It sizes, swaps pins and clones gates only: its buffering moves built chains of
-# single-load buffers on the copied cones, about 4 ns of a path once routed, and removing buffers would remove cells
-# of the frozen layout.
-repair_timing -setup -sequence "sizeup,swap,clone" -skip_last_gasp -repair_tns 100
+# reaches the new logic first. It sizes, swaps pins, splits loads and clones gates, aiming 0.2 ns above the
+# estimate for the routed wires. Its rebuffering built chains of single-load buffers on the copied cones, about
+# 4 ns of a routed path, and removing buffers would remove cells of the frozen layout.
+repair_timing -setup -sequence "sizeup,swap,split,clone" -setup_margin 0.2 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(IFR_SAMPLE_HOLD_MARGIN)
 report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
 
@@ -105,26 +105,40 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
-# A resized cell of the frozen layout keeps its place: where its new size overlaps another kept cell or leaves the
-# core, it gets its old size back. Every kept cell is then locked, so legalization moves new cells only.
+# A resized cell of release 1.4 keeps its place: where its new size overlaps a cell that cannot move or leaves the
+# core, it gets its old size back. Every cell of release 1.4 is then locked, so legalization moves new cells only.
+set source [open $::env(IFR_SAMPLE_WORK)/net_pins.txt]
+while { [gets $source line] >= 0 } {
+  foreach pin [lindex $line 1] {
+    set frozen([lindex $pin 0]) [lindex $pin 1]
+  }
+}
+close $source
+
 set core [$block getCoreArea]
 set rows [dict create]
 set tall {}
 set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $masters $name] || [$inst getPlacementStatus] == "NONE" || [$inst getPlacementStatus] == "UNPLACED" } {
+  set status [$inst getPlacementStatus]
+  if { $status == "NONE" || $status == "UNPLACED" } {
     continue
   }
-  if { [dict get $masters $name] != [[$inst getMaster] getName] } {
-    lappend resized $inst
+  if { ![info exists frozen($name)] && $status == "PLACED" } {
     continue
   }
   set box [$inst getBBox]
+  set right [$box xMax]
+  if { [info exists frozen($name)] && $frozen($name) != [[$inst getMaster] getName] } {
+    # its own old footprint, which the others must leave free in case it is given back
+    lappend resized $inst
+    set right [expr { [$box xMin] + [[[ord::get_db] findMaster $frozen($name)] getWidth] }]
+  }
   if { [$box yMax] - [$box yMin] > [[$inst getMaster] getHeight] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
     lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend rows [$box yMin] [list [$box xMin] $right $name]
   }
 }
 
@@ -135,7 +149,7 @@ proc fits { inst } {
   }
   if { [dict exists $::rows [$box yMin]] } {
     foreach span [dict get $::rows [$box yMin]] {
-      if { [$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax] } {
+      if { [lindex $span 2] != [$inst getName] && [$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax] } {
         return 0
       }
     }
@@ -157,28 +171,26 @@ foreach inst $resized {
     utl::info FLW 1042 "$name resized to [[$inst getMaster] getName] in place"
     incr kept_sizes
   } else {
-    set old [[ord::get_db] findMaster [dict get $masters $name]]
-    utl::info FLW 1044 "$name back to [$old getName]: [[$inst getMaster] getName] does not fit in place"
-    $inst swapMaster $old
+    utl::info FLW 1044 "$name back to $frozen($name): [[$inst getMaster] getName] does not fit in place"
+    $inst swapMaster [[ord::get_db] findMaster $frozen($name)]
     incr restored
   }
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
 }
 
 set locked {}
-set changed 0
+set added 0
 foreach inst [$block getInsts] {
   if { ![dict exists $masters [$inst getName]] } {
-    incr changed
-    continue
+    incr added
   }
-  if { [$inst getPlacementStatus] == "PLACED" } {
+  if { [info exists frozen([$inst getName])] && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-utl::info FLW 1043 "$changed cells added by the repair, $kept_sizes kept cells resized in place, $restored given their old size back, [llength $locked] locked"
+utl::info FLW 1043 "$added cells added by the repair, $kept_sizes cells of release 1.4 resized in place, $restored given their old size back, [llength $locked] locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
