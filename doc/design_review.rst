@@ -832,7 +832,7 @@ The RTL patch followed with these open. It matches the model bit for bit over
 toggle's feedback gate placed 223 um away the offset is 0.451 ns at slow, and
 0.269 ns once the gate stands beside the toggle.
 
-Revision 3b (commit ea56760) was made for the layout's timing and area. It
+Revision 3b (commit 3d732f3) was made for the layout's timing and area. It
 drops the count's 3.5 ns centre and takes the count error from release 1.4's
 adder, bounds the Gray count's crossing at 3.5 ns, and registers each edge's
 error and mark before the edge sum. A fourth reviewer, new to the change,
