@@ -115,7 +115,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +667,427 @@
+@@ -572,67 +667,428 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -176,7 +176,8 @@
 +bits with bit 22 inverted after a rising edge, read as a signed number. The
 +toggle's crossing offset of 0.125 ns (41,943 in units of 2^-24 sample) and half
 +an output LSB, so that the port rounds, are added to it modulo half a sample,
-+and to no other error. An edge
++and to no other error. It is then rounded to 2^-16 sample (0.8 ps), which the
++loop's gains make negligible and which saves a third of the edge sum. An edge
 +measured after the jump has landed is never taken for its neighbour, because
 +7.07 ns from the jump, half a cycle of quantization (3.57 ns) and the offset's
 +0.07 ns either way add to 10.7 ns, less than a quarter sample of 12.4 ns. The
@@ -597,7 +598,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2050,12 @@
+@@ -1595,11 +2051,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

@@ -8,7 +8,7 @@
  import math
  import os
  import random
-@@ -19,6 +20,27 @@
+@@ -19,6 +20,31 @@
  
  # (corrections before the next gear, phase gain shift, frequency gain shift)
  GEARS = [(64, 2, 6), (576, 4, 11), (None, 6, 15)]
@@ -24,6 +24,10 @@
 +SUSPECT = 3 << (FRACTION_BITS - 4)
 +ROUNDING = 1 << 15
 +
++# the changed tracker's edge errors drop their low 8 bits, rounded
++EDGE_DROP = 8
++EDGE_ROUNDING = 1 << (EDGE_DROP - 1)
++
 +# the toggle reaches its first synchronizer stage 0.19 ns late at slow and 0.06 ns at fast on the leaves
 +# chosen for it, so its measured time is taken 0.125 ns later, the middle of the two
 +TOGGLE_OFFSET = round(0.125 / NOMINAL_SAMPLE_NS * (1 << FRACTION_BITS))
@@ -36,7 +40,7 @@
  
  TIME_MASK = (1 << TIME_BITS) - 1
  INC_MASK = (1 << INC_BITS) - 1
-@@ -42,11 +64,25 @@
+@@ -42,11 +68,25 @@
  
  
  class Tracker:
@@ -64,7 +68,7 @@
          self.latency = 0
          self.clear()
  
-@@ -62,6 +98,14 @@
+@@ -62,6 +102,14 @@
          self.corrections = 0
          self.time = 0
          self.inc = INC_RESET
@@ -79,7 +83,7 @@
  
      @property
      def sample_time(self):
-@@ -71,7 +115,7 @@
+@@ -71,7 +119,7 @@
      def sample_period_inc(self):
          return self.inc >> 8
  
@@ -88,7 +92,7 @@
          binary = gray_to_binary(self.stage2)
          step = (binary - self.count) & 0xFF
  
-@@ -79,9 +123,35 @@
+@@ -79,9 +127,38 @@
          measured = (self.count << FRACTION_BITS) + self.latency
          error = signed(measured - self.time, TIME_BITS)
          far = not (-JUMP_LIMIT <= error < JUMP_LIMIT)
@@ -109,9 +113,12 @@
 +        if self.toggle_last:
 +            quarter_error ^= QUARTER
 +        if self.observe == "toggle":
-+            # the changed tracker adds the toggle's offset and the rounding to the edge error alone
-+            quarter_error = (quarter_error + ROUNDING + TOGGLE_OFFSET) & HALF_SAMPLE_MASK
++            # the changed tracker adds the toggle's offset and the rounding to the edge error alone,
++            # which keeps 2^-16 sample, rounded
++            quarter_error = (quarter_error + ROUNDING + TOGGLE_OFFSET + EDGE_ROUNDING) & HALF_SAMPLE_MASK
 +        quarter_error = signed(quarter_error, FRACTION_BITS - 1)
++        if self.observe == "toggle":
++            quarter_error = quarter_error >> EDGE_DROP << EDGE_DROP
 +
 +        # the falling toggle copies the rising one half an adc_clk period later
 +        eighth_error = (error + EIGHTH) & HALF_SAMPLE_MASK
@@ -125,7 +132,7 @@
          correction = 0
          inc_next = self.inc
          gear_next = self.gear
-@@ -94,6 +164,9 @@
+@@ -94,6 +171,9 @@
              else:
                  correction = self.error >> phase_shift
                  inc_next = (self.inc + (self.error >> frequency_shift)) & INC_MASK
@@ -135,7 +142,7 @@
                  if limit is not None:
                      corrections_next = self.corrections + 1
                      if corrections_next == limit:
-@@ -101,17 +174,92 @@
+@@ -101,17 +181,92 @@
          time_next = (self.time + self.inc + correction) & TIME_MASK
          latency_next = signed((ADC_LATENCY << 16) - (1 << FRACTION_BITS) + 2 * self.inc + (self.inc >> 1),
                                LATENCY_BITS)
@@ -233,7 +240,7 @@
          if self.error_valid:
              self.acquired = 1
          self.count = (self.count + step) & 0xFFFF
-@@ -122,7 +270,8 @@
+@@ -122,7 +277,8 @@
          self.corrections = corrections_next
  
  
@@ -243,7 +250,7 @@
      """Simulate both clocks with random phases and return (time_ns, error) at every core edge.
  
      With clear_at_ns, the receive unit's counter is held at 0 for 100 ns from then and the
-@@ -138,7 +287,7 @@
+@@ -138,7 +294,7 @@
      if clear_at_ns is not None:
          release_ns = clear_at_ns + 100.0
          clear_end_ns = release_ns + 16 * CORE_PERIOD_NS
@@ -252,7 +259,7 @@
      if preset is not None:
          preset(tracker)
      trace = []
-@@ -163,14 +312,20 @@
+@@ -163,14 +319,20 @@
              words_stepped -= 1
          count = 0 if held else max(words_stepped, 0) + start_count
          gray_adc = gray(count & 0xFF)
@@ -276,7 +283,7 @@
          edge += 1
      return trace
  
-@@ -184,25 +339,380 @@
+@@ -184,25 +346,380 @@
      return last_bad
  
  
@@ -664,7 +671,7 @@
  
      limit = 0.1
      settle_ns = 40000.0
-@@ -213,7 +723,7 @@
+@@ -213,7 +730,7 @@
          worst_lock = 0.0
          worst_error = 0.0
          for seed in seeds:
@@ -673,7 +680,7 @@
              worst_lock = max(worst_lock, lock_time_ns(trace, limit))
              worst_error = max(worst_error, max(abs(error) for now, error in trace if now > settle_ns))
          print(f"{period:.2f} ns  {worst_lock / 1000.0:6.2f} us      {worst_error:.4f} sample")
-@@ -226,13 +736,13 @@
+@@ -226,13 +743,13 @@
          tracker.count = 0xFFF0
          tracker.stage1 = tracker.stage2 = gray(0xF0)
  

@@ -71,7 +71,7 @@
 +  logic        toggle_last_q;
 +  logic        quarter_q;
 +  logic        measured_q;
-+  logic [22:0] quarter_error_q;
++  logic [22:8] quarter_error_q;
 +  logic [1:0]  edges_q;
 +  logic        suspect_q;
  
@@ -94,18 +94,30 @@
    // synchronized count, extended to 16 bits
    logic [7:0] binary;
    logic [7:0] step;
-@@ -76,10 +91,70 @@
+@@ -76,10 +91,91 @@
      .sum       (error)
    );
  
 -  assign far = !(error[39:25] == '0 || error[39:25] == '1);
 +  // from the second gear a clock stop can leave s a multiple of half a sample off, so the count
 +  // must then agree to a quarter sample
++  // The window's terms are kept apart, because synthesis for area otherwise chains them behind
++  // the adder's top bits, on the path of the jump.
++  (* keep *) logic high_zero;
++  (* keep *) logic high_one;
++  (* keep *) logic middle_zero;
++  (* keep *) logic middle_one;
++
++  assign high_zero = error[39:25] == '0;
++  assign high_one = error[39:25] == '1;
++  assign middle_zero = error[24:22] == '0;
++  assign middle_one = error[24:22] == '1;
++
 +  always_comb begin
 +    if (gear_q == 2'd0) begin
-+      far = !(error[39:25] == '0 || error[39:25] == '1);
++      far = !(high_zero || high_one);
 +    end else begin
-+      far = !(error[39:22] == '0 || error[39:22] == '1);
++      far = !(high_zero && middle_zero || high_one && middle_one);
 +    end
 +  end
 +
@@ -120,18 +132,24 @@
 +  // The toggle is measured 0.125 ns late, the middle of its crossing offset at the slow and fast
 +  // corners, and half an output LSB makes the 16.8 port round. Both are added to the edge error
 +  // alone, modulo half a sample like it, which leaves the count error and the latency as in
-+  // release 1.4.
++  // release 1.4. The edge error keeps 2^-16 sample, rounded by the last constant.
 +  localparam logic [22:0] TOGGLE_OFFSET = 23'd41943;
 +  localparam logic [22:0] ROUNDING = 23'h008000;
++  localparam logic [22:0] EDGE_ROUNDING = 23'h000080;
 +
-+  logic [22:0] quarter_error;
++  localparam logic [22:0] QUARTER_TRIM = TOGGLE_OFFSET + ROUNDING + EDGE_ROUNDING;
++
++  logic        quarter_carry;
++  logic [22:8] quarter_error;
++
++  assign quarter_carry = {1'b0, error[7:0]} + {1'b0, QUARTER_TRIM[7:0]} >= 9'd256;
 +
 +  ifr_prefix_adder #(
-+    .WIDTH (23)
++    .WIDTH (15)
 +  ) u_trim_adder (
-+    .a         ({error[22] ^ toggle_last_q, error[21:0]}),
-+    .b         (TOGGLE_OFFSET + ROUNDING),
-+    .carry_in  (1'b0),
++    .a         ({error[22] ^ toggle_last_q, error[21:8]}),
++    .b         (QUARTER_TRIM[22:8]),
++    .carry_in  (quarter_carry),
 +    .sum       (quarter_error)
 +  );
 +
@@ -143,7 +161,7 @@
 +    end
 +  end
 +
-+  assign wide = $signed(quarter_error_q) >= SUSPECT || $signed(quarter_error_q) <= -SUSPECT;
++  assign wide = $signed({quarter_error_q, 8'h00}) >= SUSPECT || $signed({quarter_error_q, 8'h00}) <= -SUSPECT;
 +
 +  // four edge errors summed into one correction
 +  logic [25:0] sum_previous;
@@ -151,14 +169,17 @@
 +
 +  assign sum_previous = edges_q == 2'd0 ? 26'd0 : error_q[25:0];
 +
++  // the edge error's low bits are zero, so the sum's are the previous sum's
 +  ifr_prefix_adder #(
-+    .WIDTH (26)
++    .WIDTH (18)
 +  ) u_edge_sum_adder (
-+    .a         (sum_previous),
++    .a         (sum_previous[25:8]),
 +    .b         ({{3{quarter_error_q[22]}}, quarter_error_q}),
 +    .carry_in  (1'b0),
-+    .sum       (edge_sum)
++    .sum       (edge_sum[25:8])
 +  );
++
++  assign edge_sum[7:0] = sum_previous[7:0];
  
    // loop filter, gear shifted from fast acquisition to slow tracking
    logic [23:0] frequency_correction;
@@ -166,7 +187,7 @@
    logic [9:0]  gear_limit;
    logic [9:0]  corrections_next;
    logic [1:0]  gear_next;
-@@ -87,50 +162,73 @@
+@@ -87,50 +183,73 @@
    always_comb begin
      case (gear_q)
        2'd0: begin
@@ -253,7 +274,7 @@
        endcase
      end
    end
-@@ -148,8 +246,8 @@
+@@ -148,8 +267,8 @@
        take_error <= '0;
        take_geared <= '0;
      end else begin
@@ -264,7 +285,7 @@
      end
    end
  
-@@ -185,6 +283,17 @@
+@@ -185,6 +304,17 @@
      end
    end
  
@@ -282,7 +303,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        time_q <= '0;
-@@ -198,6 +307,10 @@
+@@ -198,6 +328,10 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
@@ -293,7 +314,7 @@
      end else if (rx_clear) begin
        time_q <= '0;
        inc_q <= INC_RESET;
-@@ -210,25 +323,42 @@
+@@ -210,25 +344,42 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
