@@ -273,15 +273,7 @@ $(SAMPLE_WORK)/3_repair.odb: $(SAMPLE_WORK)/2_place.odb $(SAMPLE_WORK)/signoff/p
 $(SAMPLE_WORK)/4_route.odb: $(SAMPLE_WORK)/3_repair.odb eco/layout/route.tcl
 	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/4_route.log eco/layout/route.tcl
 
-# repair on the flow's extraction of the routed wires, which sizes only, then every net of the change routed again
-$(SAMPLE_WORK)/4_repair.odb: $(SAMPLE_WORK)/4_route.odb eco/layout/repair.tcl eco/sdc/sample_func.sdc
-	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_ROUTED=1 IFR_SAMPLE_HOLD_MARGIN=0.05 \
-	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/4_repair.log eco/layout/repair.tcl
-
-$(SAMPLE_WORK)/4_reroute.odb: $(SAMPLE_WORK)/4_repair.odb eco/layout/route.tcl
-	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/4_reroute.log eco/layout/route.tcl
-
-$(SAMPLE_WORK)/5_antenna.odb: $(SAMPLE_WORK)/4_reroute.odb eco/layout/antenna.tcl
+$(SAMPLE_WORK)/5_antenna.odb: $(SAMPLE_WORK)/4_route.odb eco/layout/antenna.tcl
 	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ $(SAMPLE_STEP) -log $(SAMPLE_WORK)/5_antenna.log eco/layout/antenna.tcl
 
 $(SAMPLE_RESULTS)/6_1_fill.odb: $(SAMPLE_WORK)/5_antenna.odb eco/layout/fill.tcl

@@ -47,8 +47,9 @@ Files
      - ``--observe toggle`` for the changed tracker, ``--observe toggle4`` and
        ``--observe toggle8`` for its first and second revisions, and release
        1.4 as ``--observe count``, the default. ``--check-ratios`` sweeps the
-       ratios around 7 from a release of ``rx_reset``, and ``--check-stops``
-       stops either clock after one
+       ratios around 7 from a release of ``rx_reset``, with
+       ``--toggle-offsets`` at a layout's measured toggle offsets, and
+       ``--check-stops`` stops either clock after one
    * - ``tb.patch``
      - ``tb/``, ``design.json``
      - The run ``test=sample_time``, ``adc_clk`` edges scheduled from an
@@ -78,7 +79,12 @@ Files
        routing, antenna repair, fill and the report
    * - ``sample_offset.py``, ``sample_offset.tcl``
      - the ECO's database
-     - The crossing offset check (``make eco-offset``)
+     - The crossing offset check (``make eco-offset``), which writes the four
+       offsets for the model's ratio check that follows it
+   * - ``sdc/sample_func.sdc``
+     - the ECO's ``func`` mode
+     - The toggle's crossing bound (1.0 ns) and the Gray count's (3.5 ns),
+       read after the frozen constraints by sign-off and the layout stage
    * - ``frozen_except.py``
      - ``signoff/ifr_sample.toml``
      - Writes and checks the ``[frozen]`` exceptions from the layout stage's
@@ -120,8 +126,8 @@ released from ``rx_reset`` 20 us into the run and followed for 65 us, at 56
 start phases and three sets of crossing offsets, 11,088 runs per design. Two
 sets are the slow and fast corners' offsets of release 1.4's layout on the
 chosen leaves (toggle 0.19 ns and 0.06 ns, Gray bits 0.34 ns to 0.42 ns and
-0.13 ns to 0.16 ns), and the third holds every Gray bit at the count
-crossing's 7.0 ns bound. The falling ``adc_clk`` edge is 0.625 ns late in the
+0.13 ns to 0.16 ns), and the third holds every Gray bit at the change's
+3.5 ns bound of the count crossing (design review W1). The falling ``adc_clk`` edge is 0.625 ns late in the
 slow sets and early in the fast one, which only the second revision sees. A
 bit is taken at the first ``clk`` edge after it arrives, so every run is
 deterministic. The check passes when the worst error from 40 us after the
@@ -143,7 +149,7 @@ restart. It passes on the same bounds counted from the restart.
      - Stop check, worst error from 40 us
      - Result
    * - Release 1.4 (``--observe count``)
-     - 0.2555 sample with every Gray bit at 7.0 ns, 0.1203 sample with the
+     - 0.1858 sample with every Gray bit at 3.5 ns, 0.1203 sample with the
        layout's offsets
      - none within 65 us near ``R`` = 7
      - 0.0819 sample
@@ -162,13 +168,13 @@ restart. It passes on the same bounds counted from the restart.
      - FAIL, 104 of 198 ratio and offset set pairs, 1 of 44 stop and ratio
        pairs
    * - ECO (``--observe toggle``)
-     - 0.0227 sample at ``R`` = 7 + 34 ppm, 0.0211 at ``R`` = 7
-     - 0.31 us
-     - 0.0193 sample, lock 1.76 us after the restart
+     - 0.0226 sample at ``R`` = 7 + 34 ppm, 0.0211 at ``R`` = 7
+     - 0.32 us
+     - 0.0193 sample, lock 1.71 us after the restart
      - PASS
 
-With four processes the ratio check takes 150 s to 190 s per design and the
-stop check 10 s to 14 s, about 12 minutes for ``make eco-model``. The first
+The figures are those of run ecomodel19f (``make eco-model`` on commit
+ee5d480 with three processes, 16 minutes beside a layout run). The first
 revision fails from 2 ppm to 14 ppm above 7, where a bias step makes its loop
 overshoot, and ends every clock stop 0.24 to 1.75 sample off. The second fails
 from 100 ppm below 7 to 50 ppm above it with the slow offsets once its falling
@@ -236,34 +242,39 @@ The receive unit gains ``sample_toggle_adc``, a flop on the rising edge of
 ``adc_clk`` that is 0 under ``rst_adc_n`` and while ``rx_clear_adc`` is high,
 is cleared on the edge that steps the count and toggles on every other edge.
 The tracker takes it through ``u_toggle_sync`` (``ifr_sync``, one bit) and adds
-``toggle_last_q``, ``quarter_q``, ``edges_q`` (two bits) and ``suspect_q``, so
-the change adds eight flops, and synthesis of the whole chip merges two
-(``jump_q`` into ``take_error``, and one sign copy of ``geared_correction``).
-Every existing register keeps its width. The latency register stays as in
-release 1.4, and the 0.125 ns compensation of the toggle and the rounding are
-added in the two error terms instead, which the model matches bit for bit.
+``toggle_last_q``, ``quarter_q``, ``measured_q``, ``quarter_error_q`` (15
+bits), ``edges_q`` (two bits) and ``suspect_q``, 24 flops with the toggle, and
+synthesis of the whole chip merges two (``jump_q`` into ``take_error``, and
+one sign copy of ``geared_correction``). Every existing register keeps its
+width.
+
+The count error comes from release 1.4's adder and latency, unchanged, so the
+layout reuses them. Its low 23 bits, with bit 22 inverted after a rising edge
+of the toggle, are the edge error, to which the toggle's 0.125 ns compensation
+and the rounding are added modulo half a sample. The result is rounded to
+2^-16 sample and registered with its mark (``measured_q``), and the four-edge
+sum takes it in the next cycle. The count window's terms are kept apart in
+synthesis (``keep``), and the increment's update runs on a prefix adder with
+the rounding bit as its carry in. The model matches all of it bit for bit.
 
 The patched model writes a second vector file for the toggle design: the
-12.40 ns run with an ``rx_clear`` at 15 us, then four releases of ``rx_reset``
-near ``R = 7`` on the same tracker, each followed by a clock stop, so that the
-edge check and the count check make the loop jump in the second and last
-gears. The patched RTL matches it on all 11,219 edges, and the unit bench
-fails on an RTL with the last gear's phase shift one off (286 mismatches),
-without the wide-edge mark (561), and on release 1.4's tracker (10,812). The
-receive unit's bench checks the toggle on 3,873 edges and fails on a toggle
-that the count step does not clear. Both unit benches and the Verilator lint
-pass (run units18, ``make eco-units``, 64 s).
+12.40 ns run with an ``rx_clear`` at 15 us, then releases of ``rx_reset`` near
+``R = 7`` on the same tracker, each followed by a clock stop, at two start
+phases each, so that the edge check and the count check make the loop jump in
+the second and last gears and some jumps fall on a cycle with a registered
+edge. The patched RTL matches it on all 18,238 edges (run units19f). The
+fourth review tried ten mutants of revision 3b's new logic on these vectors
+(design review W2 and W8): every one is caught except the clear and the reset
+of ``measured_q``, which are equivalent. The receive unit's bench checks the
+toggle on 3,873 edges and fails on a toggle that the count step does not
+clear. Both unit benches and the Verilator lint pass (``make eco-units``,
+which ``make ci`` runs).
 
-Synthesis of ``ifr_sample_time`` alone with the flow's ABC script and the slow
-Liberty gives 38,066 um2 against release 1.4's 32,969 um2, 5,097 um2 more
-before scan flops and repair, most of it the 23-bit edge adder (2,324 um2)
-and the 26-bit edge sum (2,691 um2). Its worst path at slow, with ideal
-clocks and no wires, keeps 0.146 ns on ``latency_q``, whose logic is release
-1.4's, and the new path through the two adders keeps 1.42 ns. These are
-estimates until the ECO's layout is timed. The four-state simulation
-(``scripts/xstate_sim.py``) passes on a synthesized netlist of the patched
-RTL, 1,386 cycles with no unknown control output, and fails with the output
-clock divider's reset tied off.
+A module synthesis of ``ifr_sample_time`` alone (Yosys with its default ABC
+mapping and the slow Liberty, run modsyn19, an estimate) gives 33,381 um2
+against release 1.4's 28,938 um2. The four-state simulation
+(``scripts/xstate_sim.py``) passed on a synthesized netlist of revision 3's
+patched RTL and has not been run on revision 3e.
 
 Layout stage
 ------------
@@ -281,77 +292,68 @@ pin under 4,096 random register states, and proves each pin that it takes as
 unchanged, and each frozen gate that the copy reuses, with ABC ``cec``. A
 claim that fails its proof is copied instead, and the comparison is repeated
 until every claim is proved. The cones of new and changed registers are copied
-with the prefix ``eco_``, and dead gates are swept. New registers take the
-scan twin of their cell and hang on the nearest leaf of their own clock tree
-with fewer than eight loads, except the toggle and its first stage, which hang
-on the leaves that place the crossing offset (``SAMPLE_LEAVES`` in the
-Makefile). Leaf 29 of group 3, which the specification names, already drives
-eight loads, so the first stage hangs on leaf 31 of group 3, 28 um from the
-toggle's leaf 68 of ``adc_clk``. Each new register is stitched into its
+with the prefix ``eco_``, and dead gates are swept.
+
+New cells start at the mean of the kept cells that the new ones connect to,
+and each moves to the mean of the cells on its data nets until the places
+settle. New registers take the scan twin of their cell and hang on the
+nearest leaf of their own clock tree with fewer than eight loads, except the
+toggle and its first stage, which hang on the leaves that place the crossing
+offset (``SAMPLE_LEAVES`` in the Makefile), with the new gates that they drive
+beside them. Leaf 29 of group 3, which the specification first named, already
+drives eight loads, so the first stage hangs on leaf 31 of group 3, 28 um from
+the toggle's leaf 68 of ``adc_clk``. Each new register is stitched into its
 group's segment ahead of a register of that segment, so a segment's last
 register stays last and the chains end within one register of each other.
-Placement locks every other cell. Repair covers setup and then hold (0.05 ns)
-in ``func``, ``capture`` and ``shift`` at slow and fast on sign-off's
-extraction of release 1.4. Routing redoes only the nets whose pins changed,
-followed by antenna repair, fill and the frozen finishing steps. The new chain
-list is ``build/flow/reports/ihp-sg13g2/ifr/sample/scan_chains.txt``.
+Legalization moves new cells only.
 
-The first run (ecolayout18) left the 1,414 new nets without wires. The
-incremental global router knows only the nets that it loaded or that change
-inside its session, and these were made in an earlier one, so they got no
-route guides, the detailed router skipped them and its report, which counts
-no opens, read clean. Sign-off's extraction found them (1,414 nets without
-parasitics). The route step now makes each new net again inside the
-incremental session and stops on any touched net left without wires. With
-every net routed (run ecolayout18b) the copied cones miss timing by far.
+Repair works on sign-off's extraction of release 1.4 and on placement
+estimates for the new nets, in ``func``, ``capture`` and ``shift`` at slow and
+fast: slew, load and fanout, then setup with sizing, pin swaps, load splitting
+and cloning, aiming 0.2 ns above the estimate, then hold (0.05 ns). Its
+rebuffering is left out, because it built chains of single-load buffers on
+the copied logic, and so is buffer removal, which would remove cells of
+release 1.4. A resized cell of release 1.4 keeps its place where its new size
+fits beside the cells that cannot move, and gets its old size back otherwise.
+Routing redoes only the nets whose pins changed, followed by antenna repair,
+fill and the frozen finishing steps. The new chain list is
+``build/flow/reports/ihp-sg13g2/ifr/sample/scan_chains.txt``.
+
+The record ``runs/eco18.rst`` gives the first runs, whose copied logic missed
+setup by 4.07 ns and the utilization limit, and ``runs/eco19.rst`` the
+revisions and stage changes that followed. The latest layout is run
+ecolayout19g (revision 3e):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - ECO, run ecolayout18b
+     - ECO, run ecolayout19g
    * - Registers
      - 11,880
-     - 8 new, 2 removed, 126 with a changed input
+     - 24 new, 2 removed, 126 with a changed input
    * - Cells
      - 88,860 on signal nets
-     - 1,451 added, 905 removed, 0 moved, 0 resized
-   * - Nets routed again
-     - none
-     - 1,826, no route or antenna violation
+     - 1,154 added, 711 removed, 12 resized in place, 0 moved
    * - Utilization (limit 52%)
      - 51.84%
      - 51.96%
    * - ``func`` setup at slow, flow's extraction
      - 0.260 ns
-     - -9.125 ns, on paths into the tracker's registers
+     - -0.594 ns, into ``error_q`` from the count check
    * - ``func`` hold at fast, flow's extraction
      - 0.073 ns
-     - 0.073 ns, and 0.156 ns into new registers
-   * - Crossing offset, slow and fast (``make eco-offset``)
-     - none
-     - 0.451 and 0.419 ns, 0.138 and 0.127 ns: fails the window of
-       -0.05 to +0.30 ns at slow
+     - 0.073 ns, and 0.153 ns into new registers
+   * - Scan chains
+     - 1,448 or 1,449 flops
+     - 1,450 or 1,451 flops
 
-The worst path runs from ``time_q`` through about thirty copied gates, most
-at the smallest size, to ``error_q``, and loses 7.4 ns on two unbuffered
-nets: a ``nor2_1`` that drives 22 loads over 0.317 pF (3.44 ns) and the
-inverter after it. The repair step had timed the new nets without wires and
-found nothing to do. It now repairs slew, load, fanout and timing on
-placement estimates before the hold repair. The toggle's output drove its
-own feedback gate 223 um away, which the placer had put beside the receive
-unit's frame register, so the offset grew by 0.24 ns at slow. The placement
-step now puts the new gates that a pinned register drives beside it.
-
-With both changes (run ecolayout18d) the offset is inside its window, 0.269
-and 0.266 ns at slow and 0.084 and 0.080 ns at fast, where the model's ratio
-check gives 0.0239 sample (run modeloffset18d), but the repair's 366
-buffers and 494 larger gates leave setup at -4.07 ns at slow on the flow's
-extraction, take the utilization to 52.12% against 52%, and resized 51 and
-moved 19 of release 1.4's cells. The copied cones are about thirty gates
-deep after synthesis for area, so they need their own synthesis for delay,
-or a pipeline stage in the RTL and model, before layout.
+The worst paths run from ``latency_q`` and ``time_q`` through release 1.4's
+count adder, the count window's check and the jump decision to the select of
+the error register's 40 bits. A repair of the routed wires, sizing only, took
+that to -0.14 ns on the flow's extraction (run ecolayout19i), but the route
+that has to follow it did not finish, so the stage does not have it.
 
 Review
 ------
@@ -430,25 +432,31 @@ answers them as follows.
      - The stop check's run length is stated, 55 us after the restart, and the
        check takes 10 s to 14 s
 
+Revision 3b, made for the layout's timing and area, went to a fourth review
+(design review W1 to W9). Revision 3c answers it: the model's third set of
+crossing delays holds the Gray bits at the constraints' 3.5 ns (W1), the
+tracker vectors reach jumps on cycles with a registered edge (W2), and the
+specification's tables and text follow the change (W3 to W7). W8 lists the
+equivalent mutants, and W9, the compensation's value, stays open.
+
 Open
 ----
 
-The copied cones must meet timing within the 52% utilization and without
-touching release 1.4's cells, which repair alone did not reach (run
-ecolayout18d: -4.07 ns, 52.12%). The compensation (``TOGGLE_OFFSET``,
-0.125 ns) may follow the middle of the offsets measured on the final layout
-(0.174 ns on ecolayout18d), which changes the RTL patch. The
-specification still names leaf 29 of group 3 for the first stage, which has
-no free load, and its offset figures rest on release 1.4's layout with the
-count's flops standing in. The ECO's full sign-off, the project's scripts on
-its layout (clock report, hold share, shift drop, scan and timed simulations,
-four-state simulation, MBIST, hand-off views) and one uninterrupted
-``make signoff`` of its commit are still to come. The error bound of 0.025
-sample rests on the offsets at the slow and fast corners and is not met over
-the whole window that sign-off can judge.
+Setup at slow on run ecolayout19g's layout misses by 0.924 ns at sign-off
+(run sign19g, ``--only parasitics,slack,frozen``, 88 of 24,360 endpoints) and
+by 0.594 ns on the flow's extraction, on the count window's check and the jump
+decision behind release 1.4's count adder. The ``[frozen]`` check passes
+there, with the 735 names that ``eco/frozen_except.py`` writes (24 registers
+added, 2 removed, 709 gates swept), and the frozen layout's cells are resized
+in place at most. The utilization passes at 51.96%. The crossing offset on
+that layout is 0.261 and 0.266 ns at slow and 0.084 ns at fast (run
+offset19g, inside the window), and the compensation (``TOGGLE_OFFSET``,
+0.125 ns) is not moved to their middle (0.175 ns, design review W9).
 
-The ``[frozen]`` exceptions of ``signoff/ifr_sample.toml`` are written by
-``eco/frozen_except.py`` from the layout stage's patch and edit log (the 8 new
-registers, the 2 removed ones and the 903 swept gates), and
-``make eco-signoff`` fails when they differ from the stage's lists. With them
-the frozen check passes on run ecolayout18's layout (run frozen18).
+Still to come: setup closure, possibly by the routed repair of run
+ecolayout19i once its route finishes, the ECO's full sign-off, the project's
+scripts on its layout (clock report, hold share, shift drop, scan and timed
+simulations, four-state simulation, MBIST, hand-off views), and one
+uninterrupted ``make signoff`` of its commit. The error bound of 0.025 sample
+rests on the offsets at the slow and fast corners and is not met over the
+whole window that sign-off can judge (design review V3).

@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -437,7 +437,98 @@
+@@ -437,7 +437,106 @@
  ---------
  
  Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
@@ -54,6 +54,14 @@
 +that drive the FIFO clock gates would differ by less, but they clock 0.46 ns
 +ahead of the other ``adc_clk`` registers.
 +
++Leaf 29 already drives eight loads, so the layout stage hangs the first stage
++on leaf 31 of group 3 (``clkbuf_leaf_31_u_mux_g3_root``), 28 um from the
++toggle's leaf, and puts the gates that the toggle drives beside it. On the
++ECO's layout the offset is 0.261 ns for a rising and 0.266 ns for a falling
++toggle at slow and 0.084 ns for both at fast (run offset19g, with sign-off's
++extraction), and the model's ratio check at these offsets gives 0.0239 sample
++and a lock of 0.24 us.
++
 +The change's constraints (``eco/sdc/sample_func.sdc``, read after the frozen
 +functional constraints) set ``set_max_delay 1.0 -ignore_clock_latency`` from
 +the toggle flop to the first stage's ``D`` pin, the form that sign-off accepts
@@ -100,7 +108,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +546,12 @@
+@@ -455,8 +554,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -115,7 +123,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +667,428 @@
+@@ -572,67 +675,425 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -273,38 +281,35 @@
 +last toggle level takes the synchronized toggle. No edge is then seen for the
 +level that the clear leaves.
 +
-+The change adds eight flops: the toggle in the receive unit and, in the
-+tracker, two synchronizer stages, the last synchronized level, the edge flag,
-+the two-bit count of summed edges and the mark of a wide edge error. The gear
-+counter keeps its ten bits. The layout's scan flop ``sg13g2_sdfrbpq_1`` is
-+63.50 um2 in the kit's Liberty, so the flops take 508 um2. The logic is an
-+estimate from the kit's cell areas, with 60 um2 for each bit of a fast adder.
++The change adds 24 flops: the toggle in the receive unit and, in the tracker,
++two synchronizer stages, the last synchronized level, the edge flag, the
++registered edge error (15 bits) and its mark, the two-bit count of summed
++edges and the mark of a wide edge error. The gear counter keeps its ten bits.
++The layout's scan flop ``sg13g2_sdfrbpq_1`` is 63.50 um2 in the kit's
++Liberty, so the flops take 1,524 um2. On the ECO's layout (run ecolayout19g)
++the change takes the following cell area.
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - Part
 +     - Area (um2)
-+   * - Eight scan flops
-+     - 508
-+   * - Adder of the edge sum (26 bits) and its clear
-+     - 1,800
-+   * - Second source of the error register (40 bits of ``sg13g2_mux2_1``)
-+     - 730
-+   * - The count's 3.5 ns added to its error (40 bits, constant)
-+     - 1,000
-+   * - Window checks of the count error and the edge error
-+     - 200
-+   * - Edge count, flags, jump condition, rounding carry and the toggle's gate
-+     - 180
-+   * - Sum before repair
-+     - 4,420
++   * - 24 scan flops
++     - 1,535
++   * - Copied logic (1,027 cells)
++     - 9,117
++   * - Buffers of the repair (81 cells)
++     - 994
++   * - Larger sizes of 12 cells of release 1.4, in place
++     - 62
++   * - Logic of release 1.4 removed (711 cells)
++     - -6,452
 +
-+With a quarter more for repair that is about 5,500 um2, inside the 6,700 um2
-+that the 52% utilization leaves to the change. The new flops are spread over
-+the chains within their groups' segments, one in each chain, so four chains
-+have 1,449 flops and four 1,448 (11,588 in all) and one load still takes
-+36.2 us. No chain ends on a first synchronizer stage.
++The utilization check counts 5,376 um2 more than release 1.4, 51.96% against
++the 52% limit, which leaves about 1,540 um2. The new flops are spread over the
++chains within their groups' segments, so two chains have 1,451 flops and six
++1,450 (11,604 in all), and one load takes 36.3 us. No chain ends on a first
++synchronizer stage.
 +
 +Error of the sample time
 +~~~~~~~~~~~~~~~~~~~~~~~~
@@ -598,7 +603,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2051,12 @@
+@@ -1595,11 +2056,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.
@@ -656,22 +661,22 @@
    ``FIT_STATUS`` was first set.
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -923,12 +923,9 @@
+@@ -923,11 +923,10 @@
         behaviour, and one (the ADC clock mux) acts only in the test modes
  
  Two limits of the release are not sign-off items. Near the nominal
 -``adc_clk`` of 12.5 ns the sample time errs by up to 0.11 sample
 -(chapter Ports and registers), which a functional ECO of the tracker is to
--narrow. That ECO is not released: its layout misses setup and the
--utilization limit, and its misses stand in ``signoff/pending`` under
--``ifr_sample:slack``, ``ifr_sample:frozen`` and ``eco_utilization`` (run
--ecolayout18d, ``eco/README.rst``). The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+-narrow. That ECO is not released: its layout misses setup, which stands in
+-``signoff/pending`` under ``ifr_sample:slack`` (run ecolayout19g,
+-``eco/README.rst``). The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
 -typical, at ``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the
 -constraints set no limit, against 83 ps at the register clock pins (clock
 -report of run final13).
 +``adc_clk`` of 12.5 ns release 1.4's sample time errs by up to 0.11 sample.
 +The sample time ECO states 0.025 sample (chapter Ports and registers), which
-+its RTL and layout stage have yet to realize. The worst clock-path pin slew is
++its RTL meets in the model and the testbench, while its layout still misses
++setup. The worst clock-path pin slew is
 +0.625 ns at slow and 0.380 ns at typical, at
 +``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the constraints set no
 +limit, against 83 ps at the register clock pins (clock report of run final13).

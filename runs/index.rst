@@ -631,3 +631,192 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 877 s (record ``eco18.rst``)
+   * - ``paths18d``
+     - OpenSTA on ecolayout18d's routed database with the flow's extraction (short script outside the repository)
+     - timing read
+     - -4.070 (flow's extraction)
+     - -252.41
+     - not read
+     - not run
+     - not run
+     - worst path into ``geared_correction[2]`` through 24 single-load ``sg13g2_buf_1`` from the repair's rebuffering, 3.8 ns (record ``eco19.rst``)
+   * - ``repairtrial19``
+     - ``repair.tcl`` of c7f0a02 with sizing, pin swaps and cloning only, on ecolayout18d's placed database
+     - ECO repair
+     - -5.603 (estimate)
+     - -440.2 (estimate)
+     - not read
+     - not run
+     - not run
+     - the copied logic too deep without buffering (record ``eco19.rst``)
+   * - ``modsyn19``
+     - Yosys with its default ABC mapping and the slow Liberty on ``ifr_sample_time`` alone, release 1.4 and the revisions
+     - module synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 28,938 um2 release 1.4, 33,541 revision 3, 38,105 with a retimed edge adder (dropped), 35,168 revision 3c, 33,381 revision 3e, estimates (record ``eco19.rst``)
+   * - ``ecolayout19``
+     - ``make eco-sample NUM_CORES=12`` on a clone of eb45a5e with revision 3b's patches, build from run final13
+     - ECO repair
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - stopped in the repair step's script (a ``dbBox`` method that does not exist) (record ``eco19.rst``)
+   * - ``ecolayout19b``
+     - as ecolayout19 with prefix adders for the increment and the latency
+     - ECO repair
+     - -1.391 (estimate, before the in-place rule)
+     - not read
+     - not run
+     - not run
+     - not run
+     - the in-place rule reverted the new cells' own sizes and legalization stopped on overlaps (record ``eco19.rst``)
+   * - ``ecolayout19c``
+     - as ecolayout19b with the in-place rule on release 1.4's cells only
+     - ECO repair
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - a kept cell grew into a reverted neighbour's footprint, ``DPL-0033`` (record ``eco19.rst``)
+   * - ``ecolayout19d``
+     - as ecolayout19c with old footprints kept free
+     - ECO repair, stopped
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - stopped for the placement fault: new cells deep in a cone left near the core's centre (record ``eco19.rst``)
+   * - ``ecolayout19e``
+     - as ecolayout19d with the new placement start, from placement
+     - ECO layout, variant ``sample``
+     - -0.898 (flow's extraction)
+     - -41.01
+     - +0.073 (flow's extraction)
+     - 0
+     - 0
+     - utilization 52.02%; 15 of release 1.4's cells resized in place, none moved (record ``eco19.rst``)
+   * - ``ecomodel19``
+     - ``make eco-model ECO_MODEL_JOBS=3`` on revision 3b with the third crossing set at 3.5 ns (uncommitted, as in 4310383)
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - toggle 0.0226 sample, lock 0.32 us; stops 0.0193, 1.71 us; release 1.4 0.1858, first revision 0.0264, second 0.0289, each failing (record ``eco19.rst``)
+   * - ``ecomodel19c``
+     - ratio and stop checks of revision 3c's patched model, six processes each
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.0226 sample, lock 0.32 us; stops 0.0193 sample, 1.71 us (record ``eco19.rst``)
+   * - ``ecolayout19f``
+     - ``make eco-sample NUM_CORES=12`` on revision 3c (4310383), repair with load splitting and a 0.2 ns margin
+     - ECO layout, variant ``sample``
+     - -1.017 (flow's extraction)
+     - not read
+     - +0.073 (flow's extraction)
+     - 0
+     - 0
+     - utilization 52.01%; 27 of release 1.4's cells resized in place, none moved (record ``eco19.rst``)
+   * - ``ecomodel19d``
+     - ``make eco-model ECO_MODEL_JOBS=3`` on 4310383
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, every bad design failing, 14.5 min (record ``eco19.rst``)
+   * - ``ecomodel19e``
+     - ratio and stop checks of revision 3e's patched model, six processes each
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.0226 sample, lock 0.32 us; stops 0.0193 sample, 1.71 us (record ``eco19.rst``)
+   * - ``ecolayout19g``
+     - ``make eco-sample NUM_CORES=12`` on revision 3e (ee5d480)
+     - ECO layout, variant ``sample``
+     - -0.594 (flow's extraction)
+     - not read
+     - +0.073 (flow's extraction)
+     - 0
+     - 0
+     - utilization 51.96% passes; 1,154 cells added, 711 removed, 12 of release 1.4's resized in place, none moved (``eco19_layout.png``, record ``eco19.rst``)
+   * - ``ecomodel19f``
+     - ``make eco-model ECO_MODEL_JOBS=3`` on ee5d480
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, every bad design failing, 16 min (record ``eco19.rst``)
+   * - ``units19f``
+     - ``make eco-units`` on ee5d480
+     - unit benches
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 18,238 tracker vector edges without a mismatch (record ``eco19.rst``)
+   * - ``bench19f``
+     - ``make eco-bench`` on ee5d480
+     - sign-off's bench check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 17 of 17 items, ``bench_sample_time_error`` 0.0218, lock 0.51 us, 353 s (record ``eco19.rst``)
+   * - ``ecolayout19h``
+     - as ecolayout19g with the count window found without the adder's carries, on a second build, six threads
+     - ECO route
+     - -1.14 (flow's extraction, before its routed repair)
+     - not read
+     - not read
+     - not run
+     - 0
+     - dropped (record ``eco19.rst``)
+   * - ``ecolayout19i``
+     - repair of ecolayout19g's routed wires (commit 4918f07), sizing in rounds
+     - ECO repair of the routed layout
+     - -0.14 (flow's extraction, stale after the repair)
+     - not read
+     - +0.070 (fast)
+     - not run
+     - not run
+     - the route after it did not finish its global routing in 25 minutes; the pass is taken out again (record ``eco19.rst``)
+   * - ``sign19g``
+     - ``signoff run signoff/ifr_sample.toml -j 12 --only parasitics,slack,frozen`` on ecolayout19g with the exceptions that ``eco/frozen_except.py`` wrote for it
+     - partial sign-off of the ECO
+     - -0.924 (sign-off)
+     - -47.69
+     - +0.080 (sign-off)
+     - not run
+     - not run
+     - frozen items 6 of 6 (the pending row for them removed), parasitics 3 of 3, slack open on 88 endpoints (record ``eco19.rst``)
+   * - ``offset19g``
+     - ``make eco-offset ECO_MODEL_JOBS=10`` on ecolayout19g with sign19g's extraction
+     - offset check and model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.261/0.266 ns slow, 0.084 ns fast, inside the window; the model at these offsets 0.0239 sample, lock 0.24 us (record ``eco19.rst``)

@@ -236,132 +236,20 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the sample time ECO adds the toggle flop, its synchronizer and the tracker's new registers, each hung on a leaf of its own clock tree, removes the two registers that synthesis merges, and sweeps the gates of the tracker's changed logic cones, which it copies anew"
 # exceptions written by eco/frozen_except.py from the layout stage's patch and edit log
 except = [
-  "_132078_",
-  "_132109_",
-  "_132114_",
-  "_132116_",
-  "_132134_",
-  "_132158_",
-  "_132162_",
-  "_132164_",
-  "_132167_",
-  "_132169_",
-  "_132170_",
-  "_132172_",
-  "_132174_",
-  "_132176_",
-  "_132204_",
-  "_132206_",
-  "_132208_",
-  "_132210_",
-  "_132212_",
-  "_132214_",
-  "_132217_",
-  "_132219_",
-  "_132222_",
-  "_132369_",
-  "_132442_",
-  "_132445_",
-  "_132447_",
-  "_132468_",
-  "_132471_",
-  "_132477_",
-  "_132481_",
-  "_132483_",
-  "_132485_",
-  "_132487_",
-  "_132489_",
-  "_132495_",
-  "_132501_",
-  "_132504_",
-  "_132506_",
-  "_132507_",
-  "_132510_",
-  "_132528_",
-  "_132532_",
-  "_132534_",
-  "_132538_",
-  "_132540_",
-  "_132542_",
-  "_132544_",
-  "_132546_",
-  "_132548_",
-  "_132551_",
-  "_132558_",
-  "_132561_",
-  "_132563_",
-  "_132565_",
-  "_132569_",
-  "_132571_",
-  "_132574_",
-  "_132578_",
-  "_132580_",
-  "_132604_",
-  "_132608_",
-  "_132610_",
-  "_132613_",
-  "_132615_",
-  "_132616_",
-  "_132619_",
-  "_132621_",
-  "_132639_",
-  "_132641_",
-  "_132643_",
-  "_132645_",
-  "_132649_",
-  "_132651_",
-  "_132654_",
-  "_132656_",
-  "_132658_",
-  "_132660_",
-  "_132664_",
-  "_132666_",
-  "_132669_",
-  "_132671_",
-  "_132673_",
-  "_132675_",
-  "_132678_",
-  "_132683_",
-  "_132687_",
-  "_132689_",
-  "_132706_",
-  "_132715_",
-  "_132717_",
-  "_132719_",
-  "_132723_",
-  "_132728_",
-  "_132730_",
-  "_132740_",
-  "_132745_",
-  "_132747_",
-  "_132749_",
-  "_132751_",
-  "_132753_",
-  "_132762_",
-  "_132764_",
-  "_132767_",
-  "_132778_",
-  "_132786_",
-  "_132789_",
-  "_132795_",
-  "_132800_",
-  "_132803_",
-  "_132805_",
-  "_133087_",
-  "_133108_",
   "_133120_",
   "_133122_",
-  "_133130_",
   "_133134_",
   "_133136_",
-  "_133178_",
-  "_133180_",
   "_133182_",
+  "_133186_",
   "_133188_",
   "_133191_",
+  "_133198_",
+  "_133200_",
   "_133202_",
   "_133210_",
   "_133212_",
+  "_133217_",
   "_133219_",
   "_133221_",
   "_133223_",
@@ -371,31 +259,23 @@ except = [
   "_133233_",
   "_133235_",
   "_133237_",
-  "_133241_",
   "_133245_",
   "_133254_",
   "_133256_",
   "_133258_",
   "_133260_",
-  "_133448_",
-  "_133456_",
-  "_133458_",
-  "_133462_",
   "_133467_",
   "_133468_",
   "_133471_",
   "_133473_",
   "_133478_",
   "_133483_",
-  "_133485_",
   "_133488_",
   "_133492_",
   "_133494_",
   "_133496_",
   "_133502_",
   "_133503_",
-  "_133505_",
-  "_133507_",
   "_133510_",
   "_133513_",
   "_133515_",
@@ -404,19 +284,15 @@ except = [
   "_133521_",
   "_133525_",
   "_133526_",
-  "_133533_",
   "_133537_",
   "_133539_",
-  "_133540_",
   "_133542_",
   "_133546_",
   "_133548_",
   "_133550_",
   "_133552_",
   "_133553_",
-  "_133555_",
   "_133560_",
-  "_133561_",
   "_133563_",
   "_133568_",
   "_133570_",
@@ -424,9 +300,7 @@ except = [
   "_133575_",
   "_133577_",
   "_133578_",
-  "_133581_",
   "_133583_",
-  "_133584_",
   "_133586_",
   "_133592_",
   "_133594_",
@@ -436,70 +310,45 @@ except = [
   "_133600_",
   "_133602_",
   "_133603_",
-  "_133604_",
   "_133610_",
   "_133612_",
   "_133617_",
   "_133619_",
-  "_133624_",
-  "_133626_",
-  "_133628_",
   "_133631_",
   "_133632_",
-  "_133633_",
   "_133641_",
   "_133643_",
   "_133646_",
   "_133647_",
-  "_133649_",
-  "_133651_",
-  "_133653_",
-  "_133655_",
   "_133663_",
   "_133665_",
   "_133669_",
   "_133671_",
   "_133672_",
-  "_133678_",
-  "_133680_",
-  "_133682_",
   "_133686_",
-  "_133689_",
   "_133691_",
   "_133692_",
   "_133697_",
   "_133699_",
   "_133700_",
-  "_133702_",
-  "_133704_",
   "_133707_",
-  "_133712_",
   "_133715_",
   "_133716_",
   "_133719_",
   "_133721_",
   "_133723_",
-  "_133730_",
-  "_133732_",
-  "_133734_",
-  "_133736_",
   "_133738_",
   "_133740_",
-  "_133745_",
   "_133747_",
   "_133748_",
   "_133751_",
   "_133753_",
-  "_133757_",
-  "_133759_",
-  "_133763_",
   "_133765_",
   "_133766_",
   "_133770_",
   "_133773_",
   "_133777_",
   "_133779_",
-  "_133785_",
   "_133787_",
   "_133793_",
   "_133795_",
@@ -515,9 +364,6 @@ except = [
   "_133825_",
   "_133827_",
   "_133828_",
-  "_133833_",
-  "_133835_",
-  "_133837_",
   "_133839_",
   "_133842_",
   "_133844_",
@@ -525,50 +371,36 @@ except = [
   "_133853_",
   "_133857_",
   "_133859_",
-  "_133863_",
-  "_133866_",
   "_133869_",
-  "_133871_",
   "_133876_",
   "_133878_",
   "_133880_",
   "_133882_",
   "_133884_",
-  "_133888_",
   "_133890_",
-  "_133892_",
   "_133897_",
   "_133899_",
   "_133902_",
   "_133905_",
   "_133907_",
   "_133911_",
-  "_133913_",
   "_133919_",
   "_133921_",
   "_133924_",
   "_133926_",
   "_133927_",
-  "_133929_",
-  "_133931_",
-  "_133933_",
   "_133936_",
-  "_133938_",
   "_133944_",
   "_133946_",
   "_133949_",
   "_133951_",
   "_133952_",
-  "_133954_",
   "_133957_",
-  "_133959_",
   "_133966_",
   "_133968_",
   "_133970_",
   "_133972_",
   "_133973_",
-  "_133975_",
-  "_133977_",
   "_133983_",
   "_133985_",
   "_133987_",
@@ -577,38 +409,24 @@ except = [
   "_133992_",
   "_133996_",
   "_133998_",
-  "_134000_",
   "_134006_",
   "_134008_",
   "_134011_",
   "_134013_",
-  "_134015_",
-  "_134017_",
-  "_134019_",
-  "_134021_",
   "_134023_",
   "_134027_",
-  "_134029_",
   "_134033_",
   "_134034_",
   "_134036_",
   "_134038_",
   "_134039_",
-  "_134041_",
-  "_134044_",
-  "_134046_",
   "_134049_",
-  "_134053_",
   "_134055_",
   "_134056_",
   "_134058_",
   "_134060_",
   "_134062_",
-  "_134064_",
-  "_134066_",
-  "_134068_",
   "_134070_",
-  "_134075_",
   "_134078_",
   "_134079_",
   "_134082_",
@@ -616,54 +434,39 @@ except = [
   "_134085_",
   "_134088_",
   "_134090_",
-  "_134094_",
   "_134096_",
   "_134097_",
   "_134100_",
   "_134102_",
-  "_134104_",
-  "_134107_",
-  "_134109_",
-  "_134111_",
   "_134114_",
   "_134115_",
   "_134117_",
   "_134119_",
   "_134121_",
-  "_134123_",
   "_134125_",
-  "_134128_",
   "_134130_",
   "_134131_",
   "_134133_",
   "_134135_",
   "_134137_",
-  "_134139_",
   "_134142_",
   "_134144_",
-  "_134147_",
   "_134149_",
   "_134150_",
   "_134153_",
   "_134155_",
   "_134158_",
   "_134160_",
-  "_134163_",
   "_134165_",
   "_134166_",
   "_134168_",
   "_134170_",
-  "_134172_",
-  "_134174_",
-  "_134176_",
   "_134178_",
   "_134180_",
-  "_134183_",
   "_134185_",
   "_134186_",
   "_134189_",
   "_134191_",
-  "_134193_",
   "_134195_",
   "_134198_",
   "_134200_",
@@ -672,9 +475,7 @@ except = [
   "_134206_",
   "_134208_",
   "_134209_",
-  "_134211_",
   "_134213_",
-  "_134215_",
   "_134218_",
   "_134219_",
   "_134221_",
@@ -683,7 +484,6 @@ except = [
   "_134226_",
   "_134228_",
   "_134229_",
-  "_134231_",
   "_134235_",
   "_134237_",
   "_134238_",
@@ -808,6 +608,7 @@ except = [
   "_254002_",
   "_254004_",
   "_254006_",
+  "_254008_",
   "_254012_",
   "_254013_",
   "_254015_",
@@ -824,6 +625,7 @@ except = [
   "_254036_",
   "_254038_",
   "_254040_",
+  "_254044_",
   "_254045_",
   "_254046_",
   "_254047_",
@@ -831,23 +633,26 @@ except = [
   "_254051_",
   "_254053_",
   "_254055_",
-  "_254059_",
+  "_254057_",
+  "_254058_",
   "_254060_",
   "_254062_",
   "_254064_",
   "_254066_",
   "_254068_",
-  "_254070_",
+  "_254072_",
   "_254073_",
   "_254075_",
   "_254079_",
   "_254081_",
   "_254083_",
   "_254085_",
+  "_254087_",
   "_254088_",
   "_254090_",
   "_254092_",
   "_254094_",
+  "_254096_",
   "_254097_",
   "_254100_",
   "_254102_",
@@ -863,6 +668,7 @@ except = [
   "_254121_",
   "_254123_",
   "_254125_",
+  "_254127_",
   "_254128_",
   "_254130_",
   "_254132_",
@@ -873,6 +679,7 @@ except = [
   "_254144_",
   "_254146_",
   "_254148_",
+  "_254150_",
   "_254151_",
   "_254153_",
   "_254155_",
@@ -883,11 +690,11 @@ except = [
   "_254166_",
   "_254168_",
   "_254170_",
+  "_254173_",
   "_254174_",
   "_254176_",
   "_254178_",
   "_254180_",
-  "_254182_",
   "_254183_",
   "_254185_",
   "_254187_",
@@ -900,6 +707,7 @@ except = [
   "_254200_",
   "_254202_",
   "_254204_",
+  "_254206_",
   "_254208_",
   "_254209_",
   "_254211_",
@@ -908,7 +716,6 @@ except = [
   "_254216_",
   "_254218_",
   "_254220_",
-  "_254223_",
   "_254224_",
   "_254226_",
   "_254228_",
@@ -918,11 +725,11 @@ except = [
   "_254235_",
   "_254236_",
   "_254238_",
+  "_254240_",
   "_254241_",
   "_254243_",
   "_254245_",
   "_254247_",
-  "_254249_",
   "_254251_",
   "_254253_",
   "_254255_",
@@ -932,11 +739,13 @@ except = [
   "_254263_",
   "_254265_",
   "_254267_",
+  "_254269_",
   "_254270_",
   "_254272_",
   "_254274_",
   "_254276_",
   "_254278_",
+  "_254280_",
   "_254281_",
   "_254283_",
   "_254285_",
@@ -1071,10 +880,8 @@ except = [
   "_254550_",
   "_254552_",
   "_254554_",
-  "_254560_",
   "_254562_",
   "_254568_",
-  "_254572_",
   "_254574_",
   "_254583_",
   "_254585_",
@@ -1095,6 +902,7 @@ except = [
   "_268472_",
   "_268474_",
   "_268476_",
+  "_268480_",
   "_268481_",
   "_268483_",
   "_268484_",
@@ -1102,7 +910,6 @@ except = [
   "_268488_",
   "_268490_",
   "_268492_",
-  "fanout1021",
   "fanout1082",
   "fanout1083",
   "fanout1084",
@@ -1118,8 +925,6 @@ except = [
   "fanout1131",
   "fanout1132",
   "fanout1133",
-  "fanout1134",
-  "fanout1135",
   "fanout2147",
   "fanout2148",
   "fanout2149",
@@ -1129,6 +934,7 @@ except = [
   "fanout2153",
   "fanout2154",
   "fanout5296",
+  "fanout5297",
   "fanout6791",
   "fanout6809",
   "fanout6810",
@@ -1144,6 +950,22 @@ except = [
   "u_core.u_sample_time.edges_q[1]$_DFFE_PN0P_",
   "u_core.u_sample_time.geared_correction[37]$_DFF_PN0_",
   "u_core.u_sample_time.jump_q$_DFF_PN0_",
+  "u_core.u_sample_time.measured_q$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[10]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[11]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[12]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[13]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[14]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[15]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[16]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[17]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[18]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[19]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[20]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[21]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[22]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[8]$_DFF_PN0_",
+  "u_core.u_sample_time.quarter_error_q[9]$_DFF_PN0_",
   "u_core.u_sample_time.quarter_q$_DFF_PN0_",
   "u_core.u_sample_time.suspect_q$_DFFE_PN0P_",
   "u_core.u_sample_time.toggle_last_q$_DFF_PN0_",

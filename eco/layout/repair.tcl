@@ -30,23 +30,10 @@ foreach mode $modes {
   read_sdc -mode $mode $copy
 }
 
-# Before routing, sign-off's extraction of the frozen layout, where new nets have none and are timed on their pins
-# alone until the estimate below. After routing, the flow's extraction of every wire, with the via resistances of
-# sign-off's extraction, as in the report step.
-set routed [expr { [info exists ::env(IFR_SAMPLE_ROUTED)] && $::env(IFR_SAMPLE_ROUTED) }]
-if { $routed } {
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $::env(IFR_SAMPLE_WORK)/routed.spef
-  read_spef -name slow $::env(IFR_SAMPLE_WORK)/routed.spef
-  read_spef -name fast $::env(IFR_SAMPLE_WORK)/routed.spef
-} else {
-  read_spef -name slow $::env(IFR_SAMPLE_SPEF_DIR)/slow_1p08V_125C.spef
-  read_spef -name fast $::env(IFR_SAMPLE_SPEF_DIR)/fast_1p32V_m40C.spef
-}
+# sign-off's extraction of the frozen layout. New nets have none and are timed on their pins alone until the
+# routed layout is extracted.
+read_spef -name slow $::env(IFR_SAMPLE_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -name fast $::env(IFR_SAMPLE_SPEF_DIR)/fast_1p32V_m40C.spef
 foreach mode $modes {
   foreach corner {slow fast} {
     define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
@@ -99,9 +86,27 @@ foreach net [$block getNets] {
 report_scenes before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# the new nets have no extraction yet, so slew, load, fanout and timing are repaired on placement estimates, which
+# the copied cones need because synthesis leaves their high-fanout nets unbuffered and their gates at the
+# smallest size. The frozen layout meets every mode, so the repair reaches the new logic first.
+estimate_parasitics -placement
+repair_design
+report_scenes estimated
+
+# only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the repair
+# reaches the new logic first. It sizes, swaps pins, splits loads and clones gates, aiming 0.2 ns above the
+# estimate for the routed wires. Its rebuffering built chains of single-load buffers on the copied cones, about
+# 4 ns of a routed path, and removing buffers would remove cells of the frozen layout.
+repair_timing -setup -sequence "sizeup,swap,split,clone" -setup_margin 0.2 -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin $::env(IFR_SAMPLE_HOLD_MARGIN)
+report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
+
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
 # A resized cell of release 1.4 keeps its place: where its new size overlaps a cell that cannot move or leaves the
-# core, it gets its old size back and is held for the rest of the repair. Every cell of release 1.4 is locked
-# before legalization, so that only new cells move.
+# core, it gets its old size back. Every cell of release 1.4 is then locked, so legalization moves new cells only.
 set source [open $::env(IFR_SAMPLE_WORK)/net_pins.txt]
 while { [gets $source line] >= 0 } {
   foreach pin [lindex $line 1] {
@@ -109,25 +114,47 @@ while { [gets $source line] >= 0 } {
   }
 }
 close $source
-set core [$block getCoreArea]
-set kept_sizes 0
-set restored 0
-set held_cells {}
 
-proc fits { inst rows tall } {
+set core [$block getCoreArea]
+set rows [dict create]
+set tall {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  if { $status == "NONE" || $status == "UNPLACED" } {
+    continue
+  }
+  if { ![info exists frozen($name)] && $status == "PLACED" } {
+    continue
+  }
   set box [$inst getBBox]
-  set core $::core
-  if { [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax] } {
+  set right [$box xMax]
+  if { [info exists frozen($name)] && $frozen($name) != [[$inst getMaster] getName] } {
+    # its own old footprint, which the others must leave free in case it is given back
+    lappend resized $inst
+    set right [expr { [$box xMin] + [[[ord::get_db] findMaster $frozen($name)] getWidth] }]
+  }
+  if { [$box yMax] - [$box yMin] > [[$inst getMaster] getHeight] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
+    lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    dict lappend rows [$box yMin] [list [$box xMin] $right $name]
+  }
+}
+
+proc fits { inst } {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax] || [$box yMin] < [$::core yMin] || [$box yMax] > [$::core yMax] } {
     return 0
   }
-  if { [dict exists $rows [$box yMin]] } {
-    foreach span [dict get $rows [$box yMin]] {
+  if { [dict exists $::rows [$box yMin]] } {
+    foreach span [dict get $::rows [$box yMin]] {
       if { [lindex $span 2] != [$inst getName] && [$box xMin] < [lindex $span 1] && [lindex $span 0] < [$box xMax] } {
         return 0
       }
     }
   }
-  foreach rect $tall {
+  foreach rect $::tall {
     lassign $rect x0 y0 x1 y1
     if { [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax] } {
       return 0
@@ -136,90 +163,20 @@ proc fits { inst rows tall } {
   return 1
 }
 
-proc keep_in_place {} {
-  set rows [dict create]
-  set tall {}
-  set resized {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    if { $status == "NONE" || $status == "UNPLACED" } {
-      continue
-    }
-    if { ![info exists ::frozen($name)] && $status == "PLACED" } {
-      continue
-    }
-    set box [$inst getBBox]
-    set right [$box xMax]
-    if { [info exists ::frozen($name)] && $::frozen($name) != [[$inst getMaster] getName] } {
-      # its own old footprint, which the others must leave free in case it is given back
-      lappend resized $inst
-      set right [expr { [$box xMin] + [[[ord::get_db] findMaster $::frozen($name)] getWidth] }]
-    }
-    if { [$box yMax] - [$box yMin] > [[$inst getMaster] getHeight] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad] } {
-      lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      dict lappend rows [$box yMin] [list [$box xMin] $right $name]
-    }
+set kept_sizes 0
+set restored 0
+foreach inst $resized {
+  set name [$inst getName]
+  if { [fits $inst] } {
+    utl::info FLW 1042 "$name resized to [[$inst getMaster] getName] in place"
+    incr kept_sizes
+  } else {
+    utl::info FLW 1044 "$name back to $frozen($name): [[$inst getMaster] getName] does not fit in place"
+    $inst swapMaster [[ord::get_db] findMaster $frozen($name)]
+    incr restored
   }
-
-  set kept 0
-  set given_back 0
-  foreach inst $resized {
-    set name [$inst getName]
-    if { [fits $inst $rows $tall] } {
-      incr kept
-    } else {
-      utl::info FLW 1044 "$name back to $::frozen($name): [[$inst getMaster] getName] does not fit in place"
-      $inst swapMaster [[ord::get_db] findMaster $::frozen($name)]
-      $inst setDoNotTouch 1
-      lappend ::held_cells $inst
-      incr given_back
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
-  }
-  set ::kept_sizes $kept
-  incr ::restored $given_back
-  return $given_back
-}
-
-if { $routed } {
-  # on the routed wires only sizes and pin swaps change, since a new cell's net would be timed without wires. The
-  # resizer tells the global router of every changed net, which crashes unless an incremental session is open, as
-  # in the frozen ECO stage. The route step then routes every net of the change again.
-  source $::env(IFR_FLOW_DIR)/route_layers.tcl
-  source $::env(IFR_FLOW_DIR)/route_global_setup.tcl
-  global_route -start_incremental
-  for { set round 0 } { $round < 4 } { incr round } {
-    repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -skip_last_gasp -repair_tns 100
-    if { [keep_in_place] == 0 } {
-      break
-    }
-  }
-} else {
-  # the new nets have no extraction yet, so slew, load, fanout and timing are repaired on placement estimates,
-  # which the copied cones need because synthesis leaves their high-fanout nets unbuffered and their gates at the
-  # smallest size. The frozen layout meets every mode, so the repair reaches the new logic first.
-  estimate_parasitics -placement
-  repair_design
-  report_scenes estimated
-
-  # only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the
-  # repair reaches the new logic first. It sizes, swaps pins, splits loads and clones gates, aiming 0.2 ns above
-  # the estimate for the routed wires. Its rebuffering built chains of single-load buffers on the copied cones,
-  # about 4 ns of a routed path, and removing buffers would remove cells of the frozen layout.
-  repair_timing -setup -sequence "sizeup,swap,split,clone" -setup_margin 0.2 -skip_last_gasp -repair_tns 100
-}
-repair_timing -hold -hold_margin $::env(IFR_SAMPLE_HOLD_MARGIN)
-report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
-keep_in_place
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-
-foreach net $held {
-  $net setDoNotTouch 0
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
 }
 
 set locked {}

@@ -34,12 +34,14 @@ lock, which `signoff lock` compares, so a change of function is now an ECO:
 its RTL, model, testbench and specification changes are patches in `eco/`
 that apply to a copy, and release 1.4 rebuilds unchanged. The first, of the
 sample time base (`eco/README.rst`), has its model, RTL, testbench and a
-layout stage on release 1.4's database. Its testbench passes on the patched
-RTL (run `bench18`, patches of commit c9fa149). Its routed layout keeps the
-toggle's crossing offset inside its window but misses setup by 4.1 ns on the
-copied logic and the 52% utilization by 0.12 points (runs `ecolayout18d` and
-`offset18d`, layout scripts of commit 86e0daf on c9fa149), so it is not
-signed off and there is no release 1.5 yet.
+layout stage on release 1.4's database. Its revision 3e passes the model's
+checks (run `ecomodel19f`, 0.0226 sample) and the testbench (run `bench19f`,
+0.0218 sample, lock 0.51 us), both at commit ee5d480. Its routed layout (run
+`ecolayout19g`) keeps the 52% utilization (51.96%), moves none of release
+1.4's cells, passes the frozen check and keeps the toggle's crossing offset
+inside its window (runs `sign19g` and `offset19g`), but misses setup at slow
+by 0.92 ns at sign-off, so it is not signed off and there is no release 1.5
+yet.
 
 ## Targets and results
 
