@@ -273,8 +273,8 @@ which ``make ci`` runs).
 A module synthesis of ``ifr_sample_time`` alone (Yosys with its default ABC
 mapping and the slow Liberty, run modsyn19, an estimate) gives 33,381 um2
 against release 1.4's 28,938 um2. The four-state simulation
-(``scripts/xstate_sim.py``) passed on a synthesized netlist of revision 3's
-patched RTL and has not been run on revision 3e.
+(``scripts/xstate_sim.py``) passes on the ECO's layout of revision 3e (run
+xstate19, 1,386 cycles with no unknown control output).
 
 Layout stage
 ------------
@@ -455,8 +455,8 @@ offset19g, inside the window), and the compensation (``TOGGLE_OFFSET``,
 
 Still to come: setup closure, possibly by the routed repair of run
 ecolayout19i once its route finishes, the ECO's full sign-off, the project's
-scripts on its layout (clock report, hold share, shift drop, scan and timed
-simulations, four-state simulation, MBIST, hand-off views), and one
+other scripts on its layout (clock report, hold share, shift drop, scan and
+timed simulations, MBIST, hand-off views), and one
 uninterrupted ``make signoff`` of its commit. The error bound of 0.025 sample
 rests on the offsets at the slow and fast corners and is not met over the
 whole window that sign-off can judge (design review V3).

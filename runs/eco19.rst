@@ -180,12 +180,27 @@ measured offsets::
     worst error 0.0239 sample (limit 0.025), worst lock 0.24 us (limit 10 us)
     PASS
 
+The model's option for measured offsets fails as it must on offsets outside
+the window (run offsetbad19, 0.60 ns at slow and 0.45 ns at fast)::
+
+    worst error 0.0307 sample (limit 0.025), worst lock 0.30 us (limit 10 us)
+    FAIL: 101 of 132 ratio and crossing set pairs, 7 -300 ppm/slow, 7 -100 ppm/slow, ...
+
 The layout picture of run ecolayout19g is ``eco19_layout.png``.
+
+The four-state simulation (``scripts/xstate_sim.py --odb`` on
+ecolayout19g's database, run xstate19) passes: no unknown control output in
+1,386 core cycles after reset, 75 s.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 7aeb88d with an empty ``HOME`` (run ci19)
+passed, ``make ci`` in 932 s, which now runs ``make eco-units`` as well.
 
 Not run
 -------
 
-Setup closure, the ECO's full sign-off, the project's scripts on its layout,
-the four-state simulation of revision 3e, coverage and mutants with the
-patched bench, and one uninterrupted ``make signoff`` of the ECO were not
-run.
+Setup closure, the ECO's full sign-off, the project's other scripts on its
+layout, coverage and mutants with the patched bench, and one uninterrupted
+``make signoff`` of the ECO were not run.

@@ -820,3 +820,30 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 0.261/0.266 ns slow, 0.084 ns fast, inside the window; the model at these offsets 0.0239 sample, lock 0.24 us (record ``eco19.rst``)
+   * - ``offsetbad19``
+     - the patched model's ratio check of ee5d480 with ``--toggle-offsets 0.60 0.60 0.45 0.45``, ten processes
+     - model
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - fails as it must, 0.0307 sample, 101 of 132 ratio and offset set pairs (record ``eco19.rst``)
+   * - ``xstate19``
+     - ``scripts/xstate_sim.py --odb`` on ecolayout19g's database
+     - four-state simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 1,386 cycles with no unknown control output, 75 s (record ``eco19.rst``)
+   * - ``ci19``
+     - ``.ci/run`` on a clean clone of 7aeb88d, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 932 s with ``make eco-units`` in it (record ``eco19.rst``)
