@@ -926,5 +926,7 @@ toggle's offset and the rounding to the edge error in its register stage
 instead of the latency, so that release 1.4's latency logic is kept. The edge
 errors are unchanged by that, and the count error loses those 0.22 ns. The
 ratio check gives 0.0226 sample and a lock of 0.32 us, and the stop check
-0.0193 sample and 1.71 us, on revision 3c. Revision 3c itself was not
-reviewed again.
+0.0193 sample and 1.71 us, on revision 3c. Revision 3e then rounds the edge
+error to 2^-16 sample before its register and keeps the count window's terms
+apart in synthesis, with the same check figures (run ecomodel19f). Neither 3c
+nor 3e was reviewed again.
