@@ -57,6 +57,11 @@ checked by the model's ratio and stop checks and the tracker's vectors:
      - 0.0226 sample, lock 0.32 us; 0.0193 sample, 1.71 us (run ecomodel19f,
        ``make eco-model`` with three processes, every bad design failing)
 
+Revision 3b before its adder changes passed the unit benches and sign-off's
+bench check (run bench19, 0.0218 sample, lock 0.51 us), and its constraint
+file was tried on ecolayout18d's database (run sdccheck19): each pattern
+matches its register and pins, and the toggle's path meets its 1.0 ns by
+0.239 ns and the Gray bits their 3.5 ns by 2.72 ns at slow without derates.
 On revision 3e ``make eco-units`` passes (run units19f, 18,238 vector edges
 without a mismatch) and ``make eco-bench`` passes with
 ``bench_sample_time_error`` 0.0218 sample and ``bench_sample_time_lock_us``

@@ -803,7 +803,7 @@ estimates until the clock tree and extraction.
      - not run
      - the route after it did not finish its global routing in 25 minutes; the pass is taken out again (record ``eco19.rst``)
    * - ``sign19g``
-     - ``signoff run signoff/ifr_sample.toml -j 12 --only parasitics,slack,frozen`` on ecolayout19g with the exceptions that ``eco/frozen_except.py`` wrote for it
+     - ``signoff run signoff/ifr_sample.toml -j 12 --only parasitics,slack,frozen`` on ecolayout19g with the exceptions that ``eco/frozen_except.py`` wrote for it, as committed in 7aeb88d
      - partial sign-off of the ECO
      - -0.924 (sign-off)
      - -47.69
@@ -812,7 +812,7 @@ estimates until the clock tree and extraction.
      - not run
      - frozen items 6 of 6 (the pending row for them removed), parasitics 3 of 3, slack open on 88 endpoints (record ``eco19.rst``)
    * - ``offset19g``
-     - ``make eco-offset ECO_MODEL_JOBS=10`` on ecolayout19g with sign19g's extraction
+     - ``make eco-offset ECO_MODEL_JOBS=10`` on ecolayout19g with sign19g's extraction, scripts as committed in 7aeb88d
      - offset check and model
      - not timed
      - not timed
@@ -830,7 +830,7 @@ estimates until the clock tree and extraction.
      - not run
      - fails as it must, 0.0307 sample, 101 of 132 ratio and offset set pairs (record ``eco19.rst``)
    * - ``xstate19``
-     - ``scripts/xstate_sim.py --odb`` on ecolayout19g's database
+     - ``scripts/xstate_sim.py --odb`` on ecolayout19g's database, script of 7aeb88d (release 1.4's)
      - four-state simulation
      - not timed
      - not timed
@@ -847,3 +847,21 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 932 s with ``make eco-units`` in it (record ``eco19.rst``)
+   * - ``bench19``
+     - ``make eco-units`` and ``make eco-bench`` on revision 3b before its adder changes (commit 3d732f3 without the prefix adders)
+     - unit benches, sign-off's bench check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed: 11,219 vector edges without a mismatch, ``bench_sample_time_error`` 0.0218, lock 0.51 us, 342 s (record ``eco19.rst``)
+   * - ``sdccheck19``
+     - OpenSTA with ``flow/sdc/func.sdc`` and ``eco/sdc/sample_func.sdc`` (commit 3d732f3) on ecolayout18d's database
+     - constraint check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - each pattern matches its register and pins (1 and 1, 8 and 8); the toggle path meets 1.0 ns by 0.239 ns and the Gray bits 3.5 ns by 2.72 ns at slow without derates (record ``eco19.rst``)
