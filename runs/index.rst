@@ -865,3 +865,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - each pattern matches its register and pins (1 and 1, 8 and 8); the toggle path meets 1.0 ns by 0.239 ns and the Gray bits 3.5 ns by 2.72 ns at slow without derates (record ``eco19.rst``)
+   * - ``offset18d``
+     - ``make eco-offset`` on ecolayout18d with sign-off's extraction of it, ``eco/sample_offset.py`` of 6f8c420
+     - offset check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 0.269/0.266 ns slow, 0.084/0.080 ns fast, inside the window (record ``eco18.rst``)
