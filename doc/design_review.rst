@@ -929,4 +929,10 @@ ratio check gives 0.0226 sample and a lock of 0.32 us, and the stop check
 0.0193 sample and 1.71 us, on revision 3c. Revision 3e then rounds the edge
 error to 2^-16 sample before its register and keeps the count window's terms
 apart in synthesis, with the same check figures (run ecomodel19f). Neither 3c
-nor 3e was reviewed again.
+nor 3e was reviewed again. Revision 3g changes the RTL alone, for timing on the
+frozen layout: the four-edge sum gets a register of its own, so the error
+register keeps release 1.4's count error and its load at every count step, and
+the gear, the sum's emptiness, the armed count step and the unlocked count
+check get registers of their own. Its ports match the model bit for bit over
+the 18,238 vector edges, so the model's check figures stand; it was not
+reviewed again.

@@ -123,7 +123,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +675,425 @@
+@@ -572,67 +675,435 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -197,8 +197,11 @@
 +leaves the overshoot of gears 1 and 2 within 0.2% of the values below, an
 +estimate (design review W4).
 +
-+The error register sums the errors of four successive edges, and the fourth
-+makes one correction of ``s`` and of the increment. Any four successive edges
++A register of its own (18 bits, since the edge errors' low bits are zero)
++sums the errors of four successive edges, and the fourth makes one correction
++of ``s`` and of the increment. The error register keeps release 1.4's count
++error, loaded at every count step, which a jump takes whole, so the count
++window selects no multiplexer of either register. Any four successive edges
 +meet ``clk`` at the four phases of ``R = 7``, so at that ratio every
 +correction sees the same sum and the loop has no ripple from edge to edge. Off
 +7, the sum changes only when a phase crosses a ``clk`` edge. The phase gain
@@ -281,35 +284,42 @@
 +last toggle level takes the synchronized toggle. No edge is then seen for the
 +level that the clear leaves.
 +
-+The change adds 24 flops: the toggle in the receive unit and, in the tracker,
++The change adds 48 flops: the toggle in the receive unit and, in the tracker,
 +two synchronizer stages, the last synchronized level, the edge flag, the
 +registered edge error (15 bits) and its mark, the two-bit count of summed
-+edges and the mark of a wide edge error. The gear counter keeps its ten bits.
-+The layout's scan flop ``sg13g2_sdfrbpq_1`` is 63.50 um2 in the kit's
-+Liberty, so the flops take 1,524 um2. On the ECO's layout (run ecolayout19g)
-+the change takes the following cell area.
++edges, the sum (18 bits), the mark of an unlocked count check, and the decoded
++gear (two), the armed count step and the sum's emptiness (three copies, each
++clearing six bits of the sum), which take the count window and the sum's
++first edge off the long paths. Synthesis merges the geared correction's
++sign-extension bits, which the sum now feeds alike, and the jump register,
++which equals the time step's jump choice, so 18 of release 1.4's flops go.
++The gear counter keeps its ten bits. The layout's scan flop
++``sg13g2_sdfrbpq_1`` is 63.50 um2 in the kit's Liberty. On the ECO's layout
++(run ecolayout20d) the change takes the following cell area.
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - Part
 +     - Area (um2)
-+   * - 24 scan flops
-+     - 1,535
-+   * - Copied logic (1,027 cells)
-+     - 9,117
-+   * - Buffers of the repair (81 cells)
-+     - 994
-+   * - Larger sizes of 12 cells of release 1.4, in place
-+     - 62
-+   * - Logic of release 1.4 removed (711 cells)
-+     - -6,452
++   * - 48 scan flops
++     - 3,052
++   * - Copied logic and scan buffers (1,184 cells)
++     - 10,246
++   * - Buffers of the repair (62 cells)
++     - 532
++   * - Larger sizes of 208 cells of release 1.4, in place
++     - 737
++   * - Logic and flops of release 1.4 removed (964 cells)
++     - -9,459
 +
-+The utilization check counts 5,376 um2 more than release 1.4, 51.96% against
-+the 52% limit, which leaves about 1,540 um2. The new flops are spread over the
-+chains within their groups' segments, so two chains have 1,451 flops and six
-+1,450 (11,604 in all), and one load takes 36.3 us. No chain ends on a first
-+synchronizer stage.
++The utilization check counts 5,157 um2 more than release 1.4, 51.96% against
++the 52% limit, which leaves about 1,700 um2. The new flops are spread over the
++chains within their groups' segments, so two chains have 1,452 flops and six
++1,451 (11,610 in all), and one load takes 36.3 us. A new flop whose chain
++successor lies more than 40 um away drives it through a buffer of its own (11
++of them), so that the scan wire stays off its functional path. No chain ends on
++a first synchronizer stage.
 +
 +Error of the sample time
 +~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,7 +613,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2056,12 @@
+@@ -1595,11 +2066,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

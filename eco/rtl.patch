@@ -64,7 +64,7 @@
    output logic [23:0] sample_time,
    output logic [15:0] sample_period_inc,
    output logic [15:0] sample_index_next
-@@ -24,8 +25,15 @@
+@@ -24,8 +25,20 @@
    logic [1:0]  gear_q;
    logic [9:0]  corrections_q;
    logic [25:0] latency_q;
@@ -72,15 +72,20 @@
 +  logic        quarter_q;
 +  logic        measured_q;
 +  logic [22:8] quarter_error_q;
++  logic [25:8] edge_sum_q;
 +  logic [1:0]  edges_q;
-+  logic        suspect_q;
++  logic        unlocked_q;
++  logic        step_armed_q;
++  logic        gear_zero_q;
++  logic        gear_one_q;
++  logic [2:0]  sum_empty_q;
  
    logic [7:0] gray_sync;
 +  logic       toggle_sync;
  
    ifr_sync #(.WIDTH(8)) u_sync (
      .clk   (clk),
-@@ -34,6 +42,13 @@
+@@ -34,6 +47,13 @@
      .q     (gray_sync)
    );
  
@@ -94,7 +99,7 @@
    // synchronized count, extended to 16 bits
    logic [7:0] binary;
    logic [7:0] step;
-@@ -76,10 +91,91 @@
+@@ -76,61 +96,197 @@
      .sum       (error)
    );
  
@@ -102,24 +107,19 @@
 +  // from the second gear a clock stop can leave s a multiple of half a sample off, so the count
 +  // must then agree to a quarter sample
 +  // The window's terms are kept apart, because synthesis for area otherwise chains them behind
-+  // the adder's top bits, on the path of the jump.
-+  (* keep *) logic high_zero;
-+  (* keep *) logic high_one;
-+  (* keep *) logic middle_zero;
-+  (* keep *) logic middle_one;
++  // the adder's top bits, on the path of the jump. Each side of the window is one AND of the top
++  // bits with the middle bits' term, which gear_zero_q (gear_q == 0 in a register of its own)
++  // holds open in gear 0, so that the jump is one gate behind the two sides.
++  (* keep *) logic middle_zero_open;
++  (* keep *) logic middle_one_open;
++  (* keep *) logic window_positive;
++  (* keep *) logic window_negative;
 +
-+  assign high_zero = error[39:25] == '0;
-+  assign high_one = error[39:25] == '1;
-+  assign middle_zero = error[24:22] == '0;
-+  assign middle_one = error[24:22] == '1;
-+
-+  always_comb begin
-+    if (gear_q == 2'd0) begin
-+      far = !(high_zero || high_one);
-+    end else begin
-+      far = !(high_zero && middle_zero || high_one && middle_one);
-+    end
-+  end
++  assign middle_zero_open = gear_zero_q || error[24:22] == '0;
++  assign middle_one_open = gear_zero_q || error[24:22] == '1;
++  assign window_positive = error[39:25] == '0 && middle_zero_open;
++  assign window_negative = error[39:25] == '1 && middle_one_open;
++  assign far = !(window_positive || window_negative);
 +
 +  // toggle edge error, modulo half a sample
 +  // The count lies above bit 23, so the error's low bits give the toggle's error. Bit 22 is a
@@ -164,22 +164,42 @@
 +  assign wide = $signed({quarter_error_q, 8'h00}) >= SUSPECT || $signed({quarter_error_q, 8'h00}) <= -SUSPECT;
 +
 +  // four edge errors summed into one correction
-+  logic [25:0] sum_previous;
-+  logic [25:0] edge_sum;
++  // The sum has its own register, so error_q keeps release 1.4's count error, loaded at every
++  // count step, and the count check selects no multiplexer of either. The edge errors' low
++  // bits are zero, so the sum's are too.
++  logic [25:8] sum_previous;
++  logic [25:8] edge_sum;
 +
-+  assign sum_previous = edges_q == 2'd0 ? 26'd0 : error_q[25:0];
++  // sum_empty_q is edges_q == 0, in three registers of its own that each clear six bits of the sum
++  always_comb begin
++    for (int part = 0; part < 3; part++) begin
++      sum_previous[8 + 6*part +: 6] = sum_empty_q[part] ? 6'd0 : edge_sum_q[8 + 6*part +: 6];
++    end
++  end
 +
-+  // the edge error's low bits are zero, so the sum's are the previous sum's
 +  ifr_prefix_adder #(
 +    .WIDTH (18)
 +  ) u_edge_sum_adder (
-+    .a         (sum_previous[25:8]),
++    .a         (sum_previous),
 +    .b         ({{3{quarter_error_q[22]}}, quarter_error_q}),
 +    .carry_in  (1'b0),
-+    .sum       (edge_sum[25:8])
++    .sum       (edge_sum)
 +  );
 +
-+  assign edge_sum[7:0] = sum_previous[7:0];
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      edge_sum_q <= '0;
++    end else if (measured_q) begin
++      edge_sum_q <= edge_sum;
++    end
++  end
++
++  // the correction of four edges, as the loop filter and the time step take it
++  logic [39:3] sum_extended;
++  logic [39:8] stored_sum;
++
++  assign sum_extended = {{14{edge_sum[25]}}, edge_sum, 5'b00000};
++  assign stored_sum = {{14{edge_sum_q[25]}}, edge_sum_q};
  
    // loop filter, gear shifted from fast acquisition to slow tracking
    logic [23:0] frequency_correction;
@@ -187,29 +207,38 @@
    logic [9:0]  gear_limit;
    logic [9:0]  corrections_next;
    logic [1:0]  gear_next;
-@@ -87,50 +183,73 @@
+ 
++  // The shift is selected by the gear's decoded registers, gear_zero_q and gear_one_q.
++  always_comb begin
++    if (gear_zero_q) begin
++      frequency_correction = stored_sum[32:9];
++      frequency_round = stored_sum[8];
++    end else if (gear_one_q) begin
++      frequency_correction = stored_sum[36:13];
++      frequency_round = stored_sum[12];
++    end else begin
++      frequency_correction = {{3{stored_sum[39]}}, stored_sum[39:19]};
++      frequency_round = stored_sum[18];
++    end
++  end
++
    always_comb begin
      case (gear_q)
-       2'd0: begin
+-      2'd0: begin
 -        frequency_correction = error_q[29:6];
 -        gear_limit = 10'd64;
-+        frequency_correction = error_q[32:9];
-+        frequency_round = error_q[8];
-+        gear_limit = 10'd32;
-       end
-       2'd1: begin
+-      end
+-      2'd1: begin
 -        frequency_correction = error_q[34:11];
 -        gear_limit = 10'd576;
-+        frequency_correction = error_q[36:13];
-+        frequency_round = error_q[12];
-+        gear_limit = 10'd224;
-       end
-       default: begin
+-      end
+-      default: begin
 -        frequency_correction = error_q[38:15];
-+        frequency_correction = {{3{error_q[39]}}, error_q[39:19]};
-+        frequency_round = error_q[18];
-         gear_limit = 10'd0;
-       end
+-        gear_limit = 10'd0;
+-      end
++      2'd0: gear_limit = 10'd32;
++      2'd1: gear_limit = 10'd224;
++      default: gear_limit = 10'd0;
      endcase
    end
  
@@ -238,27 +267,42 @@
    end
  
    // phase correction
-   // The geared correction is registered a cycle ahead from the next error and gear, so the
+-  // The geared correction is registered a cycle ahead from the next error and gear, so the
 -  // time step below starts from flops and one multiplexer.
--  logic [39:0] error_next;
-+  // time step below starts from flops and one multiplexer. It is taken ahead of the jump's
-+  // multiplexer, since a jump never uses it, which keeps the count check off its path.
++  // The geared correction is registered a cycle ahead from the next sum and gear, so the
++  // time step below starts from flops and one multiplexer. It is taken from the sum of this
++  // cycle's edge, since it is used only after the fourth edge's sum, which keeps the count
++  // check off its path.
 +  logic        measures;
-   logic        jump_next;
++  (* keep *) logic jump_next;
 +  logic        error_valid_next;
-+  logic [39:0] error_summed;
-+  logic [39:0] error_next;
+   logic [39:0] error_next;
+-  logic        jump_next;
    logic [39:0] geared_correction;
    logic [39:0] time_addend;
  
--  assign error_next = step_one_q ? error : error_q;
--  assign jump_next = step_one_q && (!acquired_q || far);
 +  assign measures = measured_q;
-+  assign jump_next = step_one_q && armed_q && (!acquired_q || far || suspect_q);
-+  assign error_valid_next = jump_next || (measures && edges_q == 2'd3);
++  // step_armed_q is step_one_q && armed_q, and unlocked_q is high until the first jump and
++  // from a wide edge to the next jump, each in a register of its own, so the count window
++  // passes two gates to the jump.
++  assign jump_next = step_armed_q && (unlocked_q || far);
 +
-+  assign error_summed = measures ? {{14{edge_sum[25]}}, edge_sum} : error_q;
-+  assign error_next = jump_next ? error : error_summed;
++  // Each register that a jump sets or clears takes its next value without the jump from flops,
++  // kept apart, and the jump in one gate at its input, since the jump comes last.
++  (* keep *) logic       fourth_edge;
++  (* keep *) logic [1:0] edges_counted;
++  (* keep *) logic       unlocked_held;
++  (* keep *) logic [2:0] sum_empty_held;
++
++  assign fourth_edge = measures && edges_q == 2'd3;
++  assign edges_counted = measures ? edges_q + 2'd1 : edges_q;
++  assign unlocked_held = unlocked_q || measures && !gear_zero_q && wide;
++  assign sum_empty_held = measures ? {3{edges_q == 2'd3}} : sum_empty_q;
++  assign error_valid_next = jump_next || fourth_edge;
++
++  // as in release 1.4, the count error of every count step, which a jump takes whole
+   assign error_next = step_one_q ? error : error_q;
+-  assign jump_next = step_one_q && (!acquired_q || far);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -268,24 +312,35 @@
 -        2'd0: geared_correction <= {{2{error_next[39]}}, error_next[39:2]};
 -        2'd1: geared_correction <= {{4{error_next[39]}}, error_next[39:4]};
 -        default: geared_correction <= {{6{error_next[39]}}, error_next[39:6]};
-+        2'd0: geared_correction <= {{3{error_summed[39]}}, error_summed[39:3]};
-+        2'd1: geared_correction <= {{4{error_summed[39]}}, error_summed[39:4]};
-+        default: geared_correction <= {{6{error_summed[39]}}, error_summed[39:6]};
++        2'd0: geared_correction <= {{3{sum_extended[39]}}, sum_extended[39:3]};
++        2'd1: geared_correction <= {{4{sum_extended[39]}}, sum_extended[39:4]};
++        default: geared_correction <= {{6{sum_extended[39]}}, sum_extended[39:6]};
        endcase
      end
    end
-@@ -148,8 +267,8 @@
+@@ -148,8 +304,19 @@
        take_error <= '0;
        take_geared <= '0;
      end else begin
 -      take_error <= {4{step_one_q && armed_q && jump_next}};
 -      take_geared <= {4{step_one_q && armed_q && !jump_next}};
 +      take_error <= {4{jump_next}};
-+      take_geared <= {4{error_valid_next && !jump_next}};
++      take_geared <= {4{fourth_edge && !jump_next}};
++    end
++  end
++
++  // the sum's emptiness, edges_q == 0, once per six bits of the sum; the copies are kept from being merged
++  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      sum_empty_q <= '1;
++    end else if (rx_clear) begin
++      sum_empty_q <= '1;
++    end else begin
++      sum_empty_q <= sum_empty_held | {3{jump_next}};
      end
    end
  
-@@ -185,6 +304,17 @@
+@@ -185,6 +352,17 @@
      end
    end
  
@@ -303,25 +358,31 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        time_q <= '0;
-@@ -198,6 +328,10 @@
+@@ -198,6 +376,13 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
 +      quarter_q <= 1'b0;
 +      measured_q <= 1'b0;
 +      edges_q <= '0;
-+      suspect_q <= 1'b0;
++      unlocked_q <= 1'b1;
++      step_armed_q <= 1'b0;
++      gear_zero_q <= 1'b1;
++      gear_one_q <= 1'b0;
      end else if (rx_clear) begin
        time_q <= '0;
        inc_q <= INC_RESET;
-@@ -210,25 +344,42 @@
+@@ -210,25 +395,42 @@
        error_q <= '0;
        gear_q <= '0;
        corrections_q <= '0;
 +      quarter_q <= 1'b0;
 +      measured_q <= 1'b0;
 +      edges_q <= '0;
-+      suspect_q <= 1'b0;
++      unlocked_q <= 1'b1;
++      step_armed_q <= 1'b0;
++      gear_zero_q <= 1'b1;
++      gear_one_q <= 1'b0;
      end else begin
        count_q <= count_q + {8'h00, step};
        step_one_q <= step == 8'd1;
@@ -330,6 +391,9 @@
        jump_q <= jump_next;
        error_q <= error_next;
        gear_q <= gear_next;
++      gear_zero_q <= gear_next == 2'd0;
++      gear_one_q <= gear_next == 2'd1;
++      step_armed_q <= step == 8'd1 && (armed_q || step_one_q);
 +      quarter_q <= toggle_sync != toggle_last_q;
 +      measured_q <= quarter_q && acquired_q;
        if (step_one_q) begin
@@ -341,15 +405,9 @@
        end
  
 +      // edge count and wide edge mark
-+      if (jump_next) begin
-+        edges_q <= '0;
-+        suspect_q <= 1'b0;
-+      end else if (measures) begin
-+        edges_q <= edges_q + 2'd1;
-+        if (gear_q != 2'd0 && wide) begin
-+          suspect_q <= 1'b1;
-+        end
-+      end
++      // A wide edge from the second gear unlocks the count check until the next jump.
++      edges_q <= edges_counted & {2{!jump_next}};
++      unlocked_q <= unlocked_held && !jump_next;
 +
        time_q <= time_next;
        if (error_valid_q && jump_q) begin

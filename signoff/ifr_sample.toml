@@ -236,19 +236,19 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the sample time ECO adds the toggle flop, its synchronizer and the tracker's new registers, each hung on a leaf of its own clock tree, removes the two registers that synthesis merges, and sweeps the gates of the tracker's changed logic cones, which it copies anew"
 # exceptions written by eco/frozen_except.py from the layout stage's patch and edit log
 except = [
-  "_133120_",
-  "_133122_",
   "_133134_",
   "_133136_",
-  "_133182_",
   "_133186_",
   "_133188_",
   "_133191_",
+  "_133194_",
   "_133198_",
   "_133200_",
   "_133202_",
+  "_133204_",
   "_133210_",
   "_133212_",
+  "_133215_",
   "_133217_",
   "_133219_",
   "_133221_",
@@ -259,26 +259,15 @@ except = [
   "_133233_",
   "_133235_",
   "_133237_",
-  "_133245_",
-  "_133254_",
-  "_133256_",
   "_133258_",
   "_133260_",
-  "_133467_",
-  "_133468_",
   "_133471_",
   "_133473_",
   "_133478_",
   "_133483_",
-  "_133488_",
-  "_133492_",
-  "_133494_",
   "_133496_",
   "_133502_",
   "_133503_",
-  "_133510_",
-  "_133513_",
-  "_133515_",
   "_133517_",
   "_133520_",
   "_133521_",
@@ -286,79 +275,50 @@ except = [
   "_133526_",
   "_133537_",
   "_133539_",
-  "_133542_",
-  "_133546_",
-  "_133548_",
   "_133550_",
   "_133552_",
   "_133553_",
   "_133560_",
-  "_133563_",
-  "_133568_",
-  "_133570_",
   "_133572_",
   "_133575_",
   "_133577_",
   "_133578_",
   "_133583_",
-  "_133586_",
-  "_133592_",
-  "_133594_",
   "_133596_",
   "_133598_",
   "_133599_",
   "_133600_",
   "_133602_",
   "_133603_",
-  "_133610_",
-  "_133612_",
   "_133617_",
   "_133619_",
   "_133631_",
   "_133632_",
-  "_133641_",
-  "_133643_",
   "_133646_",
   "_133647_",
-  "_133663_",
-  "_133665_",
   "_133669_",
   "_133671_",
   "_133672_",
   "_133686_",
-  "_133691_",
-  "_133692_",
   "_133697_",
   "_133699_",
   "_133700_",
   "_133707_",
-  "_133715_",
-  "_133716_",
   "_133719_",
   "_133721_",
   "_133723_",
   "_133738_",
   "_133740_",
-  "_133747_",
-  "_133748_",
   "_133751_",
   "_133753_",
-  "_133765_",
-  "_133766_",
   "_133770_",
   "_133773_",
   "_133777_",
   "_133779_",
-  "_133787_",
-  "_133793_",
-  "_133795_",
   "_133798_",
   "_133800_",
   "_133802_",
   "_133804_",
-  "_133809_",
-  "_133815_",
-  "_133817_",
   "_133820_",
   "_133822_",
   "_133825_",
@@ -366,188 +326,325 @@ except = [
   "_133828_",
   "_133839_",
   "_133842_",
-  "_133844_",
-  "_133851_",
-  "_133853_",
   "_133857_",
   "_133859_",
   "_133869_",
-  "_133876_",
-  "_133878_",
   "_133880_",
   "_133882_",
   "_133884_",
   "_133890_",
-  "_133897_",
-  "_133899_",
   "_133902_",
   "_133905_",
   "_133907_",
   "_133911_",
-  "_133919_",
-  "_133921_",
   "_133924_",
   "_133926_",
   "_133927_",
   "_133936_",
-  "_133944_",
-  "_133946_",
   "_133949_",
   "_133951_",
   "_133952_",
   "_133957_",
-  "_133966_",
-  "_133968_",
   "_133970_",
   "_133972_",
   "_133973_",
-  "_133983_",
-  "_133985_",
   "_133987_",
   "_133989_",
   "_133991_",
   "_133992_",
   "_133996_",
   "_133998_",
-  "_134006_",
-  "_134008_",
   "_134011_",
   "_134013_",
   "_134023_",
   "_134027_",
-  "_134033_",
-  "_134034_",
   "_134036_",
   "_134038_",
   "_134039_",
   "_134049_",
-  "_134055_",
-  "_134056_",
   "_134058_",
   "_134060_",
   "_134062_",
   "_134070_",
-  "_134078_",
-  "_134079_",
   "_134082_",
   "_134084_",
   "_134085_",
   "_134088_",
   "_134090_",
-  "_134096_",
-  "_134097_",
   "_134100_",
   "_134102_",
-  "_134114_",
-  "_134115_",
   "_134117_",
   "_134119_",
   "_134121_",
   "_134125_",
-  "_134130_",
-  "_134131_",
   "_134133_",
   "_134135_",
   "_134137_",
   "_134142_",
   "_134144_",
-  "_134149_",
-  "_134150_",
   "_134153_",
   "_134155_",
   "_134158_",
   "_134160_",
-  "_134165_",
-  "_134166_",
   "_134168_",
   "_134170_",
   "_134178_",
   "_134180_",
-  "_134185_",
-  "_134186_",
   "_134189_",
   "_134191_",
   "_134195_",
   "_134198_",
-  "_134200_",
-  "_134203_",
-  "_134204_",
   "_134206_",
   "_134208_",
   "_134209_",
   "_134213_",
-  "_134218_",
-  "_134219_",
   "_134221_",
   "_134223_",
   "_134224_",
   "_134226_",
   "_134228_",
   "_134229_",
-  "_134235_",
   "_134237_",
   "_134238_",
   "_134242_",
-  "_134244_",
-  "_134246_",
-  "_134247_",
   "_134249_",
   "_134250_",
   "_134252_",
+  "_134755_",
+  "_134763_",
+  "_134769_",
+  "_134771_",
   "_134775_",
   "_134778_",
   "_134781_",
-  "_134853_",
-  "_134855_",
-  "_134857_",
-  "_134860_",
-  "_134862_",
-  "_134864_",
-  "_134868_",
-  "_134870_",
-  "_134879_",
-  "_134881_",
-  "_134884_",
-  "_134886_",
-  "_134888_",
-  "_134891_",
-  "_134893_",
-  "_134895_",
-  "_134900_",
-  "_134902_",
-  "_134904_",
-  "_134907_",
-  "_134909_",
-  "_134911_",
-  "_134914_",
-  "_134916_",
-  "_134918_",
-  "_134922_",
-  "_134924_",
-  "_134926_",
-  "_134929_",
-  "_134931_",
-  "_134933_",
-  "_134936_",
-  "_134938_",
-  "_134940_",
-  "_134944_",
-  "_134946_",
-  "_134948_",
+  "_135178_",
+  "_135180_",
+  "_135185_",
+  "_135186_",
+  "_135189_",
   "_135195_",
   "_135197_",
   "_135199_",
   "_135201_",
+  "_135204_",
+  "_135205_",
+  "_135206_",
+  "_135209_",
+  "_135211_",
+  "_135213_",
+  "_135217_",
+  "_135218_",
+  "_135219_",
+  "_135221_",
+  "_135223_",
+  "_135225_",
+  "_135227_",
+  "_135230_",
+  "_135232_",
+  "_135234_",
   "_135237_",
   "_135239_",
   "_135241_",
   "_135243_",
   "_135245_",
+  "_135247_",
+  "_135248_",
+  "_135250_",
+  "_135252_",
+  "_135253_",
+  "_135255_",
+  "_135257_",
+  "_135259_",
+  "_135261_",
   "_135263_",
+  "_135267_",
+  "_135268_",
+  "_135271_",
+  "_135274_",
+  "_135276_",
+  "_135278_",
+  "_135280_",
+  "_135282_",
+  "_135287_",
+  "_135288_",
+  "_135291_",
+  "_135293_",
+  "_135295_",
+  "_135298_",
+  "_135300_",
+  "_135301_",
+  "_135303_",
+  "_135306_",
+  "_135307_",
+  "_135309_",
+  "_135311_",
+  "_135313_",
+  "_135317_",
+  "_135318_",
+  "_135319_",
+  "_135322_",
+  "_135324_",
+  "_135326_",
+  "_135328_",
+  "_135330_",
+  "_135332_",
+  "_135335_",
+  "_135337_",
+  "_135339_",
+  "_135341_",
   "_135344_",
   "_135346_",
+  "_135348_",
+  "_135349_",
+  "_135353_",
+  "_135356_",
+  "_135358_",
+  "_135360_",
+  "_135362_",
+  "_135364_",
+  "_135366_",
+  "_135370_",
+  "_135372_",
   "_135374_",
   "_135376_",
+  "_135386_",
+  "_135392_",
+  "_135393_",
+  "_135396_",
+  "_135398_",
+  "_135400_",
+  "_135402_",
+  "_135404_",
+  "_135406_",
+  "_135410_",
+  "_135411_",
+  "_135412_",
+  "_135415_",
+  "_135417_",
+  "_135419_",
+  "_135421_",
+  "_135423_",
+  "_135425_",
+  "_135428_",
+  "_135430_",
+  "_135431_",
+  "_135434_",
+  "_135435_",
+  "_135436_",
+  "_135439_",
+  "_135441_",
+  "_135443_",
+  "_135447_",
+  "_135448_",
+  "_135449_",
+  "_135452_",
+  "_135454_",
+  "_135456_",
+  "_135459_",
+  "_135461_",
+  "_135463_",
+  "_135465_",
+  "_135468_",
+  "_135469_",
+  "_135471_",
+  "_135473_",
+  "_135476_",
+  "_135478_",
+  "_135479_",
+  "_135481_",
+  "_135483_",
+  "_135486_",
+  "_135488_",
+  "_135490_",
+  "_135492_",
+  "_135494_",
+  "_135497_",
+  "_135498_",
+  "_135499_",
+  "_135502_",
+  "_135504_",
+  "_135506_",
+  "_135508_",
+  "_135510_",
+  "_135511_",
+  "_135516_",
+  "_135517_",
+  "_135518_",
+  "_135521_",
+  "_135523_",
+  "_135525_",
+  "_135528_",
+  "_135530_",
+  "_135532_",
+  "_135535_",
+  "_135537_",
+  "_135539_",
+  "_135542_",
+  "_135543_",
+  "_135544_",
+  "_135546_",
+  "_135548_",
+  "_135550_",
+  "_135567_",
+  "_135569_",
+  "_135571_",
+  "_135573_",
+  "_135575_",
+  "_135577_",
+  "_135579_",
+  "_135581_",
+  "_135583_",
+  "_135585_",
+  "_135588_",
+  "_135590_",
+  "_135594_",
+  "_135863_",
+  "_135865_",
+  "_135868_",
+  "_135870_",
+  "_135872_",
+  "_135874_",
+  "_135876_",
+  "_135879_",
+  "_135881_",
+  "_135883_",
+  "_135885_",
+  "_135887_",
+  "_135889_",
+  "_135891_",
+  "_135893_",
+  "_135895_",
+  "_135897_",
+  "_136148_",
+  "_136312_",
+  "_136314_",
+  "_136315_",
+  "_136317_",
+  "_136319_",
+  "_136321_",
+  "_136323_",
+  "_136325_",
+  "_136326_",
+  "_136328_",
+  "_136330_",
+  "_136332_",
+  "_136334_",
+  "_136337_",
+  "_136339_",
+  "_136341_",
+  "_136343_",
+  "_136346_",
+  "_136350_",
+  "_136351_",
+  "_136353_",
+  "_136388_",
+  "_136391_",
+  "_136393_",
+  "_136395_",
+  "_136397_",
+  "_136399_",
+  "_136401_",
+  "_136410_",
   "_136415_",
   "_136418_",
   "_136421_",
@@ -555,14 +652,147 @@ except = [
   "_136427_",
   "_136432_",
   "_136434_",
+  "_136437_",
+  "_136439_",
+  "_136441_",
   "_136443_",
   "_136445_",
-  "_228374_",
-  "_228376_",
+  "_136447_",
+  "_136449_",
+  "_136451_",
+  "_136454_",
+  "_136456_",
+  "_136459_",
+  "_136462_",
+  "_136464_",
+  "_136466_",
+  "_136468_",
+  "_136470_",
+  "_136472_",
+  "_136474_",
+  "_136476_",
+  "_136480_",
+  "_136482_",
+  "_136484_",
+  "_136486_",
+  "_136488_",
+  "_136491_",
+  "_136493_",
+  "_136496_",
+  "_136498_",
+  "_136500_",
+  "_136502_",
+  "_136505_",
+  "_136507_",
+  "_136510_",
+  "_136512_",
+  "_136514_",
+  "_136516_",
+  "_136519_",
+  "_136521_",
+  "_136524_",
+  "_136526_",
+  "_136530_",
+  "_136532_",
+  "_136534_",
+  "_136536_",
+  "_136538_",
+  "_136543_",
+  "_136545_",
+  "_136547_",
+  "_136549_",
+  "_136551_",
+  "_136554_",
+  "_136556_",
+  "_136558_",
+  "_136560_",
+  "_136561_",
+  "_136563_",
+  "_136565_",
+  "_136568_",
+  "_136570_",
+  "_136573_",
+  "_136575_",
+  "_136577_",
+  "_136581_",
+  "_136583_",
+  "_136585_",
+  "_136588_",
+  "_136590_",
+  "_136592_",
+  "_136594_",
+  "_136597_",
+  "_136601_",
+  "_136603_",
+  "_136613_",
+  "_136615_",
+  "_136617_",
+  "_136619_",
+  "_136621_",
+  "_136623_",
+  "_136629_",
+  "_136633_",
+  "_136635_",
+  "_136637_",
+  "_136640_",
+  "_136642_",
+  "_136648_",
+  "_136650_",
+  "_136652_",
+  "_136654_",
+  "_136658_",
+  "_136660_",
+  "_136662_",
+  "_136664_",
+  "_136667_",
+  "_136669_",
+  "_136671_",
+  "_136673_",
+  "_136682_",
+  "_136684_",
+  "_136686_",
+  "_136690_",
+  "_136693_",
+  "_136695_",
+  "_136701_",
+  "_136703_",
+  "_136705_",
+  "_136707_",
+  "_136710_",
+  "_136712_",
+  "_136718_",
+  "_136722_",
+  "_136724_",
+  "_136726_",
+  "_136728_",
+  "_136730_",
+  "_136732_",
+  "_136734_",
+  "_136736_",
+  "_136738_",
+  "_136740_",
+  "_136743_",
+  "_136747_",
+  "_136750_",
+  "_136752_",
+  "_136754_",
+  "_136757_",
+  "_136759_",
+  "_136761_",
+  "_136763_",
+  "_136766_",
+  "_136768_",
+  "_136770_",
+  "_136772_",
+  "_136774_",
+  "_136776_",
+  "_136778_",
+  "_136780_",
+  "_136782_",
+  "_136784_",
   "_228379_",
   "_228381_",
   "_228383_",
-  "_228385_",
   "_228387_",
   "_228389_",
   "_228390_",
@@ -586,7 +816,6 @@ except = [
   "_228423_",
   "_228425_",
   "_228427_",
-  "_228429_",
   "_228477_",
   "_228479_",
   "_228481_",
@@ -603,12 +832,15 @@ except = [
   "_228504_",
   "_228506_",
   "_228508_",
+  "_253980_",
+  "_253991_",
   "_253999_",
   "_254000_",
   "_254002_",
   "_254004_",
   "_254006_",
   "_254008_",
+  "_254010_",
   "_254012_",
   "_254013_",
   "_254015_",
@@ -635,11 +867,13 @@ except = [
   "_254055_",
   "_254057_",
   "_254058_",
+  "_254059_",
   "_254060_",
   "_254062_",
   "_254064_",
   "_254066_",
   "_254068_",
+  "_254070_",
   "_254072_",
   "_254073_",
   "_254075_",
@@ -673,6 +907,7 @@ except = [
   "_254130_",
   "_254132_",
   "_254134_",
+  "_254137_",
   "_254138_",
   "_254140_",
   "_254142_",
@@ -684,6 +919,7 @@ except = [
   "_254153_",
   "_254155_",
   "_254157_",
+  "_254159_",
   "_254160_",
   "_254162_",
   "_254164_",
@@ -695,6 +931,7 @@ except = [
   "_254176_",
   "_254178_",
   "_254180_",
+  "_254182_",
   "_254183_",
   "_254185_",
   "_254187_",
@@ -716,6 +953,7 @@ except = [
   "_254216_",
   "_254218_",
   "_254220_",
+  "_254223_",
   "_254224_",
   "_254226_",
   "_254228_",
@@ -730,6 +968,7 @@ except = [
   "_254243_",
   "_254245_",
   "_254247_",
+  "_254249_",
   "_254251_",
   "_254253_",
   "_254255_",
@@ -870,8 +1109,6 @@ except = [
   "_254526_",
   "_254528_",
   "_254530_",
-  "_254533_",
-  "_254535_",
   "_254538_",
   "_254542_",
   "_254544_",
@@ -904,12 +1141,10 @@ except = [
   "_268476_",
   "_268480_",
   "_268481_",
-  "_268483_",
-  "_268484_",
-  "_268486_",
-  "_268488_",
   "_268490_",
   "_268492_",
+  "fanout1049",
+  "fanout1050",
   "fanout1082",
   "fanout1083",
   "fanout1084",
@@ -920,6 +1155,7 @@ except = [
   "fanout1110",
   "fanout1111",
   "fanout1112",
+  "fanout1128",
   "fanout1129",
   "fanout1130",
   "fanout1131",
@@ -933,21 +1169,58 @@ except = [
   "fanout2152",
   "fanout2153",
   "fanout2154",
+  "fanout2539",
+  "fanout2540",
+  "fanout5215",
   "fanout5296",
   "fanout5297",
-  "fanout6791",
-  "fanout6809",
-  "fanout6810",
-  "fanout6811",
-  "fanout6813",
-  "fanout6814",
-  "fanout6815",
-  "fanout6817",
-  "fanout9855",
+  "fanout5298",
+  "fanout6783",
+  "fanout6784",
+  "fanout6840",
+  "fanout6841",
+  "fanout6842",
+  "fanout989",
   "rebuffer13347",
   "u_core.u_receive.sample_toggle_adc$_DFF_PN0_",
-  "u_core.u_sample_time.edges_q[0]$_DFFE_PN0P_",
-  "u_core.u_sample_time.edges_q[1]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[10]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[11]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[12]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[13]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[14]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[15]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[16]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[17]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[18]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[19]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[20]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[21]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[22]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[23]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[24]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[25]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[8]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edge_sum_q[9]$_DFFE_PN0P_",
+  "u_core.u_sample_time.edges_q[0]$_DFF_PN0_",
+  "u_core.u_sample_time.edges_q[1]$_DFF_PN0_",
+  "u_core.u_sample_time.gear_one_q$_DFF_PN0_",
+  "u_core.u_sample_time.gear_zero_q$_DFF_PN1_",
+  "u_core.u_sample_time.geared_correction[0]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[1]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[23]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[24]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[25]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[26]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[27]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[28]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[29]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[30]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[31]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[32]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[33]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[34]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[35]$_DFF_PN0_",
+  "u_core.u_sample_time.geared_correction[36]$_DFF_PN0_",
   "u_core.u_sample_time.geared_correction[37]$_DFF_PN0_",
   "u_core.u_sample_time.jump_q$_DFF_PN0_",
   "u_core.u_sample_time.measured_q$_DFF_PN0_",
@@ -967,9 +1240,13 @@ except = [
   "u_core.u_sample_time.quarter_error_q[8]$_DFF_PN0_",
   "u_core.u_sample_time.quarter_error_q[9]$_DFF_PN0_",
   "u_core.u_sample_time.quarter_q$_DFF_PN0_",
-  "u_core.u_sample_time.suspect_q$_DFFE_PN0P_",
+  "u_core.u_sample_time.step_armed_q$_DFF_PN0_",
+  "u_core.u_sample_time.sum_empty_q[0]$_DFF_PN1_",
+  "u_core.u_sample_time.sum_empty_q[1]$_DFF_PN1_",
+  "u_core.u_sample_time.sum_empty_q[2]$_DFF_PN1_",
   "u_core.u_sample_time.toggle_last_q$_DFF_PN0_",
   "u_core.u_sample_time.u_toggle_sync.q$_DFF_PN0_",
   "u_core.u_sample_time.u_toggle_sync.stage1_q$_DFF_PN0_",
+  "u_core.u_sample_time.unlocked_q$_DFF_PN1_",
 ]
 # end of the written exceptions

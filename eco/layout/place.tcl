@@ -144,6 +144,8 @@ proc buffered_copies { net with_delay_cells } {
 
 # the nearest copy whose driver has a free load, given one more load
 set fanout_limit 8
+# a scan wire longer than this from a new register gets its own buffer (see below), in database units
+set scan_buffer_reach 40000
 proc nearest_copy { copies point limit skip } {
   set best "NULL"
   set best_distance 1e18
@@ -551,6 +553,42 @@ if { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 } {
   utl::error FLW 1032 "chains differ by more than one register: $lengths"
 }
 
+# A new register's output drives its function and, through the chain, the scan input of its successor, which the
+# balance may put hundreds of microns away. Such a scan wire gets a buffer of its own beside the register, so that
+# the functional path does not carry it.
+set scan_buffers 0
+foreach inst $added {
+  set output [$inst findITerm Q]
+  if { [$inst findITerm SCD] == "NULL" || $output == "NULL" || [$output getNet] == "NULL" } {
+    continue
+  }
+  set point [center $inst]
+  foreach load [[$output getNet] getITerms] {
+    if { [[$load getMTerm] getName] != "SCD" || [$load getInst] == $inst } {
+      continue
+    }
+    if { [distance $point [center [$load getInst]]] <= $scan_buffer_reach } {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco_scan_buffer_$scan_buffers]
+    set scan_net [odb::dbNet_create $block eco_scan_net_$scan_buffers]
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm X] connect $scan_net
+    $load disconnect
+    $load connect $scan_net
+    lassign $point x y
+    $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] / 2 }] [expr { $y - [[$buffer getMaster] getHeight] / 2 }]
+    $buffer setPlacementStatus PLACED
+    set location($buffer) $point
+    lappend added $buffer
+    set new([$buffer getName]) 1
+    utl::info FLW 1035 [format "%s drives the scan input of %s, %.1f um away, through %s" [$inst getName] \
+      [[$load getInst] getName] [expr { [distance $point [center [$load getInst]]] / 1000.0 }] [$buffer getName]]
+    incr scan_buffers
+  }
+}
+utl::info FLW 1036 "$scan_buffers scan buffers"
+
 # ties sit at their load
 foreach inst $added {
   if { ![string match sg13g2_tie* [[$inst getMaster] getName]] } {
@@ -574,6 +612,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 1033 "[llength $locked] unchanged cells locked"
 detailed_placement
+# The cells of a cone settle near one point and legalization spreads them around it without regard to their
+# nets (run ecolayout20c: neighbouring gates of the edge sum 70 um to 165 um apart). The detailed placer's
+# improvement then swaps and moves the new cells for wire length, with the unchanged cells locked.
+improve_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -94,10 +94,12 @@ repair_design
 report_scenes estimated
 
 # only failing endpoints are repaired, and the frozen layout meets every mode on this extraction, so the repair
-# reaches the new logic first. It sizes, swaps pins, splits loads and clones gates, aiming 0.2 ns above the
-# estimate for the routed wires. Its rebuffering built chains of single-load buffers on the copied cones, about
-# 4 ns of a routed path, and removing buffers would remove cells of the frozen layout.
-repair_timing -setup -sequence "sizeup,swap,split,clone" -setup_margin 0.2 -skip_last_gasp -repair_tns 100
+# reaches the new logic first. It sizes, swaps pins, splits loads and clones gates, aiming 0.8 ns above the
+# estimate, since the routed wires of the change, which detour through the frozen layout's routing, timed up to
+# 1.06 ns slower than this estimate (runs ecolayout20 and ecolayout20c). Its rebuffering built chains of
+# single-load buffers on the copied cones, about 4 ns of a routed path, and removing buffers would remove cells
+# of the frozen layout.
+repair_timing -setup -sequence "sizeup,swap,split,clone" -setup_margin 0.8 -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin $::env(IFR_SAMPLE_HOLD_MARGIN)
 report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
 

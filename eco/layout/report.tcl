@@ -67,7 +67,8 @@ utl::info FLW 1072 "detailed route violations $violations in [file tail $drc]"
 utl::info FLW 1073 "antenna violations [check_antennas]"
 
 # timing on the flow's own extraction of the routed wires, with the via resistances of sign-off's extraction, as
-# in the frozen ECO stage
+# in the frozen ECO stage, and its capacitance scaled to the corners' RC, 1.12 at slow and 0.88 at fast, as the
+# specification's corners take the kit's extraction rules
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -91,10 +92,22 @@ foreach mode $modes {
   close $file
   read_sdc -mode $mode $copy
 }
-read_spef -name extracted $spef
+set source [open $spef]
+set text [read $source]
+close $source
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set count [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]
+  if { $count != 1 } {
+    utl::error FLW 1075 "no capacitance unit of 1 PF in [file tail $spef]"
+  }
+  set sink [open [file rootname $spef]_$corner.spef w]
+  puts -nonewline $sink $scaled
+  close $sink
+  read_spef -name $corner [file rootname $spef]_$corner.spef
+}
 foreach mode $modes {
   foreach corner {slow fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef extracted
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $corner
   }
 }
 
