@@ -12,7 +12,18 @@ STAMPS = build/flow/stamps
 # names the flow's own routed database instead
 VARIANT ?= eco
 FINAL = build/flow/results/ihp-sg13g2/ifr/$(VARIANT)
-SIGNOFF = signoff run signoff/ifr.toml -D variant=$(VARIANT)
+# VARIANT=sample is the sample time ECO (release 1.5), with its own sign-off configuration, scan chains and output
+# folders
+ifeq ($(VARIANT),sample)
+SIGNOFF_CONFIG = signoff/ifr_sample.toml
+SIGNOFF_OUT = build/signoff/ifr_sample
+OUT_SUFFIX = _sample
+else
+SIGNOFF_CONFIG = signoff/ifr.toml
+SIGNOFF_OUT = build/signoff/ifr
+OUT_SUFFIX =
+endif
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(if $(filter sample,$(VARIANT)),,-D variant=$(VARIANT))
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_INPUTS = design.json $(RTL_FILES) flow/sdc/func.sdc
@@ -20,7 +31,7 @@ FLOORPLAN_INPUTS = flow/keep_clock_cells.tcl flow/pad_ring.tcl flow/scan_replace
   flow/check_grid.tcl flow/tracks.tcl flow/route_layers.tcl
 PLACE_INPUTS = flow/wire_rc.tcl flow/backend.mk flow/adc_first_stage.tcl flow/check_constraints.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_finish.tcl
 
-.PHONY: all bench model eco-model eco-units eco-bench eco-sample eco-offset eco-signoff fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff handoff power-sources eco FORCE
+.PHONY: all bench model eco-model eco-units eco-bench eco-sample eco-offset eco-signoff fit-rate ir-maps scan-timed mbist-speed synth floorplan place early check-floorplan image ci cts route finish clocks signoff signoff-layout handoff power-sources eco FORCE
 
 all: place
 
@@ -258,7 +269,7 @@ $(SAMPLE_WORK)/1_edit.odb: $(SAMPLE_WORK)/patch.tcl eco/layout/netlist_edit.tcl
 
 $(SAMPLE_WORK)/2_place.odb: $(SAMPLE_WORK)/1_edit.odb eco/layout/place.tcl
 	@mkdir -p $(SAMPLE_REPORTS)
-	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_CHAINS_IN=$(CHAINS) IFR_SAMPLE_CHAINS_OUT=$(SAMPLE_REPORTS)/scan_chains.txt \
+	IFR_SAMPLE_IN=$< IFR_SAMPLE_OUT=$@ IFR_SAMPLE_CHAINS_IN=$(BASE_CHAINS) IFR_SAMPLE_CHAINS_OUT=$(SAMPLE_REPORTS)/scan_chains.txt \
 	  IFR_SAMPLE_LEAVES="$(SAMPLE_LEAVES)" \
 	  $(SAMPLE_STEP) -log $(SAMPLE_WORK)/2_place.log eco/layout/place.tcl
 
@@ -326,15 +337,17 @@ finish: $(RESULTS)/6_final.gds
 # stands in otherwise
 clocks: $(FINAL)/6_final.gds
 	$(if $(CLOCK_SPEF_DIR),IFR_SPEF_DIR=$(CLOCK_SPEF_DIR),IFR_SPEF=$(FINAL)/6_final.spef) IFR_ODB=$(FINAL)/6_final.odb \
-	  IFR_CLOCK_WORK=build/clock_report openroad -no_init -exit scripts/clock_report.tcl
+	  IFR_CLOCK_WORK=build/clock_report$(OUT_SUFFIX) openroad -no_init -exit scripts/clock_report.tcl
 	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb
 
 include flow/checks.mk
 
 # hand-off views from the final database, with parasitics from sign-off's own extraction at each corner
-HANDOFF = build/handoff
+HANDOFF = build/handoff$(OUT_SUFFIX)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture
+# the sample time ECO's own crossing bounds go with its func constraints
+HANDOFF_FUNC_EXTRA = $(if $(filter sample,$(VARIANT)),eco/sdc/sample_func.sdc)
 
 # RUN=name names the run in the manifest
 RUN ?= unnamed
@@ -351,20 +364,22 @@ handoff: $(FINAL)/6_final.gds
 	    openroad -no_init -exit flow/handoff_liberty.tcl || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do cp flow/sdc/$$mode.sdc $(HANDOFF)/ifr_chip_$$mode.sdc || exit 1; done
+	$(if $(HANDOFF_FUNC_EXTRA),cat $(HANDOFF_FUNC_EXTRA) >> $(HANDOFF)/ifr_chip_func.sdc)
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --run "$(RUN)" --odb $(FINAL)/6_final.odb \
-	  --gds $(FINAL)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+	  --gds $(FINAL)/6_final.gds --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" \
+	  $(if $(HANDOFF_FUNC_EXTRA),--func-extra $(HANDOFF_FUNC_EXTRA))
 
 # the shift with the stagger and sign-off's extraction at slow and fast, and the copy with a hop's lockup latch
 # bypassed, which must fail at fast; the three simulations run side by side, one thread each
-SCAN_TIMED = build/scan/timed
+SCAN_TIMED = build/scan$(OUT_SUFFIX)/timed
 
 scan-timed: $(FINAL)/6_final.gds
 	@mkdir -p $(SCAN_TIMED)
 	@jobs=""; for corner in slow fast; do \
-	  python3 scripts/scan_timed_sim.py --corner $$corner --odb $(FINAL)/6_final.odb --spef-dir build/signoff/ifr/parasitics \
+	  python3 scripts/scan_timed_sim.py --corner $$corner --odb $(FINAL)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	    --chains $(CHAINS) --work $(SCAN_TIMED) > $(SCAN_TIMED)/$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
-	tests/cases/scan_timed/run.sh $(FINAL)/6_final.odb build/signoff/ifr/parasitics $(CHAINS) $(SCAN_TIMED)/bypassed \
+	tests/cases/scan_timed/run.sh $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics $(CHAINS) $(SCAN_TIMED)/bypassed \
 	  > $(SCAN_TIMED)/bypassed.log 2>&1; bypassed=$$?; \
 	failed=""; for job in $$jobs; do wait $$job || failed=1; done; \
 	cat $(SCAN_TIMED)/slow.log $(SCAN_TIMED)/fast.log $(SCAN_TIMED)/bypassed.log; \
@@ -372,11 +387,11 @@ scan-timed: $(FINAL)/6_final.gds
 
 # memory BIST at 7.142 ns with the slow corner's delays, beside its stuck-bit copy, one thread each. Icarus takes
 # about 85 minutes to annotate the flat netlist, so this runs outside make signoff
-MBIST_SPEED = build/checks/mbist_speed
+MBIST_SPEED = $(CHECKS_DIR)/mbist_speed
 
 mbist-speed: $(FINAL)/6_final.gds
 	@mkdir -p $(MBIST_SPEED)
-	IFR_ODB=$(FINAL)/6_final.odb IFR_CORNER=slow_1p08V_125C IFR_SPEF=build/signoff/ifr/parasitics/slow_1p08V_125C.spef \
+	IFR_ODB=$(FINAL)/6_final.odb IFR_CORNER=slow_1p08V_125C IFR_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  IFR_SDF=$(MBIST_SPEED)/slow_1p08V_125C.sdf openroad -no_init -exit scripts/write_sdf.tcl
 	@python3 tests/cases/mbist/stuck_bit.py --odb $(FINAL)/6_final.odb --sdf $(MBIST_SPEED)/slow_1p08V_125C.sdf \
 	  --work $(MBIST_SPEED)/stuck_bit > $(MBIST_SPEED)/stuck_bit.log 2>&1 & stuck=$$!; \
@@ -387,43 +402,62 @@ mbist-speed: $(FINAL)/6_final.gds
 
 # drop maps and worst nodes of both rails, for the functional workload from sign-off's ir check and for the shift
 # workload from the project's check
-IR_MAPS = build/ir_maps
+IR_MAPS = build/ir_maps$(OUT_SUFFIX)
 
 ir-maps:
 	@mkdir -p $(IR_MAPS)
 	for rail in VDD VSS; do \
-	  python3 scripts/ir_map.py build/signoff/ifr/ir/$$rail.voltage.csv --rail $$rail --out $(IR_MAPS)/func_$$rail.png || exit 1; \
+	  python3 scripts/ir_map.py $(SIGNOFF_OUT)/ir/$$rail.voltage.csv --rail $$rail --out $(IR_MAPS)/func_$$rail.png || exit 1; \
 	  python3 scripts/ir_map.py $(CHECKS_DIR)/shift_ir/$$rail.voltage.csv --rail $$rail --out $(IR_MAPS)/shift_$$rail.png || exit 1; \
 	done
 
-# the feed points under [power] in signoff/ifr.toml must be the ones that the final layout gives
+# the feed points under [power] in the sign-off configuration must be the ones that the final layout gives
 power-sources: $(FINAL)/6_final.gds
-	IFR_ODB=$(FINAL)/6_final.odb IFR_SOURCES=build/signoff/power_sources.toml openroad -no_init -exit flow/power_sources.tcl
-	sed -n '/^sources\./,/^]/p' signoff/ifr.toml | diff - build/signoff/power_sources.toml
+	IFR_ODB=$(FINAL)/6_final.odb IFR_SOURCES=build/signoff/power_sources$(OUT_SUFFIX).toml openroad -no_init -exit flow/power_sources.tcl
+	sed -n '/^sources\./,/^]/p' $(SIGNOFF_CONFIG) | diff - build/signoff/power_sources$(OUT_SUFFIX).toml
 
 # the whole sign-off run, then the project's own checks. Every step runs even when an earlier one fails, so that
 # one failure hides no other, and the rule fails at the end with the list of failed steps.
-SIGNOFF_FAILS = build/signoff/failed_steps.txt
-CHAINS = build/flow/reports/ihp-sg13g2/ifr/base/scan_chains.txt
+SIGNOFF_FAILS = build/signoff/failed_steps$(OUT_SUFFIX).txt
+BASE_CHAINS = build/flow/reports/ihp-sg13g2/ifr/base/scan_chains.txt
+CHAINS = $(if $(filter sample,$(VARIANT)),$(SAMPLE_REPORTS)/scan_chains.txt,$(BASE_CHAINS))
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check compares later runs with
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL)/6_final.gds
-	@mkdir -p $(dir $(SIGNOFF_FAILS)) && rm -f $(SIGNOFF_FAILS)
-	$(MAKE) power-sources || echo "power feed points of signoff/ifr.toml" >> $(SIGNOFF_FAILS)
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/ifr || echo "signoff run" >> $(SIGNOFF_FAILS)
-	$(MAKE) clocks CLOCK_SPEF_DIR=build/signoff/ifr/parasitics || echo "clock report" >> $(SIGNOFF_FAILS)
+# release 1.4 (VARIANT=eco) and then the sample time ECO on it (release 1.5, VARIANT=sample), each through
+# signoff-layout; the rule fails at the end if a step of either failed
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-layout VARIANT=eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-layout VARIANT=sample || status=1; \
+	  for variant in eco sample; do echo "$$variant: $$(cat build/signoff/signoff_$$variant.txt 2>/dev/null || echo 'no verdict')"; done; \
+	  exit $$status
+
+# one layout: the whole sign-off run, then the project's own checks. Every step runs even when an earlier one
+# fails, so that one failure hides no other, and the rule fails at the end with the list of failed steps. The ECO
+# also has its [frozen] exceptions compared with its layout stage's lists, and the sample toggle's crossing offset
+# measured on its layout and put through the model's ratio check.
+signoff-layout: $(FINAL)/6_final.gds
+	@mkdir -p $(dir $(SIGNOFF_FAILS)) && rm -f $(SIGNOFF_FAILS) build/signoff/signoff_$(VARIANT).txt
+	$(if $(filter sample,$(VARIANT)),python3 eco/frozen_except.py --work $(SAMPLE_WORK) --config $(SIGNOFF_CONFIG) --check \
+	  || echo "frozen exceptions" >> $(SIGNOFF_FAILS))
+	$(MAKE) power-sources || echo "power feed points of $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILS)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || echo "signoff run" >> $(SIGNOFF_FAILS)
+	$(MAKE) clocks CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || echo "clock report" >> $(SIGNOFF_FAILS)
 	for check in $(CHECKS); do $(MAKE) $$check CHECK_SPEF=$(FINAL)/6_final.spef || echo "$$check" >> $(SIGNOFF_FAILS); done
 	$(MAKE) check-supply-current || echo "supply currents" >> $(SIGNOFF_FAILS)
-	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/shift \
+	python3 scripts/scan_shift_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan$(OUT_SUFFIX)/shift \
 	  || echo "scan shift simulation" >> $(SIGNOFF_FAILS)
-	python3 scripts/scan_mode_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan/mode \
+	python3 scripts/scan_mode_sim.py --odb $(FINAL)/6_final.odb --chains $(CHAINS) --work build/scan$(OUT_SUFFIX)/mode \
 	  || echo "scan mode-change simulation" >> $(SIGNOFF_FAILS)
 	$(MAKE) scan-timed || echo "timed scan shift simulation" >> $(SIGNOFF_FAILS)
 	$(MAKE) ir-maps || echo "drop maps" >> $(SIGNOFF_FAILS)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILS)
-	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILS); exit 1; fi
+	$(if $(filter sample,$(VARIANT)),$(MAKE) eco-offset || echo "sample offset" >> $(SIGNOFF_FAILS))
+	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed steps: $$(tr '\n' ';' < $(SIGNOFF_FAILS))" > build/signoff/signoff_$(VARIANT).txt; \
+	  cat build/signoff/signoff_$(VARIANT).txt; exit 1; fi
+	@echo "every step passed" > build/signoff/signoff_$(VARIANT).txt
 	@echo "every step passed"
 
 # the function checks and the flow run side by side, each into its own log, which is printed when both have ended

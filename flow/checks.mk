@@ -1,7 +1,7 @@
 # project checks that signoff does not make, on the signed-off database (VARIANT) unless CHECK_ODB names another
 CHECK_ODB ?= $(FINAL)/6_final.odb
 CHECK_SPEF ?=
-CHECKS_DIR = build/checks
+CHECKS_DIR = build/checks$(OUT_SUFFIX)
 
 .PHONY: checks check-xstate check-mbist check-utilization check-hold-share check-shift-ir check-pad-ring check-routing-layers check-supply-current \
   check-cases
@@ -35,7 +35,7 @@ check-routing-layers:
 
 # current of each core supply pad from sign-off's drop analysis and the shift one, and the output bus estimate
 check-supply-current:
-	python3 scripts/supply_current.py --odb $(CHECK_ODB) --signoff build/signoff/ifr --shift $(CHECKS_DIR)/shift_ir \
+	python3 scripts/supply_current.py --odb $(CHECK_ODB) --signoff $(SIGNOFF_OUT) --shift $(CHECKS_DIR)/shift_ir \
 	  --out $(CHECKS_DIR)/supply_current/supply_current.txt
 
 # each check must fail on its own broken input
@@ -48,4 +48,4 @@ check-cases:
 	tests/cases/pad_ring_drc/run.sh
 	tests/cases/routing_layers/run.sh
 	tests/cases/supply_current/run.sh $(CHECK_ODB)
-	tests/cases/scan_timed/run.sh $(CHECK_ODB) build/signoff/ifr/parasitics $(CHAINS)
+	tests/cases/scan_timed/run.sh $(CHECK_ODB) $(SIGNOFF_OUT)/parasitics $(CHAINS)

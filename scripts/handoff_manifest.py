@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--gds", type=pathlib.Path, required=True)
     parser.add_argument("--corners", required=True)
     parser.add_argument("--modes", required=True)
+    parser.add_argument("--func-extra", help="a constraint file appended to the func constraints (the sample time ECO's)")
     args = parser.parse_args()
 
     corners = args.corners.split()
@@ -49,7 +50,8 @@ def main():
         views.append((f"ifr_chip_{corner}.lib", f"timing model of {database} with ifr_chip_{corner}.spef and the func "
                       "constraints less the board's driving cell (flow/handoff_liberty.tcl)"))
     for mode in modes:
-        views.append((f"ifr_chip_{mode}.sdc", f"copy of flow/sdc/{mode}.sdc"))
+        extra = f", with {args.func_extra} appended" if mode == "func" and args.func_extra else ""
+        views.append((f"ifr_chip_{mode}.sdc", f"copy of flow/sdc/{mode}.sdc{extra}"))
 
     missing = [name for name, _ in views if not (args.dir / name).is_file() or (args.dir / name).stat().st_size == 0]
     if not args.odb.is_file():
