@@ -925,9 +925,10 @@ does not see at the pins in normal use, are in the README.
 Two limits of the release are not sign-off items. Near the nominal
 ``adc_clk`` of 12.5 ns the sample time errs by up to 0.11 sample
 (chapter Ports and registers), which a functional ECO of the tracker is to
-narrow. That ECO is not released: its layout misses setup, which stands in
-``signoff/pending`` under ``ifr_sample:slack`` (run ecolayout19g,
-``eco/README.rst``). The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+narrow. That ECO is not released: its layout meets setup and hold, but its mutant
+check misses, which stands in ``signoff/pending`` under ``ifr_sample:mutants``
+(runs ecolayout20d and ecosign20, ``eco/README.rst``), and it has had no
+uninterrupted ``make signoff`` yet. The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
 typical, at ``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the
 constraints set no limit, against 83 ps at the register clock pins (clock
 report of run final13).

@@ -321,39 +321,42 @@ fill and the frozen finishing steps. The new chain list is
 
 The record ``runs/eco18.rst`` gives the first runs, whose copied logic missed
 setup by 4.07 ns and the utilization limit, and ``runs/eco19.rst`` the
-revisions and stage changes that followed. The latest layout is run
-ecolayout19g (revision 3e):
+revisions and stage changes that followed, and ``runs/eco20.rst`` revision
+3g and the layout that meets timing. The latest layout is run ecolayout20d
+(revision 3g):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - ECO, run ecolayout19g
+     - ECO, run ecolayout20d
    * - Registers
      - 11,880
-     - 24 new, 2 removed, 126 with a changed input
+     - 48 new, 18 removed, 107 with a changed input
    * - Cells
      - 88,860 on signal nets
-     - 1,154 added, 711 removed, 12 resized in place, 0 moved
+     - 1,303 added, 964 removed, 208 resized in place, 0 moved
    * - Utilization (limit 52%)
      - 51.84%
      - 51.96%
-   * - ``func`` setup at slow, flow's extraction
-     - 0.260 ns
-     - -0.594 ns, into ``error_q`` from the count check
-   * - ``func`` hold at fast, flow's extraction
-     - 0.073 ns
-     - 0.073 ns, and 0.153 ns into new registers
+   * - ``func`` setup at slow, sign-off (run ecosign20)
+     - 0.066 ns (run final13)
+     - 0.128 ns
+   * - ``func`` hold at fast, sign-off
+     - 0.080 ns (run final13)
+     - 0.080 ns
    * - Scan chains
      - 1,448 or 1,449 flops
-     - 1,450 or 1,451 flops
+     - 1,451 or 1,452 flops
 
-The worst paths run from ``latency_q`` and ``time_q`` through release 1.4's
-count adder, the count window's check and the jump decision to the select of
-the error register's 40 bits. A repair of the routed wires, sizing only, took
-that to -0.14 ns on the flow's extraction (run ecolayout19i), but the route
-that has to follow it did not finish, so the stage does not have it.
+The placement step gives a new flop a buffer of its own for a scan wire longer
+than 40 um, and lets the detailed placer's improvement move the new cells for
+wire length after legalization; the repair aims 0.8 ns above its estimate. The
+report times the routed wires with their capacitance scaled to the corners' RC
+as sign-off does. A repair of the routed wires was tried twice (runs
+ecolayout19i and sizetest20), and the route that has to follow it did not
+finish either time, so the stage does not have it.
 
 Review
 ------
@@ -442,21 +445,25 @@ equivalent mutants, and W9, the compensation's value, stays open.
 Open
 ----
 
-Setup at slow on run ecolayout19g's layout misses by 0.924 ns at sign-off
-(run sign19g, ``--only parasitics,slack,frozen``, 88 of 24,360 endpoints) and
-by 0.594 ns on the flow's extraction, on the count window's check and the jump
-decision behind release 1.4's count adder. The ``[frozen]`` check passes
-there, with the 735 names that ``eco/frozen_except.py`` writes (24 registers
-added, 2 removed, 709 gates swept), and the frozen layout's cells are resized
-in place at most. The utilization passes at 51.96%. The crossing offset on
-that layout is 0.261 and 0.266 ns at slow and 0.084 ns at fast (run
-offset19g, inside the window), and the compensation (``TOGGLE_OFFSET``,
-0.125 ns) is not moved to their middle (0.175 ns, design review W9).
+The ECO's whole sign-off run on ecolayout20d's layout (run ecosign20, ``make
+eco-signoff``) passes 27 checks, the frozen check with the names that
+``eco/frozen_except.py`` writes (48 registers added, 18 removed, 946 gates
+swept), setup (0.128 ns at slow), hold (0.080 ns at fast), the bench
+(0.0218 sample, lock 0.51 us), DRC, LVS and IR drop among them. It fails the
+mutant check, 23 of 30 caught against 26, with one survivor in the change
+(``gear_zero_q`` stuck at 0 in the unlocked check), which the tracker's unit
+bench catches and the top-level bench does not (pending row
+``ifr_sample:mutants``), and the record check, which needs a run with
+``--record``. Routing is open on the tool row that release 1.4 has too. The
+crossing offset on that layout is 0.276 and 0.281 ns at slow and 0.090 and
+0.089 ns at fast, 0.019 ns inside the window at slow, and the model gives
+0.0242 sample at these offsets; the compensation (``TOGGLE_OFFSET``,
+0.125 ns) is not moved to their middle (0.185 ns, design review W9). The
+project's own steps pass on that layout (``runs/eco20.rst``); the memory BIST
+at speed was not run on it.
 
-Still to come: setup closure, possibly by the routed repair of run
-ecolayout19i once its route finishes, the ECO's full sign-off, the project's
-other scripts on its layout (clock report, hold share, shift drop, scan and
-timed simulations, MBIST, hand-off views), and one
-uninterrupted ``make signoff`` of its commit. The error bound of 0.025 sample
-rests on the offsets at the slow and fast corners and is not met over the
-whole window that sign-off can judge (design review V3).
+Still to come: a top-level test for the surviving mutant, one uninterrupted
+``make signoff`` of the ECO's commit with ``--record``, and release 1.5. The
+error bound of 0.025 sample rests on the offsets at the slow and fast corners
+and is not met over the whole window that sign-off can judge (design review
+V3).

@@ -57,10 +57,10 @@
 +Leaf 29 already drives eight loads, so the layout stage hangs the first stage
 +on leaf 31 of group 3 (``clkbuf_leaf_31_u_mux_g3_root``), 28 um from the
 +toggle's leaf, and puts the gates that the toggle drives beside it. On the
-+ECO's layout the offset is 0.261 ns for a rising and 0.266 ns for a falling
-+toggle at slow and 0.084 ns for both at fast (run offset19g, with sign-off's
-+extraction), and the model's ratio check at these offsets gives 0.0239 sample
-+and a lock of 0.24 us.
++ECO's layout the offset is 0.276 ns for a rising and 0.281 ns for a falling
++toggle at slow and 0.090 ns and 0.089 ns at fast (run ecosign20, layout of run
++ecolayout20d, with sign-off's extraction), and the model's ratio check at
++these offsets gives 0.0242 sample and a lock of 0.24 us.
 +
 +The change's constraints (``eco/sdc/sample_func.sdc``, read after the frozen
 +functional constraints) set ``set_max_delay 1.0 -ignore_clock_latency`` from
@@ -671,22 +671,23 @@
    ``FIT_STATUS`` was first set.
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -923,11 +923,10 @@
+@@ -923,12 +923,10 @@
         behaviour, and one (the ADC clock mux) acts only in the test modes
  
  Two limits of the release are not sign-off items. Near the nominal
 -``adc_clk`` of 12.5 ns the sample time errs by up to 0.11 sample
 -(chapter Ports and registers), which a functional ECO of the tracker is to
--narrow. That ECO is not released: its layout misses setup, which stands in
--``signoff/pending`` under ``ifr_sample:slack`` (run ecolayout19g,
--``eco/README.rst``). The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
+-narrow. That ECO is not released: its layout meets setup and hold, but its mutant
+-check misses, which stands in ``signoff/pending`` under ``ifr_sample:mutants``
+-(runs ecolayout20d and ecosign20, ``eco/README.rst``), and it has had no
+-uninterrupted ``make signoff`` yet. The worst clock-path pin slew is 0.625 ns at slow and 0.380 ns at
 -typical, at ``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the
 -constraints set no limit, against 83 ps at the register clock pins (clock
 -report of run final13).
 +``adc_clk`` of 12.5 ns release 1.4's sample time errs by up to 0.11 sample.
 +The sample time ECO states 0.025 sample (chapter Ports and registers), which
-+its RTL meets in the model and the testbench, while its layout still misses
-+setup. The worst clock-path pin slew is
++its RTL meets in the model and the testbench, and its layout meets setup
++and hold at sign-off (run ecosign20). The worst clock-path pin slew is
 +0.625 ns at slow and 0.380 ns at typical, at
 +``u_core.u_clocking.u_spi_test_mux.u_mux/A1``, where the constraints set no
 +limit, against 83 ps at the register clock pins (clock report of run final13).

@@ -874,3 +874,237 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - 0.269/0.266 ns slow, 0.084/0.080 ns fast, inside the window (record ``eco18.rst``)
+   * - ``paths19g``
+     - OpenSTA on sign19g's extraction and constraints of ecolayout19g (short script outside the repository)
+     - timing read
+     - -0.924
+     - -47.69
+     - not read
+     - not run
+     - not run
+     - 88 endpoints: 40 of ``error_q``, 22 of ``geared_correction``, 12 of ``inc_q``, the jump and gear choices (record ``eco20.rst``)
+   * - ``sizetest20``
+     - routed sizing in two sessions (scripts outside the stage) on ecolayout19g's routed database
+     - ECO repair of the routed layout
+     - -0.920 (flow's extraction, scaled)
+     - not read
+     - +0.080 (fast)
+     - not run
+     - not run
+     - -0.443 in round 1 by cells of release 1.4 that do not fit, -0.88 once given back; the reroute's global routing ran 36 min without output and was stopped (record ``eco20.rst``)
+   * - ``units20``
+     - ``make eco-units`` on revision 3g before its last two gate-structure changes
+     - unit benches
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 18,238 vector edges without a mismatch (record ``eco20.rst``)
+   * - ``bench20``
+     - ``make eco-bench`` on the same
+     - sign-off's bench check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 17 of 17 items, ``bench_sample_time_error`` 0.0218, lock 0.51 us, 318 s (record ``eco20.rst``)
+   * - ``ecolayout20``
+     - ``make eco-sample NUM_CORES=12`` on a clone of adff182 with 3g's first RTL and the scaled report
+     - ECO layout, variant ``sample``
+     - -1.135 (flow's extraction, scaled)
+     - not read
+     - +0.080 (fast)
+     - 0
+     - 0
+     - utilization 51.95%; the sum's adder path with 0.19 pF of scan wire (record ``eco20.rst``)
+   * - ``ecolayout20b``
+     - as ecolayout20 with the emptiness copies, the window as one term and scan buffers
+     - ECO repair, stopped
+     - -0.510 (estimate)
+     - not read
+     - not read
+     - not run
+     - not run
+     - stopped before routing (record ``eco20.rst``)
+   * - ``ecolayout20c``
+     - as ecolayout20b with the jump in the last gate
+     - ECO layout, variant ``sample``
+     - -1.269 (flow's extraction, scaled)
+     - not read
+     - +0.080 (fast)
+     - 0
+     - 0
+     - utilization 51.94%; the sum's adder gates 70 to 165 um apart (record ``eco20.rst``)
+   * - ``gpltest20``
+     - global placement of ecolayout20c's new cells alone, release 1.4's cells locked (script outside the repository)
+     - placement trial
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - three times the wire length of the new nets, dropped (record ``eco20.rst``)
+   * - ``dpotest20``
+     - ``improve_placement`` on ecolayout20c's placement, release 1.4's cells locked (script outside the repository)
+     - placement trial
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 24% less wire length on the change's nets, no cell of release 1.4 moved (record ``eco20.rst``)
+   * - ``modsyn20``
+     - Yosys with its default ABC mapping and the slow Liberty on revision 3g's ``ifr_sample_time``
+     - module synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 33,103 um2 against 33,381 for 3e, estimates (record ``eco20.rst``)
+   * - ``units20c``
+     - ``make eco-units`` on 3g before its window change
+     - unit benches
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 18,238 vector edges without a mismatch (record ``eco20.rst``)
+   * - ``ecolayout20d``
+     - ``make eco-sample NUM_CORES=12`` with the patches and stage of 17d7c93
+     - ECO layout, variant ``sample``
+     - +0.128 (flow's extraction, scaled)
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - utilization 51.96%; 1,303 cells added, 964 removed, 208 of release 1.4's resized in place, none moved (``eco20_layout.png``, record ``eco20.rst``)
+   * - ``units20d``
+     - ``make eco-units`` at 17d7c93
+     - unit benches
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 18,238 vector edges without a mismatch (record ``eco20.rst``)
+   * - ``ecosign20``
+     - ``make eco-signoff`` on ecolayout20d (patches, stage and toml of 17d7c93, pending of the records commit)
+     - sign-off of the ECO
+     - +0.128
+     - 0
+     - +0.080
+     - not read
+     - 0
+     - FAIL: 27 passed; failed mutants (23 of 30) and record (no row); routing open on the tool row; offset 0.276/0.281 ns slow, 0.090/0.089 ns fast, model 0.0242 sample (record ``eco20.rst``)
+   * - ``xstate20``
+     - ``scripts/xstate_sim.py`` on ecolayout20d
+     - four-state simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 1,386 cycles (record ``eco20.rst``)
+   * - ``scanshift20``
+     - ``scripts/scan_shift_sim.py`` on ecolayout20d with its chain table
+     - scan shift simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed (record ``eco20.rst``)
+   * - ``scanmode20``
+     - ``scripts/scan_mode_sim.py`` on ecolayout20d
+     - scan mode-change simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, 0 of 9 runs differ (record ``eco20.rst``)
+   * - ``scantimed20``
+     - ``make scan-timed VARIANT=sample`` (Makefile of 2491f83)
+     - timed scan shift
+     - not timed
+     - not timed
+     - 0.149 (fast hop)
+     - not run
+     - not run
+     - passed; bypassed latch caught (record ``eco20.rst``)
+   * - ``holdshare20``
+     - ``scripts/hold_share.tcl`` on ecolayout20d
+     - hold share
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1.91%, passed (record ``eco20.rst``)
+   * - ``shiftir20``
+     - ``scripts/shift_ir.py`` on ecolayout20d
+     - shift IR
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1.30% VDD, 1.17% VSS, passed (record ``eco20.rst``)
+   * - ``mbist20``
+     - ``scripts/mbist_sim.py`` on ecolayout20d
+     - memory BIST
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed (record ``eco20.rst``)
+   * - ``routinglayers20``
+     - ``scripts/routing_layers.py`` on ecolayout20d's DEF
+     - routing layers
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed (record ``eco20.rst``)
+   * - ``padring20``
+     - ``make check-pad-ring VARIANT=sample``
+     - pad ring DRC
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 0
+     - passed (record ``eco20.rst``)
+   * - ``clocks20``
+     - ``make clocks VARIANT=sample`` with ecosign20's extraction
+     - clock report
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, clock cases 6 of 6 (record ``eco20.rst``)
+   * - ``supply20``
+     - ``make check-supply-current VARIANT=sample`` with ecosign20 and shiftir20
+     - supply currents
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed (record ``eco20.rst``)
+   * - ``handoff20``
+     - ``make handoff VARIANT=sample RUN=handoff20``
+     - hand-off views
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - written, manifest of a clone that is not clean (record ``eco20.rst``)
