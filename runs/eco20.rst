@@ -234,3 +234,9 @@ Each ran on ecolayout20d's database in the same clone, with the Makefile of
        clean, which the manifest says)
 
 The memory BIST at speed (``make mbist-speed``) was not run on this layout.
+
+CI
+--
+
+A dry run of ``.ci/run`` on a clean clone of 03dbb51 with an empty ``HOME``
+(run ci20) passed; ``make ci`` took 1035 s, ``make eco-units`` in it.

@@ -1108,3 +1108,12 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - written, manifest of a clone that is not clean (record ``eco20.rst``)
+   * - ``ci20``
+     - ``.ci/run`` on a clean clone of 03dbb51, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1035 s with ``make eco-units`` in it (record ``eco20.rst``)

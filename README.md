@@ -166,7 +166,8 @@ beside `make fit-rate` and the flow, and CI places at 8 threads. A dry run of
 ci13b, `make ci` 798 s, beside other runs; 865 s in run ci13 at 4718c1a).
 `make ci` also runs `make eco-units`, which applies the ECO's patches to a copy
 and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
-(run ci19, `make ci` 932 s).
+(run ci19, `make ci` 932 s), and again at 03dbb51 with revision 3g (run ci20,
+`make ci` 1035 s).
 
 | Command | What it does |
 |---|---|
