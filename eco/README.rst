@@ -454,7 +454,7 @@ mutant check, 23 of 30 caught against 26, with one survivor in the change
 (``gear_zero_q`` stuck at 0 in the unlocked check), which the tracker's unit
 bench catches and the top-level bench does not (pending row
 ``ifr_sample:mutants``), and the record check, which needs a run with
-``--record``. Routing is open on the tool row that release 1.4 has too. The
+``--record`` (pending row ``ifr_sample:record``). Routing is open on the tool row that release 1.4 has too. The
 crossing offset on that layout is 0.276 and 0.281 ns at slow and 0.090 and
 0.089 ns at fast, 0.019 ns inside the window at slow, and the model gives
 0.0242 sample at these offsets; the compensation (``TOGGLE_OFFSET``,

@@ -37,7 +37,7 @@ sample time base (`eco/README.rst`), has its model, RTL, testbench and a
 layout stage on release 1.4's database. Its revision 3g (commit 17d7c93)
 changes 3e's RTL alone, with the same ports bit for bit over the tracker's
 18,238 vector edges, so 3e's model figures stand (run `ecomodel19f`,
-0.0226 sample). Its routed layout (run `ecolayout20d`) keeps the 52%
+0.0226 sample). Its routed layout (run `ecolayout20d`, commit 17d7c93) keeps the 52%
 utilization (51.96%) and moves none of release 1.4's cells. The ECO's whole
 sign-off run on it (run `ecosign20`, `make eco-signoff` on a clone of
 adff182 with 17d7c93's patches and stage) meets setup by 0.128 ns at slow and
@@ -45,10 +45,10 @@ hold by 0.080 ns at fast, passes 27 checks with the frozen check, the bench
 (0.0218 sample, lock 0.51 us), DRC, LVS and IR drop among them, and keeps the
 toggle's crossing offset inside its window (0.276/0.281 ns at slow,
 0.090/0.089 ns at fast; the model 0.0242 sample at these offsets). It fails
-the mutant check (23 of 30 against 26, now a pending row) and the record
-check, which has no row for the ECO until a run with `--record`; routing is
+the mutant check (23 of 30 against 26) and the record check, which has no
+row for the ECO until a run with `--record`, both now pending rows; routing is
 open on the tool row that release 1.4 has too. The project's own steps on
-that layout pass (runs `xstate20`, `scanshift20`, `scanmode20`,
+that layout pass (scripts of commit 2491f83; runs `xstate20`, `scanshift20`, `scanmode20`,
 `scantimed20`, `holdshare20`, `shiftir20`, `mbist20`, `routinglayers20`,
 `padring20`, `clocks20`, `handoff20`; `runs/eco20.rst`). There is no release
 1.5 yet: it needs one uninterrupted `make signoff`, which now signs off
@@ -105,7 +105,7 @@ Figures are run final13's (commit b18a161) unless the row names another run.
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
 | Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, and run `routing18` on final13's database at commit b18a161) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
-| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge). The third revision observes one rising toggle (run `ecomodel18`, commit 3cccdf8: 0.0227 sample over the ratios, 0.0193 after clock stops; 0.0304 to 0.0329 over the whole window that sign-off can judge). Its RTL passes the testbench's `test=sample_time` at 0.0212 sample (run `bench18`, commit c9fa149). Its form 3e for the layout (commit ee5d480; design review W1 to W9) passes the model (run `ecomodel19f`: 0.0226 sample, 0.0193 after clock stops) and the testbench (run `bench19f`: 0.0218 sample, lock 0.51 us), but its layout missed setup by 0.924 ns at sign-off (run `sign19g`). Form 3g (commit 17d7c93, RTL only) meets setup by 0.128 ns on its layout in the ECO's whole sign-off run (runs `ecolayout20d` and `ecosign20`, 0.0218 sample, lock 0.51 us, toggle offset model check 0.0242 sample), which fails only its mutant and record checks |
+| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge). The third revision observes one rising toggle (run `ecomodel18`, commit 3cccdf8: 0.0227 sample over the ratios, 0.0193 after clock stops; 0.0304 to 0.0329 over the whole window that sign-off can judge). Its RTL passes the testbench's `test=sample_time` at 0.0212 sample (run `bench18`, commit c9fa149). Its form 3e for the layout (commit ee5d480; design review W1 to W9) passes the model (run `ecomodel19f`: 0.0226 sample, 0.0193 after clock stops) and the testbench (run `bench19f`: 0.0218 sample, lock 0.51 us), but its layout missed setup by 0.924 ns at sign-off (run `sign19g`). Form 3g (commit 17d7c93, RTL only) meets setup by 0.128 ns on its layout in the ECO's whole sign-off run (runs `ecolayout20d` and `ecosign20` at 17d7c93, 0.0218 sample, lock 0.51 us, toggle offset model check 0.0242 sample), which fails only its mutant and record checks |
 | Sample time away from 12.5 ns | with no crossing delay, 0.0154, 0.0190 and 0.0175 sample at 12.44, 12.46 and 12.54 ns in the tracker model's ratio check, against the 0.015 that `doc/interface.rst` states outside the band; with the check's assumed spread between the Gray bits (1.79 ns at slow), up to 0.0259 sample, and 0.0195 at the bench's 12.40 ns (run `ecomodel13`, commit dd198c3) | Found by the ECO's ratio check, which runs 20 start phases a ratio and the crossing's bit delays, where the stated figure came from six phase pairs and none. The bench runs at 12.40 ns with no crossing delay, where the check gives 0.0116 sample, within the 0.015 that the bench allows. The ECO states its own figures |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
