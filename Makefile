@@ -99,21 +99,22 @@ fit-rate:
 	if [ -n "$$failed" ]; then echo "FIT RATE FAIL"; exit 1; fi; echo "FIT RATE PASS"
 
 # a stage reruns only when the content of its inputs changes, not their dates; each stage also hashes its own
-# section of the flow settings, so a placement setting does not cause a new synthesis
+# section of the flow settings, so a placement setting does not cause a new synthesis. Each make writes its hash
+# to a file of its own (the shell's process id), since make signoff runs two makes in one build side by side.
 $(STAMPS)/synth.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo FIT_MACS=$(FIT_MACS); sed -n '1,/^# floorplan/p' flow/config.mk; sha256sum $(SYNTH_INPUTS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(echo FIT_MACS=$(FIT_MACS); sed -n '1,/^# floorplan/p' flow/config.mk; sha256sum $(SYNTH_INPUTS)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/floorplan.sha: FORCE
 	@mkdir -p $(@D)
-	@(sed -n '/^# floorplan/,/^# placement/p' flow/config.mk; sha256sum $(FLOORPLAN_INPUTS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(sed -n '/^# floorplan/,/^# placement/p' flow/config.mk; sha256sum $(FLOORPLAN_INPUTS)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/place.sha: FORCE
 	@mkdir -p $(@D)
-	@(sed -n '/^# placement/,$$p' flow/config.mk; sha256sum $(PLACE_INPUTS)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@(sed -n '/^# placement/,$$p' flow/config.mk; sha256sum $(PLACE_INPUTS)) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # a constraint that matches nothing is only a warning when the sdc is read, so the log is searched for it
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -164,18 +165,18 @@ DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 
 $(STAMPS)/cts.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(CTS_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(CTS_INPUTS) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/route.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ROUTE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ROUTE_INPUTS) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/finish.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FINISH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(FINISH_INPUTS) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # the flow's tree stage repairs func alone, so hold is then repaired in all three modes at once
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
@@ -208,8 +209,8 @@ ECO_INPUTS = flow/eco_repair.tcl flow/eco_clock_slew.tcl flow/route_layers.tcl f
 
 $(STAMPS)/eco.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_INPUTS) > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) build/eco
@@ -338,7 +339,7 @@ finish: $(RESULTS)/6_final.gds
 clocks: $(FINAL)/6_final.gds
 	$(if $(CLOCK_SPEF_DIR),IFR_SPEF_DIR=$(CLOCK_SPEF_DIR),IFR_SPEF=$(FINAL)/6_final.spef) IFR_ODB=$(FINAL)/6_final.odb \
 	  IFR_CLOCK_WORK=build/clock_report$(OUT_SUFFIX) openroad -no_init -exit scripts/clock_report.tcl
-	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb
+	tests/cases/clocks/run.sh $(RESULTS)/4_cts.odb build/clock_cases$(OUT_SUFFIX)
 
 include flow/checks.mk
 
@@ -425,12 +426,17 @@ CHAINS = $(if $(filter sample,$(VARIANT)),$(SAMPLE_REPORTS)/scan_chains.txt,$(BA
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check compares later runs with
 SIGNOFF_FLAGS ?=
 
-# release 1.4 (VARIANT=eco) and then the sample time ECO on it (release 1.5, VARIANT=sample), each through
-# signoff-layout; the rule fails at the end if a step of either failed
+# release 1.4 (VARIANT=eco) and the sample time ECO on it (release 1.5, VARIANT=sample), each through
+# signoff-layout. Release 1.4's layout is built first; then its sign-off runs beside the ECO's layout stage and
+# sign-off, each into its own log, which is printed when both have ended. The rule fails at the end if a step of
+# either failed.
 signoff:
-	@status=0; \
-	  $(MAKE) --no-print-directory signoff-layout VARIANT=eco || status=1; \
-	  $(MAKE) --no-print-directory signoff-layout VARIANT=sample || status=1; \
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+	@mkdir -p build/signoff; status=0; \
+	  $(MAKE) --no-print-directory signoff-layout VARIANT=eco > build/signoff/signoff_eco.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory signoff-layout VARIANT=sample > build/signoff/signoff_sample.log 2>&1 || status=1; \
+	  wait $$eco || status=1; \
+	  for variant in eco sample; do echo "== make signoff-layout VARIANT=$$variant"; cat build/signoff/signoff_$$variant.log; done; \
 	  for variant in eco sample; do echo "$$variant: $$(cat build/signoff/signoff_$$variant.txt 2>/dev/null || echo 'no verdict')"; done; \
 	  exit $$status
 

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 odb=${1:-build/flow/results/ihp-sg13g2/ifr/base/4_cts.odb}
-out=build/clock_cases
+out=${2:-build/clock_cases}
 mkdir -p $out
 if [ ! -f "$odb" ]; then
   echo "no database at $odb"

@@ -176,7 +176,7 @@ and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
 | `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2; run `func8`, commit 3c2242f) |
 | `make fit-rate` | the constant-rate runs of the top-level testbench, which the bench's twelve runs leave out, with their listed miss |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each rerun only when the content of its inputs changes; `finish` adds the seal ring and fill to the GDS |
-| `make signoff` | release 1.4 and then the sample time ECO, each through `make signoff-layout`: the whole build with the ECO stage, `signoff run` on the `eco` variant, the clock report, the project's checks, the supply currents, the scan shift and mode-change simulations, the timed scan shift, the drop maps and the hand-off views with their manifest; then the same on the `sample` variant with `signoff/ifr_sample.toml`, its chains, the [frozen] exceptions compared and the toggle's offset (`make eco-offset`), into folders ending in `_sample`; `RUN=name` names the run in the manifests; fails at the end with the list of failed steps of each |
+| `make signoff` | release 1.4 and the sample time ECO, each through `make signoff-layout`: the whole build of release 1.4 with its ECO stage; then, side by side, each into its own log (`build/signoff/signoff_eco.log`, `signoff_sample.log`, printed when both have ended), `signoff run` on the `eco` variant, the clock report, the project's checks, the supply currents, the scan shift and mode-change simulations, the timed scan shift, the drop maps and the hand-off views with their manifest, and the sample time ECO's layout stage followed by the same on the `sample` variant with `signoff/ifr_sample.toml`, its chains, the [frozen] exceptions compared and the toggle's offset (`make eco-offset`), into folders ending in `_sample`; `RUN=name` names the run in the manifests; fails at the end with the list of failed steps of each |
 | `make signoff-layout VARIANT=eco` or `VARIANT=sample` | the steps above for one layout (`VARIANT=base` names the flow's own routed database) |
 | `make scan-timed` | the scan shift with sign-off's extraction at slow and fast in Icarus, and its copy with a lockup latch bypassed, which must fail |
 | `make mbist-speed` | the memory BIST at 7.142 ns with the slow delays, and its stuck-bit copy, which must fail; about 90 minutes, outside `make signoff` |
