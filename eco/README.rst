@@ -216,6 +216,19 @@ after it. It prints ``FIGURE sample_time_error`` and
 ``FIGURE sample_time_lock_us``, the worst over the settings. The lock figure
 cannot be less than the first valid frame, about 0.5 us after a release.
 
+An eleventh step releases ``rx_reset`` at ``R = 7`` again and stops ``clk``
+for 8 cycles (57 ns) 2 us later, in gear 1, with no strobe or frame in flight,
+as the stall test does. It is judged from the restart: within 0.025 sample
+from 40 us, within 0.1 sample from 10 us, and above 0.1 sample until at least
+1 us after the restart, the course that the specification derives for a stop
+that leaves the loop a quarter sample off when its jump lands in gear 0
+(section Sample time base). The RTL gives 1.66 us to the lock after the
+restart, the last frame above 0.1 sample at 1.45 us, and 0.0173 sample from
+40 us (run stoptest21). The figures stay those of the ten releases. The copy
+with ``gear_zero_q`` stuck at 0 in the unlocked check, a survivor of the
+mutant check in run ecosign20, comes within 0.1 sample at the first frame
+after the restart and fails the step; the bench caught it nowhere before.
+
 The ``adc_clk`` model skips any wait shorter than half a picosecond. Such a
 wait rounds to ``#0``, and Verilator, as sign-off builds the bench, then
 raises the edge after the design's evaluation of that time step, so the

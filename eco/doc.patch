@@ -123,7 +123,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +675,435 @@
+@@ -572,67 +675,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -278,6 +278,20 @@
 +error follows the same course as after a release. A stop of ``clk`` must last
 +less than 255 samples (12.64 us at 12.40 ns), or the 8-bit count's step is
 +taken modulo 256 and the extended count loses whole multiples of 256.
++
++Since gear 0 is left out of the edge check, a stop that leaves the loop about
++a quarter sample off after its jump keeps it there until gear 1 checks its
++edges: gear 0 lasts 32 corrections of four edges, 1.6 us, and the next count
++step then makes the second jump. With ``clk`` stopped for 4 to 14 whole
++cycles 2 us after a release at ``R = 7``, at the four start phases of the
++stop check and the slow offsets, the model (run stopmodel21) gives this
++course at 14 of the 44 pairs of stop and start phase, all stops of 5 to 12
++cycles, the error above 0.1 sample until 1.64 to 1.69 us after the restart;
++at the others it is within 0.1 sample by 0.17 us. The bench's
++``test=sample_time`` stops ``clk`` for 8 cycles (57 ns) 2 us after a release
++at ``R = 7``, one such pair in the RTL, and checks the course: above 0.1
++sample until at least 1 us after the restart, within 0.1 sample from 10 us
++after it and within 0.025 sample from 40 us.
 +
 +At ``rx_clear`` the tracker returns to its reset state, except that the count
 +takes the synchronized value, the synchronizer stages keep running and the
@@ -613,7 +627,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2066,12 @@
+@@ -1595,11 +2080,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

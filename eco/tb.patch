@@ -47,7 +47,7 @@
      restart_traffic();
      set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
      #(3000.0);
-@@ -643,6 +659,123 @@
+@@ -643,6 +659,168 @@
      expect_status(16'h000F, 16'h00FF, "after the phase sweep");
    endtask
  
@@ -60,6 +60,11 @@
 +  localparam real SAMPLE_LOCK_SPAN_NS = 12000.0;
 +  localparam int DENSE_STROBE_CYCLES = 29;
 +  localparam int SPARSE_STROBE_CYCLES = 140;
++  // A stop of 8 cycles (57 ns) leaves the loop about a quarter sample off at this step's phases, and
++  // gear 0 lasts 32 corrections of a sample each (1.6 us), so the error stays above the lock limit
++  // for at least 1 us after the restart (specification, Sample time base).
++  localparam int STOP_CYCLES = 8;
++  localparam real STOP_HELD_NS = 1000.0;
 +
 +  task automatic strobe_midway(input real until_ns, input int cycles);
 +    real spacing_ns = cycles * clk_period_ns;
@@ -74,11 +79,20 @@
 +    end
 +  endtask
 +
++  // A step with stop_cycles above 0 stops clk for that many cycles stop_after_ns after the release,
++  // and judges the error and the lock from the restart instead. held_ns above 0 is the specification's
++  // course after such a stop: the jump lands in gear 0, which is left out of the edge check, so the
++  // loop stays about a quarter sample off until gear 1 checks its edges; the error must then still
++  // be above the lock limit held_ns after the restart.
 +  task automatic sample_time_step(input string label, input real period, input real side_ns,
-+                                  input real after_release_ns, output real worst, output real lock_ns);
++                                  input real after_release_ns, output real worst, output real lock_ns,
++                                  input int stop_cycles = 0, input real stop_after_ns = 0.0,
++                                  input real held_ns = 0.0);
 +    real crossing_ns;
 +    real start_ns;
 +    real release_ns;
++    real from_ns;
++    real held_until_ns = 0.0;
 +    int first;
 +    int judged = 0;
 +    #(500.0);
@@ -96,10 +110,25 @@
 +    set_control(RUN | FIXED_PARAMS);
 +    release_ns = spi.last_edge24_ns;
 +
++    from_ns = release_ns;
++    if (stop_cycles > 0) begin
++      // no strobe or frame in flight when the clock stops, as in the stall test
++      strobe_midway(release_ns + stop_after_ns - 600.0, DENSE_STROBE_CYCLES);
++      if (strobes.last_rise_ns + 600.0 > $realtime)
++        #(strobes.last_rise_ns + 600.0 - $realtime);
++      @(negedge clk);
++      clock_running = 0;
++      #(clk_period_ns / 2.0 + stop_cycles * clk_period_ns - clk_period_ns / 4.0);
++      clock_running = 1;
++      #(clk_period_ns / 4.0);
++      from_ns = $realtime;
++      note_clock_restart();
++    end
++
 +    first = strobe_total;
-+    strobe_midway(release_ns + SAMPLE_LOCK_SPAN_NS, DENSE_STROBE_CYCLES);
-+    strobe_midway(release_ns + SAMPLE_TIME_SETTLE_NS - 1000.0, SPARSE_STROBE_CYCLES);
-+    strobe_midway(release_ns + SAMPLE_MEASURED_NS, DENSE_STROBE_CYCLES);
++    strobe_midway(from_ns + SAMPLE_LOCK_SPAN_NS, DENSE_STROBE_CYCLES);
++    strobe_midway(from_ns + SAMPLE_TIME_SETTLE_NS - 1000.0, SPARSE_STROBE_CYCLES);
++    strobe_midway(from_ns + SAMPLE_MEASURED_NS, DENSE_STROBE_CYCLES);
 +    #(600.0);
 +
 +    // lock at the first frame of the last stretch within the limit
@@ -109,28 +138,34 @@
 +      real error = abs_real(sample_time_error[index]);
 +      if (!sample_time_seen[index])
 +        continue;
-+      if (error > SAMPLE_TIME_LOCK_LIMIT)
++      if (error > SAMPLE_TIME_LOCK_LIMIT) begin
 +        lock_ns = NEVER;
-+      else if (lock_ns == NEVER)
-+        lock_ns = strobe_time[index] - release_ns;
-+      if (strobe_time[index] >= release_ns + SAMPLE_TIME_SETTLE_NS) begin
++        held_until_ns = strobe_time[index] - from_ns;
++      end else if (lock_ns == NEVER)
++        lock_ns = strobe_time[index] - from_ns;
++      if (strobe_time[index] >= from_ns + SAMPLE_TIME_SETTLE_NS) begin
 +        judged++;
 +        if (error > worst)
 +          worst = error;
 +      end
 +    end
-+    $display("%s: adc_clk %0.6f ns, R %0.7f, edge %0.3f ns from clk %0.1f us after the release: error %0.4f sample from 40 us (%0d frames), lock %0.2f us",
++    $display("%s: adc_clk %0.6f ns, R %0.7f, edge %0.3f ns from clk %0.1f us after the release: error %0.4f sample from 40 us (%0d frames), lock %0.2f us%s",
 +             label, period, 4.0 * period / clk_period_ns, side_ns, (crossing_ns - release_ns) / 1000.0, worst,
-+             judged, lock_ns == NEVER ? -1.0 : lock_ns / 1000.0);
++             judged, lock_ns == NEVER ? -1.0 : lock_ns / 1000.0,
++             stop_cycles > 0 ? $sformatf(" after the restart, above the lock limit until %0.2f us", held_until_ns / 1000.0) : "");
 +    if (judged == 0)
-+      fail($sformatf("%s: no frame showed the sample time from 40 us after the release", label));
++      fail($sformatf("%s: no frame showed the sample time from 40 us after the %s", label,
++                     stop_cycles > 0 ? "restart" : "release"));
 +    if (worst > SAMPLE_TIME_LIMIT)
-+      fail($sformatf("%s: sample time error %0.4f sample from 40 us after rx_reset, limit %0.3f", label, worst,
-+                     SAMPLE_TIME_LIMIT));
++      fail($sformatf("%s: sample time error %0.4f sample from 40 us after the %s, limit %0.3f", label, worst,
++                     stop_cycles > 0 ? "restart" : "rx_reset", SAMPLE_TIME_LIMIT));
 +    if (lock_ns > SAMPLE_TIME_LOCK_NS)
-+      fail($sformatf("%s: sample time not within %0.1f sample from %0.0f us after rx_reset (%s)", label,
-+                     SAMPLE_TIME_LOCK_LIMIT, SAMPLE_TIME_LOCK_NS / 1000.0,
++      fail($sformatf("%s: sample time not within %0.1f sample from %0.0f us after the %s (%s)", label,
++                     SAMPLE_TIME_LOCK_LIMIT, SAMPLE_TIME_LOCK_NS / 1000.0, stop_cycles > 0 ? "restart" : "rx_reset",
 +                     lock_ns == NEVER ? "never" : $sformatf("from %0.2f us", lock_ns / 1000.0)));
++    if (held_ns > 0.0 && held_until_ns < held_ns)
++      fail($sformatf("%s: the sample time came within %0.1f sample %0.2f us after the restart, before gear 1's edge check (%0.2f us)",
++                     label, SAMPLE_TIME_LOCK_LIMIT, held_until_ns / 1000.0, held_ns / 1000.0));
 +  endtask
 +
 +  task automatic test_sample_time();
@@ -164,6 +199,16 @@
 +      if (lock_ns > slowest)
 +        slowest = lock_ns;
 +    end
++
++    // clk stopped for STOP_CYCLES 2 us after a release at R = 7, in gear 1. The step is judged by
++    // the same bounds from the restart and by the course after the stop; the figures stay those of
++    // the releases.
++    begin
++      real error;
++      real lock_ns;
++      sample_time_step($sformatf("7, clk stopped %0d cycles", STOP_CYCLES), 7.0 * clk_period_ns / 4.0, 0.001, 43000.0,
++                       error, lock_ns, STOP_CYCLES, 2000.0, STOP_HELD_NS);
++    end
 +    $display("FIGURE sample_time_error %0.4f", worst);
 +    $display("FIGURE sample_time_lock_us %0.2f", slowest == NEVER ? SAMPLE_MEASURED_NS / 1000.0 : slowest / 1000.0);
 +  endtask
@@ -171,7 +216,7 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1573,6 +1706,10 @@
+@@ -1573,6 +1751,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -182,7 +227,7 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,6 +1732,7 @@
+@@ -1595,6 +1777,7 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
