@@ -455,28 +455,36 @@ tracker vectors reach jumps on cycles with a registered edge (W2), and the
 specification's tables and text follow the change (W3 to W7). W8 lists the
 equivalent mutants, and W9, the compensation's value, stays open.
 
-Open
-----
+Release 1.5
+-----------
 
-The ECO's whole sign-off run on ecolayout20d's layout (run ecosign20, ``make
-eco-signoff``) passes 27 checks, the frozen check with the names that
+Release 1.5 is this ECO at commit 0edee90. Run final15, one uninterrupted
+``make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7" RUN=final15`` of
+that commit from an empty ``build/`` (``runs/final15.rst``), built release
+1.4, ran the layout stage on its ``eco`` database and signed the ``sample``
+variant off with ``signoff/ifr_sample.toml`` in ``func``, ``shift`` and
+``capture`` at every corner. The verdict is SIGNOFF OPEN with 28
+checks passed: the frozen check with the names that
 ``eco/frozen_except.py`` writes (48 registers added, 18 removed, 946 gates
-swept), setup (0.128 ns at slow), hold (0.080 ns at fast), the bench
-(0.0218 sample, lock 0.51 us), DRC, LVS and IR drop among them. It fails the
-mutant check, 23 of 30 caught against 26, with one survivor in the change
-(``gear_zero_q`` stuck at 0 in the unlocked check), which the tracker's unit
-bench catches and the top-level bench does not (pending row
-``ifr_sample:mutants``), and the record check, which needs a run with
-``--record`` (pending row ``ifr_sample:record``). Routing is open on the tool row that release 1.4 has too. The
-crossing offset on that layout is 0.276 and 0.281 ns at slow and 0.090 and
-0.089 ns at fast, 0.019 ns inside the window at slow, and the model gives
-0.0242 sample at these offsets; the compensation (``TOGGLE_OFFSET``,
-0.125 ns) is not moved to their middle (0.185 ns, design review W9). The
-project's own steps pass on that layout (``runs/eco20.rst``); the memory BIST
-at speed was not run on it.
+swept), setup (0.128 ns at slow), hold (0.080 ns at fast), the
+goals on the bench's figures (0.0218 sample, lock 0.51 us), DRC, LVS
+and IR drop among them. The mutant check (24 of 30 caught against 26)
+and routing (the tool row that release 1.4 has too) are open on their rows of
+``signoff/pending``; the survivor in the change that run ecosign20 left,
+``gear_zero_q`` stuck at 0, is caught by the clock-stop step now, and the
+survivors left are in release 1.4's logic. The crossing offset on that layout
+is 0.276 and 0.281 ns at slow and 0.090 and 0.089 ns at fast (window -0.05 to 0.30 ns), and the model gives 0.0242 sample at these offsets;
+the compensation (``TOGGLE_OFFSET``, 0.125 ns) is not moved to their middle
+(design review W9). Every project step passed on the ECO's layout (clock
+report, four-state simulation, memory BIST, utilization 51.96%, hold share
+1.91%, shift IR, pad ring, routing layers, supply currents, scan
+shift, mode change and timed scan shift, drop maps, hand-off views and the
+toggle's offset). The memory BIST at speed, outside ``make signoff``, passed
+on run ecolayout20d's database, which run final14 rebuilt byte for byte, and
+whose picture final15's layout draws byte for byte too (run mbistspeed21,
+``runs/eco21.rst``).
 
-Still to come: a top-level test for the surviving mutant, one uninterrupted
-``make signoff`` of the ECO's commit with ``--record``, and release 1.5. The
-error bound of 0.025 sample rests on the offsets at the slow and fast corners
-and is not met over the whole window that sign-off can judge (design review
-V3).
+Still open: a release run (``signoff run --release``) of the ECO was not made;
+the error bound of 0.025 sample rests on the offsets at the slow and fast
+corners and is not met over the whole window that sign-off can judge (design
+review V3); and ``TOGGLE_OFFSET`` stays where design review W9 found it.

@@ -1117,3 +1117,57 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 1035 s with ``make eco-units`` in it (record ``eco20.rst``)
+   * - ``stopmodel21``
+     - the tracker model of 0edee90's ``eco/model.patch``, ``clk`` stopped 4 to 14 cycles 2 us after a release at ``R = 7``
+     - model clock-stop course
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 14 of 44 stop and phase pairs above 0.1 sample until 1.64 to 1.69 us after the restart, the others within 0.1 sample by 0.17 us (record ``eco21.rst``)
+   * - ``stoptest21``
+     - ``test=sample_time`` of 0edee90's ``eco/tb.patch`` on the ECO's RTL, its ``gear_zero_q`` mutant and release 1.4's RTL
+     - patched testbench, clock-stop step
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ECO passes (lock 1.66 us after the stop, 0.0173 sample), mutant fails the held check, release 1.4 fails (0.0855 sample) (record ``eco21.rst``)
+   * - ``mbistspeed21``
+     - ``make mbist-speed``'s commands (scripts of 0edee90) on ecolayout20d's ``sample`` database with ecosign20's slow SPEF
+     - memory BIST at speed on the ECO
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - MBIST PASS, 87,960 of 87,960 instances annotated, 6,650 s; stuck bit caught (macro 4, 0xa5) (record ``eco21.rst``)
+   * - ``final14``
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7"`` of 0edee90, empty ``build/``
+     - stopped by an environment restart in the ECO's project steps
+     - +0.128 (ECO sign-off)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - not a release run; release 1.4 as final13, every step passed; ECO SIGNOFF OPEN, 28 passed, mutants 24 of 30 and routing (``tool:``) open (record ``eco21.rst``)
+   * - ``ci22``
+     - ``.ci/run`` on a clean clone of 0edee90, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1071 s beside the first minutes of run final15 (record ``final15.rst``)
+   * - ``final15``
+     - ``make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7"`` of 0edee90, empty ``build/``, uninterrupted
+     - release 1.5: release 1.4 and the ECO signed off, the project's steps on both
+     - +0.128 (ECO), +0.066 (release 1.4)
+     - 0
+     - +0.080
+     - 0
+     - deck 0
+     - both SIGNOFF OPEN on mutants (ECO 24 of 30, release 1.4 25 of 30) and routing (``tool:``) only, ECO 28 passed with the goals 0.0218 sample and 0.51 us; every step passed on both layouts (``eco20_layout.png``) (record ``final15.rst``)

@@ -10,56 +10,87 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/final13_layout.png" alt="Routed layout of run final13" width="450">
+<img src="runs/eco20_layout.png" alt="Routed layout of release 1.5 (runs ecolayout20d and final15)" width="450">
 
-**Status.** The design is not signed off. Release 1.4 is commit b18a161, and
-every figure below comes from run final13, one uninterrupted
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record RUN=final13` of that commit
-on a clean clone, with nothing pulled or edited during the run
-(`runs/final13.rst`). It built the sealed and filled GDS of the `eco` variant
-and ran `signoff run signoff/ifr.toml` in `func`, `shift` and `capture` at the
-slow, typical and fast corners with extracted parasitics. Its verdict is
-SIGNOFF OPEN: 27 checks pass, setup, hold, electrical, clocks,
-DRC and LVS among them, and only mutants and routing are open, each on its row
-of `signoff/pending`. Routing's is a `tool:` row, and mutants (25 of 30, 26
-needed) is a target that three studies of its survivors have missed
-(`runs/mutants12.rst`). Every step of the project's own passes, the clock
-report, the supply currents and the timed scan shift simulation included.
+**Status.** The design is not signed off. Release 1.5 is commit 0edee90:
+release 1.4's layout with the sample time ECO (`eco/README.rst`). Its figures,
+and release 1.4's again, come from run final15, one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7" RUN=final15` of that
+commit in a clean checkout, from an empty `build/`, with nothing pulled or
+edited during the run (`runs/final15.rst`, 6 h 10 min). It built release 1.4's
+sealed and filled GDS of the `eco` variant and ran `signoff run
+signoff/ifr.toml` on it; beside that, the ECO's layout stage wrote the
+`sample` variant on that database, and `signoff run signoff/ifr_sample.toml`
+signed it off; each in `func`, `shift` and `capture` at the slow, typical and
+fast corners with extracted parasitics. Both verdicts are SIGNOFF OPEN.
+Release 1.4 passes 27 checks and the ECO 28, setup, hold,
+electrical, clocks, DRC, LVS and IR drop among them, and for the ECO the
+frozen check against release 1.4's database and its goals on the sample time
+(0.0218 sample against 0.025, lock 0.51 us against 10 us). Each is
+open only on mutants (release 1.4 25 of 30, the ECO 24 of 30, 26
+needed) and routing, each on its row of `signoff/pending`; routing's rows
+are `tool:` rows, and no test within the specification reaches the mutants
+left (`signoff/pending`). Every step of the project's own passes on both
+layouts, the clock report, the supply currents, the timed scan shift and the
+toggle's crossing offset included.
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
 reset off the ADC pin registers, each for a finding of the design review
 (`doc/design_review.rst`). The released RTL is held by the specification's
-lock, which `signoff lock` compares, so a change of function is now an ECO:
+lock, which `signoff lock` compares, so a change of function is an ECO:
 its RTL, model, testbench and specification changes are patches in `eco/`
 that apply to a copy, and release 1.4 rebuilds unchanged. The first, of the
-sample time base (`eco/README.rst`), has its model, RTL, testbench and a
-layout stage on release 1.4's database. Its revision 3g (commit 17d7c93)
-changes 3e's RTL alone, with the same ports bit for bit over the tracker's
-18,238 vector edges, so 3e's model figures stand (run `ecomodel19f`,
-0.0226 sample). Its routed layout (run `ecolayout20d`, commit 17d7c93) keeps the 52%
-utilization (51.96%) and moves none of release 1.4's cells. The ECO's whole
-sign-off run on it (run `ecosign20`, `make eco-signoff` on a clone of
-adff182 with 17d7c93's patches and stage) meets setup by 0.128 ns at slow and
-hold by 0.080 ns at fast, passes 27 checks with the frozen check, the bench
-(0.0218 sample, lock 0.51 us), DRC, LVS and IR drop among them, and keeps the
-toggle's crossing offset inside its window (0.276/0.281 ns at slow,
-0.090/0.089 ns at fast; the model 0.0242 sample at these offsets). It fails
-the mutant check (23 of 30 against 26) and the record check, which has no
-row for the ECO until a run with `--record`, both now pending rows; routing is
-open on the tool row that release 1.4 has too. The project's own steps on
-that layout pass (scripts of commit 2491f83; runs `xstate20`, `scanshift20`, `scanmode20`,
-`scantimed20`, `holdshare20`, `shiftir20`, `mbist20`, `routinglayers20`,
-`padring20`, `clocks20`, `handoff20`; `runs/eco20.rst`). There is no release
-1.5 yet: it needs one uninterrupted `make signoff`, which now signs off
-release 1.4 and then the ECO.
+sample time base, makes release 1.5. Release 1.4 samples every word's count
+step at one phase of `clk` at the nominal clocks, so its sample time errs by
+up to 0.11 sample in the band where every board with crystal clocks sits. The
+ECO adds one toggle of `adc_clk` that crosses as one bit, sums four edges'
+errors a correction, and gives 0.0218 sample at most from 40 us after a
+release and a lock within 0.51 us, over `adc_clk` from 12.40 ns to
+12.60 ns with `R = 7` and 30, 100 and 300 ppm either side (bench
+`test=sample_time`, run final15); after a stop of `clk` it keeps the same
+bounds, with the lock 1.66 us after the restart, as the specification derives
+(run stoptest21). The ECO's layout adds 48
+registers and removes 18 of release 1.4's, sweeps 946 gates, moves none of
+release 1.4's cells and keeps the utilization at 51.96%.
 
 ## Targets and results
 
 Figures are at the slow corner (1.08 V, 125 C) in `func` unless the row says
-otherwise. Run final13 is commit b18a161, signed off on its `eco` variant;
-`runs/` holds each run's record. Clock figures of the project's clock report use
-sign-off's extraction.
+otherwise. `runs/` holds each run's record. Clock figures of the project's
+clock report use sign-off's extraction.
+
+### Release 1.5: the sample time ECO (run final15, commit 0edee90)
+
+The ECO's layout (`runs/eco20_layout.png`, which run final15's layout draws
+byte for byte), signed off on the `sample` variant with
+`signoff/ifr_sample.toml`. Every target of release 1.4 below holds for it
+too; this table gives the ECO's own figures.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| Sample time error | at most 0.025 sample from 40 us after a release, `adc_clk` 12.40 to 12.60 ns, `R = 7` and 30, 100 and 300 ppm either side | 0.0218 sample, the worst of the ten releases; 0.0173 sample after the clock stop (run stoptest21) | bench `test=sample_time`, goal `bench_sample_time_error`, `final15` |
+| Lock | within 0.1 sample within 10 us of a release | 0.51 us; 1.66 us after the clock stop, as the specification derives (run stoptest21) | goal `bench_sample_time_lock_us`, `final15` |
+| Frozen design | release 1.4's pins, pin order, outline, placement and clock tree | kept: 1,294 cells added, 964 removed (the `except` list of `eco/frozen_except.py`), 208 resized, 0 moved, 3,587 nets routed again | `final15` (check `frozen`) |
+| Core clock | 140 MHz (7.142 ns) | setup slack 0.128 ns in `func` at slow (3.362 ns in `shift`, 3.340 ns in `capture`) | `final15` |
+| Hold | met at every corner and mode | 0.080 ns at fast in every mode | `final15` |
+| Utilization | at most 52% | 51.96% | `final15`, `scripts/utilization.tcl` |
+| Hold buffers | under 8% of cell area | 1.91% | `final15`, `scripts/hold_share.tcl` |
+| Sample rate, strobe to first word | at least 20.0 MS/s, at most 16 cycles | 20.138 MS/s, 15 cycles | bench `test=workload`, `final15` |
+| Scan | eight chains balanced to one flop, none ending on a synchronizer's first stage | 8 chains of 1,451 and 1,452 flops; scan shift, mode change and timed scan shift at slow and fast pass | `final15` |
+| Group offsets, shift skew | 2.0 +- 0.3 ns, at most 0.6 ns | offsets 1.742, 1.714 and 1.800 ns; shift skew 0.496, 0.388, 0.524 and 0.560 ns in groups 0 to 3; latest register 2.72, 2.87 and 3.04 ns in groups 1 to 3 (at most 3.5 ns) | `final15`, `scripts/clock_report.tcl` |
+| Toggle's crossing offset | inside the window that the specification derives | 0.276 and 0.281 ns at slow and 0.090 and 0.089 ns at fast (window -0.05 to 0.30 ns); the model gives 0.0242 sample there | `final15`, `make eco-offset` |
+| Static IR drop | at most 2% at 1.25 times the heavier workload | sign-off's check 1.30% on VDD, 1.23% on VSS; the shift workload (97.9 mW) 1.30% on VDD and 1.17% on VSS | `final15` |
+| Memory BIST | March C- on the final netlist, and at speed with the slow delays | passes on both; each fails with a stuck bit | `final15`; at speed `mbistspeed21` (`runs/eco21.rst`) |
+| DRC, LVS, electrical | clean | 3 of 3, 25 of 25, 28 of 28 | `final15` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 18 of 20 | `final15` |
+| Coverage | 90% of lines and branches | 99.1% and 98.1% | `final15` |
+| Routing | signals on Metal1 to Metal5 | no routed signal wire above Metal5; sign-off counts the 62 bond pads (`tool:` row) | `final15`, `scripts/routing_layers.py` |
+
+### Release 1.4: the frozen design (run final13, commit b18a161)
+
+Run final15 built and signed off this layout again at commit 0edee90, with
+the same figures, line for line in its project steps.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -94,22 +125,51 @@ sign-off's extraction.
 
 ## Open items
 
-Figures are run final13's (commit b18a161) unless the row names another run.
+Figures are run final13's (commit b18a161) unless the row names another run. Release 1.5 has the same open items, and those of the ECO that `eco/README.rst` lists (section Release 1.5).
 
 | Item | Figure | Reason |
 |---|---|---|
-| Mutants | 25 of 30 (26 needed) | Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
+| Mutants | 25 of 30 (26 needed); the ECO 24 of 30 (run final15) | The ECO's six survivors are in release 1.4's logic: five are release 1.4's own, and the sixth, `dp_clear_extrap` without reset, takes the 0 that the reset holds on `dp_clear` at the clock edges before the reset's release (`signoff/pending`, row `ifr_sample:mutants`). Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354, not on main) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987, not on main), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (run `fit12`, commit 149b312, not on main) clears the review's cases but still fails 7 model runs. None was taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, and run `routing18` on final13's database at commit b18a161) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, run `routing18` on final13's database at commit b18a161, and run `final15` on both layouts, signoff 1.6d) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
-| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge). The third revision observes one rising toggle (run `ecomodel18`, commit 3cccdf8: 0.0227 sample over the ratios, 0.0193 after clock stops; 0.0304 to 0.0329 over the whole window that sign-off can judge). Its RTL passes the testbench's `test=sample_time` at 0.0212 sample (run `bench18`, commit c9fa149). Its form 3e for the layout (commit ee5d480; design review W1 to W9) passes the model (run `ecomodel19f`: 0.0226 sample, 0.0193 after clock stops) and the testbench (run `bench19f`: 0.0218 sample, lock 0.51 us), but its layout missed setup by 0.924 ns at sign-off (run `sign19g`). Form 3g (commit 17d7c93, RTL only) meets setup by 0.128 ns on its layout in the ECO's whole sign-off run (runs `ecolayout20d` and `ecosign20` at 17d7c93, 0.0218 sample, lock 0.51 us, toggle offset model check 0.0242 sample), which fails only its mutant and record checks |
+| Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge). The third revision observes one rising toggle (run `ecomodel18`, commit 3cccdf8: 0.0227 sample over the ratios, 0.0193 after clock stops; 0.0304 to 0.0329 over the whole window that sign-off can judge). Its RTL passes the testbench's `test=sample_time` at 0.0212 sample (run `bench18`, commit c9fa149). Its form 3e for the layout (commit ee5d480; design review W1 to W9) passes the model (run `ecomodel19f`: 0.0226 sample, 0.0193 after clock stops) and the testbench (run `bench19f`: 0.0218 sample, lock 0.51 us), but its layout missed setup by 0.924 ns at sign-off (run `sign19g`). Form 3g (commit 17d7c93, RTL only) meets setup by 0.128 ns on its layout in the ECO's whole sign-off run (runs `ecolayout20d` and `ecosign20` at 17d7c93, 0.0218 sample, lock 0.51 us, toggle offset model check 0.0242 sample), which fails only its mutant and record checks. That form is release 1.5 (commit 0edee90): run final15 signs its layout off open only on mutants and the routing tool row, with 0.0218 sample and a lock within 0.51 us |
 | Sample time away from 12.5 ns | with no crossing delay, 0.0154, 0.0190 and 0.0175 sample at 12.44, 12.46 and 12.54 ns in the tracker model's ratio check, against the 0.015 that `doc/interface.rst` states outside the band; with the check's assumed spread between the Gray bits (1.79 ns at slow), up to 0.0259 sample, and 0.0195 at the bench's 12.40 ns (run `ecomodel13`, commit dd198c3) | Found by the ECO's ratio check, which runs 20 start phases a ratio and the crossing's bit delays, where the stated figure came from six phase pairs and none. The bench runs at 12.40 ns with no crossing delay, where the check gives 0.0116 sample, within the 0.015 that the bench allows. The ECO states its own figures |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
+
+## Release 1.5
+
+Release 1.5 is commit 0edee90 (tag `v1.5`, where a clone carries tags): the
+sample time ECO on release 1.4's layout. Its figures are those of run final15,
+one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7" RUN=final15` of that
+commit in a clean checkout from an empty `build/`, which took 6 h 10 min
+(`runs/final15.rst` gives the tool's lines of both layouts, and
+`runs/signoff.csv` the figures that sign-off recorded for `ifr` and
+`ifr_sample`). The run built release 1.4 and signed it off, and beside that
+ran the ECO's layout stage on release 1.4's `eco` database and signed the
+`sample` variant off; the hand-off views of each layout come from its
+`make handoff`, and both manifests name run final15 and commit 0edee90.
+Release 1.4's names a clean checkout; the ECO's names one tracked file
+changed, `runs/signoff.csv`, where the ECO's own sign-off with `--record` had
+written its 20 rows an hour before (`runs/final15.rst`). The flow used 12
+threads and each sign-off run 7.
+
+Against release 1.4, release 1.5 changes the sample time base alone
+(`eco/README.rst`): its sample time error over the ratio band falls from up to
+0.11 sample (0.0855 sample, and no lock within 10 us at three of the ratios,
+in the ECO's bench on release 1.4's RTL, run stoptest21) to 0.0218 sample
+with a lock within 0.51 us, and every other target of release 1.4 holds. An earlier run of the same
+command at the same commit, final14, was stopped by an environment restart
+during the ECO's project steps (`runs/eco21.rst`); its figures up to there are
+final15's. The ECO has had no release run (`signoff run --release`): a
+release admits no open item, so it would fail on mutants and routing, as run
+release13 does for release 1.4.
 
 ## Release 1.4
 
@@ -132,8 +192,12 @@ current, and the memory BIST at speed (`make mbist-speed`, outside
 `make signoff`, run `mbist13` at commit 271677b on final12's database, which final13 rebuilt
 byte for byte). The layout, the RTL and the testbench are release 1.3's.
 Commits after b18a161 change documents, records, `eco/`, the ECO's
-sign-off configuration `signoff/ifr_sample.toml` and the targets `mbist-speed`
-and `eco-*`, none of them an input of the frozen flow.
+sign-off configuration `signoff/ifr_sample.toml` and the targets `mbist-speed`,
+`eco-*` and `signoff`, none of them an input of the frozen flow. Run final15
+built release 1.4 again at commit 0edee90: its picture is
+`runs/final13_layout.png` byte for byte, and its sign-off figures, the 18 rows
+that `--record` wrote for `ifr` and the lines of its project steps that
+`runs/final13.rst` quotes are final13's.
 
 `signoff run signoff/ifr.toml -D variant=eco --release` on final13's database
 (run release13) ends SIGNOFF FAIL: 28 checks pass, the lock and the record
@@ -166,8 +230,8 @@ beside `make fit-rate` and the flow, and CI places at 8 threads. A dry run of
 ci13b, `make ci` 798 s, beside other runs; 865 s in run ci13 at 4718c1a).
 `make ci` also runs `make eco-units`, which applies the ECO's patches to a copy
 and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
-(run ci19, `make ci` 932 s), and again at 03dbb51 with revision 3g (run ci20,
-`make ci` 1035 s).
+(run ci19, `make ci` 932 s), again at 03dbb51 with revision 3g (run ci20,
+`make ci` 1035 s), and at 0edee90, release 1.5 (run ci22, `make ci` 1071 s).
 
 | Command | What it does |
 |---|---|
