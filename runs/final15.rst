@@ -29,12 +29,13 @@ rows that ``--record`` wrote for it left ``runs/signoff.csv`` unchanged; the
 20 rows that it wrote for ``ifr_sample`` are run final14's
 (``runs/eco21.rst``).
 
-.. image:: eco20_layout.png
+.. image:: final15_layout.png
    :width: 450
 
-The ECO's routed layout (``runs/eco20_layout.png``, drawn by
-``flow/layout_image.py`` from the ``sample`` variant's DEF); the new cells
-lie among release 1.4's, whose picture is ``runs/final13_layout.png``.
+The ECO's routed layout of run final15 (``runs/final15_layout.png``, generated
+by ``flow/layout_image.py`` with ``image_size=1600`` from the ``sample``
+variant's ``6_final.def``; byte for byte ``runs/eco20_layout.png``); the new
+cells lie among release 1.4's, whose picture is ``runs/final13_layout.png``.
 
 Release 1.4 (``signoff/ifr.toml``, variant ``eco``)
 ---------------------------------------------------

@@ -1170,4 +1170,4 @@ estimates until the clock tree and extraction.
      - +0.080
      - 0
      - deck 0
-     - both SIGNOFF OPEN on mutants (ECO 24 of 30, release 1.4 25 of 30) and routing (``tool:``) only, ECO 28 passed with the goals 0.0218 sample and 0.51 us; every step passed on both layouts (``eco20_layout.png``) (record ``final15.rst``)
+     - both SIGNOFF OPEN on mutants (ECO 24 of 30, release 1.4 25 of 30) and routing (``tool:``) only, ECO 28 passed with the goals 0.0218 sample and 0.51 us; every step passed on both layouts (``final15_layout.png``) (record ``final15.rst``)

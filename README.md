@@ -10,7 +10,7 @@ data age, as one frame on a 16-bit bus with a forwarded clock. SPI carries the
 configuration and starts the memory BIST of the nine SRAMs. The core runs at
 140 MHz from a pad, and the die has 88 pads.
 
-<img src="runs/eco20_layout.png" alt="Routed layout of release 1.5 (runs ecolayout20d and final15)" width="450">
+<img src="runs/final15_layout.png" alt="Routed layout of release 1.5, run final15" width="450">
 
 **Status.** The design is not signed off. Release 1.5 is commit 0edee90:
 release 1.4's layout with the sample time ECO (`eco/README.rst`). Its figures,
@@ -50,9 +50,11 @@ release and a lock within 0.51 us, over `adc_clk` from 12.40 ns to
 12.60 ns with `R = 7` and 30, 100 and 300 ppm either side (bench
 `test=sample_time`, run final15); after a stop of `clk` it keeps the same
 bounds, with the lock 1.66 us after the restart, as the specification derives
-(run stoptest21). The ECO's layout adds 48
+(run stoptest21, commit 0edee90). The ECO's layout adds 48
 registers and removes 18 of release 1.4's, sweeps 946 gates, moves none of
-release 1.4's cells and keeps the utilization at 51.96%.
+release 1.4's cells and keeps the utilization at 51.96% (layout stage of run
+ecolayout20d, commit 17d7c93, which run final15 rebuilt at 0edee90 with the
+same 1,012 frozen exceptions; utilization from final15).
 
 ## Targets and results
 
@@ -62,15 +64,15 @@ clock report use sign-off's extraction.
 
 ### Release 1.5: the sample time ECO (run final15, commit 0edee90)
 
-The ECO's layout (`runs/eco20_layout.png`, which run final15's layout draws
-byte for byte), signed off on the `sample` variant with
+The ECO's layout (`runs/final15_layout.png`, the same picture byte for byte
+as `runs/eco20_layout.png` of run ecolayout20d), signed off on the `sample` variant with
 `signoff/ifr_sample.toml`. Every target of release 1.4 below holds for it
 too; this table gives the ECO's own figures.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sample time error | at most 0.025 sample from 40 us after a release, `adc_clk` 12.40 to 12.60 ns, `R = 7` and 30, 100 and 300 ppm either side | 0.0218 sample, the worst of the ten releases; 0.0173 sample after the clock stop (run stoptest21) | bench `test=sample_time`, goal `bench_sample_time_error`, `final15` |
-| Lock | within 0.1 sample within 10 us of a release | 0.51 us; 1.66 us after the clock stop, as the specification derives (run stoptest21) | goal `bench_sample_time_lock_us`, `final15` |
+| Sample time error | at most 0.025 sample from 40 us after a release, `adc_clk` 12.40 to 12.60 ns, `R = 7` and 30, 100 and 300 ppm either side | 0.0218 sample, the worst of the ten releases; 0.0173 sample after the clock stop (run stoptest21, commit 0edee90) | bench `test=sample_time`, goal `bench_sample_time_error`, `final15` |
+| Lock | within 0.1 sample within 10 us of a release | 0.51 us; 1.66 us after the clock stop, as the specification derives (run stoptest21, commit 0edee90) | goal `bench_sample_time_lock_us`, `final15` |
 | Frozen design | release 1.4's pins, pin order, outline, placement and clock tree | kept: 1,294 cells added, 964 removed (the `except` list of `eco/frozen_except.py`), 208 resized, 0 moved, 3,587 nets routed again | `final15` (check `frozen`) |
 | Core clock | 140 MHz (7.142 ns) | setup slack 0.128 ns in `func` at slow (3.362 ns in `shift`, 3.340 ns in `capture`) | `final15` |
 | Hold | met at every corner and mode | 0.080 ns at fast in every mode | `final15` |
@@ -81,7 +83,7 @@ too; this table gives the ECO's own figures.
 | Group offsets, shift skew | 2.0 +- 0.3 ns, at most 0.6 ns | offsets 1.742, 1.714 and 1.800 ns; shift skew 0.496, 0.388, 0.524 and 0.560 ns in groups 0 to 3; latest register 2.72, 2.87 and 3.04 ns in groups 1 to 3 (at most 3.5 ns) | `final15`, `scripts/clock_report.tcl` |
 | Toggle's crossing offset | inside the window that the specification derives | 0.276 and 0.281 ns at slow and 0.090 and 0.089 ns at fast (window -0.05 to 0.30 ns); the model gives 0.0242 sample there | `final15`, `make eco-offset` |
 | Static IR drop | at most 2% at 1.25 times the heavier workload | sign-off's check 1.30% on VDD, 1.23% on VSS; the shift workload (97.9 mW) 1.30% on VDD and 1.17% on VSS | `final15` |
-| Memory BIST | March C- on the final netlist, and at speed with the slow delays | passes on both; each fails with a stuck bit | `final15`; at speed `mbistspeed21` (`runs/eco21.rst`) |
+| Memory BIST | March C- on the final netlist, and at speed with the slow delays | passes on both; at speed it fails with a stuck bit in one macro (the zero-delay copy with the stuck bit was run on release 1.4's netlist only, run `final11`) | `final15`; at speed `mbistspeed21`, scripts of commit 0edee90 on run ecolayout20d's database (`runs/eco21.rst`) |
 | DRC, LVS, electrical | clean | 3 of 3, 25 of 25, 28 of 28 | `final15` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 18 of 20 | `final15` |
 | Coverage | 90% of lines and branches | 99.1% and 98.1% | `final15` |
@@ -129,15 +131,17 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 
 | Item | Figure | Reason |
 |---|---|---|
-| Mutants | 25 of 30 (26 needed); the ECO 24 of 30 (run final15) | The ECO's six survivors are in release 1.4's logic: five are release 1.4's own, and the sixth, `dp_clear_extrap` without reset, takes the 0 that the reset holds on `dp_clear` at the clock edges before the reset's release (`signoff/pending`, row `ifr_sample:mutants`). Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
+| Mutants | 25 of 30 (26 needed); the ECO 24 of 30 (run final15, commit 0edee90) | The ECO's six survivors are in release 1.4's logic: five are release 1.4's own, and the sixth, `dp_clear_extrap` without reset, takes the 0 that the reset holds on `dp_clear` at the clock edges before the reset's release (`signoff/pending`, row `ifr_sample:mutants`). Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354, not on main) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987, not on main), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (run `fit12`, commit 149b312, not on main) clears the review's cases but still fails 7 model runs. None was taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
 | Timing-driven placement | off (runs `trial7`, commit b815768, and `final7`, commit 0bd865e) | OpenSTA stops in the placer's repair with one corner as with two |
-| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, run `routing18` on final13's database at commit b18a161, and run `final15` on both layouts, signoff 1.6d) | `tool:` row; `scripts/routing_layers.py` stands in |
+| Routing layer count in sign-off | 62 bond pads counted on TopMetal2 (run `routing13` on final12's database at commit 0dc2d58, run `final13`, run `routing18` on final13's database at commit b18a161, and run `final15` on both layouts at commit 0edee90, signoff 1.6d) | `tool:` row; `scripts/routing_layers.py` stands in |
 | Group 3's shift skew margin | 0.560 ns against 0.6 | The tree builder hangs some registers on upper tree nets beside a `buf_16`; the ECO stage's clock buffers on the 15 earliest took the group from 0.592 ns to 0.560 ns, and a tree that leaves no register on an upper net was not tried |
 | Sample time near the nominal `adc_clk` of 12.5 ns | error up to 0.105 sample with no lock within 120 us at 12.498 ns; position error from 40 us on 0.0785 turn against a bound of 0.0799 (run `tracker12` in `runs/mutants12.rst`, RTL of commit 02b49ee as at 83120c0); 0.1116 sample and no lock within 140 us in the tracker model's ratio check (run `ecomodel13`, commit dd198c3) | A sample lasts 7.0008 core cycles there, so the crossing's quantization is not averaged. Within the position bound and stated in `doc/interface.rst` for release 1.4. The sample time ECO (`eco/`) is to narrow it. Its model passes its own ratio check at 0.0241 sample against a target of 0.025, but failed its review (design review T1 to T6: 0.0266 sample 2 ppm off R = 7, half-sample errors left after a clock stop, a crossing window that sign-off cannot judge), A revision answers the findings in its model (run `ecomodel13b`, commit 026d2c0: 0.0239 sample over 66 ratios and 56 start phases, 0.0221 after clock stops, with a new condition of 0.10 ns on the falling `adc_clk` edge), but failed its second review (design review U1 to U11: the pad's fall delay follows the board's edge, 0.0296 to 0.0328 sample with a 1.0 ns falling edge). The third revision observes one rising toggle (run `ecomodel18`, commit 3cccdf8: 0.0227 sample over the ratios, 0.0193 after clock stops; 0.0304 to 0.0329 over the whole window that sign-off can judge). Its RTL passes the testbench's `test=sample_time` at 0.0212 sample (run `bench18`, commit c9fa149). Its form 3e for the layout (commit ee5d480; design review W1 to W9) passes the model (run `ecomodel19f`: 0.0226 sample, 0.0193 after clock stops) and the testbench (run `bench19f`: 0.0218 sample, lock 0.51 us), but its layout missed setup by 0.924 ns at sign-off (run `sign19g`). Form 3g (commit 17d7c93, RTL only) meets setup by 0.128 ns on its layout in the ECO's whole sign-off run (runs `ecolayout20d` and `ecosign20` at 17d7c93, 0.0218 sample, lock 0.51 us, toggle offset model check 0.0242 sample), which fails only its mutant and record checks. That form is release 1.5 (commit 0edee90): run final15 signs its layout off open only on mutants and the routing tool row, with 0.0218 sample and a lock within 0.51 us |
 | Sample time away from 12.5 ns | with no crossing delay, 0.0154, 0.0190 and 0.0175 sample at 12.44, 12.46 and 12.54 ns in the tracker model's ratio check, against the 0.015 that `doc/interface.rst` states outside the band; with the check's assumed spread between the Gray bits (1.79 ns at slow), up to 0.0259 sample, and 0.0195 at the bench's 12.40 ns (run `ecomodel13`, commit dd198c3) | Found by the ECO's ratio check, which runs 20 start phases a ratio and the crossing's bit delays, where the stated figure came from six phase pairs and none. The bench runs at 12.40 ns with no crossing delay, where the check gives 0.0116 sample, within the 0.015 that the bench allows. The ECO states its own figures |
+| Sample time ECO over the whole crossing window | 0.0304 sample at slow and 0.0329 at fast by the specification's derivation, 0.0302 and 0.0328 in the model, against 0.025 (run `ecomodel18`, commit 3cccdf8); the layout's offsets give 0.0242 (run `final15`, commit 0edee90) | Design review V3: the bound holds for toggle offsets from -0.05 to +0.30 ns, which the layout meets, but not over the window that sign-off's constraint of the path can judge. `TOGGLE_OFFSET` stays at 0.125 ns, not the measured middle of 0.185 ns (design review W9). Pending row `sample_time_window` |
+| The ECO's hand-off manifest | 'checkout not clean: 1 tracked files changed' (run `final15`, commit 0edee90) | The file is `runs/signoff.csv`, which the ECO's own sign-off with `--record` wrote before the hand-off step; release 1.4's manifest in the same run reads clean. Pending row `handoff_manifest_sample` |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
@@ -163,9 +167,9 @@ threads and each sign-off run 7.
 Against release 1.4, release 1.5 changes the sample time base alone
 (`eco/README.rst`): its sample time error over the ratio band falls from up to
 0.11 sample (0.0855 sample, and no lock within 10 us at three of the ratios,
-in the ECO's bench on release 1.4's RTL, run stoptest21) to 0.0218 sample
+in the ECO's bench on release 1.4's RTL, run stoptest21, commit 0edee90) to 0.0218 sample
 with a lock within 0.51 us, and every other target of release 1.4 holds. An earlier run of the same
-command at the same commit, final14, was stopped by an environment restart
+command at the same commit, run final14, was stopped by an environment restart
 during the ECO's project steps (`runs/eco21.rst`); its figures up to there are
 final15's. The ECO has had no release run (`signoff run --release`): a
 release admits no open item, so it would fail on mutants and routing, as run
