@@ -285,9 +285,11 @@ Clocks
      - Forwarded to the receiver of the output bus, which samples ``out_d``
        and ``out_frame`` on its rising edge
 
-``clk`` must run whenever ``rst_n`` is high. ``adc_clk`` must run for the
-receive unit to leave reset and while samples are expected. The three input
-clocks are unrelated, and nothing on the board needs to align them.
+``clk`` may stop while ``rst_n`` is high for less than 255 samples, with no
+SPI access or strobe edge meanwhile. ``out_clk`` stops with it. ``adc_clk``
+must run for the receive unit to leave reset and while samples are expected.
+The three input clocks are unrelated, and nothing on the board needs to align
+them.
 
 Board timing
 ------------

@@ -186,9 +186,10 @@ compensate (see `Strobe and data age`_).
 
 A word is dropped, for all four axes alike, while ``rst_n``, ``rx_reset`` or
 ``dp_reset`` holds the logic behind it in reset, and for axis ``a`` while
-``axis_enable[a]`` is 0. A word that finds either FIFO of its axis full is
-dropped for that axis and sets ``position_lost[a]``. Both channels of an axis
-are always kept or dropped together, so I and Q never pair across samples.
+``axis_enable[a]`` is 0. Each channel's FIFO holds eight words. A word that
+finds either FIFO of its axis full is dropped for that axis and sets
+``position_lost[a]``. Both channels of an axis are always kept or dropped
+together, so I and Q never pair across samples.
 
 Output frames
 -------------
@@ -230,8 +231,8 @@ finds the start of a frame by sampling ``out_frame`` high. Frames can follow
 each other with no idle word between them, in which case the next header
 follows the last position word of the previous frame directly. Between frames
 the bus is idle, with ``out_d`` at 0 and ``out_frame`` at 0. ``out_clk`` runs
-whenever ``rst_n`` is high, in datapath reset too, and is held at 0 while
-``rst_n`` is low.
+whenever ``rst_n`` is high and ``clk`` runs, in datapath reset too, and is held
+at 0 while ``rst_n`` is low.
 
 Strobe and data age
 -------------------
@@ -256,8 +257,8 @@ positions belong to the same instant, because every axis uses the same sample
 time base.
 
 The reported position is found from the axis's position history, which holds
-one entry for each of the last 254 samples at most. With ``n`` the integer
-part of ``T`` and ``N`` the newest sample in the history:
+one entry for each kept sample among the 254 up to its newest entry. With
+``n`` the integer part of ``T`` and ``N`` the newest sample in the history:
 
 .. list-table::
    :header-rows: 1
@@ -291,19 +292,22 @@ part of ``T`` and ``N`` the newest sample in the history:
      - 0
      - 0
      - 0
-   * - an entry needed was dropped, or the two entries differ by half a turn
-       or more
+   * - an entry needed was dropped, or the two entries differ by more than
+       half a turn
      - not defined
      - 0
      - 0
 
+Where several rows apply, the last of them holds. Words dropped after the
+newest entry ``N`` are not entries needed.
+
 With ``OFFSET[a]`` at 0 the target lies beyond the newest entry, because a
-sample reaches the history about 240 ns, or five samples, after it is acquired
-(five ``adc_clk`` cycles to the FIFO, about three core cycles of crossing and
-21 of lane pipeline), so the position is extrapolated. Offsets of more than
-about six samples interpolate. A full history of 254 entries covers every
-offset up to the largest, so targets fall out of the history only while it
-fills after a reset or after dropped words.
+sample reaches the history 200 ns to 300 ns, about five samples, after it is
+acquired while ``clk`` runs (five ``adc_clk`` cycles to the FIFO, about three
+core cycles of crossing and 21 of lane pipeline), so the position is
+extrapolated. Offsets of more than about six samples interpolate. A full
+history of 254 entries covers every offset up to the largest, so targets fall
+out of the history only while it fills after a reset or after dropped words.
 Every case that reports ``valid`` 0 also sets ``age_range`` in ``STATUS``.
 
 The header word is launched at most 16 core cycles (114.3 ns) after the
@@ -317,11 +321,17 @@ if it comes while the positions of the previous one are still being computed
 sets ``strobe_overrun``. This cannot happen with strobes 200 ns or more apart.
 Closer strobes each either send their own complete frame, later than the
 latency above, or are dropped, and a frame never mixes the positions of two
-strobes. A pulse shorter
-than 15 ns high or low can be missed without a flag.
+strobes. A frame that waits for the previous one follows it with at most one
+idle word. A pulse shorter than 15 ns high or low can be missed without a
+flag.
 
 Strobes are ignored, with no frame and no flag, while the datapath is in reset.
-A strobe that is already high when ``rst_n`` rises counts as a rising edge.
+A strobe that is already high when ``rst_n`` rises counts as a rising edge at
+the release. It is taken if it stays high for 50 ns after the release and may
+be dropped otherwise. For a strobe whose edge comes less than 50 ns after the
+release, this one included, the header is launched at most 20 core cycles
+(142.8 ns) after the release or 16 core cycles after the edge, whichever is
+later.
 
 Positions
 ---------
@@ -346,7 +356,8 @@ following hold:
 - 40 us have passed since the last release of ``rst_n`` or ``rx_reset`` and
   since ``clk`` last stopped while ``rst_n`` was high, which lets the sample
   time settle.
-- ``fixed_params`` is set with ``FIXED`` holding the true parameters, or
+- ``fixed_params`` is set with ``FIXED`` holding the true parameters, or, on
+  a fringe of the first two rows of the fit table (`Correction parameters`_),
   200 us have passed since the axis's ``coverage_complete`` bit in
   ``FIT_STATUS`` was first set.
 
@@ -403,10 +414,10 @@ access. ``spi_miso`` is 0 whenever no read data is being shifted out, and at
 once when ``spi_cs_n`` rises. Each access starts afresh at the first rising
 edge after ``spi_cs_n`` falls.
 
-An access with any rising edge of ``spi_sclk`` while ``rst_n`` is low makes no
-register access, even if ``rst_n`` rises before it ends. A read whose value has
-not come back from the core by edge 16, which cannot happen at 20 MHz or below,
-returns 0.
+An access that has had a rising edge of ``spi_sclk`` when ``rst_n`` falls, or
+has one while ``rst_n`` is low, makes no register access, even if ``rst_n``
+rises before it ends. A read whose value has not come back from the core by
+edge 16, which cannot happen at 20 MHz or below, returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +510,8 @@ writable register. ``dp_reset`` returns ``SAMPLE_COUNT``, ``FIT_STATUS`` and
      - ``SAMPLE_COUNT[a]``
      - RO
      - 0x0000
-     - Samples unwrapped for axis ``a``, modulo 2^16
+     - Samples unwrapped for axis ``a``, the first after a reset included,
+       modulo 2^16
 
 CONTROL
 ~~~~~~~
@@ -657,10 +669,11 @@ axis in ``FIXED`` and ``PARAM``. Addresses with ``k`` from 5 to 7 are unmapped.
      - 0x4000
 
 The lane takes a new set for an axis between two samples of that axis, never
-within one. After a datapath reset every axis uses the identity set until the
-fit engine passes it a set. A step passes its set only when the axis's fitted
-samples surround the fitted centre (``coverage_complete``), the fit is settled,
-and the conversion meets all of the following checks. The fit is settled when
+within one. After a datapath reset every axis uses the identity set, or its
+``FIXED`` set while ``fixed_params`` is 1, until the fit engine passes it a
+set. A step passes its set only when the axis's fitted samples surround the
+fitted centre (``coverage_complete``), the fit is settled, and the conversion
+meets all of the following checks. The fit is settled when
 every diagonal of the axis's covariance, as read at the start of the step, is
 below 1/8 of its starting value of 2^14. When coverage is complete and the fit
 is settled, a result that fails the checks keeps the previous set and sets
@@ -825,7 +838,8 @@ Where requests meet
        one in between either of the two
    * - ``FIXED[a][k]``
      - SPI write with ``fixed_params`` at 1
-     - Each register reaches the lane at the axis's next sample on its own, so
+     - Each register reaches the set in use on its own within a core cycle,
+       ``PARAM`` shows it, and the axis's next sample is corrected with it, so
        a set written register by register can be in use partly updated. To
        change a set in one step, clear ``fixed_params``, write the set and set
        ``fixed_params`` again. With ``fixed_params`` at 0 a write is only
@@ -834,11 +848,13 @@ Where requests meet
    * - Lane parameters
      - Fit result with ``fixed_params`` at 1
      - The fit engine keeps running and updating ``FIT_STATUS``, and the lane
-       ignores its results. When ``fixed_params`` goes to 1 each axis takes its
-       whole ``FIXED`` set at its next sample. When it goes to 0 the axis keeps
-       the ``FIXED`` set until the fit engine's next accepted result. A result
-       that comes within 50 ns after edge 24 of the write that changes
-       ``fixed_params`` may be taken or dropped
+       ignores its results. When ``fixed_params`` goes to 1 every axis takes
+       its whole ``FIXED`` set within a core cycle, ``PARAM`` shows it, and the
+       axis's next sample is corrected with it. When it goes to 0 every axis
+       keeps the ``FIXED`` set, whether or not it had a sample meanwhile, until
+       the fit engine's next accepted result. A result that comes within
+       50 ns after edge 24 of the write that changes ``fixed_params`` may be
+       taken or dropped
    * - Lane parameters
      - Fit result and a sample of the same axis
      - A sample is corrected with one whole set, the one before the result or
@@ -855,9 +871,10 @@ Where requests meet
    * - ``axis_enable[a]``
      - SPI write and ADC words
      - The bit crosses into the ``adc_clk`` domain, so a word that the ADC
-       starts within 150 ns after edge 24 of the write may be kept or
-       dropped. Later words follow the new value. Both channels of the axis
-       are always kept or dropped together
+       starts from 25 ns before to 150 ns after edge 24 of the write may be
+       kept or dropped. Earlier words follow the old value, later words the
+       new value. Both channels of the axis are always kept or dropped
+       together
    * - Macros
      - BIST and traffic
      - The BIST runs only with the datapath in reset. ``bist_start`` is

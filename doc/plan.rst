@@ -465,7 +465,8 @@ most 7.0 ns with ``set_false_path -hold``.
      - Levels through ``ifr_sync``
    * - ``axis_enable[3:0]``
      - core to ``adc_clk``
-     - Quasi-static levels through ``ifr_sync``, each bit on its own
+     - Levels through ``ifr_sync``, each bit on its own. A word takes the old
+       or the new value, and both channels of an axis take the same bit
    * - SPI write
      - SPI to core
      - The word is held in the SPI domain and announced by a toggle through
@@ -834,7 +835,8 @@ while the stage vibrates (the model's vibration over 0.04 turn ends with
 The datapath clear and the end of BIST clear every axis's guard state, and the
 engine writes the starting state to all 256 words before its next step. Until
 an axis's first accepted set the lane uses the identity set (``p`` = ``q`` = 0,
-``g`` = 1, ``s`` = 0, ``c`` = 1).
+``g`` = 1, ``s`` = 0, ``c`` = 1), or its ``FIXED`` set while ``fixed_params``
+is 1.
 
 Sample choice
 ~~~~~~~~~~~~~

@@ -123,7 +123,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -572,67 +675,449 @@
+@@ -573,67 +676,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -627,7 +627,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1595,11 +2080,12 @@
+@@ -1597,11 +2082,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.
@@ -647,7 +647,7 @@
  - Timing-driven global placement stays off, since OpenSTA stops in the
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -240,11 +240,17 @@
+@@ -241,11 +241,17 @@
  the core, and the time of its pin edge is taken as ``T_strobe`` in sample
  units (fractional sample index, resolution 1/256 sample). Its error is at
  most half a core cycle for the synchronization plus the error of the core's
@@ -670,7 +670,7 @@
  
  ``T = T_strobe - OFFSET[a]``
  
-@@ -343,9 +349,9 @@
+@@ -353,9 +359,9 @@
  - The velocity is constant over the samples used and ``T``, and the fringe's
    ellipse parameters are constant.
  - Strobes keep to the minimum interval.
@@ -680,12 +680,12 @@
 +- 40 us have passed since the last release of ``rst_n`` or ``rx_reset``,
 +  since ``clk`` last stopped while ``rst_n`` was high and since ``adc_clk``
 +  last stopped, which lets the sample time settle.
- - ``fixed_params`` is set with ``FIXED`` holding the true parameters, or
+ - ``fixed_params`` is set with ``FIXED`` holding the true parameters, or, on
+   a fringe of the first two rows of the fit table (`Correction parameters`_),
    200 us have passed since the axis's ``coverage_complete`` bit in
-   ``FIT_STATUS`` was first set.
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -923,12 +923,10 @@
+@@ -925,12 +925,10 @@
         behaviour, and one (the ADC clock mux) acts only in the test modes
  
  Two limits of the release are not sign-off items. Near the nominal

@@ -139,7 +139,7 @@ reason = "fifo pointers and the sample index cross in Gray code through two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_config.axis_enable", "u_core.u_config.dp_reset", "u_core.u_config.rx_reset"]
-reason = "configuration levels that the adc domain takes through two-flop synchronizers and that change only between transfers"
+reason = "configuration levels, each bit an independent level that the adc domain takes through its own two-flop synchronizer: a word sees the old or the new value, and both channels of an axis take the same synchronized bit"
 
 [[crossing]]
 scheme = "synchroniser"

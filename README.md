@@ -82,7 +82,7 @@ too; this table gives the ECO's own figures.
 | Scan | eight chains balanced to one flop, none ending on a synchronizer's first stage | 8 chains of 1,451 and 1,452 flops; scan shift, mode change and timed scan shift at slow and fast pass | `final15` |
 | Group offsets, shift skew | 2.0 +- 0.3 ns, at most 0.6 ns | offsets 1.742, 1.714 and 1.800 ns; shift skew 0.496, 0.388, 0.524 and 0.560 ns in groups 0 to 3; latest register 2.72, 2.87 and 3.04 ns in groups 1 to 3 (at most 3.5 ns) | `final15`, `scripts/clock_report.tcl` |
 | Toggle's crossing offset | inside the window that the specification derives | 0.276 and 0.281 ns at slow and 0.090 and 0.089 ns at fast (window -0.05 to 0.30 ns); the model gives 0.0242 sample there | `final15`, `make eco-offset` |
-| Static IR drop | at most 2% at 1.25 times the heavier workload | sign-off's check 1.30% on VDD, 1.23% on VSS; the shift workload (97.9 mW) 1.30% on VDD and 1.17% on VSS | `final15` |
+| Static IR drop | at most 2% per rail at 1.25 times the heavier workload | at 1.25 times: functional workload, the heavier (134.9 mW), about 1.63% on VDD and 1.54% on VSS (sign-off's check gives 1.30% and 1.23% at the workload's own power, against 1.6%, here scaled by 1.25); shift workload (97.9 mW) 1.30% on VDD and 1.17% on VSS | `final15` |
 | Memory BIST | March C- on the final netlist, and at speed with the slow delays | passes on both; at speed it fails with a stuck bit in one macro (the zero-delay copy with the stuck bit was run on release 1.4's netlist only, run `final11`) | `final15`; at speed `mbistspeed21`, scripts of commit 0edee90 on run ecolayout20d's database (`runs/eco21.rst`) |
 | DRC, LVS, electrical | clean | 3 of 3, 25 of 25, 28 of 28 | `final15` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 24 of 30 (open), 18 of 20 | `final15` |
