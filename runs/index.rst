@@ -1171,3 +1171,12 @@ estimates until the clock tree and extraction.
      - 0
      - deck 0
      - both SIGNOFF OPEN on mutants (ECO 24 of 30, release 1.4 25 of 30) and routing (``tool:``) only, ECO 28 passed with the goals 0.0218 sample and 0.51 us; every step passed on both layouts (``final15_layout.png``) (record ``final15.rst``)
+   * - ``ci23``
+     - ``.ci/run`` on a clean clone of 5c66d90 (document corrections), empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1004 s; mutants 25 of 30 for release 1.4 (record ``doc23.rst``)
