@@ -286,7 +286,9 @@ Clocks
        and ``out_frame`` on its rising edge
 
 ``clk`` may stop while ``rst_n`` is high for less than 255 samples, with no
-SPI access or strobe edge meanwhile. ``out_clk`` stops with it. ``adc_clk``
+SPI access or strobe edge meanwhile. ``out_clk`` stops with it. The words
+that such a stop can drop, and their ``position_lost`` flag, are as chapter
+Ports and registers, section ADC input, states. ``adc_clk``
 must run for the receive unit to leave reset and while samples are expected.
 The three input clocks are unrelated, and nothing on the board needs to align
 them.

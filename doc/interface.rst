@@ -188,8 +188,10 @@ A word is dropped, for all four axes alike, while ``rst_n``, ``rx_reset`` or
 ``dp_reset`` holds the logic behind it in reset, and for axis ``a`` while
 ``axis_enable[a]`` is 0. Each channel's FIFO holds eight words. A word that
 finds either FIFO of its axis full is dropped for that axis and sets
-``position_lost[a]``. Both channels of an axis are always kept or dropped
-together, so I and Q never pair across samples.
+``position_lost[a]``. Words dropped while ``clk`` is stopped may leave the
+flag at 0. A stop of ``clk`` of at most six samples drops no word. Both
+channels of an axis are always kept or dropped together, so I and Q never
+pair across samples.
 
 Output frames
 -------------
@@ -570,8 +572,9 @@ cleared by writing 1 to it. Writing 0 leaves a flag unchanged.
      - Set by
    * - 3:0
      - ``position_lost``
-     - Bit ``a``: a word of axis ``a`` dropped at a full FIFO, ``axis_enable[a]``
-       cleared, or any core cycle with ``rx_reset`` at 1 (every axis)
+     - Bit ``a``: a word of axis ``a`` dropped at a full FIFO, as `ADC input`_
+       states, ``axis_enable[a]`` cleared, or any core cycle with ``rx_reset``
+       at 1 (every axis)
    * - 7:4
      - ``doppler_over``
      - Bit ``4+a``: a phase step of axis ``a`` larger than ``DOPPLER_LIMIT``

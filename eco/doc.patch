@@ -647,7 +647,7 @@
  - Timing-driven global placement stays off, since OpenSTA stops in the
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -241,11 +241,17 @@
+@@ -243,11 +243,17 @@
  the core, and the time of its pin edge is taken as ``T_strobe`` in sample
  units (fractional sample index, resolution 1/256 sample). Its error is at
  most half a core cycle for the synchronization plus the error of the core's
@@ -670,7 +670,7 @@
  
  ``T = T_strobe - OFFSET[a]``
  
-@@ -353,9 +359,9 @@
+@@ -355,9 +361,9 @@
  - The velocity is constant over the samples used and ``T``, and the fringe's
    ellipse parameters are constant.
  - Strobes keep to the minimum interval.
@@ -685,7 +685,7 @@
    200 us have passed since the axis's ``coverage_complete`` bit in
 --- a/doc/integration.rst
 +++ b/doc/integration.rst
-@@ -925,12 +925,10 @@
+@@ -927,12 +927,10 @@
         behaviour, and one (the ADC clock mux) acts only in the test modes
  
  Two limits of the release are not sign-off items. Near the nominal
