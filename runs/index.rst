@@ -1180,3 +1180,21 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 1004 s; mutants 25 of 30 for release 1.4 (record ``doc23.rst``)
+   * - ``lostprobe24``
+     - copy of the top-level bench with test ``stop_lost`` (``runs/lostprobe24.patch``), release 1.4's and the ECO's RTL, ``clk`` stopped 5.0 to 12.3 samples, 144 runs each
+     - ``position_lost`` after a stop of ``clk``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - no word dropped at stops up to 6.3 samples; at 12.3 samples 2 axes with six words dropped while held keep the flag at 0; same lines on both RTLs (record ``doc24.rst``)
+   * - ``ci24``
+     - ``.ci/run`` on a clean clone of 8f2dd87 (``position_lost`` limit stated), empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1025 s; mutants 25 of 30 for release 1.4 (record ``doc24.rst``)

@@ -235,8 +235,9 @@ ci13b, `make ci` 798 s, beside other runs; 865 s in run ci13 at 4718c1a).
 `make ci` also runs `make eco-units`, which applies the ECO's patches to a copy
 and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
 (run ci19, `make ci` 932 s), again at 03dbb51 with revision 3g (run ci20,
-`make ci` 1035 s), at 0edee90, release 1.5 (run ci22, `make ci` 1071 s), and at 5c66d90, with
-the document corrections of release 1.5 (run ci23, `make ci` 1004 s).
+`make ci` 1035 s), at 0edee90, release 1.5 (run ci22, `make ci` 1071 s), at 5c66d90, with
+the document corrections of release 1.5 (run ci23, `make ci` 1004 s), and at 8f2dd87, with
+the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s).
 
 | Command | What it does |
 |---|---|
