@@ -248,8 +248,14 @@ SAMPLE_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 SAMPLE_STEP = IFR_SAMPLE_WORK=$(SAMPLE_WORK) IFR_FLOW_DIR=flow IFR_SDC_DIR=flow/sdc \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_init -exit -threads $(NUM_CORES)
 
-# the patched rtl through the frozen flow's own synthesis, so that its register names are the database's
-$(SAMPLE_NETLIST): $(RESULTS)/1_synth.odb eco/apply.sh $(wildcard eco/*.patch)
+# the patched rtl through the frozen flow's own synthesis, so that its register names are the database's. It is
+# redone when the rtl patch or the copy script changes in content, and not for an edit of the other patches.
+$(STAMPS)/sample_rtl.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum eco/apply.sh eco/rtl.patch > $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
+$(SAMPLE_NETLIST): $(RESULTS)/1_synth.odb $(STAMPS)/sample_rtl.sha
 	eco/apply.sh $(ECO_SAMPLE)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_SAMPLE)/synth \
 	  NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SAMPLE)/,$(RTL_FILES))" clean_synth

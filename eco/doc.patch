@@ -1,6 +1,25 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -437,7 +437,106 @@
+@@ -427,17 +427,120 @@
+ After every datapath reset, which includes every BIST run, the fit engine first
+ writes each axis's starting state (covariance ``delta * I``, the conic of a
+ unit circle), because the memory holds BIST patterns or random data and RLS
+-cannot leave a zero covariance. A per-axis count of history entries written
+-since the clear keeps the fit engine and the extrapolator off entries that were
+-never written. The first sample of each axis after either soft reset, and
+-after ``rst_n``, loads the last phase and the position without accumulating or
+-flagging.
++cannot leave a zero covariance. A per-axis count of the history entries
++written since the clear or the axis's last dropped word, up to 255, keeps the
++fit engine and the extrapolator off entries that were never written or that a
++gap left from before it. The count starts again at 1 with a word whose sample
++index does not follow the newest entry's. A gap of whole 65,536-sample index
++wraps leaves the next index looking consecutive, so a flag, set while the
++newest entry is 16,384 to 49,151 samples old, also starts it again. The first
++sample of each axis after either soft reset, and after ``rst_n``, loads the
++last phase and the position without accumulating or flagging.
+ 
+ Crossings
  ---------
  
  Every crossing and asynchronous input is bounded by ``set_max_delay`` of at
@@ -108,7 +127,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +554,12 @@
+@@ -455,8 +558,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -123,7 +142,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -573,67 +676,449 @@
+@@ -573,67 +680,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -627,7 +646,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1597,11 +2082,12 @@
+@@ -1597,11 +2086,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.
@@ -670,7 +689,42 @@
  
  ``T = T_strobe - OFFSET[a]``
  
-@@ -355,9 +361,9 @@
+@@ -258,9 +264,11 @@
+ positions belong to the same instant, because every axis uses the same sample
+ time base.
+ 
+-The reported position is found from the axis's position history, which holds
+-one entry for each kept sample among the 254 up to its newest entry. With
+-``n`` the integer part of ``T`` and ``N`` the newest sample in the history:
++The reported position is found from the axis's position history. It holds one
++entry for each sample of the axis kept since its last reset or dropped word, at
++most the 254 up to its newest entry, so the entries are always consecutive
++samples. With ``n`` the integer part of ``T`` and ``N`` the newest sample in the
++history:
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -294,14 +302,15 @@
+      - 0
+      - 0
+      - 0
+-   * - an entry needed was dropped, or the two entries differ by more than
+-       half a turn
++   * - the two entries differ by more than half a turn
+      - not defined
+      - 0
+      - 0
+ 
+-Where several rows apply, the last of them holds. Words dropped after the
+-newest entry ``N`` are not entries needed.
++Where several rows apply, the last of them holds. A target in a gap of dropped
++words, or before it, is older than the oldest entry once a word after the gap
++is kept. Words dropped after the newest entry ``N`` leave the history as it is
++until the next kept word.
+ 
+ With ``OFFSET[a]`` at 0 the target lies beyond the newest entry, because a
+ sample reaches the history 200 ns to 300 ns, about five samples, after it is
+@@ -355,9 +364,9 @@
  - The velocity is constant over the samples used and ``T``, and the fringe's
    ellipse parameters are constant.
  - Strobes keep to the minimum interval.

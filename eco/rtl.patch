@@ -24,6 +24,87 @@
      .sample_time       (sample_time),
      .sample_period_inc (sample_period_inc),
      .sample_index_next (sample_index_next)
+--- a/rtl/ifr_extrapolator.sv
++++ b/rtl/ifr_extrapolator.sv
+@@ -266,7 +266,7 @@
+     end
+     for (int a = 0; a < 4; a++) begin
+       newest_selected = newest_selected | (newest_index[a] & {16{axis_pick[1][a]}});
+-      count_selected = count_selected | (hist_count[a] & {9{axis_pick[2][a]}});
++      count_selected = count_selected | ({1'b0, hist_count[a][7:0]} & {9{axis_pick[2][a]}});
+     end
+   end
+ 
+--- a/rtl/ifr_fit_engine.sv
++++ b/rtl/ifr_fit_engine.sv
+@@ -159,7 +159,7 @@
+       candidate_reference <= look_reference[candidate_axis];
+       candidate_index <= newest_index[candidate_axis][7:0];
+       candidate_first <= first_changed[candidate_axis];
+-      candidate_filled <= hist_count[candidate_axis] != '0;
++      candidate_filled <= hist_count[candidate_axis][7:0] != '0;
+       candidate_primed <= primed[candidate_axis];
+       candidate_fitted <= fitted[candidate_axis];
+       candidate_skipped <= skipped_looks[candidate_axis];
+--- a/rtl/ifr_history_writer.sv
++++ b/rtl/ifr_history_writer.sv
+@@ -77,6 +77,21 @@
+   assign magnitude = in_delta[15] ? 17'h10000 - 17'(in_delta) : 17'(in_delta);
+   assign over_limit = !in_first && magnitude > 17'(doppler_limit);
+ 
++  // history run
++  // hist_count[a][7:0] counts the entries since the last flush or dropped word, up to 255, so a
++  // slot that a gap skipped is never taken for an entry. Bit 8 is set once the newest entry is
++  // 16,384 to 49,151 samples old, because a gap of whole 65,536-sample index wraps looks like
++  // the next index.
++  logic [8:0] count_now;
++  logic       follows;
++  logic       restart;
++  logic [7:0] count_next;
++
++  assign count_now = hist_count[in_axis];
++  assign follows = index == newest_index[in_axis] + 16'd1;
++  assign restart = count_now[8] || !follows;
++  assign count_next = restart ? 8'd1 : count_now[7:0] + 8'(count_now[7:0] != 8'hFF);
++
+   // position history and per-axis state
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -100,17 +115,23 @@
+         if (dp_clear) begin
+           sample_count <= '0;
+         end
+-      end else if (in_valid) begin
+-        ph_we[in_axis] <= 1'b1;
+-        ph_waddr <= in_tag;
+-        ph_wdata <= {in_position, index};
+-        newest_index[in_axis] <= index;
+-        newest_phase[in_axis] <= in_phase;
+-        newest_valid[in_axis] <= 1'b1;
+-        doppler_over_set[in_axis] <= over_limit;
+-        sample_count[in_axis] <= sample_count[in_axis] + 16'd1;
+-        if (!hist_count[in_axis][8]) begin
+-          hist_count[in_axis] <= hist_count[in_axis] + 9'd1;
++      end else begin
++        for (int axis = 0; axis < 4; axis++) begin
++          if (sample_index_next[15:14] == (newest_index[axis][15:14] ^ 2'b10)) begin
++            hist_count[axis][8] <= 1'b1;
++          end
++        end
++
++        if (in_valid) begin
++          ph_we[in_axis] <= 1'b1;
++          ph_waddr <= in_tag;
++          ph_wdata <= {in_position, index};
++          newest_index[in_axis] <= index;
++          newest_phase[in_axis] <= in_phase;
++          newest_valid[in_axis] <= 1'b1;
++          doppler_over_set[in_axis] <= over_limit;
++          sample_count[in_axis] <= sample_count[in_axis] + 16'd1;
++          hist_count[in_axis] <= {1'b0, count_next};
+         end
+       end
+     end
 --- a/rtl/ifr_receive.sv
 +++ b/rtl/ifr_receive.sv
 @@ -20,6 +20,7 @@
