@@ -1,9 +1,15 @@
-Sample time ECO
-===============
+Functional ECO of release 1.4
+=============================
 
-This functional ECO of release 1.4 changes how the sample-time tracker
-(``ifr_sample_time``) measures the ADC clock. Release 1.4 measures only the
-steps of the Gray-coded word count, one per sample. A sample at the nominal
+This functional ECO of release 1.4 makes two changes. The sample-time tracker
+measures the ADC clock on a toggle of every ``adc_clk`` edge, and the position
+history holds one run of consecutive samples, which a dropped word or a flush
+starts again (section Position history). Both are laid out together on release
+1.4's routed database.
+
+The sample-time tracker (``ifr_sample_time``) of release 1.4 measures the ADC
+clock  by the
+steps of the Gray-coded word count alone, one per sample. A sample at the nominal
 clocks lasts almost exactly seven core cycles, so every step meets ``clk`` at
 the same phase, the loop cannot average the crossing's quantization, and the
 sample time errs by up to 0.11 sample there, the band that every board with
@@ -41,15 +47,18 @@ Files
      - The toggle, the loop, its gears and checks, the error derivation, the
        area and the model's figures (Sample time base), the toggle's
        constraint, leaves and offsets (Crossings), the sample time's error,
-       lock and clock stops (Strobe and data age), and the open items
+       lock and clock stops and the history run (Strobe and data age), the
+       history count (Resets), and the open items
    * - ``model.patch``
-     - ``model/tracker.py``
+     - ``model/tracker.py``, ``model/lane.py``
      - ``--observe toggle`` for the changed tracker, ``--observe toggle4`` and
        ``--observe toggle8`` for its first and second revisions, and release
        1.4 as ``--observe count``, the default. ``--check-ratios`` sweeps the
        ratios around 7 from a release of ``rx_reset``, with
        ``--toggle-offsets`` at a layout's measured toggle offsets, and
-       ``--check-stops`` stops either clock after one
+       ``--check-stops`` stops either clock after one. The lane model counts
+       the history run, and its vectors drop words of axis 0 twice with no
+       flush
    * - ``tb.patch``
      - ``tb/``, ``design.json``
      - The run ``test=sample_time``, ``adc_clk`` edges scheduled from an
@@ -57,15 +66,19 @@ Files
        ``rx_reset``, and a second pass of ``test=reset_soft`` at 12.6 ns in
        place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``
    * - ``rtl.patch``
-     - ``rtl/ifr_receive.sv``, ``rtl/ifr_core.sv``, ``rtl/ifr_sample_time.sv``
+     - ``rtl/ifr_receive.sv``, ``rtl/ifr_core.sv``, ``rtl/ifr_sample_time.sv``,
+       ``rtl/ifr_history_writer.sv``, ``rtl/ifr_extrapolator.sv``,
+       ``rtl/ifr_fit_engine.sv``
      - The toggle flop, its wiring, and the tracker's toggle synchronizer,
-       edge flag, four-edge sum, gears and checks
+       edge flag, four-edge sum, gears and checks. The history writer's run
+       count and aged flag, and the count's low eight bits in the
+       extrapolator and the fit engine
    * - ``tests.patch``
      - ``tests/unit/lane/``, ``tests/unit/top/receive_tb.sv``,
        ``tests/cases/lane/``, ``tests/cases/README.md``
      - The tracker's unit bench on the toggle design's vectors, which the
-       patched model writes, and the toggle's check in the receive unit's
-       bench
+       patched model writes, the toggle's check in the receive unit's
+       bench, and the lane vectors of the patched lane model
    * - ``apply.sh``
      - a folder under ``build/``
      - Copies ``model/``, ``doc/``, ``rtl/``, ``tests/``, ``tb/`` and
@@ -109,8 +122,8 @@ bench check on it:
    python3 build/eco_sample/model/tracker.py --check-ratios --observe toggle --jobs 4
    python3 build/eco_sample/model/tracker.py --check-stops --observe toggle --jobs 4
 
-With ``--observe count`` the patched model is bit for bit the release 1.4
-model, and its bench vectors are unchanged. The checks fail on release 1.4, on
+With ``--observe count`` the patched tracker model is bit for bit release
+1.4's, and its vectors are unchanged. The checks fail on release 1.4, on
 the first revision and on the second revision with its falling ``adc_clk``
 edge moved, which are the checks' cases of a bad design. ``make eco-model``
 runs all of them and fails if a bad design passes or a check ends without its
@@ -288,6 +301,67 @@ mapping and the slow Liberty, run modsyn19, an estimate) gives 33,381 um2
 against release 1.4's 28,938 um2. The four-state simulation
 (``scripts/xstate_sim.py``) passes on the ECO's layout of revision 3e (run
 xstate19, 1,386 cycles with no unknown control output).
+
+Position history
+----------------
+
+Release 1.4 writes each position entry at the low eight bits of its sample
+index, with the 16-bit index beside it, and counts every entry written since
+the last flush. The extrapolator takes a target within that many samples of
+the newest entry as inside the history and accepts a slot whose stored index is
+the expected one. A slot in a gap of dropped words (``axis_enable[a]`` at 0 or
+a full FIFO) can still hold an entry written before the last ``rx_reset`` or
+``rst_n``, after which the index starts again at 0, or one written 65,536
+samples earlier. Its index matches, and a strobe whose target lies in the gap
+gets ``valid`` 1 with that entry's position.
+
+The ECO keeps the history to one run of consecutive samples. The writer
+counts the entries since the last flush or dropped word in
+``hist_count[a][7:0]``, up to 255, and a word whose index does not follow the
+newest entry's starts the count again at 1. Bit 8 of ``hist_count[a]`` becomes
+a flag, set once the newest entry is 16,384 to 49,151 samples old
+(``sample_index_next[15:14]`` against ``newest_index[a][15:14]`` with bit 15
+inverted) and held until the next word, which it makes start the count again.
+The 16-bit index cannot tell a gap of whole 65,536-sample wraps from none, and
+while the flag is set the extrapolator takes the axis as holding one entry, so
+a target reports ``P[N]`` with ``valid`` 0 as it lies far beyond the newest
+entry, where the 16-bit age would have wrapped into the history. The
+extrapolator and the fit engine read the count's low eight bits. A target in a
+gap, or before it, is then older than the oldest entry and reports ``valid`` 0
+with the position of the first entry after the gap, and no entry written before
+the last flush or outside the run is read for a report. The specification's
+section Strobe and data age states the history this way. No register is added
+and the strobe's pipeline is unchanged.
+
+The top-level bench's run ``test=history`` makes two gaps. In the first,
+``rx_reset`` is pulsed twice 572 samples apart, ``OFFSET[0]`` is 65.69 samples,
+and every axis drops its words from sample 147 to sample 505 of the second
+epoch, so the slots of the gap hold the first epoch's entries with the same
+indices. In the second, ``rst_n`` is pulsed twice 330 samples apart, the
+configuration is written again, and every axis drops its words from sample 200,
+axes 0 and 1 for 50 samples and axes 2 and 3 for 80. Strobes 200 ns apart follow
+each gap's end, with offsets of 2 to 200 samples. A target before the first word
+that can be kept after the gap must report ``valid`` 0 once that word has
+reached the history, and a target from two samples after the first word that is
+surely kept must report ``valid`` 1 within the accuracy bound (widened by the
+sample time's error before it settles). The margins are one core cycle and
+0.1 sample, and ``axis_enable`` is taken as uncertain from 25 ns before to
+150 ns after edge 24 of its write. Each case fails when it judged no target on
+either side of a gap's end.
+
+The run ``test=history_wrap`` takes 3.4 ms of simulated time, so it is an extra
+bench of ``signoff/ifr_sample.toml`` for coverage and mutants, which the
+gate-level runs leave out, and ``make eco-units`` runs it with ``test=history``.
+At ``adc_clk`` 12.6 ns every axis is disabled at sample 400 and enabled again
+in the middle of a sample, at the same phase as the disable, after 65,376,
+65,436, 65,476 and exactly 65,536 samples (axes 1, 0, 2 and 3). Axis 3's first
+word then carries the index that follows its newest entry. Strobes start
+40 samples before axis 3 comes back and are judged as in ``test=history``,
+axis 3 before its enable by the bench's own rule for a disabled axis.
+
+Both runs fail on release 1.5's RTL, and ``test=history_wrap`` fails on the
+ECO's RTL with the flag never set and with the extrapolator of release 1.4.
+Run histtest25 (``runs/eco25.rst``) gives the lines.
 
 Layout stage
 ------------

@@ -1,6 +1,6 @@
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -427,17 +427,120 @@
+@@ -427,17 +427,122 @@
  After every datapath reset, which includes every BIST run, the fit engine first
  writes each axis's starting state (covariance ``delta * I``, the conic of a
  unit circle), because the memory holds BIST patterns or random data and RLS
@@ -14,8 +14,10 @@
 +fit engine and the extrapolator off entries that were never written or that a
 +gap left from before it. The count starts again at 1 with a word whose sample
 +index does not follow the newest entry's. A gap of whole 65,536-sample index
-+wraps leaves the next index looking consecutive, so a flag, set while the
-+newest entry is 16,384 to 49,151 samples old, also starts it again. The first
++wraps leaves the next index looking consecutive, and the target's 16-bit age
++wraps too, so a flag, set once the newest entry is 16,384 to 49,151 samples
++old, makes the extrapolator take every target as far ahead of the newest entry
++and starts the count again at the next word. The first
 +sample of each axis after either soft reset, and after ``rst_n``, loads the
 +last phase and the position without accumulating or flagging.
  
@@ -127,7 +129,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +558,12 @@
+@@ -455,8 +560,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -142,7 +144,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -573,67 +680,449 @@
+@@ -573,67 +682,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -646,7 +648,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1597,11 +2086,12 @@
+@@ -1597,11 +2088,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

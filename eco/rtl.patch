@@ -26,12 +26,25 @@
      .sample_index_next (sample_index_next)
 --- a/rtl/ifr_extrapolator.sv
 +++ b/rtl/ifr_extrapolator.sv
-@@ -266,7 +266,7 @@
+@@ -290,7 +290,9 @@
      end
-     for (int a = 0; a < 4; a++) begin
-       newest_selected = newest_selected | (newest_index[a] & {16{axis_pick[1][a]}});
--      count_selected = count_selected | (hist_count[a] & {9{axis_pick[2][a]}});
-+      count_selected = count_selected | ({1'b0, hist_count[a][7:0]} & {9{axis_pick[2][a]}});
+   end
+ 
+-  assign oldest_age_next = (count_selected >= SPAN_LIMIT) ? 8'(SPAN_LIMIT - 9'd1) : 8'(count_selected - 9'd1);
++  // count_selected[8] is the writer's aged flag: the newest entry is 16,384 samples old or more, so
++  // every target lies far ahead of it, and the 16-bit age must not be read
++  assign oldest_age_next = (count_selected[7:0] >= 8'(SPAN_LIMIT)) ? 8'(SPAN_LIMIT - 9'd1) : count_selected[7:0] - 8'd1;
+ 
+   // age of the target, newest - floor(T), formed here from the terms of T so that the
+   // decision stage starts from a register
+@@ -344,8 +346,8 @@
+       newest_before <= newest_selected - 16'd1;
+       oldest        <= newest_selected - {8'd0, oldest_age_next};
+       oldest_age    <= oldest_age_next;
+-      few           <= count_selected < 9'd2;
+-      empty         <= count_selected == 9'd0;
++      few           <= count_selected[7:0] < 8'd2 || count_selected[8];
++      empty         <= count_selected[7:0] == 8'd0;
      end
    end
  
@@ -55,8 +68,8 @@
 +  // history run
 +  // hist_count[a][7:0] counts the entries since the last flush or dropped word, up to 255, so a
 +  // slot that a gap skipped is never taken for an entry. Bit 8 is set once the newest entry is
-+  // 16,384 to 49,151 samples old, because a gap of whole 65,536-sample index wraps looks like
-+  // the next index.
++  // 16,384 to 49,151 samples old and held until the next word, which starts the run again,
++  // because the 16-bit index cannot tell a gap of whole 65,536-sample wraps from none.
 +  logic [8:0] count_now;
 +  logic       follows;
 +  logic       restart;

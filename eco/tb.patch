@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -84,7 +84,7 @@
+@@ -84,10 +84,11 @@
        "+test=reset_hard",
        "+test=reset_hard +seed=2",
        "+test=reset_soft",
@@ -9,6 +9,10 @@
        "+test=spi",
        "+test=strobe",
        "+test=offsets",
++      "+test=history",
+       "+test=doppler",
+       "+test=bist",
+       "+test=modes"
 --- a/tb/ifr_tb.sv
 +++ b/tb/ifr_tb.sv
 @@ -114,6 +114,11 @@
@@ -216,7 +220,259 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1573,6 +1751,10 @@
+@@ -1024,6 +1202,251 @@
+     expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
+   endtask
+ 
++  // position history across dropped words
++  // The history holds only the entries since the last gap or reset. A target before the first
++  // word kept after a gap must report valid 0, also where its address still holds an entry of
++  // an earlier epoch, or one 65,536 samples older, with the same 16-bit index.
++  localparam real ENABLE_EARLY_NS = 25.0;
++  localparam real ENABLE_LATE_NS = 150.0;
++  localparam real INDEX_WRAP_SAMPLES = 65536.0;
++
++  string history_case;
++  real history_release_ns;
++  int history_first_strobe;
++  real gap_from_ns[AXES];
++  real gap_to_ns[AXES];
++  int history_expected[MAX_STROBES][AXES];
++
++  function automatic real mid_sample(real at_ns);
++    return word_start_after(at_ns) + sample_period_ns / 2.0;
++  endfunction
++
++  task automatic history_begin(input string label, input real release_ns);
++    history_case = label;
++    history_release_ns = release_ns;
++    history_first_strobe = strobe_total;
++    for (int axis = 0; axis < AXES; axis++) begin
++      gap_from_ns[axis] = NEVER;
++      gap_to_ns[axis] = NEVER;
++    end
++  endtask
++
++  // a write that clears or sets axis_enable bits, noted at its edge 24. An axis enabled again
++  // starts a new run of entries, and its phase moved on unseen, so its whole-turn offset is
++  // learned again.
++  task automatic write_enables(input logic [15:0] value, input real edge_ns);
++    logic [15:0] previous = control_word;
++    real edge_before = spi.last_edge24_ns;
++    align_write_edge(edge_ns);
++    fork
++      set_control(value);
++      begin
++        wait (spi.last_edge24_ns != edge_before);
++        for (int axis = 0; axis < AXES; axis++) begin
++          if (previous[4 + axis] && !value[4 + axis])
++            gap_from_ns[axis] = spi.last_edge24_ns;
++          if (!previous[4 + axis] && value[4 + axis]) begin
++            gap_to_ns[axis] = spi.last_edge24_ns;
++            kept_from_ns[axis] = spi.last_edge24_ns + ENABLE_LATE_NS;
++            epoch[axis]++;
++          end
++        end
++      end
++    join
++  endtask
++
++  // 1 valid, 0 invalid, -1 either, for an axis whose gap has ended. Words from 25 ns before
++  // to 150 ns after edge 24 may be kept or dropped, and the target may be off by a core cycle
++  // and the sample time's error from 10 us after a release.
++  function automatic int history_expectation(int axis, int index);
++    real target = strobe_target[index][axis];
++    real margin = clk_period_ns + SAMPLE_TIME_LOCK_LIMIT * sample_period_ns;
++    real last_before = word_start_after(gap_from_ns[axis] + ENABLE_LATE_NS) - sample_period_ns;
++    real first_after = word_start_after(gap_to_ns[axis] - ENABLE_EARLY_NS);
++    real first_sure = word_start_after(gap_to_ns[axis] + ENABLE_LATE_NS);
++    bit landed = strobe_time[index] > first_sure + (2.0 + HISTORY_LATENCY_SAMPLES) * sample_period_ns;
++    if (target != strobe_target_other[index][axis])
++      return -1;
++
++    // before the gap ended: invalid once the run after the gap has started, and before that
++    // too if the target lies past the extrapolation range of the last entry before the gap
++    if (target + margin < first_after
++        && (landed || target - margin > last_before + EXTRAPOLATION_SAMPLES * sample_period_ns))
++      return 0;
++    if (landed && target - margin > first_sure + 2.0 * sample_period_ns)
++      return 1;
++    return -1;
++  endfunction
++
++  // one strobe, whose targets on an axis with a gap behind it are judged after the frame; only
++  // those surely after the gap keep the frame checks of accuracy and whole-turn offset
++  task automatic history_strobe(input real at_ns);
++    int index;
++    strobes.pulse_at(at_ns);
++    index = strobe_total - 1;
++    for (int axis = 0; axis < AXES; axis++) begin
++      history_expected[index][axis] = -1;
++      if (gap_to_ns[axis] > strobe_time[index])
++        continue;
++      history_expected[index][axis] = history_expectation(axis, index);
++      strobe_valid[index][axis] = -1;
++      if (history_expected[index][axis] != 1) begin
++        strobe_accurate[index][axis] = 0;
++        strobe_other_set[index][axis] = 0;
++        strobe_steady[index][axis] = 0;
++        strobe_rest[index][axis] = 0;
++        strobe_oldest[index][axis] = 0;
++        strobe_newest[index][axis] = 0;
++      end
++    end
++  endtask
++
++  task automatic history_strobes(input real from_ns, input real to_ns);
++    for (real at_ns = from_ns; at_ns < to_ns; at_ns += STROBE_INTERVAL_NS + random_real(0.0, clk_period_ns))
++      history_strobe(at_ns);
++  endtask
++
++  // positions reported for targets after the gap, before the sample time settles, are held
++  // to the accuracy bound widened by the sample time's error from 10 us after a release
++  task automatic judge_history();
++    int judged[2] = '{0, 0};
++    int wrong[AXES] = '{0, 0, 0, 0};
++    string first_wrong[AXES];
++    #(1000.0);
++    for (int index = history_first_strobe; index < strobe_total; index++) begin
++      if (!strobe_reported[index]) begin
++        fail($sformatf("%s: no frame for the strobe at %0.3f ns", history_case, strobe_time[index]));
++        continue;
++      end
++      for (int axis = 0; axis < AXES; axis++) begin
++        int expected = history_expected[index][axis];
++        bit valid = strobe_seen_valid[index][axis];
++        logic [47:0] position = strobe_seen_position[index][axis];
++        real target = strobe_target[index][axis];
++        real first_after = word_start_after(gap_to_ns[axis] - ENABLE_EARLY_NS);
++        string where;
++        if (expected < 0)
++          continue;
++        judged[expected]++;
++        where = $sformatf("%s: axis %0d, strobe at %0.3f ns, target %0.2f samples from the release, %0.1f samples %s the first word kept after the gap (%0.2f to %0.2f)",
++                          history_case, axis, strobe_time[index], (target - history_release_ns) / sample_period_ns,
++                          abs_real(target - first_after) / sample_period_ns, target < first_after ? "before" : "after",
++                          (gap_from_ns[axis] - history_release_ns) / sample_period_ns,
++                          (gap_to_ns[axis] - history_release_ns) / sample_period_ns);
++        if (valid != 1'(expected)) begin
++          if (wrong[axis] == 0)
++            first_wrong[axis] = $sformatf("%s: valid %0d with position %h (%0.4f turn), expected valid %0d", where,
++                                          valid, position, $itor($signed(position)) / 65536.0, expected);
++          wrong[axis]++;
++          continue;
++        end
++        if (valid && !strobe_settled[index]) begin
++          real error = $itor($signed(position)) / 65536.0 - true_phase(axis, target);
++          real bound = accuracy_bound(axis, index) + SAMPLE_TIME_LOCK_LIMIT * abs_real(velocity_at(axis, target));
++          error = error - nearest_integer(error);
++          positions_checked++;
++          if (abs_real(error) > bound)
++            fail($sformatf("%s: position %0.5f turn, error %0.5f turn beyond %0.5f", where,
++                           $itor($signed(position)) / 65536.0, error, bound));
++        end
++      end
++    end
++    for (int axis = 0; axis < AXES; axis++)
++      if (wrong[axis] > 0)
++        fail($sformatf("%s (the first of %0d wrong valid bits on this axis)", first_wrong[axis], wrong[axis]));
++    $display("%s: %0d targets before the first word kept after a gap, %0d after it", history_case, judged[0],
++             judged[1]);
++    if (judged[0] == 0 || judged[1] == 0)
++      fail($sformatf("%s: targets judged %0d before and %0d after the end of a gap, each must be above 0",
++                     history_case, judged[0], judged[1]));
++  endtask
++
++  // two receive resets, the first epoch long enough to write every address of the later gap
++  task automatic history_receive_reset();
++    real enable_ns;
++    set_offsets(16'h41B0, 16'h0300, 16'h1400, 16'hC800);
++    set_control(RUN | FIXED_PARAMS | RX_RESET);
++    set_control(RUN | FIXED_PARAMS);
++    align_write_edge(spi.last_edge24_ns + 572.0 * sample_period_ns);
++    set_control(RUN | FIXED_PARAMS | RX_RESET);
++    set_control(RUN | FIXED_PARAMS);
++    history_begin("receive reset", spi.last_edge24_ns);
++    write_enables(FIXED_PARAMS, mid_sample(history_release_ns + 147.0 * sample_period_ns));
++    enable_ns = mid_sample(history_release_ns + 505.0 * sample_period_ns);
++    write_enables(RUN | FIXED_PARAMS, enable_ns);
++    history_strobes(enable_ns + 260.0, enable_ns + 3000.0);
++    judge_history();
++  endtask
++
++  // the same across rst_n, with the configuration written again after each release. Axes 0
++  // and 1 come back after 50 samples, axes 2 and 3 after 80.
++  task automatic history_hard_reset();
++    real first_ns;
++    real second_ns;
++    pulse_reset_at_phase(100.0, random_real(RELEASE_PHASE_FROM_NS, RELEASE_PHASE_TO_NS));
++    program_true_parameters();
++    #(rst_rise_ns + 330.0 * sample_period_ns - $realtime);
++    pulse_reset_at_phase(100.0, random_real(RELEASE_PHASE_FROM_NS, RELEASE_PHASE_TO_NS));
++    history_begin("rst_n", rst_rise_ns);
++    program_true_parameters();
++    set_offsets(16'h2D00, 16'h6400, 16'h3C00, 16'h0200);
++    write_enables(FIXED_PARAMS, mid_sample(history_release_ns + 200.0 * sample_period_ns));
++    first_ns = mid_sample(history_release_ns + 250.0 * sample_period_ns);
++    second_ns = mid_sample(history_release_ns + 280.0 * sample_period_ns);
++    fork
++      begin
++        write_enables(16'h0030 | FIXED_PARAMS, first_ns);
++        write_enables(RUN | FIXED_PARAMS, second_ns);
++      end
++      history_strobes(first_ns + 260.0, second_ns + 3000.0);
++    join
++    judge_history();
++  endtask
++
++  // index wrap at adc_clk 12.6 ns
++  // Every axis is disabled after 400 samples and enabled again in the middle of a sample, axis
++  // 1 after 65,376 samples, axis 0 after 65,436, axis 2 after 65,476 and axis 3 after exactly
++  // 65,536, whose first word then carries the index that follows its newest entry. The strobes
++  // start 40 samples before axis 3 comes back, while its newest entry is about 65,536 samples
++  // old and the 16-bit index alone would put its target inside the history.
++  task automatic history_wrap();
++    real disable_ns;
++    real enable_ns;
++    set_control(RUN | FIXED_PARAMS | RX_RESET);
++    adc.restart(12.6, $realtime + 200.0);
++    #(1000.0);
++    set_control(RUN | FIXED_PARAMS);
++    history_begin("index wrap", spi.last_edge24_ns);
++    set_offsets(16'h9600, 16'hC800, 16'h6400, 16'h3C00);
++    disable_ns = mid_sample(history_release_ns + 400.0 * sample_period_ns);
++    enable_ns = disable_ns + INDEX_WRAP_SAMPLES * sample_period_ns;
++    write_enables(FIXED_PARAMS, disable_ns);
++    write_enables(16'h0020 | FIXED_PARAMS, enable_ns - 160.0 * sample_period_ns);
++    write_enables(16'h0030 | FIXED_PARAMS, enable_ns - 100.0 * sample_period_ns);
++    write_enables(16'h0070 | FIXED_PARAMS, enable_ns - 60.0 * sample_period_ns);
++    fork
++      write_enables(RUN | FIXED_PARAMS, enable_ns);
++      history_strobes(enable_ns - 40.0 * sample_period_ns, enable_ns + 5000.0);
++    join
++    judge_history();
++  endtask
++
++  task automatic test_history();
++    circles(0.09, -0.21, 0.3, -0.02);
++    start_run(150.0);
++    program_true_parameters();
++    history_receive_reset();
++    history_hard_reset();
++  endtask
++
++  task automatic test_history_wrap();
++    watchdog_ns = 4000000.0;
++    circles(0.09, -0.21, 0.3, -0.02);
++    start_run(150.0);
++    program_true_parameters();
++    history_wrap();
++  endtask
++
+   // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
+   task automatic test_doppler();
+     logic [15:0] value;
+@@ -1573,6 +1996,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -227,14 +483,18 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,6 +1777,7 @@
+@@ -1595,8 +2022,11 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
 +      "sample_time": test_sample_time();
        "strobe": test_strobe();
        "offsets": test_offsets();
++      "history": test_history();
++      "history_wrap": test_history_wrap();
        "doppler": test_doppler();
+       "bist": test_bist();
+       "fit_rate": test_fit_rate();
 --- a/tb/ifr_tb_adc.sv
 +++ b/tb/ifr_tb_adc.sv
 @@ -12,6 +12,11 @@
@@ -322,7 +582,17 @@
  
 --- a/tb/ifr_tb_frames.sv
 +++ b/tb/ifr_tb_frames.sv
-@@ -218,6 +218,37 @@
+@@ -213,11 +213,46 @@
+       if (latency > worst_latency_cycles)
+         worst_latency_cycles = latency;
+     end
+-    for (int axis = 0; axis < AXES; axis++)
++    strobe_reported[index] = 1;
++    for (int axis = 0; axis < AXES; axis++) begin
++      strobe_seen_valid[index][axis] = words[0][axis];
++      strobe_seen_position[index][axis] = {words[1 + 3 * axis], words[2 + 3 * axis], words[3 + 3 * axis]};
+       check_axis(axis, index);
++    end
      frames_checked++;
    endfunction
  
@@ -360,7 +630,7 @@
    // frames come in strobe order; a strobe passed over by a later one sent no frame
    function automatic void match_frame();
      int last = next_strobe;
-@@ -240,6 +271,8 @@
+@@ -240,6 +275,8 @@
          fail($sformatf("no frame for the strobe at %0.3f ns", strobe_time[index]));
      end
      check_frame(index);
@@ -437,7 +707,19 @@
    // linear interpolation and extrapolation are exact only away from a velocity step
    function automatic bit velocity_steady(int axis, real at_ns);
      real margin = 10.0 * sample_period_ns;
-@@ -625,16 +639,20 @@
+@@ -501,6 +515,11 @@
+   real strobe_rest_phase[MAX_STROBES][AXES];
+   int strobe_total = 0;
+ 
++  // what each strobe's frame reported, for runs that judge it after the frame
++  bit strobe_reported[MAX_STROBES];
++  bit strobe_seen_valid[MAX_STROBES][AXES];
++  logic [47:0] strobe_seen_position[MAX_STROBES][AXES];
++
+   // 1 sure, 0 sure not, -1 either
+   function automatic int frame_expected(real at_ns);
+     if (rst_held || at_ns < rst_rise_ns + RST_RELEASE_NS)
+@@ -625,16 +644,20 @@
      return velocity * clk_period_ns / sample_period_ns + 1.0 / 64.0;
    endfunction
  

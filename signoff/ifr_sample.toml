@@ -199,8 +199,9 @@ reason = "balancing delay cells whose only function is their delay, which a zero
 module = "ifr_hold_delay"
 reason = "delay cells that hold the output bus after out_clk at the board, whose only function is their delay, which a zero-delay simulation cannot see"
 
-# constant fringe rates, and the strobe run at the nominal adc_clk of 12.5 ns, which would take the bench past its
-# twelve runs; they count for coverage and mutants, and make fit-rate runs the fit_rate ones with the listed miss as well
+# constant fringe rates, the strobe run at the nominal adc_clk of 12.5 ns, and the position history's index wrap,
+# 3.4 ms of simulated time, which the gate-level runs could not finish; they count for coverage and mutants, make
+# fit-rate runs the fit_rate ones with the listed miss as well, and make eco-units runs the index wrap
 [[extra_bench]]
 top = "ifr_tb"
 files = ["build/eco_sample/tb/ifr_tb_pkg.sv", "build/eco_sample/tb/ifr_tb.sv", "build/eco_sample/tb/ifr_tb_adc.sv",
@@ -217,7 +218,8 @@ plusargs = [
   "+test=fit_rate +rates=0.25,-0.333333333333,0.14,0.45",
   "+test=fit_rate +far_offsets +rates=0.0005,-0.0006,0.0008,-0.0007",
   "+test=fit_rate +rates=0.1875,-0.3125,0.4375,0.0625",
-  "+test=strobe +adc_period_ns=12.5"
+  "+test=strobe +adc_period_ns=12.5",
+  "+test=history_wrap"
 ]
 
 # the ECO's own targets, the worst over the sample time run's settings
