@@ -333,35 +333,38 @@ the last flush or outside the run is read for a report. The specification's
 section Strobe and data age states the history this way. No register is added
 and the strobe's pipeline is unchanged.
 
-The top-level bench's run ``test=history`` makes two gaps. In the first,
-``rx_reset`` is pulsed twice 572 samples apart, ``OFFSET[0]`` is 65.69 samples,
-and every axis drops its words from sample 147 to sample 505 of the second
-epoch, so the slots of the gap hold the first epoch's entries with the same
-indices. In the second, ``rst_n`` is pulsed twice 330 samples apart, the
-configuration is written again, and every axis drops its words from sample 200,
-axes 0 and 1 for 50 samples and axes 2 and 3 for 80. Strobes 200 ns apart follow
-each gap's end, with offsets of 2 to 200 samples. A target before the first word
-that can be kept after the gap must report ``valid`` 0 once that word has
-reached the history, and a target from two samples after the first word that is
-surely kept must report ``valid`` 1 within the accuracy bound (widened by the
-sample time's error before it settles). The margins are one core cycle and
-0.1 sample, and ``axis_enable`` is taken as uncertain from 25 ns before to
-150 ns after edge 24 of its write. Each case fails when it judged no target on
-either side of a gap's end.
+Two runs of the top-level bench end with a gap each, since sign-off takes at
+most twelve runs, and ``test=history`` makes both alone. At the end of
+``test=reset_soft``, ``rx_reset`` is pulsed twice 572 samples apart,
+``OFFSET[0]`` is 65.69 samples, and every axis drops its words from sample 147
+to sample 505 of the second epoch, so the slots of the gap hold the first
+epoch's entries with the same indices. At the end of ``test=reset_hard``,
+``rst_n`` is pulsed twice 330 samples apart, the configuration is written
+again, and every axis drops its words from sample 200, axes 0 and 1 for 50
+samples and axes 2 and 3 for 80. Strobes 200 ns apart follow each gap's end,
+with offsets of 2 to 200 samples. A target before the first word that can be
+kept after the gap must report ``valid`` 0 once that word has reached the
+history, and a target from two samples after the first word that is surely kept
+must report ``valid`` 1 within the accuracy bound (widened by the sample time's
+error before it settles). The margins are one core cycle and 0.1 sample, and
+``axis_enable`` is taken as uncertain from 25 ns before to 150 ns after edge 24
+of its write. Each case fails when it judged no target on either side of a
+gap's end.
 
-The run ``test=history_wrap`` takes 3.4 ms of simulated time, so it is an extra
-bench of ``signoff/ifr_sample.toml`` for coverage and mutants, which the
-gate-level runs leave out, and ``make eco-units`` runs it with ``test=history``.
-At ``adc_clk`` 12.6 ns every axis is disabled at sample 400 and enabled again
-in the middle of a sample, at the same phase as the disable, after 65,376,
-65,436, 65,476 and exactly 65,536 samples (axes 1, 0, 2 and 3). Axis 3's first
-word then carries the index that follows its newest entry. Strobes start
-40 samples before axis 3 comes back and are judged as in ``test=history``,
-axis 3 before its enable by the bench's own rule for a disabled axis.
+The run ``test=history_wrap`` takes 3.4 ms of simulated time, which a
+gate-level run could not finish, so it is an extra bench run of
+``signoff/ifr_sample.toml`` for coverage and mutants, and ``make eco-units``
+runs it with ``test=history``. At ``adc_clk`` 12.6 ns every axis is disabled at
+sample 400 and enabled again in the middle of a sample, at the same phase as
+the disable, after 65,376, 65,436, 65,476 and exactly 65,536 samples (axes 1,
+0, 2 and 3). Axis 3's first word then carries the index that follows its newest
+entry. Strobes start 40 samples before axis 3 comes back and are judged as in
+``test=history``, axis 3 before its enable by the bench's own rule for a
+disabled axis.
 
-Both runs fail on release 1.5's RTL, and ``test=history_wrap`` fails on the
-ECO's RTL with the flag never set and with the extrapolator of release 1.4.
-Run histtest25 (``runs/eco25.rst``) gives the lines.
+The three runs with a gap fail on release 1.5's RTL, and ``test=history_wrap``
+fails on the ECO's RTL with the flag never set and with the extrapolator of
+release 1.4. Run histtest25 (``runs/eco25.rst``) gives the lines.
 
 Layout stage
 ------------

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -84,10 +84,11 @@
+@@ -84,7 +84,7 @@
        "+test=reset_hard",
        "+test=reset_hard +seed=2",
        "+test=reset_soft",
@@ -9,10 +9,6 @@
        "+test=spi",
        "+test=strobe",
        "+test=offsets",
-+      "+test=history",
-       "+test=doppler",
-       "+test=bist",
-       "+test=modes"
 --- a/tb/ifr_tb.sv
 +++ b/tb/ifr_tb.sv
 @@ -114,6 +114,11 @@
@@ -27,7 +23,18 @@
    always @(negedge clk)
      if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0 && irq !== 1'b0)
        fail("irq not 0 during rst_n");
-@@ -581,10 +586,21 @@
+@@ -570,6 +575,10 @@
+     wait_settled();
+     #(2000.0);
+     expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after the last rst_n");
++
++    // position history across rst_n and dropped words
++    stop_strobes();
++    history_hard_reset();
+   endtask
+ 
+   // soft resets alone, together, and released at several adc_clk phases
+@@ -581,10 +590,25 @@
    endtask
  
    task automatic test_reset_soft();
@@ -44,6 +51,10 @@
 +    adc.restart(12.6, $realtime + 200.0);
 +    #(1000.0);
 +    soft_reset_cases();
++
++    // position history across receive resets and dropped words
++    stop_strobes();
++    history_receive_reset();
 +  endtask
 +
 +  task automatic soft_reset_cases();
@@ -51,7 +62,7 @@
      restart_traffic();
      set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
      #(3000.0);
-@@ -643,6 +659,168 @@
+@@ -643,6 +667,168 @@
      expect_status(16'h000F, 16'h00FF, "after the phase sweep");
    endtask
  
@@ -220,7 +231,7 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1024,6 +1202,251 @@
+@@ -1024,6 +1210,251 @@
      expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
    endtask
  
@@ -472,7 +483,7 @@
    // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
    task automatic test_doppler();
      logic [15:0] value;
-@@ -1573,6 +1996,10 @@
+@@ -1573,6 +2004,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -483,7 +494,7 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,8 +2022,11 @@
+@@ -1595,8 +2030,11 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
