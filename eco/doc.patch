@@ -9,17 +9,17 @@
 -never written. The first sample of each axis after either soft reset, and
 -after ``rst_n``, loads the last phase and the position without accumulating or
 -flagging.
-+cannot leave a zero covariance. A per-axis count of the history entries
-+written since the clear or the axis's last dropped word, up to 255, keeps the
-+fit engine and the extrapolator off entries that were never written or that a
-+gap left from before it. The count starts again at 1 with a word whose sample
-+index does not follow the newest entry's. A gap of whole 65,536-sample index
-+wraps leaves the next index looking consecutive, and the target's 16-bit age
-+wraps too, so a flag, set once the newest entry is 16,384 to 49,151 samples
-+old, makes the extrapolator take every target as far ahead of the newest entry
-+and starts the count again at the next word. The first
-+sample of each axis after either soft reset, and after ``rst_n``, loads the
-+last phase and the position without accumulating or flagging.
++cannot leave a zero covariance. A per-axis count of the history entries written
++since the clear or the axis's last dropped word, up to 255, keeps the fit
++engine and the extrapolator off entries that were never written or that a gap
++left from before it. The count starts again at 1 with a word whose sample index
++does not follow the newest entry's. A gap of whole 65,536-sample index wraps
++leaves the next index looking consecutive, and the target's 16-bit age wraps
++too, so a flag, set once the newest entry is 16,384 to 49,151 samples old,
++makes the extrapolator take every target as far ahead of the newest entry and
++starts the count again at the next word. The first sample of each axis after
++either soft reset, and after ``rst_n``, loads the last phase and the position
++without accumulating or flagging.
  
  Crossings
  ---------
