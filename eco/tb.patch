@@ -30,7 +30,7 @@
 +
 +    // position history across rst_n and dropped words
 +    stop_strobes();
-+    history_hard_reset();
++    run_history(1);
    endtask
  
    // soft resets alone, together, and released at several adc_clk phases
@@ -54,7 +54,7 @@
 +
 +    // position history across receive resets and dropped words
 +    stop_strobes();
-+    history_receive_reset();
++    run_history(0);
 +  endtask
 +
 +  task automatic soft_reset_cases();
@@ -231,7 +231,7 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1024,6 +1210,251 @@
+@@ -1024,6 +1210,270 @@
      expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
    endtask
  
@@ -464,12 +464,31 @@
 +    judge_history();
 +  endtask
 +
++  // The cases run in a process of their own, so that Verilator does not build their code into
++  // the function of the test process, whose compile time grows faster than its size.
++  int history_request = -1;
++
++  initial forever begin
++    wait (history_request >= 0);
++    case (history_request)
++      0: history_receive_reset();
++      1: history_hard_reset();
++      default: history_wrap();
++    endcase
++    history_request = -1;
++  end
++
++  task automatic run_history(input int which);
++    history_request = which;
++    wait (history_request < 0);
++  endtask
++
 +  task automatic test_history();
 +    circles(0.09, -0.21, 0.3, -0.02);
 +    start_run(150.0);
 +    program_true_parameters();
-+    history_receive_reset();
-+    history_hard_reset();
++    run_history(0);
++    run_history(1);
 +  endtask
 +
 +  task automatic test_history_wrap();
@@ -477,13 +496,13 @@
 +    circles(0.09, -0.21, 0.3, -0.02);
 +    start_run(150.0);
 +    program_true_parameters();
-+    history_wrap();
++    run_history(2);
 +  endtask
 +
    // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
    task automatic test_doppler();
      logic [15:0] value;
-@@ -1573,6 +2004,10 @@
+@@ -1573,6 +2023,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -494,7 +513,7 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,8 +2030,11 @@
+@@ -1595,8 +2049,11 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
