@@ -61,7 +61,7 @@
        candidate_skipped <= skipped_looks[candidate_axis];
 --- a/rtl/ifr_history_writer.sv
 +++ b/rtl/ifr_history_writer.sv
-@@ -77,6 +77,21 @@
+@@ -77,6 +77,26 @@
    assign magnitude = in_delta[15] ? 17'h10000 - 17'(in_delta) : 17'(in_delta);
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
@@ -70,20 +70,25 @@
 +  // slot that a gap skipped is never taken for an entry. Bit 8 is set once the newest entry is
 +  // 16,384 to 49,151 samples old and held until the next word, which starts the run again,
 +  // because the 16-bit index cannot tell a gap of whole 65,536-sample wraps from none.
-+  logic [8:0] count_now;
-+  logic       follows;
-+  logic       restart;
-+  logic [7:0] count_next;
++  logic [8:0]  count_now;
++  logic [15:0] step;
++  logic        follows;
++  logic        restart;
++  logic [7:0]  count_next;
 +
++  // The index follows the newest one when their difference bits form a low mask that ends on
++  // the lowest 0 bit of the newest index. This form has no carry chain behind the axis select,
++  // which an increment and compare would put on the critical path.
 +  assign count_now = hist_count[in_axis];
-+  assign follows = index == newest_index[in_axis] + 16'd1;
++  assign step = {index[15:8], in_tag} ^ newest_index[in_axis];
++  assign follows = step[0] && (~step[15:1] | step[14:0]) == '1 && ((newest_index[in_axis][14:0] & step[14:0]) ^ step[15:1]) == '0;
 +  assign restart = count_now[8] || !follows;
 +  assign count_next = restart ? 8'd1 : count_now[7:0] + 8'(count_now[7:0] != 8'hFF);
 +
    // position history and per-axis state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -100,17 +115,23 @@
+@@ -100,17 +120,23 @@
          if (dp_clear) begin
            sample_count <= '0;
          end
