@@ -61,7 +61,7 @@
        candidate_skipped <= skipped_looks[candidate_axis];
 --- a/rtl/ifr_history_writer.sv
 +++ b/rtl/ifr_history_writer.sv
-@@ -77,6 +77,26 @@
+@@ -77,6 +77,40 @@
    assign magnitude = in_delta[15] ? 17'h10000 - 17'(in_delta) : 17'(in_delta);
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
@@ -71,24 +71,38 @@
 +  // 16,384 to 49,151 samples old and held until the next word, which starts the run again,
 +  // because the 16-bit index cannot tell a gap of whole 65,536-sample wraps from none.
 +  logic [8:0]  count_now;
-+  logic [15:0] step;
++  logic [15:0] newest_now;
++  logic [7:0]  low_step;
++  logic [7:0]  high_step;
++  logic        low_next;
++  logic        high_next;
++  logic        high_same;
 +  logic        follows;
 +  logic        restart;
 +  logic [7:0]  count_next;
 +
-+  // The index follows the newest one when their difference bits form a low mask that ends on
-+  // the lowest 0 bit of the newest index. This form has no carry chain behind the axis select,
-+  // which an increment and compare would put on the critical path.
++  // One byte follows another when their difference bits form a low mask that ends on the
++  // lowest 0 bit of the other. The high byte of the index comes last from its adder, so it
++  // meets only these two comparisons and no carry chain.
++  function automatic logic byte_next(input logic [7:0] step, input logic [6:0] base);
++    return step[0] && (~step[7:1] | step[6:0]) == '1 && ((base & step[6:0]) ^ step[7:1]) == '0;
++  endfunction
++
 +  assign count_now = hist_count[in_axis];
-+  assign step = {index[15:8], in_tag} ^ newest_index[in_axis];
-+  assign follows = step[0] && (~step[15:1] | step[14:0]) == '1 && ((newest_index[in_axis][14:0] & step[14:0]) ^ step[15:1]) == '0;
++  assign newest_now = newest_index[in_axis];
++  assign low_step = in_tag ^ newest_now[7:0];
++  assign high_step = index[15:8] ^ newest_now[15:8];
++  assign low_next = byte_next(low_step, newest_now[6:0]);
++  assign high_next = byte_next(high_step, newest_now[14:8]);
++  assign high_same = high_step == '0;
++  assign follows = low_next && (newest_now[7:0] == 8'hFF ? high_next : high_same);
 +  assign restart = count_now[8] || !follows;
 +  assign count_next = restart ? 8'd1 : count_now[7:0] + 8'(count_now[7:0] != 8'hFF);
 +
    // position history and per-axis state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -100,17 +120,23 @@
+@@ -100,17 +134,23 @@
          if (dp_clear) begin
            sample_count <= '0;
          end
