@@ -8,7 +8,15 @@
    logic [3:0]       overflow_toggle_adc;
  
    // sample time
-@@ -268,6 +269,7 @@
+@@ -65,6 +66,7 @@
+   // lane results
+   logic [3:0][15:0] newest_index;
+   logic [3:0][8:0]  hist_count;
++  logic [3:0]       hist_restart;
+   logic [3:0][15:0] newest_phase;
+   logic [3:0]       doppler_over_set;
+   logic [3:0][15:0] sample_count;
+@@ -268,6 +270,7 @@
      .fifo_i_data         (fifo_i_data),
      .fifo_q_data         (fifo_q_data),
      .sample_gray_adc     (sample_gray_adc),
@@ -16,7 +24,7 @@
      .overflow_toggle_adc (overflow_toggle_adc)
    );
  
-@@ -277,6 +279,7 @@
+@@ -277,6 +280,7 @@
      .rst_n             (rst_core_n),
      .rx_clear          (rx_clear_sample_time),
      .sample_gray_adc   (sample_gray_adc),
@@ -24,44 +32,61 @@
      .sample_time       (sample_time),
      .sample_period_inc (sample_period_inc),
      .sample_index_next (sample_index_next)
+@@ -323,6 +327,7 @@
+     .ph_wdata          (ph_wdata),
+     .newest_index      (newest_index),
+     .hist_count        (hist_count),
++    .hist_restart      (hist_restart),
+     .newest_phase      (newest_phase),
+     .newest_valid      ()
+   );
+@@ -577,6 +582,7 @@
+     .offset             (offset),
+     .newest_index       (newest_index),
+     .hist_count         (hist_count),
++    .hist_restart       (hist_restart),
+     .ph_re              (ph_re),
+     .ph_raddr           (ph_raddr),
+     .ph_rdata           (ph_rdata),
 --- a/rtl/ifr_extrapolator.sv
 +++ b/rtl/ifr_extrapolator.sv
-@@ -290,7 +290,9 @@
+@@ -10,6 +10,7 @@
+ 
+   input  logic [3:0][15:0]      newest_index,
+   input  logic [3:0][8:0]       hist_count,
++  input  logic [3:0]            hist_restart,
+   output logic [3:0]            ph_re,
+   output logic [3:0][7:0]       ph_raddr,
+   input  logic [3:0][63:0]      ph_rdata,
+@@ -290,6 +291,8 @@
      end
    end
  
--  assign oldest_age_next = (count_selected >= SPAN_LIMIT) ? 8'(SPAN_LIMIT - 9'd1) : 8'(count_selected - 9'd1);
-+  // count_selected[8] is the writer's aged flag: the newest entry is 16,384 samples old or more, so
-+  // every target lies far ahead of it, and the 16-bit age must not be read
-+  assign oldest_age_next = (count_selected[7:0] >= 8'(SPAN_LIMIT)) ? 8'(SPAN_LIMIT - 9'd1) : count_selected[7:0] - 8'd1;
++  // hist_count[a][8] is the writer's aged flag, and hist_restart[a] marks a count that the writer
++  // sets back to 1 in this cycle. Either leaves the axis with one usable entry.
+   assign oldest_age_next = (count_selected >= SPAN_LIMIT) ? 8'(SPAN_LIMIT - 9'd1) : 8'(count_selected - 9'd1);
  
    // age of the target, newest - floor(T), formed here from the terms of T so that the
-   // decision stage starts from a register
-@@ -344,8 +346,8 @@
+@@ -344,7 +347,7 @@
        newest_before <= newest_selected - 16'd1;
        oldest        <= newest_selected - {8'd0, oldest_age_next};
        oldest_age    <= oldest_age_next;
 -      few           <= count_selected < 9'd2;
--      empty         <= count_selected == 9'd0;
-+      few           <= count_selected[7:0] < 8'd2 || count_selected[8];
-+      empty         <= count_selected[7:0] == 8'd0;
++      few           <= count_selected < 9'd2 || count_selected[8] || (hist_restart & axis_pick[2]) != '0;
+       empty         <= count_selected == 9'd0;
      end
    end
- 
---- a/rtl/ifr_fit_engine.sv
-+++ b/rtl/ifr_fit_engine.sv
-@@ -159,7 +159,7 @@
-       candidate_reference <= look_reference[candidate_axis];
-       candidate_index <= newest_index[candidate_axis][7:0];
-       candidate_first <= first_changed[candidate_axis];
--      candidate_filled <= hist_count[candidate_axis] != '0;
-+      candidate_filled <= hist_count[candidate_axis][7:0] != '0;
-       candidate_primed <= primed[candidate_axis];
-       candidate_fitted <= fitted[candidate_axis];
-       candidate_skipped <= skipped_looks[candidate_axis];
 --- a/rtl/ifr_history_writer.sv
 +++ b/rtl/ifr_history_writer.sv
-@@ -77,6 +77,40 @@
+@@ -31,6 +31,7 @@
+ 
+   output logic [3:0][15:0] newest_index,
+   output logic [3:0][8:0]  hist_count,
++  output logic [3:0]       hist_restart,
+   output logic [3:0][15:0] newest_phase,
+   output logic [3:0]       newest_valid,
+   output logic [3:0][15:0] sample_count,
+@@ -77,12 +78,55 @@
    assign magnitude = in_delta[15] ? 17'h10000 - 17'(in_delta) : 17'(in_delta);
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
@@ -70,7 +95,12 @@
 +  // slot that a gap skipped is never taken for an entry. Bit 8 is set once the newest entry is
 +  // 16,384 to 49,151 samples old and held until the next word, which starts the run again,
 +  // because the 16-bit index cannot tell a gap of whole 65,536-sample wraps from none.
++  // The index comparison ends in restart_q, and a word that starts the run again has its count
++  // set back to 1 in the next cycle, since the comparison takes the index's high byte from
++  // release 1.4's index adder and cannot reach hist_count in the same cycle. hist_restart marks
++  // that cycle for the extrapolator.
 +  logic [8:0]  count_now;
++  logic [7:0]  count_base;
 +  logic [15:0] newest_now;
 +  logic [7:0]  low_step;
 +  logic [7:0]  high_step;
@@ -79,16 +109,15 @@
 +  logic        high_same;
 +  logic        follows;
 +  logic        restart;
++  logic        restart_q;
 +  logic [7:0]  count_next;
 +
 +  // One byte follows another when their difference bits form a low mask that ends on the
-+  // lowest 0 bit of the other. The high byte of the index comes last from its adder, so it
-+  // meets only these two comparisons and no carry chain.
++  // lowest 0 bit of the other.
 +  function automatic logic byte_next(input logic [7:0] step, input logic [6:0] base);
 +    return step[0] && (~step[7:1] | step[6:0]) == '1 && ((base & step[6:0]) ^ step[7:1]) == '0;
 +  endfunction
 +
-+  assign count_now = hist_count[in_axis];
 +  assign newest_now = newest_index[in_axis];
 +  assign low_step = in_tag ^ newest_now[7:0];
 +  assign high_step = index[15:8] ^ newest_now[15:8];
@@ -96,13 +125,32 @@
 +  assign high_next = byte_next(high_step, newest_now[14:8]);
 +  assign high_same = high_step == '0;
 +  assign follows = low_next && (newest_now[7:0] == 8'hFF ? high_next : high_same);
++
++  assign count_now = hist_count[in_axis];
 +  assign restart = count_now[8] || !follows;
-+  assign count_next = restart ? 8'd1 : count_now[7:0] + 8'(count_now[7:0] != 8'hFF);
++  assign hist_restart = ph_we & {4{restart_q}};
++  assign count_base = hist_restart[in_axis] ? 8'd1 : count_now[7:0];
++  assign count_next = count_base + 8'(count_base != 8'hFF);
 +
    // position history and per-axis state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -100,17 +134,23 @@
+       ph_we <= '0;
+       ph_waddr <= '0;
+       ph_wdata <= '0;
++      restart_q <= 1'b0;
+       newest_index <= '0;
+       hist_count <= '0;
+       newest_phase <= '0;
+@@ -93,6 +137,7 @@
+       ph_we <= '0;
+       newest_valid <= '0;
+       doppler_over_set <= '0;
++      restart_q <= 1'b0;
+       if (flush) begin
+         newest_index <= '0;
+         hist_count <= '0;
+@@ -100,17 +145,27 @@
          if (dp_clear) begin
            sample_count <= '0;
          end
@@ -119,8 +167,11 @@
 -          hist_count[in_axis] <= hist_count[in_axis] + 9'd1;
 +      end else begin
 +        for (int axis = 0; axis < 4; axis++) begin
-+          if (sample_index_next[15:14] == (newest_index[axis][15:14] ^ 2'b10)) begin
++          if (hist_count[axis][7:0] != '0 && sample_index_next[15:14] == (newest_index[axis][15:14] ^ 2'b10)) begin
 +            hist_count[axis][8] <= 1'b1;
++          end
++          if (hist_restart[axis]) begin
++            hist_count[axis][7:0] <= 8'd1;
 +          end
 +        end
 +
@@ -134,9 +185,28 @@
 +          doppler_over_set[in_axis] <= over_limit;
 +          sample_count[in_axis] <= sample_count[in_axis] + 16'd1;
 +          hist_count[in_axis] <= {1'b0, count_next};
++          restart_q <= restart;
          end
        end
      end
+--- a/rtl/ifr_lane.sv
++++ b/rtl/ifr_lane.sv
+@@ -46,6 +46,7 @@
+ 
+   output logic [3:0][15:0] newest_index,
+   output logic [3:0][8:0]  hist_count,
++  output logic [3:0]       hist_restart,
+   output logic [3:0][15:0] newest_phase,
+   output logic [3:0]       newest_valid
+ );
+@@ -193,6 +194,7 @@
+     .ph_wdata          (ph_wdata),
+     .newest_index      (newest_index),
+     .hist_count        (hist_count),
++    .hist_restart      (hist_restart),
+     .newest_phase      (newest_phase),
+     .newest_valid      (newest_valid),
+     .sample_count      (sample_count),
 --- a/rtl/ifr_receive.sv
 +++ b/rtl/ifr_receive.sv
 @@ -20,6 +20,7 @@
