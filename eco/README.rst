@@ -67,18 +67,19 @@ Files
        place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``
    * - ``rtl.patch``
      - ``rtl/ifr_receive.sv``, ``rtl/ifr_core.sv``, ``rtl/ifr_sample_time.sv``,
-       ``rtl/ifr_history_writer.sv``, ``rtl/ifr_extrapolator.sv``,
-       ``rtl/ifr_fit_engine.sv``
+       ``rtl/ifr_history_writer.sv``, ``rtl/ifr_lane.sv``,
+       ``rtl/ifr_extrapolator.sv``
      - The toggle flop, its wiring, and the tracker's toggle synchronizer,
        edge flag, four-edge sum, gears and checks. The history writer's run
-       count and aged flag, and the count's low eight bits in the
-       extrapolator and the fit engine
+       count, index comparison, restart flop and aged flag, and
+       ``hist_restart`` to the extrapolator
    * - ``tests.patch``
      - ``tests/unit/lane/``, ``tests/unit/top/receive_tb.sv``,
        ``tests/cases/lane/``, ``tests/cases/README.md``
      - The tracker's unit bench on the toggle design's vectors, which the
        patched model writes, the toggle's check in the receive unit's
-       bench, and the lane vectors of the patched lane model
+       bench, and the lane vectors of the patched lane model with the lane
+       bench's ``hist_restart``
    * - ``apply.sh``
      - a folder under ``build/``
      - Copies ``model/``, ``doc/``, ``rtl/``, ``tests/``, ``tb/`` and
@@ -325,13 +326,27 @@ inverted) and held until the next word, which it makes start the count again.
 The 16-bit index cannot tell a gap of whole 65,536-sample wraps from none, and
 while the flag is set the extrapolator takes the axis as holding one entry, so
 a target reports ``P[N]`` with ``valid`` 0 as it lies far beyond the newest
-entry, where the 16-bit age would have wrapped into the history. The
-extrapolator and the fit engine read the count's low eight bits. A target in a
-gap, or before it, is then older than the oldest entry and reports ``valid`` 0
-with the position of the first entry after the gap, and no entry written before
-the last flush or outside the run is read for a report. The specification's
-section Strobe and data age states the history this way. No register is added
-and the strobe's pipeline is unchanged.
+entry, where the 16-bit age would have wrapped into the history. The flag is
+set only on an axis with an entry, so the extrapolator's oldest entry and
+empty history and the fit engine read the count as in release 1.4. A target in
+a gap, or before it, is then older than the oldest entry and reports ``valid``
+0 with the position of the first entry after the gap, and no entry written
+before the last flush or outside the run is read for a report. The
+specification's section Strobe and data age states the history this way. The
+strobe's pipeline is unchanged.
+
+The writer compares the index with the newest one byte by byte. A byte follows
+another when their difference bits form a low mask that ends on the lowest 0
+bit of the other, a form with no carry chain. The low byte is compared against
+the tag, and the index's high byte, which comes last from release 1.4's index
+adder, against the newest high byte for equality or for a step of one, as the
+newest low byte is all ones or not. The comparison ends in a flop of its own
+(``restart_q``), because through the adder it cannot reach ``hist_count`` in
+the same cycle. The write shows the count as if the word followed, and a word
+that starts the run again has its count set to 1 in the next cycle. In that
+cycle ``hist_restart[a]`` marks the axis, the extrapolator takes it as holding
+one entry, which is what a count of 1 gives, and a second word of the axis
+counts from 1.
 
 Two runs of the top-level bench end with a gap each, since sign-off takes at
 most twelve runs, and ``test=history`` makes both alone. At the end of
@@ -448,6 +463,50 @@ as sign-off does. A repair of the routed wires was tried twice (runs
 ecolayout19i and sizetest20), and the route that has to follow it did not
 finish either time, so the stage does not have it.
 
+The layout of both changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the position history the stage does not yet give a layout that has been
+signed off. Runs ecolayout25c and ecolayout25e are ``make eco-sample
+NUM_CORES=12`` at commits 290e0ed and 5cbf761 on release 1.4's ``eco``
+database, which ``make eco`` had rebuilt byte for byte (``runs/eco25.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5, run ecolayout20d
+     - Run ecolayout25c
+     - Run ecolayout25e
+   * - Registers
+     - 48 new, 18 removed, 107 with a changed input
+     - 54 new, 24 removed, 196 with a changed input
+     - 49 new, 18 removed, 144 with a changed input
+   * - Cells
+     - 1,303 added, 964 removed, 208 resized in place, 0 moved
+     - 2,282 added, 1,734 removed, 185 resized in place, 0 moved
+     - 1,729 added, 1,087 removed, 195 resized in place, 0 moved
+   * - Utilization (limit 52%)
+     - 51.96%
+     - 52.01%
+     - 52.02%
+   * - ``func`` setup at slow, the report's scaled extraction
+     - 0.128 ns
+     - -0.914 ns, into ``hist_count``
+     - 0.063 ns
+   * - ``func`` hold at fast, the same
+     - 0.080 ns
+     - 0.080 ns
+     - 0.080 ns
+
+In run ecolayout25c the worst paths run from the lane's tag register through
+release 1.4's index adder, whose high-byte cells the comparison loads, into
+``hist_count``. Run ecolayout25e ends the comparison in a flop of its own and
+meets setup on the flow's extraction, but the change takes about 2,740 um2 of
+cells where the limit leaves about 1,700 um2 beside release 1.5, so it misses
+the utilization limit by 1,042 um2. Neither layout was signed off, and release 1.5
+(below) stays the ECO's signed-off layout.
+
 Review
 ------
 
@@ -535,7 +594,7 @@ equivalent mutants, and W9, the compensation's value, stays open.
 Release 1.5
 -----------
 
-Release 1.5 is this ECO at commit 0edee90. Run final15, one uninterrupted
+Release 1.5 is the ECO at commit 0edee90, with the sample time change alone. Run final15, one uninterrupted
 ``make signoff NUM_CORES=12 SIGNOFF_FLAGS="--record -j 7" RUN=final15`` of
 that commit from an empty ``build/`` (``runs/final15.rst``), built release
 1.4, ran the layout stage on its ``eco`` database and signed the ``sample``

@@ -1198,3 +1198,84 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - passed, ``make ci`` 1025 s; mutants 25 of 30 for release 1.4 (record ``doc24.rst``)
+   * - ``histtest25``
+     - the patched bench of 4ef60df to 5cbf761 on the ECO's RTL, release 1.5's RTL and three broken copies
+     - RTL simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - the runs with a gap pass on the ECO's RTL and fail on release 1.5's; ``test=history_wrap`` also fails with the flag never set and with release 1.4's extrapolator (record ``eco25.rst``)
+   * - ``ci25``
+     - ``.ci/run`` on a clean clone of 4ef60df, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1626 s beside a layout build (record ``eco25.rst``)
+   * - ``ecolayout25``
+     - ``make eco-sample NUM_CORES=12`` with the patches of 352d467
+     - ECO layout stage, stopped in detailed routing
+     - -0.490 (repair's estimate after the sizes given back)
+     - not timed
+     - +0.300 (slow, estimate)
+     - not run
+     - not run
+     - 2,155 cells added, 1,705 gates swept; worst path through the increment of the selected newest index (record ``eco25.rst``)
+   * - ``ecolayout25b``
+     - ``make eco-sample NUM_CORES=12`` with the patches of 0d6c8f9
+     - ECO layout stage, stopped in detailed routing
+     - -0.690 (repair's estimate after the sizes given back)
+     - not timed
+     - +0.300 (slow, estimate)
+     - not run
+     - not run
+     - 2,183 cells added, 1,707 gates swept; worst path through release 1.4's index adder (record ``eco25.rst``)
+   * - ``ci25b``
+     - ``.ci/run`` on a clean clone of 0d6c8f9, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1468 s beside a layout build (record ``eco25.rst``)
+   * - ``ecolayout25c``
+     - ``make eco-sample NUM_CORES=12`` with the patches of 290e0ed
+     - ECO layout, variant ``sample``
+     - -0.914 (flow's extraction, scaled)
+     - not timed
+     - +0.080 (fast)
+     - 0
+     - 0
+     - utilization 52.01% against 52%; 2,282 cells added, 1,734 removed, 185 of release 1.4's resized in place, none moved; not signed off (record ``eco25.rst``)
+   * - ``ecolayout25d``
+     - ``make eco-sample NUM_CORES=6`` in a second checkout, a trial whose comparison takes the index's high byte from the count (commit d1a1906, not on main)
+     - ECO layout stage, stopped in detailed routing
+     - -1.020 (repair's estimate after the sizes given back)
+     - not timed
+     - +0.300 (slow, estimate)
+     - not run
+     - not run
+     - 2,195 cells added, 1,685 gates swept; the stage reused release 1.4's index adder cell for a net of equal value, so the worst path still ran through it (record ``eco25.rst``)
+   * - ``ci25d``
+     - ``.ci/run`` on a clean clone of 5cbf761, empty ``HOME``
+     - ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - passed, ``make ci`` 1214 s beside a layout build (record ``eco25.rst``)
+   * - ``ecolayout25e``
+     - ``make eco-sample NUM_CORES=12`` with the patches of 5cbf761
+     - ECO layout, variant ``sample``
+     - +0.063 (flow's extraction, scaled)
+     - not timed
+     - +0.080 (fast)
+     - 0
+     - 0
+     - utilization 52.02% against 52%, 1,042 um2 over; 1,729 cells added, 1,087 removed, 195 of release 1.4's resized in place, none moved; not signed off (``eco25_layout.png``, record ``eco25.rst``)

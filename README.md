@@ -34,6 +34,24 @@ left (`signoff/pending`). Every step of the project's own passes on both
 layouts, the clock report, the supply currents, the timed scan shift and the
 toggle's crossing offset included.
 
+**Position history.** The ECO's patches now also keep each axis's position
+history to one run of consecutive samples, which a dropped word or a flush
+starts again, so that no report is formed from an entry written before the
+last reset or 65,536 samples earlier (`eco/README.rst`, section Position
+history, and the specification's section Strobe and data age). Its RTL passes
+the lane unit bench, the twelve bench runs and the runs with a gap
+(`test=reset_soft` and `test=reset_hard` now end with one, and
+`test=history_wrap` wraps the 16-bit index), which fail on release 1.5's RTL
+(run histtest25). No layout of it is signed off yet. Run ecolayout25c (commit
+290e0ed) missed setup by 0.914 ns in `func` at slow on the flow's extraction
+and the utilization limit (52.01%), and run ecolayout25e (commit 5cbf761), with
+the index comparison in a flop of its own, meets setup on the
+flow's extraction (+0.063 ns in `func` at slow, hold 0.080 ns at fast) but
+misses the utilization limit by 1,042 um2 (52.02%), so neither was signed off
+(`runs/eco25.rst`). Until a layout of both changes is signed off, release 1.5
+(commit 0edee90) stays the ECO's signed-off layout, and `make signoff` at this
+commit builds the ECO with both.
+
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
 reset off the ADC pin registers, each for a finding of the design review
@@ -144,6 +162,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 | The ECO's hand-off manifest | 'checkout not clean: 1 tracked files changed' (run `final15`, commit 0edee90) | The file is `runs/signoff.csv`, which the ECO's own sign-off with `--record` wrote before the hand-off step; release 1.4's manifest in the same run reads clean. Pending row `handoff_manifest_sample` |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
+| ECO's layout with the position history | run ecolayout25e (commit 5cbf761): setup +0.063 ns in `func` at slow and hold 0.080 ns at fast on the flow's scaled extraction, utilization 52.02%, 1,042 um2 over the limit; run ecolayout25c (commit 290e0ed): setup -0.914 ns in `func` at slow on the flow's extraction, utilization 52.01% | Not signed off. The comparison of the index with the newest entry's takes the index's high byte from release 1.4's index adder, whose cells the layout stage keeps and whose output arrives 4 ns into the cycle, so ecolayout25e ends the comparison in a flop of its own and sets a restarted count to 1 a cycle later. The change then costs about 2,740 um2 of cells where the limit leaves about 1,700 um2 beside release 1.5 (`runs/eco25.rst`). Pending row `history_layout` |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
 
 ## Release 1.5
@@ -237,7 +256,9 @@ and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
 (run ci19, `make ci` 932 s), again at 03dbb51 with revision 3g (run ci20,
 `make ci` 1035 s), at 0edee90, release 1.5 (run ci22, `make ci` 1071 s), at 5c66d90, with
 the document corrections of release 1.5 (run ci23, `make ci` 1004 s), and at 8f2dd87, with
-the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s).
+the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s), and at
+5cbf761, with the position history in the ECO's patches and its runs in
+`make eco-units` (run ci25d, `make ci` 1214 s).
 
 | Command | What it does |
 |---|---|
@@ -246,12 +267,12 @@ the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s).
 | `make model` | the Python reference models; the fit model's constant-rate check ends FAIL on its 48 listed misses (design review D1 and D2; run `func8`, commit 3c2242f) |
 | `make fit-rate` | the constant-rate runs of the top-level testbench, which the bench's twelve runs leave out, with their listed miss |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each rerun only when the content of its inputs changes; `finish` adds the seal ring and fill to the GDS |
-| `make signoff` | release 1.4 and the sample time ECO, each through `make signoff-layout`: the whole build of release 1.4 with its ECO stage; then, side by side, each into its own log (`build/signoff/signoff_eco.log`, `signoff_sample.log`, printed when both have ended), `signoff run` on the `eco` variant, the clock report, the project's checks, the supply currents, the scan shift and mode-change simulations, the timed scan shift, the drop maps and the hand-off views with their manifest, and the sample time ECO's layout stage followed by the same on the `sample` variant with `signoff/ifr_sample.toml`, its chains, the [frozen] exceptions compared and the toggle's offset (`make eco-offset`), into folders ending in `_sample`; `RUN=name` names the run in the manifests; fails at the end with the list of failed steps of each |
+| `make signoff` | release 1.4 and the ECO of `eco/` (sample time and position history), each through `make signoff-layout`: the whole build of release 1.4 with its ECO stage; then, side by side, each into its own log (`build/signoff/signoff_eco.log`, `signoff_sample.log`, printed when both have ended), `signoff run` on the `eco` variant, the clock report, the project's checks, the supply currents, the scan shift and mode-change simulations, the timed scan shift, the drop maps and the hand-off views with their manifest, and the ECO's layout stage followed by the same on the `sample` variant with `signoff/ifr_sample.toml`, its chains, the [frozen] exceptions compared and the toggle's offset (`make eco-offset`), into folders ending in `_sample`; `RUN=name` names the run in the manifests; fails at the end with the list of failed steps of each |
 | `make signoff-layout VARIANT=eco` or `VARIANT=sample` | the steps above for one layout (`VARIANT=base` names the flow's own routed database) |
 | `make scan-timed` | the scan shift with sign-off's extraction at slow and fast in Icarus, and its copy with a lockup latch bypassed, which must fail |
 | `make mbist-speed` | the memory BIST at 7.142 ns with the slow delays, and its stuck-bit copy, which must fail; about 90 minutes, outside `make signoff` |
 | `make eco-model` | the sample time ECO's model patched into a copy under `build/`, and its ratio and clock-stop checks on the changed tracker and on three designs that must fail |
-| `make eco-units`, `make eco-bench` | the ECO's unit benches and lint, and sign-off's bench check with `signoff/ifr_sample.toml`, on the patched copy |
+| `make eco-units`, `make eco-bench` | the ECO's unit benches and lint with the top-level bench's position history runs (`test=history` and the index wrap, `test=history_wrap`), and sign-off's bench check with `signoff/ifr_sample.toml`, on the patched copy |
 | `make eco-sample` | the ECO's layout stage on release 1.4's `eco` database, written as the flow variant `sample` (`eco/layout/`) |
 | `make eco-offset`, `make eco-signoff` | the sample toggle's crossing offset on the ECO's database, and sign-off of the ECO's layout followed by that check |
 | `make early` | `signoff run --early` on the placed database |
