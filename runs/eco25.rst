@@ -276,9 +276,11 @@ What was not done
 No sign-off run was made of any layout of the history change, so the ECO's
 figures of release 1.5 (run final15) are the last signed-off ones, and the
 record check has no row of this layout. Sign-off's bench, coverage and mutant
-checks were started three times on the patched copy (runs eco_func25c to
-eco_func25g, with ``-j 3`` or ``-j 4`` beside the layout runs) and stopped each
-time when the RTL changed, before the bench's first result; their figures on
+checks were started five times on the patched copy (run eco_func25, with
+``-j 3`` or ``-j 4`` beside the layout runs). The first failed sign-off's design
+check with a thirteenth bench run (at most twelve), which moved the history
+cases into ``test=reset_soft`` and ``test=reset_hard``; the others were stopped
+when the RTL changed, before the bench's first result, so their figures on
 the history change are not known. The memory BIST, scan and IR steps were not
 run on any of these layouts. The cone copy reuses release 1.4's index adder for
 any net of equal value, which ties a comparison of the index's high byte to

@@ -1279,3 +1279,30 @@ estimates until the clock tree and extraction.
      - 0
      - 0
      - utilization 52.02% against 52%, 1,042 um2 over; 1,729 cells added, 1,087 removed, 195 of release 1.4's resized in place, none moved; not signed off (``eco25_layout.png``, record ``eco25.rst``)
+   * - ``rebuild25``
+     - ``make eco NUM_CORES=12`` at 80bcfa9 (release 1.4's flow inputs of b18a161) from an empty ``build/``
+     - release 1.4's ``eco`` variant, sealed and filled GDS
+     - +0.066 (final13's database)
+     - not timed
+     - +0.080 (fast, final13)
+     - 0
+     - not run
+     - ``6_final.odb`` byte for byte run final15's (160,977,184 bytes, sha256 552fbbde...a349), the base of the ECO layouts (record ``eco25.rst``)
+   * - ``ci25c``
+     - ``.ci/run`` on a clean clone of 290e0ed, empty ``HOME``
+     - stopped during ``make ci``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - stopped when commit 5cbf761 changed the RTL; no verdict (record ``eco25.rst``)
+   * - ``eco_func25``
+     - ``signoff run signoff/ifr_sample.toml --only design,bench,coverage,mutants`` on the patched copy, five starts (eco_func25 to eco_func25g)
+     - stopped after the design check
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - the first start failed the design check with a thirteenth bench run (at most twelve), which commit 4ef60df answered; the others passed the design check and were stopped when the RTL changed, before any bench, coverage or mutant figure (record ``eco25.rst``)

@@ -42,13 +42,13 @@ history, and the specification's section Strobe and data age). Its RTL passes
 the lane unit bench, the twelve bench runs and the runs with a gap
 (`test=reset_soft` and `test=reset_hard` now end with one, and
 `test=history_wrap` wraps the 16-bit index), which fail on release 1.5's RTL
-(run histtest25). No layout of it is signed off yet. Run ecolayout25c (commit
+(run histtest25, commits 4ef60df to 5cbf761). No layout of it is signed off yet. Run ecolayout25c (commit
 290e0ed) missed setup by 0.914 ns in `func` at slow on the flow's extraction
 and the utilization limit (52.01%), and run ecolayout25e (commit 5cbf761), with
 the index comparison in a flop of its own, meets setup on the
 flow's extraction (+0.063 ns in `func` at slow, hold 0.080 ns at fast) but
 misses the utilization limit by 1,042 um2 (52.02%), so neither was signed off
-(`runs/eco25.rst`). Until a layout of both changes is signed off, release 1.5
+(`runs/eco25.rst`, picture `runs/eco25_layout.png` of run ecolayout25e). Until a layout of both changes is signed off, release 1.5
 (commit 0edee90) stays the ECO's signed-off layout, and `make signoff` at this
 commit builds the ECO with both.
 
@@ -162,7 +162,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 | The ECO's hand-off manifest | 'checkout not clean: 1 tracked files changed' (run `final15`, commit 0edee90) | The file is `runs/signoff.csv`, which the ECO's own sign-off with `--record` wrote before the hand-off step; release 1.4's manifest in the same run reads clean. Pending row `handoff_manifest_sample` |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
-| ECO's layout with the position history | run ecolayout25e (commit 5cbf761): setup +0.063 ns in `func` at slow and hold 0.080 ns at fast on the flow's scaled extraction, utilization 52.02%, 1,042 um2 over the limit; run ecolayout25c (commit 290e0ed): setup -0.914 ns in `func` at slow on the flow's extraction, utilization 52.01% | Not signed off. The comparison of the index with the newest entry's takes the index's high byte from release 1.4's index adder, whose cells the layout stage keeps and whose output arrives 4 ns into the cycle, so ecolayout25e ends the comparison in a flop of its own and sets a restarted count to 1 a cycle later. The change then costs about 2,740 um2 of cells where the limit leaves about 1,700 um2 beside release 1.5 (`runs/eco25.rst`). Pending row `history_layout` |
+| ECO's layout with the position history | run ecolayout25e (commit 5cbf761): setup +0.063 ns in `func` at slow and hold 0.080 ns at fast on the flow's scaled extraction, utilization 52.02%, 1,042 um2 over the limit; run ecolayout25c (commit 290e0ed): setup -0.914 ns in `func` at slow on the flow's extraction, utilization 52.01% | Not signed off. The comparison of the index with the newest entry's takes the index's high byte from release 1.4's index adder, whose cells the layout stage keeps and whose output arrives 4 ns into the cycle, so ecolayout25e ends the comparison in a flop of its own and sets a restarted count to 1 a cycle later. The change then costs about 2,740 um2 of cells (run ecolayout25e, commit 5cbf761) where the limit leaves about 1,700 um2 beside release 1.5 (run final15, commit 0edee90; `runs/eco25.rst`). Pending row `history_layout` |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
 
 ## Release 1.5
