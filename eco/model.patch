@@ -1,3 +1,80 @@
+--- a/model/lane.py
++++ b/model/lane.py
+@@ -2,6 +2,7 @@
+ """Bit-accurate model of the correction lane: arbiter, correction, CORDIC, unwrap, history words."""
+ 
+ import argparse
++import bisect
+ import math
+ import os
+ import random
+@@ -132,6 +133,8 @@
+         self.shadow = None
+         self.unwrap = Unwrap()
+         self.hist_count = [0] * AXES
++        self.newest_index = [0] * AXES
++        self.checked_from = [0] * AXES
+         self.sample_count = [0] * AXES
+         self.newest_phase = [0] * AXES
+         self.sample_writes = []
+@@ -191,6 +194,12 @@
+     def level_at(timeline, cycle):
+         return timeline[max(c for c in timeline if c <= cycle)]
+ 
++    @staticmethod
++    def levels_between(timeline, start, end):
++        cycles = sorted(timeline)
++        first = max(bisect.bisect_right(cycles, start) - 1, 0)
++        return [timeline[c] for c in cycles[first:bisect.bisect_right(cycles, end)]]
++
+     def process(self, cycle, axis, sample_i, sample_q, true_index, parameters):
+         tag = true_index & 0xFF
+         index = extend_index(tag, self.level_at(self.counts, cycle + WRITER_LATENCY))
+@@ -199,7 +208,15 @@
+         x, y = correction(sample_i, sample_q, parameters)
+         phase = cordic(x, y)
+         position, delta, first = self.unwrap.step(axis, phase)
+-        self.hist_count[axis] = min(self.hist_count[axis] + 1, 256)
++        # the count of entries since the last flush, up to 255, starts again at 1 once the newest
++        # entry has been 16,384 to 49,151 samples old at some count that the writer saw
++        seen = cycle + WRITER_LATENCY
++        aged = self.hist_count[axis] != 0 and any(
++            (level >> 14) == ((self.newest_index[axis] >> 14) ^ 2)
++            for level in self.levels_between(self.counts, self.checked_from[axis], seen))
++        self.hist_count[axis] = 1 if aged else min(self.hist_count[axis] + 1, 255)
++        self.newest_index[axis] = index
++        self.checked_from[axis] = seen
+         self.sample_count[axis] = (self.sample_count[axis] + 1) & 0xFFFF
+         # the limit is compared when the sample reaches the history writer
+         flag = doppler_over(delta, first, self.level_at(self.limits, cycle + WRITER_LATENCY))
+@@ -212,6 +229,7 @@
+         if dp_clear or rx_clear:
+             self.unwrap.clear()
+             self.hist_count = [0] * AXES
++            self.newest_index = [0] * AXES
+         if dp_clear:
+             self.sample_count = [0] * AXES
+ 
+@@ -284,6 +302,9 @@
+         # quiet windows around the clears
+         clears = [("dp_clear", 7300, 7360), ("rx_clear", 10300, 10350)]
+ 
++        # words of one axis dropped with no clear, which leave its count of entries running
++        gaps = [(8200, 8220, 0), (8600, 8607, 0)]
++
+         arrivals = []
+         for axis in range(AXES):
+             count = 0
+@@ -308,6 +329,9 @@
+                     restart.add((name, axis))
+                     if name == "rx_clear":
+                         self.index[axis] = 0
++            for begin, end, gap_axis in gaps:
++                if begin <= cycle < end and axis == gap_axis:
++                    quiet = True
+             if quiet:
+                 self.sample(axis)
+                 continue
 --- a/model/tracker.py
 +++ b/model/tracker.py
 @@ -2,6 +2,7 @@
@@ -696,90 +773,3 @@
      if failures:
          print(f"FAIL: {failures}")
          return 1
---- a/model/lane.py
-+++ b/model/lane.py
-@@ -2,6 +2,7 @@
- """Bit-accurate model of the correction lane: arbiter, correction, CORDIC, unwrap, history words."""
- 
- import argparse
-+import bisect
- import math
- import os
- import random
-@@ -132,6 +133,9 @@
-         self.shadow = None
-         self.unwrap = Unwrap()
-         self.hist_count = [0] * AXES
-+        self.shown_count = [0] * AXES
-+        self.newest_index = [0] * AXES
-+        self.checked_from = [0] * AXES
-         self.sample_count = [0] * AXES
-         self.newest_phase = [0] * AXES
-         self.sample_writes = []
-@@ -191,6 +195,12 @@
-     def level_at(timeline, cycle):
-         return timeline[max(c for c in timeline if c <= cycle)]
- 
-+    @staticmethod
-+    def levels_between(timeline, start, end):
-+        cycles = sorted(timeline)
-+        first = max(bisect.bisect_right(cycles, start) - 1, 0)
-+        return [timeline[c] for c in cycles[first:bisect.bisect_right(cycles, end)]]
-+
-     def process(self, cycle, axis, sample_i, sample_q, true_index, parameters):
-         tag = true_index & 0xFF
-         index = extend_index(tag, self.level_at(self.counts, cycle + WRITER_LATENCY))
-@@ -199,19 +209,31 @@
-         x, y = correction(sample_i, sample_q, parameters)
-         phase = cordic(x, y)
-         position, delta, first = self.unwrap.step(axis, phase)
--        self.hist_count[axis] = min(self.hist_count[axis] + 1, 256)
-+        # the run starts again at a word that does not follow the newest entry, or once the newest
-+        # entry has been 16,384 to 49,151 samples old at some count that the writer saw. The write
-+        # shows the count as if the word followed, and a restart sets it to 1 in the next cycle.
-+        seen = cycle + WRITER_LATENCY
-+        aged = self.hist_count[axis] != 0 and any(
-+            (level >> 14) == ((self.newest_index[axis] >> 14) ^ 2)
-+            for level in self.levels_between(self.counts, self.checked_from[axis], seen))
-+        follows = index == (self.newest_index[axis] + 1) & 0xFFFF
-+        self.shown_count[axis] = min(self.hist_count[axis] + 1, 255)
-+        self.hist_count[axis] = 1 if aged or not follows else self.shown_count[axis]
-+        self.newest_index[axis] = index
-+        self.checked_from[axis] = seen
-         self.sample_count[axis] = (self.sample_count[axis] + 1) & 0xFFFF
-         # the limit is compared when the sample reaches the history writer
-         flag = doppler_over(delta, first, self.level_at(self.limits, cycle + WRITER_LATENCY))
-         self.position_writes.append({
-             "axis": axis, "tag": tag, "word": position_word(position, index), "doppler": flag,
--            "hist_count": self.hist_count[axis], "sample_count": self.sample_count[axis],
-+            "hist_count": self.shown_count[axis], "sample_count": self.sample_count[axis],
-             "phase": phase, "index": index, "first": first, "parameters": parameters})
- 
-     def clear_counts(self, dp_clear, rx_clear):
-         if dp_clear or rx_clear:
-             self.unwrap.clear()
-             self.hist_count = [0] * AXES
-+            self.newest_index = [0] * AXES
-         if dp_clear:
-             self.sample_count = [0] * AXES
- 
-@@ -284,6 +306,9 @@
-         # quiet windows around the clears
-         clears = [("dp_clear", 7300, 7360), ("rx_clear", 10300, 10350)]
- 
-+        # words of one axis dropped with no clear, so that its history run starts again
-+        gaps = [(8200, 8220, 0), (8600, 8607, 0)]
-+
-         arrivals = []
-         for axis in range(AXES):
-             count = 0
-@@ -308,6 +333,9 @@
-                     restart.add((name, axis))
-                     if name == "rx_clear":
-                         self.index[axis] = 0
-+            for begin, end, gap_axis in gaps:
-+                if begin <= cycle < end and axis == gap_axis:
-+                    quiet = True
-             if quiet:
-                 self.sample(axis)
-                 continue

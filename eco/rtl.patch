@@ -8,14 +8,14 @@
    logic [3:0]       overflow_toggle_adc;
  
    // sample time
-@@ -65,6 +66,7 @@
-   // lane results
-   logic [3:0][15:0] newest_index;
-   logic [3:0][8:0]  hist_count;
-+  logic [3:0]       hist_restart;
-   logic [3:0][15:0] newest_phase;
-   logic [3:0]       doppler_over_set;
-   logic [3:0][15:0] sample_count;
+@@ -136,6 +137,7 @@
+ 
+   // position histories
+   logic [3:0]       ph_we;
++  logic             ph_scrub;
+   logic [7:0]       ph_waddr;
+   logic [63:0]      ph_wdata;
+   logic [3:0]       ph_re;
 @@ -268,6 +270,7 @@
      .fifo_i_data         (fifo_i_data),
      .fifo_q_data         (fifo_q_data),
@@ -32,125 +32,131 @@
      .sample_time       (sample_time),
      .sample_period_inc (sample_period_inc),
      .sample_index_next (sample_index_next)
-@@ -323,6 +327,7 @@
+@@ -319,6 +323,7 @@
+     .sh_addr           (sh_addr),
+     .sh_wdata          (sh_wdata),
+     .ph_we             (ph_we),
++    .ph_scrub          (ph_scrub),
+     .ph_waddr          (ph_waddr),
      .ph_wdata          (ph_wdata),
      .newest_index      (newest_index),
-     .hist_count        (hist_count),
-+    .hist_restart      (hist_restart),
-     .newest_phase      (newest_phase),
-     .newest_valid      ()
-   );
-@@ -577,6 +582,7 @@
-     .offset             (offset),
-     .newest_index       (newest_index),
-     .hist_count         (hist_count),
-+    .hist_restart       (hist_restart),
-     .ph_re              (ph_re),
-     .ph_raddr           (ph_raddr),
-     .ph_rdata           (ph_rdata),
+@@ -332,6 +337,7 @@
+     .rst_n    (rst_core_n),
+     .dp_clear (dp_clear_pos_hist),
+     .wr_en    (ph_we),
++    .wr_scrub (ph_scrub),
+     .wr_addr  (ph_waddr),
+     .wr_data  (ph_wdata),
+     .ph_re    (ph_re),
 --- a/rtl/ifr_extrapolator.sv
 +++ b/rtl/ifr_extrapolator.sv
-@@ -10,6 +10,7 @@
- 
-   input  logic [3:0][15:0]      newest_index,
-   input  logic [3:0][8:0]       hist_count,
-+  input  logic [3:0]            hist_restart,
-   output logic [3:0]            ph_re,
-   output logic [3:0][7:0]       ph_raddr,
-   input  logic [3:0][63:0]      ph_rdata,
-@@ -290,6 +291,8 @@
+@@ -290,6 +290,7 @@
      end
    end
  
-+  // hist_count[a][8] is the writer's aged flag, and hist_restart[a] marks a count that the writer
-+  // sets back to 1 in this cycle. Either leaves the axis with one usable entry.
++  // hist_count[a][8] is the writer's aged flag, which leaves the axis with one usable entry.
    assign oldest_age_next = (count_selected >= SPAN_LIMIT) ? 8'(SPAN_LIMIT - 9'd1) : 8'(count_selected - 9'd1);
  
    // age of the target, newest - floor(T), formed here from the terms of T so that the
-@@ -344,7 +347,7 @@
+@@ -344,7 +345,7 @@
        newest_before <= newest_selected - 16'd1;
        oldest        <= newest_selected - {8'd0, oldest_age_next};
        oldest_age    <= oldest_age_next;
 -      few           <= count_selected < 9'd2;
-+      few           <= count_selected < 9'd2 || count_selected[8] || (hist_restart & axis_pick[2]) != '0;
++      few           <= count_selected[7:1] == '0 || count_selected[8];
        empty         <= count_selected == 9'd0;
      end
    end
 --- a/rtl/ifr_history_writer.sv
 +++ b/rtl/ifr_history_writer.sv
-@@ -31,6 +31,7 @@
+@@ -26,6 +26,7 @@
+   output logic [3:0][31:0] sh_wdata,
  
-   output logic [3:0][15:0] newest_index,
-   output logic [3:0][8:0]  hist_count,
-+  output logic [3:0]       hist_restart,
-   output logic [3:0][15:0] newest_phase,
-   output logic [3:0]       newest_valid,
-   output logic [3:0][15:0] sample_count,
-@@ -77,12 +78,55 @@
-   assign magnitude = in_delta[15] ? 17'h10000 - 17'(in_delta) : 17'(in_delta);
+   output logic [3:0]       ph_we,
++  output logic             ph_scrub,
+   output logic [7:0]       ph_waddr,
+   output logic [63:0]      ph_wdata,
+ 
+@@ -78,9 +79,58 @@
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
-+  // history run
-+  // hist_count[a][7:0] counts the entries since the last flush or dropped word, up to 255, so a
-+  // slot that a gap skipped is never taken for an entry. Bit 8 is set once the newest entry is
-+  // 16,384 to 49,151 samples old and held until the next word, which starts the run again,
-+  // because the 16-bit index cannot tell a gap of whole 65,536-sample wraps from none.
-+  // The index comparison ends in restart_q, and a word that starts the run again has its count
-+  // set back to 1 in the next cycle, since the comparison takes the index's high byte from
-+  // release 1.4's index adder and cannot reach hist_count in the same cycle. hist_restart marks
-+  // that cycle for the extrapolator.
-+  logic [8:0]  count_now;
-+  logic [7:0]  count_base;
-+  logic [15:0] newest_now;
-+  logic [7:0]  low_step;
-+  logic [7:0]  high_step;
-+  logic        low_next;
-+  logic        high_next;
-+  logic        high_same;
-+  logic        follows;
-+  logic        restart;
-+  logic        restart_q;
+   // position history and per-axis state
++  // hist_count[a][7:0] counts the entries written since the last flush, up to 255. Bit 8 is set
++  // once the newest entry is 16,384 to 49,151 samples old, so long before its 16-bit index can
++  // alias, and the next entry starts the count again at 1: every entry before it is then out
++  // of the history, and a slot written a whole number of 65,536-sample wraps before a target
++  // is never taken for it.
++  // While the sample index runs through its first 256 values after rst_n or a receive reset
++  // (lap), every cycle with no entry to write writes a scrub word, in each macro that the write
++  // port finds free. Its stored index differs from the slot's in bit 0, so it matches no
++  // expected index, and its position is 0. The slot is taken from a 4-bit cycle counter within
++  // the group of eight slots after the sample index's own, so every slot of a group is tried
++  // about seven times in the eight samples before its own group comes, and never reached once
++  // its sample can have an entry; during a flush, within slots 0 to 15. An entry from before
++  // the reset is then never read as one of this epoch. Slots 0 to 7 after rst_n belong to
++  // samples that are always kept, since CONTROL's reset value keeps every axis and its first
++  // write comes after sample 20.
++  logic        lap;
++  logic        write;
++  logic [3:0]  scrub_cycle;
++  logic [4:0]  scrub_group;
++  logic        scrub;
++  logic [7:0]  count_now;
 +  logic [7:0]  count_next;
 +
-+  // One byte follows another when their difference bits form a low mask that ends on the
-+  // lowest 0 bit of the other.
-+  function automatic logic byte_next(input logic [7:0] step, input logic [6:0] base);
-+    return step[0] && (~step[7:1] | step[6:0]) == '1 && ((base & step[6:0]) ^ step[7:1]) == '0;
-+  endfunction
++  assign write = in_valid && !flush;
++  assign count_now = hist_count[in_axis][8] ? 8'd0 : hist_count[in_axis][7:0];
++  assign count_next = count_now + 8'(count_now != 8'hFF);
 +
-+  assign newest_now = newest_index[in_axis];
-+  assign low_step = in_tag ^ newest_now[7:0];
-+  assign high_step = index[15:8] ^ newest_now[15:8];
-+  assign low_next = byte_next(low_step, newest_now[6:0]);
-+  assign high_next = byte_next(high_step, newest_now[14:8]);
-+  assign high_same = high_step == '0;
-+  assign follows = low_next && (newest_now[7:0] == 8'hFF ? high_next : high_same);
++  assign scrub_group = sample_index_next[7:3] + 5'd1;
++  assign scrub = lap && !write && (flush || scrub_group != '0);
 +
-+  assign count_now = hist_count[in_axis];
-+  assign restart = count_now[8] || !follows;
-+  assign hist_restart = ph_we & {4{restart_q}};
-+  assign count_base = hist_restart[in_axis] ? 8'd1 : count_now[7:0];
-+  assign count_next = count_base + 8'(count_base != 8'hFF);
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      scrub_cycle <= '0;
++    end else begin
++      scrub_cycle <= scrub_cycle + 4'd1;
++    end
++  end
 +
-   // position history and per-axis state
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      lap <= 1'b1;
++    end else if (rx_clear) begin
++      lap <= 1'b1;
++    end else if (sample_index_next[15:8] != '0) begin
++      lap <= 1'b0;
++    end
++  end
++
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ph_we <= '0;
++      ph_scrub <= 1'b0;
        ph_waddr <= '0;
        ph_wdata <= '0;
-+      restart_q <= 1'b0;
        newest_index <= '0;
-       hist_count <= '0;
-       newest_phase <= '0;
-@@ -93,6 +137,7 @@
+@@ -91,8 +141,19 @@
+       doppler_over_set <= '0;
+     end else begin
        ph_we <= '0;
++      ph_scrub <= scrub;
        newest_valid <= '0;
        doppler_over_set <= '0;
-+      restart_q <= 1'b0;
++      if (write) begin
++        ph_waddr <= in_tag;
++        ph_wdata <= {in_position, index};
++      end else if (flush) begin
++        ph_waddr <= {4'd0, scrub_cycle};
++        ph_wdata <= {63'd0, !scrub_cycle[0]};
++      end else begin
++        ph_waddr <= {scrub_group, scrub_cycle[2:0]};
++        ph_wdata <= {63'd0, !scrub_cycle[0]};
++      end
        if (flush) begin
          newest_index <= '0;
          hist_count <= '0;
-@@ -100,17 +145,27 @@
+@@ -100,17 +161,20 @@
          if (dp_clear) begin
            sample_count <= '0;
          end
@@ -170,43 +176,67 @@
 +          if (hist_count[axis][7:0] != '0 && sample_index_next[15:14] == (newest_index[axis][15:14] ^ 2'b10)) begin
 +            hist_count[axis][8] <= 1'b1;
 +          end
-+          if (hist_restart[axis]) begin
-+            hist_count[axis][7:0] <= 8'd1;
-+          end
 +        end
-+
 +        if (in_valid) begin
 +          ph_we[in_axis] <= 1'b1;
-+          ph_waddr <= in_tag;
-+          ph_wdata <= {in_position, index};
 +          newest_index[in_axis] <= index;
 +          newest_phase[in_axis] <= in_phase;
 +          newest_valid[in_axis] <= 1'b1;
 +          doppler_over_set[in_axis] <= over_limit;
 +          sample_count[in_axis] <= sample_count[in_axis] + 16'd1;
 +          hist_count[in_axis] <= {1'b0, count_next};
-+          restart_q <= restart;
          end
        end
      end
 --- a/rtl/ifr_lane.sv
 +++ b/rtl/ifr_lane.sv
-@@ -46,6 +46,7 @@
+@@ -41,6 +41,7 @@
+   output logic [3:0][31:0] sh_wdata,
  
-   output logic [3:0][15:0] newest_index,
-   output logic [3:0][8:0]  hist_count,
-+  output logic [3:0]       hist_restart,
-   output logic [3:0][15:0] newest_phase,
-   output logic [3:0]       newest_valid
- );
-@@ -193,6 +194,7 @@
+   output logic [3:0]       ph_we,
++  output logic             ph_scrub,
+   output logic [7:0]       ph_waddr,
+   output logic [63:0]      ph_wdata,
+ 
+@@ -189,6 +190,7 @@
+     .sh_addr           (sh_addr),
+     .sh_wdata          (sh_wdata),
+     .ph_we             (ph_we),
++    .ph_scrub          (ph_scrub),
+     .ph_waddr          (ph_waddr),
      .ph_wdata          (ph_wdata),
      .newest_index      (newest_index),
-     .hist_count        (hist_count),
-+    .hist_restart      (hist_restart),
-     .newest_phase      (newest_phase),
-     .newest_valid      (newest_valid),
-     .sample_count      (sample_count),
+--- a/rtl/ifr_pos_hist_port.sv
++++ b/rtl/ifr_pos_hist_port.sv
+@@ -4,6 +4,7 @@
+   input  logic             dp_clear,
+ 
+   input  logic [3:0]       wr_en,
++  input  logic             wr_scrub,
+   input  logic [7:0]       wr_addr,
+   input  logic [63:0]      wr_data,
+ 
+@@ -65,7 +66,9 @@
+   // Write address and data are chosen from the entries alone: the oldest waiting entry of the
+   // macro's axis if there is one, else the incoming word. That is the word written whenever
+   // the macro writes, and it keeps the arbitration out of the wide macro inputs. The write
+-  // enable is the same drain and direct-write rule, written per macro.
++  // enable is the same drain and direct-write rule, written per macro. The writer's scrub word
++  // comes in a cycle with no incoming write and goes to every macro that has no read and no
++  // waiting entry, outside dp_clear.
+   logic [3:0] pick_0;
+   logic [3:0] pick_1;
+ 
+@@ -74,7 +77,8 @@
+       pick_0[axis] = entry_valid[0] && entry_axis[0] == 2'(axis);
+       pick_1[axis] = entry_valid[1] && entry_axis[1] == 2'(axis);
+       mem_ren[axis] = read[axis];
+-      mem_wen[axis] = !read[axis] && (pick_0[axis] || (pick_1[axis] && !drain_0) || (!pick_1[axis] && wr_en[axis] && !dp_clear));
++      mem_wen[axis] = !read[axis] && (pick_0[axis] || (pick_1[axis] && !drain_0) || (!pick_1[axis] && wr_en[axis] && !dp_clear) ||
++                                      (!pick_0[axis] && !pick_1[axis] && wr_scrub && !dp_clear));
+       mem_men[axis] = mem_ren[axis] || mem_wen[axis];
+       if (read[axis]) begin
+         mem_addr[axis] = ph_raddr[axis];
 --- a/rtl/ifr_receive.sv
 +++ b/rtl/ifr_receive.sv
 @@ -20,6 +20,7 @@

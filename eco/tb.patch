@@ -1,14 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -84,7 +84,7 @@
-       "+test=reset_hard",
-       "+test=reset_hard +seed=2",
-       "+test=reset_soft",
--      "+test=reset_soft +seed=3 +adc_period_ns=12.6",
-+      "+test=sample_time",
-       "+test=spi",
-       "+test=strobe",
-       "+test=offsets",
 --- a/tb/ifr_tb.sv
 +++ b/tb/ifr_tb.sv
 @@ -114,6 +114,11 @@
@@ -23,7 +12,23 @@
    always @(negedge clk)
      if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0 && irq !== 1'b0)
        fail("irq not 0 during rst_n");
-@@ -570,6 +575,10 @@
+@@ -226,6 +231,15 @@
+       fail("no frame was checked");
+     if (releases_judged == 0)
+       fail("no release of rst_n came inside the phase window, so the first rise of out_clk was not judged");
++`ifndef IFR_TB_NO_SCRUB_CHECK
++    $display("position history scrub: %0d first-lap indices judged, %0d slots missed, %0d scrub words on an entry",
++             scrub_windows, scrub_missed, scrub_late);
++    if (scrub_windows == 0 || scrub_missed > 0 || scrub_late > 0)
++      fail($sformatf("position history scrub: %0d indices judged, %0d slots missed, %0d scrub words on an entry, the first %s",
++                     scrub_windows, scrub_missed, scrub_late, scrub_first_missed));
++`else
++    $display("position history scrub: not checked (IFR_TB_NO_SCRUB_CHECK)");
++`endif
+     if (error_count == 0)
+       $display("BENCH PASS");
+     else
+@@ -570,6 +584,10 @@
      wait_settled();
      #(2000.0);
      expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after the last rst_n");
@@ -34,7 +39,7 @@
    endtask
  
    // soft resets alone, together, and released at several adc_clk phases
-@@ -581,10 +590,25 @@
+@@ -581,10 +599,25 @@
    endtask
  
    task automatic test_reset_soft();
@@ -62,7 +67,7 @@
      restart_traffic();
      set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
      #(3000.0);
-@@ -643,6 +667,168 @@
+@@ -643,6 +676,168 @@
      expect_status(16'h000F, 16'h00FF, "after the phase sweep");
    endtask
  
@@ -231,32 +236,101 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1024,6 +1210,270 @@
+@@ -1024,6 +1219,371 @@
      expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
    endtask
  
++  // first lap of the position history's scrub: after rst_n or a receive reset, while the
++  // sample index runs through its first 256 values, each macro's slot of index j must hold a
++  // scrub word (stored index bit 0 unlike the address's) or this epoch's entry by the time the
++  // index steps on from j + 8 to j + 9, when a kept sample's entry has surely landed, and no
++  // scrub word may land on a slot after this epoch's entry. A slot whose index the sample index
++  // passes by a jump, as after a clock stop, is not judged.
++`ifndef IFR_TB_NO_SCRUB_CHECK
++  int scrub_windows = 0;
++  int scrub_missed = 0;
++  int scrub_late = 0;
++  string scrub_first_missed = "";
++  bit scrub_done[AXES][256];
++  bit scrub_entry[AXES][256];
++  logic [15:0] scrub_index = '0;
++  bit scrub_first = 0;
++
++  always @(posedge dut.u_core.u_pos_hist_port.clk) begin
++    logic [15:0] index_now;
++    logic lap;
++    index_now = dut.u_core.sample_index_next;
++    lap = dut.u_core.u_lane.u_history_writer.lap;
++    if (!dut.u_core.rst_core_n || dut.u_core.u_lane.u_history_writer.rx_clear) begin
++      scrub_first = 1;
++      for (int macro = 0; macro < AXES; macro++)
++        for (int slot = 0; slot < 256; slot++) begin
++          scrub_done[macro][slot] = 0;
++          scrub_entry[macro][slot] = 0;
++        end
++    end else begin
++      for (int macro = 0; macro < AXES; macro++)
++        if (dut.u_core.ph_wen[macro]) begin
++          if (dut.u_core.ph_din[macro][0] != dut.u_core.ph_addr[macro][0]) begin
++            if (lap && scrub_entry[macro][dut.u_core.ph_addr[macro]]) begin
++              if (scrub_late == 0 && scrub_missed == 0)
++                scrub_first_missed = $sformatf("scrub word on the entry of slot %0d, macro %0d, at %0.3f ns",
++                                               dut.u_core.ph_addr[macro], macro, $realtime);
++              scrub_late++;
++            end
++            scrub_done[macro][dut.u_core.ph_addr[macro]] = 1;
++          end else begin
++            scrub_entry[macro][dut.u_core.ph_addr[macro]] = 1;
++          end
++        end
++      if (scrub_first && index_now == scrub_index + 16'd1 && scrub_index >= 16'd8 && scrub_index < 16'd264) begin
++        logic [7:0] slot;
++        slot = 8'(scrub_index - 16'd8);
++        scrub_windows++;
++        for (int macro = 0; macro < AXES; macro++)
++          if (!scrub_done[macro][slot] && !scrub_entry[macro][slot]) begin
++            if (scrub_missed == 0 && scrub_late == 0)
++              scrub_first_missed = $sformatf("slot %0d of macro %0d neither scrubbed nor written at %0.3f ns",
++                                             slot, macro, $realtime);
++            scrub_missed++;
++          end
++      end
++      if (index_now >= 16'd264)
++        scrub_first = 0;
++    end
++    scrub_index = index_now;
++  end
++`endif
++
 +  // position history across dropped words
-+  // The history holds only the entries since the last gap or reset. A target before the first
-+  // word kept after a gap must report valid 0, also where its address still holds an entry of
-+  // an earlier epoch, or one 65,536 samples older, with the same 16-bit index.
++  // The history holds an entry for each sample kept since the last reset, among the 254 up to
++  // its newest entry. A target whose entry or next entry lies in a gap of dropped words reports
++  // valid 0, also where its address still holds an entry of an earlier epoch, or one 65,536
++  // samples older, with the same 16-bit index; a target whose two entries were kept before the
++  // gap reports valid 1 and the interpolated position.
 +  localparam real ENABLE_EARLY_NS = 25.0;
 +  localparam real ENABLE_LATE_NS = 150.0;
 +  localparam real INDEX_WRAP_SAMPLES = 65536.0;
++  localparam int SPAN_SAMPLES = 254;
 +
 +  string history_case;
 +  real history_release_ns;
++  real history_kept_ns;
 +  int history_first_strobe;
 +  real gap_from_ns[AXES];
 +  real gap_to_ns[AXES];
 +  int history_expected[MAX_STROBES][AXES];
++  bit history_before_gap[MAX_STROBES][AXES];
 +
 +  function automatic real mid_sample(real at_ns);
 +    return word_start_after(at_ns) + sample_period_ns / 2.0;
 +  endfunction
 +
-+  task automatic history_begin(input string label, input real release_ns);
++  // kept_ns: the start of the first sample that every axis surely kept since the last reset
++  task automatic history_begin(input string label, input real release_ns, input real kept_ns);
 +    history_case = label;
 +    history_release_ns = release_ns;
++    history_kept_ns = kept_ns;
 +    history_first_strobe = strobe_total;
 +    for (int axis = 0; axis < AXES; axis++) begin
 +      gap_from_ns[axis] = NEVER;
@@ -265,8 +339,7 @@
 +  endtask
 +
 +  // a write that clears or sets axis_enable bits, noted at its edge 24. An axis enabled again
-+  // starts a new run of entries, and its phase moved on unseen, so its whole-turn offset is
-+  // learned again.
++  // has its phase moved on unseen, so its whole-turn offset is learned again.
 +  task automatic write_enables(input logic [15:0] value, input real edge_ns);
 +    logic [15:0] previous = control_word;
 +    real edge_before = spi.last_edge24_ns;
@@ -289,41 +362,60 @@
 +  endtask
 +
 +  // 1 valid, 0 invalid, -1 either, for an axis whose gap has ended. Words from 25 ns before
-+  // to 150 ns after edge 24 may be kept or dropped, and the target may be off by a core cycle
-+  // and the sample time's error from 10 us after a release.
-+  function automatic int history_expectation(int axis, int index);
++  // to 150 ns after edge 24 may be kept or dropped, the newest entry is 0 to
++  // HISTORY_LATENCY_SAMPLES samples old, and the target may be off by a core cycle and the
++  // sample time's error from 10 us after a release. Sample n starts at or before the target,
++  // less than a sample before it.
++  function automatic int history_expectation(int axis, int index, output bit before_gap);
 +    real target = strobe_target[index][axis];
 +    real margin = clk_period_ns + SAMPLE_TIME_LOCK_LIMIT * sample_period_ns;
-+    real last_before = word_start_after(gap_from_ns[axis] + ENABLE_LATE_NS) - sample_period_ns;
++    real period = sample_period_ns;
++    real kept_to = word_start_after(gap_from_ns[axis] - ENABLE_EARLY_NS) - period;
++    real last_before = word_start_after(gap_from_ns[axis] + ENABLE_LATE_NS) - period;
 +    real first_after = word_start_after(gap_to_ns[axis] - ENABLE_EARLY_NS);
 +    real first_sure = word_start_after(gap_to_ns[axis] + ENABLE_LATE_NS);
-+    bit landed = strobe_time[index] > first_sure + (2.0 + HISTORY_LATENCY_SAMPLES) * sample_period_ns;
++    real newest_earliest = strobe_time[index] - (HISTORY_LATENCY_SAMPLES + 1.0) * period;
++    bit landed = strobe_time[index] > first_sure + (2.0 + HISTORY_LATENCY_SAMPLES) * period;
++    before_gap = 0;
 +    if (target != strobe_target_other[index][axis])
 +      return -1;
 +
-+    // before the gap ended: invalid once the run after the gap has started, and before that
-+    // too if the target lies past the extrapolation range of the last entry before the gap
-+    if (target + margin < first_after
-+        && (landed || target - margin > last_before + EXTRAPOLATION_SAMPLES * sample_period_ns))
++    // older than the reset or than the span up to the newest entry
++    if (target + margin < history_kept_ns - period
++        || (landed && target + margin + period < newest_earliest - $itor(SPAN_SAMPLES) * period))
 +      return 0;
-+    if (landed && target - margin > first_sure + 2.0 * sample_period_ns)
++    // both entries kept before the gap, since the reset, and inside the span of any newest
++    // entry up to the strobe
++    if (target - margin > history_kept_ns && target + margin + period <= kept_to
++        && target - margin > strobe_time[index] - $itor(SPAN_SAMPLES - 2) * period) begin
++      before_gap = 1;
++      return 1;
++    end
++    // an entry needed in the gap, once a word after it is kept or past the extrapolation
++    // range of the last entry before it
++    if (target - margin >= last_before + period && target + margin <= first_after - period
++        && (landed || target - margin > last_before + EXTRAPOLATION_SAMPLES * period))
++      return 0;
++    if (landed && target - margin > first_sure + 2.0 * period)
 +      return 1;
 +    return -1;
 +  endfunction
 +
 +  // one strobe, whose targets on an axis with a gap behind it are judged after the frame; only
-+  // those surely after the gap keep the frame checks of accuracy and whole-turn offset
++  // those surely after the gap keep the frame checks of accuracy and whole-turn offset, and
++  // valid targets before the gap are judged against the true phase within a whole turn
 +  task automatic history_strobe(input real at_ns);
 +    int index;
 +    strobes.pulse_at(at_ns);
 +    index = strobe_total - 1;
 +    for (int axis = 0; axis < AXES; axis++) begin
 +      history_expected[index][axis] = -1;
++      history_before_gap[index][axis] = 0;
 +      if (gap_to_ns[axis] > strobe_time[index])
 +        continue;
-+      history_expected[index][axis] = history_expectation(axis, index);
++      history_expected[index][axis] = history_expectation(axis, index, history_before_gap[index][axis]);
 +      strobe_valid[index][axis] = -1;
-+      if (history_expected[index][axis] != 1) begin
++      if (history_expected[index][axis] != 1 || history_before_gap[index][axis]) begin
 +        strobe_accurate[index][axis] = 0;
 +        strobe_other_set[index][axis] = 0;
 +        strobe_steady[index][axis] = 0;
@@ -339,10 +431,12 @@
 +      history_strobe(at_ns);
 +  endtask
 +
-+  // positions reported for targets after the gap, before the sample time settles, are held
-+  // to the accuracy bound widened by the sample time's error from 10 us after a release
-+  task automatic judge_history();
++  // positions reported for valid targets before the gap, and for targets after it before the
++  // sample time settles, are held to the accuracy bound widened by the sample time's error from
++  // 10 us after a release. before_needed: the case must judge valid targets before the gap.
++  task automatic judge_history(input bit before_needed);
 +    int judged[2] = '{0, 0};
++    int judged_before = 0;
 +    int wrong[AXES] = '{0, 0, 0, 0};
 +    string first_wrong[AXES];
 +    #(1000.0);
@@ -361,6 +455,8 @@
 +        if (expected < 0)
 +          continue;
 +        judged[expected]++;
++        if (history_before_gap[index][axis])
++          judged_before++;
 +        where = $sformatf("%s: axis %0d, strobe at %0.3f ns, target %0.2f samples from the release, %0.1f samples %s the first word kept after the gap (%0.2f to %0.2f)",
 +                          history_case, axis, strobe_time[index], (target - history_release_ns) / sample_period_ns,
 +                          abs_real(target - first_after) / sample_period_ns, target < first_after ? "before" : "after",
@@ -373,7 +469,7 @@
 +          wrong[axis]++;
 +          continue;
 +        end
-+        if (valid && !strobe_settled[index]) begin
++        if (valid && (!strobe_settled[index] || history_before_gap[index][axis])) begin
 +          real error = $itor($signed(position)) / 65536.0 - true_phase(axis, target);
 +          real bound = accuracy_bound(axis, index) + SAMPLE_TIME_LOCK_LIMIT * abs_real(velocity_at(axis, target));
 +          error = error - nearest_integer(error);
@@ -387,11 +483,11 @@
 +    for (int axis = 0; axis < AXES; axis++)
 +      if (wrong[axis] > 0)
 +        fail($sformatf("%s (the first of %0d wrong valid bits on this axis)", first_wrong[axis], wrong[axis]));
-+    $display("%s: %0d targets before the first word kept after a gap, %0d after it", history_case, judged[0],
-+             judged[1]);
-+    if (judged[0] == 0 || judged[1] == 0)
-+      fail($sformatf("%s: targets judged %0d before and %0d after the end of a gap, each must be above 0",
-+                     history_case, judged[0], judged[1]));
++    $display("%s: %0d targets judged valid 0, %0d valid 1, %0d of them before the gap", history_case, judged[0],
++             judged[1], judged_before);
++    if (judged[0] == 0 || judged[1] == 0 || (before_needed && judged_before == 0))
++      fail($sformatf("%s: targets judged %0d valid 0, %0d valid 1 and %0d valid 1 before the gap, too few",
++                     history_case, judged[0], judged[1], judged_before));
 +  endtask
 +
 +  // two receive resets, the first epoch long enough to write every address of the later gap
@@ -403,12 +499,22 @@
 +    align_write_edge(spi.last_edge24_ns + 572.0 * sample_period_ns);
 +    set_control(RUN | FIXED_PARAMS | RX_RESET);
 +    set_control(RUN | FIXED_PARAMS);
-+    history_begin("receive reset", spi.last_edge24_ns);
++    history_begin("receive reset", spi.last_edge24_ns, spi.last_edge24_ns + 100.0 + 2.0 * sample_period_ns);
 +    write_enables(FIXED_PARAMS, mid_sample(history_release_ns + 147.0 * sample_period_ns));
 +    enable_ns = mid_sample(history_release_ns + 505.0 * sample_period_ns);
 +    write_enables(RUN | FIXED_PARAMS, enable_ns);
 +    history_strobes(enable_ns + 260.0, enable_ns + 3000.0);
-+    judge_history();
++    judge_history(0);
++
++    // a short gap in the same epoch, 48 samples: targets before it whose two entries were
++    // kept are still in the history
++    set_offsets(16'h6467, 16'h0300, 16'h1400, 16'hC800);
++    history_begin("short gap", history_release_ns, word_start_after(enable_ns + ENABLE_LATE_NS));
++    write_enables(FIXED_PARAMS, mid_sample(history_release_ns + 1087.0 * sample_period_ns));
++    enable_ns = mid_sample(history_release_ns + 1135.0 * sample_period_ns);
++    write_enables(RUN | FIXED_PARAMS, enable_ns);
++    history_strobes(enable_ns + 260.0, enable_ns + 3000.0);
++    judge_history(1);
 +  endtask
 +
 +  // the same across rst_n, with the configuration written again after each release. Axes 0
@@ -420,7 +526,7 @@
 +    program_true_parameters();
 +    #(rst_rise_ns + 330.0 * sample_period_ns - $realtime);
 +    pulse_reset_at_phase(100.0, random_real(RELEASE_PHASE_FROM_NS, RELEASE_PHASE_TO_NS));
-+    history_begin("rst_n", rst_rise_ns);
++    history_begin("rst_n", rst_rise_ns, rst_rise_ns + 100.0 + 2.0 * sample_period_ns);
 +    program_true_parameters();
 +    set_offsets(16'h2D00, 16'h6400, 16'h3C00, 16'h0200);
 +    write_enables(FIXED_PARAMS, mid_sample(history_release_ns + 200.0 * sample_period_ns));
@@ -433,7 +539,7 @@
 +      end
 +      history_strobes(first_ns + 260.0, second_ns + 3000.0);
 +    join
-+    judge_history();
++    judge_history(0);
 +  endtask
 +
 +  // index wrap at adc_clk 12.6 ns
@@ -449,7 +555,7 @@
 +    adc.restart(12.6, $realtime + 200.0);
 +    #(1000.0);
 +    set_control(RUN | FIXED_PARAMS);
-+    history_begin("index wrap", spi.last_edge24_ns);
++    history_begin("index wrap", spi.last_edge24_ns, spi.last_edge24_ns + 100.0 + 2.0 * sample_period_ns);
 +    set_offsets(16'h9600, 16'hC800, 16'h6400, 16'h3C00);
 +    disable_ns = mid_sample(history_release_ns + 400.0 * sample_period_ns);
 +    enable_ns = disable_ns + INDEX_WRAP_SAMPLES * sample_period_ns;
@@ -461,7 +567,7 @@
 +      write_enables(RUN | FIXED_PARAMS, enable_ns);
 +      history_strobes(enable_ns - 40.0 * sample_period_ns, enable_ns + 5000.0);
 +    join
-+    judge_history();
++    judge_history(0);
 +  endtask
 +
 +  // The cases run in a process of their own, so that Verilator does not build their code into
@@ -502,7 +608,7 @@
    // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
    task automatic test_doppler();
      logic [15:0] value;
-@@ -1573,6 +2023,10 @@
+@@ -1573,6 +2133,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -513,7 +619,7 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,8 +2049,11 @@
+@@ -1595,8 +2159,11 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
@@ -776,3 +882,24 @@
    // figures
    real worst_latency_cycles = 0.0;
    int rest_checked = 0;
+--- a/tb/run.sh
++++ b/tb/run.sh
+@@ -9,7 +9,8 @@
+ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+ build=${TB_BUILD:-build/tb}
+ 
+-# TB_RTL replaces the RTL, for example with a synthesized netlist
++# TB_RTL replaces the RTL, for example with a synthesized netlist; TB_DEFINES adds defines, such as
++# +define+IFR_TB_NO_SCRUB_CHECK for RTL without the position history's scrub
+ rtl=${TB_RTL:-rtl/*.sv}
+ 
+ mkdir -p "$build"
+@@ -20,7 +21,7 @@
+ 
+ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+   --top-module ifr_tb --timescale 1ns/1ps -Mdir "$build/obj" -o ifr_tb \
+-  +define+FUNCTIONAL \
++  +define+FUNCTIONAL ${TB_DEFINES:-} \
+   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+   "$build/sg13g2_stdcell.v" \
