@@ -62,15 +62,16 @@ eco-model:
 	  tail -2 $$log; done; done
 
 # the ECO's RTL on the unit benches and lint, and on the top-level bench's position history runs, the index wrap
-# among them, which sign-off runs only for coverage and mutants; eco-bench runs the bench through sign-off's bench
-# check. Both in the patched copy.
+# among them, which sign-off runs only for coverage and mutants, each with the scrub check that tb/run.sh binds into
+# the core; eco-bench runs the bench through sign-off's bench check. Both in the patched copy.
 eco-units:
 	eco/apply.sh $(ECO_SAMPLE)
 	cd $(ECO_SAMPLE) && sh tests/unit/lane/run.sh
 	cd $(ECO_SAMPLE) && sh tests/unit/top/run.sh
 	cd $(ECO_SAMPLE) && TB_BUILD=build/tb_history sh tb/run.sh +test=history
 	cd $(ECO_SAMPLE) && build/tb_history/obj/ifr_tb +test=history_wrap +period_ns=7.142 > build/tb_history/wrap.log; \
-	  status=$$?; tail -n 4 build/tb_history/wrap.log; grep -q '^BENCH PASS$$' build/tb_history/wrap.log && [ $$status -eq 0 ]
+	  status=$$?; tail -n 4 build/tb_history/wrap.log; grep -q '^BENCH PASS$$' build/tb_history/wrap.log && \
+	  grep -q '^SCRUB CHECK PASS$$' build/tb_history/wrap.log && [ $$status -eq 0 ]
 
 eco-bench:
 	eco/apply.sh $(ECO_SAMPLE)

@@ -3,9 +3,9 @@ Functional ECO of release 1.4
 
 This functional ECO of release 1.4 makes two changes. The sample-time tracker
 measures the ADC clock on a toggle of every ``adc_clk`` edge, and the position
-history holds one run of consecutive samples, which a dropped word or a flush
-starts again (section Position history). Both are laid out together on release
-1.4's routed database.
+history reads no entry from before the last reset or a whole number of
+65,536-sample wraps old (section Position history). Both are laid out together
+on release 1.4's routed database.
 
 The sample-time tracker (``ifr_sample_time``) of release 1.4 measures the ADC
 clock  by the
@@ -47,8 +47,8 @@ Files
      - The toggle, the loop, its gears and checks, the error derivation, the
        area and the model's figures (Sample time base), the toggle's
        constraint, leaves and offsets (Crossings), the sample time's error,
-       lock and clock stops and the history run (Strobe and data age), the
-       history count (Resets), and the open items
+       lock and clock stops (Strobe and data age), the history count, aged
+       flag and scrub (Resets), and the open items
    * - ``model.patch``
      - ``model/tracker.py``, ``model/lane.py``
      - ``--observe toggle`` for the changed tracker, ``--observe toggle4`` and
@@ -57,29 +57,33 @@ Files
        ratios around 7 from a release of ``rx_reset``, with
        ``--toggle-offsets`` at a layout's measured toggle offsets, and
        ``--check-stops`` stops either clock after one. The lane model counts
-       the history run, and its vectors drop words of axis 0 twice with no
-       flush
+       the history entries up to 255 with the aged flag, and its vectors drop
+       words of axis 0 twice with no flush
    * - ``tb.patch``
      - ``tb/``, ``design.json``
      - The run ``test=sample_time``, ``adc_clk`` edges scheduled from an
        absolute edge index, changes of the ``adc_clk`` period under
        ``rx_reset``, and a second pass of ``test=reset_soft`` at 12.6 ns in
-       place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``
+       place of the run ``test=reset_soft +seed=3 +adc_period_ns=12.6``; the
+       position history cases at the end of ``test=reset_soft`` and
+       ``test=reset_hard``, ``test=history``, ``test=history_wrap``, the
+       scrub monitor, and ``TB_DEFINES`` in ``tb/run.sh``
    * - ``rtl.patch``
      - ``rtl/ifr_receive.sv``, ``rtl/ifr_core.sv``, ``rtl/ifr_sample_time.sv``,
        ``rtl/ifr_history_writer.sv``, ``rtl/ifr_lane.sv``,
-       ``rtl/ifr_extrapolator.sv``
+       ``rtl/ifr_pos_hist_port.sv``, ``rtl/ifr_extrapolator.sv``
      - The toggle flop, its wiring, and the tracker's toggle synchronizer,
-       edge flag, four-edge sum, gears and checks. The history writer's run
-       count, index comparison, restart flop and aged flag, and
-       ``hist_restart`` to the extrapolator
+       edge flag, four-edge sum, gears and checks. The history writer's count
+       and aged flag, its scrub words (``ph_scrub``) and the write port's
+       write of them, and the extrapolator's one-entry rule for the aged
+       flag
    * - ``tests.patch``
      - ``tests/unit/lane/``, ``tests/unit/top/receive_tb.sv``,
        ``tests/cases/lane/``, ``tests/cases/README.md``
      - The tracker's unit bench on the toggle design's vectors, which the
        patched model writes, the toggle's check in the receive unit's
-       bench, and the lane vectors of the patched lane model with the lane
-       bench's ``hist_restart``
+       bench, the lane vectors of the patched lane model with the lane
+       bench's ``ph_scrub``, and scrub words in the write port's bench
    * - ``apply.sh``
      - a folder under ``build/``
      - Copies ``model/``, ``doc/``, ``rtl/``, ``tests/``, ``tb/`` and
@@ -307,64 +311,81 @@ Position history
 ----------------
 
 Release 1.4 writes each position entry at the low eight bits of its sample
-index, with the 16-bit index beside it, and counts every entry written since
+index, with the 16-bit index beside it, and counts the entries written since
 the last flush. The extrapolator takes a target within that many samples of
 the newest entry as inside the history and accepts a slot whose stored index is
-the expected one. A slot in a gap of dropped words (``axis_enable[a]`` at 0 or
-a full FIFO) can still hold an entry written before the last ``rx_reset`` or
-``rst_n``, after which the index starts again at 0, or one written 65,536
-samples earlier. Its index matches, and a strobe whose target lies in the gap
-gets ``valid`` 1 with that entry's position.
+the expected one. A slot of a dropped sample (``axis_enable[a]`` at 0 or a full
+FIFO) that was written in the same epoch less than 65,536 samples earlier holds
+another index and is refused. It can still hold a matching index if it was
+last written before the last ``rx_reset`` or ``rst_n``, after which the index
+starts again at 0, or a whole number of 65,536-sample wraps earlier.
 
-The ECO keeps the history to one run of consecutive samples. The writer
-counts the entries since the last flush or dropped word in
-``hist_count[a][7:0]``, up to 255, and a word whose index does not follow the
-newest entry's starts the count again at 1. Bit 8 of ``hist_count[a]`` becomes
-a flag, set once the newest entry is 16,384 to 49,151 samples old
-(``sample_index_next[15:14]`` against ``newest_index[a][15:14]`` with bit 15
-inverted) and held until the next word, which it makes start the count again.
-The 16-bit index cannot tell a gap of whole 65,536-sample wraps from none, and
-while the flag is set the extrapolator takes the axis as holding one entry, so
-a target reports ``P[N]`` with ``valid`` 0 as it lies far beyond the newest
-entry, where the 16-bit age would have wrapped into the history. The flag is
-set only on an axis with an entry, so the extrapolator's oldest entry and
-empty history and the fit engine read the count as in release 1.4. A target in
-a gap, or before it, is then older than the oldest entry and reports ``valid``
-0 with the position of the first entry after the gap, and no entry written
-before the last flush or outside the run is read for a report. The
-specification's section Strobe and data age states the history this way. The
-strobe's pipeline is unchanged.
+The ECO keeps both out, and keeps release 1.5's rule otherwise: a target whose
+entries ``n`` and ``n + 1`` were kept since the last reset, within the 254
+samples up to the newest entry, reports ``valid`` 1 whatever was dropped after
+them.
 
-The writer compares the index with the newest one byte by byte. A byte follows
-another when their difference bits form a low mask that ends on the lowest 0
-bit of the other, a form with no carry chain. The low byte is compared against
-the tag, and the index's high byte, which comes last from release 1.4's index
-adder, against the newest high byte for equality or for a step of one, as the
-newest low byte is all ones or not. The comparison ends in a flop of its own
-(``restart_q``), because through the adder it cannot reach ``hist_count`` in
-the same cycle. The write shows the count as if the word followed, and a word
-that starts the run again has its count set to 1 in the next cycle. In that
-cycle ``hist_restart[a]`` marks the axis, the extrapolator takes it as holding
-one entry, which is what a count of 1 gives, and a second word of the axis
-counts from 1.
+- Scrub. While the sample index runs through its first 256 values after
+  ``rst_n`` or a receive reset (flag ``lap``), the history writer puts a scrub
+  word on its write port in every cycle with no entry to write
+  (``ph_scrub``). The word's stored index differs from its slot's address in
+  bit 0, so it matches no expected index, and its position is 0. Its slot is
+  the group of eight after the sample index's own group, the slot within it
+  from a 4-bit cycle counter, and during a flush one of slots 0 to 15. The
+  write port writes it into each macro that has no read, no waiting entry and
+  no ``dp_clear`` in that cycle. A written entry carries the index that the
+  sample index has when it reaches the writer (measured in the top-level bench,
+  lead 0), so the scrub, a group ahead, never reaches a slot once its sample can
+  have an entry, and each slot of a group is tried about seven times in the
+  eight samples before. After ``rst_n`` slots 0 to 7 belong to samples that are
+  always kept, since ``CONTROL``'s reset value keeps every axis and its first
+  write ends after sample 20. A datapath reset does not restart the index, so
+  it needs no scrub.
+- Aged flag. Bit 8 of ``hist_count[a]``, the count of entries since the flush
+  up to 255, is set once the newest entry is 16,384 to 49,151 samples old
+  (``sample_index_next[15:14]`` against ``newest_index[a][15:14]`` with bit 15
+  inverted), only on an axis with an entry. The extrapolator then takes the
+  axis as holding one entry, so a target reports ``P[N]`` with ``valid`` 0 as
+  it lies far beyond the newest entry, where the 16-bit age would have wrapped
+  into the history. The next entry starts the count again at 1, so every entry
+  before it is older than the oldest.
 
-Two runs of the top-level bench end with a gap each, since sign-off takes at
-most twelve runs, and ``test=history`` makes both alone. At the end of
+Two cases are not covered and are listed in the design specification (Resets):
+a stop of ``clk`` longer than six samples within the first 256 samples after a
+reset, whose dropped words skip their scrub, and an axis whose words are
+dropped in a pattern that leaves one slot unwritten for 65,536 samples while
+its other slots are written, which the aged flag does not see.
+
+Two runs of the top-level bench end with the history cases, since sign-off
+takes at most twelve runs, and ``test=history`` makes both alone. At the end of
 ``test=reset_soft``, ``rx_reset`` is pulsed twice 572 samples apart,
 ``OFFSET[0]`` is 65.69 samples, and every axis drops its words from sample 147
 to sample 505 of the second epoch, so the slots of the gap hold the first
-epoch's entries with the same indices. At the end of ``test=reset_hard``,
-``rst_n`` is pulsed twice 330 samples apart, the configuration is written
-again, and every axis drops its words from sample 200, axes 0 and 1 for 50
-samples and axes 2 and 3 for 80. Strobes 200 ns apart follow each gap's end,
-with offsets of 2 to 200 samples. A target before the first word that can be
-kept after the gap must report ``valid`` 0 once that word has reached the
-history, and a target from two samples after the first word that is surely kept
-must report ``valid`` 1 within the accuracy bound (widened by the sample time's
-error before it settles). The margins are one core cycle and 0.1 sample, and
+epoch's entries with the same indices; then, in the same epoch, every axis
+drops its words from sample 1087 to 1135 with ``OFFSET[0]`` at 100.40 samples,
+so that targets before that gap have both entries kept. At the end of
+``test=reset_hard``, ``rst_n`` is pulsed twice 330 samples apart, the
+configuration is written again, and every axis drops its words from sample
+200, axes 0 and 1 for 50 samples and axes 2 and 3 for 80. Strobes 200 ns apart
+follow each gap's end, with offsets of 3 to 200 samples. A target with an
+entry needed in the gap must report ``valid`` 0 once a word after the gap has
+reached the history, a target whose two entries were kept before the gap, since
+the reset and within 252 samples of the strobe, and a target from two samples
+after the first word that is surely kept must report ``valid`` 1 within the
+accuracy bound (widened by the sample time's error before it settles), the
+first within a whole turn. The margins are one core cycle and 0.1 sample, and
 ``axis_enable`` is taken as uncertain from 25 ns before to 150 ns after edge 24
-of its write. Each case fails when it judged no target on either side of a
-gap's end.
+of its write. Each case fails when it judged no target valid 0 or valid 1, and
+the short gap also when it judged no valid target before the gap.
+
+In every run that ``tb/run.sh`` makes, a check that it binds into the core
+(``tb/ifr_tb_scrub_check.sv``) judges the scrub: after ``rst_n`` or a receive
+reset, each macro's slot of index ``j`` must hold a scrub word or this epoch's
+entry when the sample index steps from ``j + 8`` to ``j + 9``, and no scrub
+word may land on a slot after this epoch's entry; the run fails without its
+pass line. It reaches inside the design, so sign-off's bench, whose design check
+refuses that, runs without it, and ``TB_NO_SCRUB_CHECK=1`` leaves it out for RTL
+without the scrub.
 
 The run ``test=history_wrap`` takes 3.4 ms of simulated time, which a
 gate-level run could not finish, so it is an extra bench run of
@@ -377,9 +398,11 @@ entry. Strobes start 40 samples before axis 3 comes back and are judged as in
 ``test=history``, axis 3 before its enable by the bench's own rule for a
 disabled axis.
 
-The three runs with a gap fail on release 1.5's RTL, and ``test=history_wrap``
-fails on the ECO's RTL with the flag never set and with the extrapolator of
-release 1.4. Run histtest25 (``runs/eco25.rst``) gives the lines.
+``test=history`` fails on release 1.5's RTL (stale entries reported valid in
+the receive reset and ``rst_n`` cases), on the RTL of commit 5cbf761 (targets
+before the short gap reported ``valid`` 0) and with ``lap`` held at 0;
+``test=history_wrap`` fails on release 1.5's RTL and with the aged flag never
+set. Run histtest26 (``runs/eco26.rst``) gives the lines.
 
 Layout stage
 ------------

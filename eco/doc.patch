@@ -60,7 +60,7 @@
    200 us have passed since the axis's ``coverage_complete`` bit in
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -428,16 +428,147 @@
+@@ -428,16 +428,154 @@
  writes each axis's starting state (covariance ``delta * I``, the conic of a
  unit circle), because the memory holds BIST patterns or random data and RLS
  cannot leave a zero covariance. A per-axis count of history entries written
@@ -78,14 +78,18 @@
 +- An entry from before ``rst_n`` or a receive reset, after which the sample
 +  index starts again at 0. While the index runs through its first 256 values
 +  after either (a flag, set by both and cleared at index 256), the history
-+  writer writes a scrub word to the slot of the sample index in every cycle
-+  with no entry to write, and the write port puts it into each macro that has
-+  no read and no waiting entry in that cycle. Its stored index differs from the
-+  slot's in bit 0, so it matches no expected index, and its position is 0. The
-+  sample index counts the completed words, so a slot is scrubbed while its own
-+  sample is still being acquired, about five samples before that sample's
-+  entry can reach the writer. A datapath reset does not restart the index and
-+  needs no scrub.
++  writer writes a scrub word in every cycle with no entry to write, and the
++  write port puts it into each macro that has no read, no waiting entry and no
++  ``dp_clear`` in that cycle. Its stored index differs from the slot's in bit
++  0, so it matches no expected index, and its position is 0. Its slot lies in
++  the group of eight after the sample index's own group, chosen by a 4-bit
++  cycle counter, and during a flush among slots 0 to 15. An entry reaches the
++  writer while the sample index equals its own index, so the scrub never
++  reaches a slot whose sample can have an entry, and each slot is tried about
++  seven times in the eight samples before its group. After ``rst_n`` slots 0
++  to 7 belong to samples that are always kept, since ``CONTROL``'s reset value
++  keeps every axis and its first write ends after sample 20. A datapath reset
++  does not restart the index and needs no scrub.
 +- An entry written a whole number of 65,536-sample wraps before the target. A
 +  flag per axis is set once the newest entry is 16,384 to 49,151 samples old;
 +  it makes the extrapolator take the axis as holding one entry, since the
@@ -94,9 +98,12 @@
 +
 +Each sample lasts about seven core cycles, of which the lane writes the four
 +axes in four, and a strobe reads each macro in two consecutive cycles with 13
-+or more cycles between strobes, so in each sample a macro normally has a free
-+cycle for the scrub. The top-level bench checks in every run that each macro
-+takes the scrub word of every index of a first lap. Two cases are not covered:
++or more cycles between strobes, so a macro has free cycles for the scrub in
++most samples. A check that ``tb/run.sh`` binds into the core checks, in
++every run that it makes, that each macro's slot of a first lap holds a scrub
++word or an entry eight samples after its own and that no scrub word lands on
++an entry; sign-off's bench, which does not reach inside the design, runs
++without it. Two cases are not covered:
 +a stop of ``clk`` longer than six samples within the first 256 samples after a
 +reset, whose dropped words skip their scrub, and an axis whose words are dropped
 +in a pattern that leaves one slot unwritten for 65,536 samples while its other
@@ -213,7 +220,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +586,12 @@
+@@ -455,8 +593,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -228,7 +235,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -573,67 +708,449 @@
+@@ -573,67 +715,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -732,7 +739,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1597,11 +2114,12 @@
+@@ -1597,11 +2121,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

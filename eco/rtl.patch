@@ -92,10 +92,10 @@
 +  // expected index, and its position is 0. The slot is taken from a 4-bit cycle counter within
 +  // the group of eight slots after the sample index's own, so every slot of a group is tried
 +  // about seven times in the eight samples before its own group comes, and never reached once
-+  // its sample can have an entry; during a flush, within slots 0 to 15. An entry from before
-+  // the reset is then never read as one of this epoch. Slots 0 to 7 after rst_n belong to
-+  // samples that are always kept, since CONTROL's reset value keeps every axis and its first
-+  // write comes after sample 20.
++  // its sample can have an entry; during a receive reset, within slots 0 to 15. The scrub goes
++  // on through a datapath reset. An entry from before the reset is then never read as one of
++  // this epoch. Slots 0 to 7 after rst_n belong to samples that are always kept, since
++  // CONTROL's reset value keeps every axis and its first write comes after sample 20.
 +  logic        lap;
 +  logic        write;
 +  logic [3:0]  scrub_cycle;
@@ -109,7 +109,7 @@
 +  assign count_next = count_now + 8'(count_now != 8'hFF);
 +
 +  assign scrub_group = sample_index_next[7:3] + 5'd1;
-+  assign scrub = lap && !write && (flush || scrub_group != '0);
++  assign scrub = lap && !write && (rx_clear || scrub_group != '0);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -146,7 +146,7 @@
 +      if (write) begin
 +        ph_waddr <= in_tag;
 +        ph_wdata <= {in_position, index};
-+      end else if (flush) begin
++      end else if (rx_clear) begin
 +        ph_waddr <= {4'd0, scrub_cycle};
 +        ph_wdata <= {63'd0, !scrub_cycle[0]};
 +      end else begin
@@ -223,7 +223,7 @@
 -  // enable is the same drain and direct-write rule, written per macro.
 +  // enable is the same drain and direct-write rule, written per macro. The writer's scrub word
 +  // comes in a cycle with no incoming write and goes to every macro that has no read and no
-+  // waiting entry, outside dp_clear.
++  // waiting entry, also under dp_clear, which empties the buffer and ends the reads.
    logic [3:0] pick_0;
    logic [3:0] pick_1;
  
@@ -233,7 +233,7 @@
        mem_ren[axis] = read[axis];
 -      mem_wen[axis] = !read[axis] && (pick_0[axis] || (pick_1[axis] && !drain_0) || (!pick_1[axis] && wr_en[axis] && !dp_clear));
 +      mem_wen[axis] = !read[axis] && (pick_0[axis] || (pick_1[axis] && !drain_0) || (!pick_1[axis] && wr_en[axis] && !dp_clear) ||
-+                                      (!pick_0[axis] && !pick_1[axis] && wr_scrub && !dp_clear));
++                                      (!pick_0[axis] && !pick_1[axis] && wr_scrub));
        mem_men[axis] = mem_ren[axis] || mem_wen[axis];
        if (read[axis]) begin
          mem_addr[axis] = ph_raddr[axis];

@@ -12,23 +12,7 @@
    always @(negedge clk)
      if (rst_n === 1'b0 && $realtime > rst_fall_ns + 1.0 && irq !== 1'b0)
        fail("irq not 0 during rst_n");
-@@ -226,6 +231,15 @@
-       fail("no frame was checked");
-     if (releases_judged == 0)
-       fail("no release of rst_n came inside the phase window, so the first rise of out_clk was not judged");
-+`ifndef IFR_TB_NO_SCRUB_CHECK
-+    $display("position history scrub: %0d first-lap indices judged, %0d slots missed, %0d scrub words on an entry",
-+             scrub_windows, scrub_missed, scrub_late);
-+    if (scrub_windows == 0 || scrub_missed > 0 || scrub_late > 0)
-+      fail($sformatf("position history scrub: %0d indices judged, %0d slots missed, %0d scrub words on an entry, the first %s",
-+                     scrub_windows, scrub_missed, scrub_late, scrub_first_missed));
-+`else
-+    $display("position history scrub: not checked (IFR_TB_NO_SCRUB_CHECK)");
-+`endif
-     if (error_count == 0)
-       $display("BENCH PASS");
-     else
-@@ -570,6 +584,10 @@
+@@ -570,6 +575,10 @@
      wait_settled();
      #(2000.0);
      expect_status(16'h0000, 16'h00FF, "position_lost and doppler_over after the last rst_n");
@@ -39,7 +23,7 @@
    endtask
  
    // soft resets alone, together, and released at several adc_clk phases
-@@ -581,10 +599,25 @@
+@@ -581,10 +590,25 @@
    endtask
  
    task automatic test_reset_soft();
@@ -67,7 +51,7 @@
      restart_traffic();
      set_offsets(16'h0000, 16'h1480, 16'h0340, 16'h7800);
      #(3000.0);
-@@ -643,6 +676,168 @@
+@@ -643,6 +667,168 @@
      expect_status(16'h000F, 16'h00FF, "after the phase sweep");
    endtask
  
@@ -236,72 +220,10 @@
    // register access, SPI edge cases and irq
    task automatic test_spi();
      logic [15:0] value;
-@@ -1024,6 +1219,371 @@
+@@ -1024,6 +1210,309 @@
      expect_status(16'h0000, 16'h00F0, "doppler_over with the stage at rest");
    endtask
  
-+  // first lap of the position history's scrub: after rst_n or a receive reset, while the
-+  // sample index runs through its first 256 values, each macro's slot of index j must hold a
-+  // scrub word (stored index bit 0 unlike the address's) or this epoch's entry by the time the
-+  // index steps on from j + 8 to j + 9, when a kept sample's entry has surely landed, and no
-+  // scrub word may land on a slot after this epoch's entry. A slot whose index the sample index
-+  // passes by a jump, as after a clock stop, is not judged.
-+`ifndef IFR_TB_NO_SCRUB_CHECK
-+  int scrub_windows = 0;
-+  int scrub_missed = 0;
-+  int scrub_late = 0;
-+  string scrub_first_missed = "";
-+  bit scrub_done[AXES][256];
-+  bit scrub_entry[AXES][256];
-+  logic [15:0] scrub_index = '0;
-+  bit scrub_first = 0;
-+
-+  always @(posedge dut.u_core.u_pos_hist_port.clk) begin
-+    logic [15:0] index_now;
-+    logic lap;
-+    index_now = dut.u_core.sample_index_next;
-+    lap = dut.u_core.u_lane.u_history_writer.lap;
-+    if (!dut.u_core.rst_core_n || dut.u_core.u_lane.u_history_writer.rx_clear) begin
-+      scrub_first = 1;
-+      for (int macro = 0; macro < AXES; macro++)
-+        for (int slot = 0; slot < 256; slot++) begin
-+          scrub_done[macro][slot] = 0;
-+          scrub_entry[macro][slot] = 0;
-+        end
-+    end else begin
-+      for (int macro = 0; macro < AXES; macro++)
-+        if (dut.u_core.ph_wen[macro]) begin
-+          if (dut.u_core.ph_din[macro][0] != dut.u_core.ph_addr[macro][0]) begin
-+            if (lap && scrub_entry[macro][dut.u_core.ph_addr[macro]]) begin
-+              if (scrub_late == 0 && scrub_missed == 0)
-+                scrub_first_missed = $sformatf("scrub word on the entry of slot %0d, macro %0d, at %0.3f ns",
-+                                               dut.u_core.ph_addr[macro], macro, $realtime);
-+              scrub_late++;
-+            end
-+            scrub_done[macro][dut.u_core.ph_addr[macro]] = 1;
-+          end else begin
-+            scrub_entry[macro][dut.u_core.ph_addr[macro]] = 1;
-+          end
-+        end
-+      if (scrub_first && index_now == scrub_index + 16'd1 && scrub_index >= 16'd8 && scrub_index < 16'd264) begin
-+        logic [7:0] slot;
-+        slot = 8'(scrub_index - 16'd8);
-+        scrub_windows++;
-+        for (int macro = 0; macro < AXES; macro++)
-+          if (!scrub_done[macro][slot] && !scrub_entry[macro][slot]) begin
-+            if (scrub_missed == 0 && scrub_late == 0)
-+              scrub_first_missed = $sformatf("slot %0d of macro %0d neither scrubbed nor written at %0.3f ns",
-+                                             slot, macro, $realtime);
-+            scrub_missed++;
-+          end
-+      end
-+      if (index_now >= 16'd264)
-+        scrub_first = 0;
-+    end
-+    scrub_index = index_now;
-+  end
-+`endif
-+
 +  // position history across dropped words
 +  // The history holds an entry for each sample kept since the last reset, among the 254 up to
 +  // its newest entry. A target whose entry or next entry lies in a gap of dropped words reports
@@ -608,7 +530,7 @@
    // phase steps just inside and just past DOPPLER_LIMIT, at the reset limit and at another
    task automatic test_doppler();
      logic [15:0] value;
-@@ -1573,6 +2133,10 @@
+@@ -1573,6 +2062,10 @@
      void'($urandom(seed));
      if ($value$plusargs("period_ns=%f", period))
        clk_period_ns = period;
@@ -619,7 +541,7 @@
      for (int axis = 0; axis < AXES; axis++) begin
        axis_enabled[axis] = 1;
        accurate_from_ns[axis] = NEVER;
-@@ -1595,8 +2159,11 @@
+@@ -1595,8 +2088,11 @@
        "reset_hard": test_reset_hard();
        "reset_soft": test_reset_soft();
        "spi": test_spi();
@@ -882,24 +804,132 @@
    // figures
    real worst_latency_cycles = 0.0;
    int rest_checked = 0;
+--- /dev/null
++++ b/tb/ifr_tb_scrub_check.sv
+@@ -0,0 +1,93 @@
++// Check of the position history's scrub, bound into ifr_core by tb/run.sh. It reaches inside
++// the design, so it is no part of the sign-off bench (design.json lists it not), and tb/run.sh
++// fails a run whose log lacks its pass line.
++// After rst_n or a receive reset, while the sample index runs through its first 256 values,
++// each macro's slot of index j must hold a scrub word (stored index bit 0 unlike the
++// address's) or this epoch's entry by the time the index steps on from j + 8 to j + 9, when a
++// kept sample's entry has surely landed, and no scrub word may land on a slot after this
++// epoch's entry. A slot whose index the sample index passes by a jump, as after a clock stop,
++// is not judged, nor is a first lap that meets test_mode, whose 25 ns core clock leaves
++// two cycles a sample and no function.
++module ifr_tb_scrub_check (
++  input logic             clk,
++  input logic             rst_n,
++  input logic             rx_clear,
++  input logic             test_mode,
++  input logic             lap,
++  input logic [15:0]      sample_index_next,
++  input logic [3:0]       mem_wen,
++  input logic [3:0][7:0]  mem_addr,
++  input logic [3:0][63:0] mem_din
++);
++
++  int judged = 0;
++  int missed = 0;
++  int late = 0;
++  string first = "";
++  bit scrubbed[4][256];
++  bit written[4][256];
++  logic [15:0] index_last = '0;
++  bit first_lap = 0;
++
++  always @(posedge clk) begin
++    if (!rst_n || rx_clear) begin
++      first_lap = 1;
++      for (int macro = 0; macro < 4; macro++)
++        for (int slot = 0; slot < 256; slot++) begin
++          scrubbed[macro][slot] = 0;
++          written[macro][slot] = 0;
++        end
++    end else begin
++      for (int macro = 0; macro < 4; macro++)
++        if (mem_wen[macro]) begin
++          if (mem_din[macro][0] != mem_addr[macro][0]) begin
++            if (lap && written[macro][mem_addr[macro]]) begin
++              if (late == 0 && missed == 0)
++                first = $sformatf("scrub word on the entry of slot %0d, macro %0d, at %0.3f ns", mem_addr[macro], macro,
++                                  $realtime);
++              late++;
++            end
++            scrubbed[macro][mem_addr[macro]] = 1;
++          end else begin
++            written[macro][mem_addr[macro]] = 1;
++          end
++        end
++      if (first_lap && sample_index_next == index_last + 16'd1 && index_last >= 16'd8 && index_last < 16'd264) begin
++        logic [7:0] slot;
++        slot = 8'(index_last - 16'd8);
++        judged++;
++        for (int macro = 0; macro < 4; macro++)
++          if (!scrubbed[macro][slot] && !written[macro][slot]) begin
++            if (missed == 0 && late == 0)
++              first = $sformatf("slot %0d of macro %0d neither scrubbed nor written at %0.3f ns", slot, macro, $realtime);
++            missed++;
++          end
++      end
++      if (sample_index_next >= 16'd264 || test_mode)
++        first_lap = 0;
++    end
++    index_last = sample_index_next;
++  end
++
++  final begin
++    $display("position history scrub: %0d first-lap indices judged, %0d slots missed, %0d scrub words on an entry",
++             judged, missed, late);
++    if (judged == 0 || missed > 0 || late > 0)
++      $display("SCRUB CHECK FAIL: %s", judged == 0 ? "no index judged" : first);
++    else
++      $display("SCRUB CHECK PASS");
++  end
++
++endmodule
++
++bind ifr_core ifr_tb_scrub_check u_tb_scrub_check (
++  .clk               (clk_g1),
++  .rst_n             (rst_core_n),
++  .rx_clear          (u_lane.u_history_writer.rx_clear),
++  .test_mode         (test_mode),
++  .lap               (u_lane.u_history_writer.lap),
++  .sample_index_next (sample_index_next),
++  .mem_wen           (ph_wen),
++  .mem_addr          (ph_addr),
++  .mem_din           (ph_din)
++);
 --- a/tb/run.sh
 +++ b/tb/run.sh
-@@ -9,7 +9,8 @@
+@@ -9,11 +9,16 @@
  kit=$PDK_ROOT/ihp-sg13g2/libs.ref
  build=${TB_BUILD:-build/tb}
  
 -# TB_RTL replaces the RTL, for example with a synthesized netlist
-+# TB_RTL replaces the RTL, for example with a synthesized netlist; TB_DEFINES adds defines, such as
-+# +define+IFR_TB_NO_SCRUB_CHECK for RTL without the position history's scrub
++# TB_RTL replaces the RTL, for example with a synthesized netlist. The position history's scrub
++# check (tb/ifr_tb_scrub_check.sv) is bound into the core and its pass line is required, except
++# with TB_NO_SCRUB_CHECK=1, for RTL or a netlist without the scrub
  rtl=${TB_RTL:-rtl/*.sv}
  
  mkdir -p "$build"
-@@ -20,7 +21,7 @@
  
- verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-   --top-module ifr_tb --timescale 1ns/1ps -Mdir "$build/obj" -o ifr_tb \
--  +define+FUNCTIONAL \
-+  +define+FUNCTIONAL ${TB_DEFINES:-} \
-   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
-   "$build/sg13g2_stdcell.v" \
++scrub_check=tb/ifr_tb_scrub_check.sv
++[ "${TB_NO_SCRUB_CHECK:-0}" = 1 ] && scrub_check=
++
+ # verilator ignores specify blocks, which leaves the timing-check copies of clock, data and
+ # reset in the kit's flop models undriven, so the build takes a copy wired to the pins
+ sed -e 's/delayed_\([A-Za-z_]*\)/\1/g' "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$build/sg13g2_stdcell.v"
+@@ -30,10 +35,11 @@
+   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+   $rtl \
+   tb/ifr_tb_pkg.sv tb/ifr_tb_adc.sv tb/ifr_tb_spi.sv tb/ifr_tb_strobe.sv tb/ifr_tb_frames.sv \
+-  tb/ifr_tb_out_check.sv tb/ifr_tb.sv > "$build/build.log" 2>&1 || {
++  tb/ifr_tb_out_check.sv tb/ifr_tb.sv $scrub_check > "$build/build.log" 2>&1 || {
+   tail -n 40 "$build/build.log"
+   exit 1
+ }
+ 
+ "$build/obj/ifr_tb" "$@" +period_ns=7.142 | tee "$build/run.log"
+ grep -q '^BENCH PASS$' "$build/run.log"
++[ -z "$scrub_check" ] || grep -q '^SCRUB CHECK PASS$' "$build/run.log"
