@@ -331,16 +331,18 @@ them.
   (``ph_scrub``). The word's stored index differs from its slot's address in
   bit 0, so it matches no expected index, and its position is 0. Its slot is
   the group of eight after the sample index's own group, the slot within it
-  from a 4-bit cycle counter, and during a flush one of slots 0 to 15. The
-  write port writes it into each macro that has no read, no waiting entry and
-  no ``dp_clear`` in that cycle. A written entry carries the index that the
+  from a 4-bit cycle counter, and during a receive reset one of slots 0 to 15.
+  The write port writes it into each macro that has no read and no waiting
+  entry in that cycle, also under ``dp_clear``, so a datapath reset over the
+  first lap does not stop it. A written entry carries the index that the
   sample index has when it reaches the writer (measured in the top-level bench,
   lead 0), so the scrub, a group ahead, never reaches a slot once its sample can
   have an entry, and each slot of a group is tried about seven times in the
   eight samples before. After ``rst_n`` slots 0 to 7 belong to samples that are
   always kept, since ``CONTROL``'s reset value keeps every axis and its first
   write ends after sample 20. A datapath reset does not restart the index, so
-  it needs no scrub.
+  it needs no scrub of its own, and a BIST run leaves every word at 0, which
+  matches only slot 0 for an index of 0 and no pair of consecutive slots.
 - Aged flag. Bit 8 of ``hist_count[a]``, the count of entries since the flush
   up to 255, is set once the newest entry is 16,384 to 49,151 samples old
   (``sample_index_next[15:14]`` against ``newest_index[a][15:14]`` with bit 15
