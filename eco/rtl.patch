@@ -77,7 +77,7 @@
    output logic [7:0]       ph_waddr,
    output logic [63:0]      ph_wdata,
  
-@@ -78,9 +79,59 @@
+@@ -78,10 +79,63 @@
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
    // position history and per-axis state
@@ -89,8 +89,7 @@
 +  // While the sample index runs through its first 256 values after rst_n or a receive reset
 +  // (lap), every cycle with no entry to write writes a scrub word, in each macro that the write
 +  // port finds free. Its stored index is the slot's address with bit 0 inverted and a high
-+  // byte of 0, so it matches no expected index, and its position is 0. (The address and the
-+  // stored index's low byte share their registers but for bit 0.) The slot is taken from a 4-bit cycle counter within
++  // byte of 0, so it matches no expected index, and its position is 0. The slot is taken from a 4-bit cycle counter within
 +  // the group of eight slots after the sample index's own, so every slot of a group is tried
 +  // about seven times in the eight samples before its own group comes, and never reached once
 +  // its sample can have an entry; during a receive reset, within slots 0 to 15. The scrub goes
@@ -100,6 +99,7 @@
 +  logic        lap;
 +  logic        write;
 +  logic [3:0]  scrub_cycle;
++  logic        waddr_low;
 +  logic [4:0]  scrub_group;
 +  logic        scrub;
 +  logic [7:0]  count_now;
@@ -109,6 +109,9 @@
 +  assign count_now = hist_count[in_axis][8] ? 8'd0 : hist_count[in_axis][7:0];
 +  assign count_next = count_now + 8'(count_now != 8'hFF);
 +
++  // The write address is the stored index's low byte but for bit 0, so that the two keep
++  // sharing their registers as in release 1.4.
++  assign ph_waddr = {ph_wdata[7:1], waddr_low};
 +  assign scrub_group = sample_index_next[7:3] + 5'd1;
 +  assign scrub = lap && !write && (rx_clear || scrub_group != '0);
 +
@@ -133,11 +136,13 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        ph_we <= '0;
+-      ph_waddr <= '0;
 +      ph_scrub <= 1'b0;
-       ph_waddr <= '0;
++      waddr_low <= 1'b0;
        ph_wdata <= '0;
        newest_index <= '0;
-@@ -91,8 +142,19 @@
+       hist_count <= '0;
+@@ -91,8 +145,19 @@
        doppler_over_set <= '0;
      end else begin
        ph_we <= '0;
@@ -145,19 +150,19 @@
        newest_valid <= '0;
        doppler_over_set <= '0;
 +      if (write) begin
-+        ph_waddr <= in_tag;
++        waddr_low <= in_tag[0];
 +        ph_wdata <= {in_position, index};
 +      end else if (rx_clear) begin
-+        ph_waddr <= {4'd0, scrub_cycle};
++        waddr_low <= scrub_cycle[0];
 +        ph_wdata <= {56'd0, 4'd0, scrub_cycle[3:1], !scrub_cycle[0]};
 +      end else begin
-+        ph_waddr <= {scrub_group, scrub_cycle[2:0]};
++        waddr_low <= scrub_cycle[0];
 +        ph_wdata <= {56'd0, scrub_group, scrub_cycle[2:1], !scrub_cycle[0]};
 +      end
        if (flush) begin
          newest_index <= '0;
          hist_count <= '0;
-@@ -100,17 +162,20 @@
+@@ -100,17 +165,20 @@
          if (dp_clear) begin
            sample_count <= '0;
          end

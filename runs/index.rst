@@ -1306,3 +1306,39 @@ estimates until the clock tree and extraction.
      - not run
      - not run
      - the first start failed the design check with a thirteenth bench run (at most twelve), which commit 4ef60df answered; the others passed the design check and were stopped when the RTL changed, before any bench, coverage or mutant figure (record ``eco25.rst``)
+   * - ``histtest26``
+     - the patched bench of a8687c2 to 9806cbf on the ECO's RTL, release 1.5's RTL, 5cbf761's RTL and two broken copies
+     - RTL simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``test=history`` and ``test=history_wrap`` pass on the ECO's RTL with the scrub check; ``test=history`` fails on release 1.5's RTL (stale entries valid), on 5cbf761's (targets before the short gap valid 0) and with the scrub held off; ``test=history_wrap`` fails on release 1.5's RTL and with the aged flag never set (record ``eco26.rst``)
+   * - ``bench26``
+     - the twelve plusarg sets of the ECO's bench, built by ``tb/run.sh`` at 9806cbf and again at 1c8643b
+     - RTL simulation
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - each ends BENCH PASS and SCRUB CHECK PASS; at 9806cbf's first form the check found the first lap unscrubbed under a datapath reset and scrub words on entries (record ``eco26.rst``)
+   * - ``rebuild26``
+     - ``make eco NUM_CORES=12`` at 8b46fdb from an empty ``build/``
+     - release 1.4's ``eco`` variant, sealed and filled GDS
+     - +0.066 (final13's database)
+     - not timed
+     - +0.080 (fast, final13)
+     - 0
+     - not run
+     - ``6_final.odb`` byte for byte run final15's (sha256 552fbbde...a349), the base of the ECO layouts (record ``eco26.rst``)
+   * - ``ecolayout26``
+     - ``make eco-sample NUM_CORES=12`` with the patches of 9806cbf
+     - ECO layout stage, stopped after legalization
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 78 new registers, 30 of them for the history change, since a scrub word with a low byte of 0 split registers that the frozen synthesis had merged; stopped for commit 1c8643b (record ``eco26.rst``)

@@ -1,0 +1,106 @@
+eco26: the position history mend reworked, its runs, layout and sign-off
+=========================================================================
+
+The mend of commits 80bcfa9 to 5cbf761 (record ``eco25.rst``) started each
+axis's history again at every dropped word, so a target before a short gap,
+whose two entries were kept within the 254 samples up to the newest entry,
+reported ``valid`` 0 where release 1.5 reports ``valid`` 1 and the
+interpolated position; its document patch had changed the specification's rule
+to match. Its layout (run ecolayout25e) also missed the utilization limit. This
+record covers the rework of commits a8687c2 to the commit that records it:
+release 1.5's rule is kept, and the two kinds of slot that could still hold a
+matching index are kept out, slots from before ``rst_n`` or a receive reset by
+a scrub of the first 256 samples after it, and slots a whole number of
+65,536-sample wraps old by the aged flag of the earlier mend, which the
+extrapolator reads as one entry and after which the next entry starts the
+count again (``eco/README.rst``, section Position history). The restart at a
+dropped word, its index comparison and ``restart_q`` are gone.
+
+The first form of the scrub (not committed) wrote the slot of the sample index
+itself. A probe in the top-level bench (development only) showed that an entry
+reaches the writer while the sample index equals its own index (lead 0 in every
+write of ``test=history``, ``test=reset_hard`` and ``test=sample_time``), so a
+scrub word in the same sample could land on the entry; the scrub was moved a
+group of eight slots ahead. A check of every first-lap slot then found slots
+left unscrubbed after a receive reset, when the lane writes a burst of words
+in the first samples, which the group-ahead form and the use of slots 0 to 15
+during the receive reset cover. Run on all twelve bench runs, the same check
+(then inside ``tb/ifr_tb.sv``, which sign-off's design check refuses since it
+reaches inside the design) found the first lap unscrubbed when a datapath reset
+covered it (``test=bist``, ``test=stall``: the port held scrub words back under
+``dp_clear``, and the flush form wrote slots 0 to 15 over live entries during a
+datapath reset) and slots missed in test modes (``test=modes``, two core cycles
+a sample, no function). Commit 9806cbf lets the port write scrub words under
+``dp_clear``, keeps slots 0 to 15 to the receive reset, leaves a first lap that
+meets ``test_mode`` out of the check, and moves the check into
+``tb/ifr_tb_scrub_check.sv``, which ``tb/run.sh`` binds into the core.
+
+histtest26: the history runs on each RTL
+----------------------------------------
+
+The patched bench of commit 9806cbf, built by ``tb/run.sh`` with Verilator, on
+the ECO's RTL and on other RTL given by ``TB_RTL`` (``TB_NO_SCRUB_CHECK=1``
+where the RTL has no scrub).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``test=history``
+     - ``test=history_wrap``
+   * - The ECO's (a8687c2 to 9806cbf)
+     - BENCH PASS; receive reset 32 targets valid 0 and 20 valid 1; short gap
+       5 valid 0, 45 valid 1, 25 of them before the gap; ``rst_n`` 32 valid 0,
+       31 valid 1, 11 before the gap; scrub check 1,168 first-lap indices, 0
+       slots missed, 0 scrub words on an entry
+     - BENCH PASS; 77 valid 0, 45 valid 1; scrub check 298 indices, 0 missed
+   * - Release 1.5's (0edee90)
+     - BENCH FAIL: receive reset, axis 0, target 445.67 samples from the
+       release, 59.9 samples before the first word kept after the gap (148.12
+       to 506.12), ``valid`` 1 with position 00000028d113 (14 wrong on axis 0,
+       4 on axis 2); ``rst_n``, axes 0 to 2 (7, 9 and 7 wrong); the short gap
+       passes
+     - BENCH FAIL: axis 3, ``valid`` 1 with the position 0.281 turn off
+       before its enable
+   * - Commit 5cbf761's (the earlier mend)
+     - BENCH FAIL: short gap, axis 0, target 1040.96, 94.7 samples before the
+       first word kept after the gap (1088.12 to 1136.12), ``valid`` 0, expected
+       1 (11 wrong on axis 0, 14 on axis 3); ``rst_n``, axis 1 (11 wrong)
+     - not run
+   * - The ECO's with ``lap`` held at 0 (no scrub)
+     - BENCH FAIL as release 1.5's in the receive reset and ``rst_n`` cases;
+       SCRUB CHECK FAIL: slot 148 of macro 0 neither scrubbed nor written at
+       46,447.997 ns
+     - not run
+   * - The ECO's with the aged flag never set
+     - not run
+     - BENCH FAIL: axis 3, ``valid`` 1 before its enable, as release 1.5's
+
+bench26: the twelve bench runs with the scrub check
+---------------------------------------------------
+
+The twelve plusarg sets of the ECO's ``design_eco.json`` on the binary that
+``tb/run.sh`` built at commit 9806cbf, four at a time: each ends BENCH PASS and
+SCRUB CHECK PASS. The lane unit benches (``tests/unit/lane/run.sh``) pass,
+``pos_hist_port_tb`` with 393 scrub words written and 43 held back.
+
+rebuild26: release 1.4's database
+---------------------------------
+
+``make eco NUM_CORES=12`` at commit 8b46fdb (release 1.4's flow inputs) from an
+empty ``build/``, 15:12 to 16:47: ``6_final.odb`` of the ``eco`` variant is
+byte for byte run final15's (sha256 552fbbde23c336fd...a349), the database on
+which every layout below is laid.
+
+ecolayout26: the first layout, stopped
+--------------------------------------
+
+``make eco-sample NUM_CORES=12`` with the patches of commit 9806cbf. The cone
+copy reported 78 new registers, 18 removed and 248 with a changed input, and
+1,961 gates copied. Of the new registers, 30 were the history change's, among
+them ``ph_waddr[7:0]`` and 20 of the write buffer's entry registers: release
+1.4's synthesis had merged the write address with the stored index's low byte,
+and each entry's address with its index byte, since they were equal, and a scrub
+word with a low byte of 0 split them. The run was stopped after legalization,
+and commit 1c8643b makes the scrub word's stored index its address with bit 0
+inverted, so that only bit 0 needs registers of its own.
