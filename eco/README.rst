@@ -492,45 +492,36 @@ The layout of both changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the position history the stage does not yet give a layout that has been
-signed off. Runs ecolayout25c and ecolayout25e are ``make eco-sample
-NUM_CORES=12`` at commits 290e0ed and 5cbf761 on release 1.4's ``eco``
-database, which ``make eco`` had rebuilt byte for byte (``runs/eco25.rst``):
+signed off. Run ecolayout26c is ``make eco-sample NUM_CORES=12`` at commit
+1d5d8f6 on release 1.4's ``eco`` database, which ``make eco`` had rebuilt byte
+for byte (run rebuild26, ``runs/eco26.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.5, run ecolayout20d
-     - Run ecolayout25c
-     - Run ecolayout25e
+     - Run ecolayout26c
    * - Registers
      - 48 new, 18 removed, 107 with a changed input
-     - 54 new, 24 removed, 196 with a changed input
-     - 49 new, 18 removed, 144 with a changed input
-   * - Cells
-     - 1,303 added, 964 removed, 208 resized in place, 0 moved
-     - 2,282 added, 1,734 removed, 185 resized in place, 0 moved
-     - 1,729 added, 1,087 removed, 195 resized in place, 0 moved
-   * - Utilization (limit 52%)
-     - 51.96%
-     - 52.01%
-     - 52.02%
-   * - ``func`` setup at slow, the report's scaled extraction
-     - 0.128 ns
-     - -0.914 ns, into ``hist_count``
-     - 0.063 ns
-   * - ``func`` hold at fast, the same
-     - 0.080 ns
-     - 0.080 ns
-     - 0.080 ns
+     - 57 new, 18 removed, 224 with a changed input
+   * - Gates copied
+     - not recorded here
+     - 1,615, and 393 of release 1.4's reused as cone inputs
+   * - ``func`` at slow after the repair, the repair's estimate
+     - not recorded here
+     - setup +0.020 ns, hold +0.300 ns (hold +0.060 ns at fast)
+   * - Detailed route
+     - no violation
+     - stalled at 228 to 231 violations from the tenth iteration, stopped
 
-In run ecolayout25c the worst paths run from the lane's tag register through
-release 1.4's index adder, whose high-byte cells the comparison loads, into
-``hist_count``. Run ecolayout25e ends the comparison in a flop of its own and
-meets setup on the flow's extraction, but the change takes about 2,740 um2 of
-cells where the limit leaves about 1,700 um2 beside release 1.5, so it misses
-the utilization limit by 1,042 um2. Neither layout was signed off, and release 1.5
-(below) stays the ECO's signed-off layout.
+The history change alters four inputs of each position history macro: the
+write enable and enable, which take the scrub word, and address bit 0 and data
+bit 0, which the scrub word's inverted index bit gives registers of their own.
+Their new nets have to reach the macros' pins, which lie off the routing grid,
+and the stage's incremental route does not close them, where release 1.5's
+change left every macro input as it was. Release 1.5 (below) stays the ECO's
+signed-off layout.
 
 Review
 ------

@@ -104,3 +104,93 @@ and each entry's address with its index byte, since they were equal, and a scrub
 word with a low byte of 0 split them. The run was stopped after legalization,
 and commit 1c8643b makes the scrub word's stored index its address with bit 0
 inverted, so that only bit 0 needs registers of its own.
+
+ecolayout26b: the second layout, stopped in routing
+---------------------------------------------------
+
+``make eco-sample NUM_CORES=12`` with the patches of commit 1c8643b. The cone
+copy reported 63 new registers, 24 removed and 230 with a changed input, 1,740
+gates copied. The repair's estimate after legalization was setup +0.020 ns and
+hold +0.230 ns in ``func`` at slow, hold +0.060 ns at fast, with 158 cells
+added and 152 of release 1.4's resized in place. Detailed routing stopped at
+once on DRT-0222, ``hold15336/A`` and ``hold15364/A`` visited by no guide:
+the patched synthesis had kept ``ph_waddr[1..6]`` as registers and dropped
+``ph_wdata[1..6]``, the reverse of release 1.4's merge, so the stage removed
+the registers that drove ``u_core.ph_waddr[3]`` and its neighbour, and release
+1.4's hold buffers on those nets were left with no driver. Commit 1d5d8f6 forms
+``ph_waddr`` from ``ph_wdata[7:1]`` and a register of its own for bit 0, so the
+registers keep release 1.4's names.
+
+ci26: CI dry run
+----------------
+
+``.ci/run`` on a clean clone of commit 1c8643b with an empty ``HOME``, at nice
+19 beside the layout build of run ecolayout26b: passed, ``make ci`` 1238 s.
+Commit 1d5d8f6 changes only ``eco/rtl.patch`` after it, whose runs in ``make
+eco-units`` (lane unit benches, ``test=history`` and ``test=history_wrap`` with
+the scrub check) pass on the patched copy (run bench26).
+
+ecolayout26c: the third layout, stopped in detailed routing
+-----------------------------------------------------------
+
+``make eco-sample NUM_CORES=12`` with the patches of commit 1d5d8f6, 18:40 to
+19:32. The cone copy reported 57 new registers (9 of them the history
+change's: ``lap``, ``ph_scrub``, ``scrub_cycle[3:0]``, ``waddr_low`` and the
+write buffer's ``entry_data[0]`` and ``entry_data[64]``), 18 removed (the
+sample time ECO's, as in release 1.5) and 224 with a changed input, 1,615 gates
+copied and 393 of release 1.4's reused as cone inputs. The repair's estimate
+after legalization: setup +0.020 ns and hold +0.300 ns in ``func`` at slow,
+hold +0.060 ns at fast, 101 cells added and 156 of release 1.4's resized in
+place. Detailed routing went from 2,150 violations in its first iterations to
+263, then stayed between 228 and 231 from the tenth to the fourteenth, and the
+run was stopped there, with no database and no violation report written.
+
+Read on the repair's database (``3_repair.odb``, a script of OpenROAD's
+database calls, development only): 16 of the position history macros' signal
+pins, ``A_DIN[0]``, ``A_ADDR[0]``, ``A_WEN`` and ``A_MEN`` of each of the four,
+sit on new nets with no wires, since the write port's write enable and the
+split of address and index bit 0 change the function of those macro inputs.
+Release 1.5's change and run ecolayout25e left every macro input as it was.
+The kit's memory pins are off the routing grid (the router's DRT-0418 for
+these macros' pins), and release 1.4's flow routed them in its full route. A
+limited route (three iterations, started at 19:33 on the same database) was
+run to locate the violations (a copy of ``eco/layout/route.tcl`` with
+``-droute_end_iter 3``, development only, not committed). After its third
+iteration it wrote 529 violations: 391 shorts, 129 metal spacing and 9 cut
+spacing, all between x 1,052 and 2,295 um and y 686 and 1,280 um, the most
+(88) in the 100 um square at (1,400, 900). 197 name ``VSS`` and 82 ``VDD``
+among their nets, and the signal nets named most are the history writer's
+``in_position[16]`` to ``in_position[38]`` (16 to 23 each), ``u_core.ph_raddr[25]``
+and copied nets. The scrub word's position of 0 changes the input of all 48
+position registers of ``ph_wdata`` (loaded on a write alone in release 1.4),
+so their input nets are routed again, beside the 16 macro pins, in a crowded
+part of the core. A next layout should keep the position registers loaded on a
+write alone and leave the macro inputs as release 1.4 has them.
+
+ecobench26: sign-off's design and bench checks on the final RTL
+---------------------------------------------------------------
+
+``make eco-bench`` with the patches of commit 1d5d8f6 (``signoff run
+signoff/ifr_sample.toml --only design,bench``): design 14 of 14 items passed,
+bench 17 of 17 items passed in 380 s (the twelve runs and the extra runs,
+``test=history_wrap`` among them). Sign-off's bench has no scrub check, since
+its design check refuses a bench that reaches inside the design (the first
+start, with the check in ``tb/ifr_tb.sv``, failed that item).
+
+eco_func26: coverage and mutants on the final RTL
+-------------------------------------------------
+
+``signoff run signoff/ifr_sample.toml --only coverage,mutants -j 3`` on the
+patched copy of commit 1d5d8f6's patches (19:00 to 19:48, beside the layout
+runs): SIGNOFF PARTIAL. Coverage passed (3 of 3 items; lines 99.1% and
+branches 97.9% by the design's own bench). Mutants are open as in release 1.5's
+row, 24 of 30 caught over all modules (2 more proved equivalent), but 16 of 20
+in control logic against release 1.5's 18 (run final15): the survivors are
+11 (``gear_zero_q`` stuck at 0 in the unlocked check, which the row counts as
+caught by the clock-stop step of ``test=sample_time``), 13, 15, 16, 25 and 28
+over all modules, and 97, 98 and 100 (``error_valid_next`` stuck at 1 in the
+sample time tracker) in control logic. Every mutant drawn in the history
+writer, the write port and the extrapolator was caught. The two survivors in
+the tracker's logic were not studied in this run and get no better test here;
+the ``ifr_sample:mutants`` row is not brought up to date, since no layout of
+this RTL is signed off.

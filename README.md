@@ -34,23 +34,37 @@ left (`signoff/pending`). Every step of the project's own passes on both
 layouts, the clock report, the supply currents, the timed scan shift and the
 toggle's crossing offset included.
 
-**Position history.** The ECO's patches now also keep each axis's position
-history to one run of consecutive samples, which a dropped word or a flush
-starts again, so that no report is formed from an entry written before the
-last reset or 65,536 samples earlier (`eco/README.rst`, section Position
-history, and the specification's section Strobe and data age). Its RTL passes
-the lane unit bench, the twelve bench runs and the runs with a gap
-(`test=reset_soft` and `test=reset_hard` now end with one, and
-`test=history_wrap` wraps the 16-bit index), which fail on release 1.5's RTL
-(run histtest25, commits 4ef60df to 5cbf761). No layout of it is signed off yet. Run ecolayout25c (commit
-290e0ed) missed setup by 0.914 ns in `func` at slow on the flow's extraction
-and the utilization limit (52.01%), and run ecolayout25e (commit 5cbf761), with
-the index comparison in a flop of its own, meets setup on the
-flow's extraction (+0.063 ns in `func` at slow, hold 0.080 ns at fast) but
-misses the utilization limit by 1,042 um2 (52.02%), so neither was signed off
-(`runs/eco25.rst`, picture `runs/eco25_layout.png` of run ecolayout25e). Until a layout of both changes is signed off, release 1.5
-(commit 0edee90) stays the ECO's signed-off layout, and `make signoff` at this
-commit builds the ECO with both.
+**Position history.** The ECO's patches also mend the position history, which
+in release 1.5 can answer a strobe whose target lies in a gap of dropped words
+with `valid` 1 and an entry written before the last `rx_reset` or `rst_n`, or a
+whole number of 65,536-sample wraps earlier. Release 1.5's rule stays: a target
+whose two entries were kept since the last reset, within the 254 samples up to
+the newest entry, reports `valid` 1 whatever was dropped after them. The first
+256 samples after `rst_n` or a receive reset scrub the macros a group of slots
+ahead of the sample index, and an aged flag takes an axis whose newest entry is
+16,384 samples old or more as holding one entry and starts its count again
+(`eco/README.rst`, section Position history; the specification's chapter
+Design, Resets, names two cases that it does not cover). Its RTL passes the lane
+unit benches, sign-off's bench check (twelve runs, run ecobench26 in
+`runs/eco26.rst`) and the history runs (`test=reset_soft` and `test=reset_hard`
+end with them, `test=history` and `test=history_wrap` run them alone), each run
+of `tb/run.sh` with a check of the scrub bound into the core; `test=history`
+fails on release 1.5's RTL and on the earlier mend's of commit 5cbf761, and
+`test=history_wrap` on release 1.5's (run histtest26, commits a8687c2 to
+1d5d8f6). No layout of it is signed off. Its last
+layout stage run (run ecolayout26c, commit 1d5d8f6) adds nine registers and
+meets setup and hold in the repair's estimate (+0.020 ns in `func` at slow,
+hold +0.060 ns at fast), but its detailed route stalled at 228 violations and
+was stopped: the change alters four inputs of each position history macro,
+whose pins lie off the routing grid, where release 1.5's change left every macro
+input as it was (`runs/eco26.rst`). Until a layout of both changes is signed
+off, release 1.5 (commit 0edee90, run final15) stays the ECO's signed-off
+layout, and it still has case 1 of the stale entries: a target in a gap whose
+slot holds an entry from before the last `rx_reset` or `rst_n`, or a whole
+number of 65,536-sample wraps older, reports `valid` 1 with that entry's
+position. `make signoff` at this commit builds the ECO with both changes, and
+its layout stage stops in routing. The scripts and patches of the earlier
+forms of the mend are in the history only (commits 80bcfa9 to 5cbf761).
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
 engine's sample choice and coverage rule for constant fringe rates and took the
@@ -162,7 +176,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 | The ECO's hand-off manifest | 'checkout not clean: 1 tracked files changed' (run `final15`, commit 0edee90) | The file is `runs/signoff.csv`, which the ECO's own sign-off with `--record` wrote before the hand-off step; release 1.4's manifest in the same run reads clean. Pending row `handoff_manifest_sample` |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
-| ECO's layout with the position history | run ecolayout25e (commit 5cbf761): setup +0.063 ns in `func` at slow and hold 0.080 ns at fast on the flow's scaled extraction, utilization 52.02%, 1,042 um2 over the limit; run ecolayout25c (commit 290e0ed): setup -0.914 ns in `func` at slow on the flow's extraction, utilization 52.01% | Not signed off. The comparison of the index with the newest entry's takes the index's high byte from release 1.4's index adder, whose cells the layout stage keeps and whose output arrives 4 ns into the cycle, so ecolayout25e ends the comparison in a flop of its own and sets a restarted count to 1 a cycle later. The change then costs about 2,740 um2 of cells (run ecolayout25e, commit 5cbf761) where the limit leaves about 1,700 um2 beside release 1.5 (run final15, commit 0edee90; `runs/eco25.rst`). Pending row `history_layout` |
+| ECO's layout with the position history | run ecolayout26c (commit 1d5d8f6): repair's estimate setup +0.020 ns in `func` at slow, hold +0.060 ns at fast; detailed route stalled at 228 violations and stopped | Not signed off. The scrub and the aged flag change the write enable, enable, address bit 0 and data bit 0 inputs of the four position history macros, whose pins are off the routing grid; the layout stage's incremental route does not close them (`runs/eco26.rst`). Release 1.5 (run final15, commit 0edee90) stays the signed-off layout, with the stale entries of case 1. Pending row `history_layout` |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
 
 ## Release 1.5
@@ -258,7 +272,8 @@ and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
 the document corrections of release 1.5 (run ci23, `make ci` 1004 s), and at 8f2dd87, with
 the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s), and at
 5cbf761, with the position history in the ECO's patches and its runs in
-`make eco-units` (run ci25d, `make ci` 1214 s).
+`make eco-units` (run ci25d, `make ci` 1214 s), and at 1c8643b, with the
+reworked mend and its scrub check (run ci26, `make ci` 1238 s).
 
 | Command | What it does |
 |---|---|
@@ -272,7 +287,7 @@ the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s), an
 | `make scan-timed` | the scan shift with sign-off's extraction at slow and fast in Icarus, and its copy with a lockup latch bypassed, which must fail |
 | `make mbist-speed` | the memory BIST at 7.142 ns with the slow delays, and its stuck-bit copy, which must fail; about 90 minutes, outside `make signoff` |
 | `make eco-model` | the sample time ECO's model patched into a copy under `build/`, and its ratio and clock-stop checks on the changed tracker and on three designs that must fail |
-| `make eco-units`, `make eco-bench` | the ECO's unit benches and lint with the top-level bench's position history runs (`test=history` and the index wrap, `test=history_wrap`), and sign-off's bench check with `signoff/ifr_sample.toml`, on the patched copy |
+| `make eco-units`, `make eco-bench` | the ECO's unit benches and lint with the top-level bench's position history runs (`test=history` and the index wrap, `test=history_wrap`, each with the scrub check that `tb/run.sh` binds into the core), and sign-off's bench check with `signoff/ifr_sample.toml`, on the patched copy |
 | `make eco-sample` | the ECO's layout stage on release 1.4's `eco` database, written as the flow variant `sample` (`eco/layout/`) |
 | `make eco-offset`, `make eco-signoff` | the sample toggle's crossing offset on the ECO's database, and sign-off of the ECO's layout followed by that check |
 | `make early` | `signoff run --early` on the placed database |
