@@ -329,7 +329,9 @@ them.
   ``rst_n`` or a receive reset (flag ``lap``), the history writer puts a scrub
   word on its write port in every cycle with no entry to write
   (``ph_scrub``). The word's stored index differs from its slot's address in
-  bit 0, so it matches no expected index, and its position is 0. Its slot is
+  bit 0, so it matches no expected index, and its position and index high
+  byte are those of the last entry written, whose registers load on a write
+  alone as in release 1.4. Its slot is
   the group of eight after the sample index's own group, the slot within it
   from a 4-bit cycle counter, and during a receive reset one of slots 0 to 15.
   The write port writes it into each macro that has no read and no waiting

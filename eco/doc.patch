@@ -60,7 +60,7 @@
    200 us have passed since the axis's ``coverage_complete`` bit in
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -428,16 +428,157 @@
+@@ -428,16 +428,158 @@
  writes each axis's starting state (covariance ``delta * I``, the conic of a
  unit circle), because the memory holds BIST patterns or random data and RLS
  cannot leave a zero covariance. A per-axis count of history entries written
@@ -82,7 +82,8 @@
 +  write port puts it into each macro that has no read and no waiting entry in
 +  that cycle, also under ``dp_clear`` (a BIST run drives the macros through
 +  their own test port, which the scrub does not reach). Its stored index differs from the slot's in bit
-+  0, so it matches no expected index, and its position is 0. Its slot lies in
++  0, so it matches no expected index, and its position and index high byte
++  are those of the last entry written. Its slot lies in
 +  the group of eight after the sample index's own group, chosen by a 4-bit
 +  cycle counter, and during a receive reset among slots 0 to 15. An entry reaches the
 +  writer while the sample index equals its own index, so the scrub never
@@ -223,7 +224,7 @@
  
  .. list-table::
     :header-rows: 1
-@@ -455,8 +596,12 @@
+@@ -455,8 +597,12 @@
       - Gray code through a two-flop ``ifr_sync``
     * - Sample count (8 bits)
       - ``adc_clk`` to core
@@ -238,7 +239,7 @@
     * - FIFO overflow events, one per axis
       - ``adc_clk`` to core
       - Toggle through ``ifr_sync``, edge-detected in ``ifr_config``
-@@ -573,67 +718,449 @@
+@@ -573,67 +719,449 @@
  Sample ``n`` is acquired at the ``adc_clk`` rising edge that opens word ``n``
  (the cycle with ``adc_frame`` high). The receive unit counts words in 8 bits
  and passes the count as Gray code, which changes three ``adc_clk`` cycles
@@ -742,7 +743,7 @@
  
  On the synchronized strobe edge the extrapolator takes
  ``T_strobe = s(now) - 2.5 cycles``, the strobe pin time in samples, within half
-@@ -1597,11 +2124,12 @@
+@@ -1597,11 +2125,12 @@
    changes were tried and none was taken (runs func9 and fit12).
  - Group 3's shift skew is 0.560 ns against 0.6 ns, since the tree builder
    hangs some registers on upper tree nets.

@@ -77,7 +77,7 @@
    output logic [7:0]       ph_waddr,
    output logic [63:0]      ph_wdata,
  
-@@ -78,10 +79,63 @@
+@@ -78,10 +79,64 @@
    assign over_limit = !in_first && magnitude > 17'(doppler_limit);
  
    // position history and per-axis state
@@ -88,8 +88,9 @@
 +  // is never taken for it.
 +  // While the sample index runs through its first 256 values after rst_n or a receive reset
 +  // (lap), every cycle with no entry to write writes a scrub word, in each macro that the write
-+  // port finds free. Its stored index is the slot's address with bit 0 inverted and a high
-+  // byte of 0, so it matches no expected index, and its position is 0. The slot is taken from a 4-bit cycle counter within
++  // port finds free. Its stored index's low byte is the slot's address with bit 0 inverted, so
++  // it matches no expected index; its position and the index's high byte are those of the last
++  // entry written, whose registers load on a write alone as in release 1.4. The slot is taken from a 4-bit cycle counter within
 +  // the group of eight slots after the sample index's own, so every slot of a group is tried
 +  // about seven times in the eight samples before its own group comes, and never reached once
 +  // its sample can have an entry; during a receive reset, within slots 0 to 15. The scrub goes
@@ -142,7 +143,7 @@
        ph_wdata <= '0;
        newest_index <= '0;
        hist_count <= '0;
-@@ -91,8 +145,19 @@
+@@ -91,8 +146,19 @@
        doppler_over_set <= '0;
      end else begin
        ph_we <= '0;
@@ -154,15 +155,15 @@
 +        ph_wdata <= {in_position, index};
 +      end else if (rx_clear) begin
 +        waddr_low <= scrub_cycle[0];
-+        ph_wdata <= {56'd0, 4'd0, scrub_cycle[3:1], !scrub_cycle[0]};
++        ph_wdata[7:0] <= {4'd0, scrub_cycle[3:1], !scrub_cycle[0]};
 +      end else begin
 +        waddr_low <= scrub_cycle[0];
-+        ph_wdata <= {56'd0, scrub_group, scrub_cycle[2:1], !scrub_cycle[0]};
++        ph_wdata[7:0] <= {scrub_group, scrub_cycle[2:1], !scrub_cycle[0]};
 +      end
        if (flush) begin
          newest_index <= '0;
          hist_count <= '0;
-@@ -100,17 +165,20 @@
+@@ -100,17 +166,20 @@
          if (dp_clear) begin
            sample_count <= '0;
          end
