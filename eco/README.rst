@@ -522,8 +522,12 @@ write enable and enable, which take the scrub word, and address bit 0 and data
 bit 0, which the scrub word's inverted index bit gives registers of their own.
 Their new nets have to reach the macros' pins, which lie off the routing grid,
 and the stage's incremental route does not close them, where release 1.5's
-change left every macro input as it was. Release 1.5 (below) stays the ECO's
-signed-off layout.
+change left every macro input as it was. In run ecolayout26c the scrub word
+also set the position to 0, which changed the input of the 48 position
+registers; the scrub word now keeps the last entry's position, and the layout
+stage at these patches (run ecolayout26d, commit c2a3264) stopped at its
+repair's placement check with one added buffer outside the rows, before any
+route. Release 1.5 (below) stays the ECO's signed-off layout.
 
 Review
 ------

@@ -126,9 +126,8 @@ ci26: CI dry run
 
 ``.ci/run`` on a clean clone of commit 1c8643b with an empty ``HOME``, at nice
 19 beside the layout build of run ecolayout26b: passed, ``make ci`` 1238 s.
-Commit 1d5d8f6 changes only ``eco/rtl.patch`` after it, whose runs in ``make
-eco-units`` (lane unit benches, ``test=history`` and ``test=history_wrap`` with
-the scrub check) pass on the patched copy (run bench26).
+Run ci26b, the same on commit c2a3264 beside run ecolayout26d: passed, ``make
+ci`` 865 s. The commits after c2a3264 change only documents and records.
 
 ecolayout26c: the third layout, stopped in detailed routing
 -----------------------------------------------------------
@@ -194,3 +193,21 @@ writer, the write port and the extrapolator was caught. The two survivors in
 the tracker's logic were not studied in this run and get no better test here;
 the ``ifr_sample:mutants`` row is not brought up to date, since no layout of
 this RTL is signed off.
+
+ecolayout26d: the fourth layout
+-------------------------------
+
+``make eco-sample NUM_CORES=12`` with the patches of commit c2a3264, from
+19:50. The scrub word now changes only the stored index's low byte, and the
+position and index high byte registers load on a write alone as in release
+1.4. The cone copy reported 63 new registers, 24 removed and 194 with a
+changed input (206 pins), 2,139 gates copied and 415 of release 1.4's reused.
+The history change's new registers are the same nine as in ecolayout26c; the
+other six new and six removed are the correction stage's ``gain_2`` and
+``skew_2`` sign bits 20/21, 42/43 and 64/65, which the patched synthesis kept
+under the other bit's name, as it did for some runs of record ``eco25.rst``.
+The repair's timing estimate was not printed before it stopped: its
+legalization left one of its own buffers, ``rebuffer12485``, outside the rows
+(DPL-0004) and the placement check stopped the step (DPL-0033), at 20:21. With
+the session's time left no further layout was started, so no route of this
+form of the change was seen.

@@ -51,8 +51,10 @@ end with them, `test=history` and `test=history_wrap` run them alone), each run
 of `tb/run.sh` with a check of the scrub bound into the core; `test=history`
 fails on release 1.5's RTL and on the earlier mend's of commit 5cbf761, and
 `test=history_wrap` on release 1.5's (run histtest26, commits a8687c2 to
-1d5d8f6). No layout of it is signed off. Its last
-layout stage run (run ecolayout26c, commit 1d5d8f6) adds nine registers and
+1d5d8f6). No layout of it is signed off. The layout stage at the
+current patches (run ecolayout26d, commit c2a3264) stopped at its repair's
+placement check, one added buffer outside the rows. The run before it (run
+ecolayout26c, commit 1d5d8f6) adds nine registers and
 meets setup and hold in the repair's estimate (+0.020 ns in `func` at slow,
 hold +0.060 ns at fast), but its detailed route stalled at 228 violations and
 was stopped: the change alters four inputs of each position history macro,
@@ -176,7 +178,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 | The ECO's hand-off manifest | 'checkout not clean: 1 tracked files changed' (run `final15`, commit 0edee90) | The file is `runs/signoff.csv`, which the ECO's own sign-off with `--record` wrote before the hand-off step; release 1.4's manifest in the same run reads clean. Pending row `handoff_manifest_sample` |
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
-| ECO's layout with the position history | run ecolayout26c (commit 1d5d8f6): repair's estimate setup +0.020 ns in `func` at slow, hold +0.060 ns at fast; detailed route stalled at 228 violations and stopped | Not signed off. The scrub and the aged flag change the write enable, enable, address bit 0 and data bit 0 inputs of the four position history macros, whose pins are off the routing grid; the layout stage's incremental route does not close them (`runs/eco26.rst`). Release 1.5 (run final15, commit 0edee90) stays the signed-off layout, with the stale entries of case 1. Pending row `history_layout` |
+| ECO's layout with the position history | run ecolayout26c (commit 1d5d8f6): repair's estimate setup +0.020 ns in `func` at slow, hold +0.060 ns at fast; detailed route stalled at 228 violations and stopped; run ecolayout26d (commit c2a3264) stopped at the repair's placement check (one buffer outside the rows) | Not signed off. The scrub and the aged flag change the write enable, enable, address bit 0 and data bit 0 inputs of the four position history macros, whose pins are off the routing grid; the layout stage's incremental route does not close them (`runs/eco26.rst`). Release 1.5 (run final15, commit 0edee90) stays the signed-off layout, with the stale entries of case 1. Pending row `history_layout` |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
 
 ## Release 1.5
@@ -272,8 +274,9 @@ and runs its unit benches and lint; a dry run with it passed at commit 7aeb88d
 the document corrections of release 1.5 (run ci23, `make ci` 1004 s), and at 8f2dd87, with
 the limit of `position_lost` at a stop of `clk` (run ci24, `make ci` 1025 s), and at
 5cbf761, with the position history in the ECO's patches and its runs in
-`make eco-units` (run ci25d, `make ci` 1214 s), and at 1c8643b, with the
-reworked mend and its scrub check (run ci26, `make ci` 1238 s).
+`make eco-units` (run ci25d, `make ci` 1214 s), and at 1c8643b and c2a3264,
+with the reworked mend and its scrub check (runs ci26 and ci26b, `make ci`
+1238 s and 865 s).
 
 | Command | What it does |
 |---|---|
