@@ -81,7 +81,9 @@ bench26: the twelve bench runs with the scrub check
 
 The twelve plusarg sets of the ECO's ``design_eco.json`` on the binary that
 ``tb/run.sh`` built at commit 9806cbf, four at a time: each ends BENCH PASS and
-SCRUB CHECK PASS. The lane unit benches (``tests/unit/lane/run.sh``) pass,
+SCRUB CHECK PASS. The same again on the RTL of commits 1c8643b, 1d5d8f6 and
+c2a3264, each with ``test=history`` and ``test=history_wrap``: all pass with the
+scrub check. The lane unit benches (``tests/unit/lane/run.sh``) pass,
 ``pos_hist_port_tb`` with 393 scrub words written and 43 held back.
 
 rebuild26: release 1.4's database
@@ -211,3 +213,8 @@ legalization left one of its own buffers, ``rebuffer12485``, outside the rows
 (DPL-0004) and the placement check stopped the step (DPL-0033), at 20:21. With
 the session's time left no further layout was started, so no route of this
 form of the change was seen.
+
+``runs/eco26_layout.png`` is this run's placed database (``2_place.odb``, the
+last database that it wrote, with release 1.4's wires), drawn by the commands of
+``make image``: ``write_def`` in OpenROAD, then ``klayout -z`` with
+``flow/layout_image.py`` at 1,600 pixels.

@@ -45,15 +45,16 @@ ahead of the sample index, and an aged flag takes an axis whose newest entry is
 16,384 samples old or more as holding one entry and starts its count again
 (`eco/README.rst`, section Position history; the specification's chapter
 Design, Resets, names two cases that it does not cover). Its RTL passes the lane
-unit benches, sign-off's bench check (twelve runs, run ecobench26 in
-`runs/eco26.rst`) and the history runs (`test=reset_soft` and `test=reset_hard`
+unit benches, sign-off's bench check (twelve runs, run ecobench26 at commit
+1d5d8f6, `runs/eco26.rst`) and the history runs (`test=reset_soft` and `test=reset_hard`
 end with them, `test=history` and `test=history_wrap` run them alone), each run
 of `tb/run.sh` with a check of the scrub bound into the core; `test=history`
 fails on release 1.5's RTL and on the earlier mend's of commit 5cbf761, and
-`test=history_wrap` on release 1.5's (run histtest26, commits a8687c2 to
-1d5d8f6). No layout of it is signed off. The layout stage at the
+`test=history_wrap` on release 1.5's (runs histtest26 and bench26, commits
+a8687c2 to c2a3264). No layout of it is signed off. The layout stage at the
 current patches (run ecolayout26d, commit c2a3264) stopped at its repair's
-placement check, one added buffer outside the rows. The run before it (run
+placement check, one added buffer outside the rows (picture
+`runs/eco26_layout.png`, its placed database). The run before it (run
 ecolayout26c, commit 1d5d8f6) adds nine registers and
 meets setup and hold in the repair's estimate (+0.020 ns in `func` at slow,
 hold +0.060 ns at fast), but its detailed route stalled at 228 violations and
@@ -65,7 +66,7 @@ layout, and it still has case 1 of the stale entries: a target in a gap whose
 slot holds an entry from before the last `rx_reset` or `rst_n`, or a whole
 number of 65,536-sample wraps older, reports `valid` 1 with that entry's
 position. `make signoff` at this commit builds the ECO with both changes, and
-its layout stage stops in routing. The scripts and patches of the earlier
+its layout stage stops at the repair's placement check (run ecolayout26d). The scripts and patches of the earlier
 forms of the mend are in the history only (commits 80bcfa9 to 5cbf761).
 
 **RTL freeze.** The RTL is frozen at commit 02b49ee, which changed the fit
@@ -165,7 +166,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 
 | Item | Figure | Reason |
 |---|---|---|
-| Mutants | 25 of 30 (26 needed); the ECO 24 of 30 (run final15, commit 0edee90) | The ECO's six survivors are in release 1.4's logic: five are release 1.4's own, and the sixth, `dp_clear_extrap` without reset, takes the 0 that the reset holds on `dp_clear` at the clock edges before the reset's release (`signoff/pending`, row `ifr_sample:mutants`). Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
+| Mutants | 25 of 30 (26 needed); the ECO 24 of 30 (run final15, commit 0edee90); the ECO with the position history mend 24 of 30, 16 of 20 in control logic against 18 (run eco_func26, commit 1d5d8f6) | The ECO's six survivors are in release 1.4's logic: five are release 1.4's own, and the sixth, `dp_clear_extrap` without reset, takes the 0 that the reset holds on `dp_clear` at the clock edges before the reset's release (`signoff/pending`, row `ifr_sample:mutants`). Three studies of the survivors (run `mutants12`, at commit 83120c0) added the tests that catch two of them, and showed that no test within the specification reaches the five left; each is described in `signoff/pending` |
 | Fit engine, small fringe far from the origin | no set and no `sparse` in 32 model runs (run `func8`, commit 3c2242f) | Design review finding D1; needs an RTL change. A first change (run `func9`, commit ac78354, not on main) cut the model's misses to 8 but lost two mutants and failed its review. A second, in the model (run `fit12`, commit b491987, not on main), cleared D1, D2 and the switch case but failed its review on a move, a rest and a move (sets up to 0.135 turn off). Its revision (run `fit12`, commit 149b312, not on main) clears the review's cases but still fails 7 model runs. None was taken |
 | Fit engine, slow rates on offset ellipses | 16 of 216 model runs miss, sets up to 0.029 turn off against 1/64 (run `func8`, commit 3c2242f) | Design review finding D2; needs an RTL change (the changes of runs `func9` and `fit12` above) |
 | Fit engine, `sparse` after a switch from a fitted rate | later than 500 us, without bound (`make fit-rate` in run `func8`, commit 1a62e53) | Stated in `doc/interface.rst`; the listed miss of `make fit-rate` |
@@ -179,6 +180,7 @@ Figures are run final13's (commit b18a161) unless the row names another run. Rel
 | Clock-path slew at the SPI test mux | 0.625 ns at slow and 0.380 ns at typical at `u_core.u_clocking.u_spi_test_mux.u_mux/A1` | The constraints set no clock-path slew limit, and sign-off's clocks check judges the register clock pins (83 ps). A limit and a driver for that net wait for a change of the layout |
 | Supply pad current rating | worst core pad 27.9 mA (`vss_e0`), output bus peak 352 mA on the east I/O pair at fast (an estimate) | The I/O library's notes, Liberty and LEF give no current rating for the supply pad cells; the PDK's PDF documents were not read, since no PDF reader is installed |
 | ECO's layout with the position history | run ecolayout26c (commit 1d5d8f6): repair's estimate setup +0.020 ns in `func` at slow, hold +0.060 ns at fast; detailed route stalled at 228 violations and stopped; run ecolayout26d (commit c2a3264) stopped at the repair's placement check (one buffer outside the rows) | Not signed off. The scrub and the aged flag change the write enable, enable, address bit 0 and data bit 0 inputs of the four position history macros, whose pins are off the routing grid; the layout stage's incremental route does not close them (`runs/eco26.rst`). Release 1.5 (run final15, commit 0edee90) stays the signed-off layout, with the stale entries of case 1. Pending row `history_layout` |
+| Position history scrub | two cases not covered (by reasoning, no run) | A stop of `clk` longer than six samples within the first 256 samples after a reset, and a drop pattern that leaves one slot unwritten for 65,536 samples while the axis's other slots are written; the scrub's free cycles are checked by the bench's scrub check (run bench26, commits 9806cbf to c2a3264), not proved. Pending rows `history_scrub_cases`, `history_mutants` |
 | Timing checks in the timed simulations | Icarus compiles the cell models' `$setuphold`, `$recrem` and `$width` as no-ops | A setup or hold miss shows only as a wrong captured value; the timed scan shift measures the hop margins itself, and sign-off's timing judges every path |
 
 ## Release 1.5
